@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later by reading the plan against the requirements. Each finding below was worked through with a concrete case, and the plan or the specification was changed where the case held. The last column names the test or run that covers the finding. A run that is not built yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each channel started its frame from its own synchronized write count. With ``sclk`` asynchronous and 0.8 ns of ``sclk`` skew, one channel can see the count step a cycle before another, and the bin sum then adds bin m of three channels to bin m - 1 of the fourth.
+     - high
+     - The frame start is decided once in the top from one synchronized count, and one register each of ``frame_start`` and ``frame_tag`` reaches all four channels in the same cycle.
+     - The RTL assertion in the bin sum that the four channels' ``bin_valid`` and ``bin_index`` agree, active in every bench run.
+   * - R2
+     - During a mode switch ``pclk_w`` runs against ``sclk`` at 59.26 MHz (ratio 2.25). A frame that started at 9 new samples reads sample j at about 37 + j cycles while it is written at 2.25 j, so from j = 28 it reads stale ring slots.
+     - high
+     - A frame starts at 20 new samples, so sample 47 is read after it is written at ratio 2.25 too. The top asserts on a read that passes the write count.
+     - Bench run ``switch`` (two blocks at ratio 2.25). The mode switch simulated on the netlist is open.
+   * - R3
+     - Block B's bins reach calibration about 60 ``sclk`` after B's strobe. A change for B and another for B + 1 are pending together, so a single store loses one, and applying after the strobe hits block B - 1.
+     - medium
+     - The tag travels with its frame, each field has a pending queue of two entries per channel, and a change applies where the frame's tag equals the named block.
+     - Bench run ``packets`` and the exact ``workload`` vectors (two changes pending).
+   * - R4
+     - The cascade delay put a 32-bit word and three flags into one 256x32 SRAM.
+     - medium
+     - The output strobe is regenerated from the block counter, and valid and the packet flag travel in a flip-flop delay line of L stages.
+     - Bench checks of packet forwarding and strobe position at exactly L, and the top's cell count at first synthesis.
+   * - R5
+     - ``srst_n`` asserted mid-block at write count 150 moves six Gray bits at once, and the processing side can catch a mix of old and new bits and read stale data.
+     - high
+     - Every crossing is reset as a whole, both sides held while either reset is asserted, each released through its own synchronizer, and framing restarts at the next strobe.
+     - Bench runs ``reset_p``, ``reset_s`` and ``reset_both``. The four-state reset simulation is open.
+   * - R6
+     - A coefficient write can reach the SRAM in the cycle in which calibration reads the same address, and the macro returns an undefined word while the kit model returns the old one.
+     - medium
+     - A write to the address read in that cycle is held for one cycle.
+     - The SRAM wrapper's assertion against a same-address read and write, and bench run ``coef_collision``.
+   * - R7
+     - The clock mux's registers are clocked ahead of the test muxes, so in shift they get no ``tck``. As scan flip-flops they would break their chain, and as endpoints they would be unclocked.
+     - medium
+     - They are plain flip-flops outside every chain, and the shift constraints keep ``pclk_w`` and ``pclk_n`` defined up to the test muxes.
+     - ``signoff run --early`` in mode shift. The scan shift simulation through every chain is open.
+   * - R8
+     - A spine of 2650 x 224 um would hold the top's cells and two SRAMs at about 83%.
+     - high
+     - The IFFT and bin sum move to a 205 um east column, and each region is sized at 52%.
+     - The top's first placement and the floorplan check script, per region.
+   * - R9
+     - A tree that uses the 0.8 ns ``sclk`` skew budget between the west input registers and the east output registers fails the sign-off rule that port registers lie within 300 ps of their mean arrival.
+     - medium
+     - The port registers of each clock are balanced as one group within 300 ps at every level and corner. The 0.8 ns limit stays for the flat tile.
+     - Open: the sign-off clocks check and the skew script need the clock trees.
+   * - R10
+     - The plan gave the delay range as the reason for N = 64. Length 32 still gives an overlap of 16.
+     - medium
+     - The specification gives the three real bounds (throughput, latency, table size) and keeps N = 64.
+     - The cell count at first synthesis, in the run records.
+   * - S1
+     - After a reset the ring is written from address 0, and the first frame reads samples 0 to 15 from addresses 240 to 255, which hold power-up data or samples from before the reset. With a delay of 16 samples these words become the first 16 outputs.
+     - high
+     - The first frame after a reset forces samples 0 to 15 to zero at the FFT input.
+     - Bench reset runs compare the beam of block 0 after a reset in mid-traffic, when the ring holds old samples. Gate-level runs start from random memory contents.
+   * - S2
+     - A change for nine blocks ahead and then one for four blocks ahead both fit a two-entry queue, but a first-in first-out queue compares only its head, so the second change is missed and applied 256 blocks late. Two changes for one block have no defined order.
+     - medium
+     - Every valid entry is compared with the frame's tag. A change for a block that already has an entry replaces it, so the later packet wins.
+     - Bench run ``packets`` (reversed order and equal blocks) and the ``workload`` vectors.
+   * - S3
+     - With only ``prst_n`` asserted, the sample side of a crossing is cleared asynchronously at an arbitrary time relative to ``sclk`` while the cascade output register, not in reset, samples its changing output.
+     - medium
+     - A side whose own reset is inactive enters the crossing reset through a synchronizer in its own clock, as well as leaving it.
+     - Bench run ``reset_p`` (cascade passthrough under ``prst_n`` alone) and the sign-off crossings check of the reset synchronizers.
+   * - S4
+     - In shift, ``tck`` reaches a channel over separate ``sclk`` and ``pclk`` trees. A chain that passes from an ``sclk`` register to a ``pclk`` register can lose a bit when the two trees differ by more than the scan path delay.
+     - medium
+     - No chain mixes ``sclk`` and ``pclk`` registers, at either level, so no chain crosses between the trees.
+     - The floorplan check script (chains by clock root). Flat timing of mode shift across the levels is open.

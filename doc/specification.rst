@@ -1,0 +1,273 @@
+Qarshi-TTD specification
+========================
+
+Qarshi-TTD is the receive beamformer of one tile of a flat-panel satellite terminal. The tile takes four antenna element streams, delays each by a true time delay of 0 to 16 samples in steps of 1/256 sample, sums the four channels and adds the result to the running sum that arrives from the upstream tile on the cascade. The delay is applied in the frequency domain by overlap-save with a 64-point FFT. The tile is built in IHP SG13G2 and closes timing at 133.33 MHz at the slow corner (1.08 V, 125 C).
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   fft
+   constraints
+   flow
+   design_review
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - partition
+     - ``ttd_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 17,000 each
+     - 2 each
+   * - top
+     - ``ttd_tile``
+     - one
+     - 15,000 own
+     - 2
+
+Every SRAM is the kit's two-port 256x32 macro (``RM_IHPSG13_2P_256x32_c2_bm_bist``) behind the wrapper ``ttd_sram_2p``. Port A writes and port B reads, each on its own clock. Read data is captured by a register inside the wrapper, so a read issued at one clock edge returns its word after the next edge. ``A_DLY`` and ``B_DLY`` are tied high and the BIST inputs are tied off.
+
+Stream and blocks
+-----------------
+
+A sample arrives on every element and a word on the cascade in every ``sclk`` cycle, called a slot. The block strobe ``casc_in_blk`` marks the first new sample of a block, and the element samples taken in the same slot start the same block. A block is 48 slots. The first strobe after a reset starts the tile's framing and is block 0. Later blocks are numbered on from there, modulo 256, and the number is called the block tag. Once framing has started, the tile regenerates block starts every 48 slots from its own block counter. A strobe at any other slot is ignored, and the framing stays until the next reset.
+
+An element sample without ``elemN_valid`` is taken as zero. Samples are never skipped, so slot s of block b is sample 48b + s of that element.
+
+Size
+----
+
+The FFT length N is 64. Each block holds N - 16 new samples because the delay range fixes the overlap at 16 samples. A block then lasts 1.5 (N - 16) processing cycles, and it must hold N bin cycles and at least 2 update cycles (8 in steady state), which needs N of 64 or more. The latency grows by about 1.7 ``sclk`` per added point and passes 192 ``sclk`` beyond about 96 points. The four-page coefficient table fits one 256-word SRAM only up to N = 64. So 64 is the only length that keeps the function.
+
+Element channel
+---------------
+
+Element input and overlap buffer
+   The channel registers ``elem_i``, ``elem_q`` and ``elem_valid`` at its west edge and zeroes an invalid sample. At the first ``sclk`` edge after ``blk_start`` is sampled high for the first time after reset, it writes that block's first sample to address 0 of the overlap SRAM. Every later edge writes the next sample to the next address, modulo 256. Before the first ``blk_start`` nothing is written. Later ``blk_start`` pulses are expected exactly every 48 slots and change nothing.
+
+Frame read
+   A frame starts on ``frame_start`` with ``frame_tag`` = b. From the next cycle on, the channel reads 64 words in 64 consecutive ``pclk`` cycles, frame sample i (0 to 63) from address (48b - 16 + i) mod 256. Samples 0 to 15 are the last 16 samples of block b - 1, and samples 16 to 63 are the 48 samples of block b. In the first frame after a reset (block 0), samples 0 to 15 are forced to zero at the FFT input, because addresses 240 to 255 hold no sample of the current stream.
+
+FFT
+   The 64 samples enter the FFT in natural order. The FFT (``ttd_fft64``) is a streaming radix-2\ :sup:`2` single-path delay feedback pipeline that moves only when a sample enters, so the bins of frame b leave in bit-reversed order while frame b + 1 enters. The bins are about DFT/16, 18 bits wide. Its arithmetic is given exactly in :doc:`fft`.
+
+Calibration
+   Each bin X[k] is multiplied by the coefficient of bin k on the channel's active page p. The coefficient table is the channel's second SRAM, with address 64p + k, coefficient I in bits 31 to 16 and Q in bits 15 to 0, two's complement with 16384 = 1.0. The product is rounded half up to 18 bits and saturated::
+
+     C_re = sat18((X_re c_re - X_im c_im + 8192) >> 14)
+     C_im = sat18((X_re c_im + X_im c_re + 8192) >> 14)
+
+Rotator
+   The rotator multiplies C[k] by exp(-j 2 pi k d / 16384), where k is the signed bin (k for k < 32, k - 64 otherwise) and d is the channel's active delay in 1/256 sample (0 to 4096). The phase in units of 1/16384 turn is p = (-k d) mod 16384. It is applied in two steps:
+
+   #. A quarter-turn rotation by the top two phase bits q = p[13:12], exactly: (x, y) = (a, b), (-b, a), (-a, -b) or (b, -a) for q = 0 to 3, each scaled by 4 (two guard bits).
+   #. Sixteen CORDIC iterations on 22-bit x and y with z_0 = 64 p[11:0] (units of 2\ :sup:`-20` turn). In iteration i (0 to 15), s = +1 if z_i >= 0 and -1 otherwise, x_{i+1} = x_i - s (y_i >>> i), y_{i+1} = y_i + s (x_i >>> i) and z_{i+1} = z_i - s a_i, with a_i = round(2\ :sup:`20` atan(2\ :sup:`-i`) / 2 pi). Shifts are arithmetic (floor).
+
+   The output removes the CORDIC gain with the constant 19898 (round(32768 / 1.6467602)): R_re = sat18((x_16 19898 + 65536) >> 17), and R_im alike from y_16.
+
+Channel output
+   ``bin_i``, ``bin_q``, ``bin_index`` and ``bin_valid`` leave from registers. The channel raises ``bin_valid`` only for the bins of a frame that it read after reset, so the first output frame after a reset belongs to block 0. All four channels receive ``frame_start`` in the same cycle and are identical, so bin m of a block leaves all four in the same cycle.
+
+Top
+---
+
+Block framing
+   The top counts the samples that the channels have written since framing started, in step with their writes, and passes the count in Gray code to ``pclk`` through one synchronizer. Frame b starts when the synchronized count shows at least 20 samples of block b (count - 48b >= 20, modulo 256) and at least 66 cycles have passed since the last frame start. The registered ``frame_start`` and ``frame_tag`` reach all four channels in the same cycle. At the normal ratio of 1.5 frames start every 72 cycles, and after a pause of the processing clock the shorter minimum spacing lets them catch up by up to 6 cycles a block. A frame read that would pass the write count is an overrun, which an assertion in the RTL reports.
+
+Bin sum
+   The four channels' bins are added into one 20-bit register per component, through a 4:2 carry-save stage and a 20-bit add. The sum is exact.
+
+IFFT
+   ``ttd_ifft64`` takes the summed bins in bit-reversed order and returns 64 outputs in natural order, sat16(IDFT(S)/16) with the rounding of :doc:`fft`. Outputs 0 to 15 are dropped. Output 16 + n is beam sample n of the block (n = 0 to 47). With unit coefficients and zero delay, one channel's sample x reaches the beam as about x/4, so four coherent full-scale channels give a full-scale beam.
+
+Output buffer
+   Beam sample n of block b is written to address (48b + n) mod 256 of the output SRAM on ``pclk``, and the write count is passed in Gray code to ``sclk``. The read side reads each sample on ``sclk`` exactly in time for its output slot. A sample that is not written by then is an overrun, which an assertion reports.
+
+Cascade delay and add
+   The upstream word is written to the cascade delay SRAM in every slot and read back L slots later. Valid and the packet flag travel beside it in a flip-flop delay line. For slot s of the input, the output in slot s + L is:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Delayed input
+        - ``casc_out_data``
+        - ``casc_out_valid``
+        - ``casc_out_pkt``
+      * - packet word
+        - the word, forwarded as described under packets
+        - 1
+        - 1
+      * - valid sum word, beam on
+        - sat16(up + beam) for I and Q
+        - 1
+        - 0
+      * - invalid word, beam on
+        - beam
+        - 1
+        - 0
+      * - valid sum word, beam off
+        - up
+        - 1
+        - 0
+      * - invalid word, beam off
+        - 0
+        - 0
+        - 0
+
+   The beam is on from the output slot of block 0's first sample after a reset. ``casc_out_blk`` is high in the output slot of every block's first sample, from block 0 on. The packet word costs the tile's own beam sample in that slot.
+
+Latency
+-------
+
+L is 164 ``sclk`` cycles in both modes. A sample or word sampled at the west ports at ``sclk`` edge e is driven on ``casc_out_*`` by the east port registers at edge e + L. Sample 0 of a block is the worst case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - sclk
+     - pclk
+   * - west port register, input pipeline, buffer write
+     - 3
+     -
+   * - wait for the rest of the block (47 samples)
+     - 47
+     -
+   * - frame read finishes after the last write, SRAM read and capture
+     -
+     - 26
+   * - FFT drain after its last input
+     -
+     - 74
+   * - calibration, rotator, channel output register
+     -
+     - 14
+   * - bin sum register
+     -
+     - 1
+   * - IFFT to its first kept output
+     -
+     - 26
+   * - output buffer write and count crossing
+     -
+     - 4
+   * - output read, cascade add, east port register
+     - 3
+     -
+   * - total
+     - 53
+     - 145 (97 sclk)
+
+The sum is about 150 ``sclk``. L = 164 leaves 14 ``sclk`` at the output deadline for a mode-switch pause and the unknown clock phase, and 28 below the limit of 192.
+
+Packets and configuration
+-------------------------
+
+A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every packet word in its delayed slot. The packet header fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 31:28
+     - type
+     - 1 delay, 2 page, 3 coefficient write. Other types are forwarded unchanged and otherwise ignored.
+   * - 27:24
+     - hop
+     - The tile acts on a header with hop 0. A header is forwarded with hop - 1 (mod 16), so a row holds at most 16 tiles.
+   * - 23
+     - all
+     - The change applies to all four channels.
+   * - 22:21
+     - channel
+     - Channel addressed when ``all`` is 0.
+   * - 20:16
+     - ahead
+     - Delay and page: the change takes effect in the block that starts at the ahead-th strobe after the packet's slot (1 to 31). A header with ahead 0 is ignored.
+   * - 12:0
+     - delay
+     - Delay packet: delay in 1/256 sample. A value above 4096 is ignored.
+   * - 1:0
+     - page
+     - Page packet: the new page.
+   * - 7:0
+     - address
+     - Coefficient write: page in bits 7:6 and bin in bits 5:0.
+
+A coefficient write is two words: the header and, in the next slot, a packet word with the coefficient (I in bits 31 to 16, Q in 15 to 0), which is forwarded unchanged. A header that is not followed by a packet word is dropped. A tile ignores packets that arrive before its framing starts, and packets that arrive while its processing side is in reset.
+
+The top parses packets on ``sclk``, turns ``ahead`` into the block tag of the named block, and passes each accepted change through an asynchronous FIFO to ``pclk``, where it drives the ``cfg_*`` ports of the addressed channels. Each channel keeps a pending queue of two entries for its delay and two for its page:
+
+- a change for a block that already has an entry in the queue replaces that entry's value (the later packet wins, also between a channel packet and an all-channel packet);
+- otherwise it takes a free entry, and if both are taken it is dropped;
+- every entry is compared with the tag of the frame whose bins enter calibration, and a matching entry becomes the active value for that whole frame and is freed.
+
+So changes may arrive in any block order. Delay and page reset to 0.
+
+A coefficient write goes to the coefficient SRAM at once. A write to the address that the calibration reads in the same cycle is held for one cycle, so a bin read before the write uses the old coefficient and a bin read later the new one. A write to the active page during traffic therefore takes effect at a bin that depends on the clock phase. The coefficient table is not reset and must be loaded before the beam is used.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode W
+     - Mode N
+     - Mode shift
+   * - ``pclk_w``
+     - 7.5 ns, selected
+     - runs, not selected
+     - blocked
+   * - ``pclk_n``
+     - runs, not selected
+     - 11.25 ns, selected
+     - blocked
+   * - ``sclk``
+     - 11.25 ns
+     - 16.875 ns
+     - blocked
+   * - ``tck``
+     - blocked
+     - blocked
+     - 40 ns on both roots
+
+The processing root is a glitch-free mux of ``pclk_w`` and ``pclk_n`` made of two clock gates and an OR gate. ``mode_sel`` is synchronized in each clock's own domain and the two enables are cross-coupled, so one gate closes before the other opens and no output pulse is shorter than 3.75 ns. The mux's own registers are plain flip-flops outside every scan chain, because they are clocked ahead of the test muxes. Static test muxes put ``tck`` on the processing root and on the sample root when ``test_mode`` is high.
+
+W and N switch at run time without reset. For W to N the converter lowers ``sclk`` first and ``mode_sel`` rises after. For N to W ``mode_sel`` falls first and ``sclk`` rises after. ``pclk`` is then never slower than 1.5 times ``sclk`` except during the few cycles of the mux handover, and the output deadline margin covers that pause. With ``pclk_w`` against ``sclk`` at 59.26 MHz (ratio 2.25) the frame start rule still reads sample 47 of a block after it is written.
+
+Resets
+------
+
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Each is asserted asynchronously and released through a synchronizer in its own domain, and both are held inactive while ``test_mode`` is high. Every crossing is reset as a whole: both of its sides are held while either reset is asserted. A side whose own reset is inactive enters and leaves the crossing reset through a synchronizer in its own clock, so no register is cleared at an arbitrary time relative to its clock while its domain runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``srst_n`` alone
+     - Clears the whole sample domain: the west and east port registers, the cascade delay, the packet parser and the block counter. ``casc_out_*`` are low while it is asserted and valid is low for L slots after it. The processing side of every crossing and both channel resets follow through synchronizers, so the processing logic restarts too.
+   * - ``prst_n`` alone
+     - Clears the processing domain and the sample side of every crossing (sample count, overlap writes, output buffer read, configuration FIFO). The cascade delay keeps running: the tile passes the delayed upstream words and forwards packets, with the beam off, and ignores packets addressed to it.
+   * - both
+     - Clears everything.
+
+After a reset the tile waits for the next block strobe, which becomes block 0, and keeps the beam off until block 0's first sample is due at the output. Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N): three cycles of the slowest clock for its own synchronizer, and the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+Every register except the clock mux's own is a scan flip-flop. Each channel has four chains and the top four, and no chain mixes ``sclk`` and ``pclk`` registers, so the two trees need no lockup latches between them. ``scan_en`` opens every clock gate.
