@@ -1,0 +1,322 @@
+// 64-point streaming FFT
+module ttd_fft64 (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic signed [15:0] in_re,
+  input  logic signed [15:0] in_im,
+  output logic               out_valid,
+  output logic               out_first,
+  output logic [5:0]         out_index,
+  output logic signed [17:0] out_re,
+  output logic signed [17:0] out_im
+);
+
+  // Input positions of each step, taken for the next valid cycle
+  localparam logic [5:0] STAGE2_OFFSET = 6'd32;
+  localparam logic [5:0] TWIDDLE64_OFFSET = 6'd15;
+  localparam logic [5:0] STAGE3_OFFSET = 6'd13;
+  localparam logic [5:0] STAGE4_OFFSET = 6'd4;
+  localparam logic [5:0] TWIDDLE16_OFFSET = 6'd63;
+  localparam logic [5:0] STAGE5_OFFSET = 6'd61;
+  localparam logic [5:0] STAGE6_OFFSET = 6'd58;
+  localparam logic [5:0] OUTPUT_OFFSET = 6'd56;
+  localparam logic [6:0] PRIMED = 7'd64;
+
+  logic                 pipeline_clk;
+  logic [5:0]           count;
+  logic [5:0]           position;
+  logic [6:0]           fill;
+  // Only the bits that select a phase are read from these positions
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]           stage2_position;
+  logic [5:0]           twiddle64_position;
+  logic [5:0]           stage3_position;
+  logic [5:0]           stage4_position;
+  logic [5:0]           twiddle16_position;
+  logic [5:0]           stage5_position;
+  logic [5:0]           stage6_position;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]           output_position;
+  logic                 stage2_combine;
+  logic                 stage2_rotate;
+  logic                 stage3_combine;
+  logic                 stage4_combine;
+  logic                 stage4_rotate;
+  logic                 stage5_combine;
+  logic                 stage6_combine;
+  logic                 stage6_rotate;
+  logic signed [15:0]   twiddle64_re_next;
+  logic signed [15:0]   twiddle64_im_next;
+  logic signed [15:0]   twiddle16_re_next;
+  logic signed [15:0]   twiddle16_im_next;
+  logic signed [15:0]   twiddle64_re;
+  logic signed [15:0]   twiddle64_im;
+  logic signed [15:0]   twiddle16_re;
+  logic signed [15:0]   twiddle16_im;
+  logic signed [16:0]   stage1_re;
+  logic signed [16:0]   stage1_im;
+  logic signed [17:0]   stage2_re;
+  logic signed [17:0]   stage2_im;
+  logic signed [17:0]   rotated64_re;
+  logic signed [17:0]   rotated64_im;
+  logic signed [17:0]   stage3_re;
+  logic signed [17:0]   stage3_im;
+  logic signed [17:0]   stage4_re;
+  logic signed [17:0]   stage4_im;
+  logic signed [17:0]   rotated16_re;
+  logic signed [17:0]   rotated16_im;
+  logic signed [17:0]   stage5_re;
+  logic signed [17:0]   stage5_im;
+
+  // Gate the pipeline clock with the input valid
+  ttd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  // Count input positions within the frame
+  assign position = in_first ? 6'd0 : count;
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= position + 6'd1;
+    end
+  end
+
+  // Hold out_first until the first frame has reached the output
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= '0;
+    end else if (fill != PRIMED && (fill != '0 || in_first)) begin
+      fill <= fill + 7'd1;
+    end
+  end
+
+  // Derive stage controls for the next valid cycle
+  assign stage2_position = position + STAGE2_OFFSET;
+  assign stage3_position = position + STAGE3_OFFSET;
+  assign stage4_position = position + STAGE4_OFFSET;
+  assign stage5_position = position + STAGE5_OFFSET;
+  assign stage6_position = position + STAGE6_OFFSET;
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_combine <= 1'b0;
+      stage2_rotate <= 1'b0;
+      stage3_combine <= 1'b0;
+      stage4_combine <= 1'b0;
+      stage4_rotate <= 1'b0;
+      stage5_combine <= 1'b0;
+      stage6_combine <= 1'b0;
+      stage6_rotate <= 1'b0;
+    end else begin
+      stage2_combine <= stage2_position[4];
+      stage2_rotate <= stage2_position[5] & stage2_position[4];
+      stage3_combine <= stage3_position[3];
+      stage4_combine <= stage4_position[2];
+      stage4_rotate <= stage4_position[3] & stage4_position[2];
+      stage5_combine <= stage5_position[1];
+      stage6_combine <= stage6_position[0];
+      stage6_rotate <= stage6_position[1] & stage6_position[0];
+    end
+  end
+
+  // Look up the twiddles a cycle ahead
+  assign twiddle64_position = position + TWIDDLE64_OFFSET;
+  assign twiddle16_position = position + TWIDDLE16_OFFSET;
+
+  ttd_fft_twiddle64 #(
+    .INVERSE (1'b0)
+  ) u_twiddle64 (
+    .position   (twiddle64_position),
+    .twiddle_re (twiddle64_re_next),
+    .twiddle_im (twiddle64_im_next)
+  );
+
+  ttd_fft_twiddle16 #(
+    .INVERSE (1'b0)
+  ) u_twiddle16 (
+    .position   (twiddle16_position[3:0]),
+    .twiddle_re (twiddle16_re_next),
+    .twiddle_im (twiddle16_im_next)
+  );
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle64_re <= '0;
+      twiddle64_im <= '0;
+      twiddle16_re <= '0;
+      twiddle16_im <= '0;
+    end else begin
+      twiddle64_re <= twiddle64_re_next;
+      twiddle64_im <= twiddle64_im_next;
+      twiddle16_re <= twiddle16_re_next;
+      twiddle16_im <= twiddle16_im_next;
+    end
+  end
+
+  // Stage 1 and 2 at full precision
+  ttd_fft_stage #(
+    .DEPTH     (32),
+    .IN_WIDTH  (16),
+    .OUT_WIDTH (17),
+    .HALVE     (1'b0),
+    .INVERSE   (1'b0)
+  ) u_stage1 (
+    .clk     (pipeline_clk),
+    .rst_n   (rst_n),
+    .combine (position[5]),
+    .rotate  (1'b0),
+    .in_re   (in_re),
+    .in_im   (in_im),
+    .out_re  (stage1_re),
+    .out_im  (stage1_im)
+  );
+
+  ttd_fft_stage #(
+    .DEPTH     (16),
+    .IN_WIDTH  (17),
+    .OUT_WIDTH (18),
+    .HALVE     (1'b0),
+    .INVERSE   (1'b0)
+  ) u_stage2 (
+    .clk     (pipeline_clk),
+    .rst_n   (rst_n),
+    .combine (stage2_combine),
+    .rotate  (stage2_rotate),
+    .in_re   (stage1_re),
+    .in_im   (stage1_im),
+    .out_re  (stage2_re),
+    .out_im  (stage2_im)
+  );
+
+  ttd_cmul #(
+    .A_WIDTH   (18),
+    .B_WIDTH   (16),
+    .OUT_WIDTH (18),
+    .SHIFT     (14)
+  ) u_twiddle64_multiply (
+    .clk   (pipeline_clk),
+    .rst_n (rst_n),
+    .a_re  (stage2_re),
+    .a_im  (stage2_im),
+    .b_re  (twiddle64_re),
+    .b_im  (twiddle64_im),
+    .p_re  (rotated64_re),
+    .p_im  (rotated64_im)
+  );
+
+  // Stage 3 to 6 halve their results
+  ttd_fft_stage #(
+    .DEPTH     (8),
+    .IN_WIDTH  (18),
+    .OUT_WIDTH (18),
+    .HALVE     (1'b1),
+    .INVERSE   (1'b0)
+  ) u_stage3 (
+    .clk     (pipeline_clk),
+    .rst_n   (rst_n),
+    .combine (stage3_combine),
+    .rotate  (1'b0),
+    .in_re   (rotated64_re),
+    .in_im   (rotated64_im),
+    .out_re  (stage3_re),
+    .out_im  (stage3_im)
+  );
+
+  ttd_fft_stage #(
+    .DEPTH     (4),
+    .IN_WIDTH  (18),
+    .OUT_WIDTH (18),
+    .HALVE     (1'b1),
+    .INVERSE   (1'b0)
+  ) u_stage4 (
+    .clk     (pipeline_clk),
+    .rst_n   (rst_n),
+    .combine (stage4_combine),
+    .rotate  (stage4_rotate),
+    .in_re   (stage3_re),
+    .in_im   (stage3_im),
+    .out_re  (stage4_re),
+    .out_im  (stage4_im)
+  );
+
+  ttd_cmul #(
+    .A_WIDTH   (18),
+    .B_WIDTH   (16),
+    .OUT_WIDTH (18),
+    .SHIFT     (14)
+  ) u_twiddle16_multiply (
+    .clk   (pipeline_clk),
+    .rst_n (rst_n),
+    .a_re  (stage4_re),
+    .a_im  (stage4_im),
+    .b_re  (twiddle16_re),
+    .b_im  (twiddle16_im),
+    .p_re  (rotated16_re),
+    .p_im  (rotated16_im)
+  );
+
+  ttd_fft_stage #(
+    .DEPTH     (2),
+    .IN_WIDTH  (18),
+    .OUT_WIDTH (18),
+    .HALVE     (1'b1),
+    .INVERSE   (1'b0)
+  ) u_stage5 (
+    .clk     (pipeline_clk),
+    .rst_n   (rst_n),
+    .combine (stage5_combine),
+    .rotate  (1'b0),
+    .in_re   (rotated16_re),
+    .in_im   (rotated16_im),
+    .out_re  (stage5_re),
+    .out_im  (stage5_im)
+  );
+
+  ttd_fft_stage #(
+    .DEPTH     (1),
+    .IN_WIDTH  (18),
+    .OUT_WIDTH (18),
+    .HALVE     (1'b1),
+    .INVERSE   (1'b0)
+  ) u_stage6 (
+    .clk     (pipeline_clk),
+    .rst_n   (rst_n),
+    .combine (stage6_combine),
+    .rotate  (stage6_rotate),
+    .in_re   (stage5_re),
+    .in_im   (stage5_im),
+    .out_re  (out_re),
+    .out_im  (out_im)
+  );
+
+  // Mark the bins as they leave stage 6
+  assign output_position = position + OUTPUT_OFFSET;
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_first <= 1'b0;
+      out_index <= '0;
+    end else begin
+      out_first <= (fill == PRIMED) && (output_position == '0);
+      out_index <= {<<{output_position}};
+    end
+  end
+
+endmodule
