@@ -185,7 +185,7 @@ A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every pac
      - 1 delay, 2 page, 3 coefficient write. Other types are forwarded unchanged and otherwise ignored.
    * - 27:24
      - hop
-     - The tile acts on a header with hop 0. A header is forwarded with hop - 1 (mod 16), so a row holds at most 16 tiles.
+     - The tile acts on a header with hop 0. A header of type 1 to 3 is always forwarded with hop - 1 (mod 16), so a row holds at most 16 tiles.
    * - 23
      - all
      - The change applies to all four channels.
@@ -205,7 +205,7 @@ A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every pac
      - address
      - Coefficient write: page in bits 7:6 and bin in bits 5:0.
 
-A coefficient write is two words: the header and, in the next slot, a packet word with the coefficient (I in bits 31 to 16, Q in 15 to 0), which is forwarded unchanged. A header that is not followed by a packet word is dropped. A tile ignores packets that arrive before its framing starts, and packets that arrive while its processing side is in reset.
+A coefficient write is two words: the header and, in the next slot, a packet word with the coefficient (I in bits 31 to 16, Q in 15 to 0), which is forwarded unchanged. The next packet word after any type 3 header is its data word, whoever the header addresses. A header that is not followed by a packet word is dropped. A coefficient write obeys ``all`` and ``channel`` and has no ``ahead``. A word with ``casc_in_pkt`` high is a packet word whatever ``casc_in_valid`` is, and it leaves with ``casc_out_valid`` high. A tile ignores packets that arrive before its framing starts, and packets that arrive while its processing side is in reset. A packet in the slot of a block strobe belongs to the block that starts there, so ahead 1 names the next block.
 
 The top parses packets on ``sclk``, turns ``ahead`` into the block tag of the named block, and passes each accepted change through an asynchronous FIFO to ``pclk``, where it drives the ``cfg_*`` ports of the addressed channels. Each channel keeps a pending queue of two entries for its delay and two for its page:
 
@@ -214,6 +214,8 @@ The top parses packets on ``sclk``, turns ``ahead`` into the block tag of the na
 - every entry is compared with the tag of the frame whose bins enter calibration, and a matching entry becomes the active value for that whole frame and is freed.
 
 So changes may arrive in any block order. Delay and page reset to 0.
+
+A change reaches its channel's queue at most 16 slots after its packet's slot. The frame of block b takes its delay and page, and reads its coefficients, between 64 and 96 slots after block b's strobe, and a change stays pending from its arrival until then. At most two changes of one field of one channel can be pending, and a third is dropped. Changes are rare in use (a beam update every few thousand blocks), so two entries are enough, but a host that sends changes in consecutive blocks must count them as pending until 96 slots after their named block's strobe. Note that the models and the testbench treat a write or a change that lands between 32 and 163 slots after a block's strobe as uncertain for that block, which covers this window with margin.
 
 A coefficient write goes to the coefficient SRAM at once. A write to the address that the calibration reads in the same cycle is held for one cycle, so a bin read before the write uses the old coefficient and a bin read later the new one. A write to the active page during traffic therefore takes effect at a bin that depends on the clock phase. The coefficient table is not reset and must be loaded before the beam is used.
 
@@ -244,7 +246,7 @@ Clocks and modes
      - blocked
      - 40 ns on both roots
 
-The processing root is a glitch-free mux of ``pclk_w`` and ``pclk_n`` made of two clock gates and an OR gate. ``mode_sel`` is synchronized in each clock's own domain and the two enables are cross-coupled, so one gate closes before the other opens and no output pulse is shorter than 3.75 ns. The mux's own registers are plain flip-flops outside every scan chain, because they are clocked ahead of the test muxes. Static test muxes put ``tck`` on the processing root and on the sample root when ``test_mode`` is high.
+The processing root is a glitch-free mux of ``pclk_w`` and ``pclk_n`` made of two clock gates and an OR gate. ``mode_sel`` is synchronized on ``pclk_w`` alone, and the ``pclk_w`` side decides every handover: it closes its own gate, then raises a request that is synchronized on ``pclk_n`` and opens the ``pclk_n`` gate. The request is not withdrawn until ``pclk_n`` has acknowledged it, and the ``pclk_w`` gate opens again only once the ``pclk_n`` enable is seen low. One gate therefore always closes before the other opens, even when ``mode_sel`` changes again during a handover, and no output pulse is shorter than 3.75 ns. A mux that synchronizes the select on both clocks and cross-couples the enables was simulated first and gave pulses of 1.4 to 1.8 ns when the select changed again during a handover. The mux's own registers are plain flip-flops outside every scan chain, because they are clocked ahead of the test muxes. Static test muxes put ``tck`` on the processing root and on the sample root when ``test_mode`` is high.
 
 W and N switch at run time without reset. For W to N the converter lowers ``sclk`` first and ``mode_sel`` rises after. For N to W ``mode_sel`` falls first and ``sclk`` rises after. ``pclk`` is then never slower than 1.5 times ``sclk`` except during the few cycles of the mux handover, and the output deadline margin covers that pause. With ``pclk_w`` against ``sclk`` at 59.26 MHz (ratio 2.25) the frame start rule still reads sample 47 of a block after it is written.
 

@@ -1,0 +1,79 @@
+// Clock roots and reset synchronizers
+module ttd_clocking (
+  input  logic pclk_w,
+  input  logic pclk_n,
+  input  logic sclk,
+  input  logic tck,
+  input  logic mode_sel,
+  input  logic test_mode,
+  input  logic prst_n,
+  input  logic srst_n,
+  output logic pclk_root,
+  output logic sclk_root,
+  output logic sample_rst_n,
+  output logic sample_cross_rst_n,
+  output logic process_cross_rst_n
+);
+
+  logic pclk_mux;
+  logic process_rst_n;
+
+  // Select the processing clock
+  ttd_clock_mux u_pclk_mux (
+    .clk_w   (pclk_w),
+    .clk_n   (pclk_n),
+    .rst_n   (prst_n),
+    .select  (mode_sel),
+    .clk_out (pclk_mux)
+  );
+
+  // Put the test clock on both roots
+  ttd_test_clock_mux u_pclk_test_mux (
+    .clk_functional (pclk_mux),
+    .clk_test       (tck),
+    .test_mode      (test_mode),
+    .clk_out        (pclk_root)
+  );
+
+  ttd_test_clock_mux u_sclk_test_mux (
+    .clk_functional (sclk),
+    .clk_test       (tck),
+    .test_mode      (test_mode),
+    .clk_out        (sclk_root)
+  );
+
+  // Release each reset in its own domain
+  ttd_reset_sync u_sample_reset (
+    .clk         (sclk_root),
+    .async_rst_n (srst_n),
+    .sync_rst_n  (1'b1),
+    .test_mode   (test_mode),
+    .rst_n       (sample_rst_n)
+  );
+
+  ttd_reset_sync u_process_reset (
+    .clk         (pclk_root),
+    .async_rst_n (prst_n),
+    .sync_rst_n  (1'b1),
+    .test_mode   (test_mode),
+    .rst_n       (process_rst_n)
+  );
+
+  // Hold both sides of every crossing while either reset is asserted
+  ttd_reset_sync u_sample_cross_reset (
+    .clk         (sclk_root),
+    .async_rst_n (srst_n),
+    .sync_rst_n  (process_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (sample_cross_rst_n)
+  );
+
+  ttd_reset_sync u_process_cross_reset (
+    .clk         (pclk_root),
+    .async_rst_n (prst_n),
+    .sync_rst_n  (sample_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (process_cross_rst_n)
+  );
+
+endmodule

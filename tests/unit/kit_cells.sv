@@ -1,0 +1,35 @@
+// Behavioural kit cells
+module sg13g2_or2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+  assign X = A | B;
+endmodule
+
+module sg13g2_mux2_1 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+  assign X = S ? A1 : A0;
+endmodule
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+  logic enable_latched;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
