@@ -314,6 +314,34 @@ def check_chains(design, level, plan, settings, result):
                     return True
         return False
 
+    # Trace a clock pin back to its root: a port, or a mux ahead of which the test clock joins
+    outputs = {"X", "Y", "Q", "Q_N", "GCLK"}
+    driver_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst == "PIN" or pin in outputs:
+                driver_of[net] = (inst, pin)
+
+    def clock_root(inst):
+        net = pin_of.get((inst, "CLK"))
+        for _ in range(64):
+            driver = driver_of.get(net)
+            if driver is None:
+                return f"net {net}"
+            source, pin = driver
+            if source == "PIN":
+                return pin
+            master = components.get(source, {}).get("master", "")
+            if "_mux2_" in master:
+                return source
+            if "_buf_" in master or "_inv_" in master:
+                net = pin_of.get((source, "A"))
+            elif "lgcp" in master:
+                net = pin_of.get((source, "CLK"))
+            else:
+                return source
+        return f"net {net}"
+
     scan_flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
     chained = set()
     for number in range(plan["chains"]):
@@ -326,6 +354,7 @@ def check_chains(design, level, plan, settings, result):
         inverted = False
         last = None
         seen = set()
+        roots = set()
         while net is not None:
             found = follow(net, inverted, seen)
             if not found:
@@ -334,12 +363,16 @@ def check_chains(design, level, plan, settings, result):
             if inst in chained:
                 break
             chained.add(inst)
+            roots.add(clock_root(inst))
             last = inst
             length += 1
             net = pin_of.get((inst, "Q"))
         ends = last is not None and reaches_port(pin_of.get((last, "Q")), f"scan_out[{number}]", set())
         result.check(length > 0 and ends and not inverted,
                      f"scan chain {number}: {length} flip-flops from scan_in[{number}] to scan_out[{number}]")
+        # Keep each chain on one clock root, since no lockup latch joins two trees
+        result.check(len(roots) == 1,
+                     f"scan chain {number} stays on one clock root ({', '.join(sorted(roots)) or 'none'})")
         if last is not None:
             pattern = settings["sync_first_stage"]
             pattern = pattern[0] if isinstance(pattern, list) else pattern
