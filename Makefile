@@ -125,3 +125,4 @@ clean-flow:
 	rm -rf $(BUILD)/ttd_channel $(BUILD)/ttd_tile $(STAMPS) $(LOGS)
 
 FORCE:
+include flow/ci.mk

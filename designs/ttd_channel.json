@@ -1,0 +1,105 @@
+{
+  "top": "ttd_channel",
+  "files": [
+    "rtl/ttd_calibration.sv",
+    "rtl/ttd_channel.sv",
+    "rtl/ttd_clock_gate.sv",
+    "rtl/ttd_cmul.sv",
+    "rtl/ttd_cordic_stage.sv",
+    "rtl/ttd_fft64.sv",
+    "rtl/ttd_fft_stage.sv",
+    "rtl/ttd_fft_twiddle16.sv",
+    "rtl/ttd_fft_twiddle64.sv",
+    "rtl/ttd_frame_reader.sv",
+    "rtl/ttd_overlap_buffer.sv",
+    "rtl/ttd_pending_queue.sv",
+    "rtl/ttd_rotator.sv",
+    "rtl/ttd_sram_2p.sv",
+    "rtl/ttd_tag_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "pclk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "sclk",
+      "period_ns": 11.25,
+      "target_ns": 11.25
+    }
+  ],
+  "reset": {
+    "port": "prst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "srst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ttd_tile_tb",
+    "files": [
+      "rtl/ttd_async_fifo.sv",
+      "rtl/ttd_bin_sum.sv",
+      "rtl/ttd_block_framing.sv",
+      "rtl/ttd_cascade_add.sv",
+      "rtl/ttd_cascade_delay.sv",
+      "rtl/ttd_clock_mux.sv",
+      "rtl/ttd_clocking.sv",
+      "rtl/ttd_config.sv",
+      "rtl/ttd_ifft64.sv",
+      "rtl/ttd_output_buffer.sv",
+      "rtl/ttd_packet_parser.sv",
+      "rtl/ttd_reset_sync.sv",
+      "rtl/ttd_sync.sv",
+      "rtl/ttd_test_clock_mux.sv",
+      "rtl/ttd_tile.sv",
+      "tb/ttd_tb_pkg.sv",
+      "tb/ttd_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mode_n",
+      "+test=switch",
+      "+test=packets",
+      "+test=coef_collision",
+      "+test=reset_p",
+      "+test=reset_s",
+      "+test=reset_both +mode=n",
+      "+test=saturation"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ttd_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ttd_channel.tcl",
+    "sdc": [
+      "constraints/ttd_channel_w.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": 7.5
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
