@@ -8,8 +8,12 @@ Qarshi-TTD is the receive beamformer of one tile of a flat-panel satellite termi
 
    interface
    fft
+   channel
+   top
    constraints
    flow
+   verification
+   checks
    design_review
 
 Levels

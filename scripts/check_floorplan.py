@@ -260,16 +260,31 @@ def check_orientation(design, plan, result):
 
 
 def check_gaps(design, sizes, plan, result):
-    strips = sorted((box_of(c, sizes) for n, c in design["components"].items()
-                     if c["master"] == "ttd_channel"), key=lambda b: b[1])
+    """Width of every plain channel between neighbouring strips, the spine and the column."""
+    strips = {n: box_of(c, sizes) for n, c in design["components"].items() if c["master"] == "ttd_channel"}
     result.check(len(strips) == 4, f"four channel strips are placed ({len(strips)})")
-    spine = design["regions"].get("spine", [None])[0]
-    for lower, upper in zip(strips, strips[1:]):
-        gap = upper[1] - lower[3]
-        if spine and lower[3] <= spine[1] + 1e-6 and spine[3] <= upper[1] + 1e-6:
-            continue
-        result.check(0 < gap <= plan["max_gap"] + 1e-6, f"plain channel of {gap:.2f} um between strips "
-                     f"(at most {plan['max_gap']:.0f} um)")
+    blocks = dict(strips)
+    for name in ("spine", "column"):
+        if design["regions"].get(name):
+            blocks[name] = design["regions"][name][0]
+
+    # Pair each block with its nearest neighbour to the north and to the east
+    for name, box in sorted(blocks.items(), key=lambda item: (item[1][0], item[1][1])):
+        north = [(other[1] - box[3], other_name) for other_name, other in blocks.items()
+                 if other_name != name and other[1] >= box[3] - 1e-6
+                 and min(box[2], other[2]) - max(box[0], other[0]) > 1e-6]
+        east = [(other[0] - box[2], other_name) for other_name, other in blocks.items()
+                if other_name != name and other[0] >= box[2] - 1e-6
+                and min(box[3], other[3]) - max(box[1], other[1]) > 1e-6]
+        for side, found in (("north", north), ("east", east)):
+            if not found:
+                continue
+            gap, other_name = min(found)
+            # Two strips need a channel between them for the tile's wires, a strip and a fence may abut
+            lowest = 0.0 if {name, other_name} - set(strips) else 1e-6
+            result.check(lowest <= gap <= plan["max_gap"] + 1e-6,
+                         f"plain channel of {gap:.2f} um between {name} and {other_name} to its {side} "
+                         f"(at most {plan['max_gap']:.0f} um)")
 
 
 def check_chains(design, level, plan, settings, result):

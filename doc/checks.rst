@@ -1,0 +1,134 @@
+Checks beside sign-off
+======================
+
+The sign-off command judges each level on its own. Six short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the netlists, the plain channels between the strips, and the skew, insertion delay and timing of the flat tile, with the four channels inside it. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+
+Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/``.
+
+Running the checks
+------------------
+
+You run all of them with ``make checks``, which runs each target, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Target
+     - Script
+     - Reads
+   * - ``check-floorplan-placed``
+     - ``check_floorplan.py``
+     - ``6_place.def`` of both levels and the flow's settings
+   * - ``check-scan-channel``, ``check-scan-tile``
+     - ``check_scan.py``
+     - The latest stitched netlist and ``scan_chains.txt`` of the level, and for the tile the channel's too
+   * - ``check-reset-rtl``, ``check-reset-netlist``
+     - ``check_reset.py``
+     - ``rtl/``, or the latest tile and channel netlists
+   * - ``check-latency``
+     - ``check_latency.py``
+     - The latest tile and channel netlists, the testbench and its runs in ``design.json``
+   * - ``check-clocks``
+     - ``check_clocks.py``
+     - The latest netlist of each level with its SPEF, or a placement estimate
+   * - ``check-flat-timing``
+     - ``check_flat_timing.py``
+     - As ``check-clocks``
+
+Every simulation runs from X in four states, on the kit's cell models (``sg13g2_stdcell.v``, ``sg13g2_udp.v``) and the kit's behavioural model of the two-port SRAM, with zero delays. The timer runs take the slow and fast Liberty views of the cells and the SRAM.
+
+Scan shift
+----------
+
+The script writes a bench that holds ``test_mode`` and ``scan_en`` at 1 and the resets inactive, and runs ``tck`` at 40 ns on both clock roots (on the tile's ``tck`` port, or on both ``pclk`` and ``sclk`` of a channel alone). It shifts a random pattern of the longest chain's length plus 64 bits into every chain at once. A chain passes when its first known output appears after exactly as many shifts as it has flip-flops, and every later output repeats its pattern in order. The chain lengths come from the flow's ``scan_chains.txt``, and they must add up to the number of scan flip-flops in the netlist.
+
+The channel has chains 0 to 3. The tile has its own chains 0 to 3 and, with the channel netlist linked under each instance, chain 4 + 4c + j through chain j of channel c.
+
+Four-state reset
+----------------
+
+The bench runs the clocks of mode W from X for 100 ns, asserts ``prst_n`` and ``srst_n`` together for 135 ns, which is the specification's minimum, and releases them. Every input is driven to a known value, and from the release on the element streams and the cascade carry random words with a block strobe every 48 slots. After every falling edge of ``sclk`` and ``pclk_w`` for 700 slots, the bench looks at ``casc_out_valid``, ``casc_out_pkt``, ``casc_out_blk`` and at the valid, enable and state registers that ``scripts/check_reset.py`` lists for the tile and for each channel. The check passes when none of them is ever unknown and at least one block strobe has left the tile, which shows that the traffic passed.
+
+On a netlist each listed register stands for the flip-flops named after it, and a listed register without a flip-flop fails the check. The output buffer's write count feeds only an assertion and is looked at in the RTL alone.
+
+Latency and mode switch
+-----------------------
+
+The script runs the testbench's ``workload``, ``mode_n`` and ``switch`` runs on the tile netlist with the channel netlist under all four instances. A monitor beside the bench times every phase of the netlist's own processing clock mux output while ``prst_n`` is high. The check passes when:
+
+- every run prints ``BENCH PASS``, so no sample was lost or repeated
+- ``latency_w_sclk`` and ``latency_n_sclk`` are equal and at most 192
+- ``min_pclk_pulse_ns`` of the bench and the monitor's ``netlist_min_pclk_pulse_ns`` are at least 3.75 ns in every run
+
+With ``--log FILE`` the script judges saved bench output by the same rules and runs nothing.
+
+Plain channels and utilization
+------------------------------
+
+``scripts/check_floorplan.py`` checks a placed DEF as described in the implementation flow. For the tile it reports the width of every plain channel between a strip and its neighbour to the north and to the east among the strips, the spine and the column, and fails any above 40 um. Two strips may not abut, and a strip may abut a fence. Utilization is checked for the channel's core and for each region of the tile. The script reads the placed DEF, because the routed DEF no longer holds the regions.
+
+Clock skew and insertion delay
+------------------------------
+
+The script links the tile netlist with the channel netlist, reads the tile's SPEF and the channel's SPEF under each instance (``read_spef -path``), reads the tile's constraints of the mode with propagated clocks and times the slow corner. It runs once for mode W and once for mode N.
+
+The sinks of a clock are the clock pins of its flip-flops and SRAM ports in the tile and the four channels. The clock mux's own registers are clocked ahead of the mux and are left out. The arrival at a sink is taken midway between its early and late edge, the skew is the latest arrival less the earliest, and the insertion delay is the latest late arrival, counted from the ``pclk_w`` or ``pclk_n`` port through the mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Skew
+     - Insertion delay
+   * - ``pclk_w`` in mode W, ``pclk_n`` in mode N
+     - at most 0.6 ns
+     - at most 5.1 ns
+   * - ``sclk`` in modes W and N
+     - at most 0.8 ns
+     -
+
+A stage before the clock tree has no SPEF, so the script estimates each level's parasitics from the placement of its database (``estimate_parasitics -placement``) and propagates the clocks through the unbuffered nets. That figure only shows that no tree exists yet, and the check fails on it.
+
+Flat timing
+-----------
+
+The script loads the flat tile as the clock check does, with a scene for each of the modes ``w``, ``n`` and ``shift`` at the slow and fast corners, and reports the worst and total setup and hold slack of each scene with its worst failing paths. It passes when no scene has a negative setup or hold slack. Clocks are propagated once the tile has a clock tree and are ideal before it, as in the placement reports.
+
+Bad inputs
+----------
+
+``make check-bad-inputs`` runs each check on a bad input and fails unless the check fails with the expected line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Check
+     - Bad input
+     - Expected failure
+   * - Scan shift
+     - ``tests/cases/cut_scan_chain.py`` ties the scan input of the middle flip-flop of channel chain 2 low in a copy of ``5_scan_stitch.v``
+     - Chain 2 broken, a known bit out after 702 shifts
+   * - Reset
+     - ``tests/cases/reset_removed.patch`` takes the reset of ``u_block_framing.writing`` out of a copy of the RTL
+     - ``u_block_framing.writing`` unknown after reset
+   * - Latency
+     - ``tests/cases/latency_193.txt``, hand-written bench output with a mode W latency of 193
+     - ``latency_w_sclk`` above 192
+   * - Plain channels
+     - ``tests/cases/floorplan_wide_channel.def`` with ``tests/cases/ttd_channel_outline.lef``, strips 60.48 um apart and the column 50.4 um away
+     - A plain channel of 60.48 um
+   * - Clocks, flat timing
+     - ``tests/cases/load_clock_net.py`` adds 1 pF to the clock net of ``u_bin_sum.sum_valid`` in a copy of the tile's final SPEF
+     - ``pclk_w`` skew above 0.6 ns, and hold failures in every scene
+
+What the checks leave out
+-------------------------
+
+- The simulations have no delays, so they prove cycle counts, chain order and X clearance but no timing. The clock pulses are those of a zero-delay netlist.
+- The scan check shifts and does not capture.
+- The reset check runs mode W with both resets together. Each reset alone, in traffic and in mode N is the testbench's.
+- Each level has one extraction, and the flat runs take it at both corners, where sign-off extracts with maximum RC at the slow corner and minimum RC at the fast one.
+- The flat runs read the tile's constraints alone. The channel's constraints hold no exception, so no path inside a channel loses one.

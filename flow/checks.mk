@@ -1,0 +1,89 @@
+# Checks of the project's own, beside the sign-off command
+
+include tools/sim.mk
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_RUN = $(CHECK_TOOLS) python3
+CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
+  check-latency check-clocks check-flat-timing
+
+.PHONY: checks check-bad-inputs $(CHECK_TARGETS)
+
+# Run every check, then count, so that one failure does not hide the others
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECK_TARGETS); do \
+	  echo "checks: start $$check"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "checks: passed $$check"; \
+	  else \
+	    failed=$$((failed + 1)); echo "checks: FAILED $$check"; \
+	  fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Utilization, keep-outs, pins, chains and plain-channel widths of both placed levels, as built,
+# without the flow's own prerequisites of check-floorplan
+check-floorplan-placed:
+	python3 scripts/check_floorplan.py ttd_channel $(BUILD)/ttd_channel/6_place.def
+	python3 scripts/check_floorplan.py ttd_tile $(BUILD)/ttd_tile/6_place.def
+
+# Scan shift through every chain of the latest stitched netlists
+check-scan-channel:
+	$(CHECK_RUN) scripts/check_scan.py ttd_channel
+
+check-scan-tile:
+	$(CHECK_RUN) scripts/check_scan.py ttd_tile
+
+# Four-state reset of the tile RTL and of the latest tile netlist
+check-reset-rtl:
+	$(CHECK_RUN) scripts/check_reset.py rtl
+
+check-reset-netlist:
+	$(CHECK_RUN) scripts/check_reset.py netlist
+
+# Latency in both modes and the mode switch on the latest netlists
+check-latency:
+	$(CHECK_RUN) scripts/check_latency.py
+
+# Skew, insertion delay and flat timing of the whole tile
+check-clocks:
+	$(CHECK_RUN) scripts/check_clocks.py
+
+check-flat-timing:
+	$(CHECK_RUN) scripts/check_flat_timing.py
+
+# Run a check on a bad input, which must fail with the expected line
+BAD_DIR := $(CHECKS_DIR)/bad
+define expect_failure
+	@mkdir -p $(BAD_DIR)
+	@echo "[bad input] $(1)"
+	@if $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
+	  tail -5 $(BAD_DIR)/$(1).log; echo "[bad input] $(1): the check passed"; exit 1; fi
+	@grep -q -e "$(3)" $(BAD_DIR)/$(1).log || { \
+	  tail -5 $(BAD_DIR)/$(1).log; echo "[bad input] $(1): the check failed for another reason"; exit 1; }
+	@grep -e "$(3)" $(BAD_DIR)/$(1).log | head -3
+	@echo "[bad input] $(1): failed as it must, log in $(BAD_DIR)/$(1).log"
+endef
+
+TILE_ROUTED := $(BUILD)/ttd_tile/final
+
+check-bad-inputs:
+	python3 tests/cases/cut_scan_chain.py $(BUILD)/ttd_channel/5_scan_stitch.v \
+	  $(BUILD)/ttd_channel/scan_chains.txt $(BAD_DIR)/scan/ttd_channel_cut.v
+	$(call expect_failure,scan,$(CHECK_RUN) scripts/check_scan.py ttd_channel $(BAD_DIR)/scan/ttd_channel_cut.v \
+	  --chains $(BUILD)/ttd_channel/scan_chains.txt --work $(BAD_DIR)/scan,^FAIL  chain 2 broken)
+	rm -rf $(BAD_DIR)/reset && mkdir -p $(BAD_DIR)/reset && cp -r rtl $(BAD_DIR)/reset/rtl
+	patch -p1 -d $(BAD_DIR)/reset < tests/cases/reset_removed.patch
+	$(call expect_failure,reset,$(CHECK_RUN) scripts/check_reset.py rtl --rtl $(BAD_DIR)/reset/rtl \
+	  --work $(BAD_DIR)/reset,^FAIL  unknown from .*u_block_framing.writing)
+	$(call expect_failure,latency,$(CHECK_RUN) scripts/check_latency.py --log tests/cases/latency_193.txt,^FAIL  latency_w_sclk is 193)
+	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py ttd_tile tests/cases/floorplan_wide_channel.def \
+	  --lef tests/cases/ttd_channel_outline.lef,^FAIL  plain channel of 60.48 um)
+	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(TILE_ROUTED).spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef
+	$(call expect_failure,clocks,$(CHECK_RUN) scripts/check_clocks.py --tile-netlist $(TILE_ROUTED).v \
+	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/clocks,^FAIL  mode w: pclk_w skew)
+	$(call expect_failure,flat_timing,$(CHECK_RUN) scripts/check_flat_timing.py --tile-netlist $(TILE_ROUTED).v \
+	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/flat_timing,^FAIL  w_slow hold)
+	@echo "check-bad-inputs: every check failed on its bad input"
