@@ -1,7 +1,7 @@
 FFT and inverse FFT
 ===================
 
-The channel transforms each frame with ``ttd_fft64`` and the top returns the bin sum to the time domain with ``ttd_ifft64``. Both are 64-point streaming radix-2\ :sup:`2` single-path delay feedback (SDF) pipelines with their delay lines in flip-flops. The FFT takes samples in natural order and delivers bins in bit-reversed order (decimation in frequency). The IFFT takes bins in that bit-reversed order and delivers time samples in natural order (decimation in time), so no reorder memory is needed between them. Both use ``ttd_cmul`` for their general twiddle multiplies, and the channel uses it again for calibration.
+The channel transforms each frame with ``ttd_fft64`` and the top returns the bin sum to the time domain with ``ttd_ifft64``. Both are 64-point streaming radix-2\ :sup:`2` single-path delay feedback (SDF) pipelines with their delay lines in flip-flops. The FFT takes samples in natural order and delivers bins in bit-reversed order (decimation in frequency). The IFFT takes bins in that bit-reversed order and delivers time samples in natural order (decimation in time), so no reorder memory is needed between them. Both use ``ttd_cmul`` for the W64 twiddle multiply and the constant multiplier ``ttd_fft_twiddle16`` for the W16 step. The channel uses ``ttd_cmul`` again for calibration.
 
 This chapter gives the arithmetic exactly. ``model/fft.py`` implements it in plain Python integers, and the unit test compares every output bit with it.
 
@@ -94,7 +94,7 @@ Each transform is a sequence of eight steps on a frame held as 64 complex intege
 - W64 step: e = (p mod 16) x (2 p4 + p5)
 - W16 step: e = 4 (p mod 4) x (2 p2 + p3)
 
-where pN is bit N of p. At exponent 0 the factor is (16384, 0) and the step returns its input unchanged. ``model/gen_twiddles.py`` writes the tables ``ttd_fft_twiddle64`` and ``ttd_fft_twiddle16`` from this rule.
+where pN is bit N of p. At exponent 0 the factor is (16384, 0) and the step returns its input unchanged. ``model/gen_twiddles.py`` writes the W64 table ``ttd_fft_twiddle64`` and the W16 multiplier ``ttd_fft_twiddle16`` from this rule.
 
 FFT steps
 ~~~~~~~~~
@@ -210,45 +210,69 @@ The scaling comes late so that the rounding error stays within 4 LSB of the idea
 
 Every value after a stage is a partial inverse transform of a subset of the bins, times a factor of magnitude one, and its magnitude is at most the largest magnitude of the ideal output before the final /16. When the ideal output fits 16 bits, that is at most sqrt(2) x 2\ :sup:`19` scaled by the halvings done so far, which leaves each width at least 29% of headroom: 741,455 in 21 bits (limit 1,048,575), 370,728 in 20 bits, 185,364 in 19 bits and 92,682 in 18 bits. No internal step saturates then, and only the final saturation to 16 bits can act, when the rounded result leaves the range by an LSB or two. Four coherent full-scale channels sum to at most 4 x (2\ :sup:`17` - 1) in each part, which is such an input. Bins from any other source are saturated inside, never wrapped.
 
-Twiddle multiplier
-------------------
+Twiddle multipliers
+-------------------
 
-``ttd_cmul`` forms the four products a_re b_re, a_im b_im, a_re b_im and a_im b_re into registers in its first cycle. In the second it adds them, rounds each part half up as (x + 2\ :sup:`SHIFT-1`) >> SHIFT, saturates to ``OUT_WIDTH`` bits and registers the result. Its latency is exactly two clock edges, it has no enable and every register has an asynchronous reset. Inside the FFT and IFFT it runs on the gated clock.
+``ttd_cmul`` forms the four products a_re b_re, a_im b_im, a_re b_im and a_im b_re into registers in its first cycle. In the second it adds them, rounds each part half up as (x + 2\ :sup:`SHIFT-1`) >> SHIFT, saturates to ``OUT_WIDTH`` bits and registers the result. Its latency is exactly two clock edges, it has no enable and every register has an asynchronous reset. Inside the FFT and IFFT it runs on the gated clock and takes the W64 twiddles from a register that is loaded from ``ttd_fft_twiddle64`` a cycle ahead.
 
 .. list-table:: ``ttd_cmul`` parameters
    :header-rows: 1
 
    * - Parameter
      - Default
-     - FFT W64 and W16
-     - IFFT W16
+     - FFT W64
      - IFFT W64
    * - ``A_WIDTH``
      - 18
      - 18
-     - 21
      - 19
    * - ``B_WIDTH``
-     - 16
      - 16
      - 16
      - 16
    * - ``OUT_WIDTH``
      - 18
      - 18
-     - 21
      - 19
    * - ``SHIFT``
      - 14
      - 14
      - 14
-     - 14
+
+The W16 twiddles take only five magnitudes (zero and the four below), so ``ttd_fft_twiddle16`` multiplies by constants and gives exactly the bits of ``ttd_cmul`` with the same twiddle. It takes the stage position a cycle ahead and registers the magnitudes of w_re and w_im and their signs. In the first cycle it forms both input parts times every magnitude by shifts, additions and subtractions, picks a_re |w_re|, a_im |w_im|, a_re |w_im| and a_im |w_re|, and registers them with their signs. In the second it adds them with their signs, then rounds, saturates and registers as ``ttd_cmul`` does. A product to be subtracted is inverted, and its 1 is added together with the rounding constant. The latency from ``a_re`` and ``a_im`` to ``p_re`` and ``p_im`` is two clock edges, as in ``ttd_cmul``.
+
+.. list-table:: W16 magnitudes
+   :header-rows: 1
+
+   * - Magnitude
+     - Shifts and additions
+   * - 6270
+     - 2\ :sup:`13` - 2\ :sup:`11` + 2\ :sup:`7` - 2
+   * - 11585
+     - 2\ :sup:`14` - 2\ :sup:`12` - 2\ :sup:`10` + 2\ :sup:`8` + 2\ :sup:`6` + 1
+   * - 15137
+     - 2\ :sup:`14` - 2\ :sup:`10` - 2\ :sup:`8` + 2\ :sup:`5` + 1
+   * - 16384
+     - 2\ :sup:`14`
+
+.. list-table:: ``ttd_fft_twiddle16`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - FFT
+     - IFFT
+   * - ``INVERSE``
+     - 0
+     - 1
+   * - ``WIDTH`` (input and output)
+     - 18
+     - 21
 
 Running the unit test
 ---------------------
 
-``tests/unit/fft_vectors.py`` writes random frames and their expected outputs to ``build/unit/``, checks the model against floating point and runs ``tests/unit/fft64_tb.sv`` and ``tests/unit/ifft64_tb.sv`` in Verilator. The clock gate cell is simulated from the PDK's Verilog model unless you pass ``--cell-model``. You can run it from the repository root::
+``tests/unit/fft_vectors.py`` writes random frames and their expected outputs to ``build/unit/``, checks the model against floating point and runs ``tests/unit/fft64_tb.sv``, ``tests/unit/ifft64_tb.sv`` and ``tests/unit/fft_twiddle16_tb.sv`` in Verilator. The clock gate cell is simulated from the PDK's Verilog model unless you pass ``--cell-model``. You can run it from the repository root::
 
    python3 tests/unit/fft_vectors.py
 
-The stimulus contains a few valid samples before the first frame, frames back to back, gaps of 2, 8 and 30 idle cycles and random gaps up to 40, idle cycles inside some frames, and full-scale frames. Each testbench checks ``out_first`` on every output cycle and the index and value of every output of every complete frame, and prints the measured latency.
+The stimulus contains a few valid samples before the first frame, frames back to back, gaps of 2, 8 and 30 idle cycles and random gaps up to 40, idle cycles inside some frames, and full-scale frames. The FFT and IFFT testbenches check ``out_first`` on every output cycle and the index and value of every output of every complete frame, and prints the measured latency. The W16 testbench runs both multipliers of the design (FFT at 18 bits, IFFT at 21 bits) on every position with every pair of extreme input parts, then on random operands, and compares each product with ``cmul`` of the model.

@@ -51,12 +51,8 @@ module ttd_ifft64 (
   logic                 stage6_rotate;
   logic signed [15:0]   twiddle64_re_next;
   logic signed [15:0]   twiddle64_im_next;
-  logic signed [15:0]   twiddle16_re_next;
-  logic signed [15:0]   twiddle16_im_next;
   logic signed [15:0]   twiddle64_re;
   logic signed [15:0]   twiddle64_im;
-  logic signed [15:0]   twiddle16_re;
-  logic signed [15:0]   twiddle16_im;
   logic signed [20:0]   stage1_re;
   logic signed [20:0]   stage1_im;
   logic signed [20:0]   stage2_re;
@@ -137,9 +133,8 @@ module ttd_ifft64 (
     end
   end
 
-  // Look up the twiddles a cycle ahead
+  // Look up the W64 twiddles a cycle ahead
   assign twiddle64_position = position + TWIDDLE64_OFFSET;
-  assign twiddle16_position = position + TWIDDLE16_OFFSET;
 
   ttd_fft_twiddle64 #(
     .INVERSE (1'b1)
@@ -149,25 +144,13 @@ module ttd_ifft64 (
     .twiddle_im (twiddle64_im_next)
   );
 
-  ttd_fft_twiddle16 #(
-    .INVERSE (1'b1)
-  ) u_twiddle16 (
-    .position   (twiddle16_position[3:0]),
-    .twiddle_re (twiddle16_re_next),
-    .twiddle_im (twiddle16_im_next)
-  );
-
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       twiddle64_re <= '0;
       twiddle64_im <= '0;
-      twiddle16_re <= '0;
-      twiddle16_im <= '0;
     end else begin
       twiddle64_re <= twiddle64_re_next;
       twiddle64_im <= twiddle64_im_next;
-      twiddle16_re <= twiddle16_re_next;
-      twiddle16_im <= twiddle16_im_next;
     end
   end
 
@@ -206,20 +189,20 @@ module ttd_ifft64 (
     .out_im  (stage2_im)
   );
 
-  ttd_cmul #(
-    .A_WIDTH   (21),
-    .B_WIDTH   (16),
-    .OUT_WIDTH (21),
-    .SHIFT     (14)
+  // Multiply by the W16 twiddles as constants
+  assign twiddle16_position = position + TWIDDLE16_OFFSET;
+
+  ttd_fft_twiddle16 #(
+    .INVERSE (1'b1),
+    .WIDTH   (21)
   ) u_twiddle16_multiply (
-    .clk   (pipeline_clk),
-    .rst_n (rst_n),
-    .a_re  (stage2_re),
-    .a_im  (stage2_im),
-    .b_re  (twiddle16_re),
-    .b_im  (twiddle16_im),
-    .p_re  (rotated16_re),
-    .p_im  (rotated16_im)
+    .clk      (pipeline_clk),
+    .rst_n    (rst_n),
+    .position (twiddle16_position[3:0]),
+    .a_re     (stage2_re),
+    .a_im     (stage2_im),
+    .p_re     (rotated16_re),
+    .p_im     (rotated16_im)
   );
 
   // Stage 3 to 6 halve their results

@@ -124,6 +124,51 @@ def ifft_frames(rng, count):
     return frames, kinds
 
 
+# Build operands for both W16 multiplies
+def twiddle16_vectors(rng, count):
+    """Every position with every pair of extreme parts, then random operands."""
+
+    def extremes(width):
+        low = -(1 << (width - 1))
+        high = (1 << (width - 1)) - 1
+        return [low, low + 1, -1, 0, 1, high]
+
+    def random_part(width):
+        if rng.randrange(4) == 0:
+            return rng.choice(extremes(width))
+        return rng.randint(-(1 << (width - 1)), (1 << (width - 1)) - 1)
+
+    forward_edges = extremes(18)
+    inverse_edges = extremes(21)
+    vectors = []
+    for position in range(16):
+        for re_index in range(len(forward_edges)):
+            for im_index in range(len(forward_edges)):
+                vectors.append((position, (forward_edges[re_index], forward_edges[im_index]),
+                                (inverse_edges[re_index], inverse_edges[im_index])))
+    while len(vectors) < count:
+        vectors.append((rng.randrange(16), (random_part(18), random_part(18)), (random_part(21), random_part(21))))
+    return vectors
+
+
+def twiddle16_lines(vectors):
+    """The operands follow their position by a cycle, and the product follows them by two."""
+    stimulus = []
+    expected = []
+    for line in range(len(vectors) + 3):
+        position = vectors[line][0] if line < len(vectors) else 0
+        forward, inverse = vectors[line - 1][1:] if 1 <= line <= len(vectors) else ((0, 0), (0, 0))
+        stimulus.append("%d %d %d %d %d" % (position, forward[0], forward[1], inverse[0], inverse[1]))
+        if line >= 3:
+            position, forward, inverse = vectors[line - 3]
+            forward = fft.cmul(forward, fft.FORWARD_TW16[position], fft.TWIDDLE_SHIFT, 18)
+            inverse = fft.cmul(inverse, fft.INVERSE_TW16[position], fft.TWIDDLE_SHIFT, 21)
+            expected.append("1 %d %d %d %d" % (forward[0], forward[1], inverse[0], inverse[1]))
+        else:
+            expected.append("0 0 0 0 0")
+    return stimulus, expected
+
+
 # Lay frames out in cycles with idle gaps
 def schedule(rng, frame_count):
     """Return the idle cycles after each frame and the frames that also pause inside."""
@@ -239,8 +284,8 @@ def saturation_summary(frames, transform):
 
 def build_and_run(name, top_file, out_dir, cell_models):
     object_dir = os.path.join(out_dir, name + "_obj")
-    sources = [os.path.join(ROOT, "tests", "unit", name + "_tb.sv"), os.path.join(ROOT, "rtl", top_file)]
-    sources += [os.path.join(ROOT, "rtl", f) for f in RTL] + cell_models
+    sources = [os.path.join(ROOT, "tests", "unit", name + "_tb.sv")]
+    sources += [os.path.join(ROOT, "rtl", f) for f in [top_file] + [f for f in RTL if f != top_file]] + cell_models
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-SPECIFYIGN", "-j", "2", "--top-module", name + "_tb",
                "-Mdir", object_dir, "-o", name + "_tb"] + sources
     print("building %s" % name, flush=True)
@@ -260,7 +305,7 @@ def build_and_run(name, top_file, out_dir, cell_models):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check ttd_fft64 and ttd_ifft64 against model/fft.py.")
+    parser = argparse.ArgumentParser(description="Check ttd_fft64, ttd_ifft64 and the W16 multiply against model/fft.py.")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "unit"))
     parser.add_argument("--frames", type=int, default=120)
     parser.add_argument("--seed", type=int, default=1)
@@ -301,6 +346,13 @@ def main():
     print("ifft vectors: %d frames, saturation %s" % (
         len(inverse_frames), saturation_summary(inverse_frames, fft.ifft64)), flush=True)
 
+    # Write the W16 multiply vectors
+    vectors = twiddle16_vectors(rng, 8 * args.frames * 16)
+    lines, expected = twiddle16_lines(vectors)
+    write(os.path.join(args.out, "twiddle16_stimulus.txt"), lines)
+    write(os.path.join(args.out, "twiddle16_expected.txt"), expected)
+    print("twiddle16 vectors: %d operands for each direction" % len(vectors), flush=True)
+
     # Check the models against floating point
     worst, saturated = fft_sanity(frames)
     ok = worst <= SANITY_LIMIT_LSB
@@ -320,6 +372,7 @@ def main():
                          "verilog", name) for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]
         results.append(build_and_run("fft64", "ttd_fft64.sv", args.out, cell_models))
         results.append(build_and_run("ifft64", "ttd_ifft64.sv", args.out, cell_models))
+        results.append(build_and_run("fft_twiddle16", "ttd_fft_twiddle16.sv", args.out, cell_models))
 
     print("%d passed, %d failed" % (results.count(True), results.count(False)))
     return 0 if all(results) else 1
