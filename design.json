@@ -70,26 +70,31 @@
   "bench": {
     "top": "ttd_tile_tb",
     "files": [
+      "rtl/ttd_sync.sv",
+      "rtl/ttd_clock_gate.sv",
+      "rtl/ttd_clock_mux.sv",
       "tb/ttd_tb_pkg.sv",
       "tb/ttd_tile_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=mode_n",
       "+test=switch",
-      "+test=packets",
-      "+test=coef_collision",
-      "+test=reset_p",
-      "+test=reset_s",
-      "+test=reset_both +mode=n",
-      "+test=saturation"
-    ],
-    "timescale": "1ns/1ps"
+      "+test=packets +seed=1",
+      "+test=coef_collision +seed=2",
+      "+test=reset_p +mode=n +seed=3",
+      "+test=reset_s +mode=n +seed=4",
+      "+test=reset_both +mode=w +seed=5",
+      "+test=saturation +mode=n +seed=6"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ttd_model.py",

@@ -63,7 +63,9 @@
       "tb/ttd_tb_pkg.sv",
       "tb/ttd_tile_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -73,12 +75,12 @@
       "+test=workload",
       "+test=mode_n",
       "+test=switch",
-      "+test=packets",
-      "+test=coef_collision",
-      "+test=reset_p",
-      "+test=reset_s",
-      "+test=reset_both +mode=n",
-      "+test=saturation"
+      "+test=packets +seed=1",
+      "+test=coef_collision +seed=2",
+      "+test=reset_p +mode=n +seed=3",
+      "+test=reset_s +mode=n +seed=4",
+      "+test=reset_both +mode=w +seed=5",
+      "+test=saturation +mode=n +seed=6"
     ],
     "timescale": "1ns/1ps"
   },

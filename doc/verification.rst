@@ -1,0 +1,185 @@
+Verification
+============
+
+The tile is verified from its ports by one self-checking testbench, ``ttd_tile_tb``. The bench was written from the specification and the interface chapter alone, and it knows nothing of the RTL beyond the port lists of ``ttd_tile`` and ``ttd_clock_mux``. It drives the west ports on ``sclk``, reads the east ports at every ``sclk`` edge and judges every output word in one of two ways:
+
+- Exact: a vector case from the bit-accurate model (``tests/cases/NAME.stim.hex`` and ``NAME.exp.hex``) is replayed slot by slot, and every output field that the case defines must match bit for bit.
+- Independent: the bench generates its own traffic and predicts the outputs from its own reading of the specification. Packet forwarding, the cascade table, the block strobe and the reset behaviour are predicted exactly, and the beam is compared with a floating-point overlap-save reference within a tolerance derived below.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/ttd_tile_tb.sv``
+     - Top module: the tile as ``dut``, a second ``ttd_clock_mux``, clocks, resets, the per-edge step and the runs.
+   * - ``tb/ttd_tb_pkg.sv``
+     - Package with the constants, the packet functions and the classes below.
+   * - ``tb/ttd_tb_stimulus.svh``
+     - Class ``stimulus``: random, tone and impulse element data, upstream words, block strobes and scheduled packets.
+   * - ``tb/ttd_tb_vectors.svh``
+     - Class ``vector_case``: reads a vector case and compares the outputs with it.
+   * - ``tb/ttd_tb_model.svh``
+     - Class ``tile_model``: the input history, the packet parser, the pending queues, the coefficient table, the reset state and the output check.
+   * - ``tb/ttd_tb_beam.svh``
+     - Class ``beam_reference``: the floating-point beam of one block.
+   * - ``tb/ttd_tb_epoch.svh``, ``ttd_tb_random.svh``, ``ttd_tb_report.svh``
+     - Tile state between two resets, the random number generator and the error count.
+
+In every ``sclk`` cycle the bench samples the outputs 0.8 ns after the rising edge, checks them, and then drives the inputs of the next slot. The output seen at edge e belongs to the input slot e - 164. Shortly after each falling edge the bench samples the outputs again and fails the run if they have changed, because the east port registers drive them from the rising edge. An assertion of ``srst_n`` in between is the only exception. A run prints its progress as it goes and ends with ``BENCH PASS``, or ``BENCH FAIL`` followed by the first error. A watchdog ends a run that stops making progress.
+
+Runs
+----
+
+Every run applies its resets, starts the block strobe and loads coefficients with packets after framing has started, because the tile ignores packets before that. Functional runs keep ``test_mode`` and ``scan_en`` low and leave ``tck`` still.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 40 15 17
+
+   * - Plusargs
+     - Mode
+     - What it checks
+     - Figures
+     - Covers
+   * - ``+test=workload``
+     - W
+     - Replays the ``workload`` case (random data, delays and pages over 40 blocks, packets of every kind). Then, after both resets, sends an impulse through each channel and measures the latency from the input edge of the impulse to the output edge of its peak.
+     - ``samples_per_sclk``, ``latency_w_sclk``
+     - R3, R4, S2
+   * - ``+test=mode_n``
+     - N
+     - Replays the ``impulse`` case and then the ``workload`` case, with both resets between them, and measures the latency as above.
+     - ``latency_n_sclk``
+     - R3, R4
+   * - ``+test=switch``
+     - W, N, W
+     - Replays the ``workload`` case while the clocks switch in the specified order. ``sclk`` drops to 59.26 MHz four blocks and 17 slots after the first strobe of the case, ``mode_sel`` rises 120 slots later, falls 200 slots after that, and ``sclk`` returns to 88.89 MHz another 120 slots on, so ``pclk_w`` runs against the slow ``sclk`` for 2.5 blocks each way. The exact comparison at L = 164 finds any lost or repeated sample and any change of latency.
+     - ``min_pclk_pulse_ns``
+     - R2
+   * - ``+test=packets +seed=1``
+     - W
+     - Two delay changes pending in reversed block order, channel and all-channel changes for one block (the later wins), delays 0 and 4096, a third pending change dropped, packets for other tiles forwarded with the hop decremented, other types forwarded unchanged, ahead 0 and delays above 4096 ignored, a coefficient header without data, packets before framing, a packet in a strobe slot, a stray strobe and a missing one. Two all-channel page changes are then pending in reversed block order and a third is dropped, so that every channel's page queue is full once. Random changes follow in every block.
+     - none
+     - R3, R4, S2
+   * - ``+test=coef_collision +seed=2``
+     - W
+     - A tone in bin 9 of every channel while bin 9 of the active page is rewritten in six trains of 24 writes, one write every two slots for a block with a one-slot gap halfway, and ``sclk`` 0.44% slow so that its phase drifts against ``pclk``. Each train spans one read of the bin, so one of its writes lands on or next to the calibration read of the address. A frame that meets a train must use one of the values written before or during it, and every later frame the last one. The whole active page is then rewritten in the order in which calibration reads it, under random data, and every block after it is checked against the new table.
+     - none
+     - R6
+   * - ``+test=reset_p +mode=n +seed=3``
+     - N
+     - All four pages are loaded, then six ``prst_n`` pulses of 135 ns come in mid-traffic, each 0 to 5 slots after a delay packet so that it meets every cycle of the configuration transfer, some with a coefficient write while the reset is asserted. The cascade must pass the delayed upstream words and forward packets with the beam off, the packets must be ignored, and the beam must restart at the next strobe with delay and page 0 and the block 0 frame starting from zeros. A page change after each reset moves through all four pages, so that every page is checked unchanged after a reset.
+     - none
+     - R5, S1, S3
+   * - ``+test=reset_s +mode=n +seed=4``
+     - N
+     - The same with ``srst_n``. The outputs must be low while the reset is asserted and for L slots after it, slots taken during the reset must never appear, and packets between the release and block 0 must be ignored.
+     - none
+     - R5, S1
+   * - ``+test=reset_both +mode=w +seed=5``
+     - W
+     - The same with both resets asserted together.
+     - none
+     - R5, S1
+   * - ``+test=saturation +mode=n +seed=6``
+     - N
+     - Upstream sums of 28,000 to 32,767 in magnitude with either sign and random beams, so that the cascade add clips high and low. The run fails when fewer than ten outputs clip in either direction. Then full-scale DC on every channel meets coefficients of +2 and -2 in I and in Q on bin 0, so that the calibration product saturates in both directions.
+     - none
+     - none
+
+``+seed`` sets the bench's own random number generator, so a seed gives the same traffic in every simulator. ``+mode=w`` or ``+mode=n`` selects the mode of the reset and saturation runs. The vector runs take no seed, apart from the random phase of the clocks.
+
+The plan review asks for an assertion that the four channels' ``bin_index`` agree whenever ``bin_valid`` is high (R1). That assertion lives in the RTL, because the bench does not reach inside the tile, and it is active in every run. A misaligned bin sum would also corrupt every beam sample of the block, which every run would see.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Measured as
+   * - ``samples_per_sclk``
+     - ``workload``
+     - Valid output words per ``sclk`` cycle, from the first output block strobe of the case to its last slot. A forwarded packet word counts as a word, because it takes the slot of the sample that it displaces.
+   * - ``latency_w_sclk``, ``latency_n_sclk``
+     - ``workload``, ``mode_n``
+     - ``sclk`` edges from the edge that samples an impulse on channel 0 to the edge at which the east port registers drive its largest output. With unit coefficients and delay 0 the impulse (12000, -12000) appears as (3000, -3000) in one slot.
+   * - ``min_pclk_pulse_ns``
+     - ``switch``
+     - The shortest high or low phase of the clock mux output over the run, from the first reset release on.
+
+The bench cannot time the tile's own processing clock without reaching inside it. It therefore places a second instance of ``ttd_clock_mux`` beside the tile, driven by the same ``pclk_w``, ``pclk_n``, ``mode_sel`` and ``prst_n``, and measures the pulses of that copy. The figure is the mux design's, not a measurement of the instance inside the tile. Every run fails on a pulse shorter than 3.75 ns.
+
+Beam tolerance
+--------------
+
+The beam reference computes the block's beam in real arithmetic: DFT/16 of the 64-sample frame of each channel (zeros for samples 0 to 15 of block 0), calibration by the coefficient of the active page, rotation by exp(-j 2 pi k d / 16384), the sum over channels, IDFT/16 and outputs 16 to 63. It differs from the tile only by the tile's rounding. The FFT, the calibration, the rotator and the IFFT each round several times, by at most half an LSB of the stage each time, and with random data these errors add like independent ones. The IDFT/16 of the sum of four channels has a noise gain of one (4 x 64 / 16\ :sup:`2`), so the beam error has about the standard deviation of one bin's error, about 0.9 LSB per component. Over 5,760 samples of random half-scale data in the arithmetic of :doc:`fft` the largest error was 3.6 LSB, and the runs above stay below 5 LSB.
+
+The bench allows 8 LSB per component, about nine standard deviations. A check passes when the output lies within 8 LSB of sat16(upstream + beam), clipped to the 16-bit range, so an output that must saturate is checked exactly. The derivation holds while no FFT or IFFT stage saturates, which the bench ensures by keeping random element samples within half scale (magnitude at most 16,383) and random coefficients at magnitude 1.0 or less. The reference clips the calibration and rotator products at 18 bits as the tile does, so the full-scale DC of the ``saturation`` run is predicted too. The vector cases cover the rest bit for bit.
+
+Timing windows
+--------------
+
+The specification leaves a few instants open within a small window, and the bench accepts either outcome inside these windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Window the bench allows
+   * - First slot taken after ``srst_n`` rises
+     - Up to three ``sclk`` edges after the first edge that sees the release.
+   * - Beam switched off after ``prst_n`` falls
+     - Outputs at the first four edges after the fall may still carry the beam.
+   * - Block 0 after a reset
+     - The first strobe at least 8 slots after the release is block 0. A strobe within 8 slots may be block 0 or be missed, and the output then decides.
+   * - A pending entry for block B is freed
+     - Between 10 and 64 slots after block B + 1 starts.
+   * - A coefficient write meets the frame of block B
+     - When the write's data word comes 0 to 90 slots after block B + 1 starts, the frame may use the value before it or any value written in that window. Writes to more than one address of a channel's active page in the window leave the block's beam unknown.
+   * - A coefficient write is hit by a reset
+     - A write whose data word came up to 10 slots before the reset may or may not have landed, and the address counts as unknown until it is written again.
+
+The bench never builds traffic whose outcome depends on an instant inside a window. A packet that would leave the outcome open fails the run as a bench fault, and a block whose coefficients are unknown is checked for its valid, packet and strobe flags only.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench in Verilator and runs every row of the table, from the project root:
+
+.. code-block:: sh
+
+   signoff run signoff/ttd_tile.toml --only design,bench
+
+The bench files, the include folder ``tb`` and the run list are given in ``design.json``. The bench lists ``rtl/ttd_clock_mux.sv`` and the two wrappers that it instantiates among its own files, so that the copy of the mux also exists when the bench runs on a flat netlist.
+
+To run the bench in Verilator alone, build it with the kit cell models of ``tests/unit/kit_cells.sv`` and the kit's SRAM model, and start each run from the project root, because the runs read ``tests/cases/``:
+
+.. code-block:: sh
+
+   S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Itb \
+     --top-module ttd_tile_tb -Mdir build/bench/obj -o ttd_tile_tb \
+     rtl/*.sv tests/unit/kit_cells.sv $S/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+     $S/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/ttd_tb_pkg.sv tb/ttd_tile_tb.sv
+   build/bench/obj/ttd_tile_tb +test=packets +seed=1
+
+The same files also run in the four-state simulator listed in ``tools/README.rst``. All nine runs together take well under a second of simulation on the RTL. Each run is a few thousand ``sclk`` cycles long, so that the gate-level runs stay short. On a netlist every memory and register starts from random values or all ones, so no output is judged before the resets have acted, and the first frame of every block 0 after a reset starts from zeros.
+
+What is not checked
+-------------------
+
+- The agreement of the four channels' bins, the frame tag and the other internal signals, which only the RTL's own assertions see. The crossing case of R1 that delays one channel's view of the sample count cannot be made from the ports.
+- The cycle in which a coefficient write meets the calibration read of its address, which the ports do not show. The trains of ``coef_collision`` make that meeting happen, and the SRAM wrapper's assertion watches it. The run prints which of the candidate values each frame used.
+- Scan shift, ``test_mode`` and ``tck``, which belong to the scan shift simulation.
+- The pulses of the tile's own clock mux instance, which the bench measures on a copy. A fault inside that instance that only shortens a pulse is therefore not seen.
+- Random element samples above half scale and random coefficients above 1.0 against the floating-point reference, and saturation inside the FFT and IFFT stages. Only the vector cases reach these.
+- The beam of blocks whose coefficients were never written or were being written while the frame read them.
+- Packets between the release of ``prst_n`` alone and the following block 0. The specification does not say whether framing restarts for them, so the bench sends none there.
+- Block 0 strobes that come within 8 slots of a reset release. The bench can decide such cases, but its reset runs place their resets so that the strobe comes later.
