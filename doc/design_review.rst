@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later by reading the plan against the requirements. Each finding below was worked through with a concrete case, and the plan or the specification was changed where the case held. The last column names the test or run that covers the finding. A run that is not built yet is marked open.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later by reading the plan against the requirements. Each finding below was worked through with a concrete case, and the plan or the specification was changed where the case held. The last column names the test or run that covers the finding. The checks named there are described in :doc:`checks` and the bench runs in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - During a mode switch ``pclk_w`` runs against ``sclk`` at 59.26 MHz (ratio 2.25). A frame that started at 9 new samples reads sample j at about 37 + j cycles while it is written at 2.25 j, so from j = 28 it reads stale ring slots.
      - high
      - A frame starts at 20 new samples, so sample 47 is read after it is written at ratio 2.25 too. The top asserts on a read that passes the write count.
-     - Bench run ``switch`` (two blocks at ratio 2.25). The mode switch simulated on the netlist is open.
+     - Bench run ``switch`` (2.5 blocks at ratio 2.25 each way), and the same run on the routed netlist by the latency and mode switch check.
    * - R3
      - Block B's bins reach calibration about 60 ``sclk`` after B's strobe. A change for B and another for B + 1 are pending together, so a single store loses one, and applying after the strobe hits block B - 1.
      - medium
@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``srst_n`` asserted mid-block at write count 150 moves six Gray bits at once, and the processing side can catch a mix of old and new bits and read stale data.
      - high
      - Every crossing is reset as a whole, both sides held while either reset is asserted, each released through its own synchronizer, and framing restarts at the next strobe.
-     - Bench runs ``reset_p``, ``reset_s`` and ``reset_both``. The four-state reset simulation is open.
+     - Bench runs ``reset_p``, ``reset_s`` and ``reset_both``, and the four-state reset check on the RTL and the routed netlist.
    * - R6
      - A coefficient write can reach the SRAM in the cycle in which calibration reads the same address, and the macro returns an undefined word while the kit model returns the old one.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The clock mux's registers are clocked ahead of the test muxes, so in shift they get no ``tck``. As scan flip-flops they would break their chain, and as endpoints they would be unclocked.
      - medium
      - They are plain flip-flops outside every chain, and the shift constraints keep ``pclk_w`` and ``pclk_n`` defined up to the test muxes.
-     - ``signoff run --early`` in mode shift. The scan shift simulation through every chain is open.
+     - ``signoff run --early`` in mode shift, and the scan shift check through all 20 chains of the routed netlists.
    * - R8
      - A spine of 2650 x 224 um would hold the top's cells and two SRAMs at about 83%.
      - high
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A tree that uses the 0.8 ns ``sclk`` skew budget between the west input registers and the east output registers fails the sign-off rule that port registers lie within 300 ps of their mean arrival.
      - medium
      - The port registers of each clock are balanced as one group within 300 ps at every level and corner. The 0.8 ns limit stays for the flat tile.
-     - Open: the sign-off clocks check and the skew script need the clock trees.
+     - The sign-off clocks check at each level, and the clock check over the flat tile.
    * - R10
      - The plan gave the delay range as the reason for N = 64. Length 32 still gives an overlap of 16.
      - medium
@@ -81,4 +81,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - In shift, ``tck`` reaches a channel over separate ``sclk`` and ``pclk`` trees. A chain that passes from an ``sclk`` register to a ``pclk`` register can lose a bit when the two trees differ by more than the scan path delay.
      - medium
      - No chain mixes ``sclk`` and ``pclk`` registers, at either level, so no chain crosses between the trees.
-     - The floorplan check script (chains by clock root). Flat timing of mode shift across the levels is open.
+     - The floorplan check (each chain on one clock root), and flat timing of mode shift across both levels at the slow and fast corners.
