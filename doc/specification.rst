@@ -132,46 +132,27 @@ Cascade delay and add
 Latency
 -------
 
-L is 164 ``sclk`` cycles in both modes. A sample or word sampled at the west ports at ``sclk`` edge e is driven on ``casc_out_*`` by the east port registers at edge e + L. Sample 0 of a block is the worst case:
+L is 164 ``sclk`` cycles in both modes. A sample or word sampled at the west ports at ``sclk`` edge e is driven on ``casc_out_*`` by the east port registers at edge e + L. On the ``sclk`` side the path is fixed: the west registers and the overlap write take 2 edges, and the output read, its capture and the east registers take the last 3. Everything in between runs on ``pclk`` and must finish before the read, and sample 0 of a block is the worst case, because the IFFT can give it out only after the whole block has been through the FFT.
 
-.. list-table::
+.. list-table:: Processing path of sample 0 of block b
    :header-rows: 1
 
    * - Step
-     - sclk
-     - pclk
-   * - west port register, input pipeline, buffer write
-     - 3
-     -
-   * - wait for the rest of the block (47 samples)
-     - 47
-     -
-   * - frame read finishes after the last write, SRAM read and capture
-     -
-     - 26
-   * - FFT drain after its last input
-     -
-     - 74
-   * - calibration, rotator, channel output register
-     -
-     - 14
-   * - bin sum register
-     -
-     - 1
-   * - IFFT to its first kept output
-     -
-     - 26
-   * - output buffer write and count crossing
-     -
-     - 4
-   * - output read, cascade add, east port register
-     - 3
-     -
-   * - total
-     - 53
-     - 145 (97 sclk)
+     - Time
+   * - rest of the block written (samples 1 to 47)
+     - 47 ``sclk``
+   * - frame b+1 starts (20 samples of block b+1 seen, count synchronizer)
+     - about 23 ``sclk`` after the last write
+   * - frame b's bins leave the FFT while frame b+1 enters (LAT 72 valid cycles)
+     - from 12 ``pclk`` after frame b+1 starts
+   * - calibration, rotator and channel output register
+     - 14 ``pclk``
+   * - bin sum register, IFFT (LAT 72 valid cycles, outputs 0 to 15 dropped), output write
+     - the first kept output leaves while the bins of block b+1 enter the IFFT
 
-The sum is about 150 ``sclk``. L = 164 leaves 14 ``sclk`` at the output deadline for a mode-switch pause and the unknown clock phase, and 28 below the limit of 192.
+Because both transforms move only on valid cycles, each adds the 8-cycle gap between frames to a frame's tail. The stage counts of each unit are in :doc:`channel` and :doc:`top`.
+
+The margin at the output deadline is measured, not estimated: ``scripts/measure_output_margin.sh`` binds a probe into the output buffer and records, for every beam word, the time between its write on ``pclk`` and its read on ``sclk``. On commit ``533a7dd`` the least margin was 79.2 ns in mode W (7.0 ``sclk``), 118.3 ns in mode N (7.0 ``sclk``) and 79.2 ns through the W to N to W switch, over 2,460, 4,097 and 1,924 reads. That margin covers the mux handover (about three cycles of each processing clock) and the unknown phase. L could grow to 192 if a later change needs more margin.
 
 Packets and configuration
 -------------------------
