@@ -34,7 +34,7 @@ In every ``sclk`` cycle the bench samples the outputs 0.8 ns after the rising ed
 Runs
 ----
 
-Every run applies its resets, starts the block strobe and loads coefficients with packets after framing has started, because the tile ignores packets before that. Functional runs keep ``test_mode`` and ``scan_en`` low and leave ``tck`` still.
+Every run applies its resets, starts the block strobe and loads coefficients with packets after framing has started, because the tile ignores packets before that. Apart from the power-up step described under Random start state, functional runs keep ``test_mode`` and ``scan_en`` low and leave ``tck`` still.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ Every run applies its resets, starts the block strobe and loads coefficients wit
 
 ``+seed`` sets the bench's own random number generator, so a seed gives the same traffic in every simulator. ``+mode=w`` or ``+mode=n`` selects the mode of the reset and saturation runs. The vector runs take no seed, apart from the random phase of the clocks.
 
-The plan review asks for an assertion that the four channels' ``bin_index`` agree whenever ``bin_valid`` is high (R1). That assertion lives in the RTL, because the bench does not reach inside the tile, and it is active in every run. A misaligned bin sum would also corrupt every beam sample of the block, which every run would see.
+The plan review asks for an assertion that the four channels' ``bin_index`` agree whenever ``bin_valid`` is high (R1). That assertion lives in the RTL, because the bench does not reach inside the tile, and it is active in every run once the reset of its domain has been released. The RTL assertions are all disabled while their domain is in reset, because nothing that they check has a defined value before the reset has acted. A misaligned bin sum would also corrupt every beam sample of the block, which every run would see.
 
 Figures
 -------
@@ -171,6 +171,17 @@ To run the bench in Verilator alone, build it with the kit cell models of ``test
    build/bench/obj/ttd_tile_tb +test=packets +seed=1
 
 The same files also run in the four-state simulator listed in ``tools/README.rst``. All nine runs together take well under a second of simulation on the RTL. Each run is a few thousand ``sclk`` cycles long, so that the gate-level runs stay short. On a netlist every memory and register starts from random values or all ones, so no output is judged before the resets have acted, and the first frame of every block 0 after a reset starts from zeros.
+
+Random start state
+------------------
+
+Each run begins with a power-up step of 3 ns before any clock starts. The bench drives ``prst_n``, ``srst_n`` and ``test_mode`` high at time zero, lowers both resets after 1 ns and lowers ``test_mode`` 1 ns later. Only then does it start the clocks and apply the run's own first reset.
+
+The step is needed because an event-driven two-state simulator clears a flip-flop with an asynchronous reset only on a falling edge of its reset, or on a clock edge while the reset is low. From a random start the output of a reset synchronizer can already be low, so its registers see no falling edge. The processing registers see no clock edge either, because the clock mux holds the processing root still while ``prst_n`` is asserted. Registers behind a closed clock gate (FFT and IFFT pipelines, tag and pending queues, calibration write holding, configuration FIFO words) see none in either domain. Without the step these registers keep their random values through the whole first reset, however long it is, while silicon clears them by level. A later reset in mid-traffic does clear them, because the synchronized resets are high before it.
+
+The specification holds both resets inactive while ``test_mode`` is high. The falling resets clear the synchronizer stages at once, so the four synchronized resets (``sample_rst_n``, ``sample_cross_rst_n``, ``process_cross_rst_n`` and the processing reset inside the clocking block) fall together when ``test_mode`` drops. The clock mux registers are reset by ``prst_n`` itself, which now falls too. No clock edge reaches the logic during the step, because both roots carry ``tck``, which is still, and the functional clocks have not started.
+
+The step changes nothing that silicon or a four-state simulator would do, since a four-state simulator takes a change from X to 0 as a falling edge. A single reset from an unknown state is checked by the four-state reset check in :doc:`checks`, which has no such step. You can see the effect on the RTL by building the bench in Verilator with ``--x-initial unique`` and running it with ``+verilator+rand+reset+2`` and any ``+verilator+seed+N``. Without the step the runs fail on RTL assertions or on beam samples. With it, each register that has a reset holds its reset value at the end of the first reset, and only the SRAM contents and the SRAM read data registers, which have no reset, keep random values.
 
 What is not checked
 -------------------

@@ -145,7 +145,7 @@ module ttd_calibration (
   );
 
   always @(posedge clk) begin
-    if (held_valid && collision && arrival_valid) begin
+    if (rst_n && held_valid && collision && arrival_valid) begin
       assert (1'b0) else $error("ttd_calibration: coefficient write to %0d lost behind a held write", arrival_addr);
     end
   end

@@ -76,7 +76,7 @@ module ttd_frame_reader (
   assign fft_im = data_zero ? 16'sd0 : read_data[15:0];
 
   always @(posedge clk) begin
-    if (frame_start && read_en) begin
+    if (rst_n && frame_start && read_en) begin
       assert (1'b0) else $error("ttd_frame_reader: frame start while frame read is still running");
     end
   end

@@ -305,7 +305,7 @@ module ttd_ifft64 (
 
   // Check the bin order, which the pipeline itself never reads
   bin_order : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     in_valid && (in_first || fill != '0) |-> in_index == {<<{position}}
   ) else $error("ttd_ifft64: bin %0d at input position %0d", in_index, position);
 

@@ -70,7 +70,7 @@ module ttd_tag_queue (
   end
 
   always @(posedge clk) begin
-    if (push && kept_valid[1]) begin
+    if (rst_n && push && kept_valid[1]) begin
       assert (1'b0) else $error("ttd_tag_queue: third frame queued before the oldest left the FFT");
     end
   end

@@ -10,9 +10,9 @@ module ttd_tile_tb;
   logic sclk = 1'b0;
   logic tck = 1'b0;
   logic mode_sel = 1'b0;
-  logic prst_n = 1'b0;
-  logic srst_n = 1'b0;
-  logic test_mode = 1'b0;
+  logic prst_n = 1'b1;
+  logic srst_n = 1'b1;
+  logic test_mode = 1'b1;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = '0;
   wire [19:0] scan_out;
@@ -191,6 +191,21 @@ module ttd_tile_tb;
         end
       end
     join_none
+  endtask
+
+  // Lower both resets under test_mode before any clock starts, so that every
+  // synchronized reset falls when test_mode drops. A two-state simulator
+  // clears a flip-flop only on a falling reset or on a clock edge during
+  // reset, and from a random start a synchronized reset can already be low
+  // behind the stopped processing clock and the closed clock gates.
+  task automatic power_up();
+    #1.0;
+    prst_n = 1'b0;
+    srst_n = 1'b0;
+    #1.0;
+    test_mode = 1'b0;
+    #1.0;
+    bench_report::note("resets lowered under test_mode, clocks starting");
   endtask
 
   task automatic initial_reset(real length);
@@ -614,6 +629,7 @@ module ttd_tile_tb;
     traffic = new(random);
     model = new();
     bench_report::note($sformatf("seed %0d", seed));
+    power_up();
 
     case (test_name)
       "workload": test_stream(1'b0);
