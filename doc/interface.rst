@@ -170,3 +170,106 @@ The four channel instances are ``u_channel0`` to ``u_channel3``. Inputs from the
      - in, out
      - east
      - Scan enable and chains. Chain 0 holds the ``sclk`` registers and chains 1 to 3 the ``pclk`` registers.
+
+Packets and configuration
+-------------------------
+
+A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every packet word in its delayed slot. The packet header fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 31:28
+     - type
+     - 1 delay, 2 page, 3 coefficient write. Other types are forwarded unchanged and otherwise ignored.
+   * - 27:24
+     - hop
+     - The tile acts on a header with hop 0. A header of type 1 to 3 is always forwarded with hop - 1 (mod 16), so a row holds at most 16 tiles.
+   * - 23
+     - all
+     - The change applies to all four channels.
+   * - 22:21
+     - channel
+     - Channel addressed when ``all`` is 0.
+   * - 20:16
+     - ahead
+     - Delay and page: the change takes effect in the block that starts at the ahead-th strobe after the packet's slot (1 to 31). A header with ahead 0 is ignored.
+   * - 12:0
+     - delay
+     - Delay packet: delay in 1/256 sample. A value above 4096 is ignored.
+   * - 1:0
+     - page
+     - Page packet: the new page.
+   * - 7:0
+     - address
+     - Coefficient write: page in bits 7:6 and bin in bits 5:0.
+
+A coefficient write is two words: the header and, in the next slot, a packet word with the coefficient (I in bits 31 to 16, Q in 15 to 0), which is forwarded unchanged. The next packet word after any type 3 header is its data word, whoever the header addresses. A header that is not followed by a packet word is dropped. A coefficient write obeys ``all`` and ``channel`` and has no ``ahead``. A word with ``casc_in_pkt`` high is a packet word whatever ``casc_in_valid`` is, and it leaves with ``casc_out_valid`` high. A tile ignores packets that arrive before its framing starts, and packets that arrive while its processing side is in reset. A packet in the slot of a block strobe belongs to the block that starts there, so ahead 1 names the next block.
+
+The top parses packets on ``sclk``, turns ``ahead`` into the block tag of the named block, and passes each accepted change through an asynchronous FIFO to ``pclk``, where it drives the ``cfg_*`` ports of the addressed channels. Each channel keeps a pending queue of two entries for its delay and two for its page:
+
+- a change for a block that already has an entry in the queue replaces that entry's value (the later packet wins, also between a channel packet and an all-channel packet);
+- otherwise it takes a free entry, and if both are taken it is dropped;
+- every entry is compared with the tag of the frame whose bins enter calibration, and a matching entry becomes the active value for that whole frame and is freed.
+
+So changes may arrive in any block order. Delay and page reset to 0.
+
+A change reaches its channel's queue at most 16 slots after its packet's slot. The frame of block b takes its delay and page, and reads its coefficients, between 64 and 96 slots after block b's strobe, and a change stays pending from its arrival until then. At most two changes of one field of one channel can be pending, and a third is dropped. Changes are rare in use (a beam update every few thousand blocks), so two entries are enough, but a host that sends changes in consecutive blocks must count them as pending until 96 slots after their named block's strobe. Note that the models and the testbench treat a write or a change that lands between 32 and 163 slots after a block's strobe as uncertain for that block, which covers this window with margin.
+
+A coefficient write goes to the coefficient SRAM at once. A write to the address that the calibration reads in the same cycle is held for one cycle, so a bin read before the write uses the old coefficient and a bin read later the new one. A write to the active page during traffic therefore takes effect at a bin that depends on the clock phase. The coefficient table is not reset and must be loaded before the beam is used.
+
+Resets
+------
+
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Each is asserted asynchronously and released through a synchronizer in its own domain, and both are held inactive while ``test_mode`` is high. Every crossing is reset as a whole: both of its sides are held while either reset is asserted. A side whose own reset is inactive enters and leaves the crossing reset through a synchronizer in its own clock, so no register is cleared at an arbitrary time relative to its clock while its domain runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``srst_n`` alone
+     - Clears the whole sample domain: the west and east port registers, the cascade delay, the packet parser and the block counter. ``casc_out_*`` are low while it is asserted and valid is low for L slots after it. The processing side of every crossing and both channel resets follow through synchronizers, so the processing logic restarts too.
+   * - ``prst_n`` alone
+     - Clears the processing domain and the sample side of every crossing (sample count, overlap writes, output buffer read, configuration FIFO). The cascade delay keeps running: the tile passes the delayed upstream words and forwards packets, with the beam off, and ignores packets addressed to it.
+   * - both
+     - Clears everything.
+
+After a reset the tile waits for the next block strobe, which becomes block 0, and keeps the beam off until block 0's first sample is due at the output. Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N): three cycles of the slowest clock for its own synchronizer, and the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset.
+
+Where requests meet
+-------------------
+
+These are the places where two requests can meet on one address or resource and the outcome is seen at the ports. The places inside a level are listed in :doc:`channel` and :doc:`top`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - coefficient table entry
+     - a coefficient write and the calibration read of the same address in one cycle
+     - The write is held one cycle. The bin read in that cycle uses the old coefficient and later bins the new one.
+   * - pending queue of one field of one channel
+     - two changes for the same block
+     - The later packet wins, also between a channel and an all-channel packet.
+   * - pending queue of one field of one channel
+     - a third change while two others are pending
+     - The third change is dropped.
+   * - pending queues of one channel
+     - a delay change and a page change for the same block
+     - Both apply, since the fields have their own queues.
+   * - block numbering
+     - a packet in the slot of a block strobe
+     - The packet belongs to the block that starts in that slot.
+   * - configuration
+     - a packet addressed to the tile while its processing side is in reset, or before framing starts
+     - The packet is forwarded and otherwise ignored.
+   * - output slot
+     - a packet word and the tile's beam sample for the same slot
+     - The packet word is forwarded and the beam sample is dropped.
