@@ -26,9 +26,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Lock, design and testbench
+# Lock, design, testbench, coverage and mutants
 ci-signoff-tile:
-	signoff run signoff/ttd_tile.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/ttd_tile
+	signoff run signoff/ttd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ttd_tile
 
 ci-signoff-channel:
 	signoff run signoff/ttd_channel.toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/ttd_channel
