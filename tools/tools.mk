@@ -17,6 +17,9 @@ SIM := poppy
 EQUIV := eqcheck
 EQUIV_RUN = tools/equiv.sh
 
+# Own commands of the placement tool, sourced by the stages after placement
+PNR_HOOKS := tools/hooks
+
 # Versions of the tools, rewritten only when one changes, so that a new version redoes its stages
 TOOL_VERSIONS := $(BUILD)/flow/tool_versions.txt
 $(TOOL_VERSIONS): FORCE
