@@ -1,5 +1,6 @@
 # Qarshi-TTD implementation flow
 
+.DEFAULT_GOAL := all
 BUILD := build
 include tools/tools.mk
 
@@ -18,7 +19,30 @@ ttd_tile_BLACKBOX := ttd_channel
 ttd_channel_VIEWS :=
 ttd_tile_VIEWS := $(BUILD)/ttd_tile/abstracts/ttd_channel.lef $(BUILD)/ttd_tile/abstracts/ttd_channel_slow.lib
 
+# Stages after placement time every mode at the slow and fast corners, and the
+# views are written for the functional modes at three corners
+CORNERS := slow fast
+VIEW_MODES := w n
+VIEW_CORNERS := slow typ fast
+ttd_channel_LATE_VIEWS :=
+ttd_tile_LATE_VIEWS := $(BUILD)/ttd_tile/abstracts/ttd_channel_fast.lib $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib
+
+# Layouts of the cells for the GDS merge
+KIT_ROOT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2
+KIT_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_MAP := $(KIT_PLATFORM)/sg13g2.map
+GDS_LEFS := $(KIT_ROOT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_ROOT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_ROOT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+GDS_CELLS := $(KIT_ROOT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_ROOT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+ttd_channel_GDS_LEFS := $(GDS_LEFS)
+ttd_channel_GDS_CELLS := $(GDS_CELLS)
+ttd_tile_GDS_LEFS := $(GDS_LEFS) $(BUILD)/ttd_tile/abstracts/ttd_channel.lef
+ttd_tile_GDS_CELLS := $(GDS_CELLS) $(BUILD)/ttd_channel/final.gds
+HANDOFF := $(BUILD)/handoff
+
 .PHONY: all synth place reports pictures ci-channel check-floorplan clean-flow FORCE
+.PHONY: clock-tree route final gds views handoff signoff signoff-timing routed-pictures
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -92,15 +116,80 @@ $(PICTURE_DIR)/$(1)_placed.png: $$(call hash,$(BUILD)/$(1)/6_place.odb flow/pict
 	$$(call run_stage,$(1),picture,QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/6_place.def \
 	  PICTURE_WIDTH=1000 PICTURE_FILE=$$@ openroad -threads $$(THREADS) -no_splash -exit flow/picture.tcl)
 	@test -s $$@ || { echo "[$(1)] no picture was written"; exit 1; }
+
+$(1)_LATE_ENV = $$($(1)_ENV) MODES="$(MODES)" CORNERS="$(CORNERS)" PNR_HOOKS=$(PNR_HOOKS)
+$(1)_LATE_INPUTS = $$($(1)_INPUTS) flow/scenes.tcl $$(foreach mode,$(MODES),$(SDC_DIR)/$(1)_$$(mode).sdc) \
+  $$($(1)_LATE_VIEWS) $$(wildcard $(PNR_HOOKS)/*.tcl)
+
+$(BUILD)/$(1)/7_clock_tree.odb: $$(call hash,$(BUILD)/$(1)/6_place.odb flow/clock_tree.tcl $$($(1)_LATE_INPUTS))
+	$$(call run_stage,$(1),7_clock_tree,$$($(1)_LATE_ENV) $$(PNR_RUN) flow/clock_tree.tcl)
+	@grep -E "^(w|n|shift)_(slow|fast) " $(LOGS)/$(1)_7_clock_tree.log | tail -6
+
+$(BUILD)/$(1)/8_global_route.odb: $$(call hash,$(BUILD)/$(1)/7_clock_tree.odb flow/global_route.tcl flow/block_antennas.tcl $$($(1)_LATE_INPUTS))
+	$$(call run_stage,$(1),8_global_route,$$($(1)_LATE_ENV) $$(PNR_RUN) flow/global_route.tcl)
+	@grep -E "^(w|n|shift)_(slow|fast) |^Total " $(LOGS)/$(1)_8_global_route.log | tail -7
+
+$(BUILD)/$(1)/9_route.odb: $$(call hash,$(BUILD)/$(1)/8_global_route.odb flow/detail_route.tcl $$($(1)_LATE_INPUTS))
+	$$(call run_stage,$(1),9_route,$$($(1)_LATE_ENV) $$(PNR_RUN) flow/detail_route.tcl)
+	@grep -E "^(w|n|shift)_(slow|fast) " $(LOGS)/$(1)_9_route.log | tail -6
+
+$(BUILD)/$(1)/final.odb: $$(call hash,$(BUILD)/$(1)/9_route.odb flow/final.tcl $$($(1)_LATE_INPUTS))
+	$$(call run_stage,$(1),final,$$($(1)_LATE_ENV) $$(PNR_RUN) flow/final.tcl)
+	@cat $(BUILD)/$(1)/reports/final_timing.txt
+$(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/reports/clocks_%.txt: $$(call hash,$(BUILD)/$(1)/final.odb flow/clock_report.tcl $$($(1)_LATE_INPUTS))
+	$$(call run_stage,$(1),clocks_$$*,$$($(1)_ENV) MODES="$(MODES)" CORNERS=$$* PNR_HOOKS=$(PNR_HOOKS) $$(PNR_RUN) flow/clock_report.tcl)
+
+$(BUILD)/$(1)/final.gds: $$(call hash,$(BUILD)/$(1)/final.odb flow/merge_gds.py $$($(1)_GDS_LEFS) $$($(1)_GDS_CELLS))
+	$$(call run_stage,$(1),gds,$(KLAYOUT_PYTHON) flow/merge_gds.py $(BUILD)/$(1)/final.def $$@ --map $(GDS_MAP) \
+	  $$(addprefix --lef ,$$($(1)_GDS_LEFS)) $$(addprefix --cells ,$$($(1)_GDS_CELLS)))
+	@tail -1 $(LOGS)/$(1)_gds.log
+
+$(BUILD)/$(1)/views/$(1).lef: $$(call hash,$(BUILD)/$(1)/final.odb flow/abstract.tcl $$($(1)_INPUTS))
+	$$(call run_stage,$(1),abstract,$$($(1)_ENV) $$(PNR_RUN) flow/abstract.tcl)
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_rule,$(1),$(mode),$(corner))))
+
+$(PICTURE_DIR)/$(1)_routed.png: $$(call hash,$(BUILD)/$(1)/final.odb flow/picture_routed.tcl)
+	@mkdir -p $(PICTURE_DIR)
+	$$(call run_stage,$(1),picture_routed,QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/final.def \
+	  PICTURE_WIDTH=1000 PICTURE_FILE=$$@ openroad -threads $$(THREADS) -no_splash -exit flow/picture_routed.tcl)
+	@test -s $$@ || { echo "[$(1)] no picture was written"; exit 1; }
+
+$(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/final.v $$@
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/final.spef $$@
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/final_$$*.sdc $$@
+$(1)_HANDOFF := $$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1).spef $$(foreach mode,$(MODES),$(1)_$$(mode).sdc) \
+  $$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),$(1)_$$(mode)_$$(corner).lib)))
+endef
+
+# Timing view of a routed level in one mode at one corner
+define view_rule
+$(BUILD)/$(1)/views/$(1)_$(2)_$(3).lib: $$(call hash,$(BUILD)/$(1)/final.odb flow/views.tcl $$($(1)_LATE_INPUTS))
+	$$(call run_stage,$(1),view_$(2)_$(3),$$($(1)_ENV) MODES=$(2) CORNERS=$(3) PNR_HOOKS=$(PNR_HOOKS) $$(PNR_RUN) flow/views.tcl)
+
 endef
 
 $(foreach level,ttd_channel ttd_tile,$(eval $(call level_rules,$(level))))
 
-# Placed abstract and slow timing view of the channel for the tile
-$(BUILD)/ttd_channel/abstract/ttd_channel.lef: $(call hash,$(BUILD)/ttd_channel/6_place.odb flow/abstract.tcl $(ttd_channel_INPUTS))
-	$(call run_stage,ttd_channel,abstract,$(ttd_channel_ENV) $(PNR_RUN) flow/abstract.tcl)
-$(BUILD)/ttd_channel/abstract/ttd_channel_slow.lib: $(BUILD)/ttd_channel/abstract/ttd_channel.lef
-$(BUILD)/ttd_tile/abstracts/%: $(BUILD)/ttd_channel/abstract/%
+# Routed abstract and mode W timing views of the channel for the tile
+$(BUILD)/ttd_tile/abstracts/ttd_channel.lef: $(BUILD)/ttd_channel/views/ttd_channel.lef
+	@mkdir -p $(dir $@)
+	@cmp -s $< $@ || cp $< $@
+$(BUILD)/ttd_tile/abstracts/ttd_channel_%.lib: $(BUILD)/ttd_channel/views/ttd_channel_w_%.lib
 	@mkdir -p $(dir $@)
 	@cmp -s $< $@ || cp $< $@
 
@@ -108,6 +197,34 @@ synth: $(BUILD)/ttd_channel/synth.v $(BUILD)/ttd_tile/synth.v
 place: $(BUILD)/ttd_channel/6_place.odb $(BUILD)/ttd_tile/6_place.odb
 reports: $(foreach level,ttd_channel ttd_tile,$(foreach mode,$(MODES),$(BUILD)/$(level)/reports/timing_$(mode).txt))
 pictures: $(PICTURE_DIR)/ttd_channel_placed.png $(PICTURE_DIR)/ttd_tile_placed.png
+
+clock-tree: $(BUILD)/ttd_channel/7_clock_tree.odb $(BUILD)/ttd_tile/7_clock_tree.odb
+route: $(BUILD)/ttd_channel/9_route.odb $(BUILD)/ttd_tile/9_route.odb
+final: $(foreach level,ttd_channel ttd_tile,$(BUILD)/$(level)/final.odb $(foreach corner,$(CORNERS),$(BUILD)/$(level)/reports/clocks_$(corner).txt))
+gds: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds
+views: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
+routed-pictures: $(PICTURE_DIR)/ttd_channel_routed.png $(PICTURE_DIR)/ttd_tile_routed.png
+
+# Views for the chip integrator
+handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
+	@ls $(HANDOFF)/*
+
+# Sign-off of each level, the channel first, since the tile's check of levels reads its report.
+# Each run takes most of the machine for up to an hour, so they run one after the other.
+SIGNOFF_JOBS ?= 4
+signoff: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib
+	@status=0; \
+	signoff run signoff/ttd_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_channel || status=1; \
+	signoff run signoff/ttd_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_tile || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Slack and electrical checks alone, for a new layout between whole runs
+signoff-timing: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib
+	@status=0; \
+	signoff run signoff/ttd_channel.toml --only slack,electrical -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_channel.timing || status=1; \
+	signoff run signoff/ttd_tile.toml --only slack,electrical -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_tile.timing || status=1; \
+	exit $$status
 
 check-floorplan: $(BUILD)/ttd_channel/6_place.odb $(BUILD)/ttd_tile/6_place.odb
 	python3 scripts/check_floorplan.py ttd_channel $(BUILD)/ttd_channel/6_place.def
@@ -126,3 +243,4 @@ clean-flow:
 
 FORCE:
 include flow/ci.mk
+include flow/checks.mk

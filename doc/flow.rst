@@ -3,7 +3,7 @@ Implementation flow
 
 Qarshi-TTD is implemented in two levels. The element channel ``ttd_channel`` is hardened once as a partition and placed four times in the tile ``ttd_tile``, which also holds the bin sum, the IFFT, the cascade path and the clock roots. Each level goes through the same stages, each an OpenROAD script under ``flow/`` that reads the database of the stage before it and writes its own. The tools that run each step and their versions are listed in ``tools/README.rst``.
 
-.. image:: images/ttd_tile_placed.png
+.. image:: images/ttd_tile_routed.png
    :width: 600
 
 Running the flow
@@ -13,7 +13,7 @@ From a clean checkout you rebuild every result with one command::
 
    make
 
-This synthesizes both levels, places the channel, writes its abstract, places the tile, writes the timing reports of every mode, draws the pictures in ``doc/images`` and checks both floorplans. Every run uses 4 threads (``THREADS`` in ``tools/tools.mk``), so results repeat exactly. The constraints are ``constraints/LEVEL_MODE.sdc``. Synthesis and placement use mode ``w``, and the reports are written for ``w``, ``n`` and ``shift``.
+This synthesizes both levels, places them, writes the timing reports of every mode at placement, draws the pictures of the placed levels in ``doc/images`` and checks both floorplans. The tile is placed from the routed channel's abstract, so ``make`` also takes the channel to its final layout. ``make gds`` and ``make handoff`` carry both levels through the clock trees and routing to the GDS and the views. Every run uses 4 threads (``THREADS`` in ``tools/tools.mk``), so results repeat exactly. The constraints are ``constraints/LEVEL_MODE.sdc``. Synthesis and placement use mode ``w``. From the clock tree on, every stage times the modes ``w``, ``n`` and ``shift`` at the slow and fast corners together, one scene for each pair.
 
 A stage is redone when the content of one of its inputs changes, not its date. Every input is represented by a SHA-256 stamp under ``build/flow/stamps``, which is rewritten only when the content differs. If a stage writes the same database as before, the stages after it are not redone. Logs are kept in ``build/flow/logs``, one a stage, and the tail of a failing log is printed.
 
@@ -33,6 +33,18 @@ A stage is redone when the content of one of its inputs changes, not its date. E
      - ``doc/images/ttd_channel_placed.png`` and ``doc/images/ttd_tile_placed.png``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.py`` on both placed levels
+   * - ``make clock-tree``, ``make route``, ``make final``
+     - Databases of both levels after the clock tree, after detailed routing, and with fill, with the final timing and clock reports
+   * - ``make gds``
+     - ``build/LEVEL/final.gds`` for both levels
+   * - ``make routed-pictures``
+     - ``doc/images/ttd_channel_routed.png`` and ``doc/images/ttd_tile_routed.png``
+   * - ``make handoff``
+     - GDS, LEF, Liberty for modes ``w`` and ``n`` at three corners, netlist, SPEF and the SDC of each mode, for each level, under ``build/handoff/LEVEL``
+   * - ``make signoff``
+     - The sign-off command on the channel, then on the tile, into ``build/signoff/LEVEL``
+   * - ``make signoff-timing``
+     - Sign-off's slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``
    * - ``make ci-channel``
      - The channel through global placement and scan stitching, its checks in every mode, the floorplan check and the equivalence of the stitched netlist with the RTL. The tile is synthesized too, because its area sets the strip width.
 
@@ -72,9 +84,24 @@ Every stage writes an ODB, a DEF and a Verilog netlist under ``build/ttd_channel
    * - ``6_place``
      - ``flow/detail_place.tcl``
      - Design repair, setup repair and legal placement
-   * - ``abstract``
-     - ``flow/abstract.tcl``
-     - The channel's LEF abstract and slow timing view, which the tile reads from ``build/ttd_tile/abstracts``
+   * - ``7_clock_tree``
+     - ``flow/clock_tree.tcl``
+     - Clock trees, SRAM clock pins hung on them, timing repair at both corners
+   * - ``8_global_route``
+     - ``flow/global_route.tcl``
+     - Diodes at the channel edges (tile only), global routes, repair on them, antenna repair
+   * - ``9_route``
+     - ``flow/detail_route.tcl``
+     - Detailed routes and timing repair on the extracted wires
+   * - ``final``
+     - ``flow/final.tcl``
+     - Fill cells, final database, SPEF, the SDC of each mode and the timing report
+   * - ``final.gds``
+     - ``flow/merge_gds.py``
+     - The final DEF merged with the layouts of the cells, the SRAM and, at the tile, the channel
+   * - ``views``
+     - ``flow/abstract.tcl``, ``flow/views.tcl``
+     - LEF abstract and Liberty views of the routed level. The tile reads the channel's from ``build/ttd_tile/abstracts``.
 
 The scan swap comes before the power grid, because the swap deletes and recreates instances. The swap happens after the floorplan, so the floorplan reserves the width of the scan flip-flop for every capture register that it fixes.
 
@@ -85,7 +112,7 @@ Utilization counts standard cells and SRAMs over the core, with every flip-flop 
 
 The strip width is chosen so that the tile comes out at 1.5:1. The channel's height follows from its area at that width, the spine is as wide as a strip and as tall as its area needs, and the column takes the full height between the margins. The die is made of a 20.16 um margin, four strips, two plain channels of 20.16 um between the upper and the lower pair, the spine, a 20.16 um channel west of the column, and the column. The margin and channels are 20 um rounded up to a multiple of both track pitches (0.42 and 0.48 um), so that a strip's pins stay on the tile's tracks.
 
-.. list-table:: Sizes from the first full synthesis
+.. list-table:: Sizes from the current synthesis
    :header-rows: 1
    :widths: 30 25 25 20
 
@@ -94,23 +121,23 @@ The strip width is chosen so that the tile comes out at 1.5:1. The channel's hei
      - Size (um)
      - Utilization
    * - Channel strip
-     - 525,245 cells, 192,533 SRAM
-     - 3083.52 x 457.38
+     - 502,915 cells, 192,533 SRAM
+     - 2886.72 x 472.50
      - 51.9%
    * - Spine
-     - 268,872 cells, 192,533 SRAM
-     - 3083.52 x 291.06
-     - 51.4%
+     - 83,033 cells, 192,533 SRAM
+     - 2886.72 x 196.56
+     - 48.6%
    * - East column
-     - 201,119 cells
-     - 179.04 x 2163.42
-     - 51.9%
+     - 359,592 cells
+     - 324.96 x 2129.40
+     - 52.0%
    * - Tile die
      -
-     - 3305.76 x 2203.74
+     - 3254.88 x 2169.72
      -
 
-The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. The first synthesis gave 30,530 cells (4,314 registers) in the channel and 24,471 cells (4,257 registers) in the tile, so the strip grew wider and taller and the die with it.
+The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis gives 28,234 cells (4,286 registers) in the channel and 21,798 cells (4,231 registers) in the tile, so the strip is wider and taller. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
 
 Channel floorplan
 -----------------
@@ -139,7 +166,7 @@ Tile floorplan
 
 ``flow/floorplan_ttd_tile.tcl`` places the four strips from the channel's placed abstract. ``u_channel0`` and ``u_channel1`` lie above the spine in orientation MX, and ``u_channel2`` and ``u_channel3`` below it in R0, so that the bin pins of every strip face the spine. The cascade delay SRAM, written on ``sclk``, is placed at the west end of the spine, and the output SRAM, written on the processing clock, at its east end. Both lie along the spine's south edge with their pins facing north, and their capture registers are placed as in the channel.
 
-The east column and the spine are fences. The column holds ``u_bin_sum``, ``u_ifft`` and ``u_clocking``, and the spine holds every other cell of the tile. Cells that placement adds join the fence in which they stand. The west pins are ``elem*`` and ``casc_in_*``, the east pins ``casc_out_*``, and the clock, mode, reset and test pins lie on the north edge above the column. Signals route on Metal2 to TopMetal1.
+The east column and the spine are fences. The column holds ``u_bin_sum``, ``u_ifft`` and ``u_clocking``, and the spine holds every other cell of the tile. The synthesized netlist is flat, so only the registers and instantiated cells keep their module's name. ``flow/floorplan_size.py`` therefore gives each unnamed gate to the column or the spine by the majority of the cells that it shares nets with (nets of up to 16 pins), round by round from the named cells, and lists the column's gates in ``floorplan_size.tcl``. The region areas below count the gates so assigned. Cells that placement adds join the fence in which they stand. The west pins are ``elem*`` and ``casc_in_*``, the east pins ``casc_out_*``, and the clock, mode, reset and test pins lie on the north edge above the column. Signals route on Metal2 to TopMetal1.
 
 Power grid
 ----------
@@ -201,7 +228,7 @@ Results at placement
 
 Slack is taken at the slow corner, with parasitics estimated from placement and ideal clocks. The tile's figures rest on the channel's abstract and are estimates.
 
-.. list-table:: Worst setup slack (ns)
+.. list-table:: Worst setup slack at placement (ns)
    :header-rows: 1
    :widths: 22 13 13 13 13 26
 
@@ -212,45 +239,202 @@ Slack is taken at the slow corner, with parasitics estimated from placement and 
      - ``tck``
      - Worst path
    * - ``ttd_channel`` w
-     - 0.806
+     - 0.958
      -
-     - 5.003
+     - 4.638
      -
-     - FFT twiddle16 multiply
+     - Rotator gain sum
    * - ``ttd_channel`` n
-     - 4.556
+     - 4.708
      -
-     - 10.628
+     - 10.263
      -
-     - FFT twiddle16 multiply
+     - Rotator gain sum
    * - ``ttd_channel`` shift
      -
      -
      -
-     - 26.104
-     - ``scan_out[3]``
+     - 26.851
+     - ``scan_out[0]``
    * - ``ttd_tile`` w
-     - -0.752
-     - 4.367
-     - 4.228
+     - 1.850
+     - 4.431
+     - -1.779
      -
-     - IFFT twiddle16 multiply
+     - Cascade delay SRAM data input
    * - ``ttd_tile`` n
-     - 4.505
-     - 1.738
-     - 4.229
+     - 4.524
+     - 4.087
+     - 3.846
      -
-     - Reset synchronizer into the crossing reset
+     - Cascade delay SRAM data input
    * - ``ttd_tile`` shift
-     - 4.505
-     - 4.367
+     - 4.524
+     - 4.431
      -
-     - 6.329
+     - 5.733
+     - Clock mux request into the ``pclk_n`` synchronizer
+
+The miss into the cascade delay SRAM comes from the hold buffers on its data inputs, which the SRAM's hold time of about 1 ns at the slow corner calls for while the clocks are ideal. Once the tree stands, the SRAM clock is hung on its own leaf and the path meets timing.
+
+Clock trees
+-----------
+
+``flow/clock_tree.tcl`` builds one tree for each clock root. In the channel the roots are the ``pclk`` and ``sclk`` ports on the east edge. In the tile, the processing tree starts after the test mux ``u_clocking.u_pclk_test_mux``, which follows the glitch-free mux ``u_clocking.u_pclk_mux``, so one tree serves both functional modes. The sample tree starts after ``u_clocking.u_sclk_test_mux``. In mode shift both test muxes pass ``tck``, so ``tck`` runs on both trees. Before the trees are built, the stage moves the cells of the clock mux and both test muxes to where the spine meets the east column, because the channels' clock pins and the spine's registers both lie west of that point.
+
+The stage first puts an ``sg13g2_buf_4`` on every switching port, because sign-off wants a cell between each port and its logic. Clock ports and ports under case analysis get none. The tile's fences are dropped at this stage too. The tree builder legalizes its buffers outside every fence, and with the fences in place it put the tile's leaf buffers in the margins, with clock slews of 3.4 ns (see ``runs/2026-12-23-tile-fences-cts.rst``). The cells that the fences held are placed by then and stay where they are.
+
+The SRAM clock pins are taken off their nets before the tree is built and hung afterwards on the nearest leaf net of their root that still has room. Leaf clusters hold at most 7 registers, so every leaf net can take one more pin within IHP's fanout limit of 8, and a leaf that has taken one takes no other. The builder's skew bound is 0.2 ns at each level (``clock_max_skew`` in ``flow/LEVEL.tcl``).
+
+After the tree, the stage sets ``::clock_tree_built``, reads the constraints of every mode again, so that the port delays count from the mean clock arrival at the port registers, and repairs setup with a margin of 0.05 ns and hold with a margin of 0.1 ns at both corners. Every later stage reads the constraints with propagated clocks.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5 in the channel and on Metal2 to TopMetal1 in the tile. In the channel, global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of the layers above, to keep the detailed router out of the crowded lower layers. The tile keeps back 30% of Metal2, 20% of Metal3, 5% of Metal4 and nothing above. All its traffic between the spine, the column and the channels' east pins passes through the 55 um of rows above the output SRAM, where the channel's cuts left up to 125 tracks of overflow while detailed routing closed the band (see ``runs/2026-12-23-port-buffers.rst`` and ``runs/2026-12-23-tile-spine-rows.rst``). At the tile, ``flow/block_antennas.tcl`` first places an ``sg13g2_antennanp`` beside every input pin of each channel and beside every gate that a channel output drives, because the antenna check at the tile sees only what the channel's abstract states. Timing is then repaired on the global routes, and antenna violations get diodes with a ratio margin of 30%. ``flow/detail_route.tcl`` routes in detail and repairs timing again on the extracted wires. The database is written before the last extraction, because an extraction drops the router's patches.
+
+Fill, GDS and views
+-------------------
+
+``flow/final.tcl`` fills the rows with ``sg13g2_fill_*`` cells alone. Decap cells are left out, because they break Metal1 spacing (M1.b) beside routed pins. The stage writes ``final.odb``, ``final.def``, ``final.v``, the SPEF from the kit's extraction rules (``IHP_rcx_patterns.rules``, the set that sign-off uses) and the SDC of each mode as timed on the tree.
+
+``flow/merge_gds.py`` reads ``final.def`` with the kit's layer map and takes every cell's layout from the kit's cell GDS and the SRAM GDS. At the tile it also takes the channel's ``final.gds``. It fails if any cell is left without a layout.
+
+``flow/abstract.tcl`` writes the LEF abstract of a routed level, and ``flow/views.tcl`` writes one Liberty view in a session of its own, with one mode and one corner loaded. The views are written from the constraints without the ``set_driving_cell`` lines (``TTD_VIEW_SDC``), because a view otherwise counts the clock port's driver into every arc. A session with several corners loaded would give the fast view the slow corner's clock-to-output delay and hide hold misses at the tile. The tile reads the channel's abstract and its mode W views at the slow, typical and fast corners from ``build/ttd_tile/abstracts``.
+
+Results after routing
+---------------------
+
+These are the flow's own figures on the final layout, with parasitics from the kit's extraction rules at nominal values. Sign-off extracts again, with 12% more capacitance at the slow corner and 12% less at the fast one. The tile is timed with the channel's Liberty views, so its figures leave out the paths inside the channels.
+
+.. list-table:: Worst slack on the final layout, the flow's own figures (ns)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level and mode
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - ``ttd_channel`` w
+     - 0.803
+     - 3.102
+     - 0.323
+     - 0.131
+   * - ``ttd_channel`` n
+     - 4.553
+     - 6.852
+     - 0.323
+     - 0.131
+   * - ``ttd_channel`` shift
+     - 26.938
+     - 28.141
+     - 0.323
+     - 0.132
+   * - ``ttd_tile`` w
+     - 1.617
+     - 4.417
+     - 0.332
+     - 0.114
+   * - ``ttd_tile`` n
+     - 3.588
+     - 4.417
+     - 0.332
+     - 0.114
+   * - ``ttd_tile`` shift
+     - 3.529
+     - 4.784
+     - 0.332
+     - 0.114
+
+Total negative slack is 0 in every scene. Global routing of the channel ends without overflow. That of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, and detailed routing of both levels ends with no violation.
+
+``flow/clock_report.tcl`` measures the clock arrival at every register clock pin, midway between its early and late edge, one corner a session (``build/LEVEL/reports/clocks_CORNER.txt``). The registers on port paths include every register behind the channel's reset ports, since these carry input delays in the channel's constraints.
+
+.. list-table:: Clock arrivals at the registers (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Channel, slow
+     - Channel, fast
+     - Tile, slow
+     - Tile, fast
+   * - Processing registers on port paths, largest distance from their mean
+     - 0.078
+     - 0.037
+     - 0.161
+     - 0.058
+   * - Sample registers on port paths, largest distance from their mean
+     - 0.006
+     - 0.003
+     - 0.030
+     - 0.021
+   * - ``tck`` registers on port paths in mode shift, largest distance from their mean
+     - 0.529
+     - 0.220
+     - 0.437
+     - 0.144
+   * - Processing registers on port paths, arrival from the port
+     - 1.36 to 1.49
+     - 0.61 to 0.67
+     - 2.54 to 2.86
+     - 1.09 to 1.20
+   * - Sample registers on port paths, arrival from the port
+     - 0.90 to 0.91
+     - 0.43
+     - 2.10 to 2.16
+     - 0.93 to 0.96
+   * - Channels' ``pclk`` pins
+     -
+     -
+     - 1.17
+     - 0.50
+   * - Channels' ``sclk`` pins
+     -
+     -
+     - 0.85
+     - 0.36 to 0.37
+
+The project's own checks (``make check-clocks check-flat-timing``) time the whole tile flat, with both netlists and both SPEF files, at the slow corner. On the final layouts they give the figures below, and no failing endpoint in any mode at either corner (worst setup 0.803 ns in mode w at the slow corner, inside a channel, and worst hold 0.114 ns at the fast corner).
+
+.. list-table:: Flat clock figures of the tile, slow corner (ns)
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Mode
+     - Clock
+     - Skew
+     - Limit
+     - Insertion delay
+     - Limit
+   * - w
+     - ``pclk_w``
+     - 0.278
+     - 0.6
+     - 2.914
+     - 5.1
+   * - n
+     - ``pclk_n``
+     - 0.277
+     - 0.6
+     - 2.902
+     - 5.1
+   * - w and n
+     - ``sclk``
+     - 0.059
+     - 0.8
+     - 1.881
      -
 
-The bin sum, from the channels' ``bin_*`` pins into ``u_bin_sum``, has 1.58 ns to spare in mode w. In the tile, the 67 ends that miss in mode w all lie in the IFFT's twiddle multiplies (64 in the twiddle16 and 3 in the twiddle64 multiply), whose one-cycle products the synthesis estimate already misses by 1.35 ns.
+In mode shift, ``tck`` reaches the sample trees about 0.5 ns before the processing trees, so the ``tck`` port registers spread wider than in the functional modes. Sign-off's clocks check allows 2% of the 40 ns period there, and passes.
 
-Not done yet
-------------
+Sign-off
+--------
 
-The flow ends at detailed placement. Clock tree synthesis, routing, the fast corner and the final timing views are not part of it. The channel's abstract is written from the placed database with ideal clocks, so the tile's timing across the strip boundary is an estimate. The IR drop of the grid has not been analyzed.
+``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``. A whole run takes most of an hour and much of the machine, so only one runs at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
+
+Open items
+----------
+
+- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM, which detailed routing closes. Taking the load off that band needs a change of the floorplan, such as standing the configuration and block framing nearer the junction (``runs/2026-12-23-tile-spine-rows.rst``).

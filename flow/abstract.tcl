@@ -1,14 +1,10 @@
-# Placed abstract and slow timing view of a partition
+# Abstract of a routed level
 
 source [file join [file dirname [info script]] common.tcl]
+read_views
+read_db $build_dir/final.odb
 
-# Leave the port drivers out of the view
-set ::env(TTD_VIEW_SDC) 1
-load_stage 6_place
-estimate_parasitics -placement
-
-set out $build_dir/abstract
+set out $build_dir/views
 file mkdir $out
 write_abstract_lef -bloat_occupied_layers $out/$level.lef
-write_timing_model -library_name ${level}_slow $out/${level}_slow.lib
-puts "wrote the abstract and slow view of $level"
+puts "wrote the abstract of $level"

@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from settings import FLOW_DIR, level_settings, liberty_areas, netlist_cells, read_settings
+from settings import FLOW_DIR, level_settings, liberty_areas, netlist_cells, netlist_nets, read_settings
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -41,29 +41,74 @@ def snap_down(value, step):
     return math.floor(value / step + 1e-9) * step
 
 
-def cell_area(netlist, kit, areas, skip_prefixes=()):
+def cell_area(netlist, kit, areas, skip_prefixes=(), gates=None):
     """Cell area with every flip-flop counted as its scan twin, split by region."""
     totals = {"cells": 0.0, "macros": 0, "regions": {}}
     for cell, instance in netlist_cells(netlist):
         if cell == kit["sram_name"]:
             totals["macros"] += 1
-            region = match_region(instance, skip_prefixes)
+            region = match_region(instance, skip_prefixes, gates)
             totals["regions"].setdefault(region, [0.0, 0])[1] += 1
             continue
         if cell not in areas:
             continue
         area = areas[kit["scan_pairs"].get(cell, cell)]
         totals["cells"] += area
-        region = match_region(instance, skip_prefixes)
+        region = match_region(instance, skip_prefixes, gates)
         totals["regions"].setdefault(region, [0.0, 0])[0] += area
     return totals
 
 
-def match_region(instance, prefixes):
+def match_region(instance, prefixes, gates=None):
     for region, patterns in prefixes:
         if any(re.fullmatch(pattern.replace("*", ".*"), instance) for pattern in patterns):
             return region
+        if gates and instance in gates.get(region, ()):
+            return region
     return "default"
+
+
+def region_gates(netlist, region, patterns, largest_net=16):
+    """Unnamed gates that belong to a region's modules.
+
+    The synthesized netlist is flat, so only registers and instantiated cells keep
+    their module's name. Each unnamed gate takes the side of the majority of the
+    named or already placed cells that it shares nets with, round by round."""
+    members = {}
+    side = {}
+    for cell, instance, nets in netlist_nets(netlist):
+        if cell == "ttd_channel":
+            continue
+        if any(re.fullmatch(pattern.replace("*", ".*"), instance) for pattern in patterns):
+            side[instance] = region
+        elif "." in instance:
+            side[instance] = "default"
+        members[instance] = nets
+    loads = {}
+    for instance, nets in members.items():
+        for net in nets:
+            loads.setdefault(net, []).append(instance)
+    unnamed = [instance for instance in members if instance not in side]
+    for _ in range(30):
+        changed = 0
+        for instance in unnamed:
+            votes = {region: 0, "default": 0}
+            for net in members[instance]:
+                others = loads[net]
+                if len(others) > largest_net:
+                    continue
+                for other in others:
+                    if other != instance and other in side:
+                        votes[side[other]] += 1
+            if votes[region] == votes["default"]:
+                continue
+            choice = region if votes[region] > votes["default"] else "default"
+            if side.get(instance) != choice:
+                side[instance] = choice
+                changed += 1
+        if not changed:
+            break
+    return sorted(instance for instance in unnamed if side.get(instance) == region)
 
 
 def box(x0, y0, x1, y1):
@@ -75,8 +120,10 @@ def channel_core_area(netlist, kit, areas, settings, sram_area):
     return totals, (totals["cells"] + totals["macros"] * sram_area) / settings["utilization"]
 
 
-def tile_region_areas(netlist, kit, areas, settings, sram_area):
-    totals = cell_area(netlist, kit, areas, [("column", settings["column_instances"])])
+def tile_region_areas(netlist, kit, areas, settings, sram_area, gates=None):
+    if gates is None:
+        gates = region_gates(netlist, "column", settings["column_instances"])
+    totals = cell_area(netlist, kit, areas, [("column", settings["column_instances"])], {"column": set(gates)})
     spine_cells, spine_macros = totals["regions"].get("default", [0.0, 0])
     column_cells, column_macros = totals["regions"].get("column", [0.0, 0])
     util = settings["utilization"]
@@ -146,7 +193,8 @@ def tile_outline(args, kit, areas):
     s = level_settings("ttd_tile")
     sram_w, sram_h = lef_size(kit["sram_lef"], kit["sram_name"])
     strip_w, strip_h = lef_size(args.channel_lef, "ttd_channel")
-    spine_area, column_area, parts = tile_region_areas(args.netlist, kit, areas, s, sram_w * sram_h)
+    gates = region_gates(args.netlist, "column", s["column_instances"])
+    spine_area, column_area, parts = tile_region_areas(args.netlist, kit, areas, s, sram_w * sram_h, gates)
     spine_cells, spine_macros, column_cells, column_macros = parts
     margin = s["margin"]
     gap = s["partition_gap"]
@@ -177,6 +225,8 @@ def tile_outline(args, kit, areas):
     for name, y_strip in places.items():
         lines.append(f"set strip_y({name}) {y_strip:.3f}")
     lines.append(f"set strip_x {x_strip:.3f}")
+    lines.append("# Unnamed gates of the column's modules")
+    lines.append("set column_gates {" + " ".join(gates) + "}")
 
     report = [
         ("channel strip", f"{strip_w:.2f} x {strip_h:.2f}", "um"),

@@ -58,7 +58,9 @@ place_capture_registers $cascade_sram
 place_capture_registers $output_sram
 
 # Fence the column and the spine
-proc fence {name box patterns} {
+# The column takes its modules' named cells and the unnamed gates that the
+# outline found to be theirs, and the spine every other cell.
+proc fence {name box patterns {gates {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set region [odb::dbRegion_create $block $name]
@@ -73,7 +75,7 @@ proc fence {name box patterns} {
       continue
     }
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern [$inst getName]] || [dict exists $gates [$inst getName]]} {
         $group addInst $inst
         incr count
         break
@@ -82,7 +84,11 @@ proc fence {name box patterns} {
   }
   puts "region $name holds $count cells"
 }
-fence column $column_box $column_instances
+set gates {}
+foreach gate $column_gates {
+  dict set gates $gate 1
+}
+fence column $column_box $column_instances $gates
 fence spine $spine_box {*}
 
 # Pins by edge, with the north pins above the east column

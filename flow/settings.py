@@ -41,3 +41,27 @@ def netlist_cells(path):
         match = pattern.match(line)
         if match and match.group(1) not in keywords:
             yield match.group(1), match.group(2).lstrip("\\")
+
+
+def netlist_nets(path):
+    """Yield (cell, instance, nets) for every instance of a structural netlist."""
+    start = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    keywords = {"module", "input", "output", "wire", "assign", "inout", "endmodule"}
+    statement = None
+    for line in Path(path).read_text().splitlines():
+        if statement is None:
+            match = start.match(line)
+            if not match or match.group(1) in keywords:
+                continue
+            statement = [match.group(1), match.group(2).lstrip("\\"), line[match.end():]]
+        else:
+            statement[2] += " " + line
+        if statement[2].rstrip().endswith(");"):
+            nets = []
+            for connection in re.findall(r"\.\w+\s*\((.*?)\)\s*[,)]", statement[2]):
+                for net in re.split(r"[{},]", connection):
+                    net = net.strip().lstrip("\\")
+                    if net and not re.fullmatch(r"\d+'[bh][0-9a-fA-FxX]+", net):
+                        nets.append(net)
+            yield statement[0], statement[1], nets
+            statement = None

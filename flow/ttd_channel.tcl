@@ -39,3 +39,28 @@ set sync_first_stage {\.stage1(\\\[[0-9]+\\\])?\$}
 set scan_enable_fanout 8
 set scan_enable_buffer sg13g2_buf_4
 set unscanned_clock_ports {}
+
+# Ports
+set port_buffer sg13g2_buf_4
+
+# Clock tree
+# IHP's fanout limit of 8 binds clock nets too, and one load is left on each
+# leaf cluster for an SRAM clock pin.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_fanout 8
+set clock_cluster_size 7
+set clock_max_skew 0.2
+
+# Timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+# Capacity kept back on each layer, the most on the crowded Metal2 and Metal3
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,7 +6,7 @@ set utilization_tolerance 0.04
 set margin 20.16
 set partition_gap 20.16
 set core_margin 2.88
-set spine_min_rows 8
+set spine_min_rows 13
 set aspect_ratio 1.5
 
 # Partitions, north to south, with the upper two mirrored so that their bin pins face the spine
@@ -49,3 +49,36 @@ set scan_enable_buffer sg13g2_buf_4
 
 # Registers of the clock mux, clocked ahead of the test muxes, stay plain and out of the chains
 set unscanned_clock_ports {pclk_w pclk_n}
+
+# Ports
+set port_buffer sg13g2_buf_4
+
+# Clock tree
+# The roots stand where the spine meets the east column, so that the trees of
+# the partitions and of the spine both run west from there.
+set clock_root_cells {u_clocking.u_pclk_mux.* u_clocking.u_pclk_test_mux.* u_clocking.u_sclk_test_mux.*}
+# IHP's fanout limit of 8 binds clock nets too, and one load is left on each
+# leaf cluster for an SRAM clock pin.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_fanout 8
+set clock_cluster_size 7
+set clock_max_skew 0.2
+
+# Timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+# Capacity kept back on each layer. The spine reaches the column and the
+# channels' pins through the rows above the output SRAM, where the channel's
+# cuts left up to 4 tracks of overflow in a gcell while detailed routing closed
+# there, so the tile keeps back less.
+set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+# The channel abstract carries no antenna values
+set antenna_block_masters {ttd_channel}
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

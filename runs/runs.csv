@@ -1,3 +1,15 @@
 run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-first-placement,f4c759e,ttd_channel,6_place,0.806,0.000,,,,1410341,"placed, ideal clocks, slow corner, mode w pclk; 30,530 cells"
 2026-12-23-first-placement,f4c759e,ttd_tile,6_place,-0.752,,,,,7285032,"placed on the channel abstract, mode w pclk_w; 24,635 own cells; IFFT W16 multiply"
+2026-12-23-tile-fences-cts,a497965,ttd_tile,7_clock_tree,-2.857,,-3.520,,,7035496,"tree inside the fences, before repair; slews 3.4 ns at registers"
+2026-12-23-tile-column-gates,a497965,ttd_tile,8_global_route,0.615,0.000,0.101,147337,,7035496,"IFFT gates fenced in the spine; global route failed"
+2026-12-23-tile-column-gates,a497965,ttd_tile,final,0.608,0.000,0.103,,0,7020088,"gates fenced by their nets; slack after routing, slow setup and fast hold"
+2026-12-23-tile-column-gates,a497965,ttd_channel,final,0.736,0.000,0.135,0,0,1361934,"strip 2882.40 um wide; slow setup and fast hold"
+2026-12-23-ifft-twiddle16,3cbebe6,ttd_tile,6_place,1.462,,,,,,"constant W16 multiply and net-fenced column; mode w pclk_w; sclk -2.385 at the cascade SRAM input; 21,798 own cells"
+2026-12-23-ifft-twiddle16,3cbebe6,ttd_channel,6_place,0.805,0.000,,,,,"constant W16 multiply; mode w pclk; 28,234 cells"
+2026-12-23-port-buffers,a497965,ttd_tile,final,0.462,0.000,0.096,0,0,7020088,"sign-off slack and electrical only: fanout 9 on one clock leaf, 173 ports without buffer"
+2026-12-23-port-buffers,a497965,ttd_tile,final,1.375,0.000,0.119,1,0,7020088,"port buffers, SRAM pins on separate leaves, lower route cuts; flow's own slack"
+2026-12-23-port-buffers,a497965,ttd_channel,final,0.638,0.000,0.134,0,0,1361934,"port buffers; flow's own slack"
+2026-12-23-tile-spine-rows,a497965,ttd_tile,8_global_route,,,,46,,7020088,"8 rows above the SRAMs, port buffers kept"
+2026-12-23-tile-spine-rows,a497965,ttd_tile,final,1.617,0.000,0.114,3,0,7062178,"13 rows above the SRAMs; flow's own slack"
+2026-12-23-tile-spine-rows,a497965,ttd_channel,final,0.803,0.000,0.131,0,0,1363975,"strip 2886.72 um wide; flow's own slack"
