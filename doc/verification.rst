@@ -194,3 +194,28 @@ What is not checked
 - The beam of blocks whose coefficients were never written or were being written while the frame read them.
 - Packets between the release of ``prst_n`` alone and the following block 0. The specification does not say whether framing restarts for them, so the bench sends none there.
 - Block 0 strobes that come within 8 slots of a reset release. The bench can decide such cases, but its reset runs place their resets so that the strobe comes later.
+
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off command leaves five mutants alive in the bench. None of them is caught by a run, and the reasons are given below. The numbers are those of the default draw. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why the ports do not show it
+   * - 105
+     - ``ttd_tag_queue`` line 31 in ``u_channel1.u_tags``: the condition ``pop`` of the ``kept_tag`` logic is stuck at 1.
+     - When a frame start finds one tag queued and no pop, the head takes the tag of entry 1 instead of its own. Entry 1 then always holds the head's tag. A pop leaves both entries with the tag of the remaining frame, and a reset leaves both at 0, which is also the tag of block 0. The oldest frame's first bin leaves the FFT 12 cycles after the next frame start whatever the frame spacing, because the FFT moves only on valid cycles, so a push and a pop never meet in one cycle. The mutant therefore never changes a tag. A probe bound into the queue during all nine runs found the two entries equal at each of the 29 to 92 pushes per run that met one queued tag.
+   * - 109
+     - ``ttd_calibration`` line 95 in ``u_channel2.u_calibration``: ``held_valid`` has no reset.
+     - A coefficient write is held for exactly one processing cycle, the one after it met the calibration read of its own address. If a reset is asserted in that cycle, the held flag survives it, and the first processing edge during the reset writes the cleared hold register, so address 0 (page 0, bin 0) of the channel is set to zero. The ports can cause this, but they do not show in which cycle a write meets the read, so a test cannot aim the reset at it. It could only search for it, with one reset per processing cycle of the window around each candidate write slot, which comes to some hundreds of resets. The bench has no such search. The ``coef_collision`` run shows that the collision itself behaves as specified, and the reset runs show that a write hit by a reset does no harm at other addresses when it is not held.
+   * - 0
+     - ``ttd_cordic_stage`` line 41 in ``u_channel3.u_rotator.g_vector[7].u_stage``: ``y_out`` has no reset.
+     - The register loads on every processing edge. Every reset is followed by at least two processing edges before the processing reset is released, because the reset synchronizers need them, and each of these edges loads ``y_out`` from the previous stage, which the reset holds at zero. The register therefore holds its reset value before anything reads it.
+   * - 21, 95
+     - ``ttd_clock_mux`` line 37 in ``u_clocking.u_pclk_mux``: ``!acknowledge_w`` is stuck at 1 (95), or the synchronized acknowledge is read as 0 there (21), in the enable of ``pclk_w``.
+     - In a switch from N to W the ``pclk_w`` gate opens while the ``pclk_n`` gate can still be open for two ``pclk_n`` cycles, so the processing root carries both clocks together and can give pulses shorter than 3.75 ns. In a zero-delay simulation the logic only sees a few more processing edges, which the tile takes like any change of processing rate, because frames start from the sample count and the transforms move only on valid cycles. The short pulses are on the tile's own root, which the bench does not reach, and the mux copy that the bench times does not contain the mutant. Every run, the switch run included, passes with either mutant. The pulses of the tile's own mux are timed on the netlist by the latency and mode switch check in :doc:`checks`.
