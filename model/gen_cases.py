@@ -7,8 +7,9 @@ import os
 import random
 import sys
 
+import fft
 from ttd_model import (BLOCK, CHANNELS, LATENCY, SIZE, TYPE_COEFFICIENT, TYPE_DELAY, TYPE_PAGE,
-                       Slot, TileModel, join_word, split_word)
+                       Slot, TileModel, frame_samples, join_word, split_word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -276,6 +277,137 @@ def impulse():
     return case
 
 
+# Full-scale frames as (I, Q) sign masks, one row per channel. Bit n set gives +32767 at sample n
+# of the frame and bit n clear gives -32768. The first four columns were found by a hill-climbing
+# search on the FFT model, because a halving butterfly can only exceed 18 bits when the
+# difference of its inputs is exactly 2^18 - 1, for the stage 4 real, stage 4 imaginary, stage 6
+# real and stage 6 imaginary parts in that order.
+SATURATION_FRAMES = [
+    [(0x77c6b23c09c7f50c, 0xc4ae7e3ad7f5fd0d), (0x8c89d70d29e62171, 0x9ad706a85e87c9df),
+     (0xa2260c9912666891, 0x93b3644d993266f9), (0x4db0db6c90c9349a, 0xe6da69b65b659249)],
+    [(0x3c2ab38797d72618, 0xe1e0e563be294978), (0x5e8a2031c2134079, 0xd119644acf7ce156),
+     (0x332d9924c913ecd9, 0x9b26c9b36e8b224c), (0x6b692524b796d65a, 0x8da5a4969aca4929)],
+    [(0x4c61c25532420943, 0x7c570dffda39e6d2), (0x5b5fb0ba1a5621a5, 0xd3ed24d2943df4b3),
+     (0xada4b4b2925b6b69, 0xa796d24a6909a125), (0x4124b4da49349693, 0x2cb45b4925b28a6b)],
+    [(0x73c1e8719779878e, 0xb2aa2b830fc7f16b), (0xcd1fc9e0bd294b7a, 0xac615ca72cb8c026),
+     (0x65b4b692f25a4a09, 0xb496525a49612d24), (0x5ad094a4a4ad494b, 0x6b4a1a5a34b4ad2d)],
+]
+
+FORWARD_STEPS = [
+    ("stage1", 32, 0, False, 17),
+    ("stage2", 16, 32, False, 18),
+    ("twiddle64", fft.FORWARD_TW64, None, None, 18),
+    ("stage3", 8, 0, True, 18),
+    ("stage4", 4, 8, True, 18),
+    ("twiddle16", fft.FORWARD_TW16, None, None, 18),
+    ("stage5", 2, 0, True, 18),
+    ("stage6", 1, 2, True, 18),
+]
+
+
+def square_wave(period, phase):
+    """Sign mask of a full-scale square wave over one frame."""
+    return sum(1 << n for n in range(SIZE) if ((n + phase) // (period // 2)) % 2 == 0)
+
+
+def mask_frame(masks):
+    return [tuple(32767 if (mask >> n) & 1 else -32768 for mask in masks) for n in range(SIZE)]
+
+
+def fft_saturations(samples, counts):
+    """Count the saturations of one FFT frame by step, output, part and direction."""
+    values = [tuple(sample) for sample in samples]
+    totals = fft.Counter()
+    for name, first, rotate_bit, halve, width in FORWARD_STEPS:
+        # run the step without its limit, then clamp here
+        if rotate_bit is None:
+            exact = fft._twiddle_stage(values, first, 64, name, None)
+        else:
+            exact = fft._butterfly_stage(values, first, rotate_bit, False, halve, 64, name, None)
+        limited = []
+        for position, value in enumerate(exact):
+            output = "product"
+            if rotate_bit is not None:
+                output = "difference" if position & first else "sum"
+            for part, number in zip(("re", "im"), value):
+                if number != fft.saturate(number, width):
+                    key = (name, output, part, "high" if number > 0 else "low")
+                    counts[key] = counts.get(key, 0) + 1
+                    totals.add(name, 1)
+            limited.append((fft.saturate(value[0], width), fft.saturate(value[1], width)))
+        values = limited
+
+    # check the replay against the model itself
+    reference = fft.Counter()
+    bins = fft.fft64(samples, reference)
+    assert [values[fft.bit_reverse(k)] for k in range(SIZE)] == bins
+    assert totals.events == reference.events
+
+
+def fft_saturation():
+    case = Case("fft_saturation", 3, 3, 17)
+    case.purpose = [
+        "Unit coefficients written to page 0 for all channels while page 0 is active, "
+        "so blocks 0 to 2 are unknown.",
+        "Invalid upstream words, so every output word after framing is the beam alone.",
+        "Full-scale element frames (each part 32767 or -32768) in blocks 4 to 14, different in every "
+        "channel, that saturate the stage 4 and stage 6 butterflies in I and Q and the W16 product "
+        "in both directions and parts in every channel.",
+        "A halving butterfly of 18 bits can only saturate high, and only where its adder subtracts "
+        "(the difference, or the imaginary part of a sum whose operand was turned by -j), so no "
+        "stage 3 to 6 saturates low and no sum saturates in its real part.",
+    ]
+
+    # unit coefficients
+    words = []
+    for bin_number in range(SIZE):
+        words += coefficient_words(0, bin_number, join_word(16384, 0))
+    case.place(case.slot(0, 2), words)
+
+    # saturating frames, then square waves for the W16 product
+    squares = [(square_wave(8, 13), square_wave(8, 26)),
+               (square_wave(8, 58), ~square_wave(8, 58) & ((1 << SIZE) - 1))]
+    first_block = 4
+    for channel in range(CHANNELS):
+        frames = SATURATION_FRAMES[channel] + squares
+        for number, masks in enumerate(frames):
+            base = case.slot(first_block + 2 * number) - 16
+            for n, (real, imag) in enumerate(mask_frame(masks)):
+                row = list(case.elements[base + n])
+                row[channel] = (real, imag, 1)
+                case.elements[base + n] = row
+
+    # count the saturations of every known frame
+    slots = case.slots()
+    model = TileModel(slots)
+    counts = [{} for _ in range(CHANNELS)]
+    for block, beam in enumerate(model.beams):
+        if beam is None:
+            continue
+        for channel in range(CHANNELS):
+            fft_saturations(frame_samples(slots, case.start, channel, block), counts[channel])
+
+    # insist on every reachable event in every channel
+    wanted = [("stage4", "re"), ("stage4", "im"), ("stage6", "re"), ("stage6", "im")]
+    for channel in range(CHANNELS):
+        for stage, part in wanted:
+            if not any(key[0] == stage and key[2] == part for key in counts[channel]):
+                raise ValueError("fft_saturation: channel %d misses %s %s" % (channel, stage, part))
+        for part in ("re", "im"):
+            for direction in ("high", "low"):
+                if not counts[channel].get(("twiddle16", "product", part, direction)):
+                    raise ValueError("fft_saturation: channel %d misses twiddle16 %s %s"
+                                     % (channel, part, direction))
+
+    case.notes.append("FFT saturations in known blocks, by step, output, part and direction, "
+                      "for channels 0 to 3:")
+    order = [step[0] for step in FORWARD_STEPS]
+    for key in sorted(set().union(*counts), key=lambda key: (order.index(key[0]),) + key[1:]):
+        by_channel = ", ".join(str(counts[channel].get(key, 0)) for channel in range(CHANNELS))
+        case.notes.append("%s %s %s %s: %s" % (key + (by_channel,)))
+    return case
+
+
 def pack_stimulus(slot):
     value = 0
     for channel, (real, imag, valid) in enumerate(slot.elements):
@@ -369,7 +501,7 @@ def write_case(case, directory):
     return model, unknown_slots, clipped
 
 
-BUILDERS = {"workload": workload, "impulse": impulse}
+BUILDERS = {"workload": workload, "impulse": impulse, "fft_saturation": fft_saturation}
 
 
 def main():
