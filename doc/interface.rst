@@ -238,7 +238,7 @@ Resets
    * - both
      - Clears everything.
 
-After a reset the tile waits for the next block strobe, which becomes block 0, and keeps the beam off until block 0's first sample is due at the output. Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N): three cycles of the slowest clock for its own synchronizer, and the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset.
+After a reset the tile waits for the next block strobe, which becomes block 0, and keeps the beam off until block 0's first sample is due at the output. Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N): three cycles of the slowest clock for its own synchronizer, and the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset. The coefficient table is not reset. A coefficient write that is in flight when ``prst_n`` falls, including one held for a read of its address, either lands or is lost, and no other address changes.
 
 Where requests meet
 -------------------

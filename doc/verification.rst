@@ -67,7 +67,7 @@ Every run applies its resets, starts the block strobe and loads coefficients wit
      - R3, R4, S2
    * - ``+test=coef_collision +seed=2``
      - W
-     - A tone in bin 9 of every channel while bin 9 of the active page is rewritten in six trains of 24 writes, one write every two slots for a block with a one-slot gap halfway, and ``sclk`` 0.44% slow so that its phase drifts against ``pclk``. Each train spans one read of the bin, so one of its writes lands on or next to the calibration read of the address. A frame that meets a train must use one of the values written before or during it, and every later frame the last one. The whole active page is then rewritten in the order in which calibration reads it, under random data, and every block after it is checked against the new table.
+     - A tone in bin 9 of every channel while bin 9 of the active page is rewritten in six trains of 24 writes, one write every two slots for a block with a one-slot gap halfway, and ``sclk`` 0.44% slow so that its phase drifts against ``pclk``. Each train spans one read of the bin, so one of its writes lands on or next to the calibration read of the address. A frame that meets a train must use one of the values written before or during it, and every later frame the last one. The whole active page is then rewritten in the order in which calibration reads it, under random data, and every block after it is checked against the new table. The run ends with the search for a held write at a processing reset that is described under Held write at a reset.
      - none
      - R6
    * - ``+test=reset_p +mode=n +seed=3``
@@ -170,7 +170,20 @@ To run the bench in Verilator alone, build it with the kit cell models of ``test
      $S/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/ttd_tb_pkg.sv tb/ttd_tile_tb.sv
    build/bench/obj/ttd_tile_tb +test=packets +seed=1
 
-The same files also run in the four-state simulator listed in ``tools/README.rst``. All nine runs together take well under a second of simulation on the RTL. Each run is a few thousand ``sclk`` cycles long, so that the gate-level runs stay short. On a netlist every memory and register starts from random values or all ones, so no output is judged before the resets have acted, and the first frame of every block 0 after a reset starts from zeros.
+The same files also run in the four-state simulator listed in ``tools/README.rst``. All nine runs together take about one second on the RTL, of which ``coef_collision`` takes about a third. Each run apart from ``coef_collision`` is a few thousand ``sclk`` cycles long, so that the gate-level runs stay short. On a netlist every memory and register starts from random values or all ones, so no output is judged before the resets have acted, and the first frame of every block 0 after a reset starts from zeros.
+
+Held write at a reset
+---------------------
+
+A coefficient write that meets the calibration read of its own address is held for one processing cycle. A ``prst_n`` fall in that cycle must leave the table as it was, apart from the written address, which may hold the old or the new value. No other address may change, because the table is not reset and no port accepts a transfer while the logic behind it is in reset. The ports do not show in which cycle a write meets the read, so the last part of ``coef_collision`` searches for it:
+
+1. ``sclk`` is set to exactly two thirds of ``pclk_w``, so that every block reads bin 9 in the same cycle relative to its strobe.
+2. A train of 30 all-channel writes to bin 9 of page 0, one every two slots from two slots into a block, meets the read of the previous block's frame. The candidate value that the frame used gives the first write slot whose value the read does not see, which is the only slot that can collide. The offset of that slot from the block start is kept.
+3. 32 processing resets of 135 ns follow. Before each one, a single write to bin 9 is sent at the kept offset into a block (block 1 after the previous reset), and the reset falls 0 to 108.5 ns after its data word, in steps of 3.5 ns. The step is below half a ``pclk_w`` cycle, so at least two falls land in each cycle, and the last fall is still within the 10 slots in which the bench counts the write as in flight.
+4. Steps 2 and 3 are done with the train on even and on odd slots, then once more after one ``sclk`` period has been stretched by 3.75 ns. The stretch moves the ``sclk`` edges by half a ``pclk_w`` cycle against the processing clock, because a write can only land in two of every three processing cycles, and which two depends on that phase.
+5. Bin 9 is written once more after the last reset, and six blocks of random data then check every bin of page 0 through the beam.
+
+The four groups take 128 resets and make ``coef_collision`` about 22,000 ``sclk`` cycles long, against about 2,000 before. When the groups were run one at a time against mutant 109 (below) with seeds 1 to 12, which set the clock phases, exactly one group caught it for each seed. It is a group with the train on even slots, before the stretch for five seeds and after it for seven, so neither group alone is enough. The odd groups are kept because the phase of the read against the slots is not specified. Because the writes address all channels, the held cycle occurs in all four channels at once.
 
 Random start state
 ------------------
@@ -187,7 +200,7 @@ What is not checked
 -------------------
 
 - The agreement of the four channels' bins, the frame tag and the other internal signals, which only the RTL's own assertions see. The crossing case of R1 that delays one channel's view of the sample count cannot be made from the ports.
-- The cycle in which a coefficient write meets the calibration read of its address, which the ports do not show. The trains of ``coef_collision`` make that meeting happen, and the SRAM wrapper's assertion watches it. The run prints which of the candidate values each frame used.
+- The cycle in which a coefficient write meets the calibration read of its address, which the ports do not show. The trains of ``coef_collision`` make that meeting happen, and the SRAM wrapper's assertion watches it. The run prints which of the candidate values each frame used. The search under Held write at a reset finds the meeting only through its effect on the table after a reset.
 - Scan shift, ``test_mode`` and ``tck``, which belong to the scan shift simulation.
 - The pulses of the tile's own clock mux instance, which the bench measures on a copy. A fault inside that instance that only shortens a pulse is therefore not seen.
 - Random element samples above half scale and random coefficients above 1.0 against the floating-point reference, and saturation inside the FFT and IFFT stages. Only the vector cases reach these.
@@ -198,7 +211,7 @@ What is not checked
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command leaves five mutants alive in the bench. None of them is caught by a run, and the reasons are given below. The numbers are those of the default draw. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
+The mutant check of the sign-off command leaves four mutants alive in the bench (28 of 30 caught in the full draw and 18 of 20 in control logic). None of them is caught by a run, and the reasons are given below. The numbers are those of the default draw. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
 
 .. list-table::
    :header-rows: 1
@@ -210,12 +223,33 @@ The mutant check of the sign-off command leaves five mutants alive in the bench.
    * - 105
      - ``ttd_tag_queue`` line 31 in ``u_channel1.u_tags``: the condition ``pop`` of the ``kept_tag`` logic is stuck at 1.
      - When a frame start finds one tag queued and no pop, the head takes the tag of entry 1 instead of its own. Entry 1 then always holds the head's tag. A pop leaves both entries with the tag of the remaining frame, and a reset leaves both at 0, which is also the tag of block 0. The oldest frame's first bin leaves the FFT 12 cycles after the next frame start whatever the frame spacing, because the FFT moves only on valid cycles, so a push and a pop never meet in one cycle. The mutant therefore never changes a tag. A probe bound into the queue during all nine runs found the two entries equal at each of the 29 to 92 pushes per run that met one queued tag.
-   * - 109
-     - ``ttd_calibration`` line 95 in ``u_channel2.u_calibration``: ``held_valid`` has no reset.
-     - A coefficient write is held for exactly one processing cycle, the one after it met the calibration read of its own address. If a reset is asserted in that cycle, the held flag survives it, and the first processing edge during the reset writes the cleared hold register, so address 0 (page 0, bin 0) of the channel is set to zero. The ports can cause this, but they do not show in which cycle a write meets the read, so a test cannot aim the reset at it. It could only search for it, with one reset per processing cycle of the window around each candidate write slot, which comes to some hundreds of resets. The bench has no such search. The ``coef_collision`` run shows that the collision itself behaves as specified, and the reset runs show that a write hit by a reset does no harm at other addresses when it is not held.
    * - 0
      - ``ttd_cordic_stage`` line 41 in ``u_channel3.u_rotator.g_vector[7].u_stage``: ``y_out`` has no reset.
      - The register loads on every processing edge. Every reset is followed by at least two processing edges before the processing reset is released, because the reset synchronizers need them, and each of these edges loads ``y_out`` from the previous stage, which the reset holds at zero. The register therefore holds its reset value before anything reads it.
    * - 21, 95
      - ``ttd_clock_mux`` line 37 in ``u_clocking.u_pclk_mux``: ``!acknowledge_w`` is stuck at 1 (95), or the synchronized acknowledge is read as 0 there (21), in the enable of ``pclk_w``.
      - In a switch from N to W the ``pclk_w`` gate opens while the ``pclk_n`` gate can still be open for two ``pclk_n`` cycles, so the processing root carries both clocks together and can give pulses shorter than 3.75 ns. In a zero-delay simulation the logic only sees a few more processing edges, which the tile takes like any change of processing rate, because frames start from the sample count and the transforms move only on valid cycles. The short pulses are on the tile's own root, which the bench does not reach, and the mux copy that the bench times does not contain the mutant. Every run, the switch run included, passes with either mutant. The pulses of the tile's own mux are timed on the netlist by the latency and mode switch check in :doc:`checks`.
+
+Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_valid`` without a reset) survived until the search under Held write at a reset was added. When a reset falls in the cycle in which a write is held, the flag survives the reset while the hold register is cleared, so the first processing edge after it writes zero into address 0 (page 0, bin 0) of the channel. ``coef_collision`` now catches it. The check of page 0 after the last reset finds every beam sample off by the missing bin 0 term of channel 2, about 130 LSB with seed 2, and fails at the first sample of block 0. To repeat the run, use ``mutants/runs/109.log.cmd`` in the output folder of the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Mutant 109
+     - survived (its last run, ``mode_n``, passes)
+     - caught by ``coef_collision +seed=2``
+   * - Caught in the full draw
+     - 28 of 30
+     - 28 of 30
+   * - Caught in control logic
+     - 17 of 20
+     - 18 of 20
+   * - ``coef_collision`` length
+     - 23 us, about 2,000 ``sclk`` cycles
+     - 248 us, about 22,000 ``sclk`` cycles
+   * - All nine runs on the RTL (``rtl_simulation_s``)
+     - 0.87 s
+     - 0.77 s and 0.94 s in two sign-off runs

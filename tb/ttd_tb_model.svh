@@ -40,6 +40,8 @@ class tile_model;
   int collision_new;
   int collision_between;
   int collision_either;
+  int unsigned collision_mask;
+  int collision_start;
 
   // Impulse response peak
   bit impulse_watch;
@@ -66,6 +68,8 @@ class tile_model;
     collision_new = 0;
     collision_between = 0;
     collision_either = 0;
+    collision_mask = 0;
+    collision_start = -1;
     impulse_watch = 1'b0;
     impulse_slot = 0;
     impulse_peak_edge = -1;
@@ -558,7 +562,10 @@ class tile_model;
       beam_checks++;
       if (worst_best > largest_error) largest_error = worst_best;
       candidate_mask[start & MASK] = mask & passed;
-      if (beam_count[s & MASK] > 1 && s == start + BLOCK - 1) note_collision(mask & passed, beam_count[s & MASK]);
+      if (beam_count[s & MASK] > 1 && s == start + BLOCK - 1) begin
+        collision_start = start;
+        note_collision(mask & passed, beam_count[s & MASK]);
+      end
     end
     return 1'b1;
   endfunction
@@ -566,6 +573,7 @@ class tile_model;
   // Which value a frame that met a write has used
   function void note_collision(int unsigned mask, int count);
     collision_frames++;
+    collision_mask = mask;
     if ($countones(mask) > 1) collision_either++;
     else if (mask == 1) collision_old++;
     else if (mask == 32'd1 << (count - 1)) collision_new++;

@@ -515,6 +515,113 @@ module ttd_tile_tb;
                                  model.collision_old, model.collision_new, model.collision_between,
                                  model.collision_either));
     if (model.collision_frames < 6) bench_report::error("fewer frames than trains met a coefficient write");
+
+    held_write_resets();
+  endtask
+
+  // Find the first write of a train to bin 9 that its frame does not use.
+  // The train starts two slots into the block, because a packet word in the
+  // frame's last slot would hide the beam that tells the candidate.
+  task automatic find_boundary(int parity, int first_step, output int offset);
+    int start;
+    int re;
+    int im;
+    int used;
+
+    wait_framed();
+    start = traffic.next_strobe(edge_count + 4 + 2 * BLOCK);
+
+    // Settle bin 9 before the frame, then send the train
+    traffic.unit_coef(first_step + 40, re, im);
+    traffic.schedule_coef(start - BLOCK + 4, 0, 1'b1, 0, 0, traffic.tone_bin, re, im);
+    for (int j = 0; j < 30; j++) begin
+      traffic.unit_coef(first_step + j, re, im);
+      traffic.schedule_coef(start + parity + 2 * j + 1, 0, 1'b1, 0, 0, traffic.tone_bin, re, im);
+    end
+
+    // Read the candidate of the frame before the train's block
+    model.collision_mask = 0;
+    run_to(start + LATENCY + 2);
+    used = -1;
+    if (model.collision_start == start - BLOCK)
+      for (int m = 0; m < 32; m++) if (model.collision_mask == 32'd1 << m) used = m;
+    offset = parity + 2 + 2 * used;
+    bench_report::note($sformatf("frame of the block at %0d used value %0d of the train at parity %0d", start - BLOCK,
+                                 used, parity));
+    if (used < 1 || used > 29) begin
+      bench_report::error($sformatf("the train at parity %0d did not span the read of bin %0d (mask %h, frame %0d)", parity,
+                                    traffic.tone_bin, model.collision_mask, model.collision_start));
+      offset = -1;
+    end
+  endtask
+
+  // Write bin 9 in the boundary slot and drop prst_n a set time after the data word
+  task automatic held_write_trial(int offset, real fall_ns, int step);
+    int slot;
+    int re;
+    int im;
+
+    wait_framed();
+    slot = traffic.next_strobe(edge_count + 4) + offset;
+    traffic.unit_coef(step, re, im);
+    traffic.schedule_coef(slot - 1, 0, 1'b1, 0, 0, traffic.tone_bin, re, im);
+    run_to(slot - 1);
+    wait_edge();
+    #(fall_ns);
+    pulse_reset(1'b1, 1'b0, 135.0);
+  endtask
+
+  // Resets stepped across a write that may be held
+  task automatic held_write_resets();
+    reset_epoch e;
+    int offset;
+    int step;
+    int trials;
+    int re;
+    int im;
+
+    // Fix the clock phase so that every block reads bin 9 in the same cycle
+    set_sclk(1'b0, 1.0);
+    traffic.elem_mode = ELEM_TONE;
+    step = 100;
+    trials = 0;
+    watchdog_ns = $realtime + (4 * 32 * 150 + 40 * BLOCK) * 11.25 * 1.5;
+
+    for (int shift = 0; shift < 2; shift++) begin
+      // Stretch one sclk period by half a pclk cycle, which moves the write
+      // slots against the pclk edges, so that the other cycle phase is tried
+      if (shift == 1) begin
+        wait_edge();
+        set_sclk(1'b0, 7.5 / 5.625);
+        wait_edge();
+        set_sclk(1'b0, 1.0);
+        bench_report::note("one sclk period stretched by 3.75 ns");
+      end
+
+      for (int parity = 0; parity < 2; parity++) begin
+        find_boundary(parity, step, offset);
+        step += 30;
+        if (offset < 0) continue;
+        // Step the fall by under half a pclk_w cycle, up to the 10 slots in which the write counts as in flight
+        for (int k = 0; k < 32; k++) begin
+          held_write_trial(offset, 3.5 * k, step);
+          step++;
+          trials++;
+        end
+        bench_report::note($sformatf("sclk stretched %0d times, parity %0d: 32 resets from 0 to 108.5 ns after the write at offset %0d",
+                                     shift, parity, offset));
+      end
+    end
+
+    // Rewrite the bin that the resets left unknown, then check every bin under random data
+    wait_framed();
+    e = model.current();
+    traffic.elem_mode = ELEM_RANDOM;
+    traffic.random_coef(re, im);
+    traffic.schedule_coef(e.origin + 2, 0, 1'b1, 0, 0, traffic.tone_bin, re, im);
+    run_to(e.origin + 6 * BLOCK + LATENCY + 2);
+    bench_report::note($sformatf("%0d resets near held writes, table checked in the blocks after block %0d", trials,
+                                 e.origin));
   endtask
 
   task automatic test_resets(bit processing, bit sample, bit mode_n);
@@ -584,6 +691,12 @@ module ttd_tile_tb;
 
     setup_clocks(mode_n, 1.0);
     initial_reset(300.0);
+
+    // Replay the model's case that saturates the transforms' stages
+    run_to(edge_count + 16);
+    run_vectors("fft_saturation", 1'b0);
+    replay_gap();
+
     traffic.elem_mode = ELEM_RANDOM;
     traffic.up_mode = UP_FULL;
     run_to(edge_count + 4);
