@@ -1,0 +1,7 @@
+# Timing repair of laypnr on the routed wires
+
+set_extraction_rules_file $extraction_rules
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+check_wiring
