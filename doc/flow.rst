@@ -291,14 +291,16 @@ After the tree, the stage sets ``::clock_tree_built``, reads the constraints of 
 Routing
 -------
 
-Signals route on Metal2 to Metal5 in the channel and on Metal2 to TopMetal1 in the tile. In the channel, global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of the layers above, to keep the detailed router out of the crowded lower layers. The tile keeps back 30% of Metal2, 20% of Metal3, 5% of Metal4 and nothing above. All its traffic between the spine, the column and the channels' east pins passes through the 55 um of rows above the output SRAM, where the channel's cuts left up to 125 tracks of overflow while detailed routing closed the band (see ``runs/2026-12-23-port-buffers.rst`` and ``runs/2026-12-23-tile-spine-rows.rst``). At the tile, ``flow/block_antennas.tcl`` first places an ``sg13g2_antennanp`` beside every input pin of each channel and beside every gate that a channel output drives, because the antenna check at the tile sees only what the channel's abstract states. Timing is then repaired on the global routes, and antenna violations get diodes with a ratio margin of 30%. ``flow/detail_route.tcl`` routes in detail and repairs timing again on the extracted wires. The database is written before the last extraction, because an extraction drops the router's patches.
+Signals route on Metal2 to Metal5 in the channel and on Metal2 to TopMetal1 in the tile. In the channel, global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of the layers above, to keep the detailed router out of the crowded lower layers. The tile keeps back 30% of Metal2, 20% of Metal3, 5% of Metal4 and nothing above. All its traffic between the spine, the column and the channels' east pins passes through the 55 um of rows above the output SRAM, where the channel's cuts left up to 125 tracks of overflow while detailed routing closed the band (see ``runs/2026-12-23-port-buffers.rst`` and ``runs/2026-12-23-tile-spine-rows.rst``).
+
+At the tile, ``flow/block_antennas.tcl`` first places an ``sg13g2_antennanp`` beside every input pin of each channel and beside every gate that a channel output drives, because the antenna check at the tile sees only what the channel's abstract states. Timing is then repaired on the global routes, and antenna violations get diodes with a ratio margin of 30%. ``flow/detail_route.tcl`` routes in detail and repairs timing again on the extracted wires. The database is written before the last extraction, because an extraction drops the router's patches.
 
 Fill, GDS and views
 -------------------
 
 ``flow/final.tcl`` fills the rows with ``sg13g2_fill_*`` cells alone. Decap cells are left out, because they break Metal1 spacing (M1.b) beside routed pins. The stage writes ``final.odb``, ``final.def``, ``final.v``, the SPEF from the kit's extraction rules (``IHP_rcx_patterns.rules``, the set that sign-off uses) and the SDC of each mode as timed on the tree.
 
-``flow/merge_gds.py`` reads ``final.def`` with the kit's layer map and takes every cell's layout from the kit's cell GDS and the SRAM GDS. At the tile it also takes the channel's ``final.gds``. It fails if any cell is left without a layout.
+``flow/merge_gds.py`` reads ``final.def`` with the kit's layer map, with every macro as an empty cell, and fills the cells from the kit's cell GDS, the SRAM GDS and, at the tile, the channel's ``final.gds``, in that order. A cell that an earlier file gave is kept, so the kit's cells inside the channel's GDS join the kit's own. The merge fails if any placed cell is left without a layout, and it writes the GDS without dates, so that a rebuild of an unchanged layout gives the same file. Sign-off trusts the channel inside the tile only on the very GDS file that the channel's own run passed.
 
 ``flow/abstract.tcl`` writes the LEF abstract of a routed level, and ``flow/views.tcl`` writes one Liberty view in a session of its own, with one mode and one corner loaded. The views are written from the constraints without the ``set_driving_cell`` lines (``TTD_VIEW_SDC``), because a view otherwise counts the clock port's driver into every arc. A session with several corners loaded would give the fast view the slow corner's clock-to-output delay and hide hold misses at the tile. The tile reads the channel's abstract and its mode W views at the slow, typical and fast corners from ``build/ttd_tile/abstracts``.
 
@@ -432,7 +434,38 @@ In mode shift, ``tck`` reaches the sample trees about 0.5 ns before the processi
 Sign-off
 --------
 
-``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``. A whole run takes most of an hour and much of the machine, so only one runs at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
+``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``, and then the project's own checks. A whole run of the channel takes about half an hour. The tile's DRC alone takes about 100 minutes with the kit's extra rules, so only one whole run goes at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
+
+.. list-table:: Sign-off of the final layouts
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Channel
+     - Tile
+   * - Setup slack, worst mode and corner (ns)
+     - 0.883
+     - 1.488
+   * - Hold slack, worst mode and corner (ns)
+     - 0.133
+     - 0.114
+   * - Router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - LVS opens and shorts
+     - 0 and 0
+     - 0 and 0
+   * - Clock slew at the registers, typical (ps)
+     - 72.7
+     - 71.2
+   * - Static drop, worst rail
+     - 0.10%
+     - not run
+   * - Power, workload at the typical corner (mW)
+     - 51.36
+     - not run
+
+The channel's whole run fails on the bench's mutants (83.3% caught, against 85%) and on its missing row in ``runs/signoff.csv``. The tile was checked without the bench, coverage, mutants, netlist simulation, power, IR drop and the check of levels, and one LVS item stays open until the channel's run counts as clean. Apart from these, both levels fail only on rows of ``signoff/pending`` under which nothing fails any more (``runs/2026-12-23-signoff-layout.rst``).
 
 Open items
 ----------

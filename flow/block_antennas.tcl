@@ -23,14 +23,14 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # Beside each input pin of the block
+    # Place one beside each input pin of the block
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       add_diode $net $x $y
       continue
     }
 
-    # Beside each gate that an output of the block drives
+    # Place one beside each gate that an output of the block drives
     foreach load [$net getITerms] {
       if {$load eq $iterm || ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
         continue

@@ -81,7 +81,7 @@ set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
 report_cts
 
-# Name of the net at the head of the chain of buffers that drives a net
+# Return the name of the net at the head of the chain of buffers that drives a net
 proc buffered_root {net} {
   while {1} {
     set driver ""

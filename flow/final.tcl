@@ -13,14 +13,14 @@ check_placement -verbose
 
 save_stage final
 
-# Constraints of each mode as timed on the tree
+# Write the constraints of each mode as timed on the tree
 foreach mode $modes {
   set_mode $mode
   write_sdc $build_dir/final_$mode.sdc
 }
 set_mode [lindex $modes 0]
 
-# Parasitics and timing of the final layout
+# Extract the final layout and report its timing
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef

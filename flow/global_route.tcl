@@ -17,6 +17,7 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Route the nets on the gcell grid
 file mkdir $build_dir/reports
 global_route -verbose -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing

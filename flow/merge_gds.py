@@ -47,5 +47,9 @@ missing = sorted({layout.cell(index).name for index in top.each_child_cell()
 if missing:
     sys.exit(f"merge_gds: no layout for {', '.join(missing)}")
 
-print(f"writing {args.gds_file}: top cell {top.name}, {layout.cells()} cells")
-layout.write(args.gds_file)
+# Write the GDS without dates, so that the same layout gives the same file
+# Sign-off trusts a block only on the very GDS file that its own run passed.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+print(f"writing {args.gds_file}: top cell {top.name}")
+layout.write(args.gds_file, save)

@@ -7,7 +7,7 @@ set sdc_dir [file dirname $sdc_file]
 set modes $::env(MODES)
 set corners $::env(CORNERS)
 
-# Kit views and the views of hardened blocks at one corner (slow, typ or fast)
+# Return the kit's views and those of hardened blocks at one corner (slow, typ or fast)
 proc corner_libs {corner} {
   global slow_libs typical_libs fast_libs build_dir
   switch $corner {
@@ -65,7 +65,7 @@ proc load_scenes {name} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }
 
-# Worst setup and hold slack of every scene
+# Print the worst setup and hold slack of every scene
 proc report_scenes {} {
   global modes corners
   foreach mode $modes {
@@ -89,13 +89,13 @@ proc run_hook {name} {
   }
 }
 
-# Clock arrival at a pin, midway between its early and late edge
+# Return the clock arrival at a pin, midway between its early and late edge
 proc arrival_at {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
 }
 
-# Clock arrivals in every mode at the one corner of the session: all registers,
-# the registers on port paths, and the clock pins of blocks
+# Report the clock arrivals in every mode at the one corner of the session: all
+# registers, the registers on port paths, and the clock pins of blocks
 proc report_clock_arrivals {file} {
   global modes corners
   if {[llength $corners] != 1} {

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 load_scenes final
 read_spef $build_dir/final.spef
 
+# Write the view
 set out $build_dir/views
 file mkdir $out
 write_timing_model -scene ${mode}_$corner -library_name ${level}_${mode}_$corner $out/${level}_${mode}_$corner.lib

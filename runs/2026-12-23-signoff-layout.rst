@@ -8,9 +8,17 @@ The first whole run of the channel was stopped after 88 minutes. It had spent th
    OPEN  power        0 of 1 items passed, 1808 s
            error run: the bench does not build: %Error-IMPURE: tb/ttd_tile_tb.sv:170:35: Unsupported: External variable referenced by non-inlined function/task: 'random32'
 
-That run also judged a layout without port buffers, whose SRAM clock pins shared one leaf (see ``2026-12-23-port-buffers.rst``). The layout checks were therefore run on their own on the final layouts, with ``--only`` and every check except the bench, coverage, mutants, netlist simulation, power and IR, which need the bench.
+That run also judged a layout without port buffers, whose SRAM clock pins shared one leaf (see ``2026-12-23-port-buffers.rst``). The layout checks were then run on their own on the final layouts, with ``--only`` and every check except the bench, coverage, mutants, netlist simulation, power and IR, which need the bench.
 
-The channel passed every item of these checks. The only failures are rows of ``signoff/pending`` under which nothing fails any more (structure, crossings, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, equiv and rtl). Lines from its report::
+A second whole run of the channel, on the final layout and with the bench that now builds, ended in 28 minutes::
+
+   FAIL  mutants      1 of 2 items passed, 1423 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   OPEN  record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ttd_channel: run once with --record, and commit it
+   SIGNOFF FAIL ttd_channel (not signed off): 5 passed; failed: mutants, gatesim, equiv, rtl, ...
+
+Apart from the mutants, which are the bench's, and the missing row of ``runs/signoff.csv``, the channel passed every item of the whole run. The bench, coverage, power (51.36 mW at the typical corner) and the static drop (0.10% on VSS, 0.09% on VDD, against 1.5%) all passed. The other failures are rows of ``signoff/pending`` under which nothing fails any more (structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, equiv, rtl and gatesim). Lines from its report::
 
    drc | deck | ran 862 KLayout rules; markers in .../ttd_channel/drc
    lvs | opens | 0 opens
@@ -31,27 +39,34 @@ The tile's first layout check found its GDS wrong. The two mirrored channels sto
      - Tile
    * - Setup slack, worst mode and corner (ns)
      - 0.883
-     - TILE_SETUP
+     - 1.488
    * - Hold slack, worst mode and corner (ns)
      - 0.133
-     - TILE_HOLD
+     - 0.114
    * - Router violations
      - 0
-     - TILE_ROUTER
+     - 0
    * - DRC markers
      - 0
-     - TILE_DRC
+     - 0
    * - LVS opens and shorts
      - 0 and 0
-     - TILE_LVS
+     - 0 and 0
    * - Port registers, largest distance from their mean in modes w and n (ns)
      - 0.083
-     - TILE_PORT
+     - 0.031
    * - Clock slew at the registers, typical (ps)
      - 72.7
-     - TILE_SLEW
+     - 71.2
    * - Cell area without fill (um2)
      - 546,053
-     - TILE_AREA
+     - 505,015
 
-Not checked: the bench, coverage, mutants, netlist simulation, power and IR drop at either level, and the tile's check of levels, which wait for a whole run.
+With the GDS merge mended and the port buffers kept, the tile passed the same checks on its own. DRC ran the kit's 862 rules, with the extra rules, in 100 minutes and found no marker, and LVS compared 90,759 instances, 27,361 nets and 253 ports with no open or short. One LVS item stays open, because the channel's own run does not count as clean while its drc and lvs checks carry the stale pending rows::
+
+   OPEN  lvs          11 of 12 items passed, 471 s
+           error inside/ttd_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The merge now writes the GDS without dates, so that a rebuild of an unchanged layout gives the same file and keeps the channel's sign-off valid for the tile. Both levels were rebuilt and gave the same databases, byte for byte.
+
+Not checked: the tile's whole run (its bench, coverage, mutants, netlist simulation, power, IR drop and check of levels). With the kit's extra rules its DRC alone takes 100 minutes.
