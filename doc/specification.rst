@@ -195,6 +195,15 @@ Resets
 
 ``prst_n`` resets the processing domain and ``srst_n`` the sample domain. What each does alone and together, and its minimum length, are given in :doc:`interface`.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/``. From here on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message and run record.
+
+The outline follows from the frozen RTL's measured cells at the 52% starting utilization. With every flip-flop counted as its scan twin, a channel holds 502,915 um\ :sup:`2` of cells and two SRAMs of 96,266 um\ :sup:`2` each, which gives a strip of 2886.72 x 472.50 um. The spine holds 83,033 um\ :sup:`2` of cells beside its two SRAMs and is 196.56 um tall, because the rows above the output SRAM carry every net between the spine and the column. The east column holds 359,592 um\ :sup:`2` of cells (the IFFT, the bin sum and the clock roots) in 324.96 x 2129.40 um. With four strips, the spine, three plain channels and a margin of 20.16 um each, the die is 3254.88 x 2169.72 um, 7.062 mm\ :sup:`2`, at 1.50:1. :doc:`flow` gives the derivation step by step.
+
+The planned size was 17,000 cells a channel and 15,000 in the tile. Synthesis gives 28,232 cells in a channel and 21,792 in the tile, 134,720 in all. The three complex multipliers and the flip-flop delay lines of the transforms make most of the difference. The FFT length stays 64 for the reasons under Size.
+
 Scan
 ----
 
