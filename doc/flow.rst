@@ -460,12 +460,12 @@ Sign-off
      - 71.2
    * - Static drop, worst rail
      - 0.10%
-     - not run
+     - 0.19%
    * - Power, workload at the typical corner (mW)
      - 51.36
-     - not run
+     - 252.92
 
-The channel's whole run fails on the bench's mutants (83.3% caught, against 85%) and on its missing row in ``runs/signoff.csv``. The tile was checked without the bench, coverage, mutants, netlist simulation, power, IR drop and the check of levels, and one LVS item stays open until the channel's run counts as clean. Apart from these, both levels fail only on rows of ``signoff/pending`` under which nothing fails any more (``runs/2026-12-23-signoff-layout.rst``).
+The channel's whole run ends in SIGNOFF OPEN: 28 checks pass, and the bench's mutants (83.3% caught, against 85%) stand in ``signoff/pending``. The tile's whole run passes 28 checks, DRC and LVS among them. Its check of levels stays open while the channel's run is OPEN, its figures have no row in ``runs/signoff.csv`` yet, and its LVS fails only on a row of ``signoff/pending`` under which nothing fails any more (``runs/2026-12-23-signoff-layout.rst``).
 
 Open items
 ----------

@@ -69,4 +69,24 @@ With the GDS merge mended and the port buffers kept, the tile passed the same ch
 
 The merge now writes the GDS without dates, so that a rebuild of an unchanged layout gives the same file and keeps the channel's sign-off valid for the tile. Both levels were rebuilt and gave the same databases, byte for byte.
 
-Not checked: the tile's whole run (its bench, coverage, mutants, netlist simulation, power, IR drop and check of levels). With the kit's extra rules its DRC alone takes 100 minutes.
+After the pending rows were brought up to date, ``make signoff`` ran the channel whole once more, on the same GDS file, in 25 minutes::
+
+   PASS  drc          3 of 3 items passed, 1253 s
+   OPEN  mutants      1 of 2 items passed, 1108 s
+   SIGNOFF OPEN ttd_channel (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults
+
+Every check of the channel but the mutants now passes, and the tile's LVS takes the channel as clean from that report.
+
+The tile's whole run followed in 22 minutes, its DRC taking 14 of them on the same GDS file as before::
+
+   PASS  drc          3 of 3 items passed, 852 s
+   FAIL  lvs          11 of 12 items passed, 427 s
+           fail pending/inside/ttd_channel: nothing fails under the pending row ttd_tile:lvs:inside/ttd_channel: remove the row
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail ttd_channel: build/signoff/ttd_channel/report.json says OPEN
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ttd_tile (not signed off): 28 passed; failed: lvs; open: levels, record
+
+The tile's power is 252.92 mW on the workload at the typical corner and its static drop 0.19%. With the stale pending row removed and a run with ``--record``, the tile stands OPEN on the channel's mutants alone. The project's own checks that ``make signoff`` runs after the command all passed (8 of 8).
+
+Every check of the sign-off command ran in the last run of each level. The tile's own sign-off slack rests on the channel's Liberty views, so the flat timing check stands for the timing across the strip boundary.

@@ -16,3 +16,5 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-signoff-layout,a497965,ttd_channel,final,0.883,0.000,0.133,0,0,1363975,"sign-off whole run: FAIL on mutants 83.3% and the missing runs/signoff.csv row; stale pending rows"
 2026-12-23-signoff-layout,a497965,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off without the bench checks: DRC and LVS clean but inside/ttd_channel open; stale pending rows"
 2026-12-23-own-checks,6e33a9f,ttd_tile (flat),final,0.803,0.000,0.114,,,7062178,"make checks: 8 of 8 pass; pclk skew 0.278 ns, insertion 2.914 ns"
+2026-12-23-signoff-layout,a497965,ttd_channel,final,0.883,0.000,0.133,0,0,1363975,"sign-off whole run: OPEN, 28 checks passed, mutants 83.3% open in signoff/pending"
+2026-12-23-signoff-layout,a497965,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off whole run: FAIL only on a stale pending LVS row; levels open on the channel, record open"
