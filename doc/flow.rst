@@ -137,7 +137,7 @@ The strip width is chosen so that the tile comes out at 1.5:1. The channel's hei
      - 3254.88 x 2169.72
      -
 
-The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis gives 28,234 cells (4,286 registers) in the channel and 21,798 cells (4,231 registers) in the tile, so the strip is wider and taller. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
+The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis gives 28,234 instances (4,286 registers) in the channel and 21,798 instances (4,231 registers) in the tile, so the strip is wider and taller. These counts take in the macros, the channel's two SRAMs and the tile's two SRAMs and four channels; without them they are the 28,232 and 21,792 standard cells that the sign-off command reports. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
 
 Channel floorplan
 -----------------
