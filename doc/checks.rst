@@ -1,7 +1,7 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Six short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the netlists, the plain channels between the strips, and the skew, insertion delay and timing of the flat tile, with the four channels inside it. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Seven short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, and a stricter antenna deck on the tile's GDS. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/``.
 
@@ -35,6 +35,9 @@ You run all of them with ``make checks``, which runs each target, counts and fai
    * - ``check-flat-timing``
      - ``check_flat_timing.py``
      - As ``check-clocks``
+   * - ``check-antenna``
+     - ``check_antenna.py``
+     - ``final.gds`` of the tile, the channels' layout inside it, and the kit's KLayout antenna deck
 
 Every simulation runs from X in four states, on the kit's cell models (``sg13g2_stdcell.v``, ``sg13g2_udp.v``) and the kit's behavioural model of the two-port SRAM, with zero delays. The timer runs take the slow and fast Liberty views of the cells and the SRAM.
 
@@ -96,6 +99,13 @@ Flat timing
 
 The script loads the flat tile as the clock check does, with a scene for each of the modes ``w``, ``n`` and ``shift`` at the slow and fast corners, and reports the worst and total setup and hold slack of each scene with its worst failing paths. It passes when no scene has a negative setup or hold slack. Clocks are propagated once the tile has a clock tree and are ideal before it, as in the placement reports.
 
+Antennas across the channel edges
+---------------------------------
+
+The sign-off command judges antennas on each level's own database, and at the tile the channel is an abstract with no antenna values, so a net that runs from a tile gate into a channel's input, or from a channel's output to a tile gate, is judged on one side of the edge alone. The flow places a diode beside each channel pin for that reason. The kit's KLayout antenna deck, run on the whole GDS, counts a gate as protected when any diode lies anywhere on its net, also where only a higher metal joins the diode, and so passes such a net too.
+
+``scripts/check_antenna.py`` writes a copy of the kit's deck into its work folder at run time, with three edits: every net is judged by the limit without a diode (200 for the cumulative metal ratio), and the ratio of each metal and via layer is taken as zero only where a diode is already joined to the gate through that layer and the layers below it. It fails if the kit's deck no longer holds the text that the edits replace. It runs the deck on the tile's ``final.gds`` with KLayout, reads the report database and fails on any marker of any rule, or when the report does not list the rules of the deck.
+
 Bad inputs
 ----------
 
@@ -123,6 +133,9 @@ Bad inputs
    * - Clocks, flat timing
      - ``tests/cases/load_clock_net.py`` adds 1 pF to the clock net of ``u_bin_sum.sum_valid`` in a copy of the tile's final SPEF
      - ``pclk_w`` skew above 0.6 ns, and hold failures in every scene
+   * - Antennas
+     - ``tests/cases/antenna_plate.py`` draws one ``sg13g2_inv_1`` of the kit with a Via1 on its input and a 40 x 40 um Metal2 plate on it, with no diode
+     - Two markers of rule ``Ant.b_Metal2``, and markers of every higher layer
 
 What the checks leave out
 -------------------------

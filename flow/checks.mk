@@ -5,7 +5,7 @@ include tools/sim.mk
 CHECKS_DIR := $(BUILD)/checks
 CHECK_RUN = $(CHECK_TOOLS) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
-  check-latency check-clocks check-flat-timing
+  check-latency check-clocks check-flat-timing check-antenna
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS)
 
@@ -54,6 +54,10 @@ check-clocks:
 check-flat-timing:
 	$(CHECK_RUN) scripts/check_flat_timing.py
 
+# Antenna ratios of the tile's GDS, channels inside, with no diode counted that only a higher metal joins
+check-antenna:
+	$(CHECK_RUN) scripts/check_antenna.py $(BUILD)/ttd_tile/final.gds --top ttd_tile --threads $(THREADS)
+
 # Run a check on a bad input, which must fail with the expected line
 BAD_DIR := $(CHECKS_DIR)/bad
 define expect_failure
@@ -86,4 +90,7 @@ check-bad-inputs:
 	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/clocks,^FAIL  mode w: pclk_w skew)
 	$(call expect_failure,flat_timing,$(CHECK_RUN) scripts/check_flat_timing.py --tile-netlist $(TILE_ROUTED).v \
 	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/flat_timing,^FAIL  w_slow hold)
+	$(KLAYOUT_PYTHON) tests/cases/antenna_plate.py $(BAD_DIR)/antenna/antenna_plate.gds
+	$(call expect_failure,antenna,$(CHECK_RUN) scripts/check_antenna.py $(BAD_DIR)/antenna/antenna_plate.gds \
+	  --top antenna_plate --work $(BAD_DIR)/antenna --threads $(THREADS),^FAIL  Ant.b_Metal2: 2 markers)
 	@echo "check-bad-inputs: every check failed on its bad input"
