@@ -677,6 +677,14 @@ module ttd_tile_tb;
       origin = e.origin;
       bench_report::note($sformatf("reset %0d: block 0 at slot %0d", i, origin));
 
+      // Name block 1 from inside block 0, so that the second frame after the
+      // reset must find its own tag. Skipped when block 0 is only known from
+      // the output, which comes too late for the packet.
+      if (edge_count + 2 < origin + 4) begin
+        traffic.schedule_packet(origin + 4, header(TYPE_DELAY, 0, 1'b1, 0, 1, 1000 + 500 * i));
+        bench_report::note($sformatf("reset %0d: delay %0d named for block 1", i, 1000 + 500 * i));
+      end
+
       // The tile takes changes again from block 0 on; every page is used once after a reset
       traffic.schedule_packet(origin + BLOCK + 20,
                               header(TYPE_DELAY, 0, 1'b0, random.range(0, 3), 2, random.range(0, 4096)));
