@@ -72,7 +72,7 @@ Every run applies its resets, starts the block strobe and loads coefficients wit
      - R6
    * - ``+test=reset_p +mode=n +seed=3``
      - N
-     - All four pages are loaded, then six ``prst_n`` pulses of 135 ns come in mid-traffic, each 0 to 5 slots after a delay packet so that it meets every cycle of the configuration transfer, some with a coefficient write while the reset is asserted. The cascade must pass the delayed upstream words and forward packets with the beam off, the packets must be ignored, and the beam must restart at the next strobe with delay and page 0 and the block 0 frame starting from zeros. A page change after each reset moves through all four pages, so that every page is checked unchanged after a reset.
+     - All four pages are loaded, then six ``prst_n`` pulses of 135 ns come in mid-traffic, each 0 to 5 slots after a delay packet so that it meets every cycle of the configuration transfer, some with a coefficient write while the reset is asserted. The cascade must pass the delayed upstream words and forward packets with the beam off, the packets must be ignored, and the beam must restart at the next strobe with delay and page 0 and the block 0 frame starting from zeros. A page change after each reset moves through all four pages, so that every page is checked unchanged after a reset. An all-channel delay change named for block 1 is sent in slot 4 of block 0 after each reset, so that the second frame after a reset must find its own block in the pending queues.
      - none
      - R5, S1, S3
    * - ``+test=reset_s +mode=n +seed=4``
@@ -211,7 +211,7 @@ What is not checked
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command leaves four mutants alive in the bench (28 of 30 caught in the full draw and 18 of 20 in control logic). None of them is caught by a run, and the reasons are given below. The numbers are those of the default draw. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
+The mutant check of the sign-off command draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0. The tile's draw leaves four mutants alive in the bench (28 of 30 caught in the full draw and 18 of 20 in control logic), and the channel's draw six (26 of 30 and 18 of 20). None of them is caught by a run, and the reasons are given below. A plain number is that of the tile's draw. A number marked channel is that of the channel's own draw, in which the instance paths start at ``u_channel0``. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +229,24 @@ The mutant check of the sign-off command leaves four mutants alive in the bench 
    * - 21, 95
      - ``ttd_clock_mux`` line 37 in ``u_clocking.u_pclk_mux``: ``!acknowledge_w`` is stuck at 1 (95), or the synchronized acknowledge is read as 0 there (21), in the enable of ``pclk_w``.
      - In a switch from N to W the ``pclk_w`` gate opens while the ``pclk_n`` gate can still be open for two ``pclk_n`` cycles, so the processing root carries both clocks together and can give pulses shorter than 3.75 ns. In a zero-delay simulation the logic only sees a few more processing edges, which the tile takes like any change of processing rate, because frames start from the sample count and the transforms move only on valid cycles. The short pulses are on the tile's own root, which the bench does not reach, and the mux copy that the bench times does not contain the mutant. Every run, the switch run included, passes with either mutant. The pulses of the tile's own mux are timed on the netlist by the latency and mode switch check in :doc:`checks`.
+   * - channel 90
+     - ``ttd_tag_queue`` line 31 in ``u_tags``: the condition ``pop`` of the ``kept_valid`` logic is stuck at 0.
+     - A pop no longer clears the head's valid bit, so both entries stay valid from the second frame start after a reset. The valid bits are read only for a frame's first bin (``frame_first`` and ``bin_live``) and to choose the entry of a push. In the unmutated queue every pop finds two tags and every push after the first finds one, because frame starts continue, one a block, until the next reset, and the oldest frame's first bin leaves the FFT 12 cycles after the next frame start. The head is therefore valid at every pop and each push goes to entry 1 in both designs, and the tags are not touched by the mutant. Entry 1's valid bit is also read by the queue's assertion against a third queued frame, which the mutated netlist does not contain. A probe bound into every tag queue during the nine runs counted, in channel 0, 159 pushes into an empty queue, 648 into a queue of one tag and 646 pops from a queue of two, with no other case and no push in a pop cycle.
+   * - channel 111
+     - ``ttd_tag_queue`` line 31 in ``u_tags``: the condition ``pop`` of the ``kept_tag`` logic is inverted.
+     - A pop now leaves both tags in place, and a cycle with a push and no pop first moves entry 1's tag to the head. After a pop, entry 1 holds the tag of the remaining frame, and the next push moves it to the head before that frame's pop, because pushes and pops alternate as described for channel 90. Only the first frame after a reset differs. Its push writes the head directly, and the second push replaces the head with entry 1's reset value of 0. That is the first frame's own tag, because the frame tag of the framing is cleared by the same processing crossing reset as the channel. A wrong tag would need a pop without a push since the last pop, which would mean that frame starts stop without a reset, and the framing starts a frame every block from the free-running sample count. The probe found tag 0 at all 159 pushes into an empty queue.
+   * - channel 7
+     - ``ttd_calibration`` line 117 in ``u_calibration``: ``delayed_im`` has no reset.
+     - The two registers load on every processing edge. The first processing edge of a reset loads ``delayed_im[0]`` from the FFT output register, which the reset holds at zero, and the second copies that zero to ``delayed_im[1]``. The probe counted at least two processing edges in each of the 159 channel resets of the nine runs, and exactly two in the shortest, so the registers hold zero when the reset is released, as in mutant 0.
+   * - channel 8
+     - ``ttd_frame_reader`` line 54 in ``u_reader``: ``macro_valid`` has no reset.
+     - The register loads ``read_en`` on every processing edge, and ``read_en`` is held low by the reset. The probe found ``read_en`` low at every processing edge of every reset, so the register is low after the first of the two or more edges.
+   * - channel 29
+     - ``ttd_fft_twiddle16`` line 176 in ``u_fft.u_twiddle16_multiply``: ``cosine_select`` has no reset.
+     - The register runs on the FFT's pipeline clock, which is gated by the input valid and does not run during a reset, so it keeps its old value. It only selects the product of the stage 4 output that ``product_rr`` and ``product_ir`` capture at the next pipeline edge. At the first pipeline edge after a reset the stage 4 output registers still hold their reset value of zero, so every product is zero whatever the select, and the same edge loads the select from the position. From then on the two designs agree. The probe found both inputs zero at the first pipeline edge after all 159 resets. The mutant is equivalent, although the check did not prove it.
+   * - channel 33
+     - ``ttd_fft_stage`` line 96 in ``u_fft.u_stage1``: ``delay_re`` has no reset.
+     - The 32-entry delay line shifts only on valid cycles, so it keeps the data of the frame that the reset interrupted. During positions 0 to 31 of the first frame after the reset, stage 1 sends the old entries on, and from position 32 it combines the frame's own samples 0 to 31, which have replaced them by then. Each butterfly pairs samples by their position from ``in_first``, so the old entries stay in the frame slot before the first frame. That slot leaves the FFT in the 72 valid cycles before the first frame's first bin, while ``out_first`` is held low until the pipeline has filled and the tag queue marks the bins as not live, so the channel's ``bin_valid`` stays low for them. The probe counted 11,448 such bins in channel 0 over the nine runs, none of them live. The reset argument of mutant 0 does not apply here, because the pipeline clock stops during a reset.
 
 Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_valid`` without a reset) survived until the search under Held write at a reset was added. When a reset falls in the cycle in which a write is held, the flag survives the reset while the hold register is cleared, so the first processing edge after it writes zero into address 0 (page 0, bin 0) of the channel. ``coef_collision`` now catches it. The check of page 0 after the last reset finds every beam sample off by the missing bin 0 term of channel 2, about 130 LSB with seed 2, and fails at the first sample of block 0. To repeat the run, use ``mutants/runs/109.log.cmd`` in the output folder of the sign-off command.
 
@@ -253,3 +271,24 @@ Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_
    * - All nine runs on the RTL (``rtl_simulation_s``)
      - 0.87 s
      - 0.77 s and 0.94 s in two sign-off runs
+
+Channel mutant 96 (``ttd_tag_queue`` line 62 in ``u_channel0.u_tags``, ``push`` inverted in the ``entry_tag`` logic) survived until the reset runs named block 1 from inside block 0. With the mutant, a push that finds one tag queued leaves entry 1 unchanged, and the following pop loads entry 1 with the frame tag input, which by then names the next frame. The queue catches up from the third frame on, but the second frame after a reset leaves with the reset value 0 instead of tag 1. A change named for block 1 then stays pending, and block 1 keeps delay 0. Each reset run now sends an all-channel delay change for block 1 in slot 4 of block 0, and fails at the first beam sample of block 1 after its first mid-run reset (slot 1003 in ``reset_p`` and ``reset_s``, slot 1012 in ``reset_both``). The runs are no longer than before, and all nine pass on the unmutated RTL in both simulators. To repeat the run, use ``mutants/runs/96.log.cmd`` in the output folder of the sign-off command of the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Channel mutant 96
+     - survived (its last run, ``coef_collision``, passes)
+     - caught by ``reset_both +mode=w +seed=5``, and by ``reset_p`` and ``reset_s`` when run alone
+   * - Caught in the channel's control draw
+     - 17 of 20
+     - 18 of 20
+   * - Caught in the channel's full draw
+     - 26 of 30
+     - 25 of 30, because the proofs of channel mutants 21 and 23, equivalent in the run before, gave no verdict in that run
+   * - All nine runs on the RTL (``rtl_simulation_s``)
+     - 0.81 s
+     - 0.71 s
