@@ -434,7 +434,7 @@ In mode shift, ``tck`` reaches the sample trees about 0.5 ns before the processi
 Sign-off
 --------
 
-``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``, and then the project's own checks. A whole run of the channel takes about half an hour. The tile's DRC alone takes about 100 minutes with the kit's extra rules, so only one whole run goes at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
+``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``, and then the project's own checks. At four jobs a whole run of the channel takes about 18 minutes and one of the tile about 22, and only one whole run goes at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
 
 .. list-table:: Sign-off of the final layouts
    :header-rows: 1
@@ -465,9 +465,9 @@ Sign-off
      - 51.36
      - 252.92
 
-The channel's whole run ends in SIGNOFF OPEN: 28 checks pass, and the bench's mutants (83.3% caught, against 85%) stand in ``signoff/pending``. The tile's whole run passes 28 checks, DRC and LVS among them. Its check of levels stays open while the channel's run is OPEN, its figures have no row in ``runs/signoff.csv`` yet, and its LVS fails only on a row of ``signoff/pending`` under which nothing fails any more (``runs/2026-12-23-signoff-layout.rst``).
+Both levels are signed off. The channel's whole run gives SIGNOFF PASS with 28 checks, and the tile's, which reads the channel's report for its check of levels, SIGNOFF PASS with 30 (``runs/2026-12-23-signoff-pass.rst``). The whole runs must go one at a time with nothing else on the machine, because the mutant check proves some mutants equivalent within a CPU time limit, and under load two of the channel's proofs gave no verdict, which drops its full draw below 85%.
 
 Open items
 ----------
 
-- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM, which detailed routing closes. Taking the load off that band needs a change of the floorplan, such as standing the configuration and block framing nearer the junction (``runs/2026-12-23-tile-spine-rows.rst``).
+- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM, which detailed routing closes with no violation. A placement blockage over the corner (13 tracks) and an output SRAM set back from the spine's east end (2 tracks, 0.39 ns less setup slack) did not remove it (``runs/2026-12-23-signoff-pass.rst``). Taking the load off that band needs a larger change of the floorplan, such as standing the configuration and block framing nearer the junction (``runs/2026-12-23-tile-spine-rows.rst``).

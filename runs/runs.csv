@@ -18,3 +18,9 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-own-checks,6e33a9f,ttd_tile (flat),final,0.803,0.000,0.114,,,7062178,"make checks: 8 of 8 pass; pclk skew 0.278 ns, insertion 2.914 ns"
 2026-12-23-signoff-layout,a497965,ttd_channel,final,0.883,0.000,0.133,0,0,1363975,"sign-off whole run: OPEN, 28 checks passed, mutants 83.3% open in signoff/pending"
 2026-12-23-signoff-layout,a497965,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off whole run: FAIL only on a stale pending LVS row; levels open on the channel, record open"
+2026-12-23-signoff-pass,cf49bbf,ttd_tile,final,1.502,0.000,0.110,13,,7062178,"trial, not kept: placement blockage 28.8 um wide over the spine's north-east corner above the output SRAM"
+2026-12-23-signoff-pass,cf49bbf,ttd_tile,final,1.228,0.000,0.120,2,,7062178,"trial, not kept: output SRAM set back 28.8 um from the spine's east end"
+2026-12-23-signoff-pass,fc3ab47,ttd_channel,final,0.883,0.000,0.133,0,0,1363975,"sign-off whole run: PASS, 28 checks; mutants 26 of 30 and 17 of 20"
+2026-12-23-signoff-pass,6e56ec6,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off whole run with --record: PASS, 30 checks"
+2026-12-23-signoff-pass,c446ae9,ttd_channel,final,0.883,0.000,0.133,0,0,1363975,"sign-off whole run on the bench that names block 1 after each reset: PASS, 28 checks; mutants 26 of 30 and 18 of 20"
+2026-12-23-signoff-pass,c446ae9,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off whole run with --record on the same bench: PASS, 30 checks; mutants 28 of 30 and 18 of 20"
