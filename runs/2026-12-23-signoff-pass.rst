@@ -73,6 +73,17 @@ The new check ``make check-antenna`` ran the kit's antenna deck with diodes coun
 
 On its bad input, an inverter with a 40 x 40 um Metal2 plate on its input, it fails with two markers of ``Ant.b_Metal2`` and of each layer above (``make check-bad-inputs``, which passed every case).
 
+Clean checkout
+--------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=4`` in a fresh clone of commit ``4fdfef8``, with an empty build folder, rebuilt both levels to GDS, ran the sign-off command on each and then the own checks, in 51 minutes and at most 7.9 GB::
+
+   SIGNOFF PASS ttd_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS ttd_tile: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   checks: 9 passed, 0 failed
+
+Each figure of the runs above came out the same, and so did the own checks (flat tile setup +0.803 ns at ``w_slow``, hold +0.114 ns at the fast corner, ``pclk_w`` skew 0.278 ns with 2.914 ns insertion delay, ``sclk`` skew 0.059 ns, latency 164 ``sclk`` in both modes, shortest ``pclk`` pulse 3.750 ns, no antenna marker). The lock check was not applicable in that clone, because no locked copy of the limits stood beside it to compare with. It passed in the runs above.
+
 .. list-table:: Sign-off figures of this build
    :header-rows: 1
 
