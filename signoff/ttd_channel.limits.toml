@@ -45,3 +45,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at RTL freeze, 2886.72 x 472.50 um from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1364000

@@ -94,3 +94,8 @@ max = 0
 [[goal]]
 figure = "bench_min_pclk_pulse_ns"
 min = 3.75
+
+# Outline at RTL freeze, 3254.88 x 2169.72 um from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7062200
