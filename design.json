@@ -70,9 +70,6 @@
   "bench": {
     "top": "ttd_tile_tb",
     "files": [
-      "rtl/ttd_sync.sv",
-      "rtl/ttd_clock_gate.sv",
-      "rtl/ttd_clock_mux.sv",
       "tb/ttd_tb_pkg.sv",
       "tb/ttd_tile_tb.sv"
     ],

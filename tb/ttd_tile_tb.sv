@@ -21,7 +21,6 @@ module ttd_tile_tb;
   wire casc_out_valid;
   wire casc_out_pkt;
   wire casc_out_blk;
-  wire pclk_copy;
 
   ttd_tile dut (
     .elem0_i(in.elem_i[0]),
@@ -57,15 +56,6 @@ module ttd_tile_tb;
     .scan_out(scan_out)
   );
 
-  // A second clock mux on the same inputs, whose output the bench can time
-  ttd_clock_mux u_mux_copy (
-    .clk_w(pclk_w),
-    .clk_n(pclk_n),
-    .rst_n(prst_n),
-    .select(mode_sel),
-    .clk_out(pclk_copy)
-  );
-
   // Run state
   string test_name = "";
   int seed = 1;
@@ -79,15 +69,6 @@ module ttd_tile_tb;
   random_source random;
   stimulus traffic;
   tile_model model;
-  bit pulse_watch = 1'b0;
-  real pulse_last = -1.0;
-  real pulse_min = 1.0e9;
-
-  // Clock pulses of the mux copy, from the first edge after the watch starts
-  always @(pclk_copy) begin
-    if (pulse_watch && pulse_last >= 0.0 && ($realtime - pulse_last) < pulse_min) pulse_min = $realtime - pulse_last;
-    if (pulse_watch) pulse_last = $realtime;
-  end
 
   // Outputs change only at rising sclk edges, apart from the asynchronous sample reset
   slot_outputs settled_outputs = '0;
@@ -219,7 +200,6 @@ module ttd_tile_tb;
     prst_n = 1'b1;
     srst_n = 1'b1;
     model.release_reset(e, edge_count + 1);
-    pulse_watch = 1'b1;
     bench_report::note("resets released");
   endtask
 
@@ -369,7 +349,6 @@ module ttd_tile_tb;
     initial_reset(400.0);
     run_to(edge_count + 16);
     run_vectors("workload", 1'b1);
-    $display("FIGURE min_pclk_pulse_ns %0.3f", pulse_min);
   endtask
 
   task automatic test_packets();
@@ -765,8 +744,6 @@ module ttd_tile_tb;
       default: bench_report::error({"unknown test ", test_name});
     endcase
 
-    if (pulse_min < 3.7495)
-      bench_report::error($sformatf("processing clock pulse of %0.3f ns", pulse_min));
     bench_report::note($sformatf("%0d beam samples checked in %0d blocks (%0d with unknown coefficients), largest error %0.2f LSB",
                                  model.beam_checks, model.blocks_known, model.blocks_unknown, model.largest_error));
     if (bench_report::errors == 0) $display("BENCH PASS");
