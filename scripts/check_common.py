@@ -75,7 +75,7 @@ def timer():
 
 
 # Lines of a run that are shown as it goes
-PROGRESS = ("[", "SCAN", "RESET", "FIGURE", "BENCH", "ERROR", "Error", "error")
+PROGRESS = ("[", "SCAN", "RESET", "FIGURE", "MONITOR", "BENCH", "ERROR", "Error", "error")
 
 
 def run_logged(command, log, timeout, env=None, shown=PROGRESS):

@@ -138,7 +138,7 @@ module ttd_tile_tb;
     #(0.5 + (2.0 * sclk_half - 1.5) * random.range(0, 999) / 1000.0);
   endtask
 
-  task automatic setup_clocks(bit mode_n, real stretch);
+  task automatic setup_clocks(bit mode_n, real stretch, bit overlap_phase = 1'b0);
     real start_w;
     real start_n;
     real start_s;
@@ -147,6 +147,13 @@ module ttd_tile_tb;
     start_w = random.range(0, 749) / 100.0;
     start_n = random.range(0, 1124) / 100.0;
     start_s = random.range(0, 999) / 100.0;
+
+    // Let pclk_n rise 2.0 to 3.6 ns after a pclk_w rising edge. At this phase a
+    // pclk_w gate that opens less than 3.75 ns after the last pclk_n pulse has
+    // started leaves a phase under 3.75 ns on the processing root, wherever the
+    // handover falls. At a random phase such an overlap can merge into pulses
+    // of normal length.
+    if (overlap_phase) start_n = start_w + 3.75 * random.range(0, 2) + random.range(200, 360) / 100.0;
     fork
       begin
         #(start_w);
@@ -345,7 +352,7 @@ module ttd_tile_tb;
   endtask
 
   task automatic test_switch();
-    setup_clocks(1'b0, 1.0);
+    setup_clocks(1'b0, 1.0, 1'b1);
     initial_reset(400.0);
     run_to(edge_count + 16);
     run_vectors("workload", 1'b1);
