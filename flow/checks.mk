@@ -75,6 +75,14 @@ endef
 
 TILE_ROUTED := $(BUILD)/ttd_tile/final
 
+# Copy the RTL and apply a patch of tests/cases to the copy
+define bad_rtl
+	rm -rf $(BAD_DIR)/$(1) && mkdir -p $(BAD_DIR)/$(1) && cp -r rtl $(BAD_DIR)/$(1)/rtl
+	patch -p1 -d $(BAD_DIR)/$(1) < tests/cases/$(1).patch
+endef
+
+SHORT_PULSE := ^FAIL  rtl switch: root_min_pclk_pulse_ns is [0-9.]* ns, under 3.75 ns
+
 check-bad-inputs:
 	python3 tests/cases/cut_scan_chain.py $(BUILD)/ttd_channel/5_scan_stitch.v \
 	  $(BUILD)/ttd_channel/scan_chains.txt $(BAD_DIR)/scan/ttd_channel_cut.v
@@ -85,6 +93,12 @@ check-bad-inputs:
 	$(call expect_failure,reset,$(CHECK_RUN) scripts/check_reset.py rtl --rtl $(BAD_DIR)/reset/rtl \
 	  --work $(BAD_DIR)/reset,^FAIL  unknown from .*u_block_framing.writing)
 	$(call expect_failure,latency,$(CHECK_RUN) scripts/check_latency.py --log tests/cases/latency_193.txt,^FAIL  log: latency_w_sclk is 193)
+	$(call bad_rtl,clock_mux_acknowledge_ignored)
+	$(call expect_failure,clock_mux_acknowledge_ignored,$(CHECK_RUN) scripts/check_latency.py --levels rtl \
+	  --rtl $(BAD_DIR)/clock_mux_acknowledge_ignored/rtl --work $(BAD_DIR)/clock_mux_acknowledge_ignored,$(SHORT_PULSE))
+	$(call bad_rtl,clock_mux_acknowledge_read_low)
+	$(call expect_failure,clock_mux_acknowledge_read_low,$(CHECK_RUN) scripts/check_latency.py --levels rtl \
+	  --rtl $(BAD_DIR)/clock_mux_acknowledge_read_low/rtl --work $(BAD_DIR)/clock_mux_acknowledge_read_low,$(SHORT_PULSE))
 	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py ttd_tile tests/cases/floorplan_wide_channel.def \
 	  --lef tests/cases/ttd_channel_outline.lef,^FAIL  plain channel of 60.48 um)
 	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(TILE_ROUTED).spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef
