@@ -1,7 +1,7 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Seven short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, and a stricter antenna deck on the tile's GDS. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Seven short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, and a stricter antenna deck on the tile's GDS. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/``.
 
@@ -28,7 +28,7 @@ You run all of them with ``make checks``, which runs each target, counts and fai
      - ``rtl/``, or the latest tile and channel netlists
    * - ``check-latency``
      - ``check_latency.py``
-     - The latest tile and channel netlists, the testbench and its runs in ``design.json``
+     - ``rtl/``, ``synth.v`` and the latest netlist of both levels, the testbench and its runs in ``design.json``
    * - ``check-clocks``
      - ``check_clocks.py``
      - The latest netlist of each level with its SPEF, or a placement estimate
@@ -58,11 +58,29 @@ On a netlist each listed register stands for the flip-flops named after it, and 
 Latency and mode switch
 -----------------------
 
-The script runs the testbench's ``workload``, ``mode_n`` and ``switch`` runs on the tile netlist with the channel netlist under all four instances. A monitor beside the bench times every phase of the netlist's own processing clock mux output while ``prst_n`` is high. The check passes when:
+The script runs the testbench's ``workload``, ``mode_n`` and ``switch`` runs at three levels: the tile RTL, the synthesized tile netlist with the synthesized channel netlist under all four instances, and the latest tile netlist with the latest channel netlist. The nine simulations run four at a time (``LATENCY_JOBS``) and take about five seconds together.
+
+A monitor module beside the bench times every phase of the tile's own processing clock root while ``prst_n`` is high, and prints the shortest as ``root_min_pclk_pulse_ns`` at the end of each run. The root is the output ``X`` of ``u_clocking.u_pclk_mux.u_or``, which keeps that name in the RTL hierarchy and as a flat name in both netlists. The bench cannot time it, because the bench of the sign-off command may not reach inside the design. The check passes when, at every level:
 
 - every run prints ``BENCH PASS``, so no sample was lost or repeated
 - ``latency_w_sclk`` and ``latency_n_sclk`` are equal and at most 192
-- ``min_pclk_pulse_ns`` of the bench and the monitor's ``netlist_min_pclk_pulse_ns`` are at least 3.75 ns in every run
+- every run prints ``root_min_pclk_pulse_ns``, and it is at least 3.75 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Use
+   * - ``--levels``
+     - Levels to run, from ``rtl``, ``synth`` and ``final`` (all three by default)
+   * - ``--rtl``
+     - Folder of the RTL, by default ``rtl/``
+   * - ``--tile-synth``, ``--channel-synth``
+     - Synthesized netlists, by default ``synth.v`` of each level
+   * - ``--tile-final``, ``--channel-final``
+     - Netlists of the last level, by default the latest stage of each level
+
+The check catches the two clock mux mutants of the tile's mutant draw (21 and 95) that leave the ``pclk_w`` enable without its acknowledge term. The bench passes every run with either of them, so they stay survivors of the sign-off draw, and the bad inputs below repeat them on the RTL.
 
 With ``--log FILE`` the script judges saved bench output by the same rules and runs nothing.
 
@@ -127,6 +145,9 @@ Bad inputs
    * - Latency
      - ``tests/cases/latency_193.txt``, hand-written bench output with a mode W latency of 193
      - ``latency_w_sclk`` above 192
+   * - Mode switch
+     - ``tests/cases/clock_mux_acknowledge_ignored.patch`` and ``clock_mux_acknowledge_read_low.patch`` take ``!acknowledge_w`` out of the ``pclk_w`` enable in a copy of the RTL, as a constant 1 (mutant 95) or with the acknowledge read as 0 (mutant 21)
+     - A shortest root pulse of 3.455 ns in the ``switch`` run on the RTL
    * - Plain channels
      - ``tests/cases/floorplan_wide_channel.def`` with ``tests/cases/ttd_channel_outline.lef``, strips 60.48 um apart and the column 50.4 um away
      - A plain channel of 60.48 um

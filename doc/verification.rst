@@ -1,7 +1,7 @@
 Verification
 ============
 
-The tile is verified from its ports by one self-checking testbench, ``ttd_tile_tb``. The bench was written from the specification and the interface chapter alone, and it knows nothing of the RTL beyond the port lists of ``ttd_tile`` and ``ttd_clock_mux``. It drives the west ports on ``sclk``, reads the east ports at every ``sclk`` edge and judges every output word in one of two ways:
+The tile is verified from its ports by one self-checking testbench, ``ttd_tile_tb``. The bench was written from the specification and the interface chapter alone, and it knows nothing of the RTL beyond the port list of ``ttd_tile``. It drives the west ports on ``sclk``, reads the east ports at every ``sclk`` edge and judges every output word in one of two ways:
 
 - Exact: a vector case from the bit-accurate model (``tests/cases/NAME.stim.hex`` and ``NAME.exp.hex``) is replayed slot by slot, and every output field that the case defines must match bit for bit.
 - Independent: the bench generates its own traffic and predicts the outputs from its own reading of the specification. Packet forwarding, the cascade table, the block strobe and the reset behaviour are predicted exactly, and the beam is compared with a floating-point overlap-save reference within a tolerance derived below.
@@ -15,7 +15,7 @@ Bench structure
    * - File
      - Contents
    * - ``tb/ttd_tile_tb.sv``
-     - Top module: the tile as ``dut``, a second ``ttd_clock_mux``, clocks, resets, the per-edge step and the runs.
+     - Top module: the tile as ``dut``, clocks, resets, the per-edge step and the runs.
    * - ``tb/ttd_tb_pkg.sv``
      - Package with the constants, the packet functions and the classes below.
    * - ``tb/ttd_tb_stimulus.svh``
@@ -57,8 +57,8 @@ Every run applies its resets, starts the block strobe and loads coefficients wit
      - R3, R4
    * - ``+test=switch``
      - W, N, W
-     - Replays the ``workload`` case while the clocks switch in the specified order. ``sclk`` drops to 59.26 MHz four blocks and 17 slots after the first strobe of the case, ``mode_sel`` rises 120 slots later, falls 200 slots after that, and ``sclk`` returns to 88.89 MHz another 120 slots on, so ``pclk_w`` runs against the slow ``sclk`` for 2.5 blocks each way. The exact comparison at L = 164 finds any lost or repeated sample and any change of latency.
-     - ``min_pclk_pulse_ns``
+     - Replays the ``workload`` case while the clocks switch in the specified order. ``sclk`` drops to 59.26 MHz four blocks and 17 slots after the first strobe of the case, ``mode_sel`` rises 120 slots later, falls 200 slots after that, and ``sclk`` returns to 88.89 MHz another 120 slots on, so ``pclk_w`` runs against the slow ``sclk`` for 2.5 blocks each way. The exact comparison at L = 164 finds any lost or repeated sample and any change of latency. In this run ``pclk_n`` rises 2.0 to 3.6 ns after a rising edge of ``pclk_w``. At that phase a ``pclk_w`` gate that opens less than 3.75 ns after the start of the last ``pclk_n`` pulse always leaves a phase under 3.75 ns on the processing root, while at a random phase such an overlap can merge into pulses of normal length.
+     - none
      - R2
    * - ``+test=packets +seed=1``
      - W
@@ -110,11 +110,8 @@ Figures
    * - ``latency_w_sclk``, ``latency_n_sclk``
      - ``workload``, ``mode_n``
      - ``sclk`` edges from the edge that samples an impulse on channel 0 to the edge at which the east port registers drive its largest output. With unit coefficients and delay 0 the impulse (12000, -12000) appears as (3000, -3000) in one slot.
-   * - ``min_pclk_pulse_ns``
-     - ``switch``
-     - The shortest high or low phase of the clock mux output over the run, from the first reset release on.
 
-The bench cannot time the tile's own processing clock without reaching inside it. It therefore places a second instance of ``ttd_clock_mux`` beside the tile, driven by the same ``pclk_w``, ``pclk_n``, ``mode_sel`` and ``prst_n``, and measures the pulses of that copy. The figure is the mux design's, not a measurement of the instance inside the tile. Every run fails on a pulse shorter than 3.75 ns.
+The bench does not time the processing clock, because the bench of the sign-off command may not reach inside the design, and the processing root exists only inside the tile. The latency and mode switch check in :doc:`checks` times the tile's own root in the ``workload``, ``mode_n`` and ``switch`` runs, on the RTL and on both netlists, and judges the shortest pulse against 3.75 ns.
 
 Beam tolerance
 --------------
@@ -157,7 +154,7 @@ The sign-off command builds the bench in Verilator and runs every row of the tab
 
    signoff run signoff/ttd_tile.toml --only design,bench
 
-The bench files, the include folder ``tb`` and the run list are given in ``design.json``. The bench lists ``rtl/ttd_clock_mux.sv`` and the two wrappers that it instantiates among its own files, so that the copy of the mux also exists when the bench runs on a flat netlist.
+The bench files, the include folder ``tb`` and the run list are given in ``design.json``.
 
 To run the bench in Verilator alone, build it with the kit cell models of ``tests/unit/kit_cells.sv`` and the kit's SRAM model, and start each run from the project root, because the runs read ``tests/cases/``:
 
@@ -202,7 +199,7 @@ What is not checked
 - The agreement of the four channels' bins, the frame tag and the other internal signals, which only the RTL's own assertions see. The crossing case of R1 that delays one channel's view of the sample count cannot be made from the ports.
 - The cycle in which a coefficient write meets the calibration read of its address, which the ports do not show. The trains of ``coef_collision`` make that meeting happen, and the SRAM wrapper's assertion watches it. The run prints which of the candidate values each frame used. The search under Held write at a reset finds the meeting only through its effect on the table after a reset.
 - Scan shift, ``test_mode`` and ``tck``, which belong to the scan shift simulation.
-- The pulses of the tile's own clock mux instance, which the bench measures on a copy. A fault inside that instance that only shortens a pulse is therefore not seen.
+- The pulses of the processing clock root. A fault in the clock mux that only shortens a pulse passes every run of the bench and is caught by the latency and mode switch check.
 - Random element samples above half scale and random coefficients above 1.0 against the floating-point reference, and saturation inside the FFT and IFFT stages. Only the vector cases reach these.
 - The beam of blocks whose coefficients were never written or were being written while the frame read them.
 - Packets between the release of ``prst_n`` alone and the following block 0. The specification does not say whether framing restarts for them, so the bench sends none there.
@@ -228,7 +225,7 @@ The mutant check of the sign-off command draws its mutants separately for the ti
      - The register loads on every processing edge. Every reset is followed by at least two processing edges before the processing reset is released, because the reset synchronizers need them, and each of these edges loads ``y_out`` from the previous stage, which the reset holds at zero. The register therefore holds its reset value before anything reads it.
    * - 21, 95
      - ``ttd_clock_mux`` line 37 in ``u_clocking.u_pclk_mux``: ``!acknowledge_w`` is stuck at 1 (95), or the synchronized acknowledge is read as 0 there (21), in the enable of ``pclk_w``.
-     - In a switch from N to W the ``pclk_w`` gate opens while the ``pclk_n`` gate can still be open for two ``pclk_n`` cycles, so the processing root carries both clocks together and can give pulses shorter than 3.75 ns. In a zero-delay simulation the logic only sees a few more processing edges, which the tile takes like any change of processing rate, because frames start from the sample count and the transforms move only on valid cycles. The short pulses are on the tile's own root, which the bench does not reach, and the mux copy that the bench times does not contain the mutant. Every run, the switch run included, passes with either mutant. The pulses of the tile's own mux are timed on the netlist by the latency and mode switch check in :doc:`checks`.
+     - In a switch from N to W the ``pclk_w`` gate opens while the ``pclk_n`` gate can still be open for two ``pclk_n`` cycles, so the processing root carries both clocks together and can give pulses shorter than 3.75 ns. In a zero-delay simulation the logic only sees a few more processing edges, which the tile takes like any change of processing rate, because frames start from the sample count and the transforms move only on valid cycles. The short pulses are on the tile's own root, which the bench does not reach, so every run, the switch run included, passes with either mutant. The latency and mode switch check in :doc:`checks` times that root and fails with either mutant, with a shortest pulse of 3.455 ns in the ``switch`` run on the RTL. Both mutants are therefore caught by that check and not by the bench, and they stay survivors of the sign-off draw.
    * - channel 90
      - ``ttd_tag_queue`` line 31 in ``u_tags``: the condition ``pop`` of the ``kept_valid`` logic is stuck at 0.
      - A pop no longer clears the head's valid bit, so both entries stay valid from the second frame start after a reset. The valid bits are read only for a frame's first bin (``frame_first`` and ``bin_live``) and to choose the entry of a push. In the unmutated queue every pop finds two tags and every push after the first finds one, because frame starts continue, one a block, until the next reset, and the oldest frame's first bin leaves the FFT 12 cycles after the next frame start. The head is therefore valid at every pop and each push goes to entry 1 in both designs, and the tags are not touched by the mutant. Entry 1's valid bit is also read by the queue's assertion against a third queued frame, which the mutated netlist does not contain. A probe bound into every tag queue during the nine runs counted, in channel 0, 159 pushes into an empty queue, 648 into a queue of one tag and 646 pops from a queue of two, with no other case and no push in a pop cycle.
