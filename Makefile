@@ -42,7 +42,7 @@ ttd_tile_GDS_CELLS := $(GDS_CELLS) $(BUILD)/ttd_channel/final.gds
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: all synth place reports pictures ci-channel check-floorplan clean-flow FORCE
-.PHONY: clock-tree route final gds views handoff signoff signoff-timing routed-pictures
+.PHONY: clock-tree route final gds views handoff signoff signoff-timing routed-pictures size-table
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -237,6 +237,10 @@ ci-channel: $(foreach mode,$(MODES),$(BUILD)/ttd_channel/reports/checks_$(mode).
 	$(call run_stage,ttd_channel,equivalence,LEVEL=ttd_channel BUILD_DIR=$(BUILD)/ttd_channel RTL_FILES="$(RTL)" CLOCKS="pclk sclk" \
 	  NETLIST=$(BUILD)/ttd_channel/5_scan_stitch_unscanned.v THREADS=$(THREADS) $(EQUIV_RUN))
 	@tail -3 $(LOGS)/ttd_channel_equivalence.log
+
+# Cells of both synthesized levels by unit, for the specification
+size-table: $(BUILD)/ttd_channel/synth.v $(BUILD)/ttd_tile/synth.v
+	python3 scripts/size_by_unit.py $^ --output doc/size_by_unit.rst
 
 clean-flow:
 	rm -rf $(BUILD)/ttd_channel $(BUILD)/ttd_tile $(STAMPS) $(LOGS)
