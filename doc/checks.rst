@@ -136,6 +136,9 @@ Bad inputs
    * - Antennas
      - ``tests/cases/antenna_plate.py`` draws one ``sg13g2_inv_1`` of the kit with a Via1 on its input and a 40 x 40 um Metal2 plate on it, with no diode
      - Two markers of rule ``Ant.b_Metal2``, and markers of every higher layer
+   * - Cells by unit
+     - ``tests/cases/netlist_cut_pin.v``, a small channel netlist whose last pin line is cut short
+     - The cut line, which cannot be parsed
 
 What the checks leave out
 -------------------------

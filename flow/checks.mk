@@ -74,6 +74,8 @@ endef
 TILE_ROUTED := $(BUILD)/ttd_tile/final
 
 check-bad-inputs:
+	$(call expect_failure,size,python3 scripts/size_by_unit.py \
+	  tests/cases/netlist_cut_pin.v,^FAIL  tests/cases/netlist_cut_pin.v line 23: cannot parse pin line)
 	python3 tests/cases/cut_scan_chain.py $(BUILD)/ttd_channel/5_scan_stitch.v \
 	  $(BUILD)/ttd_channel/scan_chains.txt $(BAD_DIR)/scan/ttd_channel_cut.v
 	$(call expect_failure,scan,$(CHECK_RUN) scripts/check_scan.py ttd_channel $(BAD_DIR)/scan/ttd_channel_cut.v \
