@@ -33,6 +33,8 @@ A stage is redone when the content of one of its inputs changes, not its date. E
      - ``doc/images/ttd_channel_placed.png`` and ``doc/images/ttd_tile_placed.png``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.py`` on both placed levels
+   * - ``make size-table``
+     - ``doc/size_by_unit.rst``, the cells of both synthesized levels by unit, from ``scripts/size_by_unit.py``
    * - ``make clock-tree``, ``make route``, ``make final``
      - Databases of both levels after the clock tree, after detailed routing, and with fill, with the final timing and clock reports
    * - ``make gds``

@@ -30,12 +30,12 @@ Levels
    * - partition
      - ``ttd_channel``
      - ``u_channel0`` to ``u_channel3``
-     - 17,000 each
+     - 28,232 each
      - 2 each
    * - top
      - ``ttd_tile``
      - one
-     - 15,000 own
+     - 21,792 own
      - 2
 
 Every SRAM is the kit's two-port 256x32 macro (``RM_IHPSG13_2P_256x32_c2_bm_bist``) behind the wrapper ``ttd_sram_2p``. Port A writes and port B reads, each on its own clock. Read data is captured by a register inside the wrapper, so a read issued at one clock edge returns its word after the next edge. ``A_DLY`` and ``B_DLY`` are tied high and the BIST inputs are tied off.
@@ -51,6 +51,12 @@ Size
 ----
 
 The FFT length N is 64. Each block holds N - 16 new samples because the delay range fixes the overlap at 16 samples. A block then lasts 1.5 (N - 16) processing cycles, and it must hold N bin cycles and at least 2 update cycles (8 in steady state), which needs N of 64 or more. The latency grows by about 1.7 ``sclk`` per added point and passes 192 ``sclk`` beyond about 96 points. The four-page coefficient table fits one 256-word SRAM only up to N = 64. So 64 is the only length that keeps the function.
+
+The cell counts of the requirements (Qarshi-TTD requirements, Function) are estimates, about 17,000 a channel and 15,000 in the top, 83,000 in all. The planned size is corrected to the measured one, 134,720 synthesized cells (4 x 28,232 + 21,792), and the outline under RTL freeze is derived from it. The tables below count the cells of each level by unit. Flip-flops are the kit's flip-flop cells, scan flip-flops included, and every other cell is combinational, clock gates and tie cells included. A latch would be counted as a flip-flop, but the netlists contain none. A gate that synthesis left without a name joins the module instance of the nearest named cell (register, clock gate, wrapper cell or SRAM) in its fan-out, counted in gates, and where several named cells are equally near, the instance that holds most of them. A gate whose fan-out reaches only ports or channels takes the nearest named cell in its fan-in instead. Only the four tie cells of each level that hold ``scan_out`` low until the chains are stitched reach neither, and they are counted as unattributed.
+
+.. include:: size_by_unit.rst
+
+The difference lies in the transforms and the complex multipliers. The FFT, the rotator and the calibration hold 97% of a channel, and the FFT alone, at 14,270 cells, takes most of the 17,000 that were estimated for the whole channel. The three complex multipliers of a channel (the calibration multiply and the FFT's two twiddle multiplies) hold 13,700 cells, about half of it. Most of the FFT's 2,827 flip-flops are the delay feedback lines of its stages, which are longest in the first stages. In the tile the IFFT alone holds 18,715 cells, more than the estimate for the whole top, with 11,189 in its two twiddle multiplies and its longest delay lines in its last stages. A shorter transform would be smaller, but N stays 64 for the reasons above.
 
 Element channel
 ---------------
@@ -201,8 +207,6 @@ RTL freeze
 The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/``. From here on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message and run record.
 
 The outline follows from the frozen RTL's measured cells at the 52% starting utilization. With every flip-flop counted as its scan twin, a channel holds 502,915 um\ :sup:`2` of cells and two SRAMs of 96,266 um\ :sup:`2` each, which gives a strip of 2886.72 x 472.50 um. The spine holds 83,033 um\ :sup:`2` of cells beside its two SRAMs and is 196.56 um tall, because the rows above the output SRAM carry every net between the spine and the column. The east column holds 359,592 um\ :sup:`2` of cells (the IFFT, the bin sum and the clock roots) in 324.96 x 2129.40 um. With four strips, the spine, three plain channels and a margin of 20.16 um each, the die is 3254.88 x 2169.72 um, 7.062 mm\ :sup:`2`, at 1.50:1. :doc:`flow` gives the derivation step by step.
-
-The planned size was 17,000 cells a channel and 15,000 in the tile. Synthesis gives 28,232 cells in a channel and 21,792 in the tile, 134,720 in all. The three complex multipliers and the flip-flop delay lines of the transforms make most of the difference. The FFT length stays 64 for the reasons under Size.
 
 Scan
 ----
