@@ -1,11 +1,6 @@
 include = "signoff/ttd_channel.limits.toml"
 design = "designs/ttd_channel.json"
 
-# Double every tool's time-out. The equivalence proofs of two unreachable
-# saturation mutants of the FFT finish within the limit in one run and not in
-# the next, which moves the full draw between 26 and 25 of 30.
-patience = 2
-
 [files]
 synth = "build/ttd_channel/synth.v"
 def = "build/ttd_channel/final.def"
