@@ -472,4 +472,4 @@ Both levels are signed off. The channel's whole run gives SIGNOFF PASS with 28 c
 Open items
 ----------
 
-- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM, which detailed routing closes with no violation. A placement blockage over the corner (13 tracks) and an output SRAM set back from the spine's east end (2 tracks, 0.39 ns less setup slack) did not remove it (``runs/2026-12-23-signoff-pass.rst``). Taking the load off that band needs a larger change of the floorplan, such as standing the configuration and block framing nearer the junction (``runs/2026-12-23-tile-spine-rows.rst``).
+- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM (4 after the repair's reroute), which detailed routing closes with no violation. Those 52 um of rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed by the SRAM and the starting utilization at the frozen outline. A placement blockage over the corner (13 tracks) and an output SRAM set back from the spine's east end (2 tracks, 0.39 ns less setup slack) did not remove it (``runs/2026-12-23-signoff-pass.rst``). Nor did moving the cascade outputs across the SRAM on Metal5 (4 tracks, at the SRAM's corner) or the configuration registers with them (9 tracks, 0.44 ns less setup slack), see ``runs/2026-12-23-junction-third-attempt.rst``.
