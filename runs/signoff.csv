@@ -1,7 +1,6 @@
 name,figure,value
 ttd_channel,bench_latency_n_sclk,164
 ttd_channel,bench_latency_w_sclk,164
-ttd_channel,bench_min_pclk_pulse_ns,3.75
 ttd_channel,bench_samples_per_sclk,1
 ttd_channel,cell_area_um2,546053
 ttd_channel,core_area_um2,1.33947e+06
@@ -17,7 +16,6 @@ ttd_channel,timed_endpoints,38793
 ttd_channel,wire_length_um,1.14011e+06
 ttd_tile,bench_latency_n_sclk,164
 ttd_tile,bench_latency_w_sclk,164
-ttd_tile,bench_min_pclk_pulse_ns,3.75
 ttd_tile,bench_samples_per_sclk,1
 ttd_tile,cell_area_um2,505015
 ttd_tile,core_area_um2,7.02512e+06
