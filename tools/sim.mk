@@ -7,4 +7,7 @@ SIM_THREADS ?= 1
 # Timer wrapper, on the placement tool's timer
 TIMER_RUN := tools/timer.sh
 
-CHECK_TOOLS = SIM_RUN=$(SIM_RUN) SIM_THREADS=$(SIM_THREADS) TIMER_RUN=$(TIMER_RUN) THREADS=$(THREADS)
+# Equivalence of a changed RTL module against the original
+EQUIV_RTL_RUN := tools/equiv_rtl.sh
+
+CHECK_TOOLS = SIM_RUN=$(SIM_RUN) SIM_THREADS=$(SIM_THREADS) TIMER_RUN=$(TIMER_RUN) EQUIV_RTL_RUN=$(EQUIV_RTL_RUN) THREADS=$(THREADS)
