@@ -124,6 +124,11 @@ The sign-off command judges antennas on each level's own database, and at the ti
 
 ``scripts/check_antenna.py`` writes a copy of the kit's deck into its work folder at run time, with three edits: every net is judged by the limit without a diode (200 for the cumulative metal ratio), and the ratio of each metal and via layer is taken as zero only where a diode is already joined to the gate through that layer and the layers below it. It fails if the kit's deck no longer holds the text that the edits replace. It runs the deck on the tile's ``final.gds`` with KLayout, reads the report database and fails on any marker of any rule, or when the report does not list the rules of the deck.
 
+Unreachable FFT saturation
+--------------------------
+
+Stages 3 to 6 of the channel's FFT take 18-bit operands, halve and keep 18 bits, so their sum never reaches either limit and their difference never reaches the lower one. The mutant check of the sign-off command draws two mutants in those branches (21 in stage 6, 23 in stage 4 of the channel's draw) and proves them equivalent in some whole runs and not in others, on the same RTL and bench. ``make check-fft-limits`` proves both with the equivalence checker instead. For each mutant it applies a patch (``tests/cases/fft_limit_mutant21.patch``, ``fft_limit_mutant23.patch``) to a copy of ``rtl/ttd_fft_stage.sv``, wraps the stage with the parameters that ``rtl/ttd_fft64.sv`` gives that instance, and proves the changed stage equal to the original register by register from the first clock edge, with every input and every register value free. It passes only on the checker's verdict EQUIVALENT for both.
+
 Bad inputs
 ----------
 
@@ -148,6 +153,9 @@ Bad inputs
    * - Mode switch
      - ``tests/cases/clock_mux_acknowledge_ignored.patch`` and ``clock_mux_acknowledge_read_low.patch`` take ``!acknowledge_w`` out of the ``pclk_w`` enable in a copy of the RTL, as a constant 1 (mutant 95) or with the acknowledge read as 0 (mutant 21)
      - A shortest root pulse of 3.455 ns in the ``switch`` run on the RTL
+   * - Unreachable FFT saturation
+     - ``tests/cases/fft_limit_upper_removed.patch`` takes the upper limit test out of the difference of stage 6, which the difference can reach
+     - Not equivalent to the original stage 6
    * - Plain channels
      - ``tests/cases/floorplan_wide_channel.def`` with ``tests/cases/ttd_channel_outline.lef``, strips 60.48 um apart and the column 50.4 um away
      - A plain channel of 60.48 um

@@ -5,7 +5,7 @@ include tools/sim.mk
 CHECKS_DIR := $(BUILD)/checks
 CHECK_RUN = $(CHECK_TOOLS) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
-  check-latency check-clocks check-flat-timing check-antenna
+  check-latency check-clocks check-flat-timing check-antenna check-fft-limits
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS)
 
@@ -60,6 +60,10 @@ check-flat-timing:
 check-antenna:
 	$(CHECK_RUN) scripts/check_antenna.py $(BUILD)/ttd_tile/final.gds --top ttd_tile --threads $(THREADS)
 
+# Saturation branches of FFT stages 4 and 6 that no operand reaches, by equivalence of the two mutants
+check-fft-limits:
+	$(CHECK_RUN) scripts/check_fft_limits.py
+
 # Run a check on a bad input, which must fail with the expected line
 BAD_DIR := $(CHECKS_DIR)/bad
 define expect_failure
@@ -84,6 +88,8 @@ endef
 SHORT_PULSE := ^FAIL  rtl switch: root_min_pclk_pulse_ns is [0-9.]* ns, under 3.75 ns
 
 check-bad-inputs:
+	$(call expect_failure,fft_limits,$(CHECK_RUN) scripts/check_fft_limits.py --patch tests/cases/fft_limit_upper_removed.patch \
+	  --stage 6 --work $(BAD_DIR)/fft_limits,^FAIL  fft_limit_upper_removed.patch: not equivalent to the original stage 6)
 	$(call expect_failure,size,python3 scripts/size_by_unit.py \
 	  tests/cases/netlist_cut_pin.v,^FAIL  tests/cases/netlist_cut_pin.v line 23: cannot parse pin line)
 	python3 tests/cases/cut_scan_chain.py $(BUILD)/ttd_channel/5_scan_stitch.v \
