@@ -1,7 +1,7 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Seven short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, and a stricter antenna deck on the tile's GDS. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Eight short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, a stricter antenna deck on the tile's GDS, and the equivalence of two FFT mutants that the sign-off command does not always prove. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/``.
 
