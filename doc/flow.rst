@@ -467,7 +467,7 @@ Sign-off
      - 51.36
      - 252.92
 
-Both levels are signed off. The channel's whole run gives SIGNOFF PASS with 28 checks, and the tile's, which reads the channel's report for its check of levels, SIGNOFF PASS with 30 (``runs/2026-12-23-signoff-pass.rst``). The whole runs must go one at a time with nothing else on the machine, because the mutant check proves some mutants equivalent within a CPU time limit, and under load two of the channel's proofs gave no verdict, which drops its full draw below 85%.
+Neither level is signed off. The last whole runs give SIGNOFF OPEN for both, with 28 checks passed at each (``runs/2026-12-23-closure-signoff.rst``). The channel's full mutant draw gives 25 of 30 in most whole runs and 26 in some, on the same inputs, because the command's proofs of two unreachable FFT saturation mutants end at its frame limit in some runs, and ``make check-fft-limits`` proves both. The tile's goal on the shortest processing clock pulse has no figure, because the sign-off testbench may not reach inside the design, and the latency check times the root instead. The tile's check of levels is open because it reads the channel's verdict. Earlier whole runs gave SIGNOFF PASS at both levels (``runs/2026-12-23-signoff-pass.rst``), with the pulse figure taken from a copy of the clock mux in the testbench.
 
 Open items
 ----------

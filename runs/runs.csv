@@ -24,3 +24,10 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-signoff-pass,6e56ec6,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off whole run with --record: PASS, 30 checks"
 2026-12-23-signoff-pass,c446ae9,ttd_channel,final,0.883,0.000,0.133,0,0,1363975,"sign-off whole run on the bench that names block 1 after each reset: PASS, 28 checks; mutants 26 of 30 and 18 of 20"
 2026-12-23-signoff-pass,c446ae9,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off whole run with --record on the same bench: PASS, 30 checks; mutants 28 of 30 and 18 of 20"
+2026-12-23-junction-third-attempt,df687dd,ttd_tile,8_global_route,1.230,0.000,0.101,4,,7062178,"trial, not kept: cascade output registers and pins beside the output SRAM"
+2026-12-23-junction-third-attempt,df687dd,ttd_tile,8_global_route,0.793,0.000,0.103,9,,7062178,"trial, not kept: configuration registers beside the output SRAM too"
+2026-12-23-size-by-unit,c730e22,ttd_channel,synth,,,,,,,"28,232 cells: 4,286 flip-flops, 23,946 combinational; FFT 14,270"
+2026-12-23-size-by-unit,c730e22,ttd_tile,synth,,,,,,,"21,792 cells: 4,231 flip-flops, 17,561 combinational; IFFT 18,715"
+2026-12-23-clock-root-pulse,8d04afa,ttd_tile,final,,,,,,,"own latency check on RTL, synthesized and routed netlists: root phase 3.750 ns; mutants 21 and 95 give 3.455 ns"
+2026-12-23-closure-signoff,f13e551,ttd_channel,final,0.883,0.000,0.133,0,0,1363975,"sign-off whole run with --record: OPEN, 28 passed; mutants 25 of 30 under a tool: row"
+2026-12-23-closure-signoff,44a010e,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off whole run with --record: OPEN, 28 passed; levels and pulse goal under pending rows"
