@@ -138,6 +138,8 @@ $(BUILD)/$(1)/final.odb: $$(call hash,$(BUILD)/$(1)/9_route.odb flow/final.tcl $
 	@cat $(BUILD)/$(1)/reports/final_timing.txt
 $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.odb
 
+$(foreach corner,$(VIEW_CORNERS),$(call spef_rule,$(1),$(corner)))
+
 $(BUILD)/$(1)/reports/clocks_%.txt: $$(call hash,$(BUILD)/$(1)/final.odb flow/clock_report.tcl $$($(1)_LATE_INPUTS))
 	$$(call run_stage,$(1),clocks_$$*,$$($(1)_ENV) MODES="$(MODES)" CORNERS=$$* PNR_HOOKS=$(PNR_HOOKS) $$(PNR_RUN) flow/clock_report.tcl)
 
@@ -166,19 +168,26 @@ $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
 	@mkdir -p $$(dir $$@)
 	cp $(BUILD)/$(1)/final.v $$@
-$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/spef/$(1)_%.spef
 	@mkdir -p $$(dir $$@)
-	cp $(BUILD)/$(1)/final.spef $$@
+	cp $$< $$@
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb
 	@mkdir -p $$(dir $$@)
 	cp $(BUILD)/$(1)/final_$$*.sdc $$@
-$(1)_HANDOFF := $$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1).spef $$(foreach mode,$(MODES),$(1)_$$(mode).sdc) \
+$(1)_HANDOFF := $$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $$(foreach corner,$(VIEW_CORNERS),$(1)_$$(corner).spef) $$(foreach mode,$(MODES),$(1)_$$(mode).sdc) \
   $$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),$(1)_$$(mode)_$$(corner).lib)))
+endef
+
+# Parasitics of a routed level at one extraction corner
+define spef_rule
+$(BUILD)/$(1)/spef/$(1)_$(2).spef: $$(call hash,$(BUILD)/$(1)/final.spef flow/corner_spef.py)
+	$$(call run_stage,$(1),spef_$(2),python3 flow/corner_spef.py $(BUILD)/$(1)/final.spef $(2) $$@)
+
 endef
 
 # Timing view of a routed level in one mode at one corner
 define view_rule
-$(BUILD)/$(1)/views/$(1)_$(2)_$(3).lib: $$(call hash,$(BUILD)/$(1)/final.odb flow/views.tcl $$($(1)_LATE_INPUTS))
+$(BUILD)/$(1)/views/$(1)_$(2)_$(3).lib: $$(call hash,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/spef/$(1)_$(3).spef flow/views.tcl $$($(1)_LATE_INPUTS))
 	$$(call run_stage,$(1),view_$(2)_$(3),$$($(1)_ENV) MODES=$(2) CORNERS=$(3) PNR_HOOKS=$(PNR_HOOKS) $$(PNR_RUN) flow/views.tcl)
 
 endef
@@ -196,7 +205,15 @@ $(BUILD)/ttd_tile/abstracts/ttd_channel_%.lib: $(BUILD)/ttd_channel/views/ttd_ch
 synth: $(BUILD)/ttd_channel/synth.v $(BUILD)/ttd_tile/synth.v
 place: $(BUILD)/ttd_channel/6_place.odb $(BUILD)/ttd_tile/6_place.odb
 reports: $(foreach level,ttd_channel ttd_tile,$(foreach mode,$(MODES),$(BUILD)/$(level)/reports/timing_$(mode).txt))
-pictures: $(PICTURE_DIR)/ttd_channel_placed.png $(PICTURE_DIR)/ttd_tile_placed.png
+pictures: $(PICTURE_DIR)/ttd_channel_placed.png $(PICTURE_DIR)/ttd_tile_placed.png $(PICTURE_DIR)/ttd_tile_floorplan.svg
+
+# Floorplan of the placed tile, with the channel blocks and all ten SRAMs drawn over the cell density
+$(PICTURE_DIR)/ttd_tile_floorplan.svg: $(call hash,$(BUILD)/ttd_tile/6_place.odb $(BUILD)/ttd_channel/6_place.odb \
+    scripts/draw_floorplan.py $(BUILD)/ttd_tile/abstracts/ttd_channel.lef)
+	@mkdir -p $(PICTURE_DIR)
+	$(call run_stage,ttd_tile,floorplan_picture,python3 scripts/draw_floorplan.py $(BUILD)/ttd_tile/6_place.def \
+	  $(BUILD)/ttd_channel/6_place.def --lef $(word 2,$(GDS_LEFS)) --lef $(word 3,$(GDS_LEFS)) \
+	  --lef $(BUILD)/ttd_tile/abstracts/ttd_channel.lef --output $@)
 
 clock-tree: $(BUILD)/ttd_channel/7_clock_tree.odb $(BUILD)/ttd_tile/7_clock_tree.odb
 route: $(BUILD)/ttd_channel/9_route.odb $(BUILD)/ttd_tile/9_route.odb

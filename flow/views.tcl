@@ -9,7 +9,9 @@ set corner [lindex $corners 0]
 set ::env(TTD_VIEW_SDC) 1
 set ::clock_tree_built 1
 load_scenes final
-read_spef $build_dir/final.spef
+
+# Read the parasitics of the view's own corner
+read_spef $build_dir/spef/${level}_$corner.spef
 
 # Write the view
 set out $build_dir/views
