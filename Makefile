@@ -171,9 +171,8 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
 $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/spef/$(1)_%.spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb
-	@mkdir -p $$(dir $$@)
-	cp $(BUILD)/$(1)/final_$$*.sdc $$@
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/handoff_sdc.py
+	python3 flow/handoff_sdc.py $(BUILD)/$(1)/final_$$*.sdc $(1) $$* $$@
 $(1)_HANDOFF := $$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $$(foreach corner,$(VIEW_CORNERS),$(1)_$$(corner).spef) $$(foreach mode,$(MODES),$(1)_$$(mode).sdc) \
   $$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),$(1)_$$(mode)_$$(corner).lib)))
 endef
@@ -227,9 +226,11 @@ handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 	@ls $(HANDOFF)/*
 
 # Sign-off of each level, the channel first, since the tile's check of levels reads its report.
+# The hand-off views are built first, because one of the own checks reads them back.
 # Each run takes most of the machine for up to an hour, so they run one after the other.
 SIGNOFF_JOBS ?= 4
-signoff: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib
+signoff: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib \
+    $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 	@status=0; \
 	signoff run signoff/ttd_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_channel || status=1; \
 	signoff run signoff/ttd_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_tile || status=1; \

@@ -1,7 +1,7 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Eight short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, a stricter antenna deck on the tile's GDS, and the equivalence of two FFT mutants that the sign-off command does not always prove. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Nine short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not always prove, and a read-back of the hand-off views. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/``.
 
@@ -38,6 +38,9 @@ You run all of them with ``make checks``, which runs each target, counts and fai
    * - ``check-antenna``
      - ``check_antenna.py``
      - ``final.gds`` of the tile, the channels' layout inside it, and the kit's KLayout antenna deck
+   * - ``check-handoff``
+     - ``check_handoff.py``
+     - ``build/handoff`` of both levels, the kit's Liberty files, and each level's sign-off ``report.json``
 
 Every simulation runs from X in four states, on the kit's cell models (``sg13g2_stdcell.v``, ``sg13g2_udp.v``) and the kit's behavioural model of the two-port SRAM, with zero delays. The timer runs take the slow and fast Liberty views of the cells and the SRAM.
 
@@ -92,7 +95,7 @@ Plain channels and utilization
 Clock skew and insertion delay
 ------------------------------
 
-The script links the tile netlist with the channel netlist, reads the tile's SPEF and the channel's SPEF under each instance (``read_spef -path``), reads the tile's constraints of the mode with propagated clocks and times the slow corner. It runs once for mode W and once for mode N.
+The script links the tile netlist with the channel netlist, reads the tile's slow-corner SPEF and the channel's under each instance (``read_spef -path``), reads the tile's constraints of the mode with propagated clocks and times the slow corner. It runs once for mode W and once for mode N.
 
 The sinks of a clock are the clock pins of its flip-flops and SRAM ports in the tile and the four channels. The clock mux's own registers are clocked ahead of the mux and are left out. The arrival at a sink is taken midway between its early and late edge, the skew is the latest arrival less the earliest, and the insertion delay is the latest late arrival, counted from the ``pclk_w`` or ``pclk_n`` port through the mux.
 
@@ -115,7 +118,7 @@ A stage before the clock tree has no SPEF, so the script estimates each level's 
 Flat timing
 -----------
 
-The script loads the flat tile as the clock check does, with a scene for each of the modes ``w``, ``n`` and ``shift`` at the slow and fast corners, and reports the worst and total setup and hold slack of each scene with its worst failing paths. It passes when no scene has a negative setup or hold slack. Clocks are propagated once the tile has a clock tree and are ideal before it, as in the placement reports.
+The script loads the flat tile as the clock check does, in one session for the slow corner and one for the fast corner, each with that corner's SPEF of both levels and a scene for each of the modes ``w``, ``n`` and ``shift``, and reports the worst and total setup and hold slack of each scene with its worst failing paths. It passes when no scene has a negative setup or hold slack. Clocks are propagated once the tile has a clock tree and are ideal before it, as in the placement reports.
 
 Antennas across the channel edges
 ---------------------------------
@@ -128,6 +131,13 @@ Unreachable FFT saturation
 --------------------------
 
 Stages 3 to 6 of the channel's FFT take 18-bit operands, halve and keep 18 bits, so their sum never reaches either limit and their difference never reaches the lower one. The mutant check of the sign-off command draws two mutants in those branches (21 in stage 6, 23 in stage 4 of the channel's draw) and proves them equivalent in some whole runs and not in others, on the same RTL and bench. ``make check-fft-limits`` proves both with the equivalence checker instead. For each mutant it applies a patch (``tests/cases/fft_limit_mutant21.patch``, ``fft_limit_mutant23.patch``) to a copy of ``rtl/ttd_fft_stage.sv``, wraps the stage with the parameters that ``rtl/ttd_fft64.sv`` gives that instance, and proves the changed stage equal to the original register by register from the first clock edge, with every input and every register value free. It passes only on the checker's verdict EQUIVALENT for both.
+
+Hand-off views
+--------------
+
+``make check-handoff`` reads the hand-off views back as a chip integrator would. It first finds every file that ``make handoff`` writes for each level and fails on a missing one. Each SDC must read nothing beside itself: a ``source``, ``read_`` or ``file`` command, or a Tcl variable outside braces, fails the check. Then it starts one fresh timing session for each level, mode (``w``, ``n``, ``shift``) and corner (slow, typical, fast), 18 in all, in an empty folder. A session reads the kit's cell and SRAM Liberty files of its corner and, at the tile, the channel's view of the mode (mode W's in shift, as in sign-off), then the routed netlist, that corner's SPEF and the mode's SDC, all from ``build/handoff``. It reports the worst setup and hold slack of every path group.
+
+The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. The two sides differ by design in two ways: the sign-off command extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and it times the cells with the older Liberty revision that the kit's OpenROAD platform holds (0.1.3, against the kit's 0.1.4).
 
 Bad inputs
 ----------
@@ -168,6 +178,9 @@ Bad inputs
    * - Cells by unit
      - ``tests/cases/netlist_cut_pin.v``, a small channel netlist whose last pin line is cut short
      - The cut line, which cannot be parsed
+   * - Hand-off views
+     - A copy of the hand-off folder in which the tile's mode W SDC is the committed ``constraints/ttd_tile_w.sdc``, which sources the common constraints
+     - The ``source`` line of ``ttd_tile_w.sdc``, and the failed timing sessions of mode W
 
 What the checks leave out
 -------------------------
@@ -175,5 +188,5 @@ What the checks leave out
 - The simulations have no delays, so they prove cycle counts, chain order and X clearance but no timing. The clock pulses are those of a zero-delay netlist.
 - The scan check shifts and does not capture.
 - The reset check runs mode W with both resets together. Each reset alone, in traffic and in mode N is the testbench's.
-- Each level has one extraction, and the flat runs take it at both corners, where sign-off extracts with maximum RC at the slow corner and minimum RC at the fast one.
+- Each level has one extraction, and the flat runs read it with capacitance scaled to each corner (1.12 at slow, 0.88 at fast) and resistance nominal. Sign-off extracts afresh with the same scaling, and its capacitance comes out about 2% below the flow's.
 - The flat runs read the tile's constraints alone. The channel's constraints hold no exception, so no path inside a channel loses one.

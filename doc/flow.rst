@@ -42,7 +42,7 @@ A stage is redone when the content of one of its inputs changes, not its date. E
    * - ``make routed-pictures``
      - ``doc/images/ttd_channel_routed.png`` and ``doc/images/ttd_tile_routed.png``
    * - ``make handoff``
-     - GDS, LEF, Liberty for modes ``w`` and ``n`` at three corners, netlist, SPEF and the SDC of each mode, for each level, under ``build/handoff/LEVEL``
+     - GDS, LEF, Liberty for modes ``w`` and ``n`` at three corners, netlist, SPEF at three extraction corners and the SDC of each mode, for each level, under ``build/handoff/LEVEL``
    * - ``make signoff``
      - The sign-off command on the channel, then on the tile, into ``build/signoff/LEVEL``
    * - ``make signoff-timing``
@@ -304,7 +304,11 @@ Fill, GDS and views
 
 ``flow/merge_gds.py`` reads ``final.def`` with the kit's layer map, with every macro as an empty cell, and fills the cells from the kit's cell GDS, the SRAM GDS and, at the tile, the channel's ``final.gds``, in that order. A cell that an earlier file gave is kept, so the kit's cells inside the channel's GDS join the kit's own. The merge fails if any placed cell is left without a layout, and it writes the GDS without dates, so that a rebuild of an unchanged layout gives the same file. Sign-off trusts the channel inside the tile only on the very GDS file that the channel's own run passed.
 
-``flow/abstract.tcl`` writes the LEF abstract of a routed level, and ``flow/views.tcl`` writes one Liberty view in a session of its own, with one mode and one corner loaded. The views are written from the constraints without the ``set_driving_cell`` lines (``TTD_VIEW_SDC``), because a view otherwise counts the clock port's driver into every arc. A session with several corners loaded would give the fast view the slow corner's clock-to-output delay and hide hold misses at the tile. The tile reads the channel's abstract and its mode W views at the slow, typical and fast corners from ``build/ttd_tile/abstracts``.
+``flow/corner_spef.py`` turns the nominal SPEF into one for each extraction corner. The kit's reference rules are nominal, and its other rule sets spread capacitance by about 12% either way, so the slow corner's SPEF has 1.12 times the nominal capacitance and the fast corner's 0.88 times, as in the sign-off timing. Resistance is left nominal.
+
+``flow/abstract.tcl`` writes the LEF abstract of a routed level, and ``flow/views.tcl`` writes one Liberty view in a session of its own, with one mode, one corner and that corner's SPEF loaded. The views are written from the constraints without the ``set_driving_cell`` lines (``TTD_VIEW_SDC``), because a view otherwise counts the clock port's driver into every arc. A session with several corners loaded would give the fast view the slow corner's clock-to-output delay and hide hold misses at the tile. The tile reads the channel's abstract and its mode W views at the slow, typical and fast corners from ``build/ttd_tile/abstracts``. Against views written from the nominal SPEF, the channel's slow view gives its outputs 72 ps later and its fast view 34 ps earlier.
+
+``make handoff`` copies the GDS, the abstract, the routed netlist, the three SPEF files and the six views of each level into ``build/handoff/LEVEL``, and ``flow/handoff_sdc.py`` writes the SDC of each mode from the one that the final stage wrote on the built tree. That SDC names the slow library in every ``set_driving_cell`` line, which a session at another corner cannot find, so the hand-off copy names the cell alone. The hand-off SDC sources nothing and reads no variable, and the reference pins of its port delays are those that the constraints found on the routed tree. ``make check-handoff`` reads the views back in a fresh timing session for each mode and corner (:doc:`checks`).
 
 Results after routing
 ---------------------

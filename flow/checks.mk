@@ -5,7 +5,7 @@ include tools/sim.mk
 CHECKS_DIR := $(BUILD)/checks
 CHECK_RUN = $(CHECK_TOOLS) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
-  check-latency check-clocks check-flat-timing check-antenna check-fft-limits
+  check-latency check-clocks check-flat-timing check-antenna check-fft-limits check-handoff
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS)
 
@@ -64,6 +64,10 @@ check-antenna:
 check-fft-limits:
 	$(CHECK_RUN) scripts/check_fft_limits.py
 
+# Hand-off views of both levels in a fresh timing session for each mode and corner, against the sign-off timing
+check-handoff:
+	$(CHECK_RUN) scripts/check_handoff.py --jobs $(LATENCY_JOBS)
+
 # Run a check on a bad input, which must fail with the expected line
 BAD_DIR := $(CHECKS_DIR)/bad
 define expect_failure
@@ -117,4 +121,8 @@ check-bad-inputs:
 	$(KLAYOUT_PYTHON) tests/cases/antenna_plate.py $(BAD_DIR)/antenna/antenna_plate.gds
 	$(call expect_failure,antenna,$(CHECK_RUN) scripts/check_antenna.py $(BAD_DIR)/antenna/antenna_plate.gds \
 	  --top antenna_plate --work $(BAD_DIR)/antenna --threads $(THREADS),^FAIL  Ant.b_Metal2: 2 markers)
+	rm -rf $(BAD_DIR)/handoff && mkdir -p $(BAD_DIR)/handoff && cp -r $(HANDOFF)/ttd_channel $(HANDOFF)/ttd_tile $(BAD_DIR)/handoff
+	cp $(SDC_DIR)/ttd_tile_w.sdc $(BAD_DIR)/handoff/ttd_tile/ttd_tile_w.sdc
+	$(call expect_failure,handoff,$(CHECK_RUN) scripts/check_handoff.py --handoff $(BAD_DIR)/handoff --levels ttd_tile \
+	  --work $(BAD_DIR)/handoff_sessions,^FAIL  ttd_tile_w.sdc:6: depends on something outside the file)
 	@echo "check-bad-inputs: every check failed on its bad input"

@@ -24,7 +24,7 @@ def main():
     work = Path(args.work) if args.work else CHECKS / "clocks"
     work.mkdir(parents=True, exist_ok=True)
     print("clock skew and insertion delay of the flat tile at the slow corner")
-    env, problem = flat_views(args, work)
+    env, problem = flat_views(args, work, "slow")
     if problem:
         verdict("clock skew and insertion delay", [problem])
     if env["CLOCK_TREE_BUILT"] == "0":

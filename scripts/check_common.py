@@ -78,13 +78,13 @@ def timer():
 PROGRESS = ("[", "SCAN", "RESET", "FIGURE", "MONITOR", "BENCH", "ERROR", "Error", "error")
 
 
-def run_logged(command, log, timeout, env=None, shown=PROGRESS):
+def run_logged(command, log, timeout, env=None, shown=PROGRESS, cwd=ROOT):
     """Run a tool, echo its progress lines and keep the whole log."""
     log.parent.mkdir(parents=True, exist_ok=True)
     print(f"running {Path(str(command[0])).name}, log in {log}", flush=True)
     lines = []
     process = subprocess.Popen([str(c) for c in command], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                               text=True, cwd=ROOT, env={**os.environ, **(env or {})})
+                               text=True, cwd=cwd, env={**os.environ, **(env or {})})
     timer_thread = threading.Timer(timeout, process.kill)
     timer_thread.start()
     with open(log, "w") as out:
@@ -113,8 +113,8 @@ TIMED_STAGES = ["final", "9_route", "8_global_route", "7_clock_tree", "6_place"]
 TREE_STAGES = {"final", "9_route", "8_global_route", "7_clock_tree"}
 
 
-def level_view(level, stage, netlist, spef, work, timeout=1800):
-    """Netlist and parasitics of one level: a stage's own SPEF, or an estimate from its placement."""
+def level_view(level, stage, netlist, spef, work, corner=None, timeout=1800):
+    """Netlist and parasitics of one level: the corner's or a stage's own SPEF, or an estimate from its placement."""
     folder = BUILD / level
     if netlist:
         if not spef:
@@ -129,6 +129,11 @@ def level_view(level, stage, netlist, spef, work, timeout=1800):
     view = {"netlist": folder / f"{stage}.v", "stage": stage}
     if not view["netlist"].exists():
         return None, f"{level}: no netlist {view['netlist']}"
+    corner_spef = folder / "spef" / f"{level}_{corner}.spef"
+    if stage == "final" and corner and corner_spef.exists():
+        view["spef"] = corner_spef
+        view["parasitics"] = f"extracted at the {corner} corner, {corner_spef}"
+        return view, None
     if (folder / f"{stage}.spef").exists():
         view["spef"] = folder / f"{stage}.spef"
         view["parasitics"] = f"extracted, {view['spef']}"
@@ -153,12 +158,13 @@ def add_view_arguments(parser):
         parser.add_argument(f"--{level}-spef", help=f"parasitics of the {level} netlist")
 
 
-def flat_views(args, work):
-    """Both levels for a flat run, and the environment of the flat session."""
-    tile, problem = level_view("ttd_tile", args.tile_stage, args.tile_netlist, args.tile_spef, work)
+def flat_views(args, work, corner=None):
+    """Both levels for a flat run at one corner, and the environment of the flat session."""
+    tile, problem = level_view("ttd_tile", args.tile_stage, args.tile_netlist, args.tile_spef, work, corner)
     if problem:
         return None, problem
-    channel, problem = level_view("ttd_channel", args.channel_stage, args.channel_netlist, args.channel_spef, work)
+    channel, problem = level_view("ttd_channel", args.channel_stage, args.channel_netlist, args.channel_spef, work,
+                                  corner)
     if problem:
         return None, problem
     for name, view in (("tile", tile), ("channel", channel)):

@@ -22,21 +22,27 @@ def main():
     work = Path(args.work) if args.work else CHECKS / "flat_timing"
     work.mkdir(parents=True, exist_ok=True)
     print(f"flat timing of the tile in modes {', '.join(MODES)} at the {' and '.join(CORNERS)} corners")
-    env, problem = flat_views(args, work)
-    if problem:
-        verdict("flat timing", [problem])
-    if env["CLOCK_TREE_BUILT"] == "0":
-        print("note: without a tree the clocks are ideal, as in the placement reports")
-    env["PROPAGATED_CLOCKS"] = "0"
 
+    # Time each corner in a session of its own, with that corner's parasitics
+    lines = []
+    for corner in CORNERS:
+        env, problem = flat_views(args, work, corner)
+        if problem:
+            verdict("flat timing", [problem])
+        if env["CLOCK_TREE_BUILT"] == "0":
+            print("note: without a tree the clocks are ideal, as in the placement reports")
+        env["PROPAGATED_CLOCKS"] = "0"
+        part = work / f"flat_timing_{corner}.txt"
+        part.unlink(missing_ok=True)
+        code, _ = run_logged(timer() + [ROOT / "scripts" / "check_flat_timing.tcl"], work / f"flat_timing_{corner}.log",
+                             args.timeout, {**env, "MODES": " ".join(MODES), "CORNERS": corner,
+                                            "TIMING_REPORT": str(part)},
+                             shown=("SLACK", "linked", "parasitics", "Error", "[ERROR"))
+        if code != 0 or not part.exists():
+            verdict("flat timing", [f"the timer run failed, see {work / f'flat_timing_{corner}.log'}"])
+        lines += part.read_text().splitlines()
     report = work / "flat_timing.txt"
-    report.unlink(missing_ok=True)
-    code, _ = run_logged(timer() + [ROOT / "scripts" / "check_flat_timing.tcl"], work / "flat_timing.log",
-                         args.timeout, {**env, "MODES": " ".join(MODES), "CORNERS": " ".join(CORNERS),
-                                        "TIMING_REPORT": str(report)},
-                         shown=("SLACK", "linked", "parasitics", "Error", "[ERROR"))
-    if code != 0 or not report.exists():
-        verdict("flat timing", [f"the timer run failed, see {work / 'flat_timing.log'}"])
+    report.write_text("\n".join(lines) + "\n")
 
     failures = []
     slack = {}

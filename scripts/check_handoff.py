@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""Read the hand-off views back in a fresh timing session for each mode and corner."""
+
+import argparse
+import json
+import re
+import shutil
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+from check_common import BUILD, CHECKS, KIT, ROOT, SRAM, run_logged, timer, verdict
+
+LEVELS = ["ttd_channel", "ttd_tile"]
+MODES = ["w", "n", "shift"]
+VIEW_MODES = ["w", "n"]
+CORNERS = ["slow", "typ", "fast"]
+KIT_LIBS = {
+    "slow": ["sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib", f"sg13g2_sram/lib/{SRAM}_slow_1p08V_125C.lib"],
+    "typ": ["sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib", f"sg13g2_sram/lib/{SRAM}_typ_1p20V_25C.lib"],
+    "fast": ["sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib", f"sg13g2_sram/lib/{SRAM}_fast_1p32V_m55C.lib"],
+}
+
+# Checks of the sign-off report that each side of the read-back covers
+SIGNOFF_ITEMS = {"setup": ("setup", "output_setup", "recovery"), "hold": ("hold", "output_hold", "removal")}
+
+# The read-back and the sign-off timing read the same parasitics and constraints, so their
+# worst slack must agree within the rounding of the written views and constraints.
+AGREEMENT_NS = 0.100
+
+# Messages of the timer that a session of hand-off views gives by design
+ALLOWED_MESSAGES = {
+    # The session reads no LEF, since only timing is asked of it.
+    "LPN-0068": "the design is linked from Liberty alone",
+    # A block's timing view cannot say that several of its inputs come from one driver, or from a tie cell.
+    "STA-3792": "a model cannot know that pins switch as one",
+    "STA-3793": "tied pins may make gates within a model switch as one",
+}
+
+# Commands and references that would make a constraints file depend on anything beside itself
+OUTSIDE = re.compile(r"^\s*(source|read_\w+|open|exec|glob|load|package|cd)\b|\[\s*(file|glob|exec|open)\b|::env")
+
+
+def expected_files(level):
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    names += [f"{level}_{corner}.spef" for corner in CORNERS]
+    names += [f"{level}_{mode}_{corner}.lib" for mode in VIEW_MODES for corner in CORNERS]
+    names += [f"{level}_{mode}.sdc" for mode in MODES]
+    return names
+
+
+def unbraced(line):
+    """The line without its brace-quoted words, where a Tcl variable is only text."""
+    while True:
+        stripped = re.sub(r"\{[^{}]*\}", "", line)
+        if stripped == line:
+            return line
+        line = stripped
+
+
+def check_constraints(path):
+    """Lines of a constraints file that reach outside it."""
+    problems = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        if OUTSIDE.search(line) or "$" in unbraced(line):
+            problems.append(f"{path.name}:{number}: depends on something outside the file: {line.strip()[:100]}")
+    return problems
+
+
+def signoff_slack(report, mode, corner):
+    """Worst sign-off slack of each side for one mode and corner, from a report.json."""
+    items = report.get("checks", {}).get("slack", {}).get("items", [])
+    found = {}
+    for side, checks in SIGNOFF_ITEMS.items():
+        values = []
+        for item in items:
+            check, item_mode, item_corner = (item["name"].split("/") + ["", ""])[:3]
+            if check in checks and item_mode == mode and item_corner.startswith(f"{corner}_"):
+                number = re.match(r"\s*(-?[\d.]+(?:e-?\d+)?) ns", item.get("text", ""))
+                if number:
+                    values.append(float(number[1]))
+        found[side] = min(values) if values else None
+    return found
+
+
+def read_back(handoff, work, level, mode, corner):
+    """One fresh timing session. Returns (slacks, problems)."""
+    session = work / f"{level}_{mode}_{corner}"
+    session.mkdir(parents=True, exist_ok=True)
+    env = {"LEVEL": level, "MODE": mode, "CORNER": corner, "HANDOFF": str(handoff), "WORK": str(session),
+           "KIT_LIBS": " ".join(str(KIT / lib) for lib in KIT_LIBS[corner]),
+           "CHANNEL_MODE": mode if mode in VIEW_MODES else "w"}
+    code, lines = run_logged(timer() + [ROOT / "scripts" / "check_handoff.tcl"], session / "timer.log", 1800, env,
+                             shown=("READBACK", "Error", "[ERROR"), cwd=session)
+    name = f"{level} {mode} {corner}"
+    if code != 0:
+        return None, [f"{name}: the timer run failed with exit {code}, see {session / 'timer.log'}"]
+    problems = []
+    for line in lines:
+        code = re.search(r"\[(WARNING|ERROR) (\w+-\d+)\]", line)
+        if code and code[2] not in ALLOWED_MESSAGES:
+            problems.append(f"{name}: {line.strip()[:160]}")
+    counted = [re.search(r"Found (\d+) unannotated drivers", line) for line in lines if line.startswith("ANNOTATION")]
+    listed = [line.split() for line in lines if line.startswith("UNANNOTATED ")]
+    if not counted or not counted[0] or int(counted[0][1]) != len(listed):
+        problems.append(f"{name}: the parasitic annotation report does not list every driver, see {session / 'timer.log'}")
+    loaded = [words[1] for words in listed if len(words) != 3 or words[2] != "0"]
+    if loaded:
+        problems.append(f"{name}: {len(loaded)} drivers with loads have no parasitics, {', '.join(loaded[:3])}")
+    slacks = {}
+    for side in SIGNOFF_ITEMS:
+        found = [line for line in lines if line.startswith(f"READBACK {side} ")]
+        value = re.match(rf"READBACK {side} (-?[\d.]+) ", found[0]) if found else None
+        if not value:
+            problems.append(f"{name}: no {side} slack in {session / 'timer.log'}")
+            continue
+        slacks[side] = float(value[1])
+        if slacks[side] < 0:
+            problems.append(f"{name}: {side} slack {slacks[side]:+.4f} ns")
+    return slacks, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--handoff", type=Path, default=BUILD / "handoff")
+    parser.add_argument("--signoff", type=Path, default=BUILD / "signoff",
+                        help="folder with each level's sign-off report.json, to compare with")
+    parser.add_argument("--levels", default=",".join(LEVELS))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--work", type=Path, default=CHECKS / "handoff")
+    args = parser.parse_args()
+    levels = args.levels.split(",")
+    handoff = args.handoff.resolve()
+    failures = []
+
+    # Find every view of each level
+    for level in levels:
+        missing = [name for name in expected_files(level) if not (handoff / level / name).is_file()]
+        extra = sorted(path.name for path in (handoff / level).glob("*") if path.name not in expected_files(level)) \
+            if (handoff / level).is_dir() else []
+        print(f"[handoff] {level}: {len(expected_files(level)) - len(missing)} of {len(expected_files(level))} views"
+              + (f", not expected: {', '.join(extra)}" if extra else ""))
+        failures += [f"{level}: no {name} in {handoff / level}" for name in missing]
+    if failures:
+        verdict("hand-off read-back", failures)
+
+    # Hold the constraints to their own folder
+    for level in levels:
+        for mode in MODES:
+            problems = check_constraints(handoff / level / f"{level}_{mode}.sdc")
+            print(f"[handoff] {level}_{mode}.sdc: {'reads nothing else' if not problems else f'{len(problems)} outside references'}")
+            failures += problems
+
+    # Time each mode and corner in a session of its own, in a folder that holds nothing else
+    work = args.work.resolve() / "sessions"
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    runs = [(level, mode, corner) for level in levels for mode in MODES for corner in CORNERS]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda run: read_back(handoff, work, *run), runs))
+
+    # Compare with the sign-off timing of each level
+    table = []
+    for (level, mode, corner), (slacks, problems) in zip(runs, results):
+        failures += problems
+        report_path = args.signoff / level / "report.json"
+        signoff = signoff_slack(json.loads(report_path.read_text()), mode, corner) if report_path.exists() else {}
+        for side in SIGNOFF_ITEMS:
+            read = (slacks or {}).get(side)
+            judged = signoff.get(side)
+            difference = read - judged if read is not None and judged is not None else None
+            table.append((level, mode, corner, side, read, judged, difference))
+            if judged is None:
+                failures.append(f"{level} {mode} {corner}: no sign-off {side} slack in {report_path}")
+            elif difference is not None and abs(difference) > AGREEMENT_NS:
+                failures.append(f"{level} {mode} {corner}: {side} slack {read:+.4f} ns read back, "
+                                f"{judged:+.4f} ns at sign-off")
+
+    print(f"{'level':12} {'mode':6} {'corner':6} {'side':6} {'read back':>10} {'sign-off':>10} {'difference':>10}")
+    for level, mode, corner, side, read, judged, difference in table:
+        show = lambda value: f"{value:+10.4f}" if value is not None else f"{'none':>10}"
+        print(f"{level:12} {mode:6} {corner:6} {side:6} {show(read)} {show(judged)} {show(difference)}")
+    verdict("hand-off read-back", failures)
+
+
+if __name__ == "__main__":
+    main()
