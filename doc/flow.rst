@@ -293,7 +293,7 @@ After the tree, the stage sets ``::clock_tree_built``, reads the constraints of 
 Routing
 -------
 
-Signals route on Metal2 to Metal5 in the channel and on Metal2 to TopMetal1 in the tile. In the channel, global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of the layers above, to keep the detailed router out of the crowded lower layers. The tile keeps back 30% of Metal2, 20% of Metal3, 5% of Metal4 and nothing above. All its traffic between the spine, the column and the channels' east pins passes through the 55 um of rows above the output SRAM, where the channel's cuts left up to 125 tracks of overflow while detailed routing closed the band (see ``runs/2026-12-23-port-buffers.rst`` and ``runs/2026-12-23-tile-spine-rows.rst``).
+Signals route on Metal2 to Metal5 in the channel and on Metal2 to TopMetal1 in the tile. In the channel, global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of the layers above, to keep the detailed router out of the crowded lower layers. The tile keeps back 30% of Metal2, 20% of Metal3, 5% of Metal4 and nothing above. All its traffic between the spine, the column and the channels' east pins passes through the 52 um of rows above the output SRAM, where the channel's cuts left up to 125 tracks of overflow while detailed routing closed the band (see ``runs/2026-12-23-port-buffers.rst`` and ``runs/2026-12-23-tile-spine-rows.rst``).
 
 At the tile, ``flow/block_antennas.tcl`` first places an ``sg13g2_antennanp`` beside every input pin of each channel and beside every gate that a channel output drives, because the antenna check at the tile sees only what the channel's abstract states. Timing is then repaired on the global routes, and antenna violations get diodes with a ratio margin of 30%. ``flow/detail_route.tcl`` routes in detail and repairs timing again on the extracted wires. The database is written before the last extraction, because an extraction drops the router's patches.
 
@@ -439,6 +439,8 @@ In mode shift, ``tck`` reaches the sample trees about 0.5 ns before the processi
 
 Sign-off
 --------
+
+The sign-off configurations name the kit's own Liberty files of the cells at each corner (``[[corner]]``), the revision that synthesis, the layout and the hand-off views use. By default the command would time the cells with the older copy in the OpenROAD flow's platform folder (revision 0.1.3, against the kit's 0.1.4), which gave the channel 0.22 ns more setup slack on its worst path, a multiplier behind the coefficient SRAM.
 
 ``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``, and then the project's own checks. At four jobs a whole run of the channel takes about 18 minutes and one of the tile about 22, and only one whole run goes at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
 

@@ -268,7 +268,7 @@ Between the overlap write and the output read, the top adds these ``pclk`` stage
    * - output SRAM write, with ``written_gray`` at the same edge
      - 1
 
-Beam sample n of block b must be written by the last ``pclk`` edge before ``sclk`` edge e + n + 162. The specification's latency table sums these paths to about 150 ``sclk``, so the read at 162 leaves about 14 ``sclk`` of margin. The count crossing back to ``sclk`` (two stages) serves only the overrun assertion and is not on the path.
+Beam sample n of block b must be written by the last ``pclk`` edge before ``sclk`` edge e + n + 162. The specification's latency table sums these paths to about 150 ``sclk``, so the read at 162 was planned with about 14 ``sclk`` of margin. The margin measured in simulation is 7.0 ``sclk`` (specification, section Latency), and the measured figure is the one to rely on. The count crossing back to ``sclk`` (two stages) serves only the overrun assertion and is not on the path.
 
 Shared resources
 ----------------

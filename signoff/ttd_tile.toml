@@ -125,3 +125,17 @@ reason = "each reset is asserted at once and released through a synchronizer in 
 scheme = "reset"
 from = ["u_clocking.u_process_reset.stage2", "u_clocking.u_sample_reset.stage2"]
 reason = "each domain's released reset enters the other domain's crossing reset synchronizer, so both sides of every crossing are held while either reset is asserted"
+
+# The kit's own Liberty revision, which synthesis, the layout and the hand-off views use, in place of the
+# older copy in the OpenROAD flow's platform folder
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
