@@ -91,7 +91,11 @@ def read_back(handoff, work, level, mode, corner):
     env = {"LEVEL": level, "MODE": mode, "CORNER": corner, "HANDOFF": str(handoff), "WORK": str(session),
            "KIT_LIBS": " ".join(str(KIT / lib) for lib in KIT_LIBS[corner]),
            "CHANNEL_MODE": mode if mode in VIEW_MODES else "w"}
-    code, lines = run_logged(timer() + [ROOT / "scripts" / "check_handoff.tcl"], session / "timer.log", 1800, env,
+    # Name the timer by its full path, since the session runs in its own folder
+    command = timer()
+    if (ROOT / command[0]).is_file():
+        command[0] = str(ROOT / command[0])
+    code, lines = run_logged(command + [ROOT / "scripts" / "check_handoff.tcl"], session / "timer.log", 1800, env,
                              shown=("READBACK", "Error", "[ERROR"), cwd=session)
     name = f"{level} {mode} {corner}"
     if code != 0:
