@@ -340,20 +340,20 @@ These are the flow's own figures on the final layout, with parasitics from the k
      - 0.323
      - 0.132
    * - ``ttd_tile`` w
-     - 1.617
-     - 4.417
-     - 0.332
-     - 0.114
+     - 1.306
+     - 4.273
+     - 0.240
+     - 0.113
    * - ``ttd_tile`` n
-     - 3.588
-     - 4.417
-     - 0.332
-     - 0.114
+     - 3.219
+     - 4.273
+     - 0.240
+     - 0.113
    * - ``ttd_tile`` shift
-     - 3.529
-     - 4.784
-     - 0.332
-     - 0.114
+     - 3.608
+     - 4.780
+     - 0.240
+     - 0.113
 
 Total negative slack is 0 in every scene. Global routing of the channel ends without overflow. That of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, and detailed routing of both levels ends with no violation.
 
@@ -371,40 +371,30 @@ Total negative slack is 0 in every scene. Global routing of the channel ends wit
    * - Processing registers on port paths, largest distance from their mean
      - 0.078
      - 0.037
-     - 0.161
-     - 0.058
+     - 0.166
+     - 0.064
    * - Sample registers on port paths, largest distance from their mean
      - 0.006
      - 0.003
-     - 0.030
-     - 0.021
+     - 0.041
+     - 0.025
    * - ``tck`` registers on port paths in mode shift, largest distance from their mean
      - 0.529
      - 0.220
-     - 0.437
-     - 0.144
+     - 0.601
+     - 0.230
    * - Processing registers on port paths, arrival from the port
      - 1.36 to 1.49
      - 0.61 to 0.67
-     - 2.54 to 2.86
-     - 1.09 to 1.20
+     - 2.74 to 3.04
+     - 1.17 to 1.28
    * - Sample registers on port paths, arrival from the port
      - 0.90 to 0.91
      - 0.43
-     - 2.10 to 2.16
+     - 2.14 to 2.22
      - 0.93 to 0.96
-   * - Channels' ``pclk`` pins
-     -
-     -
-     - 1.17
-     - 0.50
-   * - Channels' ``sclk`` pins
-     -
-     -
-     - 0.85
-     - 0.36 to 0.37
 
-The project's own checks (``make check-clocks check-flat-timing``) time the whole tile flat, with both netlists and both SPEF files, at the slow corner. On the final layouts they give the figures below, and no failing endpoint in any mode at either corner (worst setup 0.803 ns in mode w at the slow corner, inside a channel, and worst hold 0.114 ns at the fast corner).
+The project's own checks (``make check-clocks check-flat-timing``) time the whole tile flat, with both netlists and each corner's SPEF of both levels, one corner a session. On the final layouts they give the figures below, and no failing endpoint in any mode at either corner (worst setup 0.610 ns in mode w at the slow corner, on the channel's multiplier path behind the coefficient SRAM, and worst hold 0.105 ns at the fast corner).
 
 .. list-table:: Flat clock figures of the tile, slow corner (ns)
    :header-rows: 1
@@ -418,24 +408,24 @@ The project's own checks (``make check-clocks check-flat-timing``) time the whol
      - Limit
    * - w
      - ``pclk_w``
-     - 0.278
+     - 0.325
      - 0.6
-     - 2.914
+     - 3.323
      - 5.1
    * - n
      - ``pclk_n``
-     - 0.277
+     - 0.324
      - 0.6
-     - 2.902
+     - 3.222
      - 5.1
    * - w and n
      - ``sclk``
-     - 0.059
+     - 0.101
      - 0.8
-     - 1.881
+     - 2.011
      -
 
-In mode shift, ``tck`` reaches the sample trees about 0.5 ns before the processing trees, so the ``tck`` port registers spread wider than in the functional modes. Sign-off's clocks check allows 2% of the 40 ns period there, and passes.
+In mode shift, ``tck`` reaches the sample trees about 0.6 ns before the processing trees, so the ``tck`` port registers spread wider than in the functional modes. Sign-off's clocks check allows 2% of the 40 ns period there, and passes.
 
 Sign-off
 --------
@@ -452,11 +442,11 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
      - Channel
      - Tile
    * - Setup slack, worst mode and corner (ns)
-     - 0.883
-     - 1.488
+     - 0.665
+     - 1.120
    * - Hold slack, worst mode and corner (ns)
-     - 0.133
-     - 0.114
+     - 0.127
+     - 0.107
    * - Router violations, DRC markers
      - 0, 0
      - 0, 0
@@ -464,18 +454,18 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
      - 0 and 0
      - 0 and 0
    * - Clock slew at the registers, typical (ps)
-     - 72.7
-     - 71.2
+     - 74.1
+     - 75.0
    * - Static drop, worst rail
      - 0.10%
-     - 0.19%
+     - 0.15%
    * - Power, workload at the typical corner (mW)
-     - 51.36
-     - 252.92
+     - 52.13
+     - 256.38
 
-Neither level is signed off. The last whole runs give SIGNOFF OPEN for both, with 28 checks passed at each (``runs/2026-12-23-closure-signoff.rst``). The channel's full mutant draw gives 25 of 30 in most whole runs and 26 in some, on the same inputs, because the command's proofs of two unreachable FFT saturation mutants end at its frame limit in some runs, and ``make check-fft-limits`` proves both. The tile's goal on the shortest processing clock pulse has no figure, because the sign-off testbench may not reach inside the design, and the latency check times the root instead. The tile's check of levels is open because it reads the channel's verdict. Earlier whole runs gave SIGNOFF PASS at both levels (``runs/2026-12-23-signoff-pass.rst``), with the pulse figure taken from a copy of the clock mux in the testbench.
+Neither level is signed off. The last whole runs give SIGNOFF OPEN for both, with 28 checks passed at each (``runs/2026-12-23-handoff-views.rst``). The channel's full mutant draw gives 25 of 30 in most whole runs and 26 in some, on the same inputs, because the command's proofs of two unreachable FFT saturation mutants end at its frame limit in some runs, and ``make check-fft-limits`` proves both. The tile's goal on the shortest processing clock pulse has no figure, because the sign-off testbench may not reach inside the design, and the latency check times the root instead. The tile's check of levels is open because it reads the channel's verdict. Earlier whole runs gave SIGNOFF PASS at both levels (``runs/2026-12-23-signoff-pass.rst``), with the pulse figure taken from a copy of the clock mux in the testbench.
 
 Open items
 ----------
 
-- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM (4 after the repair's reroute), which detailed routing closes with no violation. Those 52 um of rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed by the SRAM and the starting utilization at the frozen outline. A placement blockage over the corner (13 tracks) and an output SRAM set back from the spine's east end (2 tracks, 0.39 ns less setup slack) did not remove it (``runs/2026-12-23-signoff-pass.rst``). Nor did moving the cascade outputs across the SRAM on Metal5 (4 tracks, at the SRAM's corner) or the configuration registers with them (9 tracks, 0.44 ns less setup slack), see ``runs/2026-12-23-junction-third-attempt.rst``.
+- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM (7 after the repair's reroute), which detailed routing closes with no violation. Those 52 um of rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed by the SRAM and the starting utilization at the frozen outline. A placement blockage over the corner (13 tracks) and an output SRAM set back from the spine's east end (2 tracks, 0.39 ns less setup slack) did not remove it (``runs/2026-12-23-signoff-pass.rst``). Nor did moving the cascade outputs across the SRAM on Metal5 (4 tracks, at the SRAM's corner) or the configuration registers with them (9 tracks, 0.44 ns less setup slack), see ``runs/2026-12-23-junction-third-attempt.rst``.

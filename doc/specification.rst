@@ -14,6 +14,7 @@ Qarshi-TTD is the receive beamformer of one tile of a flat-panel satellite termi
    flow
    verification
    checks
+   integration
    design_review
 
 Levels

@@ -208,7 +208,7 @@ What is not checked
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off command draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0. The tile's draw leaves four mutants alive in the bench (28 of 30 caught in the full draw and 18 of 20 in control logic), and the channel's draw eight, of which the check proves none to three equivalent in a given run, on the same inputs (25 of 30 and 18 of 20 caught in the last whole run, 26 of 30 in some earlier ones). Channel mutants 21 and 23 are proved equivalent by ``make check-fft-limits`` (see :doc:`checks`). None of them is caught by a run, and the reasons are given below. A plain number is that of the tile's draw. A number marked channel is that of the channel's own draw, in which the instance paths start at ``u_channel0``. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
+The mutant check of the sign-off command draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0. The tile's draw leaves four mutants alive in the bench (28 of 30 caught in the full draw and 18 of 20 in control logic), and the channel's draw eight, of which the check proves none to three equivalent in a given run, on the same inputs (25 of 30 and 17 of 20 caught in the last whole run, 26 of 30 and 18 of 20 in some earlier ones). Channel mutants 21 and 23 are proved equivalent by ``make check-fft-limits`` (see :doc:`checks`). None of them is caught by a run, and the reasons are given below. A plain number is that of the tile's draw. A number marked channel is that of the channel's own draw, in which the instance paths start at ``u_channel0``. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +235,9 @@ The mutant check of the sign-off command draws its mutants separately for the ti
    * - channel 21, 23
      - ``ttd_fft_stage`` lines 58 and 59 in ``u_fft.u_stage6`` and ``u_fft.u_stage4``: the test ``scaled < OUT_MIN`` of the difference is stuck at 0 (21), or a bit of the ``OUT_MAX`` constant returned for the sum is inverted (23).
      - Stages 3 to 6 take 18-bit operands, halve and keep 18 bits. The sum with its rounding bit lies between -2^18 + 1 and 2^18 - 1, so the halved sum lies between -2^17 and 2^17 - 1 and never reaches either limit. The difference lies between -2^18 + 2 and 2^18, so the halved difference lies between -2^17 + 1 and 2^17 and can only pass the upper limit. Neither branch can be taken. The check proves one or both equivalent in some runs and stops at its frame limit in others, and ``make check-fft-limits`` proves both with the equivalence checker.
+   * - channel 92
+     - ``ttd_pending_queue`` line 62 in ``u_page_queue``: ``hit[1]`` stuck at 0 as the condition of ``merged_value[1] = change_value``.
+     - The command proved this mutant equivalent in the mutant run of 21:10 UTC on 2026-12-23, and left its proof undecided in the whole run of 22:30 UTC on the same inputs, where it stands as a survivor (``runs/2026-12-23-handoff-views.rst``). No further test was written for a mutant that a finished proof shows to change no output.
    * - channel 7
      - ``ttd_calibration`` line 117 in ``u_calibration``: ``delayed_im`` has no reset.
      - The two registers load on every processing edge. The first processing edge of a reset loads ``delayed_im[0]`` from the FFT output register, which the reset holds at zero, and the second copies that zero to ``delayed_im[1]``. The probe counted at least two processing edges in each of the 159 channel resets of the nine runs, and exactly two in the shortest, so the registers hold zero when the reset is released, as in mutant 0.

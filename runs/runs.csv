@@ -31,3 +31,6 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-clock-root-pulse,8d04afa,ttd_tile,final,,,,,,,"own latency check on RTL, synthesized and routed netlists: root phase 3.750 ns; mutants 21 and 95 give 3.455 ns"
 2026-12-23-closure-signoff,f13e551,ttd_channel,final,0.883,0.000,0.133,0,0,1363975,"sign-off whole run with --record: OPEN, 28 passed; mutants 25 of 30 under a tool: row"
 2026-12-23-closure-signoff,44a010e,ttd_tile,final,1.488,0.000,0.114,3,0,7062178,"sign-off whole run with --record: OPEN, 28 passed; levels and pulse goal under pending rows"
+2026-12-23-handoff-views,6b0a859,ttd_tile,final,1.306,0.000,0.113,3,0,7062178,"flow figures after placing again against the channel views from each corner's SPEF; 7 tracks after the repair's reroute"
+2026-12-23-handoff-views,5276e2f,ttd_tile,final,1.152,0.000,0.113,3,0,7062178,"sign-off whole run: FAIL on record only (figures moved), open: levels and pulse goal"
+2026-12-23-handoff-views,88c650d,ttd_channel,final,0.665,0.000,0.127,0,0,1363975,"sign-off whole run with --record and the kit's cell Liberty: OPEN, 28 passed; mutants 25 of 30"

@@ -7,27 +7,27 @@ ttd_channel,core_area_um2,1.33947e+06
 ttd_channel,die_area_um2,1.36398e+06
 ttd_channel,excepted_endpoints,0
 ttd_channel,exceptions,1
-ttd_channel,hold_slack_ns,0.132683
+ttd_channel,hold_slack_ns,0.127276
 ttd_channel,period_ns,7.5
-ttd_channel,power_mw,51.3559
-ttd_channel,setup_slack_ns,0.88328
+ttd_channel,power_mw,52.1285
+ttd_channel,setup_slack_ns,0.665047
 ttd_channel,synth_cells,28232
 ttd_channel,timed_endpoints,38793
 ttd_channel,wire_length_um,1.14011e+06
 ttd_tile,bench_latency_n_sclk,164
 ttd_tile,bench_latency_w_sclk,164
 ttd_tile,bench_samples_per_sclk,1
-ttd_tile,cell_area_um2,505015
+ttd_tile,cell_area_um2,505857
 ttd_tile,core_area_um2,7.02512e+06
 ttd_tile,die_area_um2,7.06218e+06
 ttd_tile,excepted_endpoints,406
 ttd_tile,exceptions,24
-ttd_tile,hold_slack_ns,0.113543
+ttd_tile,hold_slack_ns,0.106791
 ttd_tile,latency_mode_difference_sclk,0
 ttd_tile,max_delays_ns,12.5
 ttd_tile,period_ns,7.5
-ttd_tile,power_mw,252.915
-ttd_tile,setup_slack_ns,1.48767
+ttd_tile,power_mw,256.384
+ttd_tile,setup_slack_ns,1.11979
 ttd_tile,synth_cells,21792
 ttd_tile,timed_endpoints,35572
-ttd_tile,wire_length_um,1.58191e+06
+ttd_tile,wire_length_um,1.59261e+06

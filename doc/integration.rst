@@ -1,0 +1,238 @@
+Integration notes
+=================
+
+The tile ``ttd_tile`` is a hard block in IHP SG13G2 that takes four antenna element streams at its west edge, forms one beam and adds it to the running sum that arrives from the upstream tile on the cascade. The sum leaves at the east edge for the next tile in the row, and the clock, mode, reset and test pins lie on the north edge. Inside, four copies of the element channel partition ``ttd_channel`` stand in strips, with the spine and the east column beside them. These notes are for you if you place the tile in a chip or calibrate an array of tiles. The ports themselves are described in :doc:`interface`.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the hand-off folder. It takes both levels through the clock trees, routing and the GDS merge where they are not built yet, and writes the views of each level ``NAME`` (``ttd_tile`` and ``ttd_channel``) into ``build/handoff/NAME/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - Layout of the routed level, with the kit's cells, the SRAMs and, in the tile, the channel's GDS
+   * - ``NAME.lef``
+     - Abstract of the routed level, written from the routed layout
+   * - ``NAME.v``
+     - Routed netlist, with the scan chains stitched
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - Parasitics of the routed layout from the kit's nominal extraction rules, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as the sign-off timing scales it. Resistance is nominal in all three.
+   * - ``NAME_w_slow.lib``, ``NAME_w_typ.lib``, ``NAME_w_fast.lib``
+     - Timing views in mode W, each written in a session of its own with one corner and that corner's SPEF loaded
+   * - ``NAME_n_slow.lib``, ``NAME_n_typ.lib``, ``NAME_n_fast.lib``
+     - Timing views in mode N, written the same way
+   * - ``NAME_w.sdc``, ``NAME_n.sdc``, ``NAME_shift.sdc``
+     - Constraints of each mode, written by the router's timer as they were timed on the built clock tree
+
+You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). Its figures for this release are in ``runs/2026-12-23-handoff-views.rst``.
+
+Pins and layers
+---------------
+
+The tables below are generated from the tile's LEF by ``scripts/pins_by_side.py``. Every signal pin lies on the edge that the floorplan plans for it, and the south edge carries none.
+
+.. include:: tile_pins.rst
+
+Inside the tile, signals route on Metal2 to TopMetal1, and inside the channels on Metal2 to Metal5 (``min_routing_layer`` and ``max_routing_layer`` in ``flow/ttd_tile.tcl`` and ``flow/ttd_channel.tcl``). Metal1 carries the rails and the cell pins. The grid uses Metal1, Metal5 over each SRAM, TopMetal1 and TopMetal2, and TopMetal2 carries no signal. Because of these obstructions no chip wire or cell can cross the tile, and every chip net must end at a pin on the edge (Metal3 on the west and east edges, Metal4 on the north edge).
+
+The supply pins are ``VDD`` and ``VSS``. Their TopMetal2 straps run across the whole width of the tile and end at the west and east edges, and their TopMetal1 straps end at the north and south edges. The chip's grid must meet the tile on TopMetal2 at the west and east edges, at the straps' positions in the LEF, and it can also join the TopMetal1 straps at the north and south edges. A TopMetal2 strap of the chip cannot run over the tile, because it would cross the tile's TopMetal2 straps of the other supply. The widths and pitches of the grid are given in :doc:`flow`, section Power grid.
+
+The port budgets of the tile (:doc:`constraints`, section Tile port budgets) count from the mean arrival of the port's clock at the tile's port registers, not from the clock pin. The arrival at those registers, counted from the pin, is listed in :doc:`flow`, section Results after routing, for both corners.
+
+Clocks and modes
+----------------
+
+The tile has four clock roots, all on the north edge. ``sclk`` is asynchronous to both processing clocks at an unknown phase, and ``pclk_w`` and ``pclk_n`` are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - Clock
+     - Mode W
+     - Mode N
+     - Mode shift
+   * - ``pclk_w``
+     - 133.33 MHz, drives the processing root
+     - 133.33 MHz, runs but is not selected
+     - blocked at the test mux
+   * - ``pclk_n``
+     - 88.89 MHz, runs but is not selected
+     - 88.89 MHz, drives the processing root
+     - blocked at the test mux
+   * - ``sclk``
+     - 88.89 MHz
+     - 59.26 MHz
+     - blocked at the test mux
+   * - ``tck``
+     - blocked at the test muxes
+     - blocked at the test muxes
+     - 25 MHz on both roots
+
+Both processing clocks must run in both functional modes, because ``mode_sel`` is synchronized on ``pclk_w`` alone, the ``pclk_w`` side decides each handover of the glitch-free mux, and ``pclk_n`` acknowledges it. ``mode_sel`` is 0 for mode W and 1 for mode N. It is asynchronous and may change at any time, and a change that comes during a handover waits until the handover is complete. Mode shift is set by ``test_mode`` and ``scan_en`` at 1, which put ``tck`` on both roots and hold both resets inactive. The 20 scan chains and their lengths are listed in :doc:`flow`, section Scan chains.
+
+Modes W and N switch at run time without a reset. The converter changes ``sclk`` and you change ``mode_sel`` in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - First step
+     - Second step
+   * - W to N
+     - ``sclk`` falls from 88.89 to 59.26 MHz
+     - ``mode_sel`` rises to 1
+   * - N to W
+     - ``mode_sel`` falls to 0
+     - ``sclk`` rises from 59.26 to 88.89 MHz
+
+In this order the processing clock is never slower than 1.5 times ``sclk``, apart from the few cycles of the mux handover. Between the two steps ``pclk_w`` runs against the slow ``sclk`` (a ratio of 2.25), which the frame start rule allows. In the other order ``pclk_n`` would run against the fast ``sclk`` at a ratio of 1, too slow for the 72 processing cycles that every block of 48 slots needs. No least time between the two steps is specified, and the testbench's ``switch`` run leaves 120 slots between them in each direction.
+
+During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than 3.75 ns. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause, and its least deadline margin through a W to N to W switch is given in the specification, section Latency.
+
+Resets
+------
+
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Each is asserted asynchronously and released through a synchronizer in its own domain, so you need not release it on a clock edge. Each must be held low for at least 135 ns (eight ``sclk`` cycles in mode N), alone or together with the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Cascade output meanwhile
+     - Inside the tile
+   * - ``srst_n`` alone
+     - ``casc_out_*`` are low while it is asserted, and ``casc_out_valid`` stays low for 164 slots after the release.
+     - The whole sample domain is cleared, and the processing side restarts through its synchronizers.
+   * - ``prst_n`` alone
+     - The delayed upstream words and the packet words are passed on as before, with the tile's beam off.
+     - The processing domain and the sample side of every crossing are cleared, and the processing root stops. Packets addressed to the tile are ignored.
+   * - both
+     - As for ``srst_n`` alone.
+     - Everything is cleared.
+
+No port accepts a transfer while the logic behind it is in reset. Because ``casc_out_*`` carry no valid word during an ``srst_n`` reset and for 164 slots after it, such a reset of one tile breaks the row's sum for every tile downstream for that time.
+
+After a reset the tile waits for the next block strobe on ``casc_in_blk``, which starts block 0, and keeps its beam off until block 0's first sample is due at the output. Send that strobe at least 8 slots after the release. A strobe within 8 slots of the release may be taken or missed. Delay and page return to 0. The coefficient table is not reset and keeps its contents, and a coefficient write that is in flight when ``prst_n`` falls either lands or is lost, with no other address changed.
+
+Latency and the cascade
+-----------------------
+
+The latency L is 164 ``sclk`` in both modes, against the specification's limit of 192. A sample or word that the west port registers take at ``sclk`` edge e is driven on ``casc_out_*`` by the east port registers at edge e + 164. The west port registers of the element streams are those of the channels (``west_i``, ``west_q`` and ``west_valid``), and those of the cascade input are in ``u_cascade_delay``. In time, L is 1845 ns in mode W and 2767.5 ns in mode N.
+
+The figure was measured by the project's latency check (``make check-latency``, ``scripts/check_latency.py``). It runs the testbench's ``workload``, ``mode_n`` and ``switch`` runs on the RTL, on the synthesized netlists and on the routed netlists of both levels. In each mode it counts the ``sclk`` edges from the one that samples an impulse on element 0 to the one at which the east port registers drive its peak. It gave 164 in mode W and 164 in mode N at every level on the layouts of this release (run record "Hand-off views read back", ``runs/2026-12-23-handoff-views.rst``), and the figures of each level are tabled in "Processing clock root timed on the design" (``runs/2026-12-23-clock-root-pulse.rst``). The cascade path is not measured by the impulse, but the testbench compares every output slot with the input 164 slots earlier, which checks it exactly. The simulations have no delays, so the figure is a count of clock edges, and it holds as long as the tile meets timing.
+
+The figure is taken at delay 0. A delay of d samples that a packet sets for a channel adds d to the path of that element, on top of L, and the fixed 164 slots are the same for every element of the tile. In every slot the tile adds its beam to the upstream word that arrived in the same slot as its element samples. When you align tiles along the cascade, the element streams of each tile must therefore arrive 164 slots, plus the slots that the link between the tiles adds, after those of the tile upstream for the same instant of the wavefront. The block strobe asks for the same offset, because ``casc_in_blk`` must mark the first sample of a block on the cascade and on the element streams in the same slot, and ``casc_out_blk`` marks it 164 slots later. The per-element delay of 0 to 16 samples is then left for steering and calibration. Because L is the same number of slots in both modes, a mode switch changes none of these offsets.
+
+Each tile forwards a packet word in its slot in place of the sum, so a packet word takes one sample slot out of the row's beam.
+
+Configuration
+-------------
+
+The tile is configured only by packets on the cascade. Their format, the pending queues and the coefficient writes are given in :doc:`interface`, section Packets and configuration, and the outcome where two of them meet in the section Where requests meet.
+
+Each channel holds at most two pending delay changes and two pending page changes. Count a change as pending from its packet's slot until 96 slots after the strobe of the block that it names. A third change of the same field for the same channel while two are pending is dropped, and an all-channel packet counts against every channel. Two changes of one field for the same block take one entry, and the later packet wins.
+
+Coefficient writes are not queued and reach the coefficient SRAM at once. A write to the active page during traffic takes effect at a bin that depends on the clock phase, so load a page that is not active and then select it with a page packet. The table must be loaded before the beam is used. Send no packet before framing has started after a reset, because it is ignored, and none between the release of ``prst_n`` alone and the following block 0, where the specification does not say whether it is taken.
+
+Views for timing
+----------------
+
+For the chip's timing with the tile as a block, use the tile's Liberty view of the mode and corner. For timing the tile from its netlist, alone or in the chip, use the routed netlists, the SPEF of the corner and the SDC of the mode, with the kit's Liberty files of that corner for the cells and the SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Liberty view (CORNER is slow, typ or fast)
+     - Netlist timing
+   * - W
+     - ``ttd_tile_w_CORNER.lib``
+     - ``ttd_tile.v`` with ``ttd_channel.v``, ``ttd_tile_CORNER.spef`` with ``ttd_channel_CORNER.spef`` read under each channel instance (``read_spef -path``), and ``ttd_tile_w.sdc``
+   * - N
+     - ``ttd_tile_n_CORNER.lib``
+     - As for W, with ``ttd_tile_n.sdc``
+   * - shift
+     - none
+     - As for W, with ``ttd_tile_shift.sdc``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 30 14 22
+
+   * - Corner
+     - Kit cells
+     - Kit SRAM
+     - SPEF
+     - Judged by sign-off
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C``
+     - ``NAME_slow.spef``
+     - setup and hold in every mode
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C``
+     - ``NAME_typ.spef``
+     - power on the workload
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C``
+     - ``NAME_fast.spef``
+     - setup and hold in every mode
+
+The kit holds the SRAM's fast view at -55 C only, so the fast corner pairs it with the cells at -40 C. No timing limit is judged at the typical corner.
+
+Each hand-off SDC contains the four clocks with their uncertainties and propagated clocks, the case analysis that sets the mode (``test_mode``, ``scan_en`` and the enables of the two clock gates of the processing mux), the port budgets, drivers and loads, the 5% early and late derates, and the bounded crossings between the clocks with their hold checks removed. The driver cell ``sg13g2_buf_4`` is named without a library, so that the library of the corner supplies it. The port delays are given against a reference pin, the clock pin of the port register that lay nearest the mean arrival of the port's clock on the routed tree. The files source nothing and read no variable. They rely on the instance and pin names of the routed netlist of the same build and on the built clock tree, so they fit only ``NAME.v`` with its SPEF. The channel's SDC files time the channel alone. Note that the constraints under ``constraints/`` are not the ones to hand on, because they find the reference registers at run time with a procedure of the sign-off command.
+
+Power and IR drop
+-----------------
+
+Sign-off puts the tile's power at 256.38 mW on the testbench's ``workload`` run at the typical corner, in mode W at 133.33 MHz. The figure counts each channel by the channel's own run, 52.13 mW, so the four channels take 208.51 mW of it. Both figures are from the whole runs in ``runs/2026-12-23-handoff-views.rst``. Power in mode N and at the slow and fast corners was not measured.
+
+The specification's static drop limit is 3% per rail. Because a channel's drop adds to the tile's drop at the channel's pins, the locked limits share it out as 1.5% for the tile and 1.5% for the channel, each counted from the supply pins of its level. Together they take the whole 3% from the tile's TopMetal2 pins down to a channel's cells, and no share of it is set aside for the chip. The drop of the chip's grid up to the tile's pins comes on top. Measured in the same runs, the tile drops 0.15% and the channel 0.10% on the worst rail, 0.25% together. If you hold the whole drop from the chip's supply to a cell of the tile at 3%, the chip's grid can take up to 2.75% on these figures, which are measurements and not limits.
+
+Open items and estimates
+------------------------
+
+Neither level is signed off. The last whole runs of the sign-off command gave SIGNOFF OPEN at both levels, with 28 checks passed at each, DRC and LVS clean, and setup and hold met in modes W, N and shift at the slow, typical and fast corners (``runs/2026-12-23-handoff-views.rst``). What stays open is listed in ``signoff/pending``, one row for each item:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Row
+     - Cause
+     - Best figure and what stands in
+   * - ``ttd_tile:goals:bench_min_pclk_pulse_ns``
+     - The goal takes its figure from the testbench, but the sign-off command fails a testbench that reaches inside the design, and the processing root is seen at no port.
+     - The latency check (``make check-latency``) times the tile's processing root on the RTL and on the synthesized and routed netlists, and gives 3.750 ns at each against the specification's 3.75 ns. It is a figure of a simulation without delays.
+   * - ``ttd_channel:mutants:all``
+     - The command's proofs of two FFT saturation mutants that no input can reach end at its frame limit in some whole runs and succeed in others, on the same inputs.
+     - 25 of 30 caught in the last four whole runs and 26 in the one before them, against at least 26. ``make check-fft-limits`` proves both mutants equivalent.
+
+The tile's check of levels is open too, because it reads the channel's OPEN verdict.
+
+Global routing of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, at the east end of the spine (7 after the reroute of the repair). Detailed routing closes them with no violation. Those rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed at the frozen outline. Three floorplan attempts did not remove the overflow, and the committed floorplan is the best of them (``runs/2026-12-23-junction-third-attempt.rst``). The junction leaves little room for a later change of the tile's routing there.
+
+These figures are estimates or leave something out:
+
+- The tile's sign-off timing (setup +1.120 ns, hold +0.107 ns) reads the channels through their Liberty views, an abstract, and leaves out the paths inside the channels. The tile's hand-off Liberty views are written with the same channel views loaded, and in mode N too they use the channel's mode W views.
+- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +0.610 ns, on the channel's multiplier path behind the coefficient SRAM in mode W at the slow corner, and hold +0.105 ns at the fast corner, with no failing endpoint in any mode. Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
+- The sign-off clock figures of the tile count only its own registers. The skew and insertion delay across the channels come from the flat clock check (:doc:`flow`, section Results after routing).
+- The antenna check of the sign-off command sees the channels as an abstract. ``make check-antenna`` on the whole GDS found no marker (``runs/2026-12-23-signoff-pass.rst``).
+- The tile's power counts each channel copy at the 52.13 mW that the channel's run measures for ``u_channel0`` on the same workload.
+
+No figure rests on a typical-only model. The kit has slow, typical and fast views of the cells and of the SRAM, and the channel's views are written at all three corners. The power and the clock slew at the registers are measured at the typical corner alone.
+
+These were not checked:
+
+- The mode handover is not timed, because the case analysis describes each mode's steady state. It is covered only by the simulations without delays.
+- Metal density was not checked by the DRC run of the sign-off pass (``runs/2026-12-23-signoff-pass.rst``). The flow fills the rows with filler cells and inserts no metal fill.
