@@ -34,3 +34,5 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-handoff-views,6b0a859,ttd_tile,final,1.306,0.000,0.113,3,0,7062178,"flow figures after placing again against the channel views from each corner's SPEF; 7 tracks after the repair's reroute"
 2026-12-23-handoff-views,5276e2f,ttd_tile,final,1.152,0.000,0.113,3,0,7062178,"sign-off whole run: FAIL on record only (figures moved), open: levels and pulse goal"
 2026-12-23-handoff-views,88c650d,ttd_channel,final,0.665,0.000,0.127,0,0,1363975,"sign-off whole run with --record and the kit's cell Liberty: OPEN, 28 passed; mutants 25 of 30"
+2026-12-24-release-1.0,032e70b,ttd_channel,final,0.665,0.000,0.127,0,0,1363975,"release run from a clean checkout, make signoff: OPEN, 28 passed; mutants 25 of 30 under a tool: row"
+2026-12-24-release-1.0,032e70b,ttd_tile,final,1.120,0.000,0.107,3,0,7062178,"release run from a clean checkout, make signoff: OPEN, 28 passed; levels and pulse goal under pending rows; own checks 11 of 11"
