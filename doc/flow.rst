@@ -259,22 +259,22 @@ Slack is taken at the slow corner, with parasitics estimated from placement and 
      - 26.851
      - ``scan_out[0]``
    * - ``ttd_tile`` w
-     - 1.850
-     - 4.431
-     - -1.779
+     - 1.340
+     - 4.440
+     - -2.371
      -
      - Cascade delay SRAM data input
    * - ``ttd_tile`` n
-     - 4.524
-     - 4.087
-     - 3.846
+     - 4.530
+     - 4.097
+     - 3.254
      -
      - Cascade delay SRAM data input
    * - ``ttd_tile`` shift
-     - 4.524
-     - 4.431
+     - 4.530
+     - 4.440
      -
-     - 5.733
+     - 6.206
      - Clock mux request into the ``pclk_n`` synchronizer
 
 The miss into the cascade delay SRAM comes from the hold buffers on its data inputs, which the SRAM's hold time of about 1 ns at the slow corner calls for while the clocks are ideal. Once the tree stands, the SRAM clock is hung on its own leaf and the path meets timing.

@@ -109,4 +109,6 @@ Run times
      - 00:20
      - 0.03
 
+During the release run, one call of ``make reports`` in the working folder's own build redid every stage of both levels from synthesis up to the tile's placement, where only the placement reports were missing. Its synthesized netlists, placed and routed DEF files were byte for byte those of the release build, so no figure moved, but the cause of the rebuild was not found and a later call did not repeat it.
+
 Not run: ``signoff run --release``, whose bars allow no open item, the kit's density rules, and DRC and LVS inside the SRAM, which both decks take as the kit's black box.
