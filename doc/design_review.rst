@@ -62,6 +62,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The specification gives the three real bounds (throughput, latency, table size) and keeps N = 64.
      - The cell count at first synthesis, in the run records.
+   * - R11
+     - The sign-off limits asked the testbench for the shortest pulse of the processing clock in a W to N to W switch. The processing root is the output of the clock mux inside the tile and reaches no port, and a sign-off testbench may not reach inside the design, so no testbench run can give the figure. Clock mux mutants 21 and 95, which give pulses of 3.455 ns, pass every testbench run.
+     - medium
+     - The goal is taken out of the tile's limits. The own latency and mode switch check times the tile's own root in zero-delay simulations of the RTL and of the synthesized and routed netlists, and judges the shortest pulse against 3.75 ns.
+     - ``make check-latency``, which fails on both clock mux mutants (its bad inputs in ``make check-bad-inputs``).
    * - S1
      - After a reset the ring is written from address 0, and the first frame reads samples 0 to 15 from addresses 240 to 255, which hold power-up data or samples from before the reset. With a delay of 16 samples these words become the first 16 outputs.
      - high

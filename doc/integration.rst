@@ -93,7 +93,7 @@ Modes W and N switch at run time without a reset. The converter changes ``sclk``
 
 In this order the processing clock is never slower than 1.5 times ``sclk``, apart from the few cycles of the mux handover. Between the two steps ``pclk_w`` runs against the slow ``sclk`` (a ratio of 2.25), which the frame start rule allows. In the other order ``pclk_n`` would run against the fast ``sclk`` at a ratio of 1, too slow for the 72 processing cycles that every block of 48 slots needs. No least time between the two steps is specified, and the testbench's ``switch`` run leaves 120 slots between them in each direction.
 
-During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than 3.75 ns. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause, and its least deadline margin through a W to N to W switch is given in the specification, section Latency.
+During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than 3.75 ns. That pulse is checked by the project's latency and mode switch check (``make check-latency``), which times the processing root in zero-delay simulations of the RTL and of both netlists, 3.750 ns at each, and fails on the clock mux mutants 21 and 95. The sign-off command's testbench cannot reach the root, which is seen at no port. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause, and its least deadline margin through a W to N to W switch is given in the specification, section Latency.
 
 Resets
 ------
@@ -211,9 +211,6 @@ Neither level is signed off. The last whole runs of the sign-off command gave SI
    * - Row
      - Cause
      - Best figure and what stands in
-   * - ``ttd_tile:goals:bench_min_pclk_pulse_ns``
-     - The goal takes its figure from the testbench, but the sign-off command fails a testbench that reaches inside the design, and the processing root is seen at no port.
-     - The latency check (``make check-latency``) times the tile's processing root on the RTL and on the synthesized and routed netlists, and gives 3.750 ns at each against the specification's 3.75 ns. It is a figure of a simulation without delays.
    * - ``ttd_channel:mutants:all``
      - The command's proofs of two FFT saturation mutants that no input can reach end at its frame limit in some whole runs and succeed in others, on the same inputs.
      - 25 of 30 caught in the last four whole runs and 26 in the one before them, against at least 26. ``make check-fft-limits`` proves both mutants equivalent.

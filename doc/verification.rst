@@ -111,7 +111,7 @@ Figures
      - ``workload``, ``mode_n``
      - ``sclk`` edges from the edge that samples an impulse on channel 0 to the edge at which the east port registers drive its largest output. With unit coefficients and delay 0 the impulse (12000, -12000) appears as (3000, -3000) in one slot.
 
-The bench does not time the processing clock, because the bench of the sign-off command may not reach inside the design, and the processing root exists only inside the tile. The latency and mode switch check in :doc:`checks` times the tile's own root in the ``workload``, ``mode_n`` and ``switch`` runs, on the RTL and on both netlists, and judges the shortest pulse against 3.75 ns.
+The bench does not time the processing clock, because the bench of the sign-off command may not reach inside the design, and the processing root exists only inside the tile. The check of the shortest processing pulse is therefore the latency and mode switch check in :doc:`checks`. It times the tile's own root in zero-delay simulations of the ``workload``, ``mode_n`` and ``switch`` runs, on the RTL and on the synthesized and routed netlists, and judges the shortest pulse against 3.75 ns. Its bad inputs are the clock mux mutants 21 and 95, and it fails on both.
 
 Beam tolerance
 --------------

@@ -90,11 +90,6 @@ value = "bench_latency_n_sclk - bench_latency_w_sclk"
 min = 0
 max = 0
 
-# Mode switch, shortest processing clock pulse
-[[goal]]
-figure = "bench_min_pclk_pulse_ns"
-min = 3.75
-
 # Outline at RTL freeze, 3254.88 x 2169.72 um from the 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
