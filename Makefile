@@ -97,7 +97,7 @@ $(BUILD)/$(1)/4_global_place.odb: $$(call hash,$(BUILD)/$(1)/3_power_grid.odb fl
 $(BUILD)/$(1)/5_scan_stitch.odb: $$(call hash,$(BUILD)/$(1)/4_global_place.odb flow/scan_stitch.tcl $$($(1)_INPUTS))
 	$$(call run_stage,$(1),5_scan_stitch,$$($(1)_ENV) $$(PNR_RUN) flow/scan_stitch.tcl)
 
-$(BUILD)/$(1)/6_place.odb: $$(call hash,$(BUILD)/$(1)/5_scan_stitch.odb flow/detail_place.tcl $$($(1)_INPUTS))
+$(BUILD)/$(1)/6_place.odb: $$(call hash,$(BUILD)/$(1)/5_scan_stitch.odb flow/detail_place.tcl flow/spare_cells.tcl $$($(1)_INPUTS))
 	$$(call run_stage,$(1),6_place,$$($(1)_ENV) $$(PNR_RUN) flow/detail_place.tcl)
 
 $(BUILD)/$(1)/reports/timing_%.txt: $$(call hash,$(BUILD)/$(1)/6_place.odb flow/report_timing.tcl $$(FLOW_COMMON) $$($(1)_SDC_COMMON) $$(TOOL_VERSIONS)) \
@@ -171,9 +171,13 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
 $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/spef/$(1)_%.spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_spares.csv: $$(call hash,$(BUILD)/$(1)/final.odb flow/spare_map.py)
+	@mkdir -p $$(dir $$@)
+	python3 flow/spare_map.py $(BUILD)/$(1)/final.def --regions $(BUILD)/$(1)/6_place.def --level $(1) --output $$@ \
+	  $$(addprefix --lef ,$$($(1)_GDS_LEFS))
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/handoff_sdc.py
 	python3 flow/handoff_sdc.py $(BUILD)/$(1)/final_$$*.sdc $(1) $$* $$@
-$(1)_HANDOFF := $$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $$(foreach corner,$(VIEW_CORNERS),$(1)_$$(corner).spef) $$(foreach mode,$(MODES),$(1)_$$(mode).sdc) \
+$(1)_HANDOFF := $$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_spares.csv $$(foreach corner,$(VIEW_CORNERS),$(1)_$$(corner).spef) $$(foreach mode,$(MODES),$(1)_$$(mode).sdc) \
   $$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),$(1)_$$(mode)_$$(corner).lib)))
 endef
 

@@ -85,7 +85,7 @@ Every stage writes an ODB, a DEF and a Verilog netlist under ``build/ttd_channel
      - Four chains stitched by location, and ``scan_en`` buffered as a tree
    * - ``6_place``
      - ``flow/detail_place.tcl``
-     - Design repair, setup repair and legal placement
+     - Spare groups, design repair, setup repair and legal placement
    * - ``7_clock_tree``
      - ``flow/clock_tree.tcl``
      - Clock trees, SRAM clock pins hung on them, timing repair at both corners
@@ -217,6 +217,11 @@ Each level has four chains, and each chain holds the flip-flops of one clock roo
      - 1095
      - 1095
      - 1096
+
+Spare cells
+-----------
+
+``flow/spare_cells.tcl`` adds the spare groups at the start of ``6_place``, after the chains are stitched, so that they join no chain. The regions and grids are set by ``spare_regions`` in each level's settings, and each group is placed at the centre of its grid cell and then legalized with the rest. A grid point over an SRAM moves to the row beside the SRAM's halo. The gates and tie cells are set ``dont_touch``. The spare register is left free, because the tree builder stops on a ``dont_touch`` register. Its clock is tied low, so it is no sink of any tree. The integration notes list the cells of a group and give their spread, and ``make handoff`` writes the map of each level.
 
 Checks
 ------

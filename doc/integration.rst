@@ -28,6 +28,8 @@ Hand-off views
      - Timing views in mode N, written the same way
    * - ``NAME_w.sdc``, ``NAME_n.sdc``, ``NAME_shift.sdc``
      - Constraints of each mode, written by the router's timer as they were timed on the built clock tree
+   * - ``NAME_spares.csv``
+     - Spare cell map: each spare group with the centre of its cells and the cells by function and kind, written from the routed DEF by ``flow/spare_map.py``
 
 You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). Its figures for this release are in ``runs/2026-12-23-handoff-views.rst``.
 
@@ -43,6 +45,59 @@ Inside the tile, signals route on Metal2 to TopMetal1, and inside the channels o
 The supply pins are ``VDD`` and ``VSS``. Their TopMetal2 straps run across the whole width of the tile and end at the west and east edges, and their TopMetal1 straps end at the north and south edges. The chip's grid must meet the tile on TopMetal2 at the west and east edges, at the straps' positions in the LEF, and it can also join the TopMetal1 straps at the north and south edges. A TopMetal2 strap of the chip cannot run over the tile, because it would cross the tile's TopMetal2 straps of the other supply. The widths and pitches of the grid are given in :doc:`flow`, section Power grid.
 
 The port budgets of the tile (:doc:`constraints`, section Tile port budgets) count from the mean arrival of the port's clock at the tile's port registers, not from the clock pin. The arrival at those registers, counted from the pin, is listed in :doc:`flow`, section Results after routing, for both corners.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later change of function can be wired in the metal and via layers alone. Each group holds the cells below. The inputs of every cell are tied low by the two ``sg13g2_tielo`` cells of its own group, at most eight inputs on each, and the outputs are left open. The spare register's clock, data and reset are tied low too, so it stays in reset. No spare is in a scan chain, and the gates and tie cells are marked ``dont_touch`` so that timing repair leaves them as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Function
+     - Cell
+     - Use
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - Any small gate, with the inverters
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_1``
+     - Inversion, or a delay pair
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - Selection, or an AND or OR with one input tied
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - Comparison and parity
+   * - ``buf``
+     - ``sg13g2_buf_1``
+     - Buffering a long new wire
+   * - ``flop``
+     - ``sg13g2_dfrbpq_1``
+     - A new register with an asynchronous reset
+   * - ``tie0``, ``tie1``
+     - ``sg13g2_tielo``
+     - Hold the group's inputs, and give a constant 0 to a change
+
+The groups stand on a grid over each placement region: 17 by 2 over the channel's core, 13 along the tile's spine and 2 by 9 over the east column. A group placed over an SRAM moves to the rows beside it. The hand-off map gives each group's place. In the routed layouts, every point of the channel's core outside the SRAMs lies within 158 um of a group, and every point of the tile's spine and column within 152 um. The four strips of the tile are served by the channel's own groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Groups
+     - Cells
+     - Share of the level's cells
+   * - ``ttd_channel``
+     - 34
+     - 340
+     - 1.0% of 33,020
+   * - ``ttd_tile``
+     - 31
+     - 310
+     - 1.1% of 27,661
 
 Clocks and modes
 ----------------

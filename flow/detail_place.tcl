@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 5_scan_stitch
 
+# Add the spare groups after the chains are stitched, so that they join none
+source $flow_dir/spare_cells.tcl
+insert_spare_groups
+
 # Repair slew, load and fanout on the stitched netlist, then legalize
 estimate_parasitics -placement
 repair_design

@@ -64,3 +64,6 @@ set antenna_ratio_margin 30
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Spare groups: 17 x 2 over the core, no point more than about 150 um from one
+set spare_regions {core 17 2}

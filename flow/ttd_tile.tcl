@@ -82,3 +82,7 @@ set antenna_block_masters {ttd_channel}
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Spare groups: 13 along the spine and 2 x 9 over the column, no point of
+# either more than about 150 um from one
+set spare_regions {spine 13 1 column 2 9}
