@@ -1,0 +1,128 @@
+# Platform, modes, macros, ports, crossings and corners of the tile, shared by its configurations
+
+# The layout is built on the kit's own technology LEF, whose TopVia1 array rule the platform copy lacks
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "w"
+sdc = ["constraints/ttd_tile_w.sdc"]
+
+[[mode]]
+name = "n"
+sdc = ["constraints/ttd_tile_n.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ttd_tile_shift.sdc"]
+
+# The output buffer SRAM crosses from pclk to sclk inside the macro, where the crossing check does
+# not look. Its read side runs at a fixed latency, and its write count feeds only an assertion.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Element channel partition, hardened and placed four times
+[[macro]]
+name = "ttd_channel"
+lef = "build/ttd_tile/abstracts/ttd_channel.lef"
+gds = "build/ttd_channel/final.gds"
+lib = { slow = "$channel_slow", typical = "$channel_typical", fast = "$channel_fast" }
+
+# Data ports in shift keep their functional figures against tck
+[[timing.port]]
+name = ["elem*"]
+modes = ["shift"]
+input_ns = [0.5, 4.5]
+
+[[timing.port]]
+name = ["casc_in_*"]
+modes = ["shift"]
+input_ns = [0.5, 5.5]
+
+[[timing.port]]
+name = ["casc_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# Scan chains, shifted on tck
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.5, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+# Scan ports carry no data in W and N, and are timed against their chain's clock with a short outside delay
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["w", "n"]
+input_ns = [0.5, 1.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["w", "n"]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+# Asynchronous clock select into the pclk_w side of the clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["mode_sel"]
+reason = "mode_sel is an outside pin that may change at any time, and only the pclk_w side of the clock mux reads it, through two stages"
+
+# Clock mux handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_pclk_mux.request_n"]
+reason = "the pclk_w side requests pclk_n and waits for the acknowledgement, which returns through a synchronizer of its own"
+
+# Gray counts and pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_block_framing.write_gray", "u_config_fifo.write_gray", "u_config_fifo.read_gray"]
+reason = "Gray codes that step by one per clock edge, so a sample taken during a change is the old or the new value"
+
+# Configuration FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_fifo.entry"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it, and it is not written again until the read pointer has passed it"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["prst_n"]
+to = ["u_clocking.u_pclk_mux.enable_w", "u_clocking.u_pclk_mux.request_n"]
+reason = "the clock mux enable and request are released while run_w, which follows prst_n through two stages, still holds their next state at the reset value, so the release cannot change them"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n", "srst_n"]
+reason = "each reset is asserted at once and released through a synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_process_reset.stage2", "u_clocking.u_sample_reset.stage2"]
+reason = "each domain's released reset enters the other domain's crossing reset synchronizer, so both sides of every crossing are held while either reset is asserted"
+
+# The kit's own Liberty revision, which synthesis, the layout and the hand-off views use, in place of the
+# older copy in the OpenROAD flow's platform folder
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
