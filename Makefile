@@ -274,3 +274,4 @@ clean-flow:
 FORCE:
 include flow/ci.mk
 include flow/checks.mk
+include flow/eco.mk

@@ -199,7 +199,7 @@ A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every pac
      - Delay and page: the change takes effect in the block that starts at the ahead-th strobe after the packet's slot (1 to 31). A header with ahead 0 is ignored.
    * - 12:0
      - delay
-     - Delay packet: delay in 1/256 sample. A value above 4096 is ignored.
+     - Delay packet: delay in 1/256 sample. A value above 4096 sets 4096 from release 1.1 and is ignored in release 1.0.1.
    * - 1:0
      - page
      - Page packet: the new page.
@@ -220,6 +220,11 @@ So changes may arrive in any block order. Delay and page reset to 0.
 A change reaches its channel's queue at most 16 slots after its packet's slot. The frame of block b takes its delay and page, and reads its coefficients, between 64 and 96 slots after block b's strobe, and a change stays pending from its arrival until then. At most two changes of one field of one channel can be pending, and a third is dropped. Changes are rare in use (a beam update every few thousand blocks), so two entries are enough, but a host that sends changes in consecutive blocks must count them as pending until 96 slots after their named block's strobe. Note that the models and the testbench treat a write or a change that lands between 32 and 163 slots after a block's strobe as uncertain for that block, which covers this window with margin.
 
 A coefficient write goes to the coefficient SRAM at once. A write to the address that the calibration reads in the same cycle is held for one cycle, so a bin read before the write uses the old coefficient and a bin read later the new one. A write to the active page during traffic therefore takes effect at a bin that depends on the clock phase. The coefficient table is not reset and must be loaded before the beam is used.
+
+Delays above 4096 in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1 ignores a delay header whose value is above 4096. The header is forwarded with hop - 1 like every delay header, nothing is queued, and the delay in force in each channel stays as it was. From release 1.1 the tile takes such a header like any other delay header and queues the delay 4096 for the named block in the addressed channels. It needs hop 0, an ``ahead`` of 1 or more and started framing, as every delay header does. It replaces a pending change for the same block or takes a free entry, and it is dropped when both entries are taken. ``cfg_delay`` carries 4096, and no value above 4096 reaches the channel ports in either release. The forwarded header keeps its value, and each downstream tile applies the rule of its own release. If you need the same outcome from tiles of both releases in one row, send no value above 4096.
 
 Resets
 ------

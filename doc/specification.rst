@@ -209,6 +209,13 @@ The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/``. 
 
 The outline follows from the frozen RTL's measured cells at the 52% starting utilization. With every flip-flop counted as its scan twin, a channel holds 502,915 um\ :sup:`2` of cells and two SRAMs of 96,266 um\ :sup:`2` each, which gives a strip of 2886.72 x 472.50 um. The spine holds 83,033 um\ :sup:`2` of cells beside its two SRAMs and is 196.56 um tall, because the rows above the output SRAM carry every net between the spine and the column. The east column holds 359,592 um\ :sup:`2` of cells (the IFFT, the bin sum and the clock roots) in 324.96 x 2129.40 um. With four strips, the spine, three plain channels and a margin of 20.16 um each, the die is 3254.88 x 2169.72 um, 7.062 mm\ :sup:`2`, at 1.50:1. :doc:`flow` gives the derivation step by step.
 
+Release 1.1
+-----------
+
+Release 1.1 changes what a delay packet with a value above 4096 (16 samples) does. Release 1.0.1 ignores such a packet, and the delay in force stays as it was. From release 1.1 the packet sets the delay to 4096, the largest that the rotator applies, at the named block and in the addressed channels. It is otherwise handled like any other delay packet. The delay field is 13 bits wide, which allows values up to 8191. Forwarding, the hop count, ``ahead``, pages and coefficient writes do not change. :doc:`interface` gives the rule at the ports.
+
+Release 1.1 is made as a metal-only ECO of the routed release 1.0.1 tile. The frozen RTL, model, testbench and scripts stay as they are, and ``make`` still rebuilds the release 1.0.1 database. Every change of the RTL, the model or the tests is a patch under ``eco/release_1.1``. You get the release 1.1 sources with ``make eco-sources``, which applies the patches in name order to a copy of the sources in ``build/eco/src`` and writes the test cases again from the patched model there. In the RTL only the packet parser changes (:doc:`top`, section Packets and configuration).
+
 Scan
 ----
 

@@ -183,7 +183,7 @@ Cascade delay and add
 Packets and configuration
 -------------------------
 
-``u_packet_parser`` reads the west port register. A header is taken when its hop is 0 and framing has started in its slot (``writing``, or ``blk_start`` in the first slot of block 0). The block of the slot is ``block_tag``, or ``block_tag`` + 1 in a slot with ``blk_start`` (0 for block 0), and the named block is that plus ``ahead``. Delay headers with ``ahead`` 0 or a delay above 4096 are dropped, and so are page headers with ``ahead`` 0. A coefficient header that is taken waits one slot for its data word and is dropped if the next word is not a packet word. Other types and headers with another hop are only forwarded.
+``u_packet_parser`` reads the west port register. A header is taken when its hop is 0 and framing has started in its slot (``writing``, or ``blk_start`` in the first slot of block 0). The block of the slot is ``block_tag``, or ``block_tag`` + 1 in a slot with ``blk_start`` (0 for block 0), and the named block is that plus ``ahead``. Delay and page headers with ``ahead`` 0 are dropped. A delay header with a delay above 4096 is dropped in release 1.0.1 and taken with the delay 4096 in release 1.1 (see below). A coefficient header that is taken waits one slot for its data word and is dropped if the next word is not a packet word. Other types and headers with another hop are only forwarded.
 
 Each taken change is registered once as a 45-bit request on the sample crossing reset, so nothing is taken while either reset holds the crossing:
 
@@ -211,9 +211,27 @@ Each taken change is registered once as a 45-bit request on the sample crossing 
      - named block
      - address (page and bin)
    * - 31:0
-     - delay in bits 12:0
+     - delay in bits 12:0, at most 4096
      - page in bits 1:0
      - coefficient
+
+In release 1.1 the parser limits the delay with ``port_data[12]`` alone, because every field with bit 12 set is 4096 or more. The change lies in two places of the next-state logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Signal
+     - Release 1.0.1
+     - Release 1.1
+   * - ``take_delay``
+     - ``addressed``, type 1, ``ahead`` not 0 and ``port_data[12:0]`` at most 4096
+     - the same without the range term
+   * - delay request data of ``request[11:0]``
+     - ``port_data[11:0]``
+     - ``port_data[11:0]``, each bit cleared while ``port_data[12]`` is high
+
+``take_delay`` feeds ``request_valid`` and selects the delay request into ``request``, so a header of 4097 to 8191 now loads ``request_valid`` and all of ``request`` as a delay header does. ``request[12]`` takes ``port_data[12]`` as before, and the request leaves with the delay 4096. ``expect_data``, ``coefficient_pending``, ``coefficient_select`` and ``coefficient_address`` keep their logic, and coefficient and page requests load what they did.
 
 ``u_config_fifo`` (``ttd_async_fifo``) holds eight requests in flip-flops, each entry on its own clock gate, with four-bit Gray pointers that cross through ``ttd_sync``. ``u_config`` pops one request per ``pclk`` cycle while the FIFO is not empty and loads a target register (``cfg_block`` and ``cfg_coef_addr``) and a value register (``cfg_delay``, ``cfg_page`` and ``cfg_coef_data``), shared by all channels. The write enable of the request's kind is raised for the addressed channel, or for all four, in the same cycle.
 

@@ -295,3 +295,85 @@ Channel mutant 96 (``ttd_tag_queue`` line 62 in ``u_channel0.u_tags``, ``push`` 
    * - All nine runs on the RTL (``rtl_simulation_s``)
      - 0.81 s
      - 0.71 s
+
+Release 1.1
+-----------
+
+In release 1.1 a delay packet whose value lies above 4096 sets the delay to 4096 at its named block, in the channels that it addresses, where release 1.0.1 ignored it. Such a packet is otherwise a delay packet like any other, so it replaces a pending entry for the same block, takes a free entry or is dropped by a full queue, and it still needs hop 0 and an ``ahead`` of 1 or more. The release is a metal-only ECO, so the bench and the parser unit test of release 1.0.1 stay as they are, and the changes are the patches ``eco/release_1.1/30-tb.patch`` and ``40-unit.patch``, which ``make eco-sources`` applies with the model and RTL patches to a copy of the sources in ``build/eco/src``.
+
+The bench's queue model clamps the value to 4096 before the change enters the pending queue, and it counts every channel change that it clamps. The ``packets`` run keeps all of its 1.0.1 traffic. Its two all-channel delays of 4097 and 8191 for block 20, which release 1.0.1 ignored, now replace the pending entries of that block, so every channel runs block 20 at 4096 and channel 3 loses the 0 that its channel packet had set. The run then goes on for 24 more blocks with the cases below. Each delay from 4096 up follows a delay in range, so a tile that ignores it keeps a delay that the beam check can tell from 4096.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Blocks
+     - Packets
+     - Delay that the beam must show
+   * - 34
+     - All channels 1800, sent in block 33 with ``ahead`` 1.
+     - 1800 in every channel.
+   * - 35 to 38
+     - Channel c alone gets 4096, 4097, 6000 and 8191 for c = 0 to 3, all sent in block 33 with ``ahead`` 2 + c.
+     - 4096 in channels 0 to c, 1800 in the others.
+   * - 41 to 44
+     - All channels 2500 for block 41, then 4096 for block 43, sent in block 41 with ``ahead`` 2.
+     - 2500 in blocks 41 and 42, 4096 in blocks 43 and 44.
+   * - 45 to 48
+     - The same with 900 and 4097.
+     - 900, then 4096.
+   * - 49 to 52
+     - The same with 3300 and 6000. Block 49 also carries an all-channel 8191 with hop 3 and an all-channel 6000 with ``ahead`` 0.
+     - 3300, then 4096. The hop 3 header is forwarded with hop 2, and neither header changes a delay.
+   * - 53 to 56
+     - The same with 100 and 8191, then a channel 3 delay of 0 for block 55, sent after the all-channel packet.
+     - 100, then 4096 in channels 0 to 2 and 0 in channel 3, because the later packet wins.
+
+The run fails unless the queue model has clamped exactly 23 channel changes (eight at block 20, three in blocks 35 to 38 and twelve in blocks 43 to 56) and dropped the five that the 1.0.1 traffic plans. It now lasts 34 us, about 3,000 ``sclk`` cycles, against 21 us before.
+
+The vector cases are written afresh from the patched model by ``make eco-sources``. The ``workload`` case sends an all-channel delay of 5000 for block 23 after two changes in range for the same block, and the model now runs block 23 at 4096 in every channel. Its expected output changes in the 48 slots of block 23, and the exact comparison checks them in the ``workload``, ``mode_n`` and ``switch`` runs. The ``impulse`` and ``fft_saturation`` cases do not change.
+
+``packet_parser_test`` now expects a delay request of 4096 for the header of 4097 among its limits. A new group sends 4096, 4097, 6000 and 8191 to one channel each (3 down to 0) and to all channels, and checks after each header that exactly one request with 4096 leaves the parser. A last group checks that 4095 passes unchanged, that 8191 with ``ahead`` 0 and 6000 with hop 2 give no request, and that 8191 for channel 2 is clamped.
+
+Running the release 1.1 tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You build and run the bench in the copy as described under Running the bench, from ``build/eco/src``:
+
+.. code-block:: sh
+
+   make eco-sources
+   cd build/eco/src
+   S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j 4 -Itb \
+     --top-module ttd_tile_tb -Mdir obj -o ttd_tile_tb \
+     rtl/*.sv tests/unit/kit_cells.sv $S/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+     $S/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/ttd_tb_pkg.sv tb/ttd_tile_tb.sv
+   obj/ttd_tile_tb +test=packets +seed=1
+   bash tests/unit/run_top.sh
+
+To see the tests fail on the 1.0.1 RTL, replace ``build/eco/src/rtl`` with a copy of ``rtl/`` after ``make eco-sources`` and build again. The vector cases then still come from the patched model.
+
+Both tests were run in Verilator and in the four-state simulator, on the RTL of release 1.0.1 and on the patched RTL. The 1.0.1 RTL fails every run that meets a delay above 4096, which is the bad input of the new checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Run
+     - 1.0.1 RTL
+     - 1.1 RTL
+   * - ``packets +seed=1``
+     - BENCH FAIL, first error at the first beam sample of block 20 (slot 1061), 858 errors in blocks 20 to 26, 36 to 40, 47 and 48, 51 and 52, and 55 and 56
+     - BENCH PASS, 2,157 beam samples checked in 56 blocks, largest error 4.14 LSB
+   * - ``workload``, ``mode_n``, ``switch``
+     - BENCH FAIL at ``workload`` line 1111, the first slot of block 23, with 48 errors each
+     - BENCH PASS
+   * - the other five runs
+     - BENCH PASS
+     - BENCH PASS
+   * - ``packet_parser_test``
+     - FAIL with 10 errors, because none of the eight headers from 4097 up gives a request
+     - PASS, 30 requests checked
+
+Blocks 35, 43 and 44 pass on the 1.0.1 RTL, as they must, because 4096 lies in range. The Verilator build of the bench takes about 15 s with four jobs, and all nine runs about 1.3 s together. The nine runs take about 11 s in the four-state simulator, compilation included, and ``tests/unit/run_top.sh`` takes about 25 s for its 18 tests. The bench was not run on a netlist of release 1.1.

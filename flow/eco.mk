@@ -1,0 +1,57 @@
+# Release 1.1: patches on a copy of the release 1.0.1 sources, and a metal-only change of the routed tile
+
+ECO_RELEASE := release_1.1
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_RELEASE)/*.patch))
+ECO_TREES := rtl tb model tests
+ECO_TREE_FILES := $(shell find $(ECO_TREES) -type f -not -name '*.pyc' | sort)
+ECO_SRC := $(BUILD)/eco/src
+ECO_TILE := $(BUILD)/eco/ttd_tile
+ECO_SOURCES := $(ECO_SRC)/sources.sha256
+
+.PHONY: eco-sources eco eco-gds
+
+eco-sources: $(ECO_SOURCES)
+eco: $(ECO_TILE)/final.odb
+eco-gds: $(ECO_TILE)/final.gds
+
+# Copy the sources afresh and apply every patch in name order, failing on any hunk that does not apply,
+# then write the test cases again from the patched model. Later stages follow the hashes of the copy's
+# files, so they rerun only when a file of the copy changes.
+$(ECO_SOURCES): $(call hash,$(ECO_PATCHES) $(ECO_TREE_FILES))
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -a $(ECO_TREES) $(ECO_SRC).new/
+	@find $(ECO_SRC).new -name '__pycache__' -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	  echo "[eco] applying $$patch"; \
+	  patch -p1 -d $(ECO_SRC).new --forward --batch --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	@cd $(ECO_SRC).new && python3 model/gen_cases.py > gen_cases.log
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@cd $(ECO_SRC) && find $(ECO_TREES) -type f -not -name '*.pyc' | sort | xargs sha256sum > sources.sha256
+	@echo "[eco] $(ECO_RELEASE) sources in $(ECO_SRC)"
+
+# Synthesis of the patched RTL, the reference of the changed layout
+$(ECO_TILE)/synth.v: $(call hash,$(ECO_SOURCES) tools/synth.tcl flow/kit.tcl $(ttd_tile_SDC) $(TOOL_VERSIONS))
+	@mkdir -p $(ECO_TILE)
+	$(call run_stage,ttd_tile,eco_synth,TOP=ttd_tile RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv)" SDC=$(ttd_tile_SDC) OUT_DIR=$(ECO_TILE) \
+	  BLACKBOX=ttd_channel FLOW_DIR=flow THREADS=$(THREADS) $(SYNTH_RUN))
+
+# Connection changes on the spare cells, found in the routed release 1.0.1 tile
+$(ECO_TILE)/edits.tcl: $(call hash,$(BUILD)/ttd_tile/final.odb flow/eco_release_1.1.py)
+	@mkdir -p $(ECO_TILE)
+	$(call run_stage,ttd_tile,eco_edits,python3 flow/eco_release_1.1.py $(BUILD)/ttd_tile/final.v $(BUILD)/ttd_tile/final.def \
+	  --edits $@ --report $(ECO_TILE)/edits.txt)
+	@cat $(ECO_TILE)/edits.txt
+
+# The changed tile, rewired and routed again on the release 1.0.1 database
+$(ECO_TILE)/final.odb: $(call hash,$(BUILD)/ttd_tile/final.odb $(ECO_TILE)/edits.tcl flow/eco_route.tcl $(ttd_tile_LATE_INPUTS))
+	$(call run_stage,ttd_tile,eco_route,$(ttd_tile_LATE_ENV) ECO_DIR=$(ECO_TILE) ECO_EDITS=$(ECO_TILE)/edits.tcl \
+	  $(PNR_RUN) flow/eco_route.tcl)
+	@grep -E "^(before|after) the change|^(w|n|shift)_(slow|fast) |nets rerouted" $(LOGS)/ttd_tile_eco_route.log | cut -c1-160
+$(ECO_TILE)/final.def $(ECO_TILE)/final.v $(ECO_TILE)/final.spef: $(ECO_TILE)/final.odb
+
+$(ECO_TILE)/final.gds: $(call hash,$(ECO_TILE)/final.odb flow/merge_gds.py $(ttd_tile_GDS_LEFS) $(ttd_tile_GDS_CELLS))
+	$(call run_stage,ttd_tile,eco_gds,$(KLAYOUT_PYTHON) flow/merge_gds.py $(ECO_TILE)/final.def $@ --map $(GDS_MAP) \
+	  $(addprefix --lef ,$(ttd_tile_GDS_LEFS)) $(addprefix --cells ,$(ttd_tile_GDS_CELLS)))
+	@tail -1 $(LOGS)/ttd_tile_eco_gds.log
