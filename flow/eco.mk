@@ -55,3 +55,35 @@ $(ECO_TILE)/final.gds: $(call hash,$(ECO_TILE)/final.odb flow/merge_gds.py $(ttd
 	$(call run_stage,ttd_tile,eco_gds,$(KLAYOUT_PYTHON) flow/merge_gds.py $(ECO_TILE)/final.def $@ --map $(GDS_MAP) \
 	  $(addprefix --lef ,$(ttd_tile_GDS_LEFS)) $(addprefix --cells ,$(ttd_tile_GDS_CELLS)))
 	@tail -1 $(LOGS)/ttd_tile_eco_gds.log
+
+# The release 1.1 testbench's packets run on the patched RTL, where it must pass, and on the release 1.0.1
+# RTL, its bad input, where it must fail. The bench reads its cases from the copy, so it runs there.
+ECO_MODELS = $(addprefix $(KIT_ROOT)/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+ECO_BENCH = --top ttd_tile_tb +test=packets +seed=1 tb/ttd_tb_pkg.sv tb/ttd_tile_tb.sv $(ECO_MODELS)
+.PHONY: check-eco-bench
+check-eco-bench: $(ECO_SOURCES)
+	@mkdir -p $(BUILD)/eco/bench
+	@cd $(ECO_SRC) && $(abspath $(SIM_RUN)) $(ECO_BENCH) $$(ls rtl/*.sv) > $(abspath $(BUILD))/eco/bench/release_1.1.log 2>&1; \
+	  grep -q "BENCH PASS" $(abspath $(BUILD))/eco/bench/release_1.1.log || { tail -5 $(abspath $(BUILD))/eco/bench/release_1.1.log; \
+	  echo "FAIL  the release 1.1 bench fails on the release 1.1 RTL"; exit 1; }
+	@echo "pass  the release 1.1 bench passes on the release 1.1 RTL"
+	@cd $(ECO_SRC) && $(abspath $(SIM_RUN)) $(ECO_BENCH) $(addprefix $(CURDIR)/,$(RTL)) > $(abspath $(BUILD))/eco/bench/release_1.0.1.log 2>&1; \
+	  grep -q "BENCH FAIL" $(abspath $(BUILD))/eco/bench/release_1.0.1.log || { tail -5 $(abspath $(BUILD))/eco/bench/release_1.0.1.log; \
+	  echo "FAIL  the release 1.1 bench does not fail on the release 1.0.1 RTL"; exit 1; }
+	@grep -m1 "BENCH FAIL" $(abspath $(BUILD))/eco/bench/release_1.0.1.log
+	@echo "pass  the release 1.1 bench fails on the release 1.0.1 RTL, as it must"
+
+# Parasitics of the changed tile at each extraction corner
+$(ECO_TILE)/spef/ttd_tile_%.spef: $(call hash,$(ECO_TILE)/final.spef flow/corner_spef.py)
+	$(call run_stage,ttd_tile,eco_spef_$*,python3 flow/corner_spef.py $(ECO_TILE)/final.spef $* $@)
+
+# Flat timing, clocks and capture of the changed tile, with the channel's release 1.0.1 layout
+ECO_VIEWS = --tile-netlist $(ECO_TILE)/final.v --tile-spef '$(ECO_TILE)/spef/ttd_tile_{corner}.spef'
+.PHONY: check-eco-timing
+check-eco-timing: $(foreach corner,slow fast,$(ECO_TILE)/spef/ttd_tile_$(corner).spef)
+	@status=0; \
+	$(CHECK_RUN) scripts/check_flat_timing.py $(ECO_VIEWS) --work $(CHECKS_DIR)/eco_flat_timing || status=1; \
+	$(CHECK_RUN) scripts/check_clocks.py $(ECO_VIEWS) --work $(CHECKS_DIR)/eco_clocks || status=1; \
+	$(CHECK_RUN) scripts/check_capture_timing.py $(ECO_VIEWS) --work $(CHECKS_DIR)/eco_capture_timing || status=1; \
+	exit $$status

@@ -119,6 +119,13 @@ def level_view(level, stage, netlist, spef, work, corner=None, timeout=1800):
     if netlist:
         if not spef:
             return None, f"{level}: a netlist was given without its SPEF"
+        # A given SPEF may name its corner as {corner}
+        if "{corner}" in spef:
+            if not corner:
+                return None, f"{level}: {spef} names a corner, and this check has none"
+            spef = spef.replace("{corner}", corner)
+        if not Path(spef).exists():
+            return None, f"{level}: no SPEF {spef}"
         return {"netlist": Path(netlist), "spef": Path(spef), "stage": Path(netlist).stem,
                 "parasitics": f"given in {spef}"}, None
     if stage is None:
