@@ -139,6 +139,31 @@ Hand-off views
 
 The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agree within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-23-handoff-views.rst``).
 
+Power figures
+-------------
+
+``make power-figures`` runs ``scripts/power_corners.py``, which measures the power of the flat tile on the sustained traffic of the testbench. It sets no limit and is therefore not among the checks, but it fails when a figure cannot be made.
+
+The script runs the ``workload`` run (mode W) and the ``mode_n`` run (mode N) side by side on the routed tile netlist, with the routed channel netlist under all four instances, in four states and with zero delays. A monitor module beside the bench (``scripts/power_window.sv``) dumps the nets of the tile and of each channel to a VCD file for the window of sustained traffic in the replay of the ``workload`` case. The window opens at the ``sclk`` edge at which block 6 of the case leaves the tile and closes after the last input slot of the case, so every stage carries traffic throughout. It is 1,468 ``sclk`` cycles long, 16.5 us in mode W and 24.8 us in mode N. The case never writes coefficient page 0, which blocks 0 to 5 use, so the SRAM model returns unknown words for those blocks, and a window that began earlier would count many nets as unknown.
+
+For each scene (a mode and a corner) a timer session links the flat tile as the flat timing check does. It reads the kit's Liberty files of the corner for the cells and the SRAM, the corner's SPEF of both levels and the constraints of the mode, and gives each dumped net's activity to every pin on the net. The timer reports the internal, switching and leakage power of every cell, and the script adds them up for the tile's own cells, its two SRAMs included, and for each channel. The scenes are set by ``POWER_SCENES`` and are by default W at the typical, fast and slow corners and N at the typical and slow corners. The sessions run four at a time, and the whole run takes about three and a half minutes.
+
+The script fails when:
+
+- the simulator or a timer session fails, or a run does not end with ``BENCH PASS``
+- the monitor cannot place the window, or no block strobe leaves the tile at its first edge
+- a dump is missing or empty, or declares no signal
+- more than 1% of the dumped bits are unknown at the start of the window. In a correct run only the unread output of each SRAM is unknown, 320 bits or 0.2%.
+- more than 1% of the nets get no activity from the dump. Every net of both netlists is a wire of the simulation and is dumped, so a correct run leaves none, while a wrong scope or instance name leaves at least the nets of one channel, about a fifth of the total. The 58 clock nets between the clock ports and the clock muxes take the clock of the constraints, which the timer prefers there, and count as annotated.
+- a clock other than ``tck``, which the functional runs hold still, runs in the dump at a period more than 1% away from the constraints
+- the power of the cells does not add up to the timer's total within 0.1%
+
+The table of figures goes to ``build/checks/power/power_figures.txt``, beside the dumps (about 600 MB each) and the power of every cell. With ``--vcd MODE=FILE`` the script reads a given dump whole in place of simulating, and with ``--whole-run`` it dumps the whole run, as sign-off measures it.
+
+The activity comes from a simulation without delays, so glitches are not counted. The SRAM power is that of the kit's Liberty model of the macro, and the slews and loads are those of each corner's SPEF. The fast corner pairs the cells at -40 C with the SRAM at -55 C, so its leakage is the lowest of the three corners, and no corner of the kit combines fast transistors with a high temperature.
+
+The timer of this script and the one of the sign-off command read the internal power of the kit's scan flip-flops differently. With the same activity on every pin, sign-off counts about 1.42 times as much for each ``sg13g2_sdfrbpq`` cell, and all other cells agree within a few percent, the SRAMs exactly. On the same whole ``workload`` run, sign-off's total is therefore about 17% above this script's.
+
 Bad inputs
 ----------
 
@@ -181,6 +206,9 @@ Bad inputs
    * - Hand-off views
      - A copy of the hand-off folder in which the tile's mode W SDC is the committed ``constraints/ttd_tile_w.sdc``, which sources the common constraints
      - The ``source`` line of ``ttd_tile_w.sdc``, and the failed timing sessions of mode W
+   * - Power figures
+     - ``tests/cases/power_rtl_scopes.vcd``, a short dump of the tile's ports and of two module scopes of the RTL, as a run of the RTL would write it
+     - 100.0% of the nets without activity from the dump, against at most 1%
 
 What the checks leave out
 -------------------------

@@ -7,7 +7,7 @@ CHECK_RUN = $(CHECK_TOOLS) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-antenna check-fft-limits check-handoff
 
-.PHONY: checks check-bad-inputs $(CHECK_TARGETS)
+.PHONY: checks check-bad-inputs power-figures $(CHECK_TARGETS)
 
 # Run every check, then count, so that one failure does not hide the others
 checks:
@@ -68,6 +68,13 @@ check-fft-limits:
 check-handoff:
 	$(CHECK_RUN) scripts/check_handoff.py --jobs $(LATENCY_JOBS)
 
+# Power of the flat tile on the workload window in modes W and N at the typical, fast and slow
+# corners. It gives figures and judges only whether they could be made, so it is not among the checks.
+POWER_SCENES ?= w_typ,w_fast,n_typ,w_slow,n_slow
+
+power-figures:
+	$(CHECK_RUN) scripts/power_corners.py --scenes $(POWER_SCENES) --jobs $(LATENCY_JOBS)
+
 # Run a check on a bad input, which must fail with the expected line
 BAD_DIR := $(CHECKS_DIR)/bad
 define expect_failure
@@ -125,4 +132,6 @@ check-bad-inputs:
 	cp $(SDC_DIR)/ttd_tile_w.sdc $(BAD_DIR)/handoff/ttd_tile/ttd_tile_w.sdc
 	$(call expect_failure,handoff,$(CHECK_RUN) scripts/check_handoff.py --handoff $(BAD_DIR)/handoff --levels ttd_tile \
 	  --work $(BAD_DIR)/handoff_sessions,^FAIL  ttd_tile_w.sdc:6: depends on something outside the file)
+	$(call expect_failure,power,$(CHECK_RUN) scripts/power_corners.py --scenes w_typ \
+	  --vcd w=tests/cases/power_rtl_scopes.vcd --work $(BAD_DIR)/power,^FAIL  w_typ: 100.0% of the nets have no activity)
 	@echo "check-bad-inputs: every check failed on its bad input"

@@ -5,12 +5,13 @@ source [file join $script_dir .. flow kit.tcl]
 set sdc_dir [file join $script_dir .. constraints]
 set modes $::env(MODES)
 set corners $::env(CORNERS)
+set corner_libs [dict create slow $slow_libs fast $fast_libs \
+  typ [list $kit_cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib $kit_sram/lib/${sram_name}_typ_1p20V_25C.lib]]
 
 # Read the views of each corner
 define_corners {*}$corners
 foreach corner $corners {
-  set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
-  foreach lib $libs {
+  foreach lib [dict get $corner_libs $corner] {
     read_liberty -corner $corner $lib
   }
 }
@@ -29,8 +30,7 @@ if {[llength $channels] != 4} {
 foreach mode $modes {
   set_mode $mode
   foreach corner $corners {
-    set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
-    define_scene ${mode}_$corner -mode $mode -liberty [lmap lib $libs {file normalize $lib}]
+    define_scene ${mode}_$corner -mode $mode -liberty [lmap lib [dict get $corner_libs $corner] {file normalize $lib}]
   }
 }
 
