@@ -1,7 +1,7 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Nine short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not always prove, and a read-back of the hand-off views. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Ten short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not always prove, and a read-back of the hand-off views. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/``.
 
@@ -35,6 +35,9 @@ You run all of them with ``make checks``, which runs each target, counts and fai
    * - ``check-flat-timing``
      - ``check_flat_timing.py``
      - As ``check-clocks``
+   * - ``check-capture-timing``
+     - ``check_capture_timing.py``
+     - As ``check-clocks``, with ``constraints/ttd_tile_capture.sdc`` and ``constraints/capture_mask.txt``
    * - ``check-antenna``
      - ``check_antenna.py``
      - ``final.gds`` of the tile, the channels' layout inside it, and the kit's KLayout antenna deck
@@ -120,6 +123,43 @@ Flat timing
 
 The script loads the flat tile as the clock check does, in one session for the slow corner and one for the fast corner, each with that corner's SPEF of both levels and a scene for each of the modes ``w``, ``n`` and ``shift``, and reports the worst and total setup and hold slack of each scene with its worst failing paths. It passes when no scene has a negative setup or hold slack. Clocks are propagated once the tile has a clock tree and are ideal before it, as in the placement reports.
 
+Scan capture timing
+-------------------
+
+In capture ``test_mode`` is 1 and ``scan_en`` is 0, so ``tck`` drives the processing root and the sample root together. The paths between the two roots, which modes W and N bound with maximum delays, then become paths of one clock, and their hold depends on the skew between the roots. ``make check-capture-timing`` times them. It loads the flat tile as the flat timing check does, in one session for the slow corner and one for the fast corner, each with that corner's SPEF of both levels and with propagated clocks, and reads ``constraints/ttd_tile_capture.sdc`` (see the constraints chapter) beside the files of modes W and N. The two functional modes only sort the register clock pins: a pin on ``sclk`` in both belongs to the sample root, a pin on ``pclk_w`` in W and ``pclk_n`` in N to the processing root, and the rest are the clock mux registers.
+
+The check reports the endpoints and the worst setup and hold slack of each group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Group
+     - Paths
+   * - ``sample``, ``processing``
+     - Within one root
+   * - ``sample_to_processing``, ``processing_to_sample``
+     - Between the roots, each endpoint listed in the report
+   * - ``sample_to_other``, ``processing_to_other``
+     - From a root into a clock gate or the clock mux
+   * - ``inputs``, ``outputs``, ``clock_mux``
+     - From the input ports, to the output ports, and from or to the clock mux registers
+
+For the hold paths between the roots it prints a table by unit of the capturing register, with the worst slack, the data delay from the launching clock pin, the skew (the capturing clock arrival less the launching one, without the reconvergence credit) and the least slack of the same endpoints under the maximum delays of modes W and N at that corner. That last figure is what a hold fix on those paths may spend.
+
+The check fails when:
+
+- a timer run fails, its report is cut short or holds a line that cannot be read, or its log holds a warning other than the three that every flat session gives
+- a register clock pin of either root is not clocked by ``tck`` alone, a register has no clock, or an endpoint is unconstrained
+- a setup or hold slack is negative within one root or in the groups of ports, clock gates and the clock mux, or a setup slack is negative between the roots
+- a hold path between the roots fails into a register that is not in the mask list
+
+The timer lists the ``mode_sel`` input of the clock mux synchronizer as unconstrained, because its only check is a maximum delay from a port without a clock. The check asks the timer for the bound of every listed endpoint, notes one that has it and fails the others.
+
+``constraints/capture_mask.txt`` lists the registers whose captured value a test program must mask, one flat instance name a line, with ``#`` comments. The check prints their count and notes a listed register that meets hold at both corners. After a new layout you rewrite the list with ``make capture-mask``, which reads the reports of the last ``make check-capture-timing`` and writes every register that fails hold between the roots at either corner, grouped by unit with the worst slack in each heading.
+
+Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock whatever ``SCE`` holds. Mode shift therefore already times the functional paths with ``tck`` on both roots, and the capture run times the chain paths as well. On the layouts of release 1.0 the mask list is empty. The worst hold between the roots is 0.257 ns from the sample root and 0.221 ns from the processing root, both at the fast corner. The functional roots lie about 1 ns apart, but ``tck`` leaves the sample root's test mux 0.35 ns after the processing root's at the slow corner, and the flow's hold repair in shift has put delay cells on the crossings.
+
 Antennas across the channel edges
 ---------------------------------
 
@@ -197,6 +237,12 @@ Bad inputs
    * - Clocks, flat timing
      - ``tests/cases/load_clock_net.py`` adds 1 pF to the clock net of ``u_bin_sum.sum_valid`` in a copy of the tile's final SPEF
      - ``pclk_w`` skew above 0.6 ns, and hold failures in every scene
+   * - Capture timing, clocks
+     - ``tests/cases/capture_one_root.py`` writes a copy of ``constraints/ttd_tile_capture.sdc`` that creates ``tck`` on the output of the processing root's test mux instead of the ``tck`` port, and the check times the slow corner alone
+     - Every register clock pin of the sample root not clocked by ``tck``, unclocked registers and unconstrained endpoints
+   * - Capture timing, hold
+     - ``tests/cases/load_clock_net.py`` adds 2 pF to the clock net of ``u_block_framing.u_count_sync.stage1[0]`` in a copy of the tile's slow SPEF, and the check times the slow corner alone
+     - Hold failures from the sample root into ``u_count_sync`` and ``u_config_fifo.u_write_sync``, which the mask list does not hold, and hold failures within the processing root
    * - Antennas
      - ``tests/cases/antenna_plate.py`` draws one ``sg13g2_inv_1`` of the kit with a Via1 on its input and a 40 x 40 um Metal2 plate on it, with no diode
      - Two markers of rule ``Ant.b_Metal2``, and markers of every higher layer
@@ -214,7 +260,7 @@ What the checks leave out
 -------------------------
 
 - The simulations have no delays, so they prove cycle counts, chain order and X clearance but no timing. The clock pulses are those of a zero-delay netlist.
-- The scan check shifts and does not capture.
+- The scan check shifts and does not capture. The capture timing check times one capture edge and simulates nothing.
 - The reset check runs mode W with both resets together. Each reset alone, in traffic and in mode N is the testbench's.
 - Each level has one extraction, and the flat runs read it with capacitance scaled to each corner (1.12 at slow, 0.88 at fast) and resistance nominal. Sign-off extracts afresh with the same scaling, and its capacitance comes out about 2% below the flow's.
 - The flat runs read the tile's constraints alone. The channel's constraints hold no exception, so no path inside a channel loses one.

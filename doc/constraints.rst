@@ -96,6 +96,13 @@ The case values sit on the clock gates' enable pins and not on the select regist
 
 Scan capture is not a mode of its own. Sign-off holds ``scan_en`` and ``test_mode`` at 0 when it compares the netlist with the RTL.
 
+Scan capture
+------------
+
+The own capture timing check reads ``constraints/ttd_tile_capture.sdc``, which holds ``test_mode`` at 1 and ``scan_en`` at 0. It keeps the four clocks, their uncertainties, the drivers, the derates and the port budgets of mode shift, with the data and scan ports against ``tck``, and the bounds on the asynchronous inputs and the clock mux handshake. The crossings between the roots get no exception there, because both roots run on ``tck`` and those paths keep their setup and hold checks.
+
+The file is written out in full and does not source the shared part. The flow counts ``ttd_tile_common.sdc`` among the inputs of every stage of the tile, so a capture branch in it would rebuild the layout. Sign-off does not read the file.
+
 Tile port budgets
 -----------------
 

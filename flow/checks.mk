@@ -5,9 +5,9 @@ include tools/sim.mk
 CHECKS_DIR := $(BUILD)/checks
 CHECK_RUN = $(CHECK_TOOLS) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
-  check-latency check-clocks check-flat-timing check-antenna check-fft-limits check-handoff
+  check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff
 
-.PHONY: checks check-bad-inputs power-figures $(CHECK_TARGETS)
+.PHONY: checks check-bad-inputs power-figures capture-mask $(CHECK_TARGETS)
 
 # Run every check, then count, so that one failure does not hide the others
 checks:
@@ -56,6 +56,14 @@ check-clocks:
 check-flat-timing:
 	$(CHECK_RUN) scripts/check_flat_timing.py
 
+# Scan capture of the flat tile, with tck on both roots, against the list of masked registers
+check-capture-timing:
+	$(CHECK_RUN) scripts/check_capture_timing.py
+
+# Rewrite the list of masked registers from the reports of the last check-capture-timing
+capture-mask:
+	python3 scripts/capture_mask.py
+
 # Antenna ratios of the tile's GDS, channels inside, with no diode counted that only a higher metal joins
 check-antenna:
 	$(CHECK_RUN) scripts/check_antenna.py $(BUILD)/ttd_tile/final.gds --top ttd_tile --threads $(THREADS)
@@ -97,6 +105,8 @@ define bad_rtl
 endef
 
 SHORT_PULSE := ^FAIL  rtl switch: root_min_pclk_pulse_ns is [0-9.]* ns, under 3.75 ns
+ONE_ROOT := ^FAIL  slow: sample root: [0-9]* of [0-9]* register clock pins not clocked by tck
+UNMASKED_HOLD := ^FAIL  slow hold sample_to_processing: u_block_framing.u_count_sync.stage1.* not in the capture mask list
 
 check-bad-inputs:
 	$(call expect_failure,fft_limits,$(CHECK_RUN) scripts/check_fft_limits.py --patch tests/cases/fft_limit_upper_removed.patch \
@@ -125,6 +135,13 @@ check-bad-inputs:
 	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/clocks,^FAIL  mode w: pclk_w skew)
 	$(call expect_failure,flat_timing,$(CHECK_RUN) scripts/check_flat_timing.py --tile-netlist $(TILE_ROUTED).v \
 	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/flat_timing,^FAIL  w_slow hold)
+	python3 tests/cases/capture_one_root.py constraints/ttd_tile_capture.sdc $(BAD_DIR)/capture_one_root/ttd_tile_capture.sdc
+	$(call expect_failure,capture_one_root,$(CHECK_RUN) scripts/check_capture_timing.py --corners slow \
+	  --sdc $(BAD_DIR)/capture_one_root/ttd_tile_capture.sdc --work $(BAD_DIR)/capture_one_root,$(ONE_ROOT))
+	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(BUILD)/ttd_tile/spef/ttd_tile_slow.spef \
+	  $(BAD_DIR)/capture_hold/ttd_tile_slow_loaded.spef --register 'u_block_framing.u_count_sync.stage1[0]' --add-pf 2
+	$(call expect_failure,capture_hold,$(CHECK_RUN) scripts/check_capture_timing.py --corners slow --tile-netlist $(TILE_ROUTED).v \
+	  --tile-spef $(BAD_DIR)/capture_hold/ttd_tile_slow_loaded.spef --work $(BAD_DIR)/capture_hold,$(UNMASKED_HOLD))
 	$(KLAYOUT_PYTHON) tests/cases/antenna_plate.py $(BAD_DIR)/antenna/antenna_plate.gds
 	$(call expect_failure,antenna,$(CHECK_RUN) scripts/check_antenna.py $(BAD_DIR)/antenna/antenna_plate.gds \
 	  --top antenna_plate --work $(BAD_DIR)/antenna --threads $(THREADS),^FAIL  Ant.b_Metal2: 2 markers)

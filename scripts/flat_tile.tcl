@@ -47,8 +47,13 @@ puts "parasitics from $::env(TILE_SPEF) and $::env(CHANNEL_SPEF)"
 # constraints find when they are read, so the parasitics come first. Before the tree the
 # clocks stay ideal unless the caller asks for the unbuffered nets to be timed.
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+# A check's bad input can name a mode's file in SDC_<MODE>.
 foreach mode $modes {
-  read_sdc -mode $mode [file join $sdc_dir ttd_tile_$mode.sdc]
+  set sdc [file join $sdc_dir ttd_tile_$mode.sdc]
+  if {[info exists ::env(SDC_[string toupper $mode])]} {
+    set sdc $::env(SDC_[string toupper $mode])
+  }
+  read_sdc -mode $mode $sdc
   set_mode $mode
   if {$::clock_tree_built || $::env(PROPAGATED_CLOCKS)} {
     set_propagated_clock [all_clocks]
