@@ -32,6 +32,7 @@ LINES = {
     "off_tck": re.compile(r"OFF_TCK (sample|processing) (\S+) (\S+)$"),
     "unconstrained": re.compile(r"UNCONSTRAINED (\S+) (bounded|unbounded)$"),
     "unclocked": re.compile(r"UNCLOCKED (\S+)$"),
+    "tied": re.compile(r"TIED (\S+)$"),
     "check_setup": re.compile(r"CHECK_SETUP (.*)$"),
     "group": re.compile(r"GROUP (setup|hold) (\S+) endpoints (\d+) worst (\S+) failing (\d+)$"),
     "path": re.compile(r"PATH (setup|hold) (\S+) (-?[\d.]+) (\S+) (\S+) data (\S+) skew (\S+)$"),
@@ -103,6 +104,12 @@ def judge_corner(corner, found, mask, failures):
                             f"not clocked by tck")
     if len(found["root"]) != 2:
         failures.append(f"{corner}: the report gives {len(found['root'])} roots, not 2")
+    # Spare registers, with their clock tied low, are no part of either root
+    tied = [pin for (pin,) in found["tied"]]
+    print(f"  {corner}: {len(tied)} spare register clock pins tied low, left out")
+    named = [pin for pin in tied if not re.search(r"(^|/)spare\d+_flop/CLK$", pin)]
+    if named:
+        failures.append(f"{corner}: {len(named)} registers other than spares have their clock tied, such as {named[0]}")
     for root, pin, clocks in found["off_tck"][:5]:
         print(f"  {corner}: {root} root pin {pin} clocked by {clocks}")
     for pin, clocks in found["outside"]:

@@ -31,12 +31,33 @@ foreach mode {w n} {
   }
 }
 set_mode capture
+
+# Leave out the spare registers, whose clock is tied low, and list them
+proc clock_tied {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match *tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set tied {}
+foreach pin [all_registers -clock_pins] {
+  if {[clock_tied $pin]} {
+    dict set tied [get_full_name $pin] 1
+    puts $report "TIED [get_full_name $pin]"
+  }
+}
+
 set roots {}
 set root_pins [dict create sample {} processing {} other {}]
 set on_tck [dict create sample 0 processing 0 other 0]
 set instance_clocks {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  if {[dict exists $tied $name]} {
+    continue
+  }
   switch -- [dict get $functional $name] {
     {sclk sclk} {set root sample}
     {pclk_w pclk_n} {set root processing}
@@ -89,7 +110,9 @@ foreach line [split [read [set text [open $setup_file]]] \n] {
       set bound [find_timing_paths -scene $scene -path_delay max -to $object]
       puts $report "UNCONSTRAINED $name [expr {[llength $bound] ? "bounded" : "unbounded"}]"
     } elseif {$kind eq "unclocked"} {
-      puts $report "UNCLOCKED $name"
+      if {![dict exists $tied $name]} {
+        puts $report "UNCLOCKED $name"
+      }
     } else {
       puts $report "CHECK_SETUP $line"
     }
