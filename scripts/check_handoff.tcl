@@ -27,7 +27,9 @@ foreach name [regexp -all -inline {(?n)^ \S+$} $annotation] {
   if {$pin eq ""} {
     set pin [get_ports [string trim $name]]
   }
-  set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]
+  # An open output, such as a spare cell's, has the net NULL and no load
+  set net [get_property $pin net]
+  set loads [expr {$net eq "NULL" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
   puts "UNANNOTATED [string trim $name] $loads"
 }
 
