@@ -1,7 +1,7 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Nine short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not always prove, and a read-back of the hand-off views. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Ten short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not always prove, and a read-back of the hand-off views. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/``.
 
@@ -35,6 +35,9 @@ You run all of them with ``make checks``, which runs each target, counts and fai
    * - ``check-flat-timing``
      - ``check_flat_timing.py``
      - As ``check-clocks``
+   * - ``check-capture-timing``
+     - ``check_capture_timing.py``
+     - As ``check-clocks``, with ``constraints/ttd_tile_capture.sdc`` and ``constraints/capture_mask.txt``
    * - ``check-antenna``
      - ``check_antenna.py``
      - ``final.gds`` of the tile, the channels' layout inside it, and the kit's KLayout antenna deck
@@ -120,6 +123,43 @@ Flat timing
 
 The script loads the flat tile as the clock check does, in one session for the slow corner and one for the fast corner, each with that corner's SPEF of both levels and a scene for each of the modes ``w``, ``n`` and ``shift``, and reports the worst and total setup and hold slack of each scene with its worst failing paths. It passes when no scene has a negative setup or hold slack. Clocks are propagated once the tile has a clock tree and are ideal before it, as in the placement reports.
 
+Scan capture timing
+-------------------
+
+In capture ``test_mode`` is 1 and ``scan_en`` is 0, so ``tck`` drives the processing root and the sample root together. The paths between the two roots, which modes W and N bound with maximum delays, then become paths of one clock, and their hold depends on the skew between the roots. ``make check-capture-timing`` times them. It loads the flat tile as the flat timing check does, in one session for the slow corner and one for the fast corner, each with that corner's SPEF of both levels and with propagated clocks, and reads ``constraints/ttd_tile_capture.sdc`` (see the constraints chapter) beside the files of modes W and N. The two functional modes only sort the register clock pins: a pin on ``sclk`` in both belongs to the sample root, a pin on ``pclk_w`` in W and ``pclk_n`` in N to the processing root, and the rest are the clock mux registers.
+
+The check reports the endpoints and the worst setup and hold slack of each group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Group
+     - Paths
+   * - ``sample``, ``processing``
+     - Within one root
+   * - ``sample_to_processing``, ``processing_to_sample``
+     - Between the roots, each endpoint listed in the report
+   * - ``sample_to_other``, ``processing_to_other``
+     - From a root into a clock gate or the clock mux
+   * - ``inputs``, ``outputs``, ``clock_mux``
+     - From the input ports, to the output ports, and from or to the clock mux registers
+
+For the hold paths between the roots it prints a table by unit of the capturing register, with the worst slack, the data delay from the launching clock pin, the skew (the capturing clock arrival less the launching one, without the reconvergence credit) and the least slack of the same endpoints under the maximum delays of modes W and N at that corner. That last figure is what a hold fix on those paths may spend.
+
+The check fails when:
+
+- a timer run fails, its report is cut short or holds a line that cannot be read, or its log holds a warning other than the three that every flat session gives
+- a register clock pin of either root is not clocked by ``tck`` alone, a register has no clock, or an endpoint is unconstrained
+- a setup or hold slack is negative within one root or in the groups of ports, clock gates and the clock mux, or a setup slack is negative between the roots
+- a hold path between the roots fails into a register that is not in the mask list
+
+The timer lists the ``mode_sel`` input of the clock mux synchronizer as unconstrained, because its only check is a maximum delay from a port without a clock. The check asks the timer for the bound of every listed endpoint, notes one that has it and fails the others.
+
+``constraints/capture_mask.txt`` lists the registers whose captured value a test program must mask, one flat instance name a line, with ``#`` comments. The check prints their count and notes a listed register that meets hold at both corners. After a new layout you rewrite the list with ``make capture-mask``, which reads the reports of the last ``make check-capture-timing`` and writes every register that fails hold between the roots at either corner, grouped by unit with the worst slack in each heading.
+
+Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock whatever ``SCE`` holds. Mode shift therefore already times the functional paths with ``tck`` on both roots, and the capture run times the chain paths as well. On the layouts of release 1.0 the mask list is empty. The worst hold between the roots is 0.257 ns from the sample root and 0.221 ns from the processing root, both at the fast corner. The functional roots lie about 1 ns apart, but ``tck`` leaves the sample root's test mux 0.35 ns after the processing root's at the slow corner, and the flow's hold repair in shift has put delay cells on the crossings.
+
 Antennas across the channel edges
 ---------------------------------
 
@@ -138,6 +178,31 @@ Hand-off views
 ``make check-handoff`` reads the hand-off views back as a chip integrator would. It first finds every file that ``make handoff`` writes for each level and fails on a missing one. Each SDC must read nothing beside itself: a ``source``, ``read_`` or ``file`` command, or a Tcl variable outside braces, fails the check. Then it starts one fresh timing session for each level, mode (``w``, ``n``, ``shift``) and corner (slow, typical, fast), 18 in all, in an empty folder. A session reads the kit's cell and SRAM Liberty files of its corner and, at the tile, the channel's view of the mode (mode W's in shift, and sign-off reads mode W's in every mode), then the routed netlist, that corner's SPEF and the mode's SDC, all from ``build/handoff``. It reports the worst setup and hold slack of every path group.
 
 The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agree within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-23-handoff-views.rst``).
+
+Power figures
+-------------
+
+``make power-figures`` runs ``scripts/power_corners.py``, which measures the power of the flat tile on the sustained traffic of the testbench. It sets no limit and is therefore not among the checks, but it fails when a figure cannot be made.
+
+The script runs the ``workload`` run (mode W) and the ``mode_n`` run (mode N) side by side on the routed tile netlist, with the routed channel netlist under all four instances, in four states and with zero delays. A monitor module beside the bench (``scripts/power_window.sv``) dumps the nets of the tile and of each channel to a VCD file for the window of sustained traffic in the replay of the ``workload`` case. The window opens at the ``sclk`` edge at which block 6 of the case leaves the tile and closes after the last input slot of the case, so every stage carries traffic throughout. It is 1,468 ``sclk`` cycles long, 16.5 us in mode W and 24.8 us in mode N. The case never writes coefficient page 0, which blocks 0 to 5 use, so the SRAM model returns unknown words for those blocks, and a window that began earlier would count many nets as unknown.
+
+For each scene (a mode and a corner) a timer session links the flat tile as the flat timing check does. It reads the kit's Liberty files of the corner for the cells and the SRAM, the corner's SPEF of both levels and the constraints of the mode, and gives each dumped net's activity to every pin on the net. The timer reports the internal, switching and leakage power of every cell, and the script adds them up for the tile's own cells, its two SRAMs included, and for each channel. The scenes are set by ``POWER_SCENES`` and are by default W at the typical, fast and slow corners and N at the typical and slow corners. The sessions run four at a time, and the whole run takes about three and a half minutes.
+
+The script fails when:
+
+- the simulator or a timer session fails, or a run does not end with ``BENCH PASS``
+- the monitor cannot place the window, or no block strobe leaves the tile at its first edge
+- a dump is missing or empty, or declares no signal
+- more than 1% of the dumped bits are unknown at the start of the window. In a correct run only the unread output of each SRAM is unknown, 320 bits or 0.2%.
+- more than 1% of the nets get no activity from the dump. Every net of both netlists is a wire of the simulation and is dumped, so a correct run leaves none, while a wrong scope or instance name leaves at least the nets of one channel, about a fifth of the total. The 58 clock nets between the clock ports and the clock muxes take the clock of the constraints, which the timer prefers there, and count as annotated.
+- a clock other than ``tck``, which the functional runs hold still, runs in the dump at a period more than 1% away from the constraints
+- the power of the cells does not add up to the timer's total within 0.1%
+
+The table of figures goes to ``build/checks/power/power_figures.txt``, beside the dumps (about 600 MB each) and the power of every cell. With ``--vcd MODE=FILE`` the script reads a given dump whole in place of simulating, and with ``--whole-run`` it dumps the whole run, as sign-off measures it.
+
+The activity comes from a simulation without delays, so glitches are not counted. The SRAM power is that of the kit's Liberty model of the macro, and the slews and loads are those of each corner's SPEF. The fast corner pairs the cells at -40 C with the SRAM at -55 C, so its leakage is the lowest of the three corners, and no corner of the kit combines fast transistors with a high temperature.
+
+The timer of this script and the one of the sign-off command read the internal power of the kit's scan flip-flops differently. With the same activity on every pin, sign-off counts about 1.42 times as much for each ``sg13g2_sdfrbpq`` cell, and all other cells agree within a few percent, the SRAMs exactly. On the same whole ``workload`` run, sign-off's total is therefore about 17% above this script's.
 
 Bad inputs
 ----------
@@ -172,6 +237,12 @@ Bad inputs
    * - Clocks, flat timing
      - ``tests/cases/load_clock_net.py`` adds 1 pF to the clock net of ``u_bin_sum.sum_valid`` in a copy of the tile's final SPEF
      - ``pclk_w`` skew above 0.6 ns, and hold failures in every scene
+   * - Capture timing, clocks
+     - ``tests/cases/capture_one_root.py`` writes a copy of ``constraints/ttd_tile_capture.sdc`` that creates ``tck`` on the output of the processing root's test mux instead of the ``tck`` port, and the check times the slow corner alone
+     - Every register clock pin of the sample root not clocked by ``tck``, unclocked registers and unconstrained endpoints
+   * - Capture timing, hold
+     - ``tests/cases/load_clock_net.py`` adds 2 pF to the clock net of ``u_block_framing.u_count_sync.stage1[0]`` in a copy of the tile's slow SPEF, and the check times the slow corner alone
+     - Hold failures from the sample root into ``u_count_sync`` and ``u_config_fifo.u_write_sync``, which the mask list does not hold, and hold failures within the processing root
    * - Antennas
      - ``tests/cases/antenna_plate.py`` draws one ``sg13g2_inv_1`` of the kit with a Via1 on its input and a 40 x 40 um Metal2 plate on it, with no diode
      - Two markers of rule ``Ant.b_Metal2``, and markers of every higher layer
@@ -181,12 +252,15 @@ Bad inputs
    * - Hand-off views
      - A copy of the hand-off folder in which the tile's mode W SDC is the committed ``constraints/ttd_tile_w.sdc``, which sources the common constraints
      - The ``source`` line of ``ttd_tile_w.sdc``, and the failed timing sessions of mode W
+   * - Power figures
+     - ``tests/cases/power_rtl_scopes.vcd``, a short dump of the tile's ports and of two module scopes of the RTL, as a run of the RTL would write it
+     - 100.0% of the nets without activity from the dump, against at most 1%
 
 What the checks leave out
 -------------------------
 
 - The simulations have no delays, so they prove cycle counts, chain order and X clearance but no timing. The clock pulses are those of a zero-delay netlist.
-- The scan check shifts and does not capture.
+- The scan check shifts and does not capture. The capture timing check times one capture edge and simulates nothing.
 - The reset check runs mode W with both resets together. Each reset alone, in traffic and in mode N is the testbench's.
 - Each level has one extraction, and the flat runs read it with capacitance scaled to each corner (1.12 at slow, 0.88 at fast) and resistance nominal. Sign-off extracts afresh with the same scaling, and its capacitance comes out about 2% below the flow's.
 - The flat runs read the tile's constraints alone. The channel's constraints hold no exception, so no path inside a channel loses one.

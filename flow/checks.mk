@@ -5,9 +5,9 @@ include tools/sim.mk
 CHECKS_DIR := $(BUILD)/checks
 CHECK_RUN = $(CHECK_TOOLS) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
-  check-latency check-clocks check-flat-timing check-antenna check-fft-limits check-handoff
+  check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff
 
-.PHONY: checks check-bad-inputs $(CHECK_TARGETS)
+.PHONY: checks check-bad-inputs power-figures capture-mask $(CHECK_TARGETS)
 
 # Run every check, then count, so that one failure does not hide the others
 checks:
@@ -56,6 +56,14 @@ check-clocks:
 check-flat-timing:
 	$(CHECK_RUN) scripts/check_flat_timing.py
 
+# Scan capture of the flat tile, with tck on both roots, against the list of masked registers
+check-capture-timing:
+	$(CHECK_RUN) scripts/check_capture_timing.py
+
+# Rewrite the list of masked registers from the reports of the last check-capture-timing
+capture-mask:
+	python3 scripts/capture_mask.py
+
 # Antenna ratios of the tile's GDS, channels inside, with no diode counted that only a higher metal joins
 check-antenna:
 	$(CHECK_RUN) scripts/check_antenna.py $(BUILD)/ttd_tile/final.gds --top ttd_tile --threads $(THREADS)
@@ -67,6 +75,13 @@ check-fft-limits:
 # Hand-off views of both levels in a fresh timing session for each mode and corner, against the sign-off timing
 check-handoff:
 	$(CHECK_RUN) scripts/check_handoff.py --jobs $(LATENCY_JOBS)
+
+# Power of the flat tile on the workload window in modes W and N at the typical, fast and slow
+# corners. It gives figures and judges only whether they could be made, so it is not among the checks.
+POWER_SCENES ?= w_typ,w_fast,n_typ,w_slow,n_slow
+
+power-figures:
+	$(CHECK_RUN) scripts/power_corners.py --scenes $(POWER_SCENES) --jobs $(LATENCY_JOBS)
 
 # Run a check on a bad input, which must fail with the expected line
 BAD_DIR := $(CHECKS_DIR)/bad
@@ -90,6 +105,8 @@ define bad_rtl
 endef
 
 SHORT_PULSE := ^FAIL  rtl switch: root_min_pclk_pulse_ns is [0-9.]* ns, under 3.75 ns
+ONE_ROOT := ^FAIL  slow: sample root: [0-9]* of [0-9]* register clock pins not clocked by tck
+UNMASKED_HOLD := ^FAIL  slow hold sample_to_processing: u_block_framing.u_count_sync.stage1.* not in the capture mask list
 
 check-bad-inputs:
 	$(call expect_failure,fft_limits,$(CHECK_RUN) scripts/check_fft_limits.py --patch tests/cases/fft_limit_upper_removed.patch \
@@ -118,6 +135,13 @@ check-bad-inputs:
 	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/clocks,^FAIL  mode w: pclk_w skew)
 	$(call expect_failure,flat_timing,$(CHECK_RUN) scripts/check_flat_timing.py --tile-netlist $(TILE_ROUTED).v \
 	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/flat_timing,^FAIL  w_slow hold)
+	python3 tests/cases/capture_one_root.py constraints/ttd_tile_capture.sdc $(BAD_DIR)/capture_one_root/ttd_tile_capture.sdc
+	$(call expect_failure,capture_one_root,$(CHECK_RUN) scripts/check_capture_timing.py --corners slow \
+	  --sdc $(BAD_DIR)/capture_one_root/ttd_tile_capture.sdc --work $(BAD_DIR)/capture_one_root,$(ONE_ROOT))
+	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(BUILD)/ttd_tile/spef/ttd_tile_slow.spef \
+	  $(BAD_DIR)/capture_hold/ttd_tile_slow_loaded.spef --register 'u_block_framing.u_count_sync.stage1[0]' --add-pf 2
+	$(call expect_failure,capture_hold,$(CHECK_RUN) scripts/check_capture_timing.py --corners slow --tile-netlist $(TILE_ROUTED).v \
+	  --tile-spef $(BAD_DIR)/capture_hold/ttd_tile_slow_loaded.spef --work $(BAD_DIR)/capture_hold,$(UNMASKED_HOLD))
 	$(KLAYOUT_PYTHON) tests/cases/antenna_plate.py $(BAD_DIR)/antenna/antenna_plate.gds
 	$(call expect_failure,antenna,$(CHECK_RUN) scripts/check_antenna.py $(BAD_DIR)/antenna/antenna_plate.gds \
 	  --top antenna_plate --work $(BAD_DIR)/antenna --threads $(THREADS),^FAIL  Ant.b_Metal2: 2 markers)
@@ -125,4 +149,6 @@ check-bad-inputs:
 	cp $(SDC_DIR)/ttd_tile_w.sdc $(BAD_DIR)/handoff/ttd_tile/ttd_tile_w.sdc
 	$(call expect_failure,handoff,$(CHECK_RUN) scripts/check_handoff.py --handoff $(BAD_DIR)/handoff --levels ttd_tile \
 	  --work $(BAD_DIR)/handoff_sessions,^FAIL  ttd_tile_w.sdc:6: depends on something outside the file)
+	$(call expect_failure,power,$(CHECK_RUN) scripts/power_corners.py --scenes w_typ \
+	  --vcd w=tests/cases/power_rtl_scopes.vcd --work $(BAD_DIR)/power,^FAIL  w_typ: 100.0% of the nets have no activity)
 	@echo "check-bad-inputs: every check failed on its bad input"
