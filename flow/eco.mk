@@ -29,10 +29,12 @@ $(ECO_SOURCES): $(call hash,$(ECO_PATCHES) $(ECO_TREE_FILES))
 	@cd $(ECO_SRC).new && python3 model/gen_cases.py > gen_cases.log
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	@cd $(ECO_SRC) && find $(ECO_TREES) -type f -not -name '*.pyc' | sort | xargs sha256sum > sources.sha256
+	@cd $(ECO_SRC) && sha256sum rtl/*.sv > rtl.sha256
 	@echo "[eco] $(ECO_RELEASE) sources in $(ECO_SRC)"
 
 # Synthesis of the patched RTL, the reference of the changed layout
-$(ECO_TILE)/synth.v: $(call hash,$(ECO_SOURCES) tools/synth.tcl flow/kit.tcl $(ttd_tile_SDC) $(TOOL_VERSIONS))
+$(ECO_SRC)/rtl.sha256: $(ECO_SOURCES)
+$(ECO_TILE)/synth.v: $(call hash,$(ECO_SRC)/rtl.sha256 tools/synth.tcl flow/kit.tcl $(ttd_tile_SDC) $(TOOL_VERSIONS))
 	@mkdir -p $(ECO_TILE)
 	$(call run_stage,ttd_tile,eco_synth,TOP=ttd_tile RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv)" SDC=$(ttd_tile_SDC) OUT_DIR=$(ECO_TILE) \
 	  BLACKBOX=ttd_channel FLOW_DIR=flow THREADS=$(THREADS) $(SYNTH_RUN))
@@ -87,3 +89,17 @@ check-eco-timing: $(foreach corner,slow fast,$(ECO_TILE)/spef/ttd_tile_$(corner)
 	$(CHECK_RUN) scripts/check_clocks.py $(ECO_VIEWS) --work $(CHECKS_DIR)/eco_clocks || status=1; \
 	$(CHECK_RUN) scripts/check_capture_timing.py $(ECO_VIEWS) --work $(CHECKS_DIR)/eco_capture_timing || status=1; \
 	exit $$status
+
+# Unit tests of the top and of the model in the patched copy
+.PHONY: check-eco-units
+check-eco-units: $(ECO_SOURCES)
+	@mkdir -p $(BUILD)/eco/units
+	@cd $(ECO_SRC) && python3 -m unittest discover -s tests/unit -p 'test_model.py' > $(abspath $(BUILD))/eco/units/model.log 2>&1; \
+	  tail -1 $(abspath $(BUILD))/eco/units/model.log | grep -q '^OK' || { tail -20 $(abspath $(BUILD))/eco/units/model.log; \
+	  echo "FAIL  the model's unit tests fail in the release 1.1 copy"; exit 1; }
+	@echo "pass  the model's unit tests pass in the release 1.1 copy"
+	@BUILD_DIR=$(abspath $(BUILD))/eco/units/top bash $(ECO_SRC)/tests/unit/run_top.sh > $(abspath $(BUILD))/eco/units/top.log 2>&1; \
+	  grep -q ' 0 failed' $(abspath $(BUILD))/eco/units/top.log || { tail -20 $(abspath $(BUILD))/eco/units/top.log; \
+	  echo "FAIL  the top's unit tests fail in the release 1.1 copy"; exit 1; }
+	@tail -1 $(abspath $(BUILD))/eco/units/top.log
+	@echo "pass  the top's unit tests pass in the release 1.1 copy"
