@@ -82,6 +82,8 @@ Both levels carry groups of spare cells, so that a later change of function can 
 
 The groups stand on a grid over each placement region: 17 by 2 over the channel's core, 13 along the tile's spine and 2 by 9 over the east column. A group placed over an SRAM moves to the rows beside it. The hand-off map gives each group's place. In the routed layouts, every point of the channel's core outside the SRAMs lies within 158 um of a group, and every point of the tile's spine and column within 152 um. The four strips of the tile are served by the channel's own groups.
 
+Release 1.1 uses five spare cells of the tile, all near the packet parser in the middle of the spine: the ``nand2``, ``nor2`` and ``mux2`` of ``spare06`` and the ``mux2`` of ``spare05`` and ``spare07``, with the tie cells of those three groups holding the cells' remaining inputs and the range term of the delay header. Every other cell of the tile's 31 groups, and every cell of the channel's 34 groups, is left for later changes. The hand-off map lists the groups as placed and does not mark the cells in use.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 20 30
