@@ -330,37 +330,37 @@ These are the flow's own figures on the final layout, with parasitics from the k
      - Hold, slow
      - Hold, fast
    * - ``ttd_channel`` w
-     - 0.803
-     - 3.102
-     - 0.323
+     - 0.842
+     - 3.089
+     - 0.346
      - 0.131
    * - ``ttd_channel`` n
-     - 4.553
-     - 6.852
-     - 0.323
+     - 4.592
+     - 6.839
+     - 0.346
      - 0.131
    * - ``ttd_channel`` shift
-     - 26.938
-     - 28.141
-     - 0.323
-     - 0.132
+     - 27.126
+     - 28.238
+     - 0.346
+     - 0.131
    * - ``ttd_tile`` w
-     - 1.306
-     - 4.273
-     - 0.240
-     - 0.113
+     - 1.009
+     - 4.320
+     - 0.231
+     - 0.101
    * - ``ttd_tile`` n
-     - 3.219
-     - 4.273
-     - 0.240
-     - 0.113
+     - 3.418
+     - 4.538
+     - 0.231
+     - 0.101
    * - ``ttd_tile`` shift
-     - 3.608
-     - 4.780
-     - 0.240
-     - 0.113
+     - 3.418
+     - 4.741
+     - 0.231
+     - 0.101
 
-Total negative slack is 0 in every scene. Global routing of the channel ends without overflow. That of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, and detailed routing of both levels ends with no violation.
+Total negative slack is 0 in every scene. Global routing of the channel ends without overflow. That of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, 3 also after the repair's reroute, and detailed routing of both levels ends with no violation.
 
 ``flow/clock_report.tcl`` measures the clock arrival at every register clock pin, midway between its early and late edge, one corner a session (``build/LEVEL/reports/clocks_CORNER.txt``). The registers on port paths include every register behind the channel's reset ports, since these carry input delays in the channel's constraints.
 
@@ -374,32 +374,32 @@ Total negative slack is 0 in every scene. Global routing of the channel ends wit
      - Tile, slow
      - Tile, fast
    * - Processing registers on port paths, largest distance from their mean
-     - 0.078
-     - 0.037
-     - 0.166
-     - 0.064
+     - 0.067
+     - 0.031
+     - 0.145
+     - 0.045
    * - Sample registers on port paths, largest distance from their mean
-     - 0.006
      - 0.003
-     - 0.041
-     - 0.025
+     - 0.002
+     - 0.070
+     - 0.020
    * - ``tck`` registers on port paths in mode shift, largest distance from their mean
-     - 0.529
-     - 0.220
-     - 0.601
-     - 0.230
+     - 0.507
+     - 0.190
+     - 0.350
+     - 0.125
    * - Processing registers on port paths, arrival from the port
-     - 1.36 to 1.49
-     - 0.61 to 0.67
-     - 2.74 to 3.04
-     - 1.17 to 1.28
+     - 1.35 to 1.46
+     - 0.58 to 0.64
+     - 2.44 to 2.68
+     - 1.05 to 1.14
    * - Sample registers on port paths, arrival from the port
-     - 0.90 to 0.91
-     - 0.43
-     - 2.14 to 2.22
-     - 0.93 to 0.96
+     - 0.88 to 0.89
+     - 0.42
+     - 2.25 to 2.38
+     - 0.99 to 1.01
 
-The project's own checks (``make check-clocks check-flat-timing``) time the whole tile flat, with both netlists and each corner's SPEF of both levels, one corner a session. On the final layouts they give the figures below, and no failing endpoint in any mode at either corner (worst setup 0.610 ns in mode w at the slow corner, on the channel's multiplier path behind the coefficient SRAM, and worst hold 0.105 ns at the fast corner).
+The project's own checks (``make check-clocks check-flat-timing``) time the whole tile flat, with both netlists and each corner's SPEF of both levels, one corner a session. On the final layouts they give the figures below, and no failing endpoint in any mode at either corner (worst setup 0.633 ns in mode w at the slow corner and worst hold 0.089 ns at the fast corner).
 
 .. list-table:: Flat clock figures of the tile, slow corner (ns)
    :header-rows: 1
@@ -413,31 +413,31 @@ The project's own checks (``make check-clocks check-flat-timing``) time the whol
      - Limit
    * - w
      - ``pclk_w``
-     - 0.325
+     - 0.340
      - 0.6
-     - 3.323
+     - 3.059
      - 5.1
    * - n
      - ``pclk_n``
-     - 0.324
+     - 0.340
      - 0.6
-     - 3.222
+     - 3.041
      - 5.1
    * - w and n
      - ``sclk``
-     - 0.101
+     - 0.293
      - 0.8
-     - 2.011
+     - 2.297
      -
 
-In mode shift, ``tck`` reaches the sample trees about 0.6 ns before the processing trees, so the ``tck`` port registers spread wider than in the functional modes. Sign-off's clocks check allows 2% of the 40 ns period there, and passes.
+In mode shift, ``tck`` reaches the tile's sample registers up to 0.44 ns before its processing registers at the slow corner, so the ``tck`` port registers spread wider than in the functional modes. Sign-off's clocks check allows 2% of the 40 ns period there, and passes.
 
 Sign-off
 --------
 
 The sign-off configurations name the kit's own Liberty files of the cells at each corner (``[[corner]]``), the revision that synthesis, the layout and the hand-off views use. By default the command would time the cells with the older copy in the OpenROAD flow's platform folder (revision 0.1.3, against the kit's 0.1.4), which gave the channel 0.22 ns more setup slack on its worst path, a multiplier behind the coefficient SRAM.
 
-``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``, and then the project's own checks. At four jobs a whole run of the channel takes about 18 minutes and one of the tile about 22, and only one whole run goes at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
+``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``, and then the project's own checks. At four jobs a whole run of the channel takes about 49 minutes and one of the tile about 31, and only one whole run goes at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
 
 .. list-table:: Sign-off of the final layouts
    :header-rows: 1
@@ -447,11 +447,11 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
      - Channel
      - Tile
    * - Setup slack, worst mode and corner (ns)
-     - 0.665
-     - 1.120
+     - 0.782
+     - 0.574
    * - Hold slack, worst mode and corner (ns)
-     - 0.127
-     - 0.107
+     - 0.129
+     - 0.093
    * - Router violations, DRC markers
      - 0, 0
      - 0, 0
@@ -459,18 +459,18 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
      - 0 and 0
      - 0 and 0
    * - Clock slew at the registers, typical (ps)
-     - 74.1
-     - 75.0
+     - 70.8
+     - 74.8
    * - Static drop, worst rail
      - 0.10%
-     - 0.15%
+     - 0.17%
    * - Power, workload at the typical corner (mW)
-     - 52.13
-     - 256.38
+     - 52.15
+     - 255.14
 
-Neither level is signed off. The last whole runs give SIGNOFF OPEN for both, with 28 checks passed at each (``runs/2026-12-23-handoff-views.rst``). The channel's full mutant draw gives 25 of 30 in most whole runs and 26 in some, on the same inputs, because the command's proofs of two unreachable FFT saturation mutants end at its frame limit in some runs, and ``make check-fft-limits`` proves both. The tile's goal on the shortest processing clock pulse has no figure, because the sign-off testbench may not reach inside the design, and the latency check times the root instead. The tile's check of levels is open because it reads the channel's verdict. Earlier whole runs gave SIGNOFF PASS at both levels (``runs/2026-12-23-signoff-pass.rst``), with the pulse figure taken from a copy of the clock mux in the testbench.
+Neither level is signed off. The whole runs of release 1.0.1 give SIGNOFF OPEN for both, with 28 checks passed at the channel and 29 at the tile (``runs/2026-12-24-release-1.0.1.rst``). The channel's full mutant draw gives 25 of 30, because the command's proofs of two unreachable FFT saturation mutants end at their frame limit without a verdict (``runs/2026-12-24-channel-mutant-proofs.rst``), and ``make check-fft-limits`` proves both. The tile's check of levels is open because it reads the channel's verdict. Its goals pass, since the shortest processing pulse, which no sign-off testbench can time, is no longer among the locked limits and the latency and mode switch check times it. Earlier whole runs gave SIGNOFF PASS at both levels (``runs/2026-12-23-signoff-pass.rst``), with the pulse figure taken from a copy of the clock mux in the testbench.
 
 Open items
 ----------
 
-- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM (7 after the repair's reroute), which detailed routing closes with no violation. Those 52 um of rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed by the SRAM and the starting utilization at the frozen outline. A placement blockage over the corner (13 tracks) and an output SRAM set back from the spine's east end (2 tracks, 0.39 ns less setup slack) did not remove it (``runs/2026-12-23-signoff-pass.rst``). Nor did moving the cascade outputs across the SRAM on Metal5 (4 tracks, at the SRAM's corner) or the configuration registers with them (9 tracks, 0.44 ns less setup slack), see ``runs/2026-12-23-junction-third-attempt.rst``.
+- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM (3 after the repair's reroute since the spares, 7 before), which detailed routing closes with no violation. Those 52 um of rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed by the SRAM and the starting utilization at the frozen outline. A placement blockage over the corner (13 tracks) and an output SRAM set back from the spine's east end (2 tracks, 0.39 ns less setup slack) did not remove it (``runs/2026-12-23-signoff-pass.rst``). Nor did moving the cascade outputs across the SRAM on Metal5 (4 tracks, at the SRAM's corner) or the configuration registers with them (9 tracks, 0.44 ns less setup slack), see ``runs/2026-12-23-junction-third-attempt.rst``.

@@ -131,6 +131,8 @@ The tile has four clock roots, all on the north edge. ``sclk`` is asynchronous t
 
 Both processing clocks must run in both functional modes, because ``mode_sel`` is synchronized on ``pclk_w`` alone, the ``pclk_w`` side decides each handover of the glitch-free mux, and ``pclk_n`` acknowledges it. ``mode_sel`` is 0 for mode W and 1 for mode N. It is asynchronous and may change at any time, and a change that comes during a handover waits until the handover is complete. Mode shift is set by ``test_mode`` and ``scan_en`` at 1, which put ``tck`` on both roots and hold both resets inactive. The 20 scan chains and their lengths are listed in :doc:`flow`, section Scan chains.
 
+In scan capture (``test_mode`` 1, ``scan_en`` 0) ``tck`` drives both roots, and the paths between the sample and the processing domain become paths of one clock. The project's capture timing check times them on the flat tile at the slow and fast corners (:doc:`checks`, section Scan capture timing). On the layouts of this release every path between the roots meets hold, the worst by 0.149 ns at the fast corner, so your test program needs to mask no register: ``constraints/capture_mask.txt`` lists 0 registers. The spare registers, whose clock is tied low, capture nothing. The check times one capture pulse, and no capture pattern was simulated.
+
 Modes W and N switch at run time without a reset. The converter changes ``sclk`` and you change ``mode_sel`` in this order:
 
 .. list-table::
@@ -250,14 +252,52 @@ Each hand-off SDC contains the four clocks with their uncertainties and propagat
 Power and IR drop
 -----------------
 
-Sign-off puts the tile's power at 256.38 mW on the testbench's ``workload`` run at the typical corner, in mode W at 133.33 MHz. The figure counts each channel by the channel's own run, 52.13 mW, so the four channels take 208.51 mW of it. Both figures are from the whole runs in ``runs/2026-12-23-handoff-views.rst``. Power in mode N and at the slow and fast corners was not measured.
+Sign-off puts the tile's power at 256.38 mW on the testbench's ``workload`` run at the typical corner, in mode W at 133.33 MHz. The figure counts each channel by the channel's own run, 52.13 mW, so the four channels take 208.51 mW of it. Both figures are from the whole runs in ``runs/2026-12-24-release-1.0.1.rst``.
+
+For your budget, ``make power-figures`` times the flat tile, with both routed netlists and each corner's SPEF, on the activity of the sustained part of the ``workload`` case. The window runs from the first output block whose beam uses a loaded coefficient page (block 6) to the last input slot, 1,468 ``sclk`` cycles, simulated without delays in modes W and N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Tile's own cells and SRAMs
+     - Four channels
+     - Tile total
+   * - W
+     - typical
+     - 50.4 mW
+     - 220.3 mW
+     - 270.7 mW
+   * - W
+     - fast
+     - 62.0 mW
+     - 272.6 mW
+     - 334.6 mW
+   * - W
+     - slow
+     - 42.3 mW
+     - 184.1 mW
+     - 226.4 mW
+   * - N
+     - typical
+     - 33.7 mW
+     - 146.9 mW
+     - 180.6 mW
+   * - N
+     - slow
+     - 28.3 mW
+     - 122.8 mW
+     - 151.1 mW
+
+Mode N takes two thirds of mode W's power, the same energy a sample at two thirds of the clock, and leakage stays below 0.2 mW at every corner. The window gives more than sign-off's figure, which averages the whole run with its resets and idle slots. The figures are estimates: glitches are not counted, and the SRAMs' power is the kit's Liberty model. Note that the project's timer counts the kit's scan flip-flops at about 1/1.42 of what the sign-off command's timer counts from the same activity, and the cause was not found. On the sign-off command's reading the figures are about 19% higher, about 400 mW in mode W at the fast corner, so budget with that figure (``runs/2026-12-24-power-corners.rst``).
 
 The specification's static drop limit is 3% per rail. Because a channel's drop adds to the tile's drop at the channel's pins, the locked limits share it out as 1.5% for the tile and 1.5% for the channel, each counted from the supply pins of its level. Together they take the whole 3% from the tile's TopMetal2 pins down to a channel's cells, and no share of it is set aside for the chip. The drop of the chip's grid up to the tile's pins comes on top. Measured in the same runs, the tile drops 0.15% and the channel 0.10% on the worst rail, 0.25% together. If you hold the whole drop from the chip's supply to a cell of the tile at 3%, the chip's grid can take up to 2.75% on these figures, which are measurements and not limits.
 
 Open items and estimates
 ------------------------
 
-Neither level is signed off. The last whole runs of the sign-off command gave SIGNOFF OPEN at both levels, with 28 checks passed at each, DRC and LVS clean, and setup and hold met in modes W, N and shift at the slow, typical and fast corners (``runs/2026-12-23-handoff-views.rst``). What stays open is listed in ``signoff/pending``, one row for each item:
+Neither level is signed off. The whole runs of release 1.0.1 gave SIGNOFF OPEN at both levels, with 28 checks passed at the channel and 29 at the tile, DRC and LVS clean, and setup and hold met in modes W, N and shift at the slow, typical and fast corners (``runs/2026-12-24-release-1.0.1.rst``). What stays open is listed in ``signoff/pending``, one row for each item:
 
 .. list-table::
    :header-rows: 1
@@ -267,22 +307,22 @@ Neither level is signed off. The last whole runs of the sign-off command gave SI
      - Cause
      - Best figure and what stands in
    * - ``ttd_channel:mutants:all``
-     - The command's proofs of two FFT saturation mutants that no input can reach end at its frame limit in some whole runs and succeed in others, on the same inputs.
-     - 25 of 30 caught in the last four whole runs and 26 in the one before them, against at least 26. ``make check-fft-limits`` proves both mutants equivalent.
+     - The command's proofs of the FFT saturation mutants 21 and 23, which no input can reach, end at the proof's limit of 8 frames without a verdict, in every whole run whose logs are kept.
+     - 25 of 30 caught, against at least 26. ``make check-fft-limits`` proves both mutants equivalent.
 
 The tile's check of levels is open too, because it reads the channel's OPEN verdict.
 
-Global routing of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, at the east end of the spine (7 after the reroute of the repair). Detailed routing closes them with no violation. Those rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed at the frozen outline. Three floorplan attempts did not remove the overflow, and the committed floorplan is the best of them (``runs/2026-12-23-junction-third-attempt.rst``). The junction leaves little room for a later change of the tile's routing there.
+Global routing of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, at the east end of the spine, and 3 after the reroute of the repair. Detailed routing closes them with no violation. Those rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed at the frozen outline. Three floorplan attempts did not remove the overflow, and the committed floorplan is the best of them (``runs/2026-12-23-junction-third-attempt.rst``). The junction leaves little room for a later change of the tile's routing there.
 
 These figures are estimates or leave something out:
 
-- The tile's sign-off timing (setup +1.120 ns, hold +0.107 ns) reads the channels through their Liberty views, an abstract, and leaves out the paths inside the channels. The tile's hand-off Liberty views are written with the same channel views loaded, and in mode N too they use the channel's mode W views.
-- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +0.610 ns, on the channel's multiplier path behind the coefficient SRAM in mode W at the slow corner, and hold +0.105 ns at the fast corner, with no failing endpoint in any mode. Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
+- The tile's sign-off timing (setup +0.574 ns, hold +0.093 ns) reads the channels through their Liberty views, an abstract, and leaves out the paths inside the channels. The tile's hand-off Liberty views are written with the same channel views loaded, and in mode N too they use the channel's mode W views.
+- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +0.633 ns in mode W at the slow corner and hold +0.089 ns at the fast corner, with no failing endpoint in any mode. Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
 - The sign-off clock figures of the tile count only its own registers. The skew and insertion delay across the channels come from the flat clock check (:doc:`flow`, section Results after routing).
-- The antenna check of the sign-off command sees the channels as an abstract. ``make check-antenna`` on the whole GDS found no marker (``runs/2026-12-23-signoff-pass.rst``).
-- The tile's power counts each channel copy at the 52.13 mW that the channel's run measures for ``u_channel0`` on the same workload.
+- The antenna check of the sign-off command sees the channels as an abstract. ``make check-antenna`` on the whole GDS found no marker (``runs/2026-12-24-release-1.0.1.rst``).
+- The tile's sign-off power counts each channel copy at the 52.15 mW that the channel's run measures for ``u_channel0`` on the same workload. The budget figures above are the project's own, with the reading of the scan flip-flops left open.
 
-No figure rests on a typical-only model. The kit has slow, typical and fast views of the cells and of the SRAM, and the channel's views are written at all three corners. The power and the clock slew at the registers are measured at the typical corner alone.
+No figure rests on a typical-only model. The kit has slow, typical and fast views of the cells and of the SRAM, and the channel's views are written at all three corners. Sign-off's power and the clock slew at the registers are measured at the typical corner alone, and the budget figures at all three.
 
 These were not checked:
 

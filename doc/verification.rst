@@ -234,7 +234,7 @@ The mutant check of the sign-off command draws its mutants separately for the ti
      - A pop now leaves both tags in place, and a cycle with a push and no pop first moves entry 1's tag to the head. After a pop, entry 1 holds the tag of the remaining frame, and the next push moves it to the head before that frame's pop, because pushes and pops alternate as described for channel 90. Only the first frame after a reset differs. Its push writes the head directly, and the second push replaces the head with entry 1's reset value of 0. That is the first frame's own tag, because the frame tag of the framing is cleared by the same processing crossing reset as the channel. A wrong tag would need a pop without a push since the last pop, which would mean that frame starts stop without a reset, and the framing starts a frame every block from the free-running sample count. The probe found tag 0 at all 159 pushes into an empty queue.
    * - channel 21, 23
      - ``ttd_fft_stage`` lines 58 and 59 in ``u_fft.u_stage6`` and ``u_fft.u_stage4``: the test ``scaled < OUT_MIN`` of the difference is stuck at 0 (21), or a bit of the ``OUT_MAX`` constant returned for the sum is inverted (23).
-     - Stages 3 to 6 take 18-bit operands, halve and keep 18 bits. The sum with its rounding bit lies between -2^18 + 1 and 2^18 - 1, so the halved sum lies between -2^17 and 2^17 - 1 and never reaches either limit. The difference lies between -2^18 + 2 and 2^18, so the halved difference lies between -2^17 + 1 and 2^17 and can only pass the upper limit. Neither branch can be taken. The check proves one or both equivalent in some runs and stops at its frame limit in others, and ``make check-fft-limits`` proves both with the equivalence checker.
+     - Stages 3 to 6 take 18-bit operands, halve and keep 18 bits. The sum with its rounding bit lies between -2^18 + 1 and 2^18 - 1, so the halved sum lies between -2^17 and 2^17 - 1 and never reaches either limit. The difference lies between -2^18 + 2 and 2^18, so the halved difference lies between -2^17 + 1 and 2^17 and can only pass the upper limit. Neither branch can be taken. The check's proofs of both stop at their limit of 8 frames without a verdict in every whole run whose logs are kept (``runs/2026-12-24-channel-mutant-proofs.rst``), and ``make check-fft-limits`` proves both with the equivalence checker.
    * - channel 92
      - ``ttd_pending_queue`` line 62 in ``u_page_queue``: ``hit[1]`` stuck at 0 as the condition of ``merged_value[1] = change_value``.
      - The command proved this mutant equivalent in the mutant run of 21:10 UTC on 2026-12-23, and left its proof undecided in the whole run of 22:30 UTC on the same inputs, where it stands as a survivor (``runs/2026-12-23-handoff-views.rst``). No further test was written for a mutant that a finished proof shows to change no output.

@@ -36,3 +36,10 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-handoff-views,88c650d,ttd_channel,final,0.665,0.000,0.127,0,0,1363975,"sign-off whole run with --record and the kit's cell Liberty: OPEN, 28 passed; mutants 25 of 30"
 2026-12-24-release-1.0,032e70b,ttd_channel,final,0.665,0.000,0.127,0,0,1363975,"release run from a clean checkout, make signoff: OPEN, 28 passed; mutants 25 of 30 under a tool: row"
 2026-12-24-release-1.0,032e70b,ttd_tile,final,1.120,0.000,0.107,3,0,7062178,"release run from a clean checkout, make signoff: OPEN, 28 passed; levels and pulse goal under pending rows; own checks 11 of 11"
+2026-12-24-spare-cells,d1b3dad,ttd_channel,final,0.842,0.000,0.131,0,0,1363975,"flow's own figures with 340 spare cells in 34 groups; every point within 158 um of a group"
+2026-12-24-spare-cells,d1b3dad,ttd_tile,final,1.009,0.000,0.101,3,0,7062178,"flow's own figures with 310 spare cells in 31 groups; overflow 3, also 3 after the repair's reroute"
+2026-12-24-scan-capture,b1260b8,ttd_tile,final,3.093,0.000,0.089,,,,"own capture timing, flat tile: hold between the roots +0.149 ns at fast, 0 registers to mask"
+2026-12-24-power-corners,cc5db4d,ttd_tile,final,,,,,,,"own power figures, flat tile, sustained window: W typical 270.69, W fast 334.63, N typical 180.59 mW"
+2026-12-24-channel-mutant-proofs,695ca88,ttd_channel,final,0.782,0.000,0.129,0,0,1363975,"proofs of mutants 21 and 23 end at the 8-frame limit in all three whole runs with logs; 25 of 30"
+2026-12-24-release-1.0.1,695ca88,ttd_channel,final,0.782,0.000,0.129,0,0,1363975,"whole run with --record: OPEN, 28 passed; mutants 25 of 30 under a tool: row"
+2026-12-24-release-1.0.1,ae876a2,ttd_tile,final,0.574,0.000,0.093,3,0,7062178,"whole run with --record: OPEN, 29 passed; levels follows the channel; goals pass"
