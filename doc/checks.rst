@@ -160,6 +160,24 @@ The timer lists the ``mode_sel`` input of the clock mux synchronizer as unconstr
 
 Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock whatever ``SCE`` holds. Mode shift therefore already times the functional paths with ``tck`` on both roots, and the capture run times the chain paths as well. On the layouts of release 1.0.1 the mask list is empty. The worst hold between the roots is 0.165 ns from the sample root and 0.149 ns from the processing root, both at the fast corner. The functional roots lie about 1 ns apart, but ``tck`` leaves the sample root's test mux 0.35 ns after the processing root's at the slow corner, and the flow's hold repair in shift has put delay cells on the crossings.
 
+Release 1.1
+-----------
+
+Three targets of ``flow/eco.mk`` check the release 1.1 sources and the changed tile, and ``make signoff`` runs them after the own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Runs and fails on
+   * - ``check-eco-bench``
+     - The release 1.1 testbench's ``packets`` run on the patched RTL, which must print ``BENCH PASS``, and on the release 1.0.1 RTL, its bad input, which must print ``BENCH FAIL``
+   * - ``check-eco-units``
+     - The model's unit tests and the top's unit tests in the patched copy, which must all pass
+   * - ``check-eco-timing``
+     - The flat timing, clock and capture timing checks on the changed tile's netlist and SPEF at each corner, with the channel's layout of release 1.0.1
+
 Antennas across the channel edges
 ---------------------------------
 
