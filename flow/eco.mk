@@ -29,11 +29,11 @@ $(ECO_SOURCES): $(call hash,$(ECO_PATCHES) $(ECO_TREE_FILES))
 	@cd $(ECO_SRC).new && python3 model/gen_cases.py > gen_cases.log
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	@cd $(ECO_SRC) && find $(ECO_TREES) -type f -not -name '*.pyc' | sort | xargs sha256sum > sources.sha256
-	@cd $(ECO_SRC) && sha256sum rtl/*.sv > rtl.sha256
 	@echo "[eco] $(ECO_RELEASE) sources in $(ECO_SRC)"
 
 # Synthesis of the patched RTL, the reference of the changed layout
 $(ECO_SRC)/rtl.sha256: $(ECO_SOURCES)
+	@cd $(ECO_SRC) && sha256sum rtl/*.sv | cmp -s - rtl.sha256 || sha256sum rtl/*.sv > rtl.sha256
 $(ECO_TILE)/synth.v: $(call hash,$(ECO_SRC)/rtl.sha256 tools/synth.tcl flow/kit.tcl $(ttd_tile_SDC) $(TOOL_VERSIONS))
 	@mkdir -p $(ECO_TILE)
 	$(call run_stage,ttd_tile,eco_synth,TOP=ttd_tile RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv)" SDC=$(ttd_tile_SDC) OUT_DIR=$(ECO_TILE) \
