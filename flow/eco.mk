@@ -103,3 +103,10 @@ check-eco-units: $(ECO_SOURCES)
 	  echo "FAIL  the top's unit tests fail in the release 1.1 copy"; exit 1; }
 	@tail -1 $(abspath $(BUILD))/eco/units/top.log
 	@echo "pass  the top's unit tests pass in the release 1.1 copy"
+
+# Worst slack into the parser's request registers on the base and on the changed layout
+.PHONY: eco-report
+eco-report: $(ECO_TILE)/final.odb
+	$(call run_stage,ttd_tile,eco_report_before,$(ttd_tile_LATE_ENV) ECO_DIR=$(ECO_TILE) ECO_LAYOUT=before $(PNR_RUN) flow/eco_report.tcl)
+	$(call run_stage,ttd_tile,eco_report_after,$(ttd_tile_LATE_ENV) ECO_DIR=$(ECO_TILE) ECO_LAYOUT=after $(PNR_RUN) flow/eco_report.tcl)
+	@cat $(ECO_TILE)/reports/parser_paths_before.txt $(ECO_TILE)/reports/parser_paths_after.txt
