@@ -72,15 +72,15 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload",
-      "+test=mode_n",
-      "+test=switch",
-      "+test=packets +seed=1",
-      "+test=coef_collision +seed=2",
-      "+test=reset_p +mode=n +seed=3",
-      "+test=reset_s +mode=n +seed=4",
-      "+test=reset_both +mode=w +seed=5",
-      "+test=saturation +mode=n +seed=6"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=mode_n +cases=build/eco/src/tests/cases",
+      "+test=switch +cases=build/eco/src/tests/cases",
+      "+test=packets +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=coef_collision +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=reset_p +mode=n +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=reset_s +mode=n +seed=4 +cases=build/eco/src/tests/cases",
+      "+test=reset_both +mode=w +seed=5 +cases=build/eco/src/tests/cases",
+      "+test=saturation +mode=n +seed=6 +cases=build/eco/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
