@@ -228,9 +228,9 @@ gds: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds
 views: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 routed-pictures: $(PICTURE_DIR)/ttd_channel_routed.png $(PICTURE_DIR)/ttd_tile_routed.png
 
-# Views for the chip integrator
-handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
-	@ls $(HANDOFF)/*
+# Views for the chip integrator, of release 1.0.1 and of the tile changed in release 1.1
+handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF) $(ECO_HANDOFF_FILES)
+	@ls $(HANDOFF)/* $(ECO_HANDOFF)
 
 # Sign-off of each level, the channel first, since the tile's check of levels reads its report.
 # The hand-off views are built first, because one of the own checks reads them back.

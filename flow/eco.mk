@@ -110,3 +110,48 @@ eco-report: $(ECO_TILE)/final.odb
 	$(call run_stage,ttd_tile,eco_report_before,$(ttd_tile_LATE_ENV) ECO_DIR=$(ECO_TILE) ECO_LAYOUT=before $(PNR_RUN) flow/eco_report.tcl)
 	$(call run_stage,ttd_tile,eco_report_after,$(ttd_tile_LATE_ENV) ECO_DIR=$(ECO_TILE) ECO_LAYOUT=after $(PNR_RUN) flow/eco_report.tcl)
 	@cat $(ECO_TILE)/reports/parser_paths_before.txt $(ECO_TILE)/reports/parser_paths_after.txt
+
+# Hand-off views of the changed tile, beside the channel's views of release 1.0.1, which do not change
+ECO_HANDOFF := $(HANDOFF)/release_1.1/ttd_tile
+$(ECO_TILE)/abstracts/%: $(BUILD)/ttd_tile/abstracts/%
+	@mkdir -p $(dir $@)
+	@cmp -s $< $@ || cp $< $@
+ECO_ABSTRACTS = $(addprefix $(ECO_TILE)/abstracts/,ttd_channel.lef $(foreach corner,$(VIEW_CORNERS),ttd_channel_$(corner).lib))
+
+$(ECO_TILE)/views/ttd_tile.lef: $(call hash,$(ECO_TILE)/final.odb flow/abstract.tcl) $(ECO_ABSTRACTS)
+	$(call run_stage,ttd_tile,eco_abstract,LEVEL=ttd_tile BUILD_DIR=$(ECO_TILE) FLOW_SDC=$(ttd_tile_SDC) $(PNR_RUN) flow/abstract.tcl)
+
+define eco_view_rule
+$(ECO_TILE)/views/ttd_tile_$(1)_$(2).lib: $$(call hash,$(ECO_TILE)/final.odb $(ECO_TILE)/spef/ttd_tile_$(2).spef flow/views.tcl) $(ECO_ABSTRACTS)
+	$$(call run_stage,ttd_tile,eco_view_$(1)_$(2),LEVEL=ttd_tile BUILD_DIR=$(ECO_TILE) FLOW_SDC=$(ttd_tile_SDC) MODES=$(1) CORNERS=$(2) \
+	  PNR_HOOKS=$(PNR_HOOKS) $$(PNR_RUN) flow/views.tcl)
+
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view_rule,$(mode),$(corner)))))
+
+$(ECO_HANDOFF)/ttd_tile.gds: $(ECO_TILE)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(ECO_HANDOFF)/ttd_tile.v: $(ECO_TILE)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(ECO_TILE)/final.v $@
+$(ECO_HANDOFF)/ttd_tile_%.spef: $(ECO_TILE)/spef/ttd_tile_%.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(ECO_HANDOFF)/ttd_tile_%.sdc: $(ECO_TILE)/final.odb flow/handoff_sdc.py
+	@mkdir -p $(dir $@)
+	python3 flow/handoff_sdc.py $(ECO_TILE)/final_$*.sdc ttd_tile $* $@
+$(ECO_HANDOFF)/ttd_tile_spares.csv: $(call hash,$(ECO_TILE)/final.odb flow/spare_map.py)
+	@mkdir -p $(dir $@)
+	python3 flow/spare_map.py $(ECO_TILE)/final.def --regions $(BUILD)/ttd_tile/6_place.def --level ttd_tile --output $@ \
+	  $(addprefix --lef ,$(ttd_tile_GDS_LEFS))
+$(ECO_HANDOFF)/%: $(ECO_TILE)/views/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/,ttd_tile.gds ttd_tile.lef ttd_tile.v ttd_tile_spares.csv \
+  $(foreach corner,$(VIEW_CORNERS),ttd_tile_$(corner).spef) $(foreach mode,$(MODES),ttd_tile_$(mode).sdc) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),ttd_tile_$(mode)_$(corner).lib)))
+
+.PHONY: handoff-1.1
+handoff-1.1: $(ECO_HANDOFF_FILES)
+	@ls $(ECO_HANDOFF)
