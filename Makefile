@@ -238,12 +238,12 @@ handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF) $(ECO_HANDOFF_FILES)
 # Release 1.1 signs off the channel of release 1.0.1 and the changed tile, with the configurations of the change.
 SIGNOFF_JOBS ?= 4
 signoff: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib \
-    $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF) $(ECO_SOURCES) $(ECO_TILE)/synth.v $(ECO_TILE)/final.gds
+    $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF) $(ECO_SOURCES) $(ECO_TILE)/synth.v $(ECO_TILE)/final.gds $(ECO_HANDOFF_FILES)
 	@status=0; \
 	signoff run signoff/ttd_channel_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_channel || status=1; \
 	signoff run signoff/ttd_tile_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_tile || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory check-eco-bench check-eco-timing || status=1; \
+	$(MAKE) --no-print-directory check-eco-bench check-eco-units check-eco-timing check-eco-handoff || status=1; \
 	exit $$status
 
 # Slack and electrical checks alone, for a new layout between whole runs

@@ -152,6 +152,16 @@ ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/,ttd_tile.gds ttd_tile.lef ttd_t
   $(foreach corner,$(VIEW_CORNERS),ttd_tile_$(corner).spef) $(foreach mode,$(MODES),ttd_tile_$(mode).sdc) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),ttd_tile_$(mode)_$(corner).lib)))
 
-.PHONY: handoff-1.1
+# The channel's views of release 1.0.1 complete the set
+$(HANDOFF)/release_1.1/ttd_channel/%: $(HANDOFF)/ttd_channel/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+ECO_HANDOFF_FILES += $(subst $(HANDOFF)/ttd_channel/,$(HANDOFF)/release_1.1/ttd_channel/,$(ttd_channel_HANDOFF))
+
+.PHONY: handoff-1.1 check-eco-handoff
 handoff-1.1: $(ECO_HANDOFF_FILES)
 	@ls $(ECO_HANDOFF)
+
+# Read the views of release 1.1 back and compare them with the sign-off of the changed tile
+check-eco-handoff:
+	$(CHECK_RUN) scripts/check_handoff.py --handoff $(HANDOFF)/release_1.1 --work $(CHECKS_DIR)/eco_handoff --jobs $(LATENCY_JOBS)
