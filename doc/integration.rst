@@ -31,6 +31,8 @@ Hand-off views
    * - ``NAME_spares.csv``
      - Spare cell map: each spare group with the centre of its cells and the cells by function and kind, written from the routed DEF by ``flow/spare_map.py``
 
+``make handoff`` also writes the views of release 1.1 into ``build/handoff/release_1.1/``: the changed tile's GDS, netlist, SPEF, SDC, Liberty views and spare map under ``ttd_tile/``, written from the changed layout in the same way, and the channel's views, which release 1.1 does not change, under ``ttd_channel/``. The tile's LEF is the same file in both releases, because the change keeps the pins, the outline and every cell. Use the set of the release that your chip takes.
+
 You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). Its figures for this release are in ``runs/2026-12-23-handoff-views.rst``.
 
 Pins and layers
