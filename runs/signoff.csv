@@ -9,7 +9,7 @@ ttd_channel,excepted_endpoints,0
 ttd_channel,exceptions,1
 ttd_channel,hold_slack_ns,0.129022
 ttd_channel,period_ns,7.5
-ttd_channel,power_mw,52.1542
+ttd_channel,power_mw,52.1318
 ttd_channel,setup_slack_ns,0.782424
 ttd_channel,synth_cells,28232
 ttd_channel,timed_endpoints,38793
@@ -26,8 +26,8 @@ ttd_tile,hold_slack_ns,0.092704
 ttd_tile,latency_mode_difference_sclk,0
 ttd_tile,max_delays_ns,12.5
 ttd_tile,period_ns,7.5
-ttd_tile,power_mw,255.143
+ttd_tile,power_mw,255.055
 ttd_tile,setup_slack_ns,0.574194
-ttd_tile,synth_cells,21792
+ttd_tile,synth_cells,21883
 ttd_tile,timed_endpoints,35572
-ttd_tile,wire_length_um,1.58314e+06
+ttd_tile,wire_length_um,1.58495e+06
