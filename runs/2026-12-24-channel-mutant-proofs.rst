@@ -28,7 +28,7 @@ No output differs in 8 frames, and induction to depth 2 did not close the proof,
 Does the verdict vary
 ---------------------
 
-The same two lines end both proofs in all three whole runs of version 1.6d whose folders are kept: the working build's run at 22:50 on 2026-12-23 (``runs/2026-12-23-handoff-views.rst``), the clean checkout of the release 1.0 run at 23:44 (``runs/2026-12-24-release-1.0.rst``), and the run of the release 1.0.1 record on 2026-12-24. The record of the earlier runs that gave 26 of 30 on version 1.6d (``runs/2026-12-23-signoff-pass.rst``, commits ``fc3ab47`` and ``c446ae9``) gives the survivors of the full draw as 21 in one run, 33 in the second and 23 in the third, but it quotes neither a proof log nor the proof's command line, and those folders were emptied by later runs. So the logs that exist show no variation, and whether the verdict varied in those runs cannot be shown from a log. The row's reason says this, and no longer says that the proofs succeed in some runs.
+The same two lines end both proofs in every whole run of version 1.6d whose folders are kept: the working build's run at 22:50 on 2026-12-23 (``runs/2026-12-23-handoff-views.rst``), the clean checkout of the release 1.0 run at 23:44 (``runs/2026-12-24-release-1.0.rst``), the run of the release 1.0.1 record on 2026-12-24, and since then the run from a clean checkout of release 1.0.1 and the whole run of release 1.1 (``runs/2026-12-24-release-1.0.1.rst``, ``runs/2026-12-24-release-1.1.rst``). The record of the earlier runs that gave 26 of 30 on version 1.6d (``runs/2026-12-23-signoff-pass.rst``, commits ``fc3ab47`` and ``c446ae9``) gives the survivors of the full draw as 21 in one run, 33 in the second and 23 in the third, but it quotes neither a proof log nor the proof's command line, and those folders were emptied by later runs. So the logs that exist show no variation, and whether the verdict varied in those runs cannot be shown from a log. The row's reason says this, and no longer says that the proofs succeed in some runs.
 
 What stands in
 --------------

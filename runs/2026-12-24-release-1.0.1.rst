@@ -109,4 +109,17 @@ The ``sclk`` skew of the flat tile rose from 0.101 to 0.293 ns, within the speci
 
 ``make power-figures THREADS=4`` gave 270.69 mW in mode W at the typical corner, 334.63 mW at the fast corner and 180.59 mW in mode N at the typical corner for the flat tile on the sustained window.
 
-Not run for this record: ``signoff run --release``, the density rules, DRC and LVS inside the SRAM, timing of the mode handover, and a capture pattern in simulation. The run from a clean checkout of the release commit follows below.
+Not run for this record: ``signoff run --release``, the density rules, DRC and LVS inside the SRAM, timing of the mode handover, and a capture pattern in simulation.
+
+From a clean checkout
+---------------------
+
+Release 1.0.1 is commit ``f1b5da4``. It was cloned into a new folder with an empty build folder and run with ``make signoff THREADS=4`` and then ``make handoff THREADS=4``, 74 minutes in all. The machine ran the whole runs of release 1.1 and its own clean checkout beside it (load average 10 to 13 on 15 cores).
+
+::
+
+   SIGNOFF OPEN ttd_channel (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN ttd_tile (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+   checks: 12 passed, 0 failed
+
+The record check passed at both levels, and every figure of both reports equals that of the whole runs above but the simulation time of the RTL. The GDS of both levels is byte for byte that of the working build (SHA-256 ``805007c549b8a7b6...`` for the channel, ``5b5c588ca1af139c...`` for the tile). The channel's proofs of mutants 21 and 23 ended at the frame limit again, the fourth whole run to do so. ``make handoff`` then had only the views left to copy, and the hand-off read-back of ``make checks`` passed. The lock check had no lead's folder beside the clone and was N/A; the same files beside it pass ``signoff run --only lock`` at both levels.
