@@ -224,4 +224,22 @@ The channel's control draw lost mutant 92 (``ttd_pending_queue``, ``hit[1]`` stu
 
 Own checks of the change: ``make check-eco-timing`` gave flat setup +0.633 ns and hold +0.089 ns, pclk skew 0.340 ns and capture hold between the roots +0.149 ns on the changed tile, the same as on release 1.0.1, and ``make check-eco-bench`` and ``make check-eco-units`` passed.
 
+From a clean checkout
+---------------------
+
+Commit ``19e1187`` was cloned into a new folder with an empty build folder and run with ``make signoff THREADS=4``, 74 minutes, beside the clean checkout of release 1.0.1. The target built release 1.0.1 from synthesis, applied the change, and signed off the channel and the changed tile with the configurations of the change:
+
+::
+
+   SIGNOFF OPEN ttd_channel (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN ttd_tile (not signed off): 30 passed; open: levels; not applicable: lock, rebuilt, faults
+   checks: 12 passed, 0 failed
+   pass  the release 1.1 bench passes on the release 1.1 RTL
+   pass  the release 1.1 bench fails on the release 1.0.1 RTL, as it must
+   flat timing of the tile: PASS
+   clock skew and insertion delay of the flat tile: PASS
+   scan capture timing of the flat tile: PASS
+
+The record check passed at both levels, and ``frozen`` at the tile. The channel's GDS is byte for byte that of release 1.0.1 (SHA-256 ``805007c549b8a7b6...`` in both clean checkouts), and the changed tile's GDS byte for byte that of the working build (``14aaf618bfc5dab6...``). The commits after ``19e1187`` add the hand-off views of release 1.1, their read-back, the unit-test target of the copy and the parser report, and change no stage of the layout or sign-off file. The same folder, brought to commit ``e0543f9``, then ran ``make handoff check-eco-units check-eco-handoff`` in 50 seconds: the unit tests passed (``18 passed, 0 failed``), the read-back of ``build/handoff/release_1.1`` passed against the sign-off of the changed tile, and the views equal those of the working build.
+
 Not run: a simulation of the changed netlist outside the sign-off command's gate-level runs, and ``signoff run --release``.
