@@ -352,7 +352,9 @@ You build and run the bench in the copy as described under Running the bench, fr
    obj/ttd_tile_tb +test=packets +seed=1
    bash tests/unit/run_top.sh
 
-To see the tests fail on the 1.0.1 RTL, replace ``build/eco/src/rtl`` with a copy of ``rtl/`` after ``make eco-sources`` and build again. The vector cases then still come from the patched model.
+``make check-eco-bench`` runs the ``packets`` run on the patched RTL and on the release 1.0.1 RTL, where it must fail, and ``make check-eco-units`` runs the unit tests of the top and of the model in the copy. The bench reads its cases from ``tests/cases`` below the working folder, or from the folder that ``+cases`` names, which the sign-off configurations of release 1.1 set to ``build/eco/src/tests/cases``.
+
+To see the tests fail on the 1.0.1 RTL by hand, replace ``build/eco/src/rtl`` with a copy of ``rtl/`` after ``make eco-sources`` and build again. The vector cases then still come from the patched model.
 
 Both tests were run in Verilator and in the four-state simulator, on the RTL of release 1.0.1 and on the patched RTL. The 1.0.1 RTL fails every run that meets a delay above 4096, which is the bad input of the new checks:
 
@@ -376,4 +378,4 @@ Both tests were run in Verilator and in the four-state simulator, on the RTL of 
      - FAIL with 10 errors, because none of the eight headers from 4097 up gives a request
      - PASS, 30 requests checked
 
-Blocks 35, 43 and 44 pass on the 1.0.1 RTL, as they must, because 4096 lies in range. The Verilator build of the bench takes about 15 s with four jobs, and all nine runs about 1.3 s together. The nine runs take about 11 s in the four-state simulator, compilation included, and ``tests/unit/run_top.sh`` takes about 25 s for its 18 tests. The bench was not run on a netlist of release 1.1.
+Blocks 35, 43 and 44 pass on the 1.0.1 RTL, as they must, because 4096 lies in range. The Verilator build of the bench takes about 15 s with four jobs, and all nine runs about 1.3 s together. The nine runs take about 11 s in the four-state simulator, compilation included, and ``tests/unit/run_top.sh`` takes about 25 s for its 18 tests. The sign-off command runs the release 1.1 bench on the resynthesized netlist and on the changed layout's netlist in its gate-level check, which passed (``runs/2026-12-24-release-1.1.rst``).
