@@ -242,4 +242,6 @@ Commit ``19e1187`` was cloned into a new folder with an empty build folder and r
 
 The record check passed at both levels, and ``frozen`` at the tile. The channel's GDS is byte for byte that of release 1.0.1 (SHA-256 ``805007c549b8a7b6...`` in both clean checkouts), and the changed tile's GDS byte for byte that of the working build (``14aaf618bfc5dab6...``). The commits after ``19e1187`` add the hand-off views of release 1.1, their read-back, the unit-test target of the copy and the parser report, and change no stage of the layout or sign-off file. The same folder, brought to commit ``e0543f9``, then ran ``make handoff check-eco-units check-eco-handoff`` in 50 seconds: the unit tests passed (``18 passed, 0 failed``), the read-back of ``build/handoff/release_1.1`` passed against the sign-off of the changed tile, and the views equal those of the working build.
 
+Commit ``e1f32e5``, which holds all of these targets, was then cloned into another new folder with an empty build folder and run with ``make signoff THREADS=4`` and ``make handoff THREADS=4``, 69 minutes in all, with nothing else running but the continuous integration run for 7 minutes. It gave the same verdicts (28 and 30 checks passed, record and ``frozen`` passing), ``checks: 12 passed, 0 failed``, and every check of the change passing, ``check-eco-units`` and ``check-eco-handoff`` among them. The channel's GDS and the changed tile's GDS are again byte for byte those above, and ``make handoff`` wrote both releases' views.
+
 Not run: a simulation of the changed netlist outside the sign-off command's gate-level runs, and ``signoff run --release``.

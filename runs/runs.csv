@@ -49,3 +49,5 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-release-1.0.1,f1b5da4,ttd_tile,final,0.574,0.000,0.093,3,0,7062178,"release 1.0.1 from a clean checkout, make signoff and make handoff in 74 min: OPEN, 29 passed; own checks 12 of 12"
 2026-12-24-release-1.1,19e1187,ttd_channel,final,0.782,0.000,0.129,0,0,1363975,"release 1.1 from a clean checkout, make signoff: OPEN, 28 passed; record passed; channel GDS byte for byte 1.0.1's"
 2026-12-24-release-1.1,19e1187,ttd_tile,final,0.574,0.000,0.093,3,0,7062178,"release 1.1 from a clean checkout, make signoff in 74 min: OPEN, 30 passed incl. frozen; own checks 12 of 12; eco checks pass"
+2026-12-24-release-1.1,e1f32e5,ttd_channel,final,0.782,0.000,0.129,0,0,1363975,"release 1.1 from a clean checkout, make signoff: OPEN, 28 passed; record passed"
+2026-12-24-release-1.1,e1f32e5,ttd_tile,final,0.574,0.000,0.093,3,0,7062178,"release 1.1 from a clean checkout, make signoff and make handoff in 69 min: OPEN, 30 passed incl. frozen; own checks 12 of 12; eco checks 4 of 4"
