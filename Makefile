@@ -197,9 +197,6 @@ endef
 
 $(foreach level,ttd_channel ttd_tile,$(eval $(call level_rules,$(level))))
 
-# Release 1.1, a change of the routed tile
-include flow/eco.mk
-
 # Routed abstract and mode W timing views of the channel for the tile
 $(BUILD)/ttd_tile/abstracts/ttd_channel.lef: $(BUILD)/ttd_channel/views/ttd_channel.lef
 	@mkdir -p $(dir $@)
@@ -228,22 +225,20 @@ gds: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds
 views: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 routed-pictures: $(PICTURE_DIR)/ttd_channel_routed.png $(PICTURE_DIR)/ttd_tile_routed.png
 
-# Views for the chip integrator, of release 1.0.1 and of the tile changed in release 1.1
-handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF) $(ECO_HANDOFF_FILES)
-	@ls $(HANDOFF)/* $(ECO_HANDOFF)
+# Views for the chip integrator
+handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
+	@ls $(HANDOFF)/*
 
 # Sign-off of each level, the channel first, since the tile's check of levels reads its report.
 # The hand-off views are built first, because one of the own checks reads them back.
 # Each run takes most of the machine for up to an hour, so they run one after the other.
-# Release 1.1 signs off the channel of release 1.0.1 and the changed tile, with the configurations of the change.
 SIGNOFF_JOBS ?= 4
 signoff: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib \
-    $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF) $(ECO_SOURCES) $(ECO_TILE)/synth.v $(ECO_TILE)/final.gds $(ECO_HANDOFF_FILES)
+    $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 	@status=0; \
-	signoff run signoff/ttd_channel_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_channel || status=1; \
-	signoff run signoff/ttd_tile_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_tile || status=1; \
+	signoff run signoff/ttd_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_channel || status=1; \
+	signoff run signoff/ttd_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_tile || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory check-eco-bench check-eco-units check-eco-timing check-eco-handoff || status=1; \
 	exit $$status
 
 # Slack and electrical checks alone, for a new layout between whole runs

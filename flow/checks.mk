@@ -5,7 +5,8 @@ include tools/sim.mk
 CHECKS_DIR := $(BUILD)/checks
 CHECK_RUN = $(CHECK_TOOLS) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
-  check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff
+  check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
+  check-units
 
 .PHONY: checks check-bad-inputs power-figures capture-mask $(CHECK_TARGETS)
 
@@ -75,6 +76,12 @@ check-fft-limits:
 # Hand-off views of both levels in a fresh timing session for each mode and corner, against the sign-off timing
 check-handoff:
 	$(CHECK_RUN) scripts/check_handoff.py --jobs $(LATENCY_JOBS)
+
+# Unit tests of the model, of the top's units and of the transforms
+check-units:
+	python3 -m unittest discover -s tests/unit -p 'test_model.py'
+	BUILD_DIR=$(abspath $(BUILD))/unit/top bash tests/unit/run_top.sh
+	python3 tests/unit/fft_vectors.py --out $(abspath $(BUILD))/unit/fft
 
 # Power of the flat tile on the workload window in modes W and N at the typical, fast and slow
 # corners. It gives figures and judges only whether they could be made, so it is not among the checks.

@@ -84,8 +84,9 @@ def workload():
         "Page 1 active from block 6, channel 3 on page 2 from block 33, all on page 2 from block 35.",
         "Delay 1000 for all channels from block 10.",
         "Channel 1: delay 0 for block 16 sent after 4096 for block 17, both pending at once.",
-        "Same block twice: all 2000 then channel 3 3333 for block 23, channel 0 500 then all 777 for block 24.",
-        "Ignored delay headers: delay 5000 and ahead 0.",
+        "Same block more than once: all 2000, channel 3 3333 and then all 5000 for block 23, "
+        "channel 0 500 then all 777 for block 24.",
+        "Delay 5000 for block 23, taken as 4096, and a delay header with ahead 0, ignored.",
         "Channel 2 queue full: 300 for block 31 and 600 for block 32 pending, 900 for block 30 dropped.",
         "Packets for other tiles, unknown types, a coefficient data word shaped like a delay header.",
         "A coefficient header without a data word, dropped.",

@@ -107,9 +107,8 @@ def parse_packets(slots, start):
             continue
         block = block_of(index, start) + ahead
         if kind == TYPE_DELAY:
-            delay = word & 0x1FFF
-            if delay <= MAX_DELAY:
-                delays.append(Change(index, header_channels(word), block, delay))
+            delay = min(word & 0x1FFF, MAX_DELAY)
+            delays.append(Change(index, header_channels(word), block, delay))
         else:
             pages.append(Change(index, header_channels(word), block, word & 3))
 

@@ -35,6 +35,7 @@ class tile_model;
   int clip_low;
   int packets_seen;
   int changes_dropped;
+  int changes_clamped;
   int collision_frames;
   int collision_old;
   int collision_new;
@@ -63,6 +64,7 @@ class tile_model;
     clip_low = 0;
     packets_seen = 0;
     changes_dropped = 0;
+    changes_clamped = 0;
     collision_frames = 0;
     collision_old = 0;
     collision_new = 0;
@@ -192,6 +194,7 @@ class tile_model;
     int block;
     int value;
     bit page_field;
+    bit clamped;
 
     status = accepting(e, s);
     if (status == 0) return;
@@ -202,10 +205,16 @@ class tile_model;
     if (word[20:16] == 5'd0) return;
     page_field = word[31:28] == 4'(TYPE_PAGE);
     value = page_field ? int'(word[1:0]) : int'(word[12:0]);
-    if (!page_field && value > 4096) return;
+
+    // Clamp delays above 16 samples
+    clamped = !page_field && value > MAX_DELAY;
+    if (clamped) value = MAX_DELAY;
+
     block = (s - e.origin) / BLOCK + int'(word[20:16]);
     for (int c = 0; c < CHANNELS; c++) begin
-      if (word[23] || int'(word[22:21]) == c) queue_insert(e, page_field, c, block, value, s);
+      if (!word[23] && int'(word[22:21]) != c) continue;
+      if (clamped) changes_clamped++;
+      queue_insert(e, page_field, c, block, value, s);
     end
   endfunction
 

@@ -12,6 +12,7 @@ package ttd_tb_pkg;
   localparam int MASK = RING - 1;
   localparam int ADDRESSES = CHANNELS * 256;
   localparam int CANDIDATES = 32;
+  localparam int MAX_DELAY = 4096;
   localparam real PI = 3.14159265358979323846;
 
   // Allowed beam error per component in LSB, derived in the verification chapter
