@@ -158,4 +158,5 @@ check-bad-inputs:
 	  --work $(BAD_DIR)/handoff_sessions,^FAIL  ttd_tile_w.sdc:6: depends on something outside the file)
 	$(call expect_failure,power,$(CHECK_RUN) scripts/power_corners.py --scenes w_typ \
 	  --vcd w=tests/cases/power_rtl_scopes.vcd --work $(BAD_DIR)/power,^FAIL  w_typ: 100.0% of the nets have no activity)
+	$(call expect_failure,power_breakdown,python3 scripts/power_breakdown.py tests/cases/power_breakdown_cut,^FAIL  .*instances.tsv line 3: cannot parse)
 	@echo "check-bad-inputs: every check failed on its bad input"
