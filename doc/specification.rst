@@ -214,7 +214,84 @@ Release 1.1
 
 Release 1.1 changes what a delay packet with a value above 4096 (16 samples) does. Release 1.0.1 ignores such a packet, and the delay in force stays as it was. From release 1.1 the packet sets the delay to 4096, the largest that the rotator applies, at the named block and in the addressed channels. It is otherwise handled like any other delay packet. The delay field is 13 bits wide, which allows values up to 8191. Forwarding, the hop count, ``ahead``, pages and coefficient writes do not change. :doc:`interface` gives the rule at the ports.
 
-Release 1.1 is made as a metal-only ECO of the routed release 1.0.1 tile. The frozen RTL, model, testbench and scripts stay as they are, and ``make`` still rebuilds the release 1.0.1 database. Every change of the RTL, the model or the tests is a patch under ``eco/release_1.1``. You get the release 1.1 sources with ``make eco-sources``, which applies the patches in name order to a copy of the sources in ``build/eco/src`` and writes the test cases again from the patched model there. In the RTL only the packet parser changes (:doc:`top`, section Packets and configuration).
+Release 1.1 was made as a metal-only ECO of the routed release 1.0.1 tile, with its RTL, model and test changes as patches on a copy of the sources. From release 2.0 those changes are part of the sources, and ``make`` builds release 2.0. Releases 1.0.1 and 1.1 build from their own commits, which the README names.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the function of release 1.1 exactly, cycle for cycle at every port, and lowers the power of both levels with a new layout of each. Every target of release 1.1 stands, and so do the outlines of both levels, the spare cells and the latency of 164 ``sclk`` in both modes. The goal is sign-off power in mode W at the typical corner on the whole ``workload`` run at least 15% below release 1.1, so at most 44.3 mW for a channel and 216.8 mW for the tile, and about 20% is aimed at.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives the sign-off power of the release 1.1 layouts by cell class, from the sign-off's own power report of each level (``runs/2026-12-24-power-breakdown.rst``). The tile's own figure leaves out its four channels, which the sign-off counts at their own runs' 52.13 mW each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Channel (mW)
+     - Tile without channels (mW)
+   * - Scan flip-flops
+     - 27.65
+     - 22.96
+   * - of which FFT or IFFT delay lines
+     - 14.63 (2,204 flip-flops)
+     - 14.76 (2,374 flip-flops)
+   * - Clock tree buffers
+     - 7.22
+     - 7.09
+   * - Combinational cells
+     - 9.97
+     - 7.99
+   * - SRAMs
+     - 7.21
+     - 8.26
+   * - Total
+     - 52.13
+     - 46.53
+
+A delay-line flip-flop takes 6.6 uW, almost all of it internal power of its clock pin, because every word of a line is clocked in every pipeline cycle. The delay lines are thus 28% of a channel and 32% of the tile's own power, and the leaves of the clock tree that feed them take a further share of the tree buffers.
+
+Banked delay lines
+~~~~~~~~~~~~~~~~~~
+
+A delay line of D words whose depth is 8 or more is split into K banks of D/K words. The banks take the incoming words in turn: a free-running bank counter of log2(K) bits, clocked by the stage's pipeline clock and reset with the line, selects the bank that shifts at the coming edge, and only that bank's clock gate opens. The line's output is the last word of the selected bank, read through a K:1 multiplexer. A word written into bank b reaches the bank's last place after D/K shifts of that bank, which is D pipeline cycles, and is read in the cycle that selects bank b again, just before the bank's next shift overwrites it. The line's output is therefore the word written D pipeline cycles earlier, as in a shift line, from any start state that reset gives (every word and the counter at zero), for any frame position and any pattern of idle cycles, because idle cycles stop the pipeline clock and so stop the counter and every bank together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line (FFT stage, IFFT stage)
+     - Depth D
+     - Banks K
+     - Words clocked a cycle
+   * - FFT 1, IFFT 6
+     - 32
+     - 8
+     - 4
+   * - FFT 2, IFFT 5
+     - 16
+     - 8
+     - 2
+   * - FFT 3, IFFT 4
+     - 8
+     - 4
+     - 2
+   * - FFT 4 to 6, IFFT 1 to 3
+     - 4, 2, 1
+     - shift line
+     - 4, 2, 1
+
+Lines of depth 4 and less stay shift lines. Splitting the depth-4 line into two banks would save about 0.5 mW a channel, but would cost two gates, a 2:1 multiplexer on each of 36 bits and a multiplexer level in the butterfly path. Each bank's clock gate is the ``ttd_clock_gate`` wrapper, behind the stage's own gate on ``in_valid``, with ``scan_en`` on its test enable, so every bank shifts in scan shift and the scan chains pass through the banks as through any other register.
+
+The saving is estimated from the table. Stages 1 to 3 of the FFT hold 1,952 delay-line flip-flops and take 12.98 mW of it. Their lines take 7.20, 3.83 and 1.95 mW, and their output registers the rest. With K banks a line clocks D/K of its D words, so the lines would take about 7.20/8 + 3.83/8 + 1.95/4 = 1.87 mW, and about 11.1 mW a channel is saved in the flip-flops. Part of the leaf tree (about 45% of the channel's clock sinks) then toggles in one cycle of K, which should save another 1 to 2 mW. The multiplexers and gates cost about 0.5 mW. The expected channel figure is about 39 to 41 mW, 21 to 25% below release 1.1. The IFFT's lines are 21 and 22 bits a part, so the tile's own figure should fall by about 11 to 13 mW, and the tile with its channels to about 195 to 200 mW.
+
+The cost is about 660 cells (+2.3%) and 7,300 um2 (+1.5%) of a channel's standard cells, almost all of it the multiplexers: an 8:1 multiplexer on each of 34 and 36 bits and a 4:1 multiplexer on 36 bits, with 20 gates and three counters. With the outline frozen, the channel's starting utilization rises from 51.9% to 52.5%, and the tile's column from 52.0% to 53.5%, inside the floorplan's 4-point tolerance. The multiplexer puts one more level (about 0.5 ns at the slow corner) between the line's last word and the butterfly adders, a path that has more slack than the channel's worst path through the calibration multiply. The bank clocks come one gate later than the pipeline clock, which the tree balances, and the paths into the banks get hold repair at the fast corner like any other.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+The SRAMs already select a port only in a cycle with an access, and their read data registers (32 flip-flops, 0.25 mW a SRAM) are left free-running. The transforms' multipliers need no operand isolation in the eight cycles between blocks, because the pipeline clock of each transform stops there and their operands hold, and the calibration multiply takes its operands from registers behind their own clock gates. The rotator's pipeline (5.9 mW a channel) is clocked in every cycle. Gating it in the eight cycles between blocks would save about 8/72 of it, 0.6 mW, and is not done. The clock tree is left to the tree builder.
 
 Scan
 ----
