@@ -170,6 +170,12 @@ def channel_outline(args, kit, areas):
             high = die_w
     die_w = snap_up(high, SITE_WIDTH)
     core_w, core_h, die_h = strip_height(core_area, die_w, channel)
+
+    # Keep the frozen outline, whatever the cells now need
+    if "frozen_die" in channel:
+        die_w, die_h = (float(value) for value in channel["frozen_die"])
+        core_w = snap_down(die_w - 2 * channel["core_margin_x"], SITE_WIDTH)
+        core_h = die_h - 2 * channel["core_margin_y"]
     x0, y0 = channel["core_margin_x"], channel["core_margin_y"]
 
     lines = [
@@ -199,6 +205,12 @@ def tile_outline(args, kit, areas):
     margin = s["margin"]
     gap = s["partition_gap"]
     spine_h, column_w, die_w, die_h = tile_shape(strip_w, strip_h, spine_area, column_area, s, sram_h)
+
+    # Keep the frozen outline and spine, whatever the cells now need
+    if "frozen_die" in s:
+        die_w, die_h = (float(value) for value in s["frozen_die"])
+        spine_h = s["frozen_spine_height"]
+        column_w = die_w - s["core_margin"] - (margin + strip_w + gap)
     column_h = die_h - 2 * margin
 
     # Strip and spine places from south to north

@@ -6,6 +6,9 @@ set utilization_tolerance 0.04
 set core_margin_x 2.88
 set core_margin_y 3.78
 
+# Outline frozen at release 1.0.1, die width and height in um
+set frozen_die {2886.72 472.50}
+
 # SRAMs against the south edge, pins facing north, overlap at the west end and coefficients in the east half
 set sram_halo 4.0
 set overlap_sram_x 0.0
@@ -30,6 +33,7 @@ set power_pin_layer TopMetal1
 
 # Placement
 set place_density 0.62
+set repair_dont_use {}
 
 # Scan: one chain a clock root, in chain order
 set scan_chain_clocks {sclk pclk pclk pclk}

@@ -156,6 +156,7 @@ module ttd_fft64 (
   // Stage 1 and 2 at full precision
   ttd_fft_stage #(
     .DEPTH     (32),
+    .BANKS     (8),
     .IN_WIDTH  (16),
     .OUT_WIDTH (17),
     .HALVE     (1'b0),
@@ -163,6 +164,7 @@ module ttd_fft64 (
   ) u_stage1 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (position[5]),
     .rotate  (1'b0),
     .in_re   (in_re),
@@ -173,6 +175,7 @@ module ttd_fft64 (
 
   ttd_fft_stage #(
     .DEPTH     (16),
+    .BANKS     (8),
     .IN_WIDTH  (17),
     .OUT_WIDTH (18),
     .HALVE     (1'b0),
@@ -180,6 +183,7 @@ module ttd_fft64 (
   ) u_stage2 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage2_combine),
     .rotate  (stage2_rotate),
     .in_re   (stage1_re),
@@ -207,6 +211,7 @@ module ttd_fft64 (
   // Stage 3 to 6 halve their results
   ttd_fft_stage #(
     .DEPTH     (8),
+    .BANKS     (4),
     .IN_WIDTH  (18),
     .OUT_WIDTH (18),
     .HALVE     (1'b1),
@@ -214,6 +219,7 @@ module ttd_fft64 (
   ) u_stage3 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage3_combine),
     .rotate  (1'b0),
     .in_re   (rotated64_re),
@@ -224,6 +230,7 @@ module ttd_fft64 (
 
   ttd_fft_stage #(
     .DEPTH     (4),
+    .BANKS     (1),
     .IN_WIDTH  (18),
     .OUT_WIDTH (18),
     .HALVE     (1'b1),
@@ -231,6 +238,7 @@ module ttd_fft64 (
   ) u_stage4 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage4_combine),
     .rotate  (stage4_rotate),
     .in_re   (stage3_re),
@@ -257,6 +265,7 @@ module ttd_fft64 (
 
   ttd_fft_stage #(
     .DEPTH     (2),
+    .BANKS     (1),
     .IN_WIDTH  (18),
     .OUT_WIDTH (18),
     .HALVE     (1'b1),
@@ -264,6 +273,7 @@ module ttd_fft64 (
   ) u_stage5 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage5_combine),
     .rotate  (1'b0),
     .in_re   (rotated16_re),
@@ -274,6 +284,7 @@ module ttd_fft64 (
 
   ttd_fft_stage #(
     .DEPTH     (1),
+    .BANKS     (1),
     .IN_WIDTH  (18),
     .OUT_WIDTH (18),
     .HALVE     (1'b1),
@@ -281,6 +292,7 @@ module ttd_fft64 (
   ) u_stage6 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage6_combine),
     .rotate  (stage6_rotate),
     .in_re   (stage5_re),

@@ -157,6 +157,7 @@ module ttd_ifft64 (
   // Stage 1 and 2 at full precision
   ttd_fft_stage #(
     .DEPTH     (1),
+    .BANKS     (1),
     .IN_WIDTH  (20),
     .OUT_WIDTH (21),
     .HALVE     (1'b0),
@@ -164,6 +165,7 @@ module ttd_ifft64 (
   ) u_stage1 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (position[0]),
     .rotate  (1'b0),
     .in_re   (in_re),
@@ -174,6 +176,7 @@ module ttd_ifft64 (
 
   ttd_fft_stage #(
     .DEPTH     (2),
+    .BANKS     (1),
     .IN_WIDTH  (21),
     .OUT_WIDTH (21),
     .HALVE     (1'b0),
@@ -181,6 +184,7 @@ module ttd_ifft64 (
   ) u_stage2 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage2_combine),
     .rotate  (stage2_rotate),
     .in_re   (stage1_re),
@@ -208,6 +212,7 @@ module ttd_ifft64 (
   // Stage 3 to 6 halve their results
   ttd_fft_stage #(
     .DEPTH     (4),
+    .BANKS     (1),
     .IN_WIDTH  (21),
     .OUT_WIDTH (20),
     .HALVE     (1'b1),
@@ -215,6 +220,7 @@ module ttd_ifft64 (
   ) u_stage3 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage3_combine),
     .rotate  (1'b0),
     .in_re   (rotated16_re),
@@ -225,6 +231,7 @@ module ttd_ifft64 (
 
   ttd_fft_stage #(
     .DEPTH     (8),
+    .BANKS     (4),
     .IN_WIDTH  (20),
     .OUT_WIDTH (19),
     .HALVE     (1'b1),
@@ -232,6 +239,7 @@ module ttd_ifft64 (
   ) u_stage4 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage4_combine),
     .rotate  (stage4_rotate),
     .in_re   (stage3_re),
@@ -258,6 +266,7 @@ module ttd_ifft64 (
 
   ttd_fft_stage #(
     .DEPTH     (16),
+    .BANKS     (8),
     .IN_WIDTH  (19),
     .OUT_WIDTH (18),
     .HALVE     (1'b1),
@@ -265,6 +274,7 @@ module ttd_ifft64 (
   ) u_stage5 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage5_combine),
     .rotate  (1'b0),
     .in_re   (rotated64_re),
@@ -275,6 +285,7 @@ module ttd_ifft64 (
 
   ttd_fft_stage #(
     .DEPTH     (32),
+    .BANKS     (8),
     .IN_WIDTH  (18),
     .OUT_WIDTH (16),
     .HALVE     (1'b1),
@@ -282,6 +293,7 @@ module ttd_ifft64 (
   ) u_stage6 (
     .clk     (pipeline_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .combine (stage6_combine),
     .rotate  (stage6_rotate),
     .in_re   (stage5_re),
