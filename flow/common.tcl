@@ -32,6 +32,17 @@ proc read_timing {} {
   set_dont_use $pnr_dont_use_cells
 }
 
+# Repair slew, load and fanout with the level's repair cells
+proc repair_design_level {} {
+  if {[llength $::repair_dont_use]} {
+    set_dont_use $::repair_dont_use
+  }
+  repair_design
+  if {[llength $::repair_dont_use]} {
+    unset_dont_use $::repair_dont_use
+  }
+}
+
 # Open the database of an earlier stage
 proc load_stage {name} {
   global build_dir

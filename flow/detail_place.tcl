@@ -9,7 +9,7 @@ insert_spare_groups
 
 # Repair slew, load and fanout on the stitched netlist, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design_level
 join_regions
 detailed_placement
 

@@ -23,7 +23,18 @@ set_mode [lindex $modes 0]
 # Extract the final layout and report its timing
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+
+# Time each corner with its own parasitics, as sign-off does, since the nominal
+# extraction read 0.15 ns of setup slack too much on the tile's long paths
+foreach corner $corners {
+  exec python3 $flow_dir/corner_spef.py $build_dir/final.spef $corner $build_dir/final_$corner.spef
+  read_spef -name parasitics_$corner $build_dir/final_$corner.spef
+}
+foreach mode $modes {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner] -spef parasitics_$corner
+  }
+}
 set report [open $build_dir/reports/final_timing.txt w]
 puts $report [format "%-12s %10s %10s %10s %10s" scene setup_wns setup_tns hold_wns hold_tns]
 foreach mode $modes {

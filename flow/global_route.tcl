@@ -25,7 +25,7 @@ report_scenes
 
 # Repair timing on the global routes
 global_route -start_incremental
-repair_design
+repair_design_level
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

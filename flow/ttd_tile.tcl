@@ -73,6 +73,11 @@ set clock_max_skew 0.2
 set setup_margin 0.05
 set hold_margin 0.1
 
+# Slew repair on the tile's long nets leaves out the weakest buffer. In release 1.0.1 it
+# strung five sg13g2_buf_1 at 0.47 to 0.58 ns slew from u_block_framing.frame_tag[0] across
+# the channel strips to u_channel3, 3.05 ns of the path, where sg13g2_buf_4 took 1.28 ns.
+set repair_dont_use {sg13g2_buf_1}
+
 # Routing
 # Capacity kept back on each layer. The spine reaches the column and the
 # channels' pins through the rows above the output SRAM, where the channel's
