@@ -39,6 +39,7 @@ module fft_stage_limits (
   ) u_stage (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (1'b0),
     .combine (combine),
     .rotate  (rotate),
     .in_re   (in_re),

@@ -373,6 +373,7 @@ def main():
         results.append(build_and_run("fft64", "ttd_fft64.sv", args.out, cell_models))
         results.append(build_and_run("ifft64", "ttd_ifft64.sv", args.out, cell_models))
         results.append(build_and_run("fft_twiddle16", "ttd_fft_twiddle16.sv", args.out, cell_models))
+        results.append(build_and_run("fft_stage_banks", "ttd_fft_stage.sv", args.out, cell_models))
 
     print("%d passed, %d failed" % (results.count(True), results.count(False)))
     return 0 if all(results) else 1
