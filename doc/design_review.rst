@@ -87,3 +87,48 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - No chain mixes ``sclk`` and ``pclk`` registers, at either level, so no chain crosses between the trees.
      - The floorplan check (each chain on one clock root), and flat timing of mode shift across both levels at the slow and fast corners.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (specification, section Release 2.0) was reviewed by a reviewer who had no part in it, with the requirements and the plan, against six cases: scan shift and capture through the gated banks, a reset of each domain alone in mid-block, a W to N to W switch in mid-stream, the 16 old samples of the overlap with idle cycles and any frame position against the bank counter, fast-corner hold on the new gated clocks, and skew and insertion delay through one more gate level. The reviewer ran the banked FFT and IFFT beside copies with shift lines for six seeds of about 60,000 cycles each, with gaps, early frame starts and 14 to 27 asynchronous resets a seed, and found no difference, and read hold, skew and insertion delay on a trial layout. All six cases hold. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The FFT limit check, which stands in for the channel's mutant row, patches the stage at the line that read the last word of the shift line. That line is gone, so all three patches fail to apply, and the check's stage wrapper lacks the new ``scan_en`` port.
+     - medium
+     - The three patches are written again against the new stage, and the wrapper ties ``scan_en`` low.
+     - ``make check-fft-limits`` (both mutants equivalent), and its bad input in ``make check-bad-inputs``.
+   * - P2
+     - Three changes of a bank counter (reset value 1, reset lost, bit 1 of the increment inverted) only permute the banks, so no output changes, yet a proof must match permuted banks. The equivalence checker gave no answer on one stage after 211 s. Such mutants can stay survivors of the sign-off's draw.
+     - medium
+     - None in release 2.0. Sharing one counter per transform would remove five duplicate flip-flops and most of these sites, and is left for a later release. The mutant draw of the whole run is read for such survivors, and any is listed.
+     - The whole sign-off run of the channel (mutants).
+   * - P3
+     - The plan claims the function of release 1.1 cycle for cycle, but no check compared a banked line with a shift line. The bench compares only with the model.
+     - medium
+     - A unit test runs each banked depth beside a shift line of the same depth under one gated clock, with idle cycles, random controls and resets, and compares every output in every cycle.
+     - ``tests/unit/fft_stage_banks_tb.sv`` in ``make check-units``. Reading the next bank (``tests/cases/fft_bank_read_next.patch``) makes it fail.
+   * - P4
+     - The estimate gave the IFFT's banked lines as 21 and 22 bits a part. They are 20, 19 and 18 bits (2,080 flip-flops). The trial layout also read the bank flip-flops at 2.90 mW, not 1.87 mW.
+     - low
+     - The widths and the tile's estimate (10.5 to 11.5 mW saved) are corrected.
+     - Sign-off power of both levels (record of release 2.0).
+   * - P5
+     - With the outline frozen, the starting utilization is 52.5% in a channel and 53.5% in the tile's column, against the specification's 52%.
+     - low
+     - The specification states the deviation and its cause. The floorplan check's tolerance of 4 points is the project's own.
+     - ``make check-floorplan``.
+   * - P6
+     - The plan said that the bank multiplexer lies off the channel's worst path. The channel's worst sign-off setup slack fell from 0.782 to 0.609 ns, and the worst path moved into the FFT (stage 2 output into the W64 twiddle multiply).
+     - low
+     - The specification gives the new worst path. The worst path through a bank multiplexer has 0.815 ns of slack.
+     - Sign-off slack of the channel.

@@ -284,9 +284,9 @@ A delay line of D words whose depth is 8 or more is split into K banks of D/K wo
 
 Lines of depth 4 and less stay shift lines. Splitting the depth-4 line into two banks would save about 0.5 mW a channel, but would cost two gates, a 2:1 multiplexer on each of 36 bits and a multiplexer level in the butterfly path. Each bank's clock gate is the ``ttd_clock_gate`` wrapper, behind the stage's own gate on ``in_valid``, with ``scan_en`` on its test enable, so every bank shifts in scan shift and the scan chains pass through the banks as through any other register.
 
-The saving is estimated from the table. Stages 1 to 3 of the FFT hold 1,952 delay-line flip-flops and take 12.98 mW of it. Their lines take 7.20, 3.83 and 1.95 mW, and their output registers the rest. With K banks a line clocks D/K of its D words, so the lines would take about 7.20/8 + 3.83/8 + 1.95/4 = 1.87 mW, and about 11.1 mW a channel is saved in the flip-flops. Part of the leaf tree (about 45% of the channel's clock sinks) then toggles in one cycle of K, which should save another 1 to 2 mW. The multiplexers and gates cost about 0.5 mW. The expected channel figure is about 39 to 41 mW, 21 to 25% below release 1.1. The IFFT's lines are 21 and 22 bits a part, so the tile's own figure should fall by about 11 to 13 mW, and the tile with its channels to about 195 to 200 mW.
+The saving is estimated from the table. Stages 1 to 3 of the FFT hold 1,952 delay-line flip-flops and take 12.98 mW of it. Their lines take about 7.20, 3.83 and 1.95 mW. With K banks a line clocks D/K of its D words, so the lines would take about 7.20/8 + 3.83/8 + 1.95/4 = 1.87 mW, and about 11.1 mW a channel is saved in the flip-flops. Part of the leaf tree (about 45% of the channel's clock sinks) then toggles in one cycle of K, which should save another 1 to 2 mW. The multiplexers and gates cost about 0.5 mW. The expected channel figure is about 39 to 41 mW, 21 to 25% below release 1.1. The IFFT's banked lines (stages 4 to 6) are 20, 19 and 18 bits a part, 2,080 flip-flops, so the tile's own figure should fall by about 10.5 to 11.5 mW, and the tile with its channels to about 198 to 200 mW.
 
-The cost is about 660 cells (+2.3%) and 7,300 um2 (+1.5%) of a channel's standard cells, almost all of it the multiplexers: an 8:1 multiplexer on each of 34 and 36 bits and a 4:1 multiplexer on 36 bits, with 20 gates and three counters. With the outline frozen, the channel's starting utilization rises from 51.9% to 52.5%, and the tile's column from 52.0% to 53.5%, inside the floorplan's 4-point tolerance. The multiplexer puts one more level (about 0.5 ns at the slow corner) between the line's last word and the butterfly adders, a path that has more slack than the channel's worst path through the calibration multiply. The bank clocks come one gate later than the pipeline clock, which the tree balances, and the paths into the banks get hold repair at the fast corner like any other.
+The cost is about 660 cells (+2.3%) and 7,300 um2 (+1.5%) of a channel's standard cells, almost all of it the multiplexers: an 8:1 multiplexer on each of 34 and 36 bits and a 4:1 multiplexer on 36 bits, with 20 gates and three counters. With the outline frozen, the channel's starting utilization rises from 51.9% to 52.5%, and the tile's column from 52.0% to 53.5%. The specification's starting utilization is 52%, and the project's floorplan check allows 4 points either way, so this is a deviation of 0.5 and 1.5 points that the frozen outline forces, and it is listed as such. The multiplexer puts one more level (about 0.5 ns at the slow corner) between the line's last word and the butterfly adders, a path that had more slack than the channel's worst path through the calibration multiply. On the layout the channel's worst path moved into the FFT (stage 2 output into the W64 twiddle multiply), and the worst path through a bank multiplexer has 0.815 ns of slack (record of release 2.0). The bank clocks come one gate later than the pipeline clock, which the tree balances, and the paths into the banks get hold repair at the fast corner like any other.
 
 Measures not taken
 ~~~~~~~~~~~~~~~~~~
