@@ -160,23 +160,12 @@ The timer lists the ``mode_sel`` input of the clock mux synchronizer as unconstr
 
 Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock whatever ``SCE`` holds. Mode shift therefore already times the functional paths with ``tck`` on both roots, and the capture run times the chain paths as well. On the layouts of release 1.0.1 the mask list is empty. The worst hold between the roots is 0.165 ns from the sample root and 0.149 ns from the processing root, both at the fast corner. The functional roots lie about 1 ns apart, but ``tck`` leaves the sample root's test mux 0.35 ns after the processing root's at the slow corner, and the flow's hold repair in shift has put delay cells on the crossings.
 
-Release 1.1
------------
+Unit tests
+----------
 
-Three targets of ``flow/eco.mk`` check the release 1.1 sources and the changed tile, and ``make signoff`` runs them after the own checks:
+``make check-units`` runs the model's unit tests, the top's unit tests (``tests/unit/run_top.sh``) and the transform unit tests of ``tests/unit/fft_vectors.py``. These include ``tests/unit/fft_stage_banks_tb.sv``, which runs each banked delay line beside a shift line of the same depth under one gated clock, with idle cycles, random controls and resets, and fails on any difference of an output in any cycle. Reading the next bank (``tests/cases/fft_bank_read_next.patch``) made it fail with 118,834 differences in 120,141 compared outputs. That bad input was run by hand and is not part of ``make check-bad-inputs``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Target
-     - Runs and fails on
-   * - ``check-eco-bench``
-     - The release 1.1 testbench's ``packets`` run on the patched RTL, which must print ``BENCH PASS``, and on the release 1.0.1 RTL, its bad input, which must print ``BENCH FAIL``
-   * - ``check-eco-units``
-     - The model's unit tests and the top's unit tests in the patched copy, which must all pass
-   * - ``check-eco-timing``
-     - The flat timing, clock and capture timing checks on the changed tile's netlist and SPEF at each corner, with the channel's layout of release 1.0.1
+``scripts/power_breakdown.py RUN`` sums the sign-off power report of a run folder by cell class and by unit. It fails on a line that it cannot parse, on a missing figure and when the instances do not add up to ``power_mw``. Its bad input (``tests/cases/power_breakdown_cut``) is in ``make check-bad-inputs``.
 
 Antennas across the channel edges
 ---------------------------------

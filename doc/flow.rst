@@ -223,35 +223,12 @@ Spare cells
 
 ``flow/spare_cells.tcl`` adds the spare groups at the start of ``6_place``, after the chains are stitched, so that they join no chain. The regions and grids are set by ``spare_regions`` in each level's settings, and each group is placed at the centre of its grid cell and then legalized with the rest. A grid point over an SRAM moves to the row beside the SRAM's halo. The gates and tie cells are set ``dont_touch``. The spare register is left free, because the tree builder stops on a ``dont_touch`` register. Its clock is tied low, so it is no sink of any tree. The integration notes list the cells of a group and give their spread, and ``make handoff`` writes the map of each level.
 
-Release 1.1, a metal-only change
---------------------------------
+Releases 1.1 and 2.0
+--------------------
 
-Release 1.1 changes the packet parser (specification, section Release 1.1) on the routed release 1.0.1 tile, in the metal and via layers alone. The frozen sources and scripts still build the release 1.0.1 database, and ``flow/eco.mk`` takes it from there:
+Release 1.1 was made as a metal-only change of the routed release 1.0.1 tile: a scripted stage rewired five spare cells near the packet parser and routed the 18 touched nets again. Its patches, scripts and sign-off configurations are in its own commit (``e1f32e5``), and its function is part of the sources from release 2.0 on.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Target
-     - Script
-     - Does
-   * - ``build/eco/src``
-     - ``flow/eco.mk``
-     - Copies ``rtl/``, ``tb/``, ``model/`` and ``tests/``, applies ``eco/release_1.1/*.patch`` in name order, and writes the test cases again from the patched model
-   * - ``build/eco/ttd_tile/synth.v``
-     - ``tools/synth.tcl``
-     - Synthesizes the patched RTL, the reference of the changed layout
-   * - ``build/eco/ttd_tile/edits.tcl``
-     - ``flow/eco_release_1.1.py``
-     - Finds the parser's logic in the routed netlist by its structure, checks each cell kind on the way, and writes the connection changes onto the nearest spare groups
-   * - ``build/eco/ttd_tile/final.odb``
-     - ``flow/eco_route.tcl``
-     - Applies the changes on the routed database, destroys the wires of every net that a pin left or joined, and routes them again globally and in detail
-   * - ``build/eco/ttd_tile/final.gds``
-     - ``flow/merge_gds.py``
-     - The GDS of the changed tile, with the channel's GDS of release 1.0.1
-
-The change holds the OR term of the range test low from a spare tie cell, so a delay header above 4096 is taken, and clears bits 11 to 0 of the request while a delay with bit 12 set is taken and no coefficient. That clamp takes a spare ``nand2`` and ``nor2``, and three spare ``mux2`` gate the three select nets that load bits 11 to 0 (``runs/2026-12-24-release-1.1.rst``). No cell is added, moved or removed. The tile's sign-off configuration of the change, ``signoff/ttd_tile_eco.toml``, freezes the base layers, the pins and the outline against the release 1.0.1 DEF, and holds TopMetal1 and the grid above it unchanged. ``signoff/ttd_channel_eco.toml`` signs the channel's unchanged layout off with the release 1.1 testbench.
+Release 2.0 is a full layout of both levels on the outlines of release 1.0.1. ``flow/floorplan_size.py`` still reports what the cells would need, but takes the die from ``frozen_die`` (and the tile's spine from ``frozen_spine_height``) in the level's settings. The tile's slew repair leaves out the buffers named in ``repair_dont_use`` (``sg13g2_buf_1``), and the final report times each corner with that corner's scaled parasitics, as the sign-off does (``runs/2026-12-24-release-2.0.rst``).
 
 Checks
 ------

@@ -256,45 +256,33 @@ Each hand-off SDC contains the four clocks with their uncertainties and propagat
 Power and IR drop
 -----------------
 
-Sign-off puts the tile's power at 256.38 mW on the testbench's ``workload`` run at the typical corner, in mode W at 133.33 MHz. The figure counts each channel by the channel's own run, 52.13 mW, so the four channels take 208.51 mW of it. Both figures are from the whole runs in ``runs/2026-12-24-release-1.0.1.rst``.
-
-For your budget, ``make power-figures`` times the flat tile, with both routed netlists and each corner's SPEF, on the activity of the sustained part of the ``workload`` case. The window runs from the first output block whose beam uses a loaded coefficient page (block 6) to the last input slot, 1,468 ``sclk`` cycles, simulated without delays in modes W and N:
+Budget your tile with the sign-off command's power figures of release 2.0. Each is the power check of one run on the routed netlist with extracted parasitics, on the whole ``workload`` run in mode W and on the whole ``mode_n`` run in mode N, at the clock periods of the mode. The tile's figure adds four times the channel's to the tile's own cells and SRAMs, as the tile's whole run does.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Corner
+   * - Mode and corner
+     - Channel
      - Tile's own cells and SRAMs
-     - Four channels
-     - Tile total
-   * - W
-     - typical
-     - 50.4 mW
-     - 220.3 mW
-     - 270.7 mW
-   * - W
-     - fast
-     - 62.0 mW
-     - 272.6 mW
-     - 334.6 mW
-   * - W
-     - slow
-     - 42.3 mW
-     - 184.1 mW
-     - 226.4 mW
-   * - N
-     - typical
-     - 33.7 mW
-     - 146.9 mW
-     - 180.6 mW
-   * - N
-     - slow
-     - 28.3 mW
-     - 122.8 mW
-     - 151.1 mW
+     - Tile with four channels
+     - Release 1.1, tile with four channels
+   * - W, typical
+     - 41.04 mW
+     - 36.03 mW
+     - 200.20 mW
+     - 255.06 mW
+   * - W, fast (budget)
+     - 50.87 mW
+     - 44.44 mW
+     - 247.90 mW
+     - 315.41 mW
+   * - N, typical (budget)
+     - 24.65 mW
+     - 22.96 mW
+     - 121.56 mW
+     - 155.86 mW
 
-Mode N takes two thirds of mode W's power, the same energy a sample at two thirds of the clock, and leakage stays below 0.2 mW at every corner. The window gives more than sign-off's figure, which averages the whole run with its resets and idle slots. The figures are estimates: glitches are not counted, and the SRAMs' power is the kit's Liberty model. Note that the project's timer counts the kit's scan flip-flops at about 1/1.42 of what the sign-off command's timer counts from the same activity, and the cause was not found. On the sign-off command's reading the figures are about 19% higher, about 400 mW in mode W at the fast corner, so budget with that figure (``runs/2026-12-24-power-corners.rst``).
+The figures come from ``runs/2026-12-24-release-2.0.rst`` and, for release 1.1, ``runs/2026-12-24-power-breakdown.rst``. They are estimates: glitches are not counted, and the SRAMs' power is the kit's Liberty model. The project's own script, ``make power-figures``, reads the busiest window of the workload with the project's timer, which counts the kit's scan flip-flops at about 1/1.42 of the sign-off's reading, so its figures (release 1.0.1: 334.6 mW at W fast) are not the budget figures.
 
 The specification's static drop limit is 3% per rail. Because a channel's drop adds to the tile's drop at the channel's pins, the locked limits share it out as 1.5% for the tile and 1.5% for the channel, each counted from the supply pins of its level. Together they take the whole 3% from the tile's TopMetal2 pins down to a channel's cells, and no share of it is set aside for the chip. The drop of the chip's grid up to the tile's pins comes on top. Measured in the same runs, the tile drops 0.15% and the channel 0.10% on the worst rail, 0.25% together. If you hold the whole drop from the chip's supply to a cell of the tile at 3%, the chip's grid can take up to 2.75% on these figures, which are measurements and not limits.
 

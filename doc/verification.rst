@@ -299,7 +299,7 @@ Channel mutant 96 (``ttd_tag_queue`` line 62 in ``u_channel0.u_tags``, ``push`` 
 Release 1.1
 -----------
 
-In release 1.1 a delay packet whose value lies above 4096 sets the delay to 4096 at its named block, in the channels that it addresses, where release 1.0.1 ignored it. Such a packet is otherwise a delay packet like any other, so it replaces a pending entry for the same block, takes a free entry or is dropped by a full queue, and it still needs hop 0 and an ``ahead`` of 1 or more. The release is a metal-only ECO, so the bench and the parser unit test of release 1.0.1 stay as they are, and the changes are the patches ``eco/release_1.1/30-tb.patch`` and ``40-unit.patch``, which ``make eco-sources`` applies with the model and RTL patches to a copy of the sources in ``build/eco/src``.
+In release 1.1 a delay packet whose value lies above 4096 sets the delay to 4096 at its named block, in the channels that it addresses, where release 1.0.1 ignored it. Such a packet is otherwise a delay packet like any other, so it replaces a pending entry for the same block, takes a free entry or is dropped by a full queue, and it still needs hop 0 and an ``ahead`` of 1 or more. The release was a metal-only ECO, so on its own commit the bench and unit test changes were patches applied to a copy of the sources. From release 2.0 they are part of ``tb/`` and ``tests/unit/``, and ``tb/`` equals the locked copy.
 
 The bench's queue model clamps the value to 4096 before the change enters the pending queue, and it counts every channel change that it clamps. The ``packets`` run keeps all of its 1.0.1 traffic. Its two all-channel delays of 4097 and 8191 for block 20, which release 1.0.1 ignored, now replace the pending entries of that block, so every channel runs block 20 at 4096 and channel 3 loses the 0 that its channel packet had set. The run then goes on for 24 more blocks with the cases below. Each delay from 4096 up follows a delay in range, so a tile that ignores it keeps a delay that the beam check can tell from 4096.
 
@@ -331,30 +331,14 @@ The bench's queue model clamps the value to 4096 before the change enters the pe
 
 The run fails unless the queue model has clamped exactly 23 channel changes (eight at block 20, three in blocks 35 to 38 and twelve in blocks 43 to 56) and dropped the five that the 1.0.1 traffic plans. It now lasts 34 us, about 3,000 ``sclk`` cycles, against 21 us before.
 
-The vector cases are written afresh from the patched model by ``make eco-sources``. The ``workload`` case sends an all-channel delay of 5000 for block 23 after two changes in range for the same block, and the model now runs block 23 at 4096 in every channel. Its expected output changes in the 48 slots of block 23, and the exact comparison checks them in the ``workload``, ``mode_n`` and ``switch`` runs. The ``impulse`` and ``fft_saturation`` cases do not change.
+The vector cases were written afresh from the release 1.1 model, and ``tests/cases/`` holds them since release 2.0. The ``workload`` case sends an all-channel delay of 5000 for block 23 after two changes in range for the same block, and the model now runs block 23 at 4096 in every channel. Its expected output changes in the 48 slots of block 23, and the exact comparison checks them in the ``workload``, ``mode_n`` and ``switch`` runs. The ``impulse`` and ``fft_saturation`` cases do not change.
 
 ``packet_parser_test`` now expects a delay request of 4096 for the header of 4097 among its limits. A new group sends 4096, 4097, 6000 and 8191 to one channel each (3 down to 0) and to all channels, and checks after each header that exactly one request with 4096 leaves the parser. A last group checks that 4095 passes unchanged, that 8191 with ``ahead`` 0 and 6000 with hop 2 give no request, and that 8191 for channel 2 is clamped.
 
 Running the release 1.1 tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-You build and run the bench in the copy as described under Running the bench, from ``build/eco/src``:
-
-.. code-block:: sh
-
-   make eco-sources
-   cd build/eco/src
-   S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j 4 -Itb \
-     --top-module ttd_tile_tb -Mdir obj -o ttd_tile_tb \
-     rtl/*.sv tests/unit/kit_cells.sv $S/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-     $S/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/ttd_tb_pkg.sv tb/ttd_tile_tb.sv
-   obj/ttd_tile_tb +test=packets +seed=1
-   bash tests/unit/run_top.sh
-
-``make check-eco-bench`` runs the ``packets`` run on the patched RTL and on the release 1.0.1 RTL, where it must fail, and ``make check-eco-units`` runs the unit tests of the top and of the model in the copy. The bench reads its cases from ``tests/cases`` below the working folder, or from the folder that ``+cases`` names, which the sign-off configurations of release 1.1 set to ``build/eco/src/tests/cases``.
-
-To see the tests fail on the 1.0.1 RTL by hand, replace ``build/eco/src/rtl`` with a copy of ``rtl/`` after ``make eco-sources`` and build again. The vector cases then still come from the patched model.
+Since release 2.0 the release 1.1 bench, model and unit tests are part of the sources, and you run them as described under Running the bench, with ``+test=packets +seed=1``, and with ``make check-units``. On release 1.1's own commit they ran in a patched copy of the sources, where a check also saw the ``packets`` run fail on the release 1.0.1 RTL.
 
 Both tests were run in Verilator and in the four-state simulator, on the RTL of release 1.0.1 and on the patched RTL. The 1.0.1 RTL fails every run that meets a delay above 4096, which is the bad input of the new checks:
 

@@ -1,0 +1,74 @@
+Release 2.0: banked delay lines
+===============================
+
+Release 2.0 splits the FFT's and the IFFT's delay lines of depth 8 and more into banks under their own clock gates (specification, section Release 2.0), on the function of release 1.1 and the outlines of release 1.0.1. Both levels were laid out again with ``make gds views THREADS=8`` from commit ``9004cda``, and the sign-off command was run on them check by check with its own ``--out``: ``--only slack,electrical,clocks,power`` on each level, and ``--only power`` with the budget configurations. The locked testbench passed on both levels' RTL (``--only lock,design,bench``), with latency 164 in modes W and N.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off power check
+     - Release 1.1 (mW)
+     - Release 2.0 (mW)
+     - Change
+   * - Channel, mode W, typical corner
+     - 52.13
+     - 41.04
+     - -21.3%
+   * - Tile with four channels, mode W, typical corner
+     - 255.06
+     - 200.20
+     - -21.5%
+   * - Tile's own cells, mode W, typical corner
+     - 46.53
+     - 36.03
+     - -22.6%
+   * - Tile with four channels, mode W, fast corner (budget)
+     - 315.41
+     - 247.90
+     - -21.4%
+   * - Tile with four channels, mode N, typical corner (budget)
+     - 155.86
+     - 121.56
+     - -22.0%
+
+The tile's figures with channels add four times the channel's figure of the same mode and corner to the tile's own, as the tile's whole run does in mode W at the typical corner (release 1.1: 46.53 + 4 x 52.13 = 255.06 mW). The goals are 44.3 mW and 216.8 mW. On a trial layout before the outline was frozen, the channel's delay-line flip-flops fell from 14.63 to 4.60 mW and the clock tree buffers from 7.22 to 5.49 mW, while the combinational cells rose by 0.34 mW.
+
+Timing
+------
+
+Sign-off, slow corner with OCV for setup and every corner for hold, all modes (``--only slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup 1.1 (ns)
+     - Setup 2.0 (ns)
+     - Hold 1.1 (ns)
+     - Hold 2.0 (ns)
+   * - Channel
+     - +0.782
+     - +0.609
+     - +0.129
+     - +0.107
+   * - Tile
+     - +0.574
+     - +0.473
+     - +0.093
+     - +0.089
+
+The channel's worst path moved into the FFT (``u_fft.u_stage2.out_im[17]`` into ``u_twiddle64_multiply.product_ir[33]``). On the second layout, with the same channel, the review read 0.815 ns of slack on the worst path through a bank multiplexer.
+
+The tile's worst path of release 1.0.1, from ``u_block_framing.frame_tag[0]`` to ``u_channel3``, ran through five ``sg13g2_buf_1`` at 0.47 to 0.58 ns slew, 3.05 ns of buffers, at +1.009 ns in the flow and +0.574 ns at sign-off. Its cause is the slew repair's buffer choice: each ``buf_1`` drove 74 to 91 fF of spine wire. The tile's slew repair now leaves ``sg13g2_buf_1`` out (``repair_dont_use`` in ``flow/ttd_tile.tcl``), and the tile keeps 65 such repair buffers where release 1.0.1 had 1,086. On the first release 2.0 layout, which still allowed ``buf_1``, the repair happened to take ``buf_4`` and the path had +2.41 ns. The tile's worst path is now the processing reset from ``u_clocking.u_process_cross_reset.stage2`` into ``u_channel2``'s ``prst_n`` at +0.473 ns, through the tile's reset tree and the channel's 2.8 ns setup time at ``prst_n``, which holds the channel's own reset tree. That path is a listed weakness.
+
+The gap between the flow's and the sign-off's setup slack came from parasitics. On the tile's reset path of the first layout the flow read +0.431 ns and sign-off +0.282 ns. Stage by stage, the launch clock arrived 0.126 ns later at sign-off (3.361 against 3.235 ns), the data path took 0.045 ns longer and the capture clock 0.021 ns, while the clock pessimism removal (0.129 ns) and the channel's setup time (2.817 ns) were equal. The capacitances of the sign-off's slow-corner extraction were 6 to 7% above the flow's, because the flow timed every corner with the nominal extraction. The flow's final report now reads each corner's scaled parasitics (``flow/final.tcl``, from ``flow/corner_spef.py``), and on that layout it read +0.275 ns against sign-off's +0.282 ns. On the final layout the flow reads +0.499 ns for the tile and +0.530 ns for the channel, against +0.473 and +0.609 ns at sign-off. Repair in the flow still estimates with the nominal layer values, so its margins at global route are about 0.15 ns optimistic on long tile paths. This is listed.
+
+Layout
+------
+
+Both outlines are release 1.0.1's (``frozen_die`` in the level settings): channel 2886.72 x 472.50 um, tile 3254.88 x 2169.72 um. The channel's standard cells grew by 659 cells and 7,318 um2, so its starting utilization is 52.47%, and the tile's column is at 53.47%. Global routing left no overflow in the channel and 7 in the tile (3 in release 1.1). Detailed routing ended with 0 violations at both levels.
+
+Not run in this record: the whole sign-off runs with ``--record``, ``make checks`` and ``make signoff`` from a clean checkout of the release commit; their results are added below when they exist.
