@@ -208,6 +208,8 @@ What is not checked
 Surviving mutants
 -----------------
 
+In the whole run of release 2.0 (``runs/2026-12-24-release-2.0.rst``) the channel's draw caught 26 of 30 in the full draw and 17 of 20 in the control draw, and both bars passed. Its survivors are 7, 8, 23 and 25 in the full draw, and 90, 111 and 112 in the control draw. Because the stage's text changed, the FFT limit mutants once numbered 21 and 23 are now 23 and 25, and the former 111 is now 112. Mutant 92 was proved equivalent in that run. Mutant 111 is new and is described below.
+
 The mutant check of the sign-off command draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0. The tile's draw leaves four mutants alive in the bench (28 of 30 caught in the full draw and 18 of 20 in control logic), and the channel's draw eight, of which the check proves none to three equivalent in a given run, on the same inputs (25 of 30 and 17 of 20 caught in the last whole run, 26 of 30 and 18 of 20 in some earlier ones). Channel mutants 21 and 23 are proved equivalent by ``make check-fft-limits`` (see :doc:`checks`). None of them is caught by a run, and the reasons are given below. A plain number is that of the tile's draw. A number marked channel is that of the channel's own draw, in which the instance paths start at ``u_channel0``. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
 
 .. list-table::
@@ -238,6 +240,9 @@ The mutant check of the sign-off command draws its mutants separately for the ti
    * - channel 92
      - ``ttd_pending_queue`` line 62 in ``u_page_queue``: ``hit[1]`` stuck at 0 as the condition of ``merged_value[1] = change_value``.
      - The command proved this mutant equivalent in the mutant run of 21:10 UTC on 2026-12-23, and left its proof undecided in the whole run of 22:30 UTC on the same inputs, where it stands as a survivor (``runs/2026-12-23-handoff-views.rst``). No further test was written for a mutant that a finished proof shows to change no output.
+   * - channel 111 (release 2.0)
+     - ``ttd_fft_stage`` line 103 in ``u_fft.u_stage1``: bit 2 of ``bank_select`` is inverted.
+     - The counter then starts at 4 after a reset and counts on as before, so the banks take their words in another order. Every bank is zero after a reset and is read exactly D pipeline cycles after it was written, whatever bank that is, so no output changes in any cycle. No test can show it, and a proof must match permuted banks (review P2). ``tests/unit/fft_stage_banks_tb.sv`` shows that the banked line equals the shift line.
    * - channel 7
      - ``ttd_calibration`` line 117 in ``u_calibration``: ``delayed_im`` has no reset.
      - The two registers load on every processing edge. The first processing edge of a reset loads ``delayed_im[0]`` from the FFT output register, which the reset holds at zero, and the second copies that zero to ``delayed_im[1]``. The probe counted at least two processing edges in each of the 159 channel resets of the nine runs, and exactly two in the shortest, so the registers hold zero when the reset is released, as in mutant 0.

@@ -71,4 +71,17 @@ Layout
 
 Both outlines are release 1.0.1's (``frozen_die`` in the level settings): channel 2886.72 x 472.50 um, tile 3254.88 x 2169.72 um. The channel's standard cells grew by 659 cells and 7,318 um2, so its starting utilization is 52.47%, and the tile's column is at 53.47%. Global routing left no overflow in the channel and 7 in the tile (3 in release 1.1). Detailed routing ended with 0 violations at both levels.
 
-Not run in this record: the whole sign-off runs with ``--record``, ``make checks`` and ``make signoff`` from a clean checkout of the release commit; their results are added below when they exist.
+Whole runs
+----------
+
+``signoff run signoff/ttd_channel.toml --record -j 6`` on the release 2.0 layout (commit ``7ae0615``, same design files as ``9004cda`` with the corrected checks) ended::
+
+   PASS  mutants      2 of 2 items passed, 550 s
+   PASS  drc          3 of 3 items passed, 1056 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS ttd_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=41.043 period_ns=7.5 setup_slack_ns=0.60937 hold_slack_ns=0.10655 ...
+
+The channel is signed off. The mutant draw of the new stage text caught 26 of 30 (bar 26) and 17 of 20 in control logic (bar 14). The command noted that nothing failed under the pending row of the channel's mutants, so the row was removed. Survivor 111 is a bank counter bit that only permutes the banks (review P2). The record check wrote the run's 15 figures to ``runs/signoff.csv``.
+
+Not yet run in this record: the tile's whole run, ``make checks`` and ``make signoff`` from a clean checkout of the release commit.

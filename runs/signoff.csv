@@ -2,18 +2,18 @@ name,figure,value
 ttd_channel,bench_latency_n_sclk,164
 ttd_channel,bench_latency_w_sclk,164
 ttd_channel,bench_samples_per_sclk,1
-ttd_channel,cell_area_um2,550848
+ttd_channel,cell_area_um2,568020
 ttd_channel,core_area_um2,1.33947e+06
 ttd_channel,die_area_um2,1.36398e+06
 ttd_channel,excepted_endpoints,0
 ttd_channel,exceptions,1
-ttd_channel,hold_slack_ns,0.129022
+ttd_channel,hold_slack_ns,0.106548
 ttd_channel,period_ns,7.5
-ttd_channel,power_mw,52.1318
-ttd_channel,setup_slack_ns,0.782424
-ttd_channel,synth_cells,28232
-ttd_channel,timed_endpoints,38793
-ttd_channel,wire_length_um,1.13776e+06
+ttd_channel,power_mw,41.0429
+ttd_channel,setup_slack_ns,0.609369
+ttd_channel,synth_cells,28891
+ttd_channel,timed_endpoints,38925
+ttd_channel,wire_length_um,1.25325e+06
 ttd_tile,bench_latency_n_sclk,164
 ttd_tile,bench_latency_w_sclk,164
 ttd_tile,bench_samples_per_sclk,1
