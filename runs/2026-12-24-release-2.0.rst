@@ -84,4 +84,29 @@ Whole runs
 
 The channel is signed off. The mutant draw of the new stage text caught 26 of 30 (bar 26) and 17 of 20 in control logic (bar 14). The command noted that nothing failed under the pending row of the channel's mutants, so the row was removed. Survivor 111 is a bank counter bit that only permutes the banks (review P2). The record check wrote the run's 15 figures to ``runs/signoff.csv``.
 
-Not yet run in this record: the tile's whole run, ``make checks`` and ``make signoff`` from a clean checkout of the release commit.
+Own checks
+----------
+
+``make checks THREADS=4 LATENCY_JOBS=4`` on the same layouts (partial when this was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0
+   * - Scan shift, every chain of both levels
+     - pass
+   * - Reset, RTL and netlist
+     - pass
+   * - Latency and mode switch, RTL, synthesized and routed
+     - 164 and 164 sclk, shortest pclk pulse 3.750 ns
+   * - Flat tile, setup and hold
+     - +0.499 ns (w_slow), +0.093 ns (fast)
+   * - pclk skew and insertion, W and N
+     - 0.343 ns and 3.369 ns (W), 0.343 ns and 3.385 ns (N)
+   * - sclk skew
+     - 0.118 ns
+   * - Capture hold between the roots
+     - +0.168 ns (fast), no register to mask
+
+Not yet recorded: the tile's whole run, the rest of ``make checks`` and ``make signoff`` from a clean checkout of the release commit.
