@@ -84,10 +84,21 @@ Whole runs
 
 The channel is signed off. The mutant draw of the new stage text caught 26 of 30 (bar 26) and 17 of 20 in control logic (bar 14). The command noted that nothing failed under the pending row of the channel's mutants, so the row was removed. Survivor 111 is a bank counter bit that only permutes the banks (review P2). The record check wrote the run's 15 figures to ``runs/signoff.csv``.
 
+``signoff run signoff/ttd_tile.toml --record -j 6`` then ended::
+
+   PASS  drc          3 of 3 items passed, 1151 s
+   PASS  mutants      2 of 2 items passed, 1203 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS ttd_tile: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: ... power_mw=200.2 period_ns=7.5 setup_slack_ns=0.47258 hold_slack_ns=0.089017 ...
+
+The tile is signed off, and its check of levels passes on the channel's PASS. Its draw caught 28 of 30 and 18 of 20. The survivors are 0, 22, 95 and 106: the same changes as the earlier 0, 21, 95 and 105 (verification chapter), renumbered. The power goal of 216.8 mW passes at 200.20 mW.
+
 Own checks
 ----------
 
-``make checks THREADS=4 LATENCY_JOBS=4`` on the same layouts (partial when this was written):
+``make checks THREADS=4 LATENCY_JOBS=4`` on the same layouts gave ``checks: 13 passed, 0 failed``:
 
 .. list-table::
    :header-rows: 1
@@ -108,5 +119,7 @@ Own checks
      - 0.118 ns
    * - Capture hold between the roots
      - +0.168 ns (fast), no register to mask
+   * - Antenna ratios of the tile's GDS, FFT limits, hand-off views, unit tests
+     - pass
 
-Not yet recorded: the tile's whole run, the rest of ``make checks`` and ``make signoff`` from a clean checkout of the release commit.
+Not yet recorded: ``make signoff`` and ``make handoff`` from a clean checkout of the release commit.
