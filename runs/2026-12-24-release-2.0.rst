@@ -122,4 +122,12 @@ Own checks
    * - Antenna ratios of the tile's GDS, FFT limits, hand-off views, unit tests
      - pass
 
-Not yet recorded: ``make signoff`` and ``make handoff`` from a clean checkout of the release commit.
+Clean checkout
+--------------
+
+A fresh clone of commit ``10962dd`` in a folder of its own, with ``build/`` linked to an empty folder, ran ``make signoff THREADS=4 SIGNOFF_JOBS=6 LATENCY_JOBS=4``. It rebuilt both levels to GDS and gave::
+
+   SIGNOFF PASS ttd_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ttd_tile: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The record check compared both runs with ``runs/signoff.csv`` and passed. The lock check had nothing to compare in that folder, which has no locked copy beside it; in the working folder the same files pass it. Both GDS files are byte for byte those of the working build (SHA-256 ``c15a98fc...`` for the channel and ``d4ff9249...`` for the tile). CI (``.ci/run`` with an empty environment and ``CI_CORES=4``) passed on a clean clone of the same commit in 629 s (``ci: 6 passed, 0 failed``).
