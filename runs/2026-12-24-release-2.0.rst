@@ -130,4 +130,10 @@ A fresh clone of commit ``10962dd`` in a folder of its own, with ``build/`` link
    SIGNOFF PASS ttd_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS ttd_tile: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-The record check compared both runs with ``runs/signoff.csv`` and passed. The lock check had nothing to compare in that folder, which has no locked copy beside it; in the working folder the same files pass it. Both GDS files are byte for byte those of the working build (SHA-256 ``c15a98fc...`` for the channel and ``d4ff9249...`` for the tile). CI (``.ci/run`` with an empty environment and ``CI_CORES=4``) passed on a clean clone of the same commit in 629 s (``ci: 6 passed, 0 failed``).
+The record check compared both runs with ``runs/signoff.csv`` and passed. The own checks then gave ``checks: 13 passed, 0 failed``, and ``make signoff`` ended with exit 0 after 56 minutes. ``make handoff`` then found every view built and exited 0. The lock check had nothing to compare in that folder, which has no locked copy beside it; in the working folder the same files pass it. Both GDS files are byte for byte those of the working build (SHA-256 ``c15a98fc...`` for the channel and ``d4ff9249...`` for the tile). CI (``.ci/run`` with an empty environment and ``CI_CORES=4``) passed on a clean clone of the same commit in 629 s (``ci: 6 passed, 0 failed``).
+
+Release bars
+------------
+
+``signoff run signoff/ttd_channel.toml --release -j 6`` on the working build of the same commit's design files gave ``SIGNOFF PASS ttd_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+
