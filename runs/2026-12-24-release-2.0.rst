@@ -135,5 +135,4 @@ The record check compared both runs with ``runs/signoff.csv`` and passed. The ow
 Release bars
 ------------
 
-``signoff run signoff/ttd_channel.toml --release -j 6`` on the working build of the same commit's design files gave ``SIGNOFF PASS ttd_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
-
+``signoff run signoff/ttd_channel.toml --release -j 6`` on the working build of the same commit's design files gave ``SIGNOFF PASS ttd_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The tile's release run then gave ``SIGNOFF PASS ttd_tile: 31 passed; not applicable: frozen, rebuilt, faults``, so both levels pass the release bars.

@@ -57,3 +57,4 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-release-2.0,9004cda,ttd_tile,final,0.473,0.000,0.089,7,0,7062178,"banked IFFT lines, no buf_1 in slew repair; sign-off --only: own 36.03 mW W typ (200.20 with channels), 247.90 W fast, 121.56 N typ"
 2026-12-24-release-2.0,7ae0615,ttd_channel,final,0.609,0.000,0.107,0,0,1363975,"whole run --record: SIGNOFF PASS, 29 passed; mutants 26 of 30 and 17 of 20; power 41.04 mW"
 2026-12-24-release-2.0,44164ee,ttd_tile,final,0.473,0.000,0.089,7,0,7062178,"whole run --record: SIGNOFF PASS, 30 passed; levels pass; mutants 28 of 30 and 18 of 20; power 200.20 mW; make checks 13 of 13"
+2026-12-24-release-2.0,10962dd,ttd_tile,final,0.473,0.000,0.089,7,0,7062178,"clean checkout: make signoff PASS at both levels, 13 of 13 own checks, handoff; --release PASS at both levels (30 and 31 checks)"
