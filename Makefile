@@ -12,6 +12,15 @@ FLOW_COMMON := flow/common.tcl flow/kit.tcl
 PICTURE_DIR := doc/images
 
 SDC_DIR := constraints
+
+# Clock periods of the two speed grades, in ns, which the constraints read from the environment.
+# The layout is built and repaired at the 150 MHz grade and signed off at both.
+GRADES := 133 150
+GRADE_133 := PCLK_W_PERIOD=7.5 PCLK_N_PERIOD=11.25 SCLK_W_PERIOD=11.25 SCLK_N_PERIOD=16.875
+GRADE_150 := PCLK_W_PERIOD=6.667 PCLK_N_PERIOD=10.0 SCLK_W_PERIOD=10.0 SCLK_N_PERIOD=15.0
+FLOW_GRADE := 150
+$(foreach setting,$(GRADE_$(FLOW_GRADE)),$(eval export $(setting)))
+GRADE_FILE := $(BUILD)/flow/grade.txt
 ttd_channel_SDC ?= $(SDC_DIR)/ttd_channel_w.sdc
 ttd_tile_SDC ?= $(SDC_DIR)/ttd_tile_w.sdc
 ttd_channel_BLACKBOX :=
@@ -56,6 +65,11 @@ $(STAMPS)/%.sha256: % FORCE
 
 hash = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 
+# Periods of the flow's grade, rewritten only when they change, so that a new grade redoes every stage
+$(GRADE_FILE): FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(GRADE_$(FLOW_GRADE))" | cmp -s - $@ || echo "$(GRADE_$(FLOW_GRADE))" > $@
+
 # Run one stage of a level, with its log kept and its tail shown on failure
 define run_stage
 	@mkdir -p $(LOGS)
@@ -66,7 +80,7 @@ endef
 # Stages of one level
 define level_rules
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=$$($(1)_SDC)
-$(1)_SDC_COMMON = $$(wildcard $(SDC_DIR)/$(1)_common.sdc)
+$(1)_SDC_COMMON = $$(wildcard $(SDC_DIR)/$(1)_common.sdc) $(SDC_DIR)/ttd_grade.sdc $(GRADE_FILE)
 $(1)_INPUTS = $$(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_SDC_COMMON) $$($(1)_VIEWS) $$(TOOL_VERSIONS)
 
 $(BUILD)/$(1)/synth.v: $$(call hash,$$(RTL) tools/synth.tcl flow/kit.tcl $$($(1)_SDC) $$($(1)_SDC_COMMON) $$(TOOL_VERSIONS))

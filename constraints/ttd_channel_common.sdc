@@ -1,5 +1,15 @@
 # Element channel constraints
 
+# Take the periods of the mode at the grade
+source [file join [file dirname [info script]] ttd_grade.sdc]
+if {$mode eq "n"} {
+  set pclk_period $pclk_n_period
+  set sclk_period $sclk_n_period
+} else {
+  set pclk_period $pclk_w_period
+  set sclk_period $sclk_w_period
+}
+
 # Create the clocks on ports
 if {$mode eq "shift"} {
   # The tile's test muxes put tck on both roots while test_mode is high.

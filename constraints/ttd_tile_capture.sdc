@@ -2,9 +2,10 @@
 
 # Create the clocks on ports
 # The functional clocks stay defined because the clock mux registers are clocked ahead of the test muxes.
-create_clock -name pclk_w -period 7.5 [get_ports pclk_w]
-create_clock -name pclk_n -period 11.25 [get_ports pclk_n]
-create_clock -name sclk -period 11.25 [get_ports sclk]
+source [file join [file dirname [info script]] ttd_grade.sdc]
+create_clock -name pclk_w -period $pclk_w_period [get_ports pclk_w]
+create_clock -name pclk_n -period $pclk_n_period [get_ports pclk_n]
+create_clock -name sclk -period $sclk_w_period [get_ports sclk]
 create_clock -name tck -period 40.0 [get_ports tck]
 
 # Set uncertainty
@@ -56,8 +57,9 @@ set_output_delay {*}$port_reference -max 8.0 [get_ports scan_out*]
 set_output_delay {*}$port_reference -min 0.0 [get_ports scan_out*]
 
 # Bound the asynchronous inputs
-# Bound mode_sel and both resets, which may change at any time and reach only synchronizers and asynchronous clears.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {mode_sel prst_n srst_n}]
+# Bound mode_sel and both resets, which may change at any time and reach only synchronizers and asynchronous clears,
+# to one pclk_w period of the grade.
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_ports {mode_sel prst_n srst_n}]
 # Drop their hold checks, because they have no clock to hold against.
 set_false_path -hold -from [get_ports {mode_sel prst_n srst_n}]
 

@@ -1,8 +1,12 @@
 # Tile constraints
 
+# Take the periods of the mode at the grade
+source [file join [file dirname [info script]] ttd_grade.sdc]
+set sclk_period [expr {$mode eq "n" ? $sclk_n_period : $sclk_w_period}]
+
 # Create the clocks on ports
-create_clock -name pclk_w -period 7.5 [get_ports pclk_w]
-create_clock -name pclk_n -period 11.25 [get_ports pclk_n]
+create_clock -name pclk_w -period $pclk_w_period [get_ports pclk_w]
+create_clock -name pclk_n -period $pclk_n_period [get_ports pclk_n]
 create_clock -name sclk -period $sclk_period [get_ports sclk]
 create_clock -name tck -period 40.0 [get_ports tck]
 
@@ -87,47 +91,56 @@ if {$shift} {
 }
 
 # Bound the asynchronous inputs
-# Bound mode_sel and both resets, which may change at any time and reach only synchronizers and asynchronous clears.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {mode_sel prst_n srst_n}]
+# Bound mode_sel and both resets, which may change at any time and reach only synchronizers and asynchronous clears,
+# to one pclk_w period, the shortest period of the functional clocks at the grade.
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_ports {mode_sel prst_n srst_n}]
 # Drop their hold checks, because they have no clock to hold against.
 set_false_path -hold -from [get_ports {mode_sel prst_n srst_n}]
 
 # Bound the clock mux handshake
 # Bound the pclk_n request into the pclk_n synchronizer, because pclk_w and pclk_n have no fixed phase.
+# The 5 ns bound stays below the shortest pclk_w period of both grades (6.667 ns).
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_w] -to [get_pins *u_pclk_mux.u_sync_n.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks pclk_w] -to [get_pins *u_pclk_mux.u_sync_n.stage1*/D]
-# Bound the pclk_n enable into the pclk_w synchronizer, because pclk_w and pclk_n have no fixed phase.
+# Bound the pclk_n enable into the pclk_w synchronizer, because pclk_w and pclk_n have no fixed phase,
+# again at 5 ns, below the shortest pclk_w period of both grades.
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins *u_pclk_mux.u_sync_w.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks pclk_n] -to [get_pins *u_pclk_mux.u_sync_w.stage1*/D]
 
 # Bound the crossing resets
-# Bound the released sample reset into the processing crossing reset synchronizer, since sclk is asynchronous to pclk.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_process_cross_reset.stage1*/D]
+# Bound the released sample reset into the processing crossing reset synchronizer, since sclk is asynchronous to pclk,
+# to one pclk_w period.
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_process_cross_reset.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_process_cross_reset.stage1*/D]
-# Bound the released processing reset into the sample crossing reset synchronizer, since pclk is asynchronous to sclk.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
+# Bound the released processing reset into the sample crossing reset synchronizer, since pclk is asynchronous to sclk,
+# to one pclk_w period, which is shorter than every sclk period.
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
 
 # Bound the sample count
-# Keep the Gray count bits within 5 ns of each other, below every source period, so that the reader sees at most one step.
+# Keep the Gray count bits within 5 ns of each other, below every source period of both grades (10 ns and more for sclk),
+# so that the reader sees at most one step.
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_block_framing.u_count_sync.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_block_framing.u_count_sync.stage1*/D]
 
 # Bound the configuration FIFO
-# Keep the Gray write pointer bits within 5 ns of each other, so that the reader sees at most one step.
+# Keep the Gray write pointer bits within 5 ns of each other, below every sclk period of both grades, so that the reader
+# sees at most one step.
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_config_fifo.u_write_sync.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_config_fifo.u_write_sync.stage1*/D]
-# Keep the Gray read pointer bits within 5 ns of each other, so that the writer sees at most one step.
+# Keep the Gray read pointer bits within 5 ns of each other, below every pclk period of both grades (6.667 ns and more),
+# so that the writer sees at most one step.
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_config_fifo.u_read_sync.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_config_fifo.u_read_sync.stage1*/D]
-# Bound the FIFO words into the configuration registers. A word is read at least two pclk cycles after its pointer step, so one period is enough.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_config.*/D]
+# Bound the FIFO words into the configuration registers. A word is read at least two pclk cycles after its pointer step,
+# so one pclk_w period of the grade is enough.
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_config.*/D]
 # Drop their hold check, because a word is held for as long as its entry is unread.
 set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_config.*/D]

@@ -1,6 +1,5 @@
 # Tile, mode W
 
 set mode w
-set sclk_period 11.25
 
 source [file join [file dirname [info script]] ttd_tile_common.sdc]

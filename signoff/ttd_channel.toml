@@ -1,4 +1,4 @@
-include = ["signoff/ttd_channel.limits.toml", "signoff/ttd_channel_common.toml"]
+include = ["signoff/ttd_channel.limits.toml", "signoff/ttd_channel_common.toml", "signoff/ttd_channel_modes.toml"]
 design = "designs/ttd_channel.json"
 
 # Release 2.0: sign-off power in mode W at the typical corner on the whole workload run, at least

@@ -1,4 +1,4 @@
-include = ["signoff/ttd_channel.limits.toml", "signoff/ttd_channel_common.toml"]
+include = ["signoff/ttd_channel.limits.toml", "signoff/ttd_channel_common.toml", "signoff/ttd_channel_modes.toml"]
 name = "ttd_channel_budget_n_typ"
 
 # Power for the chip's budget in mode N at the typ corner, run with --only power

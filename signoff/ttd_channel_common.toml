@@ -1,20 +1,8 @@
-# Platform, modes, macros, ports, crossings and corners of the channel, shared by its configurations
+# Platform, macros, ports, crossings and corners of the channel, shared by its configurations
 
 # The layout is built on the kit's own technology LEF, whose TopVia1 array rule the platform copy lacks
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "w"
-sdc = ["constraints/ttd_channel_w.sdc"]
-
-[[mode]]
-name = "n"
-sdc = ["constraints/ttd_channel_n.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ttd_channel_shift.sdc"]
 
 # The overlap SRAM is the channel's only crossing (write on sclk, read on pclk). It lies inside the
 # macro, where the crossing check does not look, and the frame start rule reads each address only

@@ -1,4 +1,4 @@
-include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml"]
+include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml", "signoff/ttd_tile_modes.toml"]
 
 design = "design.json"
 

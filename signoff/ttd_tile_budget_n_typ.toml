@@ -1,4 +1,4 @@
-include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml"]
+include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml", "signoff/ttd_tile_modes.toml"]
 name = "ttd_tile_budget_n_typ"
 
 # Power for the chip's budget in mode N at the typ corner, run with --only power.

@@ -1,20 +1,8 @@
-# Platform, modes, macros, ports, crossings and corners of the tile, shared by its configurations
+# Platform, macros, ports, crossings and corners of the tile, shared by its configurations
 
 # The layout is built on the kit's own technology LEF, whose TopVia1 array rule the platform copy lacks
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "w"
-sdc = ["constraints/ttd_tile_w.sdc"]
-
-[[mode]]
-name = "n"
-sdc = ["constraints/ttd_tile_n.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ttd_tile_shift.sdc"]
 
 # The output buffer SRAM crosses from pclk to sclk inside the macro, where the crossing check does
 # not look. Its read side runs at a fixed latency, and its write count feeds only an assertion.

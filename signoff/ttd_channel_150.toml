@@ -1,0 +1,17 @@
+include = ["signoff/ttd_channel.limits.toml", "signoff/ttd_channel_common.toml", "signoff/ttd_channel_modes_150.toml"]
+design = "designs/ttd_channel.json"
+
+# The 150 MHz grade: pclk_w at 6.667 ns and sclk at 10.0 ns in mode W at most, so that a run at the
+# specification's periods fails here
+[[goal]]
+figure = "period_pclk_ns"
+max = 6.667
+
+[[goal]]
+figure = "period_sclk_ns"
+max = 10.0
+
+[files]
+synth = "build/ttd_channel/synth.v"
+def = "build/ttd_channel/final.def"
+gds = "build/ttd_channel/final.gds"

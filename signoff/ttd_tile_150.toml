@@ -1,0 +1,24 @@
+include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml", "signoff/ttd_tile_modes_150.toml"]
+
+design = "design.json"
+
+# Timing views of the placed channel. An early run before the channel is placed passes them empty with -D.
+[vars]
+channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
+channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
+channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"
+
+# The 150 MHz grade: pclk_w at 6.667 ns and sclk at 10.0 ns in mode W at most, so that a run at the
+# specification's periods fails here
+[[goal]]
+figure = "period_pclk_w_ns"
+max = 6.667
+
+[[goal]]
+figure = "period_sclk_ns"
+max = 10.0
+
+[files]
+synth = "build/ttd_tile/synth.v"
+def = "build/ttd_tile/final.def"
+gds = "build/ttd_tile/final.gds"

@@ -1,0 +1,21 @@
+include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml", "signoff/ttd_tile_modes_150.toml"]
+name = "ttd_tile_150_budget_w_fast"
+
+# Power at the 150 MHz grade for the chip's budget in mode W at the fast corner, run with --only power.
+# A run of one check counts the channels at what their Liberty states, which is nothing, so the
+# tile's budget figure adds four times the channel's figure of the same mode and corner.
+design = "design.json"
+
+[power]
+mode = "w"
+corner = "fast_1p32V_m40C"
+
+[vars]
+channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
+channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
+channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"
+
+[files]
+synth = "build/ttd_tile/synth.v"
+def = "build/ttd_tile/final.def"
+gds = "build/ttd_tile/final.gds"
