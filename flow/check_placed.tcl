@@ -21,7 +21,7 @@ foreach line [split $sdc_log "\n"] {
     lappend failures "constraints: $line"
   }
 }
-source $kit_rc
+set_corner_rc slow
 
 # Unconstrained endpoints
 set check_file $build_dir/reports/check_setup_$mode.txt

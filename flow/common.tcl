@@ -26,9 +26,9 @@ proc read_views {} {
 
 # Read the constraints and the wire values
 proc read_timing {} {
-  global sdc_file kit_rc pnr_dont_use_cells
+  global sdc_file pnr_dont_use_cells
   read_sdc $sdc_file
-  source $kit_rc
+  set_corner_rc slow
   set_dont_use $pnr_dont_use_cells
 }
 

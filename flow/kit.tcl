@@ -25,6 +25,26 @@ if {[info exists ::env(FLOW_HOME)]} {
   set kit_rc /opt/orfs/flow/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# Capacitance factors of the extraction corners
+# The kit's extraction rules are nominal, and sign-off reads the slow and fast corners at 1.12 and
+# 0.88 times their capacitance, as the parasitics of each corner do (corner_spef.py).
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+# Set the platform's wire values scaled to one corner, for all scenes or with -corner for one
+proc set_corner_rc {corner args} {
+  set scale [dict get $::corner_capacitance $corner]
+  set file [open $::kit_rc]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail]} {
+      {*}"$head[expr {$capacitance * $scale}]$tail" {*}$args
+    } elseif {[string match "set_layer_rc -via*" $line]} {
+      {*}$line {*}$args
+    }
+  }
+}
+
 # Cells kept out of synthesis and repair
 # Scan flip-flops come in only by the swap after the floorplan, and latches or
 # tristate drivers would break the scan chains. The plain clock gates are left
