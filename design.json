@@ -24,6 +24,7 @@
     "rtl/ttd_overlap_buffer.sv",
     "rtl/ttd_packet_parser.sv",
     "rtl/ttd_pending_queue.sv",
+    "rtl/ttd_reset_stage.sv",
     "rtl/ttd_reset_sync.sv",
     "rtl/ttd_rotator.sv",
     "rtl/ttd_sram_2p.sv",

@@ -32,9 +32,12 @@ if {$mode eq "shift"} {
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Hold the scan enable
+# Hold the test pins
+set shift [expr {$mode eq "shift" ? 1 : 0}]
+# Hold test_mode at its mode value, so that the processing reset is inactive in shift and follows the reset stage in W and N.
+set_case_analysis $shift [get_ports test_mode]
 # Keep scan_en high through the whole shift and low in W and N. Capture is not a mode of its own.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+set_case_analysis $shift [get_ports scan_en]
 
 # Set drivers and loads
 # Leave the drivers out when the timing views are written, because a view counts the clock port's driver into every arc.

@@ -13,6 +13,7 @@
     "rtl/ttd_frame_reader.sv",
     "rtl/ttd_overlap_buffer.sv",
     "rtl/ttd_pending_queue.sv",
+    "rtl/ttd_reset_stage.sv",
     "rtl/ttd_rotator.sv",
     "rtl/ttd_sram_2p.sv",
     "rtl/ttd_tag_queue.sv"

@@ -121,7 +121,7 @@ The four channel instances are ``u_channel0`` to ``u_channel3``. Inputs from the
    * - ``prst_n``
      - in
      - east
-     - Processing-side reset of the channel, synchronous release on ``pclk``. Asserted while either tile reset is asserted.
+     - Processing-side reset of the channel, asserted while either tile reset is asserted and released on a ``pclk`` edge. It clears the channel's reset stage at once, and the stage clears every ``pclk`` register of the channel. The stage releases them one ``pclk`` cycle after ``prst_n`` rises, which is at least two cycles before the tile can drive ``frame_start`` or a ``cfg_*`` write.
    * - ``elem_i[15:0]``, ``elem_q[15:0]``, ``elem_valid``
      - in
      - west
@@ -166,6 +166,10 @@ The four channel instances are ``u_channel0`` to ``u_channel3``. Inputs from the
      - out
      - east
      - Calibrated and rotated bin, two's complement.
+   * - ``test_mode``
+     - in
+     - east
+     - Scan test, from the tile's ``test_mode``. Holds the processing reset of the channel inactive. Static during operation.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - east

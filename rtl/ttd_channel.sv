@@ -22,6 +22,7 @@ module ttd_channel (
   output logic [5:0]  bin_index,
   output logic [17:0] bin_i,
   output logic [17:0] bin_q,
+  input  logic        test_mode,
   input  logic        scan_en,
   // Chains are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
@@ -30,6 +31,10 @@ module ttd_channel (
   output logic [3:0]  scan_out
 );
 
+  // The reset also gates the checks of the processing units
+  /* verilator lint_off SYNCASYNCNET */
+  logic               process_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic               read_en;
   logic [7:0]         read_addr;
   logic [31:0]        read_data;
@@ -52,6 +57,15 @@ module ttd_channel (
 
   assign scan_out = '0;
 
+  // Release the processing reset from a register of the channel
+  // The port then drives one clear pin, and the reset tree starts on the channel's own pclk tree.
+  ttd_reset_stage u_process_reset (
+    .clk         (pclk),
+    .async_rst_n (prst_n),
+    .test_mode   (test_mode),
+    .rst_n       (process_rst_n)
+  );
+
   // Sample side and overlap SRAM
   ttd_overlap_buffer u_overlap (
     .sclk       (sclk),
@@ -69,7 +83,7 @@ module ttd_channel (
   // Frame read into the FFT
   ttd_frame_reader u_reader (
     .clk         (pclk),
-    .rst_n       (prst_n),
+    .rst_n       (process_rst_n),
     .frame_start (frame_start),
     .frame_tag_low (frame_tag[3:0]),
     .read_en     (read_en),
@@ -83,7 +97,7 @@ module ttd_channel (
 
   ttd_fft64 u_fft (
     .clk       (pclk),
-    .rst_n     (prst_n),
+    .rst_n     (process_rst_n),
     .scan_en   (scan_en),
     .in_valid  (fft_in_valid),
     .in_first  (fft_in_first),
@@ -99,7 +113,7 @@ module ttd_channel (
   // Tag of the frame whose bins leave the FFT
   ttd_tag_queue u_tags (
     .clk         (pclk),
-    .rst_n       (prst_n),
+    .rst_n       (process_rst_n),
     .scan_en     (scan_en),
     .push        (frame_start),
     .push_tag    (frame_tag),
@@ -115,7 +129,7 @@ module ttd_channel (
     .WIDTH (13)
   ) u_delay_queue (
     .clk         (pclk),
-    .rst_n       (prst_n),
+    .rst_n       (process_rst_n),
     .scan_en     (scan_en),
     .write_en    (cfg_delay_we),
     .write_block (cfg_block),
@@ -129,7 +143,7 @@ module ttd_channel (
     .WIDTH (2)
   ) u_page_queue (
     .clk         (pclk),
-    .rst_n       (prst_n),
+    .rst_n       (process_rst_n),
     .scan_en     (scan_en),
     .write_en    (cfg_page_we),
     .write_block (cfg_block),
@@ -142,7 +156,7 @@ module ttd_channel (
   // Calibration and rotation
   ttd_calibration u_calibration (
     .clk       (pclk),
-    .rst_n     (prst_n),
+    .rst_n     (process_rst_n),
     .scan_en   (scan_en),
     .bin_valid (bin_live),
     .bin_index (fft_out_index),
@@ -158,7 +172,7 @@ module ttd_channel (
 
   ttd_rotator u_rotator (
     .clk       (pclk),
-    .rst_n     (prst_n),
+    .rst_n     (process_rst_n),
     .bin_valid (bin_live),
     .bin_index (fft_out_index),
     .delay     (bin_delay),

@@ -153,6 +153,7 @@ module ttd_tile (
     .bin_index     (bin_index[0]),
     .bin_i         (bin_i[0]),
     .bin_q         (bin_q[0]),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[4+:4]),
     .scan_out      (scan_out[4+:4])
@@ -181,6 +182,7 @@ module ttd_tile (
     .bin_index     (bin_index[1]),
     .bin_i         (bin_i[1]),
     .bin_q         (bin_q[1]),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[8+:4]),
     .scan_out      (scan_out[8+:4])
@@ -209,6 +211,7 @@ module ttd_tile (
     .bin_index     (bin_index[2]),
     .bin_i         (bin_i[2]),
     .bin_q         (bin_q[2]),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[12+:4]),
     .scan_out      (scan_out[12+:4])
@@ -237,6 +240,7 @@ module ttd_tile (
     .bin_index     (bin_index[3]),
     .bin_i         (bin_i[3]),
     .bin_q         (bin_q[3]),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[16+:4]),
     .scan_out      (scan_out[16+:4])

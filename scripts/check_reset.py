@@ -86,6 +86,7 @@ TILE_REGISTERS = [
 
 # Valid, enable and state registers of each element channel
 CHANNEL_REGISTERS = [
+    "u_process_reset.stage",
     "u_overlap.west_valid",
     "u_overlap.write_active",
     "u_overlap.write_addr",

@@ -12,7 +12,8 @@ EXTRA_BITS = 64
 
 # Port values in scan shift, the clock roots on tck
 SHIFT_VALUES = {
-    "ttd_channel": {"pclk": "tck", "sclk": "tck", "scan_en": "1'b1", "srst_n": "1'b1", "prst_n": "1'b1"},
+    "ttd_channel": {"pclk": "tck", "sclk": "tck", "test_mode": "1'b1", "scan_en": "1'b1", "srst_n": "1'b1",
+                    "prst_n": "1'b1"},
     "ttd_tile": {"tck": "tck", "test_mode": "1'b1", "scan_en": "1'b1", "srst_n": "1'b1", "prst_n": "1'b1"},
 }
 

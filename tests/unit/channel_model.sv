@@ -22,6 +22,7 @@ module ttd_channel (
   output logic [5:0]  bin_index,
   output logic [17:0] bin_i,
   output logic [17:0] bin_q,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic [3:0]  scan_in,
   output logic [3:0]  scan_out
@@ -32,6 +33,7 @@ module ttd_channel (
   localparam int BIN_DELAY = 18;
   localparam int AMPLITUDE = 100;
 
+  logic process_rst_n;
   int   countdown;
   int   position;
   logic have_frame;
@@ -41,13 +43,21 @@ module ttd_channel (
 
   assign scan_out = scan_in;
 
+  // Release the processing reset one cycle after prst_n, as the channel does
+  ttd_reset_stage u_process_reset (
+    .clk         (pclk),
+    .async_rst_n (prst_n),
+    .test_mode   (test_mode),
+    .rst_n       (process_rst_n)
+  );
+
   // Emit an impulse at IFFT output 16 + (b mod 48) for block b
   function automatic logic [5:0] reverse(input logic [5:0] value);
     return {value[0], value[1], value[2], value[3], value[4], value[5]};
   endfunction
 
-  always @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
+  always @(posedge pclk or negedge process_rst_n) begin
+    if (!process_rst_n) begin
       countdown  <= -1;
       position   <= 64;
       have_frame <= 1'b0;

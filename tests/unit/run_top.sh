@@ -45,7 +45,7 @@ parser_files=("$rtl/ttd_packet_parser.sv")
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 tile_files=("$unit/channel_model.sv" "$cells" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
             "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-for unit_name in sync reset_sync clock_gate sram_2p fft_stage fft_twiddle16 fft_twiddle64 cmul ifft64 \
+for unit_name in sync reset_sync reset_stage clock_gate sram_2p fft_stage fft_twiddle16 fft_twiddle64 cmul ifft64 \
                  test_clock_mux clock_mux clocking block_framing bin_sum output_buffer cascade_delay \
                  cascade_add packet_parser async_fifo config tile; do
   tile_files+=("$rtl/ttd_$unit_name.sv")
