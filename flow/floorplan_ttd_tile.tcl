@@ -43,7 +43,10 @@ if {$cascade_sram eq "" || $output_sram eq ""} {
 set sram_w [expr {[[$cascade_sram getMaster] getWidth] / double($dbu)}]
 set sram_y [expr {$spine_y0 + $sram_halo}]
 set west_x [expr {round(($spine_x0 + $sram_halo) / 0.48) * 0.48}]
-set east_x [expr {round(($spine_x1 - $sram_halo - $sram_w) / 0.48) * 0.48}]
+# Keep a passage between the output SRAM and the spine's east end. Every net between the spine
+# and the column enters it through the rows above that SRAM, and with the SRAM flush against the
+# end its top corner held the tile's global-route overflow (11 edges in release 2.0 at 150 MHz).
+set east_x [expr {round(($spine_x1 - $sram_halo - $sram_w - $output_sram_passage) / 0.48) * 0.48}]
 place_macro -macro_name [$cascade_sram getName] -location [list $west_x $sram_y] -orientation $sram_orientation
 place_macro -macro_name [$output_sram getName] -location [list $east_x $sram_y] -orientation $sram_orientation
 $cascade_sram setPlacementStatus FIRM

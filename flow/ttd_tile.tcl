@@ -24,6 +24,7 @@ set column_instances {u_bin_sum.* u_ifft.* u_clocking.*}
 # SRAMs along the south edge of the spine, pins facing north
 set sram_halo 4.0
 set sram_orientation MX
+set output_sram_passage 14.4
 set macro_orientations {MX R0}
 
 # Pins
@@ -82,8 +83,9 @@ set repair_dont_use {sg13g2_buf_1}
 # Capacity kept back on each layer. The spine reaches the column and the
 # channels' pins through the rows above the output SRAM, where the channel's
 # cuts left up to 4 tracks of overflow in a gcell while detailed routing closed
-# there, so the tile keeps back less.
-set route_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
+# there, so the tile keeps back less. Metal3 carries that traffic east, and at
+# 0.2 it left 2 edges over at the SRAM's top corner with the passage beside it.
+set route_layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 30
 # The channel abstract carries no antenna values
