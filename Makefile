@@ -189,10 +189,21 @@ $(HANDOFF)/$(1)/$(1)_spares.csv: $$(call hash,$(BUILD)/$(1)/final.odb flow/spare
 	@mkdir -p $$(dir $$@)
 	python3 flow/spare_map.py $(BUILD)/$(1)/final.def --regions $(BUILD)/$(1)/6_place.def --level $(1) --output $$@ \
 	  $$(addprefix --lef ,$$($(1)_GDS_LEFS))
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/handoff_sdc.py
-	python3 flow/handoff_sdc.py $(BUILD)/$(1)/final_$$*.sdc $(1) $$* $$@
-$(1)_HANDOFF := $$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_spares.csv $$(foreach corner,$(VIEW_CORNERS),$(1)_$$(corner).spef) $$(foreach mode,$(MODES),$(1)_$$(mode).sdc) \
+$(foreach grade,$(GRADES),$(call grade_sdc_rule,$(1),$(grade)))
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final_133_%.sdc flow/handoff_sdc.py
+	python3 flow/handoff_sdc.py $$< $(1) $$* $$@
+$(HANDOFF)/$(1)/$(1)_150_%.sdc: $(BUILD)/$(1)/final_150_%.sdc flow/handoff_sdc.py
+	python3 flow/handoff_sdc.py $$< $(1) $$* $$@
+$(1)_HANDOFF := $$(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_spares.csv $$(foreach corner,$(VIEW_CORNERS),$(1)_$$(corner).spef) \
+  $$(foreach mode,$(MODES),$(1)_$$(mode).sdc $(1)_150_$$(mode).sdc) \
   $$(foreach mode,$(VIEW_MODES),$$(foreach corner,$(VIEW_CORNERS),$(1)_$$(mode)_$$(corner).lib)))
+endef
+
+# Constraints of a routed level at one grade, every mode
+define grade_sdc_rule
+$(foreach mode,$(MODES),$(BUILD)/$(1)/final_$(2)_$(mode).sdc) &: $$(call hash,$(BUILD)/$(1)/final.odb flow/grade_sdc.tcl $$($(1)_LATE_INPUTS))
+	$$(call run_stage,$(1),sdc_$(2),env $(GRADE_$(2)) GRADE=$(2) $$($(1)_LATE_ENV) $$(PNR_RUN) flow/grade_sdc.tcl)
+
 endef
 
 # Parasitics of a routed level at one extraction corner
@@ -243,16 +254,21 @@ routed-pictures: $(PICTURE_DIR)/ttd_channel_routed.png $(PICTURE_DIR)/ttd_tile_r
 handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 	@ls $(HANDOFF)/*
 
-# Sign-off of each level, the channel first, since the tile's check of levels reads its report.
+# Sign-off of each level at both grades, the specification's first, and the own checks at each grade.
+# Within a grade the channel comes first, since the tile's check of levels reads its report.
 # The hand-off views are built first, because one of the own checks reads them back.
 # Each run takes most of the machine for up to an hour, so they run one after the other.
 SIGNOFF_JOBS ?= 4
 signoff: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib \
     $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 	@status=0; \
-	signoff run signoff/ttd_channel.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_channel || status=1; \
-	signoff run signoff/ttd_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_tile || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	for grade in "" _150; do \
+	  signoff run signoff/ttd_channel$$grade.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_channel$$grade || status=1; \
+	  signoff run signoff/ttd_tile$$grade.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ttd_tile$$grade || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory checks CHECK_GRADE=$$grade || status=1; \
+	done; \
 	exit $$status
 
 # Slack and electrical checks alone, for a new layout between whole runs

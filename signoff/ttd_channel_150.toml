@@ -1,5 +1,7 @@
 include = ["signoff/ttd_channel.limits.toml", "signoff/ttd_channel_common.toml", "signoff/ttd_channel_modes_150.toml"]
-design = "designs/ttd_channel.json"
+# The 150 MHz grade runs the testbench at its own periods, from a copy of the locked bench that
+# scripts/grade_bench.py writes (tests/bench/ttd_tile_tb_150.sv), so that power is taken at the grade.
+design = "designs/ttd_channel_150.json"
 
 # The 150 MHz grade: pclk_w at 6.667 ns and sclk at 10.0 ns in mode W at most, so that a run at the
 # specification's periods fails here

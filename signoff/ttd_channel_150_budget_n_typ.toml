@@ -2,7 +2,9 @@ include = ["signoff/ttd_channel.limits.toml", "signoff/ttd_channel_common.toml",
 name = "ttd_channel_150_budget_n_typ"
 
 # Power at the 150 MHz grade for the chip's budget in mode N at the typ corner, run with --only power
-design = "designs/ttd_channel.json"
+# The 150 MHz grade runs the testbench at its own periods, from a copy of the locked bench that
+# scripts/grade_bench.py writes (tests/bench/ttd_tile_tb_150.sv), so that power is taken at the grade.
+design = "designs/ttd_channel_150.json"
 
 [power]
 mode = "n"

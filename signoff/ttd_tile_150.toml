@@ -1,6 +1,8 @@
 include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml", "signoff/ttd_tile_modes_150.toml"]
 
-design = "design.json"
+# The 150 MHz grade runs the testbench at its own periods, from a copy of the locked bench that
+# scripts/grade_bench.py writes (tests/bench/ttd_tile_tb_150.sv), so that power is taken at the grade.
+design = "designs/ttd_tile_150.json"
 
 # Timing views of the placed channel. An early run before the channel is placed passes them empty with -D.
 [vars]

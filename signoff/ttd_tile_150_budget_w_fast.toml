@@ -4,7 +4,9 @@ name = "ttd_tile_150_budget_w_fast"
 # Power at the 150 MHz grade for the chip's budget in mode W at the fast corner, run with --only power.
 # A run of one check counts the channels at what their Liberty states, which is nothing, so the
 # tile's budget figure adds four times the channel's figure of the same mode and corner.
-design = "design.json"
+# The 150 MHz grade runs the testbench at its own periods, from a copy of the locked bench that
+# scripts/grade_bench.py writes (tests/bench/ttd_tile_tb_150.sv), so that power is taken at the grade.
+design = "designs/ttd_tile_150.json"
 
 [power]
 mode = "w"
