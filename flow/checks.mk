@@ -3,7 +3,18 @@
 include tools/sim.mk
 
 CHECKS_DIR := $(BUILD)/checks
-CHECK_RUN = $(CHECK_TOOLS) python3
+
+# Speed grade of the checks, the flow's own unless given
+# Every check runs with the grade's four periods in its environment, which the constraints read,
+# and keeps its work under the grade's folder.
+CHECK_GRADE ?= $(FLOW_GRADE)
+ifeq ($(filter $(CHECK_GRADE),$(GRADES)),)
+$(error CHECK_GRADE is $(CHECK_GRADE), and the grades are $(GRADES))
+endif
+CHECK_ENV = CHECK_GRADE=$(CHECK_GRADE) $(GRADE_$(CHECK_GRADE))
+GRADE_CHECKS := $(CHECKS_DIR)/$(CHECK_GRADE)
+CHECK_RUN = $(CHECK_ENV) $(CHECK_TOOLS) python3
+CHECK_PYTHON = $(CHECK_ENV) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
   check-units
@@ -12,6 +23,7 @@ CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check
 
 # Run every check, then count, so that one failure does not hide the others
 checks:
+	@echo "checks: grade $(CHECK_GRADE), $(GRADE_$(CHECK_GRADE)), work in $(GRADE_CHECKS)"
 	@passed=0; failed=0; \
 	for check in $(CHECK_TARGETS); do \
 	  echo "checks: start $$check"; \
@@ -21,14 +33,14 @@ checks:
 	    failed=$$((failed + 1)); echo "checks: FAILED $$check"; \
 	  fi; \
 	done; \
-	echo "checks: $$passed passed, $$failed failed"; \
+	echo "checks: grade $(CHECK_GRADE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Utilization, keep-outs, pins, chains and plain-channel widths of both placed levels, as built,
 # without the flow's own prerequisites of check-floorplan
 check-floorplan-placed:
-	python3 scripts/check_floorplan.py ttd_channel $(BUILD)/ttd_channel/6_place.def
-	python3 scripts/check_floorplan.py ttd_tile $(BUILD)/ttd_tile/6_place.def
+	$(CHECK_PYTHON) scripts/check_floorplan.py ttd_channel $(BUILD)/ttd_channel/6_place.def
+	$(CHECK_PYTHON) scripts/check_floorplan.py ttd_tile $(BUILD)/ttd_tile/6_place.def
 
 # Scan shift through every chain of the latest stitched netlists
 check-scan-channel:
@@ -63,7 +75,7 @@ check-capture-timing:
 
 # Rewrite the list of masked registers from the reports of the last check-capture-timing
 capture-mask:
-	python3 scripts/capture_mask.py
+	$(CHECK_PYTHON) scripts/capture_mask.py
 
 # Antenna ratios of the tile's GDS, channels inside, with no diode counted that only a higher metal joins
 check-antenna:
@@ -79,9 +91,9 @@ check-handoff:
 
 # Unit tests of the model, of the top's units and of the transforms
 check-units:
-	python3 -m unittest discover -s tests/unit -p 'test_model.py'
-	BUILD_DIR=$(abspath $(BUILD))/unit/top bash tests/unit/run_top.sh
-	python3 tests/unit/fft_vectors.py --out $(abspath $(BUILD))/unit/fft
+	$(CHECK_PYTHON) -m unittest discover -s tests/unit -p 'test_model.py'
+	$(CHECK_ENV) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/top bash tests/unit/run_top.sh
+	$(CHECK_PYTHON) tests/unit/fft_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/fft
 
 # Power of the flat tile on the workload window in modes W and N at the typical, fast and slow
 # corners. It gives figures and judges only whether they could be made, so it is not among the checks.
@@ -91,7 +103,7 @@ power-figures:
 	$(CHECK_RUN) scripts/power_corners.py --scenes $(POWER_SCENES) --jobs $(LATENCY_JOBS)
 
 # Run a check on a bad input, which must fail with the expected line
-BAD_DIR := $(CHECKS_DIR)/bad
+BAD_DIR := $(GRADE_CHECKS)/bad
 define expect_failure
 	@mkdir -p $(BAD_DIR)
 	@echo "[bad input] $(1)"
@@ -105,20 +117,28 @@ endef
 
 TILE_ROUTED := $(BUILD)/ttd_tile/final
 
+# Mode W constraints of the tile in the hand-off at the grade, named as check_handoff.py names them
+# (ttd_tile_w.sdc at the specification's grade, ttd_tile_150_w.sdc at the 150 MHz grade)
+SPECIFICATION_GRADE := 133
+HANDOFF_TILE_W := ttd_tile$(if $(filter $(SPECIFICATION_GRADE),$(CHECK_GRADE)),,_$(CHECK_GRADE))_w.sdc
+
 # Copy the RTL and apply a patch of tests/cases to the copy
 define bad_rtl
 	rm -rf $(BAD_DIR)/$(1) && mkdir -p $(BAD_DIR)/$(1) && cp -r rtl $(BAD_DIR)/$(1)/rtl
 	patch -p1 -d $(BAD_DIR)/$(1) < tests/cases/$(1).patch
 endef
 
-SHORT_PULSE := ^FAIL  rtl switch: root_min_pclk_pulse_ns is [0-9.]* ns, under 3.75 ns
+# Shortest pclk phase of each grade, half its pclk_w period
+SHORTEST_PULSE_133 := 3[.]75
+SHORTEST_PULSE_150 := 3[.]333
+SHORT_PULSE := ^FAIL  rtl switch: root_min_pclk_pulse_ns is [0-9.]* ns, under $(SHORTEST_PULSE_$(CHECK_GRADE)) ns
 ONE_ROOT := ^FAIL  slow: sample root: [0-9]* of [0-9]* register clock pins not clocked by tck
 UNMASKED_HOLD := ^FAIL  slow hold sample_to_processing: u_block_framing.u_count_sync.stage1.* not in the capture mask list
 
 check-bad-inputs:
 	$(call expect_failure,fft_limits,$(CHECK_RUN) scripts/check_fft_limits.py --patch tests/cases/fft_limit_upper_removed.patch \
 	  --stage 6 --work $(BAD_DIR)/fft_limits,^FAIL  fft_limit_upper_removed.patch: not equivalent to the original stage 6)
-	$(call expect_failure,size,python3 scripts/size_by_unit.py \
+	$(call expect_failure,size,$(CHECK_PYTHON) scripts/size_by_unit.py \
 	  tests/cases/netlist_cut_pin.v,^FAIL  tests/cases/netlist_cut_pin.v line 23: cannot parse pin line)
 	python3 tests/cases/cut_scan_chain.py $(BUILD)/ttd_channel/5_scan_stitch.v \
 	  $(BUILD)/ttd_channel/scan_chains.txt $(BAD_DIR)/scan/ttd_channel_cut.v
@@ -135,7 +155,11 @@ check-bad-inputs:
 	$(call bad_rtl,clock_mux_acknowledge_read_low)
 	$(call expect_failure,clock_mux_acknowledge_read_low,$(CHECK_RUN) scripts/check_latency.py --levels rtl \
 	  --rtl $(BAD_DIR)/clock_mux_acknowledge_read_low/rtl --work $(BAD_DIR)/clock_mux_acknowledge_read_low,$(SHORT_PULSE))
-	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py ttd_tile tests/cases/floorplan_wide_channel.def \
+	rm -rf $(BAD_DIR)/grade_bench && mkdir -p $(BAD_DIR)/grade_bench && cp tb/ttd_tile_tb.sv $(BAD_DIR)/grade_bench/
+	patch -p1 -d $(BAD_DIR)/grade_bench < tests/cases/bench_pclk_n_changed.patch
+	$(call expect_failure,grade_bench,$(GRADE_150) python3 scripts/grade_bench.py 150 $(BAD_DIR)/grade_bench/derived/ttd_tile_tb.sv \
+	  --bench $(BAD_DIR)/grade_bench/ttd_tile_tb.sv,^FAIL  ttd_tile_tb.sv holds '#5.625;' 0 times)
+	$(call expect_failure,floorplan,$(CHECK_PYTHON) scripts/check_floorplan.py ttd_tile tests/cases/floorplan_wide_channel.def \
 	  --lef tests/cases/ttd_channel_outline.lef,^FAIL  plain channel of 60.48 um)
 	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(TILE_ROUTED).spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef
 	$(call expect_failure,clocks,$(CHECK_RUN) scripts/check_clocks.py --tile-netlist $(TILE_ROUTED).v \
@@ -143,6 +167,7 @@ check-bad-inputs:
 	$(call expect_failure,flat_timing,$(CHECK_RUN) scripts/check_flat_timing.py --tile-netlist $(TILE_ROUTED).v \
 	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/flat_timing,^FAIL  w_slow hold)
 	python3 tests/cases/capture_one_root.py constraints/ttd_tile_capture.sdc $(BAD_DIR)/capture_one_root/ttd_tile_capture.sdc
+	cp $(SDC_DIR)/ttd_grade.sdc $(BAD_DIR)/capture_one_root/
 	$(call expect_failure,capture_one_root,$(CHECK_RUN) scripts/check_capture_timing.py --corners slow \
 	  --sdc $(BAD_DIR)/capture_one_root/ttd_tile_capture.sdc --work $(BAD_DIR)/capture_one_root,$(ONE_ROOT))
 	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(BUILD)/ttd_tile/spef/ttd_tile_slow.spef \
@@ -153,10 +178,10 @@ check-bad-inputs:
 	$(call expect_failure,antenna,$(CHECK_RUN) scripts/check_antenna.py $(BAD_DIR)/antenna/antenna_plate.gds \
 	  --top antenna_plate --work $(BAD_DIR)/antenna --threads $(THREADS),^FAIL  Ant.b_Metal2: 2 markers)
 	rm -rf $(BAD_DIR)/handoff && mkdir -p $(BAD_DIR)/handoff && cp -r $(HANDOFF)/ttd_channel $(HANDOFF)/ttd_tile $(BAD_DIR)/handoff
-	cp $(SDC_DIR)/ttd_tile_w.sdc $(BAD_DIR)/handoff/ttd_tile/ttd_tile_w.sdc
+	cp $(SDC_DIR)/ttd_tile_w.sdc $(BAD_DIR)/handoff/ttd_tile/$(HANDOFF_TILE_W)
 	$(call expect_failure,handoff,$(CHECK_RUN) scripts/check_handoff.py --handoff $(BAD_DIR)/handoff --levels ttd_tile \
-	  --work $(BAD_DIR)/handoff_sessions,^FAIL  ttd_tile_w.sdc:6: depends on something outside the file)
+	  --work $(BAD_DIR)/handoff_sessions,^FAIL  $(HANDOFF_TILE_W):[0-9]*: depends on something outside the file)
 	$(call expect_failure,power,$(CHECK_RUN) scripts/power_corners.py --scenes w_typ \
 	  --vcd w=tests/cases/power_rtl_scopes.vcd --work $(BAD_DIR)/power,^FAIL  w_typ: 100.0% of the nets have no activity)
-	$(call expect_failure,power_breakdown,python3 scripts/power_breakdown.py tests/cases/power_breakdown_cut,^FAIL  .*instances.tsv line 3: cannot parse)
-	@echo "check-bad-inputs: every check failed on its bad input"
+	$(call expect_failure,power_breakdown,$(CHECK_PYTHON) scripts/power_breakdown.py tests/cases/power_breakdown_cut,^FAIL  .*instances.tsv line 3: cannot parse)
+	@echo "check-bad-inputs: every check failed on its bad input at grade $(CHECK_GRADE)"

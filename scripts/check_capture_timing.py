@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import CHECKS, ROOT, add_view_arguments, flat_views, run_logged, timer, verdict
+from check_common import (CHECKS, GRADE, ROOT, add_view_arguments, flat_views, grade_summary, period_session,
+                          run_logged, session_periods, timer, verdict)
 
 CORNERS = ["slow", "fast"]
 MASK = ROOT / "constraints" / "capture_mask.txt"
@@ -176,6 +177,7 @@ def main():
     corners = args.corners.split(",")
     print(f"scan capture timing of the flat tile at the {' and '.join(corners)} "
           f"corner{'s' if len(corners) > 1 else ''}")
+    print(grade_summary())
 
     if not Path(args.mask).exists():
         verdict("capture timing", [f"no capture mask list {args.mask}"])
@@ -199,11 +201,13 @@ def main():
         env["TIMING_REPORT"] = str(report)
         report.unlink(missing_ok=True)
         log = work / f"capture_timing_{corner}.log"
-        code, _ = run_logged(timer() + [ROOT / "scripts" / "check_capture_timing.tcl"], log, args.timeout, env,
-                             shown=("linked", "parasitics", "wrote", "Error", "[ERROR"))
+        session = period_session(ROOT / "scripts" / "check_capture_timing.tcl", work, f"capture_timing_{corner}")
+        code, lines = run_logged(timer() + [session], log, args.timeout, env,
+                                 shown=("linked", "parasitics", "wrote", "Error", "[ERROR"))
         if code != 0 or not report.exists():
             failures.append(f"{corner}: the timer run failed, see {log}")
             continue
+        failures += session_periods(lines, f"{corner} session")
         failures += [f"{corner}: timer message: {line}" for line in timer_messages(log)]
 
         found, unread = parse_report(report)
@@ -244,7 +248,7 @@ def main():
     stale = mask - {register_of(path[3]) for paths in crossings.values() for path in paths if path[1] < 0}
     if stale and len(crossings) == len(CORNERS):
         print(f"note: {len(stale)} registers of the capture mask list meet hold at both corners")
-    verdict("scan capture timing of the flat tile", failures)
+    verdict(f"scan capture timing of the flat tile at grade {GRADE}", failures)
 
 
 if __name__ == "__main__":

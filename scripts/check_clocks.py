@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import CHECKS, ROOT, add_view_arguments, flat_views, run_logged, timer, verdict
+from check_common import (CHECKS, GRADE, ROOT, add_view_arguments, flat_views, grade_summary, period_session,
+                          run_logged, session_periods, timer, verdict)
 
 MODES = ["w", "n"]
 PROCESSING = {"w": "pclk_w", "n": "pclk_n"}
@@ -24,6 +25,7 @@ def main():
     work = Path(args.work) if args.work else CHECKS / "clocks"
     work.mkdir(parents=True, exist_ok=True)
     print("clock skew and insertion delay of the flat tile at the slow corner")
+    print(grade_summary())
     env, problem = flat_views(args, work, "slow")
     if problem:
         verdict("clock skew and insertion delay", [problem])
@@ -36,12 +38,14 @@ def main():
     for mode in MODES:
         report = work / f"clocks_{mode}.txt"
         report.unlink(missing_ok=True)
-        code, _ = run_logged(timer() + [ROOT / "scripts" / "check_clocks.tcl"], work / f"clocks_{mode}.log",
-                             args.timeout, {**env, "MODES": mode, "CORNERS": "slow", "CLOCK_REPORT": str(report)},
-                             shown=("CLOCK", "linked", "parasitics", "Error", "[ERROR"))
+        session = period_session(ROOT / "scripts" / "check_clocks.tcl", work, f"clocks_{mode}")
+        code, lines = run_logged(timer() + [session], work / f"clocks_{mode}.log",
+                                 args.timeout, {**env, "MODES": mode, "CORNERS": "slow", "CLOCK_REPORT": str(report)},
+                                 shown=("CLOCK", "linked", "parasitics", "Error", "[ERROR"))
         if code != 0 or not report.exists():
             failures.append(f"mode {mode}: the timer run failed, see {work / f'clocks_{mode}.log'}")
             continue
+        failures += session_periods(lines, f"mode {mode}")
 
         # Combine the flip-flops and SRAM clock pins of each clock
         sinks = {}
@@ -73,7 +77,7 @@ def main():
         limit = f"{MAX_INSERTION:6.2f}" if clock in PROCESSING.values() else f"{'':6s}"
         print(f"{mode:5s} {clock:7s} {count:6d} {earliest:9.3f} {latest:8.3f} {skew:6.3f} {MAX_SKEW[clock]:6.2f} "
               f"{insertion:9.3f} {limit}")
-    verdict("clock skew and insertion delay of the flat tile", failures)
+    verdict(f"clock skew and insertion delay of the flat tile at grade {GRADE}", failures)
 
 
 if __name__ == "__main__":

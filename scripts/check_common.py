@@ -10,7 +10,75 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
-CHECKS = BUILD / "checks"
+
+# Clock periods of the speed grade, which the constraints read from the environment
+# The checks take CHECK_GRADE and the grade's four periods from make. A run without them times at the
+# defaults of ttd_grade.sdc, which are the specification's grade.
+SPEC_GRADE = "133"
+PERIOD_VARIABLES = {"pclk_w": "PCLK_W_PERIOD", "pclk_n": "PCLK_N_PERIOD", "sclk_w": "SCLK_W_PERIOD",
+                    "sclk_n": "SCLK_N_PERIOD"}
+GRADE_SDC = ROOT / "constraints" / "ttd_grade.sdc"
+
+
+def read_grade():
+    """Name and periods (ns) of the grade from the environment, or the defaults of the constraints."""
+    name = os.environ.get("CHECK_GRADE")
+    given = {clock: os.environ[variable] for clock, variable in PERIOD_VARIABLES.items() if variable in os.environ}
+    if name is None and not given:
+        match = re.search(r"foreach \{name period\} \{([^}]*)\}", GRADE_SDC.read_text())
+        defaults = dict(zip(*[iter(match.group(1).split())] * 2)) if match else {}
+        if sorted(defaults) != sorted(PERIOD_VARIABLES.values()):
+            sys.exit(f"FAIL  {GRADE_SDC.name} lists no default for each of {', '.join(PERIOD_VARIABLES.values())}")
+        given = {clock: defaults[variable] for clock, variable in PERIOD_VARIABLES.items()}
+        name = SPEC_GRADE
+    elif name is None:
+        sys.exit(f"FAIL  the environment sets {', '.join(PERIOD_VARIABLES[clock] for clock in given)} "
+                 f"without CHECK_GRADE, so the grade has no name")
+    elif len(given) != len(PERIOD_VARIABLES):
+        missing = [variable for clock, variable in PERIOD_VARIABLES.items() if clock not in given]
+        sys.exit(f"FAIL  CHECK_GRADE is {name}, and the environment sets no {', '.join(missing)}")
+    try:
+        periods = {clock: float(value) for clock, value in given.items()}
+    except ValueError:
+        sys.exit(f"FAIL  grade {name}: a period is not a number: {given}")
+    return name, periods
+
+
+GRADE, PERIODS = read_grade()
+CHECKS = BUILD / "checks" / GRADE
+
+
+def grade_summary():
+    """One line that names the grade and its periods."""
+    return (f"grade {GRADE}: pclk_w {PERIODS['pclk_w']:g} ns, pclk_n {PERIODS['pclk_n']:g} ns, "
+            f"sclk {PERIODS['sclk_w']:g} ns in mode W and {PERIODS['sclk_n']:g} ns in mode N")
+
+
+def grade_name(level):
+    """Name of a level's sign-off run and hand-off constraints at the grade, such as ttd_tile_150."""
+    return level if GRADE == SPEC_GRADE else f"{level}_{GRADE}"
+
+
+def expected_period(clock, mode):
+    """Period of a clock in a mode at the grade, or None for a clock that the grade does not set."""
+    if clock in ("pclk_w", "pclk_n"):
+        return PERIODS[clock]
+    if clock == "pclk" and mode in ("w", "n"):
+        return PERIODS[f"pclk_{mode}"]
+    if clock == "sclk":
+        return PERIODS["sclk_n" if mode == "n" else "sclk_w"]
+    return None
+
+
+def period_problems(found, where):
+    """Clocks whose period differs from the grade's, from (mode, clock, period) triples."""
+    problems = []
+    for mode, clock, period in found:
+        expected = expected_period(clock, mode)
+        if expected is not None and abs(period - expected) > 0.0005:
+            problems.append(f"{where}: mode {mode} {clock} has a period of {period:g} ns, "
+                            f"{expected:g} ns at grade {GRADE}")
+    return problems
 
 # Stages that write a netlist, the latest first
 STAGES = ["final", "9_route", "8_global_route", "7_clock_tree", "6_place", "5_scan_stitch"]
@@ -156,6 +224,42 @@ def level_view(level, stage, netlist, spef, work, corner=None, timeout=1800):
         return None, f"{level}: the parasitic estimate of {stage} failed"
     view["parasitics"] = f"estimated from the placement of {stage}.odb"
     return view, None
+
+
+# Timer script that runs a check's own script, then prints the period of every clock in each mode
+PERIOD_SESSION = """\
+# {name} with the clock periods of the session
+source {script}
+foreach mode $modes {{
+  set_mode $mode
+  foreach clock [all_clocks] {{
+    puts "PERIOD $mode [get_name $clock] [get_property $clock period]"
+  }}
+}}
+"""
+
+
+def period_session(script, work, name):
+    """Write the timer script that runs a check's script and reports the periods that its session read."""
+    wrapper = work / f"{name}_session.tcl"
+    wrapper.write_text(PERIOD_SESSION.format(name=name, script=script))
+    return wrapper
+
+
+def session_periods(lines, where):
+    """Print the clock periods that a session reported, and return the ones that miss the grade."""
+    found = []
+    for line in lines:
+        match = re.match(r"PERIOD (\S+) (\S+) (-?[\d.]+)$", line)
+        if match:
+            found.append((match.group(1), match.group(2), float(match.group(3))))
+    if not found:
+        return [f"{where}: the session reported no clock period"]
+    modes = {}
+    for mode, clock, period in found:
+        modes.setdefault(mode, []).append(f"{clock} {period:g}")
+    print(f"{where}: periods read, " + "; ".join(f"{mode}: {', '.join(clocks)}" for mode, clocks in modes.items()))
+    return period_problems(found, where)
 
 
 def add_view_arguments(parser):

@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import CHECKS, ROOT, add_view_arguments, flat_views, run_logged, timer, verdict
+from check_common import (CHECKS, GRADE, ROOT, add_view_arguments, flat_views, grade_summary, period_session,
+                          run_logged, session_periods, timer, verdict)
 
 MODES = ["w", "n", "shift"]
 CORNERS = ["slow", "fast"]
@@ -22,9 +23,11 @@ def main():
     work = Path(args.work) if args.work else CHECKS / "flat_timing"
     work.mkdir(parents=True, exist_ok=True)
     print(f"flat timing of the tile in modes {', '.join(MODES)} at the {' and '.join(CORNERS)} corners")
+    print(grade_summary())
 
     # Time each corner in a session of its own, with that corner's parasitics
     lines = []
+    failures = []
     for corner in CORNERS:
         env, problem = flat_views(args, work, corner)
         if problem:
@@ -34,17 +37,18 @@ def main():
         env["PROPAGATED_CLOCKS"] = "0"
         part = work / f"flat_timing_{corner}.txt"
         part.unlink(missing_ok=True)
-        code, _ = run_logged(timer() + [ROOT / "scripts" / "check_flat_timing.tcl"], work / f"flat_timing_{corner}.log",
-                             args.timeout, {**env, "MODES": " ".join(MODES), "CORNERS": corner,
-                                            "TIMING_REPORT": str(part)},
-                             shown=("SLACK", "linked", "parasitics", "Error", "[ERROR"))
+        session = period_session(ROOT / "scripts" / "check_flat_timing.tcl", work, f"flat_timing_{corner}")
+        code, session_lines = run_logged(timer() + [session], work / f"flat_timing_{corner}.log",
+                                         args.timeout, {**env, "MODES": " ".join(MODES), "CORNERS": corner,
+                                                        "TIMING_REPORT": str(part)},
+                                         shown=("SLACK", "linked", "parasitics", "Error", "[ERROR"))
         if code != 0 or not part.exists():
             verdict("flat timing", [f"the timer run failed, see {work / f'flat_timing_{corner}.log'}"])
+        failures += session_periods(session_lines, f"{corner} session")
         lines += part.read_text().splitlines()
     report = work / "flat_timing.txt"
     report.write_text("\n".join(lines) + "\n")
 
-    failures = []
     slack = {}
     paths = {}
     for line in report.read_text().splitlines():
@@ -80,7 +84,7 @@ def main():
         print("worst failing paths (slack, start, end):")
         for path in worst_paths:
             print(f"  {path}")
-    verdict("flat timing of the tile", failures)
+    verdict(f"flat timing of the tile at grade {GRADE}", failures)
 
 
 if __name__ == "__main__":

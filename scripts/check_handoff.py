@@ -8,7 +8,8 @@ import shutil
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from check_common import BUILD, CHECKS, KIT, ROOT, SRAM, run_logged, timer, verdict
+from check_common import (BUILD, CHECKS, GRADE, KIT, ROOT, SRAM, grade_name, grade_summary, period_problems,
+                          run_logged, timer, verdict)
 
 LEVELS = ["ttd_channel", "ttd_tile"]
 MODES = ["w", "n", "shift"]
@@ -40,12 +41,38 @@ ALLOWED_MESSAGES = {
 OUTSIDE = re.compile(r"^\s*(source|read_\w+|open|exec|glob|load|package|cd)\b|\[\s*(file|glob|exec|open)\b|::env")
 
 
+def constraints_name(level, mode):
+    """Hand-off constraints of a level in one mode at the grade, such as ttd_tile_150_w.sdc."""
+    return f"{grade_name(level)}_{mode}.sdc"
+
+
 def expected_files(level):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
     names += [f"{level}_{mode}_{corner}.lib" for mode in VIEW_MODES for corner in CORNERS]
-    names += [f"{level}_{mode}.sdc" for mode in MODES]
+    names += [constraints_name(level, mode) for mode in MODES]
     return names
+
+
+def other_grade(level, name):
+    """Whether a file is the constraints of a mode at another grade, which the hand-off also holds."""
+    return re.fullmatch(rf"{level}(_\d+)?_({'|'.join(MODES)})\.sdc", name) is not None
+
+
+def link_views(handoff, views):
+    """Link every view into a folder, with the constraints of the grade under the names that the session reads."""
+    shutil.rmtree(views, ignore_errors=True)
+    for level in LEVELS:
+        if not (handoff / level).is_dir():
+            continue
+        (views / level).mkdir(parents=True)
+        for path in (handoff / level).iterdir():
+            if not other_grade(level, path.name):
+                (views / level / path.name).symlink_to(path)
+        for mode in MODES:
+            if (handoff / level / constraints_name(level, mode)).is_file():
+                (views / level / f"{level}_{mode}.sdc").symlink_to(handoff / level / constraints_name(level, mode))
+    return views
 
 
 def unbraced(line):
@@ -66,6 +93,14 @@ def check_constraints(path):
         if OUTSIDE.search(line) or "$" in unbraced(line):
             problems.append(f"{path.name}:{number}: depends on something outside the file: {line.strip()[:100]}")
     return problems
+
+
+def constraint_periods(path, mode):
+    """Clocks of a constraints file whose period is not the grade's."""
+    clocks = re.findall(r"^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", path.read_text(), re.M)
+    if not clocks:
+        return [f"{path.name}: creates no clock"]
+    return period_problems([(mode, name, float(period)) for name, period in clocks], path.name)
 
 
 def signoff_slack(report, mode, corner):
@@ -129,7 +164,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, default=BUILD / "handoff")
     parser.add_argument("--signoff", type=Path, default=BUILD / "signoff",
-                        help="folder with each level's sign-off report.json, to compare with")
+                        help="folder of the sign-off runs, whose run of each level at the grade holds the report.json "
+                             "to compare with")
     parser.add_argument("--levels", default=",".join(LEVELS))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--work", type=Path, default=CHECKS / "handoff")
@@ -137,38 +173,52 @@ def main():
     levels = args.levels.split(",")
     handoff = args.handoff.resolve()
     failures = []
+    name = f"hand-off read-back at grade {GRADE}"
+    print(f"[handoff] {grade_summary()}")
+    print(f"[handoff] constraints {', '.join(constraints_name(level, '*') for level in levels)}, sign-off runs "
+          f"{', '.join(str(args.signoff / grade_name(level)) for level in levels)}")
 
     # Find every view of each level
+    missing_views = []
     for level in levels:
-        missing = [name for name in expected_files(level) if not (handoff / level / name).is_file()]
-        extra = sorted(path.name for path in (handoff / level).glob("*") if path.name not in expected_files(level)) \
+        missing = [file for file in expected_files(level) if not (handoff / level / file).is_file()]
+        extra = sorted(path.name for path in (handoff / level).glob("*")
+                       if path.name not in expected_files(level) and not other_grade(level, path.name)) \
             if (handoff / level).is_dir() else []
         print(f"[handoff] {level}: {len(expected_files(level)) - len(missing)} of {len(expected_files(level))} views"
               + (f", not expected: {', '.join(extra)}" if extra else ""))
-        failures += [f"{level}: no {name} in {handoff / level}" for name in missing]
-    if failures:
-        verdict("hand-off read-back", failures)
+        missing_views += [f"{level}: no {file} in {handoff / level}" for file in missing]
 
-    # Hold the constraints to their own folder
+    # Hold the constraints to their own folder and to the periods of the grade
+    # A missing view stops the check after this step, so that a bad constraints file is still named.
     for level in levels:
         for mode in MODES:
-            problems = check_constraints(handoff / level / f"{level}_{mode}.sdc")
-            print(f"[handoff] {level}_{mode}.sdc: {'reads nothing else' if not problems else f'{len(problems)} outside references'}")
-            failures += problems
+            path = handoff / level / constraints_name(level, mode)
+            if not path.is_file():
+                continue
+            outside = check_constraints(path)
+            periods = constraint_periods(path, mode)
+            print(f"[handoff] {path.name}: {'reads nothing else' if not outside else f'{len(outside)} outside references'}"
+                  f", {'periods of the grade' if not periods else f'{len(periods)} clocks off the grade'}")
+            failures += outside + periods
+    if missing_views:
+        verdict(name, missing_views + failures)
 
     # Time each mode and corner in a session of its own, in a folder that holds nothing else
+    # The session script reads LEVEL_MODE.sdc, so the constraints of the grade are linked in under that name.
+    views = link_views(handoff, args.work.resolve() / "views")
     work = args.work.resolve() / "sessions"
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     runs = [(level, mode, corner) for level in levels for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda run: read_back(handoff, work, *run), runs))
+        results = list(pool.map(lambda run: read_back(views, work, *run), runs))
 
     # Compare with the sign-off timing of each level
     table = []
     for (level, mode, corner), (slacks, problems) in zip(runs, results):
         failures += problems
-        report_path = args.signoff / level / "report.json"
+        report_path = args.signoff / grade_name(level) / "report.json"
         signoff = signoff_slack(json.loads(report_path.read_text()), mode, corner) if report_path.exists() else {}
         for side in SIGNOFF_ITEMS:
             read = (slacks or {}).get(side)
@@ -185,7 +235,7 @@ def main():
     for level, mode, corner, side, read, judged, difference in table:
         show = lambda value: f"{value:+10.4f}" if value is not None else f"{'none':>10}"
         print(f"{level:12} {mode:6} {corner:6} {side:6} {show(read)} {show(judged)} {show(difference)}")
-    verdict("hand-off read-back", failures)
+    verdict(name, failures)
 
 
 if __name__ == "__main__":

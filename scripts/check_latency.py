@@ -3,17 +3,19 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from check_common import (CELL_MODELS, CHECKS, ROOT, SRAM_MODELS, latest, simulate, verdict)
+from check_common import (CELL_MODELS, CHECKS, GRADE, PERIODS, ROOT, SPEC_GRADE, SRAM_MODELS, grade_summary, latest,
+                          simulate, verdict)
+from grade_bench import BENCH, derive
 
 RUNS = ["workload", "mode_n", "switch"]
 LEVELS = ["rtl", "synth", "final"]
 MAX_LATENCY = 192
-MIN_PULSE_NS = 3.75
 PULSE_TOLERANCE_NS = 0.0005
 PULSE_FIGURE = "root_min_pclk_pulse_ns"
 
@@ -63,6 +65,26 @@ def bench_runs():
     return design, runs
 
 
+def shortest_pulse():
+    """Shortest pclk phase allowed at the grade, half the pclk_w period rounded down to the picosecond."""
+    return math.floor(PERIODS["pclk_w"] / 2 * 1000 + 1e-6) / 1000
+
+
+def grade_bench(design, work):
+    """Bench files at the grade: the locked bench, or its copy with the clock timing of the grade."""
+    bench = [ROOT / name for name in design["bench"]["files"]]
+    if GRADE == SPEC_GRADE:
+        return bench, None
+    if BENCH not in bench:
+        return None, f"design.json lists no {BENCH.relative_to(ROOT)} to derive the grade's bench from"
+    derived = work / "bench" / BENCH.name
+    problems = derive(GRADE, derived)
+    if problems:
+        return None, "; ".join(problems)
+    print(f"bench of grade {GRADE}: {derived}, derived from {BENCH.relative_to(ROOT)} by scripts/grade_bench.py")
+    return [derived if path == BENCH else path for path in bench], None
+
+
 def figures(lines):
     found = {}
     for line in lines:
@@ -76,6 +98,7 @@ def judge(level, results):
     """Apply the specification's bounds to the figures of every run of one level."""
     failures = []
     latency = {}
+    bound = shortest_pulse()
     print(f"{level}: {'figure':42s} {'value':>8s}  bound")
     for run, (code, lines) in results.items():
         if "BENCH PASS" not in lines:
@@ -94,9 +117,9 @@ def judge(level, results):
             failures.append(f"{level} {run}: the monitor printed no {PULSE_FIGURE}")
             continue
         pulse = float(value)
-        print(f"{level}: {run + ' ' + PULSE_FIGURE:42s} {pulse:8.3f}  at least {MIN_PULSE_NS}")
-        if pulse < MIN_PULSE_NS - PULSE_TOLERANCE_NS:
-            failures.append(f"{level} {run}: {PULSE_FIGURE} is {pulse:.3f} ns, under {MIN_PULSE_NS} ns")
+        print(f"{level}: {run + ' ' + PULSE_FIGURE:42s} {pulse:8.3f}  at least {bound:g}")
+        if pulse < bound - PULSE_TOLERANCE_NS:
+            failures.append(f"{level} {run}: {PULSE_FIGURE} is {pulse:.3f} ns, under {bound:g} ns")
 
     # Latency in both modes
     for name in ("latency_w_sclk", "latency_n_sclk"):
@@ -153,6 +176,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
+    print(f"{grade_summary()}, so no pclk phase under {shortest_pulse():g} ns")
 
     if args.log:
         print(f"latency and mode switch from saved logs: {', '.join(args.log)}")
@@ -166,8 +190,10 @@ def main():
     missing = [run for run in RUNS if run not in runs]
     if missing:
         verdict("latency and mode switch", [f"design.json lists no run {run}" for run in missing])
-    bench = [ROOT / name for name in design["bench"]["files"]]
     work = Path(args.work) if args.work else CHECKS / "latency"
+    bench, problem = grade_bench(design, work)
+    if problem:
+        verdict("latency and mode switch", [problem])
 
     # Sources and monitor of each level
     sources = {}
@@ -203,7 +229,7 @@ def main():
     failures = []
     for level in levels:
         failures += judge(level, {name: results[(level, name)] for name in RUNS})
-    verdict(f"latency and mode switch on {', '.join(levels)}", failures)
+    verdict(f"latency and mode switch on {', '.join(levels)} at grade {GRADE}", failures)
 
 
 if __name__ == "__main__":

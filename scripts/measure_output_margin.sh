@@ -5,9 +5,20 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/checks/margin
+# Take the grade from the first argument or CHECK_GRADE, 150 as for the checks
+grade=${1:-${CHECK_GRADE:-150}}
+out=build/checks/$grade/margin
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
+echo "margin: grade $grade, work in $out"
+
+# Take the locked bench at the specification's grade, and derive it for another
+bench=tb/ttd_tile_tb.sv
+if [ "$grade" != 133 ]; then
+  bench=$out/bench/ttd_tile_tb.sv
+  python3 scripts/grade_bench.py "$grade" "$bench" > "$out/bench.log" || { cat "$out/bench.log"; exit 1; }
+  echo "margin: $(head -1 "$out/bench.log")"
+fi
 
 # Build the bench with the probe
 echo "margin: building"
@@ -15,13 +26,26 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
   --top-module ttd_tile_tb -Mdir "$out/obj" -o tb \
   rtl/*.sv tests/unit/kit_cells.sv "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  -Itb tb/ttd_tb_pkg.sv tb/ttd_tile_tb.sv scripts/output_margin_probe.sv > "$out/build.log" 2>&1
+  -Itb tb/ttd_tb_pkg.sv "$bench" scripts/output_margin_probe.sv > "$out/build.log" 2>&1 \
+  || { tail -20 "$out/build.log"; echo "margin: build failed, log in $out/build.log"; exit 1; }
 
 # Run the three runs that replay the model's vectors
 status=0
 for run in workload mode_n switch; do
+  case $run in
+    workload) mode="mode W" ;;
+    mode_n) mode="mode N" ;;
+    switch) mode="W to N to W" ;;
+  esac
   "$out/obj/tb" "+test=$run" > "$out/$run.log" 2>&1 || status=1
-  grep -q "^BENCH PASS" "$out/$run.log" || status=1
-  echo "margin: $run $(grep MARGIN "$out/$run.log" || echo 'MARGIN missing')"
+  grep -q "^BENCH PASS" "$out/$run.log" || { status=1; echo "margin: $run: no BENCH PASS, log in $out/$run.log"; }
+  line=$(grep "^MARGIN" "$out/$run.log" || true)
+  if [[ $line =~ reads\ ([0-9]+)\ least\ ([0-9.]+)\ ns\ at\ an\ sclk\ period\ of\ ([0-9.]+)\ ns,\ least\ ([0-9.]+)\ sclk ]]; then
+    echo "margin: grade $grade $run ($mode): least ${BASH_REMATCH[2]} ns at an sclk period of ${BASH_REMATCH[3]} ns," \
+      "least ${BASH_REMATCH[4]} sclk cycles, over ${BASH_REMATCH[1]} reads"
+  else
+    status=1
+    echo "margin: $run: MARGIN missing, log in $out/$run.log"
+  fi
 done
 exit $status

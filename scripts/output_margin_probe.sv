@@ -9,7 +9,12 @@ module output_margin_probe (
 );
 
   realtime written [256];
+  realtime last_rise = 0.0;
+  realtime margin;
+  realtime period;
   realtime least = 1.0e9;
+  realtime least_period = 0.0;
+  real     least_cycles = 1.0e9;
   int      reads = 0;
 
   // Note the time of every beam write
@@ -19,18 +24,27 @@ module output_margin_probe (
     end
   end
 
-  // Measure each read against the write of its word
+  // Measure each read against the write of its word, in ns and in sclk periods
+  // The period is the one that ends at the read, so that the switch run counts each read at its own rate.
   always @(posedge sclk) begin
     if (reading && written[read_address] > 0.0) begin
       reads++;
-      if ($realtime - written[read_address] < least) begin
-        least = $realtime - written[read_address];
+      margin = $realtime - written[read_address];
+      period = $realtime - last_rise;
+      if (margin < least) begin
+        least = margin;
+        least_period = period;
+      end
+      if (last_rise > 0.0 && margin / period < least_cycles) begin
+        least_cycles = margin / period;
       end
     end
+    last_rise = $realtime;
   end
 
   final begin
-    $display("MARGIN reads %0d least %0.3f ns", reads, least);
+    $display("MARGIN reads %0d least %0.3f ns at an sclk period of %0.3f ns, least %0.2f sclk cycles", reads, least,
+             least_period, least_cycles);
   end
 
 endmodule
