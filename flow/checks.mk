@@ -94,6 +94,10 @@ check-units:
 	$(CHECK_PYTHON) -m unittest discover -s tests/unit -p 'test_model.py'
 	$(CHECK_ENV) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/top bash tests/unit/run_top.sh
 	$(CHECK_PYTHON) tests/unit/fft_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/fft
+	env -u PCLK_W_PERIOD -u PCLK_N_PERIOD -u SCLK_W_PERIOD -u SCLK_N_PERIOD \
+	  python3 scripts/grade_bench.py 150 $(GRADE_CHECKS)/unit/ttd_tile_tb_150.sv
+	@cmp tests/bench/ttd_tile_tb_150.sv $(GRADE_CHECKS)/unit/ttd_tile_tb_150.sv || \
+	  { echo "FAIL  tests/bench/ttd_tile_tb_150.sv differs from what scripts/grade_bench.py writes"; exit 1; }
 
 # Power of the flat tile on the workload window in modes W and N at the typical, fast and slow
 # corners. It gives figures and judges only whether they could be made, so it is not among the checks.
@@ -181,6 +185,11 @@ check-bad-inputs:
 	cp $(SDC_DIR)/ttd_tile_w.sdc $(BAD_DIR)/handoff/ttd_tile/$(HANDOFF_TILE_W)
 	$(call expect_failure,handoff,$(CHECK_RUN) scripts/check_handoff.py --handoff $(BAD_DIR)/handoff --levels ttd_tile \
 	  --work $(BAD_DIR)/handoff_sessions,^FAIL  $(HANDOFF_TILE_W):[0-9]*: depends on something outside the file)
+	rm -rf $(BAD_DIR)/handoff_bound && mkdir -p $(BAD_DIR)/handoff_bound && cp -r $(HANDOFF)/ttd_channel $(HANDOFF)/ttd_tile $(BAD_DIR)/handoff_bound
+	sed -i 's/^\(set_max_delay .*\) [0-9.]*$$/\1 8.0000/; s/\]\] [0-9.]*$$/]] 8.0000/; s/\] [0-9.]*$$/] 8.0000/' \
+	  $(BAD_DIR)/handoff_bound/ttd_tile/$(HANDOFF_TILE_W)
+	$(call expect_failure,handoff_bound,$(CHECK_RUN) scripts/check_handoff.py --handoff $(BAD_DIR)/handoff_bound --levels ttd_tile \
+	  --work $(BAD_DIR)/handoff_bound_sessions,^FAIL  $(HANDOFF_TILE_W): a set_max_delay of 8 ns)
 	$(call expect_failure,power,$(CHECK_RUN) scripts/power_corners.py --scenes w_typ \
 	  --vcd w=tests/cases/power_rtl_scopes.vcd --work $(BAD_DIR)/power,^FAIL  w_typ: 100.0% of the nets have no activity)
 	$(call expect_failure,power_breakdown,$(CHECK_PYTHON) scripts/power_breakdown.py tests/cases/power_breakdown_cut,^FAIL  .*instances.tsv line 3: cannot parse)

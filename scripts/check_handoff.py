@@ -8,7 +8,7 @@ import shutil
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from check_common import (BUILD, CHECKS, GRADE, KIT, ROOT, SRAM, grade_name, grade_summary, period_problems,
+from check_common import (BUILD, CHECKS, GRADE, PERIODS, KIT, ROOT, SRAM, grade_name, grade_summary, period_problems,
                           run_logged, timer, verdict)
 
 LEVELS = ["ttd_channel", "ttd_tile"]
@@ -101,6 +101,18 @@ def constraint_periods(path, mode):
     if not clocks:
         return [f"{path.name}: creates no clock"]
     return period_problems([(mode, name, float(period)) for name, period in clocks], path.name)
+
+
+def constraint_bounds(path):
+    """Crossing bounds of a constraints file above the grade's pclk_w period, which the locked limits do not catch."""
+    # Join the continued lines, then take the bound, the command's last word
+    text = path.read_text().replace("\\\n", " ")
+    bounds = [line.split()[-1] for line in text.splitlines() if line.startswith("set_max_delay")]
+    unread = [bound for bound in bounds if not re.fullmatch(r"[0-9.]+", bound)]
+    if unread:
+        return [f"{path.name}: cannot read the bound of a set_max_delay ending in {unread[0]}"]
+    return [f"{path.name}: a set_max_delay of {float(bound):g} ns, above the pclk_w period of {PERIODS['pclk_w']:g} ns "
+            f"at grade {GRADE}" for bound in bounds if float(bound) > PERIODS["pclk_w"] + 0.0005]
 
 
 def signoff_slack(report, mode, corner):
@@ -198,9 +210,11 @@ def main():
                 continue
             outside = check_constraints(path)
             periods = constraint_periods(path, mode)
+            bounds = constraint_bounds(path)
             print(f"[handoff] {path.name}: {'reads nothing else' if not outside else f'{len(outside)} outside references'}"
-                  f", {'periods of the grade' if not periods else f'{len(periods)} clocks off the grade'}")
-            failures += outside + periods
+                  f", {'periods of the grade' if not periods else f'{len(periods)} clocks off the grade'}"
+                  f", {'bounds within the pclk_w period' if not bounds else f'{len(bounds)} bounds above the pclk_w period'}")
+            failures += outside + periods + bounds
     if missing_views:
         verdict(name, missing_views + failures)
 
