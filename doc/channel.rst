@@ -182,7 +182,7 @@ These are all the places in the channel where two requests can meet on one resou
 Resets, clock gates and scan
 ----------------------------
 
-Every register has an asynchronous active-low reset, ``srst_n`` on the sample side and ``prst_n`` on the processing side. The only exception is the capture register inside the SRAM wrapper. A ``prst_n`` reset clears the frame reader, the FFT, the tag queue (so that the next frame read is block 0's, with zeroed overlap), the pending queues, the active delay and page, and the whole rotator pipeline. It does not clear the contents of either SRAM.
+Every register has an asynchronous active-low reset, ``srst_n`` on the sample side and the channel's processing reset on the processing side. The only exception is the capture register inside the SRAM wrapper. The processing reset comes from a reset stage (``ttd_reset_stage``, ``u_process_reset``): one register that ``prst_n`` clears at once and that loads 1 at each ``pclk`` edge, ORed with ``test_mode``. The port thus drives a single clear pin, the reset tree starts at a register on the channel's own clock tree, and the channel leaves reset one ``pclk`` cycle after the tile's crossing reset (specification, section Release 3.0). A ``prst_n`` reset clears the frame reader, the FFT, the tag queue (so that the next frame read is block 0's, with zeroed overlap), the pending queues, the active delay and page, and the whole rotator pipeline. It does not clear the contents of either SRAM.
 
 Besides the FFT's own gate, four register groups are clocked through ``ttd_clock_gate``: the tag queue, each pending queue, and the coefficient arrival and hold registers. ``scan_en`` opens every gate. The calibration and rotator pipelines run on the ungated clock, because they move in almost every cycle of a stream.
 

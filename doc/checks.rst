@@ -3,12 +3,14 @@ Checks beside sign-off
 
 The sign-off command judges each level on its own. Ten short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, and a read-back of the hand-off views. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
-Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/``.
+Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/GRADE/``.
 
 Running the checks
 ------------------
 
 You run all of them with ``make checks``, which runs each target, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
+
+Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the specification's and ``CHECK_GRADE=150`` (the default) for the 150 MHz grade. The target gives each check the grade's four periods, every timing session prints the periods that it read and fails on any other, and the hand-off check reads the grade's constraints (``LEVEL_MODE.sdc`` or ``LEVEL_150_MODE.sdc``) against the grade's sign-off run. At the 150 MHz grade the latency and mode switch check runs a copy of the locked testbench whose clock timing ``scripts/grade_bench.py`` has set to the grade's periods (``tests/bench/ttd_tile_tb_150.sv``, which the grade's sign-off configurations run too), and bounds the shortest pulse at 3.333 ns. The generator fails unless it finds each of its 19 texts exactly once and no figure of the specification's grade is left, so a change of the locked bench cannot pass unnoticed (bad input ``tests/cases/bench_pclk_n_changed.patch``). The four-state reset check runs its own clocks at the specification's periods at both grades, because the reset values do not depend on them.
 
 .. list-table::
    :header-rows: 1

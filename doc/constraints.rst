@@ -1,7 +1,7 @@
 Constraints
 ===========
 
-Each level has one SDC file for each mode, and the three files of a level share one body. The mode file sets the mode name and the mode's periods, then sources the shared part, which is ordered by clock and then by interface. Synthesis, placement and sign-off read the same files.
+Each level has one SDC file for each mode, and the three files of a level share one body. The mode file sets the mode name and sources the shared part, which is ordered by clock and then by interface. The shared part takes the clock periods of the speed grade from ``constraints/ttd_grade.sdc``, which reads ``PCLK_W_PERIOD``, ``PCLK_N_PERIOD``, ``SCLK_W_PERIOD`` and ``SCLK_N_PERIOD`` from the environment and falls back to the specification's grade. Each sign-off configuration sets all four in its mode tables (``signoff/ttd_*_modes.toml`` and ``signoff/ttd_*_modes_150.toml``), and the Makefile exports the 150 MHz grade's to every stage of the flow. Synthesis, placement and sign-off read the same files. The periods below are the specification's grade; the 150 MHz grade's are 6.667, 10.0, 10.0 and 15.0 ns (specification, section Release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ A mode is set by case analysis alone.
      - Mode W
      - Mode N
      - Mode shift
-   * - ``test_mode`` (tile port)
+   * - ``test_mode`` (port of both levels)
      - 0
      - 0
      - 1
@@ -201,7 +201,7 @@ Crossings and asynchronous inputs
    * - clock select and both resets
      - ports ``mode_sel``, ``prst_n``, ``srst_n``
      - ``*u_pclk_mux.u_sync_w``, the reset synchronizers and the clock mux clears
-     - 7.5
+     - one ``pclk_w`` period (7.5, 6.667)
      - Outside pins with no clock. The bound only keeps the wires short.
    * - clock mux request
      - ``pclk_w``
@@ -216,18 +216,18 @@ Crossings and asynchronous inputs
    * - crossing reset, sample side released
      - ``sclk``
      - ``*u_process_cross_reset``
-     - 7.5
+     - one ``pclk_w`` period (7.5, 6.667)
      - One bit, sampled until it is stable.
    * - crossing reset, processing side released
      - ``pclk_w``, ``pclk_n``
      - ``*u_sample_cross_reset``
-     - 7.5
+     - one ``pclk_w`` period (7.5, 6.667)
      - As above.
    * - sample count (Gray)
      - ``sclk``
      - ``*u_block_framing.u_count_sync``
      - 5.0
-     - Below the shortest source period, so the bits of one step arrive before the next step starts and the reader sees at most one step.
+     - Below the shortest source period of both grades, so the bits of one step arrive before the next step starts and the reader sees at most one step.
    * - configuration FIFO write pointer (Gray)
      - ``sclk``
      - ``*u_config_fifo.u_write_sync``
@@ -237,14 +237,14 @@ Crossings and asynchronous inputs
      - ``pclk_w``, ``pclk_n``
      - ``*u_config_fifo.u_read_sync``
      - 5.0
-     - Below the 7.5 ns period of ``pclk_w``, as for the sample count.
+     - Below the ``pclk_w`` period of both grades (7.5 and 6.667 ns), as for the sample count.
    * - configuration FIFO words
      - ``sclk``
      - every register of ``*u_config``
-     - 7.5
+     - one ``pclk_w`` period (7.5, 6.667)
      - A word is read two ``pclk`` cycles or more after its pointer step is sampled, and it stays unchanged until it has been read.
 
-The SRAM crossings have no timing path, because the macro has no arc from one port to the other. The overlap SRAM is the element channel's only crossing, so the channel's files hold no exception apart from the case analysis on ``scan_en``. It is written on ``sclk`` and read on ``pclk``, and the frame start rule reads each address only after it is written, also at the clock ratio of 2.25 that a mode switch can leave (specification, Block framing). The output SRAM of the tile is written on ``pclk`` and read on ``sclk`` at a fixed latency. Its Gray write count feeds only an RTL assertion, so synthesis removes it and the files bound nothing there.
+The SRAM crossings have no timing path, because the macro has no arc from one port to the other. The overlap SRAM is the element channel's only crossing, so the channel's files hold no exception apart from the case analysis on ``scan_en`` and ``test_mode``. It is written on ``sclk`` and read on ``pclk``, and the frame start rule reads each address only after it is written, also at the clock ratio of 2.25 that a mode switch can leave (specification, Block framing). The output SRAM of the tile is written on ``pclk`` and read on ``sclk`` at a fixed latency. Its Gray write count feeds only an RTL assertion, so synthesis removes it and the files bound nothing there.
 
 No exception lies inside one clock in any mode. In mode shift the sample and processing registers share ``tck``, and the exceptions that start from ``sclk`` match nothing there. The case values on the clock gates describe each mode's steady state. The handover between the modes is covered by simulation (the bench's ``switch`` run and the mode switch simulated on the netlist), not by timing.
 

@@ -132,3 +132,35 @@ The plan of release 2.0 (specification, section Release 2.0) was reviewed by a r
      - low
      - The specification gives the new worst path. The worst path through a bank multiplexer has 0.815 ns of slack.
      - Sign-off slack of the channel.
+
+Release 3.0
+-----------
+
+The plan of release 3.0 (specification, section Release 3.0) was reviewed by a reviewer who had no part in it, with the requirements and the plan, against eight cases at the 150 MHz grade: a W to N to W switch in mid-stream with its shortest pulse and margin, a reset of each domain in mid-block and at the minimum length with the new channel reset stage, a configuration packet at its named block across the stage, the 16 old samples of the overlap, every crossing bound at the new periods, fast-corner removal and scan shift at the stage, IR drop, and the area figures. The reviewer ran the RTL with the derived bench and with orderings of its own (236 switch runs, reset probes in every reset run at four seeds), and read the timing of a trial layout of the grade. The shortest pulse is a whole phase of one input clock (3.333 ns at the grade), every reset and packet case holds, every bound meets its reason at both grades, removal at the stage has +0.346 ns at the fast corner, and IR drop and area agree with the plan. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench's ``switch`` run never puts a handover against the mode W ``sclk``, so the plan's margin through the switch (70.05 ns at 150 MHz) equals plain mode W. Orderings that the specification allows give 41.3 ns (``sclk`` raised in the slot after ``mode_sel`` falls) and 38.3 ns (``mode_sel`` reversed 10 to 25 ns after it rises) at 150 MHz, and 45.5 ns at the specification's grade, against 79.2 ns from the run.
+     - medium
+     - The specification gives the reviewer's least margins beside the run's. A run of the project that drives these orderings is not added in release 3.0, and is listed as open.
+     - The review's runs only (236 switch runs, every output correct).
+   * - G2
+     - The plan's least needed margin (60.0 ns from three cycles of each clock and one ``sclk`` period) does not follow the clock mux: a reversal inside a handover costs 60.0 ns of ``pclk_w`` progress, and the four handshake crossings may each add up to their 5 ns bound, which an RTL simulation does not show.
+     - low
+     - The specification takes the need from the worst margin used in the review's runs (31.6 ns at 150 MHz) plus 4 x 5 ns, about 52 ns, against the 70 ns that mode W leaves.
+     - The review's runs, and the sign-off's timing of the four bounds.
+   * - G3
+     - The 150 MHz configurations include the locked limits, whose longest ``set_max_delay`` is 7.5 ns, above the grade's 6.667 ns ``pclk_w`` period, so a bound left at 7.5 ns would pass the sign-off at the new grade. The configuration cannot tighten that limit.
+     - low
+     - The hand-off check reads every bound of the grade's constraints and fails on one above the grade's ``pclk_w`` period.
+     - ``make check-handoff CHECK_GRADE=150``, and its bad input (every tile bound set to 8 ns) in ``make check-bad-inputs``.
+
+The reviewer also found a wording slip: the earliest ``frame_start`` reaches a channel two cycles after it has left reset, not one. The specification says so now.

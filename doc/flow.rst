@@ -223,12 +223,14 @@ Spare cells
 
 ``flow/spare_cells.tcl`` adds the spare groups at the start of ``6_place``, after the chains are stitched, so that they join no chain. The regions and grids are set by ``spare_regions`` in each level's settings, and each group is placed at the centre of its grid cell and then legalized with the rest. A grid point over an SRAM moves to the row beside the SRAM's halo. The gates and tie cells are set ``dont_touch``. The spare register is left free, because the tree builder stops on a ``dont_touch`` register. Its clock is tied low, so it is no sink of any tree. The integration notes list the cells of a group and give their spread, and ``make handoff`` writes the map of each level.
 
-Releases 1.1 and 2.0
---------------------
+Releases 1.1, 2.0 and 3.0
+-------------------------
 
 Release 1.1 was made as a metal-only change of the routed release 1.0.1 tile: a scripted stage rewired five spare cells near the packet parser and routed the 18 touched nets again. Its patches, scripts and sign-off configurations are in its own commit (``e1f32e5``), and its function is part of the sources from release 2.0 on.
 
 Release 2.0 is a full layout of both levels on the outlines of release 1.0.1. ``flow/floorplan_size.py`` still reports what the cells would need, but takes the die from ``frozen_die`` (and the tile's spine from ``frozen_spine_height``) in the level's settings. The tile's slew repair leaves out the buffers named in ``repair_dont_use`` (``sg13g2_buf_1``), and the final report times each corner with that corner's scaled parasitics, as the sign-off does (``runs/2026-12-24-release-2.0.rst``).
+
+Release 3.0 builds and repairs both levels at the 150 MHz grade, whose periods the Makefile exports (``FLOW_GRADE``), and signs the same layouts off at both grades. Every stage estimates wires at the slow corner's capacitance, 1.12 times the platform's values (``set_corner_rc``), as the sign-off's slow extraction reads them. The tile's output SRAM stands ``output_sram_passage`` (14.4 um) clear of the spine's east end, and the tile keeps back 0.15 of Metal3, which took the tile's global-route overflow to zero (``runs/2026-12-24-grade-150-flow.rst``). ``flow/grade_sdc.tcl`` writes each mode's constraints from the routed database at each grade for the hand-off, and ``flow/path_classes.tcl`` with ``scripts/path_classes.py`` lists the near-failing paths of any stage by class.
 
 Checks
 ------

@@ -159,7 +159,7 @@ L is 164 ``sclk`` cycles in both modes. A sample or word sampled at the west por
 
 Because both transforms move only on valid cycles, each adds the 8-cycle gap between frames to a frame's tail. The stage counts of each unit are in :doc:`channel` and :doc:`top`.
 
-The margin at the output deadline is measured, not estimated: ``scripts/measure_output_margin.sh`` binds a probe into the output buffer and records, for every beam word, the time between its write on ``pclk`` and its read on ``sclk``. On commit ``533a7dd`` the least margin was 79.2 ns in mode W (7.0 ``sclk``), 118.3 ns in mode N (7.0 ``sclk``) and 79.2 ns through the W to N to W switch, over 2,460, 4,097 and 1,924 reads. That margin covers the mux handover (about three cycles of each processing clock) and the unknown phase. L could grow to 192 if a later change needs more margin.
+The margin at the output deadline is measured, not estimated: ``scripts/measure_output_margin.sh`` binds a probe into the output buffer and records, for every beam word (argument ``133`` for the specification's grade), the time between its write on ``pclk`` and its read on ``sclk``. On commit ``533a7dd`` the least margin was 79.2 ns in mode W (7.0 ``sclk``), 118.3 ns in mode N (7.0 ``sclk``) and 79.2 ns through the W to N to W switch, over 2,460, 4,097 and 1,924 reads. That margin covers the mux handover (about three cycles of each processing clock) and the unknown phase. L could grow to 192 if a later change needs more margin.
 
 Packets and configuration
 -------------------------
@@ -292,6 +292,127 @@ Measures not taken
 ~~~~~~~~~~~~~~~~~~
 
 The SRAMs already select a port only in a cycle with an access, and their read data registers (32 flip-flops, 0.25 mW a SRAM) are left free-running. The transforms' multipliers need no operand isolation in the eight cycles between blocks, because the pipeline clock of each transform stops there and their operands hold, and the calibration multiply takes its operands from registers behind their own clock gates. The rotator's pipeline (5.9 mW a channel) is clocked in every cycle. Gating it in the eight cycles between blocks would save about 8/72 of it, 0.6 mW, and is not done. The clock tree is left to the tree builder.
+
+Release 3.0
+-----------
+
+Release 3.0 adds a 150 MHz speed grade. One layout of each level is signed off at two grades: the specification's, with every target of release 2.0, and the 150 MHz grade, whose periods are in the table. Everything else is the same at both grades: uncertainties, derates, the port delays as absolute figures, skew and insertion delay limits, IR drop, the outlines, the cell ceilings, the spare groups and the latency of 164 ``sclk`` in both modes. The shortest ``pclk`` pulse during a mode switch must be at least half the ``pclk_w`` period of the grade, 3.75 ns and 3.333 ns. The function at the tile's ports is that of release 2.0, cycle for cycle.
+
+.. list-table:: Clock periods (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Specification's grade
+     - 150 MHz grade
+   * - ``pclk_w``
+     - 7.5
+     - 6.667
+   * - ``pclk_n``
+     - 11.25
+     - 10.0
+   * - ``sclk``, mode W
+     - 11.25
+     - 10.0
+   * - ``sclk``, mode N
+     - 16.875
+     - 15.0
+   * - ``tck``
+     - 40
+     - 40
+
+The constraints take the four periods from variables (:doc:`constraints`), which each sign-off configuration sets for every mode. The flow builds and repairs the layout at the 150 MHz grade, and every bound that derives from a period is derived again from the grade's ``pclk_w`` period.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Timed at 6.667 ns, the routed release 2.0 layouts miss by 0.224 ns at the channel (202 endpoints) and 0.360 ns at the tile (7 endpoints) in the sign-off's timing. The flow's own timing of the same layouts puts 580 channel endpoints and 21 tile endpoints below +0.1 ns. They fall into these classes (``runs/2026-12-24-grade-150-paths.rst`` lists every class with its worst path).
+
+.. list-table:: Release 2.0 layouts at 6.667 ns, slow corner, mode W
+   :header-rows: 1
+
+   * - Class
+     - Endpoints under +0.1 ns
+     - Worst slack (ns)
+     - Worst path
+   * - Multiplies and butterflies of the FFT, calibration and rotator
+     - 540
+     - -0.303
+     - 29 cells, 5.96 ns of cells, in the W64 twiddle multiply of the FFT
+   * - Channel reset distribution (recovery)
+     - 71
+     - -0.142
+     - 19 cells, ``prst_n`` through the channel's reset tree
+   * - Tile into a channel's ``prst_n``
+     - 4
+     - -0.334
+     - 2.75 ns of setup at the pin, the channel's whole reset tree
+   * - IFFT stage 4 into its W64 twiddle multiply
+     - 17
+     - -0.200
+     - 26 cells, 5.80 ns of cells
+
+The register-to-register paths lose almost nothing in wires (under 0.05 ns a path). Their cells are slow because repair at 7.5 ns stopped once the period was met: the worst multiply paths run through ``sg13g2_inv_1`` driving 4 to 8 loads at 0.3 to 0.4 ns a stage. The reset classes are long because the channel's reset net is a chain of slew buffers behind the port.
+
+Placed and globally routed at the 150 MHz grade, with repair at the new period and the slow corner's wire values, release 2.0's RTL leaves no channel endpoint under +0.335 ns. The same cells' delay on the worst paths falls from about 5.7 to about 5.2 ns. At the tile two classes stay under +0.5 ns: the IFFT stage 4 into its twiddle multiply (+0.331 ns) and the path into each channel's ``prst_n`` (+0.336 ns, with 2.03 ns of it as setup at the pin).
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Cells
+     - Output deadline margin
+   * - Multiplies, butterflies and the IFFT twiddle multiply
+     - Synthesis and repair at the 150 MHz period, with wire estimates at the slow corner's capacitance (1.12 times the nominal, as the sign-off's slow extraction)
+     - 680 more in a channel (+2.4%) at synthesis
+     - none, no stage is added
+   * - Channel reset distribution and the tile's path into ``prst_n``
+     - A reset stage in each channel: one register, cleared at once by ``prst_n`` and loading 1, whose output ORed with ``test_mode`` resets every processing register of the channel. The port then drives one clear pin, and the channel's reset tree starts at a register on its own ``pclk`` tree.
+     - 2 a channel (register and OR gate)
+     - none, the stage is on the reset and not on the data path
+   * - Global-route overflow at the spine's east end
+     - The output SRAM stands 14.4 um clear of the spine's east end, and the tile keeps back 0.15 of Metal3 in place of 0.2
+     - none
+     - none
+
+No pipeline stage is added, so the latency schedule of release 2.0 stands at both grades, and the output deadline margin stays 7.0 ``sclk`` in W and N.
+
+The reset stage releases a channel's processing registers one ``pclk`` cycle after the tile's processing crossing reset. Reset assertion is unchanged, since the stage is cleared by level. After the tile's crossing reset releases at edge k0, the channel's stage loads 1 at k0 + 1 and its registers leave reset at k0 + 2. The earliest ``frame_start`` and the earliest ``cfg_*`` write leave the tile's registers at k0 + 3, after a two-stage synchronizer, so a channel samples them two cycles after it has left reset. Every channel register that could move in the extra cycle is a datapath register whose valid is low. All four channels share the ``pclk`` root and one reset net, so they leave reset at the same edge, and the bin sum's alignment assertion still holds. The specification's minimum reset length (135 ns) needs no clock edge for the stage, since it is cleared by level.
+
+The margin at the output deadline must cover the mux handover and the unknown phase of ``sclk``. The clock mux (``ttd_clock_mux``) stops the processing root for up to one ``pclk_w`` and three ``pclk_n`` cycles from W to N and four ``pclk_w`` cycles from N to W, 36.7 and 26.7 ns at the 150 MHz grade, and a reversal of ``mode_sel`` inside a handover costs up to 60.0 ns of ``pclk_w`` progress. The bench's ``switch`` run does not put a handover against the mode W ``sclk``, so its least margin equals that of mode W. The review ran the orderings that the specification allows and the run leaves out (``sclk`` raised in the slot after ``mode_sel`` falls, and ``mode_sel`` reversed 10 to 25 ns after it rises), and measured a least margin of 38.3 ns at the 150 MHz grade and 45.5 ns at the specification's, with every output correct. The four handshake crossings of the mux may add up to their 5 ns bound each, which an RTL simulation does not show, so the grade needs about 31.6 + 4 x 5 = 52 ns of the 70 ns that mode W leaves, and 18 ns remain in the worst ordering. The specification's grade keeps more in ns, because its periods are longer.
+
+The table gives the least margins from ``scripts/measure_output_margin.sh 133`` and ``150`` on the RTL of release 3.0, where the 150 MHz grade runs the derived bench of :doc:`checks`. The last row comes from the review's own runs, because the project's scripts do not yet drive those orderings.
+
+.. list-table:: Least output deadline margin, measured
+   :header-rows: 1
+
+   * - Run
+     - Specification's grade
+     - 150 MHz grade
+   * - W (``workload``)
+     - 79.21 ns (7.04 ``sclk``)
+     - 69.92 ns (6.99 ``sclk``)
+   * - N (``mode_n``)
+     - 118.34 ns (7.01 ``sclk``)
+     - 107.72 ns (7.18 ``sclk``)
+   * - W to N to W (``switch``)
+     - 79.21 ns
+     - 70.05 ns
+   * - W to N to W, orderings of the review
+     - 45.5 ns
+     - 38.3 ns
+
+Static IR drop grows with the switching power, which scales with the clock frequency. Release 2.0 dropped 0.10% at the channel and 0.16% at the tile against 1.5% a level, so the 12.5% higher frequency leaves the grid as it is.
+
+Synthesis at 6.667 ns maps the channel into 680 more cells (29,571), so the channel's starting utilization rises from 52.47% to 52.95%, while the tile's column falls from 53.47% to 53.19% and its spine stands at 48.6%. The deviation from the specification's 52% grows by 0.48 points at the channel, because the frozen outline leaves no room for the cells that the faster grade needs, and is listed.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+A pipeline stage in each multiply would give about 2.5 ns a path, but each stage costs one ``pclk`` of the output deadline margin, and repair closes the grade without one. Review finding P2 (one bank counter per stage, whose bank-permuting mutants survive) is not fixed in this release, because it changes the transforms and the grade does not need it. A register at the channel boundary on ``frame_start``, ``frame_tag`` and the ``cfg_*`` ports is not needed either: their worst path at the tile has 0.887 ns of slack at 6.667 ns.
 
 Scan
 ----

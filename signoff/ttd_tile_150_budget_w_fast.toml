@@ -2,8 +2,9 @@ include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml", "sign
 name = "ttd_tile_150_budget_w_fast"
 
 # Power at the 150 MHz grade for the chip's budget in mode W at the fast corner, run with --only power.
-# A run of one check counts the channels at what their Liberty states, which is nothing, so the
-# tile's budget figure adds four times the channel's figure of the same mode and corner.
+# The command counts each channel at the power of the channel's last whole run, which a note of the
+# run states, so the tile's budget figure is its own part (the total less four times that figure)
+# plus four times the channel's budget figure of the same mode, corner and grade.
 # The 150 MHz grade runs the testbench at its own periods, from a copy of the locked bench that
 # scripts/grade_bench.py writes (tests/bench/ttd_tile_tb_150.sv), so that power is taken at the grade.
 design = "designs/ttd_tile_150.json"

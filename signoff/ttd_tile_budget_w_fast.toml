@@ -2,8 +2,9 @@ include = ["signoff/ttd_tile.limits.toml", "signoff/ttd_tile_common.toml", "sign
 name = "ttd_tile_budget_w_fast"
 
 # Power for the chip's budget in mode W at the fast corner, run with --only power.
-# A run of one check counts the channels at what their Liberty states, which is nothing, so the
-# tile's budget figure adds four times the channel's figure of the same mode and corner.
+# The command counts each channel at the power of the channel's last whole run, which a note of the
+# run states, so the tile's budget figure is its own part (the total less four times that figure)
+# plus four times the channel's budget figure of the same mode, corner and grade.
 design = "design.json"
 
 [power]
