@@ -27,7 +27,9 @@ Hand-off views
    * - ``NAME_n_slow.lib``, ``NAME_n_typ.lib``, ``NAME_n_fast.lib``
      - Timing views in mode N, written the same way
    * - ``NAME_w.sdc``, ``NAME_n.sdc``, ``NAME_shift.sdc``
-     - Constraints of each mode, written by the router's timer as they were timed on the built clock tree
+     - Constraints of each mode at the specification's grade, written by the router's timer as they were timed on the built clock tree
+   * - ``NAME_150_w.sdc``, ``NAME_150_n.sdc``, ``NAME_150_shift.sdc``
+     - The same at the 150 MHz grade (``pclk_w`` 6.667 ns, ``pclk_n`` and ``sclk`` in W 10.0 ns, ``sclk`` in N 15.0 ns), with the crossing bounds of that grade. The netlist, SPEF, Liberty and LEF serve both grades.
    * - ``NAME_spares.csv``
      - Spare cell map: each spare group with the centre of its cells and the cells by function and kind, written from the routed DEF by ``flow/spare_map.py``
 
@@ -256,35 +258,39 @@ Each hand-off SDC contains the four clocks with their uncertainties and propagat
 Power and IR drop
 -----------------
 
-Budget your tile with the sign-off command's power figures of release 2.0. Each is the power check of one run on the routed netlist with extracted parasitics, on the whole ``workload`` run in mode W and on the whole ``mode_n`` run in mode N, at the clock periods of the mode. The tile's figure adds four times the channel's to the tile's own cells and SRAMs, as the tile's whole run does.
+Budget your tile with the sign-off command's power figures of release 3.0 at the grade that you run. Each is the power check of one run on the routed netlist with extracted parasitics, on the whole ``workload`` run in mode W and on the whole ``mode_n`` run in mode N, at the clock periods of the mode and grade (at the 150 MHz grade on the testbench copy with that grade's periods). The tile's figure adds four times the channel's to the tile's own cells and SRAMs, as the tile's whole run does.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
      - Channel
-     - Tile's own cells and SRAMs
      - Tile with four channels
-     - Release 1.1, tile with four channels
+     - Channel, 150 MHz
+     - Tile with four channels, 150 MHz
+     - Release 2.0, tile with four channels
    * - W, typical
-     - 41.04 mW
-     - 36.03 mW
+     - 41.42 mW
+     - 202.20 mW
+     - 46.43 mW
+     - 226.67 mW
      - 200.20 mW
-     - 255.06 mW
    * - W, fast (budget)
-     - 50.87 mW
-     - 44.44 mW
+     - 51.32 mW
+     - 250.35 mW
+     - 57.52 mW
+     - 280.64 mW
      - 247.90 mW
-     - 315.41 mW
    * - N, typical (budget)
-     - 24.65 mW
-     - 22.96 mW
+     - 24.84 mW
+     - 122.66 mW
+     - 27.89 mW
+     - 137.72 mW
      - 121.56 mW
-     - 155.86 mW
 
-The figures come from ``runs/2026-12-24-release-2.0.rst`` and, for release 1.1, ``runs/2026-12-24-power-breakdown.rst``. They are estimates: glitches are not counted, and the SRAMs' power is the kit's Liberty model. The project's own script, ``make power-figures``, reads the busiest window of the workload with the project's timer, which counts the kit's scan flip-flops at about 1/1.42 of the sign-off's reading, so its figures (release 1.0.1: 334.6 mW at W fast) are not the budget figures.
+The figures come from ``runs/2026-12-24-release-3.0.rst``. They are estimates: glitches are not counted, and the SRAMs' power is the kit's Liberty model. The project's own script, ``make power-figures``, reads the busiest window of the workload with the project's timer, which counts the kit's scan flip-flops at about 1/1.42 of the sign-off's reading, so its figures (release 1.0.1: 334.6 mW at W fast) are not the budget figures.
 
-The specification's static drop limit is 3% per rail. Because a channel's drop adds to the tile's drop at the channel's pins, the locked limits share it out as 1.5% for the tile and 1.5% for the channel, each counted from the supply pins of its level. Together they take the whole 3% from the tile's TopMetal2 pins down to a channel's cells, and no share of it is set aside for the chip. The drop of the chip's grid up to the tile's pins comes on top. Measured in the same runs, the tile drops 0.15% and the channel 0.10% on the worst rail, 0.25% together. If you hold the whole drop from the chip's supply to a cell of the tile at 3%, the chip's grid can take up to 2.75% on these figures, which are measurements and not limits.
+The specification's static drop limit is 3% per rail. Because a channel's drop adds to the tile's drop at the channel's pins, the locked limits share it out as 1.5% for the tile and 1.5% for the channel, each counted from the supply pins of its level. Together they take the whole 3% from the tile's TopMetal2 pins down to a channel's cells, and no share of it is set aside for the chip. The drop of the chip's grid up to the tile's pins comes on top. Measured in the release 3.0 runs, the tile drops 0.21% and the channel 0.09% on the worst rail at the specification's grade, and 0.23% and 0.11% at the 150 MHz grade, 0.34% together. If you hold the whole drop from the chip's supply to a cell of the tile at 3%, the chip's grid can take up to 2.66% on these figures, which are measurements and not limits.
 
 Open items and estimates
 ------------------------

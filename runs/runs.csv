@@ -58,3 +58,13 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-release-2.0,7ae0615,ttd_channel,final,0.609,0.000,0.107,0,0,1363975,"whole run --record: SIGNOFF PASS, 29 passed; mutants 26 of 30 and 17 of 20; power 41.04 mW"
 2026-12-24-release-2.0,44164ee,ttd_tile,final,0.473,0.000,0.089,7,0,7062178,"whole run --record: SIGNOFF PASS, 30 passed; levels pass; mutants 28 of 30 and 18 of 20; power 200.20 mW; make checks 13 of 13"
 2026-12-24-release-2.0,10962dd,ttd_tile,final,0.473,0.000,0.089,7,0,7062178,"clean checkout: make signoff PASS at both levels, 13 of 13 own checks, handoff; --release PASS at both levels (30 and 31 checks)"
+2026-12-24-two-grades,ca5bca9,ttd_channel,final,-0.224,-12.520,0.107,0,0,1363975,"release 2.0 layout timed at the 150 MHz grade (sign-off --only timing): 202 setup and 35 recovery endpoints miss; +0.609 at 7.5 ns"
+2026-12-24-two-grades,ca5bca9,ttd_tile,final,-0.360,-1.169,0.089,7,0,7062178,"release 2.0 layout timed at the 150 MHz grade: 7 endpoints into the channels' prst_n miss; channel view minimum period -0.303"
+2026-12-24-two-grades,ef5f4c8,ttd_channel,final,0.402,0.000,0.100,0,0,1363975,"150 MHz goals on the specification's periods (tests/cases/grade_150_slow_periods.toml): period_pclk_ns 7.5 and period_sclk_ns 11.25 fail as they must"
+2026-12-24-grade-150-paths,e7a38bc,ttd_channel,global_route,0.336,0.000,0.224,0,,1363975,"release 2.0 RTL at 150 MHz, slow-corner estimates: no endpoint under +0.335 ns (flow's estimate)"
+2026-12-24-grade-150-paths,6f7e8e7,ttd_tile,global_route,0.323,0.000,0.233,2,,7062178,"release 2.0 RTL at 150 MHz with the SRAM passage and Metal3 0.15: two classes under +0.5 ns (IFFT twiddle +0.331, into prst_n +0.336); overflow 0 before repair, 2 after"
+2026-12-24-grade-150-flow,1affd27,ttd_tile,global_route,0.725,0.000,0.181,0,,7062178,"release 3.0 at 150 MHz: no overflow after repair and diodes; sign-off's worst path read +1.490 at global route, +1.002 final, +0.887 sign-off"
+2026-12-24-release-3.0,0c01017,ttd_channel,final,1.235,0.000,0.100,0,0,1363975,"whole run --record, specification's grade: SIGNOFF PASS, 28 passed; mutants 27 of 30 and 17 of 20; power 41.42 mW"
+2026-12-24-release-3.0,0c01017,ttd_tile,final,1.720,0.000,0.117,0,0,7062178,"whole run --record, specification's grade: SIGNOFF PASS, 30 passed; mutants 28 of 30 and 18 of 20; power 202.20 mW; make checks CHECK_GRADE=133 13 of 13"
+2026-12-24-release-3.0,0c01017,ttd_channel,final,0.402,0.000,0.100,0,0,1363975,"whole run --record, 150 MHz grade: SIGNOFF PASS, 29 passed; mutants 27 of 30 and 17 of 20; power 46.43 mW"
+2026-12-24-release-3.0,0c01017,ttd_tile,final,0.887,0.000,0.117,0,0,7062178,"whole run --record, 150 MHz grade: SIGNOFF PASS, 30 passed; mutants 28 of 30 and 17 of 20; power 226.67 mW; make checks CHECK_GRADE=150 13 of 13"
