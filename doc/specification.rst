@@ -405,7 +405,9 @@ The table gives the least margins from ``scripts/measure_output_margin.sh 133`` 
      - 45.5 ns
      - 38.3 ns
 
-Static IR drop grows with the switching power, which scales with the clock frequency. Release 2.0 dropped 0.10% at the channel and 0.16% at the tile against 1.5% a level, so the 12.5% higher frequency leaves the grid as it is.
+Static IR drop grows with the switching power, which scales with the clock frequency. Release 2.0 dropped 0.10% at the channel and 0.16% at the tile against 1.5% a level, so the 12.5% higher frequency leaves the grid as it is. On the release 3.0 layouts the sign-off measured 0.106% at the channel and 0.233% at the tile at the 150 MHz grade.
+
+The layouts of release 3.0 meet both grades. At 6.667 ns the sign-off's worst setup slack is +0.402 ns at the channel (the calibration SRAM's read into its data register) and +0.887 ns at the tile, and the flat tile has +0.385 ns. Hold is +0.100 ns at the channel and +0.117 ns at the tile at the fast corner. The figures and the runs are in ``runs/2026-12-24-release-3.0.rst``.
 
 Synthesis at 6.667 ns maps the channel into 680 more cells (29,571), so the channel's starting utilization rises from 52.47% to 52.95%, while the tile's column falls from 53.47% to 53.19% and its spine stands at 48.6%. The deviation from the specification's 52% grows by 0.48 points at the channel, because the frozen outline leaves no room for the cells that the faster grade needs, and is listed.
 
