@@ -150,8 +150,8 @@ The plan of release 3.0 (specification, section Release 3.0) was reviewed by a r
    * - G1
      - The bench's ``switch`` run never puts a handover against the mode W ``sclk``, so the plan's margin through the switch (70.05 ns at 150 MHz) equals plain mode W. Orderings that the specification allows give 41.3 ns (``sclk`` raised in the slot after ``mode_sel`` falls) and 38.3 ns (``mode_sel`` reversed 10 to 25 ns after it rises) at 150 MHz, and 45.5 ns at the specification's grade, against 79.2 ns from the run.
      - medium
-     - The specification gives the reviewer's least margins beside the run's. A run of the project that drives these orderings is not added in release 3.0, and is listed as open.
-     - The review's runs only (236 switch runs, every output correct).
+     - The specification gives the least margins of these orderings beside the run's. ``scripts/measure_output_margin.sh`` adds the two orderings to its copy of the bench (``scripts/grade_bench.py --orderings``) and runs the switch 48 times with them at each grade: least 38.30 ns at 150 MHz and 45.46 ns at the specification's grade, every run passing.
+     - ``scripts/measure_output_margin.sh 150`` and ``133``.
    * - G2
      - The plan's least needed margin (60.0 ns from three cycles of each clock and one ``sclk`` period) does not follow the clock mux: a reversal inside a handover costs 60.0 ns of ``pclk_w`` progress, and the four handshake crossings may each add up to their 5 ns bound, which an RTL simulation does not show.
      - low

@@ -384,7 +384,7 @@ The reset stage releases a channel's processing registers one ``pclk`` cycle aft
 
 The margin at the output deadline must cover the mux handover and the unknown phase of ``sclk``. The clock mux (``ttd_clock_mux``) stops the processing root for up to one ``pclk_w`` and three ``pclk_n`` cycles from W to N and four ``pclk_w`` cycles from N to W, 36.7 and 26.7 ns at the 150 MHz grade, and a reversal of ``mode_sel`` inside a handover costs up to 60.0 ns of ``pclk_w`` progress. The bench's ``switch`` run does not put a handover against the mode W ``sclk``, so its least margin equals that of mode W. The review ran the orderings that the specification allows and the run leaves out (``sclk`` raised in the slot after ``mode_sel`` falls, and ``mode_sel`` reversed 10 to 25 ns after it rises), and measured a least margin of 38.3 ns at the 150 MHz grade and 45.5 ns at the specification's, with every output correct. The four handshake crossings of the mux may add up to their 5 ns bound each, which an RTL simulation does not show, so the grade needs about 31.6 + 4 x 5 = 52 ns of the 70 ns that mode W leaves, and 18 ns remain in the worst ordering. The specification's grade keeps more in ns, because its periods are longer.
 
-The table gives the least margins from ``scripts/measure_output_margin.sh 133`` and ``150`` on the RTL of release 3.0, where the 150 MHz grade runs the derived bench of :doc:`checks`. The last row comes from the review's own runs, because the project's scripts do not yet drive those orderings.
+The table gives the least margins from ``scripts/measure_output_margin.sh 133`` and ``150`` on the RTL of release 3.0, where the 150 MHz grade runs the derived bench of :doc:`checks`. The last row is the least over 48 runs of the switch with the orderings of the review, which the script adds to its copy of the bench: 36 runs with ``mode_sel`` dropped 10, 15 or 20 ns after it rises (``+quick_hold``) and 12 with ``sclk`` raised in the slot after ``mode_sel`` falls (``+fast_back``).
 
 .. list-table:: Least output deadline margin, measured
    :header-rows: 1
@@ -401,9 +401,9 @@ The table gives the least margins from ``scripts/measure_output_margin.sh 133`` 
    * - W to N to W (``switch``)
      - 79.21 ns
      - 70.05 ns
-   * - W to N to W, orderings of the review
-     - 45.5 ns
-     - 38.3 ns
+   * - W to N to W, 48 runs with the orderings of the review
+     - 45.46 ns
+     - 38.30 ns
 
 Static IR drop grows with the switching power, which scales with the clock frequency. Release 2.0 dropped 0.10% at the channel and 0.16% at the tile against 1.5% a level, so the 12.5% higher frequency leaves the grid as it is. On the release 3.0 layouts the sign-off measured 0.106% at the channel and 0.233% at the tile at the 150 MHz grade.
 

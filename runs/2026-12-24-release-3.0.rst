@@ -86,7 +86,7 @@ Own checks
      - 79.21, 118.34, 79.21
      - 69.92, 107.72, 70.05
 
-The latency and pulse figures hold on the RTL, the synthesized and the routed netlists. The insertion delay grew from 3.385 to 3.626 ns against release 2.0, within the 5.1 ns limit.
+The latency and pulse figures hold on the RTL, the synthesized and the routed netlists. After the release commit, ``scripts/measure_output_margin.sh`` gained the switch orderings of the review (design review G1): over 48 runs at each grade the least margin is 38.304 ns at 150 MHz (``+quick_hold=15000 +seed=8``) and 45.462 ns at the specification's grade (``+quick_hold=15000 +seed=1``), every run passing, on the same RTL. The insertion delay grew from 3.385 to 3.626 ns against release 2.0, within the 5.1 ns limit.
 
 Power
 -----
@@ -130,4 +130,4 @@ Both release 2.0 power goals hold at the specification's grade (41.42 against 44
 Not run or open
 ---------------
 
-The switch orderings of the review (design review G1) are not run by the project's own scripts. Density rules, DRC and LVS inside the SRAM, timing of the mode handover itself, and capture patterns in simulation are not run, as in release 2.0.
+Density rules, DRC and LVS inside the SRAM, timing of the mode handover itself, and capture patterns in simulation are not run, as in release 2.0.

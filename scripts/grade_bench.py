@@ -60,13 +60,42 @@ REPLACEMENTS = {
     ],
 }
 
+# Switch orderings that the specification allows and the switch run leaves out, for the margin
+# measurement alone: +fast_back raises sclk in the slot after mode_sel falls, and +quick_hold=PS
+# raises mode_sel one slot after sclk is lowered and drops it again PS later, raising sclk at once.
+ORDERINGS = [
+    ("    int w_restored;\n", "    int w_restored;\n    int quick_hold_ps;\n"),
+    ("""      end else begin
+        run_to(replay_base + w_to_n - 1);
+        set_sclk(1'b1, 1.0);
+""", """      end else if ($value$plusargs("quick_hold=%d", quick_hold_ps)) begin
+        run_to(replay_base + w_to_n - 1);
+        set_sclk(1'b1, 1.0);
+        wait_edge();
+        random_delay();
+        mode_sel = 1'b1;
+        bench_report::note("ordering: mode_sel raised one slot after sclk was lowered");
+        #(quick_hold_ps / 1000.0);
+        mode_sel = 1'b0;
+        set_sclk(1'b0, 1.0);
+        bench_report::note("ordering: mode_sel lowered and sclk raised inside the handover");
+      end else begin
+        run_to(replay_base + w_to_n - 1);
+        set_sclk(1'b1, 1.0);
+"""),
+    ("        run_to(replay_base + w_restored - 1);\n",
+     "        if (!$test$plusargs(\"fast_back\")) run_to(replay_base + w_restored - 1);\n"),
+]
+
 # Figures of the specification's grade that no line of the derived bench may keep outside its comments
 SPECIFICATION_FIGURES = re.compile(r"(?<![\d.])(3\.75|5\.625|8\.4375|7\.5|11\.25|11\.3|16\.875|3\.5|108\.5|59\.26|88\.89)"
                                    r"(?![\d])")
 
 
-def derive(grade, output, bench=BENCH):
-    """Write the bench at a grade. Returns the problems, none when it was written."""
+def derive(grade, output, bench=BENCH, orderings=False):
+    """Write the bench at a grade, with the extra switch orderings if asked. Returns the problems, none when it was written."""
+    if orderings and grade == "133":
+        return add_orderings(bench.read_text(), output, grade)
     if grade not in REPLACEMENTS:
         return [f"no replacements for grade {grade}, only for {', '.join(sorted(REPLACEMENTS))}"]
 
@@ -102,9 +131,25 @@ def derive(grade, output, bench=BENCH):
         return problems
     for old, new in REPLACEMENTS[grade]:
         text = text.replace(old, new)
+    if orderings:
+        return add_orderings(text, output, grade)
 
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(f"// Derived from {bench.name} for grade {grade} by scripts/grade_bench.py\n" + text)
+    return []
+
+
+def add_orderings(text, output, grade):
+    """Write a bench with the extra switch orderings. Returns the problems, none when it was written."""
+    problems = [f"the bench holds '{old.strip()[:60]}' {text.count(old)} times, not once"
+                for old, new in ORDERINGS if text.count(old) != 1]
+    if problems:
+        return problems
+    for old, new in ORDERINGS:
+        text = text.replace(old, new)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(f"// Derived from ttd_tile_tb.sv for grade {grade} with extra switch orderings by scripts/grade_bench.py\n"
+                      + text)
     return []
 
 
@@ -113,18 +158,19 @@ def main():
     parser.add_argument("grade", help="grade to derive the bench for, such as 150")
     parser.add_argument("output", type=Path, help="file to write, outside tb/")
     parser.add_argument("--bench", type=Path, default=BENCH, help="bench to derive from, by default the locked one")
+    parser.add_argument("--orderings", action="store_true", help="add the switch orderings of the margin measurement")
     args = parser.parse_args()
 
     if args.output.resolve().parent == BENCH.parent:
         sys.exit(f"FAIL  {args.output} is in tb/, which holds only the locked bench")
     print(f"deriving {args.output} from {args.bench} for grade {args.grade}")
-    problems = derive(args.grade, args.output, args.bench)
+    problems = derive(args.grade, args.output, args.bench, args.orderings)
     if problems:
         for problem in problems:
             print(f"FAIL  {problem}")
         sys.exit(1)
-    print(f"wrote {args.output}: {len(REPLACEMENTS[args.grade])} texts of the clock timing replaced for grade {args.grade}")
-    for old, new in REPLACEMENTS[args.grade]:
+    print(f"wrote {args.output}: {len(REPLACEMENTS.get(args.grade, []))} texts of the clock timing replaced for grade {args.grade}")
+    for old, new in REPLACEMENTS.get(args.grade, []):
         print(f"  {old}  ->  {new}")
 
 

@@ -12,13 +12,11 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 echo "margin: grade $grade, work in $out"
 
-# Take the locked bench at the specification's grade, and derive it for another
-bench=tb/ttd_tile_tb.sv
-if [ "$grade" != 133 ]; then
-  bench=$out/bench/ttd_tile_tb.sv
-  python3 scripts/grade_bench.py "$grade" "$bench" > "$out/bench.log" || { cat "$out/bench.log"; exit 1; }
-  echo "margin: $(head -1 "$out/bench.log")"
-fi
+# Derive the bench for the grade, with the extra switch orderings that the review found
+# The three runs below take the same path through it as through the locked bench.
+bench=$out/bench/ttd_tile_tb.sv
+python3 scripts/grade_bench.py "$grade" "$bench" --orderings > "$out/bench.log" || { cat "$out/bench.log"; exit 1; }
+echo "margin: $(head -1 "$out/bench.log")"
 
 # Build the bench with the probe
 echo "margin: building"
@@ -48,4 +46,29 @@ for run in workload mode_n switch; do
     echo "margin: $run: MARGIN missing, log in $out/$run.log"
   fi
 done
+
+# Run the switch with the extra orderings, four at a time
+echo "margin: switch orderings, 36 runs with mode_sel dropped inside the handover and 12 with sclk raised at once"
+orderings=$out/orderings.txt
+: > "$orderings"
+{
+  for hold in 10000 15000 20000; do
+    for seed in $(seq 1 12); do echo "+quick_hold=$hold +seed=$seed"; done
+  done
+  for seed in $(seq 30 41); do echo "+fast_back +seed=$seed"; done
+} | xargs -P 4 -I{} bash -c '
+  name=$(echo "{}" | tr -d "+" | tr " =" "__")
+  "$0/obj/tb" +test=switch {} > "$0/ordering_$name.log" 2>&1
+  pass=$(grep -c "^BENCH PASS" "$0/ordering_$name.log")
+  least=$(grep -o "least [0-9.]* ns" "$0/ordering_$name.log" | head -1 | cut -d" " -f2)
+  echo "{} pass=$pass least=${least:-missing}" >> "$1"' "$out" "$orderings"
+runs=$(wc -l < "$orderings")
+failed=$(grep -c -v "pass=1 least=[0-9]" "$orderings" || true)
+least=$(grep -o "least=[0-9.]*" "$orderings" | cut -d= -f2 | sort -g | head -1)
+if [ "$runs" -ne 48 ] || [ "$failed" -ne 0 ] || [ -z "$least" ]; then
+  status=1
+  echo "margin: switch orderings: $runs runs, $failed without BENCH PASS or a margin, list in $orderings"
+else
+  echo "margin: grade $grade switch orderings: least $least ns over $runs runs, worst $(awk '{split($NF, a, "="); print a[2], $1, $2}' "$orderings" | sort -g | head -1 | cut -d" " -f2-)"
+fi
 exit $status
