@@ -88,6 +88,8 @@ Own checks
 
 The latency and pulse figures hold on the RTL, the synthesized and the routed netlists. After the release commit, ``scripts/measure_output_margin.sh`` gained the switch orderings of the review (design review G1): over 48 runs at each grade the least margin is 38.304 ns at 150 MHz (``+quick_hold=15000 +seed=8``) and 45.462 ns at the specification's grade (``+quick_hold=15000 +seed=1``), every run passing, on the same RTL. The insertion delay grew from 3.385 to 3.626 ns against release 2.0, within the 5.1 ns limit.
 
+``make check-bad-inputs`` at each grade: all 18 bad inputs fail as they must, among them the tile's crossing bounds set to 8 ns (``FAIL  ttd_tile_150_w.sdc: a set_max_delay of 8 ns, above the pclk_w period of 6.667 ns at grade 150``) and a bench whose ``pclk_n`` half period was changed (``FAIL  ttd_tile_tb.sv holds '#5.625;' 0 times, not once``). CI (``.ci/run`` in an empty environment, ``CI_CORES=4``) passed on a clean clone of ``a5d05ee`` in 532 s.
+
 Power
 -----
 
