@@ -129,6 +129,18 @@ From the sign-off power check. The budget figures of the tile are its own part p
 
 Both release 2.0 power goals hold at the specification's grade (41.42 against 44.3 mW, 202.20 against 216.8 mW).
 
+Clean checkout
+--------------
+
+In a fresh clone of ``0c01017`` with an empty build folder, ``make signoff THREADS=8 SIGNOFF_JOBS=8`` exited 0 after 5,210 s: SIGNOFF PASS for ``ttd_channel`` (29 passed), ``ttd_tile`` (30), ``ttd_channel_150`` (29) and ``ttd_tile_150`` (30), the record check compared and passed at each (the lock check is N/A outside the repository's own folder), and ``make checks`` 13 of 13 at each grade. ``make handoff`` exited 0, with ``LEVEL_MODE.sdc`` and ``LEVEL_150_MODE.sdc`` for each level. The GDS of both levels is byte for byte the working build's (channel ``f0188c1b...``, tile ``9c67f5c5...``)::
+
+    SIGNOFF PASS ttd_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ttd_tile: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS ttd_channel_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ttd_tile_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The release bars, ``signoff run --release`` in the repository, pass at every configuration: ``ttd_channel`` and ``ttd_channel_150`` 30 checks, ``ttd_tile`` and ``ttd_tile_150`` 31 checks.
+
 Not run or open
 ---------------
 
