@@ -184,7 +184,7 @@ Resets, clock gates and scan
 
 Every register has an asynchronous active-low reset, ``srst_n`` on the sample side and the channel's processing reset on the processing side. The only exception is the capture register inside the SRAM wrapper. The processing reset comes from a reset stage (``ttd_reset_stage``, ``u_process_reset``): one register that ``prst_n`` clears at once and that loads 1 at each ``pclk`` edge, ORed with ``test_mode``. The port thus drives a single clear pin, the reset tree starts at a register on the channel's own clock tree, and the channel leaves reset one ``pclk`` cycle after the tile's crossing reset (specification, section Release 3.0). A ``prst_n`` reset clears the frame reader, the FFT, the tag queue (so that the next frame read is block 0's, with zeroed overlap), the pending queues, the active delay and page, and the whole rotator pipeline. It does not clear the contents of either SRAM.
 
-Besides the FFT's own gate, four register groups are clocked through ``ttd_clock_gate``: the tag queue, each pending queue, and the coefficient arrival and hold registers. ``scan_en`` opens every gate. The calibration and rotator pipelines run on the ungated clock, because they move in almost every cycle of a stream.
+Besides the FFT's own gate and, from release 2.0, the gates of the banks of its longer delay lines (specification, section Release 2.0), four register groups are clocked through ``ttd_clock_gate``: the tag queue, each pending queue, and the coefficient arrival and hold registers. ``scan_en`` opens every gate. The calibration and rotator pipelines run on the ungated clock, because they move in almost every cycle of a stream.
 
 ``scan_in[3:0]`` is unread and ``scan_out[3:0]`` is tied low in the RTL. The chains are stitched after placement, with chain 0 on ``sclk`` and chains 1 to 3 on ``pclk``.
 

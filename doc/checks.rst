@@ -43,9 +43,15 @@ Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the spe
    * - ``check-antenna``
      - ``check_antenna.py``
      - ``final.gds`` of the tile, the channels' layout inside it, and the kit's KLayout antenna deck
+   * - ``check-fft-limits``
+     - ``check_fft_limits.py``
+     - ``rtl/ttd_fft_stage.sv`` and ``rtl/ttd_fft64.sv``, with the two patches of ``tests/cases/``
    * - ``check-handoff``
      - ``check_handoff.py``
      - ``build/handoff`` of both levels, the kit's Liberty files, and each level's sign-off ``report.json``
+   * - ``check-units``
+     - ``tests/unit/``
+     - The unit tests, and ``tests/bench/ttd_tile_tb_150.sv`` against what ``scripts/grade_bench.py`` writes
 
 Every simulation runs from X in four states, on the kit's cell models (``sg13g2_stdcell.v``, ``sg13g2_udp.v``) and the kit's behavioural model of the two-port SRAM, with zero delays. The timer runs take the slow and fast Liberty views of the cells and the SRAM.
 
@@ -72,7 +78,7 @@ A monitor module beside the bench times every phase of the tile's own processing
 
 - every run prints ``BENCH PASS``, so no sample was lost or repeated
 - ``latency_w_sclk`` and ``latency_n_sclk`` are equal and at most 192
-- every run prints ``root_min_pclk_pulse_ns``, and it is at least 3.75 ns
+- every run prints ``root_min_pclk_pulse_ns``, and it is at least half the grade's ``pclk_w`` period (3.75 ns, or 3.333 ns at the 150 MHz grade)
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +94,7 @@ A monitor module beside the bench times every phase of the tile's own processing
    * - ``--tile-final``, ``--channel-final``
      - Netlists of the last level, by default the latest stage of each level
 
-The check catches the two clock mux mutants of the tile's mutant draw (21 and 95) that leave the ``pclk_w`` enable without its acknowledge term. The bench passes every run with either of them, so they stay survivors of the sign-off draw, and the bad inputs below repeat them on the RTL.
+The check catches the two clock mux mutants of the tile's mutant draw (23 and 95 in release 3.0) that leave the ``pclk_w`` enable without its acknowledge term. The bench passes every run with either of them, so they stay survivors of the sign-off draw, and the bad inputs below repeat them on the RTL.
 
 With ``--log FILE`` the script judges saved bench output by the same rules and runs nothing.
 
@@ -160,7 +166,7 @@ The timer lists the ``mode_sel`` input of the clock mux synchronizer as unconstr
 
 ``constraints/capture_mask.txt`` lists the registers whose captured value a test program must mask, one flat instance name a line, with ``#`` comments. The check prints their count and notes a listed register that meets hold at both corners. After a new layout you rewrite the list with ``make capture-mask``, which reads the reports of the last ``make check-capture-timing`` and writes every register that fails hold between the roots at either corner, grouped by unit with the worst slack in each heading.
 
-Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock whatever ``SCE`` holds. Mode shift therefore already times the functional paths with ``tck`` on both roots, and the capture run times the chain paths as well. On the layouts of release 1.0.1 the mask list is empty. The worst hold between the roots is 0.165 ns from the sample root and 0.149 ns from the processing root, both at the fast corner. The functional roots lie about 1 ns apart, but ``tck`` leaves the sample root's test mux 0.35 ns after the processing root's at the slow corner, and the flow's hold repair in shift has put delay cells on the crossings.
+Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock whatever ``SCE`` holds. Mode shift therefore already times the functional paths with ``tck`` on both roots, and the capture run times the chain paths as well. On the layouts of release 3.0 the mask list is empty, and the worst hold between the roots is +0.199 ns at both grades (``runs/2026-12-24-release-3.0.rst``). On the release 1.0.1 layouts it was 0.149 ns (``runs/2026-12-24-scan-capture.rst``). There the functional roots lay about 1 ns apart, but ``tck`` left the sample root's test mux 0.35 ns after the processing root's at the slow corner, and the flow's hold repair in shift had put delay cells on the crossings.
 
 Unit tests
 ----------
@@ -179,14 +185,14 @@ The sign-off command judges antennas on each level's own database, and at the ti
 Unreachable FFT saturation
 --------------------------
 
-Stages 3 to 6 of the channel's FFT take 18-bit operands, halve and keep 18 bits, so their sum never reaches either limit and their difference never reaches the lower one. The mutant check of the sign-off command draws two mutants in those branches (21 in stage 6, 23 in stage 4 of the channel's draw) and its proofs of both end at their limit of 8 frames without a verdict, in every whole run whose logs are kept (``runs/2026-12-24-channel-mutant-proofs.rst``). ``make check-fft-limits`` proves both with the equivalence checker instead. For each mutant it applies a patch (``tests/cases/fft_limit_mutant21.patch``, ``fft_limit_mutant23.patch``) to a copy of ``rtl/ttd_fft_stage.sv``, wraps the stage with the parameters that ``rtl/ttd_fft64.sv`` gives that instance, and proves the changed stage equal to the original register by register from the first clock edge, with every input and every register value free. It passes only on the checker's verdict EQUIVALENT for both.
+Stages 3 to 6 of the channel's FFT take 18-bit operands, halve and keep 18 bits, so their sum never reaches either limit and their difference never reaches the lower one. The mutant check of the sign-off command drew two mutants in those branches (21 in stage 6 and 23 in stage 4 of the channel's draw up to release 1.1), and its proofs of both ended at their limit of 8 frames without a verdict in every whole run whose logs were kept (``runs/2026-12-24-channel-mutant-proofs.rst``). In release 3.0 the stage 4 mutant is the channel's 26, whose proof still ends without a verdict, and the stage 6 mutant is not among the survivors (``runs/2026-12-24-release-3.0.rst``). ``make check-fft-limits`` proves both with the equivalence checker instead. For each mutant it applies a patch (``tests/cases/fft_limit_mutant21.patch``, ``fft_limit_mutant23.patch``) to a copy of ``rtl/ttd_fft_stage.sv``, wraps the stage with the parameters that ``rtl/ttd_fft64.sv`` gives that instance, and proves the changed stage equal to the original register by register from the first clock edge, with every input and every register value free. It passes only on the checker's verdict EQUIVALENT for both.
 
 Hand-off views
 --------------
 
 ``make check-handoff`` reads the hand-off views back as a chip integrator would. It first finds every file that ``make handoff`` writes for each level and fails on a missing one. Each SDC must read nothing beside itself: a ``source``, ``read_`` or ``file`` command, or a Tcl variable outside braces, fails the check. Then it starts one fresh timing session for each level, mode (``w``, ``n``, ``shift``) and corner (slow, typical, fast), 18 in all, in an empty folder. A session reads the kit's cell and SRAM Liberty files of its corner and, at the tile, the channel's view of the mode (mode W's in shift, and sign-off reads mode W's in every mode), then the routed netlist, that corner's SPEF and the mode's SDC, all from ``build/handoff``. It reports the worst setup and hold slack of every path group.
 
-The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agree within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-23-handoff-views.rst``).
+The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agreed within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-24-release-1.0.rst``). On release 3.0 the check passes at both grades, so every figure is within 0.1 ns (``runs/2026-12-24-release-3.0.rst``).
 
 Power figures
 -------------
@@ -235,8 +241,11 @@ Bad inputs
      - ``tests/cases/latency_193.txt``, hand-written bench output with a mode W latency of 193
      - ``latency_w_sclk`` above 192
    * - Mode switch
-     - ``tests/cases/clock_mux_acknowledge_ignored.patch`` and ``clock_mux_acknowledge_read_low.patch`` take ``!acknowledge_w`` out of the ``pclk_w`` enable in a copy of the RTL, as a constant 1 (mutant 95) or with the acknowledge read as 0 (mutant 21)
-     - A shortest root pulse of 3.455 ns in the ``switch`` run on the RTL
+     - ``tests/cases/clock_mux_acknowledge_ignored.patch`` and ``clock_mux_acknowledge_read_low.patch`` take ``!acknowledge_w`` out of the ``pclk_w`` enable in a copy of the RTL, as a constant 1 (mutant 95) or with the acknowledge read as 0 (mutant 23 of release 3.0)
+     - A shortest root pulse in the ``switch`` run on the RTL under half the grade's ``pclk_w`` period (3.75 or 3.333 ns)
+   * - Bench of the 150 MHz grade
+     - ``tests/cases/bench_pclk_n_changed.patch`` changes the ``pclk_n`` half period in a copy of the locked bench
+     - ``FAIL  ttd_tile_tb.sv holds '#5.625;' 0 times``, at either grade
    * - Unreachable FFT saturation
      - ``tests/cases/fft_limit_upper_removed.patch`` takes the upper limit test out of the difference of stage 6, which the difference can reach
      - Not equivalent to the original stage 6
@@ -261,6 +270,9 @@ Bad inputs
    * - Hand-off views
      - A copy of the hand-off folder in which the tile's mode W SDC is the committed ``constraints/ttd_tile_w.sdc``, which sources the common constraints
      - The ``source`` line of ``ttd_tile_w.sdc``, and the failed timing sessions of mode W
+   * - Hand-off bounds
+     - A copy of the hand-off folder in which every ``set_max_delay`` of the tile's mode W SDC of the grade is set to 8 ns
+     - At the 150 MHz grade ``FAIL  ttd_tile_150_w.sdc: a set_max_delay of 8 ns, above the pclk_w period of 6.667 ns at grade 150``
    * - Power figures
      - ``tests/cases/power_rtl_scopes.vcd``, a short dump of the tile's ports and of two module scopes of the RTL, as a run of the RTL would write it
      - 100.0% of the nets without activity from the dump, against at most 1%

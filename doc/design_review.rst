@@ -63,7 +63,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The specification gives the three real bounds (throughput, latency, table size) and keeps N = 64.
      - The cell count at first synthesis, in the run records.
    * - R11
-     - The sign-off limits asked the testbench for the shortest pulse of the processing clock in a W to N to W switch. The processing root is the output of the clock mux inside the tile and reaches no port, and a sign-off testbench may not reach inside the design, so no testbench run can give the figure. Clock mux mutants 21 and 95, which give pulses of 3.455 ns, pass every testbench run.
+     - The sign-off limits asked the testbench for the shortest pulse of the processing clock in a W to N to W switch. The processing root is the output of the clock mux inside the tile and reaches no port, and a sign-off testbench may not reach inside the design, so no testbench run can give the figure. Clock mux mutants 21 and 95 (23 and 95 in the tile's draw of release 3.0), which give pulses of 3.455 ns, pass every testbench run.
      - medium
      - The goal is taken out of the tile's limits. The own latency and mode switch check times the tile's own root in zero-delay simulations of the RTL and of the synthesized and routed netlists, and judges the shortest pulse against 3.75 ns.
      - ``make check-latency``, which fails on both clock mux mutants (its bad inputs in ``make check-bad-inputs``).
@@ -155,7 +155,7 @@ The plan of release 3.0 (specification, section Release 3.0) was reviewed by a r
    * - G2
      - The plan's least needed margin (60.0 ns from three cycles of each clock and one ``sclk`` period) does not follow the clock mux: a reversal inside a handover costs 60.0 ns of ``pclk_w`` progress, and the four handshake crossings may each add up to their 5 ns bound, which an RTL simulation does not show.
      - low
-     - The specification takes the need from the worst margin used in the review's runs (31.6 ns at 150 MHz) plus 4 x 5 ns, about 52 ns, against the 70 ns that mode W leaves.
+     - The specification gives the need as the margin that the worst ordering must leave, at least 4 x 5 = 20 ns at either grade. At 150 MHz that is the same as 31.6 ns used in the review's runs plus 20 ns, about 52 ns of the 69.92 ns that mode W leaves. The measured 38.30 and 45.46 ns leave 18.3 and 25.5 ns beyond it.
      - The review's runs, and the sign-off's timing of the four bounds.
    * - G3
      - The 150 MHz configurations include the locked limits, whose longest ``set_max_delay`` is 7.5 ns, above the grade's 6.667 ns ``pclk_w`` period, so a bound left at 7.5 ns would pass the sign-off at the new grade. The configuration cannot tighten that limit.

@@ -42,9 +42,9 @@ A stage is redone when the content of one of its inputs changes, not its date. E
    * - ``make routed-pictures``
      - ``doc/images/ttd_channel_routed.png`` and ``doc/images/ttd_tile_routed.png``
    * - ``make handoff``
-     - GDS, LEF, Liberty for modes ``w`` and ``n`` at three corners, netlist, SPEF at three extraction corners and the SDC of each mode, for each level, under ``build/handoff/LEVEL``
+     - GDS, LEF, Liberty for modes ``w`` and ``n`` at three corners, netlist, SPEF at three extraction corners and the SDC of each mode at each grade, for each level, under ``build/handoff/LEVEL``
    * - ``make signoff``
-     - The sign-off command on the channel, then on the tile, into ``build/signoff/LEVEL``
+     - The sign-off command on the channel, then on the tile, at the specification's grade and then at the 150 MHz grade, into ``build/signoff/LEVEL`` and ``build/signoff/LEVEL_150``, then the project's own checks at each grade
    * - ``make signoff-timing``
      - Sign-off's slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``
    * - ``make ci-channel``
@@ -114,7 +114,7 @@ Utilization counts standard cells and SRAMs over the core, with every flip-flop 
 
 The strip width is chosen so that the tile comes out at 1.5:1. The channel's height follows from its area at that width, the spine is as wide as a strip and as tall as its area needs, and the column takes the full height between the margins. The die is made of a 20.16 um margin, four strips, two plain channels of 20.16 um between the upper and the lower pair, the spine, a 20.16 um channel west of the column, and the column. The margin and channels are 20 um rounded up to a multiple of both track pitches (0.42 and 0.48 um), so that a strip's pins stay on the tile's tracks.
 
-.. list-table:: Sizes from the current synthesis
+.. list-table:: Sizes from the synthesis of the frozen RTL, which fixed the outline
    :header-rows: 1
    :widths: 30 25 25 20
 
@@ -139,7 +139,7 @@ The strip width is chosen so that the tile comes out at 1.5:1. The channel's hei
      - 3254.88 x 2169.72
      -
 
-The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis gives 28,234 instances (4,286 registers) in the channel and 21,798 instances (4,231 registers) in the tile, so the strip is wider and taller. These counts take in the macros, the channel's two SRAMs and the tile's two SRAMs and four channels; without them they are the 28,232 and 21,792 standard cells that the sign-off command reports. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
+The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis of the frozen RTL gave 28,234 instances (4,286 registers) in the channel and 21,798 instances (4,231 registers) in the tile, so the strip is wider and taller. These counts take in the macros, the channel's two SRAMs and the tile's two SRAMs and four channels; without them they are the 28,232 and 21,792 standard cells that the sign-off command reports. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. The outline has been frozen since release 1.0.1 (``frozen_die``). Release 3.0, synthesized at the 150 MHz grade into 29,571 cells a channel and 22,397 in the tile, starts the channel at 52.95%, the spine at 48.62% and the column at 53.19% on it (``runs/2026-12-24-grade-150-flow.rst``). A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
 
 Channel floorplan
 -----------------
@@ -166,7 +166,7 @@ Signals route on Metal2 to Metal5. Metal1 carries the rails and the cell pins.
 Tile floorplan
 --------------
 
-``flow/floorplan_ttd_tile.tcl`` places the four strips from the channel's placed abstract. ``u_channel0`` and ``u_channel1`` lie above the spine in orientation MX, and ``u_channel2`` and ``u_channel3`` below it in R0, so that the bin pins of every strip face the spine. The cascade delay SRAM, written on ``sclk``, is placed at the west end of the spine, and the output SRAM, written on the processing clock, at its east end. Both lie along the spine's south edge with their pins facing north, and their capture registers are placed as in the channel.
+``flow/floorplan_ttd_tile.tcl`` places the four strips from the channel's placed abstract. ``u_channel0`` and ``u_channel1`` lie above the spine in orientation MX, and ``u_channel2`` and ``u_channel3`` below it in R0, so that the bin pins of every strip face the spine. The cascade delay SRAM, written on ``sclk``, is placed at the west end of the spine, and the output SRAM, written on the processing clock, at its east end, 14.4 um (``output_sram_passage``) clear of the end. Both lie along the spine's south edge with their pins facing north, and their capture registers are placed as in the channel.
 
 The east column and the spine are fences. The column holds ``u_bin_sum``, ``u_ifft`` and ``u_clocking``, and the spine holds every other cell of the tile. The synthesized netlist is flat, so only the registers and instantiated cells keep their module's name. ``flow/floorplan_size.py`` therefore gives each unnamed gate to the column or the spine by the majority of the cells that it shares nets with (nets of up to 16 pins), round by round from the named cells, and lists the column's gates in ``floorplan_size.tcl``. The region areas below count the gates so assigned. Cells that placement adds join the fence in which they stand. The west pins are ``elem*`` and ``casc_in_*``, the east pins ``casc_out_*``, and the clock, mode, reset and test pins lie on the north edge above the column. Signals route on Metal2 to TopMetal1.
 
@@ -196,9 +196,9 @@ Power grid
 Scan chains
 -----------
 
-Each level has four chains, and each chain holds the flip-flops of one clock root. In the channel, chain 0 holds the ``sclk`` flip-flops and chains 1 to 3 the ``pclk`` flip-flops. In the tile, chain 0 holds the ``sclk`` root and chains 1 to 3 the processing root. The flip-flops of one root are ordered in a serpentine of bands four rows high and cut into contiguous pieces, one a chain. The ten flip-flops of the clock mux, which ``pclk_w`` and ``pclk_n`` clock ahead of the test muxes, are not swapped and stay out of every chain. A chain never ends on the first stage of a synchronizer. ``scan_en`` is buffered as a tree of ``sg13g2_buf_4`` within the library's fanout limit of 8. The chains are listed in ``build/LEVEL/scan_chains.txt``.
+Each level has four chains, and each chain holds the flip-flops of one clock root. In the channel, chain 0 holds the ``sclk`` flip-flops and chains 1 to 3 the ``pclk`` flip-flops. In the tile, chain 0 holds the ``sclk`` root and chains 1 to 3 the processing root. The flip-flops of one root are ordered in a serpentine of bands four rows high and cut into contiguous pieces, one a chain. The ten flip-flops of the clock mux, which ``pclk_w`` and ``pclk_n`` clock ahead of the test muxes, are not swapped and stay out of every chain. A chain never ends on the first stage of a synchronizer. ``scan_en`` is buffered as a tree of ``sg13g2_buf_4`` within the library's fanout limit of 8. The chains are listed in ``build/LEVEL/scan_chains.txt``, which gives the lengths of the build. Those of release 3.0 were not recorded.
 
-.. list-table:: Chain lengths
+.. list-table:: Chain lengths at the first placement (``runs/2026-12-23-first-placement.rst``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -242,7 +242,7 @@ Checks
 Results at placement
 --------------------
 
-Slack is taken at the slow corner, with parasitics estimated from placement and ideal clocks. The tile's figures rest on the channel's abstract and are estimates.
+Slack is taken at the slow corner, with parasitics estimated from placement and ideal clocks. The tile's figures rest on the channel's abstract and are estimates. The table is that of the first routed flow (commit ``a00ef58``), before release 1.0 and at the specification's grade. Placement slack was not recorded for release 3.0.
 
 .. list-table:: Worst setup slack at placement (ns)
    :header-rows: 1
@@ -307,7 +307,7 @@ After the tree, the stage sets ``::clock_tree_built``, reads the constraints of 
 Routing
 -------
 
-Signals route on Metal2 to Metal5 in the channel and on Metal2 to TopMetal1 in the tile. In the channel, global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of the layers above, to keep the detailed router out of the crowded lower layers. The tile keeps back 30% of Metal2, 20% of Metal3, 5% of Metal4 and nothing above. All its traffic between the spine, the column and the channels' east pins passes through the 52 um of rows above the output SRAM, where the channel's cuts left up to 125 tracks of overflow while detailed routing closed the band (see ``runs/2026-12-23-port-buffers.rst`` and ``runs/2026-12-23-tile-spine-rows.rst``).
+Signals route on Metal2 to Metal5 in the channel and on Metal2 to TopMetal1 in the tile. In the channel, global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of the layers above, to keep the detailed router out of the crowded lower layers. The tile keeps back 30% of Metal2, 15% of Metal3, 5% of Metal4 and nothing above. All its traffic between the spine, the column and the channels' east pins passes through the rows above the output SRAM. With the SRAM flush against the spine's east end, those rows left global-route overflow in every release up to 2.0 (see ``runs/2026-12-23-port-buffers.rst`` and ``runs/2026-12-23-tile-spine-rows.rst``). With the SRAM 14.4 um clear of the end and 15% of Metal3 kept back, release 3.0 has none (``runs/2026-12-24-grade-150-flow.rst``).
 
 At the tile, ``flow/block_antennas.tcl`` first places an ``sg13g2_antennanp`` beside every input pin of each channel and beside every gate that a channel output drives, because the antenna check at the tile sees only what the channel's abstract states. Timing is then repaired on the global routes, and antenna violations get diodes with a ratio margin of 30%. ``flow/detail_route.tcl`` routes in detail and repairs timing again on the extracted wires. The database is written before the last extraction, because an extraction drops the router's patches.
 
@@ -327,9 +327,9 @@ Fill, GDS and views
 Results after routing
 ---------------------
 
-These are the flow's own figures on the final layout, with parasitics from the kit's extraction rules at nominal values. Sign-off extracts again, with 12% more capacitance at the slow corner and 12% less at the fast one. The tile is timed with the channel's Liberty views, so its figures leave out the paths inside the channels.
+The flow's own figures on the final layout were last tabled for release 1.0.1, below, when the final report still read the nominal parasitics of the kit's extraction rules. From release 2.0 the final report times each corner with that corner's scaled parasitics, as the sign-off does, and in release 3.0 it comes within 0.115 ns of the sign-off on the worst paths of the tile (``runs/2026-12-24-grade-150-flow.rst``). For release 3.0 rely on the sign-off's figures and those of the project's own checks (section Sign-off). The tile is timed with the channel's Liberty views, so its figures leave out the paths inside the channels.
 
-.. list-table:: Worst slack on the final layout, the flow's own figures (ns)
+.. list-table:: Worst slack on the final layouts of release 1.0.1, the flow's own figures at nominal parasitics (ns)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -369,11 +369,11 @@ These are the flow's own figures on the final layout, with parasitics from the k
      - 0.231
      - 0.101
 
-Total negative slack is 0 in every scene. Global routing of the channel ends without overflow. That of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, 3 also after the repair's reroute, and detailed routing of both levels ends with no violation.
+Total negative slack was 0 in every scene. In release 3.0, global routing of both levels ends without overflow, at the tile also after the repair and the antenna diodes, and the sign-off finds no DRC marker at either level (``runs/2026-12-24-grade-150-flow.rst``, ``runs/runs.csv``).
 
 ``flow/clock_report.tcl`` measures the clock arrival at every register clock pin, midway between its early and late edge, one corner a session (``build/LEVEL/reports/clocks_CORNER.txt``). The registers on port paths include every register behind the channel's reset ports, since these carry input delays in the channel's constraints.
 
-.. list-table:: Clock arrivals at the registers (ns)
+.. list-table:: Clock arrivals at the registers, release 1.0.1 layouts (ns)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -408,9 +408,11 @@ Total negative slack is 0 in every scene. Global routing of the channel ends wit
      - 2.25 to 2.38
      - 0.99 to 1.01
 
-The project's own checks (``make check-clocks check-flat-timing``) time the whole tile flat, with both netlists and each corner's SPEF of both levels, one corner a session. On the final layouts they give the figures below, and no failing endpoint in any mode at either corner (worst setup 0.633 ns in mode w at the slow corner and worst hold 0.089 ns at the fast corner).
+These figures were not recorded for release 3.0. Its sign-off clocks check puts the port registers within 0.079 ns of their mean arrival in the channel and 0.056 ns in the tile (README, section Targets and results).
 
-.. list-table:: Flat clock figures of the tile, slow corner (ns)
+The project's own checks (``make check-clocks check-flat-timing``) time the whole tile flat, with both netlists and each corner's SPEF of both levels, one corner a session. On the release 3.0 layouts they give the figures below, the same at both grades, and no failing endpoint in any mode at either corner. The worst flat setup slack is +1.218 ns at the specification's grade and +0.385 ns at the 150 MHz grade, and the worst hold slack is +0.116 ns (``runs/2026-12-24-release-3.0.rst``).
+
+.. list-table:: Flat clock figures of the tile, slow corner, release 3.0 (ns)
    :header-rows: 1
    :widths: 16 16 17 17 17 17
 
@@ -422,64 +424,74 @@ The project's own checks (``make check-clocks check-flat-timing``) time the whol
      - Limit
    * - w
      - ``pclk_w``
-     - 0.340
+     - 0.322
      - 0.6
-     - 3.059
+     - 3.626
      - 5.1
    * - n
      - ``pclk_n``
-     - 0.340
+     - 0.323
      - 0.6
-     - 3.041
+     - 3.543
      - 5.1
    * - w and n
      - ``sclk``
-     - 0.293
+     - 0.140
      - 0.8
-     - 2.297
+     - not recorded
      -
 
-In mode shift, ``tck`` reaches the tile's sample registers up to 0.44 ns before its processing registers at the slow corner, so the ``tck`` port registers spread wider than in the functional modes. Sign-off's clocks check allows 2% of the 40 ns period there, and passes.
+In mode shift on the release 1.0.1 layouts, ``tck`` reached the tile's sample registers up to 0.44 ns before its processing registers at the slow corner, so the ``tck`` port registers spread wider than in the functional modes. Sign-off's clocks check allows 2% of the 40 ns period there, and passes in release 3.0.
 
 Sign-off
 --------
 
 The sign-off configurations name the kit's own Liberty files of the cells at each corner (``[[corner]]``), the revision that synthesis, the layout and the hand-off views use. By default the command would time the cells with the older copy in the OpenROAD flow's platform folder (revision 0.1.3, against the kit's 0.1.4), which gave the channel 0.22 ns more setup slack on its worst path, a multiplier behind the coefficient SRAM.
 
-``make signoff`` runs the sign-off command on the whole of each level, the channel first, because the tile's checks of levels and of the channel's layout read the channel's report under ``build/signoff/ttd_channel``, and then the project's own checks. At four jobs a whole run of the channel takes about 49 minutes and one of the tile about 31, and only one whole run goes at a time. Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs (``SIGNOFF_JOBS``).
+``make signoff`` runs the sign-off command on the whole of each level at the specification's grade (``signoff/ttd_*.toml``) and then at the 150 MHz grade (``signoff/ttd_*_150.toml``), the channel first within each grade, because the tile's checks of levels and of the channel's layout read the channel's report. It then runs the project's own checks at each grade. Only one whole run goes at a time. From a clean checkout of release 3.0, with 8 threads and 8 jobs, the whole target took 5,210 s, builds included (``runs/2026-12-24-release-3.0.rst``). Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels at the specification's grade, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs unless ``SIGNOFF_JOBS`` says otherwise.
 
-.. list-table:: Sign-off of the final layouts
+.. list-table:: Sign-off of the release 3.0 layouts (``runs/2026-12-24-release-3.0.rst``)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 15 15 15 15
 
    * - Figure
      - Channel
      - Tile
+     - Channel, 150 MHz
+     - Tile, 150 MHz
    * - Setup slack, worst mode and corner (ns)
-     - 0.782
-     - 0.574
+     - +1.235
+     - +1.720
+     - +0.402
+     - +0.887
    * - Hold slack, worst mode and corner (ns)
-     - 0.129
-     - 0.093
-   * - Router violations, DRC markers
-     - 0, 0
-     - 0, 0
-   * - LVS opens and shorts
-     - 0 and 0
-     - 0 and 0
-   * - Clock slew at the registers, typical (ps)
-     - 70.8
-     - 74.8
+     - +0.100
+     - +0.117
+     - +0.100
+     - +0.117
+   * - DRC markers
+     - 0
+     - 0
+     - 0
+     - 0
    * - Static drop, worst rail
-     - 0.10%
-     - 0.17%
-   * - Power, workload at the typical corner (mW)
-     - 52.15
-     - 255.14
+     - 0.094%
+     - 0.207%
+     - 0.106%
+     - 0.233%
+   * - Power, workload in mode W at the typical corner (mW)
+     - 41.42
+     - 202.20
+     - 46.43
+     - 226.67
 
-Neither level is signed off. The whole runs of release 1.0.1 give SIGNOFF OPEN for both, with 28 checks passed at the channel and 29 at the tile (``runs/2026-12-24-release-1.0.1.rst``). The channel's full mutant draw gives 25 of 30, because the command's proofs of two unreachable FFT saturation mutants end at their frame limit without a verdict (``runs/2026-12-24-channel-mutant-proofs.rst``), and ``make check-fft-limits`` proves both. The tile's check of levels is open because it reads the channel's verdict. Its goals pass, since the shortest processing pulse, which no sign-off testbench can time, is no longer among the locked limits and the latency and mode switch check times it. Earlier whole runs gave SIGNOFF PASS at both levels (``runs/2026-12-23-signoff-pass.rst``), with the pulse figure taken from a copy of the clock mux in the testbench.
+LVS passes in all four whole runs, and the tile's power counts its four channels. The channel's worst setup path at 150 MHz is the calibration SRAM's read into its data register, and the tile's is a configuration word from ``u_config`` into ``u_channel0``. The clock slew at the registers was not recorded for release 3.0.
+
+Both levels are signed off at both grades. The whole runs gave SIGNOFF PASS with 28 and 30 checks passed at the specification's grade and 29 and 30 at the 150 MHz grade, ``signoff/pending`` is empty, and a clean checkout of the release commit gave SIGNOFF PASS at all four configurations again. The mutant draws caught 27 of 30 and 17 of 20 at the channel, and 28 of 30 and 18 of 20 at the tile, whose control draw caught 17 of 20 at the 150 MHz grade. The channel's FFT saturation mutant 26, which no input can reach, still ends its proof without a verdict, and ``make check-fft-limits`` proves it (``runs/2026-12-24-channel-mutant-proofs.rst``). The shortest processing pulse, which no sign-off testbench can time, is not among the tile's locked limits, and the latency and mode switch check times it.
 
 Open items
 ----------
 
-- The tile's global route leaves 3 tracks of overflow in the rows above the output SRAM (3 after the repair's reroute since the spares, 7 before), which detailed routing closes with no violation. Those 52 um of rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed by the SRAM and the starting utilization at the frozen outline. A placement blockage over the corner (13 tracks) and an output SRAM set back from the spine's east end (2 tracks, 0.39 ns less setup slack) did not remove it (``runs/2026-12-23-signoff-pass.rst``). Nor did moving the cascade outputs across the SRAM on Metal5 (4 tracks, at the SRAM's corner) or the configuration registers with them (9 tracks, 0.44 ns less setup slack), see ``runs/2026-12-23-junction-third-attempt.rst``.
+- The global route reads the tile's long paths between the column and the channels about 0.6 ns better than the sign-off (configuration words into ``u_channel0``: +1.490 ns at global route, +0.887 ns at sign-off), although every stage estimates at the slow corner's capacitance. On the IFFT's arithmetic paths it is 0.28 ns pessimistic (``runs/2026-12-24-grade-150-flow.rst``).
+- With the outline frozen at release 1.0.1, the starting utilization is 52.95% in a channel and 53.19% in the tile's column, against the specification's 52%.
+- The tile's global-route overflow at the spine's east end (3 tracks in release 1.0.1, 7 in release 2.0), which three floorplan attempts did not remove (``runs/2026-12-23-junction-third-attempt.rst``), is gone in release 3.0. The rows above the output SRAM are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins.

@@ -33,9 +33,9 @@ Hand-off views
    * - ``NAME_spares.csv``
      - Spare cell map: each spare group with the centre of its cells and the cells by function and kind, written from the routed DEF by ``flow/spare_map.py``
 
-``make handoff`` also writes the views of release 1.1 into ``build/handoff/release_1.1/``: the changed tile's GDS, netlist, SPEF, SDC, Liberty views and spare map under ``ttd_tile/``, written from the changed layout in the same way, and the channel's views, which release 1.1 does not change, under ``ttd_channel/``. The tile's LEF is the same file in both releases, because the change keeps the pins, the outline and every cell. Use the set of the release that your chip takes.
+``make handoff`` on the release 3.0 commit writes the views of release 3.0 alone. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses.
 
-You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). Its figures for this release are in ``runs/2026-12-23-handoff-views.rst``.
+You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). In release 3.0 it passes at both grades, among the own checks (``runs/2026-12-24-release-3.0.rst``).
 
 Pins and layers
 ---------------
@@ -48,7 +48,7 @@ Inside the tile, signals route on Metal2 to TopMetal1, and inside the channels o
 
 The supply pins are ``VDD`` and ``VSS``. Their TopMetal2 straps run across the whole width of the tile and end at the west and east edges, and their TopMetal1 straps end at the north and south edges. The chip's grid must meet the tile on TopMetal2 at the west and east edges, at the straps' positions in the LEF, and it can also join the TopMetal1 straps at the north and south edges. A TopMetal2 strap of the chip cannot run over the tile, because it would cross the tile's TopMetal2 straps of the other supply. The widths and pitches of the grid are given in :doc:`flow`, section Power grid.
 
-The port budgets of the tile (:doc:`constraints`, section Tile port budgets) count from the mean arrival of the port's clock at the tile's port registers, not from the clock pin. The arrival at those registers, counted from the pin, is listed in :doc:`flow`, section Results after routing, for both corners.
+The port budgets of the tile (:doc:`constraints`, section Tile port budgets) count from the mean arrival of the port's clock at the tile's port registers, not from the clock pin. The hand-off SDC gives each port delay against the clock pin of one such register (section Views for timing). In release 3.0 the port registers lie within 0.079 ns of their mean arrival in the channel and 0.056 ns in the tile (README, section Targets and results).
 
 Spare cells
 -----------
@@ -84,9 +84,9 @@ Both levels carry groups of spare cells, so that a later change of function can 
      - ``sg13g2_tielo``
      - Hold the group's inputs, and give a constant 0 to a change
 
-The groups stand on a grid over each placement region: 17 by 2 over the channel's core, 13 along the tile's spine and 2 by 9 over the east column. A group placed over an SRAM moves to the rows beside it. The hand-off map gives each group's place. In the routed layouts, every point of the channel's core outside the SRAMs lies within 158 um of a group, and every point of the tile's spine and column within 152 um. The four strips of the tile are served by the channel's own groups.
+The groups stand on a grid over each placement region: 17 by 2 over the channel's core, 13 along the tile's spine and 2 by 9 over the east column. A group placed over an SRAM moves to the rows beside it. The hand-off map gives each group's place. In the routed layouts, every point of the channel's core outside the SRAMs lies within 157 um of a group, and every point of the tile's spine and column within 151 um (release 3.0, README, section Targets and results). The four strips of the tile are served by the channel's own groups.
 
-Release 1.1 uses five spare cells of the tile, all near the packet parser in the middle of the spine: the ``nand2``, ``nor2`` and ``mux2`` of ``spare06`` and the ``mux2`` of ``spare05`` and ``spare07``, with the tie cells of those three groups holding the cells' remaining inputs and the range term of the delay header. Every other cell of the tile's 31 groups, and every cell of the channel's 34 groups, is left for later changes. The hand-off map lists the groups as placed and does not mark the cells in use.
+Release 1.1, a metal-only change, used five spare cells of the tile near the packet parser (the ``nand2``, ``nor2`` and ``mux2`` of ``spare06`` and the ``mux2`` of ``spare05`` and ``spare07``). From release 2.0 that change is part of the RTL and both levels are laid out again, so the spare groups of release 3.0 are placed anew by the flow, 34 in the channel and 31 in the tile. The hand-off map lists the groups as placed and does not mark cells in use.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ Release 1.1 uses five spare cells of the tile, all near the packet parser in the
    * - Level
      - Groups
      - Cells
-     - Share of the level's cells
+     - Share of the level's placed cells in release 1.0.1
    * - ``ttd_channel``
      - 34
      - 340
@@ -135,9 +135,11 @@ The tile has four clock roots, all on the north edge. ``sclk`` is asynchronous t
      - blocked at the test muxes
      - 25 MHz on both roots
 
-Both processing clocks must run in both functional modes, because ``mode_sel`` is synchronized on ``pclk_w`` alone, the ``pclk_w`` side decides each handover of the glitch-free mux, and ``pclk_n`` acknowledges it. ``mode_sel`` is 0 for mode W and 1 for mode N. It is asynchronous and may change at any time, and a change that comes during a handover waits until the handover is complete. Mode shift is set by ``test_mode`` and ``scan_en`` at 1, which put ``tck`` on both roots and hold both resets inactive. The 20 scan chains and their lengths are listed in :doc:`flow`, section Scan chains.
+The frequencies in the table are those of the specification's grade. At the 150 MHz grade of release 3.0, ``pclk_w`` is 150 MHz (6.667 ns), ``pclk_n`` and ``sclk`` in mode W are 100 MHz (10.0 ns), and ``sclk`` in mode N is 66.67 MHz (15.0 ns). ``tck`` is 25 MHz at both grades.
 
-In scan capture (``test_mode`` 1, ``scan_en`` 0) ``tck`` drives both roots, and the paths between the sample and the processing domain become paths of one clock. The project's capture timing check times them on the flat tile at the slow and fast corners (:doc:`checks`, section Scan capture timing). On the layouts of this release every path between the roots meets hold, the worst by 0.149 ns at the fast corner, so your test program needs to mask no register: ``constraints/capture_mask.txt`` lists 0 registers. The spare registers, whose clock is tied low, capture nothing. The check times one capture pulse, and no capture pattern was simulated.
+Both processing clocks must run in both functional modes, because ``mode_sel`` is synchronized on ``pclk_w`` alone, the ``pclk_w`` side decides each handover of the glitch-free mux, and ``pclk_n`` acknowledges it. ``mode_sel`` is 0 for mode W and 1 for mode N. It is asynchronous and may change at any time, and a change that comes during a handover waits until the handover is complete. Mode shift is set by ``test_mode`` and ``scan_en`` at 1, which put ``tck`` on both roots and hold both resets inactive. The 20 scan chains are described in :doc:`flow`, section Scan chains, and the chains of a build with their lengths stand in ``build/LEVEL/scan_chains.txt``.
+
+In scan capture (``test_mode`` 1, ``scan_en`` 0) ``tck`` drives both roots, and the paths between the sample and the processing domain become paths of one clock. The project's capture timing check times them on the flat tile at the slow and fast corners (:doc:`checks`, section Scan capture timing). On the layouts of release 3.0 every path between the roots meets hold, the worst by 0.199 ns at both grades (``runs/2026-12-24-release-3.0.rst``), so your test program needs to mask no register: ``constraints/capture_mask.txt`` lists 0 registers. The spare registers, whose clock is tied low, capture nothing. The check times one capture pulse, and no capture pattern was simulated.
 
 Modes W and N switch at run time without a reset. The converter changes ``sclk`` and you change ``mode_sel`` in this order:
 
@@ -154,14 +156,14 @@ Modes W and N switch at run time without a reset. The converter changes ``sclk``
      - ``mode_sel`` falls to 0
      - ``sclk`` rises from 59.26 to 88.89 MHz
 
-In this order the processing clock is never slower than 1.5 times ``sclk``, apart from the few cycles of the mux handover. Between the two steps ``pclk_w`` runs against the slow ``sclk`` (a ratio of 2.25), which the frame start rule allows. In the other order ``pclk_n`` would run against the fast ``sclk`` at a ratio of 1, too slow for the 72 processing cycles that every block of 48 slots needs. No least time between the two steps is specified, and the testbench's ``switch`` run leaves 120 slots between them in each direction.
+In this order the processing clock is never slower than 1.5 times ``sclk``, apart from the few cycles of the mux handover. Between the two steps ``pclk_w`` runs against the slow ``sclk`` (a ratio of 2.25), which the frame start rule allows. At the 150 MHz grade ``sclk`` moves between 100 and 66.67 MHz in the same order. In the other order ``pclk_n`` would run against the fast ``sclk`` at a ratio of 1, too slow for the 72 processing cycles that every block of 48 slots needs. No least time between the two steps is specified, and the testbench's ``switch`` run leaves 120 slots between them in each direction.
 
-During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than 3.75 ns. That pulse is checked by the project's latency and mode switch check (``make check-latency``), which times the processing root in zero-delay simulations of the RTL and of both netlists, 3.750 ns at each, and fails on the clock mux mutants 21 and 95. The sign-off command's testbench cannot reach the root, which is seen at no port. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause, and its least deadline margin through a W to N to W switch is given in the specification, section Latency.
+During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade). That pulse is checked by the project's latency and mode switch check (``make check-latency``), which times the processing root in zero-delay simulations of the RTL and of both netlists. In release 3.0 the shortest pulse is 3.750 ns at the specification's grade and 3.334 ns at the 150 MHz grade (``runs/2026-12-24-release-3.0.rst``), and the check fails on the clock mux mutants 23 and 95 of the tile's draw. The sign-off command's testbench cannot reach the root, which is seen at no port. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause. In the worst switch ordering measured for release 3.0 its deadline margin is 38.30 ns at the 150 MHz grade and 45.46 ns at the specification's grade, against the 20 ns that the four handshake bounds of the clock mux may take (specification, section Release 3.0).
 
 Resets
 ------
 
-``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Each is asserted asynchronously and released through a synchronizer in its own domain, so you need not release it on a clock edge. Each must be held low for at least 135 ns (eight ``sclk`` cycles in mode N), alone or together with the other.
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Each is asserted asynchronously and released through a synchronizer in its own domain, so you need not release it on a clock edge. Each must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade), alone or together with the other.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +189,9 @@ After a reset the tile waits for the next block strobe on ``casc_in_blk``, which
 Latency and the cascade
 -----------------------
 
-The latency L is 164 ``sclk`` in both modes, against the specification's limit of 192. A sample or word that the west port registers take at ``sclk`` edge e is driven on ``casc_out_*`` by the east port registers at edge e + 164. The west port registers of the element streams are those of the channels (``west_i``, ``west_q`` and ``west_valid``), and those of the cascade input are in ``u_cascade_delay``. In time, L is 1845 ns in mode W and 2767.5 ns in mode N.
+The latency L is 164 ``sclk`` in both modes, against the specification's limit of 192. A sample or word that the west port registers take at ``sclk`` edge e is driven on ``casc_out_*`` by the east port registers at edge e + 164. The west port registers of the element streams are those of the channels (``west_i``, ``west_q`` and ``west_valid``), and those of the cascade input are in ``u_cascade_delay``. In time, L is 1845 ns in mode W and 2767.5 ns in mode N at the specification's grade, and 1640 ns and 2460 ns at the 150 MHz grade.
 
-The figure was measured by the project's latency check (``make check-latency``, ``scripts/check_latency.py``). It runs the testbench's ``workload``, ``mode_n`` and ``switch`` runs on the RTL, on the synthesized netlists and on the routed netlists of both levels. In each mode it counts the ``sclk`` edges from the one that samples an impulse on element 0 to the one at which the east port registers drive its peak. It gave 164 in mode W and 164 in mode N at every level on the layouts of this release (run record "Hand-off views read back", ``runs/2026-12-23-handoff-views.rst``), and the figures of each level are tabled in "Processing clock root timed on the design" (``runs/2026-12-23-clock-root-pulse.rst``). The cascade path is not measured by the impulse, but the testbench compares every output slot with the input 164 slots earlier, which checks it exactly. The simulations have no delays, so the figure is a count of clock edges, and it holds as long as the tile meets timing.
+The figure was measured by the project's latency check (``make check-latency``, ``scripts/check_latency.py``). It runs the testbench's ``workload``, ``mode_n`` and ``switch`` runs on the RTL, on the synthesized netlists and on the routed netlists of both levels. In each mode it counts the ``sclk`` edges from the one that samples an impulse on element 0 to the one at which the east port registers drive its peak. On release 3.0 it gave 164 in mode W and 164 in mode N on the RTL, the synthesized and the routed netlists at both grades (``runs/2026-12-24-release-3.0.rst``). The cascade path is not measured by the impulse, but the testbench compares every output slot with the input 164 slots earlier, which checks it exactly. The simulations have no delays, so the figure is a count of clock edges, and it holds as long as the tile meets timing.
 
 The figure is taken at delay 0. A delay of d samples that a packet sets for a channel adds d to the path of that element, on top of L, and the fixed 164 slots are the same for every element of the tile. In every slot the tile adds its beam to the upstream word that arrived in the same slot as its element samples. When you align tiles along the cascade, the element streams of each tile must therefore arrive 164 slots, plus the slots that the link between the tiles adds, after those of the tile upstream for the same instant of the wavefront. The block strobe asks for the same offset, because ``casc_in_blk`` must mark the first sample of a block on the cascade and on the element streams in the same slot, and ``casc_out_blk`` marks it 164 slots later. The per-element delay of 0 to 16 samples is then left for steering and calibration. Because L is the same number of slots in both modes, a mode switch changes none of these offsets.
 
@@ -251,7 +253,7 @@ For the chip's timing with the tile as a block, use the tile's Liberty view of t
      - ``NAME_fast.spef``
      - setup and hold in every mode
 
-The kit holds the SRAM's fast view at -55 C only, so the fast corner pairs it with the cells at -40 C. No timing limit is judged at the typical corner.
+At the 150 MHz grade, use ``ttd_tile_150_w.sdc``, ``ttd_tile_150_n.sdc`` and ``ttd_tile_150_shift.sdc`` in place of the SDC files in the table. The kit holds the SRAM's fast view at -55 C only, so the fast corner pairs it with the cells at -40 C. No timing limit is judged at the typical corner.
 
 Each hand-off SDC contains the four clocks with their uncertainties and propagated clocks, the case analysis that sets the mode (``test_mode``, ``scan_en`` and the enables of the two clock gates of the processing mux), the port budgets, drivers and loads, the 5% early and late derates, and the bounded crossings between the clocks with their hold checks removed. The driver cell ``sg13g2_buf_4`` is named without a library, so that the library of the corner supplies it. The port delays are given against a reference pin, the clock pin of the port register that lay nearest the mean arrival of the port's clock on the routed tree. The files source nothing and read no variable. They rely on the instance and pin names of the routed netlist of the same build and on the built clock tree, so they fit only ``NAME.v`` with its SPEF. The channel's SDC files time the channel alone. Note that the constraints under ``constraints/`` are not the ones to hand on, because they find the reference registers at run time with a procedure of the sign-off command.
 
@@ -295,34 +297,23 @@ The specification's static drop limit is 3% per rail. Because a channel's drop a
 Open items and estimates
 ------------------------
 
-Neither level is signed off. The whole runs of release 1.0.1 gave SIGNOFF OPEN at both levels, with 28 checks passed at the channel and 29 at the tile, DRC and LVS clean, and setup and hold met in modes W, N and shift at the slow, typical and fast corners (``runs/2026-12-24-release-1.0.1.rst``). What stays open is listed in ``signoff/pending``, one row for each item:
+Both levels of release 3.0 are signed off at both grades. The whole runs gave SIGNOFF PASS at the channel and the tile, with 28 and 30 checks passed at the specification's grade and 29 and 30 at the 150 MHz grade, all thirteen own checks passed at each grade, and ``signoff/pending`` is empty. A clean checkout of the release commit gave SIGNOFF PASS at both levels and both grades again (``runs/2026-12-24-release-3.0.rst``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 40 34
-
-   * - Row
-     - Cause
-     - Best figure and what stands in
-   * - ``ttd_channel:mutants:all``
-     - The command's proofs of the FFT saturation mutants 21 and 23, which no input can reach, end at the proof's limit of 8 frames without a verdict, in every whole run whose logs are kept.
-     - 25 of 30 caught, against at least 26. ``make check-fft-limits`` proves both mutants equivalent.
-
-The tile's check of levels is open too, because it reads the channel's OPEN verdict.
-
-Global routing of the tile leaves 3 tracks of overflow on the gcell edges above the output SRAM, at the east end of the spine, and 3 after the reroute of the repair. Detailed routing closes them with no violation. Those rows are the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, and the spine's height is fixed at the frozen outline. Three floorplan attempts did not remove the overflow, and the committed floorplan is the best of them (``runs/2026-12-23-junction-third-attempt.rst``). The junction leaves little room for a later change of the tile's routing there.
+Global routing of the tile ends with no overflow in release 3.0, also after the repair and the antenna diodes, because the output SRAM stands 14.4 um clear of the spine's east end and the tile keeps back 0.15 of Metal3 (``runs/2026-12-24-grade-150-flow.rst``). The rows above the output SRAM are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, so the junction leaves little room for a later change of the tile's routing there.
 
 These figures are estimates or leave something out:
 
-- The tile's sign-off timing (setup +0.574 ns, hold +0.093 ns) reads the channels through their Liberty views, an abstract, and leaves out the paths inside the channels. The tile's hand-off Liberty views are written with the same channel views loaded, and in mode N too they use the channel's mode W views.
-- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +0.633 ns in mode W at the slow corner and hold +0.089 ns at the fast corner, with no failing endpoint in any mode. Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
+- The tile's sign-off timing (setup +1.720 ns, and +0.887 ns at the 150 MHz grade, hold +0.117 ns) reads the channels through their Liberty views, an abstract, and leaves out the paths inside the channels. The tile's hand-off Liberty views are written with the same channel views loaded, and in mode N too they use the channel's mode W views.
+- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +1.218 ns at the specification's grade and +0.385 ns at the 150 MHz grade, and hold +0.116 ns, with no failing endpoint in any mode (``runs/2026-12-24-release-3.0.rst``). Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
+- The global route reads the tile's long paths between the column and the channels about 0.6 ns better than the sign-off, so a change that is judged at global route can lose that much after routing (``runs/2026-12-24-grade-150-flow.rst``).
 - The sign-off clock figures of the tile count only its own registers. The skew and insertion delay across the channels come from the flat clock check (:doc:`flow`, section Results after routing).
-- The antenna check of the sign-off command sees the channels as an abstract. ``make check-antenna`` on the whole GDS found no marker (``runs/2026-12-24-release-1.0.1.rst``).
-- The tile's sign-off power counts each channel copy at the 52.15 mW that the channel's run measures for ``u_channel0`` on the same workload. The budget figures above are the project's own, with the reading of the scan flip-flops left open.
+- The antenna check of the sign-off command sees the channels as an abstract. ``make check-antenna`` on the whole GDS passes in release 3.0, with no marker (``runs/2026-12-24-release-3.0.rst``).
+- The tile's sign-off power counts each channel copy at the figure of the channel's last whole run of the same grade (41.42 mW, and 46.43 mW at the 150 MHz grade). The budget figures above are the sign-off command's, and the project's own script reads the scan flip-flops lower (section Power and IR drop).
 
-No figure rests on a typical-only model. The kit has slow, typical and fast views of the cells and of the SRAM, and the channel's views are written at all three corners. Sign-off's power and the clock slew at the registers are measured at the typical corner alone, and the budget figures at all three.
+No figure rests on a typical-only model. The kit has slow, typical and fast views of the cells and of the SRAM, and the channel's views are written at all three corners. Sign-off's power and the clock slew at the registers are measured at the typical corner alone, and the budget figures at the fast corner in mode W and the typical corner in mode N.
 
 These were not checked:
 
 - The mode handover is not timed, because the case analysis describes each mode's steady state. It is covered only by the simulations without delays.
-- Metal density was not checked by the DRC run of the sign-off pass (``runs/2026-12-23-signoff-pass.rst``). The flow fills the rows with filler cells and inserts no metal fill.
+- Metal density was not checked in release 3.0, nor were DRC and LVS inside the kit's SRAM, which both decks take as a black box (``runs/2026-12-24-release-3.0.rst``). The flow fills the rows with filler cells and inserts no metal fill.
+- No scan capture pattern was simulated.

@@ -55,15 +55,15 @@ Every data port is synchronous to ``sclk``. Input budgets count from the mean cl
    * - ``pclk_w``
      - in
      - north
-     - Processing clock for mode W, 133.33 MHz.
+     - Processing clock for mode W, 133.33 MHz, or 150 MHz at the 150 MHz grade of release 3.0.
    * - ``pclk_n``
      - in
      - north
-     - Processing clock for mode N, 88.89 MHz.
+     - Processing clock for mode N, 88.89 MHz, or 100 MHz at the 150 MHz grade.
    * - ``sclk``
      - in
      - north
-     - Sample clock, 88.89 MHz in mode W and 59.26 MHz in mode N, asynchronous to both processing clocks.
+     - Sample clock, 88.89 MHz in mode W and 59.26 MHz in mode N (100 and 66.67 MHz at the 150 MHz grade), asynchronous to both processing clocks.
    * - ``tck``
      - in
      - north
@@ -247,7 +247,7 @@ Resets
    * - both
      - Clears everything.
 
-After a reset the tile waits for the next block strobe, which becomes block 0, and keeps the beam off until block 0's first sample is due at the output. Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N): three cycles of the slowest clock for its own synchronizer, and the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset. The coefficient table is not reset. A coefficient write that is in flight when ``prst_n`` falls, including one held for a read of its address, either lands or is lost, and no other address changes.
+After a reset the tile waits for the next block strobe, which becomes block 0, and keeps the beam off until block 0's first sample is due at the output. Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade): three cycles of the slowest clock for its own synchronizer, and the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset. The coefficient table is not reset. A coefficient write that is in flight when ``prst_n`` falls, including one held for a read of its address, either lands or is lost, and no other address changes.
 
 Where requests meet
 -------------------

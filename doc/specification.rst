@@ -1,7 +1,7 @@
 Qarshi-TTD specification
 ========================
 
-Qarshi-TTD is the receive beamformer of one tile of a flat-panel satellite terminal. The tile takes four antenna element streams, delays each by a true time delay of 0 to 16 samples in steps of 1/256 sample, sums the four channels and adds the result to the running sum that arrives from the upstream tile on the cascade. The delay is applied in the frequency domain by overlap-save with a 64-point FFT. The tile is built in IHP SG13G2 and closes timing at 133.33 MHz at the slow corner (1.08 V, 125 C).
+Qarshi-TTD is the receive beamformer of one tile of a flat-panel satellite terminal. The tile takes four antenna element streams, delays each by a true time delay of 0 to 16 samples in steps of 1/256 sample, sums the four channels and adds the result to the running sum that arrives from the upstream tile on the cascade. The delay is applied in the frequency domain by overlap-save with a 64-point FFT. The tile is built in IHP SG13G2 and closes timing at 133.33 MHz at the slow corner (1.08 V, 125 C), and from release 3.0 also at a 150 MHz grade on the same layout (section Release 3.0).
 
 .. toctree::
    :maxdepth: 1
@@ -53,7 +53,7 @@ Size
 
 The FFT length N is 64. Each block holds N - 16 new samples because the delay range fixes the overlap at 16 samples. A block then lasts 1.5 (N - 16) processing cycles, and it must hold N bin cycles and at least 2 update cycles (8 in steady state), which needs N of 64 or more. The latency grows by about 1.7 ``sclk`` per added point and passes 192 ``sclk`` beyond about 96 points. The four-page coefficient table fits one 256-word SRAM only up to N = 64. So 64 is the only length that keeps the function.
 
-The cell counts of the requirements (Qarshi-TTD requirements, Function) are estimates, about 17,000 a channel and 15,000 in the top, 83,000 in all. The planned size is corrected to the measured one, 134,720 synthesized cells (4 x 28,232 + 21,792), and the outline under RTL freeze is derived from it. The tables below count the cells of each level by unit. Flip-flops are the kit's flip-flop cells, scan flip-flops included, and every other cell is combinational, clock gates and tie cells included. A latch would be counted as a flip-flop, but the netlists contain none. A gate that synthesis left without a name joins the module instance of the nearest named cell (register, clock gate, wrapper cell or SRAM) in its fan-out, counted in gates, and where several named cells are equally near, the instance that holds most of them. A gate whose fan-out reaches only ports or channels takes the nearest named cell in its fan-in instead. Only the four tie cells of each level that hold ``scan_out`` low until the chains are stitched reach neither, and they are counted as unattributed.
+The cell counts of the requirements (Qarshi-TTD requirements, Function) are estimates, about 17,000 a channel and 15,000 in the top, 83,000 in all. The planned size is corrected to the measured one at RTL freeze, 134,720 synthesized cells (4 x 28,232 + 21,792), and the outline under RTL freeze is derived from it. Release 3.0, synthesized at the 150 MHz grade, has 29,571 cells a channel and 22,397 in the tile, 140,681 in all (``runs/2026-12-24-grade-150-flow.rst``). The tables below count the cells of each level by unit in the synthesized netlists of the frozen RTL, from which releases 1.0 to 1.1 were built (``runs/2026-12-23-size-by-unit.rst``). They were not made again for release 3.0. Flip-flops are the kit's flip-flop cells, scan flip-flops included, and every other cell is combinational, clock gates and tie cells included. A latch would be counted as a flip-flop, but the netlists contain none. A gate that synthesis left without a name joins the module instance of the nearest named cell (register, clock gate, wrapper cell or SRAM) in its fan-out, counted in gates, and where several named cells are equally near, the instance that holds most of them. A gate whose fan-out reaches only ports or channels takes the nearest named cell in its fan-in instead. Only the four tie cells of each level that hold ``scan_out`` low until the chains are stitched reach neither, and they are counted as unattributed.
 
 .. include:: size_by_unit.rst
 
@@ -159,7 +159,7 @@ L is 164 ``sclk`` cycles in both modes. A sample or word sampled at the west por
 
 Because both transforms move only on valid cycles, each adds the 8-cycle gap between frames to a frame's tail. The stage counts of each unit are in :doc:`channel` and :doc:`top`.
 
-The margin at the output deadline is measured, not estimated: ``scripts/measure_output_margin.sh`` binds a probe into the output buffer and records, for every beam word (argument ``133`` for the specification's grade), the time between its write on ``pclk`` and its read on ``sclk``. On commit ``533a7dd`` the least margin was 79.2 ns in mode W (7.0 ``sclk``), 118.3 ns in mode N (7.0 ``sclk``) and 79.2 ns through the W to N to W switch, over 2,460, 4,097 and 1,924 reads. That margin covers the mux handover (about three cycles of each processing clock) and the unknown phase. L could grow to 192 if a later change needs more margin.
+The margin at the output deadline is measured, not estimated: ``scripts/measure_output_margin.sh`` binds a probe into the output buffer and records, for every beam word (argument ``133`` for the specification's grade), the time between its write on ``pclk`` and its read on ``sclk``. On the RTL of release 3.0 the least margin at the specification's grade is 79.21 ns in mode W (7.04 ``sclk``), 118.34 ns in mode N (7.01 ``sclk``) and 79.21 ns in the bench's W to N to W ``switch`` run (``runs/2026-12-24-release-3.0.rst``). Switch orderings that the ``switch`` run leaves out use more of it, and section Release 3.0 gives the margin that they leave at both grades against the margin that they must leave. L could grow to 192 if a later change needs more margin.
 
 Packets and configuration
 -------------------------
@@ -193,7 +193,7 @@ Clocks and modes
      - blocked
      - 40 ns on both roots
 
-The processing root is a glitch-free mux of ``pclk_w`` and ``pclk_n`` made of two clock gates and an OR gate. ``mode_sel`` is synchronized on ``pclk_w`` alone, and the ``pclk_w`` side decides every handover: it closes its own gate, then raises a request that is synchronized on ``pclk_n`` and opens the ``pclk_n`` gate. The request is not withdrawn until ``pclk_n`` has acknowledged it, and the ``pclk_w`` gate opens again only once the ``pclk_n`` enable is seen low. One gate therefore always closes before the other opens, even when ``mode_sel`` changes again during a handover, and no output pulse is shorter than 3.75 ns. A mux that synchronizes the select on both clocks and cross-couples the enables was simulated first and gave pulses of 1.4 to 1.8 ns when the select changed again during a handover. The mux's own registers are plain flip-flops outside every scan chain, because they are clocked ahead of the test muxes. Static test muxes put ``tck`` on the processing root and on the sample root when ``test_mode`` is high.
+The processing root is a glitch-free mux of ``pclk_w`` and ``pclk_n`` made of two clock gates and an OR gate. ``mode_sel`` is synchronized on ``pclk_w`` alone, and the ``pclk_w`` side decides every handover: it closes its own gate, then raises a request that is synchronized on ``pclk_n`` and opens the ``pclk_n`` gate. The request is not withdrawn until ``pclk_n`` has acknowledged it, and the ``pclk_w`` gate opens again only once the ``pclk_n`` enable is seen low. One gate therefore always closes before the other opens, even when ``mode_sel`` changes again during a handover, and no output pulse is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade of release 3.0). A mux that synchronizes the select on both clocks and cross-couples the enables was simulated first and gave pulses of 1.4 to 1.8 ns when the select changed again during a handover. The mux's own registers are plain flip-flops outside every scan chain, because they are clocked ahead of the test muxes. Static test muxes put ``tck`` on the processing root and on the sample root when ``test_mode`` is high.
 
 W and N switch at run time without reset. For W to N the converter lowers ``sclk`` first and ``mode_sel`` rises after. For N to W ``mode_sel`` falls first and ``sclk`` rises after. ``pclk`` is then never slower than 1.5 times ``sclk`` except during the few cycles of the mux handover, and the output deadline margin covers that pause. With ``pclk_w`` against ``sclk`` at 59.26 MHz (ratio 2.25) the frame start rule still reads sample 47 of a block after it is written.
 
@@ -205,7 +205,7 @@ Resets
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/``. From here on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message and run record.
+The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/`` before release 1.0. Release 1.1 changed it as patches on a copy, and releases 2.0 and 3.0 in the sources, each for the reason that its section gives. From the freeze on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message and run record.
 
 The outline follows from the frozen RTL's measured cells at the 52% starting utilization. With every flip-flop counted as its scan twin, a channel holds 502,915 um\ :sup:`2` of cells and two SRAMs of 96,266 um\ :sup:`2` each, which gives a strip of 2886.72 x 472.50 um. The spine holds 83,033 um\ :sup:`2` of cells beside its two SRAMs and is 196.56 um tall, because the rows above the output SRAM carry every net between the spine and the column. The east column holds 359,592 um\ :sup:`2` of cells (the IFFT, the bin sum and the clock roots) in 324.96 x 2129.40 um. With four strips, the spine, three plain channels and a margin of 20.16 um each, the die is 3254.88 x 2169.72 um, 7.062 mm\ :sup:`2`, at 1.50:1. :doc:`flow` gives the derivation step by step.
 
@@ -382,7 +382,7 @@ No pipeline stage is added, so the latency schedule of release 2.0 stands at bot
 
 The reset stage releases a channel's processing registers one ``pclk`` cycle after the tile's processing crossing reset. Reset assertion is unchanged, since the stage is cleared by level. After the tile's crossing reset releases at edge k0, the channel's stage loads 1 at k0 + 1 and its registers leave reset at k0 + 2. The earliest ``frame_start`` and the earliest ``cfg_*`` write leave the tile's registers at k0 + 3, after a two-stage synchronizer, so a channel samples them two cycles after it has left reset. Every channel register that could move in the extra cycle is a datapath register whose valid is low. All four channels share the ``pclk`` root and one reset net, so they leave reset at the same edge, and the bin sum's alignment assertion still holds. The specification's minimum reset length (135 ns) needs no clock edge for the stage, since it is cleared by level.
 
-The margin at the output deadline must cover the mux handover and the unknown phase of ``sclk``. The clock mux (``ttd_clock_mux``) stops the processing root for up to one ``pclk_w`` and three ``pclk_n`` cycles from W to N and four ``pclk_w`` cycles from N to W, 36.7 and 26.7 ns at the 150 MHz grade, and a reversal of ``mode_sel`` inside a handover costs up to 60.0 ns of ``pclk_w`` progress. The bench's ``switch`` run does not put a handover against the mode W ``sclk``, so its least margin equals that of mode W. The review ran the orderings that the specification allows and the run leaves out (``sclk`` raised in the slot after ``mode_sel`` falls, and ``mode_sel`` reversed 10 to 25 ns after it rises), and measured a least margin of 38.3 ns at the 150 MHz grade and 45.5 ns at the specification's, with every output correct. The four handshake crossings of the mux may add up to their 5 ns bound each, which an RTL simulation does not show, so the grade needs about 31.6 + 4 x 5 = 52 ns of the 70 ns that mode W leaves, and 18 ns remain in the worst ordering. The specification's grade keeps more in ns, because its periods are longer.
+The margin at the output deadline must cover the mux handover and the unknown phase of ``sclk``. The clock mux (``ttd_clock_mux``) stops the processing root for up to one ``pclk_w`` and three ``pclk_n`` cycles from W to N and four ``pclk_w`` cycles from N to W, 36.7 and 26.7 ns at the 150 MHz grade, and a reversal of ``mode_sel`` inside a handover costs up to 60.0 ns of ``pclk_w`` progress. The bench's ``switch`` run does not put a handover against the mode W ``sclk``, so its least margin equals that of mode W. The review ran the orderings that the specification allows and the run leaves out (``sclk`` raised in the slot after ``mode_sel`` falls, and ``mode_sel`` reversed 10 to 25 ns after it rises), and measured a least margin of 38.3 ns at the 150 MHz grade and 45.5 ns at the specification's, with every output correct. The four handshake crossings of the mux may each add up to their 5 ns bound, which an RTL simulation does not show. The margin left in the worst ordering must therefore be at least 4 x 5 = 20 ns at either grade. It is 38.30 ns at the 150 MHz grade, where the worst ordering uses 31.6 ns of the 69.92 ns that mode W leaves, and 45.46 ns at the specification's grade, so 18.3 and 25.5 ns remain beyond the four bounds.
 
 The table gives the least margins from ``scripts/measure_output_margin.sh 133`` and ``150`` on the RTL of release 3.0, where the 150 MHz grade runs the derived bench of :doc:`checks`. The last row is the least over 48 runs of the switch with the orderings of the review, which the script adds to its copy of the bench: 36 runs with ``mode_sel`` dropped 10, 15 or 20 ns after it rises (``+quick_hold``) and 12 with ``sclk`` raised in the slot after ``mode_sel`` falls (``+fast_back``).
 
@@ -414,7 +414,7 @@ Synthesis at 6.667 ns maps the channel into 680 more cells (29,571), so the chan
 Measures not taken
 ~~~~~~~~~~~~~~~~~~
 
-A pipeline stage in each multiply would give about 2.5 ns a path, but each stage costs one ``pclk`` of the output deadline margin, and repair closes the grade without one. Review finding P2 (one bank counter per stage, whose bank-permuting mutants survive) is not fixed in this release, because it changes the transforms and the grade does not need it. A register at the channel boundary on ``frame_start``, ``frame_tag`` and the ``cfg_*`` ports is not needed either: their worst path at the tile has 0.887 ns of slack at 6.667 ns.
+A pipeline stage in each multiply would give about 2.5 ns a path, but each stage costs one ``pclk`` of the output deadline margin, and repair closes the grade without one. Review finding P2 (one bank counter per stage, whose bank-permuting mutants survive) is not fixed in release 3.0, because it changes the transforms and the grade does not need it. A register at the channel boundary on ``frame_start``, ``frame_tag`` and the ``cfg_*`` ports is not needed either: their worst path at the tile has 0.887 ns of slack at 6.667 ns.
 
 Scan
 ----

@@ -183,7 +183,7 @@ Cascade delay and add
 Packets and configuration
 -------------------------
 
-``u_packet_parser`` reads the west port register. A header is taken when its hop is 0 and framing has started in its slot (``writing``, or ``blk_start`` in the first slot of block 0). The block of the slot is ``block_tag``, or ``block_tag`` + 1 in a slot with ``blk_start`` (0 for block 0), and the named block is that plus ``ahead``. Delay and page headers with ``ahead`` 0 are dropped. A delay header with a delay above 4096 is dropped in release 1.0.1 and taken with the delay 4096 in release 1.1 (see below). A coefficient header that is taken waits one slot for its data word and is dropped if the next word is not a packet word. Other types and headers with another hop are only forwarded.
+``u_packet_parser`` reads the west port register. A header is taken when its hop is 0 and framing has started in its slot (``writing``, or ``blk_start`` in the first slot of block 0). The block of the slot is ``block_tag``, or ``block_tag`` + 1 in a slot with ``blk_start`` (0 for block 0), and the named block is that plus ``ahead``. Delay and page headers with ``ahead`` 0 are dropped. A delay header with a delay above 4096 is dropped in release 1.0.1 and taken with the delay 4096 from release 1.1 on (see below). A coefficient header that is taken waits one slot for its data word and is dropped if the next word is not a packet word. Other types and headers with another hop are only forwarded.
 
 Each taken change is registered once as a 45-bit request on the sample crossing reset, so nothing is taken while either reset holds the crossing:
 
@@ -215,7 +215,7 @@ Each taken change is registered once as a 45-bit request on the sample crossing 
      - page in bits 1:0
      - coefficient
 
-In release 1.1 the parser limits the delay with ``port_data[12]`` alone, because every field with bit 12 set is 4096 or more. The change lies in two places of the next-state logic:
+From release 1.1 on, the parser limits the delay with ``port_data[12]`` alone, because every field with bit 12 set is 4096 or more. The change lies in two places of the next-state logic:
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ Between the overlap write and the output read, the top adds these ``pclk`` stage
    * - output SRAM write, with ``written_gray`` at the same edge
      - 1
 
-Beam sample n of block b must be written by the last ``pclk`` edge before ``sclk`` edge e + n + 162. The specification's latency table sums these paths to about 150 ``sclk``, so the read at 162 was planned with about 14 ``sclk`` of margin. The margin measured in simulation is 7.0 ``sclk`` (specification, section Latency), and the measured figure is the one to rely on. The count crossing back to ``sclk`` (two stages) serves only the overrun assertion and is not on the path.
+Beam sample n of block b must be written by the last ``pclk`` edge before ``sclk`` edge e + n + 162. The specification's latency table sums these paths to about 150 ``sclk``, so the read at 162 was planned with about 14 ``sclk`` of margin. The least margin measured in simulation on release 3.0 is 7.0 to 7.2 ``sclk`` in modes W and N at both grades, and less in the worst mode switch orderings (38.30 ns at the 150 MHz grade, 45.46 ns at the specification's grade), which must leave at least 20 ns for the handshake bounds of the clock mux (specification, sections Latency and Release 3.0). The measured figures are the ones to rely on. The count crossing back to ``sclk`` (two stages) serves only the overrun assertion and is not on the path.
 
 Shared resources
 ----------------

@@ -111,7 +111,7 @@ Figures
      - ``workload``, ``mode_n``
      - ``sclk`` edges from the edge that samples an impulse on channel 0 to the edge at which the east port registers drive its largest output. With unit coefficients and delay 0 the impulse (12000, -12000) appears as (3000, -3000) in one slot.
 
-The bench does not time the processing clock, because the bench of the sign-off command may not reach inside the design, and the processing root exists only inside the tile. The check of the shortest processing pulse is therefore the latency and mode switch check in :doc:`checks`. It times the tile's own root in zero-delay simulations of the ``workload``, ``mode_n`` and ``switch`` runs, on the RTL and on the synthesized and routed netlists, and judges the shortest pulse against 3.75 ns. Its bad inputs are the clock mux mutants 21 and 95, and it fails on both.
+The bench does not time the processing clock, because the bench of the sign-off command may not reach inside the design, and the processing root exists only inside the tile. The check of the shortest processing pulse is therefore the latency and mode switch check in :doc:`checks`. It times the tile's own root in zero-delay simulations of the ``workload``, ``mode_n`` and ``switch`` runs, on the RTL and on the synthesized and routed netlists, and judges the shortest pulse against half the grade's ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade). Its bad inputs repeat the clock mux mutants 23 and 95 of the tile's draw in release 3.0, and it fails on both.
 
 Beam tolerance
 --------------
@@ -154,7 +154,7 @@ The sign-off command builds the bench in Verilator and runs every row of the tab
 
    signoff run signoff/ttd_tile.toml --only design,bench
 
-The bench files, the include folder ``tb`` and the run list are given in ``design.json``.
+The bench files, the include folder ``tb`` and the run list are given in ``design.json``. The configurations of the 150 MHz grade (``signoff/ttd_*_150.toml``) run a copy of the bench whose clock timing ``scripts/grade_bench.py`` sets to that grade's periods (``tests/bench/ttd_tile_tb_150.sv``, see :doc:`checks`).
 
 To run the bench in Verilator alone, build it with the kit cell models of ``tests/unit/kit_cells.sv`` and the kit's SRAM model, and start each run from the project root, because the runs read ``tests/cases/``:
 
@@ -208,9 +208,11 @@ What is not checked
 Surviving mutants
 -----------------
 
-In the whole run of release 2.0 (``runs/2026-12-24-release-2.0.rst``) the channel's draw caught 26 of 30 in the full draw and 17 of 20 in the control draw, and both bars passed. Its survivors are 7, 8, 23 and 25 in the full draw, and 90, 111 and 112 in the control draw. Because the stage's text changed, the FFT limit mutants once numbered 21 and 23 are now 23 and 25, and the former 111 is now 112. Mutant 92 was proved equivalent in that run. Mutant 111 is new and is described below.
+In the whole runs of release 3.0 (``runs/2026-12-24-release-3.0.rst``) the tile's draw caught 28 of 30 in the full draw and 18 of 20 in control logic at the specification's grade, and 28 of 30 and 17 of 20 at the 150 MHz grade. The channel's draw caught 27 of 30 and 17 of 20 at both grades, and every bar passed. The survivors are 0, 23, 95 and 106 in the tile, with 111 also at the 150 MHz grade, and 7, 8, 26, 90, 112 and 113 in the channel. No run of the bench in their draw catches them, and the reasons are given below. The check draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0, and it renumbers them when the text of the RTL changes, so the table gives each mutant its release 3.0 number and its earlier ones.
 
-The mutant check of the sign-off command draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0. The tile's draw leaves four mutants alive in the bench (28 of 30 caught in the full draw and 18 of 20 in control logic), and the channel's draw eight, of which the check proves none to three equivalent in a given run, on the same inputs (25 of 30 and 17 of 20 caught in the last whole run, 26 of 30 and 18 of 20 in some earlier ones). Channel mutants 21 and 23 are proved equivalent by ``make check-fft-limits`` (see :doc:`checks`). None of them is caught by a run, and the reasons are given below. A plain number is that of the tile's draw. A number marked channel is that of the channel's own draw, in which the instance paths start at ``u_channel0``. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
+In the whole run of release 2.0 (``runs/2026-12-24-release-2.0.rst``) the channel's draw caught 26 of 30 in the full draw and 17 of 20 in the control draw. Its survivors were 7, 8, 23 and 25 in the full draw, and 90, 111 and 112 in the control draw, and the tile's were 0, 22, 95 and 106. Up to release 1.1 the channel's draw caught 25 or 26 of 30 and 17 or 18 of 20 in its whole runs, and the check proved none to three of its eight survivors equivalent in a given run on the same inputs.
+
+A plain number is that of the tile's draw. A number marked channel is that of the channel's own draw, in which the instance paths start at ``u_channel0``. Each mutant is drawn in one instance, but the reasoning holds for every instance of the module.
 
 .. list-table::
    :header-rows: 1
@@ -219,28 +221,28 @@ The mutant check of the sign-off command draws its mutants separately for the ti
    * - Mutant
      - Change
      - Why the ports do not show it
-   * - 105
+   * - 106 (105 up to release 1.1)
      - ``ttd_tag_queue`` line 31 in ``u_channel1.u_tags``: the condition ``pop`` of the ``kept_tag`` logic is stuck at 1.
      - When a frame start finds one tag queued and no pop, the head takes the tag of entry 1 instead of its own. Entry 1 then always holds the head's tag. A pop leaves both entries with the tag of the remaining frame, and a reset leaves both at 0, which is also the tag of block 0. The oldest frame's first bin leaves the FFT 12 cycles after the next frame start whatever the frame spacing, because the FFT moves only on valid cycles, so a push and a pop never meet in one cycle. The mutant therefore never changes a tag. A probe bound into the queue during all nine runs found the two entries equal at each of the 29 to 92 pushes per run that met one queued tag.
    * - 0
      - ``ttd_cordic_stage`` line 41 in ``u_channel3.u_rotator.g_vector[7].u_stage``: ``y_out`` has no reset.
      - The register loads on every processing edge. Every reset is followed by at least two processing edges before the processing reset is released, because the reset synchronizers need them, and each of these edges loads ``y_out`` from the previous stage, which the reset holds at zero. The register therefore holds its reset value before anything reads it.
-   * - 21, 95
-     - ``ttd_clock_mux`` line 37 in ``u_clocking.u_pclk_mux``: ``!acknowledge_w`` is stuck at 1 (95), or the synchronized acknowledge is read as 0 there (21), in the enable of ``pclk_w``.
-     - In a switch from N to W the ``pclk_w`` gate opens while the ``pclk_n`` gate can still be open for two ``pclk_n`` cycles, so the processing root carries both clocks together and can give pulses shorter than 3.75 ns. In a zero-delay simulation the logic only sees a few more processing edges, which the tile takes like any change of processing rate, because frames start from the sample count and the transforms move only on valid cycles. The short pulses are on the tile's own root, which the bench does not reach, so every run, the switch run included, passes with either mutant. The latency and mode switch check in :doc:`checks` times that root and fails with either mutant, with a shortest pulse of 3.455 ns in the ``switch`` run on the RTL. Both mutants are therefore caught by that check and not by the bench, and they stay survivors of the sign-off draw.
+   * - 23, 95 (21 and 95 up to release 1.1, 22 and 95 in release 2.0)
+     - ``ttd_clock_mux`` line 37 in ``u_clocking.u_pclk_mux``: ``!acknowledge_w`` is stuck at 1 (95), or the synchronized acknowledge is read as 0 there (23), in the enable of ``pclk_w``.
+     - In a switch from N to W the ``pclk_w`` gate opens while the ``pclk_n`` gate can still be open for two ``pclk_n`` cycles, so the processing root carries both clocks together and can give pulses shorter than 3.75 ns. In a zero-delay simulation the logic only sees a few more processing edges, which the tile takes like any change of processing rate, because frames start from the sample count and the transforms move only on valid cycles. The short pulses are on the tile's own root, which the bench does not reach, so every run, the switch run included, passes with either mutant. The latency and mode switch check in :doc:`checks` times that root and fails with either mutant, with a shortest pulse of 3.455 ns in the ``switch`` run on the RTL at the specification's grade. Both mutants are therefore caught by that check and not by the bench, and they stay survivors of the sign-off draw.
    * - channel 90
      - ``ttd_tag_queue`` line 31 in ``u_tags``: the condition ``pop`` of the ``kept_valid`` logic is stuck at 0.
      - A pop no longer clears the head's valid bit, so both entries stay valid from the second frame start after a reset. The valid bits are read only for a frame's first bin (``frame_first`` and ``bin_live``) and to choose the entry of a push. In the unmutated queue every pop finds two tags and every push after the first finds one, because frame starts continue, one a block, until the next reset, and the oldest frame's first bin leaves the FFT 12 cycles after the next frame start. The head is therefore valid at every pop and each push goes to entry 1 in both designs, and the tags are not touched by the mutant. Entry 1's valid bit is also read by the queue's assertion against a third queued frame, which the mutated netlist does not contain. A probe bound into every tag queue during the nine runs counted, in channel 0, 159 pushes into an empty queue, 648 into a queue of one tag and 646 pops from a queue of two, with no other case and no push in a pop cycle.
-   * - channel 111
+   * - channel 113 (111 up to release 1.1, 112 in release 2.0)
      - ``ttd_tag_queue`` line 31 in ``u_tags``: the condition ``pop`` of the ``kept_tag`` logic is inverted.
      - A pop now leaves both tags in place, and a cycle with a push and no pop first moves entry 1's tag to the head. After a pop, entry 1 holds the tag of the remaining frame, and the next push moves it to the head before that frame's pop, because pushes and pops alternate as described for channel 90. Only the first frame after a reset differs. Its push writes the head directly, and the second push replaces the head with entry 1's reset value of 0. That is the first frame's own tag, because the frame tag of the framing is cleared by the same processing crossing reset as the channel. A wrong tag would need a pop without a push since the last pop, which would mean that frame starts stop without a reset, and the framing starts a frame every block from the free-running sample count. The probe found tag 0 at all 159 pushes into an empty queue.
-   * - channel 21, 23
-     - ``ttd_fft_stage`` lines 58 and 59 in ``u_fft.u_stage6`` and ``u_fft.u_stage4``: the test ``scaled < OUT_MIN`` of the difference is stuck at 0 (21), or a bit of the ``OUT_MAX`` constant returned for the sum is inverted (23).
-     - Stages 3 to 6 take 18-bit operands, halve and keep 18 bits. The sum with its rounding bit lies between -2^18 + 1 and 2^18 - 1, so the halved sum lies between -2^17 and 2^17 - 1 and never reaches either limit. The difference lies between -2^18 + 2 and 2^18, so the halved difference lies between -2^17 + 1 and 2^17 and can only pass the upper limit. Neither branch can be taken. The check's proofs of both stop at their limit of 8 frames without a verdict in every whole run whose logs are kept (``runs/2026-12-24-channel-mutant-proofs.rst``), and ``make check-fft-limits`` proves both with the equivalence checker.
-   * - channel 92
+   * - channel 26 (23 up to release 1.1, 25 in release 2.0), and the stage 6 mutant (21 up to release 1.1, 23 in release 2.0)
+     - ``ttd_fft_stage`` lines 58 and 59 of the text up to release 1.1, in ``u_fft.u_stage6`` and ``u_fft.u_stage4``: the test ``scaled < OUT_MIN`` of the difference is stuck at 0 (stage 6), or a bit of the ``OUT_MAX`` constant returned for the sum is inverted (stage 4, channel 26).
+     - Stages 3 to 6 take 18-bit operands, halve and keep 18 bits. The sum with its rounding bit lies between -2^18 + 1 and 2^18 - 1, so the halved sum lies between -2^17 and 2^17 - 1 and never reaches either limit. The difference lies between -2^18 + 2 and 2^18, so the halved difference lies between -2^17 + 1 and 2^17 and can only pass the upper limit. Neither branch can be taken. Up to release 1.1 the check's proofs of both stopped at their limit of 8 frames without a verdict in every whole run whose logs were kept (``runs/2026-12-24-channel-mutant-proofs.rst``). In release 3.0 the stage 6 mutant is not among the survivors, and the proof of channel 26 still ends without a verdict. ``make check-fft-limits`` proves both with the equivalence checker.
+   * - channel 92 (a whole run before release 1.0, not a survivor in releases 1.0.1, 2.0 and 3.0)
      - ``ttd_pending_queue`` line 62 in ``u_page_queue``: ``hit[1]`` stuck at 0 as the condition of ``merged_value[1] = change_value``.
      - The command proved this mutant equivalent in the mutant run of 21:10 UTC on 2026-12-23, and left its proof undecided in the whole run of 22:30 UTC on the same inputs, where it stands as a survivor (``runs/2026-12-23-handoff-views.rst``). No further test was written for a mutant that a finished proof shows to change no output.
-   * - channel 111 (release 2.0)
+   * - channel 112 (111 in release 2.0)
      - ``ttd_fft_stage`` line 103 in ``u_fft.u_stage1``: bit 2 of ``bank_select`` is inverted.
      - The counter then starts at 4 after a reset and counts on as before, so the banks take their words in another order. Every bank is zero after a reset and is read exactly D pipeline cycles after it was written, whatever bank that is, so no output changes in any cycle. No test can show it, and a proof must match permuted banks (review P2). ``tests/unit/fft_stage_banks_tb.sv`` shows that the banked line equals the shift line.
    * - channel 7
@@ -249,14 +251,14 @@ The mutant check of the sign-off command draws its mutants separately for the ti
    * - channel 8
      - ``ttd_frame_reader`` line 54 in ``u_reader``: ``macro_valid`` has no reset.
      - The register loads ``read_en`` on every processing edge, and ``read_en`` is held low by the reset. The probe found ``read_en`` low at every processing edge of every reset, so the register is low after the first of the two or more edges.
-   * - channel 29
+   * - channel 29 (release 1.0.1, not a survivor in releases 2.0 and 3.0)
      - ``ttd_fft_twiddle16`` line 176 in ``u_fft.u_twiddle16_multiply``: ``cosine_select`` has no reset.
      - The register runs on the FFT's pipeline clock, which is gated by the input valid and does not run during a reset, so it keeps its old value. It only selects the product of the stage 4 output that ``product_rr`` and ``product_ir`` capture at the next pipeline edge. At the first pipeline edge after a reset the stage 4 output registers still hold their reset value of zero, so every product is zero whatever the select, and the same edge loads the select from the position. From then on the two designs agree. The probe found both inputs zero at the first pipeline edge after all 159 resets. The mutant is equivalent, although the check did not prove it.
-   * - channel 33
+   * - channel 33 (a whole run before release 1.0, not a survivor in releases 1.0.1, 2.0 and 3.0)
      - ``ttd_fft_stage`` line 96 in ``u_fft.u_stage1``: ``delay_re`` has no reset.
      - The 32-entry delay line shifts only on valid cycles, so it keeps the data of the frame that the reset interrupted. During positions 0 to 31 of the first frame after the reset, stage 1 sends the old entries on, and from position 32 it combines the frame's own samples 0 to 31, which have replaced them by then. Each butterfly pairs samples by their position from ``in_first``, so the old entries stay in the frame slot before the first frame. That slot leaves the FFT in the 72 valid cycles before the first frame's first bin, while ``out_first`` is held low until the pipeline has filled and the tag queue marks the bins as not live, so the channel's ``bin_valid`` stays low for them. The probe counted 11,448 such bins in channel 0 over the nine runs, none of them live. The reset argument of mutant 0 does not apply here, because the pipeline clock stops during a reset.
 
-Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_valid`` without a reset) survived until the search under Held write at a reset was added. When a reset falls in the cycle in which a write is held, the flag survives the reset while the hold register is cleared, so the first processing edge after it writes zero into address 0 (page 0, bin 0) of the channel. ``coef_collision`` now catches it. The check of page 0 after the last reset finds every beam sample off by the missing bin 0 term of channel 2, about 130 LSB with seed 2, and fails at the first sample of block 0. To repeat the run, use ``mutants/runs/109.log.cmd`` in the output folder of the sign-off command.
+Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_valid`` without a reset) survived until the search under Held write at a reset was added. When a reset falls in the cycle in which a write is held, the flag survives the reset while the hold register is cleared, so the first processing edge after it writes zero into address 0 (page 0, bin 0) of the channel. ``coef_collision`` now catches it. The check of page 0 after the last reset finds every beam sample off by the missing bin 0 term of channel 2, about 130 LSB with seed 2, and fails at the first sample of block 0. To repeat the run, use ``mutants/runs/109.log.cmd`` in the output folder of the sign-off command of that run. In release 3.0 the same change is the tile's mutant 111. The locked bench catches it at the specification's periods, while the derived bench of the 150 MHz grade does not, so it survives that grade's draw (``runs/2026-12-24-release-3.0.rst``).
 
 .. list-table::
    :header-rows: 1
