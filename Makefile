@@ -51,7 +51,7 @@ ttd_tile_GDS_CELLS := $(GDS_CELLS) $(BUILD)/ttd_channel/final.gds
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: all synth place reports pictures ci-channel check-floorplan clean-flow FORCE
-.PHONY: clock-tree route final gds views handoff signoff signoff-timing routed-pictures size-table pins-table
+.PHONY: clock-tree route final gds views handoff signoff signoff-timing routed-pictures size-table area-table pins-table
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -293,6 +293,10 @@ ci-channel: $(foreach mode,$(MODES),$(BUILD)/ttd_channel/reports/checks_$(mode).
 # Cells of both synthesized levels by unit, for the specification
 size-table: $(BUILD)/ttd_channel/synth.v $(BUILD)/ttd_tile/synth.v
 	python3 scripts/size_by_unit.py $^ --output doc/size_by_unit.rst
+
+# Area of both levels by unit and cell class, what the layout adds, and each region's utilization
+area-table: $(BUILD)/ttd_channel/final.v $(BUILD)/ttd_tile/final.v
+	python3 scripts/area_by_class.py $(BUILD) --output doc/area_by_class.rst
 
 # Pins of the routed tile by side, for the integration notes
 pins-table: $(HANDOFF)/ttd_tile/ttd_tile.lef

@@ -35,6 +35,8 @@ A stage is redone when the content of one of its inputs changes, not its date. E
      - ``scripts/check_floorplan.py`` on both placed levels
    * - ``make size-table``
      - ``doc/size_by_unit.rst``, the cells of both synthesized levels by unit, from ``scripts/size_by_unit.py``
+   * - ``make area-table``
+     - ``doc/area_by_class.rst``, the area of both levels by unit and cell class, the cells that the layout adds and the starting utilization of each region, from ``scripts/area_by_class.py``
    * - ``make clock-tree``, ``make route``, ``make final``
      - Databases of both levels after the clock tree, after detailed routing, and with fill, with the final timing and clock reports
    * - ``make gds``
