@@ -8,7 +8,7 @@ STAMPS := $(BUILD)/flow/stamps
 LOGS := $(BUILD)/flow/logs
 MODES := w n shift
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common.tcl flow/kit.tcl
+FLOW_COMMON := flow/common.tcl flow/kit.tcl $(wildcard flow/layer_rc_*.tcl)
 PICTURE_DIR := doc/images
 
 SDC_DIR := constraints
@@ -51,7 +51,7 @@ ttd_tile_GDS_CELLS := $(GDS_CELLS) $(BUILD)/ttd_channel/final.gds
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: all synth place reports pictures ci-channel check-floorplan clean-flow FORCE
-.PHONY: clock-tree route final gds views handoff signoff signoff-timing routed-pictures size-table area-table pins-table
+.PHONY: clock-tree route final gds views handoff signoff signoff-timing routed-pictures size-table area-table pins-table layer-rc
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -293,6 +293,14 @@ ci-channel: $(foreach mode,$(MODES),$(BUILD)/ttd_channel/reports/checks_$(mode).
 # Cells of both synthesized levels by unit, for the specification
 size-table: $(BUILD)/ttd_channel/synth.v $(BUILD)/ttd_tile/synth.v
 	python3 scripts/size_by_unit.py $^ --output doc/size_by_unit.rst
+
+# Layer values of each level fitted to its routed wires and their slow-corner extraction,
+# for the estimates of the next layout
+layer-rc: $(BUILD)/ttd_channel/final.def $(BUILD)/ttd_tile/final.def
+	python3 scripts/layer_rc_fit.py $(BUILD)/ttd_channel/final.def $(BUILD)/signoff/ttd_channel_150/parasitics/slow_1p08V_125C.spef \
+	  --level ttd_channel --output flow/layer_rc_ttd_channel.tcl
+	python3 scripts/layer_rc_fit.py $(BUILD)/ttd_tile/final.def $(BUILD)/signoff/ttd_tile_150/parasitics/slow_1p08V_125C.spef \
+	  --level ttd_tile --output flow/layer_rc_ttd_tile.tcl
 
 # Area of both levels by unit and cell class, what the layout adds, and each region's utilization
 area-table: $(BUILD)/ttd_channel/final.v $(BUILD)/ttd_tile/final.v

@@ -43,6 +43,22 @@ proc set_corner_rc {corner args} {
       {*}$line {*}$args
     }
   }
+
+  # Take the routing layers and vias from the level's own fit where one stands
+  # The platform's values read Metal5 at 0.6 times and the vias at a tenth of the sign-off's
+  # extraction, so the long nets between the tile's column and its channels read fast.
+  set fit_file [file join $::flow_dir layer_rc_$::level.tcl]
+  if {[file exists $fit_file]} {
+    uplevel #0 [list source $fit_file]
+    set fit_scale [expr {$scale / [dict get $::corner_capacitance slow]}]
+    dict for {layer values} $::layer_rc_fit {
+      lassign $values resistance capacitance
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $fit_scale}] {*}$args
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -via $via -resistance $::via_resistance_fit {*}$args
+    }
+  }
 }
 
 # Cells kept out of synthesis and repair
