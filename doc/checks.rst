@@ -52,6 +52,12 @@ Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the spe
    * - ``check-units``
      - ``tests/unit/``
      - The unit tests, and ``tests/bench/ttd_tile_tb_150.sv`` against what ``scripts/grade_bench.py`` writes
+   * - ``check-held-write``
+     - ``tests/bench/run_bench.sh``
+     - ``rtl/``, the held write bench and ``tests/cases/held_valid_unreset.patch``
+   * - ``check-tag-queue``
+     - ``prove_tag_queue.sh``
+     - ``rtl/ttd_tag_queue.sv``, the proof in ``tests/formal`` and the tag queue patches of ``tests/cases``
 
 Every simulation runs from X in four states, on the kit's cell models (``sg13g2_stdcell.v``, ``sg13g2_udp.v``) and the kit's behavioural model of the two-port SRAM, with zero delays. The timer runs take the slow and fast Liberty views of the cells and the SRAM.
 
@@ -174,6 +180,11 @@ Unit tests
 ``make check-units`` runs the model's unit tests, the top's unit tests (``tests/unit/run_top.sh``) and the transform unit tests of ``tests/unit/fft_vectors.py``. These include ``tests/unit/fft_stage_banks_tb.sv``, which runs each banked delay line beside a shift line of the same depth under one gated clock, with idle cycles, random controls and resets, and fails on any difference of an output in any cycle. Reading the next bank (``tests/cases/fft_bank_read_next.patch``) made it fail with 118,834 differences in 120,141 compared outputs. That bad input was run by hand and is not part of ``make check-bad-inputs``.
 
 ``scripts/power_breakdown.py RUN`` sums the sign-off power report of a run folder by cell class and by unit. It fails on a line that it cannot parse, on a missing figure and when the instances do not add up to ``power_mw``. Its bad input (``tests/cases/power_breakdown_cut``) is in ``make check-bad-inputs``.
+
+Held writes and the tag queue
+-----------------------------
+
+``make check-held-write`` builds the held write bench in Verilator and runs it with seeds 1 to 3 at the grade's ``pclk_w`` period, first on ``rtl/`` and then on a copy in which ``held_valid`` has lost its reset. It passes when every run on the RTL ends with ``BENCH PASS`` and every run on the copy fails, and it takes about 50 s with both builds. ``make check-tag-queue`` proves the three tag queue mutants of the mutant check by induction, in a few seconds. Both are described under Surviving mutants in :doc:`verification`. ``make prove-unreset`` runs the equivalence jobs for the registers without reset of the same section. It takes up to 15 minutes a job and has given no verdict, so it is not among the checks.
 
 Antennas across the channel edges
 ---------------------------------

@@ -303,6 +303,119 @@ Channel mutant 96 (``ttd_tag_queue`` line 62 in ``u_channel0.u_tags``, ``push`` 
      - 0.81 s
      - 0.71 s
 
+Survivors of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole runs of release 3.0 left seven survivors that this section answers. In the tile's draw they are 0 and 106, and 111 in the draw of the 150 MHz grade only. In the channel's draw they are 7, 8, 90 and 113. Mutant 106 is the former 105 and 113 the former channel 111 of the table above, renumbered because the draw moved. Channel 26 and the tile's 23 and 95 are covered by the checks named above, and channel 112 is the bank counter permutation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Mutant
+     - Change
+     - Answer
+     - Result
+   * - tile 111 (150 MHz grade)
+     - ``ttd_calibration`` line 95 in ``u_channel2``: ``held_valid`` has no reset
+     - New bench ``ttd_held_write_tb``, a sign-off extra bench of both tile configurations, and ``make check-held-write``
+     - caught in the sign-off's mutant check of ``ttd_tile_150``, and by every seed at both grades
+   * - channel 90, channel 113, tile 106
+     - ``ttd_tag_queue`` line 31: ``pop`` stuck at 0 in the ``kept_valid`` logic (90), inverted (113) or stuck at 1 (106) in the ``kept_tag`` logic
+     - Induction proof of the queue against each changed copy, ``make check-tag-queue``
+     - proved, under the assumptions listed below
+   * - channel 7, channel 8, tile 0
+     - ``delayed_im`` of ``ttd_calibration``, ``macro_valid`` of ``ttd_frame_reader`` and ``y_out`` of ``ttd_cordic_stage`` in ``g_vector[7]`` have no reset
+     - Equivalence after reset, channel behind the tile's reset synchronizers, ``make prove-unreset``
+     - open: no verdict within the budget
+
+Held write at a processing reset
+""""""""""""""""""""""""""""""""
+
+With ``held_valid`` unreset, a ``prst_n`` fall in the cycle in which a write is held leaves the flag set, because the clock mux stops the processing root at once and no edge reaches the register during the reset. The hold registers are cleared, so the first processing edge after the reset writes zero into address 0 (page 0, bin 0) of the channel. The interface allows a write in flight to land or be lost, and no other address may change. The ``held_write_resets`` group of ``coef_collision`` finds the held cycle from the beam at the specification's periods, and at the 150 MHz grade none of its 128 resets falls in it with seed 2, so the derived bench passes with the mutant.
+
+``tests/bench/ttd_held_write_tb.sv`` does not search for the held cycle from the beam. It runs pclk_w at the period that the sign-off command passes (``+period_ns``), and ``pclk_n`` and ``sclk`` at 1.5 times that period, in mode W. Every element carries the same DC sample (I = 2000) and the upstream sum is zero, so the beam depends only on the bin 0 coefficient of each channel. The bench loads page 0 with unit coefficients and records the beam. It then sends 432 trains of 24 coefficient writes, each in the block after framing has restarted. A train writes a unit coefficient every two slots (three processing cycles) to the bin that the calibration reads d + 3j cycles into the 72-cycle frame period, so for the right offset d every write of the train meets its read. The bench takes d from 0 to 71 and, for each d, drops ``prst_n`` for 135 ns at six points half a ``pclk_w`` cycle apart, after the data word of the train's 17th write. No train writes bin 0, so an address 0 that a reset clears stays cleared. At the end the beam must equal the recorded value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - ``held_valid`` without reset
+   * - Sign-off mutant check of ``ttd_tile_150`` (``+seed=1``, 6.667 ns, mutant in ``u_channel2`` alone)
+     - passes
+     - mutant 111 caught: beam I 1500 after the resets against 2000 before
+   * - ``make check-held-write``, grade 150, seeds 1 to 3
+     - BENCH PASS, exit 0
+     - BENCH FAIL in every seed (beam 0, the patch removes the reset in all four channels), exit 0 of the target
+   * - ``make check-held-write CHECK_GRADE=133``, seeds 1 to 3
+     - BENCH PASS
+     - BENCH FAIL in every seed
+   * - Length of one run
+     - 839 us, about 84,000 ``sclk`` cycles at the 150 MHz grade, 1.5 to 2.8 s of wall time, after a 15 s build
+     -
+
+The mutant check of ``ttd_tile_150`` with the extra bench caught 28 of 30 in the full draw and 18 of 20 in control logic, against 17 of 20 before. The bench is listed in the tile's common sign-off settings, so it also runs in the configuration at the specification's periods. Like every extra bench it counts for coverage and mutants, and not at a release. The mutant of the target is ``tests/cases/held_valid_unreset.patch``. To repeat the sign-off's run, use ``mutants/runs/111.log.cmd`` in the output folder of the sign-off command.
+
+Tag queue
+"""""""""
+
+The three tag queue mutants change which tag the head takes in cycles that the channel's frame order never produces. ``scripts/prove_tag_queue.sh`` proves each patched queue against the original by induction (depth 24) with the formal tools, in ``tests/formal/ttd_tag_queue_proof.sv``. The proof compares ``bin_live`` and ``frame_first`` in every cycle and ``frame_tag`` in every cycle in which ``frame_first`` is high, because the channel reads ``frame_tag`` only in the pending queues, through ``frame_first``. It assumes the following, and the proof says nothing beyond them:
+
+- The run starts in reset. ``rst_n`` and the inputs change only at clock edges, as the outputs of registers do.
+- The first frame start after each reset carries tag 0. The framing's tag is cleared by the same processing crossing reset as the channel, and block 0 is the first block after every reset.
+- A frame start never falls in a cycle with a frame's first bin, a first bin always finds two frames queued, and a frame start always finds fewer than two. These are the frame order facts that the probe counted in every run (159 pushes into an empty queue, 648 into a queue of one and 646 pops from a queue of two, in channel 0). They follow from the FFT, which moves only on valid cycles, so the first bin of a frame leaves 12 cycles after the next frame start, and from the framing, which starts a frame every block until the next reset.
+- ``scan_en`` is low, and the clock gate is written as the enable ``push | pop`` that it is then. The simulation check against a third queued frame is left out, as the mutant check leaves it out.
+
+A cover statement reaches a third pop after a reset with a non-zero tag, so the assumptions leave traffic. A patch that keeps the head's tag on a pop (``tests/cases/tag_pop_tag_stuck0.patch``) fails the proof, and ``make check-bad-inputs`` runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Patch
+     - Result
+   * - channel 90
+     - ``tag_pop_valid_stuck0.patch``
+     - proved and covered in 1 s
+   * - channel 113
+     - ``tag_pop_tag_inverted.patch``
+     - proved and covered in under 1 s
+   * - tile 106
+     - ``tag_pop_tag_stuck1.patch``
+     - proved and covered in 1 s
+   * - bad input
+     - ``tag_pop_tag_stuck0.patch``
+     - fails at step 5, exit 1
+
+The assumption on the frame order is not proved from the ports. It rests on the reasoning of the table above and on the probe, so these three mutants are equivalent under that assumption, and not proved equivalent at the channel's or the tile's ports.
+
+Registers without reset
+"""""""""""""""""""""""
+
+``delayed_im``, ``macro_valid`` and ``y_out`` load on every processing edge from registers that the reset holds at zero. During a ``prst_n`` reset the processing root stops, so they keep their old values, but the tile's crossing reset synchronizer releases the channel's ``prst_n`` two processing edges after the root starts again, and the channel's reset stage adds one more. ``delayed_im`` needs two such edges, and the others one. ``make prove-unreset`` checks this with the equivalence checker: ``tests/formal/ttd_channel_resets.sv`` puts the channel behind the four reset synchronizers of the tile's clocking, and the job compares each patched copy with the original after a reset, with every register free at power-up, scan off, no edge counted in the cycle in which a clear ends, and every other input free. Both processing clocks are free, so the stopped root is included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Job
+     - Verdict
+   * - channel 7
+     - bare channel, ``prst_n`` free
+     - NOT-EQUIVALENT at ``bin_i[2]`` in frame 270, with ``delayed_im[1]`` as the suspect. With ``prst_n`` as a free input, a reset pulse may end at a ``pclk`` edge that counts, which leaves the channel one edge short of the two that ``delayed_im`` needs. This run counted an edge in the cycle in which a clear ends, and the tile's synchronizer gives the channel no such pulse.
+   * - channel 7
+     - behind the synchronizers
+     - INCONCLUSIVE after 687 s, exit 2
+   * - channel 8
+     - behind the synchronizers
+     - INCONCLUSIVE after 281 s, exit 2
+   * - tile 0
+     - behind the synchronizers, ``y_out`` unreset in ``g_vector[7]`` alone
+     - INCONCLUSIVE after 353 s, exit 2
+
+An inconclusive verdict is not a proof. These three mutants remain survivors, answered by the reasoning of the table above and by the probe of release 2.0, which counted at least two processing edges in every channel reset. The interface states that the channel's ``prst_n`` is released on a ``pclk`` edge, but it gives no count of edges, and the bare channel shows that the count matters for channel 7. The patch of tile 0 removes the reset in the stage with ``FIRST`` = 13 alone, which is ``g_vector[7]``. A patch that removes it in every stage is not the mutant, and it fails behind the synchronizers (NOT-EQUIVALENT at ``bin_i[10]``), because a chain of stages without reset needs one edge a stage.
+
 Release 1.1
 -----------
 

@@ -17,9 +17,9 @@ CHECK_RUN = $(CHECK_ENV) $(CHECK_TOOLS) python3
 CHECK_PYTHON = $(CHECK_ENV) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
-  check-units
+  check-units check-held-write check-tag-queue
 
-.PHONY: checks check-bad-inputs power-figures capture-mask $(CHECK_TARGETS)
+.PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset $(CHECK_TARGETS)
 
 # Run every check, then count, so that one failure does not hide the others
 checks:
@@ -88,6 +88,34 @@ check-fft-limits:
 # Hand-off views of both levels in a fresh timing session for each mode and corner, against the sign-off timing
 check-handoff:
 	$(CHECK_RUN) scripts/check_handoff.py --jobs $(LATENCY_JOBS)
+
+# Processing resets across held coefficient writes at the grade's pclk_w period, on the RTL and
+# on the RTL whose held_valid has lost its reset, which every run must fail
+HELD_WRITE_SEEDS := +seed=1 +seed=2 +seed=3
+
+check-held-write:
+	$(CHECK_ENV) sh -c 'tests/bench/run_bench.sh ttd_held_write_tb $(abspath $(GRADE_CHECKS))/held_write/rtl $$PCLK_W_PERIOD $(HELD_WRITE_SEEDS)'
+	$(CHECK_ENV) sh -c 'tests/bench/run_bench.sh ttd_held_write_tb $(abspath $(GRADE_CHECKS))/held_write/unreset $$PCLK_W_PERIOD \
+	  --patch tests/cases/held_valid_unreset.patch --expect-fail $(HELD_WRITE_SEEDS)'
+
+# Tag queue mutants of the mutant check, proved by induction in the channel's frame order
+check-tag-queue:
+	scripts/prove_tag_queue.sh $(GRADE_CHECKS)/tag_queue
+
+# Registers without reset, against the original behind the tile's reset synchronizers.
+# The proofs have ended without a verdict, which fails the target, so it is not among the checks.
+UNRESET_PATCHES := delayed_im_unreset macro_valid_unreset cordic_y_out_unreset
+UNRESET_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ttd_channel.json'))['files']))") \
+  rtl/ttd_reset_sync.sv tests/formal/ttd_channel_resets.sv
+
+prove-unreset:
+	@status=0; for patch in $(UNRESET_PATCHES); do \
+	  work=$(GRADE_CHECKS)/unreset/$$patch; rm -rf $$work; mkdir -p $$work/copy; cp -r rtl $$work/copy/rtl; \
+	  patch -s -p1 -d $$work/copy < tests/cases/$$patch.patch || exit 1; \
+	  changed=$$(for file in $(UNRESET_FILES); do case $$file in rtl/*) echo $$work/copy/$$file;; *) echo $$file;; esac; done); \
+	  echo "prove-unreset: $$patch"; \
+	  THREADS=$(THREADS) $(EQUIV_RESET_RUN) ttd_channel_resets $$work/proof 2 $(UNRESET_FILES) -- $$changed || status=1; \
+	done; if [ $$status -ne 0 ]; then echo "prove-unreset: FAIL, a proof ended without proving equivalence"; fi; exit $$status
 
 # Unit tests of the model, of the top's units and of the transforms
 check-units:
@@ -193,4 +221,5 @@ check-bad-inputs:
 	$(call expect_failure,power,$(CHECK_RUN) scripts/power_corners.py --scenes w_typ \
 	  --vcd w=tests/cases/power_rtl_scopes.vcd --work $(BAD_DIR)/power,^FAIL  w_typ: 100.0% of the nets have no activity)
 	$(call expect_failure,power_breakdown,$(CHECK_PYTHON) scripts/power_breakdown.py tests/cases/power_breakdown_cut,^FAIL  .*instances.tsv line 3: cannot parse)
+	$(call expect_failure,tag_queue,scripts/prove_tag_queue.sh $(BAD_DIR)/tag_queue tag_pop_tag_stuck0,^FAIL  tag_pop_tag_stuck0: prove FAIL)
 	@echo "check-bad-inputs: every check failed on its bad input at grade $(CHECK_GRADE)"

@@ -60,6 +60,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after the first global placement"
 
+# Processing resets that fall while a coefficient write is held, at the first clock's period
+[[extra_bench]]
+top = "ttd_held_write_tb"
+files = ["tb/ttd_tb_pkg.sv", "tests/bench/ttd_held_write_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 # Asynchronous clock select into the pclk_w side of the clock mux
 [[crossing]]
 scheme = "synchroniser"
