@@ -177,7 +177,7 @@ Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock wh
 Unit tests
 ----------
 
-``make check-units`` runs the model's unit tests, the top's unit tests (``tests/unit/run_top.sh``) and the transform unit tests of ``tests/unit/fft_vectors.py``. These include ``tests/unit/fft_stage_banks_tb.sv``, which runs each banked delay line beside a shift line of the same depth under one gated clock, with idle cycles, random controls and resets, and fails on any difference of an output in any cycle. Reading the next bank (``tests/cases/fft_bank_read_next.patch``) made it fail with 118,834 differences in 120,141 compared outputs. That bad input was run by hand and is not part of ``make check-bad-inputs``.
+``make check-units`` runs the model's unit tests, the top's unit tests (``tests/unit/run_top.sh``) and the transform unit tests of ``tests/unit/fft_vectors.py``. These include ``tests/unit/fft_stage_banks_tb.sv``, which drives its three banked delay lines from one bank counter, as the transforms do, runs each beside a shift line of the same depth under one gated clock, with idle cycles, random controls and resets, and fails on any difference of an output in any cycle. Reading the next bank (``tests/cases/fft_bank_read_next.patch``) made it fail with 118,834 differences in 120,141 compared outputs. FFT stage 2 on the counter's low two bits alone (``tests/cases/fft_bank_select_bits.patch``) made ``tests/unit/fft64_tb.sv`` fail with 7,010 of 7,680 bins wrong. These bad inputs were run by hand and are not part of ``make check-bad-inputs``.
 
 ``scripts/power_breakdown.py RUN`` sums the sign-off power report of a run folder by cell class and by unit. It fails on a line that it cannot parse, on a missing figure and when the instances do not add up to ``power_mw``. Its bad input (``tests/cases/power_breakdown_cut``) is in ``make check-bad-inputs``.
 

@@ -110,8 +110,8 @@ The plan of release 2.0 (specification, section Release 2.0) was reviewed by a r
    * - P2
      - Three changes of a bank counter (reset value 1, reset lost, bit 1 of the increment inverted) only permute the banks, so no output changes, yet a proof must match permuted banks. The equivalence checker gave no answer on one stage after 211 s. Such mutants can stay survivors of the sign-off's draw.
      - medium
-     - None in release 2.0. Sharing one counter per transform would remove five duplicate flip-flops and most of these sites, and is left for a later release. The mutant draw of the whole run is read for such survivors, and any is listed.
-     - The whole sign-off run of the channel (mutants).
+     - None in release 2.0. From release 4.0 the banked stages of each transform share one counter, which removes five flip-flops in each transform and the sites of the other two counters. The shared counter keeps sites that only permute the banks (its reset value, a lost reset, and bit 1 or 2 of the register or of its sum inverted), so the mutant draw of the whole run is still read for such survivors, and any is listed.
+     - The equivalence checker proves each transform equal to its release 3.0 RTL. ``tests/unit/fft_stage_banks_tb.sv`` drives its three banked lines from one counter, and ``tests/unit/fft64_tb.sv`` fails with stage 2 on the low two bits alone (``tests/cases/fft_bank_select_bits.patch``). The whole sign-off run of the channel (mutants).
    * - P3
      - The plan claims the function of release 1.1 cycle for cycle, but no check compared a banked line with a shift line. The bench compares only with the model.
      - medium

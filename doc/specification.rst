@@ -256,7 +256,7 @@ A delay-line flip-flop takes 6.6 uW, almost all of it internal power of its cloc
 Banked delay lines
 ~~~~~~~~~~~~~~~~~~
 
-A delay line of D words whose depth is 8 or more is split into K banks of D/K words. The banks take the incoming words in turn: a free-running bank counter of log2(K) bits, clocked by the stage's pipeline clock and reset with the line, selects the bank that shifts at the coming edge, and only that bank's clock gate opens. The line's output is the last word of the selected bank, read through a K:1 multiplexer. A word written into bank b reaches the bank's last place after D/K shifts of that bank, which is D pipeline cycles, and is read in the cycle that selects bank b again, just before the bank's next shift overwrites it. The line's output is therefore the word written D pipeline cycles earlier, as in a shift line, from any start state that reset gives (every word and the counter at zero), for any frame position and any pattern of idle cycles, because idle cycles stop the pipeline clock and so stop the counter and every bank together.
+A delay line of D words whose depth is 8 or more is split into K banks of D/K words. The banks take the incoming words in turn. One free-running 3-bit bank counter in each transform, clocked by the pipeline clock and reset with the lines, selects the bank that shifts at the coming edge in every banked stage, and only that bank's clock gate opens. A stage of four banks reads the counter's low two bits. The line's output is the last word of the selected bank, read through a K:1 multiplexer. A word written into bank b reaches the bank's last place after D/K shifts of that bank, which is D pipeline cycles, and is read in the cycle that selects bank b again, just before the bank's next shift overwrites it. The line's output is therefore the word written D pipeline cycles earlier, as in a shift line, from any start state that reset gives (every word and the counter at zero), for any frame position and any pattern of idle cycles, because idle cycles stop the pipeline clock and so stop the counter and every bank together.
 
 .. list-table::
    :header-rows: 1

@@ -5,11 +5,16 @@ module ttd_fft_stage #(
   parameter int IN_WIDTH = 16,
   parameter int OUT_WIDTH = 17,
   parameter bit HALVE = 1'b0,
-  parameter bit INVERSE = 1'b0
+  parameter bit INVERSE = 1'b0,
+  localparam int SELECT_WIDTH = (BANKS > 1) ? $clog2(BANKS) : 1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  // A stage without banks leaves the select unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SELECT_WIDTH-1:0]     bank_select,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        combine,
   input  logic                        rotate,
   input  logic signed [IN_WIDTH-1:0]  in_re,
@@ -98,15 +103,8 @@ module ttd_fft_stage #(
       // The line is split into banks that take words in turn, so each bank shifts
       // once in BANKS cycles under its own clock gate. A word written into one bank
       // reaches its last place after DEPTH cycles, in the cycle that selects that bank.
-      logic [$clog2(BANKS)-1:0] bank_select;
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          bank_select <= '0;
-        end else begin
-          bank_select <= bank_select + 1'b1;
-        end
-      end
+      // The transform drives bank_select from one counter for all its stages, so it
+      // must advance by one at every edge of clk. A stage with fewer banks takes its low bits.
 
       for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
         logic                          bank_clk;

@@ -30,6 +30,7 @@ module ttd_ifft64 (
   logic [5:0]           count;
   logic [5:0]           position;
   logic [6:0]           fill;
+  logic [2:0]           bank_select;
   // Only the bits that select a phase are read from these positions
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]           stage2_position;
@@ -104,6 +105,15 @@ module ttd_ifft64 (
     end
   end
 
+  // Step the bank select of the delay lines
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_select <= '0;
+    end else begin
+      bank_select <= bank_select + 1'b1;
+    end
+  end
+
   // Derive stage controls for the next valid cycle
   assign stage2_position = position + STAGE2_OFFSET;
   assign stage3_position = position + STAGE3_OFFSET;
@@ -163,15 +173,16 @@ module ttd_ifft64 (
     .HALVE     (1'b0),
     .INVERSE   (1'b1)
   ) u_stage1 (
-    .clk     (pipeline_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .combine (position[0]),
-    .rotate  (1'b0),
-    .in_re   (in_re),
-    .in_im   (in_im),
-    .out_re  (stage1_re),
-    .out_im  (stage1_im)
+    .clk         (pipeline_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .bank_select (1'b0),
+    .combine     (position[0]),
+    .rotate      (1'b0),
+    .in_re       (in_re),
+    .in_im       (in_im),
+    .out_re      (stage1_re),
+    .out_im      (stage1_im)
   );
 
   ttd_fft_stage #(
@@ -182,15 +193,16 @@ module ttd_ifft64 (
     .HALVE     (1'b0),
     .INVERSE   (1'b1)
   ) u_stage2 (
-    .clk     (pipeline_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .combine (stage2_combine),
-    .rotate  (stage2_rotate),
-    .in_re   (stage1_re),
-    .in_im   (stage1_im),
-    .out_re  (stage2_re),
-    .out_im  (stage2_im)
+    .clk         (pipeline_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .bank_select (1'b0),
+    .combine     (stage2_combine),
+    .rotate      (stage2_rotate),
+    .in_re       (stage1_re),
+    .in_im       (stage1_im),
+    .out_re      (stage2_re),
+    .out_im      (stage2_im)
   );
 
   // Multiply by the W16 twiddles as constants
@@ -218,15 +230,16 @@ module ttd_ifft64 (
     .HALVE     (1'b1),
     .INVERSE   (1'b1)
   ) u_stage3 (
-    .clk     (pipeline_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .combine (stage3_combine),
-    .rotate  (1'b0),
-    .in_re   (rotated16_re),
-    .in_im   (rotated16_im),
-    .out_re  (stage3_re),
-    .out_im  (stage3_im)
+    .clk         (pipeline_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .bank_select (1'b0),
+    .combine     (stage3_combine),
+    .rotate      (1'b0),
+    .in_re       (rotated16_re),
+    .in_im       (rotated16_im),
+    .out_re      (stage3_re),
+    .out_im      (stage3_im)
   );
 
   ttd_fft_stage #(
@@ -237,15 +250,16 @@ module ttd_ifft64 (
     .HALVE     (1'b1),
     .INVERSE   (1'b1)
   ) u_stage4 (
-    .clk     (pipeline_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .combine (stage4_combine),
-    .rotate  (stage4_rotate),
-    .in_re   (stage3_re),
-    .in_im   (stage3_im),
-    .out_re  (stage4_re),
-    .out_im  (stage4_im)
+    .clk         (pipeline_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .bank_select (bank_select[1:0]),
+    .combine     (stage4_combine),
+    .rotate      (stage4_rotate),
+    .in_re       (stage3_re),
+    .in_im       (stage3_im),
+    .out_re      (stage4_re),
+    .out_im      (stage4_im)
   );
 
   ttd_cmul #(
@@ -272,15 +286,16 @@ module ttd_ifft64 (
     .HALVE     (1'b1),
     .INVERSE   (1'b1)
   ) u_stage5 (
-    .clk     (pipeline_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .combine (stage5_combine),
-    .rotate  (1'b0),
-    .in_re   (rotated64_re),
-    .in_im   (rotated64_im),
-    .out_re  (stage5_re),
-    .out_im  (stage5_im)
+    .clk         (pipeline_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .bank_select (bank_select),
+    .combine     (stage5_combine),
+    .rotate      (1'b0),
+    .in_re       (rotated64_re),
+    .in_im       (rotated64_im),
+    .out_re      (stage5_re),
+    .out_im      (stage5_im)
   );
 
   ttd_fft_stage #(
@@ -291,15 +306,16 @@ module ttd_ifft64 (
     .HALVE     (1'b1),
     .INVERSE   (1'b1)
   ) u_stage6 (
-    .clk     (pipeline_clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .combine (stage6_combine),
-    .rotate  (stage6_rotate),
-    .in_re   (stage5_re),
-    .in_im   (stage5_im),
-    .out_re  (out_re),
-    .out_im  (out_im)
+    .clk         (pipeline_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .bank_select (bank_select),
+    .combine     (stage6_combine),
+    .rotate      (stage6_rotate),
+    .in_re       (stage5_re),
+    .in_im       (stage5_im),
+    .out_re      (out_re),
+    .out_im      (out_im)
   );
 
   // Mark the outputs as they leave stage 6

@@ -10,6 +10,7 @@ module fft_stage_banks_tb;
   logic                    pipeline_clk;
   logic                    combine;
   logic                    rotate;
+  logic [2:0]              bank_select;
   logic signed [WIDTH-1:0] in_re;
   logic signed [WIDTH-1:0] in_im;
   logic signed [WIDTH-1:0] banked_re [3];
@@ -28,6 +29,15 @@ module fft_stage_banks_tb;
     .gated_clk   (pipeline_clk)
   );
 
+  // Share one bank select among the banked lines as the transforms do
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_select <= '0;
+    end else begin
+      bank_select <= bank_select + 1'b1;
+    end
+  end
+
   // One banked and one shift line for each banked depth
   for (genvar line = 0; line < 3; line++) begin : g_line
     localparam int DEPTH = (line == 0) ? 32 : (line == 1) ? 16 : 8;
@@ -41,15 +51,16 @@ module fft_stage_banks_tb;
       .HALVE     (1'b1),
       .INVERSE   (1'b0)
     ) u_banked (
-      .clk     (pipeline_clk),
-      .rst_n   (rst_n),
-      .scan_en (1'b0),
-      .combine (combine),
-      .rotate  (rotate),
-      .in_re   (in_re),
-      .in_im   (in_im),
-      .out_re  (banked_re[line]),
-      .out_im  (banked_im[line])
+      .clk         (pipeline_clk),
+      .rst_n       (rst_n),
+      .scan_en     (1'b0),
+      .bank_select (bank_select[$clog2(BANKS)-1:0]),
+      .combine     (combine),
+      .rotate      (rotate),
+      .in_re       (in_re),
+      .in_im       (in_im),
+      .out_re      (banked_re[line]),
+      .out_im      (banked_im[line])
     );
 
     ttd_fft_stage #(
@@ -60,15 +71,16 @@ module fft_stage_banks_tb;
       .HALVE     (1'b1),
       .INVERSE   (1'b0)
     ) u_shifted (
-      .clk     (pipeline_clk),
-      .rst_n   (rst_n),
-      .scan_en (1'b0),
-      .combine (combine),
-      .rotate  (rotate),
-      .in_re   (in_re),
-      .in_im   (in_im),
-      .out_re  (shifted_re[line]),
-      .out_im  (shifted_im[line])
+      .clk         (pipeline_clk),
+      .rst_n       (rst_n),
+      .scan_en     (1'b0),
+      .bank_select (1'b0),
+      .combine     (combine),
+      .rotate      (rotate),
+      .in_re       (in_re),
+      .in_im       (in_im),
+      .out_re      (shifted_re[line]),
+      .out_im      (shifted_im[line])
     );
   end
 
