@@ -76,7 +76,7 @@ The delay and page reset to 0. The coefficient table is not reset.
 Calibration
 -----------
 
-The coefficient read is issued in the cycle in which the bin leaves the FFT, at address 64p + k, where p is the page chosen for the bin and k is ``out_index``. The bin's I and Q wait two cycles in registers until the coefficient is on the capture register. Then both enter ``ttd_cmul``, which returns the rounded and saturated product two cycles later.
+The coefficient read is issued in the cycle in which the bin leaves the FFT, at address 64p + k, where p is the page chosen for the bin and k is ``out_index``. The bin's I and Q wait two cycles in registers until the coefficient is on the capture register, and their sum is registered beside the second pair. Then all three enter ``ttd_cmul`` with the coefficient, which returns the rounded and saturated product two cycles later.
 
 A coefficient write is registered at the port (arrival register) and written in the next cycle. A write that would meet the read of its own address in that cycle is moved to a hold register and written one cycle later instead. A held write always goes to the SRAM before a newly arrived one. A write that arrives while the held one is being written takes its place in the hold register.
 

@@ -213,7 +213,24 @@ Every value after a stage is a partial inverse transform of a subset of the bins
 Twiddle multipliers
 -------------------
 
-``ttd_cmul`` forms the four products a_re b_re, a_im b_im, a_re b_im and a_im b_re into registers in its first cycle. In the second it adds them, rounds each part half up as (x + 2\ :sup:`SHIFT-1`) >> SHIFT, saturates to ``OUT_WIDTH`` bits and registers the result. Its latency is exactly two clock edges, it has no enable and every register has an asynchronous reset. Inside the FFT and IFFT it runs on the gated clock and takes the W64 twiddles from a register that is loaded from ``ttd_fft_twiddle64`` a cycle ahead.
+``ttd_cmul`` multiplies with three products instead of four. In its first cycle it registers b_re (a_re + a_im), a_im (b_re + b_im) and a_re (b_im - b_re). In the second it takes the first minus the second as the real part and the first plus the third as the imaginary part, rounds each part half up as (x + 2\ :sup:`SHIFT-1`) >> SHIFT, saturates to ``OUT_WIDTH`` bits and registers the result. Its latency is exactly two clock edges, it has no enable and every register has an asynchronous reset.
+
+The caller forms the three sums, each one bit wider than its operands, so that every product and both combinations are exact and the outputs are bit for bit those of the four-product form for every input. A sum that is one bit too narrow wraps at the most negative operands, which the unit testbench shows. Each sum is placed where it adds no delay to the multiply, or as little as the operands allow:
+
+.. list-table:: Sum inputs of ``ttd_cmul`` by instance
+   :header-rows: 1
+
+   * - Input
+     - FFT and IFFT W64
+     - Calibration
+   * - ``a_sum``
+     - Added from the stage output register in the cycle of the products
+     - Registered a cycle ahead from ``delayed_re[0]`` and ``delayed_im[0]``
+   * - ``b_sum``, ``b_difference``
+     - Read from ``ttd_fft_twiddle64`` a cycle ahead and registered with ``twiddle64_re``
+     - Added from the SRAM capture register in the cycle of the products
+
+The W64 table holds the real part, the sum and the difference of each twiddle. A twiddle has a magnitude of at most 2\ :sup:`14`, so its sum and difference stay within 16 bits (at most 23,170) and are sign-extended at the multiply. Inside the FFT and IFFT the multiply runs on the gated clock.
 
 .. list-table:: ``ttd_cmul`` parameters
    :header-rows: 1

@@ -121,6 +121,7 @@ prove-unreset:
 check-units:
 	$(CHECK_PYTHON) -m unittest discover -s tests/unit -p 'test_model.py'
 	$(CHECK_ENV) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/top bash tests/unit/run_top.sh
+	$(CHECK_ENV) $(CHECK_TOOLS) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/cmul bash tests/unit/run_cmul.sh
 	$(CHECK_PYTHON) tests/unit/fft_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/fft
 	env -u PCLK_W_PERIOD -u PCLK_N_PERIOD -u SCLK_W_PERIOD -u SCLK_N_PERIOD \
 	  python3 scripts/grade_bench.py 150 $(GRADE_CHECKS)/unit/ttd_tile_tb_150.sv
@@ -170,6 +171,8 @@ UNMASKED_HOLD := ^FAIL  slow hold sample_to_processing: u_block_framing.u_count_
 check-bad-inputs:
 	$(call expect_failure,fft_limits,$(CHECK_RUN) scripts/check_fft_limits.py --patch tests/cases/fft_limit_upper_removed.patch \
 	  --stage 6 --work $(BAD_DIR)/fft_limits,^FAIL  fft_limit_upper_removed.patch: not equivalent to the original stage 6)
+	$(call expect_failure,cmul_narrow_pre_add,$(CHECK_ENV) $(CHECK_TOOLS) BUILD_DIR=$(abspath $(BAD_DIR))/cmul \
+	  bash tests/unit/run_cmul.sh -D NARROW_PRE_ADD,^cmul calibration widths: FAIL)
 	$(call expect_failure,size,$(CHECK_PYTHON) scripts/size_by_unit.py \
 	  tests/cases/netlist_cut_pin.v,^FAIL  tests/cases/netlist_cut_pin.v line 23: cannot parse pin line)
 	python3 tests/cases/cut_scan_chain.py $(BUILD)/ttd_channel/5_scan_stitch.v \

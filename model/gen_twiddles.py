@@ -18,7 +18,14 @@ def literal(value):
     return "16'sd%d" % value
 
 
+def choice(forward, inverse):
+    if forward == inverse:
+        return literal(forward)
+    return "INVERSE ? %s : %s" % (literal(inverse), literal(forward))
+
+
 def table_module(name, size, exponent):
+    """Twiddle table for the three-product multiply, with the real part, the sum and the difference."""
     bits = (size - 1).bit_length()
     lines = [
         "// Twiddle table by stage position, " + TITLE,
@@ -27,7 +34,8 @@ def table_module(name, size, exponent):
         ") (",
         "  input  logic [%d:0]        position," % (bits - 1),
         "  output logic signed [15:0] twiddle_re,",
-        "  output logic signed [15:0] twiddle_im",
+        "  output logic signed [15:0] twiddle_sum,",
+        "  output logic signed [15:0] twiddle_difference",
         ");",
         "",
         "  always_comb begin",
@@ -36,13 +44,13 @@ def table_module(name, size, exponent):
     for position in range(size):
         forward = fft.twiddle(exponent(position), inverse=False)
         inverse = fft.twiddle(exponent(position), inverse=True)
-        if forward[1] == inverse[1]:
-            imag = literal(forward[1])
-        else:
-            imag = "INVERSE ? %s : %s" % (literal(inverse[1]), literal(forward[1]))
+        # Check that the sum and the difference fit 16 bits, as a twiddle has a magnitude of at most 2^14
+        for value in (forward[0] + forward[1], forward[1] - forward[0], inverse[0] + inverse[1], inverse[1] - inverse[0]):
+            assert -(1 << 15) <= value < (1 << 15), value
         lines.append("      %d'd%d: begin" % (bits, position))
         lines.append("        twiddle_re = %s;" % literal(forward[0]))
-        lines.append("        twiddle_im = %s;" % imag)
+        lines.append("        twiddle_sum = %s;" % choice(forward[0] + forward[1], inverse[0] + inverse[1]))
+        lines.append("        twiddle_difference = %s;" % choice(forward[1] - forward[0], inverse[1] - inverse[0]))
         lines.append("      end")
     lines += [
         "    endcase",

@@ -34,6 +34,11 @@ module ttd_calibration (
   logic               held_load;
   logic signed [17:0] delayed_re [2];
   logic signed [17:0] delayed_im [2];
+  logic signed [18:0] delayed_sum;
+  logic signed [15:0] coef_re;
+  logic signed [15:0] coef_im;
+  logic signed [16:0] coef_sum;
+  logic signed [16:0] coef_difference;
 
   // Read the coefficient in the cycle the bin leaves the FFT
   assign read_en = bin_valid;
@@ -120,13 +125,21 @@ module ttd_calibration (
       delayed_im[0] <= '0;
       delayed_re[1] <= '0;
       delayed_im[1] <= '0;
+      delayed_sum <= '0;
     end else begin
       delayed_re[0] <= bin_re;
       delayed_im[0] <= bin_im;
       delayed_re[1] <= delayed_re[0];
       delayed_im[1] <= delayed_im[0];
+      delayed_sum <= 19'(delayed_re[0]) + 19'(delayed_im[0]);
     end
   end
+
+  // Form the coefficient sums for the three-product multiply
+  assign coef_re = read_data[31:16];
+  assign coef_im = read_data[15:0];
+  assign coef_sum = 17'(coef_re) + 17'(coef_im);
+  assign coef_difference = 17'(coef_im) - 17'(coef_re);
 
   ttd_cmul #(
     .A_WIDTH   (18),
@@ -134,14 +147,16 @@ module ttd_calibration (
     .OUT_WIDTH (18),
     .SHIFT     (14)
   ) u_multiply (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .a_re  (delayed_re[1]),
-    .a_im  (delayed_im[1]),
-    .b_re  (read_data[31:16]),
-    .b_im  (read_data[15:0]),
-    .p_re  (cal_re),
-    .p_im  (cal_im)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .a_re         (delayed_re[1]),
+    .a_im         (delayed_im[1]),
+    .a_sum        (delayed_sum),
+    .b_re         (coef_re),
+    .b_sum        (coef_sum),
+    .b_difference (coef_difference),
+    .p_re         (cal_re),
+    .p_im         (cal_im)
   );
 
   always @(posedge clk) begin

@@ -9,23 +9,23 @@ module ttd_cmul #(
   input  logic                        rst_n,
   input  logic signed [A_WIDTH-1:0]   a_re,
   input  logic signed [A_WIDTH-1:0]   a_im,
+  input  logic signed [A_WIDTH:0]     a_sum,
   input  logic signed [B_WIDTH-1:0]   b_re,
-  input  logic signed [B_WIDTH-1:0]   b_im,
+  input  logic signed [B_WIDTH:0]     b_sum,
+  input  logic signed [B_WIDTH:0]     b_difference,
   output logic signed [OUT_WIDTH-1:0] p_re,
   output logic signed [OUT_WIDTH-1:0] p_im
 );
 
-  localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
-  localparam int SUM_WIDTH = PRODUCT_WIDTH + 1;
+  localparam int SUM_WIDTH = A_WIDTH + B_WIDTH + 1;
   localparam int SHIFTED_WIDTH = SUM_WIDTH - SHIFT;
   localparam logic signed [SUM_WIDTH-1:0] ROUND = SUM_WIDTH'(1) <<< (SHIFT - 1);
   localparam logic signed [SHIFTED_WIDTH-1:0] OUT_MAX = SHIFTED_WIDTH'((1 <<< (OUT_WIDTH - 1)) - 1);
   localparam logic signed [SHIFTED_WIDTH-1:0] OUT_MIN = -(SHIFTED_WIDTH'(1) <<< (OUT_WIDTH - 1));
 
-  logic signed [PRODUCT_WIDTH-1:0] product_rr;
-  logic signed [PRODUCT_WIDTH-1:0] product_ii;
-  logic signed [PRODUCT_WIDTH-1:0] product_ri;
-  logic signed [PRODUCT_WIDTH-1:0] product_ir;
+  logic signed [SUM_WIDTH-1:0]     product_common;
+  logic signed [SUM_WIDTH-1:0]     product_re;
+  logic signed [SUM_WIDTH-1:0]     product_im;
   // The bits below SHIFT are dropped after rounding
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [SUM_WIDTH-1:0]     sum_re;
@@ -36,24 +36,24 @@ module ttd_cmul #(
   logic signed [OUT_WIDTH-1:0]     limited_re;
   logic signed [OUT_WIDTH-1:0]     limited_im;
 
-  // Form the four products
+  // Form the three products
+  // The caller gives a_sum = a_re + a_im, b_sum = b_re + b_im and b_difference = b_im - b_re at
+  // full width. Each product then fits SUM_WIDTH bits, and both sums below are exact.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_rr <= '0;
-      product_ii <= '0;
-      product_ri <= '0;
-      product_ir <= '0;
+      product_common <= '0;
+      product_re <= '0;
+      product_im <= '0;
     end else begin
-      product_rr <= a_re * b_re;
-      product_ii <= a_im * b_im;
-      product_ri <= a_re * b_im;
-      product_ir <= a_im * b_re;
+      product_common <= b_re * a_sum;
+      product_re <= a_im * b_sum;
+      product_im <= a_re * b_difference;
     end
   end
 
   // Combine, round half up and shift
-  assign sum_re = SUM_WIDTH'(product_rr) - SUM_WIDTH'(product_ii) + ROUND;
-  assign sum_im = SUM_WIDTH'(product_ri) + SUM_WIDTH'(product_ir) + ROUND;
+  assign sum_re = product_common - product_re + ROUND;
+  assign sum_im = product_common + product_im + ROUND;
   assign shifted_re = sum_re[SUM_WIDTH-1:SHIFT];
   assign shifted_im = sum_im[SUM_WIDTH-1:SHIFT];
 

@@ -50,9 +50,12 @@ module ttd_fft64 (
   logic                 stage6_combine;
   logic                 stage6_rotate;
   logic signed [15:0]   twiddle64_re_next;
-  logic signed [15:0]   twiddle64_im_next;
+  logic signed [15:0]   twiddle64_sum_next;
+  logic signed [15:0]   twiddle64_difference_next;
   logic signed [15:0]   twiddle64_re;
-  logic signed [15:0]   twiddle64_im;
+  logic signed [15:0]   twiddle64_sum;
+  logic signed [15:0]   twiddle64_difference;
+  logic signed [18:0]   stage2_sum;
   logic signed [16:0]   stage1_re;
   logic signed [16:0]   stage1_im;
   logic signed [17:0]   stage2_re;
@@ -148,18 +151,21 @@ module ttd_fft64 (
   ttd_fft_twiddle64 #(
     .INVERSE (1'b0)
   ) u_twiddle64 (
-    .position   (twiddle64_position),
-    .twiddle_re (twiddle64_re_next),
-    .twiddle_im (twiddle64_im_next)
+    .position           (twiddle64_position),
+    .twiddle_re         (twiddle64_re_next),
+    .twiddle_sum        (twiddle64_sum_next),
+    .twiddle_difference (twiddle64_difference_next)
   );
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       twiddle64_re <= '0;
-      twiddle64_im <= '0;
+      twiddle64_sum <= '0;
+      twiddle64_difference <= '0;
     end else begin
       twiddle64_re <= twiddle64_re_next;
-      twiddle64_im <= twiddle64_im_next;
+      twiddle64_sum <= twiddle64_sum_next;
+      twiddle64_difference <= twiddle64_difference_next;
     end
   end
 
@@ -204,20 +210,25 @@ module ttd_fft64 (
     .out_im      (stage2_im)
   );
 
+  // Add the parts of the multiply's data input
+  assign stage2_sum = 19'(stage2_re) + 19'(stage2_im);
+
   ttd_cmul #(
     .A_WIDTH   (18),
     .B_WIDTH   (16),
     .OUT_WIDTH (18),
     .SHIFT     (14)
   ) u_twiddle64_multiply (
-    .clk   (pipeline_clk),
-    .rst_n (rst_n),
-    .a_re  (stage2_re),
-    .a_im  (stage2_im),
-    .b_re  (twiddle64_re),
-    .b_im  (twiddle64_im),
-    .p_re  (rotated64_re),
-    .p_im  (rotated64_im)
+    .clk          (pipeline_clk),
+    .rst_n        (rst_n),
+    .a_re         (stage2_re),
+    .a_im         (stage2_im),
+    .a_sum        (stage2_sum),
+    .b_re         (twiddle64_re),
+    .b_sum        (17'(twiddle64_sum)),
+    .b_difference (17'(twiddle64_difference)),
+    .p_re         (rotated64_re),
+    .p_im         (rotated64_im)
   );
 
   // Stage 3 to 6 halve their results

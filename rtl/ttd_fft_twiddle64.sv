@@ -4,266 +4,331 @@ module ttd_fft_twiddle64 #(
 ) (
   input  logic [5:0]        position,
   output logic signed [15:0] twiddle_re,
-  output logic signed [15:0] twiddle_im
+  output logic signed [15:0] twiddle_sum,
+  output logic signed [15:0] twiddle_difference
 );
 
   always_comb begin
     case (position)
       6'd0: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd1: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd2: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd3: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd4: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd5: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd6: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd7: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd8: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd9: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd10: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd11: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd12: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd13: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd14: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd15: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd16: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd17: begin
         twiddle_re = 16'sd16069;
-        twiddle_im = INVERSE ? 16'sd3196 : -16'sd3196;
+        twiddle_sum = INVERSE ? 16'sd19265 : 16'sd12873;
+        twiddle_difference = INVERSE ? -16'sd12873 : -16'sd19265;
       end
       6'd18: begin
         twiddle_re = 16'sd15137;
-        twiddle_im = INVERSE ? 16'sd6270 : -16'sd6270;
+        twiddle_sum = INVERSE ? 16'sd21407 : 16'sd8867;
+        twiddle_difference = INVERSE ? -16'sd8867 : -16'sd21407;
       end
       6'd19: begin
         twiddle_re = 16'sd13623;
-        twiddle_im = INVERSE ? 16'sd9102 : -16'sd9102;
+        twiddle_sum = INVERSE ? 16'sd22725 : 16'sd4521;
+        twiddle_difference = INVERSE ? -16'sd4521 : -16'sd22725;
       end
       6'd20: begin
         twiddle_re = 16'sd11585;
-        twiddle_im = INVERSE ? 16'sd11585 : -16'sd11585;
+        twiddle_sum = INVERSE ? 16'sd23170 : 16'sd0;
+        twiddle_difference = INVERSE ? 16'sd0 : -16'sd23170;
       end
       6'd21: begin
         twiddle_re = 16'sd9102;
-        twiddle_im = INVERSE ? 16'sd13623 : -16'sd13623;
+        twiddle_sum = INVERSE ? 16'sd22725 : -16'sd4521;
+        twiddle_difference = INVERSE ? 16'sd4521 : -16'sd22725;
       end
       6'd22: begin
         twiddle_re = 16'sd6270;
-        twiddle_im = INVERSE ? 16'sd15137 : -16'sd15137;
+        twiddle_sum = INVERSE ? 16'sd21407 : -16'sd8867;
+        twiddle_difference = INVERSE ? 16'sd8867 : -16'sd21407;
       end
       6'd23: begin
         twiddle_re = 16'sd3196;
-        twiddle_im = INVERSE ? 16'sd16069 : -16'sd16069;
+        twiddle_sum = INVERSE ? 16'sd19265 : -16'sd12873;
+        twiddle_difference = INVERSE ? 16'sd12873 : -16'sd19265;
       end
       6'd24: begin
         twiddle_re = 16'sd0;
-        twiddle_im = INVERSE ? 16'sd16384 : -16'sd16384;
+        twiddle_sum = INVERSE ? 16'sd16384 : -16'sd16384;
+        twiddle_difference = INVERSE ? 16'sd16384 : -16'sd16384;
       end
       6'd25: begin
         twiddle_re = -16'sd3196;
-        twiddle_im = INVERSE ? 16'sd16069 : -16'sd16069;
+        twiddle_sum = INVERSE ? 16'sd12873 : -16'sd19265;
+        twiddle_difference = INVERSE ? 16'sd19265 : -16'sd12873;
       end
       6'd26: begin
         twiddle_re = -16'sd6270;
-        twiddle_im = INVERSE ? 16'sd15137 : -16'sd15137;
+        twiddle_sum = INVERSE ? 16'sd8867 : -16'sd21407;
+        twiddle_difference = INVERSE ? 16'sd21407 : -16'sd8867;
       end
       6'd27: begin
         twiddle_re = -16'sd9102;
-        twiddle_im = INVERSE ? 16'sd13623 : -16'sd13623;
+        twiddle_sum = INVERSE ? 16'sd4521 : -16'sd22725;
+        twiddle_difference = INVERSE ? 16'sd22725 : -16'sd4521;
       end
       6'd28: begin
         twiddle_re = -16'sd11585;
-        twiddle_im = INVERSE ? 16'sd11585 : -16'sd11585;
+        twiddle_sum = INVERSE ? 16'sd0 : -16'sd23170;
+        twiddle_difference = INVERSE ? 16'sd23170 : 16'sd0;
       end
       6'd29: begin
         twiddle_re = -16'sd13623;
-        twiddle_im = INVERSE ? 16'sd9102 : -16'sd9102;
+        twiddle_sum = INVERSE ? -16'sd4521 : -16'sd22725;
+        twiddle_difference = INVERSE ? 16'sd22725 : 16'sd4521;
       end
       6'd30: begin
         twiddle_re = -16'sd15137;
-        twiddle_im = INVERSE ? 16'sd6270 : -16'sd6270;
+        twiddle_sum = INVERSE ? -16'sd8867 : -16'sd21407;
+        twiddle_difference = INVERSE ? 16'sd21407 : 16'sd8867;
       end
       6'd31: begin
         twiddle_re = -16'sd16069;
-        twiddle_im = INVERSE ? 16'sd3196 : -16'sd3196;
+        twiddle_sum = INVERSE ? -16'sd12873 : -16'sd19265;
+        twiddle_difference = INVERSE ? 16'sd19265 : 16'sd12873;
       end
       6'd32: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd33: begin
         twiddle_re = 16'sd16305;
-        twiddle_im = INVERSE ? 16'sd1606 : -16'sd1606;
+        twiddle_sum = INVERSE ? 16'sd17911 : 16'sd14699;
+        twiddle_difference = INVERSE ? -16'sd14699 : -16'sd17911;
       end
       6'd34: begin
         twiddle_re = 16'sd16069;
-        twiddle_im = INVERSE ? 16'sd3196 : -16'sd3196;
+        twiddle_sum = INVERSE ? 16'sd19265 : 16'sd12873;
+        twiddle_difference = INVERSE ? -16'sd12873 : -16'sd19265;
       end
       6'd35: begin
         twiddle_re = 16'sd15679;
-        twiddle_im = INVERSE ? 16'sd4756 : -16'sd4756;
+        twiddle_sum = INVERSE ? 16'sd20435 : 16'sd10923;
+        twiddle_difference = INVERSE ? -16'sd10923 : -16'sd20435;
       end
       6'd36: begin
         twiddle_re = 16'sd15137;
-        twiddle_im = INVERSE ? 16'sd6270 : -16'sd6270;
+        twiddle_sum = INVERSE ? 16'sd21407 : 16'sd8867;
+        twiddle_difference = INVERSE ? -16'sd8867 : -16'sd21407;
       end
       6'd37: begin
         twiddle_re = 16'sd14449;
-        twiddle_im = INVERSE ? 16'sd7723 : -16'sd7723;
+        twiddle_sum = INVERSE ? 16'sd22172 : 16'sd6726;
+        twiddle_difference = INVERSE ? -16'sd6726 : -16'sd22172;
       end
       6'd38: begin
         twiddle_re = 16'sd13623;
-        twiddle_im = INVERSE ? 16'sd9102 : -16'sd9102;
+        twiddle_sum = INVERSE ? 16'sd22725 : 16'sd4521;
+        twiddle_difference = INVERSE ? -16'sd4521 : -16'sd22725;
       end
       6'd39: begin
         twiddle_re = 16'sd12665;
-        twiddle_im = INVERSE ? 16'sd10394 : -16'sd10394;
+        twiddle_sum = INVERSE ? 16'sd23059 : 16'sd2271;
+        twiddle_difference = INVERSE ? -16'sd2271 : -16'sd23059;
       end
       6'd40: begin
         twiddle_re = 16'sd11585;
-        twiddle_im = INVERSE ? 16'sd11585 : -16'sd11585;
+        twiddle_sum = INVERSE ? 16'sd23170 : 16'sd0;
+        twiddle_difference = INVERSE ? 16'sd0 : -16'sd23170;
       end
       6'd41: begin
         twiddle_re = 16'sd10394;
-        twiddle_im = INVERSE ? 16'sd12665 : -16'sd12665;
+        twiddle_sum = INVERSE ? 16'sd23059 : -16'sd2271;
+        twiddle_difference = INVERSE ? 16'sd2271 : -16'sd23059;
       end
       6'd42: begin
         twiddle_re = 16'sd9102;
-        twiddle_im = INVERSE ? 16'sd13623 : -16'sd13623;
+        twiddle_sum = INVERSE ? 16'sd22725 : -16'sd4521;
+        twiddle_difference = INVERSE ? 16'sd4521 : -16'sd22725;
       end
       6'd43: begin
         twiddle_re = 16'sd7723;
-        twiddle_im = INVERSE ? 16'sd14449 : -16'sd14449;
+        twiddle_sum = INVERSE ? 16'sd22172 : -16'sd6726;
+        twiddle_difference = INVERSE ? 16'sd6726 : -16'sd22172;
       end
       6'd44: begin
         twiddle_re = 16'sd6270;
-        twiddle_im = INVERSE ? 16'sd15137 : -16'sd15137;
+        twiddle_sum = INVERSE ? 16'sd21407 : -16'sd8867;
+        twiddle_difference = INVERSE ? 16'sd8867 : -16'sd21407;
       end
       6'd45: begin
         twiddle_re = 16'sd4756;
-        twiddle_im = INVERSE ? 16'sd15679 : -16'sd15679;
+        twiddle_sum = INVERSE ? 16'sd20435 : -16'sd10923;
+        twiddle_difference = INVERSE ? 16'sd10923 : -16'sd20435;
       end
       6'd46: begin
         twiddle_re = 16'sd3196;
-        twiddle_im = INVERSE ? 16'sd16069 : -16'sd16069;
+        twiddle_sum = INVERSE ? 16'sd19265 : -16'sd12873;
+        twiddle_difference = INVERSE ? 16'sd12873 : -16'sd19265;
       end
       6'd47: begin
         twiddle_re = 16'sd1606;
-        twiddle_im = INVERSE ? 16'sd16305 : -16'sd16305;
+        twiddle_sum = INVERSE ? 16'sd17911 : -16'sd14699;
+        twiddle_difference = INVERSE ? 16'sd14699 : -16'sd17911;
       end
       6'd48: begin
         twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
+        twiddle_sum = 16'sd16384;
+        twiddle_difference = -16'sd16384;
       end
       6'd49: begin
         twiddle_re = 16'sd15679;
-        twiddle_im = INVERSE ? 16'sd4756 : -16'sd4756;
+        twiddle_sum = INVERSE ? 16'sd20435 : 16'sd10923;
+        twiddle_difference = INVERSE ? -16'sd10923 : -16'sd20435;
       end
       6'd50: begin
         twiddle_re = 16'sd13623;
-        twiddle_im = INVERSE ? 16'sd9102 : -16'sd9102;
+        twiddle_sum = INVERSE ? 16'sd22725 : 16'sd4521;
+        twiddle_difference = INVERSE ? -16'sd4521 : -16'sd22725;
       end
       6'd51: begin
         twiddle_re = 16'sd10394;
-        twiddle_im = INVERSE ? 16'sd12665 : -16'sd12665;
+        twiddle_sum = INVERSE ? 16'sd23059 : -16'sd2271;
+        twiddle_difference = INVERSE ? 16'sd2271 : -16'sd23059;
       end
       6'd52: begin
         twiddle_re = 16'sd6270;
-        twiddle_im = INVERSE ? 16'sd15137 : -16'sd15137;
+        twiddle_sum = INVERSE ? 16'sd21407 : -16'sd8867;
+        twiddle_difference = INVERSE ? 16'sd8867 : -16'sd21407;
       end
       6'd53: begin
         twiddle_re = 16'sd1606;
-        twiddle_im = INVERSE ? 16'sd16305 : -16'sd16305;
+        twiddle_sum = INVERSE ? 16'sd17911 : -16'sd14699;
+        twiddle_difference = INVERSE ? 16'sd14699 : -16'sd17911;
       end
       6'd54: begin
         twiddle_re = -16'sd3196;
-        twiddle_im = INVERSE ? 16'sd16069 : -16'sd16069;
+        twiddle_sum = INVERSE ? 16'sd12873 : -16'sd19265;
+        twiddle_difference = INVERSE ? 16'sd19265 : -16'sd12873;
       end
       6'd55: begin
         twiddle_re = -16'sd7723;
-        twiddle_im = INVERSE ? 16'sd14449 : -16'sd14449;
+        twiddle_sum = INVERSE ? 16'sd6726 : -16'sd22172;
+        twiddle_difference = INVERSE ? 16'sd22172 : -16'sd6726;
       end
       6'd56: begin
         twiddle_re = -16'sd11585;
-        twiddle_im = INVERSE ? 16'sd11585 : -16'sd11585;
+        twiddle_sum = INVERSE ? 16'sd0 : -16'sd23170;
+        twiddle_difference = INVERSE ? 16'sd23170 : 16'sd0;
       end
       6'd57: begin
         twiddle_re = -16'sd14449;
-        twiddle_im = INVERSE ? 16'sd7723 : -16'sd7723;
+        twiddle_sum = INVERSE ? -16'sd6726 : -16'sd22172;
+        twiddle_difference = INVERSE ? 16'sd22172 : 16'sd6726;
       end
       6'd58: begin
         twiddle_re = -16'sd16069;
-        twiddle_im = INVERSE ? 16'sd3196 : -16'sd3196;
+        twiddle_sum = INVERSE ? -16'sd12873 : -16'sd19265;
+        twiddle_difference = INVERSE ? 16'sd19265 : 16'sd12873;
       end
       6'd59: begin
         twiddle_re = -16'sd16305;
-        twiddle_im = INVERSE ? -16'sd1606 : 16'sd1606;
+        twiddle_sum = INVERSE ? -16'sd17911 : -16'sd14699;
+        twiddle_difference = INVERSE ? 16'sd14699 : 16'sd17911;
       end
       6'd60: begin
         twiddle_re = -16'sd15137;
-        twiddle_im = INVERSE ? -16'sd6270 : 16'sd6270;
+        twiddle_sum = INVERSE ? -16'sd21407 : -16'sd8867;
+        twiddle_difference = INVERSE ? 16'sd8867 : 16'sd21407;
       end
       6'd61: begin
         twiddle_re = -16'sd12665;
-        twiddle_im = INVERSE ? -16'sd10394 : 16'sd10394;
+        twiddle_sum = INVERSE ? -16'sd23059 : -16'sd2271;
+        twiddle_difference = INVERSE ? 16'sd2271 : 16'sd23059;
       end
       6'd62: begin
         twiddle_re = -16'sd9102;
-        twiddle_im = INVERSE ? -16'sd13623 : 16'sd13623;
+        twiddle_sum = INVERSE ? -16'sd22725 : 16'sd4521;
+        twiddle_difference = INVERSE ? -16'sd4521 : 16'sd22725;
       end
       6'd63: begin
         twiddle_re = -16'sd4756;
-        twiddle_im = INVERSE ? -16'sd15679 : 16'sd15679;
+        twiddle_sum = INVERSE ? -16'sd20435 : 16'sd10923;
+        twiddle_difference = INVERSE ? -16'sd10923 : 16'sd20435;
       end
     endcase
   end

@@ -51,9 +51,12 @@ module ttd_ifft64 (
   logic                 stage6_combine;
   logic                 stage6_rotate;
   logic signed [15:0]   twiddle64_re_next;
-  logic signed [15:0]   twiddle64_im_next;
+  logic signed [15:0]   twiddle64_sum_next;
+  logic signed [15:0]   twiddle64_difference_next;
   logic signed [15:0]   twiddle64_re;
-  logic signed [15:0]   twiddle64_im;
+  logic signed [15:0]   twiddle64_sum;
+  logic signed [15:0]   twiddle64_difference;
+  logic signed [19:0]   stage4_sum;
   logic signed [20:0]   stage1_re;
   logic signed [20:0]   stage1_im;
   logic signed [20:0]   stage2_re;
@@ -149,18 +152,21 @@ module ttd_ifft64 (
   ttd_fft_twiddle64 #(
     .INVERSE (1'b1)
   ) u_twiddle64 (
-    .position   (twiddle64_position),
-    .twiddle_re (twiddle64_re_next),
-    .twiddle_im (twiddle64_im_next)
+    .position           (twiddle64_position),
+    .twiddle_re         (twiddle64_re_next),
+    .twiddle_sum        (twiddle64_sum_next),
+    .twiddle_difference (twiddle64_difference_next)
   );
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       twiddle64_re <= '0;
-      twiddle64_im <= '0;
+      twiddle64_sum <= '0;
+      twiddle64_difference <= '0;
     end else begin
       twiddle64_re <= twiddle64_re_next;
-      twiddle64_im <= twiddle64_im_next;
+      twiddle64_sum <= twiddle64_sum_next;
+      twiddle64_difference <= twiddle64_difference_next;
     end
   end
 
@@ -262,20 +268,25 @@ module ttd_ifft64 (
     .out_im      (stage4_im)
   );
 
+  // Add the parts of the multiply's data input
+  assign stage4_sum = 20'(stage4_re) + 20'(stage4_im);
+
   ttd_cmul #(
     .A_WIDTH   (19),
     .B_WIDTH   (16),
     .OUT_WIDTH (19),
     .SHIFT     (14)
   ) u_twiddle64_multiply (
-    .clk   (pipeline_clk),
-    .rst_n (rst_n),
-    .a_re  (stage4_re),
-    .a_im  (stage4_im),
-    .b_re  (twiddle64_re),
-    .b_im  (twiddle64_im),
-    .p_re  (rotated64_re),
-    .p_im  (rotated64_im)
+    .clk          (pipeline_clk),
+    .rst_n        (rst_n),
+    .a_re         (stage4_re),
+    .a_im         (stage4_im),
+    .a_sum        (stage4_sum),
+    .b_re         (twiddle64_re),
+    .b_sum        (17'(twiddle64_sum)),
+    .b_difference (17'(twiddle64_difference)),
+    .p_re         (rotated64_re),
+    .p_im         (rotated64_im)
   );
 
   ttd_fft_stage #(

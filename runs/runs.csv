@@ -74,3 +74,4 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-estimate-fit,a6c82f8,ttd_tile,global_route,0.693,0.000,,0,,7062178,"release 3.0 global route database re-estimated with the fitted layer values: configuration path +1.124 ns (platform values +1.490, sign-off +0.887)"
 2026-12-24-survivors,0c01017,ttd_tile,rtl,,,,,,,"tile 111 caught at 150 MHz by the held write bench (control draw 18 of 20); tag queue mutants 90, 113, 106 proved under the frame order assumption; unreset 7, 8, 0 undecided (exit 2)"
 2026-12-24-bank-counter,,ttd_channel,synth,,,,,,,"one bank counter per transform: FFT and IFFT proved equal to release 3.0 (exit 0, 31 s and 42 s); 5 flip-flops saved in each"
+2026-12-24-three-product-multiply,,ttd_channel,final,0.278,0.000,0.115,,,1363975,"three products in the three general complex multiplies: channel 516,726 -> 501,283 um2, tile 451,467 -> 431,616 um2 at synthesis; trial layouts at 150 MHz, flow final +0.278 (channel), +0.762 (tile); latency unchanged"
