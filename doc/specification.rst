@@ -416,6 +416,82 @@ Measures not taken
 
 A pipeline stage in each multiply would give about 2.5 ns a path, but each stage costs one ``pclk`` of the output deadline margin, and repair closes the grade without one. Review finding P2 (one bank counter per stage, whose bank-permuting mutants survive) is not fixed in release 3.0, because it changes the transforms and the grade does not need it. A register at the channel boundary on ``frame_start``, ``frame_tag`` and the ``cfg_*`` ports is not needed either: their worst path at the tile has 0.887 ns of slack at 6.667 ns.
 
+Release 4.0
+-----------
+
+Release 4.0 recovers standard-cell area at fixed function and derives both outlines again from the smaller cells at the specification's starting utilization of 52%. The function at the tile's ports is that of release 3.0, cycle for cycle, with the latency of 164 ``sclk`` in both modes, and every target of release 3.0 stands at both grades. Power in mode W at the typical corner must not exceed release 3.0's (channel 41.42 and 46.43 mW, tile 202.20 and 226.67 mW at the specification's and the 150 MHz grade), and neither die may grow beyond release 3.0's.
+
+Release 3.0's outlines were those of release 1.0.1, and its cells had grown since (:doc:`area_by_class`, ``runs/2026-12-24-area-release-3.0.rst``). A channel starts at 52.95% and the tile's column at 53.19%, so for 52% inside the same dies a channel must give back 12,733 um\ :sup:`2` of its 516,726 um\ :sup:`2` and the column 8,233 um\ :sup:`2`. The spine starts at 48.62%, a floor that its two SRAMs set. The arithmetic holds 45% of a channel's area, and its largest blocks are the general complex multiplies: the calibration multiply (50,063 um\ :sup:`2`) and the W64 twiddle multiplies of the FFT (48,672 um\ :sup:`2`) and the IFFT (67,479 um\ :sup:`2`).
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - Measure
+     - Area saved at synthesis (6.667 ns)
+     - Worst path through it at 6.667 ns
+     - Output deadline margin
+   * - Three products in each general complex multiply
+     - calibration 5,055 um\ :sup:`2`, FFT 9,527 um\ :sup:`2`, IFFT 10,031 um\ :sup:`2` (units with their sums, scan flip-flops counted)
+     - +0.278 ns in the channel (SRAM capture register, coefficient difference, product), +0.401 ns into the FFT's products, +0.762 ns into the IFFT's (trial layouts, flow's final timing)
+     - none, no register is added
+   * - One bank counter per transform (review finding P2)
+     - 5 flip-flops in each transform, about 320 um\ :sup:`2` with scan
+     - none, the select keeps its place
+     - none
+   * - Registers that timing does not need
+     - none taken
+     - the arithmetic stages hold 5.2 to 6.2 ns of cells each (``runs/2026-12-24-grade-150-paths.rst``), so no two share one period
+     - none
+
+A complex multiply of a = a_re + j a_im by b = b_re + j b_im forms k1 = b_re (a_re + a_im), k2 = a_re (b_im - b_re) and k3 = a_im (b_re + b_im), and takes k1 - k3 as the real part and k1 + k2 as the imaginary part. Each sum is one bit wider than its operands and each product one bit wider than before, so every step is exact in integer arithmetic and the rounded and saturated outputs equal those of the four-product form for every input. The multiply keeps its two stages. The W64 table gives each twiddle's real part, sum and difference, so the coefficient sums of the transforms come from a register and cost no delay. The calibration registers the bin's sum one cycle ahead, beside the delayed bin, and forms the coefficient's sum and difference after the SRAM's capture register, because the SRAM's read into that register leaves only 0.42 ns. The transforms form their data sum from the stage output register in front of the multiply. :doc:`fft` gives the form and its widths.
+
+Every banked stage of a transform clocks its bank counter with the same pipeline clock and reset and steps it by one at every edge, so one three-bit counter per transform gives every stage the same select in every cycle, idle cycles and resets included. Stages with four banks take its two low bits. The counter's own mutants that only permute the banks remain, one set per transform in place of three.
+
+With both measures the synthesized channel holds 503,461 um\ :sup:`2` with scan (-13,265) and the tile's own cells 434,652 um\ :sup:`2` (-16,742), 28,289 and 21,121 cells.
+
+Outlines
+~~~~~~~~
+
+The outline of each level is derived from its synthesized cells at 52% and is no longer frozen. The channel's core takes the whole number of rows whose strip, filled to 52%, gives the tile the aspect ratio nearest 1.5, and the spine and the column follow as before (:doc:`flow`). Pins keep their sides, the plain channels stay 20.16 um, and the spare groups keep their grids.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or region
+     - Release 3.0
+     - Release 4.0
+   * - Channel die (um)
+     - 2886.72 x 472.50, 1,363,975 um\ :sup:`2`
+     - 2884.80 x 472.50, 1,363,068 um\ :sup:`2`
+   * - Channel starting utilization
+     - 52.95%
+     - 51.99%
+   * - Tile die (um)
+     - 3254.88 x 2169.72, 7,062,178 um\ :sup:`2`
+     - 3245.76 x 2169.72, 7,042,390 um\ :sup:`2`
+   * - Tile column
+     - 324.96 um wide, 53.19%
+     - 317.76 um wide, 51.93%
+   * - Tile spine
+     - 196.56 um tall, 48.62%
+     - 196.56 um tall, 48.64%, the floor of its SRAMs and their halos with 13 rows
+   * - Aspect ratio
+     - 1.50
+     - 1.50
+
+The channel saves little die area, because its cells fell by about what 52% asked for, and the strip keeps 123 rows. The tile saves 19,788 um\ :sup:`2` in its column. The new die areas stand as goals of the project's sign-off configurations at both grades.
+
+The flow estimates wires with layer values fitted to each level's own sign-off extraction (``runs/2026-12-24-estimate-fit.rst``), so that global route reads the long tile paths nearer the sign-off.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+A register after each data sum would give the transforms' multiplies about 0.5 ns, but costs one ``pclk`` of the output deadline margin a stage, and the trial layouts meet the grade without it. Reading the calibration coefficient one cycle earlier, so that its sums could be registered, would move the coefficient read against the held writes of the coefficient port and was not taken.
+
 Scan
 ----
 

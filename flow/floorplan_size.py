@@ -132,12 +132,6 @@ def tile_region_areas(netlist, kit, areas, settings, sram_area, gates=None):
             (spine_cells, spine_macros, column_cells, column_macros))
 
 
-def strip_height(core_area, die_w, channel):
-    core_w = snap_down(die_w - 2 * channel["core_margin_x"], SITE_WIDTH)
-    core_h = snap_up(core_area / core_w, ROW_HEIGHT)
-    return core_w, core_h, core_h + 2 * channel["core_margin_y"]
-
-
 def tile_shape(strip_w, strip_h, spine_area, column_area, tile, sram_h):
     """Spine height, column width and die of the tile for one strip size."""
     margin = tile["margin"]
@@ -158,18 +152,21 @@ def channel_outline(args, kit, areas):
     totals, core_area = channel_core_area(args.netlist, kit, areas, channel, sram_area)
     spine_area, column_area, _ = tile_region_areas(args.tile_netlist, kit, areas, tile, sram_area)
 
-    # Widen the strip until the tile's outline has the planned aspect ratio
-    low, high = 2 * sram_w + 200.0, 8000.0
-    for _ in range(60):
-        die_w = (low + high) / 2
-        _, _, strip_h = strip_height(core_area, die_w, channel)
-        _, _, tile_w, tile_h = tile_shape(die_w, strip_h, spine_area, column_area, tile, sram_h)
-        if tile_w / tile_h < tile["aspect_ratio"]:
-            low = die_w
-        else:
-            high = die_w
-    die_w = snap_up(high, SITE_WIDTH)
-    core_w, core_h, die_h = strip_height(core_area, die_w, channel)
+    # Take the whole number of rows whose strip, filled to the starting utilization, gives
+    # the tile the aspect ratio nearest the planned one
+    best = None
+    for rows in range(60, 400):
+        core_h = rows * ROW_HEIGHT
+        core_w = snap_up(core_area / core_h, SITE_WIDTH)
+        if core_w < 2 * sram_w + 200.0:
+            break
+        die_w = core_w + 2 * channel["core_margin_x"]
+        die_h = core_h + 2 * channel["core_margin_y"]
+        _, _, tile_w, tile_h = tile_shape(die_w, die_h, spine_area, column_area, tile, sram_h)
+        error = abs(tile_w / tile_h - tile["aspect_ratio"])
+        if best is None or error < best[0]:
+            best = (error, core_w, core_h, die_w, die_h)
+    _, core_w, core_h, die_w, die_h = best
 
     # Keep the frozen outline, whatever the cells now need
     if "frozen_die" in channel:

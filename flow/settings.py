@@ -35,7 +35,7 @@ def liberty_areas(path):
 
 def netlist_cells(path):
     """Yield (cell, instance) for every instance of a structural netlist."""
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     keywords = {"module", "input", "output", "wire", "assign", "inout", "endmodule"}
     for line in Path(path).read_text().splitlines():
         match = pattern.match(line)
@@ -45,7 +45,7 @@ def netlist_cells(path):
 
 def netlist_nets(path):
     """Yield (cell, instance, nets) for every instance of a structural netlist."""
-    start = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    start = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     keywords = {"module", "input", "output", "wire", "assign", "inout", "endmodule"}
     statement = None
     for line in Path(path).read_text().splitlines():

@@ -6,8 +6,6 @@ set utilization_tolerance 0.04
 set core_margin_x 2.88
 set core_margin_y 3.78
 
-# Outline frozen at release 1.0.1, die width and height in um
-set frozen_die {2886.72 472.50}
 
 # SRAMs against the south edge, pins facing north, overlap at the west end and coefficients in the east half
 set sram_halo 4.0

@@ -9,9 +9,6 @@ set core_margin 2.88
 set spine_min_rows 13
 set aspect_ratio 1.5
 
-# Outline and spine frozen at release 1.0.1, in um
-set frozen_die {3254.88 2169.72}
-set frozen_spine_height 196.56
 
 # Partitions, north to south, with the upper two mirrored so that their bin pins face the spine
 set channel_instances {u_channel0 u_channel1 u_channel2 u_channel3}
