@@ -1,11 +1,11 @@
 include = ["signoff/ttd_channel.limits.toml", "signoff/ttd_channel_common.toml", "signoff/ttd_channel_modes.toml"]
 design = "designs/ttd_channel.json"
 
-# Release 2.0: sign-off power in mode W at the typical corner on the whole workload run, at least
-# 15% below release 1.1 (52.13 mW)
+# Release 4.0: sign-off power in mode W at the typical corner on the whole workload run, at most
+# release 3.0's at the grade
 [[goal]]
 figure = "power_mw"
-max = 44.3
+max = 41.42
 
 [files]
 synth = "build/ttd_channel/synth.v"

@@ -13,6 +13,12 @@ max = 6.667
 figure = "period_sclk_ns"
 max = 10.0
 
+# Release 4.0: sign-off power in mode W at the typical corner on the whole workload run, at most
+# release 3.0's at the grade
+[[goal]]
+figure = "power_mw"
+max = 46.43
+
 [files]
 synth = "build/ttd_channel/synth.v"
 def = "build/ttd_channel/final.def"

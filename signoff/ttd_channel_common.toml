@@ -72,3 +72,8 @@ lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+# Release 4.0: the die of the outline derived at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1363068

@@ -8,11 +8,11 @@ channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
 channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
 channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"
 
-# Release 2.0: sign-off power in mode W at the typical corner on the whole workload run, at least
-# 15% below release 1.1 (255.06 mW)
+# Release 4.0: sign-off power in mode W at the typical corner on the whole workload run, at most
+# release 3.0's at the grade
 [[goal]]
 figure = "power_mw"
-max = 216.8
+max = 202.20
 
 [files]
 synth = "build/ttd_tile/synth.v"
