@@ -111,7 +111,7 @@ The plan of release 2.0 (specification, section Release 2.0) was reviewed by a r
      - Three changes of a bank counter (reset value 1, reset lost, bit 1 of the increment inverted) only permute the banks, so no output changes, yet a proof must match permuted banks. The equivalence checker gave no answer on one stage after 211 s. Such mutants can stay survivors of the sign-off's draw.
      - medium
      - None in release 2.0. From release 4.0 the banked stages of each transform share one counter, which removes five flip-flops in each transform and the sites of the other two counters. The shared counter keeps sites that only permute the banks (its reset value, a lost reset, and bit 1 or 2 of the register or of its sum inverted), so the mutant draw of the whole run is still read for such survivors, and any is listed.
-     - The equivalence checker proves each transform equal to its release 3.0 RTL. ``tests/unit/fft_stage_banks_tb.sv`` drives its three banked lines from one counter, and ``tests/unit/fft64_tb.sv`` fails with stage 2 on the low two bits alone (``tests/cases/fft_bank_select_bits.patch``). The whole sign-off run of the channel (mutants).
+     - The equivalence checker proves each transform with the shared counter alone (commit ``8d5c04f``) equal to its release 3.0 RTL. With the three-product multiply as well it gives no answer, and review finding Q4 covers the release 4.0 transforms. ``tests/unit/fft_stage_banks_tb.sv`` drives its three banked lines from one counter, and ``tests/unit/fft64_tb.sv`` fails with stage 2 on the low two bits alone (``tests/cases/fft_bank_select_bits.patch``). The whole sign-off run of the channel (mutants).
    * - P3
      - The plan claims the function of release 1.1 cycle for cycle, but no check compared a banked line with a shift line. The bench compares only with the model.
      - medium
@@ -164,3 +164,46 @@ The plan of release 3.0 (specification, section Release 3.0) was reviewed by a r
      - ``make check-handoff CHECK_GRADE=150``, and its bad input (every tile bound set to 8 ns) in ``make check-bad-inputs``.
 
 The reviewer also found a wording slip: the earliest ``frame_start`` reaches a channel two cycles after it has left reset, not one. The specification says so now.
+
+Release 4.0
+-----------
+
+The plan of release 4.0 (specification, section Release 4.0) was reviewed by a reviewer who had no part in it, with the requirements, the plan, its RTL and the trial layouts of the 150 MHz grade, which became the release layouts. The reviewer worked the three-product form at its extremes, the shared bank counter at frame boundaries, through mid-block resets of each domain and through a W to N to W switch, scan shift through every new register, fast-corner hold on them, pin access and plain channels in the new outlines, and the plan's area, timing and margin figures.
+
+For the multiply, the reviewer proved with two SMT solvers (z3 and yices, unsatisfiable on every lemma, at 18 by 16 and 19 by 16 bits) that the data sum, the coefficient sum and the difference never leave their widths, that each old product register equals the full product, and that the ring identities turn the three products into the four, so the sums before rounding are equal for every input. Deliberately narrowed sums and a wrong identity were found satisfiable. The lemmas were encoded from the RTL by hand. The equivalence checker proved the synthesized three-product multiplies equal to their RTL and the channel's stitched netlist equal to the release 4.0 RTL, and ended without an answer on the old form against the new at full width. The old and new transforms ran side by side for four seeds of 400,000 cycles with about 1,200 mid-block resets and 800 clock pauses each, with no difference, and the tile testbench passed every run at 150 MHz. Every new register is in a chain, the new registers have at least +0.238 ns of hold at the fast corner, pins stay on their sides, plain channels are 20.16 um, and the output deadline margins equal release 3.0's at both grades. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The bin sum path from a channel's rotator output into ``u_bin_sum.sum_i[12]`` has +0.637 ns at 150 MHz in flat timing of the trial layout, against +1.351 ns in release 3.0, and is the tile's worst path. The plan named the IFFT's multiply as the tile's worst path. A hold buffer sits on that setup-critical pin.
+     - medium
+     - The specification names the path and its figure. It passes at both grades in the sign-off and the flat check, and is listed with its figures in the record of the release.
+     - Sign-off slack of the tile, ``make check-flat-timing``.
+   * - Q2
+     - The plan's timing figures came from the layouts of the multiply run, not the trial layouts: the channel's worst path is ``delayed_im[1]`` into the products (+0.256 ns, not +0.278 ns), the FFT's products have +0.306 ns (not +0.401 ns) and the IFFT's +0.697 ns (not +0.762 ns).
+     - low
+     - The plan takes its figures from the release layouts.
+     - The flow's final timing report, the sign-off runs.
+   * - Q3
+     - A calibration coefficient sum wrapped to 16 bits passes the tile testbench, the multiply's unit test and ``make check-units``, because the bench's coefficients never pass 1.0 in magnitude. With both coefficient parts at 32767 and a bin of (0, 1000) the result has the wrong sign. Only ``tests/unit/rotator_vectors.py``, which no target ran, catches it.
+     - medium
+     - ``make check-units`` runs ``tests/unit/rotator_vectors.py``, and the wrapped sum (``tests/cases/calibration_coef_sum_narrow.patch``) is a bad input of ``make check-bad-inputs``, which fails with 8,781 of 40,000 comparisons wrong. An IFFT data sum wrapped to 19 bits, which the testbench also passes, fails ``tests/unit/ifft64_tb.sv`` in ``make check-units`` (1,269 of 7,680 bins wrong, run by hand).
+     - ``make check-units``, ``make check-bad-inputs``.
+   * - Q4
+     - Review finding P2 said that the equivalence checker proves each release 4.0 transform equal to release 3.0. That proof was of the shared counter alone.
+     - low
+     - P2 is corrected. The release 4.0 transforms rest on the unit tests, the side-by-side runs and the lemmas above.
+     - As above.
+   * - Q5
+     - The plan's area savings did not reconcile: the tile's saving was taken against a sum that left out one register, and the unit figures add up to about 14,900 um\ :sup:`2` for a channel and 10,350 um\ :sup:`2` for the tile against 13,265 and 16,815 um\ :sup:`2` at the levels.
+     - low
+     - The plan gives the level figures against release 3.0's 516,726 and 451,467 um\ :sup:`2`, and says that the unit figures come from synthesis of the units alone.
+     - ``make area-table``.
+

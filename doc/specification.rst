@@ -53,7 +53,7 @@ Size
 
 The FFT length N is 64. Each block holds N - 16 new samples because the delay range fixes the overlap at 16 samples. A block then lasts 1.5 (N - 16) processing cycles, and it must hold N bin cycles and at least 2 update cycles (8 in steady state), which needs N of 64 or more. The latency grows by about 1.7 ``sclk`` per added point and passes 192 ``sclk`` beyond about 96 points. The four-page coefficient table fits one 256-word SRAM only up to N = 64. So 64 is the only length that keeps the function.
 
-The cell counts of the requirements (Qarshi-TTD requirements, Function) are estimates, about 17,000 a channel and 15,000 in the top, 83,000 in all. The planned size is corrected to the measured one at RTL freeze, 134,720 synthesized cells (4 x 28,232 + 21,792), and the outline under RTL freeze is derived from it. Release 3.0, synthesized at the 150 MHz grade, has 29,571 cells a channel and 22,397 in the tile, 140,681 in all (``runs/2026-12-24-grade-150-flow.rst``). The tables below count the cells of each level by unit in the synthesized netlists of the frozen RTL, from which releases 1.0 to 1.1 were built (``runs/2026-12-23-size-by-unit.rst``). They were not made again for release 3.0. Flip-flops are the kit's flip-flop cells, scan flip-flops included, and every other cell is combinational, clock gates and tie cells included. A latch would be counted as a flip-flop, but the netlists contain none. A gate that synthesis left without a name joins the module instance of the nearest named cell (register, clock gate, wrapper cell or SRAM) in its fan-out, counted in gates, and where several named cells are equally near, the instance that holds most of them. A gate whose fan-out reaches only ports or channels takes the nearest named cell in its fan-in instead. Only the four tie cells of each level that hold ``scan_out`` low until the chains are stitched reach neither, and they are counted as unattributed.
+The cell counts of the requirements (Qarshi-TTD requirements, Function) are estimates, about 17,000 a channel and 15,000 in the top, 83,000 in all. The planned size is corrected to the measured one at RTL freeze, 134,720 synthesized cells (4 x 28,232 + 21,792), and the outline under RTL freeze is derived from it. Release 3.0, synthesized at the 150 MHz grade, has 29,571 cells a channel and 22,397 in the tile, 140,681 in all (``runs/2026-12-24-grade-150-flow.rst``). The tables below count the cells of each level by unit in the synthesized netlists of the frozen RTL, from which releases 1.0 to 1.1 were built (``runs/2026-12-23-size-by-unit.rst``). They were not made again for later releases, and :doc:`area_by_class` gives release 4.0's area by unit and cell class. Flip-flops are the kit's flip-flop cells, scan flip-flops included, and every other cell is combinational, clock gates and tie cells included. A latch would be counted as a flip-flop, but the netlists contain none. A gate that synthesis left without a name joins the module instance of the nearest named cell (register, clock gate, wrapper cell or SRAM) in its fan-out, counted in gates, and where several named cells are equally near, the instance that holds most of them. A gate whose fan-out reaches only ports or channels takes the nearest named cell in its fan-in instead. Only the four tie cells of each level that hold ``scan_out`` low until the chains are stitched reach neither, and they are counted as unattributed.
 
 .. include:: size_by_unit.rst
 
@@ -421,7 +421,7 @@ Release 4.0
 
 Release 4.0 recovers standard-cell area at fixed function and derives both outlines again from the smaller cells at the specification's starting utilization of 52%. The function at the tile's ports is that of release 3.0, cycle for cycle, with the latency of 164 ``sclk`` in both modes, and every target of release 3.0 stands at both grades. Power in mode W at the typical corner must not exceed release 3.0's (channel 41.42 and 46.43 mW, tile 202.20 and 226.67 mW at the specification's and the 150 MHz grade), and neither die may grow beyond release 3.0's.
 
-Release 3.0's outlines were those of release 1.0.1, and its cells had grown since (:doc:`area_by_class`, ``runs/2026-12-24-area-release-3.0.rst``). A channel starts at 52.95% and the tile's column at 53.19%, so for 52% inside the same dies a channel must give back 12,733 um\ :sup:`2` of its 516,726 um\ :sup:`2` and the column 8,233 um\ :sup:`2`. The spine starts at 48.62%, a floor that its two SRAMs set. The arithmetic holds 45% of a channel's area, and its largest blocks are the general complex multiplies: the calibration multiply (50,063 um\ :sup:`2`) and the W64 twiddle multiplies of the FFT (48,672 um\ :sup:`2`) and the IFFT (67,479 um\ :sup:`2`).
+Release 3.0's outlines were those of release 1.0.1, and its cells had grown since (``runs/2026-12-24-area-release-3.0.rst``; :doc:`area_by_class` gives the same table for release 4.0). A channel starts at 52.95% and the tile's column at 53.19%, so for 52% inside the same dies a channel must give back 12,733 um\ :sup:`2` of its 516,726 um\ :sup:`2` and the column 8,233 um\ :sup:`2`. The spine starts at 48.62%, a floor that its two SRAMs set. The arithmetic holds 45% of a channel's area, and its largest blocks are the general complex multiplies: the calibration multiply (50,063 um\ :sup:`2`) and the W64 twiddle multiplies of the FFT (48,672 um\ :sup:`2`) and the IFFT (67,479 um\ :sup:`2`).
 
 Measures
 ~~~~~~~~
@@ -436,7 +436,7 @@ Measures
      - Output deadline margin
    * - Three products in each general complex multiply
      - calibration 5,055 um\ :sup:`2`, FFT 9,527 um\ :sup:`2`, IFFT 10,031 um\ :sup:`2` (units with their sums, scan flip-flops counted)
-     - +0.278 ns in the channel (SRAM capture register, coefficient difference, product), +0.401 ns into the FFT's products, +0.762 ns into the IFFT's (trial layouts, flow's final timing)
+     - +0.283 ns from the calibration SRAM's capture register through the coefficient sum, +0.306 ns into the FFT's products, +0.697 ns into the IFFT's (release 4.0 layouts, flow's final timing)
      - none, no register is added
    * - One bank counter per transform (review finding P2)
      - 5 flip-flops in each transform, about 320 um\ :sup:`2` with scan
@@ -451,7 +451,9 @@ A complex multiply of a = a_re + j a_im by b = b_re + j b_im forms k1 = b_re (a_
 
 Every banked stage of a transform clocks its bank counter with the same pipeline clock and reset and steps it by one at every edge, so one three-bit counter per transform gives every stage the same select in every cycle, idle cycles and resets included. Stages with four banks take its two low bits. The counter's own mutants that only permute the banks remain, one set per transform in place of three.
 
-With both measures the synthesized channel holds 503,461 um\ :sup:`2` with scan (-13,265) and the tile's own cells 434,652 um\ :sup:`2` (-16,742), 28,289 and 21,121 cells.
+With both measures the synthesized channel holds 503,461 um\ :sup:`2` with scan, 13,265 less than release 3.0's 516,726, and the tile's own cells 434,652 um\ :sup:`2`, 16,815 less than release 3.0's 451,467, in 28,289 and 21,121 cells. These level figures, which the outlines use, differ from the sum of the unit figures in the table (about 14,900 um\ :sup:`2` for a channel and 10,350 um\ :sup:`2` for the tile), because each level is synthesized whole and its combinational logic comes out differently from that of its units alone. The flip-flop counts agree with the design: a channel has 12 fewer in the calibration and, in the FFT, 16 more twiddle and 3 counter flip-flops against 31 fewer products and 8 fewer bank counter bits.
+
+The release 4.0 layouts meet the 150 MHz grade with less margin than release 3.0. In the flow's final timing the channel's worst path is ``u_calibration.delayed_im[1]`` into the three-product registers (+0.256 ns), and the tile's is a channel's rotator output into the bin sum (``u_channel0`` into ``u_bin_sum.sum_i[12]``, +0.636 ns, against +1.351 ns in release 3.0), where the cells from the channel pin to the register grew from 3.63 to 4.34 ns. That path is the known risk of the requirements (the bin-wise sum in one processing cycle), and the flat timing check reads it with both levels' netlists. The sign-off figures are in ``runs/2026-12-24-release-4.0.rst``.
 
 Outlines
 ~~~~~~~~

@@ -123,6 +123,7 @@ check-units:
 	$(CHECK_ENV) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/top bash tests/unit/run_top.sh
 	$(CHECK_ENV) $(CHECK_TOOLS) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/cmul bash tests/unit/run_cmul.sh
 	$(CHECK_PYTHON) tests/unit/fft_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/fft
+	$(CHECK_PYTHON) tests/unit/rotator_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/rotator
 	env -u PCLK_W_PERIOD -u PCLK_N_PERIOD -u SCLK_W_PERIOD -u SCLK_N_PERIOD \
 	  python3 scripts/grade_bench.py 150 $(GRADE_CHECKS)/unit/ttd_tile_tb_150.sv
 	@cmp tests/bench/ttd_tile_tb_150.sv $(GRADE_CHECKS)/unit/ttd_tile_tb_150.sv || \
@@ -225,4 +226,8 @@ check-bad-inputs:
 	  --vcd w=tests/cases/power_rtl_scopes.vcd --work $(BAD_DIR)/power,^FAIL  w_typ: 100.0% of the nets have no activity)
 	$(call expect_failure,power_breakdown,$(CHECK_PYTHON) scripts/power_breakdown.py tests/cases/power_breakdown_cut,^FAIL  .*instances.tsv line 3: cannot parse)
 	$(call expect_failure,tag_queue,scripts/prove_tag_queue.sh $(BAD_DIR)/tag_queue tag_pop_tag_stuck0,^FAIL  tag_pop_tag_stuck0: prove FAIL)
+	@rm -rf $(BAD_DIR)/coef_sum_rtl && mkdir -p $(BAD_DIR) && cp -r rtl $(BAD_DIR)/coef_sum_rtl && \
+	  patch -s -p2 -d $(BAD_DIR)/coef_sum_rtl < tests/cases/calibration_coef_sum_narrow.patch
+	$(call expect_failure,coef_sum_narrow,$(CHECK_PYTHON) tests/unit/rotator_vectors.py --rtl $(abspath $(BAD_DIR))/coef_sum_rtl \
+	  --out $(abspath $(BAD_DIR))/coef_sum,^[0-9]* passed, [1-9][0-9]* failed)
 	@echo "check-bad-inputs: every check failed on its bad input at grade $(CHECK_GRADE)"

@@ -142,13 +142,13 @@ def write(path, rows):
             handle.write(" ".join(str(value) for value in row) + "\n")
 
 
-def build_and_run(out_dir, cell_models):
+def build_and_run(out_dir, cell_models, rtl_dir):
     object_dir = os.path.join(out_dir, "rotator_obj")
     model_path = os.path.join(out_dir, "sram_model.sv")
     with open(model_path, "w") as handle:
         handle.write(SRAM_MODEL)
     sources = [os.path.join(ROOT, "tests", "unit", "rotator_tb.sv")]
-    sources += [os.path.join(ROOT, "rtl", name) for name in RTL] + [model_path] + cell_models
+    sources += [os.path.join(rtl_dir, name) for name in RTL] + [model_path] + cell_models
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "--top-module",
                "rotator_tb", "-Mdir", object_dir, "-o", "rotator_tb"] + sources
     print("building rotator_tb", flush=True)
@@ -173,6 +173,7 @@ def main():
     parser.add_argument("--bins", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--no-simulation", action="store_true")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL under test")
     parser.add_argument("--cell-model", action="append",
                         help="Verilog model of sg13g2_slgcp_1 (default: the PDK's cell library)")
     args = parser.parse_args()
@@ -196,7 +197,7 @@ def main():
         cell_models = args.cell_model or [
             os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell",
                          "verilog", name) for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]
-        results.append(build_and_run(args.out, cell_models))
+        results.append(build_and_run(args.out, cell_models, args.rtl))
 
     print("%d passed, %d failed" % (results.count(True), results.count(False)))
     return 0 if all(results) else 1
