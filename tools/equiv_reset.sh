@@ -3,9 +3,10 @@
 set -euo pipefail
 
 # equiv_reset.sh TOP WORK RESET_CYCLES ORIGINAL... -- CHANGED...
-# Both designs start from prst_n and srst_n, with every register that they do not
-# set free, and from then on every output must agree under every input, with scan
-# off. An edge does not count in the cycle in which a clear ends.
+# Both designs start from their active-low resets, with every register that they do not
+# set free, and from then on every output must agree under every input, with scan off.
+# An edge does not count in the cycle in which a clear ends. CLOCKS, RESETS and OFF name
+# the clocks, the resets and the inputs held at 0, the channel's unless given.
 top=$1
 work=$2
 reset_cycles=$3
@@ -21,6 +22,12 @@ for file in "$@"; do
   changed+=("$(realpath "$file")")
 done
 THREADS=${THREADS:-4}
+clocks=""
+for name in ${CLOCKS:-pclk sclk}; do clocks="${clocks:+$clocks, }$name"; done
+resets=""
+for name in ${RESETS:-prst_n srst_n}; do resets="${resets:+$resets, }$name: 0"; done
+constants=""
+for name in ${OFF:-scan_en test_mode}; do constants="${constants:+$constants, }$name: 0"; done
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -52,11 +59,11 @@ coarse_cells: true
 golden_x: free
 registers: free
 mode: reset
-clock: [pclk, sclk]
-reset: {prst_n: 0, srst_n: 0}
+clock: [$clocks]
+reset: {$resets}
 reset_cycles: $reset_cycles
 unset_registers: fixed
-constants: {scan_en: 0, test_mode: 0}
+constants: {$constants}
 control_rule: off
 race: hold
 crossings: best_effort
