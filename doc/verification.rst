@@ -258,6 +258,31 @@ A plain number is that of the tile's draw. A number marked channel is that of th
      - ``ttd_fft_stage`` line 96 in ``u_fft.u_stage1``: ``delay_re`` has no reset.
      - The 32-entry delay line shifts only on valid cycles, so it keeps the data of the frame that the reset interrupted. During positions 0 to 31 of the first frame after the reset, stage 1 sends the old entries on, and from position 32 it combines the frame's own samples 0 to 31, which have replaced them by then. Each butterfly pairs samples by their position from ``in_first``, so the old entries stay in the frame slot before the first frame. That slot leaves the FFT in the 72 valid cycles before the first frame's first bin, while ``out_first`` is held low until the pipeline has filled and the tag queue marks the bins as not live, so the channel's ``bin_valid`` stays low for them. The probe counted 11,448 such bins in channel 0 over the nine runs, none of them live. The reset argument of mutant 0 does not apply here, because the pipeline clock stops during a reset.
 
+Mutant 111 of release 4.0's control draw in the tile (``ttd_fft64`` line 111 in ``u_channel2.u_fft``) removes the reset of ``bank_select``, the one counter that drives the banked delay lines of the transform. The counter then keeps its old value through a reset, and it also steps in a reset while the input valid opens the pipeline clock. A banked line is an exact delay of D pipeline cycles from any counter start value as long as every bank word is zero, and the reset clears every bank word, so the start value only changes which bank takes which word. No output can change.
+
+You can see this with ``tests/unit/fft64_reset_tb.sv``, which ``make check-units`` runs through ``tests/unit/fft_vectors.py --patch tests/cases/fft_bank_select_unreset.patch``. The testbench builds the FFT and a renamed copy with the patch into one model and drives both with the same inputs. Lead-in samples and partial frames set the patched counter to each of its eight values before a reset, and each value is reached at a reset between frames and at one inside a frame. Half of the resets also hold the input valid high for some of their cycles. Every output port is compared in every cycle, in reset too. The same testbench fails with a second patch on top of the mutant, which shows that the comparison can see a wrong bank. ``make check-bad-inputs`` runs both bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Exit code
+   * - Mutant, 64 resets with seed 1 (every counter value between frames and inside frames)
+     - 11,891 cycles and 9,786 valid outputs compared, 0 differences
+     - 0
+   * - Mutant with the last word of each bank left without reset (``tests/cases/fft_bank_word_unreset.patch``)
+     - 4,902 differences
+     - 1
+   * - Mutant with stage 2 on bits 1 and 0 of the counter (``tests/cases/fft_bank_select_bits.patch``)
+     - 7,295 differences
+     - 1
+   * - Equivalence of the mutant FFT with the original after a reset of two cycles, registers free (``make prove-fft-bank-reset``)
+     - no verdict, the search found no relation between the registers within its 900 s budget (829 s)
+     - 2
+
+The proof needs a relation in which the banks are permuted by an offset that each reset can change, and the checker did not find one, so the mutant is not proved equivalent. The run above is the evidence that it changes no port value, and the mutant stays a survivor of the draw.
+
 Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_valid`` without a reset) survived until the search under Held write at a reset was added. When a reset falls in the cycle in which a write is held, the flag survives the reset while the hold register is cleared, so the first processing edge after it writes zero into address 0 (page 0, bin 0) of the channel. ``coef_collision`` now catches it. The check of page 0 after the last reset finds every beam sample off by the missing bin 0 term of channel 2, about 130 LSB with seed 2, and fails at the first sample of block 0. To repeat the run, use ``mutants/runs/109.log.cmd`` in the output folder of the sign-off command of that run. In release 3.0 the same change is the tile's mutant 111. The locked bench catches it at the specification's periods, while the derived bench of the 150 MHz grade does not, so it survives that grade's draw (``runs/2026-12-24-release-3.0.rst``).
 
 .. list-table::

@@ -19,7 +19,7 @@ CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
   check-units check-held-write check-tag-queue
 
-.PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset $(CHECK_TARGETS)
+.PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset prove-fft-bank-reset $(CHECK_TARGETS)
 
 # Run every check, then count, so that one failure does not hide the others
 checks:
@@ -117,6 +117,18 @@ prove-unreset:
 	  THREADS=$(THREADS) $(EQUIV_RESET_RUN) ttd_channel_resets $$work/proof 2 $(UNRESET_FILES) -- $$changed || status=1; \
 	done; if [ $$status -ne 0 ]; then echo "prove-unreset: FAIL, a proof ended without proving equivalence"; fi; exit $$status
 
+# The FFT whose bank counter has lost its reset, against the original from the transform's reset.
+# The proof has ended without a verdict, which fails the target, so it is not among the checks.
+FFT_FILES := rtl/ttd_fft64.sv rtl/ttd_fft_stage.sv rtl/ttd_cmul.sv rtl/ttd_fft_twiddle64.sv \
+  rtl/ttd_fft_twiddle16.sv rtl/ttd_clock_gate.sv
+
+prove-fft-bank-reset:
+	rm -rf $(GRADE_CHECKS)/fft_bank_reset && mkdir -p $(GRADE_CHECKS)/fft_bank_reset/copy
+	cp -r rtl $(GRADE_CHECKS)/fft_bank_reset/copy/rtl
+	patch -s -p1 -d $(GRADE_CHECKS)/fft_bank_reset/copy < tests/cases/fft_bank_select_unreset.patch
+	CLOCKS=clk RESETS=rst_n OFF=scan_en THREADS=$(THREADS) $(EQUIV_RESET_RUN) ttd_fft64 \
+	  $(GRADE_CHECKS)/fft_bank_reset/proof 2 $(FFT_FILES) -- $(addprefix $(GRADE_CHECKS)/fft_bank_reset/copy/,$(FFT_FILES))
+
 # Unit tests of the model, of the top's units and of the transforms
 check-units:
 	$(CHECK_PYTHON) -m unittest discover -s tests/unit -p 'test_model.py'
@@ -124,6 +136,8 @@ check-units:
 	$(CHECK_ENV) $(CHECK_TOOLS) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/cmul bash tests/unit/run_cmul.sh
 	$(CHECK_PYTHON) tests/unit/fft_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/fft
 	$(CHECK_PYTHON) tests/unit/rotator_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/rotator
+	$(CHECK_PYTHON) tests/unit/fft_vectors.py --patch tests/cases/fft_bank_select_unreset.patch \
+	  --out $(abspath $(GRADE_CHECKS))/unit/fft_bank_reset
 	env -u PCLK_W_PERIOD -u PCLK_N_PERIOD -u SCLK_W_PERIOD -u SCLK_N_PERIOD \
 	  python3 scripts/grade_bench.py 150 $(GRADE_CHECKS)/unit/ttd_tile_tb_150.sv
 	@cmp tests/bench/ttd_tile_tb_150.sv $(GRADE_CHECKS)/unit/ttd_tile_tb_150.sv || \
@@ -229,5 +243,11 @@ check-bad-inputs:
 	@rm -rf $(BAD_DIR)/coef_sum_rtl && mkdir -p $(BAD_DIR) && cp -r rtl $(BAD_DIR)/coef_sum_rtl && \
 	  patch -s -p2 -d $(BAD_DIR)/coef_sum_rtl < tests/cases/calibration_coef_sum_narrow.patch
 	$(call expect_failure,coef_sum_narrow,$(CHECK_PYTHON) tests/unit/rotator_vectors.py --rtl $(abspath $(BAD_DIR))/coef_sum_rtl \
-	  --out $(abspath $(BAD_DIR))/coef_sum,^[0-9]* passed, [1-9][0-9]* failed)
+	  --out $(abspath $(BAD_DIR))/coef_sum,^[0-9]* passed. [1-9][0-9]* failed)
+	$(call expect_failure,fft_bank_word_unreset,$(CHECK_PYTHON) tests/unit/fft_vectors.py \
+	  --patch tests/cases/fft_bank_select_unreset.patch --patch tests/cases/fft_bank_word_unreset.patch \
+	  --out $(abspath $(BAD_DIR))/fft_bank_word_unreset,^  fft64_reset_tb: [0-9]* cycles compared.* [1-9][0-9]* differences)
+	$(call expect_failure,fft_bank_select_bits,$(CHECK_PYTHON) tests/unit/fft_vectors.py \
+	  --patch tests/cases/fft_bank_select_unreset.patch --patch tests/cases/fft_bank_select_bits.patch \
+	  --out $(abspath $(BAD_DIR))/fft_bank_select_bits,^  fft64_reset_tb: [0-9]* cycles compared.* [1-9][0-9]* differences)
 	@echo "check-bad-inputs: every check failed on its bad input at grade $(CHECK_GRADE)"

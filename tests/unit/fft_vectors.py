@@ -4,6 +4,8 @@
 import argparse
 import os
 import random
+import re
+import shutil
 import subprocess
 import sys
 
@@ -304,6 +306,49 @@ def build_and_run(name, top_file, out_dir, cell_models):
     return run.returncode == 0
 
 
+# Run the FFT beside a patched copy of itself across resets
+def compare_patched(patches, out_dir, cell_models, seed):
+    copy = os.path.join(out_dir, "patched")
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
+    for patch in patches:
+        print("applying %s" % os.path.relpath(patch, ROOT), flush=True)
+        with open(patch) as handle:
+            applied = subprocess.run(["patch", "-s", "-p1", "-d", copy], stdin=handle, capture_output=True, text=True)
+        if applied.returncode != 0:
+            print(applied.stdout + applied.stderr)
+            return False
+
+    # Rename the copy's modules so that both transforms build into one model
+    modules = ["ttd_fft64"] + [name[:-3] for name in RTL]
+    pattern = re.compile(r"\b(%s)\b" % "|".join(modules))
+    sources = [os.path.join(ROOT, "tests", "unit", "fft64_reset_tb.sv")]
+    sources += [os.path.join(ROOT, "rtl", name) for name in ["ttd_fft64.sv"] + RTL]
+    for name in ["ttd_fft64.sv"] + RTL:
+        renamed = os.path.join(copy, name[:-3] + "_patched.sv")
+        with open(os.path.join(copy, "rtl", name)) as handle:
+            text = pattern.sub(r"\1_patched", handle.read())
+        with open(renamed, "w") as handle:
+            handle.write(text)
+        sources.append(renamed)
+
+    object_dir = os.path.join(out_dir, "fft64_reset_obj")
+    command = ["verilator", "--binary", "--timing", "--assert", "-Wno-SPECIFYIGN", "-j", "2",
+               "--top-module", "fft64_reset_tb", "-Mdir", object_dir, "-o", "fft64_reset_tb"] + sources + cell_models
+    print("building fft64_reset", flush=True)
+    build = subprocess.run(command, capture_output=True, text=True)
+    if build.returncode != 0:
+        print(build.stdout[-3000:] + build.stderr[-3000:])
+        return False
+    print("running fft64_reset, seed %d" % seed, flush=True)
+    run = subprocess.run([os.path.join(object_dir, "fft64_reset_tb"), "+seed=%d" % seed], capture_output=True, text=True)
+    with open(os.path.join(out_dir, "fft64_reset_tb.log"), "w") as handle:
+        handle.write(run.stdout + run.stderr)
+    for line in run.stdout.splitlines():
+        print("  " + line)
+    return run.returncode == 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check ttd_fft64, ttd_ifft64 and the W16 multiply against model/fft.py.")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "unit"))
@@ -312,10 +357,21 @@ def main():
     parser.add_argument("--no-simulation", action="store_true")
     parser.add_argument("--cell-model", action="append",
                         help="Verilog model of sg13g2_slgcp_1 (default: the PDK's cell library)")
+    parser.add_argument("--patch", action="append",
+                        help="compare the FFT on a copy of rtl/ with this patch against the original across resets, "
+                             "in place of the other tests")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     rng = random.Random(args.seed)
     results = []
+    cell_models = args.cell_model or [
+        os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell",
+                     "verilog", name) for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]
+
+    if args.patch:
+        results.append(compare_patched([os.path.abspath(p) for p in args.patch], args.out, cell_models, args.seed))
+        print("%d passed, %d failed" % (results.count(True), results.count(False)))
+        return 0 if all(results) else 1
 
     # Write the FFT vectors
     frames, _ = fft_frames(rng, args.frames)
@@ -367,9 +423,6 @@ def main():
 
     # Simulate both units
     if not args.no_simulation:
-        cell_models = args.cell_model or [
-            os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell",
-                         "verilog", name) for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]
         results.append(build_and_run("fft64", "ttd_fft64.sv", args.out, cell_models))
         results.append(build_and_run("ifft64", "ttd_ifft64.sv", args.out, cell_models))
         results.append(build_and_run("fft_twiddle16", "ttd_fft_twiddle16.sv", args.out, cell_models))
