@@ -100,7 +100,7 @@ Cycle 0 is the cycle in which the bin leaves the FFT. Each row's result is in a 
      - macro access, bin registered
      - phase (-k d) mod 16384
    * - 2
-     - coefficient captured, products
+     - coefficient captured, its sum and difference, three products
      - z\ :sub:`1` and quadrant
    * - 3
      - product rounded and saturated

@@ -1,14 +1,14 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Ten short scripts under ``scripts/`` cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, and a read-back of the hand-off views. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Fifteen checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, and proofs of the tag queue mutants. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/GRADE/``.
 
 Running the checks
 ------------------
 
-You run all of them with ``make checks``, which runs each target, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
+You run all of them with ``make checks``, which runs each of the fifteen targets, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
 
 Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the specification's and ``CHECK_GRADE=150`` (the default) for the 150 MHz grade. The target gives each check the grade's four periods, every timing session prints the periods that it read and fails on any other, and the hand-off check reads the grade's constraints (``LEVEL_MODE.sdc`` or ``LEVEL_150_MODE.sdc``) against the grade's sign-off run. At the 150 MHz grade the latency and mode switch check runs a copy of the locked testbench whose clock timing ``scripts/grade_bench.py`` has set to the grade's periods (``tests/bench/ttd_tile_tb_150.sv``, which the grade's sign-off configurations run too), and bounds the shortest pulse at 3.333 ns. The generator fails unless it finds each of its 19 texts exactly once and no figure of the specification's grade is left, so a change of the locked bench cannot pass unnoticed (bad input ``tests/cases/bench_pclk_n_changed.patch``). The four-state reset check runs its own clocks at the specification's periods at both grades, because the reset values do not depend on them.
 
@@ -51,7 +51,7 @@ Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the spe
      - ``build/handoff`` of both levels, the kit's Liberty files, and each level's sign-off ``report.json``
    * - ``check-units``
      - ``tests/unit/``
-     - The unit tests, and ``tests/bench/ttd_tile_tb_150.sv`` against what ``scripts/grade_bench.py`` writes
+     - The unit tests of the model, the top's units, the complex multiply and the transforms, the calibration and rotator vectors, the FFT beside its copy with the bank counter unreset (``tests/cases/fft_bank_select_unreset.patch``), and ``tests/bench/ttd_tile_tb_150.sv`` against what ``scripts/grade_bench.py`` writes
    * - ``check-held-write``
      - ``tests/bench/run_bench.sh``
      - ``rtl/``, the held write bench and ``tests/cases/held_valid_unreset.patch``
@@ -100,7 +100,7 @@ A monitor module beside the bench times every phase of the tile's own processing
    * - ``--tile-final``, ``--channel-final``
      - Netlists of the last level, by default the latest stage of each level
 
-The check catches the two clock mux mutants of the tile's mutant draw (23 and 95 in release 3.0) that leave the ``pclk_w`` enable without its acknowledge term. The bench passes every run with either of them, so they stay survivors of the sign-off draw, and the bad inputs below repeat them on the RTL.
+The check catches the two clock mux mutants of the tile's mutant draw (23 and 95 in releases 3.0 and 4.0) that leave the ``pclk_w`` enable without its acknowledge term. The bench passes every run with either of them, so they stay survivors of the sign-off draw, and the bad inputs below repeat them on the RTL.
 
 With ``--log FILE`` the script judges saved bench output by the same rules and runs nothing.
 
@@ -172,19 +172,23 @@ The timer lists the ``mode_sel`` input of the clock mux synchronizer as unconstr
 
 ``constraints/capture_mask.txt`` lists the registers whose captured value a test program must mask, one flat instance name a line, with ``#`` comments. The check prints their count and notes a listed register that meets hold at both corners. After a new layout you rewrite the list with ``make capture-mask``, which reads the reports of the last ``make check-capture-timing`` and writes every register that fails hold between the roots at either corner, grouped by unit with the worst slack in each heading.
 
-Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock whatever ``SCE`` holds. Mode shift therefore already times the functional paths with ``tck`` on both roots, and the capture run times the chain paths as well. On the layouts of release 3.0 the mask list is empty, and the worst hold between the roots is +0.199 ns at both grades (``runs/2026-12-24-release-3.0.rst``). On the release 1.0.1 layouts it was 0.149 ns (``runs/2026-12-24-scan-capture.rst``). There the functional roots lay about 1 ns apart, but ``tck`` left the sample root's test mux 0.35 ns after the processing root's at the slow corner, and the flow's hold repair in shift had put delay cells on the crossings.
+Note that the kit's scan flip-flops check ``D`` and ``SCD`` against the clock whatever ``SCE`` holds. Mode shift therefore already times the functional paths with ``tck`` on both roots, and the capture run times the chain paths as well. On the layouts of release 4.0 the mask list is empty, and the worst hold between the roots is +0.190 ns at the fast corner at the specification's grade and 0.190 ns at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``). On the layouts of release 3.0 it was +0.199 ns at both grades. On the release 1.0.1 layouts it was 0.149 ns (``runs/2026-12-24-scan-capture.rst``). There the functional roots lay about 1 ns apart, but ``tck`` left the sample root's test mux 0.35 ns after the processing root's at the slow corner, and the flow's hold repair in shift had put delay cells on the crossings.
 
 Unit tests
 ----------
 
-``make check-units`` runs the model's unit tests, the top's unit tests (``tests/unit/run_top.sh``) and the transform unit tests of ``tests/unit/fft_vectors.py``. These include ``tests/unit/fft_stage_banks_tb.sv``, which drives its three banked delay lines from one bank counter, as the transforms do, runs each beside a shift line of the same depth under one gated clock, with idle cycles, random controls and resets, and fails on any difference of an output in any cycle. Reading the next bank (``tests/cases/fft_bank_read_next.patch``) made it fail with 118,834 differences in 120,141 compared outputs. FFT stage 2 on the counter's low two bits alone (``tests/cases/fft_bank_select_bits.patch``) made ``tests/unit/fft64_tb.sv`` fail with 7,010 of 7,680 bins wrong. These bad inputs were run by hand and are not part of ``make check-bad-inputs``.
+``make check-units`` runs the model's unit tests, the top's unit tests (``tests/unit/run_top.sh``), the complex multiply test (``tests/unit/run_cmul.sh``), the transform unit tests of ``tests/unit/fft_vectors.py`` and the calibration and rotator vectors of ``tests/unit/rotator_vectors.py``.
+
+``tests/unit/cmul_tb.sv`` runs the three-product multiply beside the four-product form (``tests/unit/cmul_four_product.sv``) at the widths of the calibration and of the IFFT, and compares both outputs in every cycle, with operands at their extremes. ``tests/unit/rotator_vectors.py`` drives the calibration and the rotator with coefficients up to full scale, which the tile testbench never reaches, and compares every result with the model. ``make check-units`` also runs ``tests/unit/fft64_reset_tb.sv``, the FFT beside a copy whose bank counter has no reset (:doc:`verification`, section Surviving mutants).
+
+The transform unit tests include ``tests/unit/fft_stage_banks_tb.sv``, which drives its three banked delay lines from one bank counter, as the transforms do, runs each beside a shift line of the same depth under one gated clock, with idle cycles, random controls and resets, and fails on any difference of an output in any cycle. Reading the next bank (``tests/cases/fft_bank_read_next.patch``) made it fail with 118,834 differences in 120,141 compared outputs. FFT stage 2 on the counter's low two bits alone (``tests/cases/fft_bank_select_bits.patch``) made ``tests/unit/fft64_tb.sv`` fail with 7,010 of 7,680 bins wrong. These two runs were made by hand. From release 4.0 the same stage 2 patch, on top of the unreset counter, is a bad input of ``make check-bad-inputs`` for ``tests/unit/fft64_reset_tb.sv`` (section Bad inputs).
 
 ``scripts/power_breakdown.py RUN`` sums the sign-off power report of a run folder by cell class and by unit. It fails on a line that it cannot parse, on a missing figure and when the instances do not add up to ``power_mw``. Its bad input (``tests/cases/power_breakdown_cut``) is in ``make check-bad-inputs``.
 
 Held writes and the tag queue
 -----------------------------
 
-``make check-held-write`` builds the held write bench in Verilator and runs it with seeds 1 to 3 at the grade's ``pclk_w`` period, first on ``rtl/`` and then on a copy in which ``held_valid`` has lost its reset. It passes when every run on the RTL ends with ``BENCH PASS`` and every run on the copy fails, and it takes about 50 s with both builds. ``make check-tag-queue`` proves the three tag queue mutants of the mutant check by induction, in a few seconds. Both are described under Surviving mutants in :doc:`verification`. ``make prove-unreset`` runs the equivalence jobs for the registers without reset of the same section. It takes up to 15 minutes a job and has given no verdict, so it is not among the checks.
+``make check-held-write`` builds the held write bench in Verilator and runs it with seeds 1 to 3 at the grade's ``pclk_w`` period, first on ``rtl/`` and then on a copy in which ``held_valid`` has lost its reset. It passes when every run on the RTL ends with ``BENCH PASS`` and every run on the copy fails, and it takes about 50 s with both builds. ``make check-tag-queue`` proves the three tag queue mutants of the mutant check by induction, in a few seconds. Both are described under Surviving mutants in :doc:`verification`. ``make prove-unreset`` runs the equivalence jobs for the registers without reset of the same section. It takes up to 15 minutes a job and has given no verdict, so it is not among the checks. The same holds for ``make prove-fft-bank-reset``, the equivalence of the FFT whose bank counter has no reset, which ended without a verdict after 829 s. Both targets fail in release 4.0.
 
 Antennas across the channel edges
 ---------------------------------
@@ -196,14 +200,16 @@ The sign-off command judges antennas on each level's own database, and at the ti
 Unreachable FFT saturation
 --------------------------
 
-Stages 3 to 6 of the channel's FFT take 18-bit operands, halve and keep 18 bits, so their sum never reaches either limit and their difference never reaches the lower one. The mutant check of the sign-off command drew two mutants in those branches (21 in stage 6 and 23 in stage 4 of the channel's draw up to release 1.1), and its proofs of both ended at their limit of 8 frames without a verdict in every whole run whose logs were kept (``runs/2026-12-24-channel-mutant-proofs.rst``). In release 3.0 the stage 4 mutant is the channel's 26, whose proof still ends without a verdict, and the stage 6 mutant is not among the survivors (``runs/2026-12-24-release-3.0.rst``). ``make check-fft-limits`` proves both with the equivalence checker instead. For each mutant it applies a patch (``tests/cases/fft_limit_mutant21.patch``, ``fft_limit_mutant23.patch``) to a copy of ``rtl/ttd_fft_stage.sv``, wraps the stage with the parameters that ``rtl/ttd_fft64.sv`` gives that instance, and proves the changed stage equal to the original register by register from the first clock edge, with every input and every register value free. It passes only on the checker's verdict EQUIVALENT for both.
+Stages 3 to 6 of the channel's FFT take 18-bit operands, halve and keep 18 bits, so their sum never reaches either limit and their difference never reaches the lower one. The mutant check of the sign-off command drew two mutants in those branches (21 in stage 6 and 23 in stage 4 of the channel's draw up to release 1.1), and its proofs of both ended at their limit of 8 frames without a verdict in every whole run whose logs were kept (``runs/2026-12-24-channel-mutant-proofs.rst``). In release 4.0 both are survivors of the channel's draw, the stage 6 mutant as 24 and the stage 4 mutant as 26 (``runs/2026-12-24-release-4.0.rst``). In release 3.0 only the stage 4 mutant survived, as 26. ``make check-fft-limits`` proves both with the equivalence checker instead. For each mutant it applies a patch (``tests/cases/fft_limit_mutant21.patch``, ``fft_limit_mutant23.patch``) to a copy of ``rtl/ttd_fft_stage.sv``, wraps the stage with the parameters that ``rtl/ttd_fft64.sv`` gives that instance, and proves the changed stage equal to the original register by register from the first clock edge, with every input and every register value free. It passes only on the checker's verdict EQUIVALENT for both.
 
 Hand-off views
 --------------
 
 ``make check-handoff`` reads the hand-off views back as a chip integrator would. It first finds every file that ``make handoff`` writes for each level and fails on a missing one. Each SDC must read nothing beside itself: a ``source``, ``read_`` or ``file`` command, or a Tcl variable outside braces, fails the check. Then it starts one fresh timing session for each level, mode (``w``, ``n``, ``shift``) and corner (slow, typical, fast), 18 in all, in an empty folder. A session reads the kit's cell and SRAM Liberty files of its corner and, at the tile, the channel's view of the mode (mode W's in shift, and sign-off reads mode W's in every mode), then the routed netlist, that corner's SPEF and the mode's SDC, all from ``build/handoff``. It reports the worst setup and hold slack of every path group.
 
-The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agreed within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-24-release-1.0.rst``). On release 3.0 the check passes at both grades, so every figure is within 0.1 ns (``runs/2026-12-24-release-3.0.rst``).
+The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agreed within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-24-release-1.0.rst``). On release 3.0 the check passed at both grades, so every figure was within 0.1 ns (``runs/2026-12-24-release-3.0.rst``).
+
+On release 4.0 the check fails at the specification's grade. The tile in mode W at the typical corner reads back +3.506 ns of setup slack against +3.635 ns at sign-off, 0.129 ns apart. The cause is the reference pin of the tile's output budgets. The hand-off SDC refers them to the port register that the flow picked, whose clock arrives 0.24 ns earlier at the typical corner than that of the register which the sign-off's typical session picks for itself. Hand-off SDC files written for each corner with that corner's parasitics were tried, read back 0.150 ns apart and were not kept. At the 150 MHz grade the own checks gave CHECKS150 (``runs/2026-12-24-release-4.0.rst``).
 
 Power figures
 -------------
@@ -252,7 +258,7 @@ Bad inputs
      - ``tests/cases/latency_193.txt``, hand-written bench output with a mode W latency of 193
      - ``latency_w_sclk`` above 192
    * - Mode switch
-     - ``tests/cases/clock_mux_acknowledge_ignored.patch`` and ``clock_mux_acknowledge_read_low.patch`` take ``!acknowledge_w`` out of the ``pclk_w`` enable in a copy of the RTL, as a constant 1 (mutant 95) or with the acknowledge read as 0 (mutant 23 of release 3.0)
+     - ``tests/cases/clock_mux_acknowledge_ignored.patch`` and ``clock_mux_acknowledge_read_low.patch`` take ``!acknowledge_w`` out of the ``pclk_w`` enable in a copy of the RTL, as a constant 1 (mutant 95) or with the acknowledge read as 0 (mutant 23 of releases 3.0 and 4.0)
      - A shortest root pulse in the ``switch`` run on the RTL under half the grade's ``pclk_w`` period (3.75 or 3.333 ns)
    * - Bench of the 150 MHz grade
      - ``tests/cases/bench_pclk_n_changed.patch`` changes the ``pclk_n`` half period in a copy of the locked bench
@@ -284,6 +290,21 @@ Bad inputs
    * - Hand-off bounds
      - A copy of the hand-off folder in which every ``set_max_delay`` of the tile's mode W SDC of the grade is set to 8 ns
      - At the 150 MHz grade ``FAIL  ttd_tile_150_w.sdc: a set_max_delay of 8 ns, above the pclk_w period of 6.667 ns at grade 150``
+   * - Complex multiply
+     - ``run_cmul.sh -D NARROW_PRE_ADD`` cuts the data pre-adder of ``tests/unit/cmul_tb.sv`` by one bit
+     - ``cmul calibration widths: FAIL``
+   * - Calibration and rotator vectors
+     - ``tests/cases/calibration_coef_sum_narrow.patch`` wraps the calibration's coefficient sum to 16 bits in a copy of the RTL
+     - Failed comparisons in ``tests/unit/rotator_vectors.py`` (8,781 of 40,000 in the design review)
+   * - FFT bank counter without reset
+     - ``tests/cases/fft_bank_word_unreset.patch`` leaves the last word of each bank without reset, and ``tests/cases/fft_bank_select_bits.patch`` puts stage 2 on bits 1 and 0 of the counter, each on top of ``fft_bank_select_unreset.patch``
+     - Differences in ``fft64_reset_tb`` (4,902 and 7,295)
+   * - Tag queue
+     - ``tests/cases/tag_pop_tag_stuck0.patch`` keeps the head's tag on a pop
+     - ``FAIL  tag_pop_tag_stuck0: prove FAIL``, at step 5
+   * - Power breakdown
+     - ``tests/cases/power_breakdown_cut``, a run folder whose ``instances.tsv`` is cut short
+     - The cut line, which cannot be parsed
    * - Power figures
      - ``tests/cases/power_rtl_scopes.vcd``, a short dump of the tile's ports and of two module scopes of the RTL, as a run of the RTL would write it
      - 100.0% of the nets without activity from the dump, against at most 1%

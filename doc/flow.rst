@@ -37,6 +37,8 @@ A stage is redone when the content of one of its inputs changes, not its date. E
      - ``doc/size_by_unit.rst``, the cells of both synthesized levels by unit, from ``scripts/size_by_unit.py``
    * - ``make area-table``
      - ``doc/area_by_class.rst``, the area of both levels by unit and cell class, the cells that the layout adds and the starting utilization of each region, from ``scripts/area_by_class.py``
+   * - ``make layer-rc``
+     - ``flow/layer_rc_LEVEL.tcl``, the layer and via values that the stages estimate with, fitted to a routed build and its slow-corner sign-off extraction by ``scripts/layer_rc_fit.py``
    * - ``make clock-tree``, ``make route``, ``make final``
      - Databases of both levels after the clock tree, after detailed routing, and with fill, with the final timing and clock reports
    * - ``make gds``
@@ -114,7 +116,7 @@ Outline from the measured cells
 
 Utilization counts standard cells and SRAMs over the core, with every flip-flop counted as the scan flip-flop that replaces it. Each level and each region of the tile that holds cells starts at 52%. The SRAM is 702.83 x 136.97 um (96,266 um\ :sup:`2`).
 
-The strip width is chosen so that the tile comes out at 1.5:1. The channel's height follows from its area at that width, the spine is as wide as a strip and as tall as its area needs, and the column takes the full height between the margins. The die is made of a 20.16 um margin, four strips, two plain channels of 20.16 um between the upper and the lower pair, the spine, a 20.16 um channel west of the column, and the column. The margin and channels are 20 um rounded up to a multiple of both track pitches (0.42 and 0.48 um), so that a strip's pins stay on the tile's tracks.
+The channel's core takes whole rows. Of the row counts, the one is taken whose strip, as narrow as 52% allows at that height, gives the tile the aspect ratio nearest 1.5:1 (from release 4.0; earlier releases chose the width for 1.5:1 and rounded the height up to a row). The spine is as wide as a strip and as tall as its area needs, and the column takes the full height between the margins. The die is made of a 20.16 um margin, four strips, two plain channels of 20.16 um between the upper and the lower pair, the spine, a 20.16 um channel west of the column, and the column. The margin and channels are 20 um rounded up to a multiple of both track pitches (0.42 and 0.48 um), so that a strip's pins stay on the tile's tracks.
 
 .. list-table:: Sizes from the synthesis of the frozen RTL, which fixed the outline
    :header-rows: 1
@@ -141,7 +143,7 @@ The strip width is chosen so that the tile comes out at 1.5:1. The channel's hei
      - 3254.88 x 2169.72
      -
 
-The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis of the frozen RTL gave 28,234 instances (4,286 registers) in the channel and 21,798 instances (4,231 registers) in the tile, so the strip is wider and taller. These counts take in the macros, the channel's two SRAMs and the tile's two SRAMs and four channels; without them they are the 28,232 and 21,792 standard cells that the sign-off command reports. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. The outline has been frozen since release 1.0.1 (``frozen_die``). Release 3.0, synthesized at the 150 MHz grade into 29,571 cells a channel and 22,397 in the tile, starts the channel at 52.95%, the spine at 48.62% and the column at 53.19% on it (``runs/2026-12-24-grade-150-flow.rst``). A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
+The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis of the frozen RTL gave 28,234 instances (4,286 registers) in the channel and 21,798 instances (4,231 registers) in the tile, so the strip is wider and taller. These counts take in the macros, the channel's two SRAMs and the tile's two SRAMs and four channels; without them they are the 28,232 and 21,792 standard cells that the sign-off command reports. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. The outline has been frozen since release 1.0.1 (``frozen_die``). Release 3.0, synthesized at the 150 MHz grade into 29,571 cells a channel and 22,397 in the tile, starts the channel at 52.95%, the spine at 48.62% and the column at 53.19% on it (``runs/2026-12-24-grade-150-flow.rst``). Release 4.0 derives the outline again from its own cells and freezes it no longer: the channel's 503,461 um\ :sup:`2` of cells with scan give a strip of 2884.80 x 472.50 um at 51.99%, the column's 351,358 um\ :sup:`2` a column of 317.76 x 2129.40 um at 51.93%, and the spine stays 196.56 um tall at 48.64%, so the die is 3245.76 x 2169.72 um (specification, section Release 4.0). A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
 
 Channel floorplan
 -----------------
@@ -225,14 +227,16 @@ Spare cells
 
 ``flow/spare_cells.tcl`` adds the spare groups at the start of ``6_place``, after the chains are stitched, so that they join no chain. The regions and grids are set by ``spare_regions`` in each level's settings, and each group is placed at the centre of its grid cell and then legalized with the rest. A grid point over an SRAM moves to the row beside the SRAM's halo. The gates and tie cells are set ``dont_touch``. The spare register is left free, because the tree builder stops on a ``dont_touch`` register. Its clock is tied low, so it is no sink of any tree. The integration notes list the cells of a group and give their spread, and ``make handoff`` writes the map of each level.
 
-Releases 1.1, 2.0 and 3.0
--------------------------
+Releases 1.1 to 4.0
+-------------------
 
 Release 1.1 was made as a metal-only change of the routed release 1.0.1 tile: a scripted stage rewired five spare cells near the packet parser and routed the 18 touched nets again. Its patches, scripts and sign-off configurations are in its own commit (``e1f32e5``), and its function is part of the sources from release 2.0 on.
 
 Release 2.0 is a full layout of both levels on the outlines of release 1.0.1. ``flow/floorplan_size.py`` still reports what the cells would need, but takes the die from ``frozen_die`` (and the tile's spine from ``frozen_spine_height``) in the level's settings. The tile's slew repair leaves out the buffers named in ``repair_dont_use`` (``sg13g2_buf_1``), and the final report times each corner with that corner's scaled parasitics, as the sign-off does (``runs/2026-12-24-release-2.0.rst``).
 
 Release 3.0 builds and repairs both levels at the 150 MHz grade, whose periods the Makefile exports (``FLOW_GRADE``), and signs the same layouts off at both grades. Every stage estimates wires at the slow corner's capacitance, 1.12 times the platform's values (``set_corner_rc``), as the sign-off's slow extraction reads them. The tile's output SRAM stands ``output_sram_passage`` (14.4 um) clear of the spine's east end, and the tile keeps back 0.15 of Metal3, which took the tile's global-route overflow to zero (``runs/2026-12-24-grade-150-flow.rst``). ``flow/grade_sdc.tcl`` writes each mode's constraints from the routed database at each grade for the hand-off, and ``flow/path_classes.tcl`` with ``scripts/path_classes.py`` lists the near-failing paths of any stage by class.
+
+Release 4.0 derives both outlines again from its cells at 52% (section Outline from the measured cells). Every stage estimates wires with layer and via values fitted to the level's own routed wires and their slow-corner extraction (``flow/layer_rc_ttd_channel.tcl`` and ``flow/layer_rc_ttd_tile.tcl``, written by ``make layer-rc`` with ``scripts/layer_rc_fit.py``), scaled to the other corners by the corner factors, in place of the platform's values, which read Metal5 at 0.6 times and each via at a tenth of the extraction (``runs/2026-12-24-estimate-fit.rst``). TopMetal1, too rare in the tile to fit, keeps the platform's value.
 
 Checks
 ------
@@ -452,7 +456,7 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
 
 ``make signoff`` runs the sign-off command on the whole of each level at the specification's grade (``signoff/ttd_*.toml``) and then at the 150 MHz grade (``signoff/ttd_*_150.toml``), the channel first within each grade, because the tile's checks of levels and of the channel's layout read the channel's report. It then runs the project's own checks at each grade. Only one whole run goes at a time. From a clean checkout of release 3.0, with 8 threads and 8 jobs, the whole target took 5,210 s, builds included (``runs/2026-12-24-release-3.0.rst``). Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels at the specification's grade, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs unless ``SIGNOFF_JOBS`` says otherwise.
 
-.. list-table:: Sign-off of the release 3.0 layouts (``runs/2026-12-24-release-3.0.rst``)
+.. list-table:: Sign-off of the release 4.0 layouts (``runs/2026-12-24-release-4.0.rst``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -462,38 +466,38 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
      - Channel, 150 MHz
      - Tile, 150 MHz
    * - Setup slack, worst mode and corner (ns)
-     - +1.235
-     - +1.720
-     - +0.402
-     - +0.887
+     - +1.164
+     - +1.430
+     - +0.331
+     - +0.597
    * - Hold slack, worst mode and corner (ns)
-     - +0.100
-     - +0.117
-     - +0.100
-     - +0.117
+     - +0.109
+     - +0.120
+     - +0.109
+     - +0.120
    * - DRC markers
      - 0
      - 0
      - 0
      - 0
    * - Static drop, worst rail
-     - 0.094%
-     - 0.207%
-     - 0.106%
-     - 0.233%
+     - 0.080%
+     - 0.262%
+     - 0.090%
+     - 0.294%
    * - Power, workload in mode W at the typical corner (mW)
-     - 41.42
-     - 202.20
-     - 46.43
-     - 226.67
+     - 40.50
+     - 197.72
+     - 45.40
+     - 221.65
 
-LVS passes in all four whole runs, and the tile's power counts its four channels. The channel's worst setup path at 150 MHz is the calibration SRAM's read into its data register, and the tile's is a configuration word from ``u_config`` into ``u_channel0``. The clock slew at the registers was not recorded for release 3.0.
+LVS passes in all four whole runs, and the tile's power counts its four channels. The channel's worst setup path at 150 MHz runs from ``u_calibration.delayed_im[1]`` into the three-product registers, and the tile's from ``u_channel0``'s rotator output into ``u_bin_sum.sum_i[12]``. Release 3.0's figures are in ``runs/2026-12-24-release-3.0.rst``.
 
-Both levels are signed off at both grades. The whole runs gave SIGNOFF PASS with 28 and 30 checks passed at the specification's grade and 29 and 30 at the 150 MHz grade, ``signoff/pending`` is empty, and a clean checkout of the release commit gave SIGNOFF PASS at all four configurations again. The mutant draws caught 27 of 30 and 17 of 20 at the channel, and 28 of 30 and 18 of 20 at the tile, whose control draw caught 17 of 20 at the 150 MHz grade. The channel's FFT saturation mutant 26, which no input can reach, still ends its proof without a verdict, and ``make check-fft-limits`` proves it (``runs/2026-12-24-channel-mutant-proofs.rst``). The shortest processing pulse, which no sign-off testbench can time, is not among the tile's locked limits, and the latency and mode switch check times it.
+Both levels are signed off at both grades. The whole runs gave SIGNOFF PASS with 29 and 30 checks passed at each grade. The mutant draws caught 27 of 30 and 18 of 20 at the channel and 28 of 30 and 17 of 20 at the tile, at both grades. The channel's FFT saturation mutants 24 and 26, which no input can reach, end their proofs without a verdict, and ``make check-fft-limits`` proves them (``runs/2026-12-24-channel-mutant-proofs.rst``). The shortest processing pulse, which no sign-off testbench can time, is not among the tile's locked limits, and the latency and mode switch check times it.
 
 Open items
 ----------
 
-- The global route reads the tile's long paths between the column and the channels about 0.6 ns better than the sign-off (configuration words into ``u_channel0``: +1.490 ns at global route, +0.887 ns at sign-off), although every stage estimates at the slow corner's capacitance. On the IFFT's arithmetic paths it is 0.28 ns pessimistic (``runs/2026-12-24-grade-150-flow.rst``).
-- With the outline frozen at release 1.0.1, the starting utilization is 52.95% in a channel and 53.19% in the tile's column, against the specification's 52%.
-- The tile's global-route overflow at the spine's east end (3 tracks in release 1.0.1, 7 in release 2.0), which three floorplan attempts did not remove (``runs/2026-12-23-junction-third-attempt.rst``), is gone in release 3.0. The rows above the output SRAM are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins.
+- Global route now reads the tile's worst path within 0.07 ns of the sign-off at both grades (+0.669 ns against +0.597 ns at 150 MHz), with the fitted wire values (``runs/2026-12-24-estimate-fit.rst``). The detailed router still moves some long tile nets off the global router's layers, which no estimate models.
+- The hand-off check fails for the tile in mode W at the typical corner at the specification's grade, by 0.029 ns over its 0.100 ns agreement, because the hand-off SDC refers the output budgets to another register than the sign-off's typical session (README, section Closed and open).
+- The tile's global-route overflow at the spine's east end (3 tracks in release 1.0.1, 7 in release 2.0), which three floorplan attempts did not remove (``runs/2026-12-23-junction-third-attempt.rst``), is gone since release 3.0, and stays so in release 4.0. The rows above the output SRAM are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins.

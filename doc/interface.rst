@@ -55,7 +55,7 @@ Every data port is synchronous to ``sclk``. Input budgets count from the mean cl
    * - ``pclk_w``
      - in
      - north
-     - Processing clock for mode W, 133.33 MHz, or 150 MHz at the 150 MHz grade of release 3.0.
+     - Processing clock for mode W, 133.33 MHz, or 150 MHz at the 150 MHz grade, which release 3.0 added.
    * - ``pclk_n``
      - in
      - north

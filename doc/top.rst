@@ -286,7 +286,7 @@ Between the overlap write and the output read, the top adds these ``pclk`` stage
    * - output SRAM write, with ``written_gray`` at the same edge
      - 1
 
-Beam sample n of block b must be written by the last ``pclk`` edge before ``sclk`` edge e + n + 162. The specification's latency table sums these paths to about 150 ``sclk``, so the read at 162 was planned with about 14 ``sclk`` of margin. The least margin measured in simulation on release 3.0 is 7.0 to 7.2 ``sclk`` in modes W and N at both grades, and less in the worst mode switch orderings (38.30 ns at the 150 MHz grade, 45.46 ns at the specification's grade), which must leave at least 20 ns for the handshake bounds of the clock mux (specification, sections Latency and Release 3.0). The measured figures are the ones to rely on. The count crossing back to ``sclk`` (two stages) serves only the overrun assertion and is not on the path.
+Beam sample n of block b must be written by the last ``pclk`` edge before ``sclk`` edge e + n + 162. The specification's latency table sums these paths to about 150 ``sclk``, so the read at 162 was planned with about 14 ``sclk`` of margin. The least margin measured in simulation on the release 4.0 RTL, the same as on release 3.0, is 7.0 to 7.2 ``sclk`` in modes W and N at both grades, and less in the worst of 48 mode switch orderings (38.30 ns at the 150 MHz grade, 45.46 ns at the specification's grade), which must leave at least 20 ns for the handshake bounds of the clock mux (specification, sections Latency, Release 3.0 and Release 4.0). The measured figures are the ones to rely on. The count crossing back to ``sclk`` (two stages) serves only the overrun assertion and is not on the path.
 
 Shared resources
 ----------------

@@ -208,7 +208,37 @@ What is not checked
 Surviving mutants
 -----------------
 
-In the whole runs of release 3.0 (``runs/2026-12-24-release-3.0.rst``) the tile's draw caught 28 of 30 in the full draw and 18 of 20 in control logic at the specification's grade, and 28 of 30 and 17 of 20 at the 150 MHz grade. The channel's draw caught 27 of 30 and 17 of 20 at both grades, and every bar passed. The survivors are 0, 23, 95 and 106 in the tile, with 111 also at the 150 MHz grade, and 7, 8, 26, 90, 112 and 113 in the channel. No run of the bench in their draw catches them, and the reasons are given below. The check draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0, and it renumbers them when the text of the RTL changes, so the table gives each mutant its release 3.0 number and its earlier ones.
+In the whole runs of release 4.0 (``runs/2026-12-24-release-4.0.rst``) the draws are the same at both grades. The tile's draw caught 28 of 30 in the full draw and 17 of 20 in control logic, the channel's draw caught 27 of 30 and 18 of 20, and every bar passed. The survivors are 0, 23, 95, 105 and 111 in the tile, and 8, 24, 26, 90 and 112 in the channel. No run of the bench in their draw catches them. Each is answered by a check beside the bench or by the reasoning below, and three of them remain open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Mutant
+     - Change
+     - Answer
+   * - channel 8
+     - ``ttd_frame_reader`` line 54: ``u_reader.macro_valid`` is never reset
+     - open, the proof of ``make prove-unreset`` ends without a verdict (Registers without reset)
+   * - channel 24, channel 26
+     - ``ttd_fft_stage`` line 67 in ``u_fft.u_stage6``: the lower limit test of the difference stuck at 0 (24), and line 66 in ``u_fft.u_stage4``: bit 1 of the ``OUT_MAX`` constant of the sum inverted (26)
+     - proved equivalent by ``make check-fft-limits``
+   * - channel 90, channel 112, tile 105
+     - ``ttd_tag_queue`` line 31: ``pop`` stuck at 0 in the ``kept_valid`` logic (90), inverted in the ``kept_tag`` logic (112), and stuck at 1 in the ``kept_tag`` logic of ``u_channel1.u_tags`` (105)
+     - proved by ``make check-tag-queue`` under the channel's frame order (Tag queue)
+   * - tile 0
+     - ``ttd_cordic_stage`` line 41: ``y_out`` of ``u_channel3.u_rotator.g_vector[7]`` is never reset
+     - open, the proof of ``make prove-unreset`` ends without a verdict
+   * - tile 23, tile 95
+     - ``ttd_clock_mux`` line 37: the acknowledge term of the ``pclk_w`` enable
+     - caught by the latency and mode switch check
+   * - tile 111
+     - ``ttd_fft64`` line 111: ``u_channel2.u_fft.bank_select`` is never reset
+     - open, no difference in 11,891 cycles at every counter value (``tests/unit/fft64_reset_tb.sv``), and the proof ends without a verdict (exit 2)
+
+Release 3.0's tile mutant 111 (``held_valid`` without reset) is now caught at both grades by the held write bench, and release 3.0's channel 7 and 113 are not drawn as survivors in release 4.0. The check draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0, and it renumbers them when the text of the RTL changes, so the longer table below gives each mutant its release 4.0 number and its earlier ones. A mutant that release 4.0 does not leave as a survivor keeps its last number there.
+
+In the whole runs of release 3.0 (``runs/2026-12-24-release-3.0.rst``) the tile's draw caught 28 of 30 in the full draw and 18 of 20 in control logic at the specification's grade, and 28 of 30 and 17 of 20 at the 150 MHz grade. The channel's draw caught 27 of 30 and 17 of 20 at both grades. The survivors were 0, 23, 95 and 106 in the tile, with 111 also at the 150 MHz grade, and 7, 8, 26, 90, 112 and 113 in the channel.
 
 In the whole run of release 2.0 (``runs/2026-12-24-release-2.0.rst``) the channel's draw caught 26 of 30 in the full draw and 17 of 20 in the control draw. Its survivors were 7, 8, 23 and 25 in the full draw, and 90, 111 and 112 in the control draw, and the tile's were 0, 22, 95 and 106. Up to release 1.1 the channel's draw caught 25 or 26 of 30 and 17 or 18 of 20 in its whole runs, and the check proved none to three of its eight survivors equivalent in a given run on the same inputs.
 
@@ -221,7 +251,7 @@ A plain number is that of the tile's draw. A number marked channel is that of th
    * - Mutant
      - Change
      - Why the ports do not show it
-   * - 106 (105 up to release 1.1)
+   * - 105 (105 up to release 1.1, 106 in releases 2.0 and 3.0)
      - ``ttd_tag_queue`` line 31 in ``u_channel1.u_tags``: the condition ``pop`` of the ``kept_tag`` logic is stuck at 1.
      - When a frame start finds one tag queued and no pop, the head takes the tag of entry 1 instead of its own. Entry 1 then always holds the head's tag. A pop leaves both entries with the tag of the remaining frame, and a reset leaves both at 0, which is also the tag of block 0. The oldest frame's first bin leaves the FFT 12 cycles after the next frame start whatever the frame spacing, because the FFT moves only on valid cycles, so a push and a pop never meet in one cycle. The mutant therefore never changes a tag. A probe bound into the queue during all nine runs found the two entries equal at each of the 29 to 92 pushes per run that met one queued tag.
    * - 0
@@ -233,28 +263,28 @@ A plain number is that of the tile's draw. A number marked channel is that of th
    * - channel 90
      - ``ttd_tag_queue`` line 31 in ``u_tags``: the condition ``pop`` of the ``kept_valid`` logic is stuck at 0.
      - A pop no longer clears the head's valid bit, so both entries stay valid from the second frame start after a reset. The valid bits are read only for a frame's first bin (``frame_first`` and ``bin_live``) and to choose the entry of a push. In the unmutated queue every pop finds two tags and every push after the first finds one, because frame starts continue, one a block, until the next reset, and the oldest frame's first bin leaves the FFT 12 cycles after the next frame start. The head is therefore valid at every pop and each push goes to entry 1 in both designs, and the tags are not touched by the mutant. Entry 1's valid bit is also read by the queue's assertion against a third queued frame, which the mutated netlist does not contain. A probe bound into every tag queue during the nine runs counted, in channel 0, 159 pushes into an empty queue, 648 into a queue of one tag and 646 pops from a queue of two, with no other case and no push in a pop cycle.
-   * - channel 113 (111 up to release 1.1, 112 in release 2.0)
+   * - channel 112 (111 up to release 1.1, 112 in release 2.0, 113 in release 3.0)
      - ``ttd_tag_queue`` line 31 in ``u_tags``: the condition ``pop`` of the ``kept_tag`` logic is inverted.
      - A pop now leaves both tags in place, and a cycle with a push and no pop first moves entry 1's tag to the head. After a pop, entry 1 holds the tag of the remaining frame, and the next push moves it to the head before that frame's pop, because pushes and pops alternate as described for channel 90. Only the first frame after a reset differs. Its push writes the head directly, and the second push replaces the head with entry 1's reset value of 0. That is the first frame's own tag, because the frame tag of the framing is cleared by the same processing crossing reset as the channel. A wrong tag would need a pop without a push since the last pop, which would mean that frame starts stop without a reset, and the framing starts a frame every block from the free-running sample count. The probe found tag 0 at all 159 pushes into an empty queue.
-   * - channel 26 (23 up to release 1.1, 25 in release 2.0), and the stage 6 mutant (21 up to release 1.1, 23 in release 2.0)
-     - ``ttd_fft_stage`` lines 58 and 59 of the text up to release 1.1, in ``u_fft.u_stage6`` and ``u_fft.u_stage4``: the test ``scaled < OUT_MIN`` of the difference is stuck at 0 (stage 6), or a bit of the ``OUT_MAX`` constant returned for the sum is inverted (stage 4, channel 26).
-     - Stages 3 to 6 take 18-bit operands, halve and keep 18 bits. The sum with its rounding bit lies between -2^18 + 1 and 2^18 - 1, so the halved sum lies between -2^17 and 2^17 - 1 and never reaches either limit. The difference lies between -2^18 + 2 and 2^18, so the halved difference lies between -2^17 + 1 and 2^17 and can only pass the upper limit. Neither branch can be taken. Up to release 1.1 the check's proofs of both stopped at their limit of 8 frames without a verdict in every whole run whose logs were kept (``runs/2026-12-24-channel-mutant-proofs.rst``). In release 3.0 the stage 6 mutant is not among the survivors, and the proof of channel 26 still ends without a verdict. ``make check-fft-limits`` proves both with the equivalence checker.
-   * - channel 92 (a whole run before release 1.0, not a survivor in releases 1.0.1, 2.0 and 3.0)
+   * - channel 26 (23 up to release 1.1, 25 in release 2.0), and channel 24, the stage 6 mutant (21 up to release 1.1, 23 in release 2.0)
+     - ``ttd_fft_stage`` lines 58 and 59 of the text up to release 1.1, lines 67 and 66 in release 4.0, in ``u_fft.u_stage6`` and ``u_fft.u_stage4``: the test ``scaled < OUT_MIN`` of the difference is stuck at 0 (stage 6), or a bit of the ``OUT_MAX`` constant returned for the sum is inverted (stage 4, channel 26).
+     - Stages 3 to 6 take 18-bit operands, halve and keep 18 bits. The sum with its rounding bit lies between -2^18 + 1 and 2^18 - 1, so the halved sum lies between -2^17 and 2^17 - 1 and never reaches either limit. The difference lies between -2^18 + 2 and 2^18, so the halved difference lies between -2^17 + 1 and 2^17 and can only pass the upper limit. Neither branch can be taken. Up to release 1.1 the check's proofs of both stopped at their limit of 8 frames without a verdict in every whole run whose logs were kept (``runs/2026-12-24-channel-mutant-proofs.rst``). In release 3.0 the stage 6 mutant was not among the survivors, and in release 4.0 both survive again as channel 24 and 26. ``make check-fft-limits`` proves both with the equivalence checker.
+   * - channel 92 (a whole run before release 1.0, not a survivor in releases 1.0.1, 2.0, 3.0 and 4.0)
      - ``ttd_pending_queue`` line 62 in ``u_page_queue``: ``hit[1]`` stuck at 0 as the condition of ``merged_value[1] = change_value``.
      - The command proved this mutant equivalent in the mutant run of 21:10 UTC on 2026-12-23, and left its proof undecided in the whole run of 22:30 UTC on the same inputs, where it stands as a survivor (``runs/2026-12-23-handoff-views.rst``). No further test was written for a mutant that a finished proof shows to change no output.
-   * - channel 112 (111 in release 2.0)
+   * - channel 112 of release 3.0 (111 in release 2.0)
      - ``ttd_fft_stage`` line 103 in ``u_fft.u_stage1``: bit 2 of ``bank_select`` is inverted.
-     - The counter then starts at 4 after a reset and counts on as before, so the banks take their words in another order. Every bank is zero after a reset and is read exactly D pipeline cycles after it was written, whatever bank that is, so no output changes in any cycle. No test can show it, and a proof must match permuted banks (review P2). ``tests/unit/fft_stage_banks_tb.sv`` shows that the banked line equals the shift line.
-   * - channel 7
+     - The counter then starts at 4 after a reset and counts on as before, so the banks take their words in another order. Every bank is zero after a reset and is read exactly D pipeline cycles after it was written, whatever bank that is, so no output changes in any cycle. No test can show it, and a proof must match permuted banks (review P2). ``tests/unit/fft_stage_banks_tb.sv`` shows that the banked line equals the shift line. From release 4.0 the stages have no counter of their own, because one counter in ``ttd_fft64`` drives every stage of a transform, and the same kind of change is the tile's mutant 111 below.
+   * - channel 7 (up to release 3.0, not a survivor in release 4.0)
      - ``ttd_calibration`` line 117 in ``u_calibration``: ``delayed_im`` has no reset.
      - The two registers load on every processing edge. The first processing edge of a reset loads ``delayed_im[0]`` from the FFT output register, which the reset holds at zero, and the second copies that zero to ``delayed_im[1]``. The probe counted at least two processing edges in each of the 159 channel resets of the nine runs, and exactly two in the shortest, so the registers hold zero when the reset is released, as in mutant 0.
    * - channel 8
      - ``ttd_frame_reader`` line 54 in ``u_reader``: ``macro_valid`` has no reset.
      - The register loads ``read_en`` on every processing edge, and ``read_en`` is held low by the reset. The probe found ``read_en`` low at every processing edge of every reset, so the register is low after the first of the two or more edges.
-   * - channel 29 (release 1.0.1, not a survivor in releases 2.0 and 3.0)
+   * - channel 29 (release 1.0.1, not a survivor in releases 2.0, 3.0 and 4.0)
      - ``ttd_fft_twiddle16`` line 176 in ``u_fft.u_twiddle16_multiply``: ``cosine_select`` has no reset.
      - The register runs on the FFT's pipeline clock, which is gated by the input valid and does not run during a reset, so it keeps its old value. It only selects the product of the stage 4 output that ``product_rr`` and ``product_ir`` capture at the next pipeline edge. At the first pipeline edge after a reset the stage 4 output registers still hold their reset value of zero, so every product is zero whatever the select, and the same edge loads the select from the position. From then on the two designs agree. The probe found both inputs zero at the first pipeline edge after all 159 resets. The mutant is equivalent, although the check did not prove it.
-   * - channel 33 (a whole run before release 1.0, not a survivor in releases 1.0.1, 2.0 and 3.0)
+   * - channel 33 (a whole run before release 1.0, not a survivor in releases 1.0.1, 2.0, 3.0 and 4.0)
      - ``ttd_fft_stage`` line 96 in ``u_fft.u_stage1``: ``delay_re`` has no reset.
      - The 32-entry delay line shifts only on valid cycles, so it keeps the data of the frame that the reset interrupted. During positions 0 to 31 of the first frame after the reset, stage 1 sends the old entries on, and from position 32 it combines the frame's own samples 0 to 31, which have replaced them by then. Each butterfly pairs samples by their position from ``in_first``, so the old entries stay in the frame slot before the first frame. That slot leaves the FFT in the 72 valid cycles before the first frame's first bin, while ``out_first`` is held low until the pipeline has filled and the tag queue marks the bins as not live, so the channel's ``bin_valid`` stays low for them. The probe counted 11,448 such bins in channel 0 over the nine runs, none of them live. The reset argument of mutant 0 does not apply here, because the pipeline clock stops during a reset.
 
@@ -283,7 +313,7 @@ You can see this with ``tests/unit/fft64_reset_tb.sv``, which ``make check-units
 
 The proof needs a relation in which the banks are permuted by an offset that each reset can change, and the checker did not find one, so the mutant is not proved equivalent. The run above is the evidence that it changes no port value, and the mutant stays a survivor of the draw.
 
-Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_valid`` without a reset) survived until the search under Held write at a reset was added. When a reset falls in the cycle in which a write is held, the flag survives the reset while the hold register is cleared, so the first processing edge after it writes zero into address 0 (page 0, bin 0) of the channel. ``coef_collision`` now catches it. The check of page 0 after the last reset finds every beam sample off by the missing bin 0 term of channel 2, about 130 LSB with seed 2, and fails at the first sample of block 0. To repeat the run, use ``mutants/runs/109.log.cmd`` in the output folder of the sign-off command of that run. In release 3.0 the same change is the tile's mutant 111. The locked bench catches it at the specification's periods, while the derived bench of the 150 MHz grade does not, so it survives that grade's draw (``runs/2026-12-24-release-3.0.rst``).
+Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_valid`` without a reset) survived until the search under Held write at a reset was added. When a reset falls in the cycle in which a write is held, the flag survives the reset while the hold register is cleared, so the first processing edge after it writes zero into address 0 (page 0, bin 0) of the channel. ``coef_collision`` now catches it. The check of page 0 after the last reset finds every beam sample off by the missing bin 0 term of channel 2, about 130 LSB with seed 2, and fails at the first sample of block 0. To repeat the run, use ``mutants/runs/109.log.cmd`` in the output folder of the sign-off command of that run. In release 3.0 the same change is the tile's mutant 111. The locked bench catches it at the specification's periods, while the derived bench of the 150 MHz grade does not, so it survived that grade's draw (``runs/2026-12-24-release-3.0.rst``). In release 4.0 the held write bench catches it at both grades (Survivors of release 3.0, below).
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +361,7 @@ Channel mutant 96 (``ttd_tag_queue`` line 62 in ``u_channel0.u_tags``, ``push`` 
 Survivors of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole runs of release 3.0 left seven survivors that this section answers. In the tile's draw they are 0 and 106, and 111 in the draw of the 150 MHz grade only. In the channel's draw they are 7, 8, 90 and 113. Mutant 106 is the former 105 and 113 the former channel 111 of the table above, renumbered because the draw moved. Channel 26 and the tile's 23 and 95 are covered by the checks named above, and channel 112 is the bank counter permutation.
+The whole runs of release 3.0 left seven survivors that this section answers. In the tile's draw they are 0 and 106, and 111 in the draw of the 150 MHz grade only. In the channel's draw they are 7, 8, 90 and 113. Channel 26 and the tile's 23 and 95 are covered by the checks named above, and channel 112 was the bank counter permutation. The numbers below are those of release 3.0. In release 4.0 the tag queue mutants are the channel's 90 and 112 and the tile's 105, the held write bench catches the tile's 111 at both grades, and the channel's 7 is not drawn as a survivor.
 
 .. list-table::
    :header-rows: 1

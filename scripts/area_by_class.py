@@ -361,7 +361,7 @@ def region_table(regions):
                      f"{entry['percent']:.2f}%", area(give) if give > 0 else f"none ({area(-give)} spare)"])
     header = ["Region", "Cells with scan (um2)", "SRAMs (um2)", "Region area (um2)", "Starting utilization",
               "To give back for 52% (um2)"]
-    return list_table("Starting utilization inside the frozen outlines", header, body)
+    return list_table("Starting utilization inside the outlines", header, body)
 
 
 def main():
@@ -420,7 +420,7 @@ def main():
         lines += growth_table(level, layouts[level])
     lines += ["Utilization", "-----------", ""]
     lines += region_table(regions)
-    lines += ["Each region is the frozen outline's, and its cells are summed as the floorplan sums them. "
+    lines += ["Each region is the outline's, and its cells are summed as the floorplan sums them. "
               "The SRAMs are counted in the region's utilization. A region must give back the cell area "
               "that takes it down to 52% of its area. Cells that the layout adds later are not part of "
               "the starting utilization.", ""]
