@@ -209,7 +209,7 @@ Hand-off views
 
 The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agreed within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-24-release-1.0.rst``). On release 3.0 the check passed at both grades, so every figure was within 0.1 ns (``runs/2026-12-24-release-3.0.rst``).
 
-On release 4.0 the check fails at the specification's grade. The tile in mode W at the typical corner reads back +3.506 ns of setup slack against +3.635 ns at sign-off, 0.129 ns apart. The cause is the reference pin of the tile's output budgets. The hand-off SDC refers them to the port register that the flow picked, whose clock arrives 0.24 ns earlier at the typical corner than that of the register which the sign-off's typical session picks for itself. Hand-off SDC files written for each corner with that corner's parasitics were tried, read back 0.150 ns apart and were not kept. At the 150 MHz grade the own checks gave CHECKS150 (``runs/2026-12-24-release-4.0.rst``).
+On release 4.0 the check fails at the specification's grade. The tile in mode W at the typical corner reads back +3.506 ns of setup slack against +3.635 ns at sign-off, 0.129 ns apart. The cause is the reference pin of the tile's output budgets. The hand-off SDC refers them to the port register that the flow picked, whose clock arrives 0.24 ns earlier at the typical corner than that of the register which the sign-off's typical session picks for itself. Hand-off SDC files written for each corner with that corner's parasitics were tried, read back 0.150 ns apart and were not kept. At the 150 MHz grade the check fails the same way, +2.673 ns read back against +2.802 ns at sign-off (``runs/2026-12-24-release-4.0.rst``).
 
 Power figures
 -------------

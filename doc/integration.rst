@@ -35,7 +35,7 @@ Hand-off views
 
 ``make handoff`` on a commit of release 4.0 writes the views of release 4.0 alone. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses.
 
-You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). In release 4.0 it fails at the specification's grade. The tile in mode W at the typical corner reads back +3.506 ns of setup slack against +3.635 ns at sign-off, 0.129 ns apart, where the check allows 0.100 ns. The cause is given under Open items and estimates. At the 150 MHz grade the own checks gave CHECKS150 (``runs/2026-12-24-release-4.0.rst``). In release 3.0 the check passed at both grades.
+You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). In release 4.0 it fails at the specification's grade. The tile in mode W at the typical corner reads back +3.506 ns of setup slack against +3.635 ns at sign-off, 0.129 ns apart, where the check allows 0.100 ns. The cause is given under Open items and estimates. At the 150 MHz grade the check fails the same way, +2.673 ns read back against +2.802 ns at sign-off (``runs/2026-12-24-release-4.0.rst``). In release 3.0 the check passed at both grades.
 
 Pins and layers
 ---------------
@@ -299,7 +299,7 @@ The specification's static drop limit is 3% per rail. Because a channel's drop a
 Open items and estimates
 ------------------------
 
-Both levels of release 4.0 are signed off by the sign-off command at both grades. The whole runs with ``--record`` gave SIGNOFF PASS at the channel and the tile, with 29 and 30 checks passed at the specification's grade and 29 and 30 at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``). Of the fifteen own checks, fourteen pass at the specification's grade and the hand-off check fails. At the 150 MHz grade they gave CHECKS150.
+Both levels of release 4.0 are signed off by the sign-off command at both grades. The whole runs with ``--record`` gave SIGNOFF PASS at the channel and the tile, with 29 and 30 checks passed at the specification's grade and 29 and 30 at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``). Of the fifteen own checks, fourteen pass at the specification's grade and the hand-off check fails. At the 150 MHz grade they gave the same, fourteen passed and the hand-off check failed.
 
 The hand-off check reads the tile back in mode W at the typical corner with +3.506 ns of setup slack, against +3.635 ns in the sign-off's typical session. The two are 0.129 ns apart, and the check allows 0.100 ns. The hand-off SDC gives the tile's output budgets against the clock pin of a port register that the flow picked, and that register's clock arrives 0.24 ns earlier at the typical corner than that of the register which the sign-off's typical session picks. Hand-off constraints written for each corner, with that corner's parasitics, read back 0.150 ns apart and were not kept. No timing limit is judged at the typical corner. If you time the tile from its netlist at that corner with the hand-off SDC, its worst setup path ends at an output and reads 0.129 ns worse than the sign-off.
 
@@ -308,7 +308,7 @@ Global routing of both levels ends with no overflow in release 4.0, and the rout
 These figures are estimates or leave something out:
 
 - The tile's sign-off timing (setup +1.430 ns, and +0.597 ns at the 150 MHz grade, hold +0.120 ns) reads the channels through their Liberty views, an abstract, and leaves out the paths inside the channels. The tile's hand-off Liberty views are written with the same channel views loaded, and in mode N too they use the channel's mode W views.
-- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +1.089 ns and hold +0.114 ns at the specification's grade, and setup 0.256 ns and hold 0.114 ns at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``). Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
+- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +1.089 ns and hold +0.114 ns at the specification's grade, and setup +0.256 ns and hold +0.114 ns at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``). Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
 - The tile's worst path at both grades runs from a channel's rotator output into the bin sum (``u_channel0`` into ``u_bin_sum.sum_i[12]``), the known risk of the specification. In the flow's final timing at the 150 MHz grade it has +0.636 ns, against +1.351 ns in release 3.0, because the cells from the channel pin to the register grew from 3.63 to 4.34 ns (specification, section Release 4.0).
 - From release 4.0 the flow estimates wires with values fitted to each level's sign-off extraction (``runs/2026-12-24-estimate-fit.rst``). In release 3.0 the global route read the tile's long paths between the column and the channels about 0.6 ns better than the sign-off, so judge a change of the tile by its routed timing.
 - The sign-off clock figures of the tile count only its own registers. The skew and insertion delay across the channels come from the flat clock check (:doc:`flow`, section Results after routing). In release 4.0 it gives a ``pclk`` skew of 0.145 ns in modes W and N, an ``sclk`` skew of 0.084 ns and an insertion delay of 3.150 ns in W and 3.181 ns in N, on the layout that serves both grades.

@@ -211,7 +211,7 @@ check-bad-inputs:
 	  --bench $(BAD_DIR)/grade_bench/ttd_tile_tb.sv,^FAIL  ttd_tile_tb.sv holds '#5.625;' 0 times)
 	$(call expect_failure,floorplan,$(CHECK_PYTHON) scripts/check_floorplan.py ttd_tile tests/cases/floorplan_wide_channel.def \
 	  --lef tests/cases/ttd_channel_outline.lef,^FAIL  plain channel of 60.48 um)
-	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(TILE_ROUTED).spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef
+	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(TILE_ROUTED).spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --add-pf 4
 	$(call expect_failure,clocks,$(CHECK_RUN) scripts/check_clocks.py --tile-netlist $(TILE_ROUTED).v \
 	  --tile-spef $(BAD_DIR)/clocks/ttd_tile_loaded.spef --work $(BAD_DIR)/clocks,^FAIL  mode w: pclk_w skew)
 	$(call expect_failure,flat_timing,$(CHECK_RUN) scripts/check_flat_timing.py --tile-netlist $(TILE_ROUTED).v \

@@ -161,7 +161,42 @@ Release 3.0's tile mutant 111 (``held_valid`` without reset) is caught at both g
 Own checks
 ----------
 
-{CHECKS}
+``make checks CHECK_GRADE=133`` and ``CHECK_GRADE=150`` each gave 14 of 15 passed. The hand-off check failed at both grades, on the tile in mode W at the typical corner::
+
+   ttd_tile     w      typ    setup     +3.5061    +3.6353    -0.1292
+   FAIL  ttd_tile w typ: setup slack +3.5061 ns read back, +3.6353 ns at sign-off
+   FAIL  ttd_tile w typ: setup slack +2.6731 ns read back, +2.8023 ns at sign-off
+
+The worst path there is ``u_channel3`` into the scan output ``scan_out[18]``, whose output budget the hand-off SDC refers to the clock pin of ``u_ifft.u_stage6.g_banked.g_bank[6].delay_re[0][0]``, the register that the flow's session picked as nearest the mean arrival. At the typical corner it arrives 0.24 ns earlier than ``u_ifft.u_stage5.g_banked.g_bank[6].delay_im[0][9]``, which the sign-off's typical session picks, less 0.08 ns of reconvergence credit. Two fixes were tried and not kept: constraints written once the three corners had their parasitics (0.150 ns apart) and constraints written for each corner in a session of its own with its parasitics (0.150 ns apart, because the flow's timer and the sign-off's still pick different registers at the typical corner). Every other level, mode and corner agrees within 0.090 ns. The item stands in ``signoff/pending``.
+
+.. list-table:: Own checks of release 4.0
+   :header-rows: 1
+
+   * - Figure
+     - Specification's grade
+     - 150 MHz grade
+   * - Flat tile setup, hold (ns)
+     - +1.089, +0.114
+     - +0.256, +0.114
+   * - pclk skew W and N, sclk skew, insertion W and N (ns)
+     - 0.145, 0.145, 0.084, 3.150, 3.181
+     - the same
+   * - Scan capture, worst hold between the roots (ns)
+     - +0.190, no register to mask
+     - +0.190
+   * - Latency, W and N (sclk), RTL, synthesized and routed
+     - 164, 164
+     - 164, 164
+   * - Shortest processing pulse (ns)
+     - 3.750
+     - 3.334
+   * - Scan shift, reset (RTL and netlist), antenna, FFT limits, units, held write, tag queue
+     - pass
+     - pass
+
+The output deadline margins of the release 4.0 RTL were measured by the review with ``scripts/measure_output_margin.sh``: 79.21, 118.34 and 79.21 ns in W, N and the switch run at the specification's grade and 69.92, 107.72 and 70.05 ns at 150 MHz, and 45.46 and 38.30 ns in the worst of 48 switch orderings, the same as release 3.0, since no register was added. The worst orderings leave 25.5 and 18.3 ns over the 20 ns of the four handshake bounds.
+
+{BADINPUTS}
 
 Clean checkout
 --------------

@@ -75,3 +75,7 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-survivors,0c01017,ttd_tile,rtl,,,,,,,"tile 111 caught at 150 MHz by the held write bench (control draw 18 of 20); tag queue mutants 90, 113, 106 proved under the frame order assumption; unreset 7, 8, 0 undecided (exit 2)"
 2026-12-24-bank-counter,,ttd_channel,synth,,,,,,,"one bank counter per transform: FFT and IFFT proved equal to release 3.0 (exit 0, 31 s and 42 s); 5 flip-flops saved in each"
 2026-12-24-three-product-multiply,,ttd_channel,final,0.278,0.000,0.115,,,1363975,"three products in the three general complex multiplies: channel 516,726 -> 501,283 um2, tile 451,467 -> 431,616 um2 at synthesis; trial layouts at 150 MHz, flow final +0.278 (channel), +0.762 (tile); latency unchanged"
+2026-12-24-release-4.0,4ec300d,ttd_channel,final,1.164,0.000,0.109,0,0,1363068,"whole run --record, specification's grade: SIGNOFF PASS, 29 passed; mutants 27 of 30 and 18 of 20; power 40.50 mW"
+2026-12-24-release-4.0,4ec300d,ttd_tile,final,1.430,0.000,0.120,0,0,7042390,"whole run --record, specification's grade: SIGNOFF PASS, 30 passed; mutants 28 of 30 and 17 of 20; power 197.72 mW; make checks CHECK_GRADE=133 14 of 15 (check-handoff fails)"
+2026-12-24-release-4.0,4ec300d,ttd_channel,final,0.331,0.000,0.109,0,0,1363068,"whole run --record, 150 MHz grade: SIGNOFF PASS, 29 passed; power 45.40 mW"
+2026-12-24-release-4.0,4ec300d,ttd_tile,final,0.597,0.000,0.120,0,0,7042390,"whole run --record, 150 MHz grade: SIGNOFF PASS, 30 passed; power 221.65 mW; make checks CHECK_GRADE=150 14 of 15 (check-handoff fails)"
