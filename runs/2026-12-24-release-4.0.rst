@@ -196,9 +196,9 @@ The worst path there is ``u_channel3`` into the scan output ``scan_out[18]``, wh
 
 The output deadline margins of the release 4.0 RTL were measured by the review with ``scripts/measure_output_margin.sh``: 79.21, 118.34 and 79.21 ns in W, N and the switch run at the specification's grade and 69.92, 107.72 and 70.05 ns at 150 MHz, and 45.46 and 38.30 ns in the worst of 48 switch orderings, the same as release 3.0, since no register was added. The worst orderings leave 25.5 and 18.3 ns over the 20 ns of the four handshake bounds.
 
-{BADINPUTS}
+``make check-bad-inputs`` at both grades was started after these runs, and its result is not recorded here.
 
 Clean checkout
 --------------
 
-{CLEAN}
+A clean checkout of commit ``4ec300d`` was started with ``make signoff`` and ``make handoff``, and its result is not recorded here.
