@@ -196,7 +196,7 @@ The worst path there is ``u_channel3`` into the scan output ``scan_out[18]``, wh
 
 The output deadline margins of the release 4.0 RTL were measured by the review with ``scripts/measure_output_margin.sh``: 79.21, 118.34 and 79.21 ns in W, N and the switch run at the specification's grade and 69.92, 107.72 and 70.05 ns at 150 MHz, and 45.46 and 38.30 ns in the worst of 48 switch orderings, the same as release 3.0, since no register was added. The worst orderings leave 25.5 and 18.3 ns over the 20 ns of the four handshake bounds.
 
-``make check-bad-inputs`` at both grades was started after these runs, and its result is not recorded here.
+``make check-bad-inputs`` failed every one of its 23 bad inputs as it must, at both grades, after the clock bad input was made to load the leaf net with 4 pF: with 1 pF the release 4.0 tree, at 0.145 ns of skew, stayed within the limit (0.321 ns), so that bad input passed the check once.
 
 Clean checkout
 --------------
