@@ -201,4 +201,6 @@ The output deadline margins of the release 4.0 RTL were measured by the review w
 Clean checkout
 --------------
 
-A clean checkout of commit ``4ec300d`` was started with ``make signoff`` and ``make handoff``, and its result is not recorded here.
+A fresh clone of the repository at the release commit ``4ec300d``, outside the repository's folder, ran ``make signoff THREADS=8 SIGNOFF_JOBS=8``. It built both levels and gave SIGNOFF PASS at all four configurations (29, 30, 29 and 30 checks passed), with the record check comparing the figures above and passing, and the lock check not applicable outside the repository's folder. The GDS of both levels was byte for byte the working build's (channel ``fb9796aa...``, tile ``4b20ade7...``). Its own checks and ``make handoff`` were still running when this record was written.
+
+A fresh clone of ``cb1d219`` passed ``.ci/run`` with an empty environment and ``CI_CORES=4`` in 631 s. The release bars (``signoff run --release``) were not run for release 4.0, because ``signoff/pending`` holds the hand-off row.
