@@ -201,6 +201,6 @@ The output deadline margins of the release 4.0 RTL were measured by the review w
 Clean checkout
 --------------
 
-A fresh clone of the repository at the release commit ``4ec300d``, outside the repository's folder, ran ``make signoff THREADS=8 SIGNOFF_JOBS=8``. It built both levels and gave SIGNOFF PASS at all four configurations (29, 30, 29 and 30 checks passed), with the record check comparing the figures above and passing, and the lock check not applicable outside the repository's folder. The GDS of both levels was byte for byte the working build's (channel ``fb9796aa...``, tile ``4b20ade7...``). Its own checks and ``make handoff`` were still running when this record was written.
+A fresh clone of the repository at the release commit ``4ec300d``, outside the repository's folder, ran ``make signoff THREADS=8 SIGNOFF_JOBS=8``. It built both levels and gave SIGNOFF PASS at all four configurations (29, 30, 29 and 30 checks passed), with the record check comparing the figures above and passing, and the lock check not applicable outside the repository's folder. The GDS of both levels was byte for byte the working build's (channel ``fb9796aa...``, tile ``4b20ade7...``). Its own checks gave 14 of 15 at each grade, the hand-off check failing with the same figures as in the repository (+3.5061 against +3.6353 ns and +2.6731 against +2.8023 ns), so ``make signoff`` exited 2 after 6,090 s, builds included. ``make handoff`` then passed.
 
 A fresh clone of ``cb1d219`` passed ``.ci/run`` with an empty environment and ``CI_CORES=4`` in 631 s. The release bars (``signoff run --release``) were not run for release 4.0, because ``signoff/pending`` holds the hand-off row.
