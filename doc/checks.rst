@@ -10,7 +10,7 @@ Running the checks
 
 You run all of them with ``make checks``, which runs each of the fifteen targets, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
 
-Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the specification's and ``CHECK_GRADE=150`` (the default) for the 150 MHz grade. The target gives each check the grade's four periods, every timing session prints the periods that it read and fails on any other, and the hand-off check reads the grade's constraints (``LEVEL_MODE.sdc`` or ``LEVEL_150_MODE.sdc``) against the grade's sign-off run. At the 150 MHz grade the latency and mode switch check runs a copy of the locked testbench whose clock timing ``scripts/grade_bench.py`` has set to the grade's periods (``tests/bench/ttd_tile_tb_150.sv``, which the grade's sign-off configurations run too), and bounds the shortest pulse at 3.333 ns. The generator fails unless it finds each of its 19 texts exactly once and no figure of the specification's grade is left, so a change of the locked bench cannot pass unnoticed (bad input ``tests/cases/bench_pclk_n_changed.patch``). The four-state reset check runs its own clocks at the specification's periods at both grades, because the reset values do not depend on them.
+Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the specification's and ``CHECK_GRADE=150`` (the default) for the 150 MHz grade. The target gives each check the grade's four periods, every timing session prints the periods that it read and fails on any other, and the hand-off check reads the grade's constraints (``LEVEL_MODE.sdc`` or ``LEVEL_150_MODE.sdc``) against the grade's sign-off run. At the 150 MHz grade the latency and mode switch check runs a copy of the locked testbench whose clock timing ``scripts/grade_bench.py`` has set to the grade's periods (``tests/bench/ttd_tile_tb_150.sv``, which the grade's sign-off configurations run too), and bounds the shortest pulse at 3.333 ns. The generator fails unless it finds each of its 19 texts exactly once and no figure of the specification's grade is left, so a change of the locked bench cannot pass unnoticed (bad input ``tests/cases/bench_pclk_n_changed.patch``). The four-state reset check runs its clocks at the grade's periods of mode W and prints them.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ The channel has chains 0 to 3. The tile has its own chains 0 to 3 and, with the 
 Four-state reset
 ----------------
 
-The bench runs the clocks of mode W from X for 100 ns, asserts ``prst_n`` and ``srst_n`` together for 135 ns, which is the specification's minimum, and releases them. Every input is driven to a known value, and from the release on the element streams and the cascade carry random words with a block strobe every 48 slots. After every falling edge of ``sclk`` and ``pclk_w`` for 700 slots, the bench looks at ``casc_out_valid``, ``casc_out_pkt``, ``casc_out_blk`` and at the valid, enable and state registers that ``scripts/check_reset.py`` lists for the tile and for each channel. The check passes when none of them is ever unknown and at least one block strobe has left the tile, which shows that the traffic passed.
+The bench runs ``pclk_w``, ``pclk_n`` and ``sclk`` at the grade's periods of mode W from X for 100 ns, asserts ``prst_n`` and ``srst_n`` together for 135 ns, which is the specification's minimum, and releases them. The check prints how many cycles of each clock of the grade the reset spans, and fails before the simulation when it is shorter than three cycles of the slowest one. Every input is driven to a known value, and from the release on the element streams and the cascade carry random words with a block strobe every 48 slots. After every falling edge of ``sclk`` and ``pclk_w`` for 700 slots, the bench looks at ``casc_out_valid``, ``casc_out_pkt``, ``casc_out_blk`` and at the valid, enable and state registers that ``scripts/check_reset.py`` lists for the tile and for each channel. The check passes when none of them is ever unknown and at least one block strobe has left the tile, which shows that the traffic passed.
 
 On a netlist each listed register stands for the flip-flops named after it, and a listed register without a flip-flop fails the check. The output buffer's write count feeds only an assertion and is looked at in the RTL alone.
 
@@ -254,6 +254,9 @@ Bad inputs
    * - Reset
      - ``tests/cases/reset_removed.patch`` takes the reset of ``u_block_framing.writing`` out of a copy of the RTL
      - ``u_block_framing.writing`` unknown after reset
+   * - Reset length
+     - The grade's ``SCLK_N_PERIOD`` set to 50 ns
+     - A reset of 135 ns under three cycles of ``sclk_n``
    * - Latency
      - ``tests/cases/latency_193.txt``, hand-written bench output with a mode W latency of 193
      - ``latency_w_sclk`` above 192

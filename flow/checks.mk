@@ -198,6 +198,8 @@ check-bad-inputs:
 	patch -p1 -d $(BAD_DIR)/reset < tests/cases/reset_removed.patch
 	$(call expect_failure,reset,$(CHECK_RUN) scripts/check_reset.py rtl --rtl $(BAD_DIR)/reset/rtl \
 	  --work $(BAD_DIR)/reset,^FAIL  unknown from .*u_block_framing.writing)
+	$(call expect_failure,reset_slow_clock,$(CHECK_ENV) SCLK_N_PERIOD=50.0 $(CHECK_TOOLS) python3 scripts/check_reset.py rtl \
+	  --work $(BAD_DIR)/reset_slow_clock,^FAIL  a reset of 135 ns is under 3 cycles of sclk_n)
 	$(call expect_failure,latency,$(CHECK_RUN) scripts/check_latency.py --log tests/cases/latency_193.txt,^FAIL  log: latency_w_sclk is 193)
 	$(call bad_rtl,clock_mux_acknowledge_ignored)
 	$(call expect_failure,clock_mux_acknowledge_ignored,$(CHECK_RUN) scripts/check_latency.py --levels rtl \

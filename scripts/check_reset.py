@@ -6,9 +6,12 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import (CELL_MODELS, CHECKS, ROOT, SRAM_MODELS, latest, simulate, verdict)
+from check_common import (CELL_MODELS, CHECKS, GRADE, PERIODS, ROOT, SRAM_MODELS, grade_summary, latest, simulate,
+                          verdict)
 
+# Minimum reset length of the specification, which must span three cycles of the slowest clock
 RESET_NS = 135.0
+SYNCHRONIZER_CYCLES = 3
 CHECK_SLOTS = 700
 STRIDE = 48
 
@@ -135,6 +138,9 @@ module reset_check_tb;
   localparam real RESET_NS = {reset_ns};
   localparam int CHECK_SLOTS = {check_slots};
   localparam int STRIDE = {stride};
+  localparam real PCLK_W_HALF = {pclk_w_half};
+  localparam real PCLK_N_HALF = {pclk_n_half};
+  localparam real SCLK_HALF = {sclk_half};
 
   logic pclk_w = 1'b0;
   logic pclk_n = 1'b0;
@@ -174,20 +180,22 @@ module reset_check_tb;
     .scan_in(20'd0), .scan_out(scan_out)
   );
 
-  // Run the clocks of mode W at unrelated phases
+  // Run the clocks of mode W at the grade's periods and unrelated phases
   initial begin
+    $display("[%9.1f ns] clocks: pclk_w %0.4f ns, pclk_n %0.4f ns, sclk %0.4f ns", $realtime,
+             2.0 * PCLK_W_HALF, 2.0 * PCLK_N_HALF, 2.0 * SCLK_HALF);
     #1.3;
-    forever #3.75 pclk_w = ~pclk_w;
+    forever #(PCLK_W_HALF) pclk_w = ~pclk_w;
   end
 
   initial begin
     #2.9;
-    forever #5.625 pclk_n = ~pclk_n;
+    forever #(PCLK_N_HALF) pclk_n = ~pclk_n;
   end
 
   initial begin
     #0.7;
-    forever #5.625 sclk = ~sclk;
+    forever #(SCLK_HALF) sclk = ~sclk;
   end
 
   // Drive traffic on the falling sample edge, with a block strobe every 48 slots
@@ -339,13 +347,25 @@ def main():
             failures.append(f"no flip-flop of {register} in the netlist")
     print(f"{len(looks)} registers and outputs, {RESET_NS} ns of reset, {CHECK_SLOTS} slots looked at")
 
+    # Show the bench clocks and the reset length in cycles of every clock of the grade
+    print(grade_summary())
+    print(f"bench clocks of mode W: pclk_w {PERIODS['pclk_w']:g} ns, pclk_n {PERIODS['pclk_n']:g} ns, "
+          f"sclk {PERIODS['sclk_w']:g} ns")
+    print("reset of " + ", ".join(f"{RESET_NS / period:.1f} cycles of {name}" for name, period in PERIODS.items()))
+    slowest = max(PERIODS, key=PERIODS.get)
+    if RESET_NS < SYNCHRONIZER_CYCLES * PERIODS[slowest]:
+        verdict(f"reset of the tile {args.view}",
+                [f"a reset of {RESET_NS:g} ns is under {SYNCHRONIZER_CYCLES} cycles of {slowest} "
+                 f"({PERIODS[slowest]:g} ns) at grade {GRADE}"])
+
     work = Path(args.work) if args.work else CHECKS / f"reset_{args.view}"
     work.mkdir(parents=True, exist_ok=True)
     bench = work / "reset_check_tb.sv"
     text = "\n".join(f'    look({index}, "{name}", $isunknown({expression}));'
                      for index, (name, expression) in enumerate(looks))
     bench.write_text(BENCH.format(reset_ns=RESET_NS, check_slots=CHECK_SLOTS, stride=STRIDE,
-                                  looks=text, count=len(looks)))
+                                  pclk_w_half=PERIODS["pclk_w"] / 2, pclk_n_half=PERIODS["pclk_n"] / 2,
+                                  sclk_half=PERIODS["sclk_w"] / 2, looks=text, count=len(looks)))
 
     code, lines = simulate(["--top", "reset_check_tb", bench, *options, *CELL_MODELS, *SRAM_MODELS],
                            work / "reset_check.log", args.timeout)
