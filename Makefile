@@ -58,12 +58,22 @@ HANDOFF := $(BUILD)/handoff
 all: place reports pictures check-floorplan
 
 # Stamp of a file's content, rewritten only when the content changes, so that a
-# stage reruns for a changed input and not for a new date
-$(STAMPS)/%.sha256: % FORCE
+# stage reruns for a changed input and not for a new date.
+# The stamp's name and text use the file's path in the checkout, or build/ and its path
+# in the build folder, so that another spelling of BUILD or of a path shares the stamp.
+define write_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+	@line="$$(sha256sum < $< | cut -d' ' -f1)  $(1)"; echo "$$line" | cmp -s - $@ || echo "$$line" > $@
+endef
 
-hash = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+$(STAMPS)/build/%.sha256: $(BUILD)/% FORCE
+	$(call write_stamp,build/$*)
+
+$(STAMPS)/%.sha256: % FORCE
+	$(call write_stamp,$*)
+
+stamp_name = $(patsubst $(CURDIR)/%,%,$(abspath $(patsubst $(BUILD)/%,build/%,$(1))))
+hash = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(call stamp_name,$(1))))
 
 # Periods of the flow's grade, rewritten only when they change, so that a new grade redoes every stage
 $(GRADE_FILE): FORCE

@@ -15,7 +15,7 @@ From a clean checkout you rebuild every result with one command::
 
 This synthesizes both levels, places them, writes the timing reports of every mode at placement, draws the pictures of the placed levels in ``doc/images`` and checks both floorplans. The tile is placed from the routed channel's abstract, so ``make`` also takes the channel to its final layout. ``make gds`` and ``make handoff`` carry both levels through the clock trees and routing to the GDS and the views. Every run uses 4 threads (``THREADS`` in ``tools/tools.mk``), so results repeat exactly. The constraints are ``constraints/LEVEL_MODE.sdc``. Synthesis and placement use mode ``w``. From the clock tree on, every stage times the modes ``w``, ``n`` and ``shift`` at the slow and fast corners together, one scene for each pair.
 
-A stage is redone when the content of one of its inputs changes, not its date. Every input is represented by a SHA-256 stamp under ``build/flow/stamps``, which is rewritten only when the content differs. If a stage writes the same database as before, the stages after it are not redone. Logs are kept in ``build/flow/logs``, one a stage, and the tail of a failing log is printed.
+A stage is redone when the content of one of its inputs changes, not its date. Every input is represented by a SHA-256 stamp under ``build/flow/stamps``, which is rewritten only when the content differs. A stamp is named and written by the file's path in the checkout, and a file of the build folder by ``build/`` and its path there, so you can give ``BUILD`` or a path as a relative or absolute path, by the real path of a linked build folder or with a trailing slash, without redoing a stage. If a stage writes the same database as before, the stages after it are not redone. Logs are kept in ``build/flow/logs``, one a stage, and the tail of a failing log is printed.
 
 .. list-table:: Targets
    :header-rows: 1
