@@ -20,14 +20,14 @@ The next plain ``make synth`` wrote the old name back and redid synthesis again:
 Fix
 ---
 
-The stamp rule now writes the hash and a canonical name, the file's path in the checkout or ``build/`` and its path in the build folder. The stamp's own path is made the same way, so every spelling of ``BUILD`` or of a constraints folder inside the checkout finds one stamp with one text. For ``BUILD=build`` the names and texts are exactly those of the earlier stamps, so an existing build is not redone by the change. Commit ``8c34a60``.
+The stamp rule now writes the hash and a canonical name, the file's path in the checkout or ``build/`` and its path in the build folder. The stamp's own path is made the same way, so every spelling of ``BUILD`` or of a constraints folder inside the checkout finds one stamp with one text. For ``BUILD=build`` the names and texts are exactly those of the earlier stamps, so an existing build is not redone by the change. Commit ``05c5b65``.
 
 .. list-table:: Synthesis redone by the call, or by the next plain call
    :header-rows: 1
 
    * - Call
      - Before (``e01c512``)
-     - After (``8c34a60``)
+     - After (``05c5b65``)
    * - ``make synth`` after ``make synth``
      - no
      - no
