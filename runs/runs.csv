@@ -82,3 +82,4 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-release-4.0,4ec300d,ttd_tile,final,0.597,0.000,0.120,0,0,7042390,"clean checkout: make signoff SIGNOFF PASS at both levels and both grades (29/30/29/30 passed, record passed), own checks 14 of 15 at each grade (check-handoff), exit 2 in 6,090 s; make handoff passed; GDS byte-identical; CI passed on a clean clone of cb1d219 in 631 s"
 2026-12-25-make-stamps,05c5b65,ttd_channel,synth,,,,,,,"stamps named and written by canonical paths: BUILD=build/, SDC_DIR=constraints/ and absolute BUILD or SDC_DIR no longer redo synthesis; an RTL content change still does, a touch does not"
 2026-12-25-make-stamps,05c5b65,ttd_tile,synth,,,,,,,"same sequence as the channel, both levels redone or kept together in every call"
+2026-12-25-handoff-readback,e01c512,ttd_tile,final,0.597,0.000,0.120,0,0,7042390,"hand-off read-back in OpenSTA in place of the placement tool: check-handoff PASS at both grades on release 4.0 layouts, largest difference 0.083 ns (tile shift slow hold), was FAIL 0.129 ns (tile W typ setup)"

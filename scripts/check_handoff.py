@@ -9,7 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from check_common import (BUILD, CHECKS, GRADE, PERIODS, KIT, ROOT, SRAM, grade_name, grade_summary, period_problems,
-                          run_logged, timer, verdict)
+                          run_logged, verdict)
 
 LEVELS = ["ttd_channel", "ttd_tile"]
 MODES = ["w", "n", "shift"]
@@ -28,14 +28,14 @@ SIGNOFF_ITEMS = {"setup": ("setup", "output_setup", "recovery"), "hold": ("hold"
 # worst slack must agree within the rounding of the written views and constraints.
 AGREEMENT_NS = 0.100
 
-# Messages of the timer that a session of hand-off views gives by design
-ALLOWED_MESSAGES = {
-    # The session reads no LEF, since only timing is asked of it.
-    "LPN-0068": "the design is linked from Liberty alone",
-    # A block's timing view cannot say that several of its inputs come from one driver, or from a tie cell.
-    "STA-3792": "a model cannot know that pins switch as one",
-    "STA-3793": "tied pins may make gates within a model switch as one",
-}
+# Timer of the read-back, the one that the sign-off runs (OpenSTA)
+# The placement tool's timer takes the clock arrival at an output delay's reference pin as a
+# capturing clock, early and with reconvergence credit, where OpenSTA takes the late arrival
+# without it. On the tile's scan outputs that read 0.14 ns less setup slack than the sign-off.
+READBACK_TIMER = ["sta", "-no_splash", "-exit"]
+
+# Messages of the timer that a session of hand-off views may give, by number
+ALLOWED_MESSAGES = {}
 
 # Commands and references that would make a constraints file depend on anything beside itself
 OUTSIDE = re.compile(r"^\s*(source|read_\w+|open|exec|glob|load|package|cd)\b|\[\s*(file|glob|exec|open)\b|::env")
@@ -138,19 +138,15 @@ def read_back(handoff, work, level, mode, corner):
     env = {"LEVEL": level, "MODE": mode, "CORNER": corner, "HANDOFF": str(handoff), "WORK": str(session),
            "KIT_LIBS": " ".join(str(KIT / lib) for lib in KIT_LIBS[corner]),
            "CHANNEL_MODE": mode if mode in VIEW_MODES else "w"}
-    # Name the timer by its full path, since the session runs in its own folder
-    command = timer()
-    if (ROOT / command[0]).is_file():
-        command[0] = str(ROOT / command[0])
-    code, lines = run_logged(command + [ROOT / "scripts" / "check_handoff.tcl"], session / "timer.log", 1800, env,
+    code, lines = run_logged(READBACK_TIMER + [ROOT / "scripts" / "check_handoff.tcl"], session / "timer.log", 1800, env,
                              shown=("READBACK", "Error", "[ERROR"), cwd=session)
     name = f"{level} {mode} {corner}"
     if code != 0:
         return None, [f"{name}: the timer run failed with exit {code}, see {session / 'timer.log'}"]
     problems = []
     for line in lines:
-        code = re.search(r"\[(WARNING|ERROR) (\w+-\d+)\]", line)
-        if code and code[2] not in ALLOWED_MESSAGES:
+        code = re.match(r"(Warning|Error)( \d+)?:", line)
+        if code and (code[2] or "").strip() not in ALLOWED_MESSAGES:
             problems.append(f"{name}: {line.strip()[:160]}")
     counted = [re.search(r"Found (\d+) unannotated drivers", line) for line in lines if line.startswith("ANNOTATION")]
     listed = [line.split() for line in lines if line.startswith("UNANNOTATED ")]

@@ -28,8 +28,8 @@ foreach name [regexp -all -inline {(?n)^ \S+$} $annotation] {
     set pin [get_ports [string trim $name]]
   }
   # An open output, such as a spare cell's, has the net NULL and no load
-  set net [get_property $pin net]
-  set loads [expr {$net eq "NULL" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
   puts "UNANNOTATED [string trim $name] $loads"
 }
 
