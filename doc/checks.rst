@@ -205,11 +205,11 @@ Stages 3 to 6 of the channel's FFT take 18-bit operands, halve and keep 18 bits,
 Hand-off views
 --------------
 
-``make check-handoff`` reads the hand-off views back as a chip integrator would. It first finds every file that ``make handoff`` writes for each level and fails on a missing one. Each SDC must read nothing beside itself: a ``source``, ``read_`` or ``file`` command, or a Tcl variable outside braces, fails the check. Then it starts one fresh timing session for each level, mode (``w``, ``n``, ``shift``) and corner (slow, typical, fast), 18 in all, in an empty folder. A session reads the kit's cell and SRAM Liberty files of its corner and, at the tile, the channel's view of the mode (mode W's in shift, and sign-off reads mode W's in every mode), then the routed netlist, that corner's SPEF and the mode's SDC, all from ``build/handoff``. It reports the worst setup and hold slack of every path group.
+``make check-handoff`` reads the hand-off views back as a chip integrator would. It first finds every file that ``make handoff`` writes for each level and fails on a missing one. Each SDC must read nothing beside itself: a ``source``, ``read_`` or ``file`` command, or a Tcl variable outside braces, fails the check. Then it starts one fresh OpenSTA session for each level, mode (``w``, ``n``, ``shift``) and corner (slow, typical, fast), 18 in all, in an empty folder. OpenSTA is the timer that the sign-off runs and that an integrator with the open tools would use. A session reads the kit's cell and SRAM Liberty files of its corner and, at the tile, the channel's view of the mode (mode W's in shift, and sign-off reads mode W's in every mode), then the routed netlist, that corner's SPEF and the mode's SDC, all from ``build/handoff``. It reports the worst setup and hold slack of every path group.
 
-The check fails on a timer error or warning other than three known ones (no LEF read, and two notes that a block's view cannot say that several of its inputs switch together), on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agreed within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-24-release-1.0.rst``). On release 3.0 the check passed at both grades, so every figure was within 0.1 ns (``runs/2026-12-24-release-3.0.rst``).
+The check fails on any timer error or warning, on a driver with loads that the SPEF leaves out, and on a negative slack. It then compares each figure with the worst setup, output setup and recovery slack, or the worst hold, output hold and removal slack, of the same mode and corner in the level's sign-off report, and fails on a difference above 0.1 ns. Both sides time the kit's own Liberty files. The sign-off command, however, extracts the layout afresh, with about 2% less capacitance than the flow's extraction, and reads the committed constraints, whose reference pins it finds in its own session. On the layouts of release 1.0 the two agreed within 0.083 ns in setup and 0.015 ns in hold (``runs/2026-12-24-release-1.0.rst``). On release 3.0 the check passed at both grades, so every figure was within 0.1 ns (``runs/2026-12-24-release-3.0.rst``).
 
-On release 4.0 the check fails at the specification's grade. The tile in mode W at the typical corner reads back +3.506 ns of setup slack against +3.635 ns at sign-off, 0.129 ns apart. The cause is the reference pin of the tile's output budgets. The hand-off SDC refers them to the port register that the flow picked, whose clock arrives 0.24 ns earlier at the typical corner than that of the register which the sign-off's typical session picks for itself. Hand-off SDC files written for each corner with that corner's parasitics were tried, read back 0.150 ns apart and were not kept. At the 150 MHz grade the check fails the same way, +2.673 ns read back against +2.802 ns at sign-off (``runs/2026-12-24-release-4.0.rst``).
+Up to release 4.0 the sessions ran in the placement tool, and on release 4.0 the check failed at both grades: the tile in mode W at the typical corner read back +3.506 ns of setup slack against +3.635 ns at sign-off. The placement tool times the clock arrival at an output delay's reference pin as a capturing clock, early and with reconvergence credit, where OpenSTA takes the late arrival without it. With the same views, OpenSTA reads +3.675 ns there, and every figure of both levels, modes, corners and grades lies within 0.083 ns of the sign-off (``runs/2026-12-25-handoff-readback.rst``). The reference register of the hand-off SDC arrives within 0.023 ns of the mean arrival of the port registers at each corner, so one SDC for each mode and grade serves all three corners.
 
 Power figures
 -------------

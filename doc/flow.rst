@@ -499,5 +499,4 @@ Open items
 ----------
 
 - Global route now reads the tile's worst path within 0.07 ns of the sign-off at both grades (+0.669 ns against +0.597 ns at 150 MHz), with the fitted wire values (``runs/2026-12-24-estimate-fit.rst``). The detailed router still moves some long tile nets off the global router's layers, which no estimate models.
-- The hand-off check fails for the tile in mode W at the typical corner at the specification's grade, by 0.029 ns over its 0.100 ns agreement, because the hand-off SDC refers the output budgets to another register than the sign-off's typical session (README, section Closed and open).
 - The tile's global-route overflow at the spine's east end (3 tracks in release 1.0.1, 7 in release 2.0), which three floorplan attempts did not remove (``runs/2026-12-23-junction-third-attempt.rst``), is gone since release 3.0, and stays so in release 4.0. The rows above the output SRAM are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins.

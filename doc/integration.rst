@@ -35,7 +35,26 @@ Hand-off views
 
 ``make handoff`` on a commit of release 4.0 writes the views of release 4.0 alone. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses.
 
-You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). In release 4.0 it fails at the specification's grade. The tile in mode W at the typical corner reads back +3.506 ns of setup slack against +3.635 ns at sign-off, 0.129 ns apart, where the check allows 0.100 ns. The cause is given under Open items and estimates. At the 150 MHz grade the check fails the same way, +2.673 ns read back against +2.802 ns at sign-off (``runs/2026-12-24-release-4.0.rst``). In release 3.0 the check passed at both grades.
+You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). The sessions run in OpenSTA. On the release 4.0 layouts every figure lies within 0.083 ns of the sign-off at both grades (``runs/2026-12-25-handoff-readback.rst``).
+
+.. list-table:: Files for each mode and corner
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Mode
+     - Corner
+     - Files
+   * - W
+     - slow, typical, fast
+     - ``NAME_w.sdc`` (``NAME_150_w.sdc`` at 150 MHz), ``NAME_CORNER.spef``, and at the tile ``ttd_channel_w_CORNER.lib``
+   * - N
+     - slow, typical, fast
+     - ``NAME_n.sdc`` (``NAME_150_n.sdc``), ``NAME_CORNER.spef``, and at the tile ``ttd_channel_n_CORNER.lib``
+   * - scan shift
+     - slow, typical, fast
+     - ``NAME_shift.sdc`` (``NAME_150_shift.sdc``), ``NAME_CORNER.spef``, and at the tile ``ttd_channel_w_CORNER.lib``
+
+One SDC for each mode and grade serves all three corners. Its port delays refer to one port register, whose clock arrives within 0.023 ns of the mean arrival of the port registers at every corner in release 4.0. Time the tile's output budgets with the late clock arrival at that register, as OpenSTA does. A timer that takes it early and with reconvergence credit reads them up to 0.17 ns tighter.
 
 Pins and layers
 ---------------
@@ -301,7 +320,7 @@ Open items and estimates
 
 Both levels of release 4.0 are signed off by the sign-off command at both grades. The whole runs with ``--record`` gave SIGNOFF PASS at the channel and the tile, with 29 and 30 checks passed at the specification's grade and 29 and 30 at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``). Of the fifteen own checks, fourteen pass at the specification's grade and the hand-off check fails. At the 150 MHz grade they gave the same, fourteen passed and the hand-off check failed.
 
-The hand-off check reads the tile back in mode W at the typical corner with +3.506 ns of setup slack, against +3.635 ns in the sign-off's typical session. The two are 0.129 ns apart, and the check allows 0.100 ns. The hand-off SDC gives the tile's output budgets against the clock pin of a port register that the flow picked, and that register's clock arrives 0.24 ns earlier at the typical corner than that of the register which the sign-off's typical session picks. Hand-off constraints written for each corner, with that corner's parasitics, read back 0.150 ns apart and were not kept. No timing limit is judged at the typical corner. If you time the tile from its netlist at that corner with the hand-off SDC, its worst setup path ends at an output and reads 0.129 ns worse than the sign-off.
+The hand-off check of release 4.0 read the tile back in mode W at the typical corner with +3.506 ns of setup slack, against +3.635 ns in the sign-off's typical session, 0.129 ns apart where the check allows 0.100 ns. Its sessions ran in the placement tool, which takes the clock at an output delay's reference pin early and with reconvergence credit. Read back in OpenSTA, as the check now does, the same views give +3.675 ns there, and every figure lies within 0.083 ns of the sign-off at both grades (``runs/2026-12-25-handoff-readback.rst``).
 
 Global routing of both levels ends with no overflow in release 4.0, and the routed layouts have no DRC violation. The output SRAM has stood 14.4 um clear of the spine's east end since release 3.0 (``runs/2026-12-24-grade-150-flow.rst``). The rows above it are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, so the junction leaves little room for a later change of the tile's routing there.
 
