@@ -152,8 +152,10 @@ report_clock_latency
 report_scenes
 
 # Repair setup and hold at both corners
+set hold_repair_args {}
+run_hook hold_repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -24,10 +24,12 @@ estimate_parasitics -global_routing
 report_scenes
 
 # Repair timing on the global routes
+set hold_repair_args {}
+run_hook hold_repair
 global_route -start_incremental
 repair_design_level
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

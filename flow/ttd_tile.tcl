@@ -69,7 +69,12 @@ set clock_max_skew 0.2
 
 # Timing repair after the tree
 set setup_margin 0.05
-set hold_margin 0.1
+# Hold repair pads only the ends that miss the margin. Left to pad ends that already met it,
+# it put a buffer on u_bin_sum.sum_i[12]/D at +0.33 ns of hold, which took 0.14 ns from the
+# tile's worst setup path at the 150 MHz grade. The final stage takes about 0.014 ns of hold
+# from the routed figure and the sign-off reads up to 0.006 ns less, so the margin is 0.14.
+set hold_repair_missed_only 1
+set hold_margin 0.14
 
 # Slew repair on the tile's long nets leaves out the weakest buffer. In release 1.0.1 it
 # strung five sg13g2_buf_1 at 0.47 to 0.58 ns slew from u_block_framing.frame_tag[0] across
