@@ -184,7 +184,7 @@ For the multiply, the reviewer proved with two SMT solvers (z3 and yices, unsati
    * - Q1
      - The bin sum path from a channel's rotator output into ``u_bin_sum.sum_i[12]`` has +0.637 ns at 150 MHz in flat timing of the trial layout, against +1.351 ns in release 3.0, and is the tile's worst path. The plan named the IFFT's multiply as the tile's worst path. A hold buffer sits on that setup-critical pin.
      - medium
-     - The specification names the path and its figure. It passes at both grades in the sign-off and the flat check, and is listed with its figures in the record of the release.
+     - The specification names the path and its figure. No mode or corner needs the hold buffer: the ``D`` pin had +0.33 ns of hold where the repair on global routes placed it, while mending the register's scan input, because the repair also padded ends that met its margin. From release 4.0.1 the tile's hold repair mends only the ends that miss, at a margin of 0.14 ns, and the path has no hold cell (+0.723 ns at 150 MHz, ``runs/2026-12-25-bin-sum-hold-buffer.rst``).
      - Sign-off slack of the tile, ``make check-flat-timing``.
    * - Q2
      - The plan's timing figures came from the layouts of the multiply run, not the trial layouts: the channel's worst path is ``delayed_im[1]`` into the products (+0.256 ns, not +0.278 ns), the FFT's products have +0.306 ns (not +0.401 ns) and the IFFT's +0.697 ns (not +0.762 ns).
