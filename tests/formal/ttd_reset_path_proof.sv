@@ -1,0 +1,62 @@
+// Processing reset of a channel behind the tile's clocking
+module ttd_reset_path_proof #(
+  parameter int RESET_EDGES = 2
+) (
+  input logic pclk_w,
+  input logic pclk_n,
+  input logic sclk,
+  input logic mode_sel,
+  input logic prst_n,
+  input logic srst_n
+);
+
+  logic       pclk_root;
+  logic       sclk_root;
+  logic       sample_rst_n;
+  logic       sample_cross_rst_n;
+  logic       process_cross_rst_n;
+  logic       channel_rst_n;
+  logic [2:0] low_edges = 3'd0;
+
+  // Clocks and synchronizers of the tile, functional mode
+  ttd_clocking u_clocking (
+    .pclk_w              (pclk_w),
+    .pclk_n              (pclk_n),
+    .sclk                (sclk),
+    .tck                 (1'b0),
+    .mode_sel            (mode_sel),
+    .test_mode           (1'b0),
+    .prst_n              (prst_n),
+    .srst_n              (srst_n),
+    .pclk_root           (pclk_root),
+    .sclk_root           (sclk_root),
+    .sample_rst_n        (sample_rst_n),
+    .sample_cross_rst_n  (sample_cross_rst_n),
+    .process_cross_rst_n (process_cross_rst_n)
+  );
+
+  // Reset stage of the channel, as in the element channel
+  ttd_reset_stage u_process_reset (
+    .clk         (pclk_root),
+    .async_rst_n (process_cross_rst_n),
+    .test_mode   (1'b0),
+    .rst_n       (channel_rst_n)
+  );
+
+  // Power up with the processing reset asserted
+  initial assume (!prst_n);
+
+  // Count the processing edges that find the channel in reset
+  always_ff @(posedge pclk_root) begin
+    low_edges <= channel_rst_n ? 3'd0 : (low_edges == 3'd7 ? 3'd7 : low_edges + 3'd1);
+  end
+
+  // Every release follows at least RESET_EDGES edges in reset
+  always_ff @(posedge pclk_root) begin
+    if (channel_rst_n && low_edges != 3'd0) begin
+      assert (low_edges >= 3'(RESET_EDGES));
+    end
+    cover (channel_rst_n && low_edges == 3'(RESET_EDGES));
+  end
+
+endmodule
