@@ -33,6 +33,15 @@ open(sys.argv[1], "w").write(text)
 PY
 }
 
+# Turn the clock gates into enables, the transform's own after the banks' ones
+ungate="opt_expr -mux_undef
+opt_clean
+formalff -declockgate
+opt_expr -mux_undef
+opt_clean
+formalff -declockgate
+opt_clean -purge"
+
 for entry in "${proofs[@]}"; do
   name=${entry%%:*}
   extra=""
@@ -50,6 +59,7 @@ for entry in "${proofs[@]}"; do
   files=()
   modules=()
   prepare=""
+  parameters=""
   case $name in
     reset_path)
       files=(ttd_clocking ttd_clock_mux ttd_sync ttd_clock_gate ttd_test_clock_mux ttd_reset_sync ttd_reset_stage)
@@ -69,32 +79,50 @@ for entry in "${proofs[@]}"; do
       mutant=cordic_y_out_unreset
       top=ttd_rotator_proof
       ;;
+    fft_stage1 | fft_stage2 | fft_stage3)
+      files=(ttd_fft_stage ttd_clock_gate)
+      top=ttd_fft_stage_banks_proof
+      case $name in
+        fft_stage1) parameters="-G DEPTH=32 -G BANKS=8 -G IN_WIDTH=16 -G OUT_WIDTH=17 -G HALVE=0" ;;
+        fft_stage2) parameters="-G DEPTH=16 -G BANKS=8 -G IN_WIDTH=17 -G OUT_WIDTH=18 -G HALVE=0" ;;
+        *) parameters="-G DEPTH=8 -G BANKS=4 -G IN_WIDTH=18 -G OUT_WIDTH=18 -G HALVE=1" ;;
+      esac
+      prepare="$ungate
+opt"
+      ;;
+    fft_counters)
+      files=(ttd_fft64 ttd_fft_stage ttd_cmul ttd_fft_twiddle64 ttd_fft_twiddle16 ttd_clock_gate)
+      modules=(ttd_fft64)
+      mutant=fft_bank_select_unreset
+      top=ttd_fft64_bank_proof
+      parameters="-D COUNTERS"
+      prepare="$ungate
+memory -nomap
+memory_map -rom-only
+opt_clean"
+      ;;
     fft_bank)
       files=(ttd_fft64 ttd_fft_stage ttd_cmul ttd_fft_twiddle64 ttd_fft_twiddle16 ttd_clock_gate)
       modules=(ttd_fft64)
       mutant=fft_bank_select_unreset
       top=ttd_fft64_bank_proof
-      # Turn the clock gates into enables, the outer one after the banks' own, and let the
-      # copy take the original's multiplier outputs. Both multipliers are the same module with
-      # every register reset, and the invariants hold their inputs equal, so their outputs agree.
-      prepare="opt_expr -mux_undef
-opt_clean
-formalff -declockgate
-opt_expr -mux_undef
-opt_clean
-formalff -declockgate
-opt_clean -purge
+      # Give the copy the original's frame position, fill count and banked stage outputs,
+      # which the counter and stage proofs allow. Those proofs show the counters equal and,
+      # while both copies' stages see the same inputs, which this proof asserts, the stage
+      # outputs too. The stage outputs are registers, so the argument closes cycle by cycle.
+      prepare="$ungate
 memory -nomap
 memory_map -rom-only
-connect -unset u_changed.rotated64_re
-connect -unset u_changed.rotated64_im
-connect -unset u_changed.rotated16_re
-connect -unset u_changed.rotated16_im
-connect -set u_changed.rotated64_re u_original.rotated64_re
-connect -set u_changed.rotated64_im u_original.rotated64_im
-connect -set u_changed.rotated16_re u_original.rotated16_re
-connect -set u_changed.rotated16_im u_original.rotated16_im
-opt_clean"
+opt_clean
+delete n:\$driver\$u_changed.count n:\$driver\$u_changed.fill
+connect -set u_changed.count u_original.count
+connect -set u_changed.fill u_original.fill"
+      for stage in 1 2 3; do
+        prepare="$prepare
+delete n:\$driver\$u_changed.u_stage$stage.*
+connect -set u_changed.stage${stage}_re u_original.stage${stage}_re
+connect -set u_changed.stage${stage}_im u_original.stage${stage}_im"
+      done
       ;;
     *)
       echo "FAIL  $label: no such proof"
@@ -134,7 +162,7 @@ opt_clean"
   cp "$root/tests/unit/kit_cells.sv" "$root/tests/formal/$top.sv" "$dir/read/"
   read_files+=(kit_cells.sv "$top.sv")
   if [ "$frontend" = read_slang ]; then
-    read_line="read_slang ${read_files[*]} --top $top"
+    read_line="read_slang ${read_files[*]} --top $top $parameters"
   else
     read_line="$frontend ${read_files[*]}"
   fi
