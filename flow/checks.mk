@@ -17,9 +17,9 @@ CHECK_RUN = $(CHECK_ENV) $(CHECK_TOOLS) python3
 CHECK_PYTHON = $(CHECK_ENV) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
-  check-units check-held-write check-tag-queue
+  check-units check-held-write check-tag-queue prove-unreset
 
-.PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset prove-fft-bank-reset $(CHECK_TARGETS)
+.PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset prove-fft-bank-reset prove-delayed-im $(CHECK_TARGETS)
 
 # Run every check, then count, so that one failure does not hide the others
 checks:
@@ -102,32 +102,28 @@ check-held-write:
 check-tag-queue:
 	scripts/prove_tag_queue.sh $(GRADE_CHECKS)/tag_queue
 
-# Registers without reset, against the original behind the tile's reset synchronizers.
-# The proofs have ended without a verdict, which fails the target, so it is not among the checks.
-UNRESET_PATCHES := delayed_im_unreset macro_valid_unreset cordic_y_out_unreset
-UNRESET_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ttd_channel.json'))['files']))") \
+# Registers without reset: the edges that a channel's processing reset spans, then the frame
+# reader and the rotator against their copies without the reset, both proved by induction
+prove-unreset:
+	scripts/prove_unreset.sh $(GRADE_CHECKS)/unreset reset_path frame_reader rotator
+
+# The FFT whose bank counter has lost its reset, against the original: the counters, each
+# banked stage under a select offset that holds between resets, and the transform around them.
+# The proofs of stage 1 and of the transform have ended without a verdict, which fails the target.
+prove-fft-bank-reset:
+	PROOF_TIMEOUT=600 scripts/prove_unreset.sh $(GRADE_CHECKS)/fft_bank_reset fft_counters fft_stage1 fft_stage2 fft_stage3 fft_bank
+
+# The calibration whose delayed_im has lost its reset, against the original behind the tile's
+# reset synchronizers. The proof has ended without a verdict, which fails the target.
+DELAYED_IM_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ttd_channel.json'))['files']))") \
   rtl/ttd_reset_sync.sv tests/formal/ttd_channel_resets.sv
 
-prove-unreset:
-	@status=0; for patch in $(UNRESET_PATCHES); do \
-	  work=$(GRADE_CHECKS)/unreset/$$patch; rm -rf $$work; mkdir -p $$work/copy; cp -r rtl $$work/copy/rtl; \
-	  patch -s -p1 -d $$work/copy < tests/cases/$$patch.patch || exit 1; \
-	  changed=$$(for file in $(UNRESET_FILES); do case $$file in rtl/*) echo $$work/copy/$$file;; *) echo $$file;; esac; done); \
-	  echo "prove-unreset: $$patch"; \
-	  THREADS=$(THREADS) $(EQUIV_RESET_RUN) ttd_channel_resets $$work/proof 2 $(UNRESET_FILES) -- $$changed || status=1; \
-	done; if [ $$status -ne 0 ]; then echo "prove-unreset: FAIL, a proof ended without proving equivalence"; fi; exit $$status
-
-# The FFT whose bank counter has lost its reset, against the original from the transform's reset.
-# The proof has ended without a verdict, which fails the target, so it is not among the checks.
-FFT_FILES := rtl/ttd_fft64.sv rtl/ttd_fft_stage.sv rtl/ttd_cmul.sv rtl/ttd_fft_twiddle64.sv \
-  rtl/ttd_fft_twiddle16.sv rtl/ttd_clock_gate.sv
-
-prove-fft-bank-reset:
-	rm -rf $(GRADE_CHECKS)/fft_bank_reset && mkdir -p $(GRADE_CHECKS)/fft_bank_reset/copy
-	cp -r rtl $(GRADE_CHECKS)/fft_bank_reset/copy/rtl
-	patch -s -p1 -d $(GRADE_CHECKS)/fft_bank_reset/copy < tests/cases/fft_bank_select_unreset.patch
-	CLOCKS=clk RESETS=rst_n OFF=scan_en THREADS=$(THREADS) $(EQUIV_RESET_RUN) ttd_fft64 \
-	  $(GRADE_CHECKS)/fft_bank_reset/proof 2 $(FFT_FILES) -- $(addprefix $(GRADE_CHECKS)/fft_bank_reset/copy/,$(FFT_FILES))
+prove-delayed-im:
+	rm -rf $(GRADE_CHECKS)/delayed_im && mkdir -p $(GRADE_CHECKS)/delayed_im/copy
+	cp -r rtl $(GRADE_CHECKS)/delayed_im/copy/rtl
+	patch -s -p1 -d $(GRADE_CHECKS)/delayed_im/copy < tests/cases/delayed_im_unreset.patch
+	THREADS=$(THREADS) $(EQUIV_RESET_RUN) ttd_channel_resets $(GRADE_CHECKS)/delayed_im/proof 2 $(DELAYED_IM_FILES) -- \
+	  $(foreach file,$(DELAYED_IM_FILES),$(if $(filter rtl/%,$(file)),$(GRADE_CHECKS)/delayed_im/copy/$(file),$(file)))
 
 # Unit tests of the model, of the top's units and of the transforms
 check-units:
@@ -252,4 +248,9 @@ check-bad-inputs:
 	$(call expect_failure,fft_bank_select_bits,$(CHECK_PYTHON) tests/unit/fft_vectors.py \
 	  --patch tests/cases/fft_bank_select_unreset.patch --patch tests/cases/fft_bank_select_bits.patch \
 	  --out $(abspath $(BAD_DIR))/fft_bank_select_bits,^  fft64_reset_tb: [0-9]* cycles compared.* [1-9][0-9]* differences)
+	$(call expect_failure,unreset_reset_path,scripts/prove_unreset.sh $(BAD_DIR)/unreset reset_path:reset_stage_bypassed,^FAIL  reset_path with reset_stage_bypassed: counterexample)
+	$(call expect_failure,unreset_frame_reader,scripts/prove_unreset.sh $(BAD_DIR)/unreset frame_reader:macro_valid_held,^FAIL  frame_reader with macro_valid_held: counterexample)
+	$(call expect_failure,unreset_fft_counters,scripts/prove_unreset.sh $(BAD_DIR)/unreset fft_counters:fft_bank_select_bits,^FAIL  fft_counters with fft_bank_select_bits: counterexample)
+	$(call expect_failure,unreset_fft_stage,scripts/prove_unreset.sh $(BAD_DIR)/unreset fft_stage3:fft_bank_word_unreset,^FAIL  fft_stage3 with fft_bank_word_unreset: counterexample)
+	$(call expect_failure,unreset_rotator,scripts/prove_unreset.sh $(BAD_DIR)/unreset rotator:cordic_y_out_unreset_all,^FAIL  rotator with cordic_y_out_unreset_all: counterexample)
 	@echo "check-bad-inputs: every check failed on its bad input at grade $(CHECK_GRADE)"
