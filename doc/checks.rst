@@ -1,14 +1,14 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Fifteen checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, and proofs of the tag queue mutants. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Sixteen checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, and proofs of the tag queue mutants and of two registers without reset. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/GRADE/``.
 
 Running the checks
 ------------------
 
-You run all of them with ``make checks``, which runs each of the fifteen targets, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
+You run all of them with ``make checks``, which runs each of the sixteen targets, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
 
 Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the specification's and ``CHECK_GRADE=150`` (the default) for the 150 MHz grade. The target gives each check the grade's four periods, every timing session prints the periods that it read and fails on any other, and the hand-off check reads the grade's constraints (``LEVEL_MODE.sdc`` or ``LEVEL_150_MODE.sdc``) against the grade's sign-off run. At the 150 MHz grade the latency and mode switch check runs a copy of the locked testbench whose clock timing ``scripts/grade_bench.py`` has set to the grade's periods (``tests/bench/ttd_tile_tb_150.sv``, which the grade's sign-off configurations run too), and bounds the shortest pulse at 3.333 ns. The generator fails unless it finds each of its 19 texts exactly once and no figure of the specification's grade is left, so a change of the locked bench cannot pass unnoticed (bad input ``tests/cases/bench_pclk_n_changed.patch``). The four-state reset check runs its clocks at the grade's periods of mode W and prints them.
 
@@ -58,6 +58,9 @@ Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the spe
    * - ``check-tag-queue``
      - ``prove_tag_queue.sh``
      - ``rtl/ttd_tag_queue.sv``, the proof in ``tests/formal`` and the tag queue patches of ``tests/cases``
+   * - ``prove-unreset``
+     - ``prove_unreset.sh``
+     - The clocking block, the reset synchronizers and stages, the frame reader and the rotator in ``rtl/``, their proofs in ``tests/formal`` and the patches ``macro_valid_unreset`` and ``cordic_y_out_unreset`` of ``tests/cases``
 
 Every simulation runs from X in four states, on the kit's cell models (``sg13g2_stdcell.v``, ``sg13g2_udp.v``) and the kit's behavioural model of the two-port SRAM, with zero delays. The timer runs take the slow and fast Liberty views of the cells and the SRAM.
 
@@ -188,7 +191,7 @@ The transform unit tests include ``tests/unit/fft_stage_banks_tb.sv``, which dri
 Held writes and the tag queue
 -----------------------------
 
-``make check-held-write`` builds the held write bench in Verilator and runs it with seeds 1 to 3 at the grade's ``pclk_w`` period, first on ``rtl/`` and then on a copy in which ``held_valid`` has lost its reset. It passes when every run on the RTL ends with ``BENCH PASS`` and every run on the copy fails, and it takes about 50 s with both builds. ``make check-tag-queue`` proves the three tag queue mutants of the mutant check by induction, in a few seconds. Both are described under Surviving mutants in :doc:`verification`. ``make prove-unreset`` runs the equivalence jobs for the registers without reset of the same section. It takes up to 15 minutes a job and has given no verdict, so it is not among the checks. The same holds for ``make prove-fft-bank-reset``, the equivalence of the FFT whose bank counter has no reset, which ended without a verdict after 829 s. Both targets fail in release 4.0.
+``make check-held-write`` builds the held write bench in Verilator and runs it with seeds 1 to 3 at the grade's ``pclk_w`` period, first on ``rtl/`` and then on a copy in which ``held_valid`` has lost its reset. It passes when every run on the RTL ends with ``BENCH PASS`` and every run on the copy fails, and it takes about 50 s with both builds. ``make check-tag-queue`` proves the three tag queue mutants of the mutant check by induction, in a few seconds. Both are described under Surviving mutants in :doc:`verification`. ``make prove-unreset`` proves the registers without reset of channel mutant 8 and tile mutant 0 by induction, together with the reset path that those proofs assume, in about 15 s, and it is among the checks. ``make prove-fft-bank-reset`` runs the split proof of the FFT whose bank counter has no reset, in which stage 1 and the transform around the banked stages end without a verdict after 600 s each, and ``make prove-delayed-im`` runs the equivalence job of ``delayed_im`` behind the tile's reset synchronizers, which has given no verdict either. Both fail and are not among the checks.
 
 Antennas across the channel edges
 ---------------------------------

@@ -208,7 +208,7 @@ What is not checked
 Surviving mutants
 -----------------
 
-In the whole runs of release 4.0 (``runs/2026-12-24-release-4.0.rst``) the draws are the same at both grades. The tile's draw caught 28 of 30 in the full draw and 17 of 20 in control logic, the channel's draw caught 27 of 30 and 18 of 20, and every bar passed. The survivors are 0, 23, 95, 105 and 111 in the tile, and 8, 24, 26, 90 and 112 in the channel. No run of the bench in their draw catches them. Each is answered by a check beside the bench or by the reasoning below, and three of them remain open.
+In the whole runs of release 4.0 (``runs/2026-12-24-release-4.0.rst``) the draws are the same at both grades. The tile's draw caught 28 of 30 in the full draw and 17 of 20 in control logic, the channel's draw caught 27 of 30 and 18 of 20, and every bar passed. The survivors are 0, 23, 95, 105 and 111 in the tile, and 8, 24, 26, 90 and 112 in the channel. No run of the bench in their draw catches them. Each is answered by a check beside the bench or by the reasoning below, and tile 111 remains open.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ In the whole runs of release 4.0 (``runs/2026-12-24-release-4.0.rst``) the draws
      - Answer
    * - channel 8
      - ``ttd_frame_reader`` line 54: ``u_reader.macro_valid`` is never reset
-     - open, the proof of ``make prove-unreset`` ends without a verdict (Registers without reset)
+     - proved equivalent by ``make prove-unreset``, with the reset path that it assumes also proved (Registers without reset)
    * - channel 24, channel 26
      - ``ttd_fft_stage`` line 67 in ``u_fft.u_stage6``: the lower limit test of the difference stuck at 0 (24), and line 66 in ``u_fft.u_stage4``: bit 1 of the ``OUT_MAX`` constant of the sum inverted (26)
      - proved equivalent by ``make check-fft-limits``
@@ -228,13 +228,13 @@ In the whole runs of release 4.0 (``runs/2026-12-24-release-4.0.rst``) the draws
      - proved by ``make check-tag-queue`` under the channel's frame order (Tag queue)
    * - tile 0
      - ``ttd_cordic_stage`` line 41: ``y_out`` of ``u_channel3.u_rotator.g_vector[7]`` is never reset
-     - open, the proof of ``make prove-unreset`` ends without a verdict
+     - proved equivalent by ``make prove-unreset`` in the same way (Registers without reset)
    * - tile 23, tile 95
      - ``ttd_clock_mux`` line 37: the acknowledge term of the ``pclk_w`` enable
      - caught by the latency and mode switch check
    * - tile 111
      - ``ttd_fft64`` line 111: ``u_channel2.u_fft.bank_select`` is never reset
-     - open, no difference in 11,891 cycles at every counter value (``tests/unit/fft64_reset_tb.sv``), and the proof ends without a verdict (exit 2)
+     - open, no difference in 11,891 cycles at every counter value (``tests/unit/fft64_reset_tb.sv``). Of the split proof of ``make prove-fft-bank-reset`` the counters and banked stages 2 and 3 are proved, and stage 1 and the transform around the stages end without a verdict (exit 1)
 
 Release 3.0's tile mutant 111 (``held_valid`` without reset) is now caught at both grades by the held write bench, and release 3.0's channel 7 and 113 are not drawn as survivors in release 4.0. The check draws its mutants separately for the tile and for the element channel, which the bench reaches as the tile's channel 0, and it renumbers them when the text of the RTL changes, so the longer table below gives each mutant its release 4.0 number and its earlier ones. A mutant that release 4.0 does not leave as a survivor keeps its last number there.
 
@@ -307,11 +307,51 @@ You can see this with ``tests/unit/fft64_reset_tb.sv``, which ``make check-units
    * - Mutant with stage 2 on bits 1 and 0 of the counter (``tests/cases/fft_bank_select_bits.patch``)
      - 7,295 differences
      - 1
-   * - Equivalence of the mutant FFT with the original after a reset of two cycles, registers free (``make prove-fft-bank-reset``)
+   * - Equivalence of the mutant FFT with the original after a reset of two cycles, registers free, with the equivalence checker (the earlier job of ``make prove-fft-bank-reset``)
      - no verdict, the search found no relation between the registers within its 900 s budget (829 s)
      - 2
 
-The proof needs a relation in which the banks are permuted by an offset that each reset can change, and the checker did not find one, so the mutant is not proved equivalent. The run above is the evidence that it changes no port value, and the mutant stays a survivor of the draw.
+The proof needs a relation in which the banks are permuted by an offset that each reset can change, and the checker did not find one. ``make prove-fft-bank-reset`` now states that relation and splits the proof into three parts, each by induction with the formal tools (PDR), because the whole transform beside its copy gave no verdict within 10 minutes, with the relation stated either way.
+
+1. The counters (``fft_counters``, ``tests/formal/ttd_fft64_bank_proof.sv`` with ``COUNTERS`` defined) run the whole FFT beside its copy. The copy's frame position and fill count must equal the original's, and the offset between the two bank selects of each banked stage may change only in a step in which the reset is asserted or has just been released.
+2. The banked stages (``fft_stage1`` to ``fft_stage3``, ``tests/formal/ttd_fft_stage_banks_proof.sv``) run two instances of a stage with its parameters in the transform, clocked through a clock gate with a free valid, with the same inputs and with selects that are free apart from that offset. The outputs must agree, and bank b of the original must hold what bank b + offset of the copy holds, word for word.
+3. The transform (``fft_bank``) gives the copy the original's frame position, fill count and banked stage outputs, which parts 1 and 2 allow, and every output of the transform and every input of the banked stages must agree. The stage outputs are registers, so the argument closes from one cycle to the next.
+
+Each part starts in reset and holds every reset for two edges, as the units above. The clock gates are turned into clock enables for the proofs, the transform's own gate after the banks' gates, which is exact because every enable comes from registers and inputs that change at clock edges. Part 1 also checks that the model's counter steps on valid cycles alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Part
+     - Verdict
+     - Run time, exit
+   * - Counters
+     - proved, a first bin after a counter offset covered
+     - 3 s
+   * - Stage 1, 32 words in 8 banks
+     - no verdict, stopped at the 600 s limit
+     - 600 s
+   * - Stage 2, 16 words in 8 banks
+     - proved, traffic covered
+     - 237 s
+   * - Stage 3, 8 words in 4 banks
+     - proved, traffic covered
+     - 34 s
+   * - Transform around the stages
+     - no verdict, stopped at the 600 s limit
+     - 600 s
+   * - ``make prove-fft-bank-reset``
+     - 3 passed, 2 failed
+     - 1,479 s, exit 2
+   * - Bad input, stage 2 on bits 1 and 0 of the counter (``fft_bank_select_bits.patch``), counters
+     - counterexample, the offset of stage 2 changes
+     - 6 s, exit 1
+   * - Bad input, the last word of each bank left without reset (``fft_bank_word_unreset.patch``), stage 3
+     - counterexample
+     - 2 s, exit 1
+
+Stage 1 and the transform around the stages end without a verdict, so the mutant is not proved equivalent and stays open. The simulation above is the evidence that it changes no port value.
 
 Mutant 109 (``ttd_calibration`` line 95 in ``u_channel2.u_calibration``, ``held_valid`` without a reset) survived until the search under Held write at a reset was added. When a reset falls in the cycle in which a write is held, the flag survives the reset while the hold register is cleared, so the first processing edge after it writes zero into address 0 (page 0, bin 0) of the channel. ``coef_collision`` now catches it. The check of page 0 after the last reset finds every beam sample off by the missing bin 0 term of channel 2, about 130 LSB with seed 2, and fails at the first sample of block 0. To repeat the run, use ``mutants/runs/109.log.cmd`` in the output folder of the sign-off command of that run. In release 3.0 the same change is the tile's mutant 111. The locked bench catches it at the specification's periods, while the derived bench of the 150 MHz grade does not, so it survived that grade's draw (``runs/2026-12-24-release-3.0.rst``). In release 4.0 the held write bench catches it at both grades (Survivors of release 3.0, below).
 
@@ -381,8 +421,8 @@ The whole runs of release 3.0 left seven survivors that this section answers. In
      - proved, under the assumptions listed below
    * - channel 7, channel 8, tile 0
      - ``delayed_im`` of ``ttd_calibration``, ``macro_valid`` of ``ttd_frame_reader`` and ``y_out`` of ``ttd_cordic_stage`` in ``g_vector[7]`` have no reset
-     - Equivalence after reset, channel behind the tile's reset synchronizers, ``make prove-unreset``
-     - open: no verdict within the budget
+     - Equivalence after reset, channel behind the tile's reset synchronizers (now ``make prove-delayed-im`` for channel 7)
+     - open: no verdict within the budget. Channel 8 and tile 0 are proved in release 4.0 by the induction proofs of ``make prove-unreset`` (Registers without reset).
 
 Held write at a processing reset
 """"""""""""""""""""""""""""""""
@@ -448,7 +488,58 @@ The assumption on the frame order is not proved from the ports. It rests on the 
 Registers without reset
 """""""""""""""""""""""
 
-``delayed_im``, ``macro_valid`` and ``y_out`` load on every processing edge from registers that the reset holds at zero. During a ``prst_n`` reset the processing root stops, so they keep their old values, but the tile's crossing reset synchronizer releases the channel's ``prst_n`` two processing edges after the root starts again, and the channel's reset stage adds one more. ``delayed_im`` needs two such edges, and the others one. ``make prove-unreset`` checks this with the equivalence checker: ``tests/formal/ttd_channel_resets.sv`` puts the channel behind the four reset synchronizers of the tile's clocking, and the job compares each patched copy with the original after a reset, with every register free at power-up, scan off, no edge counted in the cycle in which a clear ends, and every other input free. Both processing clocks are free, so the stopped root is included.
+``macro_valid``, ``y_out`` and ``delayed_im`` load on every processing edge from registers that the reset holds at zero, so each holds its reset value once enough processing edges have found the channel in reset. ``macro_valid`` and ``y_out`` need one such edge and ``delayed_im`` needs two. During a ``prst_n`` reset the processing root stops, so the number of edges depends on the tile's clocking. ``make prove-unreset`` (``scripts/prove_unreset.sh``) proves channel 8 and tile 0 in two parts, each by induction with the formal tools (PDR), so that no assumption of the unit proofs is left unproved.
+
+1. The reset path (``tests/formal/ttd_reset_path_proof.sv``) runs the tile's clocking block, with its clock mux, test clock muxes and four reset synchronizers, and the channel's reset stage. ``pclk_w``, ``pclk_n``, ``sclk``, ``mode_sel``, ``prst_n`` and ``srst_n`` are free at every step of the global clock, ``test_mode`` is low, ``tck`` is still and every register starts free. The run starts with ``prst_n`` asserted, as at power-up. The proof shows that the channel's processing reset is low at two or more rising edges of the processing root before every release. Two is the bound that holds without any timing, and it is reached when a single processing edge samples a low ``sample_rst_n``. With a minimum of three edges the same proof fails on that case. In a ``prst_n`` reset the root restarts only after the release, so the two synchronizer stages and the reset stage take three edges.
+2. The units (``tests/formal/ttd_frame_reader_proof.sv`` and ``ttd_rotator_proof.sv``) each run the unit beside a copy with the mutant patch and new module names. One step is one edge of the processing root. Every input is free in every step and shared by both copies, every register starts free, the reset is asserted in the first step, and every reset spans at least two edges, which is the bound of the first part. Every output must agree in every step, the reset included. The invariant of the induction is that the two copies hold the same state, apart from the unreset register in the first step of a reset. The rotator's proof states it for stage 7 and the registers after it, because the earlier stages are merged as described below. The frame reader's read data is shared because both copies give the overlap buffer the same read enable and address, which the proof compares.
+
+The units' inputs come from registers on the same root, the overlap buffer's read port included, so they change only at its edges. An asynchronous assertion of the reset between two edges clears the same registers as an assertion at the next edge, so one step per edge loses no case. The proof merges the registers that both copies drive alike from the same signals, which in the rotator are all registers before stage 7. The script first checks that every register of the original has a reset, and each run starts in reset, so the start values of merged registers are never seen. The RTL's own simulation check against a frame start during a frame read is dropped from both copies of the frame reader, so frame starts come at any time. A cover statement reaches the first sample of a frame, or a rotated bin with both parts non-zero, so the assumptions leave traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 26 16
+
+   * - Mutant
+     - Proof
+     - Verdict
+     - Run time, exit
+   * - channel 8, tile 0
+     - Reset path, two edges at least before every release of the channel's processing reset
+     - proved, release after exactly two edges covered
+     - 1 s
+   * - channel 8
+     - ``ttd_frame_reader`` against the copy without the reset of ``macro_valid``
+     - proved equivalent, traffic covered
+     - 1 s
+   * - tile 0
+     - ``ttd_rotator`` against the copy whose ``g_vector[7]`` has ``y_out`` without reset
+     - proved equivalent, traffic covered
+     - 10 s
+   * - all three
+     - ``make prove-unreset``
+     - 3 passed, 0 failed
+     - 13 s, exit 0
+
+Each proof fails on a bad input, and ``make check-bad-inputs`` runs all three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Bad input
+     - Result
+     - Run time, exit
+   * - Channel reset stage bypassed (``tests/cases/reset_stage_bypassed.patch``), reset path proof
+     - counterexample, a release after one edge
+     - 1 s, exit 1
+   * - ``macro_valid`` also held while the reset is asserted (``tests/cases/macro_valid_held.patch`` on top of the mutant)
+     - counterexample
+     - 1 s, exit 1
+   * - ``y_out`` without reset in every CORDIC stage (``tests/cases/cordic_y_out_unreset_all.patch`` on top of the mutant)
+     - counterexample, because a chain of stages without reset needs one edge a stage
+     - 8 s, exit 1
+
+The equivalence checker's jobs below came before these proofs. They put the whole channel behind the four reset synchronizers of the tile's clocking, compare each patched copy with the original after a reset, with every register free at power-up, scan off, no edge counted in the cycle in which a clear ends and every other input free, and they gave no verdict for channel 8 and tile 0. The job of channel 7 now runs as ``make prove-delayed-im``.
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +555,12 @@ Registers without reset
      - INCONCLUSIVE after 687 s, exit 2
    * - channel 8
      - behind the synchronizers
-     - INCONCLUSIVE after 281 s, exit 2
+     - INCONCLUSIVE after 281 s, exit 2, now proved as above
    * - tile 0
      - behind the synchronizers, ``y_out`` unreset in ``g_vector[7]`` alone
-     - INCONCLUSIVE after 353 s, exit 2
+     - INCONCLUSIVE after 353 s, exit 2, now proved as above
 
-An inconclusive verdict is not a proof. These three mutants remain survivors, answered by the reasoning of the table above and by the probe of release 2.0, which counted at least two processing edges in every channel reset. The interface states that the channel's ``prst_n`` is released on a ``pclk`` edge, but it gives no count of edges, and the bare channel shows that the count matters for channel 7. The patch of tile 0 removes the reset in the stage with ``FIRST`` = 13 alone, which is ``g_vector[7]``. A patch that removes it in every stage is not the mutant, and it fails behind the synchronizers (NOT-EQUIVALENT at ``bin_i[10]``), because a chain of stages without reset needs one edge a stage.
+Channel 7 is not a survivor of release 4.0 and has no unit proof. The reset path's bound of two edges is what ``delayed_im`` needs, but a proof of ``ttd_calibration`` against its copy would also have to hold the coefficient table of both copies equal, which it does not reset. The patch of tile 0 removes the reset in the stage with ``FIRST`` = 13 alone, which is ``g_vector[7]``.
 
 Release 1.1
 -----------
