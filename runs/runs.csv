@@ -84,4 +84,4 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-make-stamps,05c5b65,ttd_tile,synth,,,,,,,"same sequence as the channel, both levels redone or kept together in every call"
 2026-12-25-handoff-readback,e01c512,ttd_tile,final,0.597,0.000,0.120,0,0,7042390,"hand-off read-back in OpenSTA in place of the placement tool: check-handoff PASS at both grades on release 4.0 layouts, largest difference 0.083 ns (tile shift slow hold), was FAIL 0.129 ns (tile W typ setup)"
 2026-12-25-bin-sum-hold-buffer,b03fc2e,ttd_tile,final,0.693,0.000,0.123,0,,,"hold repair of misses only at a margin of 0.14 ns: no hold cell on u_bin_sum.sum_i[12]/D; setup +1.526/+0.693, hold +0.123 by signoff --only slack; hold cells 1,833 (1,410); attempts at 0.1 ns (+0.587, hold +0.090), 0.13 ns (+0.626, +0.113) and 0.1/0.14 routed (+0.587, +0.123)"
-2026-12-25-unreset-proofs,ea114c6,ttd_channel,rtl,,,,,,,"make prove-unreset: reset path (two pclk edges), frame reader (channel 8) and rotator (tile 0) proved equivalent by induction in 13 s, exit 0; make prove-fft-bank-reset (tile 111): counters and stages 2 and 3 proved, stage 1 and the transform undecided at 600 s each, exit 2"
+2026-12-25-unreset-proofs,debef5c,ttd_channel,rtl,,,,,,,"make prove-unreset: reset path (two pclk edges), frame reader (channel 8) and rotator (tile 0) proved equivalent by induction in 13 s, exit 0; make prove-fft-bank-reset (tile 111): counters and stages 2 and 3 proved, stage 1 and the transform undecided at 600 s each, exit 2"
