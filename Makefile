@@ -211,8 +211,9 @@ endef
 
 # Constraints of a routed level at one grade, every mode
 define grade_sdc_rule
-$(foreach mode,$(MODES),$(BUILD)/$(1)/final_$(2)_$(mode).sdc) &: $$(call hash,$(BUILD)/$(1)/final.odb flow/grade_sdc.tcl $$($(1)_LATE_INPUTS))
-	$$(call run_stage,$(1),sdc_$(2),env $(GRADE_$(2)) GRADE=$(2) $$($(1)_LATE_ENV) $$(PNR_RUN) flow/grade_sdc.tcl)
+$(foreach mode,$(MODES),$(BUILD)/$(1)/final_$(2)_$(mode).sdc) &: $$(call hash,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/spef/$(1)_slow.spef \
+    flow/grade_sdc.tcl $$($(1)_LATE_INPUTS))
+	$$(call run_stage,$(1),sdc_$(2),env $(GRADE_$(2)) GRADE=$(2) $$($(1)_LATE_ENV) CORNERS=slow $$(PNR_RUN) flow/grade_sdc.tcl)
 
 endef
 

@@ -255,6 +255,6 @@ The mode file finds the shared part in its own folder, so you can read it from a
 
 Before the clock tree, ``at_mean_arrival`` gives the clock alone. After the tree is built, set ``::clock_tree_built`` to 1 and read the mode file again before timing repair, so that the port delays count from the register nearest the mean arrival.
 
-Note that the register nearest the mean arrival can differ between corners. The hand-off SDC names the one that the flow picked on the slow corner's parasitics. In release 4.0 the clock of that register arrives 0.023, 0.021 and 0.015 ns after the mean at the slow, typical and fast corners, so one file serves all three (:doc:`checks`, section Hand-off views). A timer that takes the reference pin's arrival early and with reconvergence credit reads the output budgets tighter than the sign-off, by 0.17 ns at the tile's scan outputs.
+Note that the register nearest the mean arrival can differ between corners. The hand-off SDC names the one that the flow picks on the routed level with the slow corner's library and parasitics, as the sign-off's slow session does. In release 4.0 the reference register of the tile's outputs in mode W arrives 0.023, 0.021 and 0.015 ns after the mean at the slow, typical and fast corners, so one file serves all three (:doc:`checks`, section Hand-off views). In mode shift ``tck`` runs through both roots, and a pick on unextracted wires with both corners loaded named a register 0.23 ns after the slow mean (``runs/2026-12-25-handoff-readback.rst``). A timer that takes the reference pin's arrival early and with reconvergence credit reads the output budgets tighter than the sign-off, by 0.17 ns at the tile's scan outputs.
 
 When you write the channel's timing views for the tile, set the environment variable ``TTD_VIEW_SDC``. The files then leave out ``set_driving_cell``, because a timing view would otherwise count the driver of the clock port into every arc.

@@ -328,7 +328,7 @@ Fill, GDS and views
 
 ``flow/abstract.tcl`` writes the LEF abstract of a routed level, and ``flow/views.tcl`` writes one Liberty view in a session of its own, with one mode, one corner and that corner's SPEF loaded. The views are written from the constraints without the ``set_driving_cell`` lines (``TTD_VIEW_SDC``), because a view otherwise counts the clock port's driver into every arc. A session with several corners loaded would give the fast view the slow corner's clock-to-output delay and hide hold misses at the tile. The tile reads the channel's abstract and its mode W views at the slow, typical and fast corners from ``build/ttd_tile/abstracts``. Against views written from the nominal SPEF, the channel's slow view gives its outputs 72 ps later and its fast view 34 ps earlier.
 
-``make handoff`` copies the GDS, the abstract, the routed netlist, the three SPEF files and the six views of each level into ``build/handoff/LEVEL``, and ``flow/handoff_sdc.py`` writes the SDC of each mode from the one that the final stage wrote on the built tree. That SDC names the slow library in every ``set_driving_cell`` line, which a session at another corner cannot find, so the hand-off copy names the cell alone. The hand-off SDC sources nothing and reads no variable, and the reference pins of its port delays are those that the constraints found on the routed tree. ``make check-handoff`` reads the views back in a fresh timing session for each mode and corner (:doc:`checks`).
+``make handoff`` copies the GDS, the abstract, the routed netlist, the three SPEF files and the six views of each level into ``build/handoff/LEVEL``, and ``flow/handoff_sdc.py`` writes the SDC of each mode from the one that the final stage wrote on the built tree. That SDC names the slow library in every ``set_driving_cell`` line, which a session at another corner cannot find, so the hand-off copy names the cell alone. The hand-off SDC sources nothing and reads no variable, and the reference pins of its port delays are those that the constraints found on the routed tree, with the slow corner's library and SPEF read first. ``make check-handoff`` reads the views back in a fresh timing session for each mode and corner (:doc:`checks`).
 
 Results after routing
 ---------------------

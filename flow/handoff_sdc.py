@@ -19,16 +19,14 @@ def main():
     body = [line for line in lines if not re.match(r"#\s*(generated-by|libraries):", line)]
 
     # Name the driving cell without its library
-    # The timer writes the slow library's name into every driver line, and another corner's
-    # session has no library of that name, so the cell is left to the corner's own library.
-    named = 0
+    # A session with several libraries writes the slow library's name into every driver line, and
+    # another corner's session has no library of that name, so the cell is left to the corner's own.
     for number, line in enumerate(body):
         if line.startswith("set_driving_cell"):
-            body[number], count = re.subn(r" -library \S+", "", line)
-            named += count
+            body[number] = re.sub(r" -library \S+", "", line)
     drivers = sum(1 for line in body if line.startswith("set_driving_cell"))
-    if drivers == 0 or named != drivers:
-        sys.exit(f"handoff_sdc: {args.written} has {drivers} driver lines, {named} of them with a library")
+    if drivers == 0:
+        sys.exit(f"handoff_sdc: {args.written} has no driver line")
     if any("-library" in line for line in body):
         sys.exit(f"handoff_sdc: {args.written} names a library outside the driver lines")
 

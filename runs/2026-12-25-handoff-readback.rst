@@ -775,3 +775,32 @@ Only the setup figures at the typical and fast corners move, where the budgets o
      - +0.0008
 
 The runs were ``scripts/check_handoff.py --jobs 4`` with each grade's periods, from ``e01c512`` (before) and from the working tree with the change (after), each in a folder of its own. The read-back of the release 4.0.1 layouts is given in that release's record.
+
+Reference registers on the routed wires
+---------------------------------------
+
+On the re-laid tile of release 4.0.1 (``runs/2026-12-25-bin-sum-hold-buffer.rst``) the check failed once more at the specification's grade, in mode shift at the slow corner: hold +0.3481 ns read back against +0.2396 ns at sign-off, 0.1085 ns apart (release 4.0: 0.083 ns). The sign-off's worst hold path there is ``casc_in_valid`` into ``u_cascade_delay.port_valid``, whose input delay counts from the register nearest the mean arrival of the ``tck`` port registers. In mode shift ``tck`` runs through both roots, so those registers lie on the processing tree and on the sample tree. The sign-off picked ``u_ifft.u_stage6.g_banked.g_bank[3].delay_re[1][1]``, while the hand-off SDC named ``u_cascade_add.casc_out_data[26]``, whose clock arrives 0.226, 0.147 and 0.111 ns after the mean at the slow, typical and fast corners.
+
+The flow wrote the hand-off SDC in a session with both corners loaded and no parasitics read, so it ranked the registers by arrivals that mixed both corners on unextracted wires. Those agree with the sign-off on one tree but not across two trees of different depth. ``flow/grade_sdc.tcl`` now reads the routed level with the slow corner's library and SPEF before its constraints, as the sign-off's slow session does, and the shift constraints name ``u_ifft.u_stage6.g_banked.g_bank[3].delay_re[0][17]``. A session with one library writes no library in its driver lines, so ``flow/handoff_sdc.py`` takes driver lines with or without one.
+
+.. list-table:: Tile, release 4.0.1 layout, specification's grade
+   :header-rows: 1
+
+   * - Mode, corner, side
+     - Sign-off (ns)
+     - Read back before (ns)
+     - Read back after (ns)
+   * - shift, slow, hold
+     - +0.2396
+     - +0.3481
+     - +0.2388
+   * - shift, slow, setup
+     - +3.4037
+     - +3.3814
+     - +3.3814
+   * - shift, typical, setup
+     - +4.3156
+     - not compared
+     - +4.3202
+
+After the change ``make check-handoff CHECK_GRADE=133`` passes, with every tile figure within 0.023 ns of the sign-off and the largest difference of both levels 0.075 ns (the channel in modes W and N at the slow corner, setup). The figures of both grades on the release layouts are in the release 4.0.1 record.
