@@ -33,9 +33,9 @@ Hand-off views
    * - ``NAME_spares.csv``
      - Spare cell map: each spare group with the centre of its cells and the cells by function and kind, written from the routed DEF by ``flow/spare_map.py``
 
-``make handoff`` on a commit of release 4.0 writes the views of release 4.0 alone. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses.
+``make handoff`` on a commit of release 4.0.1 writes the views of release 4.0.1 alone. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses.
 
-You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). The sessions run in OpenSTA. On the release 4.0 layouts every figure lies within 0.083 ns of the sign-off at both grades (``runs/2026-12-25-handoff-readback.rst``).
+You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). The sessions run in OpenSTA. On the release 4.0.1 layouts every figure lies within 0.075 ns of the sign-off at both grades (``runs/2026-12-25-release-4.0.1.rst``).
 
 .. list-table:: Files for each mode and corner
    :header-rows: 1
@@ -54,7 +54,7 @@ You need the channel's files only to time the tile from its netlist, with ``ttd_
      - slow, typical, fast
      - ``NAME_shift.sdc`` (``NAME_150_shift.sdc``), ``NAME_CORNER.spef``, and at the tile ``ttd_channel_w_CORNER.lib``
 
-One SDC for each mode and grade serves all three corners. Its port delays refer to one port register, whose clock arrives within 0.023 ns of the mean arrival of the port registers at every corner in release 4.0. Time the tile's output budgets with the late clock arrival at that register, as OpenSTA does. A timer that takes it early and with reconvergence credit reads them up to 0.17 ns tighter.
+One SDC for each mode and grade serves all three corners. Its port delays refer to one port register, which the flow picks on the routed level with the slow corner's library and SPEF. In mode W of release 4.0 its clock arrived within 0.023 ns of the mean arrival of the port registers at every corner. Time the tile's output budgets with the late clock arrival at that register, as OpenSTA does. A timer that takes it early and with reconvergence credit reads them up to 0.17 ns tighter.
 
 Pins and layers
 ---------------
@@ -67,7 +67,7 @@ Inside the tile, signals route on Metal2 to TopMetal1, and inside the channels o
 
 The supply pins are ``VDD`` and ``VSS``. Their TopMetal2 straps run across the whole width of the tile and end at the west and east edges, and their TopMetal1 straps end at the north and south edges. The chip's grid must meet the tile on TopMetal2 at the west and east edges, at the straps' positions in the LEF, and it can also join the TopMetal1 straps at the north and south edges. A TopMetal2 strap of the chip cannot run over the tile, because it would cross the tile's TopMetal2 straps of the other supply. The widths and pitches of the grid are given in :doc:`flow`, section Power grid.
 
-The port budgets of the tile (:doc:`constraints`, section Tile port budgets) count from the mean arrival of the port's clock at the tile's port registers, not from the clock pin. The hand-off SDC gives each port delay against the clock pin of one such register (section Views for timing). In release 4.0 the port registers lie within 0.055 ns of their mean arrival in the channel and 0.038 ns in the tile, by the sign-off clocks check (``runs/2026-12-24-release-4.0.rst``).
+The port budgets of the tile (:doc:`constraints`, section Tile port budgets) count from the mean arrival of the port's clock at the tile's port registers, not from the clock pin. The hand-off SDC gives each port delay against the clock pin of one such register (section Views for timing). In release 4.0.1 the port registers lie within 0.055 ns of their mean arrival in the channel and 0.039 ns in the tile in modes W and N, by the sign-off clocks check (``runs/2026-12-25-release-4.0.1.rst``).
 
 Spare cells
 -----------
@@ -160,7 +160,7 @@ The frequencies in the table are those of the specification's grade. At the 150 
 
 Both processing clocks must run in both functional modes, because ``mode_sel`` is synchronized on ``pclk_w`` alone, the ``pclk_w`` side decides each handover of the glitch-free mux, and ``pclk_n`` acknowledges it. ``mode_sel`` is 0 for mode W and 1 for mode N. It is asynchronous and may change at any time, and a change that comes during a handover waits until the handover is complete. Mode shift is set by ``test_mode`` and ``scan_en`` at 1, which put ``tck`` on both roots and hold both resets inactive. The 20 scan chains are described in :doc:`flow`, section Scan chains, and the chains of a build with their lengths stand in ``build/LEVEL/scan_chains.txt``.
 
-In scan capture (``test_mode`` 1, ``scan_en`` 0) ``tck`` drives both roots, and the paths between the sample and the processing domain become paths of one clock. The project's capture timing check times them on the flat tile at the slow and fast corners (:doc:`checks`, section Scan capture timing). On the layouts of release 4.0 every path between the roots meets hold, the worst by 0.190 ns at the fast corner at the specification's grade and by 0.190 ns at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``), so your test program needs to mask no register, and ``constraints/capture_mask.txt`` lists 0 registers. Release 3.0's worst was 0.199 ns at both grades. The spare registers, whose clock is tied low, capture nothing. The check times one capture pulse, and no capture pattern was simulated.
+In scan capture (``test_mode`` 1, ``scan_en`` 0) ``tck`` drives both roots, and the paths between the sample and the processing domain become paths of one clock. The project's capture timing check times them on the flat tile at the slow and fast corners (:doc:`checks`, section Scan capture timing). On the layouts of release 4.0.1 every path between the roots meets hold, the worst by 0.186 ns at the fast corner at both grades (``runs/2026-12-25-release-4.0.1.rst``), so your test program needs to mask no register, and ``constraints/capture_mask.txt`` lists 0 registers. Release 4.0's worst was 0.190 ns and release 3.0's 0.199 ns. The spare registers, whose clock is tied low, capture nothing. The check times one capture pulse, and no capture pattern was simulated.
 
 Modes W and N switch at run time without a reset. The converter changes ``sclk`` and you change ``mode_sel`` in this order:
 
@@ -179,7 +179,7 @@ Modes W and N switch at run time without a reset. The converter changes ``sclk``
 
 In this order the processing clock is never slower than 1.5 times ``sclk``, apart from the few cycles of the mux handover. Between the two steps ``pclk_w`` runs against the slow ``sclk`` (a ratio of 2.25), which the frame start rule allows. At the 150 MHz grade ``sclk`` moves between 100 and 66.67 MHz in the same order. In the other order ``pclk_n`` would run against the fast ``sclk`` at a ratio of 1, too slow for the 72 processing cycles that every block of 48 slots needs. No least time between the two steps is specified, and the testbench's ``switch`` run leaves 120 slots between them in each direction.
 
-During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade). That pulse is checked by the project's latency and mode switch check (``make check-latency``), which times the processing root in zero-delay simulations of the RTL and of both netlists. In release 4.0 the shortest pulse is 3.750 ns at the specification's grade and 3.334 ns at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``), and the check fails on the clock mux mutants 23 and 95 of the tile's draw. The sign-off command's testbench cannot reach the root, which is seen at no port. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause. In the worst of 48 switch orderings measured on the release 4.0 RTL its deadline margin is 38.30 ns at the 150 MHz grade and 45.46 ns at the specification's grade, the same as in release 3.0, against the 20 ns that the four handshake bounds of the clock mux may take (specification, sections Release 3.0 and Release 4.0).
+During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade). That pulse is checked by the project's latency and mode switch check (``make check-latency``), which times the processing root in zero-delay simulations of the RTL and of both netlists. In release 4.0.1 the shortest pulse is 3.750 ns at the specification's grade and 3.334 ns at the 150 MHz grade (``runs/2026-12-25-release-4.0.1.rst``), and the check fails on the clock mux mutants 23 and 95 of the tile's draw. The sign-off command's testbench cannot reach the root, which is seen at no port. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause. In the worst of 48 switch orderings measured on the release 4.0 RTL its deadline margin is 38.30 ns at the 150 MHz grade and 45.46 ns at the specification's grade, the same as in release 3.0, against the 20 ns that the four handshake bounds of the clock mux may take (specification, sections Release 3.0 and Release 4.0).
 
 Resets
 ------
@@ -212,7 +212,7 @@ Latency and the cascade
 
 The latency L is 164 ``sclk`` in both modes, against the specification's limit of 192. A sample or word that the west port registers take at ``sclk`` edge e is driven on ``casc_out_*`` by the east port registers at edge e + 164. The west port registers of the element streams are those of the channels (``west_i``, ``west_q`` and ``west_valid``), and those of the cascade input are in ``u_cascade_delay``. In time, L is 1845 ns in mode W and 2767.5 ns in mode N at the specification's grade, and 1640 ns and 2460 ns at the 150 MHz grade.
 
-The figure was measured by the project's latency check (``make check-latency``, ``scripts/check_latency.py``). It runs the testbench's ``workload``, ``mode_n`` and ``switch`` runs on the RTL, on the synthesized netlists and on the routed netlists of both levels. In each mode it counts the ``sclk`` edges from the one that samples an impulse on element 0 to the one at which the east port registers drive its peak. On release 4.0 it gave 164 in mode W and 164 in mode N on the RTL, the synthesized and the routed netlists at both grades (``runs/2026-12-24-release-4.0.rst``), as on every earlier release. The cascade path is not measured by the impulse, but the testbench compares every output slot with the input 164 slots earlier, which checks it exactly. The simulations have no delays, so the figure is a count of clock edges, and it holds as long as the tile meets timing.
+The figure was measured by the project's latency check (``make check-latency``, ``scripts/check_latency.py``). It runs the testbench's ``workload``, ``mode_n`` and ``switch`` runs on the RTL, on the synthesized netlists and on the routed netlists of both levels. In each mode it counts the ``sclk`` edges from the one that samples an impulse on element 0 to the one at which the east port registers drive its peak. On release 4.0.1 it gave 164 in mode W and 164 in mode N on the RTL, the synthesized and the routed netlists at both grades (``runs/2026-12-25-release-4.0.1.rst``), as on every earlier release. The cascade path is not measured by the impulse, but the testbench compares every output slot with the input 164 slots earlier, which checks it exactly. The simulations have no delays, so the figure is a count of clock edges, and it holds as long as the tile meets timing.
 
 The figure is taken at delay 0. A delay of d samples that a packet sets for a channel adds d to the path of that element, on top of L, and the fixed 164 slots are the same for every element of the tile. In every slot the tile adds its beam to the upstream word that arrived in the same slot as its element samples. When you align tiles along the cascade, the element streams of each tile must therefore arrive 164 slots, plus the slots that the link between the tiles adds, after those of the tile upstream for the same instant of the wavefront. The block strobe asks for the same offset, because ``casc_in_blk`` must mark the first sample of a block on the cascade and on the element streams in the same slot, and ``casc_out_blk`` marks it 164 slots later. The per-element delay of 0 to 16 samples is then left for steering and calibration. Because L is the same number of slots in both modes, a mode switch changes none of these offsets.
 
@@ -281,7 +281,7 @@ Each hand-off SDC contains the four clocks with their uncertainties and propagat
 Power and IR drop
 -----------------
 
-Budget your tile with the sign-off command's power figures of release 4.0 at the grade that you run. Each is the power check of one run on the routed netlist with extracted parasitics, on the whole ``workload`` run in mode W and on the whole ``mode_n`` run in mode N, at the clock periods of the mode and grade (at the 150 MHz grade on the testbench copy with that grade's periods). The tile's figure adds four times the channel's to the tile's own cells and SRAMs, as the tile's whole run does.
+Budget your tile with the sign-off command's power figures of release 4.0.1 at the grade that you run. Each is the power check of one run on the routed netlist with extracted parasitics, on the whole ``workload`` run in mode W and on the whole ``mode_n`` run in mode N, at the clock periods of the mode and grade (at the 150 MHz grade on the testbench copy with that grade's periods). The tile's figure adds four times the channel's to the tile's own cells and SRAMs, as the tile's whole run does.
 
 .. list-table::
    :header-rows: 1
@@ -294,44 +294,44 @@ Budget your tile with the sign-off command's power figures of release 4.0 at the
      - Release 3.0, tile with four channels
    * - W, typical
      - 40.50 mW
-     - 197.72 mW
+     - 197.74 mW
      - 45.40 mW
-     - 221.65 mW
+     - 221.67 mW
      - 202.20 mW
    * - W, fast (budget)
      - 50.23 mW
-     - 244.98 mW
+     - 245.01 mW
      - 56.30 mW
-     - 274.62 mW
+     - 274.65 mW
      - 250.35 mW
    * - N, typical (budget)
      - 24.34 mW
-     - 120.29 mW
+     - 120.30 mW
      - 27.33 mW
-     - 135.05 mW
+     - 135.06 mW
      - 122.66 mW
 
-The figures come from ``runs/2026-12-24-release-4.0.rst``, and the last column, at the specification's grade, from ``runs/2026-12-24-release-3.0.rst``. At the 150 MHz grade release 3.0's tile gave 226.67, 280.64 and 137.72 mW. They are estimates: glitches are not counted, and the SRAMs' power is the kit's Liberty model. The project's own script, ``make power-figures``, reads the busiest window of the workload with the project's timer, which counts the kit's scan flip-flops at about 1/1.42 of the sign-off's reading, so its figures (release 1.0.1: 334.6 mW at W fast) are not the budget figures.
+The figures come from ``runs/2026-12-25-release-4.0.1.rst``, and are 0.01 to 0.03 mW above release 4.0's (197.72, 244.98 and 120.29 mW, and 221.65, 274.62 and 135.05 mW at 150 MHz). The last column, at the specification's grade, from ``runs/2026-12-24-release-3.0.rst``. At the 150 MHz grade release 3.0's tile gave 226.67, 280.64 and 137.72 mW. They are estimates: glitches are not counted, and the SRAMs' power is the kit's Liberty model. The project's own script, ``make power-figures``, reads the busiest window of the workload with the project's timer, which counts the kit's scan flip-flops at about 1/1.42 of the sign-off's reading, so its figures (release 1.0.1: 334.6 mW at W fast) are not the budget figures.
 
-The specification's static drop limit is 3% per rail. Because a channel's drop adds to the tile's drop at the channel's pins, the locked limits share it out as 1.5% for the tile and 1.5% for the channel, each counted from the supply pins of its level. Together they take the whole 3% from the tile's TopMetal2 pins down to a channel's cells, and no share of it is set aside for the chip. The drop of the chip's grid up to the tile's pins comes on top. Measured in the release 4.0 runs, the tile drops 0.262% and the channel 0.080% on the worst rail at the specification's grade, and 0.294% and 0.090% at the 150 MHz grade, 0.384% together. If you hold the whole drop from the chip's supply to a cell of the tile at 3%, the chip's grid can take up to 2.61% on these figures, which are measurements and not limits.
+The specification's static drop limit is 3% per rail. Because a channel's drop adds to the tile's drop at the channel's pins, the locked limits share it out as 1.5% for the tile and 1.5% for the channel, each counted from the supply pins of its level. Together they take the whole 3% from the tile's TopMetal2 pins down to a channel's cells, and no share of it is set aside for the chip. The drop of the chip's grid up to the tile's pins comes on top. Measured in the release 4.0.1 runs, the tile drops 0.261% and the channel 0.080% on the worst rail at the specification's grade, and 0.293% and 0.090% at the 150 MHz grade, 0.383% together. If you hold the whole drop from the chip's supply to a cell of the tile at 3%, the chip's grid can take up to 2.61% on these figures, which are measurements and not limits.
 
 Open items and estimates
 ------------------------
 
-Both levels of release 4.0 are signed off by the sign-off command at both grades. The whole runs with ``--record`` gave SIGNOFF PASS at the channel and the tile, with 29 and 30 checks passed at the specification's grade and 29 and 30 at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``). Of the fifteen own checks, fourteen pass at the specification's grade and the hand-off check fails. At the 150 MHz grade they gave the same, fourteen passed and the hand-off check failed.
+Both levels of release 4.0.1 are signed off by the sign-off command at both grades. The whole runs with ``--record`` gave SIGNOFF PASS at the channel and the tile, with 29 and 30 checks passed at each grade, the release bars passed at all four configurations, and all sixteen own checks pass at each grade (``runs/2026-12-25-release-4.0.1.rst``). The channel is release 4.0's layout, and the tile was laid out again with hold repair of the ends that miss alone.
 
 The hand-off check of release 4.0 read the tile back in mode W at the typical corner with +3.506 ns of setup slack, against +3.635 ns in the sign-off's typical session, 0.129 ns apart where the check allows 0.100 ns. Its sessions ran in the placement tool, which takes the clock at an output delay's reference pin early and with reconvergence credit. Read back in OpenSTA, as the check now does, the same views give +3.675 ns there, and every figure lies within 0.083 ns of the sign-off at both grades (``runs/2026-12-25-handoff-readback.rst``).
 
-Global routing of both levels ends with no overflow in release 4.0, and the routed layouts have no DRC violation. The output SRAM has stood 14.4 um clear of the spine's east end since release 3.0 (``runs/2026-12-24-grade-150-flow.rst``). The rows above it are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, so the junction leaves little room for a later change of the tile's routing there.
+Global routing of both levels ends with no overflow in release 4.0.1, and the routed layouts have no DRC violation. The output SRAM has stood 14.4 um clear of the spine's east end since release 3.0 (``runs/2026-12-24-grade-150-flow.rst``). The rows above it are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins, so the junction leaves little room for a later change of the tile's routing there.
 
 These figures are estimates or leave something out:
 
-- The tile's sign-off timing (setup +1.430 ns, and +0.597 ns at the 150 MHz grade, hold +0.120 ns) reads the channels through their Liberty views, an abstract, and leaves out the paths inside the channels. The tile's hand-off Liberty views are written with the same channel views loaded, and in mode N too they use the channel's mode W views.
-- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +1.089 ns and hold +0.114 ns at the specification's grade, and setup +0.256 ns and hold +0.114 ns at the 150 MHz grade (``runs/2026-12-24-release-4.0.rst``). Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
-- The tile's worst path at both grades runs from a channel's rotator output into the bin sum (``u_channel0`` into ``u_bin_sum.sum_i[12]``), the known risk of the specification. In the flow's final timing at the 150 MHz grade it has +0.636 ns, against +1.351 ns in release 3.0, because the cells from the channel pin to the register grew from 3.63 to 4.34 ns (specification, section Release 4.0).
+- The tile's sign-off timing (setup +1.526 ns, and +0.693 ns at the 150 MHz grade, hold +0.123 ns) reads the channels through their Liberty views, an abstract, and leaves out the paths inside the channels. The tile's hand-off Liberty views are written with the same channel views loaded, and in mode N too they use the channel's mode W views.
+- The flat timing check (``make check-flat-timing``) reads the netlists and parasitics of both levels and gives the figures to rely on. It reads each corner's SPEF in a session of its own and gives setup +1.089 ns and hold +0.114 ns at the specification's grade, and setup +0.256 ns and hold +0.114 ns at the 150 MHz grade (``runs/2026-12-25-release-4.0.1.rst``). Sign-off extracts the layout afresh, with about 2% less capacitance than the flow's extraction, so the flat figures are close to, not the same as, a flat sign-off.
+- The bin sum path from a channel's rotator output into ``u_bin_sum``, the known risk of the specification, has +0.723 ns at sign-off at the 150 MHz grade in release 4.0.1 (``u_channel0`` into ``u_bin_sum.sum_i[12]``), against +0.597 ns in release 4.0, where a hold buffer that no mode needed sat on it, and +1.351 ns in release 3.0. The tile's worst path is now ``u_channel0/frame_start`` at +0.692 ns.
 - From release 4.0 the flow estimates wires with values fitted to each level's sign-off extraction (``runs/2026-12-24-estimate-fit.rst``). In release 3.0 the global route read the tile's long paths between the column and the channels about 0.6 ns better than the sign-off, so judge a change of the tile by its routed timing.
-- The sign-off clock figures of the tile count only its own registers. The skew and insertion delay across the channels come from the flat clock check (:doc:`flow`, section Results after routing). In release 4.0 it gives a ``pclk`` skew of 0.145 ns in modes W and N, an ``sclk`` skew of 0.084 ns and an insertion delay of 3.150 ns in W and 3.181 ns in N, on the layout that serves both grades.
-- The antenna check of the sign-off command sees the channels as an abstract. ``make check-antenna`` on the whole GDS passes in release 4.0 at the specification's grade, with no marker.
+- The sign-off clock figures of the tile count only its own registers. The skew and insertion delay across the channels come from the flat clock check (:doc:`flow`, section Results after routing). In release 4.0.1 it gives a ``pclk`` skew of 0.144 ns in modes W and N, an ``sclk`` skew of 0.077 ns and an insertion delay of 3.158 ns in W and 3.190 ns in N, on the layout that serves both grades.
+- The antenna check of the sign-off command sees the channels as an abstract. ``make check-antenna`` on the whole GDS passes in release 4.0.1 at both grades, with no marker.
 - The tile's sign-off power counts each channel copy at the figure of the channel's last whole run of the same grade (40.50 mW, and 45.40 mW at the 150 MHz grade). The budget figures above are the sign-off command's, and the project's own script reads the scan flip-flops lower (section Power and IR drop).
 
 No figure rests on a typical-only model. The kit has slow, typical and fast views of the cells and of the SRAM, and the channel's views are written at all three corners. Sign-off's power and the clock slew at the registers are measured at the typical corner alone, and the budget figures at the fast corner in mode W and the typical corner in mode N.
@@ -342,4 +342,4 @@ These were not checked:
 - Metal density is not checked, nor are DRC and LVS inside the kit's SRAM, which both decks take as a black box. The flow fills the rows with filler cells and inserts no metal fill.
 - No scan capture pattern was simulated.
 - The equivalence checker gives no verdict on the three-product multiplies against the four-product form at full width. The unit test ``tests/unit/cmul_tb.sv`` compares both forms in every cycle, and the design review proved the sums equal with solver lemmas that were encoded from the RTL by hand (design review, section Release 4.0).
-- Three survivors of the mutant draws, registers without reset (the channel's 8 and the tile's 0 and 111), rest on reasoning and simulation, because their proofs end without a verdict. The tag queue survivors (the channel's 90 and 112 and the tile's 105) are proved only under the channel's frame order (:doc:`verification`, section Surviving mutants).
+- The tile's survivor 111, the FFT's shared bank counter without reset, rests on simulation and on proofs of its counters and of two of its three banked stages, because the proofs of stage 1 and of the transform around the stages end without a verdict. The channel's 8 and the tile's 0 are proved equivalent by ``make prove-unreset``. The tag queue survivors (the channel's 90 and 112 and the tile's 105) are proved only under the channel's frame order (:doc:`verification`, section Surviving mutants).
