@@ -208,7 +208,7 @@ What is not checked
 Surviving mutants
 -----------------
 
-In the whole runs of release 4.0 (``runs/2026-12-24-release-4.0.rst``) the draws are the same at both grades. The tile's draw caught 28 of 30 in the full draw and 17 of 20 in control logic, the channel's draw caught 27 of 30 and 18 of 20, and every bar passed. The survivors are 0, 23, 95, 105 and 111 in the tile, and 8, 24, 26, 90 and 112 in the channel. No run of the bench in their draw catches them. Each is answered by a check beside the bench or by the reasoning below, and tile 111 remains open.
+In the whole runs of release 4.0 (``runs/2026-12-24-release-4.0.rst``) the draws are the same at both grades, and the whole runs of release 4.0.1, with the same RTL, drew the same mutants with the same outcome (``runs/2026-12-25-release-4.0.1.rst``). The tile's draw caught 28 of 30 in the full draw and 17 of 20 in control logic, the channel's draw caught 27 of 30 and 18 of 20, and every bar passed. The survivors are 0, 23, 95, 105 and 111 in the tile, and 8, 24, 26, 90 and 112 in the channel. No run of the bench in their draw catches them. Each is answered by a check beside the bench or by the reasoning below, and tile 111 remains open.
 
 .. list-table::
    :header-rows: 1
