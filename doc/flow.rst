@@ -456,7 +456,7 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
 
 ``make signoff`` runs the sign-off command on the whole of each level at the specification's grade (``signoff/ttd_*.toml``) and then at the 150 MHz grade (``signoff/ttd_*_150.toml``), the channel first within each grade, because the tile's checks of levels and of the channel's layout read the channel's report. It then runs the project's own checks at each grade. Only one whole run goes at a time. From a clean checkout of release 3.0, with 8 threads and 8 jobs, the whole target took 5,210 s, builds included (``runs/2026-12-24-release-3.0.rst``). Between layouts, ``make signoff-timing`` runs the slack and electrical checks alone on both levels at the specification's grade, into ``build/signoff/LEVEL.timing``. Both targets use 4 jobs unless ``SIGNOFF_JOBS`` says otherwise.
 
-.. list-table:: Sign-off of the release 4.0 layouts (``runs/2026-12-24-release-4.0.rst``)
+.. list-table:: Sign-off of the release 4.0.1 layouts (``runs/2026-12-25-release-4.0.1.rst``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -467,14 +467,14 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
      - Tile, 150 MHz
    * - Setup slack, worst mode and corner (ns)
      - +1.164
-     - +1.430
+     - +1.526
      - +0.331
-     - +0.597
+     - +0.693
    * - Hold slack, worst mode and corner (ns)
      - +0.109
-     - +0.120
+     - +0.123
      - +0.109
-     - +0.120
+     - +0.123
    * - DRC markers
      - 0
      - 0
@@ -482,16 +482,16 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
      - 0
    * - Static drop, worst rail
      - 0.080%
-     - 0.262%
+     - 0.261%
      - 0.090%
-     - 0.294%
+     - 0.293%
    * - Power, workload in mode W at the typical corner (mW)
      - 40.50
-     - 197.72
+     - 197.74
      - 45.40
-     - 221.65
+     - 221.67
 
-LVS passes in all four whole runs, and the tile's power counts its four channels. The channel's worst setup path at 150 MHz runs from ``u_calibration.delayed_im[1]`` into the three-product registers, and the tile's from ``u_channel0``'s rotator output into ``u_bin_sum.sum_i[12]``. Release 3.0's figures are in ``runs/2026-12-24-release-3.0.rst``.
+LVS passes in all four whole runs, and the tile's power counts its four channels. The channel's worst setup path at 150 MHz runs from ``u_calibration.delayed_im[1]`` into the three-product registers, and the tile's from the tile's framing into ``u_channel0/frame_start`` (+0.692 ns), ahead of the bin sum path into ``u_bin_sum.sum_i[12]`` (+0.723 ns). The channel's layout is release 4.0's. The tile's was laid out again with hold repair of the ends that miss alone, at a margin of 0.14 ns (``hold_repair_missed_only`` in ``flow/ttd_tile.tcl``): left to pad every end, the repair had put a buffer on the bin sum's setup-critical ``D`` pin, which no mode or corner needed (``runs/2026-12-25-bin-sum-hold-buffer.rst``). Release 4.0's figures are in ``runs/2026-12-24-release-4.0.rst``.
 
 Both levels are signed off at both grades. The whole runs gave SIGNOFF PASS with 29 and 30 checks passed at each grade. The mutant draws caught 27 of 30 and 18 of 20 at the channel and 28 of 30 and 17 of 20 at the tile, at both grades. The channel's FFT saturation mutants 24 and 26, which no input can reach, end their proofs without a verdict, and ``make check-fft-limits`` proves them (``runs/2026-12-24-channel-mutant-proofs.rst``). The shortest processing pulse, which no sign-off testbench can time, is not among the tile's locked limits, and the latency and mode switch check times it.
 
@@ -499,4 +499,4 @@ Open items
 ----------
 
 - Global route now reads the tile's worst path within 0.07 ns of the sign-off at both grades (+0.669 ns against +0.597 ns at 150 MHz), with the fitted wire values (``runs/2026-12-24-estimate-fit.rst``). The detailed router still moves some long tile nets off the global router's layers, which no estimate models.
-- The tile's global-route overflow at the spine's east end (3 tracks in release 1.0.1, 7 in release 2.0), which three floorplan attempts did not remove (``runs/2026-12-23-junction-third-attempt.rst``), is gone since release 3.0, and stays so in release 4.0. The rows above the output SRAM are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins.
+- The tile's global-route overflow at the spine's east end (3 tracks in release 1.0.1, 7 in release 2.0), which three floorplan attempts did not remove (``runs/2026-12-23-junction-third-attempt.rst``), is gone since release 3.0, and stays so in release 4.0.1. The rows above the output SRAM are still the only way out of the spine's east end for the nets between the spine, the column and the channels' east pins.
