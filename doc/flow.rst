@@ -491,7 +491,7 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
      - 45.40
      - 221.67
 
-LVS passes in all four whole runs, and the tile's power counts its four channels. The channel's worst setup path at 150 MHz runs from ``u_calibration.delayed_im[1]`` into the three-product registers, and the tile's from the tile's framing into ``u_channel0/frame_start`` (+0.692 ns), ahead of the bin sum path into ``u_bin_sum.sum_i[12]`` (+0.723 ns). The channel's layout is release 4.0's. The tile's was laid out again with hold repair of the ends that miss alone, at a margin of 0.14 ns (``hold_repair_missed_only`` in ``flow/ttd_tile.tcl``): left to pad every end, the repair had put a buffer on the bin sum's setup-critical ``D`` pin, which no mode or corner needed (``runs/2026-12-25-bin-sum-hold-buffer.rst``). Release 4.0's figures are in ``runs/2026-12-24-release-4.0.rst``.
+LVS passes in all four whole runs, and the tile's power counts its four channels. The channel's worst setup path at 150 MHz runs from ``u_calibration.delayed_im[1]`` into the three-product registers, and the tile's ends at the channel input ``u_channel0/frame_start`` (+0.692 ns), ahead of the bin sum path into ``u_bin_sum.sum_i[12]`` (+0.723 ns). The channel's layout is release 4.0's. The tile's was laid out again with hold repair of the ends that miss alone, at a margin of 0.14 ns (``hold_repair_missed_only`` in ``flow/ttd_tile.tcl``): left to pad every end, the repair had put a buffer on the bin sum's setup-critical ``D`` pin, which no mode or corner needed (``runs/2026-12-25-bin-sum-hold-buffer.rst``). Release 4.0's figures are in ``runs/2026-12-24-release-4.0.rst``.
 
 Both levels are signed off at both grades. The whole runs gave SIGNOFF PASS with 29 and 30 checks passed at each grade. The mutant draws caught 27 of 30 and 18 of 20 at the channel and 28 of 30 and 17 of 20 at the tile, at both grades. The channel's FFT saturation mutants 24 and 26, which no input can reach, end their proofs without a verdict, and ``make check-fft-limits`` proves them (``runs/2026-12-24-channel-mutant-proofs.rst``). The shortest processing pulse, which no sign-off testbench can time, is not among the tile's locked limits, and the latency and mode switch check times it.
 
