@@ -118,6 +118,8 @@ Own checks
 
 The first ``make checks CHECK_GRADE=133`` on the release layouts, with the hand-off SDC of the mixed-corner session, gave 14 of 15: the hand-off check failed in mode shift at the slow corner, hold +0.3481 ns read back against +0.2396 ns (``runs/2026-12-25-handoff-readback.rst``). The runs in the table are those after the change.
 
+``make check-bad-inputs`` failed every one of its 29 bad inputs as it must at both grades (280 and 253 s), the hand-off check's two among them and the five of the survivor proofs. A fresh clone of ``a15228c`` passed ``.ci/run`` with an empty environment and ``CI_CORES=4`` in 654 s (6 of 6 parts).
+
 The output deadline margins are those of the release 4.0 RTL, which is unchanged (45.46 and 38.30 ns in the worst of 48 switch orderings).
 
 Which figures moved
