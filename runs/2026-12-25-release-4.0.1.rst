@@ -130,4 +130,6 @@ The re-laid tile holds release 4.0's setup, hold, flat timing, skew, IR drop, la
 Clean checkout
 --------------
 
-A fresh clone of the repository at the release commit ``e1d3c17``, outside the repository's folder, ran ``make signoff THREADS=8 SIGNOFF_JOBS=6`` and then ``make handoff``. It built both levels and gave SIGNOFF PASS at the channel (29 passed) and the tile (30 passed) at the specification's grade, the lock check not applicable outside the repository's folder. Its runs at the 150 MHz grade, its own checks and ``make handoff`` had not ended when this record was written.
+A fresh clone of the repository at the release commit ``e1d3c17``, outside the repository's folder, ran ``make signoff THREADS=8 SIGNOFF_JOBS=6`` and then ``make handoff``. It built both levels and gave SIGNOFF PASS at all four configurations (29, 30, 29 and 30 checks passed), with the record check comparing the figures above and passing, and the lock check not applicable outside the repository's folder. Its own checks gave 16 of 16 at each grade, and ``make signoff`` exited 0 after 7,019 s, builds included. The GDS of both levels was byte for byte the working build's (channel ``fb9796aa...``, tile ``a6cbe93d...``). ``make handoff`` then passed in 3 s, since the views had been built.
+
+Not run for this record: the kit's density rules, DRC and LVS inside the SRAM, timing of the mode handover, a capture pattern in simulation, and the output deadline margins on the release RTL, which is release 4.0's.

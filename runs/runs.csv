@@ -86,4 +86,4 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-bin-sum-hold-buffer,b03fc2e,ttd_tile,final,0.693,0.000,0.123,0,,,"hold repair of misses only at a margin of 0.14 ns: no hold cell on u_bin_sum.sum_i[12]/D; setup +1.526/+0.693, hold +0.123 by signoff --only slack; hold cells 1,833 (1,410); attempts at 0.1 ns (+0.587, hold +0.090), 0.13 ns (+0.626, +0.113) and 0.1/0.14 routed (+0.587, +0.123)"
 2026-12-25-unreset-proofs,debef5c,ttd_channel,rtl,,,,,,,"make prove-unreset: reset path (two pclk edges), frame reader (channel 8) and rotator (tile 0) proved equivalent by induction in 13 s, exit 0; make prove-fft-bank-reset (tile 111): counters and stages 2 and 3 proved, stage 1 and the transform undecided at 600 s each, exit 2"
 2026-12-25-release-4.0.1,e1d3c17,ttd_channel,final,0.331,0.000,0.109,0,0,1363068,"whole runs --record SIGNOFF PASS 29 at both grades, release bars PASS 30; layout byte-identical to release 4.0"
-2026-12-25-release-4.0.1,e1d3c17,ttd_tile,final,0.693,0.000,0.123,0,0,7042390,"whole runs --record SIGNOFF PASS 30 at both grades (setup +1.526/+0.693), release bars PASS 31; own checks 16 of 16 at each grade; power 197.74/221.67 mW (4.0: 197.72/221.65)"
+2026-12-25-release-4.0.1,e1d3c17,ttd_tile,final,0.693,0.000,0.123,0,0,7042390,"whole runs --record SIGNOFF PASS 30 at both grades (setup +1.526/+0.693), release bars PASS 31; own checks 16 of 16 at each grade; clean checkout make signoff exit 0 in 7,019 s, GDS byte-identical, make handoff passed; power 197.74/221.67 mW (4.0: 197.72/221.65)"
