@@ -191,7 +191,7 @@ A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every pac
      - 1 delay, 2 page, 3 coefficient write. Other types are forwarded unchanged and otherwise ignored.
    * - 27:24
      - hop
-     - The tile acts on a header with hop 0. A header of type 1 to 3 is always forwarded with hop - 1 (mod 16), so a row holds at most 16 tiles.
+     - The tile acts on a header with hop 0, and from release 4.1 on a delay or page header with ``row`` set whatever its hop. A header of type 1 to 3 is always forwarded with hop - 1 (mod 16), so a row holds at most 16 tiles.
    * - 23
      - all
      - The change applies to all four channels.
@@ -201,6 +201,9 @@ A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every pac
    * - 20:16
      - ahead
      - Delay and page: the change takes effect in the block that starts at the ahead-th strobe after the packet's slot (1 to 31). A header with ahead 0 is ignored.
+   * - 15
+     - row
+     - Delay and page, from release 4.1: every tile that the header passes acts on it, under the same ``all``, ``channel`` and ``ahead`` rules. In a coefficient header and in a header of any other type the bit changes nothing.
    * - 12:0
      - delay
      - Delay packet: delay in 1/256 sample. A value above 4096 sets 4096 from release 1.1 and is ignored in release 1.0.1.
@@ -229,6 +232,17 @@ Delays above 4096 in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0.1 ignores a delay header whose value is above 4096. The header is forwarded with hop - 1 like every delay header, nothing is queued, and the delay in force in each channel stays as it was. From release 1.1 the tile takes such a header like any other delay header and queues the delay 4096 for the named block in the addressed channels. It needs hop 0, an ``ahead`` of 1 or more and started framing, as every delay header does. It replaces a pending change for the same block or takes a free entry, and it is dropped when both entries are taken. ``cfg_delay`` carries 4096, and no value above 4096 reaches the channel ports in either release. The forwarded header keeps its value, and each downstream tile applies the rule of its own release. If you need the same outcome from tiles of both releases in one row, send no value above 4096.
+
+Row headers in release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 4.1 bit 15 of a delay or page header is ``row``. A tile acts on such a header whatever its hop, under the same rules as on a header with hop 0: it needs started framing and a processing side out of reset, an ``ahead`` of 1 or more, and it takes ``all`` and ``channel`` as given. The header is forwarded with hop - 1 and bit 15 kept, like every header of type 1 to 3, so every tile downstream acts on it too. A row header that arrives with hop 0 is one change in that tile, not two. Bit 15 of a coefficient header and of a header of any other type changes nothing, and a header with bit 15 clear behaves as in release 4.0.1, cycle for cycle, with the latency of 164 ``sclk`` in both modes.
+
+Every tile delays packets and block strobes by the same 164 slots, so a row header keeps its slot relative to the strobes along the row, and ``ahead`` names the same block of the beam in every tile. One row header therefore changes the delay or page of every tile of a row at the same block, which is how you move a whole row to a new calibration page at a temperature step or a band change, or set one delay in every element for a boresight test. The hop count limits only the headers that address one tile. A row header reaches every tile of the row, so it serves a row of any length, while hop-addressed headers still name at most 16 tiles.
+
+Each tile queues a row header's change in its own pending queues, so the queue rules hold tile by tile. A tile whose queue for the field already holds two changes for other blocks drops the row header's change, while tiles with a free entry take it. A host that mixes hop-addressed and row changes must count the pending changes of every tile, and a row change for a block that already has a pending hop-addressed change in some tile replaces that change there, because the later packet wins.
+
+A tile before release 4.1 reads bit 15 as unused and acts on a row header only where its hop is 0. In a row that mixes releases, a row header changes the release 4.1 tiles and at most one older tile, the one at the header's hop. Send hop-addressed headers to the older tiles, or give every tile of the row release 4.1.
 
 Resets
 ------
@@ -278,7 +292,16 @@ These are the places where two requests can meet on one address or resource and 
      - The packet belongs to the block that starts in that slot.
    * - configuration
      - a packet addressed to the tile while its processing side is in reset, or before framing starts
-     - The packet is forwarded and otherwise ignored.
+     - The packet is forwarded and otherwise ignored. A row header (release 4.1) is addressed to every tile, so such a tile forwards it and ignores it while the other tiles act on it.
+   * - pending queue of one field of one channel
+     - a row header and a hop-addressed header for the same block (release 4.1)
+     - The later packet wins, in each tile.
+   * - pending queue of one field of one channel
+     - a row header while two changes for other blocks are pending (release 4.1)
+     - The row header's change is dropped in that tile and taken in tiles with a free entry.
+   * - decode of one header
+     - a row header with hop 0 (release 4.1)
+     - One change is queued, as for any header with hop 0.
    * - output slot
      - a packet word and the tile's beam sample for the same slot
      - The packet word is forwarded and the beam sample is dropped.

@@ -23,6 +23,9 @@ TYPE_DELAY = 1
 TYPE_PAGE = 2
 TYPE_COEFFICIENT = 3
 
+# From release 4.1 a delay or page header with this bit set addresses every tile
+ROW_BIT = 1 << 15
+
 Slot = namedtuple("Slot", "elements data valid pkt blk")
 Output = namedtuple("Output", "data valid pkt blk")
 Change = namedtuple("Change", "slot channels block value")
@@ -65,8 +68,11 @@ def block_of(slot, start):
     return (slot - start) // BLOCK
 
 
-def parse_packets(slots, start):
-    """Forwarded packet words and the changes that this tile accepts."""
+def parse_packets(slots, start, row_headers=True):
+    """Forwarded packet words and the changes that this tile accepts.
+
+    row_headers is False for a tile before release 4.1, which acts on hop 0 alone.
+    """
     forwarded = [None] * len(slots)
     delays = []
     pages = []
@@ -93,7 +99,8 @@ def parse_packets(slots, start):
             forwarded[index] = word
             continue
         forwarded[index] = (word & ~(15 << 24)) | (((hop - 1) & 15) << 24)
-        accepted = hop == 0 and start is not None and index >= start
+        row = row_headers and kind in (TYPE_DELAY, TYPE_PAGE) and bool(word & ROW_BIT)
+        accepted = (hop == 0 or row) and start is not None and index >= start
 
         # wait for the data word, whatever the hop
         if kind == TYPE_COEFFICIENT:
@@ -201,12 +208,14 @@ class TileModel:
 
     initial_coefficients, when given, is the coefficient table left from
     before the reset as [channel][address] words (None where never written).
+    row_headers is False for a tile before release 4.1.
     """
 
-    def __init__(self, slots, initial_coefficients=None):
+    def __init__(self, slots, initial_coefficients=None, row_headers=True):
         self.slots = list(slots)
         self.start = framing_start(self.slots)
-        self.forwarded, delay_changes, page_changes, self.writes = parse_packets(self.slots, self.start)
+        self.forwarded, delay_changes, page_changes, self.writes = parse_packets(self.slots, self.start,
+                                                                                  row_headers)
 
         self.block_count = 0
         if self.start is not None:
@@ -302,5 +311,5 @@ class TileModel:
         return Output(join_word(real, imag), 1, 0, strobe)
 
 
-def run(slots, initial_coefficients=None):
-    return TileModel(slots, initial_coefficients).outputs
+def run(slots, initial_coefficients=None, row_headers=True):
+    return TileModel(slots, initial_coefficients, row_headers).outputs
