@@ -325,5 +325,6 @@ clean-flow:
 	rm -rf $(BUILD)/ttd_channel $(BUILD)/ttd_tile $(STAMPS) $(LOGS)
 
 FORCE:
+include flow/eco.mk
 include flow/ci.mk
 include flow/checks.mk
