@@ -207,3 +207,60 @@ For the multiply, the reviewer proved with two SMT solvers (z3 and yices, unsati
      - The plan gives the level figures against release 3.0's 516,726 and 451,467 um\ :sup:`2`, and says that the unit figures come from synthesis of the units alone.
      - ``make area-table``.
 
+
+Release 4.1
+-----------
+
+The plan of release 4.1 (specification, section Release 4.1, and the row header in :doc:`interface`) was reviewed by a reviewer who had no part in it, with the requirements and the plan alone, not the RTL, the patch or the model. The reviewer worked rows of 16 and 17 tiles, a row header in the slot of a block strobe, ``ahead`` 0, a pending queue full in some tiles and not in others, a row and a hop-addressed header for one block in both orders, a W to N switch between the packet and its block, one tile in reset or before framing, a row header with hop 0, bit 15 in other types, and rows that mix releases. Sixteen of these cases hold as the plan gives them. The faults found are these, and the interface text now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41-1
+     - In a row of 17 tiles a row header works, but a header sent with hop 0 reaches tile 16 with hop 0 again, so tiles 0 and 16 both take every hop-addressed change and every coefficient write. The plan said a row header serves a row of any length.
+     - high
+     - A row still holds at most 16 tiles, and the interface says why.
+     - Documentation. The row header bench runs hops 0, 1 and 15.
+   * - R41-2
+     - A row header reaches tile 6 while its ``srst_n`` is low. Tile 6 drives ``casc_out_*`` low, so tiles 7 to 15 never see the header, and a header inside tile 6's cascade delay when the reset falls is lost too. The plan said that a tile in reset forwards the header.
+     - high
+     - The interface says that a header stops at a tile in ``srst_n`` and changes only the tiles upstream, and that a tile in ``prst_n`` alone forwards and ignores it.
+     - Row header bench, run with a processing reset. The loss at ``srst_n`` is the forwarding of release 4.0.1 and has no run of its own.
+   * - R41-3
+     - Tile 4 leaves ``prst_n`` 5 slots before a strobe that carries a row header with ahead 2. The integration notes let that strobe be taken or missed, so tile 4 changes at the same block as the others or not at all, and the host cannot hold the header back for one tile.
+     - medium
+     - The interface says that a tile ignores headers until its block 0 starts, that a header in a strobe's slot within 8 slots of the release goes with that strobe, and that you send a reset tile its changes again by hop-addressed headers.
+     - Documentation. Bench run ``reset_p`` of the locked testbench keeps packets away from that window.
+   * - R41-4
+     - Whether ``casc_out_blk`` runs while ``prst_n`` alone is asserted was not given, and a downstream tile waiting for its first strobe would start framing, and take a row header, under one reading only.
+     - medium
+     - The strobes go on, because the block counter runs on ``srst_n`` alone, and the interface says so.
+     - Bench run ``reset_p`` of the locked testbench, which compares every output slot.
+   * - R41-5
+     - A type 3 header, then a sum word, then a row page header. The interface said the next packet word is the data word, so no tile would act. The tile takes only the packet word in the slot directly after the header.
+     - medium
+     - The interface gives the slot rule: if the slot after a type 3 header holds no packet word, the write is dropped and the next packet word is a header. The model already worked that way.
+     - Model unit tests, row header bench (type 3 with bit 15).
+   * - R41-6
+     - A tile just out of ``srst_n`` drives no strobes for about 164 slots, so a downstream tile that counted strobes at its port for ``ahead`` would name a later block.
+     - low
+     - ``ahead`` counts the block starts of the tile's own framing.
+     - Documentation.
+   * - R41-7
+     - "A row header with hop 0 acts once" can be read as acting in one tile only.
+     - low
+     - "A tile that receives a row header with hop 0 queues one change, not two."
+     - Row header bench, hop 0.
+   * - R41-8
+     - Bit 15 was never reserved, so a host written for release 4.0.1 that sets it in a hop-addressed header changed one tile before and changes every tile now.
+     - low
+     - The header table says that bits without a field are sent as 0, and the row section tells you to check the host's encoding.
+     - Documentation.
+
+The reviewer's W to N case holds on the condition that every tile of a row takes the same ``sclk``, which the interface now states.

@@ -178,7 +178,7 @@ The four channel instances are ``u_channel0`` to ``u_channel3``. Inputs from the
 Packets and configuration
 -------------------------
 
-A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every packet word in its delayed slot. The packet header fields are:
+A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every packet word in its delayed slot. The packet header fields are as follows, and bits that no field names must be sent as 0:
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every pac
      - Channel addressed when ``all`` is 0.
    * - 20:16
      - ahead
-     - Delay and page: the change takes effect in the block that starts at the ahead-th strobe after the packet's slot (1 to 31). A header with ahead 0 is ignored.
+     - Delay and page: the change takes effect in the block that starts at the ahead-th block start of the tile's framing after the packet's slot (1 to 31). A header with ahead 0 is ignored.
    * - 15
      - row
      - Delay and page, from release 4.1: every tile that the header passes acts on it, under the same ``all``, ``channel`` and ``ahead`` rules. In a coefficient header and in a header of any other type the bit changes nothing.
@@ -214,7 +214,7 @@ A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every pac
      - address
      - Coefficient write: page in bits 7:6 and bin in bits 5:0.
 
-A coefficient write is two words: the header and, in the next slot, a packet word with the coefficient (I in bits 31 to 16, Q in 15 to 0), which is forwarded unchanged. The next packet word after any type 3 header is its data word, whoever the header addresses. A header that is not followed by a packet word is dropped. A coefficient write obeys ``all`` and ``channel`` and has no ``ahead``. A word with ``casc_in_pkt`` high is a packet word whatever ``casc_in_valid`` is, and it leaves with ``casc_out_valid`` high. A tile ignores packets that arrive before its framing starts, and packets that arrive while its processing side is in reset. A packet in the slot of a block strobe belongs to the block that starts there, so ahead 1 names the next block.
+A coefficient write is two words: the header and, in the next slot, a packet word with the coefficient (I in bits 31 to 16, Q in 15 to 0), which is forwarded unchanged. The packet word in the slot directly after any type 3 header is its data word, whoever the header addresses. If that slot holds no packet word, the write is dropped and the next packet word is a header. A coefficient write obeys ``all`` and ``channel`` and has no ``ahead``. A word with ``casc_in_pkt`` high is a packet word whatever ``casc_in_valid`` is, and it leaves with ``casc_out_valid`` high. A tile ignores packets that arrive before its framing starts, and packets that arrive while its processing side is in reset. A packet in the slot of a block strobe belongs to the block that starts there, so ahead 1 names the next block.
 
 The top parses packets on ``sclk``, turns ``ahead`` into the block tag of the named block, and passes each accepted change through an asynchronous FIFO to ``pclk``, where it drives the ``cfg_*`` ports of the addressed channels. Each channel keeps a pending queue of two entries for its delay and two for its page:
 
@@ -236,13 +236,15 @@ Release 1.0.1 ignores a delay header whose value is above 4096. The header is fo
 Row headers in release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 4.1 bit 15 of a delay or page header is ``row``. A tile acts on such a header whatever its hop, under the same rules as on a header with hop 0: it needs started framing and a processing side out of reset, an ``ahead`` of 1 or more, and it takes ``all`` and ``channel`` as given. The header is forwarded with hop - 1 and bit 15 kept, like every header of type 1 to 3, so every tile downstream acts on it too. A row header that arrives with hop 0 is one change in that tile, not two. Bit 15 of a coefficient header and of a header of any other type changes nothing, and a header with bit 15 clear behaves as in release 4.0.1, cycle for cycle, with the latency of 164 ``sclk`` in both modes.
+From release 4.1 bit 15 of a delay or page header is ``row``. A tile acts on such a header whatever its hop, under the same rules as on a header with hop 0: it needs started framing and a processing side out of reset, an ``ahead`` of 1 or more, and it takes ``all`` and ``channel`` as given. The header is forwarded with hop - 1 and bit 15 kept, like every header of type 1 to 3, so every tile downstream acts on it too. A tile that receives a row header with hop 0 queues one change, not two. Bit 15 of a coefficient header and of a header of any other type changes nothing, and a header with bit 15 clear behaves as in release 4.0.1, cycle for cycle, with the latency of 164 ``sclk`` in both modes.
 
-Every tile delays packets and block strobes by the same 164 slots, so a row header keeps its slot relative to the strobes along the row, and ``ahead`` names the same block of the beam in every tile. One row header therefore changes the delay or page of every tile of a row at the same block, which is how you move a whole row to a new calibration page at a temperature step or a band change, or set one delay in every element for a boresight test. The hop count limits only the headers that address one tile. A row header reaches every tile of the row, so it serves a row of any length, while hop-addressed headers still name at most 16 tiles.
+Every tile delays packets and block strobes by the same 164 slots, so a row header keeps its slot relative to the strobes along the row, and ``ahead`` names the same block of the beam in every tile. One row header therefore changes the delay or page of every tile of a row at the same block, which is how you move a whole row to a new calibration page at a temperature step or a band change, or set one delay in every element for a boresight test. This holds across a switch between modes W and N, because every tile of a row takes the same ``sclk`` and counts blocks in slots. A row still holds at most 16 tiles: in a longer row a hop-addressed header, and so every coefficient write, also acts in the tiles 16 places further on.
+
+A tile forwards nothing while its ``srst_n`` is asserted. A row header that reaches such a tile, or that is still inside its cascade delay when ``srst_n`` falls, changes only the tiles upstream of it. While ``prst_n`` alone is asserted the tile forwards the header and ignores it, and its ``casc_out_blk`` strobes go on, because the block counter runs on ``srst_n`` alone. After the release of either reset a tile ignores headers until its block 0 starts, and a header in the slot of a strobe within 8 slots of the release is taken or ignored with that strobe. Send a tile that was reset its changes again, by hop-addressed headers, once its block 0 has started.
 
 Each tile queues a row header's change in its own pending queues, so the queue rules hold tile by tile. A tile whose queue for the field already holds two changes for other blocks drops the row header's change, while tiles with a free entry take it. A host that mixes hop-addressed and row changes must count the pending changes of every tile, and a row change for a block that already has a pending hop-addressed change in some tile replaces that change there, because the later packet wins.
 
-A tile before release 4.1 reads bit 15 as unused and acts on a row header only where its hop is 0. In a row that mixes releases, a row header changes the release 4.1 tiles and at most one older tile, the one at the header's hop. Send hop-addressed headers to the older tiles, or give every tile of the row release 4.1.
+A tile before release 4.1 reads bit 15 as unused and acts on a row header only where its hop is 0. In a row that mixes releases, a row header changes the release 4.1 tiles and at most one older tile, the one at the header's hop. Send hop-addressed headers to the older tiles, or give every tile of the row release 4.1. Bit 15 was not reserved before release 4.1, so check that your host sends it as 0 in every delay and page header that should address one tile.
 
 Resets
 ------
@@ -302,6 +304,9 @@ These are the places where two requests can meet on one address or resource and 
    * - decode of one header
      - a row header with hop 0 (release 4.1)
      - One change is queued, as for any header with hop 0.
+   * - forwarding along a row
+     - a row header and a tile of the row whose ``srst_n`` is asserted (release 4.1)
+     - The header stops at that tile and changes only the tiles upstream of it.
    * - output slot
      - a packet word and the tile's beam sample for the same slot
      - The packet word is forwarded and the beam sample is dropped.

@@ -497,7 +497,7 @@ A register after each data sum would give the transforms' multiplies about 0.5 n
 Release 4.1
 -----------
 
-Release 4.1 adds a row-wide configuration header. Calibration changes the page of every tile of a row at one block boundary (a temperature step, a band change), and boresight tests set one delay in every element. Until release 4.0.1 that takes one packet per tile, each addressed by its hop count. From release 4.1 bit 15 of a delay or page header is ``row``, and every tile that the header passes acts on it whatever its hop, under the same ``all``, ``channel`` and ``ahead`` rules. The forwarded header keeps the bit and takes hop - 1 like every header of type 1 to 3, and a row header with hop 0 acts once. Bit 15 of a coefficient header and of any other type changes nothing, and a header with bit 15 clear behaves exactly as in release 4.0.1, cycle for cycle, with the latency of 164 ``sclk`` in both modes. Because packets and block strobes keep their slots through every tile's matching delay, one row header changes every tile of a row at the same block of the beam. :doc:`interface` gives the rule at the ports, its meetings with other requests and what a row that mixes releases does.
+Release 4.1 adds a row-wide configuration header. Calibration changes the page of every tile of a row at one block boundary (a temperature step, a band change), and boresight tests set one delay in every element. Until release 4.0.1 that takes one packet per tile, each addressed by its hop count. From release 4.1 bit 15 of a delay or page header is ``row``, and every tile that the header passes acts on it whatever its hop, under the same ``all``, ``channel`` and ``ahead`` rules. The forwarded header keeps the bit and takes hop - 1 like every header of type 1 to 3, and a tile that receives a row header with hop 0 queues one change. Bit 15 of a coefficient header and of any other type changes nothing, and a header with bit 15 clear behaves exactly as in release 4.0.1, cycle for cycle, with the latency of 164 ``sclk`` in both modes. Because packets and block strobes keep their slots through every tile's matching delay, one row header changes every tile of a row at the same block of the beam. :doc:`interface` gives the rule at the ports, its meetings with other requests and what a row that mixes releases does.
 
 In the parser a header is taken when its hop is 0 or, for types 1 and 2, when bit 15 is set. Nothing else changes: the same request is built, in the same cycle, and no register is added.
 
