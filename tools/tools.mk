@@ -20,6 +20,10 @@ EQUIV_RUN = tools/equiv.sh
 # Own commands of the placement tool, sourced by the stages after placement
 PNR_HOOKS := tools/hooks
 
+# Own commands of the placement tool for a change of a routed level, kept apart so that the
+# stages of the flow do not depend on them
+ECO_HOOKS := tools/eco_hooks
+
 # Versions of the tools, rewritten only when one changes, so that a new version redoes its stages
 TOOL_VERSIONS := $(BUILD)/flow/tool_versions.txt
 $(TOOL_VERSIONS): FORCE
