@@ -2,7 +2,12 @@
 
 include tools/sim.mk
 
-CHECKS_DIR := $(BUILD)/checks
+# Build folder and RTL of the release whose layouts the checks read, the flow's own unless given.
+# A release made by a change of a routed level has a folder of its own with both levels, the hand-off
+# and the sign-off reports, and a patched copy of the RTL (flow/eco.mk).
+CHECK_BUILD ?= $(BUILD)
+CHECK_RTL ?= rtl
+CHECKS_DIR := $(CHECK_BUILD)/checks
 
 # Speed grade of the checks, the flow's own unless given
 # Every check runs with the grade's four periods in its environment, which the constraints read,
@@ -11,7 +16,7 @@ CHECK_GRADE ?= $(FLOW_GRADE)
 ifeq ($(filter $(CHECK_GRADE),$(GRADES)),)
 $(error CHECK_GRADE is $(CHECK_GRADE), and the grades are $(GRADES))
 endif
-CHECK_ENV = CHECK_GRADE=$(CHECK_GRADE) $(GRADE_$(CHECK_GRADE))
+CHECK_ENV = CHECK_GRADE=$(CHECK_GRADE) $(GRADE_$(CHECK_GRADE)) TTD_BUILD=$(CHECK_BUILD)
 GRADE_CHECKS := $(CHECKS_DIR)/$(CHECK_GRADE)
 CHECK_RUN = $(CHECK_ENV) $(CHECK_TOOLS) python3
 CHECK_PYTHON = $(CHECK_ENV) python3
@@ -23,7 +28,7 @@ CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check
 
 # Run every check, then count, so that one failure does not hide the others
 checks:
-	@echo "checks: grade $(CHECK_GRADE), $(GRADE_$(CHECK_GRADE)), work in $(GRADE_CHECKS)"
+	@echo "checks: grade $(CHECK_GRADE), $(GRADE_$(CHECK_GRADE)), layouts in $(CHECK_BUILD), RTL in $(CHECK_RTL), work in $(GRADE_CHECKS)"
 	@passed=0; failed=0; \
 	for check in $(CHECK_TARGETS); do \
 	  echo "checks: start $$check"; \
@@ -39,8 +44,8 @@ checks:
 # Utilization, keep-outs, pins, chains and plain-channel widths of both placed levels, as built,
 # without the flow's own prerequisites of check-floorplan
 check-floorplan-placed:
-	$(CHECK_PYTHON) scripts/check_floorplan.py ttd_channel $(BUILD)/ttd_channel/6_place.def
-	$(CHECK_PYTHON) scripts/check_floorplan.py ttd_tile $(BUILD)/ttd_tile/6_place.def
+	$(CHECK_PYTHON) scripts/check_floorplan.py ttd_channel $(CHECK_BUILD)/ttd_channel/6_place.def
+	$(CHECK_PYTHON) scripts/check_floorplan.py ttd_tile $(CHECK_BUILD)/ttd_tile/6_place.def
 
 # Scan shift through every chain of the latest stitched netlists
 check-scan-channel:
@@ -51,7 +56,7 @@ check-scan-tile:
 
 # Four-state reset of the tile RTL and of the latest tile netlist
 check-reset-rtl:
-	$(CHECK_RUN) scripts/check_reset.py rtl
+	$(CHECK_RUN) scripts/check_reset.py rtl --rtl $(CHECK_RTL)
 
 check-reset-netlist:
 	$(CHECK_RUN) scripts/check_reset.py netlist
@@ -60,7 +65,7 @@ check-reset-netlist:
 LATENCY_JOBS ?= 4
 
 check-latency:
-	$(CHECK_RUN) scripts/check_latency.py --levels rtl,synth,final --jobs $(LATENCY_JOBS)
+	$(CHECK_RUN) scripts/check_latency.py --levels rtl,synth,final --rtl $(CHECK_RTL) --jobs $(LATENCY_JOBS)
 
 # Skew, insertion delay and flat timing of the whole tile
 check-clocks:
@@ -79,7 +84,7 @@ capture-mask:
 
 # Antenna ratios of the tile's GDS, channels inside, with no diode counted that only a higher metal joins
 check-antenna:
-	$(CHECK_RUN) scripts/check_antenna.py $(BUILD)/ttd_tile/final.gds --top ttd_tile --threads $(THREADS)
+	$(CHECK_RUN) scripts/check_antenna.py $(CHECK_BUILD)/ttd_tile/final.gds --top ttd_tile --threads $(THREADS)
 
 # Saturation branches of FFT stages 4 and 6 that no operand reaches, by equivalence of the two mutants
 check-fft-limits:
@@ -94,7 +99,7 @@ check-handoff:
 HELD_WRITE_SEEDS := +seed=1 +seed=2 +seed=3
 
 check-held-write:
-	$(CHECK_ENV) sh -c 'tests/bench/run_bench.sh ttd_held_write_tb $(abspath $(GRADE_CHECKS))/held_write/rtl $$PCLK_W_PERIOD $(HELD_WRITE_SEEDS)'
+	$(CHECK_ENV) RTL_DIR=$(abspath $(CHECK_RTL)) sh -c 'tests/bench/run_bench.sh ttd_held_write_tb $(abspath $(GRADE_CHECKS))/held_write/rtl $$PCLK_W_PERIOD $(HELD_WRITE_SEEDS)'
 	$(CHECK_ENV) sh -c 'tests/bench/run_bench.sh ttd_held_write_tb $(abspath $(GRADE_CHECKS))/held_write/unreset $$PCLK_W_PERIOD \
 	  --patch tests/cases/held_valid_unreset.patch --expect-fail $(HELD_WRITE_SEEDS)'
 
@@ -128,7 +133,7 @@ prove-delayed-im:
 # Unit tests of the model, of the top's units and of the transforms
 check-units:
 	$(CHECK_PYTHON) -m unittest discover -s tests/unit -p 'test_model.py'
-	$(CHECK_ENV) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/top bash tests/unit/run_top.sh
+	$(CHECK_ENV) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/top RTL_DIR=$(abspath $(CHECK_RTL)) bash tests/unit/run_top.sh
 	$(CHECK_ENV) $(CHECK_TOOLS) BUILD_DIR=$(abspath $(GRADE_CHECKS))/unit/cmul bash tests/unit/run_cmul.sh
 	$(CHECK_PYTHON) tests/unit/fft_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/fft
 	$(CHECK_PYTHON) tests/unit/rotator_vectors.py --out $(abspath $(GRADE_CHECKS))/unit/rotator
@@ -159,7 +164,7 @@ define expect_failure
 	@echo "[bad input] $(1): failed as it must, log in $(BAD_DIR)/$(1).log"
 endef
 
-TILE_ROUTED := $(BUILD)/ttd_tile/final
+TILE_ROUTED := $(CHECK_BUILD)/ttd_tile/final
 
 # Mode W constraints of the tile in the hand-off at the grade, named as check_handoff.py names them
 # (ttd_tile_w.sdc at the specification's grade, ttd_tile_150_w.sdc at the 150 MHz grade)
@@ -186,10 +191,10 @@ check-bad-inputs:
 	  bash tests/unit/run_cmul.sh -D NARROW_PRE_ADD,^cmul calibration widths: FAIL)
 	$(call expect_failure,size,$(CHECK_PYTHON) scripts/size_by_unit.py \
 	  tests/cases/netlist_cut_pin.v,^FAIL  tests/cases/netlist_cut_pin.v line 23: cannot parse pin line)
-	python3 tests/cases/cut_scan_chain.py $(BUILD)/ttd_channel/5_scan_stitch.v \
-	  $(BUILD)/ttd_channel/scan_chains.txt $(BAD_DIR)/scan/ttd_channel_cut.v
+	python3 tests/cases/cut_scan_chain.py $(CHECK_BUILD)/ttd_channel/5_scan_stitch.v \
+	  $(CHECK_BUILD)/ttd_channel/scan_chains.txt $(BAD_DIR)/scan/ttd_channel_cut.v
 	$(call expect_failure,scan,$(CHECK_RUN) scripts/check_scan.py ttd_channel $(BAD_DIR)/scan/ttd_channel_cut.v \
-	  --chains $(BUILD)/ttd_channel/scan_chains.txt --work $(BAD_DIR)/scan,^FAIL  chain 2 broken)
+	  --chains $(CHECK_BUILD)/ttd_channel/scan_chains.txt --work $(BAD_DIR)/scan,^FAIL  chain 2 broken)
 	rm -rf $(BAD_DIR)/reset && mkdir -p $(BAD_DIR)/reset && cp -r rtl $(BAD_DIR)/reset/rtl
 	patch -p1 -d $(BAD_DIR)/reset < tests/cases/reset_removed.patch
 	$(call expect_failure,reset,$(CHECK_RUN) scripts/check_reset.py rtl --rtl $(BAD_DIR)/reset/rtl \
@@ -218,18 +223,18 @@ check-bad-inputs:
 	cp $(SDC_DIR)/ttd_grade.sdc $(BAD_DIR)/capture_one_root/
 	$(call expect_failure,capture_one_root,$(CHECK_RUN) scripts/check_capture_timing.py --corners slow \
 	  --sdc $(BAD_DIR)/capture_one_root/ttd_tile_capture.sdc --work $(BAD_DIR)/capture_one_root,$(ONE_ROOT))
-	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(BUILD)/ttd_tile/spef/ttd_tile_slow.spef \
+	python3 tests/cases/load_clock_net.py $(TILE_ROUTED).v $(CHECK_BUILD)/ttd_tile/spef/ttd_tile_slow.spef \
 	  $(BAD_DIR)/capture_hold/ttd_tile_slow_loaded.spef --register 'u_block_framing.u_count_sync.stage1[0]' --add-pf 2
 	$(call expect_failure,capture_hold,$(CHECK_RUN) scripts/check_capture_timing.py --corners slow --tile-netlist $(TILE_ROUTED).v \
 	  --tile-spef $(BAD_DIR)/capture_hold/ttd_tile_slow_loaded.spef --work $(BAD_DIR)/capture_hold,$(UNMASKED_HOLD))
 	$(KLAYOUT_PYTHON) tests/cases/antenna_plate.py $(BAD_DIR)/antenna/antenna_plate.gds
 	$(call expect_failure,antenna,$(CHECK_RUN) scripts/check_antenna.py $(BAD_DIR)/antenna/antenna_plate.gds \
 	  --top antenna_plate --work $(BAD_DIR)/antenna --threads $(THREADS),^FAIL  Ant.b_Metal2: 2 markers)
-	rm -rf $(BAD_DIR)/handoff && mkdir -p $(BAD_DIR)/handoff && cp -r $(HANDOFF)/ttd_channel $(HANDOFF)/ttd_tile $(BAD_DIR)/handoff
+	rm -rf $(BAD_DIR)/handoff && mkdir -p $(BAD_DIR)/handoff && cp -r $(CHECK_BUILD)/handoff/ttd_channel $(CHECK_BUILD)/handoff/ttd_tile $(BAD_DIR)/handoff
 	cp $(SDC_DIR)/ttd_tile_w.sdc $(BAD_DIR)/handoff/ttd_tile/$(HANDOFF_TILE_W)
 	$(call expect_failure,handoff,$(CHECK_RUN) scripts/check_handoff.py --handoff $(BAD_DIR)/handoff --levels ttd_tile \
 	  --work $(BAD_DIR)/handoff_sessions,^FAIL  $(HANDOFF_TILE_W):[0-9]*: depends on something outside the file)
-	rm -rf $(BAD_DIR)/handoff_bound && mkdir -p $(BAD_DIR)/handoff_bound && cp -r $(HANDOFF)/ttd_channel $(HANDOFF)/ttd_tile $(BAD_DIR)/handoff_bound
+	rm -rf $(BAD_DIR)/handoff_bound && mkdir -p $(BAD_DIR)/handoff_bound && cp -r $(CHECK_BUILD)/handoff/ttd_channel $(CHECK_BUILD)/handoff/ttd_tile $(BAD_DIR)/handoff_bound
 	sed -i 's/^\(set_max_delay .*\) [0-9.]*$$/\1 8.0000/; s/\]\] [0-9.]*$$/]] 8.0000/; s/\] [0-9.]*$$/] 8.0000/' \
 	  $(BAD_DIR)/handoff_bound/ttd_tile/$(HANDOFF_TILE_W)
 	$(call expect_failure,handoff_bound,$(CHECK_RUN) scripts/check_handoff.py --handoff $(BAD_DIR)/handoff_bound --levels ttd_tile \

@@ -9,7 +9,10 @@ import threading
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build"
+
+# Build folder of the layouts that the checks read: the flow's own, or that of a release made by a
+# change of a routed level, whose folder holds both levels, the hand-off and the sign-off reports
+BUILD = Path(os.environ.get("TTD_BUILD") or ROOT / "build").resolve()
 
 # Clock periods of the speed grade, which the constraints read from the environment
 # The checks take CHECK_GRADE and the grade's four periods from make. A run without them times at the

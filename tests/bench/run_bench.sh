@@ -25,11 +25,11 @@ done
 [ ${#runs[@]} -eq 0 ] && runs=("+seed=1")
 
 # Copy the RTL and apply the patch
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 if [ -n "$patch" ]; then
   rm -rf "$work/patched"
   mkdir -p "$work/patched"
-  cp -r "$root/rtl" "$work/patched/rtl"
+  cp -r "$rtl" "$work/patched/rtl"
   if ! patch -s -p1 -d "$work/patched" < "$root/$patch"; then
     echo "FAIL  $patch does not apply"
     exit 1

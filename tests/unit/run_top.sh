@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/top_unit}
 unit=$root/tests/unit
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 passed=0
 failed=0
 
