@@ -44,7 +44,7 @@ $(ROW_TILE)/final.odb: $(call hash,$(BUILD)/ttd_tile/final.odb $(ROW_TILE)/edits
     $(wildcard $(ECO_HOOKS)/*.tcl))
 	$(call run_stage,ttd_tile_row,route,$(ttd_tile_LATE_ENV) PNR_HOOKS=$(ECO_HOOKS) ECO_DIR=$(ROW_TILE) ECO_EDITS=$(ROW_TILE)/edits.tcl \
 	  $(PNR_RUN) flow/eco_route.tcl)
-	@grep -E "^(before|after) the change|^(w|n|shift)_(slow|fast) |^eco: " $(LOGS)/ttd_tile_row_route.log | cut -c1-200
+	@grep -E "^(before|after) the change|^(parser )?(w|n|shift)_(slow|fast) |^eco: " $(LOGS)/ttd_tile_row_route.log | cut -c1-200
 $(ROW_TILE)/final.def $(ROW_TILE)/final.v $(ROW_TILE)/final.spef: $(ROW_TILE)/final.odb
 
 $(ROW_TILE)/final.gds: $(call hash,$(ROW_TILE)/final.odb flow/merge_gds.py $(ttd_tile_GDS_LEFS) $(ttd_tile_GDS_CELLS))

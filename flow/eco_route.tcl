@@ -8,10 +8,24 @@ set edits $::env(ECO_EDITS)
 load_scenes final
 set block [ord::get_db_block]
 
+# Print the worst slack into the packet parser's registers in every scene
+proc report_parser {} {
+  set ends [get_pins -quiet {u_packet_parser.*/D}]
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set scene ${mode}_$corner
+      puts [format "parser %-12s setup %8.3f  hold %8.3f" $scene \
+        [get_property [lindex [find_timing_paths -scene $scene -path_delay max -to $ends -sort_by_slack] 0] slack] \
+        [get_property [lindex [find_timing_paths -scene $scene -path_delay min -to $ends -sort_by_slack] 0] slack]]
+    }
+  }
+}
+
 # Time the base layout on its own extraction
 read_spef $build_dir/final.spef
 puts "before the change:"
 report_scenes
+report_parser
 
 # Edit commands of the change
 # Every net that gains or loses a pin is routed again, and only those.
@@ -84,10 +98,22 @@ puts "eco: [llength $touched] nets rerouted: $touched"
 # Check that the new cells sit on free sites
 check_placement -verbose
 
-# Route the changed nets
+# Route the changed nets with every other wire held in place
+# Left free, the router moved the wires of a clock leaf and two data nets beside the new pins.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial] && [lsearch -exact -sorted $touched [$net getName]] < 0} {
+    $net setWireType FIXED
+    lappend held $net
+  }
+}
+puts "eco: [llength $held] nets held in place"
 file mkdir $eco_dir/reports
 detailed_route -output_drc $eco_dir/reports/route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+foreach net $held {
+  $net setWireType ROUTED
+}
 check_antennas
 run_hook eco_route
 
@@ -112,3 +138,4 @@ write_spef $eco_dir/final.spef
 read_spef $eco_dir/final.spef
 puts "after the change:"
 report_scenes
+report_parser

@@ -194,6 +194,30 @@ def fill_groups(components, widths, width):
     return groups
 
 
+def wire_boxes(text, units, layers):
+    """Boxes of the routed wires and vias of every signal net on some layers, with their nets."""
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    boxes = []
+    for block in section.split("\n    - ")[1:]:
+        name = plain(block.split()[0].replace("\\", ""))
+        for part in re.split(r"\+ ROUTED|\+ FIXED|\bNEW\b", block)[1:]:
+            tokens = part.split()
+            if not tokens or tokens[0] not in layers:
+                continue
+            half = layers[tokens[0]] * units / 2
+            previous = None
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", part):
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                if previous is None:
+                    boxes.append((name, x - half, y - half, x + half, y + half))
+                else:
+                    boxes.append((name, min(x, previous[0]) - half, min(y, previous[1]) - half,
+                                  max(x, previous[0]) + half, max(y, previous[1]) + half))
+                previous = (x, y)
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -263,7 +287,25 @@ def main():
     if len(groups) < 2:
         fail(f"fewer than two runs of fill cells are {widths[GATE] / units} um wide")
     groups.sort(key=lambda group: (abs(group[0] - target[0]) + abs(group[1] - target[1]), group[0], group[1]))
-    places = groups[:2]
+
+    # Take sites with no wire of another net over them on Metal1 and Metal2, so that the router reaches
+    # the new pins while every other net keeps its wires
+    nearby = [group for group in groups[:400]]
+    reach = max(abs(group[0] - target[0]) + abs(group[1] - target[1]) for group in nearby) + 20 * units
+    boxes = [box for box in wire_boxes(open(args.def_file).read(), units, {"Metal1": 0.16, "Metal2": 0.20})
+             if abs(box[1] - target[0]) + abs(box[2] - target[1]) < reach]
+    cell_height = round(3.78 * units)
+
+    def covered(group):
+        x, y = group[0], group[1]
+        return [box[0] for box in boxes
+                if box[1] < x + widths[GATE] and box[3] > x and box[2] < y + cell_height and box[4] > y]
+
+    places = [group for group in nearby if not covered(group)][:2]
+    if len(places) < 2:
+        fail("fewer than two runs of fill cells near the decode are free of other nets' wires on Metal1 and Metal2")
+    skipped = nearby.index(places[1]) - 1
+    note(f"{skipped} nearer runs of fill cells lie under wires of other nets on Metal1 or Metal2 and were passed over")
     for (x, y, orient, fills), cell in zip(places, (KIND_CELL, TAKE_CELL)):
         note(f"{cell} is placed at ({x / units:.2f}, {y / units:.2f}) {orient}, "
              f"{(abs(x - target[0]) + abs(y - target[1])) / units:.1f} um from the centre of the cells that it joins, "
