@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Own tile benches in Verilator
 #
-# run_bench.sh BENCH WORK PERIOD_NS [--patch FILE --expect-fail] [PLUSARGS ...]
+# run_bench.sh BENCH WORK PERIOD_NS [--rtl DIR] [--patch FILE] [--expect-fail] [PLUSARGS ...]
 # BENCH is the bench's module name, whose file is tests/bench/BENCH.sv. With
-# --patch the bench runs on a copy of the RTL with the patch applied, and with
-# --expect-fail every run must then fail.
+# --rtl the bench runs on the RTL in DIR instead of rtl/, with --patch on a copy
+# of the RTL with the patch applied, and with --expect-fail every run must fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,10 +13,12 @@ work=$2
 period=$3
 shift 3
 patch=""
+rtl=$root/rtl
 expect_fail=0
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
+    --rtl) rtl=$(cd "$2" && pwd) || exit 1; shift 2 ;;
     --patch) patch=$2; shift 2 ;;
     --expect-fail) expect_fail=1; shift ;;
     *) runs+=("$1"); shift ;;
@@ -25,11 +27,10 @@ done
 [ ${#runs[@]} -eq 0 ] && runs=("+seed=1")
 
 # Copy the RTL and apply the patch
-rtl=$root/rtl
 if [ -n "$patch" ]; then
   rm -rf "$work/patched"
   mkdir -p "$work/patched"
-  cp -r "$root/rtl" "$work/patched/rtl"
+  cp -r "$rtl" "$work/patched/rtl"
   if ! patch -s -p1 -d "$work/patched" < "$root/$patch"; then
     echo "FAIL  $patch does not apply"
     exit 1
@@ -62,10 +63,13 @@ for entry in "${runs[@]}"; do
   # shellcheck disable=SC2086
   (cd "$root" && "$work/obj/$bench" +verilator+seed+1 +verilator+rand+reset+1 $entry +period_ns="$period") > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # A run that fails must say so itself, so that a crash is no expected failure
   if [ "$(tail -n 20 "$log" | grep -c '^BENCH PASS$')" -eq 1 ] && ! grep -q 'BENCH FAIL' "$log"; then
     result=pass
-  else
+  elif grep -q '^BENCH FAIL' "$log"; then
     result=fail
+  else
+    result=broken
   fi
   grep -E '^ERROR|BENCH FAIL' "$log" | head -3
   if { [ $expect_fail -eq 0 ] && [ $result = pass ]; } || { [ $expect_fail -eq 1 ] && [ $result = fail ]; }; then
