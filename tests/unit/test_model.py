@@ -10,7 +10,7 @@ import numpy
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from ttd_model import BLOCK, LATENCY, Slot, TileModel, join_word, split_word  # noqa: E402
+from ttd_model import BLOCK, LATENCY, Slot, TileModel, join_word, parse_packets, split_word  # noqa: E402
 
 ZERO_ELEMENTS = ((0, 0, 1),) * 4
 UNIT = join_word(16384, 0)
@@ -270,6 +270,112 @@ class Configuration(unittest.TestCase):
         output = model.outputs[self.slot(3, 0)]
         self.assertEqual((output.data, output.valid, output.pkt, output.blk), (None, 1, 0, 1))
         self.assertEqual(tuple(model.outputs[self.slot(2, 11)]), (UNIT, 1, 1, 0))
+
+
+class RowHeaders(unittest.TestCase):
+
+    def slot(self, block, offset):
+        return self.start + BLOCK * block + offset
+
+    def setUp(self):
+        self.start = 6
+        self.slots = stream(self.start + 16 * BLOCK, self.start)
+
+    def test_acted_on_whatever_the_hop(self):
+        # delay with hop 1 for channel 2, page with hop 15 for all channels
+        put_packet(self.slots, self.slot(1, 10), 0x11428BB8)
+        put_packet(self.slots, self.slot(1, 12), 0x2F828001)
+        model = TileModel(self.slots, unit_table())
+        self.assertEqual([model.delays[channel][3] for channel in range(4)], [{0}, {0}, {3000}, {0}])
+        self.assertEqual([model.pages[channel][3] for channel in range(4)], [{1}] * 4)
+
+        # a tile before release 4.1 acts on hop 0 alone
+        older = TileModel(self.slots, unit_table(), row_headers=False)
+        self.assertEqual([older.delays[channel][3] for channel in range(4)], [{0}] * 4)
+        self.assertEqual([older.pages[channel][3] for channel in range(4)], [{0}] * 4)
+
+    def test_forwarded_with_the_bit(self):
+        put_packet(self.slots, self.slot(1, 10), 0x11428BB8)
+        put_packet(self.slots, self.slot(1, 12), 0x20828001)
+        outputs = TileModel(self.slots, unit_table()).outputs
+        self.assertEqual(tuple(outputs[self.slot(1, 10)]), (0x10428BB8, 1, 1, 0))
+        self.assertEqual(tuple(outputs[self.slot(1, 12)]), (0x2F828001, 1, 1, 0))
+
+    def test_hop_0_acts_once(self):
+        put_packet(self.slots, self.slot(1, 10), 0x108283E8)
+        _, delays, pages, _ = parse_packets(self.slots, self.start)
+        self.assertEqual(len(delays), 1)
+        self.assertEqual((delays[0].channels, delays[0].block, delays[0].value), ((0, 1, 2, 3), 3, 1000))
+        self.assertEqual(pages, [])
+
+    def test_bit_15_of_other_types(self):
+        # coefficient headers with bit 15: hop 0 writes, hop 2 does not
+        put_packet(self.slots, self.slot(1, 10), 0x30008005)
+        put_packet(self.slots, self.slot(1, 11), UNIT)
+        put_packet(self.slots, self.slot(1, 14), 0x32008006)
+        put_packet(self.slots, self.slot(1, 15), UNIT)
+
+        # types 0 and 9 with bit 15 and the fields of a delay change
+        put_packet(self.slots, self.slot(1, 20), 0x00828708)
+        put_packet(self.slots, self.slot(1, 22), 0x93818003)
+
+        model = TileModel(self.slots, unit_table())
+        self.assertEqual([(write.channels, write.address) for write in model.writes], [((0,), 5)])
+        self.assertEqual([model.delays[channel][4] for channel in range(4)], [{0}] * 4)
+        self.assertEqual([model.pages[channel][4] for channel in range(4)], [{0}] * 4)
+        outputs = model.outputs
+        self.assertEqual(outputs[self.slot(1, 10)].data, 0x3F008005)
+        self.assertEqual(outputs[self.slot(1, 14)].data, 0x31008006)
+        self.assertEqual(outputs[self.slot(1, 20)].data, 0x00828708)
+        self.assertEqual(outputs[self.slot(1, 22)].data, 0x93818003)
+
+    def test_ignored_with_ahead_0_or_before_framing(self):
+        put_packet(self.slots, 1, 0x138183E8)
+        put_packet(self.slots, 3, 0x20818002)
+        put_packet(self.slots, self.slot(1, 10), 0x138083E8)
+        model = TileModel(self.slots, unit_table())
+        self.assertEqual([model.delays[channel][block] for channel in range(4) for block in range(6)], [{0}] * 24)
+        self.assertEqual([model.pages[channel][block] for channel in range(4) for block in range(6)], [{0}] * 24)
+        self.assertEqual(model.outputs[1].data, 0x128183E8)
+
+    def test_later_packet_wins(self):
+        # row header first, then a hop 0 header for channel 3
+        put_packet(self.slots, self.slot(1, 10), 0x178381F4)
+        put_packet(self.slots, self.slot(1, 14), 0x106309C4)
+
+        # hop 0 header first, then a row header for channel 0
+        put_packet(self.slots, self.slot(6, 10), 0x108204B0)
+        put_packet(self.slots, self.slot(6, 14), 0x19028E10)
+
+        model = TileModel(self.slots, unit_table())
+        self.assertEqual([model.delays[channel][4] for channel in range(4)], [{500}, {500}, {500}, {2500}])
+        self.assertEqual([model.delays[channel][8] for channel in range(4)], [{3600}, {1200}, {1200}, {1200}])
+
+    def test_dropped_by_a_full_queue(self):
+        put_packet(self.slots, self.slot(1, 4), 0x10430320)
+        put_packet(self.slots, self.slot(1, 8), 0x10440640)
+        put_packet(self.slots, self.slot(1, 12), 0x16428FA0)
+        model = TileModel(self.slots, unit_table())
+        self.assertEqual([model.delays[2][block] for block in range(2, 6)], [{0}, {0}, {800}, {1600}])
+
+    def test_two_tiles_in_series(self):
+        elements = [tuple((random.Random(index).randint(-3000, 3000), 0, 1) for _ in range(4))
+                    for index in range(len(self.slots))]
+        first = [slot._replace(elements=elements[index]) for index, slot in enumerate(self.slots)]
+        put_packet(first, self.slot(1, 10), 0x108283E8)
+
+        # tile B takes tile A's outputs, with its own elements
+        upstream = TileModel(first, unit_table())
+        second = [Slot(elements[-1 - index], output.data, output.valid, output.pkt, output.blk)
+                  for index, output in enumerate(upstream.outputs)]
+        downstream = TileModel(second, unit_table())
+        self.assertEqual(second[self.slot(1, 10)].data, 0x1F8283E8)
+        self.assertEqual(downstream.start, upstream.start)
+        for model in (upstream, downstream):
+            self.assertEqual([model.delays[channel][2] for channel in range(4)], [{0}] * 4)
+            self.assertEqual([model.delays[channel][3] for channel in range(4)], [{1000}] * 4)
+        older = TileModel(second, unit_table(), row_headers=False)
+        self.assertEqual([older.delays[channel][3] for channel in range(4)], [{0}] * 4)
 
 
 if __name__ == "__main__":
