@@ -183,6 +183,7 @@ def row_headers():
         "A coefficient header with bit 15 and hop 0, written, and one with bit 15 and hop 2, "
         "forwarded and not written, both for channel 0 on page 0, which channel 0 uses from block 19.",
         "Headers of types 0 and 9 with bit 15, forwarded unchanged, and a row page header with ahead 0, ignored.",
+        "A delay header with hop 2 and a page header with hop 1, both without bit 15, ignored.",
         "A row delay header and a hop 0 delay header for one block, in both orders: the later packet wins.",
         "A row page header for channel 2 after a hop 0 page header for all channels and the same block: "
         "channel 2 takes the row header.",
@@ -206,6 +207,10 @@ def row_headers():
     case.place(case.slot(8, 10), [row(delay_header(3000, 2, channel=2, hop=1))])
     case.place(case.slot(10, 10), [row(page_header(1, 2, hop=15))])
     case.place(case.slot(12, 10), [row(page_header(0, 1, channel=1, hop=5))])
+
+    # headers for other tiles, without bit 15
+    case.place(case.slot(14, 10), [delay_header(3900, 2, hop=2)])
+    case.place(case.slot(17, 14), [page_header(0, 2, channel=3, hop=1)])
 
     # Write channel 0's page 0 with bit 15 set once the last block on page 0 has read it
     words = coefficient_words(0, 5, unit_circle(case.random), channel=0)
@@ -259,7 +264,8 @@ def row_reset():
         "The flags of input strobes between the reset's fall and the new block 0 are open, because "
         "the tile may or may not pass such a strobe on.",
         "A row delay header with hop 7 in the slot of the strobe that starts block 0 again, and one "
-        "with hop 12 later, both acted on in the new numbering.",
+        "with hop 12 later, both acted on in the new numbering, and a delay header with hop 3 "
+        "without bit 15 between them, ignored.",
     ]
 
     cursor = load_page(case, case.slot(0, 2), 0)
@@ -277,6 +283,7 @@ def row_reset():
     restart = case.slot(13, 0)
     assert restart - rise >= 16
     case.place(restart, [row(delay_header(2048, 2, channel=1, hop=7))])
+    case.place(case.slot(15, 10), [delay_header(1800, 2, channel=0, hop=3)])
     case.place(case.slot(16, 10), [row(delay_header(300, 2, hop=12))])
     case.place(case.slot(18, 10), [row(delay_header(3500, 2, channel=2, hop=5))])
 
