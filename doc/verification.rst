@@ -629,3 +629,8 @@ Both tests were run in Verilator and in the four-state simulator, on the RTL of 
      - PASS, 30 requests checked
 
 Blocks 35, 43 and 44 pass on the 1.0.1 RTL, as they must, because 4096 lies in range. The Verilator build of the bench takes about 15 s with four jobs, and all nine runs about 1.3 s together. The nine runs take about 11 s in the four-state simulator, compilation included, and ``tests/unit/run_top.sh`` takes about 25 s for its 18 tests. The sign-off command runs the release 1.1 bench on the resynthesized netlist and on the changed layout's netlist in its gate-level check, which passed (``runs/2026-12-24-release-1.1.rst``).
+
+Release 4.1
+-----------
+
+``tests/bench/ttd_row_header_tb.sv`` checks the row header against vectors that ``model/gen_row_cases.py`` writes from the model into ``tests/cases`` (``row_headers``, ``row_reset``, ``row_series_a`` and ``row_series_b``, each with an ``.info`` file that lists what it exercises). ``+case=row_headers`` and ``+case=row_reset`` run one tile, and in ``row_reset`` bit 167 of the stimulus word holds ``prst_n`` low. ``+case=row_series`` runs two tiles, the cascade output of the first driving the cascade input of the second, and compares both with the model run twice in series. The generator refuses a case in which a header would leave the beam unchanged whether the tile acted on it or not, and one that a tile without row headers passes, so every run fails on the release 4.0.1 RTL. ``make check-row-bench`` runs the four runs in Verilator and in the simulator on the patched RTL, where they must pass, and on ``rtl/``, where they must fail. ``make check-row-series-netlist`` runs ``row_series`` with the tile netlist in ``ROW_NETLIST`` upstream of the patched RTL.
