@@ -348,3 +348,4 @@ clean-flow:
 FORCE:
 include flow/ci.mk
 include flow/checks.mk
+include flow/row_bench.mk

@@ -22,7 +22,7 @@ CHECK_RUN = $(CHECK_ENV) $(CHECK_TOOLS) python3
 CHECK_PYTHON = $(CHECK_ENV) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
-  check-units check-held-write check-tag-queue prove-unreset
+  check-units check-held-write check-tag-queue prove-unreset $(CHECK_EXTRA)
 
 .PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset prove-fft-bank-reset prove-delayed-im $(CHECK_TARGETS)
 
@@ -99,7 +99,8 @@ check-handoff:
 HELD_WRITE_SEEDS := +seed=1 +seed=2 +seed=3
 
 check-held-write:
-	$(CHECK_ENV) RTL_DIR=$(abspath $(CHECK_RTL)) sh -c 'tests/bench/run_bench.sh ttd_held_write_tb $(abspath $(GRADE_CHECKS))/held_write/rtl $$PCLK_W_PERIOD $(HELD_WRITE_SEEDS)'
+	$(CHECK_ENV) sh -c 'tests/bench/run_bench.sh ttd_held_write_tb $(abspath $(GRADE_CHECKS))/held_write/rtl $$PCLK_W_PERIOD \
+	  --rtl $(CHECK_RTL) $(HELD_WRITE_SEEDS)'
 	$(CHECK_ENV) sh -c 'tests/bench/run_bench.sh ttd_held_write_tb $(abspath $(GRADE_CHECKS))/held_write/unreset $$PCLK_W_PERIOD \
 	  --patch tests/cases/held_valid_unreset.patch --expect-fail $(HELD_WRITE_SEEDS)'
 

@@ -137,9 +137,10 @@ row: $(ROW_TILE)/final.gds $(ROW_TREE)/links.txt
 row-views handoff-4.1: $(ROW_HANDOFF_FILES)
 	@ls $(ROW_HANDOFF)/*
 
-# Every own check on release 4.1 at the grade of CHECK_GRADE
+# Every own check on release 4.1 at the grade of CHECK_GRADE, with the row header benches
 checks-4.1: $(ROW_TREE)/links.txt $(ROW_SOURCES)
-	@$(MAKE) --no-print-directory checks CHECK_BUILD=$(ROW_TREE) CHECK_RTL=$(ROW_SRC)/rtl
+	@$(MAKE) --no-print-directory checks CHECK_BUILD=$(ROW_TREE) CHECK_RTL=$(ROW_SRC)/rtl \
+	  CHECK_EXTRA="check-row-bench check-row-series-netlist"
 
 # Drawing of the change: the added cells and the wires of the nets routed again
 $(PICTURE_DIR)/ttd_tile_row_change.png: $(call hash,$(ROW_TILE)/final.odb flow/draw_eco.py)
