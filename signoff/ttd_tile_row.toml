@@ -25,3 +25,11 @@ keep = ["placement", "clock_tree", "ports", "pins", "outline"]
 [[goal]]
 figure = "cells_added"
 max = 2
+
+# Row headers of release 4.1 against the model's vectors, on one tile and on two tiles in series
+[[extra_bench]]
+top = "ttd_row_header_tb"
+files = ["tb/ttd_tb_pkg.sv", "tests/bench/ttd_row_header_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+case=row_headers +seed=1", "+case=row_headers +mode=n +seed=4", "+case=row_reset +seed=2", "+case=row_series +mode=n +seed=3"]

@@ -36,3 +36,11 @@ max = 6.667
 [[goal]]
 figure = "period_sclk_ns"
 max = 10.0
+
+# Row headers of release 4.1 against the model's vectors, on one tile and on two tiles in series
+[[extra_bench]]
+top = "ttd_row_header_tb"
+files = ["tb/ttd_tb_pkg.sv", "tests/bench/ttd_row_header_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+case=row_headers +seed=1", "+case=row_headers +mode=n +seed=4", "+case=row_reset +seed=2", "+case=row_series +mode=n +seed=3"]
