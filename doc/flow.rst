@@ -238,6 +238,56 @@ Release 3.0 builds and repairs both levels at the 150 MHz grade, whose periods t
 
 Release 4.0 derives both outlines again from its cells at 52% (section Outline from the measured cells). Every stage estimates wires with layer and via values fitted to the level's own routed wires and their slow-corner extraction (``flow/layer_rc_ttd_channel.tcl`` and ``flow/layer_rc_ttd_tile.tcl``, written by ``make layer-rc`` with ``scripts/layer_rc_fit.py``), scaled to the other corners by the corner factors, in place of the platform's values, which read Metal5 at 0.6 times and each via at a tenth of the extraction (``runs/2026-12-24-estimate-fit.rst``). TopMetal1, too rare in the tile to fit, keeps the platform's value.
 
+Release 4.1 change
+------------------
+
+Release 4.1 adds the row header (specification, section Release 4.1) as a functional change of the routed tile of release 4.0.1, made before the masks are cut. ``make`` still builds release 4.0.1, whose RTL and scripts are unchanged, and ``flow/eco.mk`` makes release 4.1 from its database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target or file
+     - Result
+   * - ``make row-sources``
+     - A copy of ``rtl/`` under ``build/ttd_tile_row/src`` with the patches of ``eco/release_4.1`` applied in name order
+   * - ``make row-synth``
+     - ``build/ttd_tile_row/synth.v``, the patched RTL synthesized with the tile's script and constraints, the reference of the sign-off's equivalence check
+   * - ``build/ttd_tile_row/edits.tcl``
+     - The edits, found in the routed release 4.0.1 netlist by ``flow/eco_row_header.py``
+   * - ``make row``
+     - The changed tile (``flow/eco_route.tcl``), its GDS, and ``build/release_4.1``, a folder laid out as the flow's with the changed tile, the channel, the hand-off and the sign-off reports, which the own checks read
+   * - ``make handoff-4.1``
+     - The hand-off views of release 4.1 under ``build/handoff/release_4.1``
+   * - ``make checks-4.1``
+     - Every own check on ``build/release_4.1`` and the patched RTL, with the row header benches
+
+The script finds the gates to change by their function, not their names. It traces the four hop bits from their port registers through the buffers to the one gate that reads all four and decodes hop 0 (``_24161_``, a ``nor4``), and evaluates the Liberty functions of the gates behind the type bits to find three nets that give types 1 and 2 as (A1 and A2) or B1. Two ``sg13g2_a21o_1`` gates then make the change: ``u_packet_parser.eco_row_kind`` forms types 1 and 2, and ``u_packet_parser.eco_hop_or_row`` takes hop 0 or bit 15 with that kind, and drives every reader of the old hop 0 net. Each gate goes on a run of fill cells of exactly its width, the nearest to the cells that it joins on which no wire of another net crosses Metal1 or Metal2, so the fill cells that it replaces leave no gap to fill again.
+
+The stage makes the edits inside an incremental global route, destroys the wires of the nets that gained or lost a pin, and routes them with every other net's wires held in place. Left free, the router had also moved the wires of a clock leaf and two data nets beside the new pins. With held wires it found no access to pins that lay under other wires, which is why the script passes over fill runs under wires. No cell moves, no other net changes, the spare cells stay free, and no register is added, so the scan chains and the clock tree are those of release 4.0.1. The channel is release 4.0.1's, byte for byte.
+
+.. list-table:: The change (``runs/2026-12-25-release-4.1.rst``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added
+     - 2 (``sg13g2_a21o_1``), 0 removed, resized or moved
+   * - Nets routed again
+     - 7: the five nets that gained or lost a pin and the two new nets
+   * - Router violations, antennas, wiring faults
+     - 0, 0, 0
+   * - Distance of the gates from the cells that they join
+     - 38.5 and 44.5 um, after 4 nearer fill runs under other wires
+   * - Worst slack into the parser's registers, mode W, slow corner, 150 MHz grade
+     - setup +4.939 ns before and +4.424 ns after, hold +0.652 ns before and after
+
+.. image:: images/ttd_tile_row_change.png
+   :width: 500
+   :alt: The two added gates in red and the wires of the seven nets routed again
+
+The change, drawn from the changed tile's DEF by ``flow/draw_eco.py``: the two added gates (red), the other cells (blue) and fill cells (grey), and the wires of the seven nets routed again on Metal2 (red), Metal3 (green) and Metal4 (orange).
+
 Checks
 ------
 

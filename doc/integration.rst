@@ -6,7 +6,7 @@ The tile ``ttd_tile`` is a hard block in IHP SG13G2 that takes four antenna elem
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off folder. It takes both levels through the clock trees, routing and the GDS merge where they are not built yet, and writes the views of each level ``NAME`` (``ttd_tile`` and ``ttd_channel``) into ``build/handoff/NAME/``.
+``make handoff`` builds the hand-off folder. It takes both levels through the clock trees, routing and the GDS merge where they are not built yet, makes the release 4.1 change of the routed tile, and writes the views of each level ``NAME`` (``ttd_tile`` and ``ttd_channel``) of release 4.1, the product, into ``build/handoff/release_4.1/NAME/``. The views of release 4.0.1, from which the change was made, stand in ``build/handoff/NAME/``, and the own checks of that release read them back. Both releases share the channel, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Hand-off views
    * - ``NAME_spares.csv``
      - Spare cell map: each spare group with the centre of its cells and the cells by function and kind, written from the routed DEF by ``flow/spare_map.py``
 
-``make handoff`` on a commit of release 4.0.1 writes the views of release 4.0.1 alone. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses.
+The tile of release 4.1 differs from release 4.0.1's by two gates of the packet parser and the seven nets that they join (:doc:`flow`, section Release 4.1 change). Its outline, pins, ports, placement and clock tree are those of release 4.0.1, so a floorplan made for release 4.0.1 takes it unchanged. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses. A row that mixes release 4.1 tiles with older ones acts on a row header only in the release 4.1 tiles and in the older tile at the header's hop (:doc:`interface`, section Row headers in release 4.1).
 
 You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). The sessions run in OpenSTA. On the release 4.0.1 layouts every figure lies within 0.075 ns of the sign-off at both grades (``runs/2026-12-25-release-4.0.1.rst``).
 
@@ -224,6 +224,8 @@ Configuration
 The tile is configured only by packets on the cascade. Their format, the pending queues and the coefficient writes are given in :doc:`interface`, section Packets and configuration, and the outcome where two of them meet in the section Where requests meet.
 
 Each channel holds at most two pending delay changes and two pending page changes. Count a change as pending from its packet's slot until 96 slots after the strobe of the block that it names. A third change of the same field for the same channel while two are pending is dropped, and an all-channel packet counts against every channel. Two changes of one field for the same block take one entry, and the later packet wins.
+
+From release 4.1 a delay or page header with bit 15 set is a row header, which every tile of the row acts on at the same block of the beam. Use it to move a whole row to a new calibration page at a temperature step or a band change, or to set one delay in every element for a boresight test, with one packet in place of one per tile. Each tile counts the row change against its own pending queues, so a tile whose queue for the field is full drops it while the others take it. Send bit 15 as 0 in every header that should address one tile, and keep rows at 16 tiles at most.
 
 Coefficient writes are not queued and reach the coefficient SRAM at once. A write to the active page during traffic takes effect at a bin that depends on the clock phase, so load a page that is not active and then select it with a page packet. The table must be loaded before the beam is used. Send no packet before framing has started after a reset, because it is ignored, and none between the release of ``prst_n`` alone and the following block 0, where the specification does not say whether it is taken.
 

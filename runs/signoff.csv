@@ -63,3 +63,37 @@ ttd_tile_150,setup_slack_ns,0.692499
 ttd_tile_150,synth_cells,21115
 ttd_tile_150,timed_endpoints,35528
 ttd_tile_150,wire_length_um,1.67217e+06
+ttd_tile_row,bench_latency_n_sclk,164
+ttd_tile_row,bench_latency_w_sclk,164
+ttd_tile_row,bench_samples_per_sclk,1
+ttd_tile_row,cell_area_um2,516589
+ttd_tile_row,core_area_um2,7.0054e+06
+ttd_tile_row,die_area_um2,7.04239e+06
+ttd_tile_row,excepted_endpoints,406
+ttd_tile_row,exceptions,24
+ttd_tile_row,hold_slack_ns,0.122979
+ttd_tile_row,latency_mode_difference_sclk,0
+ttd_tile_row,max_delays_ns,12.5
+ttd_tile_row,period_ns,7.5
+ttd_tile_row,power_mw,197.745
+ttd_tile_row,setup_slack_ns,1.5255
+ttd_tile_row,synth_cells,20943
+ttd_tile_row,timed_endpoints,35528
+ttd_tile_row,wire_length_um,1.67239e+06
+ttd_tile_row_150,bench_latency_n_sclk,164
+ttd_tile_row_150,bench_latency_w_sclk,164
+ttd_tile_row_150,bench_samples_per_sclk,1
+ttd_tile_row_150,cell_area_um2,516589
+ttd_tile_row_150,core_area_um2,7.0054e+06
+ttd_tile_row_150,die_area_um2,7.04239e+06
+ttd_tile_row_150,excepted_endpoints,406
+ttd_tile_row_150,exceptions,24
+ttd_tile_row_150,hold_slack_ns,0.122979
+ttd_tile_row_150,latency_mode_difference_sclk,0
+ttd_tile_row_150,max_delays_ns,11.667
+ttd_tile_row_150,period_ns,6.667
+ttd_tile_row_150,power_mw,221.674
+ttd_tile_row_150,setup_slack_ns,0.692499
+ttd_tile_row_150,synth_cells,20943
+ttd_tile_row_150,timed_endpoints,35528
+ttd_tile_row_150,wire_length_um,1.67239e+06

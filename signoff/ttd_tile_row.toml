@@ -26,6 +26,12 @@ keep = ["placement", "clock_tree", "ports", "pins", "outline"]
 figure = "cells_added"
 max = 2
 
+# Sign-off power in mode W at the typical corner on the whole workload run, at most release 4.0.1's
+# (197.743 mW) and what the two gates draw with the loads that their inputs add (under 0.002 mW)
+[[goal]]
+figure = "power_mw"
+max = 197.75
+
 # Row headers of release 4.1 against the model's vectors, on one tile and on two tiles in series
 [[extra_bench]]
 top = "ttd_row_header_tb"

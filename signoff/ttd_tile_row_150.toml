@@ -27,6 +27,12 @@ keep = ["placement", "clock_tree", "ports", "pins", "outline"]
 figure = "cells_added"
 max = 2
 
+# Sign-off power in mode W at the typical corner on the whole workload run, at most release 4.0.1's
+# (221.672 mW) and what the two gates draw with the loads that their inputs add (under 0.002 mW)
+[[goal]]
+figure = "power_mw"
+max = 221.68
+
 # The 150 MHz grade: pclk_w at 6.667 ns and sclk at 10.0 ns in mode W at most, so that a run at the
 # specification's periods fails here
 [[goal]]
