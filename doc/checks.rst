@@ -10,6 +10,8 @@ Running the checks
 
 You run all of them with ``make checks``, which runs each of the sixteen targets, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
 
+The checks read the build folder that ``CHECK_BUILD`` names (the environment variable ``TTD_BUILD`` for the scripts), ``build/`` unless you give another, and the RTL in ``CHECK_RTL``, ``rtl/`` unless given. ``make checks-4.1`` runs every check on ``build/release_4.1``, the folder of release 4.1 that ``make row`` lays out as the flow's (the changed tile with the stages of release 4.0.1 that it was made from, the channel, the hand-off and the sign-off reports of the release 4.1 configurations), with the patched RTL, and adds the two row header checks, ``check-row-bench`` and ``check-row-series-netlist`` (:doc:`verification`, section Release 4.1), eighteen in all. Its work files go to ``build/release_4.1/checks/GRADE/``. The checks of the units that the patch leaves unchanged (the transforms, the tag queue, the held writes, the registers without reset) read the same files in both releases.
+
 Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the specification's and ``CHECK_GRADE=150`` (the default) for the 150 MHz grade. The target gives each check the grade's four periods, every timing session prints the periods that it read and fails on any other, and the hand-off check reads the grade's constraints (``LEVEL_MODE.sdc`` or ``LEVEL_150_MODE.sdc``) against the grade's sign-off run. At the 150 MHz grade the latency and mode switch check runs a copy of the locked testbench whose clock timing ``scripts/grade_bench.py`` has set to the grade's periods (``tests/bench/ttd_tile_tb_150.sv``, which the grade's sign-off configurations run too), and bounds the shortest pulse at 3.333 ns. The generator fails unless it finds each of its 19 texts exactly once and no figure of the specification's grade is left, so a change of the locked bench cannot pass unnoticed (bad input ``tests/cases/bench_pclk_n_changed.patch``). The four-state reset check runs its clocks at the grade's periods of mode W and prints them.
 
 .. list-table::

@@ -545,6 +545,8 @@ LVS passes in all four whole runs, and the tile's power counts its four channels
 
 Both levels are signed off at both grades. The whole runs gave SIGNOFF PASS with 29 and 30 checks passed at each grade. The mutant draws caught 27 of 30 and 18 of 20 at the channel and 28 of 30 and 17 of 20 at the tile, at both grades. The channel's FFT saturation mutants 24 and 26, which no input can reach, end their proofs without a verdict, and ``make check-fft-limits`` proves them (``runs/2026-12-24-channel-mutant-proofs.rst``). The shortest processing pulse, which no sign-off testbench can time, is not among the tile's locked limits, and the latency and mode switch check times it.
 
+The release 4.1 tile is signed off with ``signoff/ttd_tile_row.toml`` and ``signoff/ttd_tile_row_150.toml``, which add the frozen check against the routed release 4.0.1 tile, the equivalence with the synthesized patched RTL and the comparison with the patched RTL. Both whole runs gave SIGNOFF PASS with 31 checks, with the slack, drop and DRC figures of release 4.0.1 above, and 197.745 and 221.674 mW (``runs/2026-12-25-release-4.1.rst``). A tile's whole run counts each channel at the power of the channel's last whole run, so ``make signoff`` runs the channel first at each grade.
+
 Open items
 ----------
 
