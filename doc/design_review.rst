@@ -211,7 +211,7 @@ For the multiply, the reviewer proved with two SMT solvers (z3 and yices, unsati
 Release 4.1
 -----------
 
-The plan of release 4.1 (specification, section Release 4.1, and the row header in :doc:`interface`) was reviewed by a reviewer who had no part in it, with the requirements and the plan alone, not the RTL, the patch or the model. The reviewer worked rows of 16 and 17 tiles, a row header in the slot of a block strobe, ``ahead`` 0, a pending queue full in some tiles and not in others, a row and a hop-addressed header for one block in both orders, a W to N switch between the packet and its block, one tile in reset or before framing, a row header with hop 0, bit 15 in other types, and rows that mix releases. Sixteen of these cases hold as the plan gives them. The faults found are these, and the interface text now carries each fix.
+The plan of release 4.1 (specification, section Release 4.1, and the row header in :doc:`interface`) was reviewed by a reviewer who had no part in it, with the requirements and the plan alone, not the RTL, the patch or the model. The reviewer worked rows of 16 and 17 tiles, a row header in the slot of a block strobe, ``ahead`` 0, a pending queue full in some tiles and not in others, a row and a hop-addressed header for one block in both orders, a W to N switch between the packet and its block, one tile in reset or before framing, a row header with hop 0, bit 15 in other types, and rows that mix releases. Seventeen of the cases hold as the plan gives them. The faults found are these, and the interface text now carries each fix.
 
 .. list-table::
    :header-rows: 1
