@@ -7,10 +7,11 @@ cd "$(dirname "$0")/.."
 
 # Take the grade from the first argument or CHECK_GRADE, 150 as for the checks
 grade=${1:-${CHECK_GRADE:-150}}
-out=build/checks/$grade/margin
+out=${MARGIN_OUT:-build/checks/$grade/margin}
+rtl=${RTL_DIR:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
-echo "margin: grade $grade, work in $out"
+echo "margin: grade $grade, RTL in $rtl, work in $out"
 
 # Derive the bench for the grade, with the extra switch orderings that the review found
 # The three runs below take the same path through it as through the locked bench.
@@ -22,7 +23,7 @@ echo "margin: $(head -1 "$out/bench.log")"
 echo "margin: building"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
   --top-module ttd_tile_tb -Mdir "$out/obj" -o tb \
-  rtl/*.sv tests/unit/kit_cells.sv "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+  "$rtl"/*.sv tests/unit/kit_cells.sv "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   -Itb tb/ttd_tb_pkg.sv "$bench" scripts/output_margin_probe.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "margin: build failed, log in $out/build.log"; exit 1; }
