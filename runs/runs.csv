@@ -87,3 +87,7 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-unreset-proofs,debef5c,ttd_channel,rtl,,,,,,,"make prove-unreset: reset path (two pclk edges), frame reader (channel 8) and rotator (tile 0) proved equivalent by induction in 13 s, exit 0; make prove-fft-bank-reset (tile 111): counters and stages 2 and 3 proved, stage 1 and the transform undecided at 600 s each, exit 2"
 2026-12-25-release-4.0.1,e1d3c17,ttd_channel,final,0.331,0.000,0.109,0,0,1363068,"whole runs --record SIGNOFF PASS 29 at both grades, release bars PASS 30; layout byte-identical to release 4.0"
 2026-12-25-release-4.0.1,e1d3c17,ttd_tile,final,0.693,0.000,0.123,0,0,7042390,"whole runs --record SIGNOFF PASS 30 at both grades (setup +1.526/+0.693), release bars PASS 31; own checks 16 of 16 at each grade; clean checkout make signoff exit 0 in 7,019 s, GDS byte-identical, make handoff passed; power 197.74/221.67 mW (4.0: 197.72/221.65)"
+2026-12-25-row-header-review,f868e85,ttd_tile,plan,,,,,,,"release 4.1 row header specified (interface, specification, model); review of 25 cases: 8 findings, 2 high (rows over 16 tiles, a tile in srst_n stops the header), all fixed in the interface; model cases unchanged"
+2026-12-25-row-header-bench,9545e7e,ttd_tile,rtl,,,,,,,"row header bench: 4 runs pass on the patched RTL in Verilator and the simulator and fail on the release 4.0.1 RTL; changed tile netlist upstream of the patched RTL passes; 17 model unit tests; 13 hand mutants of the changed lines caught, 1 (request register on the sample reset) survives"
+2026-12-25-row-header-eco,89d5e80,ttd_tile,eco,0.693,0.000,0.123,0,0,7042390,"2 sg13g2_a21o_1 on fill runs free of other wires, 7 nets routed with every other wire held, 0 router violations; parser setup at w_slow +4.939 -> +4.424 ns; first attempt also moved a clock leaf and two data nets, second found no pin access under held wires"
+2026-12-25-row-header-signoff,42e7edf,ttd_tile,final,0.693,0.000,0.123,0,0,7042390,"ttd_tile_row and _150 --record SIGNOFF PASS 31/31 (setup +1.526/+0.693); frozen 2 cells added, 7 nets rerouted, fails on a cell moved one site; power 197.745/221.674 mW (4.0.1: 197.743/221.672); budget figures unchanged"
