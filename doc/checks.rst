@@ -316,6 +316,9 @@ Bad inputs
    * - Power figures
      - ``tests/cases/power_rtl_scopes.vcd``, a short dump of the tile's ports and of two module scopes of the RTL, as a run of the RTL would write it
      - 100.0% of the nets without activity from the dump, against at most 1%
+   * - Row header series with a netlist upstream
+     - the routed netlist of release 4.0.1, which acts on no row header with a hop other than 0, upstream of the patched RTL
+     - ``FAIL  ttd_row_header_tb +case=row_series +seed=5``, from the first slot of block 18
 
 What the checks leave out
 -------------------------

@@ -259,4 +259,6 @@ check-bad-inputs:
 	$(call expect_failure,unreset_fft_counters,scripts/prove_unreset.sh $(BAD_DIR)/unreset fft_counters:fft_bank_select_bits,^FAIL  fft_counters with fft_bank_select_bits: counterexample)
 	$(call expect_failure,unreset_fft_stage,scripts/prove_unreset.sh $(BAD_DIR)/unreset fft_stage3:fft_bank_word_unreset,^FAIL  fft_stage3 with fft_bank_word_unreset: counterexample)
 	$(call expect_failure,unreset_rotator,scripts/prove_unreset.sh $(BAD_DIR)/unreset rotator:cordic_y_out_unreset_all,^FAIL  rotator with cordic_y_out_unreset_all: counterexample)
+	$(call expect_failure,row_series_401,$(MAKE) --no-print-directory check-row-series-netlist ROW_NETLIST=$(BUILD)/ttd_tile/final.v \
+	  ROW_BENCH_DIR=$(abspath $(BAD_DIR))/row_series_401,^FAIL  ttd_row_header_tb +case=row_series +seed=5)
 	@echo "check-bad-inputs: every check failed on its bad input at grade $(CHECK_GRADE)"
