@@ -183,7 +183,7 @@ Cascade delay and add
 Packets and configuration
 -------------------------
 
-``u_packet_parser`` reads the west port register. A header is taken when its hop is 0 and framing has started in its slot (``writing``, or ``blk_start`` in the first slot of block 0). The block of the slot is ``block_tag``, or ``block_tag`` + 1 in a slot with ``blk_start`` (0 for block 0), and the named block is that plus ``ahead``. Delay and page headers with ``ahead`` 0 are dropped. A delay header with a delay above 4096 is dropped in release 1.0.1 and taken with the delay 4096 from release 1.1 on (see below). From release 4.1 a delay or page header with bit 15 set is taken whatever its hop (a row header), and the request that it builds is the one that the same header with hop 0 builds. In the release 4.1 tile the hop 0 decode and the decode of types 1 and 2 feed two added gates, ``u_packet_parser.eco_row_kind`` and ``u_packet_parser.eco_hop_or_row``, whose output takes the place of the hop 0 decode at the take logic (:doc:`flow`, section Release 4.1 change). A coefficient header that is taken waits one slot for its data word and is dropped if the next word is not a packet word. Other types and headers with another hop are only forwarded.
+``u_packet_parser`` reads the west port register. A header is taken when its hop is 0 and framing has started in its slot (``writing``, or ``blk_start`` in the first slot of block 0). The block of the slot is ``block_tag``, or ``block_tag`` + 1 in a slot with ``blk_start`` (0 for block 0), and the named block is that plus ``ahead``. Delay and page headers with ``ahead`` 0 are dropped. A delay header with a delay above 4096 is dropped in release 1.0.1 and taken with the delay 4096 from release 1.1 on (see below). From release 4.1 a delay or page header with bit 15 set is taken whatever its hop (a row header), and the request that it builds is the one that the same header with hop 0 builds. In the release 4.1 tile the hop 0 decode and the decode of types 1 and 2 feed two added gates, ``u_packet_parser.eco_row_kind`` and ``u_packet_parser.eco_hop_or_row``, whose output takes the place of the hop 0 decode at the take logic (:doc:`flow`, section Release 4.1 change). A coefficient header that is taken waits one slot for its data word and is dropped if the next word is not a packet word. Other types, and headers with another hop that are not row headers, are only forwarded.
 
 Each taken change is registered once as a 45-bit request on the sample crossing reset, so nothing is taken while either reset holds the crossing:
 
