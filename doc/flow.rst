@@ -48,7 +48,7 @@ A stage is redone when the content of one of its inputs changes, not its date. E
    * - ``make handoff``
      - GDS, LEF, Liberty for modes ``w`` and ``n`` at three corners, netlist, SPEF at three extraction corners and the SDC of each mode at each grade, for each level, under ``build/handoff/LEVEL``
    * - ``make signoff``
-     - The sign-off command on the channel, then on the tile, at the specification's grade and then at the 150 MHz grade, into ``build/signoff/LEVEL`` and ``build/signoff/LEVEL_150``, then the project's own checks at each grade
+     - The sign-off command on the channel, then on the release 4.0.1 tile and the release 4.1 tile (``ttd_tile_row``), at the specification's grade and then at the 150 MHz grade, into ``build/signoff/NAME`` and ``build/signoff/NAME_150``, and the project's own checks of both releases after each grade
    * - ``make signoff-timing``
      - Sign-off's slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``
    * - ``make ci-channel``

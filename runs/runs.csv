@@ -91,3 +91,4 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-row-header-bench,9545e7e,ttd_tile,rtl,,,,,,,"row header bench: 4 runs pass on the patched RTL in Verilator and the simulator and fail on the release 4.0.1 RTL; changed tile netlist upstream of the patched RTL passes; 17 model unit tests; 13 hand mutants of the changed lines caught, 1 (request register on the sample reset) survives"
 2026-12-25-row-header-eco,89d5e80,ttd_tile,eco,0.693,0.000,0.123,0,0,7042390,"2 sg13g2_a21o_1 on fill runs free of other wires, 7 nets routed with every other wire held, 0 router violations; parser setup at w_slow +4.939 -> +4.424 ns; first attempt also moved a clock leaf and two data nets, second found no pin access under held wires"
 2026-12-25-row-header-signoff,42e7edf,ttd_tile,final,0.693,0.000,0.123,0,0,7042390,"ttd_tile_row and _150 --record SIGNOFF PASS 31/31 (setup +1.526/+0.693); frozen 2 cells added, 7 nets rerouted, fails on a cell moved one site; power 197.745/221.674 mW (4.0.1: 197.743/221.672); budget figures unchanged"
+2026-12-25-release-4.1,42e7edf,ttd_tile,final,0.693,0.000,0.123,0,0,7042390,"release 4.1: --release SIGNOFF PASS 32/32; own checks 18 of 18 at each grade (figures as 4.0.1; output margin 45.462/38.304 ns); check-bad-inputs 30/30 at each grade; CI clean clone 545 s; clean checkout make signoff exit 0 in 9,427 s (channel 29/29, 4.0.1 tile 30/30, 4.1 tile 31/31, own checks 16 and 18), make handoff passed, GDS byte-identical"
