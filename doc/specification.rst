@@ -501,7 +501,7 @@ Release 4.1 adds a row-wide configuration header. Calibration changes the page o
 
 In the parser a header is taken when its hop is 0 or, for types 1 and 2, when bit 15 is set. Nothing else changes: the same request is built, in the same cycle, and no register is added.
 
-Release 4.1 is made as a functional ECO on the routed tile of release 4.0.1, before the masks are cut. The RTL and the scripts of release 4.0.1 stay as they are, so that ``make`` builds its database, and the RTL change is a patch in ``eco/`` that ``make`` applies to a copy. The patched RTL is synthesized as the flow synthesizes a level, as the reference of the equivalence check. The ECO stage adds the new gates in free sites (sites that hold only fill cells) near the parser's decode, connects them, routes only the nets that change, fills the rows again and writes the GDS and the hand-off views. No other cell moves, the spare cells stay free for changes after the masks, and the channel is that of release 4.0.1, byte for byte in GDS. Every target and figure of release 4.0.1 stands at both grades, and power may rise by no more than the new cells draw. :doc:`flow`, section Release 4.1 ECO, gives the change and its figures.
+Release 4.1 is made as a functional ECO on the routed tile of release 4.0.1, before the masks are cut. The RTL and the scripts of release 4.0.1 stay as they are, so that ``make`` builds its database, and the RTL change is a patch in ``eco/`` that ``make`` applies to a copy. The patched RTL is synthesized as the flow synthesizes a level, as the reference of the equivalence check. The ECO stage adds the new gates in free sites (sites that hold only fill cells) near the parser's decode, connects them, routes only the nets that change, fills the rows again and writes the GDS and the hand-off views. No other cell moves, the spare cells stay free for changes after the masks, and the channel is that of release 4.0.1, byte for byte in GDS. Every target and figure of release 4.0.1 stands at both grades, and power may rise by no more than the new cells draw. :doc:`flow`, section Release 4.1 change, gives the change and its figures.
 
 Scan
 ----
