@@ -205,7 +205,7 @@ Resets
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/`` before release 1.0. Release 1.1 changed it as patches on a copy, and releases 2.0 and 3.0 in the sources, each for the reason that its section gives. From the freeze on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message and run record.
+The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/`` before release 1.0. Release 1.1 changed it as patches on a copy, releases 2.0, 3.0 and 4.0 in the sources, and release 4.1 again as a patch on a copy, each for the reason that its section gives. From the freeze on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message and run record.
 
 The outline follows from the frozen RTL's measured cells at the 52% starting utilization. With every flip-flop counted as its scan twin, a channel holds 502,915 um\ :sup:`2` of cells and two SRAMs of 96,266 um\ :sup:`2` each, which gives a strip of 2886.72 x 472.50 um. The spine holds 83,033 um\ :sup:`2` of cells beside its two SRAMs and is 196.56 um tall, because the rows above the output SRAM carry every net between the spine and the column. The east column holds 359,592 um\ :sup:`2` of cells (the IFFT, the bin sum and the clock roots) in 324.96 x 2129.40 um. With four strips, the spine, three plain channels and a margin of 20.16 um each, the die is 3254.88 x 2169.72 um, 7.062 mm\ :sup:`2`, at 1.50:1. :doc:`flow` gives the derivation step by step.
 
