@@ -24,7 +24,7 @@ The row header bench was written from the specification section and the interfac
 
 The locked testbench, unchanged, passed on the patched RTL (bench check) and on the synthesized and routed netlists of release 4.1 (gate-level check) in both configurations, every one of its nine runs at each grade. ``tests/bench/ttd_row_header_tb.sv`` runs four runs against vectors from the model, one of them two tiles in series, as an extra bench of both configurations, where it counts in the coverage and mutant checks. The bench and gate-level checks run the locked testbench alone. ``make check-row-bench`` runs it in Verilator and in the simulator on the patched RTL, where every run passes, and on the release 4.0.1 RTL, where every run must fail and did. ``make check-row-series-netlist`` put the changed tile's routed netlist upstream of the patched RTL, and the series run passed. With the release 4.0.1 netlist upstream it failed at the first slot of block 18, which a row header with hop 6 changes.
 
-The draws of both configurations caught 28 of 30 and 17 of 20. The survivors (0, 23, 95, 105, 111) are release 4.0.1's, answered as the README lists, and 111 has no verdict. Neither draw reaches the new logic, so 15 mutants of the two changed lines were made by hand: 13 on ``row_header`` and ``addressed`` (stuck bits, bit 14 for 15, swapped operators, type compares) and the framing gate were caught. One, the request register reset by the sample reset instead of the crossing reset, survived and is listed as a weakness: the configuration FIFO is itself held in reset then, so it is probably equivalent at the ports, and it was not proved.
+The draws of both configurations caught 28 of 30 and 17 of 20. The survivors (0, 23, 95, 105, 111) are release 4.0.1's, answered as the README lists, and 111 has no verdict. Neither draw reaches the new logic, so 15 mutants of the two changed lines were made by hand: 13 on ``row_header`` and ``addressed`` (stuck bits, bit 14 for 15, swapped operators, type compares) and the framing gate were caught. One, the request registers reset by the sample reset instead of the crossing reset, survived and is listed as a weakness. While ``prst_n`` alone is asserted the configuration FIFO's write side is held in reset too, so the mutant can differ only for a header in a strobe slot at the release, where the interface lets the header be taken or ignored. No test written from the interface can catch it, and it was not proved.
 
 Not covered
 -----------
