@@ -77,3 +77,19 @@ Power rises by 0.0017 mW at the specification's grade and 0.0020 mW at the 150 M
      - 135.06 (25.753)
 
 The budget runs count each channel at the power of the channel's last whole run (40.505 mW in the release 4.1 runs, 45.403 mW in release 4.0.1's), so the table takes the tile's own part, the total less four times that figure, and adds its change to release 4.0.1's budget figure. The channel is unchanged.
+
+From the release run of ``signoff/ttd_tile_row_150.toml`` (``signoff run --release``), its checks of the change and its verdict::
+
+   PASS  equiv        6 of 6 items passed, 110 s
+   PASS  frozen       5 of 5 items passed, 166 s
+   PASS  slack        69 of 69 items passed, 289 s
+   PASS  power        5 of 5 items passed, 514 s
+   PASS  drc          3 of 3 items passed, 567 s
+   PASS  lvs          11 of 11 items passed, 579 s
+   PASS  rtl          7 of 7 items passed, 654 s
+   PASS  mutants      2 of 2 items passed, 969 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ttd_tile_row_150: 32 passed; not applicable: rebuilt, faults
+
+The release run of ``signoff/ttd_tile_row.toml`` ended ``SIGNOFF PASS ttd_tile_row: 32 passed; not applicable: rebuilt, faults``.
