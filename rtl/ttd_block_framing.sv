@@ -9,6 +9,7 @@ module ttd_block_framing (
   output logic       started,
   output logic [5:0] slot,
   output logic       blk_start,
+  output logic       cross_blk_start,
   output logic       writing,
   output logic [7:0] block_tag,
   output logic       frame_start,
@@ -22,6 +23,7 @@ module ttd_block_framing (
   localparam logic [6:0] FRAME_LENGTH = 7'd64;
   localparam logic [7:0] OVERLAP = 8'd16;
 
+  logic       cross_live;
   logic [7:0] write_count;
   logic [7:0] write_count_next;
   logic [7:0] write_gray;
@@ -48,8 +50,24 @@ module ttd_block_framing (
     end
   end
 
+  // Pass a block start to the crossing side only if that side took its first sample
+  // The block counter runs on the sample reset, which the sample crossing reset
+  // follows by some edges. cross_live shows that the crossing side was out of
+  // reset at the edge that loaded blk_start, so the west registers of the
+  // channels took the block's first sample there. Every crossing register that
+  // acts on a block start takes cross_blk_start.
+  always_ff @(posedge sclk or negedge sample_cross_rst_n) begin
+    if (!sample_cross_rst_n) begin
+      cross_live <= 1'b0;
+    end else begin
+      cross_live <= 1'b1;
+    end
+  end
+
+  assign cross_blk_start = blk_start && cross_live;
+
   // Count the channels' overlap writes
-  // The channels take blk_start one edge after it is loaded and write sample 0
+  // The channels take cross_blk_start one edge after blk_start is loaded and write sample 0
   // at the edge after that, so the count steps at exactly their write edges.
   assign write_count_next = write_count + 8'd1;
 
@@ -60,8 +78,8 @@ module ttd_block_framing (
       write_count <= '0;
       write_gray  <= '0;
     end else begin
-      writing <= writing || blk_start;
-      if (blk_start) begin
+      writing <= writing || cross_blk_start;
+      if (cross_blk_start) begin
         block_tag <= writing ? block_tag + 8'd1 : 8'd0;
       end
       if (writing) begin

@@ -1,5 +1,7 @@
 // Glitch-free processing clock mux
-module ttd_clock_mux (
+module ttd_clock_mux #(
+  parameter int HOLD_CYCLES = 128
+) (
   input  logic clk_w,
   input  logic clk_n,
   input  logic rst_n,
@@ -7,8 +9,12 @@ module ttd_clock_mux (
   output logic clk_out
 );
 
+  localparam int HOLD_WIDTH = $clog2(HOLD_CYCLES + 1);
+
   logic run_w;
   logic select_w;
+  logic [HOLD_WIDTH-1:0] held_count;
+  logic select_held;
   logic acknowledge_w;
   logic enable_w;
   logic request_n;
@@ -26,6 +32,23 @@ module ttd_clock_mux (
     .q     ({run_w, select_w, acknowledge_w})
   );
 
+  // Follow a select of pclk_n only once it has stood for HOLD_CYCLES pclk_w
+  // cycles, and a select of pclk_w at once
+  // pclk_w is fast enough for the sclk of either mode, so a select of pclk_n
+  // can wait. At most one handover to pclk_n, and the handover back, then
+  // falls into any HOLD_CYCLES cycles of pclk_w, however often mode_sel changes.
+  always_ff @(posedge clk_w or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= '0;
+    end else if (!select_w) begin
+      held_count <= '0;
+    end else if (!select_held) begin
+      held_count <= held_count + HOLD_WIDTH'(1);
+    end
+  end
+
+  assign select_held = (held_count == HOLD_WIDTH'(HOLD_CYCLES));
+
   // The pclk_w side alone decides, so a select that changes during a handover
   // can never open both gates. A request to pclk_n is not withdrawn until
   // pclk_n has acknowledged it, and pclk_w opens only when pclk_n is seen idle.
@@ -34,11 +57,11 @@ module ttd_clock_mux (
       enable_w  <= 1'b0;
       request_n <= 1'b0;
     end else begin
-      enable_w <= run_w && !select_w && !request_n && !acknowledge_w;
+      enable_w <= run_w && !select_held && !request_n && !acknowledge_w;
       if (request_n) begin
-        request_n <= !acknowledge_w || select_w;
+        request_n <= !acknowledge_w || select_held;
       end else begin
-        request_n <= run_w && select_w && !enable_w && !acknowledge_w;
+        request_n <= run_w && select_held && !enable_w && !acknowledge_w;
       end
     end
   end

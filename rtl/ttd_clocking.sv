@@ -15,10 +15,15 @@ module ttd_clocking (
   output logic process_cross_rst_n
 );
 
-  logic pclk_mux;
-  logic process_rst_n;
+  logic       pclk_mux;
+  logic       process_rst_n;
+  logic [1:0] process_clear;
+  logic       process_clear_n;
+  logic       sample_cross_clear_n;
 
   // Select the processing clock
+  // prst_n closes both gates of the mux at once, so the processing root stops
+  // within one edge of its fall.
   ttd_clock_mux u_pclk_mux (
     .clk_w   (pclk_w),
     .clk_n   (pclk_n),
@@ -42,6 +47,17 @@ module ttd_clocking (
     .clk_out        (sclk_root)
   );
 
+  // Clear the processing domain only after its root has stopped
+  // prst_n passes two pclk_w edges before it clears the processing resets, so
+  // an edge that passed a mux gate just before the fall has reached every sink,
+  // the coefficient SRAMs too, before any register of the domain is cleared.
+  // pclk_w runs in both modes. These registers sit ahead of the test muxes.
+  always_ff @(posedge pclk_w) begin
+    process_clear <= {process_clear[0], prst_n};
+  end
+
+  assign process_clear_n = process_clear[1];
+
   // Release each reset in its own domain
   ttd_reset_sync u_sample_reset (
     .clk         (sclk_root),
@@ -51,29 +67,37 @@ module ttd_clocking (
     .rst_n       (sample_rst_n)
   );
 
+  // Assert on the processing root while it runs, and at once once prst_n has
+  // passed the two pclk_w stages
   ttd_reset_sync u_process_reset (
     .clk         (pclk_root),
-    .async_rst_n (prst_n),
-    .sync_rst_n  (1'b1),
+    .async_rst_n (process_clear_n),
+    .sync_rst_n  (prst_n),
     .test_mode   (test_mode),
     .rst_n       (process_rst_n)
   );
 
   // Hold both sides of every crossing while either reset is asserted
-  ttd_reset_sync u_sample_cross_reset (
-    .clk         (sclk_root),
-    .async_rst_n (srst_n),
-    .sync_rst_n  (process_rst_n),
-    .test_mode   (test_mode),
-    .rst_n       (sample_cross_rst_n)
-  );
-
+  // The processing side enters the crossing reset first. The sample side
+  // follows it through two sclk stages, or at once when srst_n has cleared the
+  // sample domain too, so no sample register that the processing side reads
+  // is cleared while that side still runs.
   ttd_reset_sync u_process_cross_reset (
     .clk         (pclk_root),
-    .async_rst_n (prst_n),
-    .sync_rst_n  (sample_rst_n),
+    .async_rst_n (process_clear_n),
+    .sync_rst_n  (prst_n && sample_rst_n),
     .test_mode   (test_mode),
     .rst_n       (process_cross_rst_n)
+  );
+
+  assign sample_cross_clear_n = process_cross_rst_n || sample_rst_n;
+
+  ttd_reset_sync u_sample_cross_reset (
+    .clk         (sclk_root),
+    .async_rst_n (sample_cross_clear_n),
+    .sync_rst_n  (process_cross_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (sample_cross_rst_n)
   );
 
 endmodule

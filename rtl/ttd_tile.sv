@@ -55,6 +55,7 @@ module ttd_tile (
   logic               started;
   logic [5:0]         slot;
   logic               blk_start;
+  logic               cross_blk_start;
   logic               writing;
   logic [7:0]         block_tag;
   logic               frame_start;
@@ -123,6 +124,7 @@ module ttd_tile (
     .started             (started),
     .slot                (slot),
     .blk_start           (blk_start),
+    .cross_blk_start     (cross_blk_start),
     .writing             (writing),
     .block_tag           (block_tag),
     .frame_start         (frame_start),
@@ -138,7 +140,7 @@ module ttd_tile (
     .elem_i        (elem0_i),
     .elem_q        (elem0_q),
     .elem_valid    (elem0_valid),
-    .blk_start     (blk_start),
+    .blk_start     (cross_blk_start),
     .frame_start   (frame_start),
     .frame_tag     (frame_tag),
     .cfg_delay_we  (cfg_delay_we[0]),
@@ -167,7 +169,7 @@ module ttd_tile (
     .elem_i        (elem1_i),
     .elem_q        (elem1_q),
     .elem_valid    (elem1_valid),
-    .blk_start     (blk_start),
+    .blk_start     (cross_blk_start),
     .frame_start   (frame_start),
     .frame_tag     (frame_tag),
     .cfg_delay_we  (cfg_delay_we[1]),
@@ -196,7 +198,7 @@ module ttd_tile (
     .elem_i        (elem2_i),
     .elem_q        (elem2_q),
     .elem_valid    (elem2_valid),
-    .blk_start     (blk_start),
+    .blk_start     (cross_blk_start),
     .frame_start   (frame_start),
     .frame_tag     (frame_tag),
     .cfg_delay_we  (cfg_delay_we[2]),
@@ -225,7 +227,7 @@ module ttd_tile (
     .elem_i        (elem3_i),
     .elem_q        (elem3_q),
     .elem_valid    (elem3_valid),
-    .blk_start     (blk_start),
+    .blk_start     (cross_blk_start),
     .frame_start   (frame_start),
     .frame_tag     (frame_tag),
     .cfg_delay_we  (cfg_delay_we[3]),
@@ -294,7 +296,7 @@ module ttd_tile (
     .beam_q              (beam_q),
     .sclk                (sclk_root),
     .sample_cross_rst_n  (sample_cross_rst_n),
-    .blk_start           (blk_start),
+    .blk_start           (cross_blk_start),
     .writing             (writing),
     .beam_on             (beam_on),
     .beam_data           (beam_data)
@@ -342,20 +344,22 @@ module ttd_tile (
     .cross_rst_n   (sample_cross_rst_n),
     .port_data     (port_data),
     .port_pkt      (port_pkt),
-    .blk_start     (blk_start),
+    .blk_start     (cross_blk_start),
     .writing       (writing),
     .block_tag     (block_tag),
     .request_valid (request_valid),
     .request       (request)
   );
 
-  // Pop a change at most every other cycle
-  // The channel holds a coefficient write that meets a read of its address for one cycle, and can hold only one.
+  // Pop a change every cycle, and wait one cycle after a coefficient write
+  // The channel holds a coefficient write that meets a read of its address for
+  // one cycle, and can hold only one. Delay and page changes go to the pending
+  // queues, which take one a cycle.
   always_ff @(posedge pclk or negedge process_cross_rst_n) begin
     if (!process_cross_rst_n) begin
       config_ready <= 1'b1;
     end else begin
-      config_ready <= !(change_valid && config_ready);
+      config_ready <= !(change_valid && config_ready && change[44:43] == 2'd3);
     end
   end
 
