@@ -233,9 +233,6 @@ endef
 
 $(foreach level,ttd_channel ttd_tile,$(eval $(call level_rules,$(level))))
 
-# Release 4.1, a change of the routed tile of release 4.0.1
-include flow/eco.mk
-
 # Routed abstract and mode W timing views of the channel for the tile
 $(BUILD)/ttd_tile/abstracts/ttd_channel.lef: $(BUILD)/ttd_channel/views/ttd_channel.lef
 	@mkdir -p $(dir $@)
@@ -265,22 +262,18 @@ views: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 routed-pictures: $(PICTURE_DIR)/ttd_channel_routed.png $(PICTURE_DIR)/ttd_tile_routed.png
 
 # Views for the chip integrator
-# Release 4.1 is the product: its views stand under build/handoff/release_4.1, beside those of release
-# 4.0.1, which the own checks of that release read back.
-handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF) $(ROW_HANDOFF_FILES)
-	@ls $(ROW_HANDOFF)/*
+handoff: $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
+	@ls $(HANDOFF)/*
 
 # Sign-off of each level at both grades, the specification's first, and the own checks at each grade.
-# The levels of release 4.0.1 are signed off with the changed tile of release 4.1 (flow/eco.mk), and the
-# own checks run on the folders of both releases. Within a grade the channel comes first, since the
-# tiles' check of levels reads its report, and the checks of a grade follow its sign-off, because some
-# read its reports. The hand-off views are built first, because one of the own checks reads them back.
-# A sign-off run takes most of the machine, so the runs go one after the other, and the checks of a
-# grade run beside the sign-off of the next.
+# Within a grade the channel comes first, since the tile's check of levels reads its report, and the
+# checks of a grade follow its sign-off, because some read its reports. The hand-off views are built
+# first, because one of the own checks reads them back. A sign-off run takes most of the machine, so
+# the runs go one after the other, and the checks of a grade run beside the sign-off of the next.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS := ttd_channel ttd_tile ttd_tile_row
+SIGNOFF_LEVELS := ttd_channel ttd_tile
 signoff: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd_tile/abstracts/ttd_channel_typ.lib \
-    $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF) $(ROW_TILE)/final.gds $(ROW_TILE)/synth.v $(ROW_HANDOFF_FILES) $(ROW_TREE)/links.txt
+    $(ttd_channel_HANDOFF) $(ttd_tile_HANDOFF)
 	@mkdir -p $(LOGS)
 	@status=0; checks=""; \
 	for grade in $(GRADES); do \
@@ -288,13 +281,10 @@ signoff: $(BUILD)/ttd_channel/final.gds $(BUILD)/ttd_tile/final.gds $(BUILD)/ttd
 	  for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level$$suffix.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level$$suffix || status=1; \
 	  done; \
-	  for release in 4.0.1 4.1; do \
-	    target=$$(test $$release = 4.1 && echo checks-4.1 || echo checks); \
-	    log=$(LOGS)/checks_$${release}_$$grade.log; \
-	    echo "signoff: own checks of release $$release at grade $$grade, log in $$log"; \
-	    ( $(MAKE) --no-print-directory $$target CHECK_GRADE=$$grade > $$log 2>&1; echo $$? > $$log.status ) & \
-	    checks="$$checks $$log"; \
-	  done; \
+	  log=$(LOGS)/checks_$$grade.log; \
+	  echo "signoff: own checks at grade $$grade, log in $$log"; \
+	  ( $(MAKE) --no-print-directory checks CHECK_GRADE=$$grade > $$log 2>&1; echo $$? > $$log.status ) & \
+	  checks="$$checks $$log"; \
 	done; \
 	wait; \
 	for log in $$checks; do \

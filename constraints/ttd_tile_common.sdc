@@ -109,6 +109,14 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins 
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks pclk_n] -to [get_pins *u_pclk_mux.u_sync_w.stage1*/D]
 
+# Bound the processing clear
+# process_clear passes prst_n on pclk_w to the clears of the two processing reset synchronizers. It changes only while
+# the processing root is stopped, two pclk_w edges after prst_n, so no root edge meets it. Bound it to one pclk_w
+# period, and drop its removal check against the root, which the own reset bench asserts at every change.
+set process_clear_pins [get_pins {*u_clocking.u_process_reset.stage*/RESET_B *u_clocking.u_process_cross_reset.stage*/RESET_B}]
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to $process_clear_pins
+set_false_path -hold -from [get_clocks pclk_w] -to $process_clear_pins
+
 # Bound the crossing resets
 # Bound the released sample reset into the processing crossing reset synchronizer, since sclk is asynchronous to pclk,
 # to one pclk_w period.
@@ -120,6 +128,11 @@ set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_process_cross_rese
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
+# Bound the processing crossing reset into the clears of the sample crossing reset synchronizer. It passes their OR
+# gate only while the sample reset is asserted, and then only falls, so it never releases them. Bound it to one pclk_w
+# period, and drop its removal check, which has no meaning between unrelated clocks.
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
+set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
 
 # Bound the sample count
 # Keep the Gray count bits within 5 ns of each other, below every source period of both grades (10 ns and more for sclk),
@@ -142,5 +155,6 @@ set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_config_
 # Bound the FIFO words into the configuration registers. A word is read at least two pclk cycles after its pointer step,
 # so one pclk_w period of the grade is enough.
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_config.*/D]
-# Drop their hold check, because a word is held for as long as its entry is unread.
+# Drop their hold check, because a word is held for as long as its entry is unread. It is cleared only while the read
+# side is held in reset, because the sample crossing reset asserts only after the processing crossing reset.
 set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_config.*/D]

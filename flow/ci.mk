@@ -8,9 +8,9 @@ CI_TILE_NETLIST ?= build/ttd_tile/synth.v
 # The tile netlist is judged before the channel has timing views
 CI_NO_CHANNEL_VIEWS := -D channel_slow= -D channel_typical= -D channel_fast=
 
-CI_STEPS := ci-signoff-tile ci-signoff-row check-row-bench ci-signoff-channel ci-channel ci-tile-synth ci-early-channel ci-early-tile
+CI_STEPS := ci-signoff-tile check-row-bench ci-signoff-channel ci-channel ci-tile-synth ci-early-channel ci-early-tile
 
-.PHONY: ci ci-signoff-tile ci-signoff-row ci-signoff-channel ci-tile-synth ci-early-channel ci-early-tile
+.PHONY: ci ci-signoff-tile ci-signoff-channel ci-tile-synth ci-early-channel ci-early-tile
 
 # Run every step, then count
 ci:
@@ -29,11 +29,6 @@ ci:
 # Lock, design, testbench, coverage and mutants
 ci-signoff-tile:
 	signoff run signoff/ttd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ttd_tile
-
-# Lock, design and testbench of release 4.1 on the patched RTL. The row header bench, which the
-# testbench check leaves to the whole run, runs as check-row-bench.
-ci-signoff-row: $(ROW_SOURCES)
-	signoff run signoff/ttd_tile_row.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/ttd_tile_row
 
 ci-signoff-channel:
 	signoff run signoff/ttd_channel.toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/ttd_channel

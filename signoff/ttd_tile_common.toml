@@ -90,7 +90,7 @@ reason = "Gray codes that step by one per clock edge, so a sample taken during a
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_fifo.entry"]
-reason = "a FIFO word is read only after the synchronized write pointer shows it, and it is not written again until the read pointer has passed it"
+reason = "a FIFO word is read only after the synchronized write pointer shows it, it is not written again until the read pointer has passed it, and it is cleared only while the read side is held in reset, because the sample crossing reset asserts only after the processing crossing reset"
 
 # Resets
 [[crossing]]
@@ -102,12 +102,17 @@ reason = "the clock mux enable and request are released while run_w, which follo
 [[crossing]]
 scheme = "reset"
 from = ["prst_n", "srst_n"]
-reason = "each reset is asserted at once and released through a synchronizer in its own domain"
+reason = "srst_n is asserted at once, prst_n stops the processing root at once and clears its domain two pclk_w edges later, and each is released through a synchronizer in its own domain"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clocking.u_process_reset.stage2", "u_clocking.u_sample_reset.stage2"]
-reason = "each domain's released reset enters the other domain's crossing reset synchronizer, so both sides of every crossing are held while either reset is asserted"
+from = ["u_clocking.u_process_cross_reset.stage2", "u_clocking.u_sample_reset.stage2"]
+reason = "each domain's released reset enters the other domain's crossing reset synchronizer, so both sides of every crossing are held while either reset is asserted, and the sample side is cleared only once the processing crossing reset is asserted"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.process_clear"]
+reason = "prst_n passes two pclk_w stages before it clears the processing reset synchronizers, which it reaches only while the processing root is stopped, and they release through two stages of the root"
 
 # The kit's own Liberty revision, which synthesis, the layout and the hand-off views use, in place of the
 # older copy in the OpenROAD flow's platform folder
