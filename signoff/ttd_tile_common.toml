@@ -68,6 +68,14 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
+# Row headers, with a reset among them and two tiles in series
+[[extra_bench]]
+top = "ttd_row_header_tb"
+files = ["tb/ttd_tb_pkg.sv", "tests/bench/ttd_row_header_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+case=row_headers +seed=1", "+case=row_headers +mode=n +seed=4", "+case=row_reset +seed=2", "+case=row_series +mode=n +seed=3"]
+
 # Asynchronous clock select into the pclk_w side of the clock mux
 [[crossing]]
 scheme = "synchroniser"
