@@ -110,10 +110,10 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins 
 set_false_path -hold -from [get_clocks pclk_n] -to [get_pins *u_pclk_mux.u_sync_w.stage1*/D]
 
 # Bound the processing clear
-# process_clear passes prst_n on pclk_w to the clears of the two processing reset synchronizers. It changes only while
+# process_clear passes prst_n on pclk_w to the clears of the processing crossing reset synchronizer. It changes only while
 # the processing root is stopped, two pclk_w edges after prst_n, so no root edge meets it. Bound it to one pclk_w
 # period, and drop its removal check against the root, which the own reset bench asserts at every change.
-set process_clear_pins [get_pins {*u_clocking.u_process_reset.stage*/RESET_B *u_clocking.u_process_cross_reset.stage*/RESET_B}]
+set process_clear_pins [get_pins *u_clocking.u_process_cross_reset.stage*/RESET_B]
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to $process_clear_pins
 set_false_path -hold -from [get_clocks pclk_w] -to $process_clear_pins
 

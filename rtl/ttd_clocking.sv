@@ -16,7 +16,6 @@ module ttd_clocking (
 );
 
   logic       pclk_mux;
-  logic       process_rst_n;
   logic [1:0] process_clear;
   logic       process_clear_n;
   logic       sample_cross_clear_n;
@@ -48,7 +47,7 @@ module ttd_clocking (
   );
 
   // Clear the processing domain only after its root has stopped
-  // prst_n passes two pclk_w edges before it clears the processing resets, so
+  // prst_n passes two pclk_w edges before it clears the processing reset, so
   // an edge that passed a mux gate just before the fall has reached every sink,
   // the coefficient SRAMs too, before any register of the domain is cleared.
   // pclk_w runs in both modes. These registers sit ahead of the test muxes.
@@ -67,25 +66,16 @@ module ttd_clocking (
     .rst_n       (sample_rst_n)
   );
 
-  // Assert on the processing root while it runs, and at once once prst_n has
-  // passed the two pclk_w stages
-  ttd_reset_sync u_process_reset (
-    .clk         (pclk_root),
-    .async_rst_n (process_clear_n),
-    .sync_rst_n  (prst_n),
-    .test_mode   (test_mode),
-    .rst_n       (process_rst_n)
-  );
-
   // Hold both sides of every crossing while either reset is asserted
-  // The processing side enters the crossing reset first. The sample side
-  // follows it through two sclk stages, or at once when srst_n has cleared the
-  // sample domain too, so no sample register that the processing side reads
-  // is cleared while that side still runs.
+  // The processing crossing reset is the processing domain's reset too. It
+  // follows srst_n through two edges of the running root, and prst_n through
+  // the two pclk_w stages. The sample side follows it through two sclk stages,
+  // or at once when srst_n has cleared the sample domain too, so no sample
+  // register that the processing side reads is cleared while that side runs.
   ttd_reset_sync u_process_cross_reset (
     .clk         (pclk_root),
     .async_rst_n (process_clear_n),
-    .sync_rst_n  (prst_n && sample_rst_n),
+    .sync_rst_n  (sample_rst_n),
     .test_mode   (test_mode),
     .rst_n       (process_cross_rst_n)
   );

@@ -120,7 +120,7 @@ reason = "each domain's released reset enters the other domain's crossing reset 
 [[crossing]]
 scheme = "reset"
 from = ["u_clocking.process_clear"]
-reason = "prst_n passes two pclk_w stages before it clears the processing reset synchronizers, which it reaches only while the processing root is stopped, and they release through two stages of the root"
+reason = "prst_n passes two pclk_w stages before it clears the processing crossing reset synchronizer, which it reaches only while the processing root is stopped, and which releases through two stages of the root"
 
 # The kit's own Liberty revision, which synthesis, the layout and the hand-off views use, in place of the
 # older copy in the OpenROAD flow's platform folder
