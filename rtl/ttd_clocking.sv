@@ -55,7 +55,8 @@ module ttd_clocking (
     process_clear <= {process_clear[0], prst_n};
   end
 
-  assign process_clear_n = process_clear[1];
+  // Hold the clear inactive during scan test, as the synchronizers hold their outputs
+  assign process_clear_n = process_clear[1] || test_mode;
 
   // Release each reset in its own domain
   ttd_reset_sync u_sample_reset (

@@ -24,11 +24,13 @@ TILE_REGISTERS = [
     "u_clocking.u_pclk_mux.request_n",
     "u_clocking.u_pclk_mux.u_sync_w.q",
     "u_clocking.u_pclk_mux.u_sync_n.q",
+    "u_clocking.u_pclk_mux.held_count",
+    "u_clocking.process_clear",
     "u_clocking.u_sample_reset.stage2",
-    "u_clocking.u_process_reset.stage2",
     "u_clocking.u_sample_cross_reset.stage2",
     "u_clocking.u_process_cross_reset.stage2",
     "u_block_framing.started",
+    "u_block_framing.cross_live",
     "u_block_framing.slot",
     "u_block_framing.blk_start",
     "u_block_framing.writing",
@@ -85,6 +87,7 @@ TILE_REGISTERS = [
     "u_output_buffer.read_address",
     "u_output_buffer.read_issued",
     "u_output_buffer.beam_on",
+    "config_ready",
 ]
 
 # Valid, enable and state registers of each element channel
