@@ -152,9 +152,10 @@ set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_config_fifo.u_writ
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_config_fifo.u_read_sync.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_config_fifo.u_read_sync.stage1*/D]
-# Bound the FIFO words into the configuration registers. A word is read at least two pclk cycles after its pointer step,
-# so one pclk_w period of the grade is enough.
-set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_config.*/D]
+# Bound the FIFO words into the configuration registers and into config_ready, which reads the kind of the head word.
+# A word is read at least two pclk cycles after its pointer step, so one pclk_w period of the grade is enough.
+set config_word_pins [get_pins {*u_config.*/D config_ready*/D}]
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to $config_word_pins
 # Drop their hold check, because a word is held for as long as its entry is unread. It is cleared only while the read
 # side is held in reset, because the sample crossing reset asserts only after the processing crossing reset.
-set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_config.*/D]
+set_false_path -hold -from [get_clocks sclk] -to $config_word_pins

@@ -104,8 +104,8 @@ reason = "a FIFO word is read only after the synchronized write pointer shows it
 [[crossing]]
 scheme = "other"
 from = ["prst_n"]
-to = ["u_clocking.u_pclk_mux.enable_w", "u_clocking.u_pclk_mux.request_n"]
-reason = "the clock mux enable and request are released while run_w, which follows prst_n through two stages, still holds their next state at the reset value, so the release cannot change them"
+to = ["u_clocking.u_pclk_mux.enable_w", "u_clocking.u_pclk_mux.request_n", "u_clocking.u_pclk_mux.held_count"]
+reason = "the clock mux enable and request are released while run_w, which follows prst_n through two stages, still holds their next state at the reset value, and the hold count while select_w, cleared by prst_n in the same stages, still holds it at zero, so the release cannot change them"
 
 [[crossing]]
 scheme = "reset"
@@ -136,7 +136,8 @@ lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 name = "fast_1p32V_m40C"
 lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
-# Release 4.0: the die of the outline derived at 52% starting utilization
+# Release 4.2: the die of the outline derived at 52% starting utilization from the release 4.2 cells,
+# one site wider than release 4.0's (7,042,391 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 7042391
+max = 7043432
