@@ -338,4 +338,5 @@ clean-flow:
 FORCE:
 include flow/ci.mk
 include flow/checks.mk
+include flow/reset_checks.mk
 include flow/row_bench.mk

@@ -109,20 +109,25 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins 
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks pclk_n] -to [get_pins *u_pclk_mux.u_sync_w.stage1*/D]
 
-# Bound the processing clear
-# process_clear passes prst_n on pclk_w to the clears of the processing crossing reset synchronizer. It changes only while
-# the processing root is stopped, two pclk_w edges after prst_n, so no root edge meets it. Bound it to one pclk_w
-# period, and drop its removal check against the root, which the own reset bench asserts at every change.
+# Bound the root stop and the processing clear
+# root_stop takes prst_n and the sample reset on pclk_w. Bound the released sample reset into its first stage, since sclk
+# is asynchronous to pclk_w, to one pclk_w period, and drop its hold check, which has no meaning between unrelated clocks.
+set root_stop_pins [get_pins *u_clocking.root_stop?0?*/D]
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to $root_stop_pins
+set_false_path -hold -from [get_clocks sclk] -to $root_stop_pins
+# root_stop clears the clock mux, whose pclk_n synchronizer has no fixed phase to pclk_w. Bound it to one pclk_w period,
+# and drop its removal check, which has no meaning between unrelated clocks.
+set mux_clear_pins [get_pins *u_pclk_mux.u_sync_n.*/RESET_B]
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to $mux_clear_pins
+set_false_path -hold -from [get_clocks pclk_w] -to $mux_clear_pins
+# process_clear passes the stop on pclk_w to the clears of the processing crossing reset synchronizer. It changes only
+# while the processing root is stopped, two pclk_w edges after the stop, so no root edge meets it. Bound it to one
+# pclk_w period, and drop its removal check against the root, which the own reset bench asserts at every change.
 set process_clear_pins [get_pins *u_clocking.u_process_cross_reset.stage*/RESET_B]
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to $process_clear_pins
 set_false_path -hold -from [get_clocks pclk_w] -to $process_clear_pins
 
 # Bound the crossing resets
-# Bound the released sample reset into the processing crossing reset synchronizer, since sclk is asynchronous to pclk,
-# to one pclk_w period.
-set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_process_cross_reset.stage1*/D]
-# Drop its hold check, which has no meaning between unrelated clocks.
-set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_process_cross_reset.stage1*/D]
 # Bound the released processing reset into the sample crossing reset synchronizer, since pclk is asynchronous to sclk,
 # to one pclk_w period, which is shorter than every sclk period.
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]

@@ -22,7 +22,8 @@ CHECK_RUN = $(CHECK_ENV) $(CHECK_TOOLS) python3
 CHECK_PYTHON = $(CHECK_ENV) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
-  check-units check-held-write check-tag-queue prove-unreset $(CHECK_EXTRA)
+  check-units check-held-write check-tag-queue prove-unreset check-row-bench check-row-series-netlist check-reset-order check-clear-timing \
+  $(CHECK_EXTRA)
 
 .PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset prove-fft-bank-reset prove-delayed-im $(CHECK_TARGETS)
 
@@ -259,6 +260,12 @@ check-bad-inputs:
 	$(call expect_failure,unreset_fft_counters,scripts/prove_unreset.sh $(BAD_DIR)/unreset fft_counters:fft_bank_select_bits,^FAIL  fft_counters with fft_bank_select_bits: counterexample)
 	$(call expect_failure,unreset_fft_stage,scripts/prove_unreset.sh $(BAD_DIR)/unreset fft_stage3:fft_bank_word_unreset,^FAIL  fft_stage3 with fft_bank_word_unreset: counterexample)
 	$(call expect_failure,unreset_rotator,scripts/prove_unreset.sh $(BAD_DIR)/unreset rotator:cordic_y_out_unreset_all,^FAIL  rotator with cordic_y_out_unreset_all: counterexample)
-	$(call expect_failure,row_series_401,$(MAKE) --no-print-directory check-row-series-netlist ROW_NETLIST=$(BUILD)/ttd_tile/final.v \
+	@echo "[bad input] row_series_401: synthesizing the release 4.0.1 tile, which has no row header"
+	@rm -rf $(BAD_DIR)/tile_401 && mkdir -p $(BAD_DIR)/tile_401
+	@git archive $(ROW_OLD_COMMIT) rtl constraints | tar -x -C $(BAD_DIR)/tile_401
+	@TOP=ttd_tile RTL_FILES="$$(ls $(BAD_DIR)/tile_401/rtl/*.sv)" SDC=$(BAD_DIR)/tile_401/constraints/ttd_tile_w.sdc \
+	  OUT_DIR=$(BAD_DIR)/tile_401 BLACKBOX=ttd_channel FLOW_DIR=flow THREADS=$(THREADS) $(SYNTH_RUN) > $(BAD_DIR)/tile_401/synth.log 2>&1 \
+	  || { tail -20 $(BAD_DIR)/tile_401/synth.log; echo "[bad input] row_series_401: synthesis failed"; exit 1; }
+	$(call expect_failure,row_series_401,$(MAKE) --no-print-directory check-row-series-netlist ROW_NETLIST=$(BAD_DIR)/tile_401/synth.v \
 	  ROW_BENCH_DIR=$(abspath $(BAD_DIR))/row_series_401,^FAIL  ttd_row_header_tb +case=row_series +seed=5)
 	@echo "check-bad-inputs: every check failed on its bad input at grade $(CHECK_GRADE)"

@@ -16,17 +16,33 @@ module ttd_clocking (
 );
 
   logic       pclk_mux;
+  logic       mux_rst_n;
+  logic [1:0] root_stop;
   logic [1:0] process_clear;
   logic       process_clear_n;
   logic       sample_cross_clear_n;
 
+  // Stop the processing root, then clear its domain
+  // Either reset stops the root before any processing register is cleared:
+  // prst_n closes both gates of the mux at once, and srst_n two pclk_w edges
+  // after its fall. The processing domain is cleared two pclk_w edges after
+  // the stop, when an edge that passed a mux gate just before it has reached
+  // every sink, the coefficient SRAMs too. pclk_w runs in both modes. These
+  // registers sit ahead of the test muxes and have no reset.
+  always_ff @(posedge pclk_w) begin
+    root_stop     <= {root_stop[0], prst_n && sample_rst_n};
+    process_clear <= {process_clear[0], root_stop[1]};
+  end
+
+  // Hold both clears inactive during scan test, as the synchronizers hold their outputs
+  assign mux_rst_n = (prst_n && root_stop[1]) || test_mode;
+  assign process_clear_n = process_clear[1] || test_mode;
+
   // Select the processing clock
-  // prst_n closes both gates of the mux at once, so the processing root stops
-  // within one edge of its fall.
   ttd_clock_mux u_pclk_mux (
     .clk_w   (pclk_w),
     .clk_n   (pclk_n),
-    .rst_n   (prst_n),
+    .rst_n   (mux_rst_n),
     .select  (mode_sel),
     .clk_out (pclk_mux)
   );
@@ -46,18 +62,6 @@ module ttd_clocking (
     .clk_out        (sclk_root)
   );
 
-  // Clear the processing domain only after its root has stopped
-  // prst_n passes two pclk_w edges before it clears the processing reset, so
-  // an edge that passed a mux gate just before the fall has reached every sink,
-  // the coefficient SRAMs too, before any register of the domain is cleared.
-  // pclk_w runs in both modes. These registers sit ahead of the test muxes.
-  always_ff @(posedge pclk_w) begin
-    process_clear <= {process_clear[0], prst_n};
-  end
-
-  // Hold the clear inactive during scan test, as the synchronizers hold their outputs
-  assign process_clear_n = process_clear[1] || test_mode;
-
   // Release each reset in its own domain
   ttd_reset_sync u_sample_reset (
     .clk         (sclk_root),
@@ -68,15 +72,16 @@ module ttd_clocking (
   );
 
   // Hold both sides of every crossing while either reset is asserted
-  // The processing crossing reset is the processing domain's reset too. It
-  // follows srst_n through two edges of the running root, and prst_n through
-  // the two pclk_w stages. The sample side follows it through two sclk stages,
-  // or at once when srst_n has cleared the sample domain too, so no sample
-  // register that the processing side reads is cleared while that side runs.
+  // The processing crossing reset is the processing domain's reset too. It is
+  // asserted by the clear alone, while the root is stopped, and released
+  // through two edges of the root once the mux runs again. The sample side
+  // follows it through two sclk stages, or at once when srst_n has cleared the
+  // sample domain too, so no sample register that the processing side reads
+  // is cleared while that side runs.
   ttd_reset_sync u_process_cross_reset (
     .clk         (pclk_root),
     .async_rst_n (process_clear_n),
-    .sync_rst_n  (sample_rst_n),
+    .sync_rst_n  (1'b1),
     .test_mode   (test_mode),
     .rst_n       (process_cross_rst_n)
   );

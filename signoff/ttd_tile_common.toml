@@ -110,7 +110,7 @@ reason = "the clock mux enable and request are released while run_w, which follo
 [[crossing]]
 scheme = "reset"
 from = ["prst_n", "srst_n"]
-reason = "srst_n is asserted at once, prst_n stops the processing root at once and clears its domain two pclk_w edges later, and each is released through a synchronizer in its own domain"
+reason = "srst_n is asserted at once in the sample domain, either reset stops the processing root before its domain is cleared, and each is released through a synchronizer in its own domain"
 
 [[crossing]]
 scheme = "reset"
@@ -119,8 +119,13 @@ reason = "each domain's released reset enters the other domain's crossing reset 
 
 [[crossing]]
 scheme = "reset"
+from = ["u_clocking.root_stop"]
+reason = "prst_n and the sample reset pass two pclk_w stages before they stop the clock mux, whose registers are released while run_w, which follows the stop through two stages, holds their next state at the reset value"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_clocking.process_clear"]
-reason = "prst_n passes two pclk_w stages before it clears the processing crossing reset synchronizer, which it reaches only while the processing root is stopped, and which releases through two stages of the root"
+reason = "the root stop passes two more pclk_w stages before it clears the processing crossing reset synchronizer, which it reaches only while the processing root is stopped, and which releases through two stages of the root"
 
 # The kit's own Liberty revision, which synthesis, the layout and the hand-off views use, in place of the
 # older copy in the OpenROAD flow's platform folder
