@@ -23,7 +23,6 @@ module ttd_clocking (
   logic       sample_cross_clear_n;
 
   // Stop the processing root, then clear its domain
-  // Either reset stops the root before any processing register is cleared:
   // prst_n closes both gates of the mux at once, and srst_n two pclk_w edges
   // after its fall. The processing domain is cleared two pclk_w edges after
   // the stop, when an edge that passed a mux gate just before it has reached
@@ -31,7 +30,7 @@ module ttd_clocking (
   // registers sit ahead of the test muxes and have no reset.
   always_ff @(posedge pclk_w) begin
     root_stop     <= {root_stop[0], prst_n && sample_rst_n};
-    process_clear <= {process_clear[0], root_stop[1]};
+    process_clear <= {process_clear[0], prst_n && root_stop[1]};
   end
 
   // Hold both clears inactive during scan test, as the synchronizers hold their outputs
@@ -74,10 +73,7 @@ module ttd_clocking (
   // Hold both sides of every crossing while either reset is asserted
   // The processing crossing reset is the processing domain's reset too. It is
   // asserted by the clear alone, while the root is stopped, and released
-  // through two edges of the root once the mux runs again. The sample side
-  // follows it through two sclk stages, or at once when srst_n has cleared the
-  // sample domain too, so no sample register that the processing side reads
-  // is cleared while that side runs.
+  // through two edges of the root once the mux runs again.
   ttd_reset_sync u_process_cross_reset (
     .clk         (pclk_root),
     .async_rst_n (process_clear_n),
@@ -86,12 +82,17 @@ module ttd_clocking (
     .rst_n       (process_cross_rst_n)
   );
 
-  assign sample_cross_clear_n = process_cross_rst_n || sample_rst_n;
+  // Clear the sample side of the crossings once the processing side is stopped
+  // After prst_n alone the sample side follows through two sclk stages, since the
+  // sample domain runs on. After srst_n it is cleared at once once the processing
+  // crossing reset is asserted, and with both resets at once, so no sample
+  // register that the processing side reads is cleared while that side runs.
+  assign sample_cross_clear_n = (process_cross_rst_n || sample_rst_n) && (prst_n || srst_n);
 
   ttd_reset_sync u_sample_cross_reset (
     .clk         (sclk_root),
     .async_rst_n (sample_cross_clear_n),
-    .sync_rst_n  (process_cross_rst_n),
+    .sync_rst_n  (process_cross_rst_n && prst_n),
     .test_mode   (test_mode),
     .rst_n       (sample_cross_rst_n)
   );
