@@ -23,7 +23,7 @@ CHECK_PYTHON = $(CHECK_ENV) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
   check-units check-held-write check-tag-queue prove-unreset check-row-bench check-row-series-netlist check-reset-order check-clear-timing \
-  $(CHECK_EXTRA)
+  check-output-margin $(CHECK_EXTRA)
 
 .PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset prove-fft-bank-reset prove-delayed-im $(CHECK_TARGETS)
 
@@ -64,6 +64,11 @@ check-reset-netlist:
 
 # Latency in both modes and the mode switch on the RTL, the synthesized and the latest netlists
 LATENCY_JOBS ?= 4
+
+# Output deadline margin of the RTL in every switch ordering and burst, which must leave 20 ns
+check-output-margin:
+	$(CHECK_ENV) RTL_DIR=$(CHECK_RTL) MARGIN_OUT=$(GRADE_CHECKS)/margin MARGIN_JOBS=$(LATENCY_JOBS) \
+	  scripts/measure_output_margin.sh $(CHECK_GRADE)
 
 check-latency:
 	$(CHECK_RUN) scripts/check_latency.py --levels rtl,synth,final --rtl $(CHECK_RTL) --jobs $(LATENCY_JOBS)
@@ -207,6 +212,9 @@ check-bad-inputs:
 	$(call bad_rtl,clock_mux_acknowledge_ignored)
 	$(call expect_failure,clock_mux_acknowledge_ignored,$(CHECK_RUN) scripts/check_latency.py --levels rtl \
 	  --rtl $(BAD_DIR)/clock_mux_acknowledge_ignored/rtl --work $(BAD_DIR)/clock_mux_acknowledge_ignored,$(SHORT_PULSE))
+	$(call bad_rtl,clock_mux_hold_bypassed)
+	$(call expect_failure,clock_mux_hold_bypassed,$(CHECK_ENV) RTL_DIR=$(BAD_DIR)/clock_mux_hold_bypassed/rtl \
+	  MARGIN_OUT=$(BAD_DIR)/clock_mux_hold_bypassed/margin scripts/measure_output_margin.sh $(CHECK_GRADE),^FAIL  changes +test=switch +burst=changes5 .*output_overrun fired)
 	$(call bad_rtl,clock_mux_acknowledge_read_low)
 	$(call expect_failure,clock_mux_acknowledge_read_low,$(CHECK_RUN) scripts/check_latency.py --levels rtl \
 	  --rtl $(BAD_DIR)/clock_mux_acknowledge_read_low/rtl --work $(BAD_DIR)/clock_mux_acknowledge_read_low,$(SHORT_PULSE))

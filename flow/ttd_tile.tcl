@@ -4,7 +4,7 @@
 set utilization 0.52
 set utilization_tolerance 0.04
 set margin 20.16
-set partition_gap 20.16
+set partition_gap 16.38
 set core_margin 2.88
 set spine_min_rows 13
 set aspect_ratio 1.5

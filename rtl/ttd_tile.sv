@@ -365,7 +365,7 @@ module ttd_tile (
 
   ttd_async_fifo #(
     .WIDTH (45),
-    .DEPTH (8)
+    .DEPTH (16)
   ) u_config_fifo (
     .scan_en  (scan_en),
     .wr_clk   (sclk_root),

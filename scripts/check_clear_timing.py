@@ -11,6 +11,16 @@ from check_common import (BUILD, CHECKS, GRADE, ROOT, add_view_arguments, flat_v
 
 CORNERS = ["slow", "fast"]
 MODES = ["w", "n"]
+RESETS = ["prst_n", "srst_n"]
+
+# Last root edge and earliest clear at a coefficient SRAM write pin, with P the pclk_w period
+# The last edge reaches A_CLK at most at stop + window + insertion, where stop is the latest fall of
+# the gate's enable, window the gate's setup and hold, and insertion the clock delay from the gate to
+# A_CLK. For prst_n the times count from the fall at the port, stop runs from prst_n, and the earliest
+# clear is P + prst_n to process_clear[0]/D early - its hold - its clock late + process_clear[1] to the
+# pin early. For srst_n the times count from the pclk_w edge at which root_stop[1] falls, stop runs from
+# root_stop[1], and the earliest clear is 2P + process_clear[1] to the pin early. The slack is the
+# earliest clear less the last edge less the SRAM's hold.
 
 # Insertion delay of the specification, taken from a clock gate to the SRAMs while the clocks are ideal
 INSERTION_NS = 5.1
@@ -18,18 +28,22 @@ INSERTION_NS = 5.1
 # Fanout to which a session buffers a synthesized netlist
 SYNTHESIZED_FANOUT = 16
 
+NUMBER = r"(-?[\d.]+|none)"
 LINES = {
     "session": re.compile(r"SESSION (\S+) clocks (\S+) buffered (\d+)$"),
+    "rewired": re.compile(r"REWIRED (\S+) (\S+) (\S+) (\d+)$"),
+    "tie": re.compile(r"TIE (\S+) driver (\S+) cell (\S+) function (\S+)$"),
     "macro": re.compile(r"MACRO (\S+)$"),
+    "period": re.compile(r"PERIOD (w|n) ([\d.]+)$"),
     "sram": re.compile(r"SRAM (w|n) (\S+) clock_late (-?[\d.]+)$"),
-    "gate": re.compile(r"GATE (w|n) (\S+) enable_late (\S+) setup (-?[\d.]+) hold (-?[\d.]+) clock_late (-?[\d.]+)$"),
-    "clear": re.compile(r"CLEAR (w|n) period ([\d.]+) data_early (\S+) hold (-?[\d.]+) clock_first_late (-?[\d.]+) "
-                        r"clock_second_early (-?[\d.]+)$"),
-    "no_clear": re.compile(r"CLEAR (w|n) none$"),
-    "pin": re.compile(r"PIN (w|n) (\S+) direct (\S+) staged (\S+) hold (-?[\d.]+)$"),
+    "gate": re.compile(rf"GATE (w|n) (\S+) setup (-?[\d.]+) hold (-?[\d.]+) clock_late (-?[\d.]+) "
+                       rf"prst_n {NUMBER} srst_n {NUMBER}$"),
+    "links": re.compile(rf"LINKS (w|n) srst_n_to_root_stop0 {NUMBER} root_stop0_to_root_stop1 {NUMBER} "
+                        rf"process_clear0_to_process_clear1 {NUMBER}$"),
+    "clear": re.compile(rf"CLEAR (w|n) (prst_n|srst_n) data_early {NUMBER} hold (-?[\d.]+) clock_late (-?[\d.]+)$"),
+    "missing": re.compile(r"STAGES (w|n) missing$"),
+    "pin": re.compile(rf"PIN (w|n) (\S+) staged {NUMBER} prst_n {NUMBER} srst_n {NUMBER} hold (-?[\d.]+)$"),
     "unreached": re.compile(r"PIN (w|n) (\S+) unreached$"),
-    "sync": re.compile(r"SYNC (w|n) (setup|hold) endpoints (\d+) worst (\S+) failing (\d+)$"),
-    "sync_path": re.compile(r"SYNC_PATH (w|n) (setup|hold) (-?[\d.]+) (\S+) (\S+)$"),
     "end": re.compile(r"END$"),
 }
 
@@ -52,98 +66,128 @@ def number(text):
     return None if text == "none" else float(text)
 
 
-def judge_corner(corner, found, insertion, failures):
-    """Slack of the prst_n fall at each coefficient SRAM and mode, and of the synchronous assertion."""
+def judge_tie(corner, found, failures):
+    """The processing crossing reset synchronizer must take a constant high into its first stage."""
+    ties = found["tie"]
+    if len(ties) != 1:
+        failures.append(f"{corner}: {len(ties)} first stages of u_clocking.u_process_cross_reset found, expected 1")
+        return
+    pin, driver, cell, function = ties[0]
+    if function != "1":
+        failures.append(f"{corner}: {pin} is driven by {driver} ({cell}, function {function}), not tied high, so "
+                        f"the processing crossing reset can assert on a running root")
+        return
+    print(f"  {corner}: {pin} is tied high by {driver} ({cell}); no synchronous assertion is left, and the "
+          f"release (recovery) of the processing crossing reset is timed by the sign-off")
+
+
+def judge_mode(corner, mode, found, insertion, failures):
+    """Slack of each reset at each coefficient SRAM in one mode."""
     rows = []
     propagated = found["session"][0][1] == "propagated"
     macros = [macro for (macro,) in found["macro"]]
-    if len(macros) != 4:
-        failures.append(f"{corner}: {len(macros)} coefficient SRAMs, planned 4")
-    for mode in MODES:
-        gate = [entry for entry in found["gate"] if entry[0] == mode]
-        if len(gate) != 1:
-            failures.append(f"{corner} mode {mode}: no figures of the clock gate")
-            continue
-        _, gate_name, enable_late, setup, hold, gate_clock = gate[0]
-        enable_late = number(enable_late)
-        if enable_late is None:
-            failures.append(f"{corner} mode {mode}: prst_n reaches no enable of {gate_name} through a clear")
-            continue
-        # Take the gate's setup and hold on a falling enable as the window in which an edge may still pass
-        window = max(float(setup), 0.0) + max(float(hold), 0.0)
-        gate_clock = float(gate_clock)
+    where = f"{corner} mode {mode}"
+    gate = [entry for entry in found["gate"] if entry[0] == mode]
+    period = [float(value) for m, value in found["period"] if m == mode]
+    if len(gate) != 1 or len(period) != 1:
+        failures.append(f"{where}: no figures of the clock gate")
+        return rows
+    if [entry for entry in found["missing"] if entry[0] == mode]:
+        failures.append(f"{where}: root_stop[1:0] and process_clear[1:0] are not all found as registers")
+        return rows
+    period = period[0]
+    _, gate_name, setup, hold, gate_clock, prst_stop, srst_stop = gate[0]
+    gate_clock = float(gate_clock)
+    # Take the gate's setup and hold on a falling enable as the window in which an edge may still pass
+    window = max(float(setup), 0.0) + max(float(hold), 0.0)
+    stops = {"prst_n": number(prst_stop), "srst_n": number(srst_stop)}
 
-        # Count the two pclk_w stages ahead of the paths that process_clear[1] launches
-        # Its first stage can take the fall at the first edge that follows the data less its hold, and the
-        # second stage launches one period later.
-        clear = [entry for entry in found["clear"] if entry[0] == mode]
-        staged_offset = None
-        if clear:
-            _, period, data_early, clear_hold, first_late, second_early = clear[0]
-            data_early = number(data_early)
-            if data_early is None:
-                failures.append(f"{corner} mode {mode}: prst_n reaches no D pin of process_clear[0]")
-            else:
-                staged_offset = float(period) + data_early - float(clear_hold) - float(first_late)
-                print(f"  {corner} {mode}: process_clear: period {float(period):.3f}, prst_n to D {data_early:.3f}, "
-                      f"hold {float(clear_hold):.3f}, skew {float(second_early) - float(first_late):.3f} ns "
-                      f"(second stage early less first stage late)")
+    # Check the chain of pclk_w stages
+    links = [entry for entry in found["links"] if entry[0] == mode]
+    if len(links) != 1:
+        failures.append(f"{where}: no figures of the pclk_w stages")
+        return rows
+    _, srst_link, stop_link, clear_link = links[0]
+    broken = set()
+    if number(srst_link) is None:
+        failures.append(f"{where}: srst_n fall reaches no D pin of root_stop[0], so srst_n does not stop the "
+                        f"processing root")
+        broken.add("srst_n")
+    if number(stop_link) is None:
+        failures.append(f"{where}: root_stop[0] reaches no D pin of root_stop[1]")
+        broken.add("srst_n")
+    if number(clear_link) is None:
+        failures.append(f"{where}: process_clear[0] reaches no D pin of process_clear[1]")
+        broken |= set(RESETS)
 
-        # Judge each SRAM against the last edge that can pass the gate
+    # Find the earliest edge of process_clear[1] after each reset
+    offsets = {}
+    for m, reset, data_early, clear_hold, clock_late in found["clear"]:
+        if m != mode:
+            continue
+        data_early = number(data_early)
+        source = "prst_n" if reset == "prst_n" else "root_stop[1]"
+        if data_early is None:
+            failures.append(f"{where}: {source} fall reaches no D pin of process_clear[0]")
+            broken.add(reset)
+            continue
+        # The first stage can take the fall at the first edge whose clock comes after the data less the hold
+        earliest_edge = data_early - float(clear_hold) - float(clock_late)
+        if reset == "prst_n":
+            offsets[reset] = period + earliest_edge
+            print(f"  {where}: prst_n fall to process_clear[0]/D {data_early:.3f}, hold {float(clear_hold):.3f}, "
+                  f"clock {float(clock_late):.3f}: process_clear[1] edge from {offsets[reset]:.3f} ns")
+        else:
+            # root_stop[1] misses the edge that launched it when the hold there is met, else the first stage
+            # could follow it at that same edge
+            edges = 2 if earliest_edge >= 0 else 1
+            offsets[reset] = edges * period
+            print(f"  {where}: root_stop[1] fall to process_clear[0]/D {data_early:.3f}, hold {float(clear_hold):.3f}, "
+                  f"clock {float(clock_late):.3f}, margin {earliest_edge:.3f}: process_clear[1] edge {edges} periods "
+                  f"after the stop, {offsets[reset]:.3f} ns")
+
+    # Judge each reset at each SRAM against the last edge that can pass the gate
+    for reset in RESETS:
+        if stops[reset] is None:
+            source = "prst_n" if reset == "prst_n" else "root_stop[1]"
+            failures.append(f"{where}: {source} reaches no enable of {gate_name} through a clear")
+            continue
+        if reset in broken or reset not in offsets:
+            continue
         for macro in macros:
             latency = [float(late) for m, name, late in found["sram"] if m == mode and name == macro]
             if not latency:
-                failures.append(f"{corner} mode {mode}: no clock arrival at {macro}/A_CLK")
+                failures.append(f"{where}: no clock arrival at {macro}/A_CLK")
                 continue
-            if propagated:
-                insertion_delay = latency[0] - gate_clock
-            else:
-                insertion_delay = insertion
-            last_edge = enable_late + window + insertion_delay
+            insertion_delay = latency[0] - gate_clock if propagated else insertion
+            last_edge = stops[reset] + window + insertion_delay
             earliest = None
-            route = None
-            for m, pin, direct, staged, pin_hold in found["pin"]:
+            for m, pin, staged, prst_direct, srst_direct, pin_hold in found["pin"]:
                 if m != mode or not pin.startswith(macro + "/"):
                     continue
                 candidates = []
-                if number(direct) is not None:
-                    candidates.append((number(direct), "prst_n"))
-                if number(staged) is not None and staged_offset is not None:
-                    candidates.append((number(staged) + staged_offset, "process_clear"))
-                for arrival, source in candidates:
+                if number(staged) is not None:
+                    candidates.append((number(staged) + offsets[reset], "process_clear"))
+                if reset == "prst_n" and number(prst_direct) is not None:
+                    candidates.append((number(prst_direct), "prst_n"))
+                if reset == "srst_n" and number(srst_direct) is not None:
+                    failures.append(f"{where}: srst_n fall reaches {pin} through clears at {number(srst_direct):.3f} "
+                                    f"ns, without the root stop")
+                for arrival, route in candidates:
                     margin = arrival - float(pin_hold)
                     if earliest is None or margin < earliest[0] - earliest[2]:
-                        earliest = (arrival, pin, float(pin_hold))
-                        route = source
+                        earliest = (arrival, pin, float(pin_hold), route)
             if earliest is None:
-                failures.append(f"{corner} mode {mode}: no clear reaches a write pin of {macro}")
+                failures.append(f"{where}: {reset} fall: no clear reaches a write pin of {macro}")
                 continue
-            arrival, pin, hold_needed = earliest
+            arrival, pin, hold_needed, route = earliest
             slack = arrival - last_edge - hold_needed
-            rows.append((corner, mode, macro.split("/")[0], enable_late, window, insertion_delay, last_edge, route,
-                         arrival, hold_needed, slack, pin.rsplit("/", 1)[1]))
+            rows.append((corner, mode, reset, macro.split("/")[0], stops[reset], window, insertion_delay, last_edge,
+                         route, arrival, hold_needed, slack, pin))
             if slack < 0:
-                failures.append(f"{corner} mode {mode}: prst_n fall: the clear reaches {pin} at {arrival:.3f} ns, "
+                failures.append(f"{where}: {reset} fall: the clear reaches {pin} at {arrival:.3f} ns, "
                                 f"{-slack:.3f} ns before the last clock edge at {last_edge:.3f} ns and its hold of "
                                 f"{hold_needed:.3f} ns")
-
-        # Judge the synchronous assertion from the root-clocked synchronizers
-        for m, side, endpoints, worst, failing in found["sync"]:
-            if m != mode:
-                continue
-            if int(endpoints) == 0:
-                failures.append(f"{corner} mode {mode}: no {side} path from the reset synchronizers to a "
-                                f"coefficient SRAM write pin")
-                continue
-            print(f"  {corner} {mode}: synchronous assertion {side}: {endpoints} write pins, worst slack {worst} ns, "
-                  f"{failing} failing")
-            if int(failing):
-                paths = [f"{start} to {end} ({slack} ns)" for m2, s2, slack, start, end in found["sync_path"]
-                         if m2 == mode and s2 == side]
-                failures.append(f"{corner} mode {mode}: synchronous assertion {side} fails at {failing} write pins, "
-                                f"worst {worst} ns, such as {paths[0] if paths else 'no path listed'}")
-        if not [entry for entry in found["sync"] if entry[0] == mode]:
-            failures.append(f"{corner} mode {mode}: no figures of the synchronous assertion")
     return rows
 
 
@@ -164,8 +208,8 @@ def main():
     work = Path(args.work) if args.work else CHECKS / "clear_timing"
     work.mkdir(parents=True, exist_ok=True)
     corners = args.corners.split(",")
-    print(f"clear timing of the processing resets in modes {', '.join(MODES)} at the {' and '.join(corners)} "
-          f"corner{'s' if len(corners) > 1 else ''}")
+    print(f"clear timing of prst_n and srst_n at the coefficient SRAMs in modes {', '.join(MODES)} at the "
+          f"{' and '.join(corners)} corner{'s' if len(corners) > 1 else ''}")
     print(grade_summary())
     reconnect = []
     for text in args.reconnect:
@@ -214,20 +258,32 @@ def main():
         if not found["end"] or not found["session"]:
             failures.append(f"{corner}: the report {report} is cut short")
             continue
+        for pattern, pin, net, count in found["rewired"]:
+            if int(count) == 0:
+                failures.append(f"{corner}: --reconnect {pattern}/{pin}={net} matches no pin")
         unreached = [pin for mode, pin in found["unreached"] if not re.search(r"/A_BM\[", pin)]
         if unreached:
             print(f"  {corner}: {len(unreached)} write pins other than the byte mask have no clear path, "
                   f"such as {unreached[0]}")
-        rows += judge_corner(corner, found, args.insertion, failures)
+        if len(found["macro"]) != 4:
+            failures.append(f"{corner}: {len(found['macro'])} coefficient SRAMs, planned 4")
+        judge_tie(corner, found, failures)
+        for mode in MODES:
+            rows += judge_mode(corner, mode, found, args.insertion, failures)
         print(f"  {corner}: paths in {path_report}")
 
     # Print the last edge and the earliest clear at each SRAM
-    print("prst_n fall, times from the fall at the port in ns:")
-    print(f"  {'corner':6s} {'mode':4s} {'SRAM':10s} {'enable':>7s} {'window':>7s} {'clock':>7s} {'last':>7s} "
-          f"{'clear from':13s} {'clear':>7s} {'hold':>6s} {'slack':>7s} pin")
-    for corner, mode, macro, enable, window, insertion, last, route, arrival, hold, slack, pin in rows:
-        print(f"  {corner:6s} {mode:4s} {macro:10s} {enable:7.3f} {window:7.3f} {insertion:7.3f} {last:7.3f} "
-              f"{route:13s} {arrival:7.3f} {hold:6.3f} {slack:7.3f} {pin}")
+    print("last root edge and earliest clear in ns, from the prst_n fall at the port, or for srst_n from the "
+          "pclk_w edge at which root_stop[1] falls:")
+    print(f"  {'corner':6s} {'mode':4s} {'reset':6s} {'SRAM':10s} {'stop':>7s} {'window':>7s} {'clock':>7s} "
+          f"{'last':>7s} {'clear from':13s} {'clear':>7s} {'hold':>6s} {'slack':>7s} pin")
+    for corner, mode, reset, macro, stop, window, insertion, last, route, arrival, hold, slack, pin in rows:
+        print(f"  {corner:6s} {mode:4s} {reset:6s} {macro:10s} {stop:7.3f} {window:7.3f} {insertion:7.3f} "
+              f"{last:7.3f} {route:13s} {arrival:7.3f} {hold:6.3f} {slack:7.3f} {pin.rsplit('/', 1)[1]}")
+    if rows:
+        worst = min(rows, key=lambda row: row[11])
+        print(f"worst: {worst[0]} mode {worst[1]} {worst[2]}, slack {worst[11]:.3f} ns at {worst[12]}, clear from "
+              f"{worst[8]}; paths in {work}/clear_paths_{worst[0]}.txt")
     verdict(f"clear timing at grade {GRADE}", failures)
 
 

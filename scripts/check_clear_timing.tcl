@@ -45,18 +45,78 @@ if {$::env(TILE_SPEF) ne ""} {
   puts "parasitics: none, every wire is taken as zero"
 }
 
+# Give the net of a bad input, with a tie cell of its own for 1'b0 or 1'b1
+proc bad_input_net {net} {
+  if {![regexp {^1'b([01])$} $net - value]} {
+    return $net
+  }
+  set name bad_input_tie_$value
+  if {![llength [get_nets -quiet $name]]} {
+    make_instance $name [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    make_net $name
+    connect_pin $name $name/[expr {$value ? "L_HI" : "L_LO"}]
+  }
+  return $name
+}
+
 # Rewire pins for a bad input, as lines of instance pattern, pin and net
+set rewired {}
 foreach {pattern pin net} $::env(RECONNECT) {
   set moved 0
   foreach cell [get_cells -hierarchical *] {
     if {[regexp -- $pattern [get_full_name $cell]]} {
-      set target [get_pins -of_objects $cell -filter "name == $pin"]
+      set target [get_pins -quiet -of_objects $cell -filter "name == $pin"]
+      if {![llength $target]} {
+        continue
+      }
       disconnect_pin [get_full_name [get_nets -of_objects $target]] $target
-      connect_pin $net $target
+      connect_pin [bad_input_net $net] $target
       incr moved
     }
   }
   puts "rewired $moved pins $pattern/$pin to $net"
+  lappend rewired "REWIRED $pattern $pin $net $moved"
+}
+
+# Find tile registers by name, leaving out the tie cells that synthesis names after them
+proc registers {expression} {
+  set found {}
+  foreach cell [get_cells *] {
+    if {[regexp -- $expression [get_full_name $cell]]
+        && [get_property [get_property $cell liberty_cell] is_sequential]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+# Follow buffers and delay cells back from an input pin to the cell that drives its value
+proc value_source {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set step 0} {$step < 32} {incr step} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return [list none [get_full_name $net] none]
+    }
+    set cell [get_cells -of_objects $driver]
+    set function [get_property [get_property $driver liberty_port] function]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] == 1 && $function eq [get_name [get_property $inputs liberty_port]]} {
+      set net [get_nets -of_objects $inputs]
+      continue
+    }
+    return [list [get_full_name $cell] [get_property $cell ref_name] [string map {" " ""} $function]]
+  }
+  return [list none [get_full_name $net] none]
+}
+
+# Check that the first stage of the processing crossing reset synchronizer takes a tie-high cell
+# This stands before the constraints, so that only the netlist's own constants count.
+set tie_lines {}
+foreach cell [registers {^u_clocking\.u_process_cross_reset\.stage1}] {
+  set data [get_pins -of_objects $cell -filter "name == D"]
+  lassign [value_source $data] driver reference function
+  lappend tie_lines "TIE [get_full_name $data] driver $driver cell $reference function $function"
 }
 
 # Read the constraints of each mode
@@ -81,7 +141,7 @@ if {$buffer_fanout > 0} {
 # Time through the asynchronous clears and presets
 set ::sta_preset_clear_arcs_enabled 1
 
-# Find the coefficient SRAMs, their write pins and the reset registers
+# Find the coefficient SRAMs and their write pins
 set macros [lsort [lmap cell [get_cells -hierarchical *u_calibration.u_sram.u_macro] {get_full_name $cell}]]
 set write_pins {}
 foreach macro $macros {
@@ -91,21 +151,24 @@ foreach macro $macros {
     }
   }
 }
-# Find tile registers by name
-proc registers {expression} {
-  set found {}
-  foreach cell [get_cells *] {
-    if {[regexp -- $expression [get_full_name $cell]]} {
-      lappend found $cell
+
+# Find the root stop and processing clear stages
+set stages {}
+foreach name {root_stop process_clear} {
+  foreach bit {0 1} {
+    set found [registers "^u_clocking\\.$name\\\[$bit\\\]"]
+    if {[llength $found] == 1} {
+      dict set stages $name$bit $found
     }
   }
-  return $found
 }
-set clear_first [registers {^u_clocking\.process_clear\[0\]}]
-set clear_second [registers {^u_clocking\.process_clear\[1\]}]
-set synchronizers [registers {^u_clocking\.u_process_(cross_)?reset\.stage2}]
 puts "[llength $macros] coefficient SRAMs with [llength $write_pins] write pins,\
-  [llength $synchronizers] synchronizer last stages, [llength $clear_second] process_clear stages"
+  stages found: [lsort [dict keys $stages]], [llength $tie_lines] processing crossing first stages"
+
+# Give a pin of a stage by name
+proc stage_pin {key pin} {
+  get_pins -of_objects [dict get $::stages $key] -filter "name == $pin"
+}
 
 # Read the rising clock arrival at a pin, early and late
 proc clock_arrival {scene clock pin} {
@@ -138,14 +201,6 @@ proc check_value {from to role data_edge} {
   tcl::mathfunc::max {*}$found
 }
 
-# Give the arrival of the single path of a query, or none
-proc single_arrival {paths} {
-  if {![llength $paths]} {
-    return none
-  }
-  format %.4f [get_property [lindex $paths 0] arrival]
-}
-
 # Write a query's worst path to the path report under a title
 set paths_file [open $::env(PATH_REPORT) w]
 proc log_path {title args} {
@@ -153,9 +208,41 @@ proc log_path {title args} {
   puts $::paths_file "=== $title\n$text"
 }
 
+# Give the arrival at the end of a path from its own launch edge
+# A path between pclk_w and pclk_n starts at the launch edge that the timer aligns with the capture edge,
+# which the arrival of the path includes and the arrival of its last point does not.
+proc path_arrival {path} {
+  get_property [lindex [get_property $path points] end] arrival
+}
+
+# Give the arrival of a query's single path, or none, and log the path
+proc arrival {title args} {
+  set paths [find_timing_paths {*}$args]
+  if {![llength $paths]} {
+    return none
+  }
+  log_path $title {*}$args
+  format %.4f [path_arrival [lindex $paths 0]]
+}
+
+# Give the earliest arrival of a query at each write pin, and log the earliest path
+proc pin_arrivals {title args} {
+  set found {}
+  foreach path [find_timing_paths {*}$args -path_delay min -unconstrained -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    dict set found [get_full_name [get_property $path endpoint]] [path_arrival $path]
+  }
+  if {[dict size $found]} {
+    log_path $title {*}$args -path_delay min -unconstrained
+  }
+  return $found
+}
+
 set report [open $::env(TIMING_REPORT) w]
-set every {-group_path_count 100000 -endpoint_path_count 1}
 puts $report "SESSION $corner clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}] buffered $buffer_fanout"
+foreach line [concat $rewired $tie_lines] {
+  puts $report $line
+}
 foreach macro $macros {
   puts $report "MACRO $macro"
 }
@@ -167,9 +254,10 @@ foreach mode $modes {
   set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
   set gate_enable [get_pins -of_objects $gate -filter "name == GATE"]
   puts "mode $mode: $clock through [get_full_name $gate]"
+  puts $report [format "PERIOD %s %.4f" $mode [get_property [get_clocks pclk_w] period]]
 
-  # Time prst_n as a plain input, without the bound and false path of the constraints
-  unset_path_exceptions -from [get_ports prst_n]
+  # Time both resets as plain inputs, without the bound and false path of the constraints
+  unset_path_exceptions -from [get_ports {prst_n srst_n}]
 
   # Measure the clock from the gate to every coefficient SRAM
   set gate_late [lindex [clock_arrival $scene $clock $gate_clock] 1]
@@ -178,82 +266,84 @@ foreach mode $modes {
     puts $report [format "SRAM %s %s clock_late %.4f" $mode $macro $late]
   }
 
-  # Time the fall of prst_n to the gate's enable, which the constraints hold open
+  # Time the stop of the root to the gate's enable, which the constraints hold open
+  # prst_n clears the mux from the port, and srst_n from root_stop[1] at a pclk_w edge.
   unset_case_analysis $gate_enable
   set setup [check_value $gate_clock $gate_enable setup v]
   set hold [check_value $gate_clock $gate_enable hold v]
-  set enable_paths [find_timing_paths -scene $scene -fall_from [get_ports prst_n] -to $gate_enable \
-    -path_delay max -unconstrained]
-  log_path "mode $mode: prst_n fall to the enable of [get_full_name $gate], latest" -scene $scene \
-    -fall_from [get_ports prst_n] -to $gate_enable -path_delay max -unconstrained
+  set prst_stop [arrival "mode $mode: prst_n fall to the enable of [get_full_name $gate], latest" -scene $scene \
+    -fall_from [get_ports prst_n] -to $gate_enable -path_delay max -unconstrained]
+  set srst_stop none
+  if {[dict exists $stages root_stop1]} {
+    set srst_stop [arrival "mode $mode: root_stop\[1\] fall to the enable of [get_full_name $gate], latest" \
+      -scene $scene -from [dict get $stages root_stop1] -fall_through [stage_pin root_stop1 Q] -to $gate_enable \
+      -path_delay max -unconstrained]
+  }
   set_case_analysis 1 $gate_enable
-  puts $report [format "GATE %s %s enable_late %s setup %.4f hold %.4f clock_late %.4f" $mode [get_full_name $gate] \
-    [single_arrival $enable_paths] $setup $hold $gate_late]
+  puts $report [format "GATE %s %s setup %.4f hold %.4f clock_late %.4f prst_n %s srst_n %s" $mode \
+    [get_full_name $gate] $setup $hold $gate_late $prst_stop $srst_stop]
 
-  # Take prst_n through the two pclk_w stages
-  set staged {}
-  if {[llength $clear_first] == 1 && [llength $clear_second] == 1} {
-    set first_data [get_pins -of_objects $clear_first -filter "name == D"]
-    set first_clock [get_pins -of_objects $clear_first -filter "name == CLK"]
-    set second_clock [get_pins -of_objects $clear_second -filter "name == CLK"]
-    set data_paths [find_timing_paths -scene $scene -fall_from [get_ports prst_n] -to $first_data -path_delay min \
+  # Follow each reset through the pclk_w stages
+  set links {}
+  if {[dict size $stages] == 4} {
+    dict set links srst_n_to_root_stop0 [arrival "mode $mode: srst_n fall to root_stop\[0\], latest" -scene $scene \
+      -fall_from [get_ports srst_n] -to [stage_pin root_stop0 D] -path_delay max -unconstrained]
+    dict set links root_stop0_to_root_stop1 [arrival "mode $mode: root_stop\[0\] to root_stop\[1\]" -scene $scene \
+      -from [dict get $stages root_stop0] -to [stage_pin root_stop1 D] -path_delay min -unconstrained]
+    dict set links process_clear0_to_process_clear1 [arrival "mode $mode: process_clear\[0\] to process_clear\[1\]" \
+      -scene $scene -from [dict get $stages process_clear0] -to [stage_pin process_clear1 D] -path_delay min \
       -unconstrained]
-    log_path "mode $mode: prst_n fall to [get_full_name $first_data], earliest" -scene $scene \
-      -fall_from [get_ports prst_n] -to $first_data -path_delay min -unconstrained
-    puts $report [format "CLEAR %s period %.4f data_early %s hold %.4f clock_first_late %.4f clock_second_early %.4f" \
-      $mode [get_property [get_clocks pclk_w] period] [single_arrival $data_paths] \
-      [check_value $first_clock $first_data hold v] [lindex [clock_arrival $scene pclk_w $first_clock] 1] \
-      [lindex [clock_arrival $scene pclk_w $second_clock] 0]]
-    foreach path [find_timing_paths -scene $scene -from $clear_second -to $write_pins -path_delay min \
-        -unconstrained {*}$every] {
-      dict set staged [get_full_name [get_property $path endpoint]] [get_property $path arrival]
-    }
-    log_path "mode $mode: [get_full_name $clear_second] to a coefficient SRAM write pin, earliest" -scene $scene \
-      -from $clear_second -to $write_pins -path_delay min -unconstrained
+    puts $report "LINKS $mode $links"
+
+    # Take prst_n into process_clear[0], at the first edge that follows its fall less the hold
+    set first_clock [stage_pin process_clear0 CLK]
+    set first_data [stage_pin process_clear0 D]
+    set first_hold [check_value $first_clock $first_data hold v]
+    set first_late [lindex [clock_arrival $scene pclk_w $first_clock] 1]
+    set prst_data [arrival "mode $mode: prst_n fall to process_clear\[0\], earliest" -scene $scene \
+      -fall_from [get_ports prst_n] -to $first_data -path_delay min -unconstrained]
+    puts $report [format "CLEAR %s prst_n data_early %s hold %.4f clock_late %.4f" $mode $prst_data $first_hold \
+      $first_late]
+
+    # Take root_stop[1] into process_clear[0], which must miss the edge that launched it
+    set stop_data [arrival "mode $mode: root_stop\[1\] fall to process_clear\[0\], earliest" -scene $scene \
+      -from [dict get $stages root_stop1] -fall_through [stage_pin root_stop1 Q] -to $first_data -path_delay min \
+      -unconstrained]
+    puts $report [format "CLEAR %s srst_n data_early %s hold %.4f clock_late %.4f" $mode $stop_data $first_hold \
+      $first_late]
   } else {
-    puts $report "CLEAR $mode none"
+    puts $report "STAGES $mode missing"
   }
 
-  # Take prst_n straight through the clears
+  # Take the fall of process_clear[1] through the clears to the write pins
+  set staged {}
+  if {[dict exists $stages process_clear1]} {
+    set staged [pin_arrivals "mode $mode: process_clear\[1\] fall to a coefficient SRAM write pin, earliest" \
+      -scene $scene -from [dict get $stages process_clear1] -fall_through [stage_pin process_clear1 Q] \
+      -to $write_pins]
+  }
+
+  # Take each reset straight through the clears, which no clear of the processing domain may do
   set direct {}
-  foreach path [find_timing_paths -scene $scene -fall_from [get_ports prst_n] -to $write_pins -path_delay min \
-      -unconstrained {*}$every] {
-    dict set direct [get_full_name [get_property $path endpoint]] [get_property $path arrival]
-  }
-  if {[dict size $direct]} {
-    log_path "mode $mode: prst_n fall to a coefficient SRAM write pin, earliest" -scene $scene \
-      -fall_from [get_ports prst_n] -to $write_pins -path_delay min -unconstrained
+  foreach port {prst_n srst_n} {
+    dict set direct $port [pin_arrivals "mode $mode: $port fall to a coefficient SRAM write pin, earliest" \
+      -scene $scene -fall_from [get_ports $port] -to $write_pins]
   }
 
-  # Give each write pin its earliest clear and the SRAM's hold
+  # Give each write pin its earliest clears and the SRAM's hold
   foreach pin $write_pins {
     set name [get_full_name $pin]
     set macro_clock [get_pins [file dirname $name]/A_CLK]
     set shown {}
-    foreach found [list $direct $staged] {
+    foreach found [list $staged [dict get $direct prst_n] [dict get $direct srst_n]] {
       lappend shown [expr {[dict exists $found $name] ? [format %.4f [dict get $found $name]] : "none"}]
     }
-    if {$shown eq {none none}} {
+    if {$shown eq {none none none}} {
       puts $report "PIN $mode $name unreached"
       continue
     }
     set hold [expr {max([check_value $macro_clock $pin hold ^], [check_value $macro_clock $pin hold v])}]
-    puts $report [format "PIN %s %s direct %s staged %s hold %.4f" $mode $name {*}$shown $hold]
-  }
-
-  # Time the synchronous assertion from the root-clocked synchronizers
-  foreach {side delay} {setup max hold min} {
-    set found [find_timing_paths -scene $scene -from $synchronizers -to $write_pins -path_delay $delay \
-      {*}$every -sort_by_slack]
-    set failing [llength [lmap path $found {expr {[get_property $path slack] < 0 ? 1 : [continue]}}]]
-    set worst [expr {[llength $found] ? [format %.4f [get_property [lindex $found 0] slack]] : "none"}]
-    puts $report "SYNC $mode $side endpoints [llength $found] worst $worst failing $failing"
-    foreach path [lrange $found 0 2] {
-      puts $report [format "SYNC_PATH %s %s %.4f %s %s" $mode $side [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    }
-    log_path "mode $mode: synchronous assertion, $side" -scene $scene -from $synchronizers -to $write_pins \
-      -path_delay $delay
+    puts $report [format "PIN %s %s staged %s prst_n %s srst_n %s hold %.4f" $mode $name {*}$shown $hold]
   }
 }
 puts $report END

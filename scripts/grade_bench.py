@@ -63,12 +63,204 @@ REPLACEMENTS = {
 # Switch orderings that the specification allows and the switch run leaves out, for the margin
 # measurement alone: +fast_back raises sclk in the slot after mode_sel falls, and +quick_hold=PS
 # raises mode_sel one slot after sclk is lowered and drops it again PS later, raising sclk at once.
+# +burst=KIND repeats a burst of select changes from block 8 on while the vectors last, with the
+# mux's hold count in +hold_cycles and the slot of a block that aimed falls meet in +aim_slot.
+# +free_phase starts pclk_n at a random phase instead of 2.0 to 3.6 ns after a pclk_w edge.
+BURST_TASKS = """\
+  // Burst orderings of the margin measurement
+  realtime pclk_w_period;
+  int hold_count;
+  int aim_slot;
+  int block_origin;
+
+  task automatic switch_gap();
+    #(random.range(5000, 100000) / 1000.0);
+  endtask
+
+  // Lower sclk at an edge and raise mode_sel 0 to 3 slots later
+  task automatic burst_enter();
+    wait_edge();
+    set_sclk(1'b1, 1.0);
+    repeat (random.range(0, 3)) wait_edge();
+    random_delay();
+    mode_sel = 1'b1;
+  endtask
+
+  // Drop mode_sel and raise sclk at the next edge
+  task automatic burst_leave();
+    mode_sel = 1'b0;
+    wait_edge();
+    set_sclk(1'b0, 1.0);
+  endtask
+
+  // Change mode_sel 3 or 5 times after its rise, 5 to 100 ns apart
+  // Five changes are drawn again until they span at least 200 ns, as in the three quick switches
+  // that overran the output buffer.
+  task automatic burst_changes(int changes);
+    int gap[5];
+    int total;
+    do begin
+      total = 0;
+      for (int k = 0; k < changes; k++) begin
+        gap[k] = random.range(5000, 100000);
+        total += gap[k];
+      end
+    end while (changes == 5 && total < 200000);
+    burst_enter();
+    for (int k = 0; k < changes; k++) begin
+      #(gap[k] / 1000.0);
+      mode_sel = !mode_sel;
+    end
+    wait_edge();
+    set_sclk(1'b0, 1.0);
+    bench_report::note($sformatf("burst: %0d changes of mode_sel in %0.3f ns", changes, total / 1000.0));
+  endtask
+
+  // Four switches of 40 to 200 ns in mode N, 5 to 15 slots apart
+  task automatic burst_switches();
+    for (int k = 0; k < 4; k++) begin
+      if (k > 0) repeat (random.range(4, 14)) wait_edge();
+      burst_enter();
+      #(random.range(40000, 200000) / 1000.0);
+      burst_leave();
+    end
+    bench_report::note("burst: four switches of 40 to 200 ns");
+  endtask
+
+  // Raise mode_sel and drop it cycles pclk_w periods later, in a chosen slot of a block
+  // The slot is aim_slot after a block start, or a random one, and sclk must already be low.
+  task automatic aimed_hold(int cycles);
+    realtime edge_time;
+    realtime period;
+    realtime hold;
+    realtime fall;
+    int slot;
+    int phase;
+    wait_edge();
+    edge_time = $realtime - 0.2;
+    period = 2.0 * sclk_half;
+    hold = (cycles + random.range(0, 99) / 100.0) * pclk_w_period;
+    slot = edge_count + int'(hold / period) + 2;
+    phase = aim_slot >= 0 ? aim_slot : random.range(0, BLOCK - 1);
+    slot += ((block_origin + phase - slot) % BLOCK + BLOCK) % BLOCK;
+    fall = edge_time + (slot - edge_count + random.range(5, 95) / 100.0) * period;
+    #(fall - hold - $realtime);
+    mode_sel = 1'b1;
+    #(hold);
+    mode_sel = 1'b0;
+    bench_report::note($sformatf("burst: mode_sel dropped %0d pclk_w cycles after its rise, in slot %0d of a block",
+                                 cycles, phase));
+  endtask
+
+  // One switch whose fall meets the start of the handover to pclk_n
+  // mode_sel falls 0 to 4 pclk_w cycles past the hold count, about when the pclk_w gate closes, so
+  // the mux must finish the handover before it can return.
+  task automatic aimed_switch();
+    wait_edge();
+    set_sclk(1'b1, 1.0);
+    aimed_hold(hold_count + random.range(0, 4));
+    wait_edge();
+    set_sclk(1'b0, 1.0);
+  endtask
+
+  // Drop mode_sel in a chosen slot of a block after 2 to 3 blocks in mode N, and raise sclk at the next edge
+  task automatic aimed_return();
+    int phase;
+    burst_enter();
+    repeat (random.range(2 * BLOCK, 3 * BLOCK)) wait_edge();
+    phase = aim_slot >= 0 ? aim_slot : random.range(0, BLOCK - 1);
+    while ((edge_count - block_origin - phase) % BLOCK != 0) wait_edge();
+    random_delay();
+    burst_leave();
+    bench_report::note($sformatf("burst: mode_sel dropped after mode N, in slot %0d of a block", phase));
+  endtask
+
+  // Hold mode_sel for the mux's hold count and 0 to 12 more pclk_w cycles, then drop it
+  // The first high stretch is a short pair, or 2 to 3 blocks in mode N. After each fall sclk either
+  // returns to the mode W rate and is lowered again 1 to 15 slots later, or stays low while
+  // mode_sel rises again 5 to 100 ns later. With +aim the stretches after a return to the mode W
+  // rate start in the slot that puts the fall into a chosen slot of a block.
+  task automatic burst_hold(bit from_n, int repeats);
+    int cycles;
+    burst_enter();
+    if (from_n) repeat (random.range(2 * BLOCK, 3 * BLOCK)) wait_edge();
+    else switch_gap();
+    mode_sel = 1'b0;
+    switch_gap();
+    mode_sel = 1'b1;
+    for (int r = 0; r < repeats; r++) begin
+      cycles = hold_count + random.range(0, 12);
+      if (mode_sel) begin
+        repeat (cycles) @(posedge pclk_w);
+        #(pclk_w_period * random.range(0, 99) / 100.0);
+        mode_sel = 1'b0;
+        bench_report::note($sformatf("burst: mode_sel dropped %0d pclk_w cycles after its rise", cycles));
+      end else begin
+        aimed_hold(cycles);
+      end
+      if (r == repeats - 1 || random.range(0, 3) != 0) begin
+        wait_edge();
+        set_sclk(1'b0, 1.0);
+        if (r < repeats - 1) begin
+          repeat (random.range(0, 14)) wait_edge();
+          if ($test$plusargs("aim")) begin
+            wait_edge();
+            set_sclk(1'b1, 1.0);
+          end else begin
+            burst_enter();
+          end
+        end
+      end else begin
+        switch_gap();
+        mode_sel = 1'b1;
+      end
+    end
+  endtask
+
+  // Repeat one kind of burst from block 8 on, 1 to 3 blocks apart
+  task automatic run_bursts(string kind, int first_strobe, int lines);
+    realtime rise;
+    int bursts;
+    if (!$value$plusargs("hold_cycles=%d", hold_count)) hold_count = 128;
+    if (!$value$plusargs("aim_slot=%d", aim_slot)) aim_slot = -1;
+    block_origin = replay_base + first_strobe;
+    @(posedge pclk_w);
+    rise = $realtime;
+    @(posedge pclk_w);
+    pclk_w_period = $realtime - rise;
+    bursts = 0;
+    run_to(replay_base + first_strobe + 8 * BLOCK + random.range(0, BLOCK - 1));
+    while (edge_count < replay_base + lines - 12 * BLOCK) begin
+      case (kind)
+        "changes3": burst_changes(3);
+        "changes5": burst_changes(5);
+        "switches": burst_switches();
+        "single": aimed_switch();
+        "return": aimed_return();
+        "hold": burst_hold(1'b0, 4);
+        "hold_n": burst_hold(1'b1, 3);
+        default: begin
+          bench_report::error({"unknown burst ", kind});
+          return;
+        end
+      endcase
+      bursts++;
+      repeat (random.range(BLOCK, 3 * BLOCK)) wait_edge();
+    end
+    bench_report::note($sformatf("burst: %0d bursts of %s, hold count %0d, pclk_w period %0.3f ns", bursts, kind,
+                                 hold_count, pclk_w_period));
+  endtask
+
+"""
+
 ORDERINGS = [
-    ("    int w_restored;\n", "    int w_restored;\n    int quick_hold_ps;\n"),
+    ("    int w_restored;\n", "    int w_restored;\n    int quick_hold_ps;\n    string burst_kind;\n"),
     ("""      end else begin
         run_to(replay_base + w_to_n - 1);
         set_sclk(1'b1, 1.0);
-""", """      end else if ($value$plusargs("quick_hold=%d", quick_hold_ps)) begin
+""", """      end else if ($value$plusargs("burst=%s", burst_kind)) begin
+        run_bursts(burst_kind, first_strobe, lines);
+      end else if ($value$plusargs("quick_hold=%d", quick_hold_ps)) begin
         run_to(replay_base + w_to_n - 1);
         set_sclk(1'b1, 1.0);
         wait_edge();
@@ -85,6 +277,9 @@ ORDERINGS = [
 """),
     ("        run_to(replay_base + w_restored - 1);\n",
      "        if (!$test$plusargs(\"fast_back\")) run_to(replay_base + w_restored - 1);\n"),
+    ("  // Replay a vector case, optionally switching W to N to W on the way\n",
+     BURST_TASKS + "  // Replay a vector case, optionally switching W to N to W on the way\n"),
+    ("    setup_clocks(1'b0, 1.0, 1'b1);\n", "    setup_clocks(1'b0, 1.0, !$test$plusargs(\"free_phase\"));\n"),
 ]
 
 # Figures of the specification's grade that no line of the derived bench may keep outside its comments

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Output deadline margin
-# Builds the tile testbench with a probe bound into the output buffer and prints, for the
-# workload, mode_n and switch runs, the least time between a beam word's write and its read.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,67 +7,134 @@ cd "$(dirname "$0")/.."
 grade=${1:-${CHECK_GRADE:-150}}
 out=${MARGIN_OUT:-build/checks/$grade/margin}
 rtl=${RTL_DIR:-rtl}
+seeds=${MARGIN_SEEDS:-12}
+jobs=${MARGIN_JOBS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 echo "margin: grade $grade, RTL in $rtl, work in $out"
 
-# Derive the bench for the grade, with the extra switch orderings that the review found
+# Four handshake crossings of the clock mux at 5 ns each
+least_allowed=20
+
+# Set another hold count of the clock mux in a copy of the RTL
+if [ -n "${MARGIN_HOLD:-}" ]; then
+  rm -rf "$out/rtl"
+  cp -r "$rtl" "$out/rtl"
+  sed -i "s/parameter int HOLD_CYCLES = [0-9]*/parameter int HOLD_CYCLES = $MARGIN_HOLD/" "$out/rtl/ttd_clock_mux.sv"
+  grep -q "parameter int HOLD_CYCLES = $MARGIN_HOLD\$" "$out/rtl/ttd_clock_mux.sv" \
+    || { echo "FAIL  $rtl/ttd_clock_mux.sv has no HOLD_CYCLES to set"; exit 1; }
+  rtl=$out/rtl
+  echo "margin: hold count set to $MARGIN_HOLD in $rtl"
+fi
+
+# Read the hold count of the mux, which the burst orderings aim at
+# A mux without one follows every select at once, and the bursts then hold mode_sel for 128 cycles.
+hold=$(sed -n 's/.*parameter int HOLD_CYCLES = \([0-9][0-9]*\).*/\1/p' "$rtl/ttd_clock_mux.sv")
+echo "margin: clock mux hold count ${hold:-none}"
+hold=${hold:-128}
+
+# Derive the bench for the grade, with the switch orderings of the margin measurement
 # The three runs below take the same path through it as through the locked bench.
 bench=$out/bench/ttd_tile_tb.sv
 python3 scripts/grade_bench.py "$grade" "$bench" --orderings > "$out/bench.log" || { cat "$out/bench.log"; exit 1; }
 echo "margin: $(head -1 "$out/bench.log")"
 
-# Build the bench with the probe
+# Build the bench with the probe and the RTL's assertions
 echo "margin: building"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
   --top-module ttd_tile_tb -Mdir "$out/obj" -o tb \
   "$rtl"/*.sv tests/unit/kit_cells.sv "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   -Itb tb/ttd_tb_pkg.sv "$bench" scripts/output_margin_probe.sv > "$out/build.log" 2>&1 \
-  || { tail -20 "$out/build.log"; echo "margin: build failed, log in $out/build.log"; exit 1; }
+  || { tail -20 "$out/build.log"; echo "FAIL  build of the bench, log in $out/build.log"; exit 1; }
 
-# Run the three runs that replay the model's vectors
-status=0
-for run in workload mode_n switch; do
-  case $run in
-    workload) mode="mode W" ;;
-    mode_n) mode="mode N" ;;
-    switch) mode="W to N to W" ;;
-  esac
-  "$out/obj/tb" "+test=$run" > "$out/$run.log" 2>&1 || status=1
-  grep -q "^BENCH PASS" "$out/$run.log" || { status=1; echo "margin: $run: no BENCH PASS, log in $out/$run.log"; }
-  line=$(grep "^MARGIN" "$out/$run.log" || true)
-  if [[ $line =~ reads\ ([0-9]+)\ least\ ([0-9.]+)\ ns\ at\ an\ sclk\ period\ of\ ([0-9.]+)\ ns,\ least\ ([0-9.]+)\ sclk ]]; then
-    echo "margin: grade $grade $run ($mode): least ${BASH_REMATCH[2]} ns at an sclk period of ${BASH_REMATCH[3]} ns," \
-      "least ${BASH_REMATCH[4]} sclk cycles, over ${BASH_REMATCH[1]} reads"
-  else
-    status=1
-    echo "margin: $run: MARGIN missing, log in $out/$run.log"
-  fi
-done
-
-# Run the switch with the extra orderings, four at a time
-echo "margin: switch orderings, 36 runs with mode_sel dropped inside the handover and 12 with sclk raised at once"
-orderings=$out/orderings.txt
-: > "$orderings"
+# List the runs by class
+runs=$out/runs.txt
 {
-  for hold in 10000 15000 20000; do
-    for seed in $(seq 1 12); do echo "+quick_hold=$hold +seed=$seed"; done
+  echo "workload +test=workload"
+  echo "mode_n +test=mode_n"
+  echo "switch +test=switch"
+  for hold_ps in 10000 15000 20000; do
+    for seed in $(seq 1 12); do echo "review +test=switch +quick_hold=$hold_ps +seed=$seed"; done
   done
-  for seed in $(seq 30 41); do echo "+fast_back +seed=$seed"; done
-} | xargs -P 4 -I{} bash -c '
-  name=$(echo "{}" | tr -d "+" | tr " =" "__")
-  "$0/obj/tb" +test=switch {} > "$0/ordering_$name.log" 2>&1
-  pass=$(grep -c "^BENCH PASS" "$0/ordering_$name.log")
-  least=$(grep -o "least [0-9.]* ns" "$0/ordering_$name.log" | head -1 | cut -d" " -f2)
-  echo "{} pass=$pass least=${least:-missing}" >> "$1"' "$out" "$orderings"
-runs=$(wc -l < "$orderings")
-failed=$(grep -c -v "pass=1 least=[0-9]" "$orderings" || true)
-least=$(grep -o "least=[0-9.]*" "$orderings" | cut -d= -f2 | sort -g | head -1)
-if [ "$runs" -ne 48 ] || [ "$failed" -ne 0 ] || [ -z "$least" ]; then
-  status=1
-  echo "margin: switch orderings: $runs runs, $failed without BENCH PASS or a margin, list in $orderings"
-else
-  echo "margin: grade $grade switch orderings: least $least ns over $runs runs, worst $(awk '{split($NF, a, "="); print a[2], $1, $2}' "$orderings" | sort -g | head -1 | cut -d" " -f2-)"
+  for seed in $(seq 30 41); do echo "review +test=switch +fast_back +seed=$seed"; done
+  for seed in $(seq 1 "$seeds"); do
+    phase=""
+    [ $((seed % 2)) -eq 1 ] || phase=" +free_phase"
+    echo "changes +test=switch +burst=changes3 +seed=$seed$phase"
+    echo "changes +test=switch +burst=changes5 +seed=$seed$phase"
+    echo "switches +test=switch +burst=switches +seed=$seed$phase"
+    echo "hold +test=switch +burst=hold +hold_cycles=$hold +seed=$seed$phase"
+    echo "hold +test=switch +burst=hold +aim +hold_cycles=$hold +seed=$seed$phase"
+    echo "hold +test=switch +burst=hold_n +aim +hold_cycles=$hold +seed=$seed$phase"
+    echo "return +test=switch +burst=return +seed=$seed$phase"
+    for slot in 19 20 21; do
+      echo "return +test=switch +burst=return +aim_slot=$slot +seed=$seed$phase"
+      echo "single +test=switch +burst=single +hold_cycles=$hold +aim_slot=$slot +seed=$seed"
+      echo "single +test=switch +burst=single +hold_cycles=$hold +aim_slot=$slot +seed=$seed +free_phase"
+    done
+  done
+} > "$runs"
+total=$(wc -l < "$runs")
+echo "margin: $total runs, $jobs at a time"
+
+# Run each and keep one line of results
+# Every run goes on after a failed assertion, so that its margin is still printed.
+results=$out/results.txt
+: > "$results"
+export out results
+xargs -P "$jobs" -L 1 -a "$runs" bash -c '
+  class=$0
+  name=$(echo "$*" | tr -d "+" | tr " =" "__")
+  log=$out/$class.$name.log
+  timeout 900 "$out/obj/tb" "$@" +verilator+error+limit+1000 > "$log" 2>&1 || true
+  pass=$(grep -c "^BENCH PASS" "$log" || true)
+  overrun=$(grep -c "output_overrun" "$log" || true)
+  asserted=$(grep "Assertion failed" "$log" | grep -c -v "output_overrun" || true)
+  margin=$(grep "^MARGIN" "$log" || true)
+  if [[ $margin =~ least\ (-?[0-9.]+)\ ns.*\ ([0-9]+)\ late ]]; then
+    least=${BASH_REMATCH[1]}
+    late=${BASH_REMATCH[2]}
+  else
+    least=missing
+    late=missing
+  fi
+  echo "$class least=$least pass=$pass overrun=$overrun asserted=$asserted late=$late $*" >> "$results"
+  echo "margin: $class $* least $least ns"'
+
+# Judge every run
+failures=()
+while read -r class least pass overrun asserted late arguments; do
+  [[ $least == least=missing ]] && failures+=("$class $arguments: no MARGIN line")
+  [[ $pass == pass=1 ]] || failures+=("$class $arguments: no BENCH PASS")
+  [[ $overrun == overrun=0 ]] || failures+=("$class $arguments: output_overrun fired ${overrun#overrun=} times")
+  [[ $asserted == asserted=0 ]] || failures+=("$class $arguments: ${asserted#asserted=} other assertions failed")
+  [[ $late == late=0 ]] || failures+=("$class $arguments: ${late#late=} samples read before they were written")
+done < "$results"
+[ "$(wc -l < "$results")" -eq "$total" ] || failures+=("$(wc -l < "$results") results for $total runs")
+
+# Report the least margin of each class and of all orderings
+echo "margin: grade $grade, least margin by class"
+printf "margin:   %-9s %5s %6s %12s  %s\n" class runs failed "least (ns)" "worst run"
+for class in workload mode_n switch review changes switches hold return single; do
+  lines=$(grep "^$class " "$results" | grep -v "least=missing" | sort -t= -k2 -g || true)
+  count=$(grep -c "^$class " "$results" || true)
+  bad=$(grep "^$class " "$results" | grep -c -v "pass=1 overrun=0 asserted=0 late=0" || true)
+  [ -n "$lines" ] || { failures+=("$class: no margin measured"); continue; }
+  printf "margin:   %-9s %5d %6d %12s  %s\n" "$class" "$count" "$bad" \
+    "$(head -1 <<< "$lines" | awk '{print substr($2, 7)}')" "$(head -1 <<< "$lines" | cut -d" " -f7-)"
+done
+worst=$(grep -v "^workload \|^mode_n \|least=missing" "$results" | sort -t= -k2 -g | awk "NR == 1")
+least=$(awk '{print substr($2, 7)}' <<< "$worst")
+echo "margin: grade $grade: least $least ns over all switch orderings ($(cut -d" " -f7- <<< "$worst")), at least $least_allowed ns required"
+if [ -z "$least" ] || awk -v least="$least" -v allowed="$least_allowed" 'BEGIN { exit !(least < allowed) }'; then
+  failures+=("least margin ${least:-missing} ns, under $least_allowed ns: $(cut -d" " -f1,7- <<< "$worst")")
 fi
-exit $status
+
+# Give the verdict
+for failure in "${failures[@]}"; do echo "FAIL  $failure"; done
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "output deadline margin at grade $grade: FAIL (${#failures[@]} failed)"
+  exit 1
+fi
+echo "output deadline margin at grade $grade: PASS"

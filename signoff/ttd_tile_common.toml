@@ -141,8 +141,7 @@ lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 name = "fast_1p32V_m40C"
 lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
-# Release 4.2: the die of the outline derived at 52% starting utilization from the release 4.2 cells,
-# one site wider than release 4.0's (7,042,391 um2)
+# Release 4.0: the die of the outline derived at 52% starting utilization, which later releases keep to
 [[goal]]
 figure = "die_area_um2"
-max = 7043432
+max = 7042391

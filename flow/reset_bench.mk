@@ -1,0 +1,72 @@
+# Configuration burst and reset release benches
+
+RESET_BENCH := ttd_reset_config_tb
+RESET_BENCH_PRE := ttd_reset_config_pre_tb
+RESET_BENCH_DIR ?= $(abspath $(CHECKS_DIR))/reset_bench
+
+# RTL before the mends of the configuration path and the reset release: release 4.1, which is
+# its commit's RTL with the row header patch of that commit
+PRE_RTL_COMMIT := 42e7edf
+PRE_RTL_DEFAULT = $(RESET_BENCH_DIR)/pre_rtl/rtl
+PRE_RTL ?= $(PRE_RTL_DEFAULT)
+
+# Runs that must fail on that RTL: header bursts with and without a mode switch, and reset
+# releases just before a block start. Block start k comes at the k-th sclk edge after the release.
+RESET_BENCH_FAULT_RUNS := "+case=burst +repeats=2 +seed=1" "+case=burst +mode=n +repeats=2 +seed=2" \
+  "+case=burst_switch +repeats=4 +seed=3" \
+  "+case=release +reset=p +first=3 +last=6 +seed=4" "+case=release +reset=p +first=3 +last=6 +mode=n +seed=5" \
+  "+case=release +reset=both +first=2 +last=6 +seed=6" "+case=release +reset=both +first=2 +last=6 +mode=n +seed=7"
+
+# Runs that measure the release windows of each reset in both modes
+RESET_BENCH_FIGURE_RUNS := $(foreach mode,w n,$(foreach reset,p s both,\
+  "+case=release +reset=$(reset) +first=1 +last=10 +phases=4 +mode=$(mode) +seed=8"))
+
+# Narrowed windows, each of which the RTL misses, so that every window check is seen to fail
+RESET_BENCH_NARROW_RUNS := "+case=release +reset=p +first=5 +last=5 +phases=4 +taken_from=5 +seed=9" \
+  "+case=release +reset=p +first=8 +last=8 +phases=8 +drop_limit=3 +seed=9" \
+  "+case=release +reset=s +first=8 +last=8 +phases=2 +take_limit=2 +seed=9"
+
+# A processing clear of one stage, which the clear monitor must catch. In mode W that clear
+# changes exactly one pclk_w period after the last root edge, which the monitor allows, so
+# the runs are in mode N, where the root edges fall anywhere in the pclk_w period.
+RESET_BENCH_CLEAR_RUNS := "+case=release +reset=p +first=5 +last=6 +phases=4 +mode=n +seed=10" \
+  "+case=release +reset=p +first=5 +last=6 +phases=4 +mode=n +seed=11"
+
+# An RTL assertion ends a Verilator run at once. On the old RTL the runs go on past it,
+# so that the bench itself has to find the lost change or the wrong beam.
+RESET_BENCH_PRE_RUNS := $(patsubst %",% +verilator+error+limit+1000",$(RESET_BENCH_FAULT_RUNS))
+
+.PHONY: check-reset-bench
+
+$(PRE_RTL_DEFAULT)/ttd_tile.sv:
+	@rm -rf $(dir $(PRE_RTL_DEFAULT)) && mkdir -p $(dir $(PRE_RTL_DEFAULT))
+	git archive $(PRE_RTL_COMMIT) rtl | tar -x -C $(dir $(PRE_RTL_DEFAULT))
+	git show $(PRE_RTL_COMMIT):eco/release_4.1/20-rtl.patch | patch -p1 -s -d $(dir $(PRE_RTL_DEFAULT))
+	@echo "check-reset-bench: RTL of $(PRE_RTL_COMMIT) with its row header patch in $(PRE_RTL_DEFAULT)"
+
+# Every run passes on the RTL in Verilator and in the simulator at both grades, with the
+# clear monitor bound into the clocking block. The fault runs must fail on the old RTL.
+check-reset-bench: $(if $(filter $(PRE_RTL_DEFAULT),$(PRE_RTL)),$(PRE_RTL_DEFAULT)/ttd_tile.sv)
+	@test -f $(PRE_RTL)/ttd_tile.sv || { echo "FAIL  check-reset-bench: no RTL in $(PRE_RTL)"; exit 1; }
+	@set -e; for grade in $(GRADES); do \
+	  case $$grade in 133) periods="$(GRADE_133)" ;; 150) periods="$(GRADE_150)" ;; esac; \
+	  period=$$(echo "$$periods" | tr ' ' '\n' | sed -n 's/^PCLK_W_PERIOD=//p'); \
+	  echo "check-reset-bench: grade $$grade, pclk_w $$period ns, RTL in $(CHECK_RTL), Verilator"; \
+	  tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/$$grade/verilator $$period --rtl $(CHECK_RTL) \
+	    $(RESET_BENCH_FAULT_RUNS) $(RESET_BENCH_FIGURE_RUNS); \
+	  echo "check-reset-bench: grade $$grade, RTL in $(PRE_RTL), Verilator, every run must fail"; \
+	  tests/bench/run_bench.sh $(RESET_BENCH_PRE) $(RESET_BENCH_DIR)/$$grade/verilator_pre $$period --rtl $(PRE_RTL) \
+	    --expect-fail $(RESET_BENCH_PRE_RUNS); \
+	  echo "check-reset-bench: grade $$grade, RTL in $(CHECK_RTL), simulator"; \
+	  $(CHECK_TOOLS) tests/bench/sim_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/$$grade/sim $$period --rtl $(CHECK_RTL) \
+	    $(RESET_BENCH_FAULT_RUNS) $(RESET_BENCH_FIGURE_RUNS); \
+	  echo "check-reset-bench: grade $$grade, RTL in $(PRE_RTL), simulator, every run must fail"; \
+	  $(CHECK_TOOLS) tests/bench/sim_bench.sh $(RESET_BENCH_PRE) $(RESET_BENCH_DIR)/$$grade/sim_pre $$period --rtl $(PRE_RTL) \
+	    --expect-fail $(RESET_BENCH_FAULT_RUNS); \
+	done
+	@echo "check-reset-bench: narrowed windows and a one-stage processing clear, Verilator, every run must fail"
+	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/narrow 7.5 --rtl $(CHECK_RTL) --expect-fail \
+	  $(RESET_BENCH_NARROW_RUNS)
+	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/clear_one_stage 7.5 --rtl $(CHECK_RTL) \
+	  --patch tests/cases/process_clear_one_stage.patch --expect-fail $(RESET_BENCH_CLEAR_RUNS)
+	@echo "check-reset-bench: passed"
