@@ -23,7 +23,7 @@ RESET_BENCH_FIGURE_RUNS := $(foreach mode,w n,$(foreach reset,p s both,\
 
 # Narrowed windows, each of which the RTL misses, so that every window check is seen to fail
 RESET_BENCH_NARROW_RUNS := "+case=release +reset=p +first=5 +last=5 +phases=4 +taken_from=5 +seed=9" \
-  "+case=release +reset=p +first=8 +last=8 +phases=8 +drop_limit=3 +seed=9" \
+  "+case=release +reset=p +first=8 +last=8 +phases=8 +drop_limit=2 +seed=9" \
   "+case=release +reset=s +first=8 +last=8 +phases=2 +take_limit=2 +seed=9"
 
 # A processing clear of one stage, which the clear monitor must catch. In mode W that clear
@@ -44,29 +44,36 @@ $(PRE_RTL_DEFAULT)/ttd_tile.sv:
 	git show $(PRE_RTL_COMMIT):eco/release_4.1/20-rtl.patch | patch -p1 -s -d $(dir $(PRE_RTL_DEFAULT))
 	@echo "check-reset-bench: RTL of $(PRE_RTL_COMMIT) with its row header patch in $(PRE_RTL_DEFAULT)"
 
-# Every run passes on the RTL in Verilator and in the simulator at both grades, with the
-# clear monitor bound into the clocking block. The fault runs must fail on the old RTL.
+# pclk_w period of a grade, from its settings in the Makefile
+reset_bench_period = $(patsubst PCLK_W_PERIOD=%,%,$(filter PCLK_W_PERIOD=%,$(GRADE_$(1))))
+
+# Runs of one grade: every run on the RTL, and the fault runs on the old RTL, in Verilator
+# and in the simulator
+define reset_bench_grade
+	@echo "check-reset-bench: grade $(1), pclk_w $(call reset_bench_period,$(1)) ns, RTL in $(CHECK_RTL), Verilator"
+	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/$(1)/verilator $(call reset_bench_period,$(1)) \
+	  --rtl $(CHECK_RTL) $(RESET_BENCH_FAULT_RUNS) $(RESET_BENCH_FIGURE_RUNS)
+	@echo "check-reset-bench: grade $(1), RTL in $(PRE_RTL), Verilator, every run must fail"
+	tests/bench/run_bench.sh $(RESET_BENCH_PRE) $(RESET_BENCH_DIR)/$(1)/verilator_pre $(call reset_bench_period,$(1)) \
+	  --rtl $(PRE_RTL) --expect-fail $(RESET_BENCH_PRE_RUNS)
+	@echo "check-reset-bench: grade $(1), RTL in $(CHECK_RTL), simulator"
+	$(CHECK_TOOLS) tests/bench/sim_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/$(1)/sim $(call reset_bench_period,$(1)) \
+	  --rtl $(CHECK_RTL) $(RESET_BENCH_FAULT_RUNS) $(RESET_BENCH_FIGURE_RUNS)
+	@echo "check-reset-bench: grade $(1), RTL in $(PRE_RTL), simulator, every run must fail"
+	$(CHECK_TOOLS) tests/bench/sim_bench.sh $(RESET_BENCH_PRE) $(RESET_BENCH_DIR)/$(1)/sim_pre $(call reset_bench_period,$(1)) \
+	  --rtl $(PRE_RTL) --expect-fail $(RESET_BENCH_FAULT_RUNS)
+
+endef
+
+# Every run passes on the RTL at both grades, with the clear monitor bound into the clocking
+# block, and the fault runs fail on the old RTL. Then the narrowed windows and the one-stage
+# clear must fail at the specification's grade.
 check-reset-bench: $(if $(filter $(PRE_RTL_DEFAULT),$(PRE_RTL)),$(PRE_RTL_DEFAULT)/ttd_tile.sv)
 	@test -f $(PRE_RTL)/ttd_tile.sv || { echo "FAIL  check-reset-bench: no RTL in $(PRE_RTL)"; exit 1; }
-	@set -e; for grade in $(GRADES); do \
-	  case $$grade in 133) periods="$(GRADE_133)" ;; 150) periods="$(GRADE_150)" ;; esac; \
-	  period=$$(echo "$$periods" | tr ' ' '\n' | sed -n 's/^PCLK_W_PERIOD=//p'); \
-	  echo "check-reset-bench: grade $$grade, pclk_w $$period ns, RTL in $(CHECK_RTL), Verilator"; \
-	  tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/$$grade/verilator $$period --rtl $(CHECK_RTL) \
-	    $(RESET_BENCH_FAULT_RUNS) $(RESET_BENCH_FIGURE_RUNS); \
-	  echo "check-reset-bench: grade $$grade, RTL in $(PRE_RTL), Verilator, every run must fail"; \
-	  tests/bench/run_bench.sh $(RESET_BENCH_PRE) $(RESET_BENCH_DIR)/$$grade/verilator_pre $$period --rtl $(PRE_RTL) \
-	    --expect-fail $(RESET_BENCH_PRE_RUNS); \
-	  echo "check-reset-bench: grade $$grade, RTL in $(CHECK_RTL), simulator"; \
-	  $(CHECK_TOOLS) tests/bench/sim_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/$$grade/sim $$period --rtl $(CHECK_RTL) \
-	    $(RESET_BENCH_FAULT_RUNS) $(RESET_BENCH_FIGURE_RUNS); \
-	  echo "check-reset-bench: grade $$grade, RTL in $(PRE_RTL), simulator, every run must fail"; \
-	  $(CHECK_TOOLS) tests/bench/sim_bench.sh $(RESET_BENCH_PRE) $(RESET_BENCH_DIR)/$$grade/sim_pre $$period --rtl $(PRE_RTL) \
-	    --expect-fail $(RESET_BENCH_FAULT_RUNS); \
-	done
+	$(foreach grade,$(GRADES),$(call reset_bench_grade,$(grade)))
 	@echo "check-reset-bench: narrowed windows and a one-stage processing clear, Verilator, every run must fail"
-	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/narrow 7.5 --rtl $(CHECK_RTL) --expect-fail \
-	  $(RESET_BENCH_NARROW_RUNS)
-	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/clear_one_stage 7.5 --rtl $(CHECK_RTL) \
-	  --patch tests/cases/process_clear_one_stage.patch --expect-fail $(RESET_BENCH_CLEAR_RUNS)
+	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/narrow $(call reset_bench_period,133) --rtl $(CHECK_RTL) \
+	  --expect-fail $(RESET_BENCH_NARROW_RUNS)
+	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/clear_one_stage $(call reset_bench_period,133) \
+	  --rtl $(CHECK_RTL) --patch tests/cases/process_clear_one_stage.patch --expect-fail $(RESET_BENCH_CLEAR_RUNS)
 	@echo "check-reset-bench: passed"

@@ -13,14 +13,15 @@ CORNERS = ["slow", "fast"]
 MODES = ["w", "n"]
 RESETS = ["prst_n", "srst_n"]
 
-# Last root edge and earliest clear at a coefficient SRAM write pin, with P the pclk_w period
-# The last edge reaches A_CLK at most at stop + window + insertion, where stop is the latest fall of
-# the gate's enable, window the gate's setup and hold, and insertion the clock delay from the gate to
-# A_CLK. For prst_n the times count from the fall at the port, stop runs from prst_n, and the earliest
-# clear is P + prst_n to process_clear[0]/D early - its hold - its clock late + process_clear[1] to the
-# pin early. For srst_n the times count from the pclk_w edge at which root_stop[1] falls, stop runs from
-# root_stop[1], and the earliest clear is 2P + process_clear[1] to the pin early. The slack is the
-# earliest clear less the last edge less the SRAM's hold.
+# Bound the last root edge and the earliest clear at each coefficient SRAM write pin
+# The last edge reaches A_CLK by stop + window + insertion, which are the latest fall of the gate's
+# enable, the gate's setup and hold, and the clock delay from the gate to A_CLK. After a prst_n fall the
+# times count from the fall at the port, stop runs from prst_n, and the earliest clear is
+#   P + (prst_n to process_clear[0]/D, early) - (its hold) - (its clock, late) + (process_clear[1] to pin, early)
+# After an srst_n fall the times count from the pclk_w edge at which root_stop[1] falls, stop runs from
+# root_stop[1], and the earliest clear is
+#   2 P + (process_clear[1] to pin, early)
+# P is the pclk_w period, and the slack is the earliest clear less the last edge and the SRAM's hold.
 
 # Insertion delay of the specification, taken from a clock gate to the SRAMs while the clocks are ideal
 INSERTION_NS = 5.1
@@ -74,8 +75,9 @@ def judge_tie(corner, found, failures):
         return
     pin, driver, cell, function = ties[0]
     if function != "1":
-        failures.append(f"{corner}: {pin} is driven by {driver} ({cell}, function {function}), not tied high, so "
-                        f"the processing crossing reset can assert on a running root")
+        source = f"the port {driver}" if cell == "port" else f"{driver} ({cell}, function {function})"
+        failures.append(f"{corner}: {pin} is driven by {source}, not tied high, so the processing crossing reset "
+                        f"can assert on a running root")
         return
     print(f"  {corner}: {pin} is tied high by {driver} ({cell}); no synchronous assertion is left, and the "
           f"release (recovery) of the processing crossing reset is timed by the sign-off")
@@ -216,7 +218,7 @@ def main():
         match = re.match(r"(.+)/(\w+)=(\S+)$", text)
         if not match:
             verdict("clear timing", [f"cannot read --reconnect {text}"])
-        reconnect += list(match.groups())
+        reconnect.append("\t".join(match.groups()))
         print(f"bad input: every pin {match.group(2)} of an instance matching {match.group(1)} moves to {match.group(3)}")
 
     failures = []
@@ -243,7 +245,7 @@ def main():
         path_report = work / f"clear_paths_{corner}.txt"
         report.unlink(missing_ok=True)
         env.update({"CORNER": corner, "TIMING_REPORT": str(report), "PATH_REPORT": str(path_report),
-                    "RECONNECT": " ".join(reconnect)})
+                    "RECONNECT": "\n".join(reconnect)})
         log = work / f"clear_timing_{corner}.log"
         session = period_session(ROOT / "scripts" / "check_clear_timing.tcl", work, f"clear_timing_{corner}")
         code, lines = run_logged(timer() + [session], log, args.timeout, env,

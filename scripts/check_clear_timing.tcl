@@ -59,9 +59,13 @@ proc bad_input_net {net} {
   return $name
 }
 
-# Rewire pins for a bad input, as lines of instance pattern, pin and net
+# Rewire pins for a bad input, as lines of instance pattern, pin and net apart by tabs
 set rewired {}
-foreach {pattern pin net} $::env(RECONNECT) {
+foreach line [split $::env(RECONNECT) \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line \t] pattern pin net
   set moved 0
   foreach cell [get_cells -hierarchical *] {
     if {[regexp -- $pattern [get_full_name $cell]]} {
@@ -94,6 +98,10 @@ proc registers {expression} {
 proc value_source {pin} {
   set net [get_nets -of_objects $pin]
   for {set step 0} {$step < 32} {incr step} {
+    set port [get_ports -quiet -of_objects $net]
+    if {[llength $port] == 1} {
+      return [list [get_full_name $port] port none]
+    }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
       return [list none [get_full_name $net] none]
@@ -110,8 +118,7 @@ proc value_source {pin} {
   return [list none [get_full_name $net] none]
 }
 
-# Check that the first stage of the processing crossing reset synchronizer takes a tie-high cell
-# This stands before the constraints, so that only the netlist's own constants count.
+# Find the cell that drives the first stage of the processing crossing reset synchronizer
 set tie_lines {}
 foreach cell [registers {^u_clocking\.u_process_cross_reset\.stage1}] {
   set data [get_pins -of_objects $cell -filter "name == D"]

@@ -219,6 +219,91 @@ class ResetOrder:
         matching = [clear for assignment, clear in self.target_clear if assignment.get(leaf) == value]
         return bool(matching) and all(matching)
 
+    # Clock gates of the processing root, whose enables a reset may close at once
+    def clock_gates(self, net, depth=0):
+        """Clock gates on the way from a clock net to its roots, and the roots that no gate stands on."""
+        if depth > 200:
+            raise Undecided(f"clock net {net} does not end at a port")
+        if net in self.values:
+            return set(), set()
+        driver = self.flat.driver.get(net)
+        if driver is None:
+            return set(), {net}
+        name, pin = driver
+        model, pins = self.flat.instances[name]
+        if model.clock_gate:
+            return {name}, set()
+        if not model.combinational:
+            return set(), {name}
+        gates, ungated = set(), set()
+        for input_pin in model.inputs:
+            if input_pin in pins and pin in self.flat.arcs(name, input_pin):
+                more_gates, more_ungated = self.clock_gates(pins[input_pin], depth + 1)
+                gates |= more_gates
+                ungated |= more_ungated
+        return gates, ungated
+
+    def prepare_root(self):
+        model, pins = self.flat.instances[self.target]
+        gates, ungated = set(), set()
+        for pin in support(model.flop["clock"]):
+            if pin in pins:
+                more_gates, more_ungated = self.clock_gates(pins[pin])
+                gates |= more_gates
+                ungated |= more_ungated
+        self.root_gates = sorted(gates)
+        self.root_ungated = sorted(ungated)
+        self.root_enables = []
+        for gate in self.root_gates:
+            gate_model, gate_pins = self.flat.instances[gate]
+            self.root_enables += [gate_pins[pin] for pin in sorted(gate_model.inputs - gate_model.clock_pins)
+                                  if pin in gate_pins and gate_pins[pin] not in self.values]
+        self.side_memo = {}
+        self.stop_memo = {}
+        return self.root_gates, self.root_ungated
+
+    def forced_state(self, name, leaf, value):
+        """State that a leaf at a value forces on a register through its clear or preset, or None."""
+        model, _ = self.flat.instances[name]
+        for side, state in (("clear", 0), ("preset", 1)):
+            function = model.flop[side]
+            if function is None:
+                continue
+            if (name, side) not in self.side_memo:
+                self.side_memo[(name, side)] = list(self.pin_assignments(name, function))
+            matching = [active for assignment, active in self.side_memo[(name, side)] if assignment.get(leaf) == value]
+            if matching and all(matching):
+                return state
+        return None
+
+    def closes(self, enable, leaf, value):
+        """Whether a leaf at a value holds a gate enable low, directly or through the clears behind it."""
+        leaves = self.cone(enable)
+        fixed = {}
+        for current in leaves:
+            if current == leaf:
+                fixed[current] = value
+                continue
+            register = self.leaf_register(current)
+            if register is None:
+                continue
+            state = self.forced_state(register[0], leaf, value)
+            if state is not None:
+                fixed[current] = state if register[1] == "state" else 1 - state
+        free = [current for current in leaves if current not in fixed]
+        for combination in itertools.product((0, 1), repeat=len(free)):
+            if self.net_value(enable, {**fixed, **dict(zip(free, combination))}, {}) != 0:
+                return False
+        return True
+
+    def stops_root(self, leaf, value):
+        """Whether a leaf at a value closes every clock gate of the processing root at once."""
+        key = (leaf, value)
+        if key not in self.stop_memo:
+            self.stop_memo[key] = (bool(self.root_enables) and not self.root_ungated
+                                   and all(self.closes(enable, leaf, value) for enable in self.root_enables))
+        return self.stop_memo[key]
+
     def leaf_register(self, leaf):
         """Register and state value behind a leaf net, or None for a port or another driver."""
         driver = self.flat.driver.get(leaf)
@@ -236,6 +321,8 @@ class ResetOrder:
         Returns (holds, synchronous stages, reason)."""
         if self.forces_target(leaf, value):
             return True, [], f"{self.describe(leaf)}={value} clears {base_name(self.target)} at once"
+        if self.stops_root(leaf, value):
+            return True, [], f"{self.describe(leaf)}={value} stops the processing root at once"
         register = self.leaf_register(leaf)
         if register is None:
             return False, [], f"{self.describe(leaf)}={value} does not assert {base_name(self.target)} at once"
@@ -435,6 +522,7 @@ def main():
     try:
         domain, readers = order.crossing_sources()
         target = order.prepare_target()
+        gates, ungated = order.prepare_root()
     except Undecided as error:
         verdict("reset order", failures + [f"fault 5: undecided: {error}"])
     counts = {}
@@ -443,6 +531,9 @@ def main():
         counts[key] = counts.get(key, 0) + 1
     print("  registers by clock root: " + "; ".join(f"{key} {count}" for key, count in sorted(counts.items())))
     print(f"  {len(readers)} sclk registers are read by pclk registers")
+    print(f"  the clock of {base_name(target)} passes the gates {', '.join(gates) or 'none'}"
+          f"{', and reaches ' + ', '.join(ungated) + ' without a gate' if ungated else ''}; a clear must assert "
+          f"only while {base_name(target)} is asserted or every gate is held closed")
 
     # Leave out the reset synchronizer outputs, whose crossing is the reset's own
     crossings = tomllib.loads(Path(args.crossings).read_text()).get("crossing", [])
@@ -503,7 +594,7 @@ def main():
             print(f"    {reason}")
             failures.append(f"fault 5: the clear of {label} ({len(names)} registers, read by "
                             f"{base_name(checked[names[0]].rsplit('/', 1)[0])}) can assert while "
-                            f"{base_name(target)} is released: {reason}")
+                            f"{base_name(target)} is released and the processing root runs: {reason}")
         elif delay > window:
             failures.append(f"fault 5: the clear of {label} follows {base_name(target)} through {len(stages)} stages, "
                             f"{delay:.2f} ns, longer than {window:.2f} ns")
