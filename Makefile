@@ -339,4 +339,5 @@ FORCE:
 include flow/ci.mk
 include flow/checks.mk
 include flow/reset_checks.mk
+include flow/reset_bench.mk
 include flow/row_bench.mk

@@ -22,7 +22,7 @@ RESET_BENCH_FIGURE_RUNS := $(foreach mode,w n,$(foreach reset,p s both,\
   "+case=release +reset=$(reset) +first=1 +last=10 +phases=4 +mode=$(mode) +seed=8"))
 
 # Narrowed windows, each of which the RTL misses, so that every window check is seen to fail
-RESET_BENCH_NARROW_RUNS := "+case=release +reset=p +first=5 +last=5 +phases=4 +taken_from=5 +seed=9" \
+RESET_BENCH_NARROW_RUNS := "+case=release +reset=p +first=2 +last=2 +phases=4 +taken_from=2 +seed=9" \
   "+case=release +reset=p +first=8 +last=8 +phases=8 +drop_limit=2 +seed=9" \
   "+case=release +reset=s +first=8 +last=8 +phases=2 +take_limit=2 +seed=9"
 

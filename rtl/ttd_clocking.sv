@@ -83,16 +83,17 @@ module ttd_clocking (
   );
 
   // Clear the sample side of the crossings once the processing side is stopped
-  // After prst_n alone the sample side follows through two sclk stages, since the
-  // sample domain runs on. After srst_n it is cleared at once once the processing
-  // crossing reset is asserted, and with both resets at once, so no sample
-  // register that the processing side reads is cleared while that side runs.
+  // After prst_n alone the sample side follows prst_n through two sclk stages,
+  // since the sample domain runs on. After srst_n it is cleared at once once the
+  // processing crossing reset is asserted, and with both resets at once, so no
+  // sample register that the processing side reads is cleared while that side
+  // runs. It is released two sclk edges after the sample reset and prst_n.
   assign sample_cross_clear_n = (process_cross_rst_n || sample_rst_n) && (prst_n || srst_n);
 
   ttd_reset_sync u_sample_cross_reset (
     .clk         (sclk_root),
     .async_rst_n (sample_cross_clear_n),
-    .sync_rst_n  (process_cross_rst_n && prst_n),
+    .sync_rst_n  (prst_n),
     .test_mode   (test_mode),
     .rst_n       (sample_cross_rst_n)
   );
