@@ -77,3 +77,8 @@ check-reset-bench: $(if $(filter $(PRE_RTL_DEFAULT),$(PRE_RTL)),$(PRE_RTL_DEFAUL
 	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/clear_one_stage $(call reset_bench_period,133) \
 	  --rtl $(CHECK_RTL) --patch tests/cases/process_clear_one_stage.patch --expect-fail $(RESET_BENCH_CLEAR_RUNS)
 	@echo "check-reset-bench: passed"
+
+# Configuration FIFO of the tile's depth through a reversed mux handover, with a request in every slot
+.PHONY: check-fifo-reversal
+check-fifo-reversal:
+	tests/unit/run_fifo_reversal.sh $(RESET_BENCH_DIR)/fifo_reversal
