@@ -128,13 +128,8 @@ set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to
 set_false_path -hold -from [get_clocks pclk_w] -to $process_clear_pins
 
 # Bound the crossing resets
-# Bound the released processing reset into the sample crossing reset synchronizer, since pclk is asynchronous to sclk,
-# to one pclk_w period, which is shorter than every sclk period.
-set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
-# Drop its hold check, which has no meaning between unrelated clocks.
-set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
-# Bound the processing crossing reset into the clears of the sample crossing reset synchronizer. It passes their OR
-# gate only while the sample reset is asserted, and then only falls, so it never releases them. Bound it to one pclk_w
+# Bound the processing crossing reset into the clears of the sample crossing reset synchronizer. It passes their gates
+# only while the sample reset is asserted, and then only falls, so it never releases them. Bound it to one pclk_w
 # period, and drop its removal check, which has no meaning between unrelated clocks.
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
 set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
@@ -162,5 +157,5 @@ set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_config_
 set config_word_pins [get_pins {*u_config.*/D config_ready*/D}]
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to $config_word_pins
 # Drop their hold check, because a word is held for as long as its entry is unread. It is cleared only while the read
-# side is held in reset, because the sample crossing reset asserts only after the processing crossing reset.
+# side is stopped, because the sample crossing reset asserts only after a reset has stopped the processing root.
 set_false_path -hold -from [get_clocks sclk] -to $config_word_pins

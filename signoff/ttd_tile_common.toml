@@ -80,7 +80,7 @@ plusargs = ["+case=row_headers +seed=1", "+case=row_headers +mode=n +seed=4", "+
 # just ahead of a block start, with the processing clear watched against the root's edges
 [[extra_bench]]
 top = "ttd_reset_config_tb"
-files = ["tb/ttd_tb_pkg.sv", "tests/bench/ttd_clear_monitor.sv", "tests/bench/ttd_reset_config_tb.sv"]
+files = ["tb/ttd_tb_pkg.sv", "tests/bench/ttd_reset_config_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+case=burst +repeats=2 +seed=1", "+case=burst +mode=n +repeats=2 +seed=2", "+case=burst_switch +repeats=4 +seed=3", "+case=release +reset=p +first=3 +last=6 +seed=4", "+case=release +reset=both +first=2 +last=6 +mode=n +seed=7"]
@@ -107,7 +107,7 @@ reason = "Gray codes that step by one per clock edge, so a sample taken during a
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_fifo.entry"]
-reason = "a FIFO word is read only after the synchronized write pointer shows it, it is not written again until the read pointer has passed it, and it is cleared only while the read side is held in reset, because the sample crossing reset asserts only after the processing crossing reset"
+reason = "a FIFO word is read only after the synchronized write pointer shows it, it is not written again until the read pointer has passed it, and it is cleared only while the read side is stopped, because the sample crossing reset asserts only after prst_n has stopped the processing root, or after srst_n has stopped it and cleared the processing crossing reset"
 
 # Resets
 [[crossing]]
@@ -124,7 +124,7 @@ reason = "srst_n is asserted at once in the sample domain, either reset stops th
 [[crossing]]
 scheme = "reset"
 from = ["u_clocking.u_process_cross_reset.stage2", "u_clocking.u_sample_reset.stage2"]
-reason = "each domain's released reset enters the other domain's crossing reset synchronizer, so both sides of every crossing are held while either reset is asserted, and the sample side is cleared only once the processing crossing reset is asserted"
+reason = "the sample reset enters the root stop and the processing crossing reset enters the sample crossing reset's clear, so both sides of every crossing are held while either reset is asserted, and the sample side is cleared only once the processing root is stopped"
 
 [[crossing]]
 scheme = "reset"
