@@ -1,6 +1,6 @@
 // Processing reset of a channel behind the tile's clocking
 module ttd_reset_path_proof #(
-  parameter int RESET_EDGES = 2
+  parameter int RESET_EDGES = 3
 ) (
   input logic pclk_w,
   input logic pclk_n,
@@ -45,6 +45,26 @@ module ttd_reset_path_proof #(
 
   // Power up with the processing reset asserted
   initial assume (!prst_n);
+
+  // Hold prst_n low for at least four pclk_w edges once it falls, far less than the specification's minimum
+  logic       prst_held = 1'b1;
+  logic [2:0] prst_edges = 3'd0;
+
+  always @($global_clock) begin
+    if (!prst_n) begin
+      prst_held <= 1'b1;
+    end else if (prst_edges >= 3'd4) begin
+      prst_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk_w) begin
+    prst_edges <= !prst_held ? 3'd0 : (prst_edges == 3'd7 ? 3'd7 : prst_edges + 3'd1);
+  end
+
+  always @(*) begin
+    if (prst_held && prst_edges < 3'd4) assume (!prst_n);
+  end
 
   // Count the processing edges that find the channel in reset
   always_ff @(posedge pclk_root) begin
