@@ -34,7 +34,7 @@ The element channel ``ttd_channel`` takes one antenna element stream on ``sclk``
 Sample side
 -----------
 
-``elem_i``, ``elem_q`` and ``elem_valid`` are registered at the west edge on every ``sclk`` edge. At the next edge the sample goes into the write data register, or zero if its valid was low. The write control starts at the first edge that samples ``blk_start`` high after ``srst_n``. From then on, every edge writes the data register to the write address and increments that address modulo 256. ``blk_start`` is only used to start the writes, so you can leave it pulsing every 48 slots.
+``elem_i``, ``elem_q`` and ``elem_valid`` are registered at the west edge on every ``sclk`` edge. At the next edge the sample goes into the write data register, or zero if its valid was low. The write control starts at the first edge that samples ``blk_start`` high after ``srst_n``. From then on, every edge writes the data register to the write address and increments that address modulo 256. ``blk_start`` is only used to start the writes, so you can leave it pulsing every 48 slots. The tile raises it only for a block whose first sample the west registers took, because ``srst_n`` was already released at the edge that captured that sample, so address 0 always receives the block's first sample.
 
 The timing below is exact, and the top's sample count relies on it. If the first sample of block 0 is captured from ``elem_*`` at edge e, then ``blk_start`` is sampled high at e + 1 and the sample is written to address 0 at e + 2.
 

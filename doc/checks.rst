@@ -1,16 +1,16 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Sixteen checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, and proofs of the tag queue mutants and of two registers without reset. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Twenty-three checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, proofs of the tag queue mutants and of two registers without reset, the row header benches, the reset order of the netlists, the timing of the processing clear on the routed tile, the reset and configuration bench, the configuration FIFO through a reversed mux handover, and the output deadline margin. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/GRADE/``.
 
 Running the checks
 ------------------
 
-You run all of them with ``make checks``, which runs each of the sixteen targets, counts and fails if any failed. The targets are in ``flow/checks.mk`` and have no prerequisites, so they judge what has been built and never start the flow.
+You run all of them with ``make checks``, which runs each of the twenty-three targets in ``CHECK_TARGETS``, counts and fails if any failed. The targets are in ``flow/checks.mk`` and the files that it includes beside it (``flow/reset_checks.mk``, ``flow/reset_bench.mk`` and ``flow/row_bench.mk``). They judge what has been built and never start the flow. Only the reset bench fetches something first, the release 4.1 RTL from its commit.
 
-The checks read the build folder that ``CHECK_BUILD`` names (the environment variable ``TTD_BUILD`` for the scripts), ``build/`` unless you give another, and the RTL in ``CHECK_RTL``, ``rtl/`` unless given. ``make checks-4.1`` runs every check on ``build/release_4.1``, the folder of release 4.1 that ``make row`` lays out as the flow's (the changed tile with the stages of release 4.0.1 that it was made from, the channel, the hand-off and the sign-off reports of the release 4.1 configurations), with the patched RTL, and adds the two row header checks, ``check-row-bench`` and ``check-row-series-netlist`` (:doc:`verification`, section Release 4.1), eighteen in all. Its work files go to ``build/release_4.1/checks/GRADE/``. The checks of the units that the patch leaves unchanged (the transforms, the tag queue, the held writes, the registers without reset) read the same files in both releases.
+The checks read the build folder that ``CHECK_BUILD`` names (the environment variable ``TTD_BUILD`` for the scripts), ``build/`` unless you give another, and the RTL in ``CHECK_RTL``, ``rtl/`` unless given. The checks of release 4.1, made as a change of the routed release 4.0.1 tile, run at its commit ``42e7edf`` (:doc:`flow`, section Release 4.1 change).
 
 Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the specification's and ``CHECK_GRADE=150`` (the default) for the 150 MHz grade. The target gives each check the grade's four periods, every timing session prints the periods that it read and fails on any other, and the hand-off check reads the grade's constraints (``LEVEL_MODE.sdc`` or ``LEVEL_150_MODE.sdc``) against the grade's sign-off run. At the 150 MHz grade the latency and mode switch check runs a copy of the locked testbench whose clock timing ``scripts/grade_bench.py`` has set to the grade's periods (``tests/bench/ttd_tile_tb_150.sv``, which the grade's sign-off configurations run too), and bounds the shortest pulse at 3.333 ns. The generator fails unless it finds each of its 19 texts exactly once and no figure of the specification's grade is left, so a change of the locked bench cannot pass unnoticed (bad input ``tests/cases/bench_pclk_n_changed.patch``). The four-state reset check runs its clocks at the grade's periods of mode W and prints them.
 
@@ -63,8 +63,29 @@ Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the spe
    * - ``prove-unreset``
      - ``prove_unreset.sh``
      - The clocking block, the reset synchronizers and stages, the frame reader and the rotator in ``rtl/``, their proofs in ``tests/formal`` and the patches ``macro_valid_unreset`` and ``cordic_y_out_unreset`` of ``tests/cases``
+   * - ``check-row-bench``
+     - ``tests/bench/run_bench.sh``, ``sim_bench.sh``
+     - The RTL, the release 4.0.1 RTL from commit ``e1d3c17``, ``tests/bench/ttd_row_header_tb.sv`` and the row cases of ``tests/cases``
+   * - ``check-row-series-netlist``
+     - ``tests/bench/sim_bench.sh``
+     - The tile netlist in ``ROW_NETLIST``, by default ``final.v`` of the routed tile, upstream of the RTL
+   * - ``check-reset-order``
+     - ``check_reset_order.py``
+     - ``synth.v`` of both levels, the kit's slow Liberty files and the crossing list of ``signoff/ttd_tile_common.toml``
+   * - ``check-clear-timing``
+     - ``check_clear_timing.py``
+     - The latest netlist of each level with the SPEF of each corner, as ``check-flat-timing``
+   * - ``check-reset-bench``
+     - ``tests/bench/run_bench.sh``, ``sim_bench.sh``
+     - The RTL, the release 4.1 RTL from commit ``42e7edf`` with its row header patch, ``tests/bench/ttd_reset_config_tb.sv``, ``tests/bench/ttd_clear_monitor.sv``, the cases ``config_burst``, ``config_burst_switch`` and ``reset_release`` and the patch ``tests/cases/process_clear_one_stage.patch``
+   * - ``check-fifo-reversal``
+     - ``tests/unit/run_fifo_reversal.sh``
+     - ``rtl/ttd_clock_mux.sv``, ``rtl/ttd_async_fifo.sv`` and the FIFO depth in ``rtl/ttd_tile.sv``, with ``tests/unit/config_fifo_reversal_tb.sv``
+   * - ``check-output-margin``
+     - ``measure_output_margin.sh``
+     - The RTL, the locked bench with the orderings that ``scripts/grade_bench.py --orderings`` adds, and the probe ``scripts/output_margin_probe.sv``
 
-Every simulation runs from X in four states, on the kit's cell models (``sg13g2_stdcell.v``, ``sg13g2_udp.v``) and the kit's behavioural model of the two-port SRAM, with zero delays. The timer runs take the slow and fast Liberty views of the cells and the SRAM.
+Every simulation of the scan, reset and latency checks runs from X in four states, on the kit's cell models (``sg13g2_stdcell.v``, ``sg13g2_udp.v``) and the kit's behavioural model of the two-port SRAM, with zero delays. The benches of the row header and the reset and configuration checks run in Verilator and in the four-state simulator, and the FIFO reversal and the output margin in Verilator alone, on the cell models of ``tests/unit/kit_cells.sv``. The timer runs take the slow and fast Liberty views of the cells and the SRAM.
 
 Scan shift
 ----------
@@ -193,7 +214,53 @@ The transform unit tests include ``tests/unit/fft_stage_banks_tb.sv``, which dri
 Held writes and the tag queue
 -----------------------------
 
-``make check-held-write`` builds the held write bench in Verilator and runs it with seeds 1 to 3 at the grade's ``pclk_w`` period, first on ``rtl/`` and then on a copy in which ``held_valid`` has lost its reset. It passes when every run on the RTL ends with ``BENCH PASS`` and every run on the copy fails, and it takes about 50 s with both builds. ``make check-tag-queue`` proves the three tag queue mutants of the mutant check by induction, in a few seconds. Both are described under Surviving mutants in :doc:`verification`. ``make prove-unreset`` proves the registers without reset of channel mutant 8 and tile mutant 0 by induction, together with the reset path that those proofs assume, in about 15 s, and it is among the checks. ``make prove-fft-bank-reset`` runs the split proof of the FFT whose bank counter has no reset, in which stage 1 and the transform around the banked stages end without a verdict after 600 s each, and ``make prove-delayed-im`` runs the equivalence job of ``delayed_im`` behind the tile's reset synchronizers, which has given no verdict either. Both fail and are not among the checks.
+``make check-held-write`` builds the held write bench in Verilator and runs it with seeds 1 to 3 at the grade's ``pclk_w`` period, first on ``rtl/`` and then on a copy in which ``held_valid`` has lost its reset. It passes when every run on the RTL ends with ``BENCH PASS`` and every run on the copy fails, and it takes about 50 s with both builds. ``make check-tag-queue`` proves the three tag queue mutants of the mutant check by induction, in a few seconds. Both are described under Surviving mutants in :doc:`verification`. ``make prove-unreset`` proves the registers without reset of channel mutant 8 and tile mutant 0 by induction, together with the reset path that those proofs assume, in about 15 s, and it is among the checks. Its reset path proof holds ``prst_n`` low for at least four ``pclk_w`` edges once it falls and proves three processing edges of reset before every release (:doc:`verification`, section Surviving mutants). ``make prove-fft-bank-reset`` runs the split proof of the FFT whose bank counter has no reset, in which stage 1 and the transform around the banked stages end without a verdict after 600 s each, and ``make prove-delayed-im`` runs the equivalence job of ``delayed_im`` behind the tile's reset synchronizers, which has given no verdict either. Both fail and are not among the checks.
+
+Row header benches
+------------------
+
+``make check-row-bench`` runs the four runs of the row header bench (:doc:`verification`, section Release 4.1) in Verilator and in the simulator on the RTL, where each must end with ``BENCH PASS``, and on the release 4.0.1 RTL, which ``git archive`` takes from its commit ``e1d3c17``, where each must fail. Every case holds row headers that a tile with a hop other than 0 acts on, so a tile without the row header cannot pass it. CI runs the same target.
+
+``make check-row-series-netlist`` runs the ``row_series`` case with the tile netlist in ``ROW_NETLIST`` as the upstream tile of two and the RTL downstream, with the netlist's scan inputs low. By default the netlist is the routed tile's ``final.v``, so the check shows that the laid-out tile acts on row headers as the RTL does. Its bad input is the release 4.0.1 tile, synthesized from the RTL and constraints of its commit (section Bad inputs).
+
+Reset order
+-----------
+
+``make check-reset-order`` runs ``scripts/check_reset_order.py`` on the synthesized netlists of both levels, the channel linked under each of the four instances, with ``test_mode`` and ``scan_en`` held at 0 as in modes W and N. It is structural and times nothing. It fails unless both parts hold:
+
+- No input port reaches a write pin of a coefficient SRAM (``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A_DIN``, ``A_BM``) through logic and asynchronous clears alone. A reset must pass a clocked stage on its way to the SRAM, so that its timing against the last root edge is set on ``pclk_w``.
+- Every ``sclk`` register that a processing register reads, apart from the outputs of the reset synchronizers, is cleared only while the processing crossing reset is asserted or every gate of the processing root is held closed. A clear that follows the processing crossing reset through ``sclk`` stages must assert within the specification's 135 ns less three of the slowest processing periods. The crossings of the netlist are compared with the list of the sign-off configuration, and a listed crossing that no processing register reads fails.
+
+``RESET_ORDER_OPTIONS`` passes options to the script, such as other netlists. The script prints the registers of each clear net with its verdict and the stages that it follows.
+
+Processing clear timing
+-----------------------
+
+``make check-clear-timing`` times the flat routed tile, with the four channels inside it, at the slow and fast corners in modes W and N. It checks that no clear of the processing domain reaches a coefficient SRAM write pin before the last root edge and the SRAM's hold. After a ``prst_n`` fall, the last edge is bounded by the fall of the mux gate's enable, which ``prst_n`` clears directly, plus the gate's setup and hold and the clock delay from the gate to the SRAM. The earliest clear comes from ``process_clear[1]``, one ``pclk_w`` period after the first edge that can take the fall. After an ``srst_n`` fall, the mux is cleared from ``root_stop[1]`` at a ``pclk_w`` edge, and the earliest clear leaves ``process_clear[1]`` two ``pclk_w`` periods after that edge. The check also requires the first stage of the processing crossing reset synchronizer to be tied high, so that the reset can never assert on a running root. The release of that reset is a recovery check, which the sign-off times. ``make check-reset-bad-inputs`` rewires the netlists so that ``prst_n`` clears the synchronizer, ``srst_n`` no longer stops the root, or the synchronizer takes ``srst_n``, and the check must fail on each.
+
+The script runs one timer session a corner and prints, for each reset, mode and coefficient SRAM, the stop, the window of the gate, the clock delay, the last edge, the earliest clear with its route and the slack. On the routed release 4.2 tile the worst slack is +6.405 ns at the 150 MHz grade (slow corner, mode W, ``prst_n``, ``u_channel1`` at ``A_DIN[30]``), and every ``srst_n`` figure is at least +12.5 ns. The bounds take root edges at any time and credit no reconvergence. A reset that falls while a mode handover is under way is not timed. ``CLEAR_TIMING_OPTIONS=--synthesized`` times the synthesized netlists instead, with ideal clocks and 5.1 ns from a mux gate to the SRAMs.
+
+Reset and configuration bench
+-----------------------------
+
+``make check-reset-bench`` runs ``tests/bench/ttd_reset_config_tb.sv`` (:doc:`verification`, section Release 4.2) at both grades, whatever ``CHECK_GRADE`` says, in Verilator and in the simulator:
+
+- On the RTL, the header bursts in modes W and N, the burst across a switch from N to W, releases of ``prst_n`` and of both resets at 2 to 6 ``sclk`` edges before a block start, and releases of each reset at 1 to 10 edges before a block start, at four phases of the slot in both modes, which measure the release windows. Every run must end with ``BENCH PASS``.
+- On the release 4.1 RTL, taken from commit ``42e7edf`` with its row header patch, the bursts and the releases before a block start. Every run must fail, in Verilator with the RTL's assertions let run on so that the bench itself finds the lost change or the wrong beam.
+
+At the specification's grade it then runs three releases whose windows are narrowed below what the RTL does (``+taken_from``, ``+drop_limit``, ``+take_limit``), and two releases in mode N on a copy of the RTL whose processing clear has one stage (``tests/cases/process_clear_one_stage.patch``). All five must fail. The monitor ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block in every run on the RTL, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root, which is the condition that the constraints rely on when they drop the clear's removal check. With one stage the clear changes exactly one period after the last root edge in mode W, which the monitor allows, so the runs of that patch are in mode N.
+
+Configuration FIFO through a reversed handover
+----------------------------------------------
+
+``make check-fifo-reversal`` runs ``tests/unit/run_fifo_reversal.sh``, which builds ``tests/unit/config_fifo_reversal_tb.sv`` in Verilator with ``ttd_clock_mux`` and ``ttd_async_fifo`` at the depth that ``rtl/ttd_tile.sv`` gives the configuration FIFO. The bench runs the clocks of the specification's grade, with ``sclk`` at its mode N rate, pushes a request in every slot and pops one at every edge of the mux's output. ``mode_sel`` rises at 500 ns and falls between 1440 and 1510 ns, in steps of 1 ns, around the end of the 128-cycle hold, and ``sclk`` runs at its mode W rate from the next slot. Each of the 71 falls runs at three sets of clock phases, and each of the 213 runs must read every request in order with none dropped. An 8-entry FIFO fails 21 of them, and that is the check's bad input.
+
+Output deadline margin
+----------------------
+
+``make check-output-margin`` runs ``scripts/measure_output_margin.sh`` at the grade of the checks on the RTL (``RTL_DIR``). It builds the locked bench in Verilator with the switch orderings that ``scripts/grade_bench.py --orderings`` adds and with ``scripts/output_margin_probe.sv``, which records for every beam word the time from its write on ``pclk`` to its read on ``sclk`` and counts a read before its write as a negative margin. It runs the ``workload``, ``mode_n`` and ``switch`` runs, the 48 orderings of the release 3.0 review, and for each of 12 seeds (``MARGIN_SEEDS``) bursts of three or five changes of ``mode_sel``, bursts of four short switches, chains of holds, returns from mode N, unaimed and aimed at slots 19 to 21 of a block, and single switches whose ``mode_sel`` falls 128 to 132 ``pclk_w`` cycles after it rose, around the end of the hold count, aimed at the same slots, 243 runs four at a time. ``MARGIN_HOLD`` sets another hold count of the mux in a copy of the RTL.
+
+A run fails when it prints no margin, does not end with ``BENCH PASS``, fires ``output_overrun`` or another assertion, or reads a sample before it is written. The check then fails when any run fails or the least margin over all switch orderings is under 20 ns, the four handshake bounds of the mux. It prints the least margin of each class with its worst run. On the release 4.2 RTL it fails at the 150 MHz grade, where the aimed reversal leaves 18.22 ns (specification, section Release 3.0). Its bad input is the RTL whose mux follows a select of ``pclk_n`` at once (``tests/cases/clock_mux_hold_bypassed.patch``), where the bursts of five changes overrun the output buffer.
 
 Antennas across the channel edges
 ---------------------------------
@@ -244,7 +311,7 @@ The timer of this script and the one of the sign-off command read the internal p
 Bad inputs
 ----------
 
-``make check-bad-inputs`` runs each check on a bad input and fails unless the check fails with the expected line.
+``make check-bad-inputs`` runs each check on a bad input and fails unless the check fails with the expected line. ``make check-reset-bad-inputs`` does the same for the reset order and clear timing checks, on netlists that the scripts rewire in memory (rows marked below). The row header bench and the reset and configuration bench carry their failing runs within the check itself (sections Row header benches and Reset and configuration bench).
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +384,29 @@ Bad inputs
      - ``tests/cases/power_rtl_scopes.vcd``, a short dump of the tile's ports and of two module scopes of the RTL, as a run of the RTL would write it
      - 100.0% of the nets without activity from the dump, against at most 1%
    * - Row header series with a netlist upstream
-     - the routed netlist of release 4.0.1, which acts on no row header with a hop other than 0, upstream of the patched RTL
-     - ``FAIL  ttd_row_header_tb +case=row_series +seed=5``, from the first slot of block 18
+     - The release 4.0.1 tile, synthesized from the RTL and constraints of its commit ``e1d3c17``, which acts on no row header with a hop other than 0, upstream of the RTL
+     - ``FAIL  ttd_row_header_tb +case=row_series +seed=5``
+   * - Reset order, ``make check-reset-bad-inputs``
+     - The clears of ``u_process_cross_reset`` moved to ``prst_n``
+     - ``prst_n`` reaches the coefficient SRAM write pins through clears
+   * - Reset order, ``make check-reset-bad-inputs``
+     - The clears of ``u_sample_cross_reset`` moved to ``srst_n``, and, in a second run, the clear of the ``pclk_w`` gate's enable tied inactive, so that ``prst_n`` no longer stops the root
+     - The clear of the sample crossing registers can assert while the processing root runs
+   * - Clear timing, ``make check-reset-bad-inputs``
+     - The clears of ``u_process_cross_reset`` moved to ``prst_n``, at the slow corner
+     - ``prst_n`` fall: the clear reaches a write pin before the last clock edge
+   * - Clear timing, ``make check-reset-bad-inputs``
+     - The input of ``root_stop[0]`` tied high, so that ``srst_n`` no longer stops the root
+     - ``srst_n`` fall reaches no D pin of ``root_stop``
+   * - Clear timing, ``make check-reset-bad-inputs``
+     - The first stage of ``u_process_cross_reset`` fed from ``srst_n``
+     - The first stage not tied high
+   * - Configuration FIFO through a reversed handover
+     - ``tests/unit/run_fifo_reversal.sh`` with an 8-entry FIFO
+     - ``FAIL  fifo reversal: phases ...``, requests dropped in 21 of 213 runs
+   * - Output deadline margin
+     - ``tests/cases/clock_mux_hold_bypassed.patch``, a copy of the RTL whose mux follows a select of ``pclk_n`` at once
+     - ``output_overrun`` fired in a burst of five changes of ``mode_sel``
 
 What the checks leave out
 -------------------------

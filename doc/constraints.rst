@@ -200,7 +200,7 @@ Crossings and asynchronous inputs
      - Why the bound holds the crossing
    * - clock select and both resets
      - ports ``mode_sel``, ``prst_n``, ``srst_n``
-     - ``*u_pclk_mux.u_sync_w``, the reset synchronizers and the clock mux clears
+     - ``*u_pclk_mux.u_sync_w``, ``*u_clocking.root_stop``, ``*u_clocking.process_clear``, the reset synchronizers and the clock mux clears
      - one ``pclk_w`` period (7.5, 6.667)
      - Outside pins with no clock. The bound only keeps the wires short.
    * - clock mux request
@@ -213,16 +213,31 @@ Crossings and asynchronous inputs
      - ``*u_pclk_mux.u_sync_w``
      - 5.0
      - As above.
-   * - crossing reset, sample side released
+   * - sample reset into the root stop
      - ``sclk``
-     - ``*u_process_cross_reset``
+     - ``*u_clocking.root_stop``
      - one ``pclk_w`` period (7.5, 6.667)
      - One bit, sampled until it is stable.
-   * - crossing reset, processing side released
+   * - root stop
+     - ``pclk_w``
+     - clears of ``*u_pclk_mux.u_sync_n``
+     - one ``pclk_w`` period (7.5, 6.667)
+     - The synchronizer's input, ``request_n``, is held at 0 until the start flag has passed ``u_sync_w``, so the release of its clear changes nothing, and its removal check against ``pclk_n`` is dropped.
+   * - processing clear
+     - ``pclk_w``
+     - clears of ``*u_process_cross_reset``
+     - one ``pclk_w`` period (7.5, 6.667)
+     - ``process_clear`` passes the root stop two ``pclk_w`` edges late and changes only while the processing root is stopped, so no root edge meets it. In mode W the root is ``pclk_w`` too, and the removal check that the timer sees against it is dropped, because that edge cannot occur. The project's reset bench asserts at every change of the clear that the root has no rising edge within one ``pclk_w`` period of it, and the clear timing check times the clear against the last root edge at the coefficient SRAMs.
+   * - into the sample crossing reset synchronizer
      - ``pclk_w``, ``pclk_n``
      - ``*u_sample_cross_reset``
      - one ``pclk_w`` period (7.5, 6.667)
-     - As above.
+     - From release 4.2 the first stage takes ``prst_n``, so no processing register reaches it and the bound times no path.
+   * - processing crossing reset asserted
+     - ``pclk_w``, ``pclk_n``
+     - clears of ``*u_sample_cross_reset``
+     - one ``pclk_w`` period (7.5, 6.667)
+     - It passes their OR gate only while the sample reset is asserted, and then only falls, so it never releases them.
    * - sample count (Gray)
      - ``sclk``
      - ``*u_block_framing.u_count_sync``
@@ -242,11 +257,11 @@ Crossings and asynchronous inputs
      - ``sclk``
      - every register of ``*u_config``
      - one ``pclk_w`` period (7.5, 6.667)
-     - A word is read two ``pclk`` cycles or more after its pointer step is sampled, and it stays unchanged until it has been read.
+     - A word is read two ``pclk`` cycles or more after its pointer step is sampled, and it stays unchanged until it has been read. It is cleared only while the processing root is stopped, because the sample crossing reset asserts only then.
 
 The SRAM crossings have no timing path, because the macro has no arc from one port to the other. The overlap SRAM is the element channel's only crossing, so the channel's files hold no exception apart from the case analysis on ``scan_en`` and ``test_mode``. It is written on ``sclk`` and read on ``pclk``, and the frame start rule reads each address only after it is written, also at the clock ratio of 2.25 that a mode switch can leave (specification, Block framing). The output SRAM of the tile is written on ``pclk`` and read on ``sclk`` at a fixed latency. Its Gray write count feeds only an RTL assertion, so synthesis removes it and the files bound nothing there.
 
-No exception lies inside one clock in any mode. In mode shift the sample and processing registers share ``tck``, and the exceptions that start from ``sclk`` match nothing there. The case values on the clock gates describe each mode's steady state. The handover between the modes is covered by simulation (the bench's ``switch`` run and the mode switch simulated on the netlist), not by timing.
+Only the processing clear lies inside one clock, ``pclk_w`` in mode W, for the reason in its row. In mode shift the sample and processing registers share ``tck``, and the exceptions that start from ``sclk`` match nothing there. The case values on the clock gates describe each mode's steady state. The handover between the modes is covered by simulation (the bench's ``switch`` run and the mode switch simulated on the netlist), not by timing.
 
 Using the files
 ---------------

@@ -264,3 +264,63 @@ The plan of release 4.1 (specification, section Release 4.1, and the row header 
      - Documentation.
 
 The reviewer's W to N case holds on the condition that every tile of a row takes the same ``sclk``, which the interface now states.
+
+Release 4.2
+-----------
+
+The plan of release 4.2 (specification, section Release 4.2) was reviewed by someone who had no part in it, with the requirements and the plan: the specification, the interface, the top chapter and the constraints. Each case was worked from these documents, with models of the clock mux and the configuration FIFO under the plan's rules, and the RTL of the clock mux, the FIFO, the configuration, the clocking block, the reset synchronizer and the clock gate was read only to confirm findings 1 to 3, finding 1 also in a Verilator run of the mux and FIFO RTL. The RTL was then that of the processing clear for ``prst_n`` alone, before the root stop for ``srst_n`` and the release of the sample side of the crossings from ``prst_n``, which the fixes of findings 3 and 4 brought. About 20 cases held, among them steady mode W with a header in every slot, the spacing of handovers that the hold count gives, ``prst_n`` during the hold or a handover, resets shorter than the minimum, both resets falling or rising within a few ns of each other, and a coefficient write around a ``prst_n`` fall apart from findings 2 and 3. The faults found are these. The last row comes from the extended margin measurement of release 4.2, not from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R42-1
+     - ``mode_sel`` falls in the cycle in which the hold count completes, so a handover to ``pclk_n`` that has just started must finish before it reverses. The root stops for 41.25 ns and loses 60 ns of ``pclk_w`` progress while ``sclk`` already runs at its mode W rate. With a delay or page header in every slot 8 requests arrive while 3 leave, and the 8-entry configuration FIFO, which the writer already saw 3 entries deep, drops one (``overflow`` at 1583.6 ns in the RTL). The change is lost, and where it was the later of two for one block the earlier one applies.
+     - high
+     - The FIFO holds 16 entries, with five-bit Gray pointers. The top chapter derives the depth from the longest pause of the root (about 11 entries), not from the clock ratio. A change still reaches its queue within about 10 slots in this case.
+     - ``make check-fifo-reversal``, the review's case of the mux and FIFO RTL in Verilator, with 71 falls around the end of the hold at three sets of phases: every request arrives with 16 entries, and 21 of the 213 runs drop one with 8 (its bad input).
+   * - R42-2
+     - ``prst_n`` falls within the setup and hold window of a clock gate's latch in the mux, just before a rising edge that carries a coefficient write. ``prst_n`` clears ``enable_w``, ``request_n`` and the ``pclk_n`` enable at any time relative to their clocks, so the latch can go metastable and the root can give a shortened pulse. At a coefficient SRAM with a write on its port such a pulse breaks the macro's minimum pulse width, and the word may neither land nor be lost. The table is not reset, so a corrupt coefficient stays until it is written again.
+     - high, rare
+     - None. ``prst_n`` has cleared the gates' enables asynchronously in every release since 1.0. A synchronous stop of the mux would need a separate path for power-up, and it was not made in release 4.2. The interface states the case.
+     - No test. ``make check-clear-timing`` takes the gate's setup and hold as the window of the last edge, and no run makes the latch metastable.
+   * - R42-3
+     - Nothing held the clear of ``prst_n`` behind the last root edge at the coefficient SRAMs. ``prst_n`` can reach ``process_clear[0]`` at t and the mux clears at t + 6 ns, both within their bound of one ``pclk_w`` period, so the clear at the second edge after t, as early as t + 7.6 ns, comes before the last edge reaches the SRAM at t + 11.1 ns. Without skew the order rested on about 1.0 ns at the 150 MHz grade, and the constraints drop the removal check.
+     - medium
+     - The own check ``make check-clear-timing`` times the clear on the routed flat tile, with the channels inside it, against the last root edge and the SRAM's hold at every coefficient SRAM write pin, for both resets, at both corners in modes W and N. ``srst_n`` stops the root too (``root_stop``), and the processing crossing reset is cleared by ``process_clear`` alone, with its input tied high. The worst slack is +6.405 ns at 150 MHz.
+     - ``make check-clear-timing`` and its bad inputs in ``make check-reset-bad-inputs``, and ``make check-reset-order``.
+   * - R42-4
+     - ``srst_n`` is released while the root is still on ``pclk_n`` against the mode W ``sclk``, and each of the three synchronizers meets its clock edge. By the plan's rule a block start at slot 9 or 10 can still be missed, while the interface lets only block starts within 8 slots of the release be missed, so the block named by headers is off by 48 slots. No output word is wrong.
+     - medium
+     - The sample side of the crossings is released from ``prst_n`` and the sample reset alone, two ``sclk`` edges after both are high, and no longer after the processing side. The beam takes block starts from the 5th ``sclk`` edge after an ``srst_n`` release and from the 3rd after a ``prst_n`` release, one edge later for a synchronizer that meets its edge, so the window of 8 slots holds with margin.
+     - ``make check-reset-bench``: releases 1 to 10 edges before a block start at four phases in both modes and at both grades, and narrowed windows that must fail.
+   * - R42-5
+     - After a ``prst_n`` fall the last beam sample is read up to 26.25 ns after the fall (23.3 ns at the 150 MHz grade), two ``pclk_w`` periods and one ``sclk`` period, and it must have been written before the root stopped. The worst reversal of a handover leaves 20.43 and 18.22 ns of margin, so a fall just before the least-margin sample is written can put out the upstream word plus a beam word 256 slots old.
+     - medium
+     - None in release 4.2. The interface states the case. A least margin of 20 ns plus that read time, or a beam zeroed for a read address that is not below the synchronized written count, would close it.
+     - No test. ``make check-output-margin`` measures the margin of the reversal.
+   * - R42-6
+     - Placeholders stood where verification needs figures: the margin of release 4.2, the first word after ``srst_n``, the edge from which the beam is off after ``prst_n``, the first edge whose block start becomes block 0, and the window.
+     - low
+     - The figures are filled in from the reset and configuration bench and the margin measurement (interface, section Resets, and specification, section Release 3.0).
+     - ``make check-reset-bench``, ``make check-output-margin``.
+   * - R42-7
+     - Under ``prst_n`` alone the processing side and the sample side of the crossings are cleared at different edges. In between, the sample side's pointer synchronizers sample Gray pointers that jump to 0 at a time arbitrary to ``sclk``. With the write pointer at 8 the FIFO shows full, and a header taken in those slots fires ``overflow``, and ``output_overrun`` can fire too. No wrong word reaches the ports, but the plan said that no assertion fires.
+     - low
+     - None. It concerns the RTL assertions alone, and the top chapter says that both can fire there.
+     - No run aims at it.
+   * - R42-8
+     - Two sentences were wrong. The interface said that after ``srst_n`` the next strobe on ``casc_in_blk`` becomes block 0, against its own rule for a missed strobe, and the resets sections said that no register is cleared at an arbitrary time relative to its clock while its domain runs, while under ``srst_n`` the sample side of the crossings is cleared at a time that the processing root sets while ``sclk`` runs.
+     - low
+     - Both are corrected. The interface gives the next block start as block 0 when the strobe is missed, and says that the clear under ``srst_n`` does no harm because the sample domain is already in reset.
+     - Documentation.
+   * - R42-9
+     - One W to N to W switch whose ``mode_sel`` fall reverses a handover that has just started, aimed at slot 19 to 21 of a block, leaves an output deadline margin of 20.43 ns at the specification's grade and 18.22 ns at the 150 MHz grade, against the target of 20 ns. Release 4.1 has it too: 23.15 and 19.73 ns with the reversal aimed there. Its earlier figures of 45.46 and 38.30 ns came from orderings that did not aim it.
+     - medium
+     - None in release 4.2, so the miss of 1.78 ns at the 150 MHz grade is open. No hold count of the mux changes it.
+     - ``make check-output-margin``, which therefore fails at the 150 MHz grade.

@@ -48,7 +48,7 @@ A stage is redone when the content of one of its inputs changes, not its date. E
    * - ``make handoff``
      - GDS, LEF, Liberty for modes ``w`` and ``n`` at three corners, netlist, SPEF at three extraction corners and the SDC of each mode at each grade, for each level, under ``build/handoff/LEVEL``
    * - ``make signoff``
-     - The sign-off command on the channel, then on the release 4.0.1 tile and the release 4.1 tile (``ttd_tile_row``), at the specification's grade and then at the 150 MHz grade, into ``build/signoff/NAME`` and ``build/signoff/NAME_150``, and the project's own checks of both releases after each grade
+     - The sign-off command on the channel and then on the tile, at the specification's grade and then at the 150 MHz grade, into ``build/signoff/NAME`` and ``build/signoff/NAME_150``, and the project's own checks after each grade
    * - ``make signoff-timing``
      - Sign-off's slack and electrical checks alone on both levels, into ``build/signoff/LEVEL.timing``
    * - ``make ci-channel``
@@ -116,7 +116,7 @@ Outline from the measured cells
 
 Utilization counts standard cells and SRAMs over the core, with every flip-flop counted as the scan flip-flop that replaces it. Each level and each region of the tile that holds cells starts at 52%. The SRAM is 702.83 x 136.97 um (96,266 um\ :sup:`2`).
 
-The channel's core takes whole rows. Of the row counts, the one is taken whose strip, as narrow as 52% allows at that height, gives the tile the aspect ratio nearest 1.5:1 (from release 4.0; earlier releases chose the width for 1.5:1 and rounded the height up to a row). The spine is as wide as a strip and as tall as its area needs, and the column takes the full height between the margins. The die is made of a 20.16 um margin, four strips, two plain channels of 20.16 um between the upper and the lower pair, the spine, a 20.16 um channel west of the column, and the column. The margin and channels are 20 um rounded up to a multiple of both track pitches (0.42 and 0.48 um), so that a strip's pins stay on the tile's tracks.
+The channel's core takes whole rows. Of the row counts, the one is taken whose strip, as narrow as 52% allows at that height, gives the tile the aspect ratio nearest 1.5:1 (from release 4.0; earlier releases chose the width for 1.5:1 and rounded the height up to a row). The spine is as wide as a strip and as tall as its area needs, and the column takes the full height between the margins. From south to north the die is made of a 20.16 um margin, two strips with a plain channel between them, the spine, two more strips with a plain channel between them, and another 20.16 um margin. From west to east it is made of a 20.16 um margin, the strips and the spine, a plain channel, the column, and a core margin of 2.88 um. The margin is 20 um rounded up to a multiple of both track pitches (0.48 um across and 0.42 um up), so that a strip's pins stay on the tile's tracks. The plain channels (``partition_gap``) were 20.16 um up to release 4.1 and are 16.38 um from release 4.2, 39 pitches of 0.42 um, so the strips' pins stay on the tracks there too.
 
 .. list-table:: Sizes from the synthesis of the frozen RTL, which fixed the outline
    :header-rows: 1
@@ -143,7 +143,7 @@ The channel's core takes whole rows. Of the row counts, the one is taken whose s
      - 3254.88 x 2169.72
      -
 
-The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis of the frozen RTL gave 28,234 instances (4,286 registers) in the channel and 21,798 instances (4,231 registers) in the tile, so the strip is wider and taller. These counts take in the macros, the channel's two SRAMs and the tile's two SRAMs and four channels; without them they are the 28,232 and 21,792 standard cells that the sign-off command reports. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. The outline has been frozen since release 1.0.1 (``frozen_die``). Release 3.0, synthesized at the 150 MHz grade into 29,571 cells a channel and 22,397 in the tile, starts the channel at 52.95%, the spine at 48.62% and the column at 53.19% on it (``runs/2026-12-24-grade-150-flow.rst``). Release 4.0 derives the outline again from its own cells and freezes it no longer: the channel's 503,461 um\ :sup:`2` of cells with scan give a strip of 2884.80 x 472.50 um at 51.99%, the column's 351,358 um\ :sup:`2` a column of 317.76 x 2129.40 um at 51.93%, and the spine stays 196.56 um tall at 48.64%, so the die is 3245.76 x 2169.72 um (specification, section Release 4.0). A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
+The plan's first sizes (2650 x 397 um strips, a 2895 x 1917 um die) assumed 17,000 cells a channel and 15,000 in the tile. Synthesis of the frozen RTL gave 28,234 instances (4,286 registers) in the channel and 21,798 instances (4,231 registers) in the tile, so the strip is wider and taller. These counts take in the macros, the channel's two SRAMs and the tile's two SRAMs and four channels; without them they are the 28,232 and 21,792 standard cells that the sign-off command reports. Most of the tile's logic is the IFFT, so the column is 325 um wide. The spine is as tall as its SRAMs, their halo and 13 rows need (``spine_min_rows``), because every net between the spine and the column passes through the rows above the output SRAM. That leaves the spine at 48.6%, inside the 4 points that the floorplan check allows. The outline has been frozen since release 1.0.1 (``frozen_die``). Release 3.0, synthesized at the 150 MHz grade into 29,571 cells a channel and 22,397 in the tile, starts the channel at 52.95%, the spine at 48.62% and the column at 53.19% on it (``runs/2026-12-24-grade-150-flow.rst``). Release 4.0 derives the outline again from its own cells and freezes it no longer: the channel's 503,461 um\ :sup:`2` of cells with scan give a strip of 2884.80 x 472.50 um at 51.99%, the column's 351,358 um\ :sup:`2` a column of 317.76 x 2129.40 um at 51.93%, and the spine stays 196.56 um tall at 48.64%, so the die is 3245.76 x 2169.72 um (specification, section Release 4.0). In release 4.2 the configuration FIFO's 16 entries take the spine past the floor of its SRAMs, to 204.12 um, two rows more, and the plain channels narrow to 16.38 um, so the die is 3242.88 x 2169.72 um (7,036,226 um\ :sup:`2`) and the column's box 318.66 x 2129.40 um. The strip is release 4.0's. A first split that counted only named cells put the IFFT's gates in the spine, about 1,900 nets then crossed from the spine's east end into the column, and the tile could not be routed (see ``runs/2026-12-23-tile-column-gates.rst``).
 
 Channel floorplan
 -----------------
@@ -200,7 +200,7 @@ Power grid
 Scan chains
 -----------
 
-Each level has four chains, and each chain holds the flip-flops of one clock root. In the channel, chain 0 holds the ``sclk`` flip-flops and chains 1 to 3 the ``pclk`` flip-flops. In the tile, chain 0 holds the ``sclk`` root and chains 1 to 3 the processing root. The flip-flops of one root are ordered in a serpentine of bands four rows high and cut into contiguous pieces, one a chain. The ten flip-flops of the clock mux, which ``pclk_w`` and ``pclk_n`` clock ahead of the test muxes, are not swapped and stay out of every chain. A chain never ends on the first stage of a synchronizer. ``scan_en`` is buffered as a tree of ``sg13g2_buf_4`` within the library's fanout limit of 8. The chains are listed in ``build/LEVEL/scan_chains.txt``, which gives the lengths of the build. Those of release 3.0 were not recorded.
+Each level has four chains, and each chain holds the flip-flops of one clock root. In the channel, chain 0 holds the ``sclk`` flip-flops and chains 1 to 3 the ``pclk`` flip-flops. In the tile, chain 0 holds the ``sclk`` root and chains 1 to 3 the processing root. The flip-flops of one root are ordered in a serpentine of bands four rows high and cut into contiguous pieces, one a chain. The 18 flip-flops of the clock mux and the four of ``root_stop`` and ``process_clear`` in the clocking block, which ``pclk_w`` and ``pclk_n`` clock ahead of the test muxes, are not swapped and stay out of every chain. A chain never ends on the first stage of a synchronizer. ``scan_en`` is buffered as a tree of ``sg13g2_buf_4`` within the library's fanout limit of 8. The chains are listed in ``build/LEVEL/scan_chains.txt``, which gives the lengths of the build. Those of release 3.0 were not recorded.
 
 .. list-table:: Chain lengths at the first placement (``runs/2026-12-23-first-placement.rst``)
    :header-rows: 1
@@ -241,26 +241,7 @@ Release 4.0 derives both outlines again from its cells at 52% (section Outline f
 Release 4.1 change
 ------------------
 
-Release 4.1 adds the row header (specification, section Release 4.1) as a functional change of the routed tile of release 4.0.1, made before the masks are cut. ``make`` still builds release 4.0.1, whose RTL and scripts are unchanged, and ``flow/eco.mk`` makes release 4.1 from its database:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Target or file
-     - Result
-   * - ``make row-sources``
-     - A copy of ``rtl/`` under ``build/ttd_tile_row/src`` with the patches of ``eco/release_4.1`` applied in name order
-   * - ``make row-synth``
-     - ``build/ttd_tile_row/synth.v``, the patched RTL synthesized with the tile's script and constraints, the reference of the sign-off's equivalence check
-   * - ``build/ttd_tile_row/edits.tcl``
-     - The edits, found in the routed release 4.0.1 netlist by ``flow/eco_row_header.py``
-   * - ``make row``
-     - The changed tile (``flow/eco_route.tcl``), its GDS, and ``build/release_4.1``, a folder laid out as the flow's with the changed tile, the channel, the hand-off and the sign-off reports, which the own checks read
-   * - ``make handoff-4.1``
-     - The hand-off views of release 4.1 under ``build/handoff/release_4.1``
-   * - ``make checks-4.1``
-     - Every own check on ``build/release_4.1`` and the patched RTL, with the row header benches
+Release 4.1 added the row header (specification, section Release 4.1) as a functional change of the routed tile of release 4.0.1, made before the masks are cut. The RTL change was a patch in ``eco/release_4.1``, which the build applied to a copy of the sources and synthesized as the reference of the equivalence check, and a scripted stage found the edits in the routed release 4.0.1 netlist (``flow/eco_row_header.py``), made them and routed the changed nets (``flow/eco_route.tcl``). From release 4.2 the row header is part of the RTL, and ``make`` lays the tile out anew. The scripts of the change (``flow/eco.mk``, ``flow/eco_row_header.py``, ``flow/eco_route.tcl``, ``eco/release_4.1/`` and ``signoff/ttd_tile_row*.toml``) stay in the tree, outside the build and CI, and run at commit ``42e7edf``, which builds release 4.0.1 and makes the change from its database. The rest of this section describes the change as it was made there.
 
 The script finds the gates to change by their function, not their names. It traces the four hop bits from their port registers through the buffers to the one gate that reads all four and decodes hop 0 (``_24161_``, a ``nor4``), and evaluates the Liberty functions of the gates behind the type bits to find three nets that give types 1 and 2 as (A1 and A2) or B1. Two ``sg13g2_a21o_1`` gates then make the change: ``u_packet_parser.eco_row_kind`` forms types 1 and 2, and ``u_packet_parser.eco_hop_or_row`` takes hop 0 or bit 15 with that kind, and drives every reader of the old hop 0 net. Each gate goes on a run of fill cells of exactly its width, the nearest to the cells that it joins on which no wire of another net crosses Metal1 or Metal2, so the fill cells that it replaces leave no gap to fill again.
 
@@ -543,9 +524,9 @@ The sign-off configurations name the kit's own Liberty files of the cells at eac
 
 LVS passes in all four whole runs, and the tile's power counts its four channels. The channel's worst setup path at 150 MHz runs from ``u_calibration.delayed_im[1]`` into the three-product registers, and the tile's ends at the channel input ``u_channel0/frame_start`` (+0.692 ns), ahead of the bin sum path into ``u_bin_sum.sum_i[12]`` (+0.723 ns). The channel's layout is release 4.0's. The tile's was laid out again with hold repair of the ends that miss alone, at a margin of 0.14 ns (``hold_repair_missed_only`` in ``flow/ttd_tile.tcl``): left to pad every end, the repair had put a buffer on the bin sum's setup-critical ``D`` pin, which no mode or corner needed (``runs/2026-12-25-bin-sum-hold-buffer.rst``). Release 4.0's figures are in ``runs/2026-12-24-release-4.0.rst``.
 
-Both levels are signed off at both grades. The whole runs gave SIGNOFF PASS with 29 and 30 checks passed at each grade. The mutant draws caught 27 of 30 and 18 of 20 at the channel and 28 of 30 and 17 of 20 at the tile, at both grades. The channel's FFT saturation mutants 24 and 26, which no input can reach, end their proofs without a verdict, and ``make check-fft-limits`` proves them (``runs/2026-12-24-channel-mutant-proofs.rst``). The shortest processing pulse, which no sign-off testbench can time, is not among the tile's locked limits, and the latency and mode switch check times it.
+Both levels of release 4.0.1 are signed off at both grades. The whole runs gave SIGNOFF PASS with 29 and 30 checks passed at each grade. The mutant draws caught 27 of 30 and 18 of 20 at the channel and 28 of 30 and 17 of 20 at the tile, at both grades. The channel's FFT saturation mutants 24 and 26, which no input can reach, end their proofs without a verdict, and ``make check-fft-limits`` proves them (``runs/2026-12-24-channel-mutant-proofs.rst``). The shortest processing pulse, which no sign-off testbench can time, is not among the tile's locked limits, and the latency and mode switch check times it.
 
-The release 4.1 tile is signed off with ``signoff/ttd_tile_row.toml`` and ``signoff/ttd_tile_row_150.toml``, which add the frozen check against the routed release 4.0.1 tile, the equivalence with the synthesized patched RTL and the comparison with the patched RTL. Both whole runs gave SIGNOFF PASS with 31 checks, with the slack, drop and DRC figures of release 4.0.1 above, and 197.745 and 221.674 mW (``runs/2026-12-25-release-4.1.rst``). A tile's whole run counts each channel at the power of the channel's last whole run, so ``make signoff`` runs the channel first at each grade.
+The release 4.1 tile was signed off at its commit with ``signoff/ttd_tile_row.toml`` and ``signoff/ttd_tile_row_150.toml``, which add the frozen check against the routed release 4.0.1 tile, the equivalence with the synthesized patched RTL and the comparison with the patched RTL. Both whole runs gave SIGNOFF PASS with 31 checks, with the slack, drop and DRC figures of release 4.0.1 above, and 197.745 and 221.674 mW (``runs/2026-12-25-release-4.1.rst``). A tile's whole run counts each channel at the power of the channel's last whole run, so ``make signoff`` runs the channel first at each grade. The figures of this section are those of releases 4.0.1 and 4.1. The release 4.2 tile is laid out anew, and its sign-off figures are not given here.
 
 Open items
 ----------

@@ -6,7 +6,7 @@ The tile ``ttd_tile`` is a hard block in IHP SG13G2 that takes four antenna elem
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off folder. It takes both levels through the clock trees, routing and the GDS merge where they are not built yet, makes the release 4.1 change of the routed tile, and writes the views of each level ``NAME`` (``ttd_tile`` and ``ttd_channel``) of release 4.1, the product, into ``build/handoff/release_4.1/NAME/``. The views of release 4.0.1, from which the change was made, stand in ``build/handoff/NAME/``, and the own checks of that release read them back. Both releases share the channel, byte for byte.
+``make handoff`` builds the hand-off folder. It takes both levels through the clock trees, routing and the GDS merge where they are not built yet, and writes the views of each level ``NAME`` (``ttd_tile`` and ``ttd_channel``) into ``build/handoff/NAME/``, which the own checks read back. The scripts of the release 4.1 change (``flow/eco.mk``, ``flow/eco_row_header.py``, ``flow/eco_route.tcl``, ``eco/release_4.1/`` and ``signoff/ttd_tile_row*.toml``) stay in the tree, outside the build and CI, and run at commit ``42e7edf``, which builds the views of release 4.1.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Hand-off views
    * - ``NAME_spares.csv``
      - Spare cell map: each spare group with the centre of its cells and the cells by function and kind, written from the routed DEF by ``flow/spare_map.py``
 
-The tile of release 4.1 differs from release 4.0.1's by two gates of the packet parser and the seven nets that they join (:doc:`flow`, section Release 4.1 change). Its outline, pins, ports, placement and clock tree are those of release 4.0.1, so a floorplan made for release 4.0.1 takes it unchanged. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses. A row that mixes release 4.1 tiles with older ones acts on a row header only in the release 4.1 tiles and in the older tile at the header's hop (:doc:`interface`, section Row headers in release 4.1).
+The tile of release 4.2 is laid out anew from its RTL. Its ports and the edge of every pin are those of release 4.1, but the die is 3242.88 x 2169.72 um, against 3245.76 x 2169.72 um in releases 4.0.1 and 4.1, the plain channels between the stacked strips are 16.38 um in place of 20.16 um, and the pins take their places from the new layout, so a floorplan made for release 4.1 must take the new LEF. The channel is release 4.0.1's, byte for byte. The views of an earlier release are built from that release's own commit (README, section Releases), so take the set of the release that your chip uses. Unless a figure in these notes names release 4.2, it was measured on the layouts of release 4.0.1, from which release 4.1 was made, and the release 4.2 tile's own sign-off figures are not given here. A row that mixes release 4.1 tiles with older ones acts on a row header only in the release 4.1 tiles and in the older tile at the header's hop (:doc:`interface`, section Row headers in release 4.1).
 
 You need the channel's files only to time the tile from its netlist, with ``ttd_channel.v`` linked under ``u_channel0`` to ``u_channel3``. ``make check-handoff`` reads these views back in a fresh timing session for each level, mode and corner, with nothing but the hand-off folder and the kit's Liberty files, and compares the worst slack with sign-off's (:doc:`checks`, section Hand-off views). The sessions run in OpenSTA. On the release 4.0.1 layouts every figure lies within 0.075 ns of the sign-off at both grades (``runs/2026-12-25-release-4.0.1.rst``).
 
@@ -59,7 +59,7 @@ One SDC for each mode and grade serves all three corners. Its port delays refer 
 Pins and layers
 ---------------
 
-The tables below are generated from the tile's LEF by ``scripts/pins_by_side.py``. Every signal pin lies on the edge that the floorplan plans for it, and the south edge carries none.
+The tables below are generated from the tile's LEF by ``scripts/pins_by_side.py`` (``make pins-table``), here from the LEF of release 4.0.1. Every signal pin lies on the edge that the floorplan plans for it, and the south edge carries none. The release 4.2 tile keeps each pin on its edge, at places that its own layout gives.
 
 .. include:: tile_pins.rst
 
@@ -158,7 +158,7 @@ The tile has four clock roots, all on the north edge. ``sclk`` is asynchronous t
 
 The frequencies in the table are those of the specification's grade. At the 150 MHz grade, which release 3.0 added, ``pclk_w`` is 150 MHz (6.667 ns), ``pclk_n`` and ``sclk`` in mode W are 100 MHz (10.0 ns), and ``sclk`` in mode N is 66.67 MHz (15.0 ns). ``tck`` is 25 MHz at both grades.
 
-Both processing clocks must run in both functional modes, because ``mode_sel`` is synchronized on ``pclk_w`` alone, the ``pclk_w`` side decides each handover of the glitch-free mux, and ``pclk_n`` acknowledges it. ``mode_sel`` is 0 for mode W and 1 for mode N. It is asynchronous and may change at any time, and a change that comes during a handover waits until the handover is complete. Mode shift is set by ``test_mode`` and ``scan_en`` at 1, which put ``tck`` on both roots and hold both resets inactive. The 20 scan chains are described in :doc:`flow`, section Scan chains, and the chains of a build with their lengths stand in ``build/LEVEL/scan_chains.txt``.
+Both processing clocks must run in both functional modes, because ``mode_sel`` is synchronized on ``pclk_w`` alone, the ``pclk_w`` side decides each handover of the glitch-free mux, and ``pclk_n`` acknowledges it. ``mode_sel`` is 0 for mode W and 1 for mode N. It is asynchronous and may change at any time, and a change that comes during a handover waits until the handover is complete. The mux follows a fall of ``mode_sel`` at once, and a rise only once ``mode_sel`` has stood high for 128 ``pclk_w`` cycles, so the root moves to ``pclk_n`` about 1 us after ``mode_sel`` rises, and changes in quick succession cost at most one handover to ``pclk_n`` and one back in any 128 ``pclk_w`` cycles (specification, section Clocks and modes). After a processing reset the root starts on ``pclk_w``, and in mode N it moves to ``pclk_n`` in the same way. Mode shift is set by ``test_mode`` and ``scan_en`` at 1, which put ``tck`` on both roots and hold both resets inactive. The 20 scan chains are described in :doc:`flow`, section Scan chains, and the chains of a build with their lengths stand in ``build/LEVEL/scan_chains.txt``.
 
 In scan capture (``test_mode`` 1, ``scan_en`` 0) ``tck`` drives both roots, and the paths between the sample and the processing domain become paths of one clock. The project's capture timing check times them on the flat tile at the slow and fast corners (:doc:`checks`, section Scan capture timing). On the layouts of release 4.0.1 every path between the roots meets hold, the worst by 0.186 ns at the fast corner at both grades (``runs/2026-12-25-release-4.0.1.rst``), so your test program needs to mask no register, and ``constraints/capture_mask.txt`` lists 0 registers. Release 4.0's worst was 0.190 ns and release 3.0's 0.199 ns. The spare registers, whose clock is tied low, capture nothing. The check times one capture pulse, and no capture pattern was simulated.
 
@@ -179,12 +179,12 @@ Modes W and N switch at run time without a reset. The converter changes ``sclk``
 
 In this order the processing clock is never slower than 1.5 times ``sclk``, apart from the few cycles of the mux handover. Between the two steps ``pclk_w`` runs against the slow ``sclk`` (a ratio of 2.25), which the frame start rule allows. At the 150 MHz grade ``sclk`` moves between 100 and 66.67 MHz in the same order. In the other order ``pclk_n`` would run against the fast ``sclk`` at a ratio of 1, too slow for the 72 processing cycles that every block of 48 slots needs. No least time between the two steps is specified, and the testbench's ``switch`` run leaves 120 slots between them in each direction.
 
-During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade). That pulse is checked by the project's latency and mode switch check (``make check-latency``), which times the processing root in zero-delay simulations of the RTL and of both netlists. In release 4.0.1 the shortest pulse is 3.750 ns at the specification's grade and 3.334 ns at the 150 MHz grade (``runs/2026-12-25-release-4.0.1.rst``), and the check fails on the clock mux mutants 23 and 95 of the tile's draw. The sign-off command's testbench cannot reach the root, which is seen at no port. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause. In the worst of 48 switch orderings measured on the release 4.0 RTL its deadline margin is 38.30 ns at the 150 MHz grade and 45.46 ns at the specification's grade, the same as in release 3.0, against the 20 ns that the four handshake bounds of the clock mux may take (specification, sections Release 3.0 and Release 4.0).
+During a handover one gate of the mux closes before the other opens, so the processing root pauses for a few cycles of each clock, and no pulse on it is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade). That pulse is checked by the project's latency and mode switch check (``make check-latency``), which times the processing root in zero-delay simulations of the RTL and of both netlists. In release 4.0.1 the shortest pulse is 3.750 ns at the specification's grade and 3.334 ns at the 150 MHz grade (``runs/2026-12-25-release-4.0.1.rst``), and the check fails on the clock mux mutants 23 and 95 of the tile's draw. The sign-off command's testbench cannot reach the root, which is seen at no port. The stream at the ports goes on without a break. Each slot is taken and driven, no sample is lost or repeated, and the latency stays at 164 ``sclk``. The output buffer absorbs the pause. The worst ordering measured on the release 4.2 RTL is a fall of ``mode_sel`` that reverses a handover that has just started, with ``sclk`` raised in the next slot, aimed at slots 19 to 21 of a block. It leaves a deadline margin of 20.43 ns at the specification's grade and 18.22 ns at the 150 MHz grade, against the 20 ns that the four handshake bounds of the clock mux may take, so the 150 MHz grade misses that target by 1.78 ns (specification, section Release 3.0). Every output word of those runs is correct.
 
 Resets
 ------
 
-``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Each is asserted asynchronously and released through a synchronizer in its own domain, so you need not release it on a clock edge. Each must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade), alone or together with the other.
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain. ``srst_n`` clears the sample domain at once. Either reset stops the processing root before the processing domain is cleared, ``prst_n`` at once and ``srst_n`` two ``pclk_w`` edges after its fall, and the processing domain is cleared two ``pclk_w`` edges after the stop, so ``pclk_w`` must run whenever either reset falls. Each is released through synchronizers in the domains that it resets, so you need not assert or release it on a clock edge. Each must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade), alone or together with the other.
 
 .. list-table::
    :header-rows: 1
@@ -194,18 +194,18 @@ Resets
      - Cascade output meanwhile
      - Inside the tile
    * - ``srst_n`` alone
-     - ``casc_out_*`` are low while it is asserted, and ``casc_out_valid`` stays low for 164 slots after the release.
-     - The whole sample domain is cleared, and the processing side restarts through its synchronizers.
+     - ``casc_out_*`` are low while it is asserted. The tile takes the first cascade word at the third ``sclk`` edge after the release, or at the fourth if the release meets an edge, and drops the words before it, so ``casc_out_valid`` stays low until that word leaves 164 slots later.
+     - The sample domain is cleared at once. The processing root stops two ``pclk_w`` edges later, and the processing domain and the sample side of every crossing are cleared two ``pclk_w`` edges after that, so the processing logic restarts too.
    * - ``prst_n`` alone
-     - The delayed upstream words and the packet words are passed on as before, with the tile's beam off.
-     - The processing domain and the sample side of every crossing are cleared, and the processing root stops. Packets addressed to the tile are ignored.
+     - The delayed upstream words and the packet words are passed on as before. The east port registers drive no beam from the third ``sclk`` edge after the fall, or from the fourth if the fall meets an edge (:doc:`interface`, section Resets).
+     - The processing root stops at once, the processing domain is cleared two ``pclk_w`` edges later and the sample side of every crossing two ``sclk`` edges after the fall. Packets addressed to the tile are ignored.
    * - both
      - As for ``srst_n`` alone.
      - Everything is cleared.
 
 No port accepts a transfer while the logic behind it is in reset. Because ``casc_out_*`` carry no valid word during an ``srst_n`` reset and for 164 slots after it, such a reset of one tile breaks the row's sum for every tile downstream for that time.
 
-After a reset the tile waits for the next block strobe on ``casc_in_blk``, which starts block 0, and keeps its beam off until block 0's first sample is due at the output. Send that strobe at least 8 slots after the release. A strobe within 8 slots of the release may be taken or missed. Delay and page return to 0. The coefficient table is not reset and keeps its contents, and a coefficient write that is in flight when ``prst_n`` falls either lands or is lost, with no other address changed.
+After ``srst_n`` the next strobe on ``casc_in_blk`` becomes block 0. After ``prst_n`` alone, block 0 is the next block start of the tile's own framing, which keeps running. The beam stays off until block 0's first sample is due at the output. Send the strobe after ``srst_n`` at least 8 slots after the release. A block start within 8 slots of the release of either reset may become block 0 or be missed, and then the next one, 48 slots later, is block 0. The tile's beam takes every block start from the fifth ``sclk`` edge after the release of ``srst_n`` and from the third after the release of ``prst_n`` alone, one edge later when a synchronizer meets its clock edge. After ``srst_n``, alone or with ``prst_n``, the block counter leaves reset two slots before the sample side of the crossings, so a strobe in between starts the framing and ``casc_out_blk`` marks that block 164 slots later, while the beam, and the block count that headers name, start at the following block start. That block leaves with the upstream words alone and the beam off, so no output word is wrong. Delay and page return to 0. The coefficient table is not reset and keeps its contents, and a coefficient write that is in flight when ``prst_n`` falls either lands or is lost, with no other address changed, unless the fall shortens the last pulse of the processing root (:doc:`interface`, section Resets).
 
 Latency and the cascade
 -----------------------
@@ -227,7 +227,7 @@ Each channel holds at most two pending delay changes and two pending page change
 
 From release 4.1 a delay or page header with bit 15 set is a row header, which every tile of the row acts on at the same block of the beam. Use it to move a whole row to a new calibration page at a temperature step or a band change, or to set one delay in every element for a boresight test, with one packet in place of one per tile. Each tile counts the row change against its own pending queues, so a tile whose queue for the field is full drops it while the others take it. Send bit 15 as 0 in every header that should address one tile, and keep rows at 16 tiles at most.
 
-Coefficient writes are not queued and reach the coefficient SRAM at once. A write to the active page during traffic takes effect at a bin that depends on the clock phase, so load a page that is not active and then select it with a page packet. The table must be loaded before the beam is used. Send no packet before framing has started after a reset, because it is ignored, and none between the release of ``prst_n`` alone and the following block 0, where the specification does not say whether it is taken.
+Coefficient writes are not queued and reach the coefficient SRAM at once. A write to the active page during traffic takes effect at a bin that depends on the clock phase, so load a page that is not active and then select it with a page packet. The table must be loaded before the beam is used. Send no packet after a reset until block 0 has started, because it is ignored.
 
 Views for timing
 ----------------
@@ -319,6 +319,8 @@ The specification's static drop limit is 3% per rail. Because a channel's drop a
 
 Open items and estimates
 ------------------------
+
+The release 4.2 tile misses the output deadline margin of 20 ns at the 150 MHz grade in one mode switch ordering (section Clocks and modes), and three reset cases of the design review of release 4.2 are open: the clear of the clock mux's gate enables at any time relative to their clocks, a ``prst_n`` fall just after a reversed handover, and RTL assertions that can fire under ``prst_n`` alone with no wrong word at the ports (:doc:`design_review`, section Release 4.2).
 
 Both levels of release 4.0.1 are signed off by the sign-off command at both grades. The whole runs with ``--record`` gave SIGNOFF PASS at the channel and the tile, with 29 and 30 checks passed at each grade, the release bars passed at all four configurations, and all sixteen own checks pass at each grade (``runs/2026-12-25-release-4.0.1.rst``). The channel is release 4.0's layout, and the tile was laid out again with hold repair of the ends that miss alone.
 

@@ -75,11 +75,11 @@ Every data port is synchronous to ``sclk``. Input budgets count from the mean cl
    * - ``prst_n``
      - in
      - north
-     - Processing reset, active low, asynchronous assertion.
+     - Processing reset, active low. Stops the processing root at once and clears the processing domain two ``pclk_w`` edges later (section Resets).
    * - ``srst_n``
      - in
      - north
-     - Sample reset, active low, asynchronous assertion.
+     - Sample reset, active low, asynchronous assertion. Also stops the processing root two ``pclk_w`` edges after its fall (section Resets).
    * - ``test_mode``
      - in
      - north
@@ -96,7 +96,7 @@ Every data port is synchronous to ``sclk``. Input budgets count from the mean cl
 Element channel ports
 ---------------------
 
-The four channel instances are ``u_channel0`` to ``u_channel3``. Inputs from the tile are driven by tile registers, and every channel output leaves from a register at the channel boundary.
+The four channel instances are ``u_channel0`` to ``u_channel3``. Inputs from the tile are driven by tile registers, ``blk_start`` through one AND gate, and every channel output leaves from a register at the channel boundary.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ The four channel instances are ``u_channel0`` to ``u_channel3``. Inputs from the
    * - ``srst_n``
      - in
      - east
-     - Sample-side reset of the channel, synchronous release on ``sclk``. Asserted while either tile reset is asserted.
+     - Sample-side reset of the channel, synchronous release on ``sclk``. Asserted while either tile reset is asserted, and only while the processing clock is stopped. Released two ``sclk`` edges after the tile's sample reset and ``prst_n`` are both high, independently of the channel's ``prst_n``.
    * - ``prst_n``
      - in
      - east
@@ -129,7 +129,7 @@ The four channel instances are ``u_channel0`` to ``u_channel3``. Inputs from the
    * - ``blk_start``
      - in
      - west
-     - Registered block start from the tile. High for one ``sclk`` cycle, one cycle after the block's first new sample was on ``elem_*``.
+     - Block start from the tile's framing. High for one ``sclk`` cycle, one cycle after the block's first new sample was on ``elem_*``, and only for a block whose first sample the channel's west registers took, because the channel's ``srst_n`` was already released at the edge that captured it.
    * - ``frame_start``
      - in
      - east
@@ -214,7 +214,7 @@ A word with ``casc_in_pkt`` high is a packet word. Every tile forwards every pac
      - address
      - Coefficient write: page in bits 7:6 and bin in bits 5:0.
 
-A coefficient write is two words: the header and, in the next slot, a packet word with the coefficient (I in bits 31 to 16, Q in 15 to 0), which is forwarded unchanged. The packet word in the slot directly after any type 3 header is its data word, whoever the header addresses. If that slot holds no packet word, the write is dropped and the next packet word is a header. A coefficient write obeys ``all`` and ``channel`` and has no ``ahead``. A word with ``casc_in_pkt`` high is a packet word whatever ``casc_in_valid`` is, and it leaves with ``casc_out_valid`` high. A tile ignores packets that arrive before its framing starts, and packets that arrive while its processing side is in reset. A packet in the slot of a block strobe belongs to the block that starts there, so ahead 1 names the next block.
+A coefficient write is two words: the header and, in the next slot, a packet word with the coefficient (I in bits 31 to 16, Q in 15 to 0), which is forwarded unchanged. The packet word in the slot directly after any type 3 header is its data word, whoever the header addresses. If that slot holds no packet word, the write is dropped and the next packet word is a header. A coefficient write obeys ``all`` and ``channel`` and has no ``ahead``. A word with ``casc_in_pkt`` high is a packet word whatever ``casc_in_valid`` is, and it leaves with ``casc_out_valid`` high. A tile ignores packets that arrive before its framing starts, while its processing side is in reset, and from the release of either reset until its block 0 starts. A packet in the slot of a block strobe belongs to the block that starts there, so ahead 1 names the next block.
 
 The top parses packets on ``sclk``, turns ``ahead`` into the block tag of the named block, and passes each accepted change through an asynchronous FIFO to ``pclk``, where it drives the ``cfg_*`` ports of the addressed channels. Each channel keeps a pending queue of two entries for its delay and two for its page:
 
@@ -240,7 +240,7 @@ From release 4.1 bit 15 of a delay or page header is ``row``. A tile acts on suc
 
 Every tile delays packets and block strobes by the same 164 slots, so a row header keeps its slot relative to the strobes along the row, and ``ahead`` names the same block of the beam in every tile. One row header therefore changes the delay or page of every tile of a row at the same block, which is how you move a whole row to a new calibration page at a temperature step or a band change, or set one delay in every element for a boresight test. This holds across a switch between modes W and N, because every tile of a row takes the same ``sclk`` and counts blocks in slots. A row still holds at most 16 tiles: in a longer row a hop-addressed header, and so every coefficient write, also acts in the tiles 16 places further on.
 
-A tile forwards nothing while its ``srst_n`` is asserted. A row header that reaches such a tile, or that is still inside its cascade delay when ``srst_n`` falls, changes only the tiles upstream of it. While ``prst_n`` alone is asserted the tile forwards the header and ignores it, and its ``casc_out_blk`` strobes go on, because the block counter runs on ``srst_n`` alone. After the release of either reset a tile ignores headers until its block 0 starts, and a header in the slot of a strobe within 8 slots of the release is taken or ignored with that strobe. Send a tile that was reset its changes again, by hop-addressed headers, once its block 0 has started.
+A tile forwards nothing while its ``srst_n`` is asserted. A row header that reaches such a tile, or that is still inside its cascade delay when ``srst_n`` falls, changes only the tiles upstream of it. While ``prst_n`` alone is asserted the tile forwards the header and ignores it, and its ``casc_out_blk`` strobes go on, because the block counter runs on ``srst_n`` alone. After the release of either reset a tile ignores headers until its block 0 starts, and a header in the slot of a block start near the release (section Resets) is taken exactly when that block start becomes block 0. Send a tile that was reset its changes again, by hop-addressed headers, once its block 0 has started.
 
 Each tile queues a row header's change in its own pending queues, so the queue rules hold tile by tile. A tile whose queue for the field already holds two changes for other blocks drops the row header's change, while tiles with a free entry take it. A host that mixes hop-addressed and row changes must count the pending changes of every tile, and a row change for a block that already has a pending hop-addressed change in some tile replaces that change there, because the later packet wins.
 
@@ -249,7 +249,11 @@ A tile before release 4.1 reads bit 15 as unused and acts on a row header only w
 Resets
 ------
 
-``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Each is asserted asynchronously and released through a synchronizer in its own domain, and both are held inactive while ``test_mode`` is high. Every crossing is reset as a whole: both of its sides are held while either reset is asserted. A side whose own reset is inactive enters and leaves the crossing reset through a synchronizer in its own clock, so no register is cleared at an arbitrary time relative to its clock while its domain runs.
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain, and both are held inactive while ``test_mode`` is high. ``srst_n`` clears the sample domain at once. Either reset stops the processing root before the processing domain is cleared: ``prst_n`` stops it at once, and ``srst_n`` at the second ``pclk_w`` edge after its fall, or at the third if the fall meets an edge. The processing domain is cleared two ``pclk_w`` edges after the stop. After ``prst_n`` that is the second ``pclk_w`` edge after the fall, or the third if the fall meets an edge, and after ``srst_n`` about the fourth. A root edge that passed the clock mux just before the stop has then reached every sink, the coefficient SRAMs included, before any processing register is cleared. ``pclk_w`` must therefore run whenever either reset falls.
+
+Every crossing is reset as a whole: both of its sides are held while either reset is asserted. The sample side of the crossings is cleared only while the processing root is stopped. Under ``srst_n`` alone it is cleared together with the processing side. When both resets are asserted it is cleared as soon as both are low, and under ``prst_n`` alone through two ``sclk`` stages, at the second ``sclk`` edge after the fall or the third if the fall meets an edge. No sample register that the processing side reads is therefore cleared while that side runs. Under ``srst_n`` the sample side of the crossings is cleared at a time that the processing root sets while ``sclk`` still runs. That does no harm, because the sample domain is already in reset, the beam and the east port registers are off, and after the release every overlap address is written again before it is read.
+
+Each reset is released through synchronizers in the domains that it resets, so you need not release it on a clock edge, and the two sides of a crossing leave reset in no fixed order. The sample reset leaves two ``sclk`` edges after ``srst_n`` rises. The sample side of the crossings leaves two ``sclk`` edges after the sample reset and ``prst_n`` are both high, whatever the processing side does. The clock mux leaves reset two ``pclk_w`` edges after ``prst_n`` and the sample reset are both high and restarts the root on ``pclk_w``. The processing clear is withdrawn two ``pclk_w`` edges after the mux leaves reset, before the first edge of the root, and the processing side leaves reset two root edges after that.
 
 .. list-table::
    :header-rows: 1
@@ -257,13 +261,21 @@ Resets
    * - Reset
      - What it does
    * - ``srst_n`` alone
-     - Clears the whole sample domain: the west and east port registers, the cascade delay, the packet parser and the block counter. ``casc_out_*`` are low while it is asserted and valid is low for L slots after it. The processing side of every crossing and both channel resets follow through synchronizers, so the processing logic restarts too.
+     - Clears the sample domain at once: the cascade's west port register, the cascade delay, the packet parser's stream state, the block counter and the east port registers, so ``casc_out_*`` are low while it is asserted. The processing root stops two ``pclk_w`` edges later, and two ``pclk_w`` edges after that the processing side of every crossing, the channels' processing resets and the sample side of every crossing (element west registers, overlap writes, sample count, output buffer read, parser requests, configuration FIFO write side) are cleared, so the processing logic restarts too. After the release the cascade's west port register takes the first word at the third ``sclk`` edge after the release, or at the fourth if the release meets an edge. Words before it are dropped, and ``casc_out_valid`` stays low until that word leaves, L slots later.
    * - ``prst_n`` alone
-     - Clears the processing domain and the sample side of every crossing (sample count, overlap writes, output buffer read, configuration FIFO). The cascade delay keeps running: the tile passes the delayed upstream words and forwards packets, with the beam off, and ignores packets addressed to it.
+     - Stops the processing root at once, clears the processing domain two ``pclk_w`` edges later, and clears the sample side of every crossing two ``sclk`` edges after the fall. The east port registers drive no beam from the third ``sclk`` edge after the fall, or from the fourth if the fall meets an edge. Every beam sample that leaves before that edge was written before the root stopped, as long as the output deadline margin is at least two ``pclk_w`` periods and one ``sclk`` period (26.25 ns in mode W, 23.3 ns at the 150 MHz grade). A reversed mux handover at its worst slot leaves less (specification, section Release 3.0), and a fall just after it can put out a beam sample that was not yet written. The cascade delay keeps running: the tile passes the delayed upstream words and forwards packets, with the beam off, and ignores packets addressed to it.
    * - both
-     - Clears everything.
+     - Clears everything, with the outputs and the first word as for ``srst_n`` alone. The processing root stops at once.
 
-After a reset the tile waits for the next block strobe, which becomes block 0, and keeps the beam off until block 0's first sample is due at the output. Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade): three cycles of the slowest clock for its own synchronizer, and the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset. The coefficient table is not reset. A coefficient write that is in flight when ``prst_n`` falls, including one held for a read of its address, either lands or is lost, and no other address changes.
+After ``srst_n`` the next strobe on ``casc_in_blk`` becomes block 0. After ``prst_n`` alone, block 0 is the next block start of the tile's own framing, which keeps running. A block start close to the release can be missed, and block 0 is then the next block start, 48 slots later. Below, a block start at edge k is one whose strobe the west port registers take at the k-th ``sclk`` edge after the release:
+
+- After ``srst_n``, alone or with ``prst_n``, the block counter misses a strobe at edges 1 and 2 and takes one from edge 3, and the beam takes a block start from edge 5.
+- After ``prst_n`` alone the beam takes a block start from edge 3.
+- Each figure is one edge later for each synchronizer whose input meets its clock edge.
+
+A block start within 8 slots of the release may therefore become block 0 or be missed, and one that comes later always becomes block 0. After ``srst_n`` a strobe that the block counter takes and the beam misses starts the framing, so ``casc_out_blk`` marks that block 164 slots later, while the beam, and the block count that headers name, start at the following block start. No output word is wrong: that block leaves with the beam off and the upstream words as they came. The beam stays off until block 0's first sample is due at the output.
+
+Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade): three cycles of the slowest clock for its own synchronizer, and the four ``pclk_w`` stages of the root stop and the processing clear, the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset. The coefficient table is not reset. A coefficient write that is in flight when ``prst_n`` falls, including one held for a read of its address, either lands or is lost, and no other address changes. ``prst_n`` clears the enables of the mux's clock gates at any time relative to their clocks, so a fall that meets the closing edge of a gate can shorten the last pulse of the root, and that write is then not covered (:doc:`design_review`, section Release 4.2).
 
 Where requests meet
 -------------------
@@ -292,8 +304,11 @@ These are the places where two requests can meet on one address or resource and 
    * - block numbering
      - a packet in the slot of a block strobe
      - The packet belongs to the block that starts in that slot.
+   * - block numbering
+     - a block start near the release of a reset (section Resets)
+     - It becomes block 0, or it is missed and the next block start is block 0. After ``srst_n`` a missed strobe can still start the framing, and ``casc_out_blk`` then marks a block that leaves with the beam off.
    * - configuration
-     - a packet addressed to the tile while its processing side is in reset, or before framing starts
+     - a packet addressed to the tile before framing starts, while its processing side is in reset, or from the release of either reset until its block 0 starts
      - The packet is forwarded and otherwise ignored. A row header (release 4.1) is addressed to every tile, so such a tile forwards it and ignores it while the other tiles act on it.
    * - pending queue of one field of one channel
      - a row header and a hop-addressed header for the same block (release 4.1)

@@ -44,7 +44,7 @@ Every SRAM is the kit's two-port 256x32 macro (``RM_IHPSG13_2P_256x32_c2_bm_bist
 Stream and blocks
 -----------------
 
-A sample arrives on every element and a word on the cascade in every ``sclk`` cycle, called a slot. The block strobe ``casc_in_blk`` marks the first new sample of a block, and the element samples taken in the same slot start the same block. A block is 48 slots. The first strobe after a reset starts the tile's framing and is block 0. Later blocks are numbered on from there, modulo 256, and the number is called the block tag. Once framing has started, the tile regenerates block starts every 48 slots from its own block counter. A strobe at any other slot is ignored, and the framing stays until the next reset.
+A sample arrives on every element and a word on the cascade in every ``sclk`` cycle, called a slot. The block strobe ``casc_in_blk`` marks the first new sample of a block, and the element samples taken in the same slot start the same block. A block is 48 slots. The first strobe after an ``srst_n`` reset starts the tile's framing. Once framing has started, the tile regenerates block starts every 48 slots from its own block counter. A strobe at any other slot is ignored, and the framing stays until the next ``srst_n`` reset. Block 0 is the first block start after a reset whose first sample the tile's processing path takes. After ``srst_n`` it is the strobe that starts the framing, unless that strobe comes within a few slots of the release, and after ``prst_n`` alone it is the next block start of the running framing (:doc:`interface`, section Resets). Later blocks are numbered on from there, modulo 256, and the number is called the block tag.
 
 An element sample without ``elemN_valid`` is taken as zero. Samples are never skipped, so slot s of block b is sample 48b + s of that element.
 
@@ -134,7 +134,7 @@ Cascade delay and add
         - 0
         - 0
 
-   The beam is on from the output slot of block 0's first sample after a reset. ``casc_out_blk`` is high in the output slot of every block's first sample, from block 0 on. The packet word costs the tile's own beam sample in that slot.
+   The beam is on from the output slot of block 0's first sample after a reset. ``casc_out_blk`` is high in the output slot of the first sample of every block that the block counter starts, from the strobe that started the framing on. The packet word costs the tile's own beam sample in that slot.
 
 Latency
 -------
@@ -159,7 +159,7 @@ L is 164 ``sclk`` cycles in both modes. A sample or word sampled at the west por
 
 Because both transforms move only on valid cycles, each adds the 8-cycle gap between frames to a frame's tail. The stage counts of each unit are in :doc:`channel` and :doc:`top`.
 
-The margin at the output deadline is measured, not estimated: ``scripts/measure_output_margin.sh`` binds a probe into the output buffer and records, for every beam word (argument ``133`` for the specification's grade), the time between its write on ``pclk`` and its read on ``sclk``. On the RTL of release 3.0 the least margin at the specification's grade is 79.21 ns in mode W (7.04 ``sclk``), 118.34 ns in mode N (7.01 ``sclk``) and 79.21 ns in the bench's W to N to W ``switch`` run (``runs/2026-12-24-release-3.0.rst``). Switch orderings that the ``switch`` run leaves out use more of it, and section Release 3.0 gives the margin that they leave at both grades against the margin that they must leave. L could grow to 192 if a later change needs more margin.
+The margin at the output deadline is measured, not estimated: ``scripts/measure_output_margin.sh`` binds a probe into the output buffer and records, for every beam word (argument ``133`` for the specification's grade), the time between its write on ``pclk`` and its read on ``sclk``. The least margin at the specification's grade is 79.21 ns in mode W (7.04 ``sclk``), 118.34 ns in mode N (7.01 ``sclk``) and 79.21 ns in the bench's W to N to W ``switch`` run, on the RTL of release 3.0 (``runs/2026-12-24-release-3.0.rst``) and on every release since. Switch orderings that the ``switch`` run leaves out use more of it. Section Release 3.0 derives the margin that they must leave and gives the margin that they leave at both grades, and section Clocks and modes bounds the pause that any sequence of ``mode_sel`` changes can cost. L could grow to 192 if a later change needs more margin.
 
 Packets and configuration
 -------------------------
@@ -195,17 +195,19 @@ Clocks and modes
 
 The processing root is a glitch-free mux of ``pclk_w`` and ``pclk_n`` made of two clock gates and an OR gate. ``mode_sel`` is synchronized on ``pclk_w`` alone, and the ``pclk_w`` side decides every handover: it closes its own gate, then raises a request that is synchronized on ``pclk_n`` and opens the ``pclk_n`` gate. The request is not withdrawn until ``pclk_n`` has acknowledged it, and the ``pclk_w`` gate opens again only once the ``pclk_n`` enable is seen low. One gate therefore always closes before the other opens, even when ``mode_sel`` changes again during a handover, and no output pulse is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade of release 3.0). A mux that synchronizes the select on both clocks and cross-couples the enables was simulated first and gave pulses of 1.4 to 1.8 ns when the select changed again during a handover. The mux's own registers are plain flip-flops outside every scan chain, because they are clocked ahead of the test muxes. Static test muxes put ``tck`` on the processing root and on the sample root when ``test_mode`` is high.
 
-W and N switch at run time without reset. For W to N the converter lowers ``sclk`` first and ``mode_sel`` rises after. For N to W ``mode_sel`` falls first and ``sclk`` rises after. ``pclk`` is then never slower than 1.5 times ``sclk`` except during the few cycles of the mux handover, and the output deadline margin covers that pause. With ``pclk_w`` against ``sclk`` at 59.26 MHz (ratio 2.25) the frame start rule still reads sample 47 of a block after it is written.
+The mux follows a select of ``pclk_w`` at once, and a select of ``pclk_n`` only once the synchronized select has stood high for 128 ``pclk_w`` cycles (960 ns, and 853 ns at the 150 MHz grade). ``pclk_w`` is fast enough for the ``sclk`` of either mode, so the hold-off costs nothing. A handover to ``pclk_n`` can start only after 128 ``pclk_w`` cycles with the select high, and the handover back follows a fall of the select, so at most one handover to ``pclk_n`` and one handover back start in any 128 ``pclk_w`` cycles, however often ``mode_sel`` changes. In the specified order every handover to ``pclk_n`` follows at least 130 ``pclk_w`` cycles against the slow ``sclk``, which move the output reads later by a third of that time (325 ns, and 289 ns at the 150 MHz grade), more than a handover and its reversal cost, so the losses of successive switches do not add up. The worst single ordering is a fall of ``mode_sel`` in the cycle in which the hold count completes, which reverses a handover that has just started. It leaves an output deadline margin of 20.43 ns at the specification's grade and 18.22 ns at the 150 MHz grade, against the 20 ns that the four handshake bounds of the mux may take, so the 150 MHz grade misses that target (section Release 3.0). After a processing reset the root starts on ``pclk_w``, and with ``mode_sel`` high it moves to ``pclk_n`` in the same way.
+
+W and N switch at run time without reset. For W to N the converter lowers ``sclk`` first and ``mode_sel`` rises after. For N to W ``mode_sel`` falls first and ``sclk`` rises after. ``pclk`` is then never slower than 1.5 times ``sclk`` except during the few cycles of the mux handover, and the output deadline margin must cover that pause. The root reaches ``pclk_n`` at least 128 ``pclk_w`` cycles after ``mode_sel`` rises, and until then ``pclk_w`` runs against the slow ``sclk``. With ``pclk_w`` against ``sclk`` at 59.26 MHz (ratio 2.25) the frame start rule still reads sample 47 of a block after it is written.
 
 Resets
 ------
 
-``prst_n`` resets the processing domain and ``srst_n`` the sample domain. What each does alone and together, and its minimum length, are given in :doc:`interface`.
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Either reset stops the processing root before the processing domain is cleared: ``prst_n`` at once, and ``srst_n`` two ``pclk_w`` edges after its fall. The processing domain is cleared two ``pclk_w`` edges after the stop, so no processing register is cleared while its root runs. The sample side of every crossing is cleared only while the processing root is stopped, and it is released two ``sclk`` edges after the sample reset and ``prst_n`` are both high, whatever the processing side does. What each reset does alone and together, and its minimum length, are given in :doc:`interface`.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/`` before release 1.0. Release 1.1 changed it as patches on a copy, releases 2.0, 3.0 and 4.0 in the sources, and release 4.1 again as a patch on a copy, each for the reason that its section gives. From the freeze on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message and run record.
+The RTL is frozen at commit ``a74fc5b``, the last commit that changed ``rtl/`` before release 1.0. Release 1.1 changed it as patches on a copy, releases 2.0, 3.0 and 4.0 in the sources, release 4.1 again as a patch on a copy, and release 4.2 in the sources, each for the reason that its section gives. From the freeze on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message and run record.
 
 The outline follows from the frozen RTL's measured cells at the 52% starting utilization. With every flip-flop counted as its scan twin, a channel holds 502,915 um\ :sup:`2` of cells and two SRAMs of 96,266 um\ :sup:`2` each, which gives a strip of 2886.72 x 472.50 um. The spine holds 83,033 um\ :sup:`2` of cells beside its two SRAMs and is 196.56 um tall, because the rows above the output SRAM carry every net between the spine and the column. The east column holds 359,592 um\ :sup:`2` of cells (the IFFT, the bin sum and the clock roots) in 324.96 x 2129.40 um. With four strips, the spine, three plain channels and a margin of 20.16 um each, the die is 3254.88 x 2169.72 um, 7.062 mm\ :sup:`2`, at 1.50:1. :doc:`flow` gives the derivation step by step.
 
@@ -382,14 +384,16 @@ No pipeline stage is added, so the latency schedule of release 2.0 stands at bot
 
 The reset stage releases a channel's processing registers one ``pclk`` cycle after the tile's processing crossing reset. Reset assertion is unchanged, since the stage is cleared by level. After the tile's crossing reset releases at edge k0, the channel's stage loads 1 at k0 + 1 and its registers leave reset at k0 + 2. The earliest ``frame_start`` and the earliest ``cfg_*`` write leave the tile's registers at k0 + 3, after a two-stage synchronizer, so a channel samples them two cycles after it has left reset. Every channel register that could move in the extra cycle is a datapath register whose valid is low. All four channels share the ``pclk`` root and one reset net, so they leave reset at the same edge, and the bin sum's alignment assertion still holds. The specification's minimum reset length (135 ns) needs no clock edge for the stage, since it is cleared by level.
 
-The margin at the output deadline must cover the mux handover and the unknown phase of ``sclk``. The clock mux (``ttd_clock_mux``) stops the processing root for up to one ``pclk_w`` and three ``pclk_n`` cycles from W to N and four ``pclk_w`` cycles from N to W, 36.7 and 26.7 ns at the 150 MHz grade, and a reversal of ``mode_sel`` inside a handover costs up to 60.0 ns of ``pclk_w`` progress. The bench's ``switch`` run does not put a handover against the mode W ``sclk``, so its least margin equals that of mode W. The review ran the orderings that the specification allows and the run leaves out (``sclk`` raised in the slot after ``mode_sel`` falls, and ``mode_sel`` reversed 10 to 25 ns after it rises), and measured a least margin of 38.3 ns at the 150 MHz grade and 45.5 ns at the specification's, with every output correct. The four handshake crossings of the mux may each add up to their 5 ns bound, which an RTL simulation does not show. The margin left in the worst ordering must therefore be at least 4 x 5 = 20 ns at either grade. It is 38.30 ns at the 150 MHz grade, where the worst ordering uses 31.6 ns of the 69.92 ns that mode W leaves, and 45.46 ns at the specification's grade, so 18.3 and 25.5 ns remain beyond the four bounds.
+The margin at the output deadline must cover the pauses of the processing root in a mode switch and the unknown phase of ``sclk``. The clock mux (``ttd_clock_mux``) stops the root for up to one ``pclk_w`` and three ``pclk_n`` cycles from W to N (41.25 ns at the specification's grade, 36.7 ns at the 150 MHz grade) and for four ``pclk_w`` cycles from N to W (30.0 and 26.7 ns). A fall of ``mode_sel`` in the cycle in which the mux's hold count completes reverses a handover that has just started. The handover to ``pclk_n`` must finish before the handover back can start, which costs three ``pclk_w`` and four ``pclk_n`` cycles of ``pclk_w`` progress (67.5 and 60.0 ns), while ``sclk`` may already run at its mode W rate. One reversal therefore leaves at least the least margin of mode W less that cost, 79.21 - 67.5 = 11.7 ns and 69.92 - 60.0 = 9.9 ns, and the hold count does not change this bound. Losses of successive switches do not add up (section Clocks and modes).
 
-The table gives the least margins from ``scripts/measure_output_margin.sh 133`` and ``150`` on the RTL of release 3.0, where the 150 MHz grade runs the derived bench of :doc:`checks`. The last row is the least over 48 runs of the switch with the orderings of the review, which the script adds to its copy of the bench: 36 runs with ``mode_sel`` dropped 10, 15 or 20 ns after it rises (``+quick_hold``) and 12 with ``sclk`` raised in the slot after ``mode_sel`` falls (``+fast_back``).
+The four handshake crossings of the mux may each add up to their 5 ns bound, which an RTL simulation does not show. The least margin measured in the worst ordering must therefore be at least 4 x 5 = 20 ns at either grade.
+
+``scripts/measure_output_margin.sh 133`` and ``150`` measure it on the RTL, the 150 MHz grade on the derived bench of :doc:`checks`, and ``make check-output-margin`` runs the script at the grade of the checks. Besides the bench's three runs, the script adds the switch orderings below to its copy of the bench (``scripts/grade_bench.py --orderings``). The 48 orderings of the release 3.0 review are 36 runs with ``mode_sel`` dropped 10, 15 or 20 ns after it rises (``+quick_hold``) and 12 with ``sclk`` raised in the slot after ``mode_sel`` falls (``+fast_back``). The table gives the least margins on the RTL of release 4.2.
 
 .. list-table:: Least output deadline margin, measured
    :header-rows: 1
 
-   * - Run
+   * - Run or ordering
      - Specification's grade
      - 150 MHz grade
    * - W (``workload``)
@@ -401,9 +405,23 @@ The table gives the least margins from ``scripts/measure_output_margin.sh 133`` 
    * - W to N to W (``switch``)
      - 79.21 ns
      - 70.05 ns
-   * - W to N to W, 48 runs with the orderings of the review
-     - 45.46 ns
-     - 38.30 ns
+   * - 48 orderings of the release 3.0 review
+     - 44.69 ns
+     - 41.35 ns
+   * - Bursts: three or five changes of ``mode_sel`` 5 to 100 ns apart, or four switches of 40 to 200 ns
+     - 78.76 ns
+     - 69.93 ns
+   * - Chains of holds of 128 to 140 cycles (40 seeds)
+     - 32.23 ns
+     - 27.08 ns
+   * - Return from N, aimed at a slot of the block
+     - 46.49 ns
+     - 41.02 ns
+   * - One switch whose fall reverses a handover that has just started, aimed at slots 19 to 21 (40 seeds)
+     - 20.43 ns
+     - 18.22 ns
+
+The reversal leaves the least margin. The 150 MHz grade misses the 20 ns target there by 1.78 ns, and ``make check-output-margin`` fails at that grade. The specification's grade meets the target by 0.43 ns. Every output word of these runs is correct. ``output_overrun`` reads the written count through its synchronizer and fires below a margin of 22.5 ns (20.0 ns at the 150 MHz grade), so it can fire in the aimed runs at either grade, and the script fails a run in which it fires. On the RTL of release 4.1, whose mux follows every select at once, the bursts overran the output buffer, and the same aimed reversal leaves 23.15 and 19.73 ns. Its figures of 45.46 and 38.30 ns, and those of releases 3.0 and 4.0, came from orderings that did not aim the reversal at these slots. The miss is open (:doc:`design_review`, section Release 4.2).
 
 Static IR drop grows with the switching power, which scales with the clock frequency. Release 2.0 dropped 0.10% at the channel and 0.16% at the tile against 1.5% a level, so the 12.5% higher frequency leaves the grid as it is. On the release 3.0 layouts the sign-off measured 0.106% at the channel and 0.233% at the tile at the 150 MHz grade.
 
@@ -501,9 +519,22 @@ Release 4.1 adds a row-wide configuration header. Calibration changes the page o
 
 In the parser a header is taken when its hop is 0 or, for types 1 and 2, when bit 15 is set. Nothing else changes: the same request is built, in the same cycle, and no register is added.
 
-Release 4.1 is made as a functional ECO on the routed tile of release 4.0.1, before the masks are cut. The RTL and the scripts of release 4.0.1 stay as they are, so that ``make`` builds its database, and the RTL change is a patch in ``eco/`` that ``make`` applies to a copy. The patched RTL is synthesized as the flow synthesizes a level, as the reference of the equivalence check. The ECO stage adds the new gates in free sites (sites that hold only fill cells) near the parser's decode, connects them, routes only the nets that change, fills the rows again and writes the GDS and the hand-off views. No other cell moves, the spare cells stay free for changes after the masks, and the channel is that of release 4.0.1, byte for byte in GDS. Every target and figure of release 4.0.1 stands at both grades, and power may rise by no more than the new cells draw. :doc:`flow`, section Release 4.1 change, gives the change and its figures.
+Release 4.1 was made as a functional ECO on the routed tile of release 4.0.1, before the masks are cut. The RTL and the scripts of release 4.0.1 stayed as they were, so that ``make`` built its database, and the RTL change was a patch in ``eco/`` that ``make`` applied to a copy. The patched RTL is synthesized as the flow synthesizes a level, as the reference of the equivalence check. The ECO stage adds the new gates in free sites (sites that hold only fill cells) near the parser's decode, connects them, routes only the nets that change, fills the rows again and writes the GDS and the hand-off views. No other cell moves, the spare cells stay free for changes after the masks, and the channel is that of release 4.0.1, byte for byte in GDS. Every target and figure of release 4.0.1 stands at both grades, and power may rise by no more than the new cells draw. :doc:`flow`, section Release 4.1 change, gives the change and its figures. From release 4.2 the row header is part of the sources, and the scripts of the change run only at the release 4.1 commit.
+
+Release 4.2
+-----------
+
+Release 4.2 takes the row header of release 4.1 into the sources and sets five behaviours of the configuration path, the reset release and the clock mux. A stream without resets, bursts of headers or changes of ``mode_sel`` in quick succession passes the tile as in release 4.1, cycle for cycle, and the latency stays 164 ``sclk`` in both modes.
+
+- The configuration FIFO holds 16 requests. It passes a delay or page request to the channels in every ``pclk`` cycle and waits one cycle only after a coefficient request, which needs two packet words. The depth follows from the longest pause of the processing root (:doc:`top`, section Packets and configuration), so a delay or page header in every slot reaches its queue within the 16 slots that the interface gives, through a reversed mux handover too.
+- A block start reaches the sample side of the crossings only if that side took the block's first sample. A block start near the release of a reset becomes block 0 with its own samples or is missed, and after ``srst_n`` a strobe that the crossing side misses can still start the framing, so ``casc_out_blk`` marks a block that leaves with the beam off.
+- The clock mux follows a select of ``pclk_n`` only once it has stood for 128 ``pclk_w`` cycles, and a select of ``pclk_w`` at once, which bounds the pause that any sequence of ``mode_sel`` changes costs (section Clocks and modes). The hold-off does not shorten the pause of one reversed handover, whose margin misses its target at the 150 MHz grade (section Release 3.0).
+- Either reset stops the processing root before the processing domain is cleared, ``prst_n`` at once and ``srst_n`` two ``pclk_w`` edges after its fall. The domain is cleared two ``pclk_w`` edges after the stop, when an edge already on its way has reached the coefficient SRAMs, so a write in flight lands or is lost and no other address changes. ``prst_n`` still clears the enables of the mux's clock gates at any time relative to their clocks, as in every release since 1.0, so a fall that meets the closing edge of a gate can shorten the last pulse of the root, and a write on that pulse is not covered (:doc:`design_review`, section Release 4.2). The beam leaves ``casc_out_*`` at the ``sclk`` edge that the interface gives.
+- The sample side of every crossing is cleared only while the processing root is stopped, so ``srst_n`` leaves every configuration FIFO word whole while the processing side can still read it. It is released two ``sclk`` edges after the sample reset and ``prst_n`` are both high, independently of the processing side, so the beam takes a block start from the 5th ``sclk`` edge after the release of ``srst_n`` and from the 3rd after the release of ``prst_n`` alone (:doc:`interface`, section Resets).
+
+The tile is laid out again from the release 4.2 RTL. The spine grows by two rows to 204.12 um with the larger FIFO, and the plain channels between the stacked strips and west of the column narrow from 20.16 to 16.38 um, so that the die, 3242.88 x 2169.72 um (7,036,226 um\ :sup:`2`), stays within release 4.0's. The margins at the west, north and south edges stay 20.16 um. The channel, whose RTL is that of release 4.0.1, keeps release 4.0.1's layout byte for byte in GDS. Every target of release 4.1 stands at both grades, except that the output deadline margin of the reversed handover misses its 20 ns at the 150 MHz grade (section Release 3.0). The review of release 4.2 and what was done about each finding are in :doc:`design_review`.
 
 Scan
 ----
 
-Every register except the clock mux's own is a scan flip-flop. Each channel has four chains and the top four, and no chain mixes ``sclk`` and ``pclk`` registers, so the two trees need no lockup latches between them. ``scan_en`` opens every clock gate.
+Every register except the clock mux's own and the four ``root_stop`` and ``process_clear`` registers of the clocking block, which ``pclk_w`` clocks ahead of the test muxes, is a scan flip-flop. Each channel has four chains and the top four, and no chain mixes ``sclk`` and ``pclk`` registers, so the two trees need no lockup latches between them. ``scan_en`` opens every clock gate.

@@ -58,12 +58,12 @@ Units and domains
      - ``pclk``
      - processing crossing
 
-In this chapter ``sclk`` and ``pclk`` mean the two roots after the test muxes. Every register has an asynchronous active-low reset of its own domain, except the read capture register inside ``ttd_sram_2p``.
+In this chapter ``sclk`` and ``pclk`` mean the two roots after the test muxes. Every register has an asynchronous active-low reset of its own domain, except the read capture register inside ``ttd_sram_2p`` and the four ``root_stop`` and ``process_clear`` registers of the clocking block.
 
 Clocking and resets
 -------------------
 
-The processing root is made in ``u_clocking.u_pclk_mux`` (``ttd_clock_mux``) from two clock gates (``u_gate_w`` and ``u_gate_n``, test enable tied low) and the kit OR gate ``u_or``. The decision is taken on ``pclk_w`` alone. ``mode_sel`` is synchronized there (``u_sync_w``), and two registers follow:
+The processing root is made in ``u_clocking.u_pclk_mux`` (``ttd_clock_mux``) from two clock gates (``u_gate_w`` and ``u_gate_n``, test enable tied low) and the kit OR gate ``u_or``. The decision is taken on ``pclk_w`` alone. ``mode_sel`` is synchronized there (``u_sync_w``), and these registers follow:
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +71,12 @@ The processing root is made in ``u_clocking.u_pclk_mux`` (``ttd_clock_mux``) fro
    * - Register
      - Clock
      - Function
+   * - ``held_count``
+     - ``pclk_w``
+     - Counts the cycles for which the synchronized select has stood at 1, up to ``HOLD_CYCLES`` (128), and clears while it is 0. ``select_held`` is high at 128, and only ``select_held`` asks for ``pclk_n``.
    * - ``enable_w``
      - ``pclk_w``
-     - Opens ``u_gate_w``. Set only while the synchronized select is 0, no request to ``pclk_n`` is pending and ``pclk_n`` is seen idle.
+     - Opens ``u_gate_w``. Set only while ``select_held`` is 0, no request to ``pclk_n`` is pending and ``pclk_n`` is seen idle.
    * - ``request_n``
      - ``pclk_w``
      - Asks ``pclk_n`` to open. Set one cycle after ``enable_w`` has fallen. Once set, it is held until ``pclk_n`` acknowledges, and it falls only after that.
@@ -81,11 +84,13 @@ The processing root is made in ``u_clocking.u_pclk_mux`` (``ttd_clock_mux``) fro
      - ``pclk_n``
      - Enable of ``u_gate_n``: ``request_n`` through two stages. It returns to ``pclk_w`` through ``u_sync_w`` as the acknowledge.
 
-The enables are cross-coupled through this request and acknowledge, so one gate has closed before the other opens, and every output pulse is a whole high phase of its source clock. A mux in which each clock domain decides from its own synchronized select would open both gates when the select changes again during a handover, because the two sides can sample different select values. Here a select change during a handover waits until the handover is complete, and the mux then follows the newest select. A full switch takes a few cycles of each clock.
+The enables are cross-coupled through this request and acknowledge, so one gate has closed before the other opens, and every output pulse is a whole high phase of its source clock. A mux in which each clock domain decides from its own synchronized select would open both gates when the select changes again during a handover, because the two sides can sample different select values. Here a select change during a handover waits until the handover is complete, and the mux then follows the newest select. It follows a select of ``pclk_w`` at once and a select of ``pclk_n`` only once ``select_held`` is set, because ``pclk_w`` is fast enough for the ``sclk`` of either mode. Two handovers to ``pclk_n`` therefore lie at least 128 ``pclk_w`` cycles apart, and so do two handovers back, however often ``mode_sel`` changes. A full switch takes a few cycles of each clock once it has started.
 
-The mux registers are plain flip-flops on ``pclk_w`` and ``pclk_n``, reset by ``prst_n`` directly, and stay out of every scan chain. In reset both gates are closed, so the root is quiet. After ``prst_n`` rises, a start flag passes ``u_sync_w`` together with the select, and the root restarts on the selected clock. ``u_pclk_test_mux`` and ``u_sclk_test_mux`` (``ttd_test_clock_mux``, the kit ``sg13g2_mux2_1`` as ``u_mux``) then put ``tck`` on both roots when ``test_mode`` is 1.
+The mux registers are plain flip-flops on ``pclk_w`` and ``pclk_n`` and stay out of every scan chain. Their clear is ``mux_rst_n`` = (``prst_n`` AND ``root_stop[1]``) OR ``test_mode``. ``root_stop`` is two plain flip-flops on ``pclk_w`` without reset that take ``prst_n`` AND ``sample_rst_n``, so ``prst_n`` clears the mux at once, and ``srst_n`` two ``pclk_w`` edges after its fall, because ``sample_rst_n`` falls with it. The clear takes ``enable_w``, ``request_n`` and the ``pclk_n`` enable low at once, so the root stops within one edge, and both gates stay closed in reset. The enables are cleared at any time relative to their clocks, as in every release since 1.0, so a clear that meets the closing edge of a gate's latch can shorten the root's last pulse (:doc:`design_review`, section Release 4.2). Once the clear ends, a start flag passes ``u_sync_w`` together with the select (``run_w``, two ``pclk_w`` edges later), ``enable_w`` opens ``u_gate_w`` one edge after that, and the root restarts on ``pclk_w``. With the select at 1 it moves to ``pclk_n`` once ``select_held`` is set. ``u_pclk_test_mux`` and ``u_sclk_test_mux`` (``ttd_test_clock_mux``, the kit ``sg13g2_mux2_1`` as ``u_mux``) then put ``tck`` on both roots when ``test_mode`` is 1.
 
-Four ``ttd_reset_sync`` instances make the resets:
+``process_clear`` is two more plain flip-flops on ``pclk_w`` without reset, which take ``prst_n`` AND ``root_stop[1]``. Their output, ORed with ``test_mode``, is ``process_clear_n``, the only clear of the processing crossing reset, whose synchronizer input is tied high. The processing domain is thus cleared two ``pclk_w`` edges after the root stops: two edges after a fall of ``prst_n``, or three if the fall meets an edge, and about four after a fall of ``srst_n``. An edge that passed a mux gate just before the stop has then reached every sink, the coefficient SRAMs included, before a processing register is cleared, and :doc:`checks`, section Processing clear timing, times that on the routed tile. ``process_clear_n`` changes only while the root is stopped. It rises two ``pclk_w`` edges after the mux leaves reset, before the root's first edge, so no processing register is ever cleared or released by it on a running root.
+
+Three ``ttd_reset_sync`` instances make the resets:
 
 .. list-table::
    :header-rows: 1
@@ -99,31 +104,28 @@ Four ``ttd_reset_sync`` instances make the resets:
      - ``sample_rst_n``
      - ``sclk``
      - ``srst_n``
-     - block counter, cascade delay and add, parser stream state
-   * - ``u_process_reset``
-     - ``process_rst_n``
-     - ``pclk``
-     - ``prst_n``
-     - the synchronizer of the sample crossing reset
-   * - ``u_sample_cross_reset``
-     - ``sample_cross_rst_n``
-     - ``sclk``
-     - ``srst_n``, or ``prst_n`` through two ``sclk`` stages
-     - channel ``srst_n``, sample count, output buffer read, parser requests, FIFO write side
+     - block counter, cascade delay and add, parser stream state, ``root_stop``, the clear of the sample crossing reset
    * - ``u_process_cross_reset``
      - ``process_cross_rst_n``
      - ``pclk``
-     - ``prst_n``, or ``srst_n`` through two ``pclk`` stages
-     - channel ``prst_n`` and every other ``pclk`` register of the top
+     - ``process_clear_n`` at once, its input tied high
+     - channel ``prst_n``, every other ``pclk`` register of the top, the clear of the sample crossing reset
+   * - ``u_sample_cross_reset``
+     - ``sample_cross_rst_n``
+     - ``sclk``
+     - ``prst_n`` through two ``sclk`` stages, or at once while ``process_cross_rst_n`` and ``sample_rst_n`` are both asserted or both port resets are low
+     - channel ``srst_n``, ``cross_live``, sample count, output buffer read, parser requests, FIFO write side
 
-All four are held inactive by ``test_mode``. The cascade delay and add run on ``sample_rst_n`` alone, so they keep passing the delayed upstream sum and forwarding packets while ``prst_n`` is asserted.
+The processing crossing reset is the processing domain's own reset. The sample crossing reset asserts only while the processing root is stopped, so no sample register that the processing side reads (configuration FIFO words above all) is cleared while that side runs. It is released two ``sclk`` edges after ``sample_rst_n`` and ``prst_n`` are both high, independently of the processing side, because the FIFO and the sample count cross by Gray pointers that the processing side reads afresh when its own reset ends. ``process_cross_rst_n`` is released two root edges after ``process_clear_n`` rises. All three are held inactive by ``test_mode``. The cascade delay and add run on ``sample_rst_n`` alone, so they keep passing the delayed upstream sum and forwarding packets while ``prst_n`` is asserted.
 
 Block framing
 -------------
 
-The block counter (``started``, ``slot``, ``blk_start``) runs on ``sample_rst_n``. Before the first strobe ``blk_start`` is loaded from the port ``casc_in_blk``, so it rises at the edge that captures the block's first samples. After that ``slot`` counts 0 to 47 and ``blk_start`` is loaded high whenever ``slot`` wraps to 0. Later strobes on ``casc_in_blk`` are not looked at. ``blk_start`` drives all four channels from this one register.
+The block counter (``started``, ``slot``, ``blk_start``) runs on ``sample_rst_n``. Before the first strobe ``blk_start`` is loaded from the port ``casc_in_blk``, so it rises at the edge that captures the block's first samples. After that ``slot`` counts 0 to 47 and ``blk_start`` is loaded high whenever ``slot`` wraps to 0. Later strobes on ``casc_in_blk`` are not looked at. ``blk_start`` itself drives only the cascade delay, which regenerates ``casc_out_blk`` from it.
 
-On the sample crossing side, ``writing`` is set at the first edge that sees ``blk_start`` high, which is the edge at which the channels sample it. From the next edge on, ``write_count`` steps by one at every edge, exactly at the channels' overlap writes, and ``write_gray`` is loaded with the Gray code of the new count at the same edge. ``block_tag`` is the tag of the block whose first sample was taken at the last strobe (0 for the first block after reset).
+The sample crossing side acts on ``cross_blk_start`` = ``blk_start`` AND ``cross_live``. ``cross_live`` runs on ``sample_cross_rst_n`` and is set at the first edge after that reset is released, so it shows that the crossing side was out of reset at the edge that loaded ``blk_start``, and the channels' west registers took the block's first sample there. ``cross_blk_start`` drives all four channels' ``blk_start``, the read start of the output buffer, the parser's header decode and block naming, ``writing`` and ``block_tag``. A block start that the block counter takes while the sample crossing reset is still asserted, which can happen in the few slots after the release of ``srst_n``, starts the framing and ``casc_out_blk`` but not the crossing side, which then starts at the next block start.
+
+On the sample crossing side, ``writing`` is set at the first edge that sees ``cross_blk_start`` high, which is the edge at which the channels sample it. From the next edge on, ``write_count`` steps by one at every edge, exactly at the channels' overlap writes, and ``write_gray`` is loaded with the Gray code of the new count at the same edge. ``block_tag`` is the tag of the block whose first sample was taken at the last strobe (0 for the first block after reset).
 
 The count crosses to ``pclk`` through ``u_count_sync`` (``ttd_sync``, eight bits) and is turned back to binary. With ``frame_base`` = 48 ``frame_tag`` (mod 256), a frame is ready when the fill, count - ``frame_base`` modulo 256, lies between 20 and 127, no frame started in the last 66 cycles and ``frame_start`` is low. ``frame_start`` is loaded with this ready signal. ``frame_tag`` holds the tag of the next frame, so it is valid with ``frame_start``. In the cycle after ``frame_start``, ``frame_tag`` and ``frame_base`` step and the spacing counter is loaded with 64. The channels read frame sample i in the cycle i + 1 after ``frame_start``.
 
@@ -183,7 +185,7 @@ Cascade delay and add
 Packets and configuration
 -------------------------
 
-``u_packet_parser`` reads the west port register. A header is taken when its hop is 0 and framing has started in its slot (``writing``, or ``blk_start`` in the first slot of block 0). The block of the slot is ``block_tag``, or ``block_tag`` + 1 in a slot with ``blk_start`` (0 for block 0), and the named block is that plus ``ahead``. Delay and page headers with ``ahead`` 0 are dropped. A delay header with a delay above 4096 is dropped in release 1.0.1 and taken with the delay 4096 from release 1.1 on (see below). From release 4.1 a delay or page header with bit 15 set is taken whatever its hop (a row header), and the request that it builds is the one that the same header with hop 0 builds. In the release 4.1 tile the hop 0 decode and the decode of types 1 and 2 feed two added gates, ``u_packet_parser.eco_row_kind`` and ``u_packet_parser.eco_hop_or_row``, whose output takes the place of the hop 0 decode at the take logic (:doc:`flow`, section Release 4.1 change). A coefficient header that is taken waits one slot for its data word and is dropped if the next word is not a packet word. Other types, and headers with another hop that are not row headers, are only forwarded.
+``u_packet_parser`` reads the west port register. A header is taken when its hop is 0 and framing has started in its slot on the crossing side (``writing``, or ``cross_blk_start`` in the first slot of block 0). The block of the slot is ``block_tag``, or ``block_tag`` + 1 in a slot with ``cross_blk_start`` (0 for block 0), and the named block is that plus ``ahead``. Delay and page headers with ``ahead`` 0 are dropped. A delay header with a delay above 4096 is dropped in release 1.0.1 and taken with the delay 4096 from release 1.1 on (see below). From release 4.1 a delay or page header with bit 15 set is taken whatever its hop (a row header), and the request that it builds is the one that the same header with hop 0 builds. In the RTL this decode is ``row_header``. In the release 4.1 tile the hop 0 decode and the decode of types 1 and 2 feed two added gates, ``u_packet_parser.eco_row_kind`` and ``u_packet_parser.eco_hop_or_row``, whose output takes the place of the hop 0 decode at the take logic (:doc:`flow`, section Release 4.1 change). A coefficient header that is taken waits one slot for its data word and is dropped if the next word is not a packet word. Other types, and headers with another hop that are not row headers, are only forwarded.
 
 Each taken change is registered once as a 45-bit request on the sample crossing reset, so nothing is taken while either reset holds the crossing:
 
@@ -233,7 +235,27 @@ From release 1.1 on, the parser limits the delay with ``port_data[12]`` alone, b
 
 ``take_delay`` feeds ``request_valid`` and selects the delay request into ``request``, so a header of 4097 to 8191 now loads ``request_valid`` and all of ``request`` as a delay header does. ``request[12]`` takes ``port_data[12]`` as before, and the request leaves with the delay 4096. ``expect_data``, ``coefficient_pending``, ``coefficient_select`` and ``coefficient_address`` keep their logic, and coefficient and page requests load what they did.
 
-``u_config_fifo`` (``ttd_async_fifo``) holds eight requests in flip-flops, each entry on its own clock gate, with four-bit Gray pointers that cross through ``ttd_sync``. ``u_config`` pops one request per ``pclk`` cycle while the FIFO is not empty and loads a target register (``cfg_block`` and ``cfg_coef_addr``) and a value register (``cfg_delay``, ``cfg_page`` and ``cfg_coef_data``), shared by all channels. The write enable of the request's kind is raised for the addressed channel, or for all four, in the same cycle.
+``u_config_fifo`` (``ttd_async_fifo``) holds 16 requests in flip-flops, each entry on its own clock gate, with five-bit Gray pointers that cross through ``ttd_sync``. ``u_config`` pops a delay or page request in every ``pclk`` cycle while the FIFO is not empty. After a coefficient request ``config_ready`` is low for one cycle, because a channel can hold only one coefficient write that meets the read of its address, so a coefficient request takes two cycles. Each popped request loads a target register (``cfg_block`` and ``cfg_coef_addr``) and a value register (``cfg_delay``, ``cfg_page`` and ``cfg_coef_data``), shared by all channels. The write enable of the request's kind is raised for the addressed channel, or for all four, in the same cycle.
+
+The depth follows from the longest pause of the processing root while the packet stream runs at the mode W rate. A fall of ``mode_sel`` in the cycle in which the mux's hold count completes reverses a handover that has just started (specification, section Release 3.0). The root then stops for 41.25 ns (36.7 ns at the 150 MHz grade), and the handover back costs 67.5 ns (60.0 ns) of ``pclk_w`` progress, while ``sclk`` may already run at its mode W rate. With a delay or page header in every slot the FIFO must hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Entries
+   * - popped, but not yet seen by the writer through the two pointer synchronizers
+     - 3 to 4
+   * - arrived during the lost progress (67.5 ns / 11.25 ns, 60.0 ns / 10.0 ns)
+     - 6
+   * - held by a synchronizer that resolves one edge late
+     - 1
+   * - total
+     - about 11
+
+The Gray pointers need a power of two, so the FIFO holds 16. At steady state the writer sees at most 3 entries in use. Through the reversed handover a change reaches its queue about 10 slots after its packet's slot, within the 16 that the interface gives. An 8-entry FIFO drops requests in that case, which ``make check-fifo-reversal`` shows (:doc:`checks`, section Configuration FIFO through a reversed handover).
+
+Under ``prst_n`` alone the two sides of the FIFO and of the output buffer's written count are cleared at different edges. In between, a pointer synchronizer of the sample side can sample a pointer that has jumped to 0, so ``overflow`` and ``output_overrun`` can fire although the FIFO is not full and no sample is late. No wrong word reaches the ports, because the processing root is stopped and both sides are cleared before they run again.
 
 Latency
 -------
@@ -286,7 +308,7 @@ Between the overlap write and the output read, the top adds these ``pclk`` stage
    * - output SRAM write, with ``written_gray`` at the same edge
      - 1
 
-Beam sample n of block b must be written by the last ``pclk`` edge before ``sclk`` edge e + n + 162. The specification's latency table sums these paths to about 150 ``sclk``, so the read at 162 was planned with about 14 ``sclk`` of margin. The least margin measured in simulation on the release 4.0 RTL, the same as on release 3.0, is 7.0 to 7.2 ``sclk`` in modes W and N at both grades, and less in the worst of 48 mode switch orderings (38.30 ns at the 150 MHz grade, 45.46 ns at the specification's grade), which must leave at least 20 ns for the handshake bounds of the clock mux (specification, sections Latency, Release 3.0 and Release 4.0). The measured figures are the ones to rely on. The count crossing back to ``sclk`` (two stages) serves only the overrun assertion and is not on the path.
+Beam sample n of block b must be written by the last ``pclk`` edge before ``sclk`` edge e + n + 162. The specification's latency table sums these paths to about 150 ``sclk``, so the read at 162 was planned with about 14 ``sclk`` of margin. The least margin measured in simulation on the release 4.2 RTL is 7.0 to 7.2 ``sclk`` in modes W and N at both grades, as on every release since 3.0, and less in mode switches. The worst ordering, a reversal of a handover that has just started, leaves 20.43 ns at the specification's grade and 18.22 ns at the 150 MHz grade, where at least 20 ns must remain for the handshake bounds of the clock mux (specification, sections Latency and Release 3.0). The measured figures are the ones to rely on. The count crossing back to ``sclk`` (two stages) serves only the overrun assertion and is not on the path.
 
 Shared resources
 ----------------
@@ -309,6 +331,9 @@ Shared resources
    * - block counter
      - strobe in a slot other than slot 0 after framing started
      - Ignored.
+   * - block start
+     - ``blk_start`` and the release of the sample crossing reset
+     - The crossing side takes the block start only if it was out of reset at the edge that loaded ``blk_start``. Otherwise block 0 is the next block start, and ``casc_out_blk`` still marks the one that was missed.
    * - frame start
      - fill reached while the last start is less than 66 cycles back
      - The start waits for the spacing. Late frames catch up by 6 cycles a block.
@@ -320,7 +345,7 @@ Shared resources
      - Cannot happen. A packet word after a coefficient header is always its data word.
    * - configuration FIFO
      - request while full
-     - The request is dropped and ``overflow`` fires. At most one request arrives per slot and one leaves per ``pclk`` cycle, so eight entries cover a ``pclk`` pause of several cycles.
+     - The request is dropped and ``overflow`` fires. At most one request arrives per slot, and a coefficient request at most every other slot, because it needs two packet words. Delay and page requests leave one per ``pclk`` cycle and a coefficient request takes two cycles, so at a clock ratio of 1.5 or more the FIFO drains faster than any packet stream fills it, and the 16 entries cover the longest pause of the root (section Packets and configuration).
    * - channel ``cfg_*`` ports
      - two changes in one ``pclk`` cycle
      - Cannot happen, because one request is popped per cycle. The order of requests is the order of their packets.
@@ -329,7 +354,7 @@ Shared resources
      - Both take effect.
    * - processing clock mux
      - select change during a handover
-     - The handover completes first, then the mux follows the newest select.
+     - The handover completes first, then the mux follows the newest select, a select of ``pclk_n`` only once it has stood for 128 ``pclk_w`` cycles.
 
 Unit tests
 ----------
@@ -350,5 +375,7 @@ Unit tests
 
    * - ``tile_test``
      - ``ttd_tile`` with the real IFFT and four copies of a behavioural channel (``tests/unit/channel_model.sv``) whose bins make an impulse at beam sample b mod 48 of block b, delivered 18 cycles after the next frame starts. Every output slot is compared with its input 164 slots earlier: upstream words before and after the beam turns on, the beam impulse of each block, packet forwarding with the hop count, and ``casc_out_blk``, with one strobe out of step that must be ignored. Halfway, ``prst_n`` alone is held low for 150 ns: the cascade must keep running with the beam off, and the beam must return from the next block, which is block 0 again. No assertion may fire. It prints the least time that a beam sample waits in the output buffer before it is read. Three seeds.
+
+``tests/unit/config_fifo_reversal_tb.sv`` runs ``ttd_clock_mux`` and ``ttd_async_fifo`` at the tile's depth with a request in every slot, while ``mode_sel`` falls around the end of the hold count and ``sclk`` then runs at its mode W rate. ``make check-fifo-reversal`` runs it (:doc:`checks`).
 
 The kit cells are replaced in these tests by small behavioural models in ``tests/unit/kit_cells.sv``, and the SRAM by the kit's behavioural model.

@@ -189,9 +189,9 @@ Each run begins with a power-up step of 3 ns before any clock starts. The bench 
 
 The step is needed because an event-driven two-state simulator clears a flip-flop with an asynchronous reset only on a falling edge of its reset, or on a clock edge while the reset is low. From a random start the output of a reset synchronizer can already be low, so its registers see no falling edge. The processing registers see no clock edge either, because the clock mux holds the processing root still while ``prst_n`` is asserted. Registers behind a closed clock gate (FFT and IFFT pipelines, tag and pending queues, calibration write holding, configuration FIFO words) see none in either domain. Without the step these registers keep their random values through the whole first reset, however long it is, while silicon clears them by level. A later reset in mid-traffic does clear them, because the synchronized resets are high before it.
 
-The specification holds both resets inactive while ``test_mode`` is high. The falling resets clear the synchronizer stages at once, so the four synchronized resets (``sample_rst_n``, ``sample_cross_rst_n``, ``process_cross_rst_n`` and the processing reset inside the clocking block) fall together when ``test_mode`` drops. The clock mux registers are reset by ``prst_n`` itself, which now falls too. No clock edge reaches the logic during the step, because both roots carry ``tck``, which is still, and the functional clocks have not started.
+The specification holds both resets inactive while ``test_mode`` is high. The falling ``srst_n`` clears the sample reset synchronizer at once, and with both port resets low the sample crossing reset synchronizer is cleared at once too, so ``sample_rst_n`` and ``sample_cross_rst_n`` fall when ``test_mode`` drops. The clock mux registers are cleared by ``mux_rst_n``, which ``test_mode`` holds inactive and which falls when ``test_mode`` drops, because ``prst_n`` is low. No clock edge reaches the logic during the step, because both roots carry ``tck``, which is still, and the functional clocks have not started. The processing crossing reset is cleared by ``process_clear_n`` alone, which ``test_mode`` also holds inactive and which comes from ``process_clear``, two flip-flops on ``pclk_w`` without reset. It falls when ``test_mode`` drops if ``process_clear[1]`` starts low, and otherwise two ``pclk_w`` edges after the clocks start, when ``process_clear`` passes the low ``prst_n``. Either way the synchronizer and every register behind it see a falling reset while the processing root is stopped.
 
-The step changes nothing that silicon or a four-state simulator would do, since a four-state simulator takes a change from X to 0 as a falling edge. A single reset from an unknown state is checked by the four-state reset check in :doc:`checks`, which has no such step. You can see the effect on the RTL by building the bench in Verilator with ``--x-initial unique`` and running it with ``+verilator+rand+reset+2`` and any ``+verilator+seed+N``. Without the step the runs fail on RTL assertions or on beam samples. With it, each register that has a reset holds its reset value at the end of the first reset, and only the SRAM contents and the SRAM read data registers, which have no reset, keep random values.
+The step changes nothing that silicon or a four-state simulator would do, since a four-state simulator takes a change from X to 0 as a falling edge. A single reset from an unknown state is checked by the four-state reset check in :doc:`checks`, which has no such step. You can see the effect on the RTL by building the bench in Verilator with ``--x-initial unique`` and running it with ``+verilator+rand+reset+2`` and any ``+verilator+seed+N``. Without the step the runs fail on RTL assertions or on beam samples. With it, each register that has a reset holds its reset value at the end of the first reset, and only the SRAM contents and the SRAM read data registers, which have no reset, keep random values. The ``root_stop`` and ``process_clear`` registers, which have no reset either, take the low ``prst_n`` within two ``pclk_w`` edges.
 
 What is not checked
 -------------------
@@ -202,8 +202,9 @@ What is not checked
 - The pulses of the processing clock root. A fault in the clock mux that only shortens a pulse passes every run of the bench and is caught by the latency and mode switch check.
 - Random element samples above half scale and random coefficients above 1.0 against the floating-point reference, and saturation inside the FFT and IFFT stages. Only the vector cases reach these.
 - The beam of blocks whose coefficients were never written or were being written while the frame read them.
-- Packets between the release of ``prst_n`` alone and the following block 0. The specification does not say whether framing restarts for them, so the bench sends none there.
-- Block 0 strobes that come within 8 slots of a reset release. The bench can decide such cases, but its reset runs place their resets so that the strobe comes later.
+- Packets between the release of ``prst_n`` alone and the following block 0, which the tile ignores. The bench sends none there.
+- Block 0 strobes that come within 8 slots of a reset release. The bench can decide such cases, but its reset runs place their resets so that the strobe comes later. The reset and configuration bench runs them (section Release 4.2).
+- A ``prst_n`` fall that meets the closing edge of a clock gate of the mux, and a ``prst_n`` fall just after a reversed mux handover at its worst slot (:doc:`design_review`, section Release 4.2, R42-2 and R42-5).
 
 Surviving mutants
 -----------------
@@ -490,8 +491,8 @@ Registers without reset
 
 ``macro_valid``, ``y_out`` and ``delayed_im`` load on every processing edge from registers that the reset holds at zero, so each holds its reset value once enough processing edges have found the channel in reset. ``macro_valid`` and ``y_out`` need one such edge and ``delayed_im`` needs two. During a ``prst_n`` reset the processing root stops, so the number of edges depends on the tile's clocking. ``make prove-unreset`` (``scripts/prove_unreset.sh``) proves channel 8 and tile 0 in two parts, each by induction with the formal tools (PDR), so that no assumption of the unit proofs is left unproved.
 
-1. The reset path (``tests/formal/ttd_reset_path_proof.sv``) runs the tile's clocking block, with its clock mux, test clock muxes and four reset synchronizers, and the channel's reset stage. ``pclk_w``, ``pclk_n``, ``sclk``, ``mode_sel``, ``prst_n`` and ``srst_n`` are free at every step of the global clock, ``test_mode`` is low, ``tck`` is still and every register starts free. The run starts with ``prst_n`` asserted, as at power-up. The proof shows that the channel's processing reset is low at two or more rising edges of the processing root before every release. Two is the bound that holds without any timing, and it is reached when a single processing edge samples a low ``sample_rst_n``. With a minimum of three edges the same proof fails on that case. In a ``prst_n`` reset the root restarts only after the release, so the two synchronizer stages and the reset stage take three edges.
-2. The units (``tests/formal/ttd_frame_reader_proof.sv`` and ``ttd_rotator_proof.sv``) each run the unit beside a copy with the mutant patch and new module names. One step is one edge of the processing root. Every input is free in every step and shared by both copies, every register starts free, the reset is asserted in the first step, and every reset spans at least two edges, which is the bound of the first part. Every output must agree in every step, the reset included. The invariant of the induction is that the two copies hold the same state, apart from the unreset register in the first step of a reset. The rotator's proof states it for stage 7 and the registers after it, because the earlier stages are merged as described below. The frame reader's read data is shared because both copies give the overlap buffer the same read enable and address, which the proof compares.
+1. The reset path (``tests/formal/ttd_reset_path_proof.sv``) runs the tile's clocking block, with its clock mux, test clock muxes, ``process_clear`` and reset synchronizers, and the channel's reset stage. ``pclk_w``, ``pclk_n``, ``sclk``, ``mode_sel``, ``prst_n`` and ``srst_n`` are free at every step of the global clock, ``test_mode`` is low, ``tck`` is still and every register starts free. The run starts with ``prst_n`` asserted, as at power-up. The proof asks that the channel's processing reset is low at three or more rising edges of the processing root before every release, and a cover statement reaches a release after exactly three. Either reset stops the root before the processing domain is cleared, and the root restarts only after the release, so the two synchronizer stages and the channel's reset stage take three edges. The harness holds ``prst_n`` low for at least four ``pclk_w`` edges once it falls, far less than the specification's minimum of 135 ns: without that, a ``prst_n`` pulse with no ``pclk_w`` edge in it never passes ``process_clear`` and leaves the processing side out of reset, which a reset of the specified length cannot do. The units below need two edges, which the bound covers.
+2. The units (``tests/formal/ttd_frame_reader_proof.sv`` and ``ttd_rotator_proof.sv``) each run the unit beside a copy with the mutant patch and new module names. One step is one edge of the processing root. Every input is free in every step and shared by both copies, every register starts free, the reset is asserted in the first step, and every reset spans at least two edges, which the first part's bound of three covers. Every output must agree in every step, the reset included. The invariant of the induction is that the two copies hold the same state, apart from the unreset register in the first step of a reset. The rotator's proof states it for stage 7 and the registers after it, because the earlier stages are merged as described below. The frame reader's read data is shared because both copies give the overlap buffer the same read enable and address, which the proof compares.
 
 The units' inputs come from registers on the same root, the overlap buffer's read port included, so they change only at its edges. An asynchronous assertion of the reset between two edges clears the same registers as an assertion at the next edge, so one step per edge loses no case. The proof merges the registers that both copies drive alike from the same signals, which in the rotator are all registers before stage 7. The script first checks that every register of the original has a reset, and each run starts in reset, so the start values of merged registers are never seen. The RTL's own simulation check against a frame start during a frame read is dropped from both copies of the frame reader, so frame starts come at any time. A cover statement reaches the first sample of a frame, or a rotated bin with both parts non-zero, so the assumptions leave traffic.
 
@@ -530,8 +531,8 @@ Each proof fails on a bad input, and ``make check-bad-inputs`` runs all three:
      - Result
      - Run time, exit
    * - Channel reset stage bypassed (``tests/cases/reset_stage_bypassed.patch``), reset path proof
-     - counterexample, a release after one edge
-     - 1 s, exit 1
+     - counterexample, a release after two edges
+     - 2 s, exit 1
    * - ``macro_valid`` also held while the reset is asserted (``tests/cases/macro_valid_held.patch`` on top of the mutant)
      - counterexample
      - 1 s, exit 1
@@ -633,4 +634,50 @@ Blocks 35, 43 and 44 pass on the 1.0.1 RTL, as they must, because 4096 lies in r
 Release 4.1
 -----------
 
-``tests/bench/ttd_row_header_tb.sv`` checks the row header against vectors that ``model/gen_row_cases.py`` writes from the model into ``tests/cases`` (``row_headers``, ``row_reset``, ``row_series_a`` and ``row_series_b``, each with an ``.info`` file that lists what it exercises). ``+case=row_headers`` and ``+case=row_reset`` run one tile, and in ``row_reset`` bit 167 of the stimulus word holds ``prst_n`` low. ``+case=row_series`` runs two tiles, the cascade output of the first driving the cascade input of the second, and compares both with the model run twice in series. The generator refuses a case in which a header would leave the beam unchanged whether the tile acted on it or not, and one that a tile without row headers passes, so every run fails on the release 4.0.1 RTL. ``make check-row-bench`` runs the four runs in Verilator and in the simulator on the patched RTL, where they must pass, and on ``rtl/``, where they must fail. ``make check-row-series-netlist`` runs ``row_series`` with the tile netlist in ``ROW_NETLIST`` upstream of the patched RTL.
+``tests/bench/ttd_row_header_tb.sv`` checks the row header against vectors that ``model/gen_row_cases.py`` writes from the model into ``tests/cases`` (``row_headers``, ``row_reset``, ``row_series_a`` and ``row_series_b``, each with an ``.info`` file that lists what it exercises). ``+case=row_headers`` and ``+case=row_reset`` run one tile, and in ``row_reset`` bit 167 of the stimulus word holds ``prst_n`` low. ``+case=row_series`` runs two tiles, the cascade output of the first driving the cascade input of the second, and compares both with the model run twice in series. The generator refuses a case in which a header would leave the beam unchanged whether the tile acted on it or not, and one that a tile without row headers passes, so every run fails on the release 4.0.1 RTL. ``make check-row-bench`` runs the four runs in Verilator and in the simulator on ``rtl/``, where they must pass, and on the release 4.0.1 RTL taken from its commit, where they must fail. ``make check-row-series-netlist`` runs ``row_series`` with the tile netlist in ``ROW_NETLIST`` upstream of the RTL.
+
+Release 4.2
+-----------
+
+``tests/bench/ttd_reset_config_tb.sv`` checks the configuration path and the reset release of release 4.2 at the tile's ports. It drives the tile as the locked bench does, power-up step included, with ``pclk_w`` at the period of ``+period_ns``, ``pclk_n`` at 1.5 times it and ``sclk`` at 1.5 or 2.25 times it, each at a random phase. It replays vector cases that ``tests/cases/gen_reset_cases.py`` writes from the model (``config_burst``, ``config_burst_switch`` and ``reset_release``, each with an ``.info`` file), and compares every output slot with them. Beside the ports it samples the ``cfg_*`` ports of each channel on its processing clock and checks that every delay and page change of the case arrives there once, in packet order, with its block and value. ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Plusargs
+     - What it checks
+     - Covers
+   * - ``+case=burst`` (``+mode=w`` or ``n``, ``+repeats=N``)
+     - ``config_burst``: 32 delay and page headers with hop 0 in consecutive slots, for every channel and field and for two blocks ten blocks ahead, twice in the same order, so that the last 16 are each the last change for their channel, field and block. Each repeat after the first follows a reset of both sides that moves every clock to a new random phase.
+     - the FIFO's pop rate, the later packet wins
+   * - ``+case=burst_switch``
+     - ``config_burst_switch`` in mode N: 16 such headers, with ``mode_sel`` lowered in the slot after the tenth and ``sclk`` at its mode W rate from the next edge.
+     - the FIFO across a switch from N to W
+   * - ``+case=release +reset=p``, ``s`` or ``both`` (``+first``, ``+last``, ``+phases``, ``+mode``)
+     - ``reset_release``, a broadband beam with no upstream sum, replayed while the reset is released k ``sclk`` edges before a block start, for k from ``+first`` to ``+last`` and at ``+phases`` places in the slot, each reset 135 to 155 ns long. From the outputs it decides whether the beam took the block start as block 0, with the samples of ``reset_release.restart.hex``, or missed it, and after ``srst_n`` whether ``casc_out_blk`` marked it. The beam must never start at a block start that ``casc_out_blk`` leaves out, and words sent before the release must never appear.
+     - the release windows, block 0 with its own samples, R42-4
+
+The ``release`` case fails a run when the beam is still on at the 5th ``sclk`` edge after a ``prst_n`` fall, when the first cascade word after ``srst_n`` is taken after the 4th edge, or when a block start from the 8th edge on is missed, which are the windows of the locked bench (section Timing windows). ``+drop_limit``, ``+take_limit`` and ``+taken_from`` narrow them, so that each check can be seen to fail. Each run prints the figures that it measured. With 24 seeds of four phases at each offset of 1 to 12 edges, at both grades and in both modes, every run on the release 4.2 RTL passed and gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sclk`` edge after the fall or release
+   * - First block start that the beam takes after ``prst_n`` alone
+     - 3rd (missed up to the 2nd)
+   * - First block start that the beam takes after ``srst_n`` alone or both
+     - 5th (missed up to the 4th)
+   * - Strobes that the block counter misses after ``srst_n``
+     - 1st and 2nd
+   * - First cascade word taken after ``srst_n``
+     - 3rd, and ``casc_out_valid`` first rises 164 edges later
+   * - East port registers without beam after a ``prst_n`` fall
+     - from the 3rd, and every beam sample before it was written before the root stopped
+
+Each figure is one edge later when a synchronizer's input meets its clock edge, so the windows of the interface hold with margin. Every ``burst``, ``burst_switch`` and near ``release`` run fails on the release 4.1 RTL, with FIFO overflow and lost changes, or block 0 taken with a zeroed sample. ``make check-reset-bench`` runs these runs and the narrowed windows (:doc:`checks`, section Reset and configuration bench), and the tile's sign-off configurations run five of its runs as an extra bench beside the locked one.
+
+The reversed mux handover of R42-1 needs a fall of ``mode_sel`` within a few ns of the end of the hold count, which a tile bench cannot aim at from its ports. ``tests/unit/config_fifo_reversal_tb.sv`` runs it on the clock mux and the FIFO alone (``make check-fifo-reversal``).
+
+The output deadline margin is measured by ``scripts/measure_output_margin.sh`` on a copy of the locked bench (:doc:`checks`, section Output deadline margin), and release 4.2 extends its orderings. Beside the 48 orderings of the release 3.0 review it now runs bursts of three or five changes of ``mode_sel`` 5 to 100 ns apart, bursts of four switches of 40 to 200 ns, chains of holds of 128 to 140 ``pclk_w`` cycles, returns from mode N aimed at a slot of the block, and single switches whose fall reverses a handover that has just started, aimed at slots 19 to 21. Each burst repeats from block 8 on while the vectors last, and every other seed starts ``pclk_n`` at a random phase (``+free_phase``). The probe now records a read before its write as a negative margin. On the release 4.1 RTL the bursts overrun the output buffer, and on release 4.2 they leave 78.76 and 69.93 ns. The aimed reversal leaves the least margin, 20.43 ns at the specification's grade and 18.22 ns at the 150 MHz grade, and release 4.1 has it too (specification, section Release 3.0, gives every class).
