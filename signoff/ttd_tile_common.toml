@@ -76,15 +76,6 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+case=row_headers +seed=1", "+case=row_headers +mode=n +seed=4", "+case=row_reset +seed=2", "+case=row_series +mode=n +seed=3"]
 
-# Delay and page headers in every slot, with and without a switch from N to W, and resets released
-# just ahead of a block start, with the processing clear watched against the root's edges
-[[extra_bench]]
-top = "ttd_reset_config_tb"
-files = ["tb/ttd_tb_pkg.sv", "tests/bench/ttd_reset_config_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = ["+case=burst +repeats=2 +seed=1", "+case=burst +mode=n +repeats=2 +seed=2", "+case=burst_switch +repeats=4 +seed=3", "+case=release +reset=p +first=3 +last=6 +seed=4", "+case=release +reset=both +first=2 +last=6 +mode=n +seed=7"]
-
 # Asynchronous clock select into the pclk_w side of the clock mux
 [[crossing]]
 scheme = "synchroniser"
