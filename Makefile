@@ -340,4 +340,5 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/reset_checks.mk
 include flow/reset_bench.mk
+include flow/coef_backlog.mk
 include flow/row_bench.mk

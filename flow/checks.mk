@@ -23,7 +23,7 @@ CHECK_PYTHON = $(CHECK_ENV) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
   check-units check-held-write check-tag-queue prove-unreset check-row-bench check-row-series-netlist check-reset-order check-clear-timing \
-  check-reset-bench check-fifo-reversal check-output-margin $(CHECK_EXTRA)
+  check-reset-bench check-fifo-reversal check-coef-backlog check-output-margin $(CHECK_EXTRA)
 
 .PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset prove-fft-bank-reset prove-delayed-im $(CHECK_TARGETS)
 

@@ -7,6 +7,7 @@ module clock_mux_test;
   localparam int HALF_N = 5625;
   localparam int MIN_PULSE = 3750;
   localparam int SELECT_CHANGES = 4000;
+  localparam int HOLD_TIME = 128 * 2 * HALF_W;
 
   logic clk_w = 1'b0;
   logic clk_n = 1'b0;
@@ -63,10 +64,10 @@ module clock_mux_test;
     last_edge = $time;
   end
 
-  // Check that a steady select gives the selected clock
-  task automatic check_follows(input logic expected_select);
+  // Check that a steady select gives the selected clock, after the wait given in ps
+  task automatic check_follows(input logic expected_select, input int wait_time = 200000 + HOLD_TIME);
     int high_time;
-    #(200000);
+    #(wait_time);
     @(posedge clk_out);
     high_time = 0;
     fork
@@ -93,9 +94,10 @@ module clock_mux_test;
     #(20000);
     rst_n = 1'b1;
 
-    // Follow a slow select in both directions
+    // Follow a slow select in both directions, to pclk_n only after the hold
     check_follows(1'b0);
     select = 1'b1;
+    check_follows(1'b0, HOLD_TIME - 20 * HALF_W);
     check_follows(1'b1);
     select = 1'b0;
     check_follows(1'b0);
