@@ -1,14 +1,14 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Twenty-three checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, proofs of the tag queue mutants and of two registers without reset, the row header benches, the reset order of the netlists, the timing of the processing clear on the routed tile, the reset and configuration bench, the configuration FIFO through a reversed mux handover, and the output deadline margin. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Twenty-four checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, proofs of the tag queue mutants and of two registers without reset, the row header benches, the reset order of the netlists, the timing of the processing clear on the routed tile, the reset and configuration bench, the configuration FIFO through a reversed mux handover, coefficient writes queued behind it, and the output deadline margin. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/GRADE/``.
 
 Running the checks
 ------------------
 
-You run all of them with ``make checks``, which runs each of the twenty-three targets in ``CHECK_TARGETS``, counts and fails if any failed. The targets are in ``flow/checks.mk`` and the files that it includes beside it (``flow/reset_checks.mk``, ``flow/reset_bench.mk`` and ``flow/row_bench.mk``). They judge what has been built and never start the flow. Only the reset bench fetches something first, the release 4.1 RTL from its commit.
+You run all of them with ``make checks``, which runs each of the twenty-four targets in ``CHECK_TARGETS``, counts and fails if any failed. The targets are in ``flow/checks.mk`` and the files that it includes beside it (``flow/reset_checks.mk``, ``flow/reset_bench.mk``, ``flow/coef_backlog.mk`` and ``flow/row_bench.mk``). They judge what has been built and never start the flow. Only the reset bench fetches something first, the release 4.1 RTL from its commit.
 
 The checks read the build folder that ``CHECK_BUILD`` names (the environment variable ``TTD_BUILD`` for the scripts), ``build/`` unless you give another, and the RTL in ``CHECK_RTL``, ``rtl/`` unless given. The checks of release 4.1, made as a change of the routed release 4.0.1 tile, run at its commit ``42e7edf`` (:doc:`flow`, section Release 4.1 change).
 
@@ -81,6 +81,9 @@ Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the spe
    * - ``check-fifo-reversal``
      - ``tests/unit/run_fifo_reversal.sh``
      - ``rtl/ttd_clock_mux.sv``, ``rtl/ttd_async_fifo.sv`` and the FIFO depth in ``rtl/ttd_tile.sv``, with ``tests/unit/config_fifo_reversal_tb.sv``
+   * - ``check-coef-backlog``
+     - ``tests/bench/run_bench.sh``, ``sim_bench.sh``
+     - The RTL, ``tests/bench/ttd_coef_backlog_tb.sv`` and the patch ``tests/cases/config_ready_always.patch``
    * - ``check-output-margin``
      - ``measure_output_margin.sh``
      - The RTL, the locked bench with the orderings that ``scripts/grade_bench.py --orderings`` adds, and the probe ``scripts/output_margin_probe.sv``
@@ -254,6 +257,11 @@ Configuration FIFO through a reversed handover
 ----------------------------------------------
 
 ``make check-fifo-reversal`` runs ``tests/unit/run_fifo_reversal.sh``, which builds ``tests/unit/config_fifo_reversal_tb.sv`` in Verilator with ``ttd_clock_mux`` and ``ttd_async_fifo`` at the depth that ``rtl/ttd_tile.sv`` gives the configuration FIFO. The bench runs the clocks of the specification's grade, with ``sclk`` at its mode N rate, pushes a request in every slot and pops one at every edge of the mux's output. ``mode_sel`` rises at 500 ns and falls between 1440 and 1510 ns, in steps of 1 ns, around the end of the 128-cycle hold, and ``sclk`` runs at its mode W rate from the next slot. Each of the 71 falls runs at three sets of clock phases, and each of the 213 runs must read every request in order with none dropped. An 8-entry FIFO fails 21 of them, and that is the check's bad input.
+
+Coefficient writes behind a reversed handover
+---------------------------------------------
+
+``make check-coef-backlog`` runs ``tests/bench/ttd_coef_backlog_tb.sv``, which drives the tile at its ports alone, at both grades in Verilator and in the simulator. Every element carries one pulse a block, so every bin has energy, and page 0 holds unit coefficients. The bench records the beam with every bin at unit and again with 24 bins, every other read of a frame in read order, at minus unit. In each of 216 trials ``sclk`` is lowered at a block start, ``mode_sel`` rises 0 to 215 ``pclk_w`` cycles later and falls 129 cycles after its rise, which reverses the handover, ``sclk`` rises two slots after the fall, and the 24 coefficient writes, alternately unit and minus unit, run across the pause. After each trial two output blocks must agree and equal the recorded beam bit for bit. A tile whose FIFO pops coefficient writes back to back (``tests/cases/config_ready_always.patch``, the tile's surviving mutant 26) loses 2 to 4 writes in 2 to 4 of the trials, and fails every run. The bench raises ``sclk`` two slots after the fall, not in the next slot, because in the next slot the open output margin case makes ``output_overrun`` fire.
 
 Output deadline margin
 ----------------------

@@ -92,3 +92,11 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-row-header-eco,89d5e80,ttd_tile,eco,0.693,0.000,0.123,0,0,7042390,"2 sg13g2_a21o_1 on fill runs free of other wires, 7 nets routed with every other wire held, 0 router violations; parser setup at w_slow +4.939 -> +4.424 ns; first attempt also moved a clock leaf and two data nets, second found no pin access under held wires"
 2026-12-25-row-header-signoff,42e7edf,ttd_tile,final,0.693,0.000,0.123,0,0,7042390,"ttd_tile_row and _150 --record SIGNOFF PASS 31/31 (setup +1.526/+0.693); frozen 2 cells added, 7 nets rerouted, fails on a cell moved one site; power 197.745/221.674 mW (4.0.1: 197.743/221.672); budget figures unchanged"
 2026-12-25-release-4.1,42e7edf,ttd_tile,final,0.693,0.000,0.123,0,0,7042390,"release 4.1: --release SIGNOFF PASS 32/32; own checks 18 of 18 at each grade (figures as 4.0.1; output margin 45.462/38.304 ns); check-bad-inputs 30/30 at each grade; CI clean clone 545 s; clean checkout make signoff exit 0 in 9,427 s (channel 29/29, 4.0.1 tile 30/30, 4.1 tile 31/31, own checks 16 and 18), make handoff passed, GDS byte-identical"
+2026-12-25-config-reset-faults,0655920,ttd_tile,rtl,,,,,,,"five faults mended in the RTL; reset bench, reset order and clear timing checks fail on the release 4.1 RTL and pass on this RTL; block starts taken from the 3rd sclk edge after a prst_n release and the 5th after srst_n (288 runs); FIFO of 16 entries after a review finding (8 entries drop requests in 21 of 213 reversal runs)"
+2026-12-25-clear-timing,24b57b2,ttd_tile,final,0.655,0.000,0.352,0,0,7043432,"first release 4.2 tile: srst_n asserted the processing reset on a running root, clear reaches A_MEN 6.957 ns after the next edge at 150 MHz; root stopped for srst_n too from b723eb6"
+2026-12-25-clear-timing,1f8b82e,ttd_tile,final,0.677,0.000,0.349,0,0,7036142,"clear timing passes at both grades, worst +6.405 ns (150 MHz, slow, W, prst_n), srst_n at least +12.558 ns"
+2026-12-25-switch-margin,1f8b82e,ttd_tile,rtl,,,,,,,"least output margin 20.43 ns (133) and 18.22 ns (150) in one reversed handover aimed at slot 19-21, under the 20 ns target at 150 MHz; bursts 78.76/69.93 ns, overrun on release 4.1 (-12.51/-20.13 ns); release 4.1 in the aimed reversal 23.15/19.73 ns"
+2026-12-25-release-4.2,122b58f,ttd_channel,final,1.164,0.000,0.109,0,0,1363068,"whole run --record, specification's grade: SIGNOFF PASS 29; GDS byte-identical to release 4.0.1; power 40.48 mW"
+2026-12-25-release-4.2,122b58f,ttd_tile,final,1.471,0.000,0.124,0,0,7036142,"whole run --record, specification's grade: SIGNOFF PASS 30; power 198.26 mW; mutants 90% and 90%; own checks 23 of 24 (output margin fails)"
+2026-12-25-release-4.2,122b58f,ttd_channel,final,0.331,0.000,0.109,0,0,1363068,"whole run --record, 150 MHz grade: SIGNOFF PASS 29; power 45.37 mW"
+2026-12-25-release-4.2,122b58f,ttd_tile,final,0.638,0.000,0.124,0,0,7036142,"whole run --record, 150 MHz grade: SIGNOFF PASS 30; power 222.25 mW; budget W fast 275.38, N typ 136.31 mW"
