@@ -275,6 +275,8 @@ check-bad-inputs:
 	@TOP=ttd_tile RTL_FILES="$$(ls $(BAD_DIR)/tile_401/rtl/*.sv)" SDC=$(BAD_DIR)/tile_401/constraints/ttd_tile_w.sdc \
 	  OUT_DIR=$(BAD_DIR)/tile_401 BLACKBOX=ttd_channel FLOW_DIR=flow THREADS=$(THREADS) $(SYNTH_RUN) > $(BAD_DIR)/tile_401/synth.log 2>&1 \
 	  || { tail -20 $(BAD_DIR)/tile_401/synth.log; echo "[bad input] row_series_401: synthesis failed"; exit 1; }
-	$(call expect_failure,row_series_401,$(MAKE) --no-print-directory check-row-series-netlist ROW_NETLIST=$(BAD_DIR)/tile_401/synth.v \
+	@sed -e 's/^module ttd_tile(/module ttd_tile (/' $(BAD_DIR)/tile_401/synth.v > $(BAD_DIR)/tile_401/tile.v
+	$(call expect_failure,row_series_401,$(MAKE) --no-print-directory check-row-series-netlist ROW_NETLIST=$(BAD_DIR)/tile_401/tile.v \
 	  ROW_BENCH_DIR=$(abspath $(BAD_DIR))/row_series_401,^FAIL  ttd_row_header_tb +case=row_series +seed=5)
+	$(MAKE) --no-print-directory check-reset-bad-inputs
 	@echo "check-bad-inputs: every check failed on its bad input at grade $(CHECK_GRADE)"
