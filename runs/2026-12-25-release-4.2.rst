@@ -91,6 +91,8 @@ The skew, insertion delay and scan capture hold are worse than release 4.1's (0.
 
 ``make check-bad-inputs`` at the 150 MHz grade: 31 bad inputs failed as they must, then the run stopped on the release 4.0.1 tile of the row series check, which the bench refused for the form of its module line (``the check failed for another reason``). With the netlist in the routed form (``e7bc030``) that tile fails the series run with 858 errors, as it must, and the six bad inputs of the reset order and clear timing checks fail as they must. The bad inputs of the reset, coefficient backlog and FIFO reversal benches run inside their own checks.
 
-CI (``.ci/run``) passed on a clean clone of the release commit ``3a3b186`` in 468 s, 7 steps of 7.
+At the specification's grade ``make check-bad-inputs`` exited 0 after 38 bad inputs failed as they must, the reset ones included.
 
-Not run: ``make signoff`` from a clean checkout, the release bars (``signoff run --release``), and ``make check-bad-inputs`` at the specification's grade.
+CI (``.ci/run``) passed on a clean clone of the release commit ``3a3b186`` in 468 s, 7 steps of 7, and on one of ``ebdc017`` in 549 s.
+
+Not run: ``make signoff`` from a clean checkout, and the release bars (``signoff run --release``).
