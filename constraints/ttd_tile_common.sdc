@@ -103,11 +103,11 @@ set_false_path -hold -from [get_ports {mode_sel prst_n srst_n}]
 set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_w] -to [get_pins *u_pclk_mux.u_sync_n.stage1*/D]
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks pclk_w] -to [get_pins *u_pclk_mux.u_sync_n.stage1*/D]
-# Bound the pclk_n enable into the pclk_w synchronizer, because pclk_w and pclk_n have no fixed phase,
+# Bound the pclk_n enable into the first stages of its two pclk_w synchronizers, because pclk_w and pclk_n have no fixed phase,
 # again at 5 ns, below the shortest pclk_w period of both grades.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins *u_pclk_mux.u_sync_w.stage1*/D]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_seen*/D *u_pclk_mux.u_sync_ack.stage1*/D}]
 # Drop its hold check, which has no meaning between unrelated clocks.
-set_false_path -hold -from [get_clocks pclk_n] -to [get_pins *u_pclk_mux.u_sync_w.stage1*/D]
+set_false_path -hold -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_seen*/D *u_pclk_mux.u_sync_ack.stage1*/D}]
 
 # Bound the root stop and the processing clear
 # root_stop takes prst_n and the sample reset on pclk_w. Bound the released sample reset into its first stage, since sclk
@@ -115,14 +115,10 @@ set_false_path -hold -from [get_clocks pclk_n] -to [get_pins *u_pclk_mux.u_sync_
 set root_stop_pins [get_pins *u_clocking.root_stop?0?*/D]
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to $root_stop_pins
 set_false_path -hold -from [get_clocks sclk] -to $root_stop_pins
-# root_stop clears the clock mux, whose pclk_n synchronizer has no fixed phase to pclk_w. Bound it to one pclk_w period,
-# and drop its removal check, which has no meaning between unrelated clocks.
-set mux_clear_pins [get_pins *u_pclk_mux.u_sync_n.*/RESET_B]
-set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to $mux_clear_pins
-set_false_path -hold -from [get_clocks pclk_w] -to $mux_clear_pins
 # process_clear passes the stop on pclk_w to the clears of the processing crossing reset synchronizer. It changes only
-# while the processing root is stopped, two pclk_w edges after the stop, so no root edge meets it. Bound it to one
-# pclk_w period, and drop its removal check against the root, which the own reset bench asserts at every change.
+# while both gates of the clock mux are closed, one pclk_w edge after the mux reports the root stopped, and the mux
+# opens a gate only at the edge after the clear is withdrawn, so no root edge meets it. Bound it to one pclk_w period,
+# and drop its removal check against the root, which the own reset bench asserts at every change.
 set process_clear_pins [get_pins *u_clocking.u_process_cross_reset.stage*/RESET_B]
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to $process_clear_pins
 set_false_path -hold -from [get_clocks pclk_w] -to $process_clear_pins
@@ -133,6 +129,15 @@ set_false_path -hold -from [get_clocks pclk_w] -to $process_clear_pins
 # period, and drop its removal check, which has no meaning between unrelated clocks.
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
 set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
+# Bound the processing crossing reset and cross_hold, which ask for the sample side's clear on the pclk roots, into the
+# first stage of the sample crossing reset synchronizer on sclk, to one pclk_w period, and drop their hold check, which
+# has no meaning between unrelated clocks.
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
+set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
+# Bound the sample crossing reset into its synchronizer on pclk_w, which tells cross_hold that the sample side is in
+# reset, to one pclk_w period, and drop its hold check, which has no meaning between unrelated clocks.
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_clocking.u_sample_cross_sync.stage1*/D]
+set_false_path -hold -from [get_clocks sclk] -to [get_pins *u_clocking.u_sample_cross_sync.stage1*/D]
 
 # Bound the sample count
 # Keep the Gray count bits within 5 ns of each other, below every source period of both grades (10 ns and more for sclk),

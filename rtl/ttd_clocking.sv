@@ -12,37 +12,44 @@ module ttd_clocking (
   output logic sclk_root,
   output logic sample_rst_n,
   output logic sample_cross_rst_n,
-  output logic process_cross_rst_n
+  output logic process_cross_rst_n,
+  output logic beam_rst_n
 );
 
   logic       pclk_mux;
-  logic       mux_rst_n;
   logic [1:0] root_stop;
-  logic [1:0] process_clear;
+  logic       root_stopped;
+  logic       process_clear;
   logic       process_clear_n;
+  logic       cross_hold;
+  logic       sample_cross_seen;
   logic       sample_cross_clear_n;
+  logic       sample_cross_hold_n;
 
   // Stop the processing root, then clear its domain
-  // prst_n closes both gates of the mux at once, and srst_n two pclk_w edges
-  // after its fall. The processing domain is cleared two pclk_w edges after
-  // the stop, when an edge that passed a mux gate just before it has reached
-  // every sink, the coefficient SRAMs too. pclk_w runs in both modes. These
-  // registers sit ahead of the test muxes and have no reset.
+  // Either reset passes two pclk_w stages and asks the clock mux to stop. The
+  // mux closes each gate on its own clock, through the handshake of a
+  // handover, and reports root_stopped once both gates are closed. The
+  // processing domain is cleared at the next pclk_w edge, when an edge that
+  // passed a gate just before it has reached every sink, the coefficient
+  // SRAMs too. A stop that has begun always ends in the clear. pclk_w runs
+  // in both modes. These registers sit ahead of the test muxes and have no
+  // reset.
   always_ff @(posedge pclk_w) begin
     root_stop     <= {root_stop[0], prst_n && sample_rst_n};
-    process_clear <= {process_clear[0], prst_n && root_stop[1]};
+    process_clear <= !root_stopped;
   end
 
-  // Hold both clears inactive during scan test, as the synchronizers hold their outputs
-  assign mux_rst_n = (prst_n && root_stop[1]) || test_mode;
-  assign process_clear_n = process_clear[1] || test_mode;
+  // Hold the clear inactive during scan test, as the synchronizers hold their outputs
+  assign process_clear_n = process_clear || test_mode;
 
   // Select the processing clock
   ttd_clock_mux u_pclk_mux (
     .clk_w   (pclk_w),
     .clk_n   (pclk_n),
-    .rst_n   (mux_rst_n),
+    .run     (root_stop[1]),
     .select  (mode_sel),
+    .stopped (root_stopped),
     .clk_out (pclk_mux)
   );
 
@@ -83,19 +90,46 @@ module ttd_clocking (
   );
 
   // Clear the sample side of the crossings once the processing side is stopped
-  // After prst_n alone the sample side follows prst_n through two sclk stages,
-  // since the sample domain runs on. After srst_n it is cleared at once once the
-  // processing crossing reset is asserted, and with both resets at once, so no
-  // sample register that the processing side reads is cleared while that side
-  // runs. It is released two sclk edges after the sample reset and prst_n.
-  assign sample_cross_clear_n = (process_cross_rst_n || sample_rst_n) && (prst_n || srst_n);
+  // The processing crossing reset asserts only once the root is stopped. After
+  // srst_n it clears the sample side at once, since the sample domain is in
+  // reset. After prst_n alone it clears it through two sclk stages, since the
+  // sample domain runs on. cross_hold keeps that request from the first stopped
+  // cycle until the sample side is seen in reset on pclk_w, so the sample side is
+  // cleared even when prst_n rises before the stop has ended. The sample side is
+  // released two sclk edges after the sample reset and prst_n are both high.
+  always_ff @(posedge pclk_w) begin
+    cross_hold <= (root_stopped && process_clear) || (cross_hold && sample_cross_seen);
+  end
+
+  ttd_sync #(
+    .WIDTH (1)
+  ) u_sample_cross_sync (
+    .clk   (pclk_w),
+    .rst_n (1'b1),
+    .d     (sample_cross_rst_n),
+    .q     (sample_cross_seen)
+  );
+
+  assign sample_cross_clear_n = process_cross_rst_n || sample_rst_n;
+  assign sample_cross_hold_n  = !cross_hold && (prst_n || process_cross_rst_n);
 
   ttd_reset_sync u_sample_cross_reset (
     .clk         (sclk_root),
     .async_rst_n (sample_cross_clear_n),
-    .sync_rst_n  (prst_n),
+    .sync_rst_n  (sample_cross_hold_n),
     .test_mode   (test_mode),
     .rst_n       (sample_cross_rst_n)
+  );
+
+  // Turn the beam off two sclk edges after a reset falls
+  // The processing root may run some cycles longer, so every beam sample that
+  // leaves before the beam is off was written before the root stopped.
+  ttd_reset_sync u_beam_reset (
+    .clk         (sclk_root),
+    .async_rst_n (sample_rst_n),
+    .sync_rst_n  (prst_n),
+    .test_mode   (test_mode),
+    .rst_n       (beam_rst_n)
   );
 
 endmodule

@@ -13,6 +13,7 @@ module ttd_output_buffer #(
   input  logic signed [15:0] beam_q,
   input  logic               sclk,
   input  logic               sample_cross_rst_n,
+  input  logic               beam_rst_n,
   input  logic               blk_start,
   input  logic               writing,
   output logic               beam_on,
@@ -22,6 +23,7 @@ module ttd_output_buffer #(
   localparam logic [5:0] OVERLAP = 6'd16;
   localparam logic [7:0] READ_LEAD = 8'(LATENCY - 4);
 
+  logic        beam_off_n;
   logic [3:0]  queued_tag [2];
   logic        queue_write;
   logic        queue_read;
@@ -135,7 +137,6 @@ module ttd_output_buffer #(
       reading      <= 1'b0;
       read_address <= '0;
       read_issued  <= 1'b0;
-      beam_on      <= 1'b0;
     end else begin
       if (blk_start && !writing) begin
         read_address <= -READ_LEAD;
@@ -144,7 +145,18 @@ module ttd_output_buffer #(
       end
       reading     <= reading || (writing && read_address == 8'hff);
       read_issued <= reading;
-      beam_on     <= read_issued;
+    end
+  end
+
+  // Turn the beam off two sclk edges after either reset falls, before the
+  // processing root stops and the sample side of the crossings is cleared
+  assign beam_off_n = sample_cross_rst_n && beam_rst_n;
+
+  always_ff @(posedge sclk or negedge beam_off_n) begin
+    if (!beam_off_n) begin
+      beam_on <= 1'b0;
+    end else begin
+      beam_on <= read_issued;
     end
   end
 
@@ -154,7 +166,7 @@ module ttd_output_buffer #(
   assign read_margin = seen_count - read_address;
 
   output_overrun : assert property (
-    @(posedge sclk) disable iff (!sample_cross_rst_n || !process_cross_rst_n)
+    @(posedge sclk) disable iff (!beam_off_n || !process_cross_rst_n)
     reading |-> (read_margin != '0) && !read_margin[7]
   ) else $error("ttd_output_buffer: sample %0d read before it is written", read_address);
 

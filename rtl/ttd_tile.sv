@@ -50,6 +50,7 @@ module ttd_tile (
   logic               sample_rst_n;
   logic               sample_cross_rst_n;
   logic               process_cross_rst_n;
+  logic               beam_rst_n;
   logic               config_ready;
   /* verilator lint_on SYNCASYNCNET */
   logic               started;
@@ -110,7 +111,8 @@ module ttd_tile (
     .sclk_root           (sclk_root),
     .sample_rst_n        (sample_rst_n),
     .sample_cross_rst_n  (sample_cross_rst_n),
-    .process_cross_rst_n (process_cross_rst_n)
+    .process_cross_rst_n (process_cross_rst_n),
+    .beam_rst_n          (beam_rst_n)
   );
 
   // Block framing
@@ -296,6 +298,7 @@ module ttd_tile (
     .beam_q              (beam_q),
     .sclk                (sclk_root),
     .sample_cross_rst_n  (sample_cross_rst_n),
+    .beam_rst_n          (beam_rst_n),
     .blk_start           (cross_blk_start),
     .writing             (writing),
     .beam_on             (beam_on),

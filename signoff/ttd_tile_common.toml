@@ -88,6 +88,18 @@ scheme = "synchroniser"
 from = ["u_clocking.u_pclk_mux.request_n"]
 reason = "the pclk_w side requests pclk_n and waits for the acknowledgement, which returns through a synchronizer of its own"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_pclk_mux.u_sync_n.q"]
+gated_by = ["u_clocking.u_pclk_mux.halt", "u_clocking.u_pclk_mux.stopped", "u_clocking.u_pclk_mux.select_held", "u_clocking.u_pclk_mux.u_sync_w.q", "u_clocking.u_pclk_mux.request_n", "u_clocking.root_stop"]
+reason = "the pclk_n enable returns to pclk_w through two chains: the acknowledgement, and a first stage whose second stage is the pclk_w gate's enable register, which the mux's own pclk_w registers gate"
+
+# Sample crossing reset seen on pclk_w
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_sample_cross_reset.stage2"]
+reason = "cross_hold asks for the sample side's clear until it sees the sample crossing reset asserted through two pclk_w stages"
+
 # Gray counts and pointers
 [[crossing]]
 scheme = "synchroniser"
@@ -98,15 +110,9 @@ reason = "Gray codes that step by one per clock edge, so a sample taken during a
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_fifo.entry"]
-reason = "a FIFO word is read only after the synchronized write pointer shows it, it is not written again until the read pointer has passed it, and it is cleared only while the read side is stopped, because the sample crossing reset asserts only after prst_n has stopped the processing root, or after srst_n has stopped it and cleared the processing crossing reset"
+reason = "a FIFO word is read only after the synchronized write pointer shows it, it is not written again until the read pointer has passed it, and it is cleared only while the read side is stopped, because the sample crossing reset asserts only after the processing crossing reset, which the clear asserts once the clock mux reports both gates closed"
 
 # Resets
-[[crossing]]
-scheme = "other"
-from = ["prst_n"]
-to = ["u_clocking.u_pclk_mux.enable_w", "u_clocking.u_pclk_mux.request_n", "u_clocking.u_pclk_mux.held_count"]
-reason = "the clock mux enable and request are released while run_w, which follows prst_n through two stages, still holds their next state at the reset value, and the hold count while select_w, cleared by prst_n in the same stages, still holds it at zero, so the release cannot change them"
-
 [[crossing]]
 scheme = "reset"
 from = ["prst_n", "srst_n"]
@@ -119,13 +125,13 @@ reason = "the sample reset enters the root stop and the processing crossing rese
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clocking.root_stop"]
-reason = "prst_n and the sample reset pass two pclk_w stages before they stop the clock mux, whose registers are released while run_w, which follows the stop through two stages, holds their next state at the reset value"
+from = ["u_clocking.process_clear"]
+reason = "the clock mux reports both gates closed before the clear asserts, and opens a gate only after it is withdrawn, so it reaches the processing crossing reset synchronizer only while the root is stopped, and the synchronizer releases through two stages of the root"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clocking.process_clear"]
-reason = "the root stop passes two more pclk_w stages before it clears the processing crossing reset synchronizer, which it reaches only while the processing root is stopped, and which releases through two stages of the root"
+from = ["u_clocking.cross_hold"]
+reason = "cross_hold asks for the sample side's clear from the first cycle in which the root is stopped until the sample side is seen in reset, and enters only the first stage of the sample crossing reset synchronizer"
 
 # The kit's own Liberty revision, which synthesis, the layout and the hand-off views use, in place of the
 # older copy in the OpenROAD flow's platform folder
