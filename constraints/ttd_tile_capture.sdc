@@ -64,14 +64,14 @@ set_max_delay $pclk_w_period -ignore_clock_latency -from [get_ports {mode_sel pr
 set_false_path -hold -from [get_ports {mode_sel prst_n srst_n}]
 
 # Bound the clock mux handshake
-# Bound the pclk_n request into the pclk_n synchronizer, because pclk_w and pclk_n have no fixed phase.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_w] -to [get_pins *u_pclk_mux.u_sync_n.stage1*/D]
+# Bound the pclk_n request and the halt into their pclk_n synchronizers, because pclk_w and pclk_n have no fixed phase.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_w] -to [get_pins {*u_pclk_mux.request_seen*/D *u_pclk_mux.u_sync_halt.stage1*/D}]
 # Drop its hold check, which has no meaning between unrelated clocks.
-set_false_path -hold -from [get_clocks pclk_w] -to [get_pins *u_pclk_mux.u_sync_n.stage1*/D]
-# Bound the pclk_n enable into the first stages of its two pclk_w synchronizers, because pclk_w and pclk_n have no fixed phase.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_seen*/D *u_pclk_mux.u_sync_ack.stage1*/D}]
+set_false_path -hold -from [get_clocks pclk_w] -to [get_pins {*u_pclk_mux.request_seen*/D *u_pclk_mux.u_sync_halt.stage1*/D}]
+# Bound the closed pclk_n gate and the taken halt into their pclk_w synchronizers, because pclk_w and pclk_n have no fixed phase.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_gate*/D *u_pclk_mux.idle_request*/D *u_pclk_mux.u_sync_idle.stage1*/D *u_pclk_mux.u_sync_halted.stage1*/D}]
 # Drop its hold check, which has no meaning between unrelated clocks.
-set_false_path -hold -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_seen*/D *u_pclk_mux.u_sync_ack.stage1*/D}]
+set_false_path -hold -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_gate*/D *u_pclk_mux.idle_request*/D *u_pclk_mux.u_sync_idle.stage1*/D *u_pclk_mux.u_sync_halted.stage1*/D}]
 
 # Leave the crossings between the roots timed
 # Both roots run on tck here, so the sample count, the configuration FIFO pointers and its words are paths

@@ -98,16 +98,16 @@ set_max_delay $pclk_w_period -ignore_clock_latency -from [get_ports {mode_sel pr
 set_false_path -hold -from [get_ports {mode_sel prst_n srst_n}]
 
 # Bound the clock mux handshake
-# Bound the pclk_n request into the pclk_n synchronizer, because pclk_w and pclk_n have no fixed phase.
+# Bound the pclk_n request and the halt into their pclk_n synchronizers, because pclk_w and pclk_n have no fixed phase.
 # The 5 ns bound stays below the shortest pclk_w period of both grades (6.667 ns).
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_w] -to [get_pins *u_pclk_mux.u_sync_n.stage1*/D]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_w] -to [get_pins {*u_pclk_mux.request_seen*/D *u_pclk_mux.u_sync_halt.stage1*/D}]
 # Drop its hold check, which has no meaning between unrelated clocks.
-set_false_path -hold -from [get_clocks pclk_w] -to [get_pins *u_pclk_mux.u_sync_n.stage1*/D]
-# Bound the pclk_n enable into the first stages of its two pclk_w synchronizers, because pclk_w and pclk_n have no fixed phase,
+set_false_path -hold -from [get_clocks pclk_w] -to [get_pins {*u_pclk_mux.request_seen*/D *u_pclk_mux.u_sync_halt.stage1*/D}]
+# Bound the closed pclk_n gate and the taken halt into their pclk_w synchronizers, because pclk_w and pclk_n have no fixed phase,
 # again at 5 ns, below the shortest pclk_w period of both grades.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_seen*/D *u_pclk_mux.u_sync_ack.stage1*/D}]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_gate*/D *u_pclk_mux.idle_request*/D *u_pclk_mux.u_sync_idle.stage1*/D *u_pclk_mux.u_sync_halted.stage1*/D}]
 # Drop its hold check, which has no meaning between unrelated clocks.
-set_false_path -hold -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_seen*/D *u_pclk_mux.u_sync_ack.stage1*/D}]
+set_false_path -hold -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_gate*/D *u_pclk_mux.idle_request*/D *u_pclk_mux.u_sync_idle.stage1*/D *u_pclk_mux.u_sync_halted.stage1*/D}]
 
 # Bound the root stop and the processing clear
 # root_stop takes prst_n and the sample reset on pclk_w. Bound the released sample reset into its first stage, since sclk
@@ -124,16 +124,18 @@ set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to
 set_false_path -hold -from [get_clocks pclk_w] -to $process_clear_pins
 
 # Bound the crossing resets
-# Bound the processing crossing reset into the clears of the sample crossing reset synchronizer. It passes their gates
-# only while the sample reset is asserted, and then only falls, so it never releases them. Bound it to one pclk_w
-# period, and drop its removal check, which has no meaning between unrelated clocks.
-set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
-set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
-# Bound the processing crossing reset and cross_hold, which ask for the sample side's clear on the pclk roots, into the
-# first stage of the sample crossing reset synchronizer on sclk, to one pclk_w period, and drop their hold check, which
+# Bound the processing clear into the clears of the sample crossing reset synchronizer. It passes their gates only
+# while the sample reset is asserted, so under srst_n it clears the sample side while the sample domain is in reset, and
+# it is withdrawn only after the sample reset has left. Bound it to one pclk_w period, and drop its removal check, which
 # has no meaning between unrelated clocks.
-set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
-set_false_path -hold -from [get_clocks {pclk_w pclk_n}] -to [get_pins *u_sample_cross_reset.stage1*/D]
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
+set_false_path -hold -from [get_clocks pclk_w] -to [get_pins *u_sample_cross_reset.stage*/RESET_B]
+# Bound the processing clear and cross_hold, which ask for the sample side's clear on pclk_w, into the first stages of
+# the sample crossing and beam reset synchronizers on sclk, to one pclk_w period, and drop their hold check, which has
+# no meaning between unrelated clocks.
+set sample_clear_pins [get_pins {*u_sample_cross_reset.stage1*/D *u_beam_reset.stage1*/D}]
+set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks pclk_w] -to $sample_clear_pins
+set_false_path -hold -from [get_clocks pclk_w] -to $sample_clear_pins
 # Bound the sample crossing reset into its synchronizer on pclk_w, which tells cross_hold that the sample side is in
 # reset, to one pclk_w period, and drop its hold check, which has no meaning between unrelated clocks.
 set_max_delay $pclk_w_period -ignore_clock_latency -from [get_clocks sclk] -to [get_pins *u_clocking.u_sample_cross_sync.stage1*/D]

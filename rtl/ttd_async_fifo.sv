@@ -77,9 +77,18 @@ module ttd_async_fifo #(
   // Detect full from the top two Gray bits, and drop a write then
   assign wr_full = (write_gray == {~read_gray_seen[POINTER_WIDTH-1:POINTER_WIDTH-2], read_gray_seen[POINTER_WIDTH-3:0]});
 
+  // Check only once the reset has acted, and not the state of power-up
+  logic checking = 1'b0;
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The read side is cleared before the write side, and its pointer jumps to zero in between
   overflow : assert property (
-    @(posedge wr_clk) disable iff (!wr_rst_n || !rd_rst_n)
+    @(posedge wr_clk) disable iff (!wr_rst_n || !rd_rst_n || !checking)
     wr_valid |-> !wr_full
   ) else $error("ttd_async_fifo: write to a full FIFO is dropped");
 

@@ -71,9 +71,18 @@ module ttd_bin_sum (
     end
   end
 
+  // Check only once the reset has acted, and not the state of power-up
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that the channels deliver the same bin in the same cycle
   channel_alignment : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checking)
     (bin_valid != '0) |->
       (bin_valid == 4'b1111) &&
       (bin_index[1] == bin_index[0]) &&

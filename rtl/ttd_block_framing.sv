@@ -143,8 +143,17 @@ module ttd_block_framing (
   assign read_address = (read_tag * BLOCK_SIZE) - OVERLAP + {1'b0, read_position};
   assign read_lead = write_count - read_address;
 
+  // Check only once the reset has acted, and not the state of power-up
+  logic checking = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (!process_cross_rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   frame_overrun : assert property (
-    @(posedge pclk) disable iff (!process_cross_rst_n || !sample_cross_rst_n)
+    @(posedge pclk) disable iff (!process_cross_rst_n || !sample_cross_rst_n || !checking)
     (spacing != '0) && (spacing <= FRAME_LENGTH) && (read_tag != '0 || read_position >= 7'(OVERLAP))
       |-> (read_lead != '0) && !read_lead[7]
   ) else $error("ttd_block_framing: frame %0d reads address %0d before it is written", read_tag, read_address);

@@ -28,29 +28,28 @@ module ttd_clocking (
 
   // Stop the processing root, then clear its domain
   // Either reset passes two pclk_w stages and asks the clock mux to stop. The
-  // mux closes each gate on its own clock, through the handshake of a
-  // handover, and reports root_stopped once both gates are closed. The
-  // processing domain is cleared at the next pclk_w edge, when an edge that
-  // passed a gate just before it has reached every sink, the coefficient
-  // SRAMs too. A stop that has begun always ends in the clear. pclk_w runs
-  // in both modes. These registers sit ahead of the test muxes and have no
-  // reset.
+  // mux closes each gate on its own clock and reports root_stopped once both
+  // are closed. The processing domain is cleared at the next pclk_w edge, when
+  // an edge that passed a gate just before it has reached every sink, the
+  // coefficient SRAMs too. A stop that has begun always ends in the clear.
+  // pclk_w runs in both modes. These registers sit ahead of the test muxes and
+  // have no reset, and a start from all ones is a stop with the clear asserted.
   always_ff @(posedge pclk_w) begin
-    root_stop     <= {root_stop[0], prst_n && sample_rst_n};
-    process_clear <= !root_stopped;
+    root_stop     <= {root_stop[0], !(prst_n && sample_rst_n)};
+    process_clear <= root_stopped;
   end
 
   // Hold the clear inactive during scan test, as the synchronizers hold their outputs
-  assign process_clear_n = process_clear || test_mode;
+  assign process_clear_n = !process_clear || test_mode;
 
   // Select the processing clock
   ttd_clock_mux u_pclk_mux (
-    .clk_w   (pclk_w),
-    .clk_n   (pclk_n),
-    .run     (root_stop[1]),
-    .select  (mode_sel),
-    .stopped (root_stopped),
-    .clk_out (pclk_mux)
+    .clk_w        (pclk_w),
+    .clk_n        (pclk_n),
+    .stop_request (root_stop[1]),
+    .select       (mode_sel),
+    .stopped      (root_stopped),
+    .clk_out      (pclk_mux)
   );
 
   // Put the test clock on both roots
@@ -89,16 +88,17 @@ module ttd_clocking (
     .rst_n       (process_cross_rst_n)
   );
 
-  // Clear the sample side of the crossings once the processing side is stopped
-  // The processing crossing reset asserts only once the root is stopped. After
-  // srst_n it clears the sample side at once, since the sample domain is in
-  // reset. After prst_n alone it clears it through two sclk stages, since the
-  // sample domain runs on. cross_hold keeps that request from the first stopped
-  // cycle until the sample side is seen in reset on pclk_w, so the sample side is
-  // cleared even when prst_n rises before the stop has ended. The sample side is
-  // released two sclk edges after the sample reset and prst_n are both high.
+  // Clear the sample side of the crossings once the processing side is cleared
+  // The processing clear asserts only while the root is stopped. After srst_n
+  // it clears the sample side at once, since the sample domain is in reset.
+  // After prst_n alone it clears it through two sclk stages, since the sample
+  // domain runs on. cross_hold keeps that request from the first cycle of the
+  // clear until the sample side is seen in reset on pclk_w, so the sample side
+  // is cleared even when prst_n rises before the stop has ended. The sample
+  // side is released two sclk edges after the sample reset and prst_n are both
+  // high and cross_hold is clear.
   always_ff @(posedge pclk_w) begin
-    cross_hold <= (root_stopped && process_clear) || (cross_hold && sample_cross_seen);
+    cross_hold <= (root_stopped && !process_clear) || (cross_hold && sample_cross_seen);
   end
 
   ttd_sync #(
@@ -110,8 +110,8 @@ module ttd_clocking (
     .q     (sample_cross_seen)
   );
 
-  assign sample_cross_clear_n = process_cross_rst_n || sample_rst_n;
-  assign sample_cross_hold_n  = !cross_hold && (prst_n || process_cross_rst_n);
+  assign sample_cross_clear_n = process_clear_n || sample_rst_n;
+  assign sample_cross_hold_n  = !cross_hold && (prst_n || process_clear_n);
 
   ttd_reset_sync u_sample_cross_reset (
     .clk         (sclk_root),
@@ -121,13 +121,12 @@ module ttd_clocking (
     .rst_n       (sample_cross_rst_n)
   );
 
-  // Turn the beam off two sclk edges after a reset falls
-  // The processing root may run some cycles longer, so every beam sample that
-  // leaves before the beam is off was written before the root stopped.
+  // Turn the beam off two sclk edges after prst_n falls, and at once on srst_n
+  // The beam stays off until the sample side has been cleared.
   ttd_reset_sync u_beam_reset (
     .clk         (sclk_root),
     .async_rst_n (sample_rst_n),
-    .sync_rst_n  (prst_n),
+    .sync_rst_n  (prst_n && !cross_hold),
     .test_mode   (test_mode),
     .rst_n       (beam_rst_n)
   );

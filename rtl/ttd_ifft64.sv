@@ -342,9 +342,18 @@ module ttd_ifft64 (
     end
   end
 
+  // Check only once the reset has acted, and not the state of power-up
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check the bin order, which the pipeline itself never reads
   bin_order : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checking)
     in_valid && (in_first || fill != '0) |-> in_index == {<<{position}}
   ) else $error("ttd_ifft64: bin %0d at input position %0d", in_index, position);
 

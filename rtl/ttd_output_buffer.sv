@@ -97,8 +97,17 @@ module ttd_output_buffer #(
     end
   end
 
+  // Check only once the reset has acted, and not the state of power-up
+  logic checking_write = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (!process_cross_rst_n) begin
+      checking_write <= 1'b1;
+    end
+  end
+
   contiguous_write : assert property (
-    @(posedge pclk) disable iff (!process_cross_rst_n)
+    @(posedge pclk) disable iff (!process_cross_rst_n || !checking_write)
     write_enable |-> write_address == written_count
   ) else $error("ttd_output_buffer: write to %0d, expected %0d", write_address, written_count);
 
@@ -165,8 +174,17 @@ module ttd_output_buffer #(
 
   assign read_margin = seen_count - read_address;
 
+  // Check only once the reset has acted, and not the state of power-up
+  logic checking_read = 1'b0;
+
+  always_ff @(posedge sclk) begin
+    if (!beam_off_n) begin
+      checking_read <= 1'b1;
+    end
+  end
+
   output_overrun : assert property (
-    @(posedge sclk) disable iff (!beam_off_n || !process_cross_rst_n)
+    @(posedge sclk) disable iff (!beam_off_n || !process_cross_rst_n || !checking_read)
     reading |-> (read_margin != '0) && !read_margin[7]
   ) else $error("ttd_output_buffer: sample %0d read before it is written", read_address);
 

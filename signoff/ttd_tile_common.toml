@@ -86,13 +86,19 @@ reason = "mode_sel is an outside pin that may change at any time, and only the p
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clocking.u_pclk_mux.request_n"]
-reason = "the pclk_w side requests pclk_n and waits for the acknowledgement, which returns through a synchronizer of its own"
+gated_by = ["u_clocking.u_pclk_mux.u_sync_halt.q"]
+reason = "the pclk_w side requests pclk_n, whose second stage is the closed register of the pclk_n gate and takes the halt too, and waits for the gate to be seen open, which returns through synchronizers of its own"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.u_pclk_mux.u_sync_n.q"]
-gated_by = ["u_clocking.u_pclk_mux.halt", "u_clocking.u_pclk_mux.stopped", "u_clocking.u_pclk_mux.select_held", "u_clocking.u_pclk_mux.u_sync_w.q", "u_clocking.u_pclk_mux.request_n", "u_clocking.root_stop"]
-reason = "the pclk_n enable returns to pclk_w through two chains: the acknowledgement, and a first stage whose second stage is the pclk_w gate's enable register, which the mux's own pclk_w registers gate"
+from = ["u_clocking.u_pclk_mux.closed_n"]
+gated_by = ["u_clocking.u_pclk_mux.halt", "u_clocking.u_pclk_mux.stopped", "u_clocking.u_pclk_mux.select_held", "u_clocking.u_pclk_mux.u_sync_w.q", "u_clocking.u_pclk_mux.request_n", "u_clocking.u_pclk_mux.u_sync_halted.q", "u_clocking.u_pclk_mux.u_sync_idle.q", "u_clocking.root_stop"]
+reason = "the closed pclk_n gate returns to pclk_w through three chains: a plain synchronizer, and two first stages whose second stages are the pclk_w gate's hold register and the request register, which the mux's own pclk_w registers gate"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_pclk_mux.halt", "u_clocking.u_pclk_mux.u_sync_halt.q"]
+reason = "a stop passes to pclk_n, where it closes the pclk_n gate on its own clock, and returns to pclk_w before a pending request is withdrawn"
 
 # Sample crossing reset seen on pclk_w
 [[crossing]]
@@ -110,7 +116,7 @@ reason = "Gray codes that step by one per clock edge, so a sample taken during a
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_fifo.entry"]
-reason = "a FIFO word is read only after the synchronized write pointer shows it, it is not written again until the read pointer has passed it, and it is cleared only while the read side is stopped, because the sample crossing reset asserts only after the processing crossing reset, which the clear asserts once the clock mux reports both gates closed"
+reason = "a FIFO word is read only after the synchronized write pointer shows it, it is not written again until the read pointer has passed it, and it is cleared only while the read side is stopped, because the sample crossing reset asserts only with or after the processing clear, which asserts once the clock mux reports both gates closed"
 
 # Resets
 [[crossing]]
@@ -120,18 +126,18 @@ reason = "srst_n is asserted at once in the sample domain, either reset stops th
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clocking.u_process_cross_reset.stage2", "u_clocking.u_sample_reset.stage2"]
-reason = "the sample reset enters the root stop and the processing crossing reset enters the sample crossing reset's clear, so both sides of every crossing are held while either reset is asserted, and the sample side is cleared only once the processing root is stopped"
+from = ["u_clocking.u_sample_reset.stage2"]
+reason = "the sample reset enters the root stop through two pclk_w stages, so either reset stops the processing root, and both sides of every crossing are held while either reset is asserted"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_clocking.process_clear"]
-reason = "the clock mux reports both gates closed before the clear asserts, and opens a gate only after it is withdrawn, so it reaches the processing crossing reset synchronizer only while the root is stopped, and the synchronizer releases through two stages of the root"
+reason = "the clock mux reports both gates closed before the clear asserts, and opens a gate only after it is withdrawn, so it reaches the processing crossing reset synchronizer and the sample crossing reset synchronizer only while the root is stopped, and each releases through two stages of its own clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_clocking.cross_hold"]
-reason = "cross_hold asks for the sample side's clear from the first cycle in which the root is stopped until the sample side is seen in reset, and enters only the first stage of the sample crossing reset synchronizer"
+reason = "cross_hold asks for the sample side's clear from the first cycle of the processing clear until the sample side is seen in reset, and keeps the beam off meanwhile, entering only the first stages of the sample crossing and beam reset synchronizers"
 
 # The kit's own Liberty revision, which synthesis, the layout and the hand-off views use, in place of the
 # older copy in the OpenROAD flow's platform folder
