@@ -1,14 +1,14 @@
 Checks beside sign-off
 ======================
 
-The sign-off command judges each level on its own. Twenty-four checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, proofs of the tag queue mutants and of two registers without reset, the row header benches, the reset order of the netlists, the timing of the processing clear on the routed tile, the reset and configuration bench, the configuration FIFO through a reversed mux handover, coefficient writes queued behind it, and the output deadline margin. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
+The sign-off command judges each level on its own. Twenty-five checks, short scripts under ``scripts/`` and tests under ``tests/``, cover what it does not: scan shift through every chain, a four-state reset, the latency and the mode switch on the RTL and the netlists, the plain channels between the strips, the skew, insertion delay and timing of the flat tile, with the four channels inside it, the timing of the flat tile in scan capture, a stricter antenna deck on the tile's GDS, the equivalence of two FFT mutants that the sign-off command does not prove, a read-back of the hand-off views, the unit tests, processing resets across held coefficient writes, proofs of the tag queue mutants and of two registers without reset, the row header benches, the reset order of the netlists, the timing of the processing clear on the routed tile, the clears of the clock mux's gate enables, the reset and configuration bench, the configuration FIFO through a reversed mux handover, coefficient writes queued behind it, and the output deadline margin. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits non-zero on a failure. A check that cannot run, because a file, a report line or a figure is missing, fails.
 
 Every script takes its netlist, DEF or stage as an argument and otherwise reads the latest stage of each level that exists under ``build/``, in the order ``final``, ``9_route``, ``8_global_route``, ``7_clock_tree``, ``6_place`` and ``5_scan_stitch``. Work files and logs go to ``build/checks/GRADE/``.
 
 Running the checks
 ------------------
 
-You run all of them with ``make checks``, which runs each of the twenty-four targets in ``CHECK_TARGETS``, counts and fails if any failed. The targets are in ``flow/checks.mk`` and the files that it includes beside it (``flow/reset_checks.mk``, ``flow/reset_bench.mk``, ``flow/coef_backlog.mk`` and ``flow/row_bench.mk``). They judge what has been built and never start the flow. Only the reset bench fetches something first, the release 4.1 RTL from its commit.
+You run all of them with ``make checks``, which runs each of the twenty-five targets in ``CHECK_TARGETS``, counts and fails if any failed. The targets are in ``flow/checks.mk`` and the files that it includes beside it (``flow/reset_checks.mk``, ``flow/reset_bench.mk``, ``flow/coef_backlog.mk`` and ``flow/row_bench.mk``). They judge what has been built and never start the flow. Only the reset bench fetches something first, the release 4.1 RTL from its commit.
 
 The checks read the build folder that ``CHECK_BUILD`` names (the environment variable ``TTD_BUILD`` for the scripts), ``build/`` unless you give another, and the RTL in ``CHECK_RTL``, ``rtl/`` unless given. The checks of release 4.1, made as a change of the routed release 4.0.1 tile, run at its commit ``42e7edf`` (:doc:`flow`, section Release 4.1 change).
 
@@ -75,9 +75,12 @@ Every check runs at one speed grade, ``make checks CHECK_GRADE=133`` for the spe
    * - ``check-clear-timing``
      - ``check_clear_timing.py``
      - The latest netlist of each level with the SPEF of each corner, as ``check-flat-timing``
+   * - ``check-gate-enables``
+     - ``check_gate_enables.py``
+     - ``synth.v`` of the tile and the kit's slow Liberty files
    * - ``check-reset-bench``
      - ``tests/bench/run_bench.sh``, ``sim_bench.sh``
-     - The RTL, the release 4.1 RTL from commit ``42e7edf`` with its row header patch, ``tests/bench/ttd_reset_config_tb.sv``, ``tests/bench/ttd_clear_monitor.sv``, the cases ``config_burst``, ``config_burst_switch`` and ``reset_release`` and the patch ``tests/cases/process_clear_one_stage.patch``
+     - The RTL, the release 4.1 RTL from commit ``42e7edf`` with its row header patch, ``tests/bench/ttd_reset_config_tb.sv``, ``tests/bench/ttd_clear_monitor.sv``, the cases ``config_burst``, ``config_burst_switch`` and ``reset_release`` and the patch ``tests/cases/process_clear_before_stopped.patch``
    * - ``check-fifo-reversal``
      - ``tests/unit/run_fifo_reversal.sh``
      - ``rtl/ttd_clock_mux.sv``, ``rtl/ttd_async_fifo.sv`` and the FIFO depth in ``rtl/ttd_tile.sv``, with ``tests/unit/config_fifo_reversal_tb.sv``
@@ -232,16 +235,21 @@ Reset order
 ``make check-reset-order`` runs ``scripts/check_reset_order.py`` on the synthesized netlists of both levels, the channel linked under each of the four instances, with ``test_mode`` and ``scan_en`` held at 0 as in modes W and N. It is structural and times nothing. It fails unless both parts hold:
 
 - No input port reaches a write pin of a coefficient SRAM (``A_MEN``, ``A_WEN``, ``A_ADDR``, ``A_DIN``, ``A_BM``) through logic and asynchronous clears alone. A reset must pass a clocked stage on its way to the SRAM, so that its timing against the last root edge is set on ``pclk_w``.
-- Every ``sclk`` register that a processing register reads, apart from the outputs of the reset synchronizers, is cleared only while the processing crossing reset is asserted or every gate of the processing root is held closed. A clear that follows the processing crossing reset through ``sclk`` stages must assert within the specification's 135 ns less three of the slowest processing periods. The crossings of the netlist are compared with the list of the sign-off configuration, and a listed crossing that no processing register reads fails.
+- Every ``sclk`` register that a processing register reads, apart from the outputs of the reset synchronizers, is cleared only while the processing crossing reset is asserted or every gate of the processing root is held closed. A ``pclk_w`` register that forces the processing clear at the next edge may lead it, and a register that only keeps a state that it already holds (``cross_hold``) is accepted where it forces the clear's next state. A loop through other registers fails. A clear that follows the processing clear through ``sclk`` stages must assert within the specification's 135 ns less the mode N stop through the halt synchronizer, the ``pclk_n`` gate and its return (five ``pclk_w`` and four ``pclk_n`` periods, 52.5 ns at the specification's grade). The crossings of the netlist are compared with the list of the sign-off configuration, and a listed crossing that no processing register reads fails.
 
 ``RESET_ORDER_OPTIONS`` passes options to the script, such as other netlists. The script prints the registers of each clear net with its verdict and the stages that it follows.
 
 Processing clear timing
 -----------------------
 
-``make check-clear-timing`` times the flat routed tile, with the four channels inside it, at the slow and fast corners in modes W and N. It checks that no clear of the processing domain reaches a coefficient SRAM write pin before the last root edge and the SRAM's hold. After a ``prst_n`` fall, the last edge is bounded by the fall of the mux gate's enable, which ``prst_n`` clears directly, plus the gate's setup and hold and the clock delay from the gate to the SRAM. The earliest clear comes from ``process_clear[1]``, one ``pclk_w`` period after the first edge that can take the fall. After an ``srst_n`` fall, the mux is cleared from ``root_stop[1]`` at a ``pclk_w`` edge, and the earliest clear leaves ``process_clear[1]`` two ``pclk_w`` periods after that edge. The check also requires the first stage of the processing crossing reset synchronizer to be tied high, so that the reset can never assert on a running root. The release of that reset is a recovery check, which the sign-off times. ``make check-reset-bad-inputs`` rewires the netlists so that ``prst_n`` clears the synchronizer, ``srst_n`` no longer stops the root, or the synchronizer takes ``srst_n``, and the check must fail on each.
+``make check-clear-timing`` times the flat routed tile, with the four channels inside it, at the slow and fast corners in modes W and N. It checks that no clear of the processing domain reaches a coefficient SRAM write pin before the last root edge and the SRAM's hold. The stop is taken at the edge at which the gate's register takes it, ``hold_w`` in mode W and ``closed_n`` in mode N. The last edge is bounded by the fall of that gate's enable plus the gate's setup and hold and the clock delay from the gate to the SRAM, and the check also requires the enable to fall in time for the gate's next edge. The earliest clear leaves ``process_clear`` two ``pclk_w`` periods after the edge that sets ``hold_w`` in mode W, and in mode N three ``pclk_w`` periods after the first ``pclk_w`` edge that can take the closed ``pclk_n`` gate into ``u_sync_idle``. The edge counts come from the RTL, and the check finds a path along each link of the chain from ``prst_n`` and ``srst_n`` through ``root_stop`` to ``process_clear``, without judging the link's logic. Any path from either reset to a write pin through clears alone fails. The check also requires the first stage of the processing crossing reset synchronizer to be tied high, so that the reset can never assert on a running root. The release of that reset is a recovery check, which the sign-off times. ``make check-reset-bad-inputs`` rewires the netlists so that ``prst_n`` clears the synchronizer, ``srst_n`` no longer stops the root, the synchronizer takes ``srst_n``, or the mode N stop no longer waits for the ``pclk_n`` gate, and the check must fail on each.
 
-The script runs one timer session a corner and prints, for each reset, mode and coefficient SRAM, the stop, the window of the gate, the clock delay, the last edge, the earliest clear with its route and the slack. On the routed release 4.2 tile the worst slack is +6.405 ns at the 150 MHz grade (slow corner, mode W, ``prst_n``, ``u_channel1`` at ``A_DIN[30]``), and every ``srst_n`` figure is at least +12.5 ns. The bounds take root edges at any time and credit no reconvergence. A reset that falls while a mode handover is under way is not timed. ``CLEAR_TIMING_OPTIONS=--synthesized`` times the synthesized netlists instead, with ideal clocks and 5.1 ns from a mux gate to the SRAMs.
+The script runs one timer session a corner and prints, for each reset, mode and coefficient SRAM, the stop, the window of the gate, the clock delay, the last edge, the earliest clear with its route and the slack. The figures of the release are in its run record. The bounds take root edges at any time and credit no reconvergence. A reset that falls while a mode handover is under way is not timed. ``CLEAR_TIMING_OPTIONS=--synthesized`` times the synthesized netlists instead, with ideal clocks and 5.1 ns from a mux gate to the SRAMs.
+
+Clock mux gate enables
+----------------------
+
+``make check-gate-enables`` runs ``scripts/check_gate_enables.py`` on the synthesized tile, with the channels left as black boxes. It finds the two clock gates of ``u_clocking.u_pclk_mux`` and traces each gate's clock pin to its port, ``pclk_w`` or ``pclk_n``. It then traces the gate's enable, and its test enable unless tied, through logic to registers and ports. It fails when the enable's cone reaches a port, when a register in it is clocked from the other root, or when such a register has a clear or preset that is not tied inactive and comes from a port, from the other root or from a register that has such a clear itself. It judges every other register of the mux by the same rule, and it fails unless it finds exactly two gates. No input is held constant, so ``test_mode`` counts as a port. So no gate enable of the processing root can change at a time that its own clock does not set. On release 4.2's netlist the check fails with ten lines, among them ``enable register u_clocking.u_pclk_mux.enable_w is cleared (RESET_B) from the port prst_n`` and ``enable register u_clocking.u_pclk_mux.u_sync_n.q is cleared (RESET_B) from u_clocking.root_stop[1], clocked by pclk_w``. ``make check-reset-bad-inputs`` clears ``hold_w`` from ``prst_n`` and the first stage on ``pclk_n`` from ``root_stop[1]``, and the check must fail on each.
 
 Reset and configuration bench
 -----------------------------
@@ -251,12 +259,12 @@ Reset and configuration bench
 - On the RTL, the header bursts in modes W and N, the burst across a switch from N to W, releases of ``prst_n`` and of both resets at 2 to 6 ``sclk`` edges before a block start, and releases of each reset at 1 to 10 edges before a block start, at four phases of the slot in both modes, which measure the release windows. Every run must end with ``BENCH PASS``.
 - On the release 4.1 RTL, taken from commit ``42e7edf`` with its row header patch, the bursts and the releases before a block start. Every run must fail, in Verilator with the RTL's assertions let run on so that the bench itself finds the lost change or the wrong beam.
 
-At the specification's grade it then runs three releases whose windows are narrowed below what the RTL does (``+taken_from``, ``+drop_limit``, ``+take_limit``), and two releases in mode N on a copy of the RTL whose processing clear has one stage (``tests/cases/process_clear_one_stage.patch``). All five must fail. The monitor ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block in every run on the RTL, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root, which is the condition that the constraints rely on when they drop the clear's removal check. With one stage the clear changes exactly one period after the last root edge in mode W, which the monitor allows, so the runs of that patch are in mode N.
+At the specification's grade it then runs three releases whose windows are narrowed below what the RTL does (``+taken_from``, ``+drop_limit``, ``+take_limit``), and two releases, one in mode W and one in mode N, on a copy of the RTL whose processing clear is taken from the mux's stop request instead of ``stopped``, before both gates are closed (``tests/cases/process_clear_before_stopped.patch``). All five must fail. The monitor ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block in every run on the RTL, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root, which is the condition that the constraints rely on when they drop the clear's removal check.
 
 Configuration FIFO through a reversed handover
 ----------------------------------------------
 
-``make check-fifo-reversal`` runs ``tests/unit/run_fifo_reversal.sh``, which builds ``tests/unit/config_fifo_reversal_tb.sv`` in Verilator with ``ttd_clock_mux`` and ``ttd_async_fifo`` at the depth that ``rtl/ttd_tile.sv`` gives the configuration FIFO. The bench runs the clocks of the specification's grade, with ``sclk`` at its mode N rate, pushes a request in every slot and pops one at every edge of the mux's output. ``mode_sel`` rises at 500 ns and falls between 1440 and 1510 ns, in steps of 1 ns, around the end of the 128-cycle hold, and ``sclk`` runs at its mode W rate from the next slot. Each of the 71 falls runs at three sets of clock phases, and each of the 213 runs must read every request in order with none dropped. An 8-entry FIFO fails 21 of them, and that is the check's bad input.
+``make check-fifo-reversal`` runs ``tests/unit/run_fifo_reversal.sh``, which builds ``tests/unit/config_fifo_reversal_tb.sv`` in Verilator with ``ttd_clock_mux`` and ``ttd_async_fifo`` at the depth that ``rtl/ttd_tile.sv`` gives the configuration FIFO. The bench runs the clocks of the specification's grade, with ``sclk`` at its mode N rate, pushes a request in every slot and pops one at every edge of the mux's output. ``mode_sel`` rises at 500 ns and falls between 1440 and 1510 ns, in steps of 1 ns, around the end of the 128-cycle hold, and ``sclk`` runs at its mode W rate from the next slot. Each of the 71 falls runs at three sets of clock phases, and each of the 213 runs must read every request in order with none dropped. The check also fails when no fall of a set of phases reverses a handover. Since the reversal of release 4.3 is shorter, an 8-entry FIFO passes every run, and the check's bad input is a 4-entry FIFO, which fails 142 runs.
 
 Coefficient writes behind a reversed handover
 ---------------------------------------------
@@ -398,20 +406,26 @@ Bad inputs
      - The clears of ``u_process_cross_reset`` moved to ``prst_n``
      - ``prst_n`` reaches the coefficient SRAM write pins through clears
    * - Reset order, ``make check-reset-bad-inputs``
-     - The clears of ``u_sample_cross_reset`` moved to ``srst_n``, and, in a second run, the clear of the ``pclk_w`` gate's enable tied inactive, so that ``prst_n`` no longer stops the root
+     - The clears of ``u_sample_cross_reset`` moved to ``srst_n``, and, in a second run, ``cross_hold`` taken from the mux's ``halt``, so that the sample side is cleared on the stop request while the root runs
      - The clear of the sample crossing registers can assert while the processing root runs
    * - Clear timing, ``make check-reset-bad-inputs``
      - The clears of ``u_process_cross_reset`` moved to ``prst_n``, at the slow corner
      - ``prst_n`` fall: the clear reaches a write pin before the last clock edge
    * - Clear timing, ``make check-reset-bad-inputs``
-     - The input of ``root_stop[0]`` tied high, so that ``srst_n`` no longer stops the root
+     - The input of ``root_stop[0]`` tied low, so that ``srst_n`` no longer stops the root
      - ``srst_n`` fall reaches no D pin of ``root_stop``
    * - Clear timing, ``make check-reset-bad-inputs``
      - The first stage of ``u_process_cross_reset`` fed from ``srst_n``
      - The first stage not tied high
+   * - Clear timing, ``make check-reset-bad-inputs``
+     - The second stage of ``u_sync_idle`` tied high, so that the mode N stop no longer waits for the ``pclk_n`` gate
+     - ``u_sync_idle.stage1`` reaches no D pin of ``u_sync_idle.q`` in mode N
+   * - Gate enables, ``make check-reset-bad-inputs``
+     - The clear of ``hold_w`` moved to ``prst_n``, and, in a second run, the clear of ``request_seen`` to ``root_stop[1]``
+     - The enable register cleared from the port ``prst_n``, and the ``pclk_n`` register cleared from a ``pclk_w`` register
    * - Configuration FIFO through a reversed handover
-     - ``tests/unit/run_fifo_reversal.sh`` with an 8-entry FIFO
-     - ``FAIL  fifo reversal: phases ...``, requests dropped in 21 of 213 runs
+     - ``tests/unit/run_fifo_reversal.sh`` with a 4-entry FIFO
+     - ``FAIL  fifo reversal: phases ...``, ``overflow`` fired and requests dropped
    * - Output deadline margin
      - ``tests/cases/clock_mux_hold_bypassed.patch``, a copy of the RTL whose mux follows a select of ``pclk_n`` at once
      - ``output_overrun`` fired in a burst of five changes of ``mode_sel``

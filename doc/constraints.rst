@@ -200,7 +200,7 @@ Crossings and asynchronous inputs
      - Why the bound holds the crossing
    * - clock select and both resets
      - ports ``mode_sel``, ``prst_n``, ``srst_n``
-     - ``*u_pclk_mux.u_sync_w``, ``*u_clocking.root_stop``, ``*u_clocking.process_clear``, the reset synchronizers and the clock mux clears
+     - ``*u_pclk_mux.u_sync_w``, ``*u_clocking.root_stop``, and the first stages of the reset synchronizers
      - one ``pclk_w`` period (7.5, 6.667)
      - Outside pins with no clock. The bound only keeps the wires short.
    * - clock mux request
@@ -210,29 +210,29 @@ Crossings and asynchronous inputs
      - Handshake between unrelated clocks. Each side waits for the other's answer.
    * - clock mux acknowledge
      - ``pclk_n``
-     - ``*u_pclk_mux.u_sync_w``
+     - ``*u_pclk_mux.u_sync_ack`` and ``*u_pclk_mux.idle_seen``
      - 5.0
-     - As above.
+     - As above. ``idle_seen`` is the first stage of a synchronizer whose second stage is the enable of the ``pclk_w`` gate.
    * - sample reset into the root stop
      - ``sclk``
      - ``*u_clocking.root_stop``
      - one ``pclk_w`` period (7.5, 6.667)
      - One bit, sampled until it is stable.
-   * - root stop
-     - ``pclk_w``
-     - clears of ``*u_pclk_mux.u_sync_n``
-     - one ``pclk_w`` period (7.5, 6.667)
-     - The synchronizer's input, ``request_n``, is held at 0 until the start flag has passed ``u_sync_w``, so the release of its clear changes nothing, and its removal check against ``pclk_n`` is dropped.
    * - processing clear
      - ``pclk_w``
      - clears of ``*u_process_cross_reset``
      - one ``pclk_w`` period (7.5, 6.667)
-     - ``process_clear`` passes the root stop two ``pclk_w`` edges late and changes only while the processing root is stopped, so no root edge meets it. In mode W the root is ``pclk_w`` too, and the removal check that the timer sees against it is dropped, because that edge cannot occur. The project's reset bench asserts at every change of the clear that the root has no rising edge within one ``pclk_w`` period of it, and the clear timing check times the clear against the last root edge at the coefficient SRAMs.
+     - ``process_clear`` follows the mux's ``stopped`` one ``pclk_w`` edge late and changes only while both gates of the mux are closed: the mux opens a gate at the edge at which the clear is withdrawn, so no root edge meets it. In mode W the root is ``pclk_w`` too, and the removal check that the timer sees against it is dropped, because that edge cannot occur. The project's reset bench asserts at every change of the clear that the root has no rising edge within one ``pclk_w`` period of it, and the clear timing check times the clear against the last root edge at the coefficient SRAMs.
    * - into the sample crossing reset synchronizer
      - ``pclk_w``, ``pclk_n``
-     - ``*u_sample_cross_reset``
+     - ``*u_sample_cross_reset.stage1``
      - one ``pclk_w`` period (7.5, 6.667)
-     - From release 4.2 the first stage takes ``prst_n``, so no processing register reaches it and the bound times no path.
+     - ``cross_hold`` and the processing crossing reset ask for the sample side's clear through this first stage. Each is a register output that changes once per reset, and the request is held until the sample side is seen in reset.
+   * - sample crossing reset seen on ``pclk_w``
+     - ``sclk``
+     - ``*u_clocking.u_sample_cross_sync``
+     - one ``pclk_w`` period (7.5, 6.667)
+     - One bit, held until it is seen, which ends the request of ``cross_hold``.
    * - processing crossing reset asserted
      - ``pclk_w``, ``pclk_n``
      - clears of ``*u_sample_cross_reset``

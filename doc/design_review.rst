@@ -287,8 +287,8 @@ The plan of release 4.2 (specification, section Release 4.2) was reviewed by som
    * - R42-2
      - ``prst_n`` falls within the setup and hold window of a clock gate's latch in the mux, just before a rising edge that carries a coefficient write. ``prst_n`` clears ``enable_w``, ``request_n`` and the ``pclk_n`` enable at any time relative to their clocks, so the latch can go metastable and the root can give a shortened pulse. At a coefficient SRAM with a write on its port such a pulse breaks the macro's minimum pulse width, and the word may neither land nor be lost. The table is not reset, so a corrupt coefficient stays until it is written again.
      - high, rare
-     - None. ``prst_n`` has cleared the gates' enables asynchronously in every release since 1.0. A synchronous stop of the mux would need a separate path for power-up, and it was not made in release 4.2. The interface states the case.
-     - No test. ``make check-clear-timing`` takes the gate's setup and hold as the window of the last edge, and no run makes the latch metastable.
+     - Release 4.3: the mux has no reset, and a reset stops each gate on its own clock through the handshake of a handover (section Release 4.3).
+     - ``make check-gate-enables``, which fails on the release 4.2 netlist.
    * - R42-3
      - Nothing held the clear of ``prst_n`` behind the last root edge at the coefficient SRAMs. ``prst_n`` can reach ``process_clear[0]`` at t and the mux clears at t + 6 ns, both within their bound of one ``pclk_w`` period, so the clear at the second edge after t, as early as t + 7.6 ns, comes before the last edge reaches the SRAM at t + 11.1 ns. Without skew the order rested on about 1.0 ns at the 150 MHz grade, and the constraints drop the removal check.
      - medium
@@ -302,8 +302,8 @@ The plan of release 4.2 (specification, section Release 4.2) was reviewed by som
    * - R42-5
      - After a ``prst_n`` fall the last beam sample is read up to 26.25 ns after the fall (23.3 ns at the 150 MHz grade), two ``pclk_w`` periods and one ``sclk`` period, and it must have been written before the root stopped. The worst reversal of a handover leaves 20.43 and 18.22 ns of margin, so a fall just before the least-margin sample is written can put out the upstream word plus a beam word 256 slots old.
      - medium
-     - None in release 4.2. The interface states the case. A least margin of 20 ns plus that read time, or a beam zeroed for a read address that is not below the synchronized written count, would close it.
-     - No test. ``make check-output-margin`` measures the margin of the reversal.
+     - Release 4.3: a reversal costs at most three ``pclk_n`` and two ``pclk_w`` periods and leaves at least 30.46 and 26.59 ns by the derived bound, more than the 26.25 and 23.3 ns after which the last beam sample is read.
+     - ``make check-output-margin``.
    * - R42-6
      - Placeholders stood where verification needs figures: the margin of release 4.2, the first word after ``srst_n``, the edge from which the beam is off after ``prst_n``, the first edge whose block start becomes block 0, and the window.
      - low
@@ -312,8 +312,8 @@ The plan of release 4.2 (specification, section Release 4.2) was reviewed by som
    * - R42-7
      - Under ``prst_n`` alone the processing side and the sample side of the crossings are cleared at different edges. In between, the sample side's pointer synchronizers sample Gray pointers that jump to 0 at a time arbitrary to ``sclk``. With the write pointer at 8 the FIFO shows full, and a header taken in those slots fires ``overflow``, and ``output_overrun`` can fire too. No wrong word reaches the ports, but the plan said that no assertion fires.
      - low
-     - None. It concerns the RTL assertions alone, and the top chapter says that both can fire there.
-     - No run aims at it.
+     - Release 4.3: ``overflow`` is disabled while either side of the FIFO is in reset, and ``output_overrun`` while the beam is off or the processing side is in reset.
+     - The locked bench's reset runs and ``make check-reset-bench`` run with both assertions.
    * - R42-8
      - Two sentences were wrong. The interface said that after ``srst_n`` the next strobe on ``casc_in_blk`` becomes block 0, against its own rule for a missed strobe, and the resets sections said that no register is cleared at an arbitrary time relative to its clock while its domain runs, while under ``srst_n`` the sample side of the crossings is cleared at a time that the processing root sets while ``sclk`` runs.
      - low
@@ -322,5 +322,50 @@ The plan of release 4.2 (specification, section Release 4.2) was reviewed by som
    * - R42-9
      - One W to N to W switch whose ``mode_sel`` fall reverses a handover that has just started, aimed at slot 19 to 21 of a block, leaves an output deadline margin of 20.43 ns at the specification's grade and 18.22 ns at the 150 MHz grade, against the target of 20 ns. Release 4.1 has it too: 23.15 and 19.73 ns with the reversal aimed there. Its earlier figures of 45.46 and 38.30 ns came from orderings that did not aim it.
      - medium
-     - None in release 4.2, so the miss of 1.78 ns at the 150 MHz grade is open. No hold count of the mux changes it.
-     - ``make check-output-margin``, which therefore fails at the 150 MHz grade.
+     - Release 4.3: the cost of a reversal falls from three ``pclk_w`` and four ``pclk_n`` periods to three ``pclk_n`` and two ``pclk_w`` periods (section Release 4.3).
+     - ``make check-output-margin`` at both grades.
+
+Release 4.3
+-----------
+
+Release 4.3 stops each gate of the clock mux on its own clock and shortens a reversed handover (specification, section Release 4.3). Its first version was reviewed apart from its design, with the requirements, the documents and the RTL, in zero-delay runs of the mux and of the tile with delays on the handshake nets, 22 seeds of the mux's unit test and 648 single resets. The faults found are these, and the second version of the RTL, which the release is built from, carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R43-1
+     - The mux had no reset, and under a stop it withdrew a request only once ``pclk_n`` had acknowledged it. In a four-state simulation of the netlist the loop of the request through both synchronizers never left X, so 545 registers and ``casc_out_valid`` stayed unknown after reset, and a start from all ones opened both gates with the processing domain out of reset, which fired RTL assertions in the sign-off's gate-level runs.
+     - high
+     - A stop passes ``halt`` to ``pclk_n``, which closes its gate on its own clock, and a pending request is withdrawn once the halt is seen back on ``pclk_w``. The stop state, the closed gates and the processing clear are stored as ones. The top's RTL assertions check only once their reset has acted.
+     - ``make check-reset-netlist``, the sign-off's ``gatesim``.
+   * - R43-2
+     - A second ``prst_n`` within a few cycles of the release cleared the sample side of the crossings through ``process_cross_rst_n``, which is still low while the processing side restarts, so the processing side could run on a cleared sample side (72 of 504 cases).
+     - medium
+     - The sample crossing reset takes the processing clear, which is asserted only while the root is stopped.
+     - ``make check-reset-bench``.
+   * - R43-3
+     - A stop that met a handover to ``pclk_n`` waited for the handover to end, so at the specification's grade a reset of 135 ns could end before the sample side was cleared, and the beam could come on again before it.
+     - medium
+     - The halt closes the ``pclk_n`` gate within three ``pclk_n`` edges, and ``cross_hold`` keeps the beam off until the sample side is in reset.
+     - ``make check-reset-bench``, ``tests/unit/clock_mux_test.sv``.
+   * - R43-4
+     - The bound of one reversal was written as three ``pclk_n`` and two ``pclk_w`` periods in places where the first version cost four ``pclk_n`` and one ``pclk_w`` period, and a sentence said that the bound needs coincident edges.
+     - low
+     - The second version withdraws the request one edge sooner, which makes three ``pclk_n`` and two ``pclk_w`` periods the bound (specification, section Release 3.0).
+     - ``make check-output-margin``, ``tests/unit/clock_mux_test.sv``.
+   * - R43-5
+     - After a reset with ``mode_sel`` high the handover to ``pclk_n`` comes one ``pclk_w`` edge earlier than in release 4.2.
+     - low
+     - None. The hold still counts 128 ``pclk_w`` cycles with the select high, from the end of the stop.
+     - Documentation.
+   * - R43-6
+     - Sentences of the documents were wrong about the new RTL: the beam off before the root has stopped, the root running until the third ``pclk_w`` edge during an ``N`` to ``W`` pause, and which clocks must run.
+     - low
+     - Corrected in the interface, the top chapter and the specification.
+     - Documentation.

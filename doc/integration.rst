@@ -184,7 +184,7 @@ During a handover one gate of the mux closes before the other opens, so the proc
 Resets
 ------
 
-``prst_n`` resets the processing domain and ``srst_n`` the sample domain. ``srst_n`` clears the sample domain at once. Either reset stops the processing root before the processing domain is cleared, ``prst_n`` at once and ``srst_n`` two ``pclk_w`` edges after its fall, and the processing domain is cleared two ``pclk_w`` edges after the stop, so ``pclk_w`` must run whenever either reset falls. Each is released through synchronizers in the domains that it resets, so you need not assert or release it on a clock edge. Each must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade), alone or together with the other.
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain. ``srst_n`` clears the sample domain at once. Either reset stops the processing root before the processing domain is cleared. The clock mux closes each of its gates on the gate's own clock, from the third ``pclk_w`` edge after the fall, and the processing domain is cleared once both gates are closed, so ``pclk_w`` must run whenever either reset falls, and ``pclk_n`` while the root is on it. Each is released through synchronizers in the domains that it resets, so you need not assert or release it on a clock edge. Each must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade), alone or together with the other.
 
 .. list-table::
    :header-rows: 1
@@ -195,17 +195,17 @@ Resets
      - Inside the tile
    * - ``srst_n`` alone
      - ``casc_out_*`` are low while it is asserted. The tile takes the first cascade word at the third ``sclk`` edge after the release, or at the fourth if the release meets an edge, and drops the words before it, so ``casc_out_valid`` stays low until that word leaves 164 slots later.
-     - The sample domain is cleared at once. The processing root stops two ``pclk_w`` edges later, and the processing domain and the sample side of every crossing are cleared two ``pclk_w`` edges after that, so the processing logic restarts too.
+     - The sample domain is cleared at once. The processing root stops as for ``prst_n``, and the processing domain and the sample side of every crossing are cleared once it has stopped, so the processing logic restarts too.
    * - ``prst_n`` alone
      - The delayed upstream words and the packet words are passed on as before. The east port registers drive no beam from the third ``sclk`` edge after the fall, or from the fourth if the fall meets an edge (:doc:`interface`, section Resets).
-     - The processing root stops at once, the processing domain is cleared two ``pclk_w`` edges later and the sample side of every crossing two ``sclk`` edges after the fall. Packets addressed to the tile are ignored.
+     - The processing root stops at the third ``pclk_w`` edge after the fall in mode W, and later in mode N, the processing domain is cleared once it has stopped, and the sample side of every crossing two ``sclk`` edges after that. Packets addressed to the tile are ignored.
    * - both
      - As for ``srst_n`` alone.
      - Everything is cleared.
 
 No port accepts a transfer while the logic behind it is in reset. Because ``casc_out_*`` carry no valid word during an ``srst_n`` reset and for 164 slots after it, such a reset of one tile breaks the row's sum for every tile downstream for that time.
 
-After ``srst_n`` the next strobe on ``casc_in_blk`` becomes block 0. After ``prst_n`` alone, block 0 is the next block start of the tile's own framing, which keeps running. The beam stays off until block 0's first sample is due at the output. Send the strobe after ``srst_n`` at least 8 slots after the release. A block start within 8 slots of the release of either reset may become block 0 or be missed, and then the next one, 48 slots later, is block 0. The tile's beam takes every block start from the fifth ``sclk`` edge after the release of ``srst_n`` and from the third after the release of ``prst_n`` alone, one edge later when a synchronizer meets its clock edge. After ``srst_n``, alone or with ``prst_n``, the block counter leaves reset two slots before the sample side of the crossings, so a strobe in between starts the framing and ``casc_out_blk`` marks that block 164 slots later, while the beam, and the block count that headers name, start at the following block start. That block leaves with the upstream words alone and the beam off, so no output word is wrong. Delay and page return to 0. The coefficient table is not reset and keeps its contents, and a coefficient write that is in flight when ``prst_n`` falls either lands or is lost, with no other address changed, unless the fall shortens the last pulse of the processing root (:doc:`interface`, section Resets).
+After ``srst_n`` the next strobe on ``casc_in_blk`` becomes block 0. After ``prst_n`` alone, block 0 is the next block start of the tile's own framing, which keeps running. The beam stays off until block 0's first sample is due at the output. Send the strobe after ``srst_n`` at least 8 slots after the release. A block start within 8 slots of the release of either reset may become block 0 or be missed, and then the next one, 48 slots later, is block 0. The tile's beam takes every block start from the fifth ``sclk`` edge after the release of ``srst_n`` and from the third after the release of ``prst_n`` alone, one edge later when a synchronizer meets its clock edge. After ``srst_n``, alone or with ``prst_n``, the block counter leaves reset two slots before the sample side of the crossings, so a strobe in between starts the framing and ``casc_out_blk`` marks that block 164 slots later, while the beam, and the block count that headers name, start at the following block start. That block leaves with the upstream words alone and the beam off, so no output word is wrong. Delay and page return to 0. The coefficient table is not reset and keeps its contents, and a coefficient write that is in flight when ``prst_n`` falls either lands or is lost, with no other address changed.
 
 Latency and the cascade
 -----------------------
@@ -320,7 +320,7 @@ The specification's static drop limit is 3% per rail. Because a channel's drop a
 Open items and estimates
 ------------------------
 
-The release 4.2 tile misses the output deadline margin of 20 ns at the 150 MHz grade in one mode switch ordering (section Clocks and modes), and three reset cases of the design review of release 4.2 are open: the clear of the clock mux's gate enables at any time relative to their clocks, a ``prst_n`` fall just after a reversed handover, and RTL assertions that can fire under ``prst_n`` alone with no wrong word at the ports (:doc:`design_review`, section Release 4.2).
+The release 4.3 tile leaves at least 20 ns of output deadline margin in every mode switch ordering at both grades (specification, section Release 3.0), and a reset stops each gate of the clock mux on its own clock (section Resets).
 
 Both levels of release 4.0.1 are signed off by the sign-off command at both grades. The whole runs with ``--record`` gave SIGNOFF PASS at the channel and the tile, with 29 and 30 checks passed at each grade, the release bars passed at all four configurations, and all sixteen own checks pass at each grade (``runs/2026-12-25-release-4.0.1.rst``). The channel is release 4.0's layout, and the tile was laid out again with hold repair of the ends that miss alone.
 

@@ -75,11 +75,11 @@ Every data port is synchronous to ``sclk``. Input budgets count from the mean cl
    * - ``prst_n``
      - in
      - north
-     - Processing reset, active low. Stops the processing root at once and clears the processing domain two ``pclk_w`` edges later (section Resets).
+     - Processing reset, active low. Stops the processing root through the clock mux, then clears the processing domain (section Resets).
    * - ``srst_n``
      - in
      - north
-     - Sample reset, active low, asynchronous assertion. Also stops the processing root two ``pclk_w`` edges after its fall (section Resets).
+     - Sample reset, active low, asynchronous assertion. Also stops the processing root and clears the processing domain (section Resets).
    * - ``test_mode``
      - in
      - north
@@ -249,11 +249,11 @@ A tile before release 4.1 reads bit 15 as unused and acts on a row header only w
 Resets
 ------
 
-``prst_n`` resets the processing domain and ``srst_n`` the sample domain, and both are held inactive while ``test_mode`` is high. ``srst_n`` clears the sample domain at once. Either reset stops the processing root before the processing domain is cleared: ``prst_n`` stops it at once, and ``srst_n`` at the second ``pclk_w`` edge after its fall, or at the third if the fall meets an edge. The processing domain is cleared two ``pclk_w`` edges after the stop. After ``prst_n`` that is the second ``pclk_w`` edge after the fall, or the third if the fall meets an edge, and after ``srst_n`` about the fourth. A root edge that passed the clock mux just before the stop has then reached every sink, the coefficient SRAMs included, before any processing register is cleared. ``pclk_w`` must therefore run whenever either reset falls.
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain, and both are held inactive while ``test_mode`` is high. ``srst_n`` clears the sample domain at once. Either reset stops the processing root before the processing domain is cleared. The fall passes two ``pclk_w`` stages, and the clock mux then closes each of its gates on the gate's own clock. In mode W the root's last pulse is the third ``pclk_w`` edge after the fall, or the fourth if the fall meets an edge, and the processing domain is cleared two ``pclk_w`` edges later. In mode N the mux passes a halt to ``pclk_n`` at the third ``pclk_w`` edge after the fall, the ``pclk_n`` gate closes at the third ``pclk_n`` edge after that, and the processing domain is cleared at the fourth ``pclk_w`` edge after the gate has closed. A root edge that passed the mux before the stop has then reached every sink, the coefficient SRAMs included, before any processing register is cleared, and no gate enable changes at a time that its own clock does not set. A stop that has begun ends in the clear even when the reset is released before. ``pclk_w`` must therefore run whenever either reset falls, and ``pclk_n`` whenever the root is on it or a handover is under way.
 
-Every crossing is reset as a whole: both of its sides are held while either reset is asserted. The sample side of the crossings is cleared only while the processing root is stopped. Under ``srst_n`` alone it is cleared together with the processing side. When both resets are asserted it is cleared as soon as both are low, and under ``prst_n`` alone through two ``sclk`` stages, at the second ``sclk`` edge after the fall or the third if the fall meets an edge. No sample register that the processing side reads is therefore cleared while that side runs. Under ``srst_n`` the sample side of the crossings is cleared at a time that the processing root sets while ``sclk`` still runs. That does no harm, because the sample domain is already in reset, the beam and the east port registers are off, and after the release every overlap address is written again before it is read.
+Every crossing is reset as a whole: both of its sides are held while either reset is asserted. The sample side of the crossings is cleared only with or after the processing side. Under ``srst_n`` it is cleared together with the processing side, at a time that the processing root sets while ``sclk`` still runs. That does no harm, because the sample domain is already in reset, the beam and the east port registers are off, and after the release every overlap address is written again before it is read. Under ``prst_n`` alone it is cleared through two ``sclk`` stages after the processing side, and the request is held, with the beam off, until the sample side is in reset, so it is cleared even when ``prst_n`` rises before the stop has ended. No sample register that the processing side reads is therefore cleared while that side runs.
 
-Each reset is released through synchronizers in the domains that it resets, so you need not release it on a clock edge, and the two sides of a crossing leave reset in no fixed order. The sample reset leaves two ``sclk`` edges after ``srst_n`` rises. The sample side of the crossings leaves two ``sclk`` edges after the sample reset and ``prst_n`` are both high, whatever the processing side does. The clock mux leaves reset two ``pclk_w`` edges after ``prst_n`` and the sample reset are both high and restarts the root on ``pclk_w``. The processing clear is withdrawn two ``pclk_w`` edges after the mux leaves reset, before the first edge of the root, and the processing side leaves reset two root edges after that.
+Each reset is released through synchronizers in the domains that it resets, so you need not release it on a clock edge, and the two sides of a crossing leave reset in no fixed order. The sample reset leaves two ``sclk`` edges after ``srst_n`` rises. The sample side of the crossings leaves two ``sclk`` edges after the sample reset and ``prst_n`` are both high, whatever the processing side does. The clock mux is asked to run two ``pclk_w`` edges after ``prst_n`` and the sample reset are both high, and the root's first pulse on ``pclk_w`` is the fourth ``pclk_w`` edge after that. The processing clear is withdrawn one ``pclk_w`` edge before that pulse, and the processing side leaves reset two root edges after the clear is withdrawn. A stop that has not ended by then ends first.
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +261,11 @@ Each reset is released through synchronizers in the domains that it resets, so y
    * - Reset
      - What it does
    * - ``srst_n`` alone
-     - Clears the sample domain at once: the cascade's west port register, the cascade delay, the packet parser's stream state, the block counter and the east port registers, so ``casc_out_*`` are low while it is asserted. The processing root stops two ``pclk_w`` edges later, and two ``pclk_w`` edges after that the processing side of every crossing, the channels' processing resets and the sample side of every crossing (element west registers, overlap writes, sample count, output buffer read, parser requests, configuration FIFO write side) are cleared, so the processing logic restarts too. After the release the cascade's west port register takes the first word at the third ``sclk`` edge after the release, or at the fourth if the release meets an edge. Words before it are dropped, and ``casc_out_valid`` stays low until that word leaves, L slots later.
+     - Clears the sample domain at once: the cascade's west port register, the cascade delay, the packet parser's stream state, the block counter and the east port registers, so ``casc_out_*`` are low while it is asserted. The processing root stops as for ``prst_n``, and when the processing domain is cleared, the processing side of every crossing, the channels' processing resets and the sample side of every crossing (element west registers, overlap writes, sample count, output buffer read, parser requests, configuration FIFO write side) are cleared, so the processing logic restarts too. After the release the cascade's west port register takes the first word at the third ``sclk`` edge after the release, or at the fourth if the release meets an edge. Words before it are dropped, and ``casc_out_valid`` stays low until that word leaves, L slots later.
    * - ``prst_n`` alone
-     - Stops the processing root at once, clears the processing domain two ``pclk_w`` edges later, and clears the sample side of every crossing two ``sclk`` edges after the fall. The east port registers drive no beam from the third ``sclk`` edge after the fall, or from the fourth if the fall meets an edge. Every beam sample that leaves before that edge was written before the root stopped, as long as the output deadline margin is at least two ``pclk_w`` periods and one ``sclk`` period (26.25 ns in mode W, 23.3 ns at the 150 MHz grade). A reversed mux handover at its worst slot leaves less (specification, section Release 3.0), and a fall just after it can put out a beam sample that was not yet written. The cascade delay keeps running: the tile passes the delayed upstream words and forwards packets, with the beam off, and ignores packets addressed to it.
+     - Stops the processing root and clears the processing domain (above), and clears the sample side of every crossing two ``sclk`` edges after the processing side. The east port registers drive no beam from the third ``sclk`` edge after the fall, or from the fourth if the fall meets an edge. The last beam sample is read up to two ``pclk_w`` periods and one ``sclk`` period after the fall (26.25 ns in mode W, 23.33 ns at the 150 MHz grade), and every switch ordering leaves more output deadline margin than that (specification, section Release 3.0), so every beam sample that leaves was written before the fall. The cascade delay keeps running: the tile passes the delayed upstream words and forwards packets, with the beam off, and ignores packets addressed to it.
    * - both
-     - Clears everything, with the outputs and the first word as for ``srst_n`` alone. The processing root stops at once.
+     - Clears everything, with the outputs and the first word as for ``srst_n`` alone. The processing root stops as for ``prst_n`` alone.
 
 After ``srst_n`` the next strobe on ``casc_in_blk`` becomes block 0. After ``prst_n`` alone, block 0 is the next block start of the tile's own framing, which keeps running. A block start close to the release can be missed, and block 0 is then the next block start, 48 slots later. Below, a block start at edge k is one whose strobe the west port registers take at the k-th ``sclk`` edge after the release:
 
@@ -275,7 +275,7 @@ After ``srst_n`` the next strobe on ``casc_in_blk`` becomes block 0. After ``prs
 
 A block start within 8 slots of the release may therefore become block 0 or be missed, and one that comes later always becomes block 0. After ``srst_n`` a strobe that the block counter takes and the beam misses starts the framing, so ``casc_out_blk`` marks that block 164 slots later, while the beam, and the block count that headers name, start at the following block start. No output word is wrong: that block leaves with the beam off and the upstream words as they came. The beam stays off until block 0's first sample is due at the output.
 
-Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade): three cycles of the slowest clock for its own synchronizer, and the four ``pclk_w`` stages of the root stop and the processing clear, the other domain's synchronizer and the crossing handshakes that it must clear. No port accepts a transfer while the logic behind it is in reset. The coefficient table is not reset. A coefficient write that is in flight when ``prst_n`` falls, including one held for a read of its address, either lands or is lost, and no other address changes. ``prst_n`` clears the enables of the mux's clock gates at any time relative to their clocks, so a fall that meets the closing edge of a gate can shorten the last pulse of the root, and that write is then not covered (:doc:`design_review`, section Release 4.2).
+Each reset must be held low for at least 135 ns (eight ``sclk`` cycles in mode N at the specification's grade, nine at the 150 MHz grade): three cycles of the slowest clock for its own synchronizer, and the two ``pclk_w`` stages that take the stop. Once they have taken it, the stop, the clears and the crossing handshakes run to their end whatever the reset does. No port accepts a transfer while the logic behind it is in reset. The coefficient table is not reset. A coefficient write that is in flight when ``prst_n`` falls, including one held for a read of its address, either lands or is lost, and no other address changes.
 
 Where requests meet
 -------------------

@@ -193,16 +193,16 @@ Clocks and modes
      - blocked
      - 40 ns on both roots
 
-The processing root is a glitch-free mux of ``pclk_w`` and ``pclk_n`` made of two clock gates and an OR gate. ``mode_sel`` is synchronized on ``pclk_w`` alone, and the ``pclk_w`` side decides every handover: it closes its own gate, then raises a request that is synchronized on ``pclk_n`` and opens the ``pclk_n`` gate. The request is not withdrawn until ``pclk_n`` has acknowledged it, and the ``pclk_w`` gate opens again only once the ``pclk_n`` enable is seen low. One gate therefore always closes before the other opens, even when ``mode_sel`` changes again during a handover, and no output pulse is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade of release 3.0). A mux that synchronizes the select on both clocks and cross-couples the enables was simulated first and gave pulses of 1.4 to 1.8 ns when the select changed again during a handover. The mux's own registers are plain flip-flops outside every scan chain, because they are clocked ahead of the test muxes. Static test muxes put ``tck`` on the processing root and on the sample root when ``test_mode`` is high.
+The processing root is a glitch-free mux of ``pclk_w`` and ``pclk_n`` made of two clock gates and an OR gate. ``mode_sel`` is synchronized on ``pclk_w`` alone, and the ``pclk_w`` side decides every handover: at one edge it closes its own gate and raises a request that is synchronized on ``pclk_n`` and opens the ``pclk_n`` gate two ``pclk_n`` edges later. The request is not withdrawn until the ``pclk_n`` gate is seen open, and the ``pclk_w`` gate opens again only once the ``pclk_n`` gate is seen closed. One gate therefore always closes before the other opens, even when ``mode_sel`` changes again during a handover, and no output pulse is shorter than half a ``pclk_w`` period (3.75 ns, and 3.333 ns at the 150 MHz grade of release 3.0). A mux that synchronizes the select on both clocks and cross-couples the enables was simulated first and gave pulses of 1.4 to 1.8 ns when the select changed again during a handover. The mux's own registers are plain flip-flops without reset, outside every scan chain, because they are clocked ahead of the test muxes, and each of them changes only on its own clock. A reset closes each gate on its own clock (section Resets). Static test muxes put ``tck`` on the processing root and on the sample root when ``test_mode`` is high.
 
-The mux follows a select of ``pclk_w`` at once, and a select of ``pclk_n`` only once the synchronized select has stood high for 128 ``pclk_w`` cycles (960 ns, and 853 ns at the 150 MHz grade). ``pclk_w`` is fast enough for the ``sclk`` of either mode, so the hold-off costs nothing. A handover to ``pclk_n`` can start only after 128 ``pclk_w`` cycles with the select high, and the handover back follows a fall of the select, so at most one handover to ``pclk_n`` and one handover back start in any 128 ``pclk_w`` cycles, however often ``mode_sel`` changes. In the specified order every handover to ``pclk_n`` follows at least 130 ``pclk_w`` cycles against the slow ``sclk``, which move the output reads later by a third of that time (325 ns, and 289 ns at the 150 MHz grade), more than a handover and its reversal cost, so the losses of successive switches do not add up. The worst single ordering is a fall of ``mode_sel`` in the cycle in which the hold count completes, which reverses a handover that has just started. It leaves an output deadline margin of 20.43 ns at the specification's grade and 18.22 ns at the 150 MHz grade, against the 20 ns that the four handshake bounds of the mux may take, so the 150 MHz grade misses that target (section Release 3.0). After a processing reset the root starts on ``pclk_w``, and with ``mode_sel`` high it moves to ``pclk_n`` in the same way.
+The mux follows a select of ``pclk_w`` at once, and a select of ``pclk_n`` only once the synchronized select has stood high for 128 ``pclk_w`` cycles (960 ns, and 853 ns at the 150 MHz grade). ``pclk_w`` is fast enough for the ``sclk`` of either mode, so the hold-off costs nothing. A handover to ``pclk_n`` can start only after 128 ``pclk_w`` cycles with the select high, and the handover back follows a fall of the select, so at most one handover to ``pclk_n`` and one handover back start in any 128 ``pclk_w`` cycles, however often ``mode_sel`` changes. In the specified order every handover to ``pclk_n`` follows at least 130 ``pclk_w`` cycles against the slow ``sclk``, which move the output reads later by a third of that time (325 ns, and 289 ns at the 150 MHz grade), more than a handover and its reversal cost, so the losses of successive switches do not add up. The worst single ordering is a fall of ``mode_sel`` just after the hold count completes, which reverses a handover that has just started. Section Release 3.0 bounds its cost and gives the margin that it leaves. After a processing reset the root starts on ``pclk_w``, and with ``mode_sel`` high it moves to ``pclk_n`` in the same way.
 
 W and N switch at run time without reset. For W to N the converter lowers ``sclk`` first and ``mode_sel`` rises after. For N to W ``mode_sel`` falls first and ``sclk`` rises after. ``pclk`` is then never slower than 1.5 times ``sclk`` except during the few cycles of the mux handover, and the output deadline margin must cover that pause. The root reaches ``pclk_n`` at least 128 ``pclk_w`` cycles after ``mode_sel`` rises, and until then ``pclk_w`` runs against the slow ``sclk``. With ``pclk_w`` against ``sclk`` at 59.26 MHz (ratio 2.25) the frame start rule still reads sample 47 of a block after it is written.
 
 Resets
 ------
 
-``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Either reset stops the processing root before the processing domain is cleared: ``prst_n`` at once, and ``srst_n`` two ``pclk_w`` edges after its fall. The processing domain is cleared two ``pclk_w`` edges after the stop, so no processing register is cleared while its root runs. The sample side of every crossing is cleared only while the processing root is stopped, and it is released two ``sclk`` edges after the sample reset and ``prst_n`` are both high, whatever the processing side does. What each reset does alone and together, and its minimum length, are given in :doc:`interface`.
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain. Either reset passes two ``pclk_w`` stages and asks the clock mux to stop. The mux closes the ``pclk_w`` gate on ``pclk_w`` and passes a halt to ``pclk_n``, which closes the ``pclk_n`` gate on ``pclk_n``, and it reports the root stopped once both gates are seen closed. The processing domain is cleared at the next ``pclk_w`` edge, so no processing register is cleared while its root runs and no gate enable changes at a time that its own clock does not set. A stop that has begun ends in the clear even when the reset is released first. The sample side of every crossing is cleared only after the processing side, and it is released two ``sclk`` edges after the sample reset and ``prst_n`` are both high, whatever the processing side does. The beam is turned off two ``sclk`` edges after ``prst_n`` falls, and at once when ``srst_n`` falls, and stays off until the sample side has been cleared. What each reset does alone and together, and its minimum length, are given in :doc:`interface`.
 
 RTL freeze
 ----------
@@ -384,11 +384,11 @@ No pipeline stage is added, so the latency schedule of release 2.0 stands at bot
 
 The reset stage releases a channel's processing registers one ``pclk`` cycle after the tile's processing crossing reset. Reset assertion is unchanged, since the stage is cleared by level. After the tile's crossing reset releases at edge k0, the channel's stage loads 1 at k0 + 1 and its registers leave reset at k0 + 2. The earliest ``frame_start`` and the earliest ``cfg_*`` write leave the tile's registers at k0 + 3, after a two-stage synchronizer, so a channel samples them two cycles after it has left reset. Every channel register that could move in the extra cycle is a datapath register whose valid is low. All four channels share the ``pclk`` root and one reset net, so they leave reset at the same edge, and the bin sum's alignment assertion still holds. The specification's minimum reset length (135 ns) needs no clock edge for the stage, since it is cleared by level.
 
-The margin at the output deadline must cover the pauses of the processing root in a mode switch and the unknown phase of ``sclk``. The clock mux (``ttd_clock_mux``) stops the root for up to one ``pclk_w`` and three ``pclk_n`` cycles from W to N (41.25 ns at the specification's grade, 36.7 ns at the 150 MHz grade) and for four ``pclk_w`` cycles from N to W (30.0 and 26.7 ns). A fall of ``mode_sel`` in the cycle in which the mux's hold count completes reverses a handover that has just started. The handover to ``pclk_n`` must finish before the handover back can start, which costs three ``pclk_w`` and four ``pclk_n`` cycles of ``pclk_w`` progress (67.5 and 60.0 ns), while ``sclk`` may already run at its mode W rate. One reversal therefore leaves at least the least margin of mode W less that cost, 79.21 - 67.5 = 11.7 ns and 69.92 - 60.0 = 9.9 ns, and the hold count does not change this bound. Losses of successive switches do not add up (section Clocks and modes).
+The margin at the output deadline must cover the pauses of the processing root in a mode switch and the unknown phase of ``sclk``. The clock mux (``ttd_clock_mux``) stops the root for up to three ``pclk_n`` cycles from W to N (33.75 ns at the specification's grade, 30.0 ns at the 150 MHz grade) and for three ``pclk_w`` cycles from N to W (22.5 and 20.0 ns). A fall of ``mode_sel`` just after the mux's hold count completes reverses a handover that has just started, and the handover to ``pclk_n`` must finish before the handover back can start. Take the ``pclk_w`` edge at which the ``pclk_w`` gate closes and the request rises as time 0, and each crossing as taken at the first edge of its clock after the change, which is at most one period later. The ``pclk_n`` gate opens at most two ``pclk_n`` periods after 0 and passes pulses from the next ``pclk_n`` edge on. The ``pclk_w`` side sees it open at most one ``pclk_w`` period later and withdraws the request at the next ``pclk_w`` edge. The ``pclk_n`` gate closes two ``pclk_n`` edges after the withdrawal, at most two ``pclk_n`` periods after it passed its first pulse, and the ``pclk_w`` gate passes its next pulse at most three ``pclk_w`` periods after that. Every ``pclk_n`` edge in between passes the root, and a ``pclk_n`` period is 1.5 ``pclk_w`` periods at both grades, so the ``pclk_n`` pulses repay two thirds of the time for which they run. One reversal therefore costs at most three ``pclk_n`` periods and two ``pclk_w`` periods of ``pclk_w`` progress (48.75 ns, and 43.33 ns at the 150 MHz grade), while ``sclk`` may already run at its mode W rate. It then leaves at least the least margin of mode W less that cost, 79.21 - 48.75 = 30.46 ns and 69.92 - 43.33 = 26.59 ns, for a fall at any time and at any slot of the block, and the hold count does not change this bound. Losses of successive switches do not add up (section Clocks and modes).
 
-The four handshake crossings of the mux may each add up to their 5 ns bound, which an RTL simulation does not show. The least margin measured in the worst ordering must therefore be at least 4 x 5 = 20 ns at either grade.
+The four handshake crossings of a reversal may each add up to their 5 ns bound, which an RTL simulation does not show. The derived margin of one reversal, and the least margin measured in any ordering, must therefore be at least 4 x 5 = 20 ns at either grade. Both grades meet it with the derived bound, by 10.46 and 6.59 ns.
 
-``scripts/measure_output_margin.sh 133`` and ``150`` measure it on the RTL, the 150 MHz grade on the derived bench of :doc:`checks`, and ``make check-output-margin`` runs the script at the grade of the checks. Besides the bench's three runs, the script adds the switch orderings below to its copy of the bench (``scripts/grade_bench.py --orderings``). The 48 orderings of the release 3.0 review are 36 runs with ``mode_sel`` dropped 10, 15 or 20 ns after it rises (``+quick_hold``) and 12 with ``sclk`` raised in the slot after ``mode_sel`` falls (``+fast_back``). The table gives the least margins on the RTL of release 4.2.
+``scripts/measure_output_margin.sh 133`` and ``150`` measure it on the RTL, the 150 MHz grade on the derived bench of :doc:`checks`, and ``make check-output-margin`` runs the script at the grade of the checks. Besides the bench's three runs, the script adds the switch orderings below to its copy of the bench (``scripts/grade_bench.py --orderings``). The 48 orderings of the release 3.0 review are 36 runs with ``mode_sel`` dropped 10, 15 or 20 ns after it rises (``+quick_hold``) and 12 with ``sclk`` raised in the slot after ``mode_sel`` falls (``+fast_back``). The table gives the least margins on the RTL of release 4.3.
 
 .. list-table:: Least output deadline margin, measured
    :header-rows: 1
@@ -406,22 +406,22 @@ The four handshake crossings of the mux may each add up to their 5 ns bound, whi
      - 79.21 ns
      - 70.05 ns
    * - 48 orderings of the release 3.0 review
-     - 44.69 ns
-     - 41.35 ns
-   * - Bursts: three or five changes of ``mode_sel`` 5 to 100 ns apart, or four switches of 40 to 200 ns
+     - 55.38 ns
+     - 48.01 ns
+   * - Bursts: three or five changes of ``mode_sel`` 5 to 100 ns apart, or four switches of 40 to 200 ns (40 seeds)
      - 78.76 ns
-     - 69.93 ns
+     - 69.92 ns
    * - Chains of holds of 128 to 140 cycles (40 seeds)
-     - 32.23 ns
-     - 27.08 ns
-   * - Return from N, aimed at a slot of the block
-     - 46.49 ns
-     - 41.02 ns
+     - 49.33 ns
+     - 40.41 ns
+   * - Return from N, aimed at a slot of the block (40 seeds)
+     - 58.03 ns
+     - 50.65 ns
    * - One switch whose fall reverses a handover that has just started, aimed at slots 19 to 21 (40 seeds)
-     - 20.43 ns
-     - 18.22 ns
+     - 41.39 ns
+     - 38.22 ns
 
-The reversal leaves the least margin. The 150 MHz grade misses the 20 ns target there by 1.78 ns, and ``make check-output-margin`` fails at that grade. The specification's grade meets the target by 0.43 ns. Every output word of these runs is correct. ``output_overrun`` reads the written count through its synchronizer and fires below a margin of 22.5 ns (20.0 ns at the 150 MHz grade), so it can fire in the aimed runs at either grade, and the script fails a run in which it fires. On the RTL of release 4.1, whose mux follows every select at once, the bursts overran the output buffer, and the same aimed reversal leaves 23.15 and 19.73 ns. Its figures of 45.46 and 38.30 ns, and those of releases 3.0 and 4.0, came from orderings that did not aim the reversal at these slots. The miss is open (:doc:`design_review`, section Release 4.2).
+The reversal leaves the least margin, 21.39 ns above the 20 ns target at the specification's grade and 18.22 ns at the 150 MHz grade, and more than the derived bound at both. Every output word of these 691 runs a grade is correct, and no assertion fires. ``output_overrun`` reads the written count through its synchronizer and fires below a margin of two ``sclk`` periods, 22.5 ns (20.0 ns at the 150 MHz grade), and the script fails a run in which it fires. The figures come from ``runs/2026-12-26-mux-stop.rst``.
 
 Static IR drop grows with the switching power, which scales with the clock frequency. Release 2.0 dropped 0.10% at the channel and 0.16% at the tile against 1.5% a level, so the 12.5% higher frequency leaves the grid as it is. On the release 3.0 layouts the sign-off measured 0.106% at the channel and 0.233% at the tile at the 150 MHz grade.
 
@@ -528,13 +528,24 @@ Release 4.2 takes the row header of release 4.1 into the sources and sets five b
 
 - The configuration FIFO holds 16 requests. It passes a delay or page request to the channels in every ``pclk`` cycle and waits one cycle only after a coefficient request, which needs two packet words. The depth follows from the longest pause of the processing root (:doc:`top`, section Packets and configuration), so a delay or page header in every slot reaches its queue within the 16 slots that the interface gives, through a reversed mux handover too.
 - A block start reaches the sample side of the crossings only if that side took the block's first sample. A block start near the release of a reset becomes block 0 with its own samples or is missed, and after ``srst_n`` a strobe that the crossing side misses can still start the framing, so ``casc_out_blk`` marks a block that leaves with the beam off.
-- The clock mux follows a select of ``pclk_n`` only once it has stood for 128 ``pclk_w`` cycles, and a select of ``pclk_w`` at once, which bounds the pause that any sequence of ``mode_sel`` changes costs (section Clocks and modes). The hold-off does not shorten the pause of one reversed handover, whose margin misses its target at the 150 MHz grade (section Release 3.0).
-- Either reset stops the processing root before the processing domain is cleared, ``prst_n`` at once and ``srst_n`` two ``pclk_w`` edges after its fall. The domain is cleared two ``pclk_w`` edges after the stop, when an edge already on its way has reached the coefficient SRAMs, so a write in flight lands or is lost and no other address changes. ``prst_n`` still clears the enables of the mux's clock gates at any time relative to their clocks, as in every release since 1.0, so a fall that meets the closing edge of a gate can shorten the last pulse of the root, and a write on that pulse is not covered (:doc:`design_review`, section Release 4.2). The beam leaves ``casc_out_*`` at the ``sclk`` edge that the interface gives.
+- The clock mux follows a select of ``pclk_n`` only once it has stood for 128 ``pclk_w`` cycles, and a select of ``pclk_w`` at once, which bounds the pause that any sequence of ``mode_sel`` changes costs (section Clocks and modes).
+- Either reset stops the processing root before the processing domain is cleared, when an edge already on its way has reached the coefficient SRAMs, so a write in flight lands or is lost and no other address changes. Release 4.3 makes each gate close on its own clock.
 - The sample side of every crossing is cleared only while the processing root is stopped, so ``srst_n`` leaves every configuration FIFO word whole while the processing side can still read it. It is released two ``sclk`` edges after the sample reset and ``prst_n`` are both high, independently of the processing side, so the beam takes a block start from the 5th ``sclk`` edge after the release of ``srst_n`` and from the 3rd after the release of ``prst_n`` alone (:doc:`interface`, section Resets).
 
-The tile is laid out again from the release 4.2 RTL. The spine grows by two rows to 204.12 um with the larger FIFO, and the plain channels between the stacked strips and west of the column narrow from 20.16 to 16.38 um, so that the die, 3242.88 x 2169.72 um (7,036,226 um\ :sup:`2`), stays within release 4.0's. The margins at the west, north and south edges stay 20.16 um. The channel, whose RTL is that of release 4.0.1, keeps release 4.0.1's layout byte for byte in GDS. Every target of release 4.1 stands at both grades, except that the output deadline margin of the reversed handover misses its 20 ns at the 150 MHz grade (section Release 3.0). The review of release 4.2 and what was done about each finding are in :doc:`design_review`.
+The tile is laid out again from the release 4.2 RTL. The spine grows by two rows to 204.12 um with the larger FIFO, and the plain channels between the stacked strips and west of the column narrow from 20.16 to 16.38 um, so that the die, 3242.88 x 2169.72 um (7,036,226 um\ :sup:`2`), stays within release 4.0's. The margins at the west, north and south edges stay 20.16 um. The channel, whose RTL is that of release 4.0.1, keeps release 4.0.1's layout byte for byte in GDS. Every target of release 4.1 stands at both grades, except the output deadline margin of one reversed handover at the 150 MHz grade, which release 4.3 meets. The review of release 4.2 and what was done about each finding are in :doc:`design_review`.
+
+Release 4.3
+-----------
+
+Release 4.3 changes the clock mux and the order in which a reset stops and clears the processing domain. A stream without resets passes the tile as in release 4.2, cycle for cycle, except that the pauses of the processing root in a mode switch are shorter. The latency stays 164 ``sclk`` in both modes, and the release of either reset is that of release 4.2, edge for edge.
+
+- The ``pclk_w`` side closes its gate and raises the request to ``pclk_n`` at one edge, and the enable of the ``pclk_w`` gate is the second stage of a synchronizer of the ``pclk_n`` enable. The request is withdrawn at the edge after the ``pclk_n`` gate is seen open. One reversed handover then costs at most three ``pclk_n`` periods and two ``pclk_w`` periods of ``pclk_w`` progress and leaves at least 30.46 and 26.59 ns of output deadline margin (section Release 3.0). ``output_overrun`` reads a synchronized count and fires below two ``sclk`` periods (22.5 and 20.0 ns), so it no longer fires on any legal ordering.
+- No register of the clock mux has a reset. Either reset asks the mux to stop through two ``pclk_w`` stages, each gate closes on its own clock, and the processing domain is cleared one ``pclk_w`` edge after the mux reports both gates closed (section Resets). A coefficient write in flight when a reset falls lands or is lost, and no other address changes, for a fall at any time. The stop state and the closed gates are stored as ones, so a start from all ones is a stopped mux with the processing clear asserted, and the RTL's assertions check only once their reset has acted.
+- The sample side of the crossings is cleared with or after the processing side, through two ``sclk`` stages under ``prst_n`` alone, and the request is held until the sample side is seen in reset, so it is cleared even when ``prst_n`` rises before the stop has ended. A reset of its own turns the beam off two ``sclk`` edges after ``prst_n`` falls, as in release 4.2, and keeps it off until the sample side has been cleared. The FIFO's ``overflow`` and ``output_overrun`` are disabled while the other side of their crossing is in reset.
+
+The tile is laid out again from the release 4.3 RTL with the floorplan rules of release 4.2. The column's cells set its width, which comes out 0.48 um wider, so the die is 3243.36 x 2169.72 um (7,037,183 um\ :sup:`2`). The channel keeps release 4.0.1's layout byte for byte in GDS.
 
 Scan
 ----
 
-Every register except the clock mux's own and the four ``root_stop`` and ``process_clear`` registers of the clocking block, which ``pclk_w`` clocks ahead of the test muxes, is a scan flip-flop. Each channel has four chains and the top four, and no chain mixes ``sclk`` and ``pclk`` registers, so the two trees need no lockup latches between them. ``scan_en`` opens every clock gate.
+Every register except the clock mux's own and the six ``root_stop``, ``process_clear``, ``cross_hold`` and ``u_sample_cross_sync`` registers of the clocking block, which ``pclk_w`` clocks ahead of the test muxes, is a scan flip-flop. Each channel has four chains and the top four, and no chain mixes ``sclk`` and ``pclk`` registers, so the two trees need no lockup latches between them. ``scan_en`` opens every clock gate.

@@ -58,7 +58,7 @@ Units and domains
      - ``pclk``
      - processing crossing
 
-In this chapter ``sclk`` and ``pclk`` mean the two roots after the test muxes. Every register has an asynchronous active-low reset of its own domain, except the read capture register inside ``ttd_sram_2p`` and the four ``root_stop`` and ``process_clear`` registers of the clocking block.
+In this chapter ``sclk`` and ``pclk`` mean the two roots after the test muxes. Every register has an asynchronous active-low reset of its own domain, except the read capture register inside ``ttd_sram_2p``, the registers of the clock mux, and the ``root_stop``, ``process_clear``, ``cross_hold`` and ``u_sample_cross_sync`` registers of the clocking block.
 
 Clocking and resets
 -------------------
@@ -71,26 +71,38 @@ The processing root is made in ``u_clocking.u_pclk_mux`` (``ttd_clock_mux``) fro
    * - Register
      - Clock
      - Function
-   * - ``held_count``
+   * - ``held_count``, ``select_held``
      - ``pclk_w``
-     - Counts the cycles for which the synchronized select has stood at 1, up to ``HOLD_CYCLES`` (128), and clears while it is 0. ``select_held`` is high at 128, and only ``select_held`` asks for ``pclk_n``.
-   * - ``enable_w``
+     - ``held_count`` counts the cycles for which the synchronized select has stood at 1, and ``select_held`` is set at the edge at which it reaches ``HOLD_CYCLES`` (128). Both clear while the select is 0 or a stop is asked for. Only ``select_held`` with the select still at 1 (``follow_n``) asks for ``pclk_n``.
+   * - ``halt``
      - ``pclk_w``
-     - Opens ``u_gate_w``. Set only while ``select_held`` is 0, no request to ``pclk_n`` is pending and ``pclk_n`` is seen idle.
-   * - ``request_n``
+     - Set by ``stop_request`` (``root_stop[1]``) and held until ``stopped`` is set, so a stop that has begun always ends with both gates closed.
+   * - ``idle_gate``, ``hold_w``
      - ``pclk_w``
-     - Asks ``pclk_n`` to open. Set one cycle after ``enable_w`` has fallen. Once set, it is held until ``pclk_n`` acknowledges, and it falls only after that.
-   * - ``u_sync_n.q``
+     - A synchronizer of the closed ``pclk_n`` gate whose second stage holds ``u_gate_w`` closed. ``hold_w`` is clear only while ``pclk_n`` is seen closed, no stop is asked for, ``stopped`` is clear, ``follow_n`` is 0 and no request to ``pclk_n`` is pending.
+   * - ``idle_request``, ``request_n``
+     - ``pclk_w``
+     - A synchronizer of the closed ``pclk_n`` gate whose second stage asks ``pclk_n`` to open. ``request_n`` is set at the edge at which ``hold_w`` is set, when ``follow_n`` is 1, no stop is asked for and ``u_sync_idle`` shows ``pclk_n`` closed. It is withdrawn at the edge after ``idle_request`` shows ``pclk_n`` open once ``follow_n`` is 0, or under a stop once ``halt_seen`` shows that ``pclk_n`` has taken the halt.
+   * - ``u_sync_idle.q``
+     - ``pclk_w``
+     - The closed ``pclk_n`` gate through two stages.
+   * - ``request_seen``, ``closed_n``
      - ``pclk_n``
-     - Enable of ``u_gate_n``: ``request_n`` through two stages. It returns to ``pclk_w`` through ``u_sync_w`` as the acknowledge.
+     - ``request_n`` through two stages, whose second stage holds ``u_gate_n`` closed unless the request is seen and no halt is.
+   * - ``u_sync_halt.q``, ``u_sync_halted.q``
+     - ``pclk_n``, ``pclk_w``
+     - ``halt`` on ``pclk_n`` (``halt_n``), which closes ``u_gate_n`` on its own clock, and back on ``pclk_w`` (``halt_seen``).
+   * - ``stopped``
+     - ``pclk_w``
+     - Set while a stop is asked for and both gates are closed: ``hold_w`` set, no request pending and ``pclk_n`` seen closed.
 
-The enables are cross-coupled through this request and acknowledge, so one gate has closed before the other opens, and every output pulse is a whole high phase of its source clock. A mux in which each clock domain decides from its own synchronized select would open both gates when the select changes again during a handover, because the two sides can sample different select values. Here a select change during a handover waits until the handover is complete, and the mux then follows the newest select. It follows a select of ``pclk_w`` at once and a select of ``pclk_n`` only once ``select_held`` is set, because ``pclk_w`` is fast enough for the ``sclk`` of either mode. Two handovers to ``pclk_n`` therefore lie at least 128 ``pclk_w`` cycles apart, and so do two handovers back, however often ``mode_sel`` changes. A full switch takes a few cycles of each clock once it has started.
+The request and the closed ``pclk_n`` gate cross-couple the gates, so one gate has closed before the other opens, and every output pulse is a whole high phase of its source clock. ``request_n`` rises at the same edge at which ``hold_w`` is set, because the ``pclk_n`` gate opens only two ``pclk_n`` edges after the request, long after the last ``pclk_w`` pulse has ended. A mux in which each clock domain decides from its own synchronized select would open both gates when the select changes again during a handover, because the two sides can sample different select values. Here a select change during a handover waits until the handover is complete, and the mux then follows the newest select. It follows a select of ``pclk_w`` at once and a select of ``pclk_n`` only once ``select_held`` is set, because ``pclk_w`` is fast enough for the ``sclk`` of either mode. Two handovers to ``pclk_n`` therefore lie at least 128 ``pclk_w`` cycles apart, and so do two handovers back, however often ``mode_sel`` changes. :doc:`specification`, section Release 3.0, bounds the pause of each handover.
 
-The mux registers are plain flip-flops on ``pclk_w`` and ``pclk_n`` and stay out of every scan chain. Their clear is ``mux_rst_n`` = (``prst_n`` AND ``root_stop[1]``) OR ``test_mode``. ``root_stop`` is two plain flip-flops on ``pclk_w`` without reset that take ``prst_n`` AND ``sample_rst_n``, so ``prst_n`` clears the mux at once, and ``srst_n`` two ``pclk_w`` edges after its fall, because ``sample_rst_n`` falls with it. The clear takes ``enable_w``, ``request_n`` and the ``pclk_n`` enable low at once, so the root stops within one edge, and both gates stay closed in reset. The enables are cleared at any time relative to their clocks, as in every release since 1.0, so a clear that meets the closing edge of a gate's latch can shorten the root's last pulse (:doc:`design_review`, section Release 4.2). Once the clear ends, a start flag passes ``u_sync_w`` together with the select (``run_w``, two ``pclk_w`` edges later), ``enable_w`` opens ``u_gate_w`` one edge after that, and the root restarts on ``pclk_w``. With the select at 1 it moves to ``pclk_n`` once ``select_held`` is set. ``u_pclk_test_mux`` and ``u_sclk_test_mux`` (``ttd_test_clock_mux``, the kit ``sg13g2_mux2_1`` as ``u_mux``) then put ``tck`` on both roots when ``test_mode`` is 1.
+The mux registers are plain flip-flops on ``pclk_w`` and ``pclk_n`` without reset, and stay out of every scan chain. Every one of them changes only on its own clock. ``root_stop`` is two plain flip-flops on ``pclk_w`` that take the inverse of ``prst_n`` AND ``sample_rst_n``, and ``root_stop[1]`` is the mux's ``stop_request``. A stop sets ``hold_w`` at the next ``pclk_w`` edge and passes ``halt`` to ``pclk_n``, where ``closed_n`` closes ``u_gate_n`` on ``pclk_n``. ``stopped`` is set once both gates are seen closed. In mode W the root's last pulse is the third ``pclk_w`` edge after the fall of a reset, or the fourth if the fall meets an edge, and ``stopped`` is set one edge later. In mode N ``halt`` is set at the third ``pclk_w`` edge, the ``pclk_n`` gate closes at the third ``pclk_n`` edge after that, and ``stopped`` is set at the third ``pclk_w`` edge after the gate has closed. Once ``stop_request`` falls and ``stopped`` has been set, ``halt`` and then ``stopped`` clear, ``hold_w`` clears one edge after that, and the root restarts on ``pclk_w``. With the select at 1 it moves to ``pclk_n`` once ``select_held`` is set. The stop state and the closed gates are stored as ones, so a start from all ones is a stopped mux. From any other start the registers settle once ``root_stop`` has taken the asserted reset and both clocks have run a few edges, and the root may pass a few pulses before that. ``u_pclk_test_mux`` and ``u_sclk_test_mux`` (``ttd_test_clock_mux``, the kit ``sg13g2_mux2_1`` as ``u_mux``) then put ``tck`` on both roots when ``test_mode`` is 1.
 
-``process_clear`` is two more plain flip-flops on ``pclk_w`` without reset, which take ``prst_n`` AND ``root_stop[1]``. Their output, ORed with ``test_mode``, is ``process_clear_n``, the only clear of the processing crossing reset, whose synchronizer input is tied high. The processing domain is thus cleared two ``pclk_w`` edges after the root stops: two edges after a fall of ``prst_n``, or three if the fall meets an edge, and about four after a fall of ``srst_n``. An edge that passed a mux gate just before the stop has then reached every sink, the coefficient SRAMs included, before a processing register is cleared, and :doc:`checks`, section Processing clear timing, times that on the routed tile. ``process_clear_n`` changes only while the root is stopped. It rises two ``pclk_w`` edges after the mux leaves reset, before the root's first edge, so no processing register is ever cleared or released by it on a running root.
+``process_clear`` is one more plain flip-flop on ``pclk_w`` without reset, which follows ``stopped``. Its inverse, ORed with ``test_mode``, is ``process_clear_n``, the only clear of the processing crossing reset, whose synchronizer input is tied high. The processing domain is thus cleared two ``pclk_w`` edges after the root's last pulse in mode W, when that pulse has reached every sink, the coefficient SRAMs included, and :doc:`checks`, section Processing clear timing, times that on the routed tile. ``process_clear_n`` changes only while both gates are closed. It rises at the edge at which ``hold_w`` clears, one ``pclk_w`` period before the root's first edge, so no processing register is ever cleared or released by it on a running root.
 
-Three ``ttd_reset_sync`` instances make the resets:
+Four ``ttd_reset_sync`` instances make the resets:
 
 .. list-table::
    :header-rows: 1
@@ -104,19 +116,24 @@ Three ``ttd_reset_sync`` instances make the resets:
      - ``sample_rst_n``
      - ``sclk``
      - ``srst_n``
-     - block counter, cascade delay and add, parser stream state, ``root_stop``, the clear of the sample crossing reset
+     - block counter, cascade delay and add, parser stream state, ``root_stop``, the clears of the sample crossing reset and the beam reset
    * - ``u_process_cross_reset``
      - ``process_cross_rst_n``
      - ``pclk``
      - ``process_clear_n`` at once, its input tied high
-     - channel ``prst_n``, every other ``pclk`` register of the top, the clear of the sample crossing reset
+     - channel ``prst_n``, every other ``pclk`` register of the top
    * - ``u_sample_cross_reset``
      - ``sample_cross_rst_n``
      - ``sclk``
-     - ``prst_n`` through two ``sclk`` stages, or at once while ``process_cross_rst_n`` and ``sample_rst_n`` are both asserted or both port resets are low
+     - ``process_clear_n`` at once while ``sample_rst_n`` is asserted, and otherwise through two ``sclk`` stages while ``process_clear_n`` and ``prst_n`` are both low or while ``cross_hold`` is set
      - channel ``srst_n``, ``cross_live``, sample count, output buffer read, parser requests, FIFO write side
+   * - ``u_beam_reset``
+     - ``beam_rst_n``
+     - ``sclk``
+     - ``sample_rst_n`` at once, and ``prst_n`` or ``cross_hold`` through two ``sclk`` stages
+     - ``beam_on`` of the output buffer, with ``sample_cross_rst_n``
 
-The processing crossing reset is the processing domain's own reset. The sample crossing reset asserts only while the processing root is stopped, so no sample register that the processing side reads (configuration FIFO words above all) is cleared while that side runs. It is released two ``sclk`` edges after ``sample_rst_n`` and ``prst_n`` are both high, independently of the processing side, because the FIFO and the sample count cross by Gray pointers that the processing side reads afresh when its own reset ends. ``process_cross_rst_n`` is released two root edges after ``process_clear_n`` rises. All three are held inactive by ``test_mode``. The cascade delay and add run on ``sample_rst_n`` alone, so they keep passing the delayed upstream sum and forwarding packets while ``prst_n`` is asserted.
+The processing crossing reset is the processing domain's own reset. The sample crossing reset asserts only with or after the processing clear, so no sample register that the processing side reads (configuration FIFO words above all) is cleared while that side runs. ``cross_hold`` is a plain flip-flop on ``pclk_w`` that is set in the first cycle of the processing clear and holds the sample side's clear, and the beam off, until ``u_sample_cross_sync`` shows the sample crossing reset asserted on ``pclk_w``, so the sample side is cleared even when ``prst_n`` rises before the stop has ended. The sample crossing reset is released two ``sclk`` edges after ``sample_rst_n`` and ``prst_n`` are both high and ``cross_hold`` is clear, independently of the processing side, because the FIFO and the sample count cross by Gray pointers that the processing side reads afresh when its own reset ends. ``process_cross_rst_n`` is released two root edges after ``process_clear_n`` rises. The beam reset turns the beam off two ``sclk`` edges after ``prst_n`` falls, as the sample crossing reset did in release 4.2, whether the root has stopped by then or not. All four are held inactive by ``test_mode``. The cascade delay and add run on ``sample_rst_n`` alone, so they keep passing the delayed upstream sum and forwarding packets while ``prst_n`` is asserted.
 
 Block framing
 -------------
@@ -237,7 +254,7 @@ From release 1.1 on, the parser limits the delay with ``port_data[12]`` alone, b
 
 ``u_config_fifo`` (``ttd_async_fifo``) holds 16 requests in flip-flops, each entry on its own clock gate, with five-bit Gray pointers that cross through ``ttd_sync``. ``u_config`` pops a delay or page request in every ``pclk`` cycle while the FIFO is not empty. After a coefficient request ``config_ready`` is low for one cycle, because a channel can hold only one coefficient write that meets the read of its address, so a coefficient request takes two cycles. Each popped request loads a target register (``cfg_block`` and ``cfg_coef_addr``) and a value register (``cfg_delay``, ``cfg_page`` and ``cfg_coef_data``), shared by all channels. The write enable of the request's kind is raised for the addressed channel, or for all four, in the same cycle.
 
-The depth follows from the longest pause of the processing root while the packet stream runs at the mode W rate. A fall of ``mode_sel`` in the cycle in which the mux's hold count completes reverses a handover that has just started (specification, section Release 3.0). The root then stops for 41.25 ns (36.7 ns at the 150 MHz grade), and the handover back costs 67.5 ns (60.0 ns) of ``pclk_w`` progress, while ``sclk`` may already run at its mode W rate. With a delay or page header in every slot the FIFO must hold:
+The depth follows from the longest pause of the processing root while the packet stream runs at the mode W rate. A fall of ``mode_sel`` just after the mux's hold count completes reverses a handover that has just started, which costs at most 48.75 ns (43.33 ns at the 150 MHz grade) of ``pclk_w`` progress while ``sclk`` may already run at its mode W rate (specification, section Release 3.0). With a delay or page header in every slot the FIFO must hold:
 
 .. list-table::
    :header-rows: 1
@@ -246,16 +263,16 @@ The depth follows from the longest pause of the processing root while the packet
      - Entries
    * - popped, but not yet seen by the writer through the two pointer synchronizers
      - 3 to 4
-   * - arrived during the lost progress (67.5 ns / 11.25 ns, 60.0 ns / 10.0 ns)
-     - 6
+   * - arrived during the lost progress (48.75 ns / 11.25 ns, 43.33 ns / 10.0 ns)
+     - 5
    * - held by a synchronizer that resolves one edge late
      - 1
    * - total
-     - about 11
+     - about 10
 
-The Gray pointers need a power of two, so the FIFO holds 16. At steady state the writer sees at most 3 entries in use. Through the reversed handover a change reaches its queue about 10 slots after its packet's slot, within the 16 that the interface gives. An 8-entry FIFO drops requests in that case, which ``make check-fifo-reversal`` shows (:doc:`checks`, section Configuration FIFO through a reversed handover).
+The Gray pointers need a power of two, so the FIFO holds 16. At steady state the writer sees at most 3 entries in use. Through the reversed handover a change reaches its queue within the 16 slots that the interface gives, and ``make check-fifo-reversal`` runs that case (:doc:`checks`, section Configuration FIFO through a reversed handover). Since release 4.3 shortened the reversal, 8 entries would hold it too, and the FIFO keeps 16.
 
-Under ``prst_n`` alone the two sides of the FIFO and of the output buffer's written count are cleared at different edges. In between, a pointer synchronizer of the sample side can sample a pointer that has jumped to 0, so ``overflow`` and ``output_overrun`` can fire although the FIFO is not full and no sample is late. No wrong word reaches the ports, because the processing root is stopped and both sides are cleared before they run again.
+Under ``prst_n`` alone the processing side of the FIFO and of the output buffer's written count is cleared first, and the sample side two ``sclk`` edges later. In between, a pointer synchronizer of the sample side can sample a pointer that has jumped to 0. ``overflow`` is therefore disabled while either side of the FIFO is in reset, and ``output_overrun`` while the beam is off or the processing side is in reset, so neither fires on a legal reset.
 
 Latency
 -------

@@ -189,7 +189,7 @@ Each run begins with a power-up step of 3 ns before any clock starts. The bench 
 
 The step is needed because an event-driven two-state simulator clears a flip-flop with an asynchronous reset only on a falling edge of its reset, or on a clock edge while the reset is low. From a random start the output of a reset synchronizer can already be low, so its registers see no falling edge. The processing registers see no clock edge either, because the clock mux holds the processing root still while ``prst_n`` is asserted. Registers behind a closed clock gate (FFT and IFFT pipelines, tag and pending queues, calibration write holding, configuration FIFO words) see none in either domain. Without the step these registers keep their random values through the whole first reset, however long it is, while silicon clears them by level. A later reset in mid-traffic does clear them, because the synchronized resets are high before it.
 
-The specification holds both resets inactive while ``test_mode`` is high. The falling ``srst_n`` clears the sample reset synchronizer at once, and with both port resets low the sample crossing reset synchronizer is cleared at once too, so ``sample_rst_n`` and ``sample_cross_rst_n`` fall when ``test_mode`` drops. The clock mux registers are cleared by ``mux_rst_n``, which ``test_mode`` holds inactive and which falls when ``test_mode`` drops, because ``prst_n`` is low. No clock edge reaches the logic during the step, because both roots carry ``tck``, which is still, and the functional clocks have not started. The processing crossing reset is cleared by ``process_clear_n`` alone, which ``test_mode`` also holds inactive and which comes from ``process_clear``, two flip-flops on ``pclk_w`` without reset. It falls when ``test_mode`` drops if ``process_clear[1]`` starts low, and otherwise two ``pclk_w`` edges after the clocks start, when ``process_clear`` passes the low ``prst_n``. Either way the synchronizer and every register behind it see a falling reset while the processing root is stopped.
+The specification holds both resets inactive while ``test_mode`` is high. The falling ``srst_n`` clears the sample reset synchronizer at once, so ``sample_rst_n`` falls when ``test_mode`` drops. The clock mux registers have no reset. From the state that the simulator gives them they take the stop on ``pclk_w`` once ``root_stop`` has passed the low resets, and a start from all ones is a stopped mux with the processing clear asserted. The processing crossing reset is cleared by ``process_clear_n`` alone, which ``test_mode`` also holds inactive and which comes from ``process_clear``, a flip-flop on ``pclk_w`` without reset that follows the mux's ``stopped``. From another start the root may pass a few pulses before the stop, and the RTL's assertions check only once their reset has acted. The sample crossing reset follows the processing clear. Either way the synchronizers and every register behind them see a falling reset while the processing root is stopped.
 
 The step changes nothing that silicon or a four-state simulator would do, since a four-state simulator takes a change from X to 0 as a falling edge. A single reset from an unknown state is checked by the four-state reset check in :doc:`checks`, which has no such step. You can see the effect on the RTL by building the bench in Verilator with ``--x-initial unique`` and running it with ``+verilator+rand+reset+2`` and any ``+verilator+seed+N``. Without the step the runs fail on RTL assertions or on beam samples. With it, each register that has a reset holds its reset value at the end of the first reset, and only the SRAM contents and the SRAM read data registers, which have no reset, keep random values. The ``root_stop`` and ``process_clear`` registers, which have no reset either, take the low ``prst_n`` within two ``pclk_w`` edges.
 
@@ -204,7 +204,6 @@ What is not checked
 - The beam of blocks whose coefficients were never written or were being written while the frame read them.
 - Packets between the release of ``prst_n`` alone and the following block 0, which the tile ignores. The bench sends none there.
 - Block 0 strobes that come within 8 slots of a reset release. The bench can decide such cases, but its reset runs place their resets so that the strobe comes later. The reset and configuration bench runs them (section Release 4.2).
-- A ``prst_n`` fall that meets the closing edge of a clock gate of the mux, and a ``prst_n`` fall just after a reversed mux handover at its worst slot (:doc:`design_review`, section Release 4.2, R42-2 and R42-5).
 
 Surviving mutants
 -----------------
@@ -428,7 +427,7 @@ The whole runs of release 3.0 left seven survivors that this section answers. In
 Held write at a processing reset
 """"""""""""""""""""""""""""""""
 
-With ``held_valid`` unreset, a ``prst_n`` fall in the cycle in which a write is held leaves the flag set, because the clock mux stops the processing root at once and no edge reaches the register during the reset. The hold registers are cleared, so the first processing edge after the reset writes zero into address 0 (page 0, bin 0) of the channel. The interface allows a write in flight to land or be lost, and no other address may change. The ``held_write_resets`` group of ``coef_collision`` finds the held cycle from the beam at the specification's periods, and at the 150 MHz grade none of its 128 resets falls in it with seed 2, so the derived bench passes with the mutant.
+With ``held_valid`` unreset, a ``prst_n`` fall whose stop leaves the root's last edge in the cycle in which a write is held leaves the flag set, because no edge reaches the register between that edge and the release. The hold registers are cleared, so the first processing edge after the reset writes zero into address 0 (page 0, bin 0) of the channel. The interface allows a write in flight to land or be lost, and no other address may change. The ``held_write_resets`` group of ``coef_collision`` finds the held cycle from the beam at the specification's periods, and at the 150 MHz grade none of its 128 resets falls in it with seed 2, so the derived bench passes with the mutant.
 
 ``tests/bench/ttd_held_write_tb.sv`` does not search for the held cycle from the beam. It runs pclk_w at the period that the sign-off command passes (``+period_ns``), and ``pclk_n`` and ``sclk`` at 1.5 times that period, in mode W. Every element carries the same DC sample (I = 2000) and the upstream sum is zero, so the beam depends only on the bin 0 coefficient of each channel. The bench loads page 0 with unit coefficients and records the beam. It then sends 432 trains of 24 coefficient writes, each in the block after framing has restarted. A train writes a unit coefficient every two slots (three processing cycles) to the bin that the calibration reads d + 3j cycles into the 72-cycle frame period, so for the right offset d every write of the train meets its read. The bench takes d from 0 to 71 and, for each d, drops ``prst_n`` for 135 ns at six points half a ``pclk_w`` cycle apart, after the data word of the train's 17th write. No train writes bin 0, so an address 0 that a reset clears stays cleared. At the end the beam must equal the recorded value.
 
@@ -639,7 +638,7 @@ Release 4.1
 Release 4.2
 -----------
 
-``tests/bench/ttd_reset_config_tb.sv`` checks the configuration path and the reset release of release 4.2 at the tile's ports. It drives the tile as the locked bench does, power-up step included, with ``pclk_w`` at the period of ``+period_ns``, ``pclk_n`` at 1.5 times it and ``sclk`` at 1.5 or 2.25 times it, each at a random phase. It replays vector cases that ``tests/cases/gen_reset_cases.py`` writes from the model (``config_burst``, ``config_burst_switch`` and ``reset_release``, each with an ``.info`` file), and compares every output slot with them. Beside the ports it samples the ``cfg_*`` ports of each channel on its processing clock and checks that every delay and page change of the case arrives there once, in packet order, with its block and value. ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root.
+``tests/bench/ttd_reset_config_tb.sv`` checks the configuration path and the reset release of release 4.2 at the tile's ports. It drives the tile as the locked bench does, power-up step included, with ``pclk_w`` at the period of ``+period_ns``, ``pclk_n`` at 1.5 times it and ``sclk`` at 1.5 or 2.25 times it, each at a random phase. It replays vector cases that ``tests/cases/gen_reset_cases.py`` writes from the model (``config_burst``, ``config_burst_switch`` and ``reset_release``, each with an ``.info`` file), and compares every output slot with them. Beside the ports it samples the ``cfg_*`` ports of each channel on its processing clock and checks that every delay and page change of the case arrives there once, in packet order, with its block and value. ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root, and counts the ``pclk_w`` edges from each reset fall to the root's last edge and to the clear. The bench runs both processing clocks under ``test_mode`` for 40 ``pclk_w`` cycles and checks that the mux reports ``stopped`` before it drops ``test_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -674,10 +673,10 @@ The ``release`` case fails a run when the beam is still on at the 5th ``sclk`` e
    * - First cascade word taken after ``srst_n``
      - 3rd, and ``casc_out_valid`` first rises 164 edges later
    * - East port registers without beam after a ``prst_n`` fall
-     - from the 3rd, and every beam sample before it was written before the root stopped
+     - from the 3rd, and every beam sample before it was written before the fall
 
-Each figure is one edge later when a synchronizer's input meets its clock edge, so the windows of the interface hold with margin. Every ``burst``, ``burst_switch`` and near ``release`` run fails on the release 4.1 RTL, with FIFO overflow and lost changes, or block 0 taken with a zeroed sample. ``make check-reset-bench`` runs these runs and the narrowed windows (:doc:`checks`, section Reset and configuration bench), and the tile's sign-off configurations run five of its runs as an extra bench beside the locked one.
+Each figure is one edge later when a synchronizer's input meets its clock edge, so the windows of the interface hold with margin. Over 40 falls a run at random phases, the clear monitor counts the root's last edge at the 3rd ``pclk_w`` edge after a reset falls in mode W and at the 6th or 7th in mode N, and the processing clear at the 5th and at the 10th or 11th. After the release the clear is withdrawn at the 5th ``pclk_w`` edge and the root's first pulse is the 6th, in both modes, as in release 4.2. Every ``burst``, ``burst_switch`` and near ``release`` run fails on the release 4.1 RTL, with FIFO overflow and lost changes, or block 0 taken with a zeroed sample. ``make check-reset-bench`` runs these runs and the narrowed windows (:doc:`checks`, section Reset and configuration bench), and the tile's sign-off configurations run five of its runs as an extra bench beside the locked one.
 
 The reversed mux handover of R42-1 needs a fall of ``mode_sel`` within a few ns of the end of the hold count, which a tile bench cannot aim at from its ports. ``tests/unit/config_fifo_reversal_tb.sv`` runs it on the clock mux and the FIFO alone (``make check-fifo-reversal``).
 
-The output deadline margin is measured by ``scripts/measure_output_margin.sh`` on a copy of the locked bench (:doc:`checks`, section Output deadline margin), and release 4.2 extends its orderings. Beside the 48 orderings of the release 3.0 review it now runs bursts of three or five changes of ``mode_sel`` 5 to 100 ns apart, bursts of four switches of 40 to 200 ns, chains of holds of 128 to 140 ``pclk_w`` cycles, returns from mode N aimed at a slot of the block, and single switches whose fall reverses a handover that has just started, aimed at slots 19 to 21. Each burst repeats from block 8 on while the vectors last, and every other seed starts ``pclk_n`` at a random phase (``+free_phase``). The probe now records a read before its write as a negative margin. On the release 4.1 RTL the bursts overrun the output buffer, and on release 4.2 they leave 78.76 and 69.93 ns. The aimed reversal leaves the least margin, 20.43 ns at the specification's grade and 18.22 ns at the 150 MHz grade, and release 4.1 has it too (specification, section Release 3.0, gives every class).
+The output deadline margin is measured by ``scripts/measure_output_margin.sh`` on a copy of the locked bench (:doc:`checks`, section Output deadline margin), and release 4.2 extends its orderings. Beside the 48 orderings of the release 3.0 review it now runs bursts of three or five changes of ``mode_sel`` 5 to 100 ns apart, bursts of four switches of 40 to 200 ns, chains of holds of 128 to 140 ``pclk_w`` cycles, returns from mode N aimed at a slot of the block, and single switches whose fall reverses a handover that has just started, aimed at slots 19 to 21. Each burst repeats from block 8 on while the vectors last, and every other seed starts ``pclk_n`` at a random phase (``+free_phase``). The probe now records a read before its write as a negative margin. On the release 4.1 RTL the bursts overrun the output buffer. The aimed reversal leaves the least margin, and the specification (section Release 3.0) gives every class. The probe also finds the pclk_w edge at which each reversed handover started, and the check fails unless the aimed falls reach that edge, so that the sweep covers the worst case.

@@ -23,7 +23,7 @@ CHECK_PYTHON = $(CHECK_ENV) python3
 CHECK_TARGETS := check-floorplan-placed check-scan-channel check-scan-tile check-reset-rtl check-reset-netlist \
   check-latency check-clocks check-flat-timing check-capture-timing check-antenna check-fft-limits check-handoff \
   check-units check-held-write check-tag-queue prove-unreset check-row-bench check-row-series-netlist check-reset-order check-clear-timing \
-  check-reset-bench check-fifo-reversal check-coef-backlog check-output-margin $(CHECK_EXTRA)
+  check-gate-enables check-reset-bench check-fifo-reversal check-coef-backlog check-output-margin $(CHECK_EXTRA)
 
 .PHONY: checks check-bad-inputs power-figures capture-mask prove-unreset prove-fft-bank-reset prove-delayed-im $(CHECK_TARGETS)
 
@@ -212,7 +212,7 @@ check-bad-inputs:
 	$(call bad_rtl,clock_mux_acknowledge_ignored)
 	$(call expect_failure,clock_mux_acknowledge_ignored,$(CHECK_RUN) scripts/check_latency.py --levels rtl \
 	  --rtl $(BAD_DIR)/clock_mux_acknowledge_ignored/rtl --work $(BAD_DIR)/clock_mux_acknowledge_ignored,$(SHORT_PULSE))
-	$(call expect_failure,fifo_reversal_depth_8,tests/unit/run_fifo_reversal.sh $(BAD_DIR)/fifo_reversal_8 8,^FAIL  fifo reversal: phases)
+	$(call expect_failure,fifo_reversal_depth_4,tests/unit/run_fifo_reversal.sh $(BAD_DIR)/fifo_reversal_4 4,^FAIL  fifo reversal: phases)
 	$(call bad_rtl,clock_mux_hold_bypassed)
 	$(call expect_failure,clock_mux_hold_bypassed,$(CHECK_ENV) RTL_DIR=$(BAD_DIR)/clock_mux_hold_bypassed/rtl \
 	  MARGIN_OUT=$(BAD_DIR)/clock_mux_hold_bypassed/margin scripts/measure_output_margin.sh $(CHECK_GRADE),^FAIL  changes +test=switch +burst=changes5 .*output_overrun fired)

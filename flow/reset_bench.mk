@@ -26,11 +26,11 @@ RESET_BENCH_NARROW_RUNS := "+case=release +reset=p +first=2 +last=2 +phases=4 +t
   "+case=release +reset=p +first=8 +last=8 +phases=8 +drop_limit=2 +seed=9" \
   "+case=release +reset=s +first=8 +last=8 +phases=2 +take_limit=2 +seed=9"
 
-# A processing clear of one stage, which the clear monitor must catch. In mode W that clear
-# changes exactly one pclk_w period after the last root edge, which the monitor allows, so
-# the runs are in mode N, where the root edges fall anywhere in the pclk_w period.
-RESET_BENCH_CLEAR_RUNS := "+case=release +reset=p +first=5 +last=6 +phases=4 +mode=n +seed=10" \
-  "+case=release +reset=p +first=5 +last=6 +phases=4 +mode=n +seed=11"
+# A processing clear taken from the mux's stop request instead of stopped, before both gates are
+# closed, which the clear monitor must catch. In mode W it changes at the edge of the last root
+# pulse, and in mode N while the pclk_n gate still runs.
+RESET_BENCH_CLEAR_RUNS := "+case=release +reset=p +first=5 +last=6 +phases=4 +mode=w +seed=10" \
+  "+case=release +reset=s +first=5 +last=6 +phases=4 +mode=n +seed=11"
 
 # An RTL assertion ends a Verilator run at once. On the old RTL the runs go on past it,
 # so that the bench itself has to find the lost change or the wrong beam.
@@ -66,16 +66,16 @@ define reset_bench_grade
 endef
 
 # Every run passes on the RTL at both grades, with the clear monitor bound into the clocking
-# block, and the fault runs fail on the old RTL. Then the narrowed windows and the one-stage
-# clear must fail at the specification's grade.
+# block, and the fault runs fail on the old RTL. Then the narrowed windows and the early clear
+# must fail at the specification's grade.
 check-reset-bench: $(if $(filter $(PRE_RTL_DEFAULT),$(PRE_RTL)),$(PRE_RTL_DEFAULT)/ttd_tile.sv)
 	@test -f $(PRE_RTL)/ttd_tile.sv || { echo "FAIL  check-reset-bench: no RTL in $(PRE_RTL)"; exit 1; }
 	$(foreach grade,$(GRADES),$(call reset_bench_grade,$(grade)))
-	@echo "check-reset-bench: narrowed windows and a one-stage processing clear, Verilator, every run must fail"
+	@echo "check-reset-bench: narrowed windows and a processing clear before the stop, Verilator, every run must fail"
 	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/narrow $(call reset_bench_period,133) --rtl $(CHECK_RTL) \
 	  --expect-fail $(RESET_BENCH_NARROW_RUNS)
-	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/clear_one_stage $(call reset_bench_period,133) \
-	  --rtl $(CHECK_RTL) --patch tests/cases/process_clear_one_stage.patch --expect-fail $(RESET_BENCH_CLEAR_RUNS)
+	tests/bench/run_bench.sh $(RESET_BENCH) $(RESET_BENCH_DIR)/clear_before_stopped $(call reset_bench_period,133) \
+	  --rtl $(CHECK_RTL) --patch tests/cases/process_clear_before_stopped.patch --expect-fail $(RESET_BENCH_CLEAR_RUNS)
 	@echo "check-reset-bench: passed"
 
 # Configuration FIFO of the tile's depth through a reversed mux handover, with a request in every slot

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Timing of the processing reset's clears against the last clock edge at the coefficient SRAMs."""
+"""Timing of the processing clear against the last clock edge at the coefficient SRAMs."""
 
 import argparse
 import re
@@ -14,14 +14,32 @@ MODES = ["w", "n"]
 RESETS = ["prst_n", "srst_n"]
 
 # Bound the last root edge and the earliest clear at each coefficient SRAM write pin
-# The last edge reaches A_CLK by stop + window + insertion, which are the latest fall of the gate's
-# enable, the gate's setup and hold, and the clock delay from the gate to A_CLK. After a prst_n fall the
-# times count from the fall at the port, stop runs from prst_n, and the earliest clear is
-#   P + (prst_n to process_clear[0]/D, early) - (its hold) - (its clock, late) + (process_clear[1] to pin, early)
-# After an srst_n fall the times count from the pclk_w edge at which root_stop[1] falls, stop runs from
-# root_stop[1], and the earliest clear is
-#   2 P + (process_clear[1] to pin, early)
+# Either reset passes root_stop on pclk_w, and the mux closes each gate at an edge of its own clock, at
+# which the gate's register (hold_w on pclk_w, closed_n on pclk_n) takes the stop. The times count from
+# that edge. The last edge reaches A_CLK by stop + window + insertion, which are the latest fall of the
+# gate's enable, the gate's setup and hold, and the clock delay from the gate to A_CLK. stopped needs the
+# closed gate, and process_clear follows stopped, so the earliest clear leaves process_clear
+#   in mode W: 2 P after the edge at which hold_w rises
+#   in mode N: 3 P after the first pclk_w edge that can take the rise of closed_n into u_sync_idle, which
+#              comes (closed_n to its D, early) - (its hold) - (its clock, late) after the pclk_n edge
 # P is the pclk_w period, and the slack is the earliest clear less the last edge and the SRAM's hold.
+
+# Report keys of the stop registers, with their names in the RTL
+STAGE_NAMES = {"root_stop0": "root_stop[0]", "root_stop1": "root_stop[1]", "process_clear": "process_clear",
+               "stopped": "u_pclk_mux.stopped", "hold_w": "u_pclk_mux.hold_w", "halt": "u_pclk_mux.halt",
+               "halt_first": "u_pclk_mux.u_sync_halt.stage1", "halt_n": "u_pclk_mux.u_sync_halt.q",
+               "closed_n": "u_pclk_mux.closed_n", "idle_first": "u_pclk_mux.u_sync_idle.stage1",
+               "idle_n": "u_pclk_mux.u_sync_idle.q"}
+CHAINS = {
+    "w": ["prst_n root_stop0", "srst_n root_stop0", "root_stop0 root_stop1", "root_stop1 hold_w", "hold_w stopped",
+          "stopped process_clear"],
+    "n": ["prst_n root_stop0", "srst_n root_stop0", "root_stop0 root_stop1", "root_stop1 halt", "halt halt_first",
+          "halt_first halt_n", "halt_n closed_n", "closed_n idle_first", "idle_first idle_n", "idle_n stopped",
+          "stopped process_clear"],
+}
+# pclk_w edges from the edge at which the pclk_w gate closes, or at which u_sync_idle takes the closed pclk_n
+# gate, to the edge at which process_clear rises
+CLEAR_EDGES = {"w": 2, "n": 3}
 
 # Insertion delay of the specification, taken from a clock gate to the SRAMs while the clocks are ideal
 INSERTION_NS = 5.1
@@ -35,14 +53,12 @@ LINES = {
     "rewired": re.compile(r"REWIRED (\S+) (\S+) (\S+) (\d+)$"),
     "tie": re.compile(r"TIE (\S+) driver (\S+) cell (\S+) function (\S+)$"),
     "macro": re.compile(r"MACRO (\S+)$"),
-    "period": re.compile(r"PERIOD (w|n) ([\d.]+)$"),
+    "period": re.compile(r"PERIOD (w|n) ([\d.]+) ([\d.]+)$"),
     "sram": re.compile(r"SRAM (w|n) (\S+) clock_late (-?[\d.]+)$"),
-    "gate": re.compile(rf"GATE (w|n) (\S+) setup (-?[\d.]+) hold (-?[\d.]+) clock_late (-?[\d.]+) "
-                       rf"prst_n {NUMBER} srst_n {NUMBER}$"),
-    "links": re.compile(rf"LINKS (w|n) srst_n_to_root_stop0 {NUMBER} root_stop0_to_root_stop1 {NUMBER} "
-                        rf"process_clear0_to_process_clear1 {NUMBER}$"),
-    "clear": re.compile(rf"CLEAR (w|n) (prst_n|srst_n) data_early {NUMBER} hold (-?[\d.]+) clock_late (-?[\d.]+)$"),
-    "missing": re.compile(r"STAGES (w|n) missing$"),
+    "gate": re.compile(rf"GATE (w|n) (\S+) (\S+) setup (-?[\d.]+) hold (-?[\d.]+) clock_early (-?[\d.]+) "
+                       rf"clock_late (-?[\d.]+) stop {NUMBER}$"),
+    "link": re.compile(rf"LINK (w|n) (\S+) (\S+) {NUMBER}$"),
+    "seen": re.compile(rf"SEEN (w|n) data_early {NUMBER} hold (-?[\d.]+) clock_late (-?[\d.]+)$"),
     "pin": re.compile(rf"PIN (w|n) (\S+) staged {NUMBER} prst_n {NUMBER} srst_n {NUMBER} hold (-?[\d.]+)$"),
     "unreached": re.compile(r"PIN (w|n) (\S+) unreached$"),
     "end": re.compile(r"END$"),
@@ -84,112 +100,98 @@ def judge_tie(corner, found, failures):
 
 
 def judge_mode(corner, mode, found, insertion, failures):
-    """Slack of each reset at each coefficient SRAM in one mode."""
+    """Slack of the clear at each coefficient SRAM in one mode."""
     rows = []
     propagated = found["session"][0][1] == "propagated"
     macros = [macro for (macro,) in found["macro"]]
     where = f"{corner} mode {mode}"
     gate = [entry for entry in found["gate"] if entry[0] == mode]
-    period = [float(value) for m, value in found["period"] if m == mode]
+    period = [(float(value), float(gate_period)) for m, value, gate_period in found["period"] if m == mode]
     if len(gate) != 1 or len(period) != 1:
         failures.append(f"{where}: no figures of the clock gate")
         return rows
-    if [entry for entry in found["missing"] if entry[0] == mode]:
-        failures.append(f"{where}: root_stop[1:0] and process_clear[1:0] are not all found as registers")
-        return rows
-    period = period[0]
-    _, gate_name, setup, hold, gate_clock, prst_stop, srst_stop = gate[0]
-    gate_clock = float(gate_clock)
+    period, gate_period = period[0]
+    _, gate_name, register, setup, hold, gate_early, gate_late, stop = gate[0]
+    gate_late = float(gate_late)
+    stop = number(stop)
     # Take the gate's setup and hold on a falling enable as the window in which an edge may still pass
     window = max(float(setup), 0.0) + max(float(hold), 0.0)
-    stops = {"prst_n": number(prst_stop), "srst_n": number(srst_stop)}
-
-    # Check the chain of pclk_w stages
-    links = [entry for entry in found["links"] if entry[0] == mode]
-    if len(links) != 1:
-        failures.append(f"{where}: no figures of the pclk_w stages")
+    if stop is None:
+        failures.append(f"{where}: {STAGE_NAMES.get(register, register)} reaches no enable of {gate_name}")
         return rows
-    _, srst_link, stop_link, clear_link = links[0]
-    broken = set()
-    if number(srst_link) is None:
-        failures.append(f"{where}: srst_n fall reaches no D pin of root_stop[0], so srst_n does not stop the "
-                        f"processing root")
-        broken.add("srst_n")
-    if number(stop_link) is None:
-        failures.append(f"{where}: root_stop[0] reaches no D pin of root_stop[1]")
-        broken.add("srst_n")
-    if number(clear_link) is None:
-        failures.append(f"{where}: process_clear[0] reaches no D pin of process_clear[1]")
-        broken |= set(RESETS)
+    next_edge = gate_period + float(gate_early)
+    if stop + float(setup) >= next_edge:
+        failures.append(f"{where}: the enable of {gate_name} falls at {stop:.3f} ns, too late for the setup of the "
+                        f"next edge at {next_edge:.3f} ns")
 
-    # Find the earliest edge of process_clear[1] after each reset
-    offsets = {}
-    for m, reset, data_early, clear_hold, clock_late in found["clear"]:
-        if m != mode:
-            continue
+    # Find the write pins that a reset reaches through clears alone
+    for index, reset in enumerate(RESETS):
+        direct = sorted((number(entry[3 + index]), entry[1]) for entry in found["pin"]
+                        if entry[0] == mode and number(entry[3 + index]) is not None)
+        if direct:
+            failures.append(f"{where}: {reset} fall reaches {len(direct)} write pins through clears, the first "
+                            f"{direct[0][1]} at {direct[0][0]:.3f} ns, without the root stop")
+
+    # Check the chain of registers that the stop passes
+    links = {(source, target): number(value) for m, source, target, value in found["link"] if m == mode}
+    broken = False
+    for pair in CHAINS[mode]:
+        source, target = pair.split()
+        if (source, target) not in links:
+            failures.append(f"{where}: no figure of {source} to {target}")
+            broken = True
+        elif links[(source, target)] is None:
+            shown = f"{source} fall" if source in RESETS else STAGE_NAMES[source]
+            consequence = f", so {source} does not stop the processing root" if source in RESETS else ""
+            failures.append(f"{where}: {shown} reaches no D pin of {STAGE_NAMES[target]}{consequence}")
+            broken = True
+    if broken:
+        return rows
+
+    # Find the edge of process_clear from the gate's edge
+    if mode == "w":
+        offset = CLEAR_EDGES[mode] * period
+        print(f"  {where}: process_clear rises {CLEAR_EDGES[mode]} pclk_w periods after hold_w, {offset:.3f} ns")
+    else:
+        seen = [entry for entry in found["seen"] if entry[0] == mode]
+        if len(seen) != 1 or number(seen[0][1]) is None:
+            failures.append(f"{where}: closed_n reaches no D pin of u_pclk_mux.u_sync_idle.stage1")
+            return rows
+        _, data_early, first_hold, clock_late = seen[0]
         data_early = number(data_early)
-        source = "prst_n" if reset == "prst_n" else "root_stop[1]"
-        if data_early is None:
-            failures.append(f"{where}: {source} fall reaches no D pin of process_clear[0]")
-            broken.add(reset)
-            continue
-        # The first stage can take the fall at the first edge whose clock comes after the data less the hold
-        earliest_edge = data_early - float(clear_hold) - float(clock_late)
-        if reset == "prst_n":
-            offsets[reset] = period + earliest_edge
-            print(f"  {where}: prst_n fall to process_clear[0]/D {data_early:.3f}, hold {float(clear_hold):.3f}, "
-                  f"clock {float(clock_late):.3f}: process_clear[1] edge from {offsets[reset]:.3f} ns")
-        else:
-            # root_stop[1] misses the edge that launched it when the hold there is met, else the first stage
-            # could follow it at that same edge
-            edges = 2 if earliest_edge >= 0 else 1
-            offsets[reset] = edges * period
-            print(f"  {where}: root_stop[1] fall to process_clear[0]/D {data_early:.3f}, hold {float(clear_hold):.3f}, "
-                  f"clock {float(clock_late):.3f}, margin {earliest_edge:.3f}: process_clear[1] edge {edges} periods "
-                  f"after the stop, {offsets[reset]:.3f} ns")
+        # The first stage can take the rise at the first pclk_w edge whose clock comes after the data less the hold
+        earliest_edge = data_early - float(first_hold) - float(clock_late)
+        offset = earliest_edge + CLEAR_EDGES[mode] * period
+        print(f"  {where}: closed_n to u_sync_idle.stage1/D {data_early:.3f}, hold {float(first_hold):.3f}, clock "
+              f"{float(clock_late):.3f}: process_clear rises from {offset:.3f} ns")
 
-    # Judge each reset at each SRAM against the last edge that can pass the gate
-    for reset in RESETS:
-        if stops[reset] is None:
-            source = "prst_n" if reset == "prst_n" else "root_stop[1]"
-            failures.append(f"{where}: {source} reaches no enable of {gate_name} through a clear")
+    # Judge each SRAM against the last edge that can pass the gate
+    for macro in macros:
+        latency = [float(late) for m, name, late in found["sram"] if m == mode and name == macro]
+        if not latency:
+            failures.append(f"{where}: no clock arrival at {macro}/A_CLK")
             continue
-        if reset in broken or reset not in offsets:
+        insertion_delay = latency[0] - gate_late if propagated else insertion
+        last_edge = stop + window + insertion_delay
+        earliest = None
+        for m, pin, staged, prst_direct, srst_direct, pin_hold in found["pin"]:
+            if m != mode or not pin.startswith(macro + "/"):
+                continue
+            if number(staged) is None:
+                continue
+            arrival = number(staged) + offset
+            if earliest is None or arrival - float(pin_hold) < earliest[0] - earliest[2]:
+                earliest = (arrival, pin, float(pin_hold))
+        if earliest is None:
+            failures.append(f"{where}: process_clear reaches no write pin of {macro}")
             continue
-        for macro in macros:
-            latency = [float(late) for m, name, late in found["sram"] if m == mode and name == macro]
-            if not latency:
-                failures.append(f"{where}: no clock arrival at {macro}/A_CLK")
-                continue
-            insertion_delay = latency[0] - gate_clock if propagated else insertion
-            last_edge = stops[reset] + window + insertion_delay
-            earliest = None
-            for m, pin, staged, prst_direct, srst_direct, pin_hold in found["pin"]:
-                if m != mode or not pin.startswith(macro + "/"):
-                    continue
-                candidates = []
-                if number(staged) is not None:
-                    candidates.append((number(staged) + offsets[reset], "process_clear"))
-                if reset == "prst_n" and number(prst_direct) is not None:
-                    candidates.append((number(prst_direct), "prst_n"))
-                if reset == "srst_n" and number(srst_direct) is not None:
-                    failures.append(f"{where}: srst_n fall reaches {pin} through clears at {number(srst_direct):.3f} "
-                                    f"ns, without the root stop")
-                for arrival, route in candidates:
-                    margin = arrival - float(pin_hold)
-                    if earliest is None or margin < earliest[0] - earliest[2]:
-                        earliest = (arrival, pin, float(pin_hold), route)
-            if earliest is None:
-                failures.append(f"{where}: {reset} fall: no clear reaches a write pin of {macro}")
-                continue
-            arrival, pin, hold_needed, route = earliest
-            slack = arrival - last_edge - hold_needed
-            rows.append((corner, mode, reset, macro.split("/")[0], stops[reset], window, insertion_delay, last_edge,
-                         route, arrival, hold_needed, slack, pin))
-            if slack < 0:
-                failures.append(f"{where}: {reset} fall: the clear reaches {pin} at {arrival:.3f} ns, "
-                                f"{-slack:.3f} ns before the last clock edge at {last_edge:.3f} ns and its hold of "
-                                f"{hold_needed:.3f} ns")
+        arrival, pin, hold_needed = earliest
+        slack = arrival - last_edge - hold_needed
+        rows.append((corner, mode, macro.split("/")[0], stop, window, insertion_delay, last_edge, offset, arrival,
+                     hold_needed, slack, pin))
+        if slack < 0:
+            failures.append(f"{where}: the clear reaches {pin} at {arrival:.3f} ns, {-slack:.3f} ns before the last "
+                            f"clock edge at {last_edge:.3f} ns and its hold of {hold_needed:.3f} ns")
     return rows
 
 
@@ -210,7 +212,7 @@ def main():
     work = Path(args.work) if args.work else CHECKS / "clear_timing"
     work.mkdir(parents=True, exist_ok=True)
     corners = args.corners.split(",")
-    print(f"clear timing of prst_n and srst_n at the coefficient SRAMs in modes {', '.join(MODES)} at the "
+    print(f"clear timing of the processing stop at the coefficient SRAMs in modes {', '.join(MODES)} at the "
           f"{' and '.join(corners)} corner{'s' if len(corners) > 1 else ''}")
     print(grade_summary())
     reconnect = []
@@ -275,17 +277,17 @@ def main():
         print(f"  {corner}: paths in {path_report}")
 
     # Print the last edge and the earliest clear at each SRAM
-    print("last root edge and earliest clear in ns, from the prst_n fall at the port, or for srst_n from the "
-          "pclk_w edge at which root_stop[1] falls:")
-    print(f"  {'corner':6s} {'mode':4s} {'reset':6s} {'SRAM':10s} {'stop':>7s} {'window':>7s} {'clock':>7s} "
-          f"{'last':>7s} {'clear from':13s} {'clear':>7s} {'hold':>6s} {'slack':>7s} pin")
-    for corner, mode, reset, macro, stop, window, insertion, last, route, arrival, hold, slack, pin in rows:
-        print(f"  {corner:6s} {mode:4s} {reset:6s} {macro:10s} {stop:7.3f} {window:7.3f} {insertion:7.3f} "
-              f"{last:7.3f} {route:13s} {arrival:7.3f} {hold:6.3f} {slack:7.3f} {pin.rsplit('/', 1)[1]}")
+    print("last root edge and earliest clear in ns, from the edge at which the gate's register takes the stop "
+          "(hold_w on pclk_w in mode W, closed_n on pclk_n in mode N):")
+    print(f"  {'corner':6s} {'mode':4s} {'SRAM':10s} {'stop':>7s} {'window':>7s} {'clock':>7s} {'last':>7s} "
+          f"{'edge':>7s} {'clear':>7s} {'hold':>6s} {'slack':>7s} pin")
+    for corner, mode, macro, stop, window, insertion, last, offset, arrival, hold, slack, pin in rows:
+        print(f"  {corner:6s} {mode:4s} {macro:10s} {stop:7.3f} {window:7.3f} {insertion:7.3f} {last:7.3f} "
+              f"{offset:7.3f} {arrival:7.3f} {hold:6.3f} {slack:7.3f} {pin.rsplit('/', 1)[1]}")
     if rows:
-        worst = min(rows, key=lambda row: row[11])
-        print(f"worst: {worst[0]} mode {worst[1]} {worst[2]}, slack {worst[11]:.3f} ns at {worst[12]}, clear from "
-              f"{worst[8]}; paths in {work}/clear_paths_{worst[0]}.txt")
+        worst = min(rows, key=lambda row: row[10])
+        print(f"worst: {worst[0]} mode {worst[1]}, slack {worst[10]:.3f} ns at {worst[11]}; paths in "
+              f"{work}/clear_paths_{worst[0]}.txt")
     verdict(f"clear timing at grade {GRADE}", failures)
 
 

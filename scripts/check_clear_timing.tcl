@@ -159,18 +159,26 @@ foreach macro $macros {
   }
 }
 
-# Find the root stop and processing clear stages
+# Find the registers of the stop, by key
+set stage_names {
+  root_stop0 {root_stop\[0\]} root_stop1 {root_stop\[1\]} process_clear {process_clear}
+  stopped {u_pclk_mux\.stopped} hold_w {u_pclk_mux\.hold_w} halt {u_pclk_mux\.halt}
+  halt_first {u_pclk_mux\.u_sync_halt\.stage1} halt_n {u_pclk_mux\.u_sync_halt\.q}
+  closed_n {u_pclk_mux\.closed_n} idle_first {u_pclk_mux\.u_sync_idle\.stage1} idle_n {u_pclk_mux\.u_sync_idle\.q}
+}
 set stages {}
-foreach name {root_stop process_clear} {
-  foreach bit {0 1} {
-    set found [registers "^u_clocking\\.$name\\\[$bit\\\]"]
-    if {[llength $found] == 1} {
-      dict set stages $name$bit $found
-    }
+set missing {}
+foreach {key name} $stage_names {
+  set found [registers "^u_clocking\\.$name\(\\\$|\$\)"]
+  if {[llength $found] == 1} {
+    dict set stages $key $found
+  } else {
+    lappend missing "$key:[llength $found]"
   }
 }
 puts "[llength $macros] coefficient SRAMs with [llength $write_pins] write pins,\
-  stages found: [lsort [dict keys $stages]], [llength $tie_lines] processing crossing first stages"
+  [dict size $stages] stop registers found, missing: [expr {[llength $missing] ? $missing : "none"}],\
+  [llength $tie_lines] processing crossing first stages"
 
 # Give a pin of a stage by name
 proc stage_pin {key pin} {
@@ -253,6 +261,46 @@ foreach line [concat $rewired $tie_lines] {
 foreach macro $macros {
   puts $report "MACRO $macro"
 }
+
+# Give a stop register's link to the D pin of another, or a reset's fall at its port
+proc link {mode from to} {
+  if {![dict exists $::stages $to]} {
+    return "LINK $mode $from $to none"
+  }
+  set scene ${mode}_$::corner
+  if {$from in {prst_n srst_n}} {
+    set source [list -fall_from [get_ports $from]]
+  } elseif {[dict exists $::stages $from]} {
+    set source [list -from [dict get $::stages $from]]
+  } else {
+    return "LINK $mode $from $to none"
+  }
+  set found [arrival "mode $mode: $from to $to, latest" -scene $scene {*}$source -to [stage_pin $to D] \
+    -path_delay max -unconstrained]
+  return "LINK $mode $from $to $found"
+}
+
+# Give the earliest change of a D pin, whatever the exceptions of the constraints say
+proc earliest_data {pin} {
+  set found {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend found $value
+    }
+  }
+  expr {[llength $found] ? [format %.4f [tcl::mathfunc::min {*}$found]] : "none"}
+}
+
+# Registers that each mode's stop passes, as pairs of source and register
+set chains {
+  w {prst_n root_stop0 srst_n root_stop0 root_stop0 root_stop1 root_stop1 hold_w hold_w stopped
+     stopped process_clear}
+  n {prst_n root_stop0 srst_n root_stop0 root_stop0 root_stop1 root_stop1 halt halt halt_first
+     halt_first halt_n halt_n closed_n closed_n idle_first idle_first idle_n idle_n stopped stopped process_clear}
+}
+set gate_registers {w hold_w n closed_n}
+
 foreach mode $modes {
   set scene ${mode}_$corner
   set_mode $mode
@@ -261,72 +309,54 @@ foreach mode $modes {
   set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
   set gate_enable [get_pins -of_objects $gate -filter "name == GATE"]
   puts "mode $mode: $clock through [get_full_name $gate]"
-  puts $report [format "PERIOD %s %.4f" $mode [get_property [get_clocks pclk_w] period]]
+  puts $report [format "PERIOD %s %.4f %.4f" $mode [get_property [get_clocks pclk_w] period] \
+    [get_property [get_clocks $clock] period]]
 
   # Time both resets as plain inputs, without the bound and false path of the constraints
   unset_path_exceptions -from [get_ports {prst_n srst_n}]
 
   # Measure the clock from the gate to every coefficient SRAM
-  set gate_late [lindex [clock_arrival $scene $clock $gate_clock] 1]
+  lassign [clock_arrival $scene $clock $gate_clock] gate_early gate_late
   foreach macro $macros {
     set late [lindex [clock_arrival $scene $clock [get_pins $macro/A_CLK]] 1]
     puts $report [format "SRAM %s %s clock_late %.4f" $mode $macro $late]
   }
 
-  # Time the stop of the root to the gate's enable, which the constraints hold open
-  # prst_n clears the mux from the port, and srst_n from root_stop[1] at a pclk_w edge.
+  # Time the gate's register to the gate's enable, which the constraints hold open
+  # The gate closes at the edge of its own clock at which this register takes the stop.
+  set register_key [dict get $gate_registers $mode]
   unset_case_analysis $gate_enable
   set setup [check_value $gate_clock $gate_enable setup v]
   set hold [check_value $gate_clock $gate_enable hold v]
-  set prst_stop [arrival "mode $mode: prst_n fall to the enable of [get_full_name $gate], latest" -scene $scene \
-    -fall_from [get_ports prst_n] -to $gate_enable -path_delay max -unconstrained]
-  set srst_stop none
-  if {[dict exists $stages root_stop1]} {
-    set srst_stop [arrival "mode $mode: root_stop\[1\] fall to the enable of [get_full_name $gate], latest" \
-      -scene $scene -from [dict get $stages root_stop1] -fall_through [stage_pin root_stop1 Q] -to $gate_enable \
-      -path_delay max -unconstrained]
+  set stop none
+  if {[dict exists $stages $register_key]} {
+    set stop [arrival "mode $mode: $register_key to the enable of [get_full_name $gate], latest" -scene $scene \
+      -from [dict get $stages $register_key] -to $gate_enable -path_delay max -unconstrained]
   }
   set_case_analysis 1 $gate_enable
-  puts $report [format "GATE %s %s setup %.4f hold %.4f clock_late %.4f prst_n %s srst_n %s" $mode \
-    [get_full_name $gate] $setup $hold $gate_late $prst_stop $srst_stop]
+  puts $report [format "GATE %s %s %s setup %.4f hold %.4f clock_early %.4f clock_late %.4f stop %s" $mode \
+    [get_full_name $gate] $register_key $setup $hold $gate_early $gate_late $stop]
 
-  # Follow each reset through the pclk_w stages
-  set links {}
-  if {[dict size $stages] == 4} {
-    dict set links srst_n_to_root_stop0 [arrival "mode $mode: srst_n fall to root_stop\[0\], latest" -scene $scene \
-      -fall_from [get_ports srst_n] -to [stage_pin root_stop0 D] -path_delay max -unconstrained]
-    dict set links root_stop0_to_root_stop1 [arrival "mode $mode: root_stop\[0\] to root_stop\[1\]" -scene $scene \
-      -from [dict get $stages root_stop0] -to [stage_pin root_stop1 D] -path_delay min -unconstrained]
-    dict set links process_clear0_to_process_clear1 [arrival "mode $mode: process_clear\[0\] to process_clear\[1\]" \
-      -scene $scene -from [dict get $stages process_clear0] -to [stage_pin process_clear1 D] -path_delay min \
-      -unconstrained]
-    puts $report "LINKS $mode $links"
-
-    # Take prst_n into process_clear[0], at the first edge that follows its fall less the hold
-    set first_clock [stage_pin process_clear0 CLK]
-    set first_data [stage_pin process_clear0 D]
-    set first_hold [check_value $first_clock $first_data hold v]
-    set first_late [lindex [clock_arrival $scene pclk_w $first_clock] 1]
-    set prst_data [arrival "mode $mode: prst_n fall to process_clear\[0\], earliest" -scene $scene \
-      -fall_from [get_ports prst_n] -to $first_data -path_delay min -unconstrained]
-    puts $report [format "CLEAR %s prst_n data_early %s hold %.4f clock_late %.4f" $mode $prst_data $first_hold \
-      $first_late]
-
-    # Take root_stop[1] into process_clear[0], which must miss the edge that launched it
-    set stop_data [arrival "mode $mode: root_stop\[1\] fall to process_clear\[0\], earliest" -scene $scene \
-      -from [dict get $stages root_stop1] -fall_through [stage_pin root_stop1 Q] -to $first_data -path_delay min \
-      -unconstrained]
-    puts $report [format "CLEAR %s srst_n data_early %s hold %.4f clock_late %.4f" $mode $stop_data $first_hold \
-      $first_late]
-  } else {
-    puts $report "STAGES $mode missing"
+  # Follow the stop from each reset through the registers of the mode
+  foreach {from to} [dict get $chains $mode] {
+    puts $report [link $mode $from $to]
   }
 
-  # Take the fall of process_clear[1] through the clears to the write pins
+  # Take the closed pclk_n gate into its pclk_w synchronizer, at the first edge that follows less the hold
+  if {$mode eq "n" && [dict exists $stages idle_first]} {
+    set first_clock [stage_pin idle_first CLK]
+    set first_data [stage_pin idle_first D]
+    set first_hold [check_value $first_clock $first_data hold ^]
+    set first_late [lindex [clock_arrival $scene pclk_w $first_clock] 1]
+    puts $report [format "SEEN %s data_early %s hold %.4f clock_late %.4f" $mode [earliest_data $first_data] \
+      $first_hold $first_late]
+  }
+
+  # Take the rise of process_clear through the clears to the write pins
   set staged {}
-  if {[dict exists $stages process_clear1]} {
-    set staged [pin_arrivals "mode $mode: process_clear\[1\] fall to a coefficient SRAM write pin, earliest" \
-      -scene $scene -from [dict get $stages process_clear1] -fall_through [stage_pin process_clear1 Q] \
+  if {[dict exists $stages process_clear]} {
+    set staged [pin_arrivals "mode $mode: process_clear rise to a coefficient SRAM write pin, earliest" \
+      -scene $scene -from [dict get $stages process_clear] -rise_through [stage_pin process_clear Q] \
       -to $write_pins]
   }
 

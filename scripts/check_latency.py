@@ -32,12 +32,18 @@ MONITOR = """\
 module root_clock_monitor;
   wire clock = ttd_tile_tb.dut.{clock};
   wire reset_n = ttd_tile_tb.prst_n;
+  bit armed = 1'b0;
   real last = -1.0;
   real shortest = 1.0e9;
 
-  // Time every phase between known edges while the mux is out of reset
+  // Start at the first release of prst_n, once a stop has cleared the mux
+  always @(posedge reset_n) armed = 1'b1;
+
+  // Time every phase between known edges from then on, across later resets too
+  // The mux closes its gates on their own clocks when a reset stops the root, so
+  // no reset may shorten a phase.
   always @(clock) begin
-    if (reset_n !== 1'b1 || $isunknown(clock)) begin
+    if (!armed || $isunknown(clock)) begin
       last = -1.0;
     end else begin
       if (last >= 0.0 && $realtime - last < shortest) shortest = $realtime - last;

@@ -20,15 +20,28 @@ OUTPUTS = ["casc_out_valid", "casc_out_pkt", "casc_out_blk"]
 
 # Valid, enable and state registers of the tile, named as in the RTL
 TILE_REGISTERS = [
-    "u_clocking.u_pclk_mux.enable_w",
-    "u_clocking.u_pclk_mux.request_n",
+    "u_clocking.root_stop",
+    "u_clocking.u_pclk_mux.halt",
     "u_clocking.u_pclk_mux.u_sync_w.q",
-    "u_clocking.u_pclk_mux.u_sync_n.q",
     "u_clocking.u_pclk_mux.held_count",
+    "u_clocking.u_pclk_mux.select_held",
+    "u_clocking.u_pclk_mux.idle_gate",
+    "u_clocking.u_pclk_mux.idle_request",
+    "u_clocking.u_pclk_mux.u_sync_idle.q",
+    "u_clocking.u_pclk_mux.hold_w",
+    "u_clocking.u_pclk_mux.request_n",
+    "u_clocking.u_pclk_mux.stopped",
+    "u_clocking.u_pclk_mux.u_sync_halt.q",
+    "u_clocking.u_pclk_mux.u_sync_halted.q",
+    "u_clocking.u_pclk_mux.request_seen",
+    "u_clocking.u_pclk_mux.closed_n",
     "u_clocking.process_clear",
+    "u_clocking.cross_hold",
+    "u_clocking.u_sample_cross_sync.q",
     "u_clocking.u_sample_reset.stage2",
     "u_clocking.u_sample_cross_reset.stage2",
     "u_clocking.u_process_cross_reset.stage2",
+    "u_clocking.u_beam_reset.stage2",
     "u_block_framing.started",
     "u_block_framing.cross_live",
     "u_block_framing.slot",
@@ -87,7 +100,6 @@ TILE_REGISTERS = [
     "u_output_buffer.read_address",
     "u_output_buffer.read_issued",
     "u_output_buffer.beam_on",
-    "config_ready",
 ]
 
 # Valid, enable and state registers of each element channel
@@ -283,11 +295,14 @@ def rtl_looks():
 
 
 def flops(netlist):
-    """Flip-flop instance names of a netlist, unescaped."""
+    """Flip-flop instance names of a netlist, unescaped.
+
+    Synthesis writes a name such as config_ready$_DFF_PP1_ without the escape that the router adds.
+    """
     names = []
     with open(netlist) as text:
         for line in text:
-            match = re.match(r"\s*sg13g2_s?dfr\w+\s+\\(\S+)\s", line)
+            match = re.match(r"\s*sg13g2_s?dfr\w+\s+\\?(\S+)\s", line)
             if match:
                 names.append(match.group(1))
     return names

@@ -10,7 +10,7 @@ import tomllib
 from pathlib import Path
 
 from check_common import BUILD, GRADE, KIT, PERIODS, ROOT, SRAM, grade_summary, verdict
-from netlist_graph import FlatNetlist, LibertyError, NetlistError, evaluate, read_cells, support
+from netlist_graph import FlatNetlist, LibertyError, NetlistError, constant_value, evaluate, read_cells, support
 
 LIBERTY = [KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
            KIT / f"sg13g2_sram/lib/{SRAM}_slow_1p08V_125C.lib"]
@@ -24,10 +24,14 @@ WRITE_PIN = re.compile(r"^A_(MEN|WEN|ADDR\[\d+\]|DIN\[\d+\]|BM\[\d+\])$")
 PROCESS_CROSS_RESET = "u_clocking.u_process_cross_reset.stage2"
 PROCESSING_CLOCKS = {"pclk_w", "pclk_n"}
 
-# Minimum reset length of the specification, and the processing root edges that a reset
-# takes before the processing crossing reset asserts
+# Minimum reset length of the specification, and the periods by which the stop of the root can outlast
+# its release, so that a reset of that length keeps the processing crossing reset asserted for at least
+# RESET_NS less those periods
+# In mode N the halt passes u_sync_halt and closed_n on pclk_n and u_sync_idle on pclk_w before stopped
+# rises, up to six pclk_w and four pclk_n periods after stop_request, against three pclk_w periods from its
+# fall to the release of the clear. root_stop takes each edge of a reset one pclk_w period sooner or later.
 RESET_NS = 135.0
-ASSERT_EDGES = 3
+STOP_EDGES = {"pclk_w": 5, "pclk_n": 4}
 
 # Bounds of one Boolean enumeration
 MAX_LEAVES = 14
@@ -213,6 +217,8 @@ class ResetOrder:
         if model.flop["clear"] is None:
             raise Undecided(f"{self.target} has no clear")
         self.target_clear = list(self.pin_assignments(self.target, model.flop["clear"]))
+        self.target_leaves = list(self.target_clear[0][0]) if self.target_clear else []
+        self.next_memo = {}
         return self.target
 
     def forces_target(self, leaf, value):
@@ -315,64 +321,155 @@ class ResetOrder:
             return None
         return name, model.state_pins[pin]
 
-    def literal(self, leaf, value):
-        """Whether a leaf at a value holds only while the processing crossing reset is asserted.
+    def free_running(self, name):
+        """Whether a register's clock reaches it from a port through no clock gate."""
+        model, pins = self.flat.instances[name]
+        gates, ungated = set(), set()
+        for pin in support(model.flop["clock"]):
+            if pin in pins:
+                more_gates, more_ungated = self.clock_gates(pins[pin])
+                gates |= more_gates
+                ungated |= more_ungated
+        return not gates and bool(ungated)
 
-        Returns (holds, synchronous stages, reason)."""
-        if self.forces_target(leaf, value):
-            return True, [], f"{self.describe(leaf)}={value} clears {base_name(self.target)} at once"
-        if self.stops_root(leaf, value):
-            return True, [], f"{self.describe(leaf)}={value} stops the processing root at once"
+    def next_states(self, name):
+        if name not in self.next_memo:
+            model, _ = self.flat.instances[name]
+            self.next_memo[name] = list(self.pin_assignments(name, model.flop["next"]))
+        return self.next_memo[name]
+
+    def leads(self, leaf, value):
+        """Register of the target's clear that a leaf at a value sets, at its next edge, to assert the target.
+
+        The leaf must be a register on the same free-running clock, so that the edge always comes."""
         register = self.leaf_register(leaf)
         if register is None:
-            return False, [], f"{self.describe(leaf)}={value} does not assert {base_name(self.target)} at once"
+            return None
+        clocks = self.register_clocks(register[0])
+        for current in self.target_leaves:
+            held = self.leaf_register(current)
+            if held is None or held[0] == self.target:
+                continue
+            name, side = held
+            if self.flat.clear_pins(name) or self.register_clocks(name) != clocks or not self.free_running(name):
+                continue
+            for asserting in (0, 1):
+                if not self.forces_target(current, asserting):
+                    continue
+                state = asserting if side == "state" else 1 - asserting
+                following = [loaded for assignment, loaded in self.next_states(name) if assignment.get(leaf) == value]
+                if following and all(loaded == state for loaded in following):
+                    return name
+        return None
+
+    def literal_now(self, leaf, value):
+        """Whether a leaf at a value asserts the target at once or at the next edge, as (ok, reason, ahead)."""
+        if self.forces_target(leaf, value):
+            return True, f"{self.describe(leaf)}={value} clears {base_name(self.target)} at once", False
+        if self.stops_root(leaf, value):
+            return True, f"{self.describe(leaf)}={value} stops the processing root at once", False
+        register = self.leaf_register(leaf)
+        if register is None:
+            return False, f"{self.describe(leaf)}={value} does not assert {base_name(self.target)}", False
         name, side = register
         state = value if side == "state" else 1 - value
         if name == self.target:
             if state == 0:
-                return True, [], f"{base_name(name)} asserted"
-            return False, [], f"{base_name(name)} released"
-        return self.covered(name, state)
+                return True, f"{base_name(name)} asserted", False
+            return False, f"{base_name(name)} released", False
+        lead = self.leads(leaf, value)
+        if lead:
+            return True, (f"{self.describe(leaf)}={value} sets {base_name(lead)} to assert {base_name(self.target)} "
+                          f"at the next edge"), True
+        return None
+
+    def literal(self, leaf, value):
+        """Whether a leaf at a value holds only while, or synchronously after, the processing crossing reset asserts.
+
+        Returns (holds, synchronous stages, reason, ahead, held). Ahead means that the target asserts only
+        at the next edge of the leaf's clock, and held that the leaf can keep the value after the target
+        is released."""
+        now = self.literal_now(leaf, value)
+        if now is not None:
+            ok, reason, ahead = now
+            return ok, [], reason, ahead, False
+        name, side = self.leaf_register(leaf)
+        state = value if side == "state" else 1 - value
+        ok, stages, reason, held = self.covered(name, state)
+        return ok, stages, reason, False, held
+
+    def holds_own(self, name, state, assignment):
+        """Whether an assignment finds a register's own output at the state."""
+        for leaf, value in assignment.items():
+            register = self.leaf_register(leaf)
+            if register == (name, "state") and value == state or register == (name, "inverse") and value != state:
+                return True
+        return False
+
+    def forces(self, name, state, leaf, value):
+        """Whether a leaf at a value loads a register with the state at every edge, and nothing sets it back at once."""
+        model, _ = self.flat.instances[name]
+        opposite = model.flop["preset" if state == 0 else "clear"]
+        if opposite is not None and constant_value(opposite, self.flat.known_inputs(name)) != 0:
+            return False
+        following = [loaded for assignment, loaded in self.next_states(name) if assignment.get(leaf) == value]
+        return bool(following) and all(loaded == state for loaded in following)
 
     def covered(self, name, state):
-        """Whether a register can take a state only while, or synchronously after, the target asserts."""
+        """Whether a register can enter a state only while, or synchronously after, the target asserts.
+
+        Returns (holds, stages, reason, held). A load that finds the register's own output at the state
+        already is no entry, and makes the register held: it can keep the state after the target is
+        released. A held leaf is taken as a reason only where it loads the register at every edge, so
+        that the register follows it into the state once, one stage after the leaf's own entry, and is
+        held in turn. Any other loop through registers fails, and that failure is kept, which can only
+        fail a clear that another order of the search would pass."""
         key = (name, state)
         if key in self.covered_memo:
             return self.covered_memo[key]
         if key in self.in_progress:
-            return True, [], f"{base_name(name)} holds its state"
+            return False, [], f"{base_name(name)}={state} depends on itself through other registers", False
         self.in_progress.add(key)
         model, pins = self.flat.instances[name]
 
         # Take the state at once from the clear or preset
         side = "clear" if state == 0 else "preset"
-        result = self.asserted_by(name, [side])
+        ok, stages, reason, held = self.asserted_by(name, [side])
+        result = (ok, stages, reason, held)
 
         # Take the state at a clock edge from the next-state logic
-        if result[0]:
+        if ok:
             clocks = ",".join(sorted(self.register_clocks(name)))
-            stages = result[1]
-            for assignment, following in self.pin_assignments(name, model.flop["next"]):
+            for assignment, following in self.next_states(name):
                 if following != state:
                     continue
-                ok, chain, reason = self.first_guarantee(assignment)
+                if self.holds_own(name, state, assignment):
+                    held = True
+                    continue
+                ok, chain, reason, leaf_held = self.first_guarantee(assignment, ahead_allowed=True, loaded=(name, state))
                 if not ok:
                     result = (False, [], f"{base_name(name)} loads {state} at an edge when "
-                                         f"{self.show(assignment)}, and {reason}")
+                                         f"{self.show(assignment)}, and {reason}", False)
                     break
+                held = held or leaf_held
                 stages = max(stages, [clocks] + chain, key=len)
                 self.notes.append(f"{base_name(name)} loads {state} at an {clocks} edge only when "
-                                  f"{self.show(assignment)}")
-            if result[0]:
-                result = (True, stages, "")
+                                  f"{self.show(assignment)}: {reason}")
+            else:
+                result = (True, stages, f"{base_name(name)}={state} follows it through {len(stages)} stages"
+                          f"{', and is held' if held else ''}", held)
         self.in_progress.discard(key)
         self.covered_memo[key] = result
         return result
 
     def asserted_by(self, name, sides):
-        """Whether the clear or preset of a register asserts only while the target is asserted."""
+        """Whether the clear or preset of a register asserts only while the target is asserted.
+
+        Returns (holds, stages, reason, held), where held means that the clear can stay asserted after
+        the target is released. A clear that stays asserted adds no new assertion."""
         model, pins = self.flat.instances[name]
         stages = []
+        held = False
         for side in sides:
             function = model.flop[side]
             if function is None:
@@ -380,25 +477,47 @@ class ResetOrder:
             for assignment, active in self.pin_assignments(name, function):
                 if not active:
                     continue
-                ok, chain, reason = self.first_guarantee(assignment)
+                ok, chain, reason, leaf_held = self.first_guarantee(assignment, ahead_allowed=False)
                 if not ok:
                     return False, [], (f"{base_name(name)} has its {side} asserted when {self.show(assignment)}, "
-                                       f"and {reason}")
+                                       f"and {reason}"), False
+                held = held or leaf_held
                 stages = max(stages, chain, key=len)
-                self.notes.append(f"{base_name(name)} has its {side} asserted only when {self.show(assignment)}")
-        return True, stages, ""
+                self.notes.append(f"{base_name(name)} has its {side} asserted only when {self.show(assignment)}: "
+                                  f"{reason}")
+        return True, stages, "", held
 
-    def first_guarantee(self, assignment):
-        """The shortest reason in an assignment why the target is asserted, or why none holds."""
-        best = None
-        last = "no input of the cone"
+    def first_guarantee(self, assignment, ahead_allowed, loaded=None):
+        """The shortest reason in an assignment why the target is asserted, or why none holds.
+
+        Returns (holds, stages, reason, held). Reasons that need no register's history are taken first.
+        A clear that asserts at once may not rest on a leaf that asserts the target only at the next
+        edge, and a register that loads a state may rest on a held leaf only if the leaf forces the load."""
+        last = "no input of the cone asserts it"
         for leaf, value in assignment.items():
-            ok, chain, reason = self.literal(leaf, value)
-            if ok and (best is None or len(chain) < len(best[1])):
-                best = (True, chain, reason)
+            now = self.literal_now(leaf, value)
+            if now is None:
+                continue
+            ok, reason, ahead = now
+            if ok and ahead and not ahead_allowed:
+                last = f"{reason}, after the clear"
+            elif ok:
+                return True, [], reason, False
+            else:
+                last = reason
+        best = None
+        for leaf, value in assignment.items():
+            if self.literal_now(leaf, value) is not None:
+                continue
+            ok, chain, reason, _, held = self.literal(leaf, value)
+            if ok and held and loaded and not self.forces(*loaded, leaf, value):
+                last = (f"{self.describe(leaf)}={value} can hold after {base_name(self.target)} is released, and "
+                        f"does not force {base_name(loaded[0])} to {loaded[1]}")
+            elif ok and (best is None or len(chain) < len(best[1])):
+                best = (True, chain, reason, held)
             elif not ok:
                 last = reason
-        return best if best else (False, [], last)
+        return best if best else (False, [], last, False)
 
     def describe(self, net):
         driver = self.flat.driver.get(net)
@@ -407,6 +526,8 @@ class ResetOrder:
         return f"{base_name(driver[0])}/{driver[1]}"
 
     def show(self, assignment):
+        if not assignment:
+            return "its input is constant"
         return ", ".join(f"{self.describe(leaf)}={value}" for leaf, value in assignment.items())
 
     # Fault 5: sample registers that processing registers read
@@ -568,7 +689,7 @@ def main():
         clear_pins = flat.clear_pins(name)
         key = tuple(sorted(pins[pin] for pin in clear_pins))
         groups.setdefault(key, []).append(name)
-    window = RESET_NS - ASSERT_EDGES * max(PERIODS["pclk_w"], PERIODS["pclk_n"])
+    window = RESET_NS - sum(edges * PERIODS[clock] for clock, edges in STOP_EDGES.items())
     slowest = {"sclk": max(PERIODS["sclk_w"], PERIODS["sclk_n"]), "pclk_w": PERIODS["pclk_w"],
                "pclk_n": PERIODS["pclk_n"]}
     print(f"  {len(checked)} registers in {len(groups)} groups by clear net; a clear that follows "
@@ -583,7 +704,7 @@ def main():
             continue
         order.notes = []
         try:
-            ok, stages, reason = order.asserted_by(names[0], ["clear", "preset"])
+            ok, stages, reason, _ = order.asserted_by(names[0], ["clear", "preset"])
         except Undecided as error:
             failures.append(f"fault 5: {base_name(names[0])}: undecided: {error}")
             continue

@@ -153,8 +153,9 @@ BURST_TASKS = """\
   endtask
 
   // One switch whose fall meets the start of the handover to pclk_n
-  // mode_sel falls 0 to 4 pclk_w cycles past the hold count, about when the pclk_w gate closes, so
-  // the mux must finish the handover before it can return.
+  // mode_sel falls 0 to 4 pclk_w cycles past the hold count, so the synchronized select falls from
+  // the commit edge, at which the pclk_w gate closes and pclk_n is requested, to four edges after
+  // it, and the mux must finish the handover before it can return.
   task automatic aimed_switch();
     wait_edge();
     set_sclk(1'b1, 1.0);

@@ -99,13 +99,20 @@ xargs -P "$jobs" -L 1 -a "$runs" bash -c '
     least=missing
     late=missing
   fi
-  echo "$class least=$least pass=$pass overrun=$overrun asserted=$asserted late=$late $*" >> "$results"
+  probe=$(grep "^MUXPROBE" "$log" || true)
+  if [[ $probe =~ reversals\ ([0-9]+)\ offsets\ (-?[0-9]+)\ to\ (-?[0-9]+).*most\ lost\ ([0-9.]+)\ ns ]]; then
+    reversal=${BASH_REMATCH[1]}:${BASH_REMATCH[2]}:${BASH_REMATCH[3]}:${BASH_REMATCH[4]}
+  else
+    reversal=missing
+  fi
+  echo "$class least=$least pass=$pass overrun=$overrun asserted=$asserted late=$late reversal=$reversal $*" >> "$results"
   echo "margin: $class $* least $least ns"'
 
 # Judge every run
 failures=()
-while read -r class least pass overrun asserted late arguments; do
+while read -r class least pass overrun asserted late reversal arguments; do
   [[ $least == least=missing ]] && failures+=("$class $arguments: no MARGIN line")
+  [[ $reversal == reversal=missing ]] && failures+=("$class $arguments: no MUXPROBE line")
   [[ $pass == pass=1 ]] || failures+=("$class $arguments: no BENCH PASS")
   [[ $overrun == overrun=0 ]] || failures+=("$class $arguments: output_overrun fired ${overrun#overrun=} times")
   [[ $asserted == asserted=0 ]] || failures+=("$class $arguments: ${asserted#asserted=} other assertions failed")
@@ -122,14 +129,31 @@ for class in workload mode_n switch review changes switches hold return single; 
   bad=$(grep "^$class " "$results" | grep -c -v "pass=1 overrun=0 asserted=0 late=0" || true)
   [ -n "$lines" ] || { failures+=("$class: no margin measured"); continue; }
   printf "margin:   %-9s %5d %6d %12s  %s\n" "$class" "$count" "$bad" \
-    "$(head -1 <<< "$lines" | awk '{print substr($2, 7)}')" "$(head -1 <<< "$lines" | cut -d" " -f7-)"
+    "$(head -1 <<< "$lines" | awk '{print substr($2, 7)}')" "$(head -1 <<< "$lines" | cut -d" " -f8-)"
 done
 worst=$(grep -v "^workload \|^mode_n \|least=missing" "$results" | sort -t= -k2 -g | awk "NR == 1")
 least=$(awk '{print substr($2, 7)}' <<< "$worst")
-echo "margin: grade $grade: least $least ns over all switch orderings ($(cut -d" " -f7- <<< "$worst")), at least $least_allowed ns required"
+echo "margin: grade $grade: least $least ns over all switch orderings ($(cut -d" " -f8- <<< "$worst")), at least $least_allowed ns required"
 if [ -z "$least" ] || awk -v least="$least" -v allowed="$least_allowed" 'BEGIN { exit !(least < allowed) }'; then
-  failures+=("least margin ${least:-missing} ns, under $least_allowed ns: $(cut -d" " -f1,7- <<< "$worst")")
+  failures+=("least margin ${least:-missing} ns, under $least_allowed ns: $(cut -d" " -f1,8- <<< "$worst")")
 fi
+
+# Report the reversed handovers of each class, by the pclk_w edges from the commit to the fall of
+# the synchronized select
+# The single orderings must reach a fall at the commit edge itself, the latest fall that still
+# lets the handover start, which costs the most.
+echo "margin: reversed handovers by class"
+for class in review changes switches hold return single; do
+  grep "^$class " "$results" | awk -v class="$class" '
+    { split(substr($7, 10), field, ":"); count += field[1]
+      if (field[1] > 0 && (low == "" || field[2] < low)) low = field[2]
+      if (field[1] > 0 && (high == "" || field[3] > high)) high = field[3]
+      if (field[4] > lost) lost = field[4] }
+    END { if (count > 0) printf "margin:   %-9s %5d reversals, select fall %d to %d edges after the commit, most pclk_w progress lost %.3f ns\n", class, count, low, high, lost
+          else printf "margin:   %-9s     0 reversals\n", class }'
+done
+single_low=$(grep "^single " "$results" | awk '{ split(substr($7, 10), field, ":"); if (field[1] > 0) print field[2] }' | sort -n | head -1)
+[ "$single_low" = "0" ] || failures+=("single: no aimed ordering lets the select fall at the commit edge (earliest ${single_low:-none})")
 
 # Give the verdict
 for failure in "${failures[@]}"; do echo "FAIL  $failure"; done

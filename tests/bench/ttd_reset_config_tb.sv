@@ -536,16 +536,22 @@ module ttd_reset_config_tb;
     join_none
   endtask
 
-  // Lower both resets under test_mode before the clocks start, so that every synchronized reset
-  // falls when test_mode drops. A two-state simulator clears a flip-flop only on a falling reset
-  // or on a clock edge in reset.
+  // Lower both resets under test_mode, so that every synchronized reset falls when test_mode
+  // drops. A two-state simulator clears a flip-flop only on a falling reset or on a clock edge in
+  // reset. The clock mux has no reset, so pclk_w and pclk_n run for 40 pclk_w cycles first: the
+  // stop closes both gates from their power-up state while tck is on the roots, and the root
+  // cannot clock the processing domain before it is cleared.
   task automatic power_up();
     #1.0;
     prst_n = 1'b0;
     srst_n = 1'b0;
-    #1.0;
-    test_mode = 1'b0;
     start_processing_clocks();
+    #(40 * pclk_period);
+`ifndef RESET_BENCH_WITHOUT_MONITOR
+    if (dut.u_clocking.u_pclk_mux.stopped !== 1'b1)
+      bench_report::error("the clock mux is not stopped 40 pclk_w cycles after the resets fell");
+`endif
+    test_mode = 1'b0;
     start_sample_clock();
     #400.0;
     wait_edge();

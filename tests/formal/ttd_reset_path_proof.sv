@@ -15,6 +15,7 @@ module ttd_reset_path_proof #(
   logic       sample_rst_n;
   logic       sample_cross_rst_n;
   logic       process_cross_rst_n;
+  logic       beam_rst_n;
   logic       channel_rst_n;
   logic [2:0] low_edges = 3'd0;
 
@@ -32,7 +33,8 @@ module ttd_reset_path_proof #(
     .sclk_root           (sclk_root),
     .sample_rst_n        (sample_rst_n),
     .sample_cross_rst_n  (sample_cross_rst_n),
-    .process_cross_rst_n (process_cross_rst_n)
+    .process_cross_rst_n (process_cross_rst_n),
+    .beam_rst_n          (beam_rst_n)
   );
 
   // Reset stage of the channel, as in the element channel
@@ -66,14 +68,33 @@ module ttd_reset_path_proof #(
     if (prst_held && prst_edges < 3'd4) assume (!prst_n);
   end
 
+  // Check from the first clear of the processing crossing reset on
+  // The clock mux and the clear have no reset, so a start from any state may
+  // release a channel reset that no clear asserted. The synchronizer takes
+  // its tied input in two root edges, so a later fall is the clear's.
+  logic [1:0] root_edges = 2'd0;
+  logic       cross_before = 1'b0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge pclk_root) begin
+    root_edges <= (root_edges == 2'd3) ? 2'd3 : root_edges + 2'd1;
+  end
+
+  always @($global_clock) begin
+    cross_before <= process_cross_rst_n;
+    if (cross_before && !process_cross_rst_n && root_edges >= 2'd2) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Count the processing edges that find the channel in reset
   always_ff @(posedge pclk_root) begin
-    low_edges <= channel_rst_n ? 3'd0 : (low_edges == 3'd7 ? 3'd7 : low_edges + 3'd1);
+    low_edges <= (channel_rst_n || !checking) ? 3'd0 : (low_edges == 3'd7 ? 3'd7 : low_edges + 3'd1);
   end
 
   // Every release follows at least RESET_EDGES edges in reset
   always_ff @(posedge pclk_root) begin
-    if (channel_rst_n && low_edges != 3'd0) begin
+    if (checking && channel_rst_n && low_edges != 3'd0) begin
       assert (low_edges >= 3'(RESET_EDGES));
     end
     cover (channel_rst_n && low_edges == 3'(RESET_EDGES));

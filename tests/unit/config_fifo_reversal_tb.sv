@@ -9,6 +9,8 @@ module config_fifo_reversal_tb #(
   logic        sclk = 1'b0;
   logic        sclk_fast = 1'b0;
   logic        prst_n = 1'b0;
+  logic        stop_request = 1'b1;
+  logic        stopped;
   logic        mode_sel = 1'b0;
   logic        root;
   logic        wr_rst_n = 1'b0;
@@ -25,12 +27,16 @@ module config_fifo_reversal_tb #(
   real         s_phase;
   real         fall_ns;
 
+  // Start the root from a stop on pclk_w, as the clocking block does after a reset
+  always @(posedge pclk_w) stop_request <= !prst_n;
+
   ttd_clock_mux u_mux (
-    .clk_w   (pclk_w),
-    .clk_n   (pclk_n),
-    .rst_n   (prst_n),
-    .select  (mode_sel),
-    .clk_out (root)
+    .clk_w        (pclk_w),
+    .clk_n        (pclk_n),
+    .stop_request (stop_request),
+    .select       (mode_sel),
+    .stopped      (stopped),
+    .clk_out      (root)
   );
 
   ttd_async_fifo #(
@@ -98,11 +104,21 @@ module config_fifo_reversal_tb #(
     @(posedge sclk);
     sclk_fast = 1'b1;
     #2000000;
+    if (commit_ns < 0.0) $display("fall %0.2f ns: no handover started", fall_ns);
+    else $display("fall %0.2f ns: handover started at %0.2f ns, %0d pclk_n pulses before the return", fall_ns, commit_ns,
+                  pulses_n);
     $display("fall %0.2f ns: %0d requests read, %0d dropped, %0d out of order", fall_ns, pops, drops, errors);
     if (drops != 0 || errors != 0 || pops == 0) $display("FAIL  fall %0.2f ns", fall_ns);
     else $display("PASS  fall %0.2f ns", fall_ns);
     $finish;
   end
+
+  // Note the start of the handover and the pclk_n pulses that it gives
+  real commit_ns = -1.0;
+  int  pulses_n = 0;
+
+  always @(posedge u_mux.request_n) if (commit_ns < 0.0) commit_ns = $realtime / 1000.0;
+  always @(posedge u_mux.gated_n) pulses_n++;
 
   // Push a request in every slot, as a header in every slot does
   always @(posedge sclk) begin

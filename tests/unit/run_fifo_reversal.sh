@@ -24,18 +24,33 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-modu
 fi
 
 # Sweep the fall of mode_sel at each phase set
+# The sweep must reach both sides of the commit: falls that start no handover, and falls that
+# reverse one that has started.
 passed=0
 failed=0
 for phases in "6.27 8.28 11.30" "1.10 3.95 7.40" "4.60 0.70 2.20"; do
   set -- $phases
+  reversed=0
+  runs=0
+  first=""
   for fall in $(seq 1440 1 1510); do
+    runs=$((runs + 1))
     if "$work/obj/tb" +w_phase=$1 +n_phase=$2 +s_phase=$3 +fall=$fall > "$work/run.log" 2>&1 && grep -q "^PASS" "$work/run.log"; then
       passed=$((passed + 1))
     else
       failed=$((failed + 1))
       [ $failed -le 3 ] && echo "FAIL  fifo reversal: phases $phases, fall $fall ns: $(grep -m1 -E 'Assertion|FAIL' "$work/run.log")"
     fi
+    if grep -q "handover started at" "$work/run.log"; then
+      reversed=$((reversed + 1))
+      [ -n "$first" ] || first=$(grep -m1 "handover started at" "$work/run.log")
+    fi
   done
+  echo "fifo reversal: phases $phases: $reversed of $runs falls reverse a handover, the first: $first"
+  if [ $reversed -eq 0 ] || [ $reversed -eq $runs ]; then
+    failed=$((failed + 1))
+    echo "FAIL  fifo reversal: phases $phases: the falls do not sweep across the start of the handover"
+  fi
 done
 echo "fifo reversal: depth $depth, $passed runs passed, $failed failed"
 test $failed -eq 0

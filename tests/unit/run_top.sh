@@ -15,7 +15,7 @@ build_test() {
   shift
   echo "building $name"
   mkdir -p "$build/$name"
-  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --x-initial unique \
       --top-module "${name}_test" -Mdir "$build/$name" \
       "$unit/${name}_test.sv" "$@" > "$build/$name/build.log" 2>&1; then
     echo "$name: build failed, see $build/$name/build.log"
@@ -23,16 +23,19 @@ build_test() {
   fi
 }
 
-# Run one test with a seed
+# Run one test with a seed and its plusargs
 run_test() {
   local name=$1
   local seed=$2
-  local log=$build/$name/seed_$seed.log
-  if "$build/$name/V${name}_test" +verilator+seed+"$seed" > "$log" 2>&1 && grep -q "${name}_test: PASS" "$log"; then
-    echo "$name seed $seed: $(grep -E "shortest|words read|requests checked|margin" "$log" | tail -1 | sed "s/^${name}_test: //")"
+  shift 2
+  local tag
+  tag=$(printf '%s\n' "$@" | grep -v '^+verilator' | tr -d '+\n')
+  local log=$build/$name/seed_$seed${tag:+_$tag}.log
+  if "$build/$name/V${name}_test" +verilator+seed+"$seed" "$@" > "$log" 2>&1 && grep -q "${name}_test: PASS" "$log"; then
+    echo "$name seed $seed${*:+ $*}: $(grep -E "shortest|words read|requests checked|margin" "$log" | tail -1 | sed "s/^${name}_test: //")"
     passed=$((passed + 1))
   else
-    echo "$name seed $seed: FAIL"
+    echo "$name seed $seed${*:+ $*}: FAIL"
     grep -E "${name}_test:|Error" "$log" | tail -5
     failed=$((failed + 1))
   fi
@@ -51,10 +54,18 @@ for unit_name in sync reset_sync reset_stage clock_gate sram_2p fft_stage fft_tw
   tile_files+=("$rtl/ttd_$unit_name.sv")
 done
 
+# Start the mux from a random power-up state, with pclk_n edges on pclk_w edges in some runs, and
+# once from all ones without a stop, which must be a stopped mux
 if build_test clock_mux "${clock_mux_files[@]}"; then
   for seed in 1 2 3 4 5 6 7 8 9 10; do
-    run_test clock_mux $seed
+    run_test clock_mux $seed +verilator+rand+reset+2
+    grep -E "stops|reversals" "$build/clock_mux/seed_$seed.log" | tail -2 | sed "s/^clock_mux_test: /  /"
   done
+  for seed in 11 12 13 14; do
+    run_test clock_mux $seed +verilator+rand+reset+2 +aligned
+    grep -E "reversals" "$build/clock_mux/seed_${seed}_aligned.log" | tail -1 | sed "s/^clock_mux_test: /  /"
+  done
+  run_test clock_mux 15 +verilator+rand+reset+1 +start_running
 else
   failed=$((failed + 1))
 fi
