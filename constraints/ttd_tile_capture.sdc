@@ -73,6 +73,13 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_clocks pclk_n] -to [get_pins 
 # Drop its hold check, which has no meaning between unrelated clocks.
 set_false_path -hold -from [get_clocks pclk_n] -to [get_pins {*u_pclk_mux.idle_gate*/D *u_pclk_mux.idle_request*/D *u_pclk_mux.u_sync_idle.stage1*/D *u_pclk_mux.u_sync_halted.stage1*/D}]
 
+# Drop the paths between the clock mux's registers and the roots
+# The registers on pclk_w and pclk_n sit ahead of the test muxes, and those clocks are still in scan test, so
+# cross_hold, root_stop and the synchronizers of the clocking block neither launch nor capture a change at a
+# tck edge.
+set_false_path -from [get_clocks {pclk_w pclk_n}] -to [get_clocks tck]
+set_false_path -from [get_clocks tck] -to [get_clocks {pclk_w pclk_n}]
+
 # Leave the crossings between the roots timed
 # Both roots run on tck here, so the sample count, the configuration FIFO pointers and its words are paths
 # of one clock and get no exception. Their hold rests on the skew between the two roots.

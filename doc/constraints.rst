@@ -99,7 +99,7 @@ Scan capture is not a mode of its own. Sign-off holds ``scan_en`` and ``test_mod
 Scan capture
 ------------
 
-The own capture timing check reads ``constraints/ttd_tile_capture.sdc``, which holds ``test_mode`` at 1 and ``scan_en`` at 0. It keeps the four clocks, their uncertainties, the drivers, the derates and the port budgets of mode shift, with the data and scan ports against ``tck``, and the bounds on the asynchronous inputs and the clock mux handshake. The crossings between the roots get no exception there, because both roots run on ``tck`` and those paths keep their setup and hold checks.
+The own capture timing check reads ``constraints/ttd_tile_capture.sdc``, which holds ``test_mode`` at 1 and ``scan_en`` at 0. It keeps the four clocks, their uncertainties, the drivers, the derates and the port budgets of mode shift, with the data and scan ports against ``tck``, and the bounds on the asynchronous inputs and the clock mux handshake. The crossings between the roots get no exception there, because both roots run on ``tck`` and those paths keep their setup and hold checks. The paths between the clock mux's registers on ``pclk_w`` and ``pclk_n`` and the two roots are false paths there, because those clocks are still in scan test and the registers that they clock ahead of the test muxes never change at a ``tck`` edge. At the 150 MHz grade ``pclk_w`` and ``tck`` have no common period, and the timer warned about those paths before they were dropped.
 
 The file is written out in full and does not source the shared part. The flow counts ``ttd_tile_common.sdc`` among the inputs of every stage of the tile, so a capture branch in it would rebuild the layout. Sign-off does not read the file.
 

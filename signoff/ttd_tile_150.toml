@@ -6,6 +6,7 @@ design = "designs/ttd_tile_150.json"
 
 # Timing views of the placed channel. An early run before the channel is placed passes them empty with -D.
 [vars]
+channel_run = "ttd_channel_150"
 channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
 channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
 channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"

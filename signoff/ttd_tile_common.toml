@@ -15,6 +15,8 @@ name = "ttd_channel"
 lef = "build/ttd_tile/abstracts/ttd_channel.lef"
 gds = "build/ttd_channel/final.gds"
 lib = { slow = "$channel_slow", typical = "$channel_typical", fast = "$channel_fast" }
+# The channel's whole run of the same grade, whose power each copy counts
+report = "build/signoff/$channel_run/report.json"
 
 # Data ports in shift keep their functional figures against tck
 [[timing.port]]

@@ -5,6 +5,7 @@ design = "designs/ttd_tile_row.json"
 
 # Timing views of the channel of release 4.0.1, which the change leaves as it is
 [vars]
+channel_run = "ttd_channel"
 channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
 channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
 channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"

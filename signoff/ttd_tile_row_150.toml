@@ -6,6 +6,7 @@ design = "designs/ttd_tile_row_150.json"
 
 # Timing views of the channel of release 4.0.1, which the change leaves as it is
 [vars]
+channel_run = "ttd_channel_150"
 channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
 channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
 channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"
