@@ -259,7 +259,7 @@ Reset and configuration bench
 - On the RTL, the header bursts in modes W and N, the burst across a switch from N to W, releases of ``prst_n`` and of both resets at 2 to 6 ``sclk`` edges before a block start, and releases of each reset at 1 to 10 edges before a block start, at four phases of the slot in both modes, which measure the release windows. Every run must end with ``BENCH PASS``.
 - On the release 4.1 RTL, taken from commit ``42e7edf`` with its row header patch, the bursts and the releases before a block start. Every run must fail, in Verilator with the RTL's assertions let run on so that the bench itself finds the lost change or the wrong beam.
 
-At the specification's grade it then runs three releases whose windows are narrowed below what the RTL does (``+taken_from``, ``+drop_limit``, ``+take_limit``), and two releases, one in mode W and one in mode N, on a copy of the RTL whose processing clear is taken from the mux's stop request instead of ``stopped``, before both gates are closed (``tests/cases/process_clear_before_stopped.patch``). All five must fail. The monitor ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block in every run on the RTL, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root, which is the condition that the constraints rely on when they drop the clear's removal check.
+At the specification's grade it then runs three releases whose windows are narrowed below what the RTL does (``+taken_from``, ``+drop_limit``, ``+take_limit``), and two releases, one in mode W and one in mode N, on a copy of the RTL whose processing clear is taken from the mux's stop request instead of ``stopped``, before both gates are closed (``tests/cases/process_clear_before_stopped.patch``). All five must fail. At both grades it also runs ``prst_n`` pulses shorter than the mux's stop, 20 to 50 ns in mode N and 16 to 26 ns in mode W, which test the stop released early, on the RTL and on a copy whose sample crossing reset ignores ``cross_hold`` (``tests/cases/cross_hold_ignored.patch``, survivor 27 of the tile's mutant draw), which must fail. The monitor ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block in every run on the RTL, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root, or when a processing clear has not put the sample crossing reset and the beam reset into reset by the third ``sclk`` edge, which is the condition that the constraints rely on when they drop the clear's removal check.
 
 Configuration FIFO through a reversed handover
 ----------------------------------------------

@@ -348,12 +348,12 @@ Release 4.3 stops each gate of the clock mux on its own clock and shortens a rev
      - A second ``prst_n`` within a few cycles of the release cleared the sample side of the crossings through ``process_cross_rst_n``, which is still low while the processing side restarts, so the processing side could run on a cleared sample side (72 of 504 cases).
      - medium
      - The sample crossing reset takes the processing clear, which is asserted only while the root is stopped.
-     - ``make check-reset-bench``.
+     - The review's own bench of the clocking block, run again on the second version: none of its 504 gaps and phases clears the sample side while the processing side runs. No own check repeats it.
    * - R43-3
      - A stop that met a handover to ``pclk_n`` waited for the handover to end, so at the specification's grade a reset of 135 ns could end before the sample side was cleared, and the beam could come on again before it.
      - medium
      - The halt closes the ``pclk_n`` gate within three ``pclk_n`` edges, and ``cross_hold`` keeps the beam off until the sample side is in reset.
-     - ``make check-reset-bench``, ``tests/unit/clock_mux_test.sv``.
+     - ``make check-reset-bench`` (stops in mode N and resets shorter than the stop), ``tests/unit/clock_mux_test.sv``. The review's runs with delays on the handshake nets were not repeated on the second version.
    * - R43-4
      - The bound of one reversal was written as three ``pclk_n`` and two ``pclk_w`` periods in places where the first version cost four ``pclk_n`` and one ``pclk_w`` period, and a sentence said that the bound needs coincident edges.
      - low

@@ -249,7 +249,7 @@ A tile before release 4.1 reads bit 15 as unused and acts on a row header only w
 Resets
 ------
 
-``prst_n`` resets the processing domain and ``srst_n`` the sample domain, and both are held inactive while ``test_mode`` is high. ``srst_n`` clears the sample domain at once. Either reset stops the processing root before the processing domain is cleared. The fall passes two ``pclk_w`` stages, and the clock mux then closes each of its gates on the gate's own clock. In mode W the root's last pulse is the third ``pclk_w`` edge after the fall, or the fourth if the fall meets an edge, and the processing domain is cleared two ``pclk_w`` edges later. In mode N the mux passes a halt to ``pclk_n`` at the third ``pclk_w`` edge after the fall, the ``pclk_n`` gate closes at the third ``pclk_n`` edge after that, and the processing domain is cleared at the fourth ``pclk_w`` edge after the gate has closed. A root edge that passed the mux before the stop has then reached every sink, the coefficient SRAMs included, before any processing register is cleared, and no gate enable changes at a time that its own clock does not set. A stop that has begun ends in the clear even when the reset is released before. ``pclk_w`` must therefore run whenever either reset falls, and ``pclk_n`` whenever the root is on it or a handover is under way.
+``prst_n`` resets the processing domain and ``srst_n`` the sample domain, and both are held inactive while ``test_mode`` is high. ``srst_n`` clears the sample domain at once. Either reset stops the processing root before the processing domain is cleared. The fall passes two ``pclk_w`` stages, and the clock mux then closes each of its gates on the gate's own clock. In mode W the root's last pulse is the third ``pclk_w`` edge after the fall, or the fourth if the fall meets an edge, and the processing domain is cleared two ``pclk_w`` edges later. In mode N the mux passes a halt to ``pclk_n`` at the third ``pclk_w`` edge after the fall, the ``pclk_n`` gate closes at the third ``pclk_n`` edge after that, and the processing domain is cleared at the fourth ``pclk_w`` edge after the gate has closed. A root edge that passed the mux before the stop has then reached every sink, the coefficient SRAMs included, before any processing register is cleared, and no gate enable changes at a time that its own clock does not set. A stop that has begun ends in the clear even when the reset is released before. After a ``prst_n`` pulse shorter than the stop, which is shorter than the minimum below, the beam can come back for one to three slots, with the right words, before the clear turns it off again. ``pclk_w`` must therefore run whenever either reset falls, and ``pclk_n`` whenever the root is on it or a handover is under way.
 
 Every crossing is reset as a whole: both of its sides are held while either reset is asserted. The sample side of the crossings is cleared only with or after the processing side. Under ``srst_n`` it is cleared together with the processing side, at a time that the processing root sets while ``sclk`` still runs. That does no harm, because the sample domain is already in reset, the beam and the east port registers are off, and after the release every overlap address is written again before it is read. Under ``prst_n`` alone it is cleared through two ``sclk`` stages after the processing side, and the request is held, with the beam off, until the sample side is in reset, so it is cleared even when ``prst_n`` rises before the stop has ended. No sample register that the processing side reads is therefore cleared while that side runs.
 

@@ -638,7 +638,7 @@ Release 4.1
 Release 4.2
 -----------
 
-``tests/bench/ttd_reset_config_tb.sv`` checks the configuration path and the reset release of release 4.2 at the tile's ports. It drives the tile as the locked bench does, power-up step included, with ``pclk_w`` at the period of ``+period_ns``, ``pclk_n`` at 1.5 times it and ``sclk`` at 1.5 or 2.25 times it, each at a random phase. It replays vector cases that ``tests/cases/gen_reset_cases.py`` writes from the model (``config_burst``, ``config_burst_switch`` and ``reset_release``, each with an ``.info`` file), and compares every output slot with them. Beside the ports it samples the ``cfg_*`` ports of each channel on its processing clock and checks that every delay and page change of the case arrives there once, in packet order, with its block and value. ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root, and counts the ``pclk_w`` edges from each reset fall to the root's last edge and to the clear. The bench runs both processing clocks under ``test_mode`` for 40 ``pclk_w`` cycles and checks that the mux reports ``stopped`` before it drops ``test_mode``.
+``tests/bench/ttd_reset_config_tb.sv`` checks the configuration path and the reset release of release 4.2 at the tile's ports. It drives the tile as the locked bench does, power-up step included, with ``pclk_w`` at the period of ``+period_ns``, ``pclk_n`` at 1.5 times it and ``sclk`` at 1.5 or 2.25 times it, each at a random phase. It replays vector cases that ``tests/cases/gen_reset_cases.py`` writes from the model (``config_burst``, ``config_burst_switch`` and ``reset_release``, each with an ``.info`` file), and compares every output slot with them. Beside the ports it samples the ``cfg_*`` ports of each channel on its processing clock and checks that every delay and page change of the case arrives there once, in packet order, with its block and value. ``tests/bench/ttd_clear_monitor.sv``, bound into the clocking block, fails a run when ``process_clear_n`` changes within one ``pclk_w`` period of a rising edge of the processing root, and counts the ``pclk_w`` edges from each reset fall to the root's last edge and to the clear. The bench runs both processing clocks under ``test_mode`` for 40 ``pclk_w`` cycles and checks that the mux reports ``stopped`` before it drops ``test_mode``. With ``+pulse_min`` and ``+pulse_max`` the ``release`` case lowers ``prst_n`` for pulses shorter than the specification's minimum and than the mux's stop, and fails unless every pulse ends before its processing clear, every clear puts the sample side and the beam into reset, and every valid word is the expected one. These runs catch survivor 27 of the tile's draw, ``cross_hold`` ignored by the sample crossing reset, which leaves the beam off after such a pulse.
 
 .. list-table::
    :header-rows: 1

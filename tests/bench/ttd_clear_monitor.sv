@@ -8,10 +8,15 @@
 // withdrawn at the pclk_w edge at which the mux opens its pclk_w gate.
 // The monitor also counts the pclk_w edges from each reset's fall to the last root edge and
 // to the clear, and from each release to the withdrawal of the clear and the first root edge.
+// After every clear it checks that the sample side of the crossings and the beam are put into
+// reset, also when the clear comes after the reset has risen again.
 module ttd_clear_monitor (
   input logic pclk_w,
   input logic pclk_root,
+  input logic sclk_root,
   input logic process_clear_n,
+  input logic sample_cross_rst_n,
+  input logic beam_rst_n,
   input logic prst_n,
   input logic srst_n,
   input logic sample_rst_n,
@@ -152,6 +157,57 @@ module ttd_clear_monitor (
     previous = process_clear_n;
   end
 
+  // Sample side of the crossings after each processing clear
+  // Both resets must be asserted by the third sclk edge after the clear: two sclk stages, and
+  // one more when the clear meets an edge. After a stop released early (interface, section
+  // Resets) the clear comes with both resets high, and only the held request clears the sample side.
+  localparam int SAMPLE_CLEAR_EDGES = 3;
+
+  bit sample_open = 1'b0;
+  bit cross_seen;
+  bit beam_seen;
+  bit clear_released;
+  realtime clear_time;
+  int sample_edges;
+  int sample_clears = 0;
+  int released_clears = 0;
+  int sample_edges_high = -1;
+  int sample_violations = 0;
+
+  always @(negedge process_clear_n) begin
+    if (test_mode === 1'b0) begin
+      sample_open = 1'b1;
+      sample_edges = 0;
+      cross_seen = sample_cross_rst_n === 1'b0;
+      beam_seen = beam_rst_n === 1'b0;
+      clear_released = prst_n === 1'b1 && srst_n === 1'b1;
+      clear_time = $realtime;
+      if (clear_released) released_clears++;
+    end
+  end
+
+  always @(negedge sample_cross_rst_n) if (sample_open) cross_seen = 1'b1;
+
+  always @(negedge beam_rst_n) if (sample_open) beam_seen = 1'b1;
+
+  always @(posedge sclk_root) begin
+    if (sample_open) begin
+      sample_edges++;
+      #(MARGIN / 10.0);
+      if (sample_open && cross_seen && beam_seen) begin
+        sample_open = 1'b0;
+        sample_clears++;
+        if (sample_edges > sample_edges_high) sample_edges_high = sample_edges;
+      end else if (sample_open && sample_edges >= SAMPLE_CLEAR_EDGES) begin
+        sample_open = 1'b0;
+        sample_violations++;
+        violation($sformatf("sample side not cleared by sclk edge %0d after the processing clear at %0.3f ns%s: sample_cross_rst_n %0s asserted, beam_rst_n %0s asserted",
+                            sample_edges, clear_time, clear_released ? " with both resets high" : "",
+                            cross_seen ? "was" : "never", beam_seen ? "was" : "never"));
+      end
+    end
+  end
+
   // Give the figures, and fail when the clear never changed
   function automatic void summary();
     if (changes == 0) begin
@@ -160,6 +216,8 @@ module ttd_clear_monitor (
     end
     bench_report::note($sformatf("clear monitor: %0d changes of process_clear_n, nearest processing root edge %0.3f ns away, window %0.3f ns, %0d violations",
                                  changes, nearest, window(), violations));
+    bench_report::note($sformatf("figure sample_clear: %0d clears put the sample side and the beam into reset by sclk edge %0d, %0d did not, %0d clears with both resets high",
+                                 sample_clears, sample_edges_high, sample_violations, released_clears));
     for (int mode = 0; mode < 2; mode++) begin
       if (falls[mode] > 0)
         bench_report::note($sformatf("figure clear_after_fall mode %s: %0d falls, last root edge at pclk_w edge %0d to %0d, clear at edge %0d to %0d",
@@ -174,12 +232,15 @@ module ttd_clear_monitor (
 endmodule
 
 bind ttd_clocking ttd_clear_monitor u_clear_monitor (
-  .pclk_w          (pclk_w),
-  .pclk_root       (pclk_root),
-  .process_clear_n (process_clear_n),
-  .prst_n          (prst_n),
-  .srst_n          (srst_n),
-  .sample_rst_n    (sample_rst_n),
-  .mode_sel        (mode_sel),
-  .test_mode       (test_mode)
+  .pclk_w             (pclk_w),
+  .pclk_root          (pclk_root),
+  .sclk_root          (sclk_root),
+  .process_clear_n    (process_clear_n),
+  .sample_cross_rst_n (sample_cross_rst_n),
+  .beam_rst_n         (beam_rst_n),
+  .prst_n             (prst_n),
+  .srst_n             (srst_n),
+  .sample_rst_n       (sample_rst_n),
+  .mode_sel           (mode_sel),
+  .test_mode          (test_mode)
 );

@@ -224,6 +224,16 @@ module ttd_reset_config_tb;
   int first_taken = -1;
   int first_valid = -1;
   logic [31:0] override[int];
+  bit short_pulse = 1'b0;
+  int clear_edge = -1;
+  int last_beam = 0;
+
+  // Note the edge of each processing clear, from which a short pulse counts its beam drop
+`ifndef RESET_BENCH_WITHOUT_MONITOR
+  always @(negedge dut.u_clocking.process_clear_n) begin
+    if (test_mode === 1'b0) clear_edge = edge_count;
+  end
+`endif
 
   // Figures: strobes taken and missed by offset, beam drop and first word taken
   int taken_by_offset[3][MAX_OFFSET + 1];
@@ -292,9 +302,32 @@ module ttd_reset_config_tb;
   // Check a line between a reset's fall and the new block 0
   function automatic void check_trial(int line, slot_outputs out);
     int after_fall;
+    int after_clear;
     after_fall = edge_count - fall_edge;
 
     // The beam drops within a few edges of a prst_n fall, and srst_n clears the east registers at once
+    // After a short pulse prst_n is high again before the clear, so the beam can come back with its
+    // own words until the held request turns it off. The window then counts from the clear.
+    if (trial_kind == KIND_P && !dropped && short_pulse) begin
+      after_clear = clear_edge < 0 ? 0 : edge_count - clear_edge;
+      if (out.valid === 1'b1) begin
+        check_epoch(line, out);
+        last_beam = after_clear;
+        if (after_clear >= drop_edge_limit)
+          bench_report::error($sformatf("beam still on at edge %0d after the processing clear of a prst_n pulse",
+                                        after_clear));
+        check_strobe(line, out);
+        return;
+      end
+      if (clear_edge < 0 || after_clear < drop_edge_limit) begin
+        compare(line, out, '0, '1, "beam off around the processing clear");
+        check_strobe(line, out);
+        return;
+      end
+      dropped = 1'b1;
+      if (last_beam + 1 < drop_low) drop_low = last_beam + 1;
+      if (last_beam + 1 > drop_high) drop_high = last_beam + 1;
+    end
     if (trial_kind == KIND_P && !dropped) begin
       if (out.valid === 1'b1) begin
         check_epoch(line, out);
@@ -379,7 +412,11 @@ module ttd_reset_config_tb;
 
   // One reset, released between the edges that are offset and offset - 1 edges before the
   // edge of the block start at line target, at a fraction of the slot
-  task automatic trial(int kind, int target, int offset, real fraction, real length);
+  // A pulse raises prst_n again after pulse ns, under the specification's minimum, so the stop
+  // that it began ends after the release. This is the stop released early of the interface,
+  // section Resets, which still ends in the clear and clears the sample side of the crossings.
+  // The windows count from the end of a reset of the given length.
+  task automatic trial(int kind, int target, int offset, real fraction, real length, real pulse);
     int lead;
     int release_after;
     real release_time;
@@ -401,6 +438,9 @@ module ttd_reset_config_tb;
     #(fall_time - $realtime);
     trial_on = 1'b1;
     trial_kind = kind;
+    short_pulse = pulse > 0.0;
+    clear_edge = -1;
+    last_beam = 0;
     trial_offset = offset;
     fall_edge = edge_count;
     released = 1'b0;
@@ -410,6 +450,12 @@ module ttd_reset_config_tb;
     first_valid = -1;
     if (kind != KIND_S) prst_n = 1'b0;
     if (kind != KIND_P) srst_n = 1'b0;
+    if (pulse > 0.0) fork
+      begin
+        #(pulse);
+        prst_n = 1'b1;
+      end
+    join_none
 
     // Send words from the release on, and a few before it that must never appear
     if (kind != KIND_P) begin
@@ -423,8 +469,12 @@ module ttd_reset_config_tb;
     released = 1'b1;
     prst_n = 1'b1;
     srst_n = 1'b1;
-    bench_report::note($sformatf("%s low for %0.1f ns, released %0.2f of a slot after edge %0d, block start at edge %0d",
-                                 kind_name(kind), $realtime - fall_time, fraction, release_edge, base + target));
+    if (pulse > 0.0)
+      bench_report::note($sformatf("%s low for %0.1f ns, timed as a reset of %0.1f ns released %0.2f of a slot after edge %0d, block start at edge %0d",
+                                   kind_name(kind), pulse, $realtime - fall_time, fraction, release_edge, base + target));
+    else
+      bench_report::note($sformatf("%s low for %0.1f ns, released %0.2f of a slot after edge %0d, block start at edge %0d",
+                                   kind_name(kind), $realtime - fall_time, fraction, release_edge, base + target));
     trials_done++;
   endtask
 
@@ -650,11 +700,14 @@ module ttd_reset_config_tb;
     run_to(edge_count + 16);
   endtask
 
-  task automatic release_trials(int kind, int first_offset, int last_offset, int phases);
+  task automatic release_trials(int kind, int first_offset, int last_offset, int phases, real pulse_min,
+                                real pulse_max);
     int target;
     int lines;
     real fraction;
     real length;
+    real pulse;
+    int pulses;
 
     stimulus = load("reset_release");
     restart = new("reset_release_restart");
@@ -671,6 +724,21 @@ module ttd_reset_config_tb;
       return;
     end
 
+    // Keep pulses to prst_n alone, and long enough for the two pclk_w stages of the stop
+    if (pulse_max > 0.0 && (kind != KIND_P || pulse_min < 2.0 * pclk_period || pulse_max < pulse_min ||
+                            pulse_max >= RESET_MIN_NS)) begin
+      bench_report::error($sformatf("pulses of %0.1f to %0.1f ns need +reset=p and must lie within %0.1f to %0.1f ns",
+                                    pulse_min, pulse_max, 2.0 * pclk_period, RESET_MIN_NS));
+      return;
+    end
+`ifdef RESET_BENCH_WITHOUT_MONITOR
+    if (pulse_max > 0.0) begin
+      bench_report::error("pulses need the clear monitor, which finds the processing clear");
+      return;
+    end
+`endif
+    pulses = 0;
+
     base = edge_count + 40;
     watchdog_ns = $realtime + ((last_offset - first_offset + 1) * phases + FIRST_TRIAL_BLOCK + 4) *
                   TRIAL_BLOCKS * BLOCK * sclk_period * 1.5;
@@ -684,13 +752,30 @@ module ttd_reset_config_tb;
         fraction = (phase + random.range(0, 999) / 1000.0) / phases;
         fraction = (1.0 + (sclk_period - 1.1) * fraction) / sclk_period;
         length = RESET_MIN_NS + 1.8 + (RESET_MAX_NS - RESET_MIN_NS - 1.8) * random.range(0, 1000) / 1000.0;
-        trial(kind, target, offset, fraction, length);
+        pulse = 0.0;
+        if (pulse_max > 0.0) begin
+          pulse = pulse_min + (pulse_max - pulse_min) * random.range(0, 1000) / 1000.0;
+          pulses++;
+        end
+        trial(kind, target, offset, fraction, length, pulse);
         target += TRIAL_BLOCKS * BLOCK;
       end
     end
     run_to(base + target + LATENCY);
     replaying = 1'b0;
     if (trial_on) bench_report::error("the last trial did not decide");
+
+    // Check that every pulse ended before its processing clear, so that each one tested a stop
+    // released early
+`ifndef RESET_BENCH_WITHOUT_MONITOR
+    if (pulses > 0) begin
+      bench_report::note($sformatf("%0d pulses of %0.1f to %0.1f ns, %0d processing clears with both resets high",
+                                   pulses, pulse_min, pulse_max, dut.u_clocking.u_clear_monitor.released_clears));
+      if (dut.u_clocking.u_clear_monitor.released_clears < pulses)
+        bench_report::error($sformatf("only %0d of %0d pulses ended before their processing clear",
+                                      dut.u_clocking.u_clear_monitor.released_clears, pulses));
+    end
+`endif
     close_requests();
     report_figures(kind, first_offset, last_offset);
   endtask
@@ -706,7 +791,8 @@ module ttd_reset_config_tb;
     end
     bench_report::note($sformatf("figure missed_strobe_edges %s %0d", kind_name(kind), largest_miss));
     if (kind == KIND_P) begin
-      bench_report::note($sformatf("figure beam_drop_edge %0d to %0d", drop_low, drop_high));
+      bench_report::note($sformatf("figure beam_drop_edge %0d to %0d%s", drop_low, drop_high,
+                                   short_pulse ? " after the processing clear" : ""));
     end else if (take_high < 0) begin
       bench_report::note("figure first_word_edge not measured, no block start came late enough");
     end else begin
@@ -727,6 +813,8 @@ module ttd_reset_config_tb;
     int last_offset;
     int phases;
     int repeats;
+    real pulse_min;
+    real pulse_max;
 
     if (!$value$plusargs("case=%s", case_name)) case_name = "burst";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -737,6 +825,8 @@ module ttd_reset_config_tb;
     if (!$value$plusargs("last=%d", last_offset)) last_offset = 5;
     if (!$value$plusargs("phases=%d", phases)) phases = 8;
     if (!$value$plusargs("repeats=%d", repeats)) repeats = 1;
+    if (!$value$plusargs("pulse_min=%f", pulse_min)) pulse_min = 0.0;
+    if (!$value$plusargs("pulse_max=%f", pulse_max)) pulse_max = pulse_min;
     void'($value$plusargs("drop_limit=%d", drop_edge_limit));
     void'($value$plusargs("take_limit=%d", take_edge_limit));
     void'($value$plusargs("taken_from=%d", strobe_taken_from));
@@ -762,7 +852,7 @@ module ttd_reset_config_tb;
         burst(vectors, repetition);
       end
     end else if (case_name == "release") begin
-      release_trials(kind, first_offset, last_offset, phases);
+      release_trials(kind, first_offset, last_offset, phases, pulse_min, pulse_max);
     end else begin
       bench_report::error($sformatf("unknown case %s", case_name));
     end
