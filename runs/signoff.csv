@@ -9,7 +9,7 @@ ttd_channel,excepted_endpoints,0
 ttd_channel,exceptions,2
 ttd_channel,hold_slack_ns,0.108988
 ttd_channel,period_ns,7.5
-ttd_channel,power_mw,40.4763
+ttd_channel,power_mw,40.5013
 ttd_channel,setup_slack_ns,1.1639
 ttd_channel,synth_cells,28287
 ttd_channel,timed_endpoints,34519
@@ -24,7 +24,7 @@ ttd_channel_150,excepted_endpoints,0
 ttd_channel_150,exceptions,2
 ttd_channel_150,hold_slack_ns,0.108988
 ttd_channel_150,period_ns,6.667
-ttd_channel_150,power_mw,45.371
+ttd_channel_150,power_mw,45.399
 ttd_channel_150,setup_slack_ns,0.330896
 ttd_channel_150,synth_cells,28287
 ttd_channel_150,timed_endpoints,34519
@@ -32,37 +32,37 @@ ttd_channel_150,wire_length_um,1.22504e+06
 ttd_tile,bench_latency_n_sclk,164
 ttd_tile,bench_latency_w_sclk,164
 ttd_tile,bench_samples_per_sclk,1
-ttd_tile,cell_area_um2,549293
-ttd_tile,core_area_um2,6.99917e+06
-ttd_tile,die_area_um2,7.03614e+06
-ttd_tile,excepted_endpoints,446
-ttd_tile,exceptions,28
-ttd_tile,hold_slack_ns,0.124411
+ttd_tile,cell_area_um2,554960
+ttd_tile,core_area_um2,7.00021e+06
+ttd_tile,die_area_um2,7.03718e+06
+ttd_tile,excepted_endpoints,392
+ttd_tile,exceptions,30
+ttd_tile,hold_slack_ns,0.121937
 ttd_tile,latency_mode_difference_sclk,0
 ttd_tile,max_delays_ns,12.5
 ttd_tile,period_ns,7.5
-ttd_tile,power_mw,198.255
-ttd_tile,setup_slack_ns,1.47149
-ttd_tile,synth_cells,21877
-ttd_tile,timed_endpoints,38526
-ttd_tile,wire_length_um,1.74622e+06
+ttd_tile,power_mw,198.804
+ttd_tile,setup_slack_ns,1.51755
+ttd_tile,synth_cells,21889
+ttd_tile,timed_endpoints,38533
+ttd_tile,wire_length_um,1.76733e+06
 ttd_tile_150,bench_latency_n_sclk,164
 ttd_tile_150,bench_latency_w_sclk,164
 ttd_tile_150,bench_samples_per_sclk,1
-ttd_tile_150,cell_area_um2,549293
-ttd_tile_150,core_area_um2,6.99917e+06
-ttd_tile_150,die_area_um2,7.03614e+06
-ttd_tile_150,excepted_endpoints,446
-ttd_tile_150,exceptions,28
-ttd_tile_150,hold_slack_ns,0.124411
+ttd_tile_150,cell_area_um2,554960
+ttd_tile_150,core_area_um2,7.00021e+06
+ttd_tile_150,die_area_um2,7.03718e+06
+ttd_tile_150,excepted_endpoints,392
+ttd_tile_150,exceptions,30
+ttd_tile_150,hold_slack_ns,0.121937
 ttd_tile_150,latency_mode_difference_sclk,0
 ttd_tile_150,max_delays_ns,11.667
 ttd_tile_150,period_ns,6.667
-ttd_tile_150,power_mw,222.248
-ttd_tile_150,setup_slack_ns,0.638495
-ttd_tile_150,synth_cells,21877
-ttd_tile_150,timed_endpoints,38526
-ttd_tile_150,wire_length_um,1.74622e+06
+ttd_tile_150,power_mw,222.863
+ttd_tile_150,setup_slack_ns,0.684548
+ttd_tile_150,synth_cells,21889
+ttd_tile_150,timed_endpoints,38533
+ttd_tile_150,wire_length_um,1.76733e+06
 ttd_tile_row,bench_latency_n_sclk,164
 ttd_tile_row,bench_latency_w_sclk,164
 ttd_tile_row,bench_samples_per_sclk,1
