@@ -269,7 +269,7 @@ Configuration FIFO through a reversed handover
 Coefficient writes behind a reversed handover
 ---------------------------------------------
 
-``make check-coef-backlog`` runs ``tests/bench/ttd_coef_backlog_tb.sv``, which drives the tile at its ports alone, at both grades in Verilator and in the simulator. Every element carries one pulse a block, so every bin has energy, and page 0 holds unit coefficients. The bench records the beam with every bin at unit and again with 24 bins, every other read of a frame in read order, at minus unit. In each of 216 trials ``sclk`` is lowered at a block start, ``mode_sel`` rises 0 to 215 ``pclk_w`` cycles later and falls 129 cycles after its rise, which reverses the handover, ``sclk`` rises two slots after the fall, and the 24 coefficient writes, alternately unit and minus unit, run across the pause. After each trial two output blocks must agree and equal the recorded beam bit for bit. A tile whose FIFO pops coefficient writes back to back (``tests/cases/config_ready_always.patch``, the tile's surviving mutant 26) loses 2 to 4 writes in 2 to 4 of the trials, and fails every run. The bench raises ``sclk`` two slots after the fall, not in the next slot, because in the next slot the open output margin case makes ``output_overrun`` fire.
+``make check-coef-backlog`` runs ``tests/bench/ttd_coef_backlog_tb.sv``, which drives the tile at its ports alone, at both grades in Verilator and in the simulator. Every element carries one pulse a block, so every bin has energy, and page 0 holds unit coefficients. The bench records the beam with every bin at unit and again with 24 bins, every other read of a frame in read order, at minus unit. In each of 324 trials ``sclk`` is lowered at a block start, ``mode_sel`` rises 0 to 323 ``pclk_w`` cycles later and falls 129 cycles after its rise, which reverses the handover, ``sclk`` rises two slots after the fall, and the 24 coefficient writes, alternately unit and minus unit, run across the pause. The burst starts one write later in each pass of a block's length through the sweep, so that the three passes meet the pause at each of the three ``pclk_n`` phases that a block of the slow ``sclk`` allows. After each trial two output blocks must agree and equal the recorded beam bit for bit. A tile whose FIFO pops coefficient writes back to back (``tests/cases/config_ready_always.patch``, the tile's surviving mutant 26) loses a write only when three requests queue up behind the pause and the first meets the read of its own address. The shorter reversal of release 4.3 splits the pause with ``pclk_n`` pulses, so that happens in at most one or two trials of a run: at the specification's grade both mutant runs fail, and at the 150 MHz grade the run with seed 2 passes, so the check fails there (``signoff/pending``). The bench raises ``sclk`` two slots after the fall, not in the next slot, as the locked bench's switch runs do.
 
 Output deadline margin
 ----------------------

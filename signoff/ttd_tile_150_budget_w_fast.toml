@@ -14,7 +14,7 @@ mode = "w"
 corner = "fast_1p32V_m40C"
 
 [vars]
-channel_run = "ttd_channel_150_budget_w_fast"
+channel_run = "ttd_channel_150"
 channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
 channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
 channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"

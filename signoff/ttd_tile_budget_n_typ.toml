@@ -14,7 +14,7 @@ corner = "typ_1p20V_25C"
 workload = "test=mode_n"
 
 [vars]
-channel_run = "ttd_channel_budget_n_typ"
+channel_run = "ttd_channel"
 channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
 channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
 channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"

@@ -12,7 +12,7 @@ mode = "w"
 corner = "fast_1p32V_m40C"
 
 [vars]
-channel_run = "ttd_channel_budget_w_fast"
+channel_run = "ttd_channel"
 channel_slow = "build/ttd_tile/abstracts/ttd_channel_slow.lib"
 channel_typical = "build/ttd_tile/abstracts/ttd_channel_typ.lib"
 channel_fast = "build/ttd_tile/abstracts/ttd_channel_fast.lib"

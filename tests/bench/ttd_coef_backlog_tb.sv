@@ -10,6 +10,7 @@ module ttd_coef_backlog_tb;
   localparam int FIRST_READ = 16;
   localparam int BURST_LEAD = 36;
   localparam int HOLD_CYCLES = 128;
+  localparam int BLOCK_CYCLES = BLOCK * 9 / 4;
 
   typedef logic [31:0] beam_block [BLOCK];
 
@@ -69,7 +70,7 @@ module ttd_coef_backlog_tb;
   real pclk_period = 7.5;
   real sclk_half = 5.625;
   int seed = 1;
-  int shifts = 216;
+  int shifts = 3 * BLOCK_CYCLES;
   int slip = 1;
   int raise_after = 2;
   int edge_count = 0;
@@ -238,15 +239,21 @@ module ttd_coef_backlog_tb;
   // sclk is raised two slots after mode_sel falls. Raised in the next slot, it
   // can leave an output margin under the one at which output_overrun fires,
   // which the specification lists as open (section Release 3.0).
+  // A block lasts BLOCK_CYCLES pclk_w cycles, a whole number of pclk_n cycles,
+  // so each sweep over a block meets the burst's reads at the same pclk_n phase.
+  // A reversed handover leaves three queued requests at one of the three phases
+  // only, so the burst moves one write later in each sweep to try them all.
   task automatic trial(int shift, logic [31:0] value);
     int lower;
     int rise;
+    int first_slot;
     int last;
 
     lower = next_strobe(edge_count + BLOCK);
     rise = lower + 2 + shift * 4 / 9;
-    for (int i = 0; i < BURST; i++) schedule_coef(rise + BURST_LEAD + 2 * i, burst_bin(i), value);
-    last = rise + BURST_LEAD + 2 * BURST;
+    first_slot = rise + BURST_LEAD + 2 * (shift / BLOCK_CYCLES % 3);
+    for (int i = 0; i < BURST; i++) schedule_coef(first_slot + 2 * i, burst_bin(i), value);
+    last = first_slot + 2 * BURST;
 
     run_to(lower);
     set_sclk(1'b1);
@@ -278,7 +285,7 @@ module ttd_coef_backlog_tb;
     real watchdog;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("shifts=%d", shifts)) shifts = 216;
+    if (!$value$plusargs("shifts=%d", shifts)) shifts = 3 * BLOCK_CYCLES;
     if (!$value$plusargs("slip=%d", slip)) slip = 1;
     if (!$value$plusargs("raise_after=%d", raise_after)) raise_after = 2;
     if (!$value$plusargs("period_ns=%f", pclk_period)) pclk_period = 7.5;
@@ -334,7 +341,7 @@ module ttd_coef_backlog_tb;
         trial(shift, changed_value);
         check_beam($sformatf("shift %0d, negated", shift), 1'b1, changed_beam, got);
       end
-      if (shift % 24 == 23) bench_report::note($sformatf("handovers at shifts 0 to %0d checked", shift));
+      if (shift % 27 == 26) bench_report::note($sformatf("handovers at shifts 0 to %0d checked", shift));
     end
 
     if (bench_report::errors == 0) $display("BENCH PASS");
