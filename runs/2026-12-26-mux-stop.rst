@@ -87,7 +87,47 @@ Layout
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+Whole runs with ``--record`` on the layouts built at ``bc87434``, with the configurations of ``6d24cf9``. The channel runs came first; the first tile run at 150 MHz, which counted its channels with the 133 MHz channel run that ended after it (203.27 mW), was run again once each tile named the channel run of its grade (``6d24cf9``)::
+
+   SIGNOFF PASS ttd_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ttd_channel_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ttd_tile: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS ttd_tile_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Channel
+     - Tile
+     - Channel, 150 MHz
+     - Tile, 150 MHz
+   * - Setup, hold (ns)
+     - +1.164, +0.109
+     - +1.518, +0.122
+     - +0.331, +0.109
+     - +0.685, +0.122
+   * - Power, mode W, typical corner (mW)
+     - 40.50
+     - 198.80
+     - 45.40
+     - 222.86
+   * - Static IR drop
+     - 0.080%
+     - 0.186%
+     - 0.090%
+     - 0.209%
+   * - Mutants, full and control draws
+     - 90%, 90%
+     - 90%, 90%
+     - 90%, 90%
+     - 90%, 90%
+
+The tile's draws left survivors 0 (rotator register without reset, proved by ``make prove-unreset``), 26 (``config_ready`` held at 1, for ``make check-coef-backlog``), 27 (``cross_hold`` ignored by the sample crossing reset, caught by ``make check-reset-bench`` since ``41546e8``), 105 (tag queue) and 111 (FFT bank select without reset) at both grades.
+
+An earlier pair of channel runs on the first version of the RTL failed ``gatesim`` in every all-ones run, with ``ttd_ifft64``'s ``bin_order`` assertion 3 to 10 ns into the run (R43-1), and the tile runs of that version were stopped.
+
+Power for the chip's budget, from ``--only power`` runs of ``signoff/ttd_*budget_*.toml``, with each tile's own part (its figure less four times the channel's whole run of the grade) plus four times the channel's budget figure: mode W at the fast corner 246.32 mW (channel 50.22 mW) and 276.11 mW at 150 MHz (56.29 mW), mode N at the typical corner 121.81 mW (24.51 mW) and 136.77 mW (27.52 mW). A first set pointed each tile at the channel's budget run, which is no whole run, so the tile counted the channel by its Liberty view; the set above points each tile at the channel's whole run again (``d7ed253``).
 
 Own checks
 ----------

@@ -100,3 +100,8 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-release-4.2,122b58f,ttd_tile,final,1.471,0.000,0.124,0,0,7036142,"whole run --record, specification's grade: SIGNOFF PASS 30; power 198.26 mW; mutants 90% and 90%; own checks 23 of 24 (output margin fails)"
 2026-12-25-release-4.2,122b58f,ttd_channel,final,0.331,0.000,0.109,0,0,1363068,"whole run --record, 150 MHz grade: SIGNOFF PASS 29; power 45.37 mW"
 2026-12-25-release-4.2,122b58f,ttd_tile,final,0.638,0.000,0.124,0,0,7036142,"whole run --record, 150 MHz grade: SIGNOFF PASS 30; power 222.25 mW; budget W fast 275.38, N typ 136.31 mW"
+2026-12-26-mux-stop,bc87434,ttd_tile,rtl,,,,,,,"least output margin 41.39 ns (133) and 38.22 ns (150) in one reversed handover aimed at slot 19-21; 691 runs a grade pass, no assertion fires; first version a95731c 33.89/32.66 ns"
+2026-12-26-mux-stop,bc87434,ttd_channel,final,1.164,0.000,0.109,0,0,1363068,"whole run --record, specification's grade: SIGNOFF PASS 29; GDS byte-identical to release 4.0.1; power 40.50 mW"
+2026-12-26-mux-stop,bc87434,ttd_tile,final,1.518,0.000,0.122,0,0,7037183,"whole run --record, specification's grade: SIGNOFF PASS 30; power 198.80 mW; mutants 90% and 90%; budget W fast 246.32, N typ 121.81 mW"
+2026-12-26-mux-stop,bc87434,ttd_channel,final,0.331,0.000,0.109,0,0,1363068,"whole run --record, 150 MHz grade: SIGNOFF PASS 29; power 45.40 mW"
+2026-12-26-mux-stop,bc87434,ttd_tile,final,0.685,0.000,0.122,0,0,7037183,"whole run --record, 150 MHz grade: SIGNOFF PASS 30; power 222.86 mW; budget W fast 276.11, N typ 136.77 mW"
