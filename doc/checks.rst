@@ -349,7 +349,7 @@ Bad inputs
      - ``tests/cases/latency_193.txt``, hand-written bench output with a mode W latency of 193
      - ``latency_w_sclk`` above 192
    * - Mode switch
-     - ``tests/cases/clock_mux_acknowledge_ignored.patch`` and ``clock_mux_acknowledge_read_low.patch`` take ``!acknowledge_w`` out of the ``pclk_w`` enable in a copy of the RTL, as a constant 1 (mutant 95) or with the acknowledge read as 0 (mutant 23 of releases 3.0 and 4.0)
+     - ``tests/cases/clock_mux_acknowledge_ignored.patch`` and ``clock_mux_acknowledge_read_low.patch`` take the seen-closed ``pclk_n`` gate (``idle_gate``) out of the ``pclk_w`` gate's hold register in a copy of the RTL, as a constant 1 or with the closed gate read as closed always, as mutants 95 and 23 of releases 3.0 to 4.2 did with the acknowledge
      - A shortest root pulse in the ``switch`` run on the RTL under half the grade's ``pclk_w`` period (3.75 or 3.333 ns)
    * - Bench of the 150 MHz grade
      - ``tests/cases/bench_pclk_n_changed.patch`` changes the ``pclk_n`` half period in a copy of the locked bench

@@ -203,16 +203,16 @@ Crossings and asynchronous inputs
      - ``*u_pclk_mux.u_sync_w``, ``*u_clocking.root_stop``, and the first stages of the reset synchronizers
      - one ``pclk_w`` period (7.5, 6.667)
      - Outside pins with no clock. The bound only keeps the wires short.
-   * - clock mux request
+   * - clock mux request and halt
      - ``pclk_w``
-     - ``*u_pclk_mux.u_sync_n``
+     - ``*u_pclk_mux.request_seen`` and ``*u_pclk_mux.u_sync_halt``
      - 5.0
      - Handshake between unrelated clocks. Each side waits for the other's answer.
    * - clock mux acknowledge
      - ``pclk_n``
-     - ``*u_pclk_mux.u_sync_ack`` and ``*u_pclk_mux.idle_seen``
+     - ``*u_pclk_mux.u_sync_idle``, ``*u_pclk_mux.idle_gate``, ``*u_pclk_mux.idle_request`` and ``*u_pclk_mux.u_sync_halted``
      - 5.0
-     - As above. ``idle_seen`` is the first stage of a synchronizer whose second stage is the enable of the ``pclk_w`` gate.
+     - As above. ``idle_gate`` and ``idle_request`` are first stages of synchronizers of the closed ``pclk_n`` gate whose second stages are the ``pclk_w`` gate's hold register and the request register.
    * - sample reset into the root stop
      - ``sclk``
      - ``*u_clocking.root_stop``

@@ -208,7 +208,7 @@ What is not checked
 Surviving mutants
 -----------------
 
-In the whole runs of release 4.0 (``runs/2026-12-24-release-4.0.rst``) the draws are the same at both grades, and the whole runs of release 4.0.1, with the same RTL, drew the same mutants with the same outcome (``runs/2026-12-25-release-4.0.1.rst``). The tile's draw caught 28 of 30 in the full draw and 17 of 20 in control logic, the channel's draw caught 27 of 30 and 18 of 20, and every bar passed. The survivors are 0, 23, 95, 105 and 111 in the tile, and 8, 24, 26, 90 and 112 in the channel. No run of the bench in their draw catches them. Each is answered by a check beside the bench or by the reasoning below, and tile 111 remains open.
+In the whole runs of release 4.3 (``runs/2026-12-26-mux-stop.rst``) the draws are the same at both grades. The tile's draw caught 27 of 30 in the full draw and 18 of 20 in control logic, the channel's draw caught 27 of 30 and 18 of 20, and every bar passed. The survivors are 0, 26, 27, 105 and 111 in the tile, and 8, 24, 26, 90 and 112 in the channel, as in release 4.0 (``runs/2026-12-24-release-4.0.rst``). The tile's mutants 23 and 95 of releases 3.0 to 4.2 lay in the clock mux that release 4.3 replaced, and its survivors 26 and 27 lie in the configuration pop and the sample crossing reset. No run of the bench in their draw catches them. Each is answered by a check beside the bench or by the reasoning below, and tile 111 remains open, as does tile 26 at the 150 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +254,16 @@ A plain number is that of the tile's draw. A number marked channel is that of th
    * - 105 (105 up to release 1.1, 106 in releases 2.0 and 3.0)
      - ``ttd_tag_queue`` line 31 in ``u_channel1.u_tags``: the condition ``pop`` of the ``kept_tag`` logic is stuck at 1.
      - When a frame start finds one tag queued and no pop, the head takes the tag of entry 1 instead of its own. Entry 1 then always holds the head's tag. A pop leaves both entries with the tag of the remaining frame, and a reset leaves both at 0, which is also the tag of block 0. The oldest frame's first bin leaves the FFT 12 cycles after the next frame start whatever the frame spacing, because the FFT moves only on valid cycles, so a push and a pop never meet in one cycle. The mutant therefore never changes a tag. A probe bound into the queue during all nine runs found the two entries equal at each of the 29 to 92 pushes per run that met one queued tag.
+   * - 26
+     - ``ttd_tile`` line 365: ``config_ready`` is held at 1 after a coefficient request, so the configuration FIFO pops coefficient writes in consecutive cycles.
+     - A channel can hold only one coefficient write that meets the read of its address, so a third write in a row can be lost. That needs three requests queued behind a pause of the processing root. ``make check-coef-backlog`` reverses handovers under a coefficient burst and fails both runs of this mutant at the specification's grade; at the 150 MHz grade it fails one of two, which ``signoff/pending`` lists.
+   * - 27
+     - ``ttd_clocking`` line 114: ``!cross_hold`` is stuck at 1 in the sample crossing reset's synchronous request.
+     - The sample side is then cleared only while ``prst_n`` is low, so a ``prst_n`` pulse that ends before the mux's stop leaves the processing side cleared and the sample side running. No reset of the specification's minimum length ends before the stop. ``make check-reset-bench`` sends shorter pulses, and its clear monitor and its output check both fail on this mutant.
    * - 0
      - ``ttd_cordic_stage`` line 41 in ``u_channel3.u_rotator.g_vector[7].u_stage``: ``y_out`` has no reset.
      - The register loads on every processing edge. Every reset is followed by at least two processing edges before the processing reset is released, because the reset synchronizers need them, and each of these edges loads ``y_out`` from the previous stage, which the reset holds at zero. The register therefore holds its reset value before anything reads it.
-   * - 23, 95 (21 and 95 up to release 1.1, 22 and 95 in release 2.0)
+   * - 23, 95 up to release 4.2 (21 and 95 up to release 1.1, 22 and 95 in release 2.0)
      - ``ttd_clock_mux`` line 37 in ``u_clocking.u_pclk_mux``: ``!acknowledge_w`` is stuck at 1 (95), or the synchronized acknowledge is read as 0 there (23), in the enable of ``pclk_w``.
      - In a switch from N to W the ``pclk_w`` gate opens while the ``pclk_n`` gate can still be open for two ``pclk_n`` cycles, so the processing root carries both clocks together and can give pulses shorter than 3.75 ns. In a zero-delay simulation the logic only sees a few more processing edges, which the tile takes like any change of processing rate, because frames start from the sample count and the transforms move only on valid cycles. The short pulses are on the tile's own root, which the bench does not reach, so every run, the switch run included, passes with either mutant. The latency and mode switch check in :doc:`checks` times that root and fails with either mutant, with a shortest pulse of 3.455 ns in the ``switch`` run on the RTL at the specification's grade. Both mutants are therefore caught by that check and not by the bench, and they stay survivors of the sign-off draw.
    * - channel 90
