@@ -369,3 +369,5 @@ Release 4.3 stops each gate of the clock mux on its own clock and shortens a rev
      - low
      - Corrected in the interface, the top chapter and the specification.
      - Documentation.
+
+The tile has 37 other clock gates. The 21 of the IFFT's banked delay lines run on the processing root, and the registers behind their enables are cleared by the processing crossing reset, which asserts only while both gates of the mux are closed. The 16 of the configuration FIFO's entries run on ``sclk``, and their enables come from the write side, which the sample crossing reset clears: through two ``sclk`` stages under ``prst_n`` alone, and at a time that the processing clear sets under ``srst_n``, while ``sclk`` may run. A short pulse on an entry's clock in that case can change only the entry's word, and the cleared pointers never read that word before it is written again. This was reasoned from the netlist's gate list and the RTL, and no own check covers it.
