@@ -537,7 +537,7 @@ The tile is laid out again from the release 4.2 RTL. The spine grows by two rows
 Release 4.3
 -----------
 
-Release 4.3 changes the clock mux and the order in which a reset stops and clears the processing domain. A stream without resets passes the tile as in release 4.2, cycle for cycle, except that the pauses of the processing root in a mode switch are shorter. The latency stays 164 ``sclk`` in both modes, and the release of either reset is that of release 4.2, edge for edge.
+Release 4.3 changes the clock mux and the order in which a reset stops and clears the processing domain. A stream without resets passes the tile as in release 4.2, cycle for cycle, except that the pauses of the processing root in a mode switch are shorter. The latency stays 164 ``sclk`` in both modes, and after the release of either reset the root restarts, and both sides of the crossings leave reset, at the same edges as in release 4.2. With ``mode_sel`` high the handover to ``pclk_n`` after a reset comes one ``pclk_w`` edge earlier.
 
 - The ``pclk_w`` side closes its gate and raises the request to ``pclk_n`` at one edge, and the enable of the ``pclk_w`` gate is the second stage of a synchronizer of the ``pclk_n`` enable. The request is withdrawn at the edge after the ``pclk_n`` gate is seen open. One reversed handover then costs at most three ``pclk_n`` periods and two ``pclk_w`` periods of ``pclk_w`` progress and leaves at least 30.46 and 26.59 ns of output deadline margin (section Release 3.0). ``output_overrun`` reads a synchronized count and fires below two ``sclk`` periods (22.5 and 20.0 ns), so it no longer fires on any legal ordering.
 - No register of the clock mux has a reset. Either reset asks the mux to stop through two ``pclk_w`` stages, each gate closes on its own clock, and the processing domain is cleared one ``pclk_w`` edge after the mux reports both gates closed (section Resets). A coefficient write in flight when a reset falls lands or is lost, and no other address changes, for a fall at any time. The stop state and the closed gates are stored as ones, so a start from all ones is a stopped mux with the processing clear asserted, and the RTL's assertions check only once their reset has acted.

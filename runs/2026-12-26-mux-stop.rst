@@ -132,7 +132,22 @@ Power for the chip's budget, from ``--only power`` runs of ``signoff/ttd_*budget
 Own checks
 ----------
 
-CHECKS_PLACEHOLDER
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` from a clean checkout of the release commit ``149142e``, with ``build/`` empty, rebuilt both levels (channel GDS ``fb9796aa...`` again, tile GDS equal to the one above), ran the four configurations in turn and the own checks of each grade beside them::
+
+   SIGNOFF PASS ttd_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ttd_tile: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS ttd_channel_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ttd_tile_150: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Their figures equal those of the runs above, and ``record`` passed against them. ``lock`` had nothing to compare in that checkout and is not applicable there; the runs above compared it and passed.
+
+Own checks of that run: 24 of 25 at the specification's grade, CHECKS150_RESULT. ``check-coef-backlog`` runs both grades whatever the grade of ``make checks``, and fails on its mutant run with seed 2 at the 150 MHz periods, which passes (``signoff/pending``)::
+
+   FAIL  ttd_coef_backlog_tb +seed=2 +verilator+error+limit+1000 at 6.667 ns: pass in 7.5 s
+
+Figures of the own checks on this layout, at 133 and 150 MHz: flat tile setup +1.089 and +0.256 ns, hold +0.083 ns (mode shift, fast corner); pclk skew 0.219 ns in W and N, sclk 0.090 ns, insertion 3.399 and 3.405 ns; capture hold between the roots +0.231 ns; shortest root pulse 3.750 and 3.334 ns; latency 164 in W and N; clear timing +15.488 and +13.822 ns (fast corner, mode W, ``u_channel0`` at ``A_DIN[7]``).
+
+``.ci/run`` passed on clean clones of ``dd8f8af`` (563 s) and ``33d4b0d`` (608 s).
 
 Not checked, and weaknesses
 ---------------------------
