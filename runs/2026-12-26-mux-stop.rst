@@ -141,13 +141,13 @@ Own checks
 
 Their figures equal those of the runs above, and ``record`` passed against them. ``lock`` had nothing to compare in that checkout and is not applicable there; the runs above compared it and passed.
 
-Own checks of that run: 24 of 25 at the specification's grade, CHECKS150_RESULT. ``check-coef-backlog`` runs both grades whatever the grade of ``make checks``, and fails on its mutant run with seed 2 at the 150 MHz periods, which passes (``signoff/pending``)::
+Own checks of that run: 24 of 25 at the specification's grade and 24 of 25 at the 150 MHz grade; ``make signoff`` therefore ended with exit 2 after 7,911 s. ``check-coef-backlog`` runs both grades whatever the grade of ``make checks``, and fails on its mutant run with seed 2 at the 150 MHz periods, which passes (``signoff/pending``)::
 
    FAIL  ttd_coef_backlog_tb +seed=2 +verilator+error+limit+1000 at 6.667 ns: pass in 7.5 s
 
 Figures of the own checks on this layout, at 133 and 150 MHz: flat tile setup +1.089 and +0.256 ns, hold +0.083 ns (mode shift, fast corner); pclk skew 0.219 ns in W and N, sclk 0.090 ns, insertion 3.399 and 3.405 ns; capture hold between the roots +0.231 ns; shortest root pulse 3.750 and 3.334 ns; latency 164 in W and N; clear timing +15.488 and +13.822 ns (fast corner, mode W, ``u_channel0`` at ``A_DIN[7]``).
 
-``.ci/run`` passed on clean clones of ``dd8f8af`` (563 s) and ``33d4b0d`` (608 s).
+``.ci/run`` passed on clean clones of ``dd8f8af`` (563 s) and ``33d4b0d`` (608 s). ``make check-bad-inputs CHECK_GRADE=133`` on this layout saw all 41 bad inputs fail as they must (exit 0); it was not run at the 150 MHz grade for this release.
 
 Not checked, and weaknesses
 ---------------------------
