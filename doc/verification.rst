@@ -29,7 +29,7 @@ Bench structure
    * - ``tb/ttd_tb_epoch.svh``, ``ttd_tb_random.svh``, ``ttd_tb_report.svh``
      - Tile state between two resets, the random number generator and the error count.
 
-In every ``sclk`` cycle the bench samples the outputs 0.8 ns after the rising edge, checks them, and then drives the inputs of the next slot. The output seen at edge e belongs to the input slot e - 164. Shortly after each falling edge the bench samples the outputs again and fails the run if they have changed, because the east port registers drive them from the rising edge. An assertion of ``srst_n`` in between is the only exception. A run prints its progress as it goes and ends with ``BENCH PASS``, or ``BENCH FAIL`` followed by the first error. A watchdog ends a run that stops making progress.
+In every ``sclk`` cycle the bench samples the outputs 0.8 ns after the rising edge, checks them, and then drives the inputs of the next slot. The output seen at edge e belongs to the input slot e - 164. Shortly after each falling edge the bench samples the outputs again and fails the run if they have changed, because the east port registers drive them from the rising edge; a fall of ``srst_n`` after the rising edge is the only exception, since it clears them at once (:doc:`interface`, section Resets). A slot whose outputs are all low at the sampling point after such a fall is not compared with the model; every other slot is. A run prints its progress as it goes and ends with ``BENCH PASS``, or ``BENCH FAIL`` followed by the first error. A watchdog ends a run that stops making progress.
 
 Runs
 ----

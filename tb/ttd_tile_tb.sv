@@ -74,6 +74,7 @@ module ttd_tile_tb;
   slot_outputs settled_outputs = '0;
   bit settled_watch = 1'b0;
   int srst_falls = 0;
+  int edge_falls = 0;
   int settled_falls = 0;
 
   always @(negedge srst_n) srst_falls++;
@@ -100,17 +101,19 @@ module ttd_tile_tb;
   always @(posedge sclk) begin
     slot_outputs outputs;
     edge_count = edge_count + 1;
+    edge_falls = srst_falls;
     #0.8;
     outputs = {casc_out_data, casc_out_valid, casc_out_pkt, casc_out_blk};
     settled_outputs = outputs;
-    settled_falls = srst_falls;
+    settled_falls = edge_falls;
     settled_watch = scoreboard_on;
     if (replay != null) settled_watch = 1'b1;
     if (replay != null) begin
       replay.check(edge_count - replay_base - LATENCY, outputs);
       in = replay.compose(edge_count + 1 - replay_base);
     end else begin
-      if (scoreboard_on) model.check(edge_count, check_from, outputs);
+      // A sample reset that fell after the edge may have cleared this slot's outputs already
+      if (scoreboard_on && !(srst_falls != edge_falls && outputs === '0)) model.check(edge_count, check_from, outputs);
       in = traffic.compose(edge_count + 1, !scoreboard_on);
     end
     model.watch_impulse(edge_count, outputs);
