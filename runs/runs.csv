@@ -105,3 +105,4 @@ run,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26-mux-stop,bc87434,ttd_tile,final,1.518,0.000,0.122,0,0,7037183,"whole run --record, specification's grade: SIGNOFF PASS 30; power 198.80 mW; mutants 90% and 90%; budget W fast 246.32, N typ 121.81 mW"
 2026-12-26-mux-stop,bc87434,ttd_channel,final,0.331,0.000,0.109,0,0,1363068,"whole run --record, 150 MHz grade: SIGNOFF PASS 29; power 45.40 mW"
 2026-12-26-mux-stop,bc87434,ttd_tile,final,0.685,0.000,0.122,0,0,7037183,"whole run --record, 150 MHz grade: SIGNOFF PASS 30; power 222.86 mW; budget W fast 276.11, N typ 136.77 mW"
+2026-12-26-bench-srst-fall,565c6af,ttd_tile,rtl,,,,,,,"locked tile bench taken over: signoff lock passes; --only lock,bench,gatesim PASS at both grades (bench 15/15, gatesim 18/18); reset_s and reset_both seeds 6, 14, 18, 20 in W and N pass on the RTL (16/16 a grade) and the routed netlist (64/64 a grade), all 16 fail on the former bench"
