@@ -60,3 +60,5 @@ The seeds that failed
      - not run
 
 The former bench fails every one of the 16 at its first error, ``casc_out_valid low with the beam on``: seed 6 of ``reset_s`` in mode W at 34682.9 ns (slot 2919), seed 14 at 10424.6 ns, seed 18 at 10369.2 ns, seed 20 at 20067.9 ns; in mode N at 51870.4, 15482.4, 15398.9 and 29947.2 ns. ``reset_both`` fails at the same times. The routed-netlist runs use the gate-level binary that ``gatesim`` built for the routed netlist, with the same random-start options as its own runs.
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``026d4ea`` in 551 s (7 passed, 0 failed).
